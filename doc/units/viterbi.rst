@@ -1,0 +1,318 @@
+Viterbi decoder
+===============
+
+The decoder ``viterbi`` decodes the depunctured rate-1/2 stream of the K = 7
+convolutional code with generators 171 and 133 (octal), the first coded bit from
+171. It takes one trellis step from the combiner at a time, updates the 64 state
+metrics with ``ACS_UNITS`` add-compare-select units, stores one 64-bit decision word
+a step in two 256x64 SRAMs and traces back in blocks of 256 steps. Decoded bits leave
+oldest first on ``bit_valid`` and ``bit_data``. The reference model is
+``model/viterbi.py``, and the RTL matches it bit for bit.
+
+The generator's bit i, counted from the most significant of its seven bits,
+multiplies the input bit delayed by i steps. The trellis state holds the last six
+input bits with the newest in bit 0, so a step moves from state p to
+state ((p << 1) | u) mod 64.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - ``core_clk`` and the core datapath reset
+   * - ``test_mode``
+     - in
+     - Opens both clock gates (scan)
+   * - ``step_valid``
+     - in
+     - One trellis step, at least 8 cycles after the previous one
+   * - ``step_soft0``, ``step_soft1``
+     - in
+     - Soft values -7..+7 of the 171 and the 133 coded bit, positive for bit 0
+   * - ``step_erase0``, ``step_erase1``
+     - in
+     - Erasure of the coded bit (its soft value is then ignored)
+   * - ``step_frame_start``
+     - in
+     - The step carries the first data bit of a frame
+   * - ``bit_valid``, ``bit_data``
+     - out
+     - One decoded bit, in transmission order
+   * - ``bit_frame_start``
+     - out
+     - With the decoded bit of the step that had ``step_frame_start``
+   * - ``status_decoder``
+     - out
+     - Trellis steps completed since reset, wrapping at 65,536 (``DECODER_STATUS``)
+   * - ``bist``, ``bist_read_data[0..1]``
+     - in, out
+     - Self-test port of traceback SRAMs 0 and 1
+
+.. list-table:: Parameters
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``ACS_UNITS``
+     - 16
+     - 8, 16 or 32 units, so a step takes s = 64 / ``ACS_UNITS`` cycles
+   * - ``TRACEBACK_DEPTH``
+     - 96
+     - Traceback depth D, at most 255
+
+Word widths
+-----------
+
+A soft value with an erasure is replaced by 0. The branch metric of a hypothesis
+is the sum, over its two coded bits, of the magnitude of every soft value whose
+sign disagrees with the hypothesis. It lies in 0..14 (4 bits). This is the
+correlation metric less a constant common to all branches of a step, so it gives
+the same decisions as the correlation metric on the 4-bit values, and an erasure
+costs every branch the same.
+
+Every state can be reached from every other in six steps, so the spread of the
+state metrics never exceeds 6 x 14 = 84. A comparison of two candidates sees at
+most 84 + 14 = 98, which is below 128, so 8-bit state metrics compared modulo 256
+(the sign of the 8-bit difference) need no normalization. The model measured a
+largest spread of 26 over 6.5 million decoded bits a point at Es/N0 from 4 to
+7 dB, but 7 bits would rest on that measurement rather than on the bound. A tie
+keeps the predecessor whose oldest bit is 0.
+
+Traceback depth
+---------------
+
+The bit error rate below is that of the rate-3/4 punctured code through the
+combiner model (stream A alone) and the decoder model with its block schedule,
+QPSK symbols of amplitude 16 in white noise quantized to the 6-bit symbol format,
+256 streams of 100 blocks (6.5 million bits a point). It was made with::
+
+   python3 model/viterbi.py --batch 256 --blocks 100 --es-n0 4,4.5,5,5.5,6,6.5,7
+
+.. list-table:: Bit error rate (errors counted in brackets)
+   :header-rows: 1
+
+   * - Es/N0 (dB)
+     - D = 48
+     - D = 64
+     - D = 96
+     - D = 128
+   * - 4.0
+     - 5.10e-02 (330984)
+     - 4.79e-02 (310604)
+     - 4.53e-02 (293817)
+     - 4.48e-02 (290415)
+   * - 4.5
+     - 1.87e-02 (121198)
+     - 1.66e-02 (107940)
+     - 1.53e-02 (98971)
+     - 1.50e-02 (97513)
+   * - 5.0
+     - 6.04e-03 (39157)
+     - 4.72e-03 (30631)
+     - 4.19e-03 (27154)
+     - 4.10e-03 (26609)
+   * - 5.5
+     - 1.79e-03 (11598)
+     - 1.23e-03 (8009)
+     - 1.07e-03 (6931)
+     - 1.05e-03 (6834)
+   * - 6.0
+     - 5.35e-04 (3473)
+     - 2.93e-04 (1900)
+     - 2.40e-04 (1560)
+     - 2.40e-04 (1558)
+   * - 6.5
+     - 1.54e-04 (996)
+     - 6.92e-05 (449)
+     - 5.55e-05 (360)
+     - 5.55e-05 (360)
+   * - 7.0
+     - 5.73e-05 (372)
+     - 1.40e-05 (91)
+     - 1.34e-05 (87)
+     - 1.34e-05 (87)
+
+Against D = 96, D = 64 raises the bit error rate by 6% at 4 dB and by 22 to 25% at 6
+and 6.5 dB,
+and D = 48 by 13% at 4 dB and more than twice at 6 dB and above, while D = 96 stays
+within 3% of D = 128. D is therefore 96. The
+amplitude of 16 is the level that the demodulator's AGC is assumed to hold, and at
+the combiner's default gain it gives soft values of about 4 for a clean symbol.
+
+Architecture
+------------
+
+.. list-table:: Step pipeline (cycle 0 has ``step_valid``)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Action
+   * - 1
+     - The branch-metric input register holds the step (latency share 1).
+   * - 2
+     - The step is at the head of the four-entry step queue, and the four branch
+       metrics are loaded into the step register if the trellis is free.
+   * - 3 .. 2 + s
+     - One group of ``ACS_UNITS`` new states a cycle.
+   * - 3 + s
+     - The decision word is written to the SRAM.
+
+The 64 state metrics are held in registers in the order in which they are read.
+Group g of ``ACS_UNITS`` slots holds the predecessors of butterflies
+g x ``ACS_UNITS``/2 onwards, each butterfly's two predecessors j and j + 32 side by
+side. Every cycle the units read the lowest group, which has a fixed position, so
+the metric read path has no multiplexer. The array then moves down by one group
+and the new metrics enter at the top, in state order. In the last cycle of a step
+the array is loaded with the new metrics reordered into butterfly order, which is
+a fixed wiring. Each metric register therefore has two sources (shift or reorder),
+and each add-compare-select update is one cycle from register to register. The
+decisions of a group shift into a 64-bit decision register in the same way, so
+bit n of the decision word belongs to state n.
+
+The step queue holds steps from the input register while the trellis is busy or
+stalled. A new step can start in the last cycle of the previous one, so the trellis
+can complete a step every s cycles.
+
+Decision memory and traceback
+-----------------------------
+
+Step k of the stream is written to address k mod 256 of SRAM (k / 256) mod 2, so
+block n fills SRAM n mod 2. When block n holds D steps, the traceback starts at
+its step D - 1 in state 0, reads back D words of block n, and then reads all 256
+words of block n - 1 in the other SRAM, one word a cycle. The read data of the
+SRAM wrapper is registered, so a word selects the next state two cycles after its
+read is issued. Each of the 256 states of block n - 1 gives its decoded bit (bit 0
+of the state), newest first, into a 256-bit register stack. When the stack is
+full, the bits are popped oldest first, one every second cycle, onto ``bit_valid``
+(512 cycles a block, which the output port drains at its own rate of four bits in
+eight cycles). ``bit_frame_start`` comes from the address of the frame start in
+that block, which is kept per SRAM. A frame has at least 384 trellis steps, so a
+block holds at most one frame start.
+
+A decision write has the SRAM port first, and a traceback read of the same SRAM
+waits one cycle. A traceback request waits until the previous block has left the
+stack. SRAM b is marked as holding a complete block after its word 255 is written,
+and is released when the traceback issues the read of its word 0. The first step of
+a block is held back while its SRAM is still marked. That stall, with the queue
+behind it, is what keeps the traceback ahead of the writes.
+
+With a start latency of L = 2 cycles (request to first read), the traceback takes
+256 + D p / (p - 1) + L cycles, where p is the number of cycles between decision
+writes, and the next block reaches address 0 of the older SRAM after p (256 - D)
+cycles. At D = 96:
+
+.. list-table:: Traceback bound at D = 96
+   :header-rows: 1
+
+   * - ``ACS_UNITS``
+     - s
+     - Traceback, p = s
+     - Next block, p = s
+     - Traceback, p = 8
+     - Next block, p = 8
+   * - 8
+     - 8
+     - 368
+     - 1,280
+     - 368
+     - 1,280
+   * - 16
+     - 4
+     - 386
+     - 640
+     - 368
+     - 1,280
+   * - 32
+     - 2
+     - 450
+     - 320
+     - 368
+     - 1,280
+
+Steps arrive at least 8 cycles apart, so in operation p is 8 or more at every
+``ACS_UNITS`` and the bound holds with a wide margin. Only at 32 units, and only if
+steps were queued and written every s = 2 cycles, would the traceback fall behind,
+and then the stall holds back the first step of the next block until the release.
+The unit test provokes this with D = 198 at 32 units and steps 8 cycles apart
+(about 16 stall cycles a block, no step lost).
+
+Latency
+-------
+
+The bit of the step at address a of a block leaves after the stream has reached
+step D - 1 of the next block, which is (256 - a) + D - 1 steps later, plus the
+traceback and the emission of a bits before it. At the nominal rate of one step
+every 48 cycles the unit test measured 5,485 to 17,215 cycles from ``step_valid``
+to ``bit_valid``.
+
+Clock gating
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 30 10
+
+   * - Gate
+     - Opened
+     - Registers
+     - Flip-flops
+   * - ``u_acs_gate``
+     - every trellis cycle (``busy``)
+     - state metrics (64 x 8), decision word (64)
+     - 576
+   * - ``u_traceback.u_stack_gate``
+     - every push and pop of the stack
+     - bit stack (256)
+     - 256
+
+The gated registers have no enable of their own. ``test_mode`` opens both gates.
+All other registers (step queue, schedule, traceback control, block bookkeeping
+and output, about 200 flip-flops, and the wrappers' registered read data) run on
+``clk``.
+
+Reset
+-----
+
+Every register of the decoder has the asynchronous reset ``rst_n``. Reset clears
+the state metrics to 0, empties the queue and the stack, marks both SRAMs as free
+and abandons any traceback, so the bits of the blocks in flight are lost and
+decoding starts again with the next step. The SRAM contents are not cleared,
+because the traceback reads only words written since the reset.
+
+Assertions
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Where
+     - Checks
+   * - ``branch_metric``
+     - The input register holds a step in the cycle after every ``step_valid``
+       (latency rule). No step arrives at a full queue, so no step is dropped.
+   * - ``viterbi``
+     - No decision word is written to an SRAM whose block still waits for its
+       traceback. Only a waiting block is released.
+   * - ``traceback``
+     - No request arrives while a traceback is reading. The stack never takes
+       more than one block.
+
+Verification
+------------
+
+``tests/units/viterbi`` runs 3,600 steps from ``tests/cases/viterbi/generate.py``
+(two noisy streams combined by the combiner model, fades, a stretch of code 0 and
+frames of 256 and 400 data symbols) and compares every decoded bit and frame
+flag with the model. ``make`` there runs it at 8, 16 and 32 units and the stall
+case, in Verilator and in the simulator.

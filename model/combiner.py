@@ -1,0 +1,81 @@
+"""Combiner reference model: maximal-ratio weights, requantization, depuncturing."""
+
+import numpy as np
+
+WEIGHT_SUM = 16
+SOFT_LIMIT = 7
+SNR_CODE_SPAN = 14
+
+# Weight of stream A for code difference d = code_a - code_b (both nonzero),
+# indexed by d + 14. Each code step is 1 dB, so the weight ratio is 10^(d/10).
+WEIGHT_A = tuple(
+    int(np.floor(WEIGHT_SUM * r / (1.0 + r) + 0.5))
+    for r in (10.0 ** (d / 10.0) for d in range(-SNR_CODE_SPAN, SNR_CODE_SPAN + 1))
+)
+
+MODE_MAXIMAL_RATIO = 0
+MODE_A_ONLY = 1
+MODE_B_ONLY = 2
+
+
+def weights(code_a, code_b, mode):
+    """Return the integer weights (wa, wb) of the two streams."""
+    if mode == MODE_A_ONLY:
+        return (WEIGHT_SUM if code_a else 0), 0
+    if mode == MODE_B_ONLY:
+        return 0, (WEIGHT_SUM if code_b else 0)
+    if code_a == 0 and code_b == 0:
+        return 0, 0
+    if code_b == 0:
+        return WEIGHT_SUM, 0
+    if code_a == 0:
+        return 0, WEIGHT_SUM
+    weight_a = WEIGHT_A[code_a - code_b + SNR_CODE_SPAN]
+    return weight_a, WEIGHT_SUM - weight_a
+
+
+def requantize(value, gain):
+    """Scale a weighted sum to a soft value -7..+7, rounding half away from zero."""
+    shift = 6 - gain
+    magnitude = (abs(value) + (1 << (shift - 1))) >> shift
+    magnitude = min(magnitude, SOFT_LIMIT)
+    return -magnitude if value < 0 else magnitude
+
+
+def combine(a_i, a_q, b_i, b_q, code_a, code_b, config):
+    """Return the soft values (i, q) of one aligned symbol pair."""
+    mode = config & 3
+    gain = (config >> 2) & 3
+    weight_a, weight_b = weights(code_a, code_b, mode)
+    sum_i = weight_a * a_i + weight_b * b_i
+    sum_q = weight_a * a_q + weight_b * b_q
+    return requantize(sum_i, gain), requantize(sum_q, gain)
+
+
+class Combiner:
+    """Pair-by-pair model. Each pair gives a list of trellis steps
+    (soft0, soft1, erase0, erase1, frame_start)."""
+
+    def __init__(self, config=0):
+        self.config = config
+        self.odd = False
+
+    def pair(self, a_i, a_q, b_i, b_q, code_a, code_b, data_start):
+        soft_i, soft_q = combine(a_i, a_q, b_i, b_q, code_a, code_b, self.config)
+        if data_start:
+            self.odd = False
+        if not self.odd:
+            steps = [(soft_i, soft_q, 0, 0, int(bool(data_start)))]
+        else:
+            steps = [(0, soft_i, 1, 0, 0), (soft_q, 0, 0, 1, 0)]
+        self.odd = not self.odd
+        return steps
+
+
+def puncture(coded_x, coded_y):
+    """Rate 1/2 to rate 3/4: per three steps send X1 Y1 Y2 X3 as two symbols."""
+    symbols = []
+    for k in range(0, len(coded_x) - 2, 3):
+        symbols.append((coded_x[k], coded_y[k]))
+        symbols.append((coded_y[k + 1], coded_x[k + 2]))
+    return symbols

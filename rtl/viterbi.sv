@@ -1,0 +1,239 @@
+// Viterbi decoder, K = 7, rate 1/2
+module viterbi
+  import srx_pkg::*;
+#(
+  parameter int ACS_UNITS = 16,
+  parameter int TRACEBACK_DEPTH = 96
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              test_mode,
+  input  logic              step_valid,
+  input  logic signed [3:0] step_soft0,
+  input  logic signed [3:0] step_soft1,
+  input  logic              step_erase0,
+  input  logic              step_erase1,
+  input  logic              step_frame_start,
+  output logic              bit_valid,
+  output logic              bit_data,
+  output logic              bit_frame_start,
+  output logic [15:0]       status_decoder,
+  input  bist_request_t     bist,
+  output logic [63:0]       bist_read_data [2]
+);
+
+  localparam int CYCLES = 64 / ACS_UNITS;
+  localparam int PHASE_BITS = $clog2(CYCLES);
+  localparam int BLOCK_STEPS = 256;
+
+  logic                  head_valid;
+  logic [3:0]            head_metric [4];
+  logic                  head_frame_start;
+  logic                  take;
+  logic                  stall;
+
+  logic                  busy;
+  logic [PHASE_BITS-1:0] phase;
+  logic                  last_phase;
+  logic [3:0]            branch_metric [4];
+  logic                  step_frame;
+  logic [8:0]            step_index;
+  logic [8:0]            next_index;
+  logic                  acs_clk;
+  logic [63:0]           decision_word;
+
+  logic                  write_pending;
+  logic                  write_sram;
+  logic [7:0]            write_address;
+  logic                  write_frame;
+  logic                  occupied [2];
+  logic                  frame_valid [2];
+  logic [7:0]            frame_address [2];
+
+  logic                  traceback_start;
+  logic                  release_older;
+  logic                  read_enable;
+  logic                  read_sram;
+  logic [7:0]            read_address;
+  logic                  read_blocked;
+  logic [63:0]           read_data [2];
+  logic [15:0]           step_count;
+
+  // step input register and queue
+  branch_metric u_branch_metric (
+    .clk(clk),
+    .rst_n(rst_n),
+    .step_valid(step_valid),
+    .step_soft0(step_soft0),
+    .step_soft1(step_soft1),
+    .step_erase0(step_erase0),
+    .step_erase1(step_erase1),
+    .step_frame_start(step_frame_start),
+    .take(take),
+    .head_valid(head_valid),
+    .head_metric(head_metric),
+    .head_frame_start(head_frame_start)
+  );
+
+  // Hold back the first step of a block while that SRAM still holds a block
+  // that the traceback has not read.
+  assign stall = (next_index[7:0] == 8'd0) && occupied[next_index[8]];
+  assign last_phase = (phase == PHASE_BITS'(CYCLES - 1));
+  assign take = head_valid && (!busy || last_phase) && !stall;
+
+  // step schedule
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      phase <= '0;
+      step_frame <= 1'b0;
+      step_index <= '0;
+      next_index <= '0;
+      for (int index = 0; index < 4; index++) begin
+        branch_metric[index] <= '0;
+      end
+    end else begin
+      if (take) begin
+        busy <= 1'b1;
+        phase <= '0;
+        branch_metric <= head_metric;
+        step_frame <= head_frame_start;
+        step_index <= next_index;
+        next_index <= next_index + 1'b1;
+      end else if (busy) begin
+        busy <= !last_phase;
+        phase <= phase + 1'b1;
+      end
+    end
+  end
+
+  // add-compare-select array, clocked only in trellis cycles
+  clock_gate u_acs_gate (
+    .clk(clk),
+    .enable(busy),
+    .test_enable(test_mode),
+    .gated_clk(acs_clk)
+  );
+
+  acs_array #(
+    .ACS_UNITS(ACS_UNITS)
+  ) u_acs_array (
+    .gated_clk(acs_clk),
+    .rst_n(rst_n),
+    .phase(phase),
+    .last_phase(last_phase),
+    .branch_metric(branch_metric),
+    .decision_word(decision_word)
+  );
+
+  // write the decision word in the cycle after the last group
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+      write_sram <= 1'b0;
+      write_address <= '0;
+      write_frame <= 1'b0;
+    end else begin
+      write_pending <= busy && last_phase;
+      if (busy && last_phase) begin
+        write_sram <= step_index[8];
+        write_address <= step_index[7:0];
+        write_frame <= step_frame;
+      end
+    end
+  end
+
+  // block bookkeeping per SRAM
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int sram = 0; sram < 2; sram++) begin
+        occupied[sram] <= 1'b0;
+        frame_valid[sram] <= 1'b0;
+        frame_address[sram] <= '0;
+      end
+    end else begin
+      if (write_pending && (write_address == 8'(BLOCK_STEPS - 1))) begin
+        occupied[write_sram] <= 1'b1;
+      end
+      if (release_older) begin
+        occupied[read_sram] <= 1'b0;
+      end
+      if (write_pending && ((write_address == 8'd0) || write_frame)) begin
+        frame_valid[write_sram] <= write_frame;
+        frame_address[write_sram] <= write_address;
+      end
+    end
+  end
+
+  // trace back once the newest block holds TRACEBACK_DEPTH steps
+  assign traceback_start = write_pending && (write_address == 8'(TRACEBACK_DEPTH - 1)) && occupied[!write_sram];
+
+  // the decision write takes the port, the traceback read waits
+  assign read_blocked = write_pending && (write_sram == read_sram);
+
+  traceback #(
+    .DEPTH(TRACEBACK_DEPTH)
+  ) u_traceback (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .start(traceback_start),
+    .start_sram(write_sram),
+    .frame_valid(frame_valid),
+    .frame_address(frame_address),
+    .read_blocked(read_blocked),
+    .read_enable(read_enable),
+    .read_sram(read_sram),
+    .read_address(read_address),
+    .read_data(read_data),
+    .release_older(release_older),
+    .bit_valid(bit_valid),
+    .bit_data(bit_data),
+    .bit_frame_start(bit_frame_start)
+  );
+
+  // decision memories
+  for (genvar sram = 0; sram < 2; sram++) begin : memory
+    logic write_here;
+    logic read_here;
+
+    assign write_here = write_pending && (write_sram == 1'(sram));
+    assign read_here = read_enable && (read_sram == 1'(sram));
+
+    sram_256x64 u_sram (
+      .clk(clk),
+      .enable(write_here || read_here),
+      .write(write_here),
+      .address(write_here ? write_address : read_address),
+      .write_data(decision_word),
+      .read_data(read_data[sram]),
+      .bist(bist)
+    );
+
+    assign bist_read_data[sram] = read_data[sram];
+  end
+
+  // count trellis steps
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_count <= '0;
+    end else if (write_pending) begin
+      step_count <= step_count + 1'b1;
+    end
+  end
+
+  assign status_decoder = step_count;
+
+  // no block that waits for its traceback is overwritten
+  always_ff @(posedge clk) begin
+    if (rst_n && write_pending) begin
+      assert (!occupied[write_sram])
+        else $error("decision word overwritten before its traceback read");
+    end
+    if (rst_n && release_older) begin
+      assert (occupied[read_sram])
+        else $error("traceback released a block that was not waiting");
+    end
+  end
+
+endmodule

@@ -1,0 +1,53 @@
+# Viterbi decoder unit test
+
+ROOT := $(abspath ../../..)
+include $(ROOT)/tools/tools.mk
+
+BUILD ?= $(ROOT)/build/units/viterbi
+CASES := $(ROOT)/tests/cases/viterbi
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SOURCES := $(ROOT)/rtl/srx_pkg.sv \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(ROOT)/tests/models/sg13g2_slgcp_1.v \
+	$(addprefix $(ROOT)/rtl/,clock_gate.sv sram_256x64.sv acs_unit.sv acs_array.sv branch_metric.sv \
+		bit_reversal.sv traceback.sv viterbi.sv) \
+	$(ROOT)/tests/units/viterbi/viterbi_tb.sv
+
+# name: ACS units, traceback depth, extra testbench parameters
+RUNS := units8 units16 units32 units32_stall
+units8 := 8 96
+units16 := 16 96
+units32 := 32 96
+units32_stall := 32 198 -GMIN_SPACING=8 -GMAX_SPACING=8 -GEXPECT_STALL=1
+
+acs = $(word 1,$($(1)))
+depth = $(word 2,$($(1)))
+extra = $(wordlist 3,9,$($(1)))
+plusargs = +steps=$(CASES)/steps.hex +expected=$(CASES)/expected_depth$(call depth,$(1)).hex
+
+.PHONY: all verilator simulator vectors $(addprefix verilator_,$(RUNS)) $(addprefix simulator_,$(RUNS))
+all: verilator simulator
+verilator: $(addprefix verilator_,$(RUNS))
+simulator: $(addprefix simulator_,$(RUNS))
+
+vectors:
+	python3 $(CASES)/generate.py
+
+$(addprefix verilator_,$(RUNS)): verilator_%:
+	@mkdir -p $(BUILD)/verilator_$*
+	@echo "viterbi $*: building with Verilator"
+	@verilator --binary --timing --assert -j 3 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+		--top-module viterbi_tb -GACS_UNITS=$(call acs,$*) -GTRACEBACK_DEPTH=$(call depth,$*) $(call extra,$*) \
+		--Mdir $(BUILD)/verilator_$* -o viterbi_tb $(SOURCES) > $(BUILD)/verilator_$*/build.log 2>&1 \
+		|| { tail -20 $(BUILD)/verilator_$*/build.log; exit 1; }
+	@$(BUILD)/verilator_$*/viterbi_tb $(call plusargs,$*) | tee $(BUILD)/verilator_$*/run.log | grep -v "^-"
+	@tail -n 8 $(BUILD)/verilator_$*/run.log | grep -q "^PASS" && echo "viterbi $* verilator: PASS"
+
+$(addprefix simulator_,$(RUNS)): simulator_%:
+	@mkdir -p $(BUILD)/simulator_$*
+	@echo "viterbi $*: running in the simulator"
+	@$(SIM) sim --build-threads 3 --seed 1 -DFUNCTIONAL --top viterbi_tb \
+		-GACS_UNITS=$(call acs,$*) -GTRACEBACK_DEPTH=$(call depth,$*) $(call extra,$*) \
+		$(SOURCES) $(call plusargs,$*) | tee $(BUILD)/simulator_$*/run.log
+	@grep -q "^PASS" $(BUILD)/simulator_$*/run.log && echo "viterbi $* simulator: PASS"

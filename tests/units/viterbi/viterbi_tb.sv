@@ -1,0 +1,204 @@
+// Viterbi decoder unit testbench
+`timescale 1ns / 1ps
+
+module viterbi_tb;
+  import srx_pkg::*;
+
+  parameter int ACS_UNITS = 16;
+  parameter int TRACEBACK_DEPTH = 96;
+  parameter int MIN_SPACING = 8;
+  parameter int MAX_SPACING = 20;
+  parameter bit EXPECT_STALL = 1'b0;
+
+  localparam int MAX_STEPS = 16384;
+  localparam int DRAIN_CYCLES = 20000;
+
+  logic              clk = 1'b0;
+  logic              rst_n = 1'b0;
+  logic              step_valid = 1'b0;
+  logic signed [3:0] step_soft0 = '0;
+  logic signed [3:0] step_soft1 = '0;
+  logic              step_erase0 = 1'b0;
+  logic              step_erase1 = 1'b0;
+  logic              step_frame_start = 1'b0;
+  logic              bit_valid;
+  logic              bit_data;
+  logic              bit_frame_start;
+  logic [15:0]       status_decoder;
+  bist_request_t     bist;
+  logic [63:0]       bist_read_data [2];
+
+  logic [15:0] step_memory [MAX_STEPS + 1];
+  logic [15:0] expected_memory [MAX_STEPS + 1];
+  string       steps_path;
+  string       expected_path;
+  int          step_total;
+  int          expected_total;
+  int          received;
+  int          mismatches;
+  int          frame_starts;
+  int          stall_cycles;
+  int          steps_sent;
+  int          seed;
+  longint      cycle;
+  longint      step_cycle [MAX_STEPS + 1];
+  longint      latency_least;
+  longint      latency_most;
+
+  always #4.2344 clk = ~clk;
+
+  initial bist = '0;
+
+  viterbi #(
+    .ACS_UNITS(ACS_UNITS),
+    .TRACEBACK_DEPTH(TRACEBACK_DEPTH)
+  ) u_dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(1'b0),
+    .step_valid(step_valid),
+    .step_soft0(step_soft0),
+    .step_soft1(step_soft1),
+    .step_erase0(step_erase0),
+    .step_erase1(step_erase1),
+    .step_frame_start(step_frame_start),
+    .bit_valid(bit_valid),
+    .bit_data(bit_data),
+    .bit_frame_start(bit_frame_start),
+    .status_decoder(status_decoder),
+    .bist(bist),
+    .bist_read_data(bist_read_data)
+  );
+
+  // compare every decoded bit with the model
+  always @(posedge clk) begin
+    cycle++;
+    if (rst_n && step_valid) begin
+      step_cycle[steps_sent + 1] = cycle;
+      steps_sent++;
+    end
+    if (rst_n && bit_valid && received < expected_total) begin
+      latency_least = (cycle - step_cycle[received + 1] < latency_least) ? cycle - step_cycle[received + 1]
+                                                                       : latency_least;
+      latency_most = (cycle - step_cycle[received + 1] > latency_most) ? cycle - step_cycle[received + 1]
+                                                                     : latency_most;
+    end
+    if (rst_n && bit_valid) begin
+      if (received >= expected_total) begin
+        $display("viterbi_tb: unexpected bit %0d after the last expected one", received);
+        mismatches++;
+      end else if ({bit_frame_start, bit_data} !== expected_memory[received + 1][1:0]) begin
+        if (mismatches < 10) begin
+          $display("viterbi_tb: bit %0d is %0b frame %0b, model %0b frame %0b", received, bit_data,
+                   bit_frame_start, expected_memory[received + 1][0], expected_memory[received + 1][1]);
+        end
+        mismatches++;
+      end
+      if (bit_frame_start) begin
+        frame_starts++;
+      end
+      received++;
+      if (received % 256 == 0) begin
+        $display("viterbi_tb: %0d of %0d bits checked, %0d mismatches", received, expected_total, mismatches);
+      end
+    end
+    if (rst_n && u_dut.stall && u_dut.head_valid) begin
+      stall_cycles++;
+    end
+  end
+
+  task automatic bist_access(input logic write, input logic [8:0] address, input logic [63:0] data);
+    bist <= '{enable: 1'b1, memory_enable: 1'b1, write_enable: write, read_enable: !write, address: address,
+              data: data};
+    @(posedge clk);
+  endtask
+
+  // drive the steps with random spacing
+  initial begin
+    if (!$value$plusargs("steps=%s", steps_path)) begin
+      $fatal(1, "viterbi_tb: +steps=FILE missing");
+    end
+    if (!$value$plusargs("expected=%s", expected_path)) begin
+      $fatal(1, "viterbi_tb: +expected=FILE missing");
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    $readmemh(steps_path, step_memory);
+    $readmemh(expected_path, expected_memory);
+    step_total = int'(step_memory[0]);
+    expected_total = int'(expected_memory[0]);
+    received = 0;
+    mismatches = 0;
+    frame_starts = 0;
+    stall_cycles = 0;
+    steps_sent = 0;
+    cycle = 0;
+    latency_least = 64'd1 << 40;
+    latency_most = 0;
+    $display("viterbi_tb: ACS_UNITS %0d, depth %0d, %0d steps, %0d expected bits, spacing %0d to %0d",
+             ACS_UNITS, TRACEBACK_DEPTH, step_total, expected_total, MIN_SPACING, MAX_SPACING);
+
+    // check the self-test port while the decoder is in reset
+    repeat (2) @(posedge clk);
+    bist_access(1'b1, 9'h005, 64'h0123_4567_89AB_CDEF);
+    bist_access(1'b1, 9'h105, 64'hFFFF_0000_FFFF_0000);
+    bist_access(1'b0, 9'h005, 64'd0);
+    repeat (2) @(posedge clk);
+    for (int sram = 0; sram < 2; sram++) begin
+      if (bist_read_data[sram] !== 64'h0123_4567_89AB_CDEF) begin
+        $display("viterbi_tb: self-test read of SRAM %0d gives %h", sram, bist_read_data[sram]);
+        mismatches++;
+      end
+    end
+    $display("viterbi_tb: self-test port checked");
+    bist <= '0;
+    repeat (3) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (3) @(posedge clk);
+
+    for (int index = 1; index <= step_total; index++) begin
+      int spacing;
+      spacing = MIN_SPACING + int'($urandom(seed + index) % (MAX_SPACING - MIN_SPACING + 1));
+      if ((index / 700) % 2 == 1) begin
+        spacing = MIN_SPACING;
+      end
+      {step_frame_start, step_erase1, step_erase0, step_soft1, step_soft0} <= step_memory[index][10:0];
+      step_valid <= 1'b1;
+      @(posedge clk);
+      step_valid <= 1'b0;
+      {step_frame_start, step_erase1, step_erase0, step_soft1, step_soft0} <= 'x;
+      repeat (spacing - 1) @(posedge clk);
+      if (index % 512 == 0) begin
+        $display("viterbi_tb: %0d of %0d steps sent", index, step_total);
+      end
+    end
+
+    for (int cycle = 0; cycle < DRAIN_CYCLES; cycle++) begin
+      @(posedge clk);
+    end
+
+    if (received != expected_total) begin
+      $display("viterbi_tb: %0d bits received, model gives %0d", received, expected_total);
+      mismatches++;
+    end
+    if (status_decoder != 16'(step_total)) begin
+      $display("viterbi_tb: status_decoder %0d, %0d steps sent", status_decoder, step_total);
+      mismatches++;
+    end
+    if (EXPECT_STALL && stall_cycles == 0) begin
+      $display("viterbi_tb: the trellis never stalled");
+      mismatches++;
+    end
+    $display("viterbi_tb: %0d bits, %0d frame starts, %0d stall cycles", received, frame_starts, stall_cycles);
+    $display("viterbi_tb: step to bit latency %0d to %0d cycles", latency_least, latency_most);
+    if (mismatches == 0) begin
+      $display("PASS");
+      $finish;
+    end else begin
+      $display("FAIL: %0d mismatches", mismatches);
+      $fatal(1, "viterbi_tb failed");
+    end
+  end
+
+endmodule
