@@ -1,0 +1,524 @@
+Demodulator
+===========
+
+The demodulator ``demodulator`` turns the 6.56 MS/s complex samples of one
+satellite into 6-bit soft QPSK symbols at 1.64 Msym/s with a 4-bit SNR code. It is
+instantiated twice (``u_demod_a``, ``u_demod_b``) on ``core_clk``. Each sample
+passes a 33-tap root-raised-cosine matched filter, an AGC, a piecewise-parabolic
+interpolator steered by a Gardner timing loop at two interpolants a symbol, and a
+Costas loop that rotates the on-time interpolant. An SNR estimator and two lock
+detectors work on 256-symbol windows. The submodules are ``matched_filter``,
+``agc``, ``timing_recovery``, ``costas_loop`` and ``snr_estimator``. The reference
+model is ``model/demodulator.py``, and the RTL matches it bit for bit.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - ``core_clk`` and the core datapath reset
+   * - ``test_mode``
+     - in
+     - Opens every clock gate (test enable of the gate cell)
+   * - ``sample_valid``, ``sample``
+     - in
+     - Head of the sample FIFO
+   * - ``sample_pop``
+     - out
+     - Takes the sample in the same cycle
+   * - ``cfg_control``, ``cfg_carrier_gain``, ``cfg_timing_gain``, ``cfg_agc_target``
+     - in
+     - Registers ``CONTROL``, ``CARRIER_GAIN``, ``TIMING_GAIN``, ``AGC_TARGET`` (below)
+   * - ``symbol_valid``
+     - out
+     - One-cycle pulse a symbol
+   * - ``symbol``
+     - out
+     - I and Q in -31..+31, positive for bit 0, held until the next pulse
+   * - ``snr_code``
+     - out
+     - SNR code of the stream, 0 unless both locks are asserted
+   * - ``carrier_lock``, ``timing_lock``
+     - out
+     - Lock detectors, both with hysteresis
+   * - ``status_snr``, ``status_frequency``, ``status_agc_gain``
+     - out
+     - Registers ``SNR``, ``FREQUENCY``, ``AGC_GAIN`` (below)
+
+Sample the lock flags and ``snr_code`` with ``symbol_valid``. They change only
+between symbols, after the last symbol of a window.
+
+Registers
+---------
+
+The defaults acquire the plan's signal with no register write. Configuration
+registers are read at every use, so a write takes effect at the next sample or
+symbol, but you should change the loop gains only while the datapath is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 56
+
+   * - Register
+     - Bits
+     - Default
+     - Function
+   * - ``CONTROL``
+     - [3:0]
+     - 7
+     - AGC step: the gain moves by gain / 2^n a sample
+   * -
+     - [4]
+     - 0
+     - AGC hold: the gain keeps its value
+   * -
+     - [5]
+     - 0
+     - Wide only: the loops keep their acquisition gains after lock
+   * -
+     - [6]
+     - 0
+     - Hold disable: the loop integrators are never held after a loss of lock
+   * - ``CARRIER_GAIN``
+     - [3:0]
+     - 0
+     - Acquisition, phase step = error >> n
+   * -
+     - [7:4]
+     - 7
+     - Acquisition, frequency step = error << n
+   * -
+     - [11:8]
+     - 3
+     - Tracking, phase step = error >> n
+   * -
+     - [15:12]
+     - 2
+     - Tracking, frequency step = error << n
+   * - ``TIMING_GAIN``
+     - [3:0]
+     - 2
+     - Acquisition, proportional path = error >> n
+   * -
+     - [7:4]
+     - 5
+     - Acquisition, integral step = error >> n
+   * -
+     - [11:8]
+     - 3
+     - Tracking, proportional path = error >> n
+   * -
+     - [15:12]
+     - 6
+     - Tracking, integral step = error >> n
+   * - ``AGC_TARGET``
+     - [11:0]
+     - 760
+     - Target of the level max(\|I\|, \|Q\|) + min(\|I\|, \|Q\|) / 2 after the AGC
+   * - ``SNR``
+     - [3:0]
+     - 0
+     - Last SNR code computed, shown even without lock
+   * -
+     - [13:4]
+     - 1023
+     - Last window's ratio sum(\|\|I\| - \|Q\|\|) / sum(\|I\| + \|Q\|) in units of 1/1024
+   * - ``FREQUENCY``
+     - [15:0]
+     - 0
+     - Carrier frequency integrator, signed, 1.564 Hz an LSB (positive means a
+       carrier above the nominal IF)
+   * - ``AGC_GAIN``
+     - [15:0]
+     - 8192
+     - AGC gain, 4096 is unity
+
+So the register defaults are ``CONTROL`` = 0x0007, ``CARRIER_GAIN`` = 0x2370,
+``TIMING_GAIN`` = 0x6352 and ``AGC_TARGET`` = 0x02F8. The carrier loop uses its
+tracking gains while both locks are asserted, the timing loop while
+``timing_lock`` is asserted.
+
+Schedule
+--------
+
+The demodulator pops a sample whenever ``sample_valid`` is high and it is idle or
+in the last step of the previous schedule. The pop starts a schedule of 16 steps
+(0 to 15), and the next pop may fall on step 15, so a sample takes 16 cycles at
+most and the demodulator keeps up with samples 16 cycles apart (``adc_clk`` up to
+12.5% fast). An empty FIFO only stops it. The interpolator works on the previous
+sample's AGC output, so the timing and carrier stages run one sample behind the
+matched filter, and the first schedule after reset skips them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 23 16 27 27
+
+   * - Step
+     - Matched filter
+     - AGC
+     - Timing recovery
+     - Carrier loop and SNR
+   * - pop
+     - Load the delay line
+     -
+     -
+     -
+   * - 0
+     - Pre-add pairs 0, 1
+     -
+     - History shift, NCO, strobe flag and mu
+     - Divider start (after a window)
+   * - 1
+     - Pre-add, multiply
+     -
+     - Farrow coefficients, strobe toggle
+     - Divider (steps 1 to 10)
+   * - 2 to 4
+     - Pre-add, multiply, accumulate
+     -
+     - Products v2 mu, partial sum, product t mu
+     -
+   * - 5
+     - Same
+     -
+     - Interpolant
+     -
+   * - 6
+     - Same
+     -
+     - Store the middle, or take the on-time difference and magnitudes
+     - Sine and cosine lookup
+   * - 7
+     - Same
+     -
+     - Gardner products
+     - Products I cos, Q sin
+   * - 8
+     - Last pre-add (center tap)
+     -
+     - Timing error
+     - Rotated I, products Q cos, I sin
+   * - 9
+     - Last multiply
+     -
+     - Integral path
+     - Rotated Q
+   * - 10
+     - Last accumulate
+     -
+     - Control word of the NCO
+     - Symbol and ``symbol_valid``, phase error, window sums
+   * - 11
+     - Round and saturate to 14 bits
+     -
+     -
+     - Frequency integrator; after a window: ratio, code, carrier lock
+   * - 12
+     -
+     - Product of I and gain
+     -
+     - Phase accumulator, hold counter
+   * - 13
+     -
+     - I output, product of Q
+     - Timing lock (after a window)
+     -
+   * - 14
+     -
+     - Q output
+     -
+     - Symbol counter
+   * - 15
+     -
+     - Gain update
+     -
+     -
+
+The timing columns apply only to schedules with a strobe (about every second
+sample), the Gardner and loop steps only to on-time strobes, and the carrier loop
+only to on-time strobes. The division runs in the schedule after the last symbol of
+a window. A new on-time strobe is always at least three samples after the previous
+one, so the lock flags and the code are settled before the next symbol.
+
+``symbol_valid`` is high in step 11 of the schedule of the sample that follows the
+newest sample the interpolant uses. From the pop of that following sample to
+``symbol_valid`` is 12 cycles.
+
+Clock gates and registers
+-------------------------
+
+Each stage has its own ``clock_gate``, with ``test_mode`` as test enable. A gate
+opens only in the steps that its registers use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 38 12
+
+   * - Gate
+     - Open in
+     - Registers
+     - Bits
+   * - ``u_matched_filter.u_line_gate``
+     - The pop cycle
+     - Delay line, 33 x 12 bits I and Q
+     - 792
+   * - ``u_matched_filter.u_datapath_gate``
+     - Steps 0 to 11
+     - Pre-adds (4 x 13), products (4 x 23), accumulators (2 x 24), output (2 x 14)
+     - 220
+   * - ``u_agc.u_gate``
+     - Steps 12 to 15
+     - Product (27), output I and Q (2 x 12), gain (16)
+     - 67
+   * - ``u_timing_recovery.u_sample_gate``
+     - Step 0
+     - History (4 x 2 x 12), NCO (20), mu (8), strobe flag
+     - 125
+   * - ``u_timing_recovery.u_strobe_gate``
+     - Steps 1 to 13 of a strobe
+     - Farrow coefficients (2 x 15, 2 x 14), partial sums (2 x 16), products
+       (2 x 25), interpolant (2 x 12), toggle, difference (2 x 13), middle and
+       previous (4 x 12), error (22), integral (18), control word (20), lock sums
+       (2 x 20), ``timing_lock``
+     - 340
+   * - ``u_costas_loop.u_gate``
+     - Steps 6 to 12 of an on-time strobe
+     - Cosine and sine (2 x 10), products (2 x 22), rotated I and Q (2 x 12),
+       ``symbol`` and ``symbol_valid`` (13), phase error (14), frequency (24),
+       phase (16)
+     - 155
+   * - ``u_snr_estimator.u_gate``
+     - Steps 10 to 12 of an on-time strobe, steps 0 to 11 of a division
+     - Window sums and their copies (4 x 20), remainder (21), quotient (10),
+       flags (2), ratio (10), code (4), ``carrier_lock``, hold flag, hold counter (22)
+     - 151
+   * - none
+     - Every cycle
+     - Reset release flag, schedule (busy, step), first-sample flag, symbol counter (8)
+     - 15
+
+That is 1,850 of 1,865 register bits behind a gate (99.2%). Synthesis removes 22
+constant bits and keeps 1,843 flip-flops.
+
+Word widths
+-----------
+
+The widths come from the model (``python3 model/demodulator.py --report``).
+
+* Matched filter: 33 taps of 10 bits, symmetric, so 17 products a component, done
+  as two pairs a step in 9 steps with four 13 x 10 multipliers. The taps are a
+  least-squares fit of the root-raised-cosine response divided by the front end's
+  CIC response. Through the CIC the ISI-limited MER is 41.2 dB, against 32.0 dB
+  without the division. The accumulator needs 24 bits for any 12-bit input. The
+  output is the accumulator plus 256, shifted right by 9 and saturated to
+  +-8191, which no input from the front end reaches.
+* AGC: the gain has 16 bits so that the multiplicative step gain / 128 stays
+  accurate down to the minimum gain of 2048. Its top 12 bits multiply the
+  matched filter output, with 1024 as unity, so the gain spans 0.125 to 4, which
+  covers -3 to -20 dBFS with margin. The output is saturated to +-2047. The
+  default target puts the on-time symbol at about 512, a quarter of full scale.
+* Interpolator: 12-bit input, mu of 8 bits (1/1024 symbol). The Farrow terms
+  are kept doubled, so no bit is lost to the factor 1/2.
+* Timing loop: the NCO has 20 bits, so its control word resolves 1 ppm of the
+  symbol rate. The control word is 0.5 + v with v limited to +-2^14 / 2^20 (3%)
+  and the integral path limited to +-1024 / 2^20 (2,000 ppm).
+* Carrier loop: the phase has 16 bits, and the table uses its top 8 bits, rounded,
+  with a 65-entry quarter-wave table of 511 cos. The frequency integrator has 24
+  bits with 12 fractional bits of the phase, limited to +-32.5 kHz. The soft
+  symbol is the rotated value plus 16, shifted right by 5 and saturated to +-31.
+* SNR estimator: 20-bit window sums, a 10-bit ratio from a restoring divider
+  (one bit a step).
+
+Loops and detectors
+-------------------
+
+The AGC compares the level estimate of each output sample with ``AGC_TARGET`` and
+moves the gain by gain / 2^7 up or down, so it settles in the log domain at the
+same speed at any input level (about 37 symbols for 10 dB).
+
+The Gardner detector multiplies the middle interpolant by the difference of two
+on-time interpolants. At the default gains the timing loop has a noise bandwidth
+of about 0.005 of the symbol rate in acquisition and 0.003 in tracking, with
+damping of 1.5 and 1.1. The Costas detector is sign(I) Q - sign(Q) I. The carrier
+loop has a noise bandwidth of about 0.03 of the symbol rate in acquisition, which
+pulls in 20 kHz (4.4 degrees a symbol), and 0.005 in tracking.
+
+Both lock detectors decide at the end of each 256-symbol window.
+
+* Carrier lock uses the ratio r = sum(\|\|I\| - \|Q\|\|) / sum(\|I\| + \|Q\|) of the
+  rotated symbols. Lock is declared below 320/1024 and lost above 360/1024.
+* Timing lock compares the sums of the magnitude estimates of middle and on-time
+  interpolants. Lock is declared while the middle sum is below 29/32 of the
+  on-time sum and lost above 15/16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Signal (model, 4 x 16 windows)
+     - Ratio r (1/1024)
+     - Middle / on-time (1/16)
+   * - Noise only
+     - 378 to 482
+     - 15.42 to 17.10
+   * - Locked, 6 dB
+     - 246 to 309
+     - 12.92 to 14.31
+   * - Locked, 8 dB
+     - 203 to 252
+     - 12.64 to 13.98
+
+When the timing lock is lost after both loops had locked, the two loop integrators
+hold their values for up to 2^22 symbols (2.56 s), so the frequency and the clock
+offset survive a blockage and the loops relock from them. ``CONTROL`` bit 6
+disables the hold.
+
+SNR code
+--------
+
+For QPSK with Gaussian noise, r falls with Es/N0 in a known way, and the model
+matches it within its noise. The code is 1 plus the number of thresholds that r
+does not exceed, so code k means an estimate of at least (k - 1) dB. The code is
+computed for every window, and ``snr_code`` shows it while both locks are asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 20 25
+
+   * - Code
+     - Es/N0 at least
+     - Threshold on r
+     - Model mean of r
+     - Window std of r
+   * - 2 to 6
+     - 1 to 5 dB
+     - 381, 366, 349, 328, 303
+     - (not locked)
+     -
+   * - 7
+     - 6 dB
+     - 279
+     - 281.8
+     - 13.1
+   * - 8
+     - 7 dB
+     - 252
+     - 256.2
+     - 12.1
+   * - 9
+     - 8 dB
+     - 227
+     - 230.8
+     - 11.1
+   * - 10
+     - 9 dB
+     - 204
+     - 207.1
+     - 10.0
+   * - 11
+     - 10 dB
+     - 182
+     - 185.4
+     - 8.8
+   * - 12
+     - 11 dB
+     - 163
+     - 165.9
+     - 8.3
+   * - 13
+     - 12 dB
+     - 145
+     - 148.2
+     - 7.2
+   * - 14
+     - 13 dB
+     - 130
+     - 132.4
+     - 6.4
+   * - 15
+     - 14 dB
+     - 116
+     - 118.6
+     - 5.8
+
+The window's standard deviation corresponds to about 0.4 dB, so the code of a
+steady signal moves by one between windows. Carrier lock is lost below about
+3 dB, so codes below 5 are rarely seen.
+
+Acquisition and blockage
+------------------------
+
+The model measures the first symbol after which both locks stay asserted, for
+signals through the front-end model with a random timing and carrier phase
+(three runs each, ``python3 model/demodulator.py --report``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Condition
+     - 8 dB
+     - 14 dB
+   * - 0 Hz, +-200 ppm, -20 and -3 dBFS
+     - 256 to 512
+     - 256
+   * - +-20 kHz, +-200 ppm, -20 and -3 dBFS
+     - 256 to 1,280 (median 512)
+     - 256 to 512
+
+The worst of the 72 runs locked after 1,280 symbols. After a blockage in which only
+noise arrives, the demodulator relocks 299 to 312 symbols after the signal
+returns for a 20,000-symbol blockage at +-20 kHz and +-200 ppm. After a 2 s
+(3,280,000-symbol) blockage it relocked after 189 to 494 symbols in the same
+four conditions (``--blockage-symbols 3280000``).
+The lock flags fall within two windows of the start of a blockage.
+
+Reset
+-----
+
+Every register has the asynchronous reset ``rst_n`` (the core datapath reset).
+Reset clears the delay line, the loops and the windows. The gain starts at 8192
+(0.5), the NCO control word at one half, and the ratio at 1023. Both locks and
+``snr_code`` are 0. The demodulator pops no sample while ``rst_n`` is low nor in
+the first cycle after it.
+After reset it acquires from scratch.
+
+Verification
+------------
+
+The testbench ``tests/units/demodulator/tb_demodulator.sv`` offers the samples of
+four cases from ``tests/cases/demodulator`` with random gaps of 0 to 4 cycles, so
+schedules run back to back as well as apart. It compares every symbol, the SNR
+code and both lock flags with the model, then the three status words, and checks
+that no sample waits more than 16 cycles after a pop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Case
+     - Content
+   * - 0
+     - Defaults, 8 dB, +20 kHz, -200 ppm, -12 dBFS, through the front end, 1,600 symbols
+   * - 1
+     - Wide loops only and AGC step 8, target 700, 14 dB at -3 dBFS, -20 kHz, +200 ppm
+   * - 2
+     - Lock at 10 dB, a blockage of 1,200 symbols with noise, relock (hold used)
+   * - 3
+     - Full-scale random samples, AGC held, extreme gains (saturation of every limiter)
+
+The generator ``tests/cases/demodulator/generate.py`` writes the cases.
+
+.. code-block:: none
+
+   verilator --binary --timing -j 3 --top-module tb_demodulator -f tests/units/demodulator/files.f
+   poppy sim -f tests/units/demodulator/files.f --top tb_demodulator
+
+Both runs print ``PASS: demodulator`` for 6,199 symbols.

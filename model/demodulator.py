@@ -1,0 +1,416 @@
+"""Demodulator reference model, bit-accurate to rtl/demodulator.sv.
+
+The model processes the samples of one stream in the order of the hardware
+schedule. Run it as a script for the figures in the unit documentation.
+"""
+
+import argparse
+
+import numpy as np
+
+# matched filter: first 17 taps of the symmetric 33-tap filter, center last
+MATCHED_TAPS = (4, 6, 3, -6, -12, -7, 12, 31, 29, -8, -63, -93, -50, 85, 276, 444, 511)
+MATCHED_LENGTH = 33
+MATCHED_SHIFT = 9
+MATCHED_LIMIT = 8191
+
+# AGC
+AGC_SHIFT = 10
+GAIN_MIN = 2048
+GAIN_MAX = 65535
+GAIN_RESET = 8192
+SAMPLE_LIMIT = 2047
+
+# timing recovery
+NCO_BITS = 20
+NCO_HALF = 1 << (NCO_BITS - 1)
+TIMING_LIMIT = 1 << 14
+INTEGRAL_LIMIT = 1 << 16
+TED_SHIFT = 4
+
+# carrier loop
+PHASE_BITS = 16
+FREQUENCY_LIMIT = 1300 << 12
+TABLE_AMPLITUDE = 511
+
+# lock detectors and SNR estimate
+WINDOW = 256
+HOLD_SYMBOLS = 1 << 22
+CARRIER_LOCK_RATIO = 320
+CARRIER_UNLOCK_RATIO = 360
+# timing lock below 29/32 and loss above 15/16 of the on-time magnitude
+# ratio thresholds for codes 2..15 (Es/N0 of 1..14 dB), from calibrate()
+SNR_THRESHOLDS = (381, 366, 349, 328, 303, 279, 252, 227, 204, 182, 163, 145, 130, 116)
+
+# register defaults
+CONTROL_DEFAULT = 0x0007
+CARRIER_GAIN_DEFAULT = 0x2370
+TIMING_GAIN_DEFAULT = 0x6352
+AGC_TARGET_DEFAULT = 760
+
+
+def saturate(value, limit):
+    return limit if value > limit else (-limit if value < -limit else value)
+
+
+def sign_of(value):
+    return 1 if value >= 0 else -1
+
+
+def magnitude(i, q):
+    """max + min / 2 approximation of |i + jq|."""
+    a = abs(i)
+    b = abs(q)
+    return (a + (b >> 1)) if a >= b else (b + (a >> 1))
+
+
+def phase_table():
+    angle = 2 * np.pi * np.arange(256) / 256
+    cosine = [int(v) for v in np.round(TABLE_AMPLITUDE * np.cos(angle))]
+    sine = [int(v) for v in np.round(TABLE_AMPLITUDE * np.sin(angle))]
+    return cosine, sine
+
+
+COSINE, SINE = phase_table()
+
+
+def matched_filter(i, q):
+    """Vectorized matched filter: integer convolution, rounding and saturation."""
+    taps = np.array(MATCHED_TAPS[:-1] + (MATCHED_TAPS[-1],) + MATCHED_TAPS[-2::-1], dtype=np.int64)
+    out = []
+    for component in (i, q):
+        full = np.convolve(np.asarray(component, dtype=np.int64), taps)[:len(component)]
+        rounded = (full + (1 << (MATCHED_SHIFT - 1))) >> MATCHED_SHIFT
+        out.append(np.clip(rounded, -MATCHED_LIMIT, MATCHED_LIMIT))
+    return out
+
+
+class Demodulator:
+    """One demodulator. Feed samples with run(); outputs are lists of symbol records."""
+
+    def __init__(self, control=CONTROL_DEFAULT, carrier_gain=CARRIER_GAIN_DEFAULT,
+                 timing_gain=TIMING_GAIN_DEFAULT, agc_target=AGC_TARGET_DEFAULT):
+        self.agc_step = control & 0xf
+        self.agc_hold = (control >> 4) & 1
+        self.wide_only = (control >> 5) & 1
+        self.no_hold = (control >> 6) & 1
+        self.carrier_gain = carrier_gain
+        self.timing_gain = timing_gain
+        self.agc_target = agc_target & 0xfff
+        # matched filter delay line
+        self.tail_i = np.zeros(MATCHED_LENGTH - 1, dtype=np.int64)
+        self.tail_q = np.zeros(MATCHED_LENGTH - 1, dtype=np.int64)
+        # AGC
+        self.gain = GAIN_RESET
+        # timing recovery
+        self.history = [(0, 0)] * 4
+        self.nco = 0
+        self.control_word = NCO_HALF
+        self.timing_integral = 0
+        self.strobe_toggle = 0
+        self.middle = (0, 0)
+        self.previous = (0, 0)
+        self.sum_on_time = 0
+        self.sum_middle = 0
+        # carrier loop
+        self.phase = 0
+        self.frequency = 0
+        self.memory = 0
+        self.hold_count = 0
+        self.sum_total = 0
+        self.sum_difference = 0
+        # shared symbol counter and lock state
+        self.symbol_count = 0
+        self.carrier_lock = 0
+        self.timing_lock = 0
+        self.ratio = 1023
+        self.code = 0
+        self.symbols = []
+
+    # AGC, once a sample
+    def agc(self, mf_i, mf_q):
+        multiplier = self.gain >> 4
+        y_i = saturate((mf_i * multiplier) >> AGC_SHIFT, SAMPLE_LIMIT)
+        y_q = saturate((mf_q * multiplier) >> AGC_SHIFT, SAMPLE_LIMIT)
+        if not self.agc_hold:
+            step = self.gain >> self.agc_step
+            if magnitude(y_i, y_q) > self.agc_target:
+                self.gain = max(GAIN_MIN, self.gain - step)
+            else:
+                self.gain = min(GAIN_MAX, self.gain + step)
+        return y_i, y_q
+
+    # piecewise-parabolic interpolator, alpha = 1/2
+    @staticmethod
+    def interpolate(history, mu, component):
+        x3, x2, x1, x0 = (h[component] for h in history)  # x(m+2), x(m+1), x(m), x(m-1)
+        v1 = -x0 - x1 + 3 * x2 - x3
+        v2 = x0 - x1 - x2 + x3
+        t = v1 + ((v2 * mu) >> 8)
+        return saturate(x1 + ((t * mu) >> 9), SAMPLE_LIMIT)
+
+    def timing_gains(self):
+        shift = 8 if (self.timing_lock and not self.wide_only) else 0
+        field = self.timing_gain >> shift
+        return field & 0xf, (field >> 4) & 0xf
+
+    def carrier_gains(self):
+        shift = 8 if (self.carrier_lock and self.timing_lock and not self.wide_only) else 0
+        field = self.carrier_gain >> shift
+        return field & 0xf, (field >> 4) & 0xf
+
+    # timing recovery, once a sample and twice a symbol
+    def timing(self, y):
+        self.history = [y] + self.history[:3]
+        old = self.nco
+        difference = old - self.control_word
+        self.nco = difference % (1 << NCO_BITS)
+        if difference >= 0:
+            return
+        mu = min(255, old >> (NCO_BITS - 9))
+        point = (self.interpolate(self.history, mu, 0), self.interpolate(self.history, mu, 1))
+        self.strobe_toggle ^= 1
+        if self.strobe_toggle:
+            self.middle = point
+            self.sum_middle += magnitude(*point)
+            return
+        error = (self.middle[0] * (point[0] - self.previous[0])
+                 + self.middle[1] * (point[1] - self.previous[1])) >> TED_SHIFT
+        self.previous = point
+        self.sum_on_time += magnitude(*point)
+        proportional, integral = self.timing_gains()
+        if not (self.memory and not self.timing_lock):
+            self.timing_integral = saturate(self.timing_integral + (error >> integral), INTEGRAL_LIMIT)
+        self.control_word = NCO_HALF + saturate((self.timing_integral >> 6) + (error >> proportional), TIMING_LIMIT)
+        self.carrier(point)
+
+    # carrier loop, once a symbol
+    def carrier(self, point):
+        index = ((self.phase + 128) >> 8) & 0xff
+        cosine = COSINE[index]
+        sine = SINE[index]
+        r_i = saturate((point[0] * cosine + point[1] * sine + 256) >> 9, SAMPLE_LIMIT)
+        r_q = saturate((point[1] * cosine - point[0] * sine + 256) >> 9, SAMPLE_LIMIT)
+        symbol = (saturate((r_i + 16) >> 5, 31), saturate((r_q + 16) >> 5, 31))
+        locked = self.carrier_lock and self.timing_lock
+        self.symbols.append((symbol[0], symbol[1], self.code if locked else 0,
+                             self.carrier_lock, self.timing_lock))
+        error = sign_of(r_i) * r_q - sign_of(r_q) * r_i
+        proportional, integral = self.carrier_gains()
+        if not (self.memory and not self.timing_lock):
+            self.frequency = saturate(self.frequency + (error << integral), FREQUENCY_LIMIT)
+        self.phase = (self.phase + (self.frequency >> 12) + (error >> proportional)) % (1 << PHASE_BITS)
+        self.sum_total += abs(r_i) + abs(r_q)
+        self.sum_difference += abs(abs(r_i) - abs(r_q))
+        self.symbol_count = (self.symbol_count + 1) % WINDOW
+        self.hold_update()
+        if self.symbol_count == 0:
+            self.window_end()
+
+    def hold_update(self):
+        if self.memory and not self.timing_lock:
+            self.hold_count = (self.hold_count + 1) % HOLD_SYMBOLS
+            if self.hold_count == 0:
+                self.memory = 0
+        else:
+            self.hold_count = 0
+
+    def window_end(self):
+        total = self.sum_total
+        self.ratio = min(1023, (self.sum_difference << 10) // total) if total else 1023
+        carrier = self.carrier_lock
+        if carrier and self.ratio > CARRIER_UNLOCK_RATIO:
+            carrier = 0
+        elif not carrier and self.ratio < CARRIER_LOCK_RATIO:
+            carrier = 1
+        timing = self.timing_lock
+        if timing and self.sum_middle * 16 > self.sum_on_time * 15:
+            timing = 0
+        elif not timing and self.sum_middle * 32 < self.sum_on_time * 29:
+            timing = 1
+        self.carrier_lock = carrier
+        self.timing_lock = timing
+        if carrier and timing and not self.no_hold:
+            self.memory = 1
+        self.code = 1 + sum(1 for threshold in SNR_THRESHOLDS if self.ratio <= threshold)
+        self.sum_total = 0
+        self.sum_difference = 0
+        self.sum_on_time = 0
+        self.sum_middle = 0
+
+    def run(self, i, q):
+        """Process a block of samples; blocks may follow one another."""
+        i = np.concatenate((self.tail_i, np.asarray(i, dtype=np.int64)))
+        q = np.concatenate((self.tail_q, np.asarray(q, dtype=np.int64)))
+        self.tail_i = i[-(MATCHED_LENGTH - 1):]
+        self.tail_q = q[-(MATCHED_LENGTH - 1):]
+        mf_i, mf_q = matched_filter(i, q)
+        mf_i = mf_i[MATCHED_LENGTH - 1:]
+        mf_q = mf_q[MATCHED_LENGTH - 1:]
+        for a, b in zip(mf_i.tolist(), mf_q.tolist()):
+            y = self.agc(a, b)
+            self.timing(y)
+        return self.symbols
+
+
+# figures for the unit documentation
+
+def design_taps(taps=MATCHED_LENGTH, compensate=True, stop_weight=10.0):
+    """Least-squares root-raised-cosine taps, optionally divided by the CIC droop."""
+    import adc_frontend
+    half = taps // 2
+    frequency = np.linspace(0, 0.5, 4001)
+    per_symbol = np.abs(frequency * 4)
+    low, high = 0.325, 0.675
+    desired = np.where(per_symbol <= low, 1.0, np.where(
+        per_symbol >= high, 0.0, np.sqrt(0.5 * (1 + np.cos(np.pi / 0.35 * (per_symbol - low))))))
+    if compensate:
+        desired = desired / np.maximum(adc_frontend.cic_response(frequency * 6.56e6), 1e-3)
+        desired *= per_symbol < high
+    weight = np.where(per_symbol > high + 0.05, stop_weight, 1.0)
+    basis = np.column_stack([np.ones_like(frequency)]
+                            + [2 * np.cos(2 * np.pi * frequency * k) for k in range(1, half + 1)])
+    solution = np.linalg.lstsq(basis * np.sqrt(weight)[:, None], desired * np.sqrt(weight), rcond=None)[0]
+    full = np.concatenate([solution[:0:-1], solution])
+    return np.round(full / full.max() * 511).astype(int)
+
+
+def pulse_mer(taps, through_cic=True):
+    """Signal to intersymbol interference at the best sampling instant, in dB."""
+    import channel
+    t = np.arange(-16 * 36, 16 * 36 + 1) / 36
+    pulse = channel.root_raised_cosine(t)
+    if through_cic:
+        pulse = np.convolve(pulse, np.convolve(np.convolve(np.ones(9), np.ones(9)), np.ones(9)) / 729)
+    upsampled = np.zeros(len(taps) * 9 - 8)
+    upsampled[::9] = taps
+    total = np.convolve(pulse, upsampled)
+    peak = np.argmax(np.abs(total))
+    spaced = total[peak % 36::36]
+    k = np.argmax(np.abs(spaced))
+    return 10 * np.log10(spaced[k] ** 2 / (np.sum(spaced ** 2) - spaced[k] ** 2))
+
+
+class Recorder(Demodulator):
+    """Demodulator that keeps the lock metrics of every window."""
+
+    def __init__(self, **settings):
+        super().__init__(**settings)
+        self.windows = []
+
+    def window_end(self):
+        timing = self.sum_middle * 16 / max(1, self.sum_on_time)
+        super().window_end()
+        self.windows.append((len(self.symbols), self.ratio, timing))
+
+
+def acquisition(es_n0_db, frequency_offset, timing_ppm, level_dbfs, seed, symbols=2500, blockage=None):
+    """Symbols until carrier and timing lock stay asserted, through the front-end model."""
+    import adc_frontend
+    import channel
+    rng = np.random.default_rng(seed)
+    data, _ = channel.qpsk_symbols(symbols, rng)
+    codes = channel.adc_channel(data, symbols * 36, rng, level_dbfs=level_dbfs, es_n0_db=es_n0_db,
+                                frequency_offset=frequency_offset, timing_ppm=timing_ppm,
+                                timing_offset=rng.uniform(0, 1), phase=rng.uniform(0, 2 * np.pi))
+    i, q = adc_frontend.frontend(codes)
+    model = Recorder()
+    model.run(i, q)
+    return settled(model.symbols), model
+
+
+def settled(records):
+    locked = np.array([bool(r[3] and r[4]) for r in records])
+    unlocked = np.flatnonzero(~locked)
+    first = unlocked[-1] + 1 if len(unlocked) else 0
+    return first if first < len(records) else None
+
+
+def blockage(block_symbols, seed, frequency_offset, timing_ppm, es_n0_db=8, amplitude=150):
+    """Symbols to relock after a blockage of block_symbols, noise continuing."""
+    import channel
+    rng = np.random.default_rng(seed)
+    model = Demodulator()
+    data, _ = channel.qpsk_symbols(3000, rng)
+    settings = dict(amplitude=amplitude, es_n0_db=es_n0_db, frequency_offset=frequency_offset,
+                    timing_ppm=timing_ppm)
+    model.run(*channel.baseband_samples(data, 12000, rng, timing_offset=0.3, **settings))
+    sigma = np.sqrt(4 * amplitude ** 2 / 10 ** (es_n0_db / 10))
+    left = block_symbols * 4
+    while left > 0:
+        count = min(400000, left)
+        noise = [np.clip(np.round(rng.normal(0, sigma, count)), -2048, 2047).astype(np.int64) for _ in range(2)]
+        model.run(*noise)
+        left -= count
+    start = len(model.symbols)
+    data, _ = channel.qpsk_symbols(3000, rng)
+    model.run(*channel.baseband_samples(data, 12000, rng, timing_offset=rng.uniform(0, 1),
+                                        phase=rng.uniform(0, 2 * np.pi), **settings))
+    return settled(model.symbols[start:])
+
+
+def report(block_symbols):
+    taps = design_taps()
+    half = tuple(int(v) for v in taps[:17])
+    print(f"matched filter taps {half}, {'equal to' if half == MATCHED_TAPS else 'DIFFERENT from'} the RTL")
+    print(f"  MER through the CIC: compensated {pulse_mer(taps):.1f} dB,"
+          f" plain {pulse_mer(design_taps(compensate=False)):.1f} dB")
+
+    print("lock metrics per 256-symbol window (ratio in 1/1024, timing in 1/16):")
+    import channel
+    for name, es_n0_db, blocked in (("noise only", 8, True), ("6 dB", 6, False), ("8 dB", 8, False)):
+        ratios, timings = [], []
+        for seed in range(4):
+            rng = np.random.default_rng(seed)
+            data, _ = channel.qpsk_symbols(5000, rng)
+            model = Recorder()
+            model.run(*channel.baseband_samples(data, 20000, rng, amplitude=300, es_n0_db=es_n0_db,
+                                                timing_offset=0.3, blockage=(0, 20000) if blocked else None))
+            ratios += [w[1] for w in model.windows[4:]]
+            timings += [w[2] for w in model.windows[4:]]
+        print(f"  {name:10s} ratio {min(ratios)}..{max(ratios)} mean {np.mean(ratios):.0f},"
+              f" timing {min(timings):.2f}..{max(timings):.2f}")
+
+    print("SNR ratio against Es/N0 (locked, full model), thresholds in the RTL:")
+    for es_n0_db in range(6, 16):
+        ratios = []
+        for seed in range(3):
+            rng = np.random.default_rng(100 + seed)
+            data, _ = channel.qpsk_symbols(4000, rng)
+            model = Recorder()
+            model.run(*channel.baseband_samples(data, 16000, rng, amplitude=300, es_n0_db=es_n0_db,
+                                                timing_offset=0.3))
+            ratios += [w[1] for w in model.windows[3:]]
+        threshold = SNR_THRESHOLDS[es_n0_db - 1] if 1 <= es_n0_db <= 14 else None
+        print(f"  {es_n0_db:2d} dB ratio mean {np.mean(ratios):6.1f} std {np.std(ratios):4.1f}"
+              f" threshold {threshold}")
+
+    print("acquisition in symbols (three seeds each), through the front end:")
+    worst = 0
+    for es_n0_db in (8, 14):
+        for frequency_offset in (-20e3, 0.0, 20e3):
+            for timing_ppm in (-200, 200):
+                for level_dbfs in (-20, -3):
+                    times = [acquisition(es_n0_db, frequency_offset, timing_ppm, level_dbfs, seed)[0]
+                             for seed in range(3)]
+                    worst = max(worst, max(t if t is not None else 10 ** 9 for t in times))
+                    print(f"  {es_n0_db:2d} dB {frequency_offset / 1e3:+5.0f} kHz {timing_ppm:+4d} ppm"
+                          f" {level_dbfs:+3d} dBFS: {times}")
+    print(f"  worst {worst} symbols")
+
+    print(f"reacquisition after a blockage of {block_symbols} symbols at 8 dB:")
+    for seed in range(2):
+        for frequency_offset in (-20e3, 20e3):
+            ppm = 200 if seed else -200
+            print(f"  {frequency_offset / 1e3:+5.0f} kHz {ppm:+4d} ppm:"
+                  f" {blockage(block_symbols, seed, frequency_offset, ppm)} symbols")
+
+
+if __name__ == "__main__":
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--report", action="store_true", help="print the design figures")
+    parser.add_argument("--blockage-symbols", type=int, default=20000,
+                        help="blockage length for the report (3280000 is 2 s)")
+    arguments = parser.parse_args()
+    if arguments.report:
+        report(arguments.blockage_symbols)

@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+"""Generate the demodulator unit test vectors from the reference model."""
+
+import copy
+import os
+import sys
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
+
+import adc_frontend  # noqa: E402
+import channel  # noqa: E402
+import demodulator  # noqa: E402
+
+
+def write_case(name, i, q, **settings):
+    """Run the model and write inputs, expected symbols and final status."""
+    model = demodulator.Demodulator(**settings)
+    model.run(i[:-1], q[:-1])
+    symbols = list(model.symbols)
+    frequency = (model.frequency >> 8) & 0xffff
+    snr_status = (model.ratio << 4) | model.code
+    last = copy.deepcopy(model)
+    last.run(i[-1:], q[-1:])
+    gain = last.gain
+    registers = [settings.get("control", demodulator.CONTROL_DEFAULT),
+                 settings.get("carrier_gain", demodulator.CARRIER_GAIN_DEFAULT),
+                 settings.get("timing_gain", demodulator.TIMING_GAIN_DEFAULT),
+                 settings.get("agc_target", demodulator.AGC_TARGET_DEFAULT)]
+    path = os.path.join(HERE, name + ".txt")
+    with open(path, "w") as out:
+        out.write(" ".join(f"{v:04x}" for v in registers))
+        out.write(f" {len(i)} {len(symbols)} {gain:04x} {frequency:04x} {snr_status:04x}\n")
+        for a, b in zip(i, q):
+            out.write(f"{int(a) & 0xfff:03x} {int(b) & 0xfff:03x}\n")
+        for s_i, s_q, code, carrier, timing in symbols:
+            out.write(f"{s_i & 0x3f:02x} {s_q & 0x3f:02x} {code:x} {carrier} {timing}\n")
+    locked = sum(1 for s in symbols if s[3] and s[4])
+    print(f"wrote {path}: {len(i)} samples, {len(symbols)} symbols, {locked} locked")
+
+
+def through_frontend(symbols, count, rng, **channel_settings):
+    codes = channel.adc_channel(symbols, count * 9, rng, **channel_settings)
+    return adc_frontend.frontend(codes)
+
+
+def main():
+    rng = np.random.default_rng(7)
+
+    # defaults, 8 dB, +20 kHz, -200 ppm, through the front end
+    symbols, _ = channel.qpsk_symbols(1700, rng)
+    i, q = through_frontend(symbols, 6400, rng, level_dbfs=-12, es_n0_db=8, frequency_offset=20e3,
+                            timing_ppm=-200, timing_offset=0.4, phase=1.0)
+    write_case("case_0", i, q)
+
+    # wide loops only, slower AGC, other target, loud 14 dB signal at -20 kHz, +200 ppm
+    symbols, _ = channel.qpsk_symbols(1300, rng)
+    i, q = through_frontend(symbols, 4800, rng, level_dbfs=-3, es_n0_db=14, frequency_offset=-20e3,
+                            timing_ppm=200, timing_offset=0.8, phase=2.0)
+    write_case("case_1", i, q, control=0x0028, agc_target=700)
+
+    # lock, blockage of 1,200 symbols, return of the signal
+    symbols, _ = channel.qpsk_symbols(3000, rng)
+    i, q = channel.baseband_samples(symbols, 12000, rng, amplitude=200, es_n0_db=10, frequency_offset=12e3,
+                                    timing_ppm=150, timing_offset=0.1, blockage=(3200, 8000))
+    write_case("case_2", i, q)
+
+    # full-scale random samples, AGC held, hold disabled
+    i = rng.integers(-2048, 2048, 1600)
+    q = rng.integers(-2048, 2048, 1600)
+    write_case("case_3", i, q, control=0x0051, carrier_gain=0xf0f0, timing_gain=0x0f0f, agc_target=4095)
+
+
+if __name__ == "__main__":
+    main()
