@@ -1,0 +1,195 @@
+Deskew buffer
+=============
+
+The deskew buffer stores the symbols of both satellite streams and reads them back in pairs that belong to the
+same transmitted symbol, so the combiner can add them. Each stream is written into its own circular buffer as
+it arrives. A delay tracker knows where each stream's frames start in its buffer, and one read position (a frame
+position common to both streams) addresses both buffers. Only data positions (32 to N-1) leave as pairs.
+
+Buffer organization
+-------------------
+
+Each stream has four ``sram_512x64`` macros, 2,048 words in all. Word address bits [10:9] select the macro and
+bits [8:0] the row. A word holds five symbols, so a stream's buffer holds 10,240 symbols.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - [11:0]
+     - Symbol in slot 0 (I in [11:6], Q in [5:0])
+   * - [23:12], [35:24], [47:36], [59:48]
+     - Symbols in slots 1 to 4
+   * - [63:60]
+     - Lowest SNR code of the five symbols
+
+The SNR code is stored with the symbols, so a pair carries the weights its own symbols were received with, not
+the stream's state at read time. This matters for the leading stream, whose symbols are read up to 10,168
+symbols after they arrived. Because a word keeps the lowest of its five codes, a symbol next to a weight change
+can take the lower weight (at most four symbols at each change). The SRAM contents are not reset.
+
+Write side
+----------
+
+``deskew_writer`` collects four symbols in staging registers. The fifth completes the word, which is written in
+the next cycle straight from the staging registers. A write always takes the SRAM port. The writer also keeps
+the address of the next symbol (word and slot) and the frame position that symbol will have.
+
+Delay tracking
+--------------
+
+For each stream the reader keeps a read pointer (word and slot) and a lag, the number of symbols written and not
+yet read. A stream is tracked from the moment its pointer is placed until it loses frame lock.
+
+Pointer placement
+  When a stream that is not tracked reports a UW end with frame lock, the delay tracker takes a snapshot and
+  places its pointer. With no stream tracked, the read position becomes the stream's next frame position and
+  the pointer its next write address. With the other stream tracked, the new lag is the other stream's lag plus
+  the frame-position difference of the two writers, reduced into [-N/2, N/2). The pointer is the write address
+  minus that lag, modulo 10,240, divided by five into word and slot in 14 cycles. Reads wait during the 18
+  cycles of a placement. A lag beyond 10,235 either way, or one that would push the other stream's lag beyond
+  10,235 while the reader waits, is refused with the stream's error flag, and the next UW tries again.
+
+Slip correction
+  Every UW end of a stream is recorded with its write address. When the read position steps from 31 to 32, a
+  tracked stream whose recorded UW end sits one symbol after its pointer skips a symbol, and one whose UW end
+  sits one symbol before its pointer repeats one. This follows the frame synchronizer's one-symbol slip window.
+  The symbols between the slip and the next UW cannot be realigned, since the slip is only known at the UW.
+
+Skew measurement
+  While both streams have frame lock, SKEW is the frame-position difference B minus A of the two writers,
+  reduced into [-N/2, N/2). It is the delay of A minus the delay of B in symbols, so it is negative when A
+  leads.
+
+Read pacing
+-----------
+
+The trailing tracked stream (the one with the smaller lag) paces the reader. A position is read when every
+tracked stream's symbol for it is in the SRAM (its lag exceeds the writer's slot count) and the pacing stream's
+lag exceeds the floor. The floor is 0 while both streams are tracked.
+
+When the pacing stream loses frame lock, the other stream paces and the floor is set to that stream's lag at
+the change. The read position does not move and the reader keeps one read for each new symbol of that stream, so
+its decoding continues without a gap or a burst. When the lost stream is placed again, its pointer is computed
+from its new UW, the read position and the other stream's pointer are left as they are, and the floor returns
+to 0. A stream that is not tracked is read with symbol 0 and SNR code 0. While no stream is tracked, nothing is
+read.
+
+UW positions 0 to 31 are stepped through at one a cycle under the same pacing rule, without SRAM reads.
+
+Read schedule and latency
+-------------------------
+
+Reads are issued at least 24 cycles apart and never in a cycle with a write on either stream. Both streams'
+macros are read in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - 0
+     - Read issued to the SRAM wrapper (enable, address)
+   * - 1
+     - Macro output, registered in the wrapper at the end of the cycle
+   * - 2
+     - Macro and slot selected, pair registers loaded at the end of the cycle
+   * - 3
+     - ``pair_valid`` asserted with both symbols and SNR codes
+
+The read-to-``pair_valid`` latency is exactly 3 cycles. Assertions in ``deskew_reader`` check this latency, the
+24-cycle spacing, and that no read meets a write. ``pair_data_start`` marks the pair at position 32, and
+``pair_is_data`` equals ``pair_valid``.
+
+Skew range
+----------
+
+The largest skew is 10,168 symbols either way. The leading stream's lag is then 10,168 plus the few symbols the
+trailing stream waits in its staging word, within the lag limit of 10,235 (10,240 minus one word). The skew is
+measured modulo the frame length, so it must also be less than N/2. The default frame (24,576) allows the full
+range, and frames of 20,368 symbols or more do too.
+
+Status registers
+----------------
+
+SKEW (``status_skew``) is the signed skew described above. DESKEW_STATUS (``status_deskew``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - TRACK_A
+     - Stream A has a read pointer
+   * - [1]
+     - TRACK_B
+     - Stream B has a read pointer
+   * - [2]
+     - PACE_B
+     - B paces the reader (0 for A)
+   * - [3]
+     - HOLD
+     - The pacing stream is kept at a nonzero lag after the other stream was lost
+   * - [4], [5]
+     - ERROR_A, ERROR_B
+     - Placement refused or lag overrun, sticky until datapath reset
+   * - [6], [7]
+     - SLIP_A, SLIP_B
+     - A slip was corrected, sticky until datapath reset
+   * - [15:8]
+     - LEVEL
+     - Largest lag of a tracked stream in units of 64 symbols
+
+BIST
+----
+
+``bist`` goes to all eight wrappers. ``bist_read_data[0..3]`` are the macros of stream A (word address bits
+[10:9] = 0 to 3) and ``bist_read_data[4..7]`` those of stream B.
+
+Reset
+-----
+
+Every flip-flop has the asynchronous reset. After reset no stream is tracked and both write pointers are at
+word 0.
+
+Size
+----
+
+Synthesis onto the SG13G2 typical library (Yosys, macros as black boxes) gives 572 flip-flops and about 4,400
+cells (69,700 um2): 105 flip-flops in each writer, 203 in the reader and 159 in the delay tracker.
+
+Verification
+------------
+
+``tests/cases/deskew/generate.py`` builds both streams as the frame synchronizer would deliver them (symbols
+named by their transmitted index, SNR codes, positions, UW ends, lock) and runs the cycle-accurate model
+``model/deskew.py``. The model's pairs must hold the same transmitted symbol in both halves wherever both have
+weight, outside the frame after a slip. The testbench ``tests/units/deskew/deskew_tb.sv`` drives the same inputs
+and checks every pair, its cycle and the final status registers. Run ``tests/units/deskew/run.sh verilator`` or
+``tests/units/deskew/run.sh poppy``. The SRAM wrapper runs on the kit's behavioral macro model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - What it shows
+   * - ``skew_a_leads``
+     - A leads by 10,168 symbols, 20,368-symbol frames, SKEW = -10,168
+   * - ``skew_b_leads``
+     - B leads by 10,168 symbols, SKEW = 10,168
+   * - ``slip``
+     - A loses a symbol, later B gains one; both corrected at the next UW
+   * - ``trailing_blockage``
+     - B (trailing, pacing) blocked for more than five frames and loses lock; A is decoded without a missing
+       symbol or a zero weight through the loss and the relock, with pairs 24 to 155 cycles apart as before
+   * - ``leading_blockage``
+     - A (leading) blocked for 250 symbols, later for nearly six frames; A's weight is zero from its first
+       blocked symbol to the confirming UW (plus the three data symbols sharing that UW's word), B is decoded
+       without a break

@@ -1,0 +1,299 @@
+"""Deskew buffer model, cycle by cycle."""
+
+WORDS = 2048                 # per stream, four SRAMs of 512
+SLOTS = 5                    # symbols a word
+BUFFER = WORDS * SLOTS       # 10,240 symbols
+LAG_LIMIT = BUFFER - SLOTS   # largest lag that is still unread data
+MAX_SKEW = 10168
+UW_LENGTH = 32
+READ_SPACING = 24
+READ_LATENCY = 3
+DIVIDE_STEPS = 14
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def signed_modulo(value, modulus):
+    """value reduced into [-modulus/2, modulus/2); value in (-modulus, modulus)."""
+    if value >= modulus // 2:
+        value -= modulus
+    elif value < -(modulus // 2):
+        value += modulus
+    return value
+
+
+def next_address(word, slot):
+    return (word, slot + 1) if slot < SLOTS - 1 else ((word + 1) % WORDS, 0)
+
+
+def previous_address(word, slot):
+    return (word, slot - 1) if slot > 0 else ((word - 1) % WORDS, SLOTS - 1)
+
+
+class Writer:
+    """Five-symbol staging word and write pointer of one stream."""
+
+    def __init__(self):
+        self.staged = [(0, 0)] * 4
+        self.snr_low = 15
+        self.word = 0
+        self.slot = 0
+        self.next_position = 0
+        self.write_request = False
+        self.write_word = 0
+        self.write_data = None
+
+    def clock(self, valid, symbol, snr_code, position, frame_length, memory):
+        # the SRAM takes last cycle's request at this edge
+        if self.write_request:
+            memory[self.write_word] = self.write_data
+        self.write_request = False
+        if not valid:
+            return
+        if self.slot == SLOTS - 1:
+            self.write_request = True
+            self.write_word = self.word
+            self.write_data = (self.staged + [symbol], min(self.snr_low, snr_code))
+            self.word = (self.word + 1) % WORDS
+            self.slot = 0
+            self.snr_low = 15
+        else:
+            self.staged = self.staged[:self.slot] + [symbol] + self.staged[self.slot + 1:]
+            self.slot += 1
+            self.snr_low = min(self.snr_low, snr_code)
+        self.next_position = 0 if position >= frame_length - 1 else position + 1
+
+
+class Stream:
+    """Reader's view of one stream."""
+
+    def __init__(self):
+        self.tracked = False
+        self.word = 0
+        self.slot = 0
+        self.lag = 0
+        self.uw_end_valid = False
+        self.uw_end = (0, 0)
+        self.request = False
+        self.error = False
+        self.slip = False
+
+
+class Deskew:
+    def __init__(self, frame_length=24576):
+        self.frame_length = frame_length
+        self.writers = [Writer(), Writer()]
+        self.memory = [[None] * WORDS, [None] * WORDS]
+        self.streams = [Stream(), Stream()]
+        self.read_position = 0
+        self.pacing = 0
+        self.floor = 0
+        self.spacing = 0
+        self.engine = "idle"
+        self.engine_stream = 0
+        self.snapshot = {}
+        self.pipeline = [None] * READ_LATENCY
+        self.status_skew = 0
+        self.cycle_count = 0
+
+    def ready(self):
+        """Every tracked stream has the symbol in SRAM and the pacing stream is past its floor."""
+        for n, s in enumerate(self.streams):
+            if s.tracked and s.lag <= self.writers[n].slot:
+                return False
+        return self.streams[self.pacing].lag > self.floor
+
+    def cycle(self, inputs):
+        """inputs: per stream dict(valid, symbol, snr, position, start, lock). Returns a pair or None."""
+        N = self.frame_length
+        streams, writers = self.streams, self.writers
+        output = self.pipeline[0]
+        valid = [bool(x["valid"]) for x in inputs]
+        lock = [bool(x["lock"]) for x in inputs]
+
+        # lock loss and overrun
+        overrun = [s.tracked and s.lag > LAG_LIMIT for s in streams]
+        drop = [s.tracked and (not lock[n] or overrun[n]) for n, s in enumerate(streams)]
+
+        # pacing from last cycle's tracking state
+        if streams[0].tracked and streams[1].tracked:
+            a, b = streams[0].lag, streams[1].lag
+            pacing_next = 1 if b < a else (0 if a < b else self.pacing)
+            floor_next = 0
+        elif streams[0].tracked or streams[1].tracked:
+            only = 0 if streams[0].tracked else 1
+            pacing_next = only
+            floor_next = streams[only].lag if self.pacing != only else self.floor
+        else:
+            pacing_next = self.pacing
+            floor_next = 0
+
+        # reader step
+        active = streams[self.pacing].tracked
+        blocked = (self.engine != "idle" or streams[0].request or streams[1].request or any(drop))
+        can_step = active and not blocked
+        uw_step = can_step and self.read_position < UW_LENGTH and self.ready()
+        data_read = (can_step and self.read_position >= UW_LENGTH and self.ready()
+                     and self.spacing >= READ_SPACING - 1
+                     and not writers[0].write_request and not writers[1].write_request)
+        advance = [0, 0]
+        clear_uw = [False, False]
+        issue = None
+        if uw_step or data_read:
+            for n, s in enumerate(streams):
+                if not s.tracked:
+                    continue
+                advance[n] = 1
+                if uw_step and self.read_position == UW_LENGTH - 1 and s.uw_end_valid:
+                    here = (s.word, s.slot)
+                    if s.uw_end == here:
+                        clear_uw[n] = True
+                    elif s.uw_end == next_address(*here):
+                        advance[n] = 2
+                        clear_uw[n] = True
+                        s.slip = True
+                    elif s.uw_end == previous_address(*here):
+                        advance[n] = 0
+                        clear_uw[n] = True
+                        s.slip = True
+            if data_read:
+                issue = dict(start=self.read_position == UW_LENGTH, use=[s.tracked for s in streams],
+                             data=[self.memory[n][s.word] if s.tracked else None for n, s in enumerate(streams)],
+                             slot=[s.slot for s in streams])
+
+        # pointer engine: snapshot, skew, lag, target address, divide by five
+        finish = None
+        take = None
+        if self.engine == "idle":
+            take = 0 if streams[0].request else (1 if streams[1].request else None)
+            if take is not None:
+                other = 1 - take
+                self.snapshot = dict(word=writers[take].word, slot=writers[take].slot,
+                                     position=writers[take].next_position,
+                                     other_position=writers[other].next_position,
+                                     other_lag=streams[other].lag,
+                                     other=streams[other].tracked and not drop[other])
+                self.engine_stream = take
+                self.engine = "skew"
+        elif self.engine == "skew":
+            snap = self.snapshot
+            snap["skew"] = signed_modulo(snap["position"] - snap["other_position"], N)
+            snap["linear"] = snap["word"] * SLOTS + snap["slot"]
+            self.engine = "lag"
+        elif self.engine == "lag":
+            snap = self.snapshot
+            snap["lambda"] = to_signed(snap["other_lag"] + snap["skew"], 16) if snap["other"] else 0
+            self.engine = "target"
+        elif self.engine == "target":
+            snap = self.snapshot
+            lam = snap["lambda"]
+            ok = -LAG_LIMIT <= lam <= LAG_LIMIT and (not snap["other"] or snap["other_lag"] - lam <= LAG_LIMIT)
+            target = snap["linear"] - lam
+            if target < 0:
+                target += BUFFER
+            elif target >= BUFFER:
+                target -= BUFFER
+            snap["target"] = target
+            if ok:
+                self.engine = "divide"
+                self.divide_count = 0
+            else:
+                streams[self.engine_stream].error = True
+                self.engine = "idle"
+        elif self.engine == "divide":
+            self.divide_count += 1
+            if self.divide_count == DIVIDE_STEPS:
+                self.engine = "finish"
+        elif self.engine == "finish":
+            finish = self.engine_stream
+            self.engine = "idle"
+
+        # register updates
+        for n, s in enumerate(streams):
+            x = inputs[n]
+            if s.tracked:
+                s.lag = to_signed(s.lag + valid[n] - advance[n], 16)
+                word, slot = s.word, s.slot
+                for _ in range(advance[n]):
+                    word, slot = next_address(word, slot)
+                s.word, s.slot = word, slot
+            else:
+                s.lag = to_signed(s.lag + valid[n], 16)
+            if clear_uw[n]:
+                s.uw_end_valid = False
+            if valid[n] and x["start"]:
+                s.uw_end_valid = True
+                s.uw_end = (writers[n].word, writers[n].slot)
+            if drop[n]:
+                s.tracked = False
+            if overrun[n]:
+                s.error = True
+
+        if take is not None:
+            streams[take].lag = int(valid[take])
+            streams[take].request = False
+
+        if finish is not None and lock[finish]:
+            s = streams[finish]
+            snap = self.snapshot
+            s.tracked = True
+            s.word, s.slot = divmod(snap["target"], SLOTS)
+            s.lag = to_signed(s.lag + snap["lambda"], 16)
+            if not snap["other"]:
+                self.read_position = snap["position"]
+                pacing_next = finish
+                floor_next = 0
+
+        for n, s in enumerate(streams):
+            x = inputs[n]
+            if valid[n] and x["start"] and x["lock"] and not s.tracked and not (finish == n):
+                s.request = True
+            if not lock[n]:
+                s.request = False
+
+        if uw_step or data_read:
+            self.read_position = 0 if self.read_position >= N - 1 else self.read_position + 1
+        if data_read:
+            self.spacing = 0
+        elif self.spacing < READ_SPACING - 1:
+            self.spacing += 1
+
+        self.pacing = pacing_next
+        self.floor = floor_next
+
+        if lock[0] and lock[1]:
+            self.status_skew = signed_modulo(writers[1].next_position - writers[0].next_position, N)
+
+        # write side after the reader looked at this cycle's state
+        for n in range(2):
+            x = inputs[n]
+            writers[n].clock(valid[n], x.get("symbol", (0, 0)), x.get("snr", 0), x.get("position", 0), N,
+                             self.memory[n])
+
+        # output pipeline
+        pair = None
+        if issue is not None:
+            pair = dict(start=issue["start"], symbols=[], snr=[])
+            for n in range(2):
+                word = issue["data"][n]
+                if issue["use"][n] and word is not None:
+                    pair["symbols"].append(word[0][issue["slot"][n]])
+                    pair["snr"].append(word[1])
+                else:
+                    pair["symbols"].append((0, 0))
+                    pair["snr"].append(0)
+        self.pipeline = self.pipeline[1:] + [pair]
+        self.cycle_count += 1
+        return output
+
+    def status_deskew(self):
+        a, b = self.streams
+        level = 0
+        lags = [s.lag for s in self.streams if s.tracked]
+        if lags:
+            level = min(255, max(0, max(lags)) >> 6)
+        return (int(a.tracked) | int(b.tracked) << 1 | self.pacing << 2 | int(self.floor != 0) << 3
+                | int(a.error) << 4 | int(b.error) << 5 | int(a.slip) << 6 | int(b.slip) << 7 | level << 8)

@@ -1,0 +1,159 @@
+// Deskew read pointer tracker
+module delay_tracker (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic [14:0]        cfg_frame_length,
+  // snapshot of the stream to place and of the other stream
+  input  logic               start,
+  input  logic               start_stream,
+  input  logic [10:0]        word,
+  input  logic [2:0]         slot,
+  input  logic [14:0]        position,
+  input  logic [14:0]        other_position,
+  input  logic signed [15:0] other_lag,
+  input  logic               other_tracked,
+  output logic               busy,
+  output logic               done,
+  output logic               error,
+  output logic               stream,
+  output logic [10:0]        result_word,
+  output logic [2:0]         result_slot,
+  output logic signed [15:0] result_lag,
+  output logic [14:0]        result_position,
+  output logic               result_other,
+  // measured skew, A minus B
+  input  logic               lock_a,
+  input  logic               lock_b,
+  input  logic [14:0]        position_a,
+  input  logic [14:0]        position_b,
+  output logic [15:0]        status_skew
+);
+
+  localparam logic signed [16:0] BUFFER = 17'sd10240;
+  localparam logic signed [15:0] LAG_LIMIT = 16'sd10235;
+  localparam int DIVIDE_STEPS = 14;
+
+  typedef enum logic [2:0] {IDLE, SKEW, LAG, TARGET, DIVIDE, FINISH} tracker_state_t;
+
+  function automatic logic signed [15:0] signed_modulo(input logic [14:0] minuend, input logic [14:0] subtrahend,
+                                                       input logic [14:0] modulus);
+    logic signed [15:0] difference, half;
+    difference = $signed({1'b0, minuend}) - $signed({1'b0, subtrahend});
+    half = $signed({2'b0, modulus[14:1]});
+    if (difference >= half)
+      difference = difference - $signed({1'b0, modulus});
+    else if (difference < -half)
+      difference = difference + $signed({1'b0, modulus});
+    return difference;
+  endfunction
+
+  tracker_state_t     state;
+  logic [10:0]        snap_word;
+  logic [2:0]         snap_slot;
+  logic [14:0]        snap_other_position;
+  logic signed [15:0] snap_other_lag;
+  logic signed [15:0] skew;
+  logic [13:0]        linear;
+  logic [13:0]        dividend;
+  logic [10:0]        quotient;
+  logic [2:0]         remainder;
+  logic [3:0]         divide_count;
+
+  // bounds on the new lag and on the wait it imposes on the other stream
+  logic signed [16:0] target, other_after;
+  logic               in_range;
+
+  assign target      = $signed({3'b0, linear}) - 17'(result_lag);
+  assign other_after = 17'(snap_other_lag) - 17'(result_lag);
+  assign in_range    = (result_lag >= -LAG_LIMIT) && (result_lag <= LAG_LIMIT) &&
+                       (!result_other || other_after <= 17'(LAG_LIMIT));
+
+  // one bit of the divide by five
+  logic [3:0] partial;
+
+  assign partial = {remainder, dividend[13]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state               <= IDLE;
+      stream              <= 1'b0;
+      snap_word           <= '0;
+      snap_slot           <= '0;
+      snap_other_position <= '0;
+      snap_other_lag      <= '0;
+      skew                <= '0;
+      linear              <= '0;
+      dividend            <= '0;
+      quotient            <= '0;
+      remainder           <= '0;
+      divide_count        <= '0;
+      result_lag          <= '0;
+      result_position     <= '0;
+      result_other        <= 1'b0;
+    end else begin
+      unique case (state)
+        IDLE: begin
+          if (start) begin
+            state               <= SKEW;
+            stream              <= start_stream;
+            snap_word           <= word;
+            snap_slot           <= slot;
+            result_position     <= position;
+            snap_other_position <= other_position;
+            snap_other_lag      <= other_lag;
+            result_other        <= other_tracked;
+          end
+        end
+        SKEW: begin
+          skew   <= signed_modulo(result_position, snap_other_position, cfg_frame_length);
+          linear <= {snap_word, 2'b00} + {3'b0, snap_word} + {11'b0, snap_slot};
+          state  <= LAG;
+        end
+        LAG: begin
+          result_lag <= result_other ? snap_other_lag + skew : 16'sd0;
+          state      <= TARGET;
+        end
+        TARGET: begin
+          if (target < 0)
+            dividend <= 14'(target + BUFFER);
+          else if (target >= BUFFER)
+            dividend <= 14'(target - BUFFER);
+          else
+            dividend <= 14'(target);
+          remainder    <= '0;
+          quotient     <= '0;
+          divide_count <= '0;
+          state        <= in_range ? DIVIDE : IDLE;
+        end
+        DIVIDE: begin
+          dividend <= {dividend[12:0], 1'b0};
+          if (partial >= 4'd5) begin
+            remainder <= 3'(partial - 4'd5);
+            quotient  <= {quotient[9:0], 1'b1};
+          end else begin
+            remainder <= partial[2:0];
+            quotient  <= {quotient[9:0], 1'b0};
+          end
+          divide_count <= divide_count + 4'd1;
+          if (divide_count == 4'(DIVIDE_STEPS - 1))
+            state <= FINISH;
+        end
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  assign busy        = (state != IDLE);
+  assign done        = (state == FINISH);
+  assign error       = (state == TARGET) && !in_range;
+  assign result_word = quotient;
+  assign result_slot = remainder;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      status_skew <= '0;
+    else if (lock_a && lock_b)
+      status_skew <= signed_modulo(position_b, position_a, cfg_frame_length);
+  end
+
+endmodule

@@ -1,0 +1,356 @@
+// Deskew buffer read side
+module deskew_reader
+  import srx_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [14:0] cfg_frame_length,
+  // stream A at index 0, B at index 1
+  input  logic [1:0]  valid,
+  input  logic [1:0]  frame_start_seen,
+  input  logic [1:0]  frame_lock,
+  input  logic [10:0] write_word [2],
+  input  logic [2:0]  write_slot [2],
+  input  logic [14:0] next_position [2],
+  input  logic [1:0]  write_request,
+  // SRAM read port, four banks a stream
+  output logic [1:0]  read_enable,
+  output logic [10:0] read_word [2],
+  input  logic [63:0] read_data [2][4],
+  // aligned pairs
+  output logic        pair_valid,
+  output symbol_t     pair_symbol [2],
+  output logic [3:0]  pair_snr_code [2],
+  output logic        pair_data_start,
+  output logic [15:0] status_skew,
+  output logic [15:0] status_deskew
+);
+
+  localparam logic signed [15:0] LAG_LIMIT = 16'sd10235;
+  localparam logic [4:0] READ_SPACING = 5'd24;
+  localparam logic [14:0] UW_END = 15'(UW_LENGTH - 1);
+
+  // per-stream tracking state
+  logic [1:0]         tracked, request, uw_end_valid, error_seen, slip_seen;
+  logic [1:0]         overrun, drop;
+  logic [2:0]         read_slot [2];
+  logic signed [15:0] lag [2];
+  logic [10:0]        uw_end_word [2];
+  logic [2:0]         uw_end_slot [2];
+
+  // common read state
+  logic [14:0]        read_position;
+  logic               pacing;
+  logic signed [15:0] floor;
+  logic [4:0]         spacing;
+
+  // pointer tracker
+  logic               tracker_busy, tracker_done, tracker_error, tracker_stream, tracker_other;
+  logic               take, take_stream;
+  logic [10:0]        tracker_word;
+  logic [2:0]         tracker_slot;
+  logic signed [15:0] tracker_lag;
+  logic [14:0]        tracker_position;
+
+  assign take        = !tracker_busy && (request != 2'b00);
+  assign take_stream = !request[0];
+
+  delay_tracker u_tracker (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .cfg_frame_length (cfg_frame_length),
+    .start            (take),
+    .start_stream     (take_stream),
+    .word             (write_word[take_stream]),
+    .slot             (write_slot[take_stream]),
+    .position         (next_position[take_stream]),
+    .other_position   (next_position[!take_stream]),
+    .other_lag        (lag[!take_stream]),
+    .other_tracked    (tracked[!take_stream] && !drop[!take_stream]),
+    .busy             (tracker_busy),
+    .done             (tracker_done),
+    .error            (tracker_error),
+    .stream           (tracker_stream),
+    .result_word      (tracker_word),
+    .result_slot      (tracker_slot),
+    .result_lag       (tracker_lag),
+    .result_position  (tracker_position),
+    .result_other     (tracker_other),
+    .lock_a           (frame_lock[0]),
+    .lock_b           (frame_lock[1]),
+    .position_a       (next_position[0]),
+    .position_b       (next_position[1]),
+    .status_skew      (status_skew)
+  );
+
+  // lock loss and overrun
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      overrun[n] = tracked[n] && (lag[n] > LAG_LIMIT);
+      drop[n]    = tracked[n] && (!frame_lock[n] || overrun[n]);
+    end
+  end
+
+  // pacing: the trailing tracked stream, or the one left, at the lag it had
+  logic               pacing_next;
+  logic signed [15:0] floor_next;
+
+  always_comb begin
+    pacing_next = pacing;
+    floor_next  = '0;
+    if (tracked == 2'b11) begin
+      if (lag[1] < lag[0])
+        pacing_next = 1'b1;
+      else if (lag[0] < lag[1])
+        pacing_next = 1'b0;
+    end else if (tracked != 2'b00) begin
+      pacing_next = tracked[1];
+      floor_next  = (pacing != tracked[1]) ? lag[tracked[1]] : floor;
+    end
+  end
+
+  // step and read decision
+  logic ready, can_step, uw_step, data_read, step;
+
+  always_comb begin
+    ready = lag[pacing] > floor;
+    for (int n = 0; n < 2; n++)
+      if (tracked[n] && lag[n] <= $signed({13'd0, write_slot[n]}))
+        ready = 1'b0;
+  end
+
+  assign can_step  = tracked[pacing] && !tracker_busy && (request == 2'b00) && (drop == 2'b00);
+  assign uw_step   = can_step && (read_position < 15'(UW_LENGTH)) && ready;
+  assign data_read = can_step && (read_position >= 15'(UW_LENGTH)) && ready &&
+                     (spacing >= READ_SPACING - 5'd1) && (write_request == 2'b00);
+  assign step      = uw_step || data_read;
+
+  // pointer advance, with the slip correction at the last UW position
+  logic [1:0]  advance [2];
+  logic [1:0]  clear_uw, slip_now;
+  logic [10:0] next_word [2], previous_word [2];
+  logic [2:0]  next_slot [2], previous_slot [2];
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      next_word[n]     = (read_slot[n] == 3'd4) ? read_word[n] + 11'd1 : read_word[n];
+      next_slot[n]     = (read_slot[n] == 3'd4) ? 3'd0 : read_slot[n] + 3'd1;
+      previous_word[n] = (read_slot[n] == 3'd0) ? read_word[n] - 11'd1 : read_word[n];
+      previous_slot[n] = (read_slot[n] == 3'd0) ? 3'd4 : read_slot[n] - 3'd1;
+      advance[n]  = 2'd0;
+      clear_uw[n] = 1'b0;
+      slip_now[n] = 1'b0;
+      if (step && tracked[n]) begin
+        advance[n] = 2'd1;
+        if (uw_step && read_position == UW_END && uw_end_valid[n]) begin
+          if (uw_end_word[n] == read_word[n] && uw_end_slot[n] == read_slot[n]) begin
+            clear_uw[n] = 1'b1;
+          end else if (uw_end_word[n] == next_word[n] && uw_end_slot[n] == next_slot[n]) begin
+            advance[n]  = 2'd2;
+            clear_uw[n] = 1'b1;
+            slip_now[n] = 1'b1;
+          end else if (uw_end_word[n] == previous_word[n] && uw_end_slot[n] == previous_slot[n]) begin
+            advance[n]  = 2'd0;
+            clear_uw[n] = 1'b1;
+            slip_now[n] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // tracking registers
+  logic [1:0] finish, tracked_next;
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      finish[n]       = tracker_done && (tracker_stream == 1'(n)) && frame_lock[n];
+      tracked_next[n] = (tracked[n] && !drop[n]) || finish[n];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tracked       <= '0;
+      request       <= '0;
+      uw_end_valid  <= '0;
+      error_seen    <= '0;
+      slip_seen     <= '0;
+      read_word     <= '{default: '0};
+      read_slot     <= '{default: '0};
+      lag           <= '{default: '0};
+      uw_end_word   <= '{default: '0};
+      uw_end_slot   <= '{default: '0};
+      read_position <= '0;
+      pacing        <= 1'b0;
+      floor         <= '0;
+      spacing       <= '0;
+    end else begin
+      for (int n = 0; n < 2; n++) begin
+        // lag counts symbols written and not yet read
+        if (tracked[n]) begin
+          lag[n] <= lag[n] + 16'(valid[n]) - 16'(advance[n]);
+          if (advance[n] == 2'd1) begin
+            read_word[n] <= next_word[n];
+            read_slot[n] <= next_slot[n];
+          end else if (advance[n] == 2'd2) begin
+            read_word[n] <= (next_slot[n] == 3'd4) ? next_word[n] + 11'd1 : next_word[n];
+            read_slot[n] <= (next_slot[n] == 3'd4) ? 3'd0 : next_slot[n] + 3'd1;
+          end
+        end else begin
+          lag[n] <= lag[n] + 16'(valid[n]);
+        end
+
+        // newest UW end of the stream
+        if (valid[n] && frame_start_seen[n]) begin
+          uw_end_valid[n] <= 1'b1;
+          uw_end_word[n]  <= write_word[n];
+          uw_end_slot[n]  <= write_slot[n];
+        end else if (clear_uw[n]) begin
+          uw_end_valid[n] <= 1'b0;
+        end
+
+        if (slip_now[n])
+          slip_seen[n] <= 1'b1;
+        if (overrun[n] || (tracker_error && tracker_stream == 1'(n)))
+          error_seen[n] <= 1'b1;
+
+        // restart the lag count at the snapshot
+        if (take && take_stream == 1'(n))
+          lag[n] <= 16'(valid[n]);
+
+        // place a stream found by the tracker
+        if (finish[n]) begin
+          read_word[n] <= tracker_word;
+          read_slot[n] <= tracker_slot;
+          lag[n]       <= lag[n] + 16'(valid[n]) + tracker_lag;
+        end
+
+        if (take && take_stream == 1'(n))
+          request[n] <= 1'b0;
+        if (valid[n] && frame_start_seen[n] && frame_lock[n] && !tracked_next[n])
+          request[n] <= 1'b1;
+        if (!frame_lock[n])
+          request[n] <= 1'b0;
+      end
+      tracked <= tracked_next;
+
+      if (step)
+        read_position <= (read_position >= cfg_frame_length - 15'd1) ? 15'd0 : read_position + 15'd1;
+
+      if (data_read)
+        spacing <= '0;
+      else if (spacing < READ_SPACING - 5'd1)
+        spacing <= spacing + 5'd1;
+
+      pacing <= pacing_next;
+      floor  <= floor_next;
+      if (tracker_done && frame_lock[tracker_stream] && !tracker_other) begin
+        read_position <= tracker_position;
+        pacing        <= tracker_stream;
+        floor         <= '0;
+      end
+    end
+  end
+
+  // read pipeline: issue, macro, wrapper register, pair register
+  logic [1:0]            stage_valid, stage_start;
+  logic [1:0][1:0]       stage_use;
+  logic [1:0][1:0][2:0]  stage_slot;
+  logic [1:0][1:0][1:0]  stage_bank;
+
+  assign read_enable = data_read ? tracked : 2'b00;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      stage_start <= '0;
+      stage_use   <= '0;
+      stage_slot  <= '0;
+      stage_bank  <= '0;
+    end else begin
+      stage_valid[0] <= data_read;
+      stage_start[0] <= (read_position == 15'(UW_LENGTH));
+      stage_use[0]   <= tracked;
+      for (int n = 0; n < 2; n++) begin
+        stage_slot[0][n] <= read_slot[n];
+        stage_bank[0][n] <= read_word[n][10:9];
+      end
+      stage_valid[1] <= stage_valid[0];
+      stage_start[1] <= stage_start[0];
+      stage_use[1]   <= stage_use[0];
+      stage_slot[1]  <= stage_slot[0];
+      stage_bank[1]  <= stage_bank[0];
+    end
+  end
+
+  // pick the symbol out of the word; a stream without tracking weighs nothing
+  logic [63:0] selected_word [2];
+
+  always_comb
+    for (int n = 0; n < 2; n++)
+      selected_word[n] = read_data[n][stage_bank[1][n]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid      <= 1'b0;
+      pair_data_start <= 1'b0;
+      pair_symbol     <= '{default: '0};
+      pair_snr_code   <= '{default: '0};
+    end else begin
+      pair_valid <= stage_valid[1];
+      if (stage_valid[1]) begin
+        pair_data_start <= stage_start[1];
+        for (int n = 0; n < 2; n++) begin
+          if (stage_use[1][n]) begin
+            pair_symbol[n]   <= selected_word[n][12 * stage_slot[1][n] +: 12];
+            pair_snr_code[n] <= selected_word[n][63:60];
+          end else begin
+            pair_symbol[n]   <= '0;
+            pair_snr_code[n] <= '0;
+          end
+        end
+      end else begin
+        pair_data_start <= 1'b0;
+      end
+    end
+  end
+
+  // fixed read latency and read spacing
+  logic [2:0] issue_history;
+  logic [5:0] since_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_history <= '0;
+      since_read    <= 6'd63;
+    end else begin
+      issue_history <= {issue_history[1:0], data_read};
+      if (data_read)
+        since_read <= '0;
+      else if (since_read != 6'd63)
+        since_read <= since_read + 6'd1;
+      assert (pair_valid == issue_history[2])
+        else $error("deskew: pair_valid not three cycles after its read");
+      assert (!data_read || since_read >= 6'd23)
+        else $error("deskew: reads closer than 24 cycles");
+      assert (!(data_read && write_request != 2'b00))
+        else $error("deskew: read in a write cycle");
+    end
+  end
+
+  // status
+  logic signed [15:0] level;
+
+  always_comb begin
+    level = '0;
+    for (int n = 0; n < 2; n++)
+      if (tracked[n] && lag[n] > level)
+        level = lag[n];
+  end
+
+  assign status_deskew = {(level[15:14] != 2'b00) ? 8'hFF : level[13:6], slip_seen, error_seen,
+                          floor != 16'sd0, pacing, tracked};
+
+endmodule

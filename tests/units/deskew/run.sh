@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Deskew unit test
+# usage: run.sh [verilator|poppy] [case ...]
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+simulator=${1:-verilator}
+shift || true
+build=${BUILD_DIR:-$root/build/units/deskew}/$simulator
+cases=("$@")
+if [ ${#cases[@]} -eq 0 ]; then
+  cases=(skew_a_leads skew_b_leads slip trailing_blockage leading_blockage)
+fi
+# the SRAM wrapper runs on the kit's behavioral model
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+sources=("$root/rtl/srx_pkg.sv" "$root/rtl/deskew.sv" "$root/rtl/deskew_writer.sv" "$root/rtl/deskew_reader.sv"
+         "$root/rtl/delay_tracker.sv" "$root/rtl/sram_512x64.sv" "$kit/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+         "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$root/tests/units/deskew/deskew_tb.sv")
+mkdir -p "$build"
+
+# build once
+if [ "$simulator" = verilator ]; then
+  echo "building with Verilator in $build"
+  verilator --binary --timing -j 3 -DFUNCTIONAL --top-module deskew_tb -Wno-fatal -Mdir "$build/obj" \
+    -o deskew_tb "${sources[@]}" > "$build/build.log" 2>&1 || { cat "$build/build.log"; exit 1; }
+fi
+
+passed=0
+failed=0
+for name in "${cases[@]}"; do
+  vectors=${CASES_DIR:-$root/tests/cases/deskew}/$name.txt
+  echo "running $name"
+  if [ "$simulator" = verilator ]; then
+    command=("$build/obj/deskew_tb" "+case=$vectors")
+  else
+    command=(poppy sim --top deskew_tb --seed 1 -DFUNCTIONAL "${sources[@]}" "+case=$vectors")
+  fi
+  if "${command[@]}" > "$build/$name.log" 2>&1 && grep -q "PASS" "$build/$name.log"; then
+    passed=$((passed + 1))
+    grep -E "checked|PASS" "$build/$name.log"
+  else
+    failed=$((failed + 1))
+    tail -n 20 "$build/$name.log"
+  fi
+done
+echo "deskew $simulator: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
