@@ -411,7 +411,8 @@ Combiner and decoder (node 4)
      - ``COMBINER``
      - RW
      - 0x0000
-     - [1:0] 0 maximal-ratio combining, 1 satellite A only, 2 satellite B only
+     - [1:0] 0 maximal-ratio combining, 1 satellite A only, 2 satellite B only.
+       [3:2] soft-value gain, the weighted sum divided by 64, 32, 16 or 8.
    * - 0x41
      - ``DECODER_STATUS``
      - RO
@@ -434,7 +435,8 @@ Output port (node 5)
      - ``OUT_CONFIG``
      - RW
      - 0x0001
-     - [0] ``ENABLE``. With 0, decoded bytes are dropped and ``out_valid`` stays 0.
+     - [0] ``ENABLE``. With 0, decoded bytes are dropped and no byte starts. A
+       byte whose high nibble has been sent is completed.
    * - 0x51
      - ``OUT_STATUS``
      - RO
@@ -491,7 +493,8 @@ that you capture at an edge was launched at the edge before it.
 A byte takes two consecutive ``out_clk`` periods with ``out_valid`` high, the
 high nibble first. ``out_sof`` is 1 together with the high nibble of the first
 byte of each frame. ``out_valid`` and ``out_sof`` stay 0 while the datapath is in
-reset or ``OUT_CONFIG.ENABLE`` is 0. ``out_lock`` is 1 while at least one
+reset, and no byte starts while ``OUT_CONFIG.ENABLE`` is 0 (a byte whose high
+nibble has been sent is completed). ``out_lock`` is 1 while at least one
 satellite has frame lock.
 
 The port carries 59 Mbit/s against a decoded rate of 2.46 Mbit/s, so it is idle
