@@ -8,11 +8,20 @@ import argparse
 
 import numpy as np
 
-# matched filter: first 17 taps of the symmetric 33-tap filter, center last
-MATCHED_TAPS = (4, 6, 3, -6, -12, -7, 12, 31, 29, -8, -63, -93, -50, 85, 276, 444, 511)
-MATCHED_LENGTH = 33
-MATCHED_SHIFT = 9
+# matched filter: first half of the symmetric taps, center last
+MATCHED_TAPS = (4, 7, 6, -2, -15, -23, -12, 21, 68, 110, 127)
+MATCHED_LENGTH = 2 * len(MATCHED_TAPS) - 1
+MATCHED_AMPLITUDE = 127
+LINE_DROP = 3
+MATCHED_SHIFT = 4
 MATCHED_LIMIT = 8191
+
+
+def matched_round():
+    """Rounding constant, which also takes out the mean of the bits dropped at the delay line."""
+    tap_sum = 2 * sum(MATCHED_TAPS) - MATCHED_TAPS[-1]
+    bias = tap_sum * ((1 << LINE_DROP) - 1) / (1 << (LINE_DROP + 1))
+    return (1 << (MATCHED_SHIFT - 1)) + int(round(bias))
 
 # AGC
 AGC_SHIFT = 10
@@ -35,7 +44,7 @@ TABLE_AMPLITUDE = 511
 
 # lock detectors and SNR estimate
 WINDOW = 256
-HOLD_SYMBOLS = 1 << 22
+HOLD_WINDOWS = 1 << 14
 CARRIER_LOCK_RATIO = 320
 CARRIER_UNLOCK_RATIO = 360
 # timing lock below 29/32 and loss above 15/16 of the on-time magnitude
@@ -79,8 +88,9 @@ def matched_filter(i, q):
     taps = np.array(MATCHED_TAPS[:-1] + (MATCHED_TAPS[-1],) + MATCHED_TAPS[-2::-1], dtype=np.int64)
     out = []
     for component in (i, q):
-        full = np.convolve(np.asarray(component, dtype=np.int64), taps)[:len(component)]
-        rounded = (full + (1 << (MATCHED_SHIFT - 1))) >> MATCHED_SHIFT
+        line = np.asarray(component, dtype=np.int64) >> LINE_DROP
+        full = np.convolve(line, taps)[:len(component)]
+        rounded = (full + matched_round()) >> MATCHED_SHIFT
         out.append(np.clip(rounded, -MATCHED_LIMIT, MATCHED_LIMIT))
     return out
 
@@ -126,6 +136,7 @@ class Demodulator:
         self.ratio = 1023
         self.code = 0
         self.symbols = []
+        self.rotated = []
 
     # AGC, once a sample
     def agc(self, mf_i, mf_q):
@@ -192,6 +203,7 @@ class Demodulator:
         r_i = saturate((point[0] * cosine + point[1] * sine + 256) >> 9, SAMPLE_LIMIT)
         r_q = saturate((point[1] * cosine - point[0] * sine + 256) >> 9, SAMPLE_LIMIT)
         symbol = (saturate((r_i + 16) >> 5, 31), saturate((r_q + 16) >> 5, 31))
+        self.rotated.append((r_i, r_q))
         locked = self.carrier_lock and self.timing_lock
         self.symbols.append((symbol[0], symbol[1], self.code if locked else 0,
                              self.carrier_lock, self.timing_lock))
@@ -203,13 +215,14 @@ class Demodulator:
         self.sum_total += abs(r_i) + abs(r_q)
         self.sum_difference += abs(abs(r_i) - abs(r_q))
         self.symbol_count = (self.symbol_count + 1) % WINDOW
-        self.hold_update()
         if self.symbol_count == 0:
+            self.hold_update()
             self.window_end()
 
+    # the hold state changes only at window ends, so the hold is counted in windows
     def hold_update(self):
         if self.memory and not self.timing_lock:
-            self.hold_count = (self.hold_count + 1) % HOLD_SYMBOLS
+            self.hold_count = (self.hold_count + 1) % HOLD_WINDOWS
             if self.hold_count == 0:
                 self.memory = 0
         else:
@@ -223,6 +236,7 @@ class Demodulator:
             carrier = 0
         elif not carrier and self.ratio < CARRIER_LOCK_RATIO:
             carrier = 1
+        # the RTL keeps only the weighted difference of the two sums, with the weights of its lock state
         timing = self.timing_lock
         if timing and self.sum_middle * 16 > self.sum_on_time * 15:
             timing = 0
@@ -255,9 +269,11 @@ class Demodulator:
 
 # figures for the unit documentation
 
-def design_taps(taps=MATCHED_LENGTH, compensate=True, stop_weight=10.0):
+def design_taps(taps=None, compensate=True, stop_weight=10.0, amplitude=None):
     """Least-squares root-raised-cosine taps, optionally divided by the CIC droop."""
     import adc_frontend
+    taps = taps or MATCHED_LENGTH
+    amplitude = amplitude or MATCHED_AMPLITUDE
     half = taps // 2
     frequency = np.linspace(0, 0.5, 4001)
     per_symbol = np.abs(frequency * 4)
@@ -272,7 +288,7 @@ def design_taps(taps=MATCHED_LENGTH, compensate=True, stop_weight=10.0):
                             + [2 * np.cos(2 * np.pi * frequency * k) for k in range(1, half + 1)])
     solution = np.linalg.lstsq(basis * np.sqrt(weight)[:, None], desired * np.sqrt(weight), rcond=None)[0]
     full = np.concatenate([solution[:0:-1], solution])
-    return np.round(full / full.max() * 511).astype(int)
+    return np.round(full / full.max() * amplitude).astype(int)
 
 
 def pulse_mer(taps, through_cic=True):
@@ -349,14 +365,54 @@ def blockage(block_symbols, seed, frequency_offset, timing_ppm, es_n0_db=8, ampl
     return settled(model.symbols[start:])
 
 
-def report(block_symbols):
+def modulation_error(points):
+    """MER in dB of QPSK points against the ideal points of their mean amplitude."""
+    p = np.asarray(points, dtype=float)
+    ideal = np.sign(p) * np.mean(np.abs(p))
+    return 10 * np.log10(np.sum(ideal ** 2) / np.sum((p - ideal) ** 2))
+
+
+def noiseless_mer(level_dbfs, frequency_offset, timing_ppm, seed=3, symbols=3000):
+    """MER of the rotated points and of the soft symbols for a clean signal through the front end."""
+    import adc_frontend
+    import channel
+    rng = np.random.default_rng(seed)
+    data, _ = channel.qpsk_symbols(symbols, rng)
+    codes = channel.adc_channel(data, symbols * 36, rng, level_dbfs=level_dbfs, es_n0_db=80,
+                                frequency_offset=frequency_offset, timing_ppm=timing_ppm,
+                                timing_offset=0.37, phase=0.5)
+    model = Demodulator()
+    model.run(*adc_frontend.frontend(codes))
+    rotated = model.rotated[1500:symbols - 100]
+    soft = [s[:2] for s in model.symbols[1500:symbols - 100]]
+    return modulation_error(rotated), modulation_error(soft), float(np.mean(np.abs(soft)))
+
+
+def acquisition_time(arguments):
+    return acquisition(*arguments)[0]
+
+
+def blockage_time(arguments):
+    return blockage(*arguments)
+
+
+def report(block_symbols, workers):
+    from multiprocessing import Pool
+    pool = Pool(workers)
     taps = design_taps()
-    half = tuple(int(v) for v in taps[:17])
-    print(f"matched filter taps {half}, {'equal to' if half == MATCHED_TAPS else 'DIFFERENT from'} the RTL")
-    print(f"  MER through the CIC: compensated {pulse_mer(taps):.1f} dB,"
+    half = tuple(int(v) for v in taps[:len(MATCHED_TAPS)])
+    print(f"matched filter: {MATCHED_LENGTH} taps {half}, {'equal to' if half == MATCHED_TAPS else 'DIFFERENT from'}"
+          f" the RTL, delay line of {12 - LINE_DROP} bits, rounding constant {matched_round()}")
+    print(f"  intersymbol MER through the CIC: compensated {pulse_mer(taps):.1f} dB,"
           f" plain {pulse_mer(design_taps(compensate=False)):.1f} dB")
 
-    print("lock metrics per 256-symbol window (ratio in 1/1024, timing in 1/16):")
+    print("MER of a clean signal after lock (rotated 12-bit points, soft symbols, mean |soft|):", flush=True)
+    cases = [(level, offset, ppm) for level in (-20, -3) for offset, ppm in ((-20e3, -200), (20e3, 200))]
+    for (level, offset, ppm), (rotated, soft, amplitude) in zip(cases, pool.starmap(noiseless_mer, cases)):
+        print(f"  {level:+3d} dBFS {offset / 1e3:+4.0f} kHz {ppm:+4d} ppm: {rotated:.1f} dB, {soft:.1f} dB,"
+              f" {amplitude:.1f}")
+
+    print("lock metrics per 256-symbol window (ratio in 1/1024, timing in 1/16):", flush=True)
     import channel
     for name, es_n0_db, blocked in (("noise only", 8, True), ("6 dB", 6, False), ("8 dB", 8, False)):
         ratios, timings = [], []
@@ -371,7 +427,7 @@ def report(block_symbols):
         print(f"  {name:10s} ratio {min(ratios)}..{max(ratios)} mean {np.mean(ratios):.0f},"
               f" timing {min(timings):.2f}..{max(timings):.2f}")
 
-    print("SNR ratio against Es/N0 (locked, full model), thresholds in the RTL:")
+    print("SNR ratio against Es/N0 (locked, full model), thresholds in the RTL:", flush=True)
     for es_n0_db in range(6, 16):
         ratios = []
         for seed in range(3):
@@ -385,32 +441,33 @@ def report(block_symbols):
         print(f"  {es_n0_db:2d} dB ratio mean {np.mean(ratios):6.1f} std {np.std(ratios):4.1f}"
               f" threshold {threshold}")
 
-    print("acquisition in symbols (three seeds each), through the front end:")
-    worst = 0
-    for es_n0_db in (8, 14):
-        for frequency_offset in (-20e3, 0.0, 20e3):
-            for timing_ppm in (-200, 200):
-                for level_dbfs in (-20, -3):
-                    times = [acquisition(es_n0_db, frequency_offset, timing_ppm, level_dbfs, seed)[0]
-                             for seed in range(3)]
-                    worst = max(worst, max(t if t is not None else 10 ** 9 for t in times))
-                    print(f"  {es_n0_db:2d} dB {frequency_offset / 1e3:+5.0f} kHz {timing_ppm:+4d} ppm"
-                          f" {level_dbfs:+3d} dBFS: {times}")
-    print(f"  worst {worst} symbols")
+    print("acquisition in symbols (three seeds each), through the front end:", flush=True)
+    conditions = [(es_n0_db, frequency_offset, timing_ppm, level_dbfs)
+                  for es_n0_db in (8, 14) for frequency_offset in (-20e3, 0.0, 20e3)
+                  for timing_ppm in (-200, 200) for level_dbfs in (-20, -3)]
+    times = pool.map(acquisition_time, [condition + (seed,) for condition in conditions for seed in range(3)])
+    worst = {8: 0, 14: 0}
+    for index, (es_n0_db, frequency_offset, timing_ppm, level_dbfs) in enumerate(conditions):
+        runs = [int(t) if t is not None else None for t in times[3 * index:3 * index + 3]]
+        worst[es_n0_db] = max([worst[es_n0_db]] + [t if t is not None else 10 ** 9 for t in runs])
+        print(f"  {es_n0_db:2d} dB {frequency_offset / 1e3:+5.0f} kHz {timing_ppm:+4d} ppm"
+              f" {level_dbfs:+3d} dBFS: {runs}")
+    print(f"  worst {worst[8]} symbols at 8 dB, {worst[14]} at 14 dB")
 
-    print(f"reacquisition after a blockage of {block_symbols} symbols at 8 dB:")
-    for seed in range(2):
-        for frequency_offset in (-20e3, 20e3):
-            ppm = 200 if seed else -200
-            print(f"  {frequency_offset / 1e3:+5.0f} kHz {ppm:+4d} ppm:"
-                  f" {blockage(block_symbols, seed, frequency_offset, ppm)} symbols")
+    print(f"reacquisition after a blockage of {block_symbols} symbols at 8 dB:", flush=True)
+    runs = [(block_symbols, seed, frequency_offset, 200 if seed else -200)
+            for seed in range(2) for frequency_offset in (-20e3, 20e3)]
+    for (_, _, frequency_offset, ppm), result in zip(runs, pool.map(blockage_time, runs)):
+        print(f"  {frequency_offset / 1e3:+5.0f} kHz {ppm:+4d} ppm: {result} symbols")
+    pool.close()
 
 
 if __name__ == "__main__":
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", action="store_true", help="print the design figures")
-    parser.add_argument("--blockage-symbols", type=int, default=20000,
-                        help="blockage length for the report (3280000 is 2 s)")
+    parser.add_argument("--blockage-symbols", type=int, default=3280000,
+                        help="blockage length for the report (the default is 2 s)")
+    parser.add_argument("--workers", type=int, default=4, help="processes for the report")
     arguments = parser.parse_args()
     if arguments.report:
-        report(arguments.blockage_symbols)
+        report(arguments.blockage_symbols, arguments.workers)

@@ -94,68 +94,46 @@ module costas_loop
     endcase
   endfunction
 
-  // gate: steps 6 to 12 of each on-time strobe
+  // gate: steps 5 to 13 of each on-time strobe
   logic gated_clk;
 
   clock_gate u_gate (
     .clk(clk),
-    .enable(on_time && step >= 4'd6 && step <= 4'd12),
+    .enable(on_time && step >= 4'd5 && step <= 4'd13),
     .test_enable(test_mode),
     .gated_clk(gated_clk)
   );
 
-  // cosine and sine of the rounded phase
+  // look up the cosine in odd steps and the sine (the cosine a quarter turn back) in even steps
   logic [15:0] phase;
   logic [7:0] index;
   logic [1:0] quadrant;
-  logic [6:0] offset;
-  logic signed [9:0] table_cosine;
-  logic signed [9:0] table_sine;
-  logic signed [9:0] cosine;
-  logic signed [9:0] sine;
-  logic signed [9:0] direct;
-  logic signed [9:0] mirrored;
+  logic [5:0] offset;
+  logic [8:0] magnitude;
+  logic       mirror;
+  logic       negate;
+  logic signed [9:0] table_value;
 
-  assign index = 8'((phase + 16'd128) >> 8);
+  assign index = 8'((phase + 16'd128) >> 8) - (step[0] ? 8'd0 : 8'd64);
   assign quadrant = index[7:6];
-  assign offset = {1'b0, index[5:0]};
-  assign direct = $signed({1'b0, quarter(offset)});
-  assign mirrored = $signed({1'b0, quarter(7'd64 - offset)});
+  assign offset = index[5:0];
+  assign mirror = quadrant[0];
+  assign negate = quadrant[0] ^ quadrant[1];
+  assign magnitude = quarter(mirror ? 7'd64 - 7'(offset) : 7'(offset));
+  assign table_value = negate ? -$signed({1'b0, magnitude}) : $signed({1'b0, magnitude});
 
-  always_comb begin
-    unique case (quadrant)
-      2'd0: begin
-        table_cosine = direct;
-        table_sine = mirrored;
-      end
-      2'd1: begin
-        table_cosine = -mirrored;
-        table_sine = direct;
-      end
-      2'd2: begin
-        table_cosine = -direct;
-        table_sine = -mirrored;
-      end
-      default: begin
-        table_cosine = mirrored;
-        table_sine = -direct;
-      end
-    endcase
-  end
-
-  // rotator, two multipliers over two steps
-  logic signed [21:0] product_first;
-  logic signed [21:0] product_second;
-  logic signed [11:0] operand_first;
-  logic signed [11:0] operand_second;
+  // rotator, one multiplier over four steps: I cos, Q sin, Q cos, I sin
+  logic signed [9:0] trig;
+  logic signed [11:0] operand;
+  logic signed [21:0] product;
+  logic signed [21:0] accumulator;
   logic signed [22:0] rotated_sum;
   logic signed [13:0] rotated_scaled;
   logic signed [11:0] rotated_limited;
 
-  assign operand_first = (step == 4'd7) ? point_i : point_q;
-  assign operand_second = (step == 4'd7) ? point_q : point_i;
-  assign rotated_sum = (step == 4'd8) ? 23'(product_first) + 23'(product_second) + 23'sd256
-                                      : 23'(product_first) - 23'(product_second) + 23'sd256;
+  assign operand = (step == 4'd7 || step == 4'd8) ? point_q : point_i;
+  assign rotated_sum = (step == 4'd8) ? 23'(accumulator) + 23'(product) + 23'sd256
+                                      : 23'(accumulator) - 23'(product) + 23'sd256;
   assign rotated_scaled = 14'(rotated_sum >>> 9);
   assign rotated_limited = (rotated_scaled > LIMIT) ? 12'sd2047
                          : (rotated_scaled < -LIMIT) ? -12'sd2047 : rotated_scaled[11:0];
@@ -191,10 +169,9 @@ module costas_loop
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cosine <= '0;
-      sine <= '0;
-      product_first <= '0;
-      product_second <= '0;
+      trig <= '0;
+      product <= '0;
+      accumulator <= '0;
       rotated_i <= '0;
       rotated_q <= '0;
       symbol_valid <= 1'b0;
@@ -203,32 +180,23 @@ module costas_loop
       frequency <= '0;
       phase <= '0;
     end else begin
+      trig <= table_value;
+      product <= operand * trig;
       unique case (step)
-        4'd6: begin
-          cosine <= table_cosine;
-          sine <= table_sine;
-        end
-        4'd7: begin
-          product_first <= operand_first * cosine;
-          product_second <= operand_second * sine;
-        end
-        4'd8: begin
-          rotated_i <= rotated_limited;
-          product_first <= operand_first * cosine;
-          product_second <= operand_second * sine;
-        end
-        4'd9: rotated_q <= rotated_limited;
-        4'd10: begin
+        4'd7, 4'd9: accumulator <= product;
+        4'd8: rotated_i <= rotated_limited;
+        4'd10: rotated_q <= rotated_limited;
+        4'd11: begin
           symbol.i <= quantize(rotated_i);
           symbol.q <= quantize(rotated_q);
           symbol_valid <= 1'b1;
           error <= term_q - term_i;
         end
-        4'd11: begin
+        4'd12: begin
           symbol_valid <= 1'b0;
           if (!hold) frequency <= frequency_next;
         end
-        4'd12: phase <= phase + 16'(frequency >>> 12) + 16'(error >>> proportional_shift);
+        4'd13: phase <= phase + 16'(frequency >>> 12) + 16'(error >>> proportional_shift);
         default: ;
       endcase
     end

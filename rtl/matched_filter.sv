@@ -13,35 +13,32 @@ module matched_filter
   output logic signed [13:0] filtered_q
 );
 
-  localparam int TAPS = 33;
-  localparam int SHIFT = 9;
+  localparam int TAPS = 21;
+  localparam int PAIRS = TAPS / 2;
+  localparam int LINE_BITS = 9;
+  localparam int SHIFT = 4;
+  localparam int ROUND = 207;
   localparam int LIMIT = 8191;
 
   // first half of the symmetric taps, center last
-  function automatic logic signed [9:0] tap(input int index);
+  function automatic logic signed [7:0] tap(input logic [3:0] index);
     case (index)
-      0:       return 10'sd4;
-      1:       return 10'sd6;
-      2:       return 10'sd3;
-      3:       return -10'sd6;
-      4:       return -10'sd12;
-      5:       return -10'sd7;
-      6:       return 10'sd12;
-      7:       return 10'sd31;
-      8:       return 10'sd29;
-      9:       return -10'sd8;
-      10:      return -10'sd63;
-      11:      return -10'sd93;
-      12:      return -10'sd50;
-      13:      return 10'sd85;
-      14:      return 10'sd276;
-      15:      return 10'sd444;
-      16:      return 10'sd511;
-      default: return 10'sd0;
+      4'd0:    return 8'sd4;
+      4'd1:    return 8'sd7;
+      4'd2:    return 8'sd6;
+      4'd3:    return -8'sd2;
+      4'd4:    return -8'sd15;
+      4'd5:    return -8'sd23;
+      4'd6:    return -8'sd12;
+      4'd7:    return 8'sd21;
+      4'd8:    return 8'sd68;
+      4'd9:    return 8'sd110;
+      4'd10:   return 8'sd127;
+      default: return 8'sd0;
     endcase
   endfunction
 
-  // gates: delay line on each load, datapath in its compute steps
+  // gates: delay line on each load, datapath in steps 0 to 12
   logic line_clk;
   logic datapath_clk;
 
@@ -54,14 +51,14 @@ module matched_filter
 
   clock_gate u_datapath_gate (
     .clk(clk),
-    .enable(busy && step <= 4'd11),
+    .enable(busy && step <= 4'd12),
     .test_enable(test_mode),
     .gated_clk(datapath_clk)
   );
 
-  // delay line, newest sample at index 0
-  logic signed [SAMPLE_BITS-1:0] line_i [TAPS];
-  logic signed [SAMPLE_BITS-1:0] line_q [TAPS];
+  // delay line of the top 9 bits, newest sample at index 0
+  logic signed [LINE_BITS-1:0] line_i [TAPS];
+  logic signed [LINE_BITS-1:0] line_q [TAPS];
 
   always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -70,8 +67,8 @@ module matched_filter
         line_q[k] <= '0;
       end
     end else begin
-      line_i[0] <= sample.i;
-      line_q[0] <= sample.q;
+      line_i[0] <= sample.i[SAMPLE_BITS-1 -: LINE_BITS];
+      line_q[0] <= sample.q[SAMPLE_BITS-1 -: LINE_BITS];
       for (int k = 1; k < TAPS; k++) begin
         line_i[k] <= line_i[k-1];
         line_q[k] <= line_q[k-1];
@@ -79,100 +76,77 @@ module matched_filter
     end
   end
 
-  // select the two symmetric pairs of step j: taps 2j and 2j+1
-  logic signed [SAMPLE_BITS:0] pair_first_i;
-  logic signed [SAMPLE_BITS:0] pair_first_q;
-  logic signed [SAMPLE_BITS:0] pair_second_i;
-  logic signed [SAMPLE_BITS:0] pair_second_q;
+  // symmetric pair of step j: taps j and 20 - j, the center alone in step 10
+  logic signed [LINE_BITS-1:0] early_i;
+  logic signed [LINE_BITS-1:0] early_q;
+  logic signed [LINE_BITS-1:0] late_i;
+  logic signed [LINE_BITS-1:0] late_q;
+  logic signed [LINE_BITS:0]   pair_i;
+  logic signed [LINE_BITS:0]   pair_q;
 
   always_comb begin
-    pair_first_i = '0;
-    pair_first_q = '0;
-    pair_second_i = '0;
-    pair_second_q = '0;
-    for (int j = 0; j < 8; j++) begin
+    early_i = line_i[PAIRS];
+    early_q = line_q[PAIRS];
+    late_i = '0;
+    late_q = '0;
+    for (int j = 0; j < PAIRS; j++) begin
       if (step == 4'(j)) begin
-        pair_first_i = 13'(line_i[2*j]) + 13'(line_i[TAPS-1-2*j]);
-        pair_first_q = 13'(line_q[2*j]) + 13'(line_q[TAPS-1-2*j]);
-        pair_second_i = 13'(line_i[2*j+1]) + 13'(line_i[TAPS-2-2*j]);
-        pair_second_q = 13'(line_q[2*j+1]) + 13'(line_q[TAPS-2-2*j]);
+        early_i = line_i[j];
+        early_q = line_q[j];
+        late_i = line_i[TAPS-1-j];
+        late_q = line_q[TAPS-1-j];
       end
-    end
-    if (step == 4'd8) begin
-      pair_first_i = 13'(line_i[16]);
-      pair_first_q = 13'(line_q[16]);
     end
   end
 
-  // coefficients of the multiply step, one step behind the pairs
-  logic signed [9:0] coefficient_first;
-  logic signed [9:0] coefficient_second;
+  assign pair_i = 10'(early_i) + 10'(late_i);
+  assign pair_q = 10'(early_q) + 10'(late_q);
 
-  always_comb begin
-    coefficient_first = '0;
-    coefficient_second = '0;
-    for (int j = 0; j < 8; j++) begin
-      if (step == 4'(j + 1)) begin
-        coefficient_first = tap(2 * j);
-        coefficient_second = tap(2 * j + 1);
-      end
-    end
-    if (step == 4'd9) coefficient_first = tap(16);
-  end
+  // pre-add, multiply, accumulate, one product a component and step. The pipeline runs
+  // freely while the gate is open. The accumulator starts from the rounding constant in
+  // step 2, takes the last product in step 12 and then holds, so the AGC reads it in steps 13 and 14.
+  logic signed [LINE_BITS:0] preadd_i;
+  logic signed [LINE_BITS:0] preadd_q;
+  logic signed [7:0]  coefficient;
+  logic signed [17:0] product_i;
+  logic signed [17:0] product_q;
+  logic signed [18:0] accumulator_i;
+  logic signed [18:0] accumulator_q;
+  logic signed [18:0] base_i;
+  logic signed [18:0] base_q;
 
-  // pre-add, multiply, accumulate
-  logic signed [SAMPLE_BITS:0] preadd_first_i;
-  logic signed [SAMPLE_BITS:0] preadd_first_q;
-  logic signed [SAMPLE_BITS:0] preadd_second_i;
-  logic signed [SAMPLE_BITS:0] preadd_second_q;
-  logic signed [22:0] product_first_i;
-  logic signed [22:0] product_first_q;
-  logic signed [22:0] product_second_i;
-  logic signed [22:0] product_second_q;
-  logic signed [23:0] accumulator_i;
-  logic signed [23:0] accumulator_q;
-  logic signed [23:0] sum_i;
-  logic signed [23:0] sum_q;
-  logic signed [23:0] rounded_i;
-  logic signed [23:0] rounded_q;
-
-  assign sum_i = ((step == 4'd2) ? 24'sd0 : accumulator_i) + 24'(product_first_i) + 24'(product_second_i);
-  assign sum_q = ((step == 4'd2) ? 24'sd0 : accumulator_q) + 24'(product_first_q) + 24'(product_second_q);
-  assign rounded_i = (accumulator_i + 24'sd256) >>> SHIFT;
-  assign rounded_q = (accumulator_q + 24'sd256) >>> SHIFT;
+  assign coefficient = tap(step - 4'd1);
+  assign base_i = (step == 4'd2) ? 19'(ROUND) : accumulator_i;
+  assign base_q = (step == 4'd2) ? 19'(ROUND) : accumulator_q;
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
-      preadd_first_i <= '0;
-      preadd_first_q <= '0;
-      preadd_second_i <= '0;
-      preadd_second_q <= '0;
-      product_first_i <= '0;
-      product_first_q <= '0;
-      product_second_i <= '0;
-      product_second_q <= '0;
+      preadd_i <= '0;
+      preadd_q <= '0;
+      product_i <= '0;
+      product_q <= '0;
       accumulator_i <= '0;
       accumulator_q <= '0;
-      filtered_i <= '0;
-      filtered_q <= '0;
     end else begin
-      preadd_first_i <= pair_first_i;
-      preadd_first_q <= pair_first_q;
-      preadd_second_i <= pair_second_i;
-      preadd_second_q <= pair_second_q;
-      product_first_i <= preadd_first_i * coefficient_first;
-      product_first_q <= preadd_first_q * coefficient_first;
-      product_second_i <= preadd_second_i * coefficient_second;
-      product_second_q <= preadd_second_q * coefficient_second;
-      if (step >= 4'd2 && step <= 4'd10) begin
-        accumulator_i <= sum_i;
-        accumulator_q <= sum_q;
-      end
-      if (step == 4'd11) begin
-        filtered_i <= (rounded_i > LIMIT) ? 14'sd8191 : (rounded_i < -LIMIT) ? -14'sd8191 : rounded_i[13:0];
-        filtered_q <= (rounded_q > LIMIT) ? 14'sd8191 : (rounded_q < -LIMIT) ? -14'sd8191 : rounded_q[13:0];
-      end
+      preadd_i <= pair_i;
+      preadd_q <= pair_q;
+      product_i <= preadd_i * coefficient;
+      product_q <= preadd_q * coefficient;
+      accumulator_i <= base_i + 19'(product_i);
+      accumulator_q <= base_q + 19'(product_q);
     end
   end
+
+  // output scaled and limited to 14 bits
+  function automatic logic signed [13:0] limit(input logic signed [18:0] value);
+    logic signed [14:0] scaled;
+    scaled = 15'(value >>> SHIFT);
+    if (scaled > LIMIT) return 14'sd8191;
+    if (scaled < -LIMIT) return -14'sd8191;
+    return scaled[13:0];
+  endfunction
+
+  assign filtered_i = limit(accumulator_i);
+  assign filtered_q = limit(accumulator_q);
 
 endmodule

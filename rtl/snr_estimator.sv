@@ -17,7 +17,7 @@ module snr_estimator (
   output logic               hold
 );
 
-  localparam int HOLD_BITS = 22;
+  localparam int HOLD_BITS = 14;
   localparam logic [9:0] LOCK_RATIO = 10'd320;
   localparam logic [9:0] UNLOCK_RATIO = 10'd360;
 
@@ -44,12 +44,12 @@ module snr_estimator (
 
   logic divide;
 
-  // gate: steps 10 to 12 of on-time strobes, steps 0 to 11 of the division
+  // gate: step 11 of on-time strobes, steps 0 to 11 of the division
   logic gated_clk;
 
   clock_gate u_gate (
     .clk(clk),
-    .enable(busy && ((on_time && step >= 4'd10 && step <= 4'd12) || (divide && !on_time && step <= 4'd11))),
+    .enable(busy && ((on_time && step == 4'd11) || (divide && !on_time && step <= 4'd11))),
     .test_enable(test_mode),
     .gated_clk(gated_clk)
   );
@@ -65,21 +65,18 @@ module snr_estimator (
   assign total_term = 13'(absolute_i) + 13'(absolute_q);
   assign difference_term = (absolute_i >= absolute_q) ? absolute_i - absolute_q : absolute_q - absolute_i;
 
-  // window sums and the restoring divider
+  // window sums; the difference sum turns into the remainder of the restoring divider
   logic [19:0] total;
   logic [19:0] difference;
-  logic [19:0] total_final;
-  logic [19:0] difference_final;
-  logic [20:0] remainder;
   logic [9:0] quotient;
   logic saturated;
   logic [20:0] doubled;
   logic [9:0] ratio_next;
 
-  assign doubled = remainder << 1;
+  assign doubled = {difference, 1'b0};
   assign ratio_next = saturated ? 10'd1023 : quotient;
 
-  // hold of the loop integrators while a locked signal is lost
+  // hold of the loop integrators while a locked signal is lost, counted in windows
   logic memory;
   logic [HOLD_BITS-1:0] hold_count;
 
@@ -89,9 +86,6 @@ module snr_estimator (
     if (!rst_n) begin
       total <= '0;
       difference <= '0;
-      total_final <= '0;
-      difference_final <= '0;
-      remainder <= '0;
       quotient <= '0;
       saturated <= 1'b0;
       divide <= 1'b0;
@@ -101,19 +95,10 @@ module snr_estimator (
       memory <= 1'b0;
       hold_count <= '0;
     end else if (on_time) begin
-      if (step == 4'd10) begin
-        if (window_last) begin
-          total_final <= total + 20'(total_term);
-          difference_final <= difference + 20'(difference_term);
-          total <= '0;
-          difference <= '0;
-          divide <= 1'b1;
-        end else begin
-          total <= total + 20'(total_term);
-          difference <= difference + 20'(difference_term);
-        end
-      end
-      if (step == 4'd12) begin
+      total <= total + 20'(total_term);
+      difference <= difference + 20'(difference_term);
+      if (window_last) begin
+        divide <= 1'b1;
         if (hold) begin
           hold_count <= hold_count + 1'b1;
           if (&hold_count) memory <= 1'b0;
@@ -123,15 +108,14 @@ module snr_estimator (
       end
     end else begin
       if (step == 4'd0) begin
-        remainder <= 21'(difference_final);
         quotient <= '0;
-        saturated <= difference_final >= total_final;
+        saturated <= difference >= total;
       end else if (step <= 4'd10) begin
-        if (doubled >= 21'(total_final)) begin
-          remainder <= doubled - 21'(total_final);
+        if (doubled >= 21'(total)) begin
+          difference <= 20'(doubled - 21'(total));
           quotient <= {quotient[8:0], 1'b1};
         end else begin
-          remainder <= doubled;
+          difference <= doubled[19:0];
           quotient <= {quotient[8:0], 1'b0};
         end
       end else begin
@@ -142,6 +126,8 @@ module snr_estimator (
         if (((carrier_lock && ratio_next <= UNLOCK_RATIO) || (!carrier_lock && ratio_next < LOCK_RATIO))
             && timing_lock && !hold_disable)
           memory <= 1'b1;
+        total <= '0;
+        difference <= '0;
         divide <= 1'b0;
       end
     end

@@ -48,11 +48,11 @@ module timing_recovery (
   logic signed [11:0] history_i [4];
   logic signed [11:0] history_q [4];
   logic [NCO_BITS-1:0] nco;
-  logic [NCO_BITS-1:0] control_word;
+  logic signed [15:0] control_offset;
   logic [7:0] mu;
   logic [NCO_BITS:0] difference;
 
-  assign difference = {1'b0, nco} - {1'b0, control_word};
+  assign difference = {1'b0, nco} - {1'b0, NCO_HALF + 20'(control_offset)};
 
   always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -76,59 +76,22 @@ module timing_recovery (
     end
   end
 
-  // Farrow coefficients of the piecewise-parabolic interpolator (alpha = 1/2, doubled)
-  logic signed [14:0] linear_i;
-  logic signed [14:0] linear_q;
-  logic signed [13:0] square_i;
-  logic signed [13:0] square_q;
-  logic signed [15:0] partial_i;
-  logic signed [15:0] partial_q;
-  logic signed [24:0] product_i;
-  logic signed [24:0] product_q;
-  logic signed [12:0] change_i;
-  logic signed [12:0] change_q;
-  logic signed [11:0] middle_i;
-  logic signed [11:0] middle_q;
-  logic signed [11:0] previous_i;
-  logic signed [11:0] previous_q;
-  logic signed [21:0] error;
-  logic signed [17:0] integral;
-  logic [19:0] sum_middle;
-  logic [19:0] sum_on_time;
+  // history of one component: I in steps 1, 3 and 5, Q in steps 2, 4 and 6
+  logic signed [11:0] component [4];
+  logic               use_q;
 
-  // multiplier operands by step
-  logic signed [15:0] operand_i;
-  logic signed [15:0] operand_q;
-  logic signed [12:0] factor_i;
-  logic signed [12:0] factor_q;
+  assign use_q = !step[0];
 
   always_comb begin
-    operand_i = 16'(square_i);
-    operand_q = 16'(square_q);
-    factor_i = $signed({5'b0, mu});
-    factor_q = $signed({5'b0, mu});
-    if (step == 4'd4) begin
-      operand_i = partial_i;
-      operand_q = partial_q;
-    end
-    if (step == 4'd7) begin
-      operand_i = 16'(middle_i);
-      operand_q = 16'(middle_q);
-      factor_i = change_i;
-      factor_q = change_q;
-    end
+    for (int k = 0; k < 4; k++) component[k] = use_q ? history_q[k] : history_i[k];
   end
 
-  // interpolant, limited to 12 bits
-  logic signed [15:0] interpolated_i;
-  logic signed [15:0] interpolated_q;
-  logic signed [11:0] limited_i;
-  logic signed [11:0] limited_q;
+  // Farrow terms of the piecewise-parabolic interpolator (alpha = 1/2, doubled)
+  logic signed [14:0] linear;
+  logic signed [13:0] square;
 
-  assign interpolated_i = 16'(history_i[2]) + 16'(product_i >>> 9);
-  assign interpolated_q = 16'(history_q[2]) + 16'(product_q >>> 9);
-  assign limited_i = (interpolated_i > LIMIT) ? 12'sd2047 : (interpolated_i < -LIMIT) ? -12'sd2047 : interpolated_i[11:0];
-  assign limited_q = (interpolated_q > LIMIT) ? 12'sd2047 : (interpolated_q < -LIMIT) ? -12'sd2047 : interpolated_q[11:0];
+  assign linear = -15'(component[3]) - 15'(component[2]) + 15'(component[1]) * 3 - 15'(component[0]);
+  assign square = 14'(component[3]) - 14'(component[2]) - 14'(component[1]) + 14'(component[0]);
 
   // magnitude estimate max + min / 2 of the interpolant
   logic [11:0] absolute_i;
@@ -139,104 +102,149 @@ module timing_recovery (
   assign absolute_q = point_q[11] ? 12'(-point_q) : 12'(point_q);
   assign magnitude = (absolute_i >= absolute_q) ? absolute_i + (absolute_q >> 1) : absolute_q + (absolute_i >> 1);
 
+  // lock metric: the window sum of w(on-time) x |on-time| - w(middle) x |middle|, with weights
+  // 29 and 32 before lock (gained above 0) and 15 and 16 in lock (lost below 0)
+  logic signed [11:0] weight;
+
+  always_comb begin
+    unique case ({timing_lock, toggle})
+      2'b00:   weight = 12'sd29;
+      2'b01:   weight = -12'sd32;
+      2'b10:   weight = 12'sd15;
+      default: weight = -12'sd16;
+    endcase
+  end
+
+  // shared multiplier: Farrow products against mu, Gardner products, lock metric terms
+  logic signed [13:0] curvature;
+  logic signed [15:0] partial;
+  logic signed [24:0] product;
+  logic signed [11:0] middle_i;
+  logic signed [11:0] middle_q;
+  logic signed [11:0] previous_i;
+  logic signed [11:0] previous_q;
+  logic signed [25:0] accumulator;
+  logic signed [25:0] lock_metric;
+  logic signed [15:0] operand;
+  logic signed [11:0] factor;
+  logic signed [27:0] full;
+
+  always_comb begin
+    operand = partial;
+    factor = $signed({4'b0, mu});
+    if (step <= 4'd3) operand = 16'(curvature);
+    if (step == 4'd7) factor = middle_i;
+    if (step == 4'd8) factor = middle_q;
+    if (step == 4'd9) begin
+      operand = 16'(magnitude);
+      factor = weight;
+    end
+  end
+
+  assign full = operand * factor;
+
+  // one adder for the partial sums (steps 3, 4) and the on-time differences (steps 6, 7)
+  logic signed [15:0] addend;
+  logic signed [15:0] subtrahend;
+  logic signed [15:0] partial_next;
+
+  always_comb begin
+    addend = 16'(linear);
+    subtrahend = -16'(product >>> 8);
+    if (step == 4'd6) begin
+      addend = 16'(point_i);
+      subtrahend = 16'(previous_i);
+    end else if (step == 4'd7) begin
+      addend = 16'(point_q);
+      subtrahend = 16'(previous_q);
+    end
+  end
+
+  assign partial_next = addend - subtrahend;
+
+  // interpolant, limited to 12 bits
+  logic signed [15:0] interpolated;
+  logic signed [11:0] limited;
+
+  assign interpolated = 16'(component[2]) + 16'(product >>> 9);
+  assign limited = (interpolated > LIMIT) ? 12'sd2047 : (interpolated < -LIMIT) ? -12'sd2047 : interpolated[11:0];
+
   // loop filter with gains by lock state
+  logic signed [21:0] error;
+  logic signed [17:0] integral;
   logic [3:0] proportional_shift;
   logic [3:0] integral_shift;
+  logic signed [21:0] error_shifted;
   logic signed [22:0] integral_sum;
   logic signed [17:0] integral_next;
   logic signed [22:0] control_sum;
-  logic signed [15:0] control_offset;
 
+  assign error = 22'(accumulator >>> 4);
   assign proportional_shift = gains[3:0];
   assign integral_shift = gains[7:4];
-  assign integral_sum = 23'(integral) + 23'(error >>> integral_shift);
+  assign error_shifted = error >>> ((step == 4'd10) ? integral_shift : proportional_shift);
+  assign integral_sum = 23'(integral) + 23'(error_shifted);
   assign integral_next = (integral_sum > INTEGRAL_LIMIT) ? 18'sd65536
                        : (integral_sum < -INTEGRAL_LIMIT) ? -18'sd65536 : integral_sum[17:0];
-  assign control_sum = 23'(integral >>> 6) + 23'(error >>> proportional_shift);
-  assign control_offset = (control_sum > CONTROL_LIMIT) ? 16'sd16384
-                        : (control_sum < -CONTROL_LIMIT) ? -16'sd16384 : control_sum[15:0];
+  assign control_sum = 23'(integral >>> 6) + 23'(error_shifted);
 
-  // lock: middle below 29/32 of on-time magnitude, lost above 15/16
-  logic [24:0] middle_scaled_16;
-  logic [24:0] middle_scaled_32;
-  logic [24:0] on_time_scaled_15;
-  logic [24:0] on_time_scaled_29;
+  // one adder for the Gardner sum (step 9) and the lock metric (step 10)
+  logic signed [25:0] sum;
 
-  assign middle_scaled_16 = 25'(sum_middle) << 4;
-  assign middle_scaled_32 = 25'(sum_middle) << 5;
-  assign on_time_scaled_15 = (25'(sum_on_time) << 4) - 25'(sum_on_time);
-  assign on_time_scaled_29 = (25'(sum_on_time) << 5) - (25'(sum_on_time) << 1) - 25'(sum_on_time);
+  assign sum = ((step == 4'd10) ? lock_metric : accumulator) + 26'(product);
 
   assign on_time = busy && strobe && !toggle && step >= 4'd2;
 
   always_ff @(posedge strobe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      linear_i <= '0;
-      linear_q <= '0;
-      square_i <= '0;
-      square_q <= '0;
-      partial_i <= '0;
-      partial_q <= '0;
-      product_i <= '0;
-      product_q <= '0;
+      curvature <= '0;
+      partial <= '0;
+      product <= '0;
       point_i <= '0;
       point_q <= '0;
       toggle <= 1'b0;
-      change_i <= '0;
-      change_q <= '0;
       middle_i <= '0;
       middle_q <= '0;
       previous_i <= '0;
       previous_q <= '0;
-      error <= '0;
+      accumulator <= '0;
       integral <= '0;
-      control_word <= NCO_HALF;
-      sum_middle <= '0;
-      sum_on_time <= '0;
+      control_offset <= '0;
+      lock_metric <= '0;
       timing_lock <= 1'b0;
     end else begin
+      // load the pipeline registers in every step, each value is read only in the step after its load
+      curvature <= square;
+      partial <= partial_next;
+      product <= 25'(full);
       unique case (step)
-        4'd1: begin
-          linear_i <= -15'(history_i[3]) - 15'(history_i[2]) + 15'(history_i[1]) * 3 - 15'(history_i[0]);
-          linear_q <= -15'(history_q[3]) - 15'(history_q[2]) + 15'(history_q[1]) * 3 - 15'(history_q[0]);
-          square_i <= 14'(history_i[3]) - 14'(history_i[2]) - 14'(history_i[1]) + 14'(history_i[0]);
-          square_q <= 14'(history_q[3]) - 14'(history_q[2]) - 14'(history_q[1]) + 14'(history_q[0]);
-          toggle <= !toggle;
-        end
-        4'd2, 4'd4, 4'd7: begin
-          product_i <= operand_i * factor_i;
-          product_q <= operand_q * factor_q;
-        end
-        4'd3: begin
-          partial_i <= 16'(linear_i) + 16'(product_i >>> 8);
-          partial_q <= 16'(linear_q) + 16'(product_q >>> 8);
-        end
-        4'd5: begin
-          point_i <= limited_i;
-          point_q <= limited_q;
-        end
-        4'd6: begin
+        4'd1: toggle <= !toggle;
+        4'd5: point_i <= limited;
+        4'd6: point_q <= limited;
+        4'd7: begin
           if (toggle) begin
             middle_i <= point_i;
             middle_q <= point_q;
-            sum_middle <= sum_middle + 20'(magnitude);
           end else begin
-            change_i <= 13'(point_i) - 13'(previous_i);
-            change_q <= 13'(point_q) - 13'(previous_q);
             previous_i <= point_i;
             previous_q <= point_q;
-            sum_on_time <= sum_on_time + 20'(magnitude);
           end
         end
-        4'd8: if (!toggle) error <= 22'((26'(product_i) + 26'(product_q)) >>> 4);
-        4'd9: if (!toggle && !hold) integral <= integral_next;
-        4'd10: if (!toggle) control_word <= NCO_HALF + 20'(control_offset);
+        4'd8: accumulator <= 26'(product);
+        4'd9: accumulator <= sum;
+        4'd10: begin
+          lock_metric <= sum;
+          if (!toggle && !hold) integral <= integral_next;
+        end
+        4'd11: begin
+          if (!toggle) control_offset <= (control_sum > CONTROL_LIMIT) ? 16'sd16384
+                                       : (control_sum < -CONTROL_LIMIT) ? -16'sd16384 : control_sum[15:0];
+        end
         4'd13: begin
           if (!toggle && window_last) begin
-            if (timing_lock && middle_scaled_16 > on_time_scaled_15) timing_lock <= 1'b0;
-            else if (!timing_lock && middle_scaled_32 < on_time_scaled_29) timing_lock <= 1'b1;
-            sum_middle <= '0;
-            sum_on_time <= '0;
+            if (timing_lock && lock_metric < 0) timing_lock <= 1'b0;
+            else if (!timing_lock && lock_metric > 0) timing_lock <= 1'b1;
+            lock_metric <= '0;
           end
         end
         default: ;

@@ -4,12 +4,13 @@ Demodulator
 The demodulator ``demodulator`` turns the 6.56 MS/s complex samples of one
 satellite into 6-bit soft QPSK symbols at 1.64 Msym/s with a 4-bit SNR code. It is
 instantiated twice (``u_demod_a``, ``u_demod_b``) on ``core_clk``. Each sample
-passes a 33-tap root-raised-cosine matched filter, an AGC, a piecewise-parabolic
-interpolator steered by a Gardner timing loop at two interpolants a symbol, and a
-Costas loop that rotates the on-time interpolant. An SNR estimator and two lock
+passes a 21-tap root-raised-cosine matched filter and an AGC. A piecewise-parabolic
+interpolator steered by a Gardner timing loop makes two interpolants a symbol, and a
+Costas loop rotates the on-time interpolant. An SNR estimator and two lock
 detectors work on 256-symbol windows. The submodules are ``matched_filter``,
-``agc``, ``timing_recovery``, ``costas_loop`` and ``snr_estimator``. The reference
-model is ``model/demodulator.py``, and the RTL matches it bit for bit.
+``agc``, ``timing_recovery``, ``costas_loop`` and ``snr_estimator``. Each stage has
+one multiplier, which it shares over the steps of the sample schedule. The
+reference model is ``model/demodulator.py``, and the RTL matches it bit for bit.
 
 Ports
 -----
@@ -152,13 +153,14 @@ The demodulator pops a sample whenever ``sample_valid`` is high and it is idle o
 in the last step of the previous schedule. The pop starts a schedule of 16 steps
 (0 to 15), and the next pop may fall on step 15, so a sample takes 16 cycles at
 most and the demodulator keeps up with samples 16 cycles apart (``adc_clk`` up to
-12.5% fast). An empty FIFO only stops it. The interpolator works on the previous
-sample's AGC output, so the timing and carrier stages run one sample behind the
-matched filter, and the first schedule after reset skips them.
+12.5% fast). An empty FIFO only stops it. The matched filter and the AGC finish a
+sample within its own schedule. The interpolator works on the previous sample's
+AGC output, so the timing and carrier stages run one sample behind, and the first
+schedule after reset skips them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 23 16 27 27
+   :widths: 7 21 15 30 27
 
    * - Step
      - Matched filter
@@ -171,91 +173,128 @@ matched filter, and the first schedule after reset skips them.
      -
      -
    * - 0
-     - Pre-add pairs 0, 1
+     - Pre-add pair 0
      -
      - History shift, NCO, strobe flag and mu
-     - Divider start (after a window)
+     - Division start (after a window)
    * - 1
      - Pre-add, multiply
      -
-     - Farrow coefficients, strobe toggle
-     - Divider (steps 1 to 10)
-   * - 2 to 4
+     - Curvature term of I, strobe toggle
+     - Division (steps 1 to 10)
+   * - 2
+     - Pre-add, multiply, accumulate from the rounding constant
+     -
+     - Curvature term of Q, product of I and mu
+     -
+   * - 3
      - Pre-add, multiply, accumulate
      -
-     - Products v2 mu, partial sum, product t mu
+     - Partial sum of I, product of Q and mu
+     -
+   * - 4
+     - Same
+     -
+     - Partial sum of Q, product of I and mu
      -
    * - 5
      - Same
      -
-     - Interpolant
-     -
+     - Interpolant I, product of Q and mu
+     - Cosine
    * - 6
      - Same
      -
-     - Store the middle, or take the on-time difference and magnitudes
-     - Sine and cosine lookup
+     - Interpolant Q, on-time difference of I
+     - Product I cos, sine
    * - 7
      - Same
      -
-     - Gardner products
-     - Products I cos, Q sin
+     - Store the middle, or the on-time difference of Q and the Gardner product of I
+     - Product Q sin, cosine
    * - 8
+     - Same
+     -
+     - Gardner product of Q
+     - Rotated I, product Q cos, sine
+   * - 9
+     - Same
+     -
+     - Gardner sum, lock term (magnitude times weight)
+     - Product I sin
+   * - 10
      - Last pre-add (center tap)
      -
-     - Timing error
-     - Rotated I, products Q cos, I sin
-   * - 9
+     - Integral path, lock metric
+     - Rotated Q
+   * - 11
      - Last multiply
      -
-     - Integral path
-     - Rotated Q
-   * - 10
+     - Control word of the NCO
+     - Symbol and ``symbol_valid``, phase error, window sums. After a division:
+       ratio, code, carrier lock
+   * - 12
      - Last accumulate
      -
-     - Control word of the NCO
-     - Symbol and ``symbol_valid``, phase error, window sums
-   * - 11
-     - Round and saturate to 14 bits
      -
-     -
-     - Frequency integrator; after a window: ratio, code, carrier lock
-   * - 12
-     -
-     - Product of I and gain
-     -
-     - Phase accumulator, hold counter
+     - Frequency integrator
    * - 13
-     -
-     - I output, product of Q
+     - Output held
+     - Product of I and gain
      - Timing lock (after a window)
-     -
+     - Phase accumulator
    * - 14
-     -
-     - Q output
+     - Output held
+     - I output, product of Q
      -
      - Symbol counter
    * - 15
      -
-     - Gain update
+     - Q output, gain update
      -
      -
 
 The timing columns apply only to schedules with a strobe (about every second
-sample), the Gardner and loop steps only to on-time strobes, and the carrier loop
-only to on-time strobes. The division runs in the schedule after the last symbol of
-a window. A new on-time strobe is always at least three samples after the previous
-one, so the lock flags and the code are settled before the next symbol.
+sample), the Gardner products and loop steps only to on-time strobes, and the
+carrier loop only to on-time strobes. The division runs in the schedule after the
+last symbol of a window, while no strobe can occur. A new on-time strobe is always
+at least three samples after the previous one, so the lock flags and the code are
+settled before the next symbol.
 
-``symbol_valid`` is high in step 11 of the schedule of the sample that follows the
+Each stage owns one multiplier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Stage
+     - Multiplier
+     - Products
+   * - Matched filter
+     - 2 x (10 x 8)
+     - One for I and one for Q, one tap pair a step (11 steps)
+   * - AGC
+     - 14 x 13
+     - I and Q times the gain (steps 13, 14)
+   * - Timing recovery
+     - 16 x 12
+     - Curvature and partial sums of I and Q times mu, the two Gardner products,
+       the lock term (steps 2 to 9)
+   * - Carrier loop
+     - 12 x 10
+     - I cos, Q sin, Q cos, I sin (steps 6 to 9)
+
+``symbol_valid`` is high in step 12 of the schedule of the sample that follows the
 newest sample the interpolant uses. From the pop of that following sample to
-``symbol_valid`` is 12 cycles.
+``symbol_valid`` is 13 cycles.
 
 Clock gates and registers
 -------------------------
 
 Each stage has its own ``clock_gate``, with ``test_mode`` as test enable. A gate
-opens only in the steps that its registers use.
+opens only in the steps that its registers use. Behind the datapath gates the
+pipeline registers load in every open step, and a register that must keep its
+value between steps has a load enable.
 
 .. list-table::
    :header-rows: 1
@@ -267,73 +306,87 @@ opens only in the steps that its registers use.
      - Bits
    * - ``u_matched_filter.u_line_gate``
      - The pop cycle
-     - Delay line, 33 x 12 bits I and Q
-     - 792
+     - Delay line, 21 x 9 bits I and Q
+     - 378
    * - ``u_matched_filter.u_datapath_gate``
-     - Steps 0 to 11
-     - Pre-adds (4 x 13), products (4 x 23), accumulators (2 x 24), output (2 x 14)
-     - 220
+     - Steps 0 to 12
+     - Pre-adds (2 x 10), products (2 x 18), accumulators (2 x 19)
+     - 94
    * - ``u_agc.u_gate``
-     - Steps 12 to 15
-     - Product (27), output I and Q (2 x 12), gain (16)
-     - 67
+     - Steps 13 to 15
+     - Product (17), output I and Q (2 x 12), gain (16)
+     - 57
    * - ``u_timing_recovery.u_sample_gate``
-     - Step 0
+     - Step 0 (not in the first schedule)
      - History (4 x 2 x 12), NCO (20), mu (8), strobe flag
      - 125
    * - ``u_timing_recovery.u_strobe_gate``
      - Steps 1 to 13 of a strobe
-     - Farrow coefficients (2 x 15, 2 x 14), partial sums (2 x 16), products
-       (2 x 25), interpolant (2 x 12), toggle, difference (2 x 13), middle and
-       previous (4 x 12), error (22), integral (18), control word (20), lock sums
-       (2 x 20), ``timing_lock``
-     - 340
+     - Curvature (14), partial sum (16), product (25), interpolant (2 x 12),
+       toggle, middle and previous (4 x 12), Gardner sum (26), integral (18),
+       control offset (16), lock metric (26), ``timing_lock``
+     - 215
    * - ``u_costas_loop.u_gate``
-     - Steps 6 to 12 of an on-time strobe
-     - Cosine and sine (2 x 10), products (2 x 22), rotated I and Q (2 x 12),
-       ``symbol`` and ``symbol_valid`` (13), phase error (14), frequency (24),
-       phase (16)
-     - 155
+     - Steps 5 to 13 of an on-time strobe
+     - Cosine or sine (10), product (22), accumulator (22), rotated I and Q
+       (2 x 12), ``symbol`` and ``symbol_valid`` (13), phase error (14),
+       frequency (24), phase (16)
+     - 145
    * - ``u_snr_estimator.u_gate``
-     - Steps 10 to 12 of an on-time strobe, steps 0 to 11 of a division
-     - Window sums and their copies (4 x 20), remainder (21), quotient (10),
-       flags (2), ratio (10), code (4), ``carrier_lock``, hold flag, hold counter (22)
-     - 151
+     - Step 11 of an on-time strobe, steps 0 to 11 of a division
+     - Window sums (2 x 20, the difference sum doubles as the remainder),
+       quotient (10), flags (2), ratio (10), code (4), ``carrier_lock``,
+       hold flag, hold counter (14)
+     - 82
    * - none
      - Every cycle
      - Reset release flag, schedule (busy, step), first-sample flag, symbol counter (8)
      - 15
 
-That is 1,850 of 1,865 register bits behind a gate (99.2%). Synthesis removes 22
-constant bits and keeps 1,843 flip-flops.
+That is 1,096 of 1,111 register bits behind a gate (98.6%). Synthesis removes 4
+redundant bits and keeps 1,107 flip-flops. Synthesized alone at the slow corner,
+the demodulator takes about 8,700 cells and 127,000 um2, and every
+register-to-register path meets 8.47 ns less 0.25 ns uncertainty and 5% for
+on-chip variation.
 
 Word widths
 -----------
 
 The widths come from the model (``python3 model/demodulator.py --report``).
 
-* Matched filter: 33 taps of 10 bits, symmetric, so 17 products a component, done
-  as two pairs a step in 9 steps with four 13 x 10 multipliers. The taps are a
-  least-squares fit of the root-raised-cosine response divided by the front end's
-  CIC response. Through the CIC the ISI-limited MER is 41.2 dB, against 32.0 dB
-  without the division. The accumulator needs 24 bits for any 12-bit input. The
-  output is the accumulator plus 256, shifted right by 9 and saturated to
-  +-8191, which no input from the front end reaches.
+* Matched filter: 21 taps of 8 bits (peak 127), symmetric, so 11 products a
+  component, one a step. The taps are a least-squares fit of the root-raised-cosine
+  response divided by the front end's CIC response. Through the CIC the
+  intersymbol MER is 35.6 dB, against 30.3 dB without the division. The delay line
+  keeps the top 9 bits of each 12-bit sample (an arithmetic shift by 3). At
+  -20 dBFS the error of that quantization is 33 dB below the signal in each
+  sample, before the filter's gain against noise, and the mean
+  of the dropped bits (7/16 of a line LSB a sample) is added back in the rounding
+  constant, 207 = 8 + 455 x 7 / 16, where 455 is the sum of the taps. The
+  accumulator needs 19 bits for any input. The output is the accumulator shifted
+  right by 4 and saturated to +-8191, which no input from the front end reaches.
+  The MER of a clean signal (under Figures) is set by the loops and the
+  interpolator: 33 taps of 10 bits on 12-bit samples give the same figures
+  within 0.3 dB.
 * AGC: the gain has 16 bits so that the multiplicative step gain / 128 stays
   accurate down to the minimum gain of 2048. Its top 12 bits multiply the
   matched filter output, with 1024 as unity, so the gain spans 0.125 to 4, which
-  covers -3 to -20 dBFS with margin. The output is saturated to +-2047. The
-  default target puts the on-time symbol at about 512, a quarter of full scale.
+  covers -3 to -20 dBFS with margin (the model settles between 3,000 and 27,000).
+  The output is saturated to +-2047. The default target puts the on-time symbol
+  at about 512, a quarter of full scale, which is a soft-symbol magnitude of 16.2
+  on the 6-bit scale, the amplitude that the combiner's weights assume.
 * Interpolator: 12-bit input, mu of 8 bits (1/1024 symbol). The Farrow terms
-  are kept doubled, so no bit is lost to the factor 1/2.
+  are kept doubled, so no bit is lost to the factor 1/2. The partial sum needs 16
+  bits (at most 20,470) and every product of the shared multiplier fits in 25 bits.
 * Timing loop: the NCO has 20 bits, so its control word resolves 1 ppm of the
-  symbol rate. The control word is 0.5 + v with v limited to +-2^14 / 2^20 (3%)
-  and the integral path limited to +-1024 / 2^20 (2,000 ppm).
+  symbol rate. The control word is 0.5 + v with v limited to +-2^14 / 2^20 (3%),
+  and only v is stored. The integral path is limited to +-1024 / 2^20 (2,000 ppm).
 * Carrier loop: the phase has 16 bits, and the table uses its top 8 bits, rounded,
-  with a 65-entry quarter-wave table of 511 cos. The frequency integrator has 24
-  bits with 12 fractional bits of the phase, limited to +-32.5 kHz. The soft
-  symbol is the rotated value plus 16, shifted right by 5 and saturated to +-31.
-* SNR estimator: 20-bit window sums, a 10-bit ratio from a restoring divider
+  with one 65-entry quarter-wave table of 511 cos, read for the cosine and, a
+  quarter turn back, for the sine. The frequency integrator has 24 bits with 12
+  fractional bits of the phase, limited to +-32.5 kHz. The soft symbol is the
+  rotated value plus 16, shifted right by 5 and saturated to +-31.
+* SNR estimator: 20-bit window sums and a 10-bit ratio from a restoring divider
   (one bit a step).
 
 Loops and detectors
@@ -356,7 +409,11 @@ Both lock detectors decide at the end of each 256-symbol window.
   rotated symbols. Lock is declared below 320/1024 and lost above 360/1024.
 * Timing lock compares the sums of the magnitude estimates of middle and on-time
   interpolants. Lock is declared while the middle sum is below 29/32 of the
-  on-time sum and lost above 15/16.
+  on-time sum and lost above 15/16. The RTL keeps one signed metric instead of
+  the two sums: each on-time magnitude is added with weight 29 (15 in lock) and
+  each middle magnitude subtracted with weight 32 (16 in lock). Lock is declared
+  when the metric ends a window above 0 and lost when it ends below 0, which is
+  the same decision.
 
 .. list-table::
    :header-rows: 1
@@ -366,19 +423,20 @@ Both lock detectors decide at the end of each 256-symbol window.
      - Ratio r (1/1024)
      - Middle / on-time (1/16)
    * - Noise only
-     - 378 to 482
-     - 15.42 to 17.10
+     - 376 to 468
+     - 15.36 to 16.94
    * - Locked, 6 dB
-     - 246 to 309
-     - 12.92 to 14.31
+     - 246 to 310
+     - 12.98 to 14.38
    * - Locked, 8 dB
-     - 203 to 252
-     - 12.64 to 13.98
+     - 203 to 253
+     - 12.71 to 14.09
 
 When the timing lock is lost after both loops had locked, the two loop integrators
-hold their values for up to 2^22 symbols (2.56 s), so the frequency and the clock
-offset survive a blockage and the loops relock from them. ``CONTROL`` bit 6
-disables the hold.
+hold their values for up to 2^14 windows (2^22 symbols, 2.56 s), so the frequency
+and the clock offset survive a blockage and the loops relock from them. The hold
+is counted in windows because the hold state changes only at window ends.
+``CONTROL`` bit 6 disables the hold.
 
 SNR code
 --------
@@ -405,59 +463,94 @@ computed for every window, and ``snr_code`` shows it while both locks are assert
    * - 7
      - 6 dB
      - 279
-     - 281.8
-     - 13.1
+     - 282.0
+     - 13.8
    * - 8
      - 7 dB
      - 252
-     - 256.2
-     - 12.1
+     - 255.4
+     - 11.8
    * - 9
      - 8 dB
      - 227
-     - 230.8
-     - 11.1
+     - 230.6
+     - 10.8
    * - 10
      - 9 dB
      - 204
-     - 207.1
-     - 10.0
+     - 206.8
+     - 9.6
    * - 11
      - 10 dB
      - 182
-     - 185.4
-     - 8.8
+     - 185.0
+     - 8.5
    * - 12
      - 11 dB
      - 163
-     - 165.9
-     - 8.3
+     - 165.4
+     - 7.9
    * - 13
      - 12 dB
      - 145
-     - 148.2
-     - 7.2
+     - 147.8
+     - 7.1
    * - 14
      - 13 dB
      - 130
-     - 132.4
-     - 6.4
+     - 132.1
+     - 6.3
    * - 15
      - 14 dB
      - 116
-     - 118.6
-     - 5.8
+     - 118.3
+     - 5.7
 
 The window's standard deviation corresponds to about 0.4 dB, so the code of a
 steady signal moves by one between windows. Carrier lock is lost below about
 3 dB, so codes below 5 are rarely seen.
 
-Acquisition and blockage
-------------------------
+Figures
+-------
 
-The model measures the first symbol after which both locks stay asserted, for
-signals through the front-end model with a random timing and carrier phase
-(three runs each, ``python3 model/demodulator.py --report``).
+All figures below come from one command, which takes about a minute on four
+processes:
+
+.. code-block:: none
+
+   python3 model/demodulator.py --report
+
+The modulation error ratio of a clean signal (Es/N0 of 80 dB) through the front-end
+model, measured after lock on symbols 1,500 to 2,900, is the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Condition
+     - Rotated points
+     - Soft symbols
+     - Mean \|soft\|
+   * - -20 dBFS, -20 kHz, -200 ppm
+     - 26.8 dB
+     - 26.1 dB
+     - 16.2
+   * - -20 dBFS, +20 kHz, +200 ppm
+     - 26.4 dB
+     - 25.8 dB
+     - 16.2
+   * - -3 dBFS, -20 kHz, -200 ppm
+     - 27.2 dB
+     - 26.6 dB
+     - 16.2
+   * - -3 dBFS, +20 kHz, +200 ppm
+     - 26.7 dB
+     - 26.1 dB
+     - 16.2
+
+Acquisition is the first symbol after which both locks stay asserted, for signals
+through the front-end model with a random timing and carrier phase (three runs
+each).
 
 .. list-table::
    :header-rows: 1
@@ -470,14 +563,13 @@ signals through the front-end model with a random timing and carrier phase
      - 256 to 512
      - 256
    * - +-20 kHz, +-200 ppm, -20 and -3 dBFS
-     - 256 to 1,280 (median 512)
+     - 512 to 768 (median 512)
      - 256 to 512
 
-The worst of the 72 runs locked after 1,280 symbols. After a blockage in which only
-noise arrives, the demodulator relocks 299 to 312 symbols after the signal
-returns for a 20,000-symbol blockage at +-20 kHz and +-200 ppm. After a 2 s
-(3,280,000-symbol) blockage it relocked after 189 to 494 symbols in the same
-four conditions (``--blockage-symbols 3280000``).
+The worst of the 72 runs locked after 768 symbols. After a 2 s (3,280,000-symbol)
+blockage in which only noise arrives, the demodulator relocks 298 to 554 symbols
+after the signal returns at 8 dB, +-20 kHz and +-200 ppm (four runs). With
+``--blockage-symbols 20000`` the same runs relock after 298 to 311 symbols.
 The lock flags fall within two windows of the start of a blockage.
 
 Reset
@@ -514,11 +606,12 @@ that no sample waits more than 16 cycles after a pop.
    * - 3
      - Full-scale random samples, AGC held, extreme gains (saturation of every limiter)
 
-The generator ``tests/cases/demodulator/generate.py`` writes the cases.
+The generator ``tests/cases/demodulator/generate.py`` writes the cases. Run the
+test in each simulator:
 
 .. code-block:: none
 
-   verilator --binary --timing -j 3 --top-module tb_demodulator -f tests/units/demodulator/files.f
-   poppy sim -f tests/units/demodulator/files.f --top tb_demodulator
+   tests/units/demodulator/run.sh verilator
+   tests/units/demodulator/run.sh poppy
 
-Both runs print ``PASS: demodulator`` for 6,199 symbols.
+Both runs print ``PASS: demodulator`` after 6,199 symbols.

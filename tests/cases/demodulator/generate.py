@@ -16,7 +16,11 @@ import demodulator  # noqa: E402
 
 
 def write_case(name, i, q, **settings):
-    """Run the model and write inputs, expected symbols and final status."""
+    """Run the model and write inputs, expected symbols and final status.
+
+    The timing recovery of the RTL runs one sample behind the AGC, so the last sample
+    reaches only the AGC.
+    """
     model = demodulator.Demodulator(**settings)
     model.run(i[:-1], q[:-1])
     symbols = list(model.symbols)
