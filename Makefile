@@ -1,0 +1,123 @@
+# Embrune-SRX build
+
+include tools/tools.mk
+
+BUILD ?= build/srx_chip
+ACS_UNITS ?= 8
+PYTHON ?= python3
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+RTL_FILES := rtl/srx_pkg.sv $(sort $(filter-out rtl/srx_pkg.sv,$(wildcard rtl/*.sv)))
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) constraints/board.sdc
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+STAMP = $(PYTHON) scripts/stamp.py
+B := $(BUILD)
+
+export FLOW_BUILD := $(abspath $(B))
+export FLOW_THREADS := $(THREADS)
+export FLOW_SDC := $(abspath $(SDC_FUNC))
+export FLOW_NETLIST := $(abspath $(B)/synth/srx_chip.v)
+
+.PHONY: all ci synth floorplan place ci-flow early check-floorplan check-floorplan-bad equiv timing \
+	image pinout clean FORCE
+all: place
+
+# continuous integration of the flow
+ci: ci-flow check-floorplan check-floorplan-bad equiv
+
+# synthesis
+SYNTH_ENV = SYNTH_OUT=$(B)/synth SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(SDC_FUNC) RTL_FILES="$(RTL_FILES)" \
+	ACS_UNITS=$(ACS_UNITS)
+LIBERTY_FLAGS = $(foreach lib,sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib,--liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/$(lib))
+synth: $(B)/synth/srx_chip.v
+$(B)/synth.sum: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk ACS_UNITS=$(ACS_UNITS)
+$(B)/synth/srx_chip.v: $(B)/synth.sum
+	@mkdir -p $(B)/synth
+	@echo "synth: ACS_UNITS=$(ACS_UNITS)"
+	$(SYNTH_ENV) $(SYNTH_CMD) > $(B)/synth/synth.log 2>&1 || { tail -30 $(B)/synth/synth.log; exit 1; }
+	$(SYNTH_ENV) SYNTH_UNITS=1 $(SYNTH_CMD) > $(B)/synth/units.log 2>&1 || { tail -30 $(B)/synth/units.log; exit 1; }
+	$(PYTHON) scripts/cell_counts.py $(B)/synth/srx_chip.v $(LIBERTY_FLAGS) | tee $(B)/synth/counts.txt
+	$(PYTHON) scripts/cell_counts.py $(B)/synth/units.v $(LIBERTY_FLAGS) --csv $(B)/synth/units.csv \
+		| tee $(B)/synth/counts_by_unit.txt
+
+# layout stages, each redone when the content of its inputs changes
+define stage
+$(B)/$(1).sum: FORCE | $(2)
+	@$(STAMP) $$@ flow/$(1).tcl $(FLOW_COMMON) $(2) $(3)
+$(B)/$(1).odb: $(B)/$(1).sum
+	@mkdir -p $(B)/logs
+	@echo "flow: $(1)"
+	$(PNR_CMD) flow/$(1).tcl > $(B)/logs/$(1).log 2>&1 || { tail -30 $(B)/logs/$(1).log; exit 1; }
+endef
+$(eval $(call stage,1_scan_swap,$(B)/synth/srx_chip.v))
+$(eval $(call stage,2_floorplan,$(B)/1_scan_swap.odb,flow/pads.csv))
+$(eval $(call stage,3_place_global,$(B)/2_floorplan.odb,$(SDC_ALL)))
+$(eval $(call stage,4_scan_stitch,$(B)/3_place_global.odb))
+$(eval $(call stage,5_place_detail,$(B)/4_scan_stitch.odb,$(SDC_ALL)))
+
+floorplan: $(B)/2_floorplan.odb
+place: $(B)/5_place_detail.odb timing
+
+# CI: through global placement and the scan stitch, failing on constraint, macro and supply faults
+# rst_n is bounded by set_max_delay and out_clk is a forwarded clock, so neither has a port delay.
+ci-flow: $(B)/4_scan_stitch.odb
+	REPORT_STAGE=4_scan_stitch $(PNR_CMD) flow/report_timing.tcl > $(B)/logs/report_4.log 2>&1
+	cat $(B)/reports/timing_4_scan_stitch.txt
+	$(PYTHON) scripts/check_constraints.py $(B)/reports/check_setup_4_scan_stitch.txt \
+		$(B)/logs/3_place_global.log $(B)/logs/report_4.log --allow rst_n --allow out_clk
+	$(PYTHON) scripts/check_floorplan.py --def $(B)/4_scan_stitch.def --chains $(B)/scan_chains.csv \
+		--settings flow/settings.tcl --pads flow/pads.csv --global-placement
+
+# timing at placement
+timing: $(B)/reports/timing_5_place_detail.txt
+$(B)/reports/timing_5_place_detail.txt: $(B)/5_place_detail.odb flow/report_timing.tcl
+	REPORT_STAGE=5_place_detail $(PNR_CMD) flow/report_timing.tcl > $(B)/logs/report_5.log 2>&1
+	$(PYTHON) scripts/paths_by_unit.py $(B)/reports/endpoints_5_place_detail.txt | tee $(B)/reports/units_5_place_detail.txt
+	cat $@
+
+# sign-off's early checks on the placed layout
+early: $(B)/5_place_detail.odb
+	signoff run signoff/srx_chip.toml --early $(B)/5_place_detail.def --out $(B)/signoff_early
+
+# floorplan and scan targets
+check-floorplan: $(B)/5_place_detail.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(B)/5_place_detail.def --chains $(B)/scan_chains.csv \
+		--settings flow/settings.tcl --pads flow/pads.csv
+# a pad ring with adc_b[0] and adc_b[1] swapped must fail on both pad orders
+check-floorplan-bad:
+	@mkdir -p $(B)
+	$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan/swapped_pads.def \
+		--chains tests/cases/floorplan/scan_chains.csv --settings flow/settings.tcl --pads flow/pads.csv \
+		> $(B)/check_floorplan_bad.txt; test $$? -eq 1
+	grep -q "^FAIL west pads in the list's order" $(B)/check_floorplan_bad.txt
+	grep -q "^FAIL tuner pins counterclockwise" $(B)/check_floorplan_bad.txt
+	@echo "check-floorplan-bad: the swapped pads failed as expected"
+
+# equivalence of the stitched netlist with the RTL
+equiv: $(B)/4_scan_stitch.odb
+	$(EQUIV_SCRIPT) $(B) "$(RTL_FILES)" $(ACS_UNITS)
+
+# picture of the placed chip
+image: doc/images/placed.png
+doc/images/placed.png: $(B)/5_place_detail.odb flow/save_image.tcl
+	for width in 640 560 480 400; do \
+		IMAGE_WIDTH=$$width IMAGE_DEF=$(abspath $(B))/5_place_detail.def IMAGE_PNG=$(abspath $@) \
+			$(IMAGE_CMD) flow/save_image.tcl > $(B)/logs/image.log 2>&1 || exit 1; \
+		[ $$(stat -c %s $@) -lt 300000 ] && break; \
+	done
+
+# published pinout from the pad list
+pinout: doc/pinout.rst
+doc/pinout.rst: flow/pads.csv scripts/make_pinout.py
+	$(PYTHON) scripts/make_pinout.py flow/pads.csv > $@
+
+clean:
+	rm -rf $(B)
+
+FORCE:

@@ -1,0 +1,196 @@
+Floorplan
+=========
+
+The chip is one flat level: a square die with a ring of 58 pads around a square core. The core
+holds the ten SRAMs in horizontal strips, three logic bands between them and a logic column on
+each side. The layout stages in ``flow/`` build it from the synthesized netlist, and
+``scripts/check_floorplan.py`` holds the result to the rules on this page. The picture shows the
+placed chip with the density of the standard cells.
+
+.. image:: images/placed.png
+   :width: 480
+
+Die and core
+------------
+
+The core side is the larger of two lengths:
+
+* the side of a square that holds the standard cells and the SRAMs at 52% utilization, and
+* the width of one SRAM row with its halos and the two logic columns.
+
+The SRAM row is two 784.48 um macros with a 5 um gap, a 20 um halo at each end, a west column of
+at least 270 um and an east column of at least 150 um, which is 2,034.0 um. With the cell area
+measured after the scan swap (0.739 mm2, see `Sizes of the present netlist`_) and the macros'
+1.387 mm2, the square at 52% has a side of 2,021.9 um, so the SRAM row sets the core. The core
+is then 2,033.76 x 2,033.64 um (whole sites and rows), and the utilization after placement and
+repair is 53.2%.
+
+Each side of the die adds the seal ring (70 um), the bond pads (70 um), the pads (180 um) and 35 um
+between the pads and the core, which leaves room for the core supply ring (16.5 um with its
+offset) and the wires from the pads. That is 355 um a side, so the die is 2,744 um square.
+
+When the cell area grows past the point where the 52% square is wider than the SRAM row, the
+floorplan stage sizes the core from the area instead, and the spare width goes 60% to the west
+column and 40% to the east column. The stage prints both lengths, so you can see which one binds.
+To freeze the outline at RTL freeze, set ``core_side`` in ``flow/settings.tcl``.
+
+==========================  ======================  ================================================
+Quantity                    Value                   Source
+==========================  ======================  ================================================
+Cell area after scan swap   0.739 mm2               floorplan stage log
+SRAM area                   1.387 mm2               eight 784.48 x 191.34 um, two 784.48 x 118.78 um
+Side at 52%                 2,021.9 um              sqrt((0.739 + 1.387) / 0.52) mm
+SRAM row                    2,034.0 um              270 + 20 + 2 x 784.48 + 5 + 20 + 150
+Core                        2,033.76 x 2,033.64 um  rows of 3.78 um, sites of 0.48 um
+Die                         2,744 um                core + 2 x 355 um
+==========================  ======================  ================================================
+
+SRAM strips
+-----------
+
+The SRAMs have their pins on the bottom edge, so they are placed in R0 or mirrored (MX), never
+rotated, with each pin edge facing the logic band that uses it. Their instances are found by
+name patterns in ``flow/settings.tcl`` (``sram_roles``). From north to south:
+
+================  ====================================================  ===========  ==========
+Row               Contents                                              Orientation  Pins face
+================  ====================================================  ===========  ==========
+North edge        SRAMs deskew A 0 and 1                                R0           south
+Band A (273 um)   frame sync A, deskew A
+Strip A           SRAMs deskew A 2 and 3                                MX           north
+\                 SRAM traceback 0 (west half)                          R0           south
+Band C (364 um)   combiner, decoder, BIST, register nodes, output port
+Strip B           SRAM traceback 1 (west half)                          MX           north
+\                 SRAMs deskew B 2 and 3                                R0           south
+Band B (273 um)   frame sync B, deskew B
+South edge        SRAMs deskew B 0 and 1                                MX           north
+================  ====================================================  ===========  ==========
+
+The bands share the height that the strips and their halos leave in the ratio 30 : 40 : 30, band C
+being the largest because it holds the decoder. The traceback SRAMs sit under the west half of
+their strips, so the space beside them on the east joins band C. The west column holds the ADC
+capture registers next to their pads, the front end and the FIFOs. The east column holds the
+output and ring registers next to the east pads.
+
+Every SRAM has a 20 um halo. The rows are cut around it, and a placement blockage over the halo
+keeps global placement out as well. Global placement aims at a cell density of 0.40, which spreads
+the logic over all three bands.
+
+Pad ring
+--------
+
+One list, ``flow/pads.csv``, gives every pad with its side, instance, port and cell, in the order
+of the architecture's pad table. The floorplan stage places the pads of each side at an even
+pitch in that order, puts corner cells in the corners and I/O fillers in every gap, so no supply
+pad abuts another pad, and adds a 70 um bond pad in front of each pad. The pinout
+(:doc:`pinout`) is generated from the same list by ``scripts/make_pinout.py`` (``make pinout``).
+
+The ADC pins follow the tuner's order counterclockwise from the north: ``adc_a[9]`` to
+``adc_a[0]``, ``adc_clk``, then ``adc_b[0]`` to ``adc_b[9]``. The floorplan check compares the placed
+order with it.
+
+Power grid
+----------
+
+============================  ==============================================================
+Part                          Layout
+============================  ==============================================================
+Core ring                     TopMetal1 (vertical) and TopMetal2 (horizontal), 5 um wide,
+                              2 um apart, 4.5 um outside the core, joined to the supply pins
+                              of every pad, so all six core VDD and VSS pairs feed it
+Straps                        TopMetal1 and TopMetal2, 2.2 um wide at a 75.6 um pitch
+Rails                         Metal1 along the cell rows, joined to TopMetal1
+SRAM stripes                  Metal5, 4 um wide, three for each SRAM: VDD over the periphery
+                              supply pins (VDD!), VSS, and VDD over the array supply pins
+                              (VDDARRAY!), joined down to the Metal4 pins and up to TopMetal1
+============================  ==============================================================
+
+Three stripes for each SRAM is the fewest that reach all three of its supply pin groups, since
+``VDD!`` covers only the lowest 38.8 um of the macro and ``VDDARRAY!`` only the part above 45.5 um.
+The rest of Metal5 over the strips stays free for signals.
+
+The stripes are sized for memory BIST on all ten SRAMs, about 11 mW for each at the typical corner,
+which is 9.2 mA at 1.2 V, or 11.5 mA at 1.25 times the peak. The limit is 70% of the technology
+LEF's DC current density.
+
+==========================  ======================  ==================  ============
+Item                        Current at 1.25 x peak  Limit (70%)         Use
+==========================  ======================  ==================  ============
+Metal5 stripe, 4 um         0.6 mA between straps   5.6 mA              11%
+TopVia1, 8 cuts a crossing  1.1 mA (0.14 a cut)     0.98 mA a cut       14%
+Via4 at a Metal4 pin        0.18 mA                 0.28 mA a cut       64% of one cut
+==========================  ======================  ==================  ============
+
+About ten TopMetal1 straps cross each SRAM, so each crossing carries a tenth of the macro's
+current, and the stripe carries at most half of that between two straps. The static drop is
+judged by sign-off at the BIST workload.
+
+Scan chains
+-----------
+
+The scan swap replaces every flip-flop by its scan twin before the power grid is built. After
+global placement the stitch builds four chains of equal length by location. Each chain takes an
+equal share of every clock tree and visits the trees in the order ADC, core, ring, output, so it
+starts in the ADC registers next to its scan input and ends in the output registers next to its
+scan output. A lockup latch (``sg13g2_dllrq_1`` with ``RESET_B`` tied high, gated by the
+launching clock) stands where a chain passes to another tree, which is three latches a chain.
+
+==================  =======================================================================
+Signal              Connection
+==================  =======================================================================
+Scan inputs         ``adc_a[3:0]`` pad nets, chain k from ``adc_a[k]``
+Scan outputs        input A1 of ``u_scan_out_mux_k``, which drives ``out_data[k]`` in test mode
+Scan enable         the ``scan_en`` pad net, buffered to a fan-out of 8 by the repair step
+Chain order         ``scan_chains.csv`` in the build folder
+==================  =======================================================================
+
+No chain ends on the first stage of a synchronizer.
+
+Checks
+------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the placed layout. It checks:
+
+* utilization at 52% within 3 points when the area sets the core, or at most 55% when the SRAM
+  row sets it,
+* the ten SRAMs inside the core, apart, in R0 or MX as their roles say, with the west and east
+  columns at least 270 and 150 um wide and no cell inside a halo,
+* every pad on its side in the list's order, and the tuner's order around the ring,
+* four chains whose lengths differ by at most 1%, none ending on a synchronizer's first stage,
+* signal routing on Metal1 to Metal5 only.
+
+``make check-floorplan-bad`` runs it on ``tests/cases/floorplan/swapped_pads.def``, a pad ring with
+``adc_b[0]`` and ``adc_b[1]`` swapped, and passes only if both pad orders fail there.
+``scripts/make_floorplan_case.py`` made that case from a placed layout.
+
+Sizes of the present netlist
+----------------------------
+
+The counts come from ``make synth`` (``synth/counts.txt`` and ``synth/counts_by_unit.txt`` in the
+build folder). ``ACS_UNITS`` is 8: it is the value in the range 8 to 32 whose cell count lies
+nearest to the planned 31,000, since every larger value only adds cells.
+
+The netlist laid out has 40,026 cells: 38,558 logic cells and flip-flops without buffers and
+ties, 6,729 flip-flops, 16 clock gates and 0.641 mm2 of standard cells. The counts by unit come
+from a second synthesis that keeps the units' boundaries (40,566 cells), so their sum differs a
+little from the netlist laid out.
+
+==================  ===========  ==========  ===============  ============
+Unit                Logic cells  Flip-flops  Behind a gate    Area (um2)
+==================  ===========  ==========  ===============  ============
+u_demod_a           7,927        1,111       1,096            131,122
+u_demod_b           7,877        1,111       1,096            131,114
+u_deskew            3,909        1,078       0                91,535
+u_viterbi           3,056        1,157       832              86,549
+u_adc_frontend      2,738        579         0                55,551
+u_frame_sync_a      913          199         0                18,314
+u_frame_sync_b      897          199         0                18,174
+u_ring_if           642          233         0                17,362
+u_mbist             840          115         0                14,152
+u_fifo_a, u_fifo_b  487 each     183 each    0                13,777 each
+u_combiner          877          79          0                12,212
+u_out_port          409          135         0                10,315
+register nodes      1,010        359         0                27,063
+==================  ===========  ==========  ===============  ============
+
+Logic cells here leave out flip-flops, buffers and ties. Areas include the unit's buffers.

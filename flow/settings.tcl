@@ -1,0 +1,83 @@
+# Flow settings
+
+# Libraries
+set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# LEF views as sign-off reads them
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs [list \
+    $platform_dir/lef/sg13g2_stdcell.lef \
+    $platform_dir/lef/sg13g2_io.lef \
+    $platform_dir/lef/bondpad_70x70.lef \
+    $platform_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+    $platform_dir/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef]
+set slow_libs [list \
+    $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $pdk_ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib]
+set rc_file $platform_dir/setRC.tcl
+set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+
+# Scan swap
+set scan_pairs {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# Floorplan outline
+set utilization 0.52
+set utilization_tolerance 0.03
+set west_column_min 270.0
+set east_column_min 150.0
+set west_share_of_spare 0.6
+set macro_halo 20.0
+set sram_gap 5.0
+set band_shares {a 0.30 c 0.40 b 0.30}
+set core_side ""
+set site_width 0.48
+set row_height 3.78
+
+# Pad ring
+set io_length 180.0
+set bondpad_size 70.0
+set sealring_offset 70.0
+set pad_to_core 35.0
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# Macros, by role: instance pattern, strip and orientation
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set sram_roles {
+    deskew_a_0   *u_deskew.g_stream?0?.g_bank?0?.*  north    R0  0
+    deskew_a_1   *u_deskew.g_stream?0?.g_bank?1?.*  north    R0  1
+    deskew_a_2   *u_deskew.g_stream?0?.g_bank?2?.*  strip_a  MX  0
+    deskew_a_3   *u_deskew.g_stream?0?.g_bank?3?.*  strip_a  MX  1
+    traceback_0  *u_viterbi.memory?0?.*             strip_a  R0  0
+    traceback_1  *u_viterbi.memory?1?.*             strip_b  MX  0
+    deskew_b_2   *u_deskew.g_stream?1?.g_bank?2?.*  strip_b  R0  0
+    deskew_b_3   *u_deskew.g_stream?1?.g_bank?3?.*  strip_b  R0  1
+    deskew_b_0   *u_deskew.g_stream?1?.g_bank?0?.*  south    MX  0
+    deskew_b_1   *u_deskew.g_stream?1?.g_bank?1?.*  south    MX  1
+}
+
+# Power grid
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 4.5
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set sram_stripe_width 4.0
+set sram_stripes {VDD 17.4 VSS 40.1 VDD 80.0}
+
+# Global placement
+set place_density 0.40
+set signal_layers Metal1-Metal5
+
+# Scan
+set scan_chains 4
+set scan_tree_order {*adc_clock_mux* u_pad_core_clk *ring_clock_mux* *out_div_clock_mux*}
+set scan_lockup_cell sg13g2_dllrq_1
