@@ -1,0 +1,12 @@
+// Clock buffer wrapper
+module clock_buffer (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  sg13g2_buf_8 u_buffer (
+    .A (clk_in),
+    .X (clk_out)
+  );
+
+endmodule

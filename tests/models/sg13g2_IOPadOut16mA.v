@@ -1,0 +1,9 @@
+// Output pad model, signal pins only
+module sg13g2_IOPadOut16mA (
+  output wire pad,
+  input  wire c2p
+);
+
+  assign pad = c2p;
+
+endmodule

@@ -1,0 +1,3 @@
+// Supply pad model, no signal pins
+module sg13g2_IOPadVss;
+endmodule

@@ -1,0 +1,9 @@
+// Buffer cell model
+module sg13g2_buf_8 (
+  output wire X,
+  input  wire A
+);
+
+  assign X = A;
+
+endmodule

@@ -1,0 +1,11 @@
+// Two-input multiplexer cell model
+module sg13g2_mux2_1 (
+  output wire X,
+  input  wire A0,
+  input  wire A1,
+  input  wire S
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
