@@ -51,6 +51,11 @@ CARRIER_UNLOCK_RATIO = 360
 # ratio thresholds for codes 2..15 (Es/N0 of 1..14 dB), from calibrate()
 SNR_THRESHOLDS = (381, 366, 349, 328, 303, 279, 252, 227, 204, 182, 163, 145, 130, 116)
 
+# fade detector: top 12 bits of the AGC gain against their average over 2^6 symbols,
+# a fade when the gain exceeds 1.5 times (3.5 dB) the average
+FADE_SHIFT = 6
+FADE_REFERENCE_RESET = (GAIN_RESET >> 4) << FADE_SHIFT
+
 # register defaults
 CONTROL_DEFAULT = 0x0007
 CARRIER_GAIN_DEFAULT = 0x2370
@@ -127,6 +132,9 @@ class Demodulator:
         self.frequency = 0
         self.memory = 0
         self.hold_count = 0
+        self.reference = FADE_REFERENCE_RESET
+        self.fade = 0
+        self.faded = 0
         self.sum_total = 0
         self.sum_difference = 0
         # shared symbol counter and lock state
@@ -190,13 +198,29 @@ class Demodulator:
         self.previous = point
         self.sum_on_time += magnitude(*point)
         proportional, integral = self.timing_gains()
-        if not (self.memory and not self.timing_lock):
+        if not self.held():
             self.timing_integral = saturate(self.timing_integral + (error >> integral), INTEGRAL_LIMIT)
         self.control_word = NCO_HALF + saturate((self.timing_integral >> 6) + (error >> proportional), TIMING_LIMIT)
         self.carrier(point)
 
+    # loop integrators hold while a locked signal is lost
+    def held(self):
+        return self.memory and (not self.timing_lock or self.fade)
+
+    # fade detector, once a symbol before the symbol's lock flags are sent
+    def fade_detect(self):
+        level = self.gain >> 4
+        reference = self.reference >> FADE_SHIFT
+        if self.carrier_lock and level > reference + (reference >> 1):
+            self.carrier_lock = 0
+            self.fade = 1
+            self.faded = 1
+        self.reference += level - reference
+
     # carrier loop, once a symbol
     def carrier(self, point):
+        window_hold = self.held()
+        self.fade_detect()
         index = ((self.phase + 128) >> 8) & 0xff
         cosine = COSINE[index]
         sine = SINE[index]
@@ -209,19 +233,19 @@ class Demodulator:
                              self.carrier_lock, self.timing_lock))
         error = sign_of(r_i) * r_q - sign_of(r_q) * r_i
         proportional, integral = self.carrier_gains()
-        if not (self.memory and not self.timing_lock):
+        if not self.held():
             self.frequency = saturate(self.frequency + (error << integral), FREQUENCY_LIMIT)
         self.phase = (self.phase + (self.frequency >> 12) + (error >> proportional)) % (1 << PHASE_BITS)
         self.sum_total += abs(r_i) + abs(r_q)
         self.sum_difference += abs(abs(r_i) - abs(r_q))
         self.symbol_count = (self.symbol_count + 1) % WINDOW
         if self.symbol_count == 0:
-            self.hold_update()
+            self.hold_update(window_hold)
             self.window_end()
 
     # the hold state changes only at window ends, so the hold is counted in windows
-    def hold_update(self):
-        if self.memory and not self.timing_lock:
+    def hold_update(self, hold):
+        if hold:
             self.hold_count = (self.hold_count + 1) % HOLD_WINDOWS
             if self.hold_count == 0:
                 self.memory = 0
@@ -234,8 +258,10 @@ class Demodulator:
         carrier = self.carrier_lock
         if carrier and self.ratio > CARRIER_UNLOCK_RATIO:
             carrier = 0
-        elif not carrier and self.ratio < CARRIER_LOCK_RATIO:
+        elif not carrier and self.ratio < CARRIER_LOCK_RATIO and not self.faded:
             carrier = 1
+            self.fade = 0
+        self.faded = 0
         # the RTL keeps only the weighted difference of the two sums, with the weights of its lock state
         timing = self.timing_lock
         if timing and self.sum_middle * 16 > self.sum_on_time * 15:
@@ -396,6 +422,83 @@ def blockage_time(arguments):
     return blockage(*arguments)
 
 
+class FadeRecorder(Demodulator):
+    """Demodulator that notes each fade and the largest gain excess over the reference while locked."""
+
+    def __init__(self, **settings):
+        super().__init__(**settings)
+        self.fades = []
+        self.excess = 0.0
+
+    def fade_detect(self):
+        if self.carrier_lock and self.timing_lock:
+            level = self.gain >> 4
+            self.excess = max(self.excess, level / (self.reference >> FADE_SHIFT))
+        before = self.fade
+        super().fade_detect()
+        if self.fade and not before:
+            self.fades.append(len(self.symbols))
+
+
+def false_fades(es_n0_db, symbols, seed, amplitude, frequency_offset, timing_ppm):
+    """Fades and the largest gain excess in dB over a long steady signal."""
+    import channel
+    rng = np.random.default_rng(seed)
+    # extra symbols so that the pulse train outlasts the samples at any clock offset
+    data, _ = channel.qpsk_symbols(symbols + symbols // 1000 + 100, rng)
+    i, q = channel.baseband_samples(data, 4 * symbols, rng, amplitude=amplitude, es_n0_db=es_n0_db,
+                                    frequency_offset=frequency_offset, timing_ppm=timing_ppm, timing_offset=0.3)
+    model = FadeRecorder()
+    for start in range(0, 4 * symbols, 400000):
+        model.run(i[start:start + 400000], q[start:start + 400000])
+    locked = sum(1 for r in model.symbols if r[3] and r[4])
+    return len(model.fades), locked, 20 * np.log10(model.excess)
+
+
+def fade_latency(es_n0_db, level_dbfs, frequency_offset, timing_ppm, seed, first=1500, length=1500):
+    """Symbols from the start of a blockage with noise to the fall of carrier lock, and to relock."""
+    import adc_frontend
+    import channel
+    rng = np.random.default_rng(seed)
+    total = first + length + 1500
+    data, _ = channel.qpsk_symbols(total + 20, rng)
+    codes = channel.adc_channel(data, total * 36, rng, level_dbfs=level_dbfs, es_n0_db=es_n0_db,
+                                frequency_offset=frequency_offset, timing_ppm=timing_ppm,
+                                timing_offset=rng.uniform(0, 1), phase=rng.uniform(0, 2 * np.pi),
+                                blockage=(first * 36, (first + length) * 36))
+    model = FadeRecorder()
+    model.run(*adc_frontend.frontend(codes))
+    locked = [bool(r[3] and r[4]) for r in model.symbols]
+    if not locked[first - 1]:
+        return None, None
+    fall = next(n for n in range(first - 1, len(locked)) if not locked[n]) - first
+    back = settled(model.symbols[first + length:])
+    return fall, None if back is None else int(back)
+
+
+def fade_report(symbols, workers):
+    from multiprocessing import Pool
+    pool = Pool(workers)
+    print(f"fade detector: threshold 1.5 x the gain average over {1 << FADE_SHIFT} symbols", flush=True)
+    print("blockage with noise, through the front end: symbols to the fall of carrier lock, to relock", flush=True)
+    conditions = [(-20, 20e3, -150), (-12, -15e3, 150), (-3, 5e3, -150), (-8, 12e3, 150), (-13, -17e3, -150)]
+    for es_n0_db in (6, 8, 10, 14):
+        runs = pool.starmap(fade_latency, [(es_n0_db,) + c + (seed,) for seed, c in enumerate(conditions)])
+        falls = [r[0] for r in runs if r[0] is not None]
+        print(f"  {es_n0_db:2d} dB: fall {falls}, relock {[r[1] for r in runs if r[0] is not None]},"
+              f" {len(runs) - len(falls)} of {len(runs)} not locked before", flush=True)
+    print(f"false fades at 6 dB, 8 runs of {symbols} symbols:", flush=True)
+    runs = [(6, symbols, 20 + n, amplitude, frequency_offset, 150 if n % 2 else -150)
+            for n, (amplitude, frequency_offset) in enumerate([(300, 12e3), (120, -18e3), (600, 3e3), (200, -7e3)] * 2)]
+    results = pool.starmap(false_fades, runs)
+    for run, (fades, locked, excess) in zip(runs, results):
+        print(f"  amplitude {run[3]:3d}, {run[4] / 1e3:+4.0f} kHz: {fades} fades in {locked} locked symbols,"
+              f" largest gain excess {excess:.2f} dB")
+    print(f"  total {sum(r[0] for r in results)} fades in {sum(r[1] for r in results)} locked symbols,"
+          f" largest excess {max(r[2] for r in results):.2f} dB against {20 * np.log10(1.5):.2f} dB")
+    pool.close()
+
+
 def report(block_symbols, workers):
     from multiprocessing import Pool
     pool = Pool(workers)
@@ -468,6 +571,11 @@ if __name__ == "__main__":
     parser.add_argument("--blockage-symbols", type=int, default=3280000,
                         help="blockage length for the report (the default is 2 s)")
     parser.add_argument("--workers", type=int, default=4, help="processes for the report")
+    parser.add_argument("--fade", action="store_true", help="print the fade detector figures")
+    parser.add_argument("--fade-symbols", type=int, default=2500000,
+                        help="symbols of each false-fade run (eight runs)")
     arguments = parser.parse_args()
     if arguments.report:
         report(arguments.blockage_symbols, arguments.workers)
+    if arguments.fade:
+        fade_report(arguments.fade_symbols, arguments.workers)

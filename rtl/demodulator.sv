@@ -173,6 +173,7 @@ module demodulator
   // SNR estimate and carrier lock
   logic [3:0] code;
   logic [9:0] ratio;
+  logic       fade;
 
   snr_estimator u_snr_estimator (
     .clk(clk),
@@ -186,7 +187,9 @@ module demodulator
     .rotated_q(rotated_q),
     .timing_lock(timing_lock),
     .hold_disable(hold_disable),
+    .level(gain[15:4]),
     .carrier_lock(carrier_lock),
+    .fade(fade),
     .code(code),
     .ratio(ratio),
     .hold(hold)
@@ -194,7 +197,7 @@ module demodulator
 
   // outputs
   assign snr_code = (carrier_lock && timing_lock) ? code : 4'd0;
-  assign status_snr = {2'b00, ratio, code};
+  assign status_snr = {1'b0, fade, ratio, code};
   assign status_frequency = frequency[23:8];
   assign status_agc_gain = gain;
 

@@ -1,4 +1,4 @@
-// SNR estimator and carrier lock detector
+// SNR estimator, carrier lock and fade detectors
 module snr_estimator (
   input  logic               clk,
   input  logic               rst_n,
@@ -11,7 +11,9 @@ module snr_estimator (
   input  logic signed [11:0] rotated_q,
   input  logic               timing_lock,
   input  logic               hold_disable,
+  input  logic [11:0]        level,
   output logic               carrier_lock,
+  output logic               fade,
   output logic [3:0]         code,
   output logic [9:0]         ratio,
   output logic               hold
@@ -20,6 +22,8 @@ module snr_estimator (
   localparam int HOLD_BITS = 14;
   localparam logic [9:0] LOCK_RATIO = 10'd320;
   localparam logic [9:0] UNLOCK_RATIO = 10'd360;
+  localparam int FADE_SHIFT = 6;
+  localparam logic [FADE_SHIFT+11:0] REFERENCE_RESET = 18'd32768;
 
   // code k means at least k - 1 dB, from the model's ratio at that Es/N0
   function automatic logic [3:0] code_of(input logic [9:0] value);
@@ -76,11 +80,27 @@ module snr_estimator (
   assign doubled = {difference, 1'b0};
   assign ratio_next = saturated ? 10'd1023 : quotient;
 
+  // fade: the AGC gain 1.5 times its average over 64 symbols
+  logic [FADE_SHIFT+11:0] reference;
+  logic [11:0] reference_level;
+  logic [12:0] fade_limit;
+  logic fade_start;
+  logic faded;
+
+  assign reference_level = reference[FADE_SHIFT+11:FADE_SHIFT];
+  assign fade_limit = 13'(reference_level) + 13'(reference_level >> 1);
+  assign fade_start = carrier_lock && 13'(level) > fade_limit;
+
+  // lock at a window end only for a window without a fade
+  logic lock_next;
+
+  assign lock_next = carrier_lock ? ratio_next <= UNLOCK_RATIO : ratio_next < LOCK_RATIO && !faded;
+
   // hold of the loop integrators while a locked signal is lost, counted in windows
   logic memory;
   logic [HOLD_BITS-1:0] hold_count;
 
-  assign hold = memory && !timing_lock;
+  assign hold = memory && (!timing_lock || fade);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,9 +114,18 @@ module snr_estimator (
       carrier_lock <= 1'b0;
       memory <= 1'b0;
       hold_count <= '0;
+      reference <= REFERENCE_RESET;
+      fade <= 1'b0;
+      faded <= 1'b0;
     end else if (on_time) begin
       total <= total + 20'(total_term);
       difference <= difference + 20'(difference_term);
+      reference <= reference + (FADE_SHIFT+12)'(level) - (FADE_SHIFT+12)'(reference_level);
+      if (fade_start) begin
+        carrier_lock <= 1'b0;
+        fade <= 1'b1;
+        faded <= 1'b1;
+      end
       if (window_last) begin
         divide <= 1'b1;
         if (hold) begin
@@ -121,11 +150,10 @@ module snr_estimator (
       end else begin
         ratio <= ratio_next;
         code <= code_of(ratio_next);
-        if (carrier_lock && ratio_next > UNLOCK_RATIO) carrier_lock <= 1'b0;
-        else if (!carrier_lock && ratio_next < LOCK_RATIO) carrier_lock <= 1'b1;
-        if (((carrier_lock && ratio_next <= UNLOCK_RATIO) || (!carrier_lock && ratio_next < LOCK_RATIO))
-            && timing_lock && !hold_disable)
-          memory <= 1'b1;
+        carrier_lock <= lock_next;
+        if (lock_next && !carrier_lock) fade <= 1'b0;
+        faded <= 1'b0;
+        if (lock_next && timing_lock && !hold_disable) memory <= 1'b1;
         total <= '0;
         difference <= '0;
         divide <= 1'b0;

@@ -7,7 +7,9 @@ instantiated twice (``u_demod_a``, ``u_demod_b``) on ``core_clk``. Each sample
 passes a 21-tap root-raised-cosine matched filter and an AGC. A piecewise-parabolic
 interpolator steered by a Gardner timing loop makes two interpolants a symbol, and a
 Costas loop rotates the on-time interpolant. An SNR estimator and two lock
-detectors work on 256-symbol windows. The submodules are ``matched_filter``,
+detectors work on 256-symbol windows, and a fade detector on the AGC gain drops
+carrier lock within about 20 symbols when the signal of the satellite is lost
+while its noise goes on. The submodules are ``matched_filter``,
 ``agc``, ``timing_recovery``, ``costas_loop`` and ``snr_estimator``. Each stage has
 one multiplier, which it shares over the steps of the sample schedule. The
 reference model is ``model/demodulator.py``, and the RTL matches it bit for bit.
@@ -48,13 +50,15 @@ Ports
      - SNR code of the stream, 0 unless both locks are asserted
    * - ``carrier_lock``, ``timing_lock``
      - out
-     - Lock detectors, both with hysteresis
+     - Lock detectors, both with hysteresis. A fade also clears ``carrier_lock``
    * - ``status_snr``, ``status_frequency``, ``status_agc_gain``
      - out
      - Registers ``SNR``, ``FREQUENCY``, ``AGC_GAIN`` (below)
 
-Sample the lock flags and ``snr_code`` with ``symbol_valid``. They change only
-between symbols, after the last symbol of a window.
+Sample the lock flags and ``snr_code`` with ``symbol_valid``. The window
+decisions change them between symbols, after the last symbol of a window. A fade
+clears ``carrier_lock`` together with the symbol at which it is detected, so that
+symbol already has code 0.
 
 Registers
 ---------
@@ -131,6 +135,11 @@ symbol, but you should change the loop gains only while the datapath is in reset
      - [13:4]
      - 1023
      - Last window's ratio sum(\|\|I\| - \|Q\|\|) / sum(\|I\| + \|Q\|) in units of 1/1024
+   * -
+     - [14]
+     - 0
+     - Fade: set when a fade clears carrier lock, cleared when carrier lock is
+       declared again
    * - ``FREQUENCY``
      - [15:0]
      - 0
@@ -231,8 +240,8 @@ schedule after reset skips them.
      - Last multiply
      -
      - Control word of the NCO
-     - Symbol and ``symbol_valid``, phase error, window sums. After a division:
-       ratio, code, carrier lock
+     - Symbol and ``symbol_valid``, phase error, window sums, gain average and
+       fade detector. After a division: ratio, code, carrier lock
    * - 12
      - Last accumulate
      -
@@ -336,16 +345,16 @@ value between steps has a load enable.
      - Step 11 of an on-time strobe, steps 0 to 11 of a division
      - Window sums (2 x 20, the difference sum doubles as the remainder),
        quotient (10), flags (2), ratio (10), code (4), ``carrier_lock``,
-       hold flag, hold counter (14)
-     - 82
+       hold flag, hold counter (14), gain average (18), fade flags (2)
+     - 102
    * - none
      - Every cycle
      - Reset release flag, schedule (busy, step), first-sample flag, symbol counter (8)
      - 15
 
-That is 1,096 of 1,111 register bits behind a gate (98.6%). Synthesis removes 4
-redundant bits and keeps 1,107 flip-flops. Synthesized alone at the slow corner,
-the demodulator takes about 8,700 cells and 127,000 um2, and every
+That is 1,116 of 1,131 register bits behind a gate (98.7%). Synthesis removes 4
+redundant bits and keeps 1,127 flip-flops. Synthesized alone at the slow corner,
+the demodulator takes about 8,980 cells and 130,700 um2, and every
 register-to-register path meets 8.47 ns less 0.25 ns uncertainty and 5% for
 on-chip variation.
 
@@ -388,6 +397,9 @@ The widths come from the model (``python3 model/demodulator.py --report``).
   rotated value plus 16, shifted right by 5 and saturated to +-31.
 * SNR estimator: 20-bit window sums and a 10-bit ratio from a restoring divider
   (one bit a step).
+* Fade detector: the gain average keeps 6 fractional bits below the 12 gain bits
+  it averages (18 bits). It never overflows, because its largest value is
+  4095 x 64 + 63.
 
 Loops and detectors
 -------------------
@@ -432,11 +444,86 @@ Both lock detectors decide at the end of each 256-symbol window.
      - 203 to 253
      - 12.71 to 14.09
 
-When the timing lock is lost after both loops had locked, the two loop integrators
-hold their values for up to 2^14 windows (2^22 symbols, 2.56 s), so the frequency
+When the timing lock is lost after both loops had locked, or a fade clears carrier
+lock (Fade detector), the two loop integrators hold their values for up to 2^14 windows (2^22 symbols, 2.56 s), so the frequency
 and the clock offset survive a blockage and the loops relock from them. The hold
 is counted in windows because the hold state changes only at window ends.
 ``CONTROL`` bit 6 disables the hold.
+
+Fade detector
+-------------
+
+When a satellite is blocked, its signal goes and the tuner noise stays. The AGC
+then raises its gain at its full rate of gain / 128 a sample (about 0.27 dB a
+symbol) until the noise reaches the target, 7 dB above the old gain for a signal
+at 6 dB Es/N0 and 10.4 dB above it at 10 dB. The window decisions alone would
+keep the old SNR code for 256 to 512 symbols, and the combiner would add the
+noise at full weight. The fade detector therefore watches the gain.
+
+Once a symbol, in step 11 of the on-time strobe, the top 12 bits of the gain are
+compared with their average over 64 symbols. The average is a leaky integrator
+that adds the gain bits and subtracts 1/64 of itself, and it follows the gain at
+all times. While carrier lock is asserted, gain bits above 1.5 times the average
+(3.5 dB) are a fade. A fade has these effects:
+
+* ``carrier_lock`` falls with the current symbol, so ``snr_code`` is 0 from that
+  symbol on and the frame synchronizer clears its confirmed flag. The stream
+  gets weight again only after a unique word at the expected position.
+* The loop integrators hold, as after a loss of timing lock, until carrier lock
+  is declared again.
+* The window in which the fade occurs cannot declare carrier lock at its end,
+  because it still holds symbols from before the blockage.
+* ``SNR`` bit 14 is set until carrier lock is declared again.
+
+Carrier lock returns only through the window decision, at the end of the first
+window after the fade whose ratio is below 320/1024. When the signal comes back
+the gain falls below its average, which is never a fade.
+
+The average length and the threshold are a trade. A shorter average follows the
+rising gain and misses some blockages at 6 dB, and a longer one lets the gain of
+a steady signal wander further above it. The figures below come from the model:
+
+.. code-block:: none
+
+   python3 model/demodulator.py --fade
+
+It takes about three minutes on four processes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Measurement
+     - Result
+   * - Carrier lock falls, 8, 10 and 14 dB (15 runs)
+     - 15 to 24 symbols after the start of the blockage
+   * - Carrier lock falls, 6 dB (4 runs)
+     - 16 to 49 symbols. A fifth run, at -3 dBFS, was not locked before the
+       blockage, because the front end adds noise of its own
+   * - Relock after a 1,500-symbol blockage (19 runs)
+     - 328 to 840 symbols after the signal returns, 328 in 16 runs
+   * - False fades at 6 dB
+     - None in 20.0 million locked symbols (12.2 s)
+   * - Largest gain excess over the average in those runs
+     - 2.91 dB, against the threshold of 3.52 dB
+
+For the latency, the signal through the front-end model is blocked for 1,500
+symbols after lock, with the noise going on, at five levels and carrier offsets
+from -20 to -3 dBFS and -17 to +20 kHz. The false-fade runs are steady signals at
+6 dB with amplitudes of 120 to 600 and offsets of -18 to +12 kHz and +-150 ppm.
+
+Keep the following in mind when you change the defaults:
+
+* With ``CONTROL`` bit 4 (AGC hold) the gain does not move, and no fade is
+  detected.
+* A slower AGC step (``CONTROL`` [3:0] above 7) slows the rise of the gain and
+  so lengthens the latency. The figures hold for the default step only.
+* A real drop of the signal level by more than 3.5 dB within a few tens of
+  symbols is a fade too. Carrier lock then returns at the next window end with a
+  good ratio.
+* Below 6 dB Es/N0 a blockage raises the gain by less (4.8 dB at 3 dB) and the
+  gain wanders more, so the detector is slower there and its false-fade rate is
+  not measured.
 
 SNR code
 --------
@@ -567,18 +654,19 @@ each).
      - 256 to 512
 
 The worst of the 72 runs locked after 768 symbols. After a 2 s (3,280,000-symbol)
-blockage in which only noise arrives, the demodulator relocks 298 to 554 symbols
+blockage in which only noise arrives, the demodulator relocks 322 to 478 symbols
 after the signal returns at 8 dB, +-20 kHz and +-200 ppm (four runs). With
-``--blockage-symbols 20000`` the same runs relock after 298 to 311 symbols.
-The lock flags fall within two windows of the start of a blockage.
+``--blockage-symbols 20000`` the same runs relock after 299 to 308 symbols.
+Carrier lock falls within a few tens of symbols of the start of a blockage
+(Fade detector), and timing lock within two windows.
 
 Reset
 -----
 
 Every register has the asynchronous reset ``rst_n`` (the core datapath reset).
 Reset clears the delay line, the loops and the windows. The gain starts at 8192
-(0.5), the NCO control word at one half, and the ratio at 1023. Both locks and
-``snr_code`` are 0. The demodulator pops no sample while ``rst_n`` is low nor in
+(0.5), the NCO control word at one half, the ratio at 1023, and the gain average
+at 512 x 64, the reset gain. Both locks, both fade flags and ``snr_code`` are 0. The demodulator pops no sample while ``rst_n`` is low nor in
 the first cycle after it.
 After reset it acquires from scratch.
 
@@ -586,7 +674,7 @@ Verification
 ------------
 
 The testbench ``tests/units/demodulator/tb_demodulator.sv`` offers the samples of
-four cases from ``tests/cases/demodulator`` with random gaps of 0 to 4 cycles, so
+five cases from ``tests/cases/demodulator`` with random gaps of 0 to 4 cycles, so
 schedules run back to back as well as apart. It compares every symbol, the SNR
 code and both lock flags with the model, then the three status words, and checks
 that no sample waits more than 16 cycles after a pop.
@@ -605,13 +693,12 @@ that no sample waits more than 16 cycles after a pop.
      - Lock at 10 dB, a blockage of 1,200 symbols with noise, relock (hold used)
    * - 3
      - Full-scale random samples, AGC held, extreme gains (saturation of every limiter)
+   * - 4
+     - Two blockages with noise at 8 dB, -10 dBFS, through the front end. The
+       first starts at symbol 1,510, chosen by the generator so that its fade
+       falls on the last symbol of a window (symbol 1,535). The second starts at
+       symbol 2,560, after the relock, and its fade falls at symbol 2,579.
 
-The generator ``tests/cases/demodulator/generate.py`` writes the cases. Run the
-test in each simulator:
-
-.. code-block:: none
-
-   tests/units/demodulator/run.sh verilator
-   tests/units/demodulator/run.sh poppy
-
-Both runs print ``PASS: demodulator`` after 6,199 symbols.
+The generator ``tests/cases/demodulator/generate.py`` writes the cases.
+``make unit-demodulator`` runs the test in Verilator and in the simulator that
+``tools/`` names. Both runs print ``PASS: demodulator`` after 9,199 symbols.

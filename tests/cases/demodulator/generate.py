@@ -25,7 +25,7 @@ def write_case(name, i, q, **settings):
     model.run(i[:-1], q[:-1])
     symbols = list(model.symbols)
     frequency = (model.frequency >> 8) & 0xffff
-    snr_status = (model.ratio << 4) | model.code
+    snr_status = (model.fade << 14) | (model.ratio << 4) | model.code
     last = copy.deepcopy(model)
     last.run(i[-1:], q[-1:])
     gain = last.gain
@@ -43,10 +43,34 @@ def write_case(name, i, q, **settings):
             out.write(f"{s_i & 0x3f:02x} {s_q & 0x3f:02x} {code:x} {carrier} {timing}\n")
     locked = sum(1 for s in symbols if s[3] and s[4])
     print(f"wrote {path}: {len(i)} samples, {len(symbols)} symbols, {locked} locked")
+    return model
+
+
+def fade_symbols(model):
+    """Symbols at which carrier lock falls while timing lock stays."""
+    records = model.symbols
+    return [n for n in range(1, len(records)) if records[n - 1][3] and not records[n][3] and records[n][4]]
 
 
 def through_frontend(symbols, count, rng, **channel_settings):
     codes = channel.adc_channel(symbols, count * 9, rng, **channel_settings)
+    return adc_frontend.frontend(codes)
+
+
+def through_frontend_blocked(symbols, count, rng, blockages, **channel_settings):
+    """Front end samples with the signal removed over several stretches of ADC samples.
+
+    Each stretch comes from its own channel run from the same generator state, so the
+    noise is the same in all runs.
+    """
+    state = rng.bit_generator.state
+    codes = None
+    for first, last in blockages:
+        rng.bit_generator.state = state
+        blocked = channel.adc_channel(symbols, count * 9, rng, blockage=(first, last), **channel_settings)
+        if codes is None:
+            codes = blocked
+        codes[first:last] = blocked[first:last]
     return adc_frontend.frontend(codes)
 
 
@@ -75,6 +99,23 @@ def main():
     i = rng.integers(-2048, 2048, 1600)
     q = rng.integers(-2048, 2048, 1600)
     write_case("case_3", i, q, control=0x0051, carrier_gain=0xf0f0, timing_gain=0x0f0f, agc_target=4095)
+
+    # two blockages with noise at 8 dB through the front end; the first start is moved until
+    # the fade falls on the last symbol of a window, so the window end meets a fade
+    symbols, _ = channel.qpsk_symbols(3200, rng)
+    state = rng.bit_generator.state
+    for first in range(1280, 1560, 2):
+        rng.bit_generator.state = state
+        blockage = ((first * 36, (first + 300) * 36), ((first + 1050) * 36, (first + 1450) * 36))
+        i, q = through_frontend_blocked(symbols, 12000, rng, blockage, level_dbfs=-10, es_n0_db=8,
+                                        frequency_offset=-9e3, timing_ppm=120, timing_offset=0.6, phase=0.3)
+        model = demodulator.Demodulator()
+        model.run(i[:-1], q[:-1])
+        fades = fade_symbols(model)
+        if fades and fades[0] % demodulator.WINDOW == demodulator.WINDOW - 1:
+            break
+    model = write_case("case_4", i, q)
+    print(f"  carrier lock falls without timing lock at symbols {fade_symbols(model)}, blockages from {first}")
 
 
 if __name__ == "__main__":

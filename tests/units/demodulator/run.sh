@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Demodulator unit test
-# usage: run.sh [verilator|poppy] [cases folder]
+# usage: run.sh [verilator|simulator] [cases folder]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -17,9 +17,9 @@ if [ "$simulator" = verilator ]; then
     -f tests/units/demodulator/files.f > "$build/build.log" 2>&1 || { cat "$build/build.log"; exit 1; }
   command=("$build/obj/Vtb_demodulator" "+cases=$cases")
 else
-  command=(poppy sim -f tests/units/demodulator/files.f --top tb_demodulator --seed 1 "+cases=$cases")
+  command=("$root/tools/simulate.sh" --top tb_demodulator --filelist tests/units/demodulator/files.f -- "+cases=$cases")
 fi
-echo "running the four cases with $simulator"
+echo "running the five cases with $simulator"
 if "${command[@]}" 2>&1 | tee "$build/run.log" | grep -E "^case|FAIL|PASS"; then :; fi
 if grep -q "^PASS: demodulator" "$build/run.log"; then
   echo "demodulator $simulator: 1 passed, 0 failed"

@@ -3,7 +3,7 @@
 module tb_demodulator;
   import srx_pkg::*;
 
-  localparam int CASES = 4;
+  localparam int CASES = 5;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
