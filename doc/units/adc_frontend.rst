@@ -137,9 +137,5 @@ model. Case 0 has offset binary codes at -3 dBFS (+20 kHz) on A and -20 dBFS
 random full-range codes on A and, on B, the pattern that gives the largest output.
 The generator ``tests/cases/adc_frontend/generate.py`` writes the cases.
 
-.. code-block:: none
-
-   verilator --binary --timing -j 3 --top-module tb_adc_frontend -f tests/units/adc_frontend/files.f
-   poppy sim -f tests/units/adc_frontend/files.f --top tb_adc_frontend
-
-Both runs print ``PASS: adc_frontend`` for 7,200 outputs.
+``make unit-adc_frontend`` runs the testbench in Verilator and in the simulator
+that ``tools/`` names. Both runs print ``PASS: adc_frontend`` for 7,200 outputs.

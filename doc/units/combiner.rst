@@ -165,4 +165,5 @@ Verification
 in ten settings of ``cfg_combiner`` (every mode and every gain), with random
 symbols, codes including 0 and frame starts, and pairs 24 to 40 cycles apart. It
 compares every step with the model and checks the 3-cycle latency and the 8-cycle
-spacing. ``make`` there runs it in Verilator and in the simulator.
+spacing. ``make unit-combiner`` runs it in Verilator and in the simulator that
+``tools/`` names.

@@ -171,8 +171,9 @@ Verification
 named by their transmitted index, SNR codes, positions, UW ends, lock) and runs the cycle-accurate model
 ``model/deskew.py``. The model's pairs must hold the same transmitted symbol in both halves wherever both have
 weight, outside the frame after a slip. The testbench ``tests/units/deskew/deskew_tb.sv`` drives the same inputs
-and checks every pair, its cycle and the final status registers. Run ``tests/units/deskew/run.sh verilator`` or
-``tests/units/deskew/run.sh poppy``. The SRAM wrapper runs on the kit's behavioral macro model.
+and checks every pair, its cycle and the final status registers. ``make unit-deskew`` runs it in Verilator and in
+the simulator that ``tools/`` names, after the generator has written the vectors (about 10 MB, 30 seconds) into
+``build/units/deskew/cases``. The SRAM wrapper runs on the kit's behavioral macro model.
 
 .. list-table::
    :header-rows: 1

@@ -195,7 +195,8 @@ Verification
 
 The testbench ``tests/units/frame_sync/frame_sync_tb.sv`` feeds the vectors made by
 ``tests/cases/frame_sync/generate.py`` at random spacings of 34 to 65 cycles and compares every output with the
-model. Run ``tests/units/frame_sync/run.sh verilator`` or ``tests/units/frame_sync/run.sh poppy``.
+model. ``make unit-frame_sync`` writes the vectors into ``build/units/frame_sync/cases`` and runs the test in
+Verilator and in the simulator that ``tools/`` names.
 
 .. list-table::
    :header-rows: 1

@@ -451,8 +451,9 @@ Verification
 ------------
 
 Each test is a self-checking testbench in ``tests/units/<unit>`` that prints its
-progress and ends with PASS or FAIL. ``make verilator`` and ``make simulator`` in
-the test's folder run it in Verilator and in the project's simulator. The mbist
+progress and ends with PASS or FAIL. ``make unit-<unit>`` runs it in Verilator
+and in the simulator that ``tools/`` names, and ``make units`` runs the tests of
+every unit. The mbist
 test uses the kit's SRAM behavioural models, compiled with ``FUNCTIONAL``.
 
 .. list-table::

@@ -125,8 +125,8 @@ Verification
 ``tests/cases/out_port/generate.py`` runs the cycle-accurate model ``model/out_port.py``, which checks itself
 against the bits packed from the first frame start, and writes the pins expected at every ``clk_out_div`` edge.
 The testbench ``tests/units/out_port/out_port_tb.sv`` makes both clocks in one process so that ``clk_out_div``
-rises in the same time step as ``clk``, and compares every sample, the overflow flag and the byte count. Run
-``tests/units/out_port/run.sh verilator`` or ``tests/units/out_port/run.sh poppy``.
+rises in the same time step as ``clk``, and compares every sample, the overflow flag and the byte count.
+``make unit-out_port`` runs it in Verilator and in the simulator that ``tools/`` names.
 
 .. list-table::
    :header-rows: 1

@@ -314,5 +314,5 @@ Verification
 ``tests/units/viterbi`` runs 3,600 steps from ``tests/cases/viterbi/generate.py``
 (two noisy streams combined by the combiner model, fades, a stretch of code 0 and
 frames of 256 and 400 data symbols) and compares every decoded bit and frame
-flag with the model. ``make`` there runs it at 8, 16 and 32 units and the stall
-case, in Verilator and in the simulator.
+flag with the model. ``make unit-viterbi`` runs it at 8, 16 and 32 units and the
+stall case, in Verilator and in the simulator that ``tools/`` names.

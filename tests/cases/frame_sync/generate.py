@@ -77,6 +77,10 @@ class Stream:
 
 
 def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: generate.py OUTPUT_FOLDER")
+    folder = sys.argv[1]
+    os.makedirs(folder, exist_ok=True)
     config = fs.SYNC_CONFIG_DEFAULT
     short = 288
     cases = {}
@@ -116,7 +120,7 @@ def main():
     cases["default_length"] = stream
 
     for name, stream in cases.items():
-        model, locks = stream.write(os.path.join(HERE, f"{name}.txt"), config)
+        model, locks = stream.write(os.path.join(folder, f"{name}.txt"), config)
         print(f"{name}: {len(stream.rows)} symbols, locked for {locks}, UW misses {model.uw_misses}")
 
 

@@ -1,7 +1,12 @@
 # Clock and reset unit test
 
-ROOT := $(abspath ../../..)
-include $(ROOT)/tools/tools.mk
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../..)
+PDK_ROOT ?= /opt/pdk
+SIMULATE := $(ROOT)/tools/simulate.sh
+
+# a failing testbench must fail its recipe through the log's pipe
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 
 UNIT := clock_reset
 BUILD ?= $(ROOT)/build/units/$(UNIT)
@@ -17,7 +22,7 @@ all: verilator simulator
 verilator:
 	@mkdir -p $(BUILD)/verilator
 	@echo "$(UNIT): building with Verilator"
-	@verilator --binary --timing --assert -j 3 -Wno-fatal $(DEFINES) --top-module tb_$(UNIT) \
+	@verilator --binary --timing --assert -j 3 -Wno-fatal $(addprefix -D,$(DEFINES)) --top-module tb_$(UNIT) \
 		--Mdir $(BUILD)/verilator -o tb_$(UNIT) $(SOURCES) > $(BUILD)/verilator/build.log 2>&1 \
 		|| { tail -20 $(BUILD)/verilator/build.log; exit 1; }
 	@$(BUILD)/verilator/tb_$(UNIT) | tee $(BUILD)/verilator/run.log
@@ -26,5 +31,5 @@ verilator:
 simulator:
 	@mkdir -p $(BUILD)/simulator
 	@echo "$(UNIT): running in the simulator"
-	@$(SIM) sim --build-threads 3 --seed 1 $(DEFINES) --top tb_$(UNIT) $(SOURCES) | tee $(BUILD)/simulator/run.log
+	@$(SIMULATE) --top tb_$(UNIT) $(addprefix --define ,$(DEFINES)) --log $(BUILD)/simulator/run.log $(SOURCES)
 	@grep -q "^PASS" $(BUILD)/simulator/run.log && echo "$(UNIT) simulator: PASS"

@@ -1,7 +1,12 @@
 # Combiner unit test
 
-ROOT := $(abspath ../../..)
-include $(ROOT)/tools/tools.mk
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../..)
+PDK_ROOT ?= /opt/pdk
+SIMULATE := $(ROOT)/tools/simulate.sh
+
+# a failing testbench must fail its recipe through the log's pipe
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 
 BUILD ?= $(ROOT)/build/units/combiner
 CASES := $(ROOT)/tests/cases/combiner
@@ -26,5 +31,5 @@ verilator:
 simulator:
 	@mkdir -p $(BUILD)/simulator
 	@echo "combiner: running in the simulator"
-	@$(SIM) sim --build-threads 3 --seed 1 --top combiner_tb $(SOURCES) $(PLUSARGS) | tee $(BUILD)/simulator/run.log
+	@$(SIMULATE) --top combiner_tb --log $(BUILD)/simulator/run.log $(SOURCES) -- $(PLUSARGS)
 	@grep -q "^PASS" $(BUILD)/simulator/run.log && echo "combiner simulator: PASS"

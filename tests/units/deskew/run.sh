@@ -1,12 +1,16 @@
 #!/usr/bin/env bash
 # Deskew unit test
-# usage: run.sh [verilator|poppy] [case ...]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 simulator=${1:-verilator}
 shift || true
-build=${BUILD_DIR:-$root/build/units/deskew}/$simulator
+if [ "$simulator" != verilator ] && [ "$simulator" != simulator ]; then
+  echo "usage: run.sh [verilator|simulator] [case ...]" >&2
+  exit 2
+fi
+unit_build=${BUILD_DIR:-$root/build/units/deskew}
+build=$unit_build/$simulator
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
   cases=(skew_a_leads skew_b_leads slip trailing_blockage leading_blockage)
@@ -18,6 +22,23 @@ sources=("$root/rtl/srx_pkg.sv" "$root/rtl/deskew.sv" "$root/rtl/deskew_writer.s
          "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$root/tests/units/deskew/deskew_tb.sv")
 mkdir -p "$build"
 
+# generate the vectors when missing or older than the generator or the model
+generator=$root/tests/cases/deskew/generate.py
+vectors_dir=${CASES_DIR:-$unit_build/cases}
+stamp=$vectors_dir/.generated
+stale=0
+if [ ! -f "$stamp" ] || [ "$generator" -nt "$stamp" ] || [ "$root/model/deskew.py" -nt "$stamp" ]; then
+  stale=1
+fi
+for name in "${cases[@]}"; do
+  [ -f "$vectors_dir/$name.txt" ] || stale=1
+done
+if [ "$stale" -eq 1 ]; then
+  echo "generating the vectors in $vectors_dir (about 30 s)"
+  python3 "$generator" "$vectors_dir" > "$unit_build/generate.log" 2>&1 || { cat "$unit_build/generate.log"; exit 1; }
+  touch "$stamp"
+fi
+
 # build once
 if [ "$simulator" = verilator ]; then
   echo "building with Verilator in $build"
@@ -28,12 +49,12 @@ fi
 passed=0
 failed=0
 for name in "${cases[@]}"; do
-  vectors=${CASES_DIR:-$root/tests/cases/deskew}/$name.txt
+  vectors=$vectors_dir/$name.txt
   echo "running $name"
   if [ "$simulator" = verilator ]; then
     command=("$build/obj/deskew_tb" "+case=$vectors")
   else
-    command=(poppy sim --top deskew_tb --seed 1 -DFUNCTIONAL "${sources[@]}" "+case=$vectors")
+    command=("$root/tools/simulate.sh" --top deskew_tb --define FUNCTIONAL "${sources[@]}" -- "+case=$vectors")
   fi
   if "${command[@]}" > "$build/$name.log" 2>&1 && grep -q "PASS" "$build/$name.log"; then
     passed=$((passed + 1))

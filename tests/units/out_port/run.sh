@@ -1,11 +1,14 @@
 #!/usr/bin/env bash
 # Output port unit test
-# usage: run.sh [verilator|poppy] [case ...]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 simulator=${1:-verilator}
 shift || true
+if [ "$simulator" != verilator ] && [ "$simulator" != simulator ]; then
+  echo "usage: run.sh [verilator|simulator] [case ...]" >&2
+  exit 2
+fi
 build=${BUILD_DIR:-$root/build/units/out_port}/$simulator
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
@@ -29,7 +32,7 @@ for name in "${cases[@]}"; do
   if [ "$simulator" = verilator ]; then
     command=("$build/obj/out_port_tb" "+case=$vectors")
   else
-    command=(poppy sim --top out_port_tb --seed 1 "${sources[@]}" "+case=$vectors")
+    command=("$root/tools/simulate.sh" --top out_port_tb "${sources[@]}" -- "+case=$vectors")
   fi
   if "${command[@]}" > "$build/$name.log" 2>&1 && grep -q "PASS" "$build/$name.log"; then
     passed=$((passed + 1))

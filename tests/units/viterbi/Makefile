@@ -1,7 +1,12 @@
 # Viterbi decoder unit test
 
-ROOT := $(abspath ../../..)
-include $(ROOT)/tools/tools.mk
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../..)
+PDK_ROOT ?= /opt/pdk
+SIMULATE := $(ROOT)/tools/simulate.sh
+
+# a failing testbench must fail its recipe through the log's pipe
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 
 BUILD ?= $(ROOT)/build/units/viterbi
 CASES := $(ROOT)/tests/cases/viterbi
@@ -19,11 +24,12 @@ RUNS := units8 units16 units32 units32_stall
 units8 := 8 96
 units16 := 16 96
 units32 := 32 96
-units32_stall := 32 198 -GMIN_SPACING=8 -GMAX_SPACING=8 -GEXPECT_STALL=1
+units32_stall := 32 198 MIN_SPACING=8 MAX_SPACING=8 EXPECT_STALL=1
 
 acs = $(word 1,$($(1)))
 depth = $(word 2,$($(1)))
 extra = $(wordlist 3,9,$($(1)))
+parameters = ACS_UNITS=$(call acs,$(1)) TRACEBACK_DEPTH=$(call depth,$(1)) $(call extra,$(1))
 plusargs = +steps=$(CASES)/steps.hex +expected=$(CASES)/expected_depth$(call depth,$(1)).hex
 
 .PHONY: all verilator simulator vectors $(addprefix verilator_,$(RUNS)) $(addprefix simulator_,$(RUNS))
@@ -38,7 +44,7 @@ $(addprefix verilator_,$(RUNS)): verilator_%:
 	@mkdir -p $(BUILD)/verilator_$*
 	@echo "viterbi $*: building with Verilator"
 	@verilator --binary --timing --assert -j 3 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
-		--top-module viterbi_tb -GACS_UNITS=$(call acs,$*) -GTRACEBACK_DEPTH=$(call depth,$*) $(call extra,$*) \
+		--top-module viterbi_tb $(addprefix -G,$(call parameters,$*)) \
 		--Mdir $(BUILD)/verilator_$* -o viterbi_tb $(SOURCES) > $(BUILD)/verilator_$*/build.log 2>&1 \
 		|| { tail -20 $(BUILD)/verilator_$*/build.log; exit 1; }
 	@$(BUILD)/verilator_$*/viterbi_tb $(call plusargs,$*) | tee $(BUILD)/verilator_$*/run.log | grep -v "^-"
@@ -47,7 +53,6 @@ $(addprefix verilator_,$(RUNS)): verilator_%:
 $(addprefix simulator_,$(RUNS)): simulator_%:
 	@mkdir -p $(BUILD)/simulator_$*
 	@echo "viterbi $*: running in the simulator"
-	@$(SIM) sim --build-threads 3 --seed 1 -DFUNCTIONAL --top viterbi_tb \
-		-GACS_UNITS=$(call acs,$*) -GTRACEBACK_DEPTH=$(call depth,$*) $(call extra,$*) \
-		$(SOURCES) $(call plusargs,$*) | tee $(BUILD)/simulator_$*/run.log
+	@$(SIMULATE) --top viterbi_tb --define FUNCTIONAL $(addprefix --param ,$(call parameters,$*)) \
+		--log $(BUILD)/simulator_$*/run.log $(SOURCES) -- $(call plusargs,$*)
 	@grep -q "^PASS" $(BUILD)/simulator_$*/run.log && echo "viterbi $* simulator: PASS"
