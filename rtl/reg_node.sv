@@ -5,6 +5,7 @@ module reg_node
   parameter logic [2:0]             NODE_ID      = 3'd0,
   parameter int                     CONFIGS      = 1,
   parameter logic [CONFIGS*16-1:0]  CONFIG_RESET = '0,
+  parameter logic [CONFIGS*16-1:0]  CONFIG_MASK  = '1,
   parameter int                     STATUSES     = 1
 ) (
   input  logic                     clk,
@@ -45,7 +46,7 @@ module reg_node
     end else if (chain_in.write) begin
       for (int k = 0; k < CONFIGS; k++)
         if (index_decoded[k] && !write_lock[k])
-          config_value[16*k +: 16] <= chain_in.data;
+          config_value[16*k +: 16] <= chain_in.data & CONFIG_MASK[16*k +: 16];
     end
 
   // strobes towards the unit

@@ -39,6 +39,7 @@ module ring_if
   // serial side
 
   logic [5:0]  bit_count;
+  logic        armed;
   logic [30:0] frame_bits;
   logic        address_edge;
   logic        last_edge;
@@ -66,13 +67,16 @@ module ring_if
   logic [15:0] response_data;
 
   // count and shift in the frame
+  // A frame already running when reset ends is ignored: counting starts only after ring_cs has been low.
   always_ff @(posedge clk_ring or negedge rst_ring_n)
     if (!rst_ring_n) begin
       bit_count  <= '0;
       frame_bits <= '0;
+      armed      <= 1'b0;
     end else if (!ring_cs) begin
       bit_count  <= '0;
-    end else if (bit_count != 6'(FRAME_BITS)) begin
+      armed      <= 1'b1;
+    end else if (armed && bit_count != 6'(FRAME_BITS)) begin
       bit_count  <= bit_count + 6'd1;
       frame_bits <= {frame_bits[29:0], ring_di};
     end
@@ -247,6 +251,7 @@ module ring_if
     .NODE_ID      (3'd0),
     .CONFIGS      (3),
     .CONFIG_RESET ('0),
+    .CONFIG_MASK  ({16'h0007, 16'h003F, 16'h0003}),
     .STATUSES     (5)
   ) u_node_0 (
     .clk          (clk_core),

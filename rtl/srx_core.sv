@@ -40,6 +40,10 @@ module srx_core
                                              DEMOD_CARRIER_GAIN_DEFAULT, DEMOD_CONTROL_DEFAULT};
   localparam logic [2*16-1:0] FRAME_RESET = {SYNC_CONFIG_DEFAULT, 16'(FRAME_LENGTH_DEFAULT)};
 
+  // implemented bits of the configuration registers; reserved bits read 0
+  localparam logic [4*16-1:0] DEMOD_MASK = {16'h0FFF, 16'hFFFF, 16'hFFFF, 16'h007F};
+  localparam logic [2*16-1:0] FRAME_MASK = {16'h1FFF, 16'h7FFF};
+
   // clocks and resets
   logic clk_core, clk_adc, clk_ring, clk_out_div;
   logic rst_core_reg_n, rst_core_dp_n, rst_adc_fe_n, rst_ring_n;
@@ -435,6 +439,7 @@ module srx_core
     .NODE_ID      (3'd5),
     .CONFIGS      (1),
     .CONFIG_RESET (OUT_CONFIG_DEFAULT),
+    .CONFIG_MASK  (16'h0001),
     .STATUSES     (2)
   ) u_node_5_out_port (
     .clk          (clk_core),
@@ -453,6 +458,7 @@ module srx_core
     .NODE_ID      (3'd4),
     .CONFIGS      (1),
     .CONFIG_RESET (COMBINER_DEFAULT),
+    .CONFIG_MASK  (16'h000F),
     .STATUSES     (1)
   ) u_node_4_decoder (
     .clk          (clk_core),
@@ -471,6 +477,7 @@ module srx_core
     .NODE_ID      (3'd1),
     .CONFIGS      (4),
     .CONFIG_RESET (DEMOD_RESET),
+    .CONFIG_MASK  (DEMOD_MASK),
     .STATUSES     (4)
   ) u_node_1_demod_a (
     .clk          (clk_core),
@@ -490,6 +497,7 @@ module srx_core
     .NODE_ID      (3'd2),
     .CONFIGS      (4),
     .CONFIG_RESET (DEMOD_RESET),
+    .CONFIG_MASK  (DEMOD_MASK),
     .STATUSES     (4)
   ) u_node_2_demod_b (
     .clk          (clk_core),
@@ -509,6 +517,7 @@ module srx_core
     .NODE_ID      (3'd3),
     .CONFIGS      (2),
     .CONFIG_RESET (FRAME_RESET),
+    .CONFIG_MASK  (FRAME_MASK),
     .STATUSES     (5)
   ) u_node_3_frame (
     .clk          (clk_core),
@@ -528,6 +537,7 @@ module srx_core
     .NODE_ID      (3'd6),
     .CONFIGS      (1),
     .CONFIG_RESET (BIST_CONTROL_DEFAULT),
+    .CONFIG_MASK  (16'h0001),
     .STATUSES     (2)
   ) u_node_6_bist (
     .clk          (clk_core),
