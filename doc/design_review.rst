@@ -24,7 +24,7 @@ named ``test=...`` are runs of the top-level testbench (:doc:`verification`).
      - high
      - Each deskew word carries its stream's 4-bit SNR code, and the tracker
        keeps the frame start as a write address and slot.
-     - ``test=blockage_lead``, with the decoded error count bounded
+     - ``test=blockage``, with the decoded error count bounded
    * - R2
      - With ``adc_clk`` 50 ppm fast, a fixed 18-cycle schedule falls a sample
        behind every 10,000 samples and overflows the FIFO. Slow or stopped, it
@@ -99,7 +99,7 @@ named ``test=...`` are runs of the top-level testbench (:doc:`verification`).
      - A reset of either side clears both pointers through a synchronizer into
        the other domain, and the read side reports empty until both sides have
        left reset.
-     - ``test=fifo_reset`` and the FIFO's unit test, with each one-sided reset in
+     - ``test=fifo_resets`` and the FIFO's unit test, with each one-sided reset in
        each cycle of a pointer update
    * - R12
      - A shift pattern that loads 1 into the ring's datapath-reset bit clears

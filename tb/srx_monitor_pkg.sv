@@ -1,0 +1,282 @@
+// Output port monitor
+package srx_monitor_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import srx_tb_pkg::*;
+  import srx_transmitter_pkg::*;
+
+  class srx_monitor;
+    srx_transmitter source;
+    int bytes_per_frame;
+    bit verbose;
+
+    // byte assembly
+    bit nibble_pending;
+    logic [3:0] high_nibble;
+    bit high_sof;
+
+    // frame assembly
+    bit in_frame;
+    byte unsigned frame [MAX_FRAME_BYTES];
+    int frame_fill;
+    real frame_sof_ns;
+
+    // policy, set by the test
+    bit quiet;
+    bit truncation_allowed;
+    bit gap_allowed;
+    bit tolerant;
+    bit bounded;
+    bit skip_to_sof;
+    longint clear_from;
+
+    // results
+    longint last_frame;
+    real sof_ns [FRAME_HISTORY];
+    int frames_exact;
+    int frames_truncated;
+    int frames_tolerated;
+    int frames_with_errors;
+    int bit_errors;
+    int tolerated_bit_errors;
+    int bytes_seen;
+    bit lock;
+    bit lock_low_seen;
+    bit valid_seen;
+
+    // decode rate, fitted by least squares to the starts of output bursts, since the decoder sends
+    // its bytes in bursts and a fit to every byte would follow the spacing inside a burst
+    bit  rate_window;
+    int  idle_periods;
+    real rate_origin_ns;
+    int  rate_origin_byte;
+    real rate_count;
+    real rate_sum_k;
+    real rate_sum_t;
+    real rate_sum_kk;
+    real rate_sum_kt;
+
+    function new(srx_transmitter source);
+      this.source = source;
+      bytes_per_frame = source.bytes_per_frame;
+      last_frame = -1;
+      verbose = 1;
+    endfunction
+
+    // Allow a truncated frame, a gap and, with errors set, wrong frames, until an exact frame that the
+    // transmitter had not begun when this was called
+    function void disturb(bit errors);
+      truncation_allowed = 1;
+      gap_allowed = 1;
+      if (errors)
+        tolerant = 1;
+      clear_from = source.frames_made;
+    endfunction
+
+    // Allow wrong frames, but no gap, until an exact frame begun after this call
+    function void slip();
+      tolerant = 1;
+      clear_from = source.frames_made;
+    endfunction
+
+    // Start looking for output bursts
+    function void start_rate();
+      rate_window = 1;
+      rate_origin_byte = -1;
+      rate_count = 0.0;
+      rate_sum_k = 0.0;
+      rate_sum_t = 0.0;
+      rate_sum_kk = 0.0;
+      rate_sum_kt = 0.0;
+    endfunction
+
+    // Return the fitted time between bytes in ns
+    function real byte_period_ns();
+      rate_window = 0;
+      if (rate_count < 3.0)
+        bench_fail("monitor: too few output bursts to measure the decode rate");
+      return (rate_count * rate_sum_kt - rate_sum_k * rate_sum_t)
+             / (rate_count * rate_sum_kk - rate_sum_k * rate_sum_k);
+    endfunction
+
+    // Drop the open frame and ignore bytes up to the next frame start
+    function void restart();
+      truncation_allowed = 1;
+      gap_allowed = 1;
+      if (in_frame)
+        close_frame(0);
+      in_frame = 0;
+      frame_fill = 0;
+      skip_to_sof = 1;
+    endfunction
+
+    // Compare a received frame with the transmitted ones and judge it
+    function void close_frame(bit complete);
+      longint best;
+      int best_distance;
+      int distance;
+      int probe;
+      int errors;
+      int first_error;
+      longint frame_number;
+
+      if (frame_fill == 0)
+        return;
+
+      // identify the frame by its first bytes
+      probe = (frame_fill < 24) ? frame_fill : 24;
+      best = -1;
+      best_distance = 1 << 30;
+      for (longint f = source.oldest_frame(); f < source.frames_made; f++) begin
+        distance = 0;
+        for (int b = 0; b < probe; b++)
+          distance += $countones(frame[b] ^ source.frame_byte(f, b));
+        if (distance < best_distance) begin
+          best_distance = distance;
+          best = f;
+        end
+      end
+
+      if (best < 0 || best_distance > probe * 2) begin
+        if (tolerant) begin
+          frames_tolerated++;
+          $display("monitor: frame of %0d bytes matching none at %0.1f us, tolerated after a disturbance",
+                   frame_fill, $realtime / 1000.0);
+          return;
+        end
+        bench_fail($sformatf("monitor: frame of %0d bytes matches no transmitted frame (first byte %02h)",
+                             frame_fill, frame[0]));
+        return;
+      end
+      frame_number = best;
+
+      // continuity
+      if (last_frame >= 0 && frame_number <= last_frame)
+        bench_fail($sformatf("monitor: frame %0d repeated or out of order after frame %0d", frame_number, last_frame));
+      if (last_frame >= 0 && frame_number != last_frame + 1 && !gap_allowed)
+        bench_fail($sformatf("monitor: frames %0d to %0d lost", last_frame + 1, frame_number - 1));
+      if (!complete && !truncation_allowed)
+        bench_fail($sformatf("monitor: frame %0d cut after %0d of %0d bytes", frame_number, frame_fill, bytes_per_frame));
+      last_frame = frame_number;
+      sof_ns[frame_number % FRAME_HISTORY] = frame_sof_ns;
+
+      // bit errors
+      errors = 0;
+      first_error = -1;
+      for (int b = 0; b < frame_fill; b++) begin
+        distance = $countones(frame[b] ^ source.frame_byte(frame_number, b));
+        if (distance != 0 && first_error < 0)
+          first_error = b;
+        errors += distance;
+      end
+
+      if (errors == 0) begin
+        if (complete) begin
+          frames_exact++;
+          if (frame_number >= clear_from) begin
+            truncation_allowed = 0;
+            gap_allowed = 0;
+            tolerant = 0;
+          end
+          if (verbose)
+            $display("monitor: frame %0d exact at %0.1f us", frame_number, $realtime / 1000.0);
+        end else begin
+          frames_truncated++;
+          $display("monitor: frame %0d cut after %0d bytes, all correct", frame_number, frame_fill);
+        end
+        return;
+      end
+
+      frames_with_errors++;
+      if (tolerant) begin
+        tolerated_bit_errors += errors;
+        frames_tolerated++;
+        $display("monitor: frame %0d has %0d bit errors at %0.1f us, tolerated after a disturbance",
+                 frame_number, errors, $realtime / 1000.0);
+      end else if (bounded) begin
+        bit_errors += errors;
+        $display("monitor: frame %0d has %0d bit errors at %0.1f us (%0d in all)", frame_number, errors,
+                 $realtime / 1000.0, bit_errors);
+      end else begin
+        bench_fail($sformatf("monitor: frame %0d has %0d bit errors, first at byte %0d: %02h, expected %02h",
+                             frame_number, errors, first_error, frame[first_error],
+                             source.frame_byte(frame_number, first_error)));
+      end
+    endfunction
+
+    // Take the port values launched at the last rising edge of out_clk
+    function void sample(logic [3:0] data, logic valid, logic sof, logic out_lock);
+      byte unsigned value;
+
+      if ($isunknown({valid, sof, out_lock}) || (valid === 1'b1 && $isunknown(data)))
+        bench_fail($sformatf("monitor: unknown output (valid %b sof %b lock %b data %b)", valid, sof, out_lock, data));
+      lock = out_lock;
+      if (!out_lock)
+        lock_low_seen = 1;
+
+      if (valid && quiet)
+        bench_fail("monitor: out_valid high while the datapath is in reset");
+      if (sof && !valid)
+        bench_fail("monitor: out_sof without out_valid");
+
+      if (!valid) begin
+        idle_periods++;
+        if (nibble_pending && !truncation_allowed)
+          bench_fail("monitor: byte ended after its high nibble");
+        nibble_pending = 0;
+        return;
+      end
+      valid_seen = 1;
+
+      if (!nibble_pending) begin
+        if (rate_window && idle_periods >= 4) begin
+          if (rate_origin_byte < 0) begin
+            rate_origin_ns = $realtime;
+            rate_origin_byte = bytes_seen;
+          end
+          rate_count += 1.0;
+          rate_sum_k += bytes_seen - rate_origin_byte;
+          rate_sum_t += $realtime - rate_origin_ns;
+          rate_sum_kk += real'(bytes_seen - rate_origin_byte) * (bytes_seen - rate_origin_byte);
+          rate_sum_kt += real'(bytes_seen - rate_origin_byte) * ($realtime - rate_origin_ns);
+        end
+        idle_periods = 0;
+        high_nibble = data;
+        high_sof = sof;
+        nibble_pending = 1;
+        return;
+      end
+
+      if (sof)
+        bench_fail("monitor: out_sof with a low nibble");
+      nibble_pending = 0;
+      value = {high_nibble, data};
+      bytes_seen++;
+      if (skip_to_sof && !high_sof)
+        return;
+      skip_to_sof = 0;
+
+      if (high_sof) begin
+        if (in_frame)
+          close_frame(0);
+        in_frame = 1;
+        frame_fill = 0;
+        frame_sof_ns = $realtime;
+      end else if (!in_frame) begin
+        if (!tolerant)
+          bench_fail($sformatf("monitor: byte %02h outside a frame", value));
+        return;
+      end
+
+      frame[frame_fill] = value;
+      frame_fill++;
+      if (frame_fill == bytes_per_frame) begin
+        close_frame(1);
+        in_frame = 0;
+        frame_fill = 0;
+      end
+    endfunction
+
+  endclass
+
+endpackage

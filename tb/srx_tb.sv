@@ -1,0 +1,1126 @@
+// Receiver chip testbench
+module srx_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import srx_tb_pkg::*;
+  import srx_transmitter_pkg::*;
+  import srx_channel_pkg::*;
+  import srx_monitor_pkg::*;
+
+  // chip pins
+  logic [9:0] adc_a;
+  logic [9:0] adc_b;
+  logic       adc_clk;
+  logic       core_clk;
+  logic       rst_n;
+  logic       scan_en;
+  logic       test_mode;
+  logic       ring_clk;
+  wire        ring_cs;
+  wire        ring_di;
+  wire        ring_do;
+  wire        ring_irq;
+  wire        out_clk;
+  wire  [3:0] out_data;
+  wire        out_valid;
+  wire        out_sof;
+  wire        out_lock;
+
+  srx_chip dut (
+    .adc_a     (adc_a),
+    .adc_b     (adc_b),
+    .adc_clk   (adc_clk),
+    .core_clk  (core_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .out_clk   (out_clk),
+    .out_data  (out_data),
+    .out_valid (out_valid),
+    .out_sof   (out_sof),
+    .out_lock  (out_lock),
+    .ring_clk  (ring_clk),
+    .ring_cs   (ring_cs),
+    .ring_di   (ring_di),
+    .ring_do   (ring_do),
+    .ring_irq  (ring_irq)
+  );
+
+  srx_ring_host ring (
+    .ring_clk (ring_clk),
+    .ring_cs  (ring_cs),
+    .ring_di  (ring_di),
+    .ring_do  (ring_do),
+    .ring_irq (ring_irq)
+  );
+
+  // run settings
+  string          test;
+  int unsigned    seed;
+  int             frame_length;
+  int             skew_symbols;
+  real            core_period_ns;
+  real            adc_scale;
+  bit             adc_stopped;
+  bit             signal_on;
+  bit             monitor_on;
+  real            watchdog_us;
+  int unsigned    random_state;
+
+  srx_transmitter tx;
+  srx_channel     channel_a;
+  srx_channel     channel_b;
+  srx_monitor     monitor;
+
+  // core clock, edges placed on exact multiples so the mean frequency is exact
+  initial begin
+    real next_ns;
+    core_clk = 1'b0;
+    wait (core_period_ns > 0.0);
+    next_ns = 0.0;
+    forever begin
+      next_ns += core_period_ns / 2.0;
+      #(next_ns - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // converter clock, which can run off nominal or stop low
+  initial begin
+    real next_ns;
+    adc_clk = 1'b0;
+    next_ns = 3.1;
+    #(next_ns);
+    forever begin
+      if (adc_stopped && !adc_clk) begin
+        wait (!adc_stopped);
+        next_ns = $realtime;
+      end
+      next_ns += ADC_PERIOD_NS * adc_scale / 2.0;
+      #(next_ns - $realtime);
+      adc_clk = ~adc_clk;
+    end
+  end
+
+  // ring clock
+  initial begin
+    ring_clk = 1'b0;
+    #(37.0);
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // converter data, launched just after the edge that the chip samples with
+  always @(posedge adc_clk) begin
+    if (signal_on) begin
+      adc_a <= channel_a.sample($realtime - 3.1);
+      adc_b <= channel_b.sample($realtime - 3.1);
+    end else begin
+      adc_a <= 10'h200;
+      adc_b <= 10'h200;
+    end
+  end
+
+  // output port, taken as the value launched at the last rising edge
+  always @(negedge out_clk)
+    if (monitor_on)
+      monitor.sample(out_data, out_valid, out_sof, out_lock);
+
+  // outputs held at 0 through a chip reset
+  always @(negedge rst_n)
+    if (monitor_on) begin
+      #(380.0);
+      if (!rst_n && (out_valid !== 1'b0 || out_sof !== 1'b0 || out_lock !== 1'b0 || ring_irq !== 1'b0 || ring_do !== 1'b0))
+        bench_fail($sformatf("outputs not reset: valid %b sof %b lock %b irq %b do %b",
+                             out_valid, out_sof, out_lock, ring_irq, ring_do));
+    end
+
+  // watchdog in simulated time
+  initial begin
+    wait (watchdog_us > 0.0);
+    while ($realtime < watchdog_us * 1000.0)
+      #(10000.0);
+    bench_fail($sformatf("watchdog: run %s still going after %0.0f us", test, watchdog_us));
+  end
+
+  // Return a random number below a bound
+  function automatic int unsigned random_below(int unsigned bound);
+    return xorshift(random_state) % bound;
+  endfunction
+
+  // Read a register and reject unknown bits
+  task automatic reg_read(input logic [6:0] address, output logic [15:0] value);
+    ring.read(address, value);
+    if ($isunknown(value))
+      bench_fail($sformatf("ring: read of 0x%02h gives %b", address, value));
+  endtask
+
+  // Write a register
+  task automatic reg_write(input logic [6:0] address, input logic [15:0] value);
+    ring.write(address, value);
+  endtask
+
+  // Read a register and compare the masked bits
+  task automatic reg_expect(input logic [6:0] address, input logic [15:0] expected, input logic [15:0] mask,
+                            input string what);
+    logic [15:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      bench_fail($sformatf("%s: register 0x%02h reads 0x%04h, expected 0x%04h under mask 0x%04h",
+                           what, address, value, expected, mask));
+  endtask
+
+  // Show the receiver state
+  task automatic show_status(input string what);
+    logic [15:0] status;
+    logic [15:0] sync_status;
+    logic [15:0] skew;
+    reg_read(REG_STATUS, status);
+    reg_read(REG_SYNC_STATUS, sync_status);
+    reg_read(REG_SKEW, skew);
+    $display("%s: STATUS 0x%04h SYNC_STATUS 0x%04h SKEW %0d at %0.1f us",
+             what, status, sync_status, $signed(skew), $realtime / 1000.0);
+  endtask
+
+  // Wait for exact frames from the output port
+  task automatic wait_frames(input int count, input real timeout_us, input string what);
+    int target;
+    real limit_ns;
+    target = monitor.frames_exact + count;
+    limit_ns = $realtime + timeout_us * 1000.0;
+    while (monitor.frames_exact < target) begin
+      if ($realtime > limit_ns) begin
+        show_status(what);
+        bench_fail($sformatf("%s: %0d exact frames not seen within %0.0f us (%0d exact in all)",
+                             what, count, timeout_us, monitor.frames_exact));
+      end
+      #(2000.0);
+    end
+  endtask
+
+  // Wait for a number of symbol periods
+  task automatic wait_symbols(input real symbols);
+    #(symbols * SAMPLES_PER_SYMBOL * ADC_PERIOD_NS);
+  endtask
+
+  // Wait for STATUS bits to be set, polling the ring
+  task automatic wait_status(input logic [15:0] mask, input logic [15:0] expected, input real timeout_us,
+                             input string what);
+    logic [15:0] status;
+    real limit_ns;
+    limit_ns = $realtime + timeout_us * 1000.0;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if ((status & mask) == expected)
+        break;
+      if ($realtime > limit_ns)
+        bench_fail($sformatf("%s: STATUS 0x%04h, expected 0x%04h under 0x%04h within %0.0f us",
+                             what, status, expected, mask, timeout_us));
+      #(5000.0);
+    end
+  endtask
+
+  // Set frame length and front-end configuration under both soft resets
+  task automatic configure(input logic [15:0] fe_config);
+    reg_write(REG_CTRL, CTRL_DP_RESET | CTRL_FE_RESET);
+    reg_write(REG_FRAME_LENGTH, 16'(frame_length));
+    reg_write(REG_FE_CONFIG, fe_config);
+    reg_expect(REG_FRAME_LENGTH, 16'(frame_length), 16'h7FFF, "configure");
+    reg_expect(REG_FE_CONFIG, fe_config, 16'h0007, "configure");
+    reg_write(REG_CTRL, 16'h0000);
+  endtask
+
+  // Hold the chip reset for a time, then wait until the ring is served
+  task automatic chip_reset(input real low_ns);
+    rst_n = 1'b0;
+    #(low_ns);
+    @(posedge ring_clk);
+    #(5.0);
+    rst_n = 1'b1;
+    repeat (6) @(posedge ring_clk);
+  endtask
+
+  // Start the chip and the receiver
+  task automatic power_on(input logic [15:0] fe_config);
+    $display("power on: frame length %0d, %0d bytes a frame", frame_length, frame_bytes(frame_length));
+    chip_reset(1000.0);
+    monitor_on = 1'b1;
+    ring.check_do = 1'b1;
+    configure(fe_config);
+  endtask
+
+  // Check the error flags at the end of a reception run
+  task automatic check_flags(input string what);
+    reg_expect(REG_IRQ_STATUS, 16'h0000, 16'h0018, {what, ": no FIFO or output overflow"});
+    reg_expect(REG_FE_STATUS, 16'h0000, 16'h0003, {what, ": sample FIFOs"});
+    reg_expect(REG_OUT_STATUS, 16'h0000, 16'h0001, {what, ": byte FIFO"});
+  endtask
+
+  // Pass the run
+  task automatic finish_run();
+    $display("summary: %0d exact frames, %0d cut, %0d tolerated, %0d bit errors counted, %0d tolerated, %0d bytes",
+             monitor.frames_exact, monitor.frames_truncated, monitor.frames_tolerated, monitor.bit_errors,
+             monitor.tolerated_bit_errors, monitor.bytes_seen);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Place both satellites; positive skew makes B trail A
+  task automatic place_satellites(input int skew);
+    channel_a.delay_samples = 700 + ((skew < 0) ? -skew : 0) * SAMPLES_PER_SYMBOL;
+    channel_b.delay_samples = 711 + ((skew > 0) ? skew : 0) * SAMPLES_PER_SYMBOL;
+  endtask
+
+  // Check SKEW against the placed delays
+  task automatic check_skew(input string what);
+    logic [15:0] value;
+    int expected;
+    expected = int'($floor(real'(channel_a.delay_samples - channel_b.delay_samples) / SAMPLES_PER_SYMBOL + 0.5));
+    reg_read(REG_SKEW, value);
+    $display("%s: SKEW reads %0d, placed %0d", what, $signed(value), expected);
+    if ($signed(value) - expected > 1 || expected - $signed(value) > 1)
+      bench_fail($sformatf("%s: SKEW reads %0d, expected %0d", what, $signed(value), expected));
+  endtask
+
+  // Apply a soft reset as two back-to-back ring frames
+  task automatic soft_reset(input logic [15:0] bits, input string what);
+    real set_ns;
+    monitor.disturb(bits[1]);
+    reg_write(REG_CTRL, bits);
+    monitor.disturb(bits[1]);
+    set_ns = ring.last_edge_ns;
+    if (bits[0])
+      monitor.quiet = 1'b1;
+    reg_write(REG_CTRL, 16'h0000);
+    monitor.quiet = 1'b0;
+    $display("%s: CTRL 0x%04h held %0.2f us", what, bits, (ring.last_edge_ns - set_ns) / 1000.0);
+  endtask
+
+  // Ramp a satellite's gain over a number of symbols
+  task automatic ramp_gain(input srx_channel channel, input real target, input real symbols);
+    real start;
+    int steps;
+    start = channel.gain;
+    steps = int'(symbols / 4.0) + 1;
+    for (int n = 1; n <= steps; n++) begin
+      wait_symbols(4.0);
+      channel.gain = start + (target - start) * n / steps;
+    end
+  endtask
+
+  // Place the 32nd edge of a ring write a number of converter cycles after a reference, plus a fraction
+  task automatic write_at(input logic [6:0] address, input logic [15:0] value, input real reference_ns,
+                          input int cycle, input real fraction);
+    real period;
+    real end_ns;
+    real phase;
+    period = ADC_PERIOD_NS * adc_scale;
+    forever begin
+      @(posedge ring_clk);
+      end_ns = $realtime + 32.0 * RING_PERIOD_NS;
+      phase = (end_ns - reference_ns) / period;
+      phase = phase - 9.0 * $floor(phase / 9.0);
+      if (phase >= cycle + fraction && phase < cycle + fraction + 0.45)
+        break;
+    end
+    ring.ready_ns = $realtime;
+    #(0.0);
+    reg_write(address, value);
+  endtask
+
+  // Return the duration of a frame in us
+  function automatic real frame_us();
+    return frame_length * SAMPLES_PER_SYMBOL * ADC_PERIOD_NS / 1000.0;
+  endfunction
+
+  // Per-run frame length, skew and watchdog
+  function automatic void run_defaults();
+    int length;
+    int skew;
+    real frames;
+    case (test)
+      "workload":     begin length = 1024; skew = -25;  frames = 30; end
+      "bist":         begin length = 288;  skew = 40;   frames = 60; end
+      "ring":         begin length = 288;  skew = 0;    frames = 12; end
+      "resets":       begin length = 288;  skew = 30;   frames = 80; end
+      "resets_min":   begin length = 288;  skew = 20;   frames = 160; end
+      "skew":         begin length = 2032; skew = 1000; frames = 20; end
+      "loss":         begin length = 576;  skew = 40;   frames = 40; end
+      "blockage":     begin length = 2032; skew = 1000; frames = 16; end
+      "adc_fast":     begin length = 576;  skew = 60;   frames = 50; end
+      "adc_slow":     begin length = 576;  skew = -60;  frames = 40; end
+      "fifo_resets":  begin length = 288;  skew = 15;   frames = 240; end
+      "fade":         begin length = 576;  skew = -100; frames = 40; end
+      default:        bench_fail($sformatf("unknown run %s", test));
+    endcase
+    if (frame_length == 0)
+      frame_length = length;
+    if (skew_symbols == 0)
+      skew_symbols = skew;
+    watchdog_us = frames * frame_length * SAMPLES_PER_SYMBOL * ADC_PERIOD_NS / 1000.0 + 2000.0;
+  endfunction
+
+  // Sustained decode of both satellites and the throughput figure
+  task automatic run_workload();
+    logic [15:0] value;
+    real cycles;
+    int bytes_before;
+    int bytes_after;
+    int misses_a;
+    int misses_b;
+
+    power_on(16'h0000);
+    wait_frames(2, 12 * frame_us(), "workload: acquisition");
+    wait_status(16'h008F, 16'h008F, 3 * frame_us(), "workload: both satellites locked");
+    reg_expect(REG_DEMOD_A + DEMOD_STATUS, 16'h0003, 16'h0003, "workload: demodulator A locked");
+    reg_expect(REG_DEMOD_B + DEMOD_STATUS, 16'h0003, 16'h0003, "workload: demodulator B locked");
+    reg_expect(REG_IRQ_STATUS, 16'h0003, 16'h0003, "workload: lock changes raised");
+    check_skew("workload");
+
+    // throughput over a window of frames
+    $display("workload: measuring the decode rate");
+    reg_read(REG_UW_MISSES_A, value);
+    misses_a = value;
+    reg_read(REG_UW_MISSES_B, value);
+    misses_b = value;
+    wait_frames(1, 2 * frame_us(), "workload: start of the window");
+    monitor.start_rate();
+    wait_frames(4, 6 * frame_us(), "workload: sustained decode");
+    cycles = monitor.byte_period_ns() * frame_bytes(frame_length) / frame_length / core_period_ns;
+    $display("FIGURE cycles_per_symbol %0.3f", cycles);
+    if (cycles > 72.4)
+      bench_fail($sformatf("workload: %0.3f core cycles a symbol, limit 72.4", cycles));
+    reg_expect(REG_UW_MISSES_A, 16'(misses_a), 16'hFFFF, "workload: no unique word of A missed");
+    reg_expect(REG_UW_MISSES_B, 16'(misses_b), 16'hFFFF, "workload: no unique word of B missed");
+    reg_expect(REG_SYNC_STATUS, 16'h00C3, 16'h00C3, "workload: both streams locked and confirmed");
+
+    // byte counter against the port
+    bytes_before = monitor.bytes_seen;
+    reg_read(REG_BYTE_COUNT, value);
+    bytes_after = monitor.bytes_seen;
+    $display("workload: BYTE_COUNT %0d, port %0d to %0d", value, bytes_before, bytes_after);
+    if (16'(value - 16'(bytes_before - 1)) > 16'(bytes_after - bytes_before + 2))
+      bench_fail($sformatf("workload: BYTE_COUNT %0d, port saw %0d to %0d bytes", value, bytes_before, bytes_after));
+
+    // each satellite alone through the combiner
+    reg_write(REG_COMBINER, 16'h0001);
+    $display("workload: combiner on satellite A");
+    wait_frames(1, 3 * frame_us(), "workload: satellite A alone");
+    reg_write(REG_COMBINER, 16'h0002);
+    $display("workload: combiner on satellite B");
+    wait_frames(1, 3 * frame_us(), "workload: satellite B alone");
+    reg_write(REG_COMBINER, 16'h0000);
+
+    // output disabled for a frame
+    $display("workload: output port disabled");
+    reg_write(REG_OUT_CONFIG, 16'h0000);
+    monitor.restart();
+    #(1000.0);
+    monitor.quiet = 1'b1;
+    #(frame_us() * 500.0);
+    monitor.quiet = 1'b0;
+    reg_write(REG_OUT_CONFIG, 16'h0001);
+    wait_frames(1, 3 * frame_us(), "workload: output enabled again");
+
+    check_flags("workload");
+    finish_run();
+  endtask
+
+  // Poll BIST_STATUS until the run ends and return the time
+  task automatic wait_bist(input real timeout_us, output real done_ns);
+    logic [15:0] value;
+    real limit_ns;
+    limit_ns = $realtime + timeout_us * 1000.0;
+    forever begin
+      reg_read(REG_BIST_STATUS, value);
+      if (!value[0])
+        break;
+      if ($realtime > limit_ns)
+        bench_fail($sformatf("bist: still busy after %0.0f us", timeout_us));
+    end
+    done_ns = ring.last_edge_ns;
+  endtask
+
+  // Memory self-test, idle and during reception
+  task automatic run_bist();
+    real start_ns;
+    real done_ns;
+    bit reached;
+
+    power_on(16'h0000);
+    reg_write(REG_IRQ_ENABLE, 16'h0001 << IRQ_BIST_DONE);
+    if (ring_irq !== 1'b0)
+      bench_fail("bist: ring_irq high before the run");
+
+    // self-test, with a second start while busy
+    $display("bist: start");
+    reg_write(REG_BIST_CONTROL, 16'h0001);
+    start_ns = ring.last_edge_ns;
+    reg_expect(REG_BIST_STATUS, 16'h0001, 16'h0001, "bist: busy");
+    reg_expect(REG_STATUS, 16'h0030, 16'h0030, "bist: BIST_BUSY and DP_IN_RESET");
+    reg_write(REG_BIST_CONTROL, 16'h0001);
+    wait_bist(400.0, done_ns);
+    $display("bist: finished after %0.1f us (%0.0f core cycles)", (done_ns - start_ns) / 1000.0,
+             (done_ns - start_ns) / core_period_ns);
+    if (done_ns - start_ns > 7000.0 * core_period_ns)
+      bench_fail("bist: the run took over 7,000 core cycles; a start while busy may have restarted it");
+    reg_expect(REG_BIST_STATUS, 16'h0006, 16'h0007, "bist: done and pass");
+    reg_expect(REG_BIST_FAIL, 16'h0000, 16'h03FF, "bist: no failing SRAM");
+    reg_expect(REG_IRQ_STATUS, 16'h0001 << IRQ_BIST_DONE, 16'h0001 << IRQ_BIST_DONE, "bist: BIST_DONE raised");
+    if (ring_irq !== 1'b1)
+      bench_fail("bist: ring_irq low with BIST_DONE enabled and raised");
+    reg_write(REG_IRQ_STATUS, 16'h0001 << IRQ_BIST_DONE);
+    ring.wait_irq(1'b0, 2, reached);
+    if (!reached)
+      bench_fail("bist: ring_irq still high four cycles after BIST_DONE was cleared");
+    reg_expect(REG_IRQ_STATUS, 16'h0000, 16'h0001 << IRQ_BIST_DONE, "bist: BIST_DONE cleared");
+
+    // self-test in mid-reception
+    wait_frames(2, 12 * frame_us(), "bist: acquisition");
+    wait_symbols(random_below(frame_length));
+    $display("bist: start during reception");
+    monitor.lock_low_seen = 1'b0;
+    monitor.disturb(1'b0);
+    reg_write(REG_BIST_CONTROL, 16'h0001);
+    start_ns = ring.last_edge_ns;
+    #(1000.0);
+    monitor.quiet = 1'b1;
+    wait_bist(400.0, done_ns);
+    monitor.quiet = 1'b0;
+    $display("bist: finished after %0.1f us", (done_ns - start_ns) / 1000.0);
+    if (!monitor.lock_low_seen)
+      bench_fail("bist: out_lock did not fall during the self-test");
+    reg_expect(REG_BIST_STATUS, 16'h0006, 16'h0007, "bist: done and pass during reception");
+    reg_expect(REG_BIST_FAIL, 16'h0000, 16'h03FF, "bist: no failing SRAM during reception");
+    if (ring_irq !== 1'b1)
+      bench_fail("bist: ring_irq low after the second run");
+    reg_write(REG_IRQ_STATUS, 16'h0001 << IRQ_BIST_DONE);
+    wait_frames(3, 12 * frame_us(), "bist: reacquisition");
+    check_flags("bist");
+    finish_run();
+  endtask
+
+  // Check that a read-write register holds what is written, under its field mask
+  task automatic check_rw(input logic [6:0] address, input logic [15:0] mask, input string name);
+    logic [15:0] patterns [4];
+    patterns = '{16'hFFFF, 16'h0000, 16'hA5A5, 16'h5A5A};
+    foreach (patterns[n]) begin
+      reg_write(address, patterns[n]);
+      reg_expect(address, patterns[n] & mask, 16'hFFFF, {"ring: read-back of ", name});
+    end
+  endtask
+
+  // Check a register whose fields the map leaves to the unit, and restore it
+  task automatic check_rw_unknown(input logic [6:0] address, input string name);
+    logic [15:0] saved;
+    logic [15:0] mask;
+    reg_read(address, saved);
+    reg_write(address, 16'hFFFF);
+    reg_read(address, mask);
+    if (mask == 16'h0000)
+      bench_fail($sformatf("ring: %s (0x%02h) holds no written bit", name, address));
+    reg_write(address, 16'h0000);
+    reg_expect(address, 16'h0000, 16'hFFFF, {"ring: clear of ", name});
+    reg_write(address, 16'hA5A5);
+    reg_expect(address, 16'hA5A5 & mask, 16'hFFFF, {"ring: read-back of ", name});
+    reg_write(address, 16'h5A5A);
+    reg_expect(address, 16'h5A5A & mask, 16'hFFFF, {"ring: read-back of ", name});
+    reg_write(address, saved);
+    reg_expect(address, saved, 16'hFFFF, {"ring: restore of ", name});
+    $display("ring: %s holds bits 0x%04h, reset value 0x%04h", name, mask, saved);
+  endtask
+
+  // Register access, cut frames, unmapped addresses and the interrupt
+  task automatic run_ring();
+    logic [15:0] value;
+    logic [15:0] unused;
+    logic [6:0] address;
+    bit reached;
+    int unmapped;
+
+    signal_on = 1'b0;
+    chip_reset(1000.0);
+    monitor_on = 1'b1;
+    ring.check_do = 1'b1;
+
+    // reset values
+    $display("ring: reset values");
+    reg_expect(REG_CTRL, 16'h0000, 16'hFFFF, "ring: CTRL");
+    reg_expect(REG_IRQ_ENABLE, 16'h0000, 16'hFFFF, "ring: IRQ_ENABLE");
+    reg_expect(REG_FE_CONFIG, 16'h0000, 16'hFFFF, "ring: FE_CONFIG");
+    reg_expect(REG_CHIP_ID, CHIP_ID_VALUE, 16'hFFFF, "ring: CHIP_ID");
+    reg_expect(REG_VERSION, VERSION_VALUE, 16'hFFFF, "ring: VERSION");
+    reg_expect(REG_STATUS, 16'h0000, 16'hFFFF, "ring: STATUS");
+    reg_expect(REG_IRQ_STATUS, 16'h0000, 16'hFFFF, "ring: IRQ_STATUS");
+    reg_expect(REG_FE_STATUS, 16'h0000, 16'hFFFF, "ring: FE_STATUS");
+    reg_expect(REG_FRAME_LENGTH, 16'(FRAME_LENGTH_RESET), 16'hFFFF, "ring: FRAME_LENGTH");
+    reg_expect(REG_COMBINER, 16'h0000, 16'hFFFF, "ring: COMBINER");
+    reg_expect(REG_OUT_CONFIG, 16'h0001, 16'hFFFF, "ring: OUT_CONFIG");
+    reg_expect(REG_OUT_STATUS, 16'h0000, 16'hFFFF, "ring: OUT_STATUS");
+    reg_expect(REG_BYTE_COUNT, 16'h0000, 16'hFFFF, "ring: BYTE_COUNT");
+    reg_expect(REG_BIST_CONTROL, 16'h0000, 16'hFFFF, "ring: BIST_CONTROL");
+    reg_expect(REG_BIST_STATUS, 16'h0000, 16'h0003, "ring: BIST_STATUS");
+    reg_expect(REG_SYNC_STATUS, 16'h0000, 16'h0003, "ring: SYNC_STATUS");
+
+    // read-only registers ignore writes
+    $display("ring: read-only registers");
+    reg_write(REG_CHIP_ID, 16'h0000);
+    reg_write(REG_VERSION, 16'hFFFF);
+    reg_write(REG_STATUS, 16'hFFFF);
+    reg_write(REG_FE_STATUS, 16'hFFFF);
+    reg_write(REG_BYTE_COUNT, 16'h1234);
+    reg_write(REG_BIST_STATUS, 16'hFFFF);
+    reg_expect(REG_CHIP_ID, CHIP_ID_VALUE, 16'hFFFF, "ring: CHIP_ID after a write");
+    reg_expect(REG_VERSION, VERSION_VALUE, 16'hFFFF, "ring: VERSION after a write");
+    reg_expect(REG_STATUS, 16'h0000, 16'hFFFF, "ring: STATUS after a write");
+    reg_expect(REG_FE_STATUS, 16'h0000, 16'hFFFF, "ring: FE_STATUS after a write");
+    reg_expect(REG_BYTE_COUNT, 16'h0000, 16'hFFFF, "ring: BYTE_COUNT after a write");
+
+    // read-write registers
+    $display("ring: read-write registers");
+    check_rw(REG_IRQ_ENABLE, 16'h003F, "IRQ_ENABLE");
+    reg_write(REG_IRQ_ENABLE, 16'h0000);
+    reg_write(REG_CTRL, CTRL_DP_RESET);
+    reg_expect(REG_STATUS, 16'h0020, 16'h0060, "ring: DP_IN_RESET alone");
+    reg_write(REG_CTRL, CTRL_FE_RESET);
+    reg_expect(REG_STATUS, 16'h0040, 16'h0060, "ring: FE_IN_RESET alone");
+    check_rw(REG_CTRL, 16'h0003, "CTRL");
+    reg_write(REG_CTRL, CTRL_DP_RESET);
+    check_rw(REG_FRAME_LENGTH, 16'h7FFF, "FRAME_LENGTH");
+    reg_write(REG_FRAME_LENGTH, 16'(FRAME_LENGTH_RESET));
+    reg_write(REG_CTRL, 16'h0000);
+    reg_expect(REG_STATUS, 16'h0000, 16'h0060, "ring: both soft resets released");
+    foreach (patterns_combiner[n]) begin
+      reg_write(REG_COMBINER, patterns_combiner[n]);
+      reg_expect(REG_COMBINER, patterns_combiner[n] & 16'h000F, 16'hFFFF, "ring: read-back of COMBINER");
+    end
+    check_rw(REG_OUT_CONFIG, 16'h0001, "OUT_CONFIG");
+    reg_write(REG_OUT_CONFIG, 16'h0001);
+    for (int node = 1; node <= 2; node++)
+      for (int index = 0; index < 4; index++)
+        check_rw_unknown(7'(node * 16 + index), $sformatf("demodulator %0d register %0d", node, index));
+    check_rw_unknown(REG_SYNC_CONFIG, "SYNC_CONFIG");
+
+    // unmapped addresses read 0 and ignore writes
+    $display("ring: unmapped addresses");
+    unmapped = 0;
+    for (int a = 0; a < 128; a++) begin
+      address = 7'(a);
+      if (mapped(address))
+        continue;
+      reg_write(address, 16'hFFFF);
+      reg_expect(address, 16'h0000, 16'hFFFF, $sformatf("ring: unmapped 0x%02h", address));
+      unmapped++;
+    end
+    $display("ring: %0d unmapped addresses read 0", unmapped);
+    reg_expect(REG_CTRL, 16'h0000, 16'hFFFF, "ring: CTRL after unmapped writes");
+    reg_expect(REG_IRQ_ENABLE, 16'h0000, 16'hFFFF, "ring: IRQ_ENABLE after unmapped writes");
+    reg_expect(REG_FRAME_LENGTH, 16'(FRAME_LENGTH_RESET), 16'hFFFF, "ring: FRAME_LENGTH after unmapped writes");
+    reg_expect(REG_COMBINER, 16'h0001, 16'hFFFF, "ring: COMBINER after unmapped writes");
+    reg_expect(REG_OUT_CONFIG, 16'h0001, 16'hFFFF, "ring: OUT_CONFIG after unmapped writes");
+    reg_expect(REG_BIST_CONTROL, 16'h0000, 16'h0001, "ring: BIST_CONTROL after unmapped writes");
+
+    // frames cut short
+    $display("ring: frames cut short");
+    foreach (cut_lengths[n]) begin
+      ring.transfer(1'b1, REG_COMBINER, 16'h0002, unused, cut_lengths[n]);
+      ring.transfer(1'b1, REG_CTRL, CTRL_DP_RESET, unused, cut_lengths[n]);
+      ring.transfer(1'b0, REG_CHIP_ID, 16'h0000, unused, cut_lengths[n]);
+      reg_expect(REG_COMBINER, 16'h0001, 16'hFFFF, $sformatf("ring: write cut after %0d bits", cut_lengths[n]));
+    end
+    reg_expect(REG_CTRL, 16'h0000, 16'hFFFF, "ring: CTRL after cut writes");
+    reg_expect(REG_CHIP_ID, CHIP_ID_VALUE, 16'hFFFF, "ring: read after cut reads");
+
+    // back-to-back frames with the shortest gap
+    $display("ring: back-to-back frames");
+    for (int n = 0; n < 8; n++) begin
+      reg_write(REG_IRQ_ENABLE, 16'(n * 7));
+      reg_expect(REG_IRQ_ENABLE, 16'(n * 7) & 16'h003F, 16'hFFFF, "ring: back-to-back write and read");
+    end
+    for (int n = 0; n < 4; n++)
+      reg_write(REG_COMBINER, 16'(n % 3));
+    reg_expect(REG_COMBINER, 16'h0000, 16'hFFFF, "ring: last of four back-to-back writes");
+    reg_write(REG_IRQ_ENABLE, 16'h0000);
+
+    // configuration error and the interrupt
+    $display("ring: FE_CONFIG outside a front-end reset, ring_irq");
+    reg_write(REG_FE_CONFIG, 16'h0007);
+    reg_expect(REG_FE_CONFIG, 16'h0000, 16'hFFFF, "ring: FE_CONFIG write without FE_RESET ignored");
+    reg_expect(REG_IRQ_STATUS, 16'h0020, 16'hFFFF, "ring: CONFIG_ERROR raised");
+    ring.wait_irq(1'b1, 4, reached);
+    if (reached)
+      bench_fail("ring: ring_irq high with IRQ_ENABLE clear");
+    reg_write(REG_IRQ_ENABLE, 16'h0001 << IRQ_CONFIG_ERROR);
+    ring.wait_irq(1'b1, 2, reached);
+    if (!reached)
+      bench_fail("ring: ring_irq not high four cycles after CONFIG_ERROR was enabled");
+    reg_write(REG_IRQ_ENABLE, 16'h001F);
+    ring.wait_irq(1'b0, 2, reached);
+    if (!reached)
+      bench_fail("ring: ring_irq not low four cycles after CONFIG_ERROR was masked");
+    reg_write(REG_IRQ_ENABLE, 16'h003F);
+    ring.wait_irq(1'b1, 2, reached);
+    if (!reached)
+      bench_fail("ring: ring_irq not high after CONFIG_ERROR was enabled again");
+    reg_write(REG_IRQ_STATUS, 16'h001F);
+    reg_expect(REG_IRQ_STATUS, 16'h0020, 16'hFFFF, "ring: writing 1 to other bits keeps CONFIG_ERROR");
+    if (ring_irq !== 1'b1)
+      bench_fail("ring: ring_irq fell on a write to other status bits");
+    reg_write(REG_IRQ_STATUS, 16'h0020);
+    ring.wait_irq(1'b0, 2, reached);
+    if (!reached)
+      bench_fail("ring: ring_irq not low four cycles after CONFIG_ERROR was cleared");
+    reg_expect(REG_IRQ_STATUS, 16'h0000, 16'hFFFF, "ring: CONFIG_ERROR cleared");
+
+    // FE_CONFIG under FE_RESET
+    reg_write(REG_CTRL, CTRL_FE_RESET);
+    reg_write(REG_FE_CONFIG, 16'h0005);
+    reg_expect(REG_FE_CONFIG, 16'h0005, 16'hFFFF, "ring: FE_CONFIG written under FE_RESET");
+    reg_write(REG_FE_CONFIG, 16'hFFFA);
+    reg_expect(REG_FE_CONFIG, 16'h0002, 16'hFFFF, "ring: FE_CONFIG reserved bits");
+    reg_expect(REG_IRQ_STATUS, 16'h0000, 16'hFFFF, "ring: no CONFIG_ERROR under FE_RESET");
+    reg_write(REG_CTRL, 16'h0000);
+    reg_write(REG_FE_CONFIG, 16'h0000);
+    reg_expect(REG_FE_CONFIG, 16'h0002, 16'hFFFF, "ring: FE_CONFIG kept after FE_RESET");
+    if (ring_irq !== 1'b1)
+      bench_fail("ring: ring_irq low after a second configuration error");
+    reg_write(REG_IRQ_STATUS, 16'h0020);
+    reg_write(REG_IRQ_ENABLE, 16'h0000);
+
+    // frames during a chip reset are ignored
+    $display("ring: access during a chip reset");
+    rst_n = 1'b0;
+    #(400.0);
+    reg_write(REG_IRQ_ENABLE, 16'h003F);
+    reg_read(REG_CHIP_ID, value);
+    if (value !== 16'h0000)
+      bench_fail($sformatf("ring: read during a chip reset gives 0x%04h", value));
+    @(posedge ring_clk);
+    #(5.0);
+    rst_n = 1'b1;
+    repeat (6) @(posedge ring_clk);
+    reg_expect(REG_IRQ_ENABLE, 16'h0000, 16'hFFFF, "ring: write during a chip reset ignored");
+    reg_expect(REG_CHIP_ID, CHIP_ID_VALUE, 16'hFFFF, "ring: CHIP_ID after a chip reset");
+    reg_expect(REG_FE_CONFIG, 16'h0000, 16'hFFFF, "ring: FE_CONFIG after a chip reset");
+    reg_expect(REG_COMBINER, 16'h0000, 16'hFFFF, "ring: COMBINER after a chip reset");
+    $display("ring: %0d frames", ring.frames);
+    finish_run();
+  endtask
+
+  localparam logic [15:0] patterns_combiner [4] = '{16'h0001, 16'h0002, 16'hFFFC, 16'h0001};
+  localparam int cut_lengths [5] = '{1, 8, 16, 24, 31};
+
+  // Return whether the register map holds an address
+  function automatic bit mapped(input logic [6:0] address);
+    case (address[6:4])
+      3'd0: return address[3:0] <= 4'd7;
+      3'd1, 3'd2: return address[3:0] <= 4'd7;
+      3'd3: return address[3:0] <= 4'd6;
+      3'd4: return address[3:0] <= 4'd1;
+      3'd5: return address[3:0] <= 4'd2;
+      3'd6: return address[3:0] <= 4'd2;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // Check that only reset values or the value of a first-cycle write remain
+  task automatic check_after_chip_reset(input string what);
+    logic [15:0] value;
+    reg_read(REG_IRQ_ENABLE, value);
+    if (value !== 16'h0000 && value !== 16'h0024)
+      bench_fail($sformatf("%s: IRQ_ENABLE reads 0x%04h after a write in the first cycle", what, value));
+    reg_expect(REG_CTRL, 16'h0000, 16'hFFFF, {what, ": CTRL"});
+    reg_expect(REG_FE_CONFIG, 16'h0000, 16'hFFFF, {what, ": FE_CONFIG"});
+    reg_expect(REG_FRAME_LENGTH, 16'(FRAME_LENGTH_RESET), 16'hFFFF, {what, ": FRAME_LENGTH"});
+    reg_expect(REG_COMBINER, 16'h0000, 16'hFFFF, {what, ": COMBINER"});
+    reg_expect(REG_OUT_CONFIG, 16'h0001, 16'hFFFF, {what, ": OUT_CONFIG"});
+    reg_expect(REG_CHIP_ID, CHIP_ID_VALUE, 16'hFFFF, {what, ": CHIP_ID"});
+    reg_write(REG_IRQ_ENABLE, 16'h0000);
+  endtask
+
+  // Release the chip reset just after a ring edge and access the ring in that cycle
+  task automatic release_with_access(input real offset_ns, input string what);
+    logic [15:0] value;
+    @(posedge ring_clk);
+    #(offset_ns);
+    rst_n = 1'b1;
+    ring.ready_ns = $realtime;
+    reg_write(REG_IRQ_ENABLE, 16'h0024);
+    reg_read(REG_CHIP_ID, value);
+    if (value !== 16'h0000 && value !== CHIP_ID_VALUE)
+      bench_fail($sformatf("%s: CHIP_ID reads 0x%04h just after the reset", what, value));
+    check_after_chip_reset(what);
+  endtask
+
+  // Each reset alone in mid-traffic, with an access right after it
+  task automatic run_resets();
+    logic [15:0] value;
+
+    power_on(16'h0000);
+    wait_frames(2, 12 * frame_us(), "resets: acquisition");
+
+    // chip reset
+    wait_symbols(random_below(frame_length));
+    $display("resets: chip reset in mid-frame");
+    monitor.disturb(1'b0);
+    rst_n = 1'b0;
+    #(1000.0);
+    release_with_access(10.0, "resets: after rst_n");
+    configure(16'h0000);
+    wait_frames(1, 12 * frame_us(), "resets: after rst_n");
+
+    // datapath reset
+    wait_symbols(random_below(frame_length));
+    $display("resets: DP_RESET in mid-frame");
+    monitor.disturb(1'b0);
+    monitor.lock_low_seen = 1'b0;
+    reg_write(REG_CTRL, CTRL_DP_RESET);
+    monitor.quiet = 1'b1;
+    reg_expect(REG_STATUS, 16'h0020, 16'h00EF, "resets: STATUS under DP_RESET");
+    reg_expect(REG_SYNC_STATUS, 16'h0000, 16'h00C3, "resets: SYNC_STATUS under DP_RESET");
+    reg_write(REG_CTRL, 16'h0000);
+    monitor.quiet = 1'b0;
+    reg_expect(REG_FRAME_LENGTH, 16'(frame_length), 16'hFFFF, "resets: FRAME_LENGTH right after DP_RESET");
+    reg_write(REG_COMBINER, 16'h0000);
+    reg_expect(REG_COMBINER, 16'h0000, 16'hFFFF, "resets: COMBINER after DP_RESET");
+    if (!monitor.lock_low_seen)
+      bench_fail("resets: out_lock did not fall in DP_RESET");
+    wait_frames(1, 12 * frame_us(), "resets: after DP_RESET");
+
+    // front-end reset
+    wait_symbols(random_below(frame_length));
+    $display("resets: FE_RESET in mid-frame");
+    monitor.disturb(1'b1);
+    reg_write(REG_CTRL, CTRL_FE_RESET);
+    reg_expect(REG_STATUS, 16'h0040, 16'h0070, "resets: STATUS under FE_RESET");
+    reg_write(REG_CTRL, 16'h0000);
+    reg_expect(REG_FRAME_LENGTH, 16'(frame_length), 16'hFFFF, "resets: FRAME_LENGTH right after FE_RESET");
+    reg_expect(REG_FE_CONFIG, 16'h0000, 16'hFFFF, "resets: FE_CONFIG after FE_RESET");
+    wait_frames(1, 12 * frame_us(), "resets: after FE_RESET");
+
+    check_flags("resets");
+    finish_run();
+  endtask
+
+  // Resets at their shortest, alone and together, and swept across clock crossings
+  task automatic run_resets_min();
+    logic [15:0] value;
+    logic [15:0] combinations [3];
+    real reference_ns;
+    real target_ns;
+    real period;
+
+    combinations = '{CTRL_DP_RESET, CTRL_FE_RESET, CTRL_DP_RESET | CTRL_FE_RESET};
+    power_on(16'h0000);
+    reference_ns = $realtime;
+    wait_frames(2, 12 * frame_us(), "resets_min: acquisition");
+
+    // chip reset of 400 ns from a random point
+    wait_symbols(random_below(frame_length));
+    $display("resets_min: rst_n for 400 ns");
+    monitor.disturb(1'b0);
+    rst_n = 1'b0;
+    #(400.0);
+    release_with_access(20.0, "resets_min: after rst_n");
+    configure(16'h0000);
+    wait_frames(1, 12 * frame_us(), "resets_min: after rst_n");
+
+    // soft resets as short as the ring makes them, alone and together
+    foreach (combinations[n]) begin
+      wait_symbols(random_below(frame_length));
+      soft_reset(combinations[n], "resets_min");
+      reg_expect(REG_FRAME_LENGTH, 16'(frame_length), 16'hFFFF, "resets_min: access right after the soft reset");
+      wait_frames(1, 12 * frame_us(), "resets_min: after a soft reset");
+    end
+
+    // chip reset inside both soft resets
+    $display("resets_min: rst_n during DP_RESET and FE_RESET");
+    monitor.disturb(1'b1);
+    reg_write(REG_CTRL, CTRL_DP_RESET | CTRL_FE_RESET);
+    monitor.quiet = 1'b1;
+    rst_n = 1'b0;
+    #(400.0);
+    release_with_access(50.0, "resets_min: after rst_n in soft resets");
+    monitor.quiet = 1'b0;
+    configure(16'h0000);
+    wait_frames(1, 12 * frame_us(), "resets_min: after rst_n in soft resets");
+
+    // chip reset swept across a ring write crossing into the core
+    $display("resets_min: rst_n swept across a ring write");
+    for (int k = -4; k <= 40; k += 2) begin
+      monitor.disturb(1'b1);
+      @(posedge ring_clk);
+      ring.ready_ns = $realtime;
+      target_ns = $realtime + 32.0 * RING_PERIOD_NS + k * core_period_ns;
+      fork
+        reg_write(REG_COMBINER, 16'h0002);
+        begin
+          #(target_ns - $realtime);
+          rst_n = 1'b0;
+        end
+      join
+      #(400.0);
+      release_with_access(10.0 + 8.0 * (k & 7), $sformatf("resets_min: rst_n %0d core cycles after a write", k));
+      reg_write(REG_COMBINER, 16'h0002);
+      reg_expect(REG_COMBINER, 16'h0002, 16'hFFFF, "resets_min: ring works after the sweep step");
+      reg_write(REG_COMBINER, 16'h0000);
+    end
+
+    // chip reset swept across the converter sample cadence
+    $display("resets_min: rst_n swept across the sample cadence");
+    period = ADC_PERIOD_NS * adc_scale;
+    reference_ns = $realtime;
+    for (int k = 0; k < 9; k++) begin
+      target_ns = reference_ns + 9.0 * period * ($floor(($realtime - reference_ns) / (9.0 * period)) + 20.0)
+                  + (k + 0.3 * (k % 3)) * period;
+      #(target_ns - $realtime);
+      monitor.disturb(1'b0);
+      rst_n = 1'b0;
+      #(400.0);
+      release_with_access(30.0, $sformatf("resets_min: rst_n at sample cycle %0d", k));
+      reference_ns = $realtime;
+      configure(16'h0000);
+      wait_status(16'h000C, 16'h000C, 4 * frame_us(), $sformatf("resets_min: carrier lock after cycle %0d", k));
+      check_flags("resets_min: sweep step");
+    end
+    wait_frames(3, 12 * frame_us(), "resets_min: after the sweeps");
+    check_flags("resets_min");
+    finish_run();
+  endtask
+
+  // Large skew, each satellite leading in turn, and a slip of the trailing one
+  task automatic run_skew();
+    for (int leader = 0; leader < 2; leader++) begin
+      $display("skew: satellite %s leads by %0d symbols", leader ? "B" : "A", skew_symbols);
+      if (leader == 0) begin
+        power_on(16'h0000);
+      end else begin
+        monitor.disturb(1'b0);
+        reg_write(REG_CTRL, CTRL_DP_RESET);
+        monitor.quiet = 1'b1;
+        place_satellites(-skew_symbols);
+        reg_write(REG_CTRL, 16'h0000);
+        monitor.quiet = 1'b0;
+      end
+      wait_frames(1, 8 * frame_us(), "skew: acquisition");
+      wait_status(16'h0003, 16'h0003, 3 * frame_us(), "skew: both frame locks");
+      wait_frames(1, 2 * frame_us(), "skew: combined");
+      check_skew("skew");
+
+      // one-symbol slip of the trailing satellite
+      wait_symbols(random_below(frame_length));
+      if (leader == 0) begin
+        $display("skew: B slips one symbol later");
+        channel_b.delay_samples += SAMPLES_PER_SYMBOL;
+      end else begin
+        $display("skew: A slips one symbol earlier");
+        channel_a.delay_samples -= SAMPLES_PER_SYMBOL;
+      end
+      monitor.slip();
+      wait_frames(1, 4 * frame_us(), "skew: after the slip");
+      check_skew("skew: after the slip");
+    end
+    check_flags("skew");
+    finish_run();
+  endtask
+
+  // Loss of each satellite in turn, and a long blockage of the trailing one
+  task automatic run_loss();
+    power_on(16'h0000);
+    monitor.bounded = 1'b1;
+    wait_frames(2, 12 * frame_us(), "loss: acquisition");
+    wait_status(16'h0003, 16'h0003, 3 * frame_us(), "loss: both frame locks");
+    reg_write(REG_IRQ_STATUS, 16'h0003);
+
+    // long blockage of the trailing satellite
+    $display("loss: satellite B blocked");
+    channel_b.gain = 0.0;
+    wait_status(16'h0003, 16'h0001, 12 * frame_us(), "loss: B lost frame lock, A kept it");
+    wait_frames(1, 2 * frame_us(), "loss: A alone");
+    reg_expect(REG_IRQ_STATUS, 16'h0002, 16'h0003, "loss: LOCK_B_CHANGE alone");
+    $display("loss: satellite B back");
+    channel_b.gain = 1.0;
+    wait_status(16'h0003, 16'h0003, 6 * frame_us(), "loss: B reacquired");
+    wait_frames(2, 3 * frame_us(), "loss: both again");
+
+    // loss and return of the leading satellite
+    reg_write(REG_IRQ_STATUS, 16'h0003);
+    $display("loss: satellite A blocked");
+    channel_a.gain = 0.0;
+    wait_status(16'h0003, 16'h0002, 12 * frame_us(), "loss: A lost frame lock, B kept it");
+    wait_frames(1, 2 * frame_us(), "loss: B alone");
+    $display("loss: satellite A back");
+    channel_a.gain = 1.0;
+    wait_status(16'h0003, 16'h0003, 6 * frame_us(), "loss: A reacquired");
+    wait_frames(2, 3 * frame_us(), "loss: both again");
+    check_error_bound("loss");
+    check_flags("loss");
+    finish_run();
+  endtask
+
+  // Fail when the decoded bit errors pass the bound for symbols of a blocked satellite
+  task automatic check_error_bound(input string what);
+    $display("%s: %0d decoded bit errors, bound %0d", what, monitor.bit_errors, ERROR_BOUND);
+    if (monitor.bit_errors > ERROR_BOUND)
+      bench_fail($sformatf("%s: %0d decoded bit errors, bound %0d", what, monitor.bit_errors, ERROR_BOUND));
+  endtask
+
+  // Blocked symbols must get no weight; this allows a short settling of the SNR estimate at each edge.
+  localparam int ERROR_BOUND = 64;
+
+  // Blockage of the leading satellite at large skew
+  task automatic run_blockage();
+    power_on(16'h0000);
+    monitor.bounded = 1'b1;
+    wait_frames(1, 8 * frame_us(), "blockage: acquisition");
+    wait_status(16'h0003, 16'h0003, 3 * frame_us(), "blockage: both frame locks");
+    wait_frames(1, 2 * frame_us(), "blockage: combined");
+    check_skew("blockage");
+
+    $display("blockage: satellite A, leading by %0d symbols, blocked for %0d symbols", skew_symbols,
+             skew_symbols / 2);
+    channel_a.gain = 0.0;
+    wait_symbols(skew_symbols / 2);
+    channel_a.gain = 1.0;
+    $display("blockage: satellite A back");
+    wait_symbols(skew_symbols);
+    wait_frames(1, 3 * frame_us(), "blockage: after the blocked symbols left the deskew buffer");
+    check_error_bound("blockage");
+    check_flags("blockage");
+    finish_run();
+  endtask
+
+  // Converter clock off nominal for thousands of symbols, then stopped
+  task automatic run_adc(input real ppm, input bit stop, input logic [15:0] fe_config);
+    int bytes;
+    adc_scale = 1.0 - ppm * 1.0e-6;
+    $display("%s: adc_clk %0.0f ppm %s", test, (ppm < 0) ? -ppm : ppm, (ppm > 0) ? "fast" : "slow");
+    power_on(fe_config);
+    wait_frames(2, 12 * frame_us(), {test, ": acquisition"});
+    wait_frames(int'($ceil(6000.0 / frame_length)), ($ceil(6000.0 / frame_length) + 2.0) * frame_us(),
+                {test, ": sustained decode over 6,000 symbols"});
+    check_flags(test);
+
+    if (stop) begin
+      wait_symbols(random_below(frame_length));
+      $display("%s: adc_clk stopped", test);
+      monitor.disturb(1'b1);
+      adc_stopped = 1'b1;
+      wait_symbols(100.0);
+      bytes = monitor.bytes_seen;
+      wait_symbols(100.0);
+      if (monitor.bytes_seen != bytes)
+        bench_fail($sformatf("%s: %0d bytes sent with adc_clk stopped", test, monitor.bytes_seen - bytes));
+      adc_stopped = 1'b0;
+      monitor.disturb(1'b1);
+      $display("%s: adc_clk running again", test);
+      wait_frames(2, 12 * frame_us(), {test, ": after adc_clk restarted"});
+      check_flags(test);
+    end
+    finish_run();
+  endtask
+
+  // Front-end and datapath resets placed at each cycle of the sample cadence
+  task automatic run_fifo_resets();
+    real reference_ns;
+    power_on(16'h0000);
+    reference_ns = ring.last_edge_ns;
+    wait_frames(2, 12 * frame_us(), "fifo_resets: acquisition");
+
+    for (int side = 0; side < 2; side++)
+      for (int k = 0; k < 9; k++) begin
+        wait_symbols(random_below(frame_length / 2));
+        $display("fifo_resets: %s at sample cycle %0d", side ? "DP_RESET" : "FE_RESET", k);
+        monitor.disturb(side == 0);
+        write_at(REG_CTRL, side ? CTRL_DP_RESET : CTRL_FE_RESET, reference_ns, k, 0.5 * (k % 2));
+        monitor.disturb(side == 0);
+        if (side)
+          monitor.quiet = 1'b1;
+        reg_write(REG_CTRL, 16'h0000);
+        monitor.quiet = 1'b0;
+        if (!side)
+          reference_ns = ring.last_edge_ns;
+        wait_frames(1, 12 * frame_us(), "fifo_resets: reacquisition");
+        check_flags("fifo_resets");
+      end
+    finish_run();
+  endtask
+
+  // Fade of one satellite ending in mid-frame
+  task automatic run_fade();
+    power_on(16'h0000);
+    wait_frames(2, 12 * frame_us(), "fade: acquisition");
+    wait_status(16'h0003, 16'h0003, 3 * frame_us(), "fade: both frame locks");
+
+    $display("fade: satellite B fades by 30 dB");
+    ramp_gain(channel_b, 0.03, 200.0);
+    wait_symbols(1.5 * frame_length);
+    wait_symbols(random_below(frame_length / 2) + frame_length / 4);
+    $display("fade: satellite B recovers in mid-frame");
+    ramp_gain(channel_b, 1.0, 100.0);
+    wait_status(16'h0003, 16'h0003, 6 * frame_us(), "fade: B back in lock");
+    wait_frames(1, 3 * frame_us(), "fade: combined again");
+    check_flags("fade");
+    finish_run();
+  endtask
+
+  // Run the test named by the plusargs
+  task automatic run_test();
+    case (test)
+      "workload":    run_workload();
+      "bist":        run_bist();
+      "ring":        run_ring();
+      "resets":      run_resets();
+      "resets_min":  run_resets_min();
+      "skew":        run_skew();
+      "loss":        run_loss();
+      "blockage":    run_blockage();
+      "adc_fast":    run_adc(200.0, 1'b1, 16'h0000);
+      "adc_slow":    begin
+                       channel_a.twos_complement = 1'b1;
+                       channel_b.twos_complement = 1'b1;
+                       channel_b.invert_spectrum = 1'b1;
+                       run_adc(-200.0, 1'b0, 16'h0005);
+                     end
+      "fifo_resets": run_fifo_resets();
+      "fade":        run_fade();
+      default:       bench_fail($sformatf("unknown run %s", test));
+    endcase
+  endtask
+
+  initial begin
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    adc_a = 10'h200;
+    adc_b = 10'h200;
+    adc_scale = 1.0;
+    signal_on = 1'b1;
+    core_period_ns = 0.0;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = seed * 32'h9E3779B9 + 32'h1234567;
+    frame_length = 0;
+    skew_symbols = 0;
+    void'($value$plusargs("frame=%d", frame_length));
+    void'($value$plusargs("skew=%d", skew_symbols));
+    run_defaults();
+
+    tx = new(frame_length, seed);
+    channel_a = new("A", tx, seed + 11);
+    channel_b = new("B", tx, seed + 23);
+    channel_a.configure(-12.0, 12.0, 7000.0);
+    channel_b.configure(-15.0, 12.0, -11000.0);
+    monitor = new(tx);
+    place_satellites(skew_symbols);
+
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = CORE_PERIOD_NS;
+    $display("run %s: seed %0d, core_clk %0.4f ns, frame %0d symbols, skew %0d symbols, watchdog %0.0f us",
+             test, seed, core_period_ns, frame_length, skew_symbols, watchdog_us);
+    run_test();
+  end
+
+endmodule
