@@ -4,7 +4,7 @@ set -euo pipefail
 
 usage() {
   echo "usage: simulate.sh --top TOP [--define NAME[=VALUE]]... [--param NAME=VALUE]... [--seed N]" >&2
-  echo "                   [--threads N] [--filelist FILE] [--log FILE] FILES... [-- +PLUSARG...]" >&2
+  echo "                   [--threads N] [--filelist FILE] [--no-specify] [--log FILE] FILES... [-- +PLUSARG...]" >&2
   exit 2
 }
 
@@ -26,6 +26,7 @@ while [ $# -gt 0 ]; do
     --seed) seed=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
     --filelist) options+=(-f "$2"); shift 2 ;;
+    --no-specify) options+=(-nospecify); shift ;;
     --log) log=$2; shift 2 ;;
     --) shift; plusargs=("$@"); break ;;
     -*) usage ;;
