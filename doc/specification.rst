@@ -112,8 +112,8 @@ Rates and budgets
      - 48
      - 118.08 MHz / 2.46 Mbit/s
    * - Decoder step time
-     - 4 cycles
-     - 64 states on 16 add-compare-select units, a margin of 12
+     - 8 cycles
+     - 64 states on 8 add-compare-select units (``ACS_UNITS``), a margin of 6
    * - Output port
      - 59.04 Mbit/s
      - four bits per ``out_clk`` period of 67.75 ns, 24 times the decoded rate
@@ -163,9 +163,16 @@ SRAM n mod 2. When block n holds D steps, the traceback starts at its newest ste
 runs back D steps and then decodes the 256 steps of block n - 1 in the other SRAM.
 With s cycles a step and a start latency of L cycles, the traceback takes
 256 + D s / (s - 1) + L cycles, while block n + 1 reaches address 0 of the older
-SRAM after s (256 - D) cycles. The decoder chapter gives the figures for the chosen
-``ACS_UNITS`` and D. An assertion checks that no decision word is overwritten
+SRAM after s (256 - D) cycles. The decoder uses D = 96, chosen from the model's bit
+error rates (D = 64 loses 6 to 25% against it). At ``ACS_UNITS`` = 8 (s = 8) and
+L = 2 the traceback takes 368 cycles against 1,280. Because the combiner spaces
+trellis steps at least 8 cycles apart, the same 368 against 1,280 holds at every
+setting from 8 to 32. An assertion checks that no decision word is overwritten
 before the traceback reads it.
+
+``ACS_UNITS`` is 8. Synthesis of the whole chip at 8, 16 and 32 gave 54,499,
+55,120 and 56,950 cells on an early RTL, so 8 lies nearest to the planned 31,000
+(the cell count record in the run records).
 
 Clocks
 ------
