@@ -17,6 +17,9 @@ MODE_MAXIMAL_RATIO = 0
 MODE_A_ONLY = 1
 MODE_B_ONLY = 2
 
+# a step with both coded bits erased marks a break in the stream
+BREAK_STEP = (0, 0, 1, 1, 0)
+
 
 def weights(code_a, code_b, mode):
     """Return the integer weights (wa, wb) of the two streams."""
@@ -59,12 +62,18 @@ class Combiner:
     def __init__(self, config=0):
         self.config = config
         self.odd = False
+        self.stopped = True
 
     def pair(self, a_i, a_q, b_i, b_q, code_a, code_b, data_start):
         soft_i, soft_q = combine(a_i, a_q, b_i, b_q, code_a, code_b, self.config)
+        # stop at a pair without weight, resume at a weighted first data symbol
+        zero = weights(code_a, code_b, self.config & 3) == (0, 0)
+        self.stopped = zero or (self.stopped and not data_start)
         if data_start:
             self.odd = False
-        if not self.odd:
+        if self.stopped:
+            steps = [BREAK_STEP] if not self.odd else [BREAK_STEP, BREAK_STEP]
+        elif not self.odd:
             steps = [(soft_i, soft_q, 0, 0, int(bool(data_start)))]
         else:
             steps = [(0, soft_i, 1, 0, 0), (soft_q, 0, 0, 1, 0)]

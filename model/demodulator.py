@@ -56,6 +56,9 @@ SNR_THRESHOLDS = (381, 366, 349, 328, 303, 279, 252, 227, 204, 182, 163, 145, 13
 FADE_SHIFT = 6
 FADE_REFERENCE_RESET = (GAIN_RESET >> 4) << FADE_SHIFT
 
+# sample gap: core cycles without a sample that drop carrier lock
+GAP_CYCLES = 64
+
 # register defaults
 CONTROL_DEFAULT = 0x0007
 CARRIER_GAIN_DEFAULT = 0x2370
@@ -135,6 +138,10 @@ class Demodulator:
         self.reference = FADE_REFERENCE_RESET
         self.fade = 0
         self.faded = 0
+        self.gap = 0
+        self.gap_pending = 0
+        self.started = False
+        self.waiting = (0, 0)
         self.sum_total = 0
         self.sum_difference = 0
         # shared symbol counter and lock state
@@ -205,7 +212,12 @@ class Demodulator:
 
     # loop integrators hold while a locked signal is lost
     def held(self):
-        return self.memory and (not self.timing_lock or self.fade)
+        return self.memory and (not self.timing_lock or self.fade or self.gap)
+
+    def interrupt(self):
+        """No sample for more than GAP_CYCLES core cycles; ignored before the first sample."""
+        if self.started:
+            self.gap_pending = 1
 
     # fade detector, once a symbol before the symbol's lock flags are sent
     def fade_detect(self):
@@ -214,6 +226,11 @@ class Demodulator:
         if self.carrier_lock and level > reference + (reference >> 1):
             self.carrier_lock = 0
             self.fade = 1
+            self.faded = 1
+        if self.gap_pending:
+            self.gap_pending = 0
+            self.carrier_lock = 0
+            self.gap = 1
             self.faded = 1
         self.reference += level - reference
 
@@ -261,6 +278,7 @@ class Demodulator:
         elif not carrier and self.ratio < CARRIER_LOCK_RATIO and not self.faded:
             carrier = 1
             self.fade = 0
+            self.gap = 0
         self.faded = 0
         # the RTL keeps only the weighted difference of the two sums, with the weights of its lock state
         timing = self.timing_lock
@@ -279,7 +297,9 @@ class Demodulator:
         self.sum_middle = 0
 
     def run(self, i, q):
-        """Process a block of samples; blocks may follow one another."""
+        """Process a block of samples; blocks may follow one another. The timing stage of the
+        last sample waits for the next sample, so an interrupt() between two blocks lands where
+        the RTL takes a sample gap."""
         i = np.concatenate((self.tail_i, np.asarray(i, dtype=np.int64)))
         q = np.concatenate((self.tail_q, np.asarray(q, dtype=np.int64)))
         self.tail_i = i[-(MATCHED_LENGTH - 1):]
@@ -287,9 +307,12 @@ class Demodulator:
         mf_i, mf_q = matched_filter(i, q)
         mf_i = mf_i[MATCHED_LENGTH - 1:]
         mf_q = mf_q[MATCHED_LENGTH - 1:]
+        # the timing stage takes the previous sample's AGC output, as in the RTL schedule
         for a, b in zip(mf_i.tolist(), mf_q.tolist()):
-            y = self.agc(a, b)
-            self.timing(y)
+            if self.started:
+                self.timing(self.waiting)
+            self.waiting = self.agc(a, b)
+            self.started = True
         return self.symbols
 
 

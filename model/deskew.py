@@ -39,6 +39,7 @@ class Writer:
     def __init__(self):
         self.staged = [(0, 0)] * 4
         self.snr_low = 15
+        self.data_seen = False
         self.word = 0
         self.slot = 0
         self.next_position = 0
@@ -53,17 +54,22 @@ class Writer:
         self.write_request = False
         if not valid:
             return
+        # the lowest code of the word's data symbols; UW symbols count only in a word without data
+        data = position >= UW_LENGTH
+        if self.slot == 0 or (data and not self.data_seen):
+            self.snr_low = snr_code
+        elif data or not self.data_seen:
+            self.snr_low = min(self.snr_low, snr_code)
+        self.data_seen = data or (self.data_seen and self.slot != 0)
         if self.slot == SLOTS - 1:
             self.write_request = True
             self.write_word = self.word
-            self.write_data = (self.staged + [symbol], min(self.snr_low, snr_code))
+            self.write_data = (self.staged + [symbol], self.snr_low)
             self.word = (self.word + 1) % WORDS
             self.slot = 0
-            self.snr_low = 15
         else:
             self.staged = self.staged[:self.slot] + [symbol] + self.staged[self.slot + 1:]
             self.slot += 1
-            self.snr_low = min(self.snr_low, snr_code)
         self.next_position = 0 if position >= frame_length - 1 else position + 1
 
 

@@ -100,8 +100,44 @@ class Decoder:
         self.occupied = [False, False]
         self.step_index = 0
         self.output = []
+        self.output_steps = []
         self.tracebacks = 0
         self.largest_spread = 0
+        # muting around breaks, handled in step order at the decision write
+        self.broken = True
+        self.cut = None
+        self.end = None
+        self.carry_mute = False
+        self.block_events = None
+
+    def break_events(self, index, is_break, frame_start):
+        """A break mutes from `depth` steps before it up to the frame start that resumes the stream."""
+        if is_break and not self.broken:
+            self.broken = True
+            if self.end is not None and (self.cut is not None or (index - self.end) % 512 <= self.depth):
+                self.end = None
+            else:
+                self.cut = (index - self.depth) % 512
+        if frame_start and self.broken:
+            self.broken = False
+            if self.end is not None:
+                self.cut = None
+            self.end = index % 512
+
+    def take_events(self, sram):
+        """Hand the cut and the end that fall in the block of `sram` to its traceback."""
+        cut = self.cut if self.cut is not None and self.cut >> 8 == sram else None
+        end = self.end if self.end is not None and self.end >> 8 == sram else None
+        start = self.carry_mute
+        if end is not None:
+            self.carry_mute = cut is not None and (cut & 0xFF) > (end & 0xFF)
+        elif cut is not None:
+            self.carry_mute = True
+        if cut is not None:
+            self.cut = None
+        if end is not None:
+            self.end = None
+        return start, None if cut is None else cut & 0xFF, None if end is None else end & 0xFF
 
     def step(self, soft0, soft1, erase0, erase1, frame_start):
         table = np.array(branch_metrics(soft0, soft1, erase0, erase1))
@@ -112,6 +148,7 @@ class Decoder:
         sram = (self.step_index >> 8) & 1
         address = self.step_index & 0xFF
         self.memory[sram][address] = decisions.copy()
+        self.break_events(self.step_index, erase0 and erase1, frame_start)
         if address == 0:
             self.frame_address[sram] = None
         if frame_start:
@@ -125,10 +162,18 @@ class Decoder:
 
     def decode_block(self, sram):
         older = 1 - sram
+        muting, cut, end = self.take_events(older)
+        first = self.step_index - self.depth - BLOCK_STEPS
         _, state = traceback(self.memory[sram][: self.depth], 0)
         bits, _ = traceback(self.memory[older], state)
         for address, bit in enumerate(bits):
-            self.output.append((bit, int(address == self.frame_address[older])))
+            if address == cut:
+                muting = True
+            elif address == end:
+                muting = False
+            if not muting:
+                self.output.append((bit, int(address == self.frame_address[older])))
+                self.output_steps.append(first + address)
         self.occupied[older] = False
         self.tracebacks += 1
 

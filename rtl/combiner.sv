@@ -52,6 +52,7 @@ module combiner
 
   logic        weighted_valid;
   logic        weighted_start;
+  logic        weighted_zero;
   logic [4:0]  weighted_a;
   logic [4:0]  weighted_b;
   symbol_t     weighted_a_symbol;
@@ -59,6 +60,7 @@ module combiner
 
   logic        summed_valid;
   logic        summed_start;
+  logic        summed_zero;
   logic signed [SUM_BITS-1:0] sum_i;
   logic signed [SUM_BITS-1:0] sum_q;
 
@@ -68,6 +70,9 @@ module combiner
   logic        second_pending;
   logic [2:0]  second_count;
   logic signed [3:0] second_soft;
+  logic        stopped;
+  logic        stopped_next;
+  logic        second_break;
 
   assign mode = cfg_combiner[1:0];
   assign gain = cfg_combiner[3:2];
@@ -96,6 +101,7 @@ module combiner
     if (!rst_n) begin
       weighted_valid <= 1'b0;
       weighted_start <= 1'b0;
+      weighted_zero <= 1'b0;
       weighted_a <= '0;
       weighted_b <= '0;
       weighted_a_symbol <= '0;
@@ -104,6 +110,7 @@ module combiner
       weighted_valid <= pair_valid;
       if (pair_valid) begin
         weighted_start <= pair_data_start;
+        weighted_zero <= (weight_a == '0) && (weight_b == '0);
         weighted_a <= weight_a;
         weighted_b <= weight_b;
         weighted_a_symbol <= pair_a_symbol;
@@ -117,12 +124,14 @@ module combiner
     if (!rst_n) begin
       summed_valid <= 1'b0;
       summed_start <= 1'b0;
+      summed_zero <= 1'b0;
       sum_i <= '0;
       sum_q <= '0;
     end else begin
       summed_valid <= weighted_valid;
       if (weighted_valid) begin
         summed_start <= weighted_start;
+        summed_zero <= weighted_zero;
         sum_i <= SUM_BITS'($signed({1'b0, weighted_a}) * weighted_a_symbol.i
                          + $signed({1'b0, weighted_b}) * weighted_b_symbol.i);
         sum_q <= SUM_BITS'($signed({1'b0, weighted_a}) * weighted_a_symbol.q
@@ -150,9 +159,16 @@ module combiner
   assign soft_i = requantize(sum_i, gain);
   assign soft_q = requantize(sum_q, gain);
 
+  // Stop at a pair without weight and resume only at a weighted first data symbol, so the decoder
+  // restarts on a frame boundary. While stopped every step is sent with both bits erased, which
+  // depuncturing never produces, and the decoder takes it as a break in the stream.
+  assign stopped_next = summed_zero || (stopped && !summed_start);
+
   // depuncture: (X1, Y1) gives one step, (Y2, X3) gives two with X2 and then Y3 erased
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      stopped <= 1'b1;
+      second_break <= 1'b0;
       odd_symbol <= 1'b0;
       second_pending <= 1'b0;
       second_count <= '0;
@@ -167,23 +183,25 @@ module combiner
       step_valid <= 1'b0;
       if (summed_valid) begin
         step_valid <= 1'b1;
+        stopped <= stopped_next;
         if (summed_start || !odd_symbol) begin
           odd_symbol <= 1'b1;
-          step_soft0 <= soft_i;
-          step_soft1 <= soft_q;
-          step_erase0 <= 1'b0;
-          step_erase1 <= 1'b0;
-          step_frame_start <= summed_start;
+          step_soft0 <= stopped_next ? 4'sd0 : soft_i;
+          step_soft1 <= stopped_next ? 4'sd0 : soft_q;
+          step_erase0 <= stopped_next;
+          step_erase1 <= stopped_next;
+          step_frame_start <= summed_start && !stopped_next;
         end else begin
           odd_symbol <= 1'b0;
           step_soft0 <= '0;
-          step_soft1 <= soft_i;
+          step_soft1 <= stopped_next ? 4'sd0 : soft_i;
           step_erase0 <= 1'b1;
-          step_erase1 <= 1'b0;
+          step_erase1 <= stopped_next;
           step_frame_start <= 1'b0;
           second_pending <= 1'b1;
           second_count <= 3'(SECOND_STEP_DELAY - 1);
-          second_soft <= soft_q;
+          second_soft <= stopped_next ? 4'sd0 : soft_q;
+          second_break <= stopped_next;
         end
       end else if (second_pending) begin
         second_count <= second_count - 1'b1;
@@ -192,7 +210,7 @@ module combiner
           step_valid <= 1'b1;
           step_soft0 <= second_soft;
           step_soft1 <= '0;
-          step_erase0 <= 1'b0;
+          step_erase0 <= second_break;
           step_erase1 <= 1'b1;
           step_frame_start <= 1'b0;
         end

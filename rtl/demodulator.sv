@@ -68,6 +68,29 @@ module demodulator
     else if (busy && step == 4'd14) ready <= 1'b1;
   end
 
+  // sample gap: more than 64 cycles without a sample once samples have started
+  localparam int GAP_CYCLES = 64;
+
+  logic [6:0] idle_count;
+  logic       gap_pending;
+  logic       gap_taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_count  <= '0;
+      gap_pending <= 1'b0;
+    end else begin
+      if (sample_pop || !ready)
+        idle_count <= '0;
+      else if (idle_count != 7'(GAP_CYCLES))
+        idle_count <= idle_count + 7'd1;
+      if (idle_count == 7'(GAP_CYCLES - 1) && !sample_pop)
+        gap_pending <= 1'b1;
+      else if (gap_taken)
+        gap_pending <= 1'b0;
+    end
+  end
+
   // symbols in the lock and SNR window
   logic       on_time;
   logic [7:0] symbol_count;
@@ -174,6 +197,7 @@ module demodulator
   logic [3:0] code;
   logic [9:0] ratio;
   logic       fade;
+  logic       gap;
 
   snr_estimator u_snr_estimator (
     .clk(clk),
@@ -188,8 +212,11 @@ module demodulator
     .timing_lock(timing_lock),
     .hold_disable(hold_disable),
     .level(gain[15:4]),
+    .gap_pending(gap_pending),
+    .gap_taken(gap_taken),
     .carrier_lock(carrier_lock),
     .fade(fade),
+    .gap(gap),
     .code(code),
     .ratio(ratio),
     .hold(hold)
@@ -197,7 +224,7 @@ module demodulator
 
   // outputs
   assign snr_code = (carrier_lock && timing_lock) ? code : 4'd0;
-  assign status_snr = {1'b0, fade, ratio, code};
+  assign status_snr = {gap, fade, ratio, code};
   assign status_frequency = frequency[23:8];
   assign status_agc_gain = gain;
 

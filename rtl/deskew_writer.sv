@@ -21,14 +21,20 @@ module deskew_writer
   // arrives in that cycle only replaces slot 0 at the edge where the SRAM takes the word.
   symbol_t    staged [5];
   logic [3:0] snr_low, snr_next;
+  logic       is_data, data_seen;
 
-  assign snr_next   = (slot == 3'd0 || snr_code < snr_low) ? snr_code : snr_low;
+  // The word keeps the lowest code of its data symbols. UW symbols are never read as pairs, and
+  // their code would blur the first data symbols after a confirming UW.
+  assign is_data  = frame_position >= 15'(UW_LENGTH);
+  assign snr_next = (slot == 3'd0 || (is_data && !data_seen)) ? snr_code
+                  : ((is_data || !data_seen) && snr_code < snr_low) ? snr_code : snr_low;
   assign write_data = {snr_low, staged[4], staged[3], staged[2], staged[1], staged[0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       staged        <= '{default: '0};
       snr_low       <= '0;
+      data_seen     <= 1'b0;
       word          <= '0;
       slot          <= '0;
       next_position <= '0;
@@ -39,6 +45,7 @@ module deskew_writer
       if (valid) begin
         staged[slot] <= symbol;
         snr_low      <= snr_next;
+        data_seen    <= is_data || (data_seen && slot != 3'd0);
         if (slot == 3'd4) begin
           write_request <= 1'b1;
           write_address <= word;

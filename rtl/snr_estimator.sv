@@ -12,8 +12,11 @@ module snr_estimator (
   input  logic               timing_lock,
   input  logic               hold_disable,
   input  logic [11:0]        level,
+  input  logic               gap_pending,
+  output logic               gap_taken,
   output logic               carrier_lock,
   output logic               fade,
+  output logic               gap,
   output logic [3:0]         code,
   output logic [9:0]         ratio,
   output logic               hold
@@ -100,7 +103,10 @@ module snr_estimator (
   logic memory;
   logic [HOLD_BITS-1:0] hold_count;
 
-  assign hold = memory && (!timing_lock || fade);
+  assign hold = memory && (!timing_lock || fade || gap);
+
+  // a sample gap is taken at the next on-time strobe
+  assign gap_taken = busy && on_time && step == 4'd11 && gap_pending;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -117,6 +123,7 @@ module snr_estimator (
       reference <= REFERENCE_RESET;
       fade <= 1'b0;
       faded <= 1'b0;
+      gap <= 1'b0;
     end else if (on_time) begin
       total <= total + 20'(total_term);
       difference <= difference + 20'(difference_term);
@@ -124,6 +131,11 @@ module snr_estimator (
       if (fade_start) begin
         carrier_lock <= 1'b0;
         fade <= 1'b1;
+        faded <= 1'b1;
+      end
+      if (gap_pending) begin
+        carrier_lock <= 1'b0;
+        gap <= 1'b1;
         faded <= 1'b1;
       end
       if (window_last) begin
@@ -151,7 +163,10 @@ module snr_estimator (
         ratio <= ratio_next;
         code <= code_of(ratio_next);
         carrier_lock <= lock_next;
-        if (lock_next && !carrier_lock) fade <= 1'b0;
+        if (lock_next && !carrier_lock) begin
+          fade <= 1'b0;
+          gap <= 1'b0;
+        end
         faded <= 1'b0;
         if (lock_next && timing_lock && !hold_disable) memory <= 1'b1;
         total <= '0;

@@ -10,6 +10,11 @@ module traceback #(
   input  logic        start_sram,
   input  logic        frame_valid [2],
   input  logic [7:0]  frame_address [2],
+  input  logic        start_mute,
+  input  logic        cut_here,
+  input  logic [7:0]  cut_address,
+  input  logic        end_here,
+  input  logic [7:0]  end_address,
   input  logic        read_blocked,
   output logic        read_enable,
   output logic        read_sram,
@@ -37,6 +42,10 @@ module traceback #(
   logic        pending_sram;
   logic        held_frame_valid;
   logic [7:0]  held_frame_address;
+  logic        pending_mute, pending_cut, pending_end;
+  logic [7:0]  pending_cut_address, pending_end_address;
+  logic        held_cut, held_end, muting, mute_now;
+  logic [7:0]  held_cut_address, held_end_address;
   logic        issue;
 
   logic        tag_valid [2];
@@ -59,9 +68,19 @@ module traceback #(
     if (!rst_n) begin
       pending <= 1'b0;
       pending_sram <= 1'b0;
+      pending_mute <= 1'b0;
+      pending_cut <= 1'b0;
+      pending_end <= 1'b0;
+      pending_cut_address <= '0;
+      pending_end_address <= '0;
     end else if (start) begin
       pending <= 1'b1;
       pending_sram <= start_sram;
+      pending_mute <= start_mute;
+      pending_cut <= cut_here;
+      pending_end <= end_here;
+      pending_cut_address <= cut_address;
+      pending_end_address <= end_address;
     end else if (phase == IDLE) begin
       pending <= 1'b0;
     end
@@ -79,6 +98,10 @@ module traceback #(
       read_address <= '0;
       held_frame_valid <= 1'b0;
       held_frame_address <= '0;
+      held_cut <= 1'b0;
+      held_end <= 1'b0;
+      held_cut_address <= '0;
+      held_end_address <= '0;
     end else begin
       case (phase)
         IDLE: begin
@@ -88,6 +111,10 @@ module traceback #(
             read_address <= 8'(DEPTH - 1);
             held_frame_valid <= frame_valid[!pending_sram];
             held_frame_address <= frame_address[!pending_sram];
+            held_cut <= pending_cut;
+            held_end <= pending_end;
+            held_cut_address <= pending_cut_address;
+            held_end_address <= pending_end_address;
           end
         end
         DEPTH_READ: begin
@@ -188,13 +215,27 @@ module traceback #(
       bit_data <= 1'b0;
       bit_frame_start <= 1'b0;
     end else begin
-      bit_valid <= pop;
+      bit_valid <= pop && !mute_now;
       if (pop) begin
         bit_data <= head_bit;
-        bit_frame_start <= held_frame_valid && (emit_count[7:0] == held_frame_address);
+        bit_frame_start <= !mute_now && held_frame_valid && (emit_count[7:0] == held_frame_address);
       end else begin
         bit_frame_start <= 1'b0;
       end
+    end
+  end
+
+  // mute the bits between a cut and the end of a break
+  assign mute_now = (held_cut && emit_count[7:0] == held_cut_address) ? 1'b1
+                  : (held_end && emit_count[7:0] == held_end_address) ? 1'b0 : muting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      muting <= 1'b0;
+    end else if (phase == IDLE && pending) begin
+      muting <= pending_mute;
+    end else if (pop) begin
+      muting <= mute_now;
     end
   end
 

@@ -59,6 +59,14 @@ module viterbi
   logic [63:0]           read_data [2];
   logic [15:0]           step_count;
 
+  logic                  step_break;
+  logic                  write_break;
+  logic                  break_input;
+  logic                  break_input_valid;
+  logic                  break_queue [4];
+  logic [1:0]            break_write_pointer;
+  logic [1:0]            break_read_pointer;
+
   // step input register and queue
   branch_metric u_branch_metric (
     .clk(clk),
@@ -75,6 +83,32 @@ module viterbi
     .head_frame_start(head_frame_start)
   );
 
+  // A step with both bits erased marks a break in the stream. Its flag follows the step through a
+  // copy of the branch-metric queue, so the break is handled in step order at the decision write.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      break_input <= 1'b0;
+      break_input_valid <= 1'b0;
+      break_write_pointer <= '0;
+      break_read_pointer <= '0;
+      for (int entry = 0; entry < 4; entry++) begin
+        break_queue[entry] <= 1'b0;
+      end
+    end else begin
+      break_input_valid <= step_valid;
+      if (step_valid) begin
+        break_input <= step_erase0 && step_erase1;
+      end
+      if (break_input_valid) begin
+        break_queue[break_write_pointer] <= break_input;
+        break_write_pointer <= break_write_pointer + 1'b1;
+      end
+      if (take) begin
+        break_read_pointer <= break_read_pointer + 1'b1;
+      end
+    end
+  end
+
   // Hold back the first step of a block while that SRAM still holds a block
   // that the traceback has not read.
   assign stall = (next_index[7:0] == 8'd0) && occupied[next_index[8]];
@@ -87,6 +121,7 @@ module viterbi
       busy <= 1'b0;
       phase <= '0;
       step_frame <= 1'b0;
+      step_break <= 1'b0;
       step_index <= '0;
       next_index <= '0;
       for (int index = 0; index < 4; index++) begin
@@ -98,6 +133,7 @@ module viterbi
         phase <= '0;
         branch_metric <= head_metric;
         step_frame <= head_frame_start;
+        step_break <= break_queue[break_read_pointer];
         step_index <= next_index;
         next_index <= next_index + 1'b1;
       end else if (busy) begin
@@ -133,12 +169,14 @@ module viterbi
       write_sram <= 1'b0;
       write_address <= '0;
       write_frame <= 1'b0;
+      write_break <= 1'b0;
     end else begin
       write_pending <= busy && last_phase;
       if (busy && last_phase) begin
         write_sram <= step_index[8];
         write_address <= step_index[7:0];
         write_frame <= step_frame;
+        write_break <= step_break;
       end
     end
   end
@@ -168,6 +206,73 @@ module viterbi
   // trace back once the newest block holds TRACEBACK_DEPTH steps
   assign traceback_start = write_pending && (write_address == 8'(TRACEBACK_DEPTH - 1)) && occupied[!write_sram];
 
+  // Bits within TRACEBACK_DEPTH steps before a break would be traced back from unrelated steps, so
+  // they are muted from that cut up to the first bit of the frame that resumes the stream. One
+  // interval is kept: a break that comes before the last interval has been handed to the
+  // traceback joins it, which mutes more bits but never sends a wrong one.
+  logic [8:0] write_index;
+  logic       broken, cut_pending, end_valid, carry_mute;
+  logic [8:0] cut_index, end_index;
+  logic       broken_next, cut_next, end_next;
+  logic [8:0] cut_index_next, end_index_next;
+  logic       join_break;
+  logic [8:0] since_end;
+  logic       cut_here, end_here, mute_after;
+
+  assign write_index = {write_sram, write_address};
+  assign since_end = write_index - end_index;
+  assign join_break = end_valid && (cut_pending || since_end <= 9'(TRACEBACK_DEPTH));
+
+  always_comb begin
+    broken_next = broken;
+    cut_next = cut_pending;
+    end_next = end_valid;
+    cut_index_next = cut_index;
+    end_index_next = end_index;
+    if (write_pending && write_break && !broken) begin
+      broken_next = 1'b1;
+      if (join_break) begin
+        end_next = 1'b0;
+      end else begin
+        cut_next = 1'b1;
+        cut_index_next = write_index - 9'(TRACEBACK_DEPTH);
+      end
+    end
+    if (write_pending && write_frame && broken) begin
+      broken_next = 1'b0;
+      if (end_valid) begin
+        cut_next = 1'b0;
+      end
+      end_next = 1'b1;
+      end_index_next = write_index;
+    end
+  end
+
+  // hand the events of the block under traceback to it
+  assign cut_here = cut_next && (cut_index_next[8] == !write_sram);
+  assign end_here = end_next && (end_index_next[8] == !write_sram);
+  assign mute_after = end_here ? (cut_here && cut_index_next[7:0] > end_index_next[7:0]) : (cut_here || carry_mute);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      broken <= 1'b1;
+      cut_pending <= 1'b0;
+      end_valid <= 1'b0;
+      carry_mute <= 1'b0;
+      cut_index <= '0;
+      end_index <= '0;
+    end else begin
+      broken <= broken_next;
+      cut_pending <= cut_next && !(traceback_start && cut_here);
+      end_valid <= end_next && !(traceback_start && end_here);
+      cut_index <= cut_index_next;
+      end_index <= end_index_next;
+      if (traceback_start) begin
+        carry_mute <= mute_after;
+      end
+    end
+  end
+
   // the decision write takes the port, the traceback read waits
   assign read_blocked = write_pending && (write_sram == read_sram);
 
@@ -181,6 +286,11 @@ module viterbi
     .start_sram(write_sram),
     .frame_valid(frame_valid),
     .frame_address(frame_address),
+    .start_mute(carry_mute),
+    .cut_here(cut_here),
+    .cut_address(cut_index_next[7:0]),
+    .end_here(end_here),
+    .end_address(end_index_next[7:0]),
     .read_blocked(read_blocked),
     .read_enable(read_enable),
     .read_sram(read_sram),

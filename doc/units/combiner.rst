@@ -42,7 +42,8 @@ Ports
      - Soft values -7..+7 of the 171 and the 133 coded bit
    * - ``step_erase0``, ``step_erase1``
      - out
-     - The coded bit was punctured (its soft value is 0)
+     - The coded bit was punctured (its soft value is 0). Both together mark a
+       step of a break (Breaks)
    * - ``step_frame_start``
      - out
      - The step carries the first data bit of a frame
@@ -132,6 +133,24 @@ Data symbols alternate between two kinds, starting again with the even kind at
 ``step_frame_start`` is set on the step of the pair that had ``pair_data_start``.
 Reset clears the phase, so the first pair after a reset is taken as an even one.
 
+Breaks
+------
+
+A pair whose two weights are both 0 carries nothing that the decoder could use,
+and in practice it means that no stream is both frame-locked and confirmed
+(after a loss of lock, a fade of both satellites or a gap in the samples). The
+combiner then stops: that pair and every later one give steps with both coded
+bits erased, soft values 0 and no frame start, in the same number as their
+normal steps, so the step count of a frame is kept. It resumes with the first
+pair that has ``pair_data_start`` and a weight, so the decoder restarts at a
+frame's first data bit with the puncturing in phase. A weighted pair in the
+middle of a frame does not resume it.
+
+Depuncturing never erases both bits of a step, so the decoder takes such a step
+as a break. It mutes the bits that a break could falsify (see the decoder's
+chapter). The combiner is stopped after reset and resumes with the first
+frame.
+
 Pipeline and latency
 --------------------
 
@@ -157,13 +176,16 @@ its first by 8. An assertion checks that no pair arrives while a second step sti
 waits.
 
 Every register has the asynchronous reset ``rst_n``. The unit has no clock gate.
+Breaks add four flip-flops: the zero-weight flag of two pipeline stages, the
+stopped state and the break flag of a waiting second step.
 
 Verification
 ------------
 
 ``tests/units/combiner`` runs 4,000 pairs from ``tests/cases/combiner/generate.py``
 in ten settings of ``cfg_combiner`` (every mode and every gain), with random
-symbols, codes including 0 and frame starts, and pairs 24 to 40 cycles apart. It
+symbols, codes including 0 (3% each), frame starts every 96 pairs and at random,
+and pairs 24 to 40 cycles apart. About a third of the steps are break steps. It
 compares every step with the model and checks the 3-cycle latency and the 8-cycle
 spacing. ``make unit-combiner`` runs it in Verilator and in the simulator that
 ``tools/`` names.

@@ -9,7 +9,8 @@ interpolator steered by a Gardner timing loop makes two interpolants a symbol, a
 Costas loop rotates the on-time interpolant. An SNR estimator and two lock
 detectors work on 256-symbol windows, and a fade detector on the AGC gain drops
 carrier lock within about 20 symbols when the signal of the satellite is lost
-while its noise goes on. The submodules are ``matched_filter``,
+while its noise goes on. A gap in the samples drops carrier lock with the first
+symbol after it. The submodules are ``matched_filter``,
 ``agc``, ``timing_recovery``, ``costas_loop`` and ``snr_estimator``. Each stage has
 one multiplier, which it shares over the steps of the sample schedule. The
 reference model is ``model/demodulator.py``, and the RTL matches it bit for bit.
@@ -50,7 +51,8 @@ Ports
      - SNR code of the stream, 0 unless both locks are asserted
    * - ``carrier_lock``, ``timing_lock``
      - out
-     - Lock detectors, both with hysteresis. A fade also clears ``carrier_lock``
+     - Lock detectors, both with hysteresis. A fade or a sample gap also clears
+       ``carrier_lock``
    * - ``status_snr``, ``status_frequency``, ``status_agc_gain``
      - out
      - Registers ``SNR``, ``FREQUENCY``, ``AGC_GAIN`` (below)
@@ -140,6 +142,11 @@ symbol, but you should change the loop gains only while the datapath is in reset
      - 0
      - Fade: set when a fade clears carrier lock, cleared when carrier lock is
        declared again
+   * -
+     - [15]
+     - 0
+     - Gap: set when a sample gap clears carrier lock, cleared when carrier lock
+       is declared again
    * - ``FREQUENCY``
      - [15:0]
      - 0
@@ -345,14 +352,16 @@ value between steps has a load enable.
      - Step 11 of an on-time strobe, steps 0 to 11 of a division
      - Window sums (2 x 20, the difference sum doubles as the remainder),
        quotient (10), flags (2), ratio (10), code (4), ``carrier_lock``,
-       hold flag, hold counter (14), gain average (18), fade flags (2)
-     - 102
+       hold flag, hold counter (14), gain average (18), fade flags (2), gap flag
+     - 103
    * - none
      - Every cycle
-     - Reset release flag, schedule (busy, step), first-sample flag, symbol counter (8)
-     - 15
+     - Reset release flag, schedule (busy, step), first-sample flag, symbol counter
+       (8), gap counter (7), gap pending flag
+     - 23
 
-That is 1,116 of 1,131 register bits behind a gate (98.7%). Synthesis removes 4
+That is 1,117 of 1,140 register bits behind a gate (98.0%). The figures below
+were taken before the gap detector added its 9 bits. Synthesis removes 4
 redundant bits and keeps 1,127 flip-flops. Synthesized alone at the slow corner,
 the demodulator takes about 8,980 cells and 130,700 um2, and every
 register-to-register path meets 8.47 ns less 0.25 ns uncertainty and 5% for
@@ -525,6 +534,33 @@ Keep the following in mind when you change the defaults:
   gain wanders more, so the detector is slower there and its false-fade rate is
   not measured.
 
+Sample gaps
+-----------
+
+The samples of a satellite stop when the front end is reset (``CTRL.FE_RESET``),
+when ``adc_clk`` stops, or when the FIFO stays empty for any other reason. The
+demodulator then waits in the middle of its loops, and when the samples return
+its interpolants and its carrier phase have jumped, although its lock flags
+would stay set. The gap detector therefore counts the cycles since the last pop.
+When 64 cycles pass without a sample (more than three sample periods of
+18 cycles), a gap is pending, and it is taken at the next on-time strobe, which
+is the first symbol made from samples after the gap:
+
+* ``carrier_lock`` falls with that symbol, so that symbol and every later one
+  has ``snr_code`` 0 until carrier lock is declared again, and the frame
+  synchronizer clears its confirmed flag.
+* The window that holds the symbol cannot declare carrier lock at its end, as
+  after a fade.
+* The loop integrators hold until carrier lock is declared again, so the
+  frequency and the clock offset survive the gap.
+* ``SNR`` bit 15 is set until carrier lock is declared again.
+
+The detector is armed by the first sample after reset, so the wait for the first
+sample is never a gap. A gap shorter than 64 cycles goes unnoticed. It moves the
+symbol timing by less than a symbol, which the loops follow. In case 5 of the
+unit test (10 dB) carrier lock returns at the end of the second window after the
+gap, 436 and 415 symbols after it.
+
 SNR code
 --------
 
@@ -666,7 +702,7 @@ Reset
 Every register has the asynchronous reset ``rst_n`` (the core datapath reset).
 Reset clears the delay line, the loops and the windows. The gain starts at 8192
 (0.5), the NCO control word at one half, the ratio at 1023, and the gain average
-at 512 x 64, the reset gain. Both locks, both fade flags and ``snr_code`` are 0. The demodulator pops no sample while ``rst_n`` is low nor in
+at 512 x 64, the reset gain. Both locks, both fade flags, the gap flag and ``snr_code`` are 0. The demodulator pops no sample while ``rst_n`` is low nor in
 the first cycle after it.
 After reset it acquires from scratch.
 
@@ -674,8 +710,9 @@ Verification
 ------------
 
 The testbench ``tests/units/demodulator/tb_demodulator.sv`` offers the samples of
-five cases from ``tests/cases/demodulator`` with random gaps of 0 to 4 cycles, so
-schedules run back to back as well as apart. It compares every symbol, the SNR
+six cases from ``tests/cases/demodulator`` with random gaps of 0 to 4 cycles, so
+schedules run back to back as well as apart, and stops them for 200 cycles
+before each sample that a case lists as following a gap. It compares every symbol, the SNR
 code and both lock flags with the model, then the three status words, and checks
 that no sample waits more than 16 cycles after a pop.
 
@@ -698,7 +735,11 @@ that no sample waits more than 16 cycles after a pop.
        first starts at symbol 1,510, chosen by the generator so that its fade
        falls on the last symbol of a window (symbol 1,535). The second starts at
        symbol 2,560, after the relock, and its fade falls at symbol 2,579.
+   * - 5
+     - Two sample gaps of 200 cycles at 10 dB after lock. At the first, 37 samples
+       are lost, as in a front-end reset, and at the second none. Carrier lock
+       falls at symbols 1,100 and 2,401 and returns at 1,536 and 2,816.
 
 The generator ``tests/cases/demodulator/generate.py`` writes the cases.
 ``make unit-demodulator`` runs the test in Verilator and in the simulator that
-``tools/`` names. Both runs print ``PASS: demodulator`` after 9,199 symbols.
+``tools/`` names. Both runs print ``PASS: demodulator`` after 12,690 symbols.

@@ -23,18 +23,22 @@ bits [8:0] the row. A word holds five symbols, so a stream's buffer holds 10,240
    * - [23:12], [35:24], [47:36], [59:48]
      - Symbols in slots 1 to 4
    * - [63:60]
-     - Lowest SNR code of the five symbols
+     - Lowest SNR code of the word's data symbols (of all five in a word of UW
+       symbols only)
 
 The SNR code is stored with the symbols, so a pair carries the weights its own symbols were received with, not
 the stream's state at read time. This matters for the leading stream, whose symbols are read up to 10,168
-symbols after they arrived. Because a word keeps the lowest of its five codes, a symbol next to a weight change
-can take the lower weight (at most four symbols at each change). The SRAM contents are not reset.
+symbols after they arrived. Because a word keeps the lowest code of its data symbols, a symbol next to a weight
+change can take the lower weight (at most four symbols at each change). UW symbols are left out because they
+are never read as pairs: the UW that confirms a stream carries code 0 up to its last symbol, and it would
+otherwise take away the weight of the first data symbols of the frame, where the combiner resumes after a break.
+The SRAM contents are not reset.
 
 Write side
 ----------
 
 ``deskew_writer`` collects four symbols in staging registers. The fifth completes the word, which is written in
-the next cycle straight from the staging registers. A write always takes the SRAM port. The writer also keeps
+the next cycle straight from the staging registers. A flag notes whether the word holds a data symbol yet. A write always takes the SRAM port. The writer also keeps
 the address of the next symbol (word and slot) and the frame position that symbol will have.
 
 Delay tracking
@@ -162,7 +166,7 @@ Size
 ----
 
 Synthesis onto the SG13G2 typical library (Yosys, macros as black boxes) gives 572 flip-flops and about 4,400
-cells (69,700 um2): 105 flip-flops in each writer, 203 in the reader and 159 in the delay tracker.
+cells (69,700 um2), before the data flag added one flip-flop to each writer: 105 flip-flops in each writer, 203 in the reader and 159 in the delay tracker.
 
 Verification
 ------------
@@ -192,5 +196,4 @@ the simulator that ``tools/`` names, after the generator has written the vectors
        symbol or a zero weight through the loss and the relock, with pairs 24 to 155 cycles apart as before
    * - ``leading_blockage``
      - A (leading) blocked for 250 symbols, later for nearly six frames; A's weight is zero from its first
-       blocked symbol to the confirming UW (plus the three data symbols sharing that UW's word), B is decoded
-       without a break
+       blocked symbol to the confirming UW, B is decoded without a break

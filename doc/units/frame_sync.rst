@@ -49,6 +49,11 @@ taken from that UW. A fade that ends in the middle of a frame therefore gives th
 weight, because the carrier can come back at another rotation. Lock is kept through the fade by the flywheel
 as long as fewer UWs are missed than the miss limit.
 
+A gap in the samples (a front-end reset or a stopped ``adc_clk``) is handled the same way: the demodulator drops
+carrier lock with the first symbol after the gap, so ``confirmed`` falls there. The symbols after a gap can be
+shifted by any number of positions, and only a UW at the expected position or a fresh acquisition gives the
+stream weight again.
+
 Ports
 -----
 

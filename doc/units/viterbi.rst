@@ -38,7 +38,8 @@ Ports
      - Soft values -7..+7 of the 171 and the 133 coded bit, positive for bit 0
    * - ``step_erase0``, ``step_erase1``
      - in
-     - Erasure of the coded bit (its soft value is then ignored)
+     - Erasure of the coded bit (its soft value is then ignored). Both together
+       mark a step of a break in the stream
    * - ``step_frame_start``
      - in
      - The step carries the first data bit of a frame
@@ -246,6 +247,37 @@ and then the stall holds back the first step of the next block until the release
 The unit test provokes this with D = 198 at 32 units and steps 8 cycles apart
 (about 16 stall cycles a block, no step lost).
 
+Breaks in the stream
+--------------------
+
+While no satellite is frame-locked and confirmed, the combiner sends steps with
+both coded bits erased (break steps) until a frame's first data step. They keep
+the trellis going with branch metrics of 0, and after six of them every state
+metric equals the best one, so the new frame starts from equal metrics. Two kinds
+of decoded bit would be false, and they are muted (``bit_valid`` stays low):
+
+* The D steps before the first break step. Their traceback runs into the break
+  steps and later steps that do not continue them.
+* The break steps themselves.
+
+Muting starts at the cut, the step D before the first break step, and ends at
+the step with ``step_frame_start`` that resumes the stream, whose bit leaves
+with ``bit_frame_start``. The frame that was being decoded therefore ends early,
+by its last D bits at least, and the output port realigns its bytes at the next
+frame start.
+
+A flag for each step follows it through a copy of the step queue, and the break
+is handled at the decision write, in step order. The decoder keeps one interval,
+a cut and an end as 9-bit step indices, and hands the cut and the end that fall
+into a block to the traceback when it requests that block, with the mute state
+at the start of the block. The traceback mutes from the cut address and unmutes at
+the end address as it emits the block. A break whose cut would come before the
+end of the interval (the stream resumed less than D steps earlier), or that
+comes while the last cut has not been handed over yet, joins the interval and
+cancels its end. Such a join mutes correct bits between two breaks but never lets
+a false bit out. The bits that leave are those of the model, whatever the timing
+of the steps.
+
 Latency
 -------
 
@@ -276,9 +308,9 @@ Clock gating
      - 256
 
 The gated registers have no enable of their own. ``test_mode`` opens both gates.
-All other registers (step queue, schedule, traceback control, block bookkeeping
-and output, about 200 flip-flops, and the wrappers' registered read data) run on
-``clk``.
+All other registers (step queue, schedule, traceback control, block bookkeeping,
+break handling and output, about 270 flip-flops, and the wrappers' registered
+read data) run on ``clk``. The break handling takes 72 of them.
 
 Reset
 -----
@@ -312,7 +344,9 @@ Verification
 ------------
 
 ``tests/units/viterbi`` runs 3,600 steps from ``tests/cases/viterbi/generate.py``
-(two noisy streams combined by the combiner model, fades, a stretch of code 0 and
-frames of 256 and 400 data symbols) and compares every decoded bit and frame
-flag with the model. ``make unit-viterbi`` runs it at 8, 16 and 32 units and the
+(two noisy streams combined by the combiner model, fades, a stretch of code 0 on
+both streams and frames of 256 and 400 data symbols) and compares every decoded
+bit and frame flag with the model. The stretch of code 0 is a break: at D = 96
+the decoder sends 2,980 bits, all equal to the transmitted ones, and mutes the
+rest of that frame. ``make unit-viterbi`` runs it at 8, 16 and 32 units and the
 stall case, in Verilator and in the simulator that ``tools/`` names.

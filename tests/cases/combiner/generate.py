@@ -24,7 +24,8 @@ def random_symbol(rng):
 
 
 def random_code(rng):
-    if rng.random() < 0.15:
+    # rare zeros, since a pair without weight stops the stream until the next frame start
+    if rng.random() < 0.03:
         return 0
     return int(rng.integers(1, 16))
 

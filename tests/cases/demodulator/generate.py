@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Generate the demodulator unit test vectors from the reference model."""
 
-import copy
 import os
 import sys
 
@@ -15,20 +14,22 @@ import channel  # noqa: E402
 import demodulator  # noqa: E402
 
 
-def write_case(name, i, q, **settings):
-    """Run the model and write inputs, expected symbols and final status.
+def write_case(name, i, q, gaps=(), **settings):
+    """Run the model and write inputs, sample gaps, expected symbols and final status.
 
-    The timing recovery of the RTL runs one sample behind the AGC, so the last sample
-    reaches only the AGC.
+    A gap is written as the index of the sample that it precedes.
     """
     model = demodulator.Demodulator(**settings)
-    model.run(i[:-1], q[:-1])
+    start = 0
+    for index in list(gaps) + [len(i)]:
+        model.run(i[start:index], q[start:index])
+        if index < len(i):
+            model.interrupt()
+        start = index
     symbols = list(model.symbols)
     frequency = (model.frequency >> 8) & 0xffff
-    snr_status = (model.fade << 14) | (model.ratio << 4) | model.code
-    last = copy.deepcopy(model)
-    last.run(i[-1:], q[-1:])
-    gain = last.gain
+    snr_status = (model.gap << 15) | (model.fade << 14) | (model.ratio << 4) | model.code
+    gain = model.gain
     registers = [settings.get("control", demodulator.CONTROL_DEFAULT),
                  settings.get("carrier_gain", demodulator.CARRIER_GAIN_DEFAULT),
                  settings.get("timing_gain", demodulator.TIMING_GAIN_DEFAULT),
@@ -36,7 +37,9 @@ def write_case(name, i, q, **settings):
     path = os.path.join(HERE, name + ".txt")
     with open(path, "w") as out:
         out.write(" ".join(f"{v:04x}" for v in registers))
-        out.write(f" {len(i)} {len(symbols)} {gain:04x} {frequency:04x} {snr_status:04x}\n")
+        out.write(f" {len(i)} {len(symbols)} {gain:04x} {frequency:04x} {snr_status:04x} {len(gaps)}\n")
+        for index in gaps:
+            out.write(f"{index}\n")
         for a, b in zip(i, q):
             out.write(f"{int(a) & 0xfff:03x} {int(b) & 0xfff:03x}\n")
         for s_i, s_q, code, carrier, timing in symbols:
@@ -116,6 +119,18 @@ def main():
             break
     model = write_case("case_4", i, q)
     print(f"  carrier lock falls without timing lock at symbols {fade_symbols(model)}, blockages from {first}")
+
+    # sample gaps at 10 dB: 37 samples lost in the first (a front-end reset), none in the second
+    symbols, _ = channel.qpsk_symbols(3600, rng)
+    i, q = channel.baseband_samples(symbols, 14000, rng, amplitude=250, es_n0_db=10, frequency_offset=-7e3,
+                                    timing_ppm=100, timing_offset=0.7, phase=0.4)
+    first, lost = 4402, 37
+    i = np.concatenate((i[:first], i[first + lost:]))
+    q = np.concatenate((q[:first], q[first + lost:]))
+    model = write_case("case_5", i, q, gaps=(first, 9603))
+    drops = [n for n in range(1, len(model.symbols)) if model.symbols[n - 1][3] and not model.symbols[n][3]]
+    print(f"  carrier lock falls at symbols {drops}, locked again at symbols "
+          f"{[n for n in range(1, len(model.symbols)) if model.symbols[n][3] and not model.symbols[n - 1][3]]}")
 
 
 if __name__ == "__main__":

@@ -237,8 +237,8 @@ def main():
             hi = 20 + (15 * short) * SPACING
             checks.append(unbroken(1, lo, hi, frame_length))
             # A leads by 400: its blocked ticks 5,000..5,250 carry indices 4,900..5,150, and the weight comes
-            # back with the UW ending at index 6,031; the word holding that UW end also holds the first
-            # data symbols and keeps the UW's zero weight
+            # back with the UW ending at index 6,031, and the data symbols that share a word with that UW
+            # take their own weight
             checks.append(stored_weight(4000, 7000, (4895, 4900), (5999, 6035), frame_length))
         build(folder, name, frame_length, plans, ticks, checks)
 

@@ -89,12 +89,13 @@ def main():
         for step in steps:
             decoder.step(*step)
         decoded = np.array([bit for bit, _ in decoder.output])
-        errors = int(np.count_nonzero(decoded != bits[: len(decoded)]))
+        errors = int(np.count_nonzero(decoded != bits[np.array(decoder.output_steps, dtype=int)]))
         frames = sum(flag for _, flag in decoder.output)
         write_expected(os.path.join(here, f"expected_depth{depth}.hex"), decoder.output)
         print(
             f"depth {depth}: {len(decoder.output)} bits, {frames} frame starts, "
-            f"{errors} bit errors against the sent bits, metric spread {decoder.largest_spread}"
+            f"{errors} bit errors against the sent bits, {len(steps) - len(decoder.output)} steps muted or"
+            f" not yet traced back, metric spread {decoder.largest_spread}"
         )
 
 

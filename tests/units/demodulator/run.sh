@@ -19,7 +19,7 @@ if [ "$simulator" = verilator ]; then
 else
   command=("$root/tools/simulate.sh" --top tb_demodulator --filelist tests/units/demodulator/files.f -- "+cases=$cases")
 fi
-echo "running the five cases with $simulator"
+echo "running the six cases with $simulator"
 if "${command[@]}" 2>&1 | tee "$build/run.log" | grep -E "^case|FAIL|PASS"; then :; fi
 if grep -q "^PASS: demodulator" "$build/run.log"; then
   echo "demodulator $simulator: 1 passed, 0 failed"

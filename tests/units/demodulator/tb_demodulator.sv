@@ -3,7 +3,7 @@
 module tb_demodulator;
   import srx_pkg::*;
 
-  localparam int CASES = 5;
+  localparam int CASES = 6;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
@@ -92,6 +92,9 @@ module tb_demodulator;
     int d;
     int e;
     int gap;
+    int gap_count;
+    int gap_index;
+    int gap_before [$];
     logic [11:0] values_i [$];
     logic [11:0] values_q [$];
 
@@ -102,8 +105,13 @@ module tb_demodulator;
         $display("FAIL: cannot open %s/case_%0d.txt", directory, index);
         $finish;
       end
-      code = $fscanf(file, "%h %h %h %h %d %d %h %h %h", registers[0], registers[1], registers[2],
-                     registers[3], samples, symbols, final_gain, final_frequency, final_snr);
+      code = $fscanf(file, "%h %h %h %h %d %d %h %h %h %d", registers[0], registers[1], registers[2],
+                     registers[3], samples, symbols, final_gain, final_frequency, final_snr, gap_count);
+      gap_before.delete();
+      for (int k = 0; k < gap_count; k++) begin
+        code = $fscanf(file, "%d", gap_index);
+        gap_before.push_back(gap_index);
+      end
       values_i.delete();
       values_q.delete();
       expected.delete();
@@ -117,7 +125,7 @@ module tb_demodulator;
         expected.push_back('{6'(a), 6'(b), 4'(c), d[0], e[0]});
       end
       $fclose(file);
-      $display("case %0d: %0d samples, %0d symbols", index, samples, symbols);
+      $display("case %0d: %0d samples, %0d symbols, %0d sample gaps", index, samples, symbols, gap_count);
 
       // reset with the case's registers
       @(negedge clk);
@@ -133,9 +141,15 @@ module tb_demodulator;
       repeat (2) @(negedge clk);
 
       // offer samples as a FIFO would: sometimes at once, sometimes after a gap
+      gap_index = 0;
       for (int k = 0; k < samples; k++) begin
         gap = $urandom_range(0, 7);
         if (gap > 3) repeat (gap - 3) @(negedge clk);
+        // stop the samples for 200 cycles, far beyond the 64-cycle gap limit
+        if (gap_index < gap_count && gap_before[gap_index] == k) begin
+          repeat (200) @(negedge clk);
+          gap_index++;
+        end
         sample_valid = 1'b1;
         sample.i = values_i[k];
         sample.q = values_q[k];
