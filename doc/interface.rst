@@ -501,6 +501,21 @@ The port carries 59 Mbit/s against a decoded rate of 2.46 Mbit/s, so it is idle
 most of the time. The decoded stream begins with the first complete frame after
 frame lock.
 
+Interruptions and fades
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A satellite's symbols carry no weight in the combination while its demodulator
+has no carrier or timing lock, and after a loss of lock until a unique word at the
+expected position, or a new acquisition, confirms its frame. A fade (the received
+level falling by more than 3.5 dB within a few tens of symbols) and an
+interruption of its samples (``CTRL.FE_RESET``, a stopped ``adc_clk``, or no
+sample for more than 64 core cycles) both count as a loss of lock.
+
+While no satellite is both frame-locked and confirmed, no decoded byte is sent.
+The frame being decoded when this happens ends early: its last bytes are not
+sent, and no byte that is sent is wrong. Output resumes with ``out_sof`` on the
+first byte of the first confirmed frame.
+
 Resets
 ------
 
