@@ -20,6 +20,17 @@ MODE_B_ONLY = 2
 # a step with both coded bits erased marks a break in the stream
 BREAK_STEP = (0, 0, 1, 1, 0)
 
+# Misalignment detector. While both SNR codes are at least CHECK_CODE (4 dB), two scores compare
+# the signs of I and Q of A and B. Each pair adds ALIGNED_WEIGHT for every sign in which A and B
+# differ and subtracts SHIFTED_WEIGHT for every sign in which the symbol of one stream differs from
+# the previous symbol of the other (B late against A for one score, A late against B for the
+# other). A score never falls below 0, and a break is made when one reaches SCORE_LIMIT. A stream
+# that only carries noise (a fade not yet detected by its demodulator) moves both scores down.
+CHECK_CODE = 5
+ALIGNED_WEIGHT = 2
+SHIFTED_WEIGHT = 3
+SCORE_LIMIT = 34
+
 
 def weights(code_a, code_b, mode):
     """Return the integer weights (wa, wb) of the two streams."""
@@ -45,6 +56,16 @@ def requantize(value, gain):
     return -magnitude if value < 0 else magnitude
 
 
+def disagreements(a_i, a_q, b_i, b_q):
+    """Count the hard decisions (signs of I and Q, 0 taken as positive) in which A and B differ."""
+    return int((a_i < 0) != (b_i < 0)) + int((a_q < 0) != (b_q < 0))
+
+
+def checked(code_a, code_b, mode):
+    """The misalignment detector runs in maximal-ratio mode with both codes at CHECK_CODE or above."""
+    return mode in (MODE_MAXIMAL_RATIO, 3) and code_a >= CHECK_CODE and code_b >= CHECK_CODE
+
+
 def combine(a_i, a_q, b_i, b_q, code_a, code_b, config):
     """Return the soft values (i, q) of one aligned symbol pair."""
     mode = config & 3
@@ -63,12 +84,29 @@ class Combiner:
         self.config = config
         self.odd = False
         self.stopped = True
+        self.scores = [0, 0]
+        self.previous = (0, 0, 0, 0)
+        self.misalignments = 0
 
     def pair(self, a_i, a_q, b_i, b_q, code_a, code_b, data_start):
         soft_i, soft_q = combine(a_i, a_q, b_i, b_q, code_a, code_b, self.config)
-        # stop at a pair without weight, resume at a weighted first data symbol
+        # score the sign disagreements, starting again from 0 after a stop
+        previous_a_i, previous_a_q, previous_b_i, previous_b_q = self.previous
+        self.previous = (a_i, a_q, b_i, b_q)
+        aligned = disagreements(a_i, a_q, b_i, b_q)
+        shifted = (disagreements(previous_a_i, previous_a_q, b_i, b_q),
+                   disagreements(a_i, a_q, previous_b_i, previous_b_q))
+        for n in range(2):
+            base = 0 if self.stopped else self.scores[n]
+            if checked(code_a, code_b, self.config & 3):
+                self.scores[n] = max(0, base + ALIGNED_WEIGHT * aligned - SHIFTED_WEIGHT * shifted[n])
+            else:
+                self.scores[n] = 0
+        misaligned = max(self.scores) >= SCORE_LIMIT
+        self.misalignments += int(misaligned)
+        # stop at a pair without weight or at a misalignment, resume at a weighted first data symbol
         zero = weights(code_a, code_b, self.config & 3) == (0, 0)
-        self.stopped = zero or (self.stopped and not data_start)
+        self.stopped = zero or misaligned or (self.stopped and not data_start)
         if data_start:
             self.odd = False
         if self.stopped:

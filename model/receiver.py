@@ -53,7 +53,7 @@ class Settings:
     def __init__(self, frame_length=1056, frames=6, skew=100, es_n0_db=(10.0, 10.0), seed=1,
                  levels_dbfs=(-8.0, -13.0), frequency_offsets=(12e3, -17e3), blocked=None, block_first=0,
                  block_length=0, silent_blockage=False, combiner_config=0, out_phase=3, adc_ppm=0.0,
-                 timing_ppm=(0.0, 0.0)):
+                 timing_ppm=(0.0, 0.0), slipped=None, slip_symbol=0, slip_shift=1):
         self.frame_length = frame_length
         self.frames = frames
         self.skew = skew
@@ -69,6 +69,9 @@ class Settings:
         self.out_phase = out_phase
         self.adc_ppm = adc_ppm
         self.timing_ppm = timing_ppm
+        self.slipped = slipped
+        self.slip_symbol = slip_symbol
+        self.slip_shift = slip_shift
 
 
 class Result:
@@ -100,6 +103,16 @@ def satellites(settings, rng):
             timing_offset=rng.uniform(0, 1),
             phase=rng.uniform(0, 2 * np.pi), blockage=blockage, silent_blockage=settings.silent_blockage))
     return result, abs(settings.skew)
+
+
+def slip(symbols, delay, settings):
+    """Move the symbols from a receiver symbol time on by one symbol, later (repeat) or earlier (drop)."""
+    index = settings.slip_symbol - delay
+    if not 0 <= index < len(symbols):
+        return symbols
+    if settings.slip_shift > 0:
+        return np.concatenate((symbols[:index + 1], symbols[index:-1]))
+    return np.concatenate((symbols[:index], symbols[index + 1:], symbols[-1:]))
 
 
 def demodulate(codes, trace, name):
@@ -215,7 +228,8 @@ def run_core(events, settings, result, trace, quiet):
     weights = [(p[5] > 0) + 2 * (p[6] > 0) for p in pairs]
     result.status = dict(weights=[weights.count(k) for k in range(4)], skew=buffer.status_skew,
                          deskew=buffer.status_deskew(), overflow=port.overflow, bytes=port.bytes,
-                         fifo_peak=fifo_peak, steps=len(steps), pairs=len(pairs), cycles=last)
+                         fifo_peak=fifo_peak, steps=len(steps), pairs=len(pairs), cycles=last,
+                         misalignments=combine.misalignments)
     if trace is not None:
         trace["deskew"] = pairs
         trace["combiner"] = step_trace
@@ -240,7 +254,8 @@ def receive(settings, trace=False, quiet=False):
     events = []
     for n, name in enumerate(STREAMS):
         sat = channels[n]
-        codes = sat.adc_codes(symbols, total_delay, rng)
+        sent = slip(symbols, sat.delay, settings) if settings.slipped == n else symbols
+        codes = sat.adc_codes(sent, total_delay, rng)
         demod = demodulate(codes, traces, name)
         stream_events, sync = synchronize(demod, settings.frame_length, settings.adc_ppm, traces, name)
         events.append(stream_events)
@@ -253,7 +268,8 @@ def receive(settings, trace=False, quiet=False):
     run_core(events, settings, result, traces, quiet)
     result.traces = traces or {}
     none, a_only, b_only, both = result.status["weights"]
-    log(f"pairs weighted: both {both}, A only {a_only}, B only {b_only}, neither {none}", quiet)
+    log(f"pairs weighted: both {both}, A only {a_only}, B only {b_only}, neither {none},"
+        f" misalignment breaks {result.status['misalignments']}", quiet)
     log(f"core: {result.status['pairs']} pairs, {result.status['steps']} trellis steps,"
         f" {len(result.bytes)} bytes, SKEW {result.status['skew']}, DESKEW_STATUS 0x{result.status['deskew']:04x},"
         f" output FIFO peak {result.status['fifo_peak']}, overflow {int(result.status['overflow'])}"
@@ -262,26 +278,48 @@ def receive(settings, trace=False, quiet=False):
 
 
 def compare(result, frame_length):
-    """Align the decoded bytes to the transmitted stream from the first frame start."""
+    """Match each decoded frame, from one frame start to the next, with a transmitted frame."""
     sent = result.transmitted
     size = transmitter.frame_bytes(frame_length)
     got = np.array(result.bytes, dtype=np.int64)
-    summary = dict(decoded=len(got), first=None, frame=None, errors=None, start_errors=None)
+    summary = dict(decoded=len(got), first=None, frame=None, errors=None, start_errors=None, cut=0, lost=0,
+                   error_frames=[])
     if not len(got) or not result.frame_starts or result.frame_starts[0] != 0:
         return summary
-    head = got[:size]
-    mismatches = []
-    for f in range(len(sent) // size):
-        reference = sent[f * size:(f + 1) * size]
-        shared = min(len(head), len(reference))
-        mismatches.append(np.count_nonzero(head[:shared] != reference[:shared]) + len(head) - shared)
-    frame = int(np.argmin(mismatches))
-    first = frame * size
-    span = min(len(got), len(sent) - first)
-    errors = int(np.count_nonzero(got[:span] != sent[first:first + span])) + (len(got) - span)
-    expected_starts = set(range(0, len(got), size))
-    start_errors = len(expected_starts.symmetric_difference(result.frame_starts))
-    summary.update(first=first, frame=frame, errors=errors, start_errors=start_errors)
+    frames = len(sent) // size
+    bounds = list(result.frame_starts) + [len(got)]
+    errors = 0
+    start_errors = 0
+    previous = None
+    for k in range(len(bounds) - 1):
+        piece = got[bounds[k]:bounds[k + 1]]
+        # the first frame may be any, a later one the next or, after a break, one further on
+        candidates = range(frames) if previous is None else range(previous + 1, min(previous + 3, frames))
+        best = None
+        for f in candidates:
+            reference = sent[f * size:(f + 1) * size]
+            shared = min(len(piece), len(reference))
+            count = int(np.count_nonzero(piece[:shared] != reference[:shared]))
+            if best is None or count < best[1]:
+                best = (f, count)
+        if best is None:
+            errors += len(piece)
+            continue
+        frame, count = best
+        if previous is None:
+            summary.update(first=frame * size, frame=frame)
+        elif frame != previous + 1:
+            summary["lost"] += frame - previous - 1
+        if len(piece) > size:
+            start_errors += 1
+            count += len(piece) - size
+        elif len(piece) < size and k < len(bounds) - 2:
+            summary["cut"] += 1
+        if count:
+            summary["error_frames"].append(frame)
+        errors += count
+        previous = frame
+    summary.update(errors=errors, start_errors=start_errors)
     return summary
 
 
@@ -321,6 +359,9 @@ def main():
     parser.add_argument("--adc-ppm", type=float, default=0.0, help="adc_clk offset against core_clk")
     parser.add_argument("--timing-ppm", type=float, default=0.0,
                         help="symbol clock offset of A against adc_clk (B gets the opposite)")
+    parser.add_argument("--slip", choices=("a", "b"), default=None, help="satellite that slips one symbol")
+    parser.add_argument("--slip-at", type=int, default=0, help="receiver symbol time of the slip")
+    parser.add_argument("--slip-earlier", action="store_true", help="drop a symbol instead of repeating one")
     parser.add_argument("--flip-expected", type=int, default=None,
                         help="invert one expected byte (transmitted index) to check that errors are caught")
     parser.add_argument("--trace", default=None, help="folder for per-unit traces")
@@ -332,7 +373,9 @@ def main():
                         blocked=STREAMS.index(arguments.block) if arguments.block else None,
                         block_first=arguments.block_first, block_length=arguments.block_length,
                         silent_blockage=arguments.silent, combiner_config=arguments.combiner,
-                        adc_ppm=arguments.adc_ppm, timing_ppm=(arguments.timing_ppm, -arguments.timing_ppm))
+                        adc_ppm=arguments.adc_ppm, timing_ppm=(arguments.timing_ppm, -arguments.timing_ppm),
+                        slipped=STREAMS.index(arguments.slip) if arguments.slip else None,
+                        slip_symbol=arguments.slip_at, slip_shift=-1 if arguments.slip_earlier else 1)
     result = receive(settings, trace=arguments.trace is not None)
     if arguments.trace:
         write_traces(result.traces, arguments.trace)
@@ -353,6 +396,8 @@ def main():
         sys.exit(1)
     print(f"first decoded byte is transmitted byte {summary['first']} (frame {summary['frame']}, byte 0)")
     print(f"byte errors after lock: {summary['errors']}, misplaced frame starts: {summary['start_errors']}")
+    print(f"frames cut short: {summary['cut']}, frames lost: {summary['lost']},"
+          f" misalignment breaks: {result.status['misalignments']}")
     if summary["errors"] or summary["start_errors"] or result.status["overflow"]:
         print("FAIL")
         sys.exit(1)

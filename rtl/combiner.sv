@@ -22,6 +22,9 @@ module combiner
   localparam logic [4:0] WEIGHT_SUM = 5'd16;
   localparam int SUM_BITS = 10;
   localparam int SECOND_STEP_DELAY = 8;
+  localparam logic [3:0] CHECK_CODE = 4'd5;
+  localparam int SCORE_BITS = 6;
+  localparam logic [SCORE_BITS-1:0] SCORE_LIMIT = 6'd34;
 
   // weight of stream A against the code difference A - B, 1 dB a code
   function automatic logic [4:0] weight_of_difference(logic signed [4:0] difference);
@@ -53,6 +56,7 @@ module combiner
   logic        weighted_valid;
   logic        weighted_start;
   logic        weighted_zero;
+  logic        weighted_check;
   logic [4:0]  weighted_a;
   logic [4:0]  weighted_b;
   symbol_t     weighted_a_symbol;
@@ -61,6 +65,14 @@ module combiner
   logic        summed_valid;
   logic        summed_start;
   logic        summed_zero;
+  logic        summed_misaligned;
+  logic [1:0]  previous_a_sign;
+  logic [1:0]  previous_b_sign;
+  logic [1:0]  aligned_differ;
+  logic [1:0]  shifted_differ [2];
+  logic [SCORE_BITS:0] score_sum [2];
+  logic [SCORE_BITS-1:0] score [2];
+  logic [1:0]  score_limit_reached;
   logic signed [SUM_BITS-1:0] sum_i;
   logic signed [SUM_BITS-1:0] sum_q;
 
@@ -102,6 +114,7 @@ module combiner
       weighted_valid <= 1'b0;
       weighted_start <= 1'b0;
       weighted_zero <= 1'b0;
+      weighted_check <= 1'b0;
       weighted_a <= '0;
       weighted_b <= '0;
       weighted_a_symbol <= '0;
@@ -111,11 +124,55 @@ module combiner
       if (pair_valid) begin
         weighted_start <= pair_data_start;
         weighted_zero <= (weight_a == '0) && (weight_b == '0);
+        weighted_check <= (mode == 2'd0 || mode == 2'd3)
+                          && pair_a_snr_code >= CHECK_CODE && pair_b_snr_code >= CHECK_CODE;
         weighted_a <= weight_a;
         weighted_b <= weight_b;
         weighted_a_symbol <= pair_a_symbol;
         weighted_b_symbol <= pair_b_symbol;
       end
+    end
+  end
+
+  // compare signs: A with B, B with the previous A, A with the previous B
+  function automatic logic [1:0] differ(logic [1:0] first, logic [1:0] second);
+    return 2'(first[1] ^ second[1]) + 2'(first[0] ^ second[0]);
+  endfunction
+
+  assign aligned_differ = differ({weighted_a_symbol.i[5], weighted_a_symbol.q[5]},
+                                 {weighted_b_symbol.i[5], weighted_b_symbol.q[5]});
+  assign shifted_differ[0] = differ(previous_a_sign, {weighted_b_symbol.i[5], weighted_b_symbol.q[5]});
+  assign shifted_differ[1] = differ({weighted_a_symbol.i[5], weighted_a_symbol.q[5]}, previous_b_sign);
+
+  // Add 2 per aligned and subtract 3 per shifted difference, limited at 0. The sum carries an
+  // offset of 6 so that it stays unsigned, and the scores start from 0 again after a stop.
+  for (genvar n = 0; n < 2; n++) begin : g_score
+    assign score_sum[n] = (stopped ? '0 : (SCORE_BITS + 1)'(score[n])) + (SCORE_BITS + 1)'(6)
+                        + (SCORE_BITS + 1)'({aligned_differ, 1'b0}) - (SCORE_BITS + 1)'(3 * shifted_differ[n]);
+    assign score_limit_reached[n] = score_sum[n] >= (SCORE_BITS + 1)'(SCORE_LIMIT + 6);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        score[n] <= '0;
+      end else if (weighted_valid) begin
+        if (!weighted_check || score_sum[n] <= (SCORE_BITS + 1)'(6)) begin
+          score[n] <= '0;
+        end else begin
+          score[n] <= SCORE_BITS'(score_sum[n] - (SCORE_BITS + 1)'(6));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_a_sign <= '0;
+      previous_b_sign <= '0;
+      summed_misaligned <= 1'b0;
+    end else if (weighted_valid) begin
+      previous_a_sign <= {weighted_a_symbol.i[5], weighted_a_symbol.q[5]};
+      previous_b_sign <= {weighted_b_symbol.i[5], weighted_b_symbol.q[5]};
+      summed_misaligned <= weighted_check && score_limit_reached != '0;
     end
   end
 
@@ -162,7 +219,7 @@ module combiner
   // Stop at a pair without weight and resume only at a weighted first data symbol, so the decoder
   // restarts on a frame boundary. While stopped every step is sent with both bits erased, which
   // depuncturing never produces, and the decoder takes it as a break in the stream.
-  assign stopped_next = summed_zero || (stopped && !summed_start);
+  assign stopped_next = summed_zero || summed_misaligned || (stopped && !summed_start);
 
   // depuncture: (X1, Y1) gives one step, (Y2, X3) gives two with X2 and then Y3 erased
   always_ff @(posedge clk or negedge rst_n) begin

@@ -146,10 +146,88 @@ pair that has ``pair_data_start`` and a weight, so the decoder restarts at a
 frame's first data bit with the puncturing in phase. A weighted pair in the
 middle of a frame does not resume it.
 
+A misaligned pair (Misalignment detector) stops the combiner in the same way.
+
 Depuncturing never erases both bits of a step, so the decoder takes such a step
 as a break. It mutes the bits that a break could falsify (see the decoder's
 chapter). The combiner is stopped after reset and resumes with the first
 frame.
+
+Misalignment detector
+---------------------
+
+When one satellite slips by a symbol while both keep frame lock, the deskew
+buffer realigns it only at that satellite's next unique word. Until then the
+two streams would be combined one symbol apart. The detector finds this from the
+hard decisions (the signs of I and Q) and makes a break, so the frame ends early
+with correct bytes and output resumes at the next frame start, after the
+realignment.
+
+The detector runs while the mode is maximal ratio and both SNR codes are 5 or more
+(Es/N0 of 4 dB). It keeps two scores, one for B a symbol late against A and one
+for A a symbol late against B. For each pair, both scores add 2 for every sign in
+which A and B differ, and each subtracts 3 for every sign in which the late
+stream differs from the previous symbol of the other one. A score is limited at
+0 and starts again from 0 after a stop or a pair that is not checked. A pair at
+which a score reaches 34 is taken as misaligned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Streams
+     - Signs A, B differ
+     - Late stream differs from the previous symbol
+     - Score drift a symbol
+   * - Aligned, 4 dB
+     - 11 %
+     - 50 %
+     - -2.5
+   * - One symbol apart, 4 dB
+     - 50 %
+     - 11 %
+     - +1.3
+   * - One symbol apart, 12 dB
+     - 50 %
+     - 0.1 %
+     - +2
+   * - One stream noise only (a fade before its demodulator drops lock)
+     - 50 %
+     - 50 %
+     - -1
+
+Because a stream of noise moves the scores down, a fade or blockage still ends
+through the demodulator's fade detector, and the other satellite goes on without
+a break. For the same reason, data that repeats from symbol to symbol, where a
+one-symbol slip does no harm, never breaks the stream.
+
+The scores are a Markov chain, so the figures below are exact for independent
+noise. They were checked against the model on generated pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - False break, both streams at 4 dB, codes 5
+     - Mean time between breaks above 10^16 symbols (none in 20,000 pairs of
+       the unit test)
+   * - False break in the first 50 symbols of a fade
+     - 7 x 10^-5 for each score
+   * - Slip caught, 4 dB
+     - Mean 26 symbols, later than 56 symbols with probability 2 x 10^-3
+   * - Slip caught, 12 dB
+     - Mean 18 symbols, later than 40 symbols with probability 3 x 10^-7
+
+The decoder mutes the 96 steps (64 symbols) before a break, so a slip caught
+within about 60 symbols sends no wrong byte. In the receiver model a break 60
+symbols after the slip was still clean and one 80 symbols after it was not.
+
+Below code 5 on either stream the detector is off, so a slip there is realigned
+at the next unique word and the bytes up to it can be wrong. A slip in the last
+symbols of a frame is realigned at the next frame start before the detector
+reaches its limit, so the end of that frame can be wrong too.
 
 Pipeline and latency
 --------------------
@@ -177,15 +255,42 @@ waits.
 
 Every register has the asynchronous reset ``rst_n``. The unit has no clock gate.
 Breaks add four flip-flops: the zero-weight flag of two pipeline stages, the
-stopped state and the break flag of a waiting second step.
+stopped state and the break flag of a waiting second step. The misalignment
+detector adds 18: two 6-bit scores, the previous signs of A and B, the check
+enable and the misaligned flag. It works in cycles 1 and 2, so the latency is
+unchanged.
+
+Synthesis onto the slow SG13G2 library gives 1,048 cells (13,856 um2, 100
+flip-flops), against 894 cells (11,660 um2, 82 flip-flops) without the detector.
 
 Verification
 ------------
 
-``tests/units/combiner`` runs 4,000 pairs from ``tests/cases/combiner/generate.py``
-in ten settings of ``cfg_combiner`` (every mode and every gain), with random
-symbols, codes including 0 (3% each), frame starts every 96 pairs and at random,
-and pairs 24 to 40 cycles apart. About a third of the steps are break steps. It
-compares every step with the model and checks the 3-cycle latency and the 8-cycle
-spacing. ``make unit-combiner`` runs it in Verilator and in the simulator that
+``tests/units/combiner`` runs the pairs from ``tests/cases/combiner/generate.py``,
+24 to 40 cycles apart. It compares every step with the model and checks the
+3-cycle latency and the 8-cycle spacing. The blocks are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Block
+     - Pairs
+   * - Random
+     - 400 for each of ten settings of ``cfg_combiner`` (every mode and every
+       gain), random symbols, codes including 0 (3 % each), frame starts every
+       96 pairs and at random
+   * - Aligned
+     - 384 in three settings, one QPSK stream seen by A and B at 0 to 14 dB
+   * - Slips
+     - A late early in a frame and B early at 12 dB, B late near the end of a
+       frame at 6 dB, A early near the end at 4 dB, each with one break, and A
+       late 10 symbols before the frame end at 10 dB, realigned before the limit
+   * - Fade
+     - 50 pairs in which B is noise at full weight, with no break
+   * - False breaks
+     - 20,000 aligned pairs at 4 dB with codes 5, with no break
+
+``generate.py --rate N`` also counts the false breaks of the model in N aligned
+pairs at 2, 3 and 4 dB. ``make unit-combiner`` runs it in Verilator and in the simulator that
 ``tools/`` names.

@@ -161,6 +161,11 @@ byte was decoded.
      - ``adc_clk`` fast against ``core_clk`` by this amount
    * - ``--timing-ppm``
      - Symbol clock of A fast against ``adc_clk`` by this amount, B slow by the same
+   * - ``--slip``, ``--slip-at``
+     - Satellite ``a`` or ``b`` repeats one symbol at that receiver symbol time,
+       so it arrives one symbol later from then on
+   * - ``--slip-earlier``
+     - The slip drops a symbol instead, so the satellite arrives one symbol earlier
    * - ``--combiner``
      - COMBINER register value
    * - ``--trace``
@@ -168,11 +173,11 @@ byte was decoded.
    * - ``--flip-expected``
      - Invert one expected byte, to see the check fail
 
-The decoded bytes are compared with the transmitted ones from the first frame
-start on the pins. The first decoded frame is matched against every transmitted
-frame, and all later bytes must follow on from the best match. Every frame start
-on the pins must fall at a multiple of the frame size in bytes, and at every
-multiple there must be one.
+The decoded bytes are compared with the transmitted ones frame by frame, from
+one frame start on the pins to the next. The first decoded frame is matched
+against every transmitted frame, and each later one against the next two. A
+frame longer than a frame's bytes counts as a misplaced frame start. A frame cut
+short by a break is allowed and counted, and so is a frame lost after one.
 
 The test ``tests/units/receiver/run.sh`` runs two cases and fails on any byte
 error. Options that you add are passed on to both, so

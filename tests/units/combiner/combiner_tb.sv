@@ -7,7 +7,7 @@ module combiner_tb;
   parameter int MIN_SPACING = 24;
   parameter int MAX_SPACING = 40;
 
-  localparam int MAX_PAIRS = 8192;
+  localparam int MAX_PAIRS = 32768;
   localparam int MAX_STEPS = 3 * MAX_PAIRS / 2;
 
   logic              clk = 1'b0;
@@ -89,7 +89,7 @@ module combiner_tb;
       end
       last_step_cycle = cycle;
       received++;
-      if (received % 1000 == 0) begin
+      if (received % 5000 == 0) begin
         $display("combiner_tb: %0d of %0d steps checked, %0d mismatches", received, step_total, mismatches);
       end
     end
