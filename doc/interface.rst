@@ -477,10 +477,12 @@ Memory self-test (node 6)
      - [9:0] one bit per failing SRAM. Bits 0 to 3 are satellite A's deskew
        SRAMs, 4 to 7 satellite B's, 8 and 9 the two traceback SRAMs.
 
-A self-test is a March C- test of all ten SRAMs at once. It takes about 5,200
-core cycles (44 us). While it runs the core datapath is held in reset, so
-reception stops, ``out_lock`` falls and the receiver reacquires both satellites
-afterwards. ``BIST_DONE`` is raised at the end.
+A self-test is a March C- test of all ten SRAMs at once. It takes exactly
+5,123 core cycles (43.4 us at 118.08 MHz). While it runs the core datapath is
+held in reset, so reception stops, ``out_lock`` falls and the receiver
+reacquires both satellites afterwards. ``BIST_DONE`` is raised at the end. With
+``BIST_DONE`` enabled, ``ring_irq`` rises 43.3 to 44.0 us after the 32nd edge of
+the write that starts the run, at the nominal clocks.
 
 Output port
 -----------
@@ -510,6 +512,10 @@ expected position, or a new acquisition, confirms its frame. A fade (the receive
 level falling by more than 3.5 dB within a few tens of symbols) and an
 interruption of its samples (``CTRL.FE_RESET``, a stopped ``adc_clk``, or no
 sample for more than 64 core cycles) both count as a loss of lock.
+
+A one-symbol slip of a satellite that keeps frame lock is found from the
+disagreement of the two satellites' hard decisions while both SNR codes are 5 or
+more (4 dB), and is handled like a loss of weight of both satellites.
 
 While no satellite is both frame-locked and confirmed, no decoded byte is sent.
 The frame being decoded when this happens ends early: its last bytes are not
@@ -555,6 +561,15 @@ register side is in reset.
 
 A reset of the datapath alone, or of the front end alone, costs reacquisition.
 The decoded output resumes with the first complete frame after frame lock.
+
+The front end's sample phase is set by its reset. If ``adc_clk`` is stopped
+while the front-end reset ends (``rst_n`` or ``CTRL.FE_RESET`` released), the
+first two rising edges of ``adc_clk`` after it starts release the front end, and
+the third edge takes its first sample. The mixer to baseband starts its cycle
+of four with that sample, every later edge takes one sample, and each group of
+nine, counted from the first, makes one sample for the demodulator. When ``adc_clk`` stops again, the demodulators finish the samples
+already taken and then hold every status register still, so you can read them
+at leisure.
 
 Test mode
 ---------

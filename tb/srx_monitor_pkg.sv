@@ -73,9 +73,9 @@ package srx_monitor_pkg;
       clear_from = source.frames_made;
     endfunction
 
-    // Allow wrong frames, but no gap, until an exact frame begun after this call
+    // Allow the frame under way to end early, with no wrong byte and no gap, after a slip
     function void slip();
-      tolerant = 1;
+      truncation_allowed = 1;
       clear_from = source.frames_made;
     endfunction
 
