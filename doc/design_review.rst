@@ -123,8 +123,13 @@ named ``test=...`` are runs of the top-level testbench (:doc:`verification`).
      - high
      - When a stream loses carrier or timing lock, frame synchronization stores
        SNR code 0 with its symbols until a unique word confirms position and
-       rotation.
-     - ``test=fade``, a fade that ends in mid-frame
+       rotation. A fade detector on the AGC gain drops lock within about 25
+       symbols, and a stream whose samples stop loses lock after 64 cycles. A
+       slip that keeps lock is found from the two streams' disagreement and stops
+       the output until the next frame. A slip in the last 20 to 30 symbols of a
+       frame can still corrupt that frame's last bytes.
+     - ``test=fade``, a fade that ends in mid-frame; ``test=skew``, slips of one
+       symbol; ``test=fifo_resets`` and ``test=adc_fast``, interrupted samples
    * - S2
      - Reads paced by the trailing satellite stop or drift when that satellite is
        blocked, so the leading satellite's buffer overflows or underruns.
