@@ -74,7 +74,11 @@
       "tb/srx_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/bench/stimulus.hex",
+      "tests/cases/bench/expected_defaults.hex",
+      "tests/cases/bench/expected_tuned.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

@@ -567,9 +567,9 @@ while the front-end reset ends (``rst_n`` or ``CTRL.FE_RESET`` released), the
 first two rising edges of ``adc_clk`` after it starts release the front end, and
 the third edge takes its first sample. The mixer to baseband starts its cycle
 of four with that sample, every later edge takes one sample, and each group of
-nine, counted from the first, makes one sample for the demodulator. When ``adc_clk`` stops again, the demodulators finish the samples
-already taken and then hold every status register still, so you can read them
-at leisure.
+nine, counted from the first, makes one sample for the demodulator. When
+``adc_clk`` stops again, the demodulators finish the samples already taken and
+then hold every status register still, so you can read them at leisure.
 
 Test mode
 ---------

@@ -36,7 +36,11 @@ Testbench
      - Output monitor: nibbles to bytes, bytes to frames, frame identification
        and comparison, and the decode-rate measurement
    * - ``tb/srx_tb.sv``
-     - Clocks, the chip, the runs
+     - Clocks, the chip, the runs, the stored-stimulus player
+   * - ``tests/cases/bench/``
+     - Stored stimulus (``stimulus.hex``) and the registers and bytes that the
+       reference models expect from it (``expected_defaults.hex``,
+       ``expected_tuned.hex``), written by ``generate.py`` in the same folder
 
 The carrier phase and the IF are computed at the real sampling instant, and the
 pulse shape at the nearest point of the nominal 59.04 MHz grid. A converter clock
@@ -92,6 +96,50 @@ From then on every rule holds again. These events cut the sample stream in the
 middle of a frame while frame synchronization may still hold its lock, so only
 the output after reacquisition can be judged.
 
+Stored stimulus
+~~~~~~~~~~~~~~~
+
+The modelled satellites above are not bit exact, so they cannot catch a small
+numeric fault that the decoder absorbs. The ``ring`` run therefore also plays a
+stored stimulus of 82,944 converter samples (2,304 symbols) on both channels and
+compares the frozen status with the reference models bit for bit. Satellite A is
+at 9 dB Es/N0 and is blocked with its noise going on from symbol 1,850 to 1,970,
+so its fade detector and loop hold act. Satellite B is at 12 dB and trails by 20
+symbols, and frames have 288 symbols.
+
+The player resets and configures the chip with ``adc_clk`` stopped, starts the
+clock and drives sample n so that the edge n + 3 takes it, as the interface
+chapter gives for the front-end reset. Each code is valid only from 11.0 ns after
+a rising edge to 2.0 ns after the next one, and random codes fill the rest of
+the cycle. After the last sample has left the front end, ``adc_clk`` stops, and
+100 us later the run reads these registers and compares every bit:
+``DEMOD_STATUS``, ``SNR``, ``FREQUENCY`` and ``AGC_GAIN`` of both demodulators,
+``SYNC_STATUS``, ``SKEW``, ``DESKEW_STATUS``, both ``UW_MISSES``,
+``DECODER_STATUS`` and ``BYTE_COUNT``. Every byte from the output port must also
+equal the model's, in number and value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Case
+     - Settings
+     - Place in the run
+   * - ``defaults``
+     - Every register at its reset value except ``FRAME_LENGTH``
+     - First, from the first chip reset
+   * - ``tuned``
+     - A: ``CONTROL`` 0x0046 (hold disable, AGC step 6), other loop gains and
+       target. B: ``CONTROL`` 0x0028 (wide loops only, AGC step 8), target 768.
+       ``COMBINER`` 0x0005 (satellite A alone, gain 1), so the noise that A
+       sends before its fade is detected is decoded
+     - Last
+
+You regenerate the files with ``python3 tests/cases/bench/generate.py`` after a
+change to a model that alters them. It runs the transmitter, channel, front-end,
+demodulator and frame synchronization models and the chain model's core
+timeline, in about 3 s.
+
 In the blockage runs the decoded bit errors are counted, and the bound is 64 bits
 over the run. Because combining must never give a blocked satellite's symbols
 weight, the other satellite alone must carry the output, and it decodes without
@@ -133,18 +181,21 @@ ends each run after its expected length in frames plus 2 ms of simulated time.
    * - ``bist``
      - 288
      - Self-test of all ten SRAMs: busy, a second start ignored, pass, no failing
-       SRAM, ``BIST_DONE`` on ``ring_irq`` and its clearing. Then a self-test in
-       mid-reception: ``out_lock`` falls, no byte is sent, reacquisition.
+       SRAM, ``BIST_DONE`` on ``ring_irq`` and its clearing, and its length from
+       the starting write to the rise of ``ring_irq`` (43.3 to 44.0 us). Then a
+       self-test in mid-reception: ``out_lock`` falls, no byte is sent,
+       reacquisition, and the same length.
      -
-     - self-test length in core cycles (printed)
+     - self-test length in us (printed)
    * - ``ring``
-     - none
+     - 288
      - Reset values of every fixed register, write and read-back of every
        read-write register (fields that the map leaves to a unit are found by
        writing all ones), read-only registers ignoring writes, all 89 unmapped
        addresses, frames cut after 1 to 31 bits, back-to-back frames, the
        ``FE_CONFIG`` rule with ``CONFIG_ERROR``, ``ring_irq`` set, masked and
-       cleared, frames ignored during a chip reset
+       cleared, frames ignored during a chip reset. Before and after these, the
+       stored stimulus with the ``defaults`` and ``tuned`` cases
      - R13
      -
    * - ``resets``
@@ -208,6 +259,10 @@ ends each run after its expected length in frames plus 2 ms of simulated time.
      -
      -
 
+``+stored_delay_ns=T`` delays the start of ``adc_clk`` for the stored stimulus by T
+ns, which moves its phase against ``core_clk``. The ``ring`` run passed with 0, 3,
+11, 29, 47, 63, 81 and 97 ns, so the frozen status does not depend on that phase.
+
 Run it with ``signoff run signoff/srx_chip.toml --only design,bench`` from the
 project's root, or build ``srx_tb`` with Verilator (``--binary --timing``) from the
 files of ``design.json``. It also runs in the four-state simulator.
@@ -231,12 +286,18 @@ or not run:
   start from random values.
 * Levels of -3 and -20 dBFS, carrier offsets of 20 kHz, and test mode with scan
   are not run by this testbench.
+* The stored stimulus is one signal of 2,304 symbols, so its bit-exact checks
+  cover only the states that this signal reaches. Its file holds 0.5 MB, and a
+  longer signal would cost about 0.6 s a case for every 1,000 symbols.
 
 Results
 -------
 
-All twelve runs took 35.4 s together in the sign-off bench check, each on one
-thread.
+All twelve runs pass. Run one after another on one thread each, they took 39.3 s
+together on a machine shared with other jobs (load about 15 on 15 cores), and the
+sign-off bench check reported 42.6 s at a similar load. The earlier bench took
+34.2 s in the same check on a quieter machine, and the stored stimulus adds about
+1.7 s, so a quiet machine gives about 36 s.
 
 .. list-table::
    :header-rows: 1
@@ -248,56 +309,121 @@ thread.
      - Notes
    * - ``workload``
      - pass
-     - 3.5
+     - 3.6
      - ``cycles_per_symbol`` 71.97
    * - ``bist``
      - pass
      - 0.9
-     -
+     - ``ring_irq`` rose 43.60 us after the starting write, in both runs
    * - ``ring``
-     - fail
-     - 0.2
-     - ``COMBINER`` keeps reserved bits 3:2 (``0xFFFC`` reads ``0x000C``), listed
-       in ``tb/pending``
+     - pass
+     - 2.3
+     - both stored cases match in every register and byte (256 and 150 bytes)
    * - ``resets``
      - pass
-     - 1.0
+     - 1.6
      -
    * - ``resets_min``
      - pass
-     - 3.7
-     - one frame tolerated after a front-end reset
+     - 4.1
+     - four frames cut by resets
    * - ``skew``
      - pass
-     - 6.6
-     - SKEW reads -1,000 and +1,000, and moves by one at each slip; one frame
-       with errors tolerated after each slip
+     - 6.7
+     - SKEW reads -1,000 and +1,000, and moves by one at each slip
    * - ``loss``
      - pass
-     - 2.8
+     - 2.7
      - 0 bit errors
    * - ``blockage``
      - pass
-     - 3.1
+     - 2.9
      - 0 bit errors (also 0 with a skew of 1,500 symbols and frames of 3,232)
    * - ``adc_fast``
      - pass
-     - 3.4
-     - four frames tolerated after ``adc_clk`` restarted
+     - 3.5
+     - one frame cut when ``adc_clk`` stopped
    * - ``adc_slow``
      - pass
-     - 2.4
+     - 2.3
      -
    * - ``fifo_resets``
      - pass
-     - 6.9
-     - 28 frames tolerated over the nine front-end resets
+     - 7.6
+     - 18 frames cut by the resets
    * - ``fade``
      - pass
      - 1.1
      -
 
-After a front-end reset, and after ``adc_clk`` restarts, the chip sends about
-three frames, each with ``out_sof``, that match no transmitted frame, before it
-drops frame lock and reacquires. The runs tolerate them as described under
-Checks.
+The sample alignment of the interface chapter was checked with the stored
+stimulus: with sample 0 taken at the third ``adc_clk`` edge every register and
+byte matches, and with it taken at the second or the fourth edge the run fails.
+
+No run needed the tolerance for wrong frames described under Checks. Every
+frame that reached the monitor after a disturbance was either exact or cut by the
+disturbance itself.
+
+Mutation check
+--------------
+
+The sign-off mutation check draws 30 mutants over all modules and 20 more in
+control logic, and a mutant is caught when any run fails or hangs. The result
+below comes from ``signoff run signoff/srx_chip.toml --only mutants``, run from
+the project's root on 2026-12-23 (591 s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - Draw
+     - Needed
+     - Before the stored stimulus
+     - Now
+   * - All modules
+     - 26 of 30
+     - 16
+     - 26
+   * - Control logic
+     - 14 of 20
+     - 17
+     - 18
+
+The earlier figures come from the same draw on the RTL before the combiner's
+misalignment detector, which moved five mutants of the draw. The stored
+stimulus catches the small numeric faults of the matched filter, AGC, CIC,
+timing loop and carrier loop, the loop hold and its disable bit, the loop gain
+selection, and a capture on the wrong ``adc_clk`` edge. The self-test length
+catches a run that ends early.
+
+These mutants survive, and no short test at the pins reaches them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant
+     - Reason
+   * - ``frame_sync`` flag ``deciding`` never reset
+     - It adds one decision on the reset state of the window at the first
+       reset release. The synchronizer is then searching without demodulator
+       lock, and the stored stimulus, which starts from that reset, showed no
+       register or byte changed.
+   * - ``ring_if`` request toggle of a queued request stuck
+     - A request is queued only when a second one arrives within about four
+       ``ring_clk`` periods of the first. The frame rules keep two requests at
+       least ten ``ring_clk`` edges apart, so no host that keeps them reaches
+       it.
+   * - Deskew writer A, bit 2 of the word's SNR code stuck at 1 between symbols
+     - The stored code changes only for a five-symbol word in which the code
+       rises, which happens at a window decision of the demodulator. The pair
+       weights then move for at most five symbols in 256, and the decoded bytes
+       change only if those symbols hold a decoding error.
+   * - Reset synchronizer of the read side of sample FIFO B bypassed outside
+       test mode
+     - The read side leaves reset two ``core_clk`` cycles early, while the write
+       side is still in reset, so no word can be lost or repeated. In test mode
+       it matters only to scan, which the RTL does not stitch.
+   * - Deskew delay tracker, divide counter, and traceback start in the cut
+       address (control draw)
+     - Not analysed, because the control draw passes with four to spare

@@ -67,6 +67,26 @@ module srx_tb;
   real            watchdog_us;
   int unsigned    random_state;
 
+  // stored stimulus and the registers that the reference models expect after it
+  localparam int  STORED_SAMPLES    = 90000;
+  localparam int  STORED_WORDS      = 2048;
+  localparam int  STORED_BYTES      = 2048;
+  localparam int  FIRST_SAMPLE_EDGE = 3;
+  localparam real ADC_HOLD_NS       = 2.0;
+  localparam real ADC_SETUP_NS      = 11.0;
+
+  logic [19:0]    stimulus [STORED_SAMPLES];
+  logic [15:0]    expected_words [STORED_WORDS];
+  real            stored_delay_ns;
+  bit             stored_on;
+  int             stored_samples;
+  longint         adc_edges;
+  int unsigned    garbage_state;
+  logic [7:0]     stored_bytes [STORED_BYTES];
+  int             stored_byte_count;
+  logic [3:0]     stored_high;
+  bit             stored_high_pending;
+
   srx_transmitter tx;
   srx_channel     channel_a;
   srx_channel     channel_b;
@@ -111,7 +131,9 @@ module srx_tb;
 
   // converter data, launched just after the edge that the chip samples with
   always @(posedge adc_clk) begin
-    if (signal_on) begin
+    if (stored_on) begin
+      drive_stored();
+    end else if (signal_on) begin
       adc_a <= channel_a.sample($realtime - 3.1);
       adc_b <= channel_b.sample($realtime - 3.1);
     end else begin
@@ -119,6 +141,37 @@ module srx_tb;
       adc_b <= 10'h200;
     end
   end
+
+  // Drive the stored stimulus inside the pin window only, with random codes elsewhere.
+  // The window runs from 11.0 ns after a rising edge to 2.0 ns after the next one, so a
+  // capture on any other edge takes the random codes.
+  task automatic drive_stored();
+    longint index;
+    adc_edges++;
+    index = adc_edges - FIRST_SAMPLE_EDGE + 1;
+    #(ADC_HOLD_NS);
+    adc_a = 10'(xorshift(garbage_state));
+    adc_b = 10'(xorshift(garbage_state));
+    #(ADC_SETUP_NS - ADC_HOLD_NS);
+    if (index >= 0 && index < stored_samples)
+      {adc_a, adc_b} = stimulus[index];
+    else
+      {adc_a, adc_b} = {10'h200, 10'h200};
+  endtask
+
+  // decoded bytes of the stored stimulus, taken as launched at the last rising edge of out_clk
+  always @(negedge out_clk)
+    if (stored_on && out_valid === 1'b1) begin
+      if (stored_high_pending) begin
+        if (stored_byte_count < STORED_BYTES)
+          stored_bytes[stored_byte_count] = {stored_high, out_data};
+        stored_byte_count++;
+      end
+      stored_high = out_data;
+      stored_high_pending = !stored_high_pending;
+    end else begin
+      stored_high_pending = 1'b0;
+    end
 
   // output port, taken as the value launched at the last rising edge
   always @(negedge out_clk)
@@ -340,7 +393,7 @@ module srx_tb;
     case (test)
       "workload":     begin length = 1024; skew = -25;  frames = 30; end
       "bist":         begin length = 288;  skew = 40;   frames = 60; end
-      "ring":         begin length = 288;  skew = 0;    frames = 12; end
+      "ring":         begin length = 288;  skew = 0;    frames = 24; end
       "resets":       begin length = 288;  skew = 30;   frames = 80; end
       "resets_min":   begin length = 288;  skew = 20;   frames = 160; end
       "skew":         begin length = 2032; skew = 1000; frames = 20; end
@@ -440,6 +493,25 @@ module srx_tb;
     done_ns = ring.last_edge_ns;
   endtask
 
+  // self-test length, from the 32nd edge of the starting write to the rise of ring_irq
+  localparam real BIST_IRQ_MIN_US = 43.3;
+  localparam real BIST_IRQ_MAX_US = 44.0;
+
+  // time of the last rise of ring_irq
+  real irq_rise_ns;
+  always @(posedge ring_irq)
+    irq_rise_ns = $realtime;
+
+  // Check the self-test length from the end of the starting write to the rise of ring_irq
+  task automatic check_bist_length(input real start_ns, input string what);
+    real length_us;
+    length_us = (irq_rise_ns - start_ns) / 1000.0;
+    $display("%s: ring_irq rose %0.2f us after the starting write", what, length_us);
+    if (irq_rise_ns < start_ns || length_us < BIST_IRQ_MIN_US || length_us > BIST_IRQ_MAX_US)
+      bench_fail($sformatf("%s: ring_irq rose %0.2f us after the starting write, expected %0.1f to %0.1f us",
+                           what, length_us, BIST_IRQ_MIN_US, BIST_IRQ_MAX_US));
+  endtask
+
   // Memory self-test, idle and during reception
   task automatic run_bist();
     real start_ns;
@@ -468,6 +540,7 @@ module srx_tb;
     reg_expect(REG_IRQ_STATUS, 16'h0001 << IRQ_BIST_DONE, 16'h0001 << IRQ_BIST_DONE, "bist: BIST_DONE raised");
     if (ring_irq !== 1'b1)
       bench_fail("bist: ring_irq low with BIST_DONE enabled and raised");
+    check_bist_length(start_ns, "bist");
     reg_write(REG_IRQ_STATUS, 16'h0001 << IRQ_BIST_DONE);
     ring.wait_irq(1'b0, 2, reached);
     if (!reached)
@@ -493,6 +566,7 @@ module srx_tb;
     reg_expect(REG_BIST_FAIL, 16'h0000, 16'h03FF, "bist: no failing SRAM during reception");
     if (ring_irq !== 1'b1)
       bench_fail("bist: ring_irq low after the second run");
+    check_bist_length(start_ns, "bist: during reception");
     reg_write(REG_IRQ_STATUS, 16'h0001 << IRQ_BIST_DONE);
     wait_frames(3, 12 * frame_us(), "bist: reacquisition");
     check_flags("bist");
@@ -537,10 +611,12 @@ module srx_tb;
     bit reached;
     int unmapped;
 
+    // stored stimulus with default settings, from the first reset
     signal_on = 1'b0;
+    run_stored("defaults");
+
     chip_reset(1000.0);
     monitor_on = 1'b1;
-    ring.check_do = 1'b1;
 
     // reset values
     $display("ring: reset values");
@@ -703,7 +779,105 @@ module srx_tb;
     reg_expect(REG_FE_CONFIG, 16'h0000, 16'hFFFF, "ring: FE_CONFIG after a chip reset");
     reg_expect(REG_COMBINER, 16'h0000, 16'hFFFF, "ring: COMBINER after a chip reset");
     $display("ring: %0d frames", ring.frames);
+
+    // stored stimulus with other settings
+    run_stored("tuned");
     finish_run();
+  endtask
+
+  // Run the stored stimulus from a chip reset and compare the frozen status with the models
+  task automatic run_stored(input string name);
+    string path;
+    int errors;
+    int expected_bytes;
+    logic [15:0] value;
+    logic [6:0] status_address [15];
+    string status_name [15];
+
+    status_address = '{REG_DEMOD_A + 4, REG_DEMOD_A + 5, REG_DEMOD_A + 6, REG_DEMOD_A + 7,
+                       REG_DEMOD_B + 4, REG_DEMOD_B + 5, REG_DEMOD_B + 6, REG_DEMOD_B + 7,
+                       REG_SYNC_STATUS, REG_SKEW, REG_DESKEW_STATUS, REG_UW_MISSES_A, REG_UW_MISSES_B,
+                       REG_DECODER_STATUS, REG_BYTE_COUNT};
+    status_name = '{"DEMOD_STATUS A", "SNR A", "FREQUENCY A", "AGC_GAIN A", "DEMOD_STATUS B", "SNR B",
+                    "FREQUENCY B", "AGC_GAIN B", "SYNC_STATUS", "SKEW", "DESKEW_STATUS", "UW_MISSES_A",
+                    "UW_MISSES_B", "DECODER_STATUS", "BYTE_COUNT"};
+
+    // load the case
+    path = {"tests/cases/bench/expected_", name, ".hex"};
+    expected_words[27] = 'x;
+    $readmemh(path, expected_words);
+    if ($isunknown(expected_words[27]))
+      bench_fail($sformatf("stored %s: %s not read", name, path));
+    stored_samples = {expected_words[1], expected_words[0]};
+    expected_bytes = expected_words[27];
+    if (stored_samples > STORED_SAMPLES || expected_bytes > STORED_BYTES)
+      bench_fail($sformatf("stored %s: case larger than the testbench holds", name));
+    stimulus[stored_samples - 1] = 'x;
+    $readmemh("tests/cases/bench/stimulus.hex", stimulus);
+    if ($isunknown(stimulus[stored_samples - 1]))
+      bench_fail($sformatf("stored %s: stimulus shorter than %0d samples", name, stored_samples));
+    $display("stored %s: %0d samples, %0d decoded bytes expected", name, stored_samples, expected_bytes);
+
+    // reset and configure with adc_clk stopped, so the first sample falls on a known edge
+    monitor_on = 1'b0;
+    adc_stopped = 1'b1;
+    #(2.0 * ADC_PERIOD_NS);
+    stored_on = 1'b1;
+    adc_edges = 0;
+    stored_byte_count = 0;
+    chip_reset(1000.0);
+    ring.check_do = 1'b1;
+    reg_write(REG_CTRL, CTRL_DP_RESET | CTRL_FE_RESET);
+    reg_write(REG_FRAME_LENGTH, expected_words[2]);
+    reg_write(REG_COMBINER, expected_words[3]);
+    for (int n = 0; n < 4; n++) begin
+      reg_write(7'(REG_DEMOD_A + n), expected_words[4 + n]);
+      reg_write(7'(REG_DEMOD_B + n), expected_words[8 + n]);
+    end
+    reg_write(REG_CTRL, 16'h0000);
+    #(stored_delay_ns);
+
+    // run adc_clk until the last sample is through the front end, then stop it
+    adc_stopped = 1'b0;
+    wait (adc_edges == FIRST_SAMPLE_EDGE + stored_samples + 8);
+    adc_stopped = 1'b1;
+    $display("stored %s: adc_clk stopped after %0d edges", name, adc_edges);
+    #(100000.0);
+
+    // frozen status against the models
+    errors = 0;
+    foreach (status_address[n]) begin
+      reg_read(status_address[n], value);
+      if (value !== expected_words[12 + n]) begin
+        errors++;
+        $display("stored %s: %s reads 0x%04h, expected 0x%04h", name, status_name[n], value, expected_words[12 + n]);
+      end
+    end
+    if (stored_byte_count != expected_bytes) begin
+      errors++;
+      $display("stored %s: %0d bytes decoded, expected %0d", name, stored_byte_count, expected_bytes);
+    end
+    for (int n = 0; n < expected_bytes && n < stored_byte_count; n++)
+      if (stored_bytes[n] !== expected_words[28 + n][7:0]) begin
+        errors++;
+        $display("stored %s: byte %0d is %02h, expected %02h", name, n, stored_bytes[n], expected_words[28 + n][7:0]);
+        break;
+      end
+    if (errors || $test$plusargs("dump")) begin
+      for (int n = 0; n < stored_byte_count && n < STORED_BYTES; n += 16) begin
+        string line;
+        line = "";
+        for (int k = n; k < n + 16 && k < stored_byte_count; k++)
+          line = {line, $sformatf(" %02h", stored_bytes[k])};
+        $display("stored %s: bytes %0d:%s", name, n, line);
+      end
+    end
+    if (errors)
+      bench_fail($sformatf("stored %s: %0d mismatches with the reference models", name, errors));
+    else
+      $display("stored %s: every status register and all %0d bytes match", name, expected_bytes);
+    stored_on = 1'b0;
+    adc_stopped = 1'b0;
   endtask
 
   localparam logic [15:0] patterns_combiner [4] = '{16'h0001, 16'h0002, 16'hFFFC, 16'h0001};
@@ -1102,10 +1276,12 @@ module srx_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_state = seed * 32'h9E3779B9 + 32'h1234567;
+    garbage_state = random_state ^ 32'h5A5A5A5A;
     frame_length = 0;
     skew_symbols = 0;
     void'($value$plusargs("frame=%d", frame_length));
     void'($value$plusargs("skew=%d", skew_symbols));
+    void'($value$plusargs("stored_delay_ns=%f", stored_delay_ns));
     run_defaults();
 
     tx = new(frame_length, seed);
