@@ -5,6 +5,7 @@ include tools/tools.mk
 BUILD ?= build/srx_chip
 ACS_UNITS ?= 8
 PYTHON ?= python3
+PYTHON_GDS ?= $(or $(PYTHON_EXE),python3)
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -21,7 +22,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(abspath $(SDC_FUNC))
 export FLOW_NETLIST := $(abspath $(B)/synth/srx_chip.v)
 
-.PHONY: all ci synth floorplan place ci-flow early check-floorplan check-floorplan-bad equiv timing \
+.PHONY: all ci synth floorplan place cts eco route gds signoff-timing signoff image-routed ci-flow early check-floorplan check-floorplan-bad equiv timing \
 	image pinout clean FORCE
 all: place
 
@@ -60,9 +61,31 @@ $(eval $(call stage,2_floorplan,$(B)/1_scan_swap.odb,flow/pads.csv))
 $(eval $(call stage,3_place_global,$(B)/2_floorplan.odb,$(SDC_ALL)))
 $(eval $(call stage,4_scan_stitch,$(B)/3_place_global.odb))
 $(eval $(call stage,5_place_detail,$(B)/4_scan_stitch.odb,$(SDC_ALL)))
+LATE_STAGE := $(SDC_ALL) flow/corners.tcl $(PNR_HOOKS)
+$(eval $(call stage,6_cts,$(B)/5_place_detail.odb,$(LATE_STAGE)))
+$(eval $(call stage,7_route_global,$(B)/6_cts.odb,$(LATE_STAGE)))
+$(eval $(call stage,8_route_detail,$(B)/7_route_global.odb,$(LATE_STAGE)))
+$(eval $(call stage,eco,$(B)/8_route_detail.odb,$(LATE_STAGE)))
+$(eval $(call stage,9_finish,$(B)/eco.odb,$(LATE_STAGE)))
 
 floorplan: $(B)/2_floorplan.odb
 place: $(B)/5_place_detail.odb timing
+cts: $(B)/6_cts.odb
+eco: $(B)/eco.odb
+route: $(B)/9_finish.odb
+
+# layout stream with seal ring and fill
+gds: $(B)/final/srx_chip.gds
+$(B)/final/srx_chip.gds: $(B)/9_finish.odb scripts/make_gds.py
+	$(PYTHON_GDS) scripts/make_gds.py --def $(B)/final/srx_chip.def --out $@ \
+		> $(B)/logs/10_gds.log 2>&1 || { tail -30 $(B)/logs/10_gds.log; exit 1; }
+
+# sign-off of the timing groups, then of everything (about an hour)
+signoff-timing: $(B)/9_finish.odb
+	signoff run signoff/srx_chip.toml --only slack,electrical,clocks,sdc,constrained,exceptions \
+		--out build/signoff-timing
+signoff: $(B)/final/srx_chip.gds
+	signoff run signoff/srx_chip.toml --out build/signoff-full
 
 # CI: through global placement and the scan stitch, failing on constraint, macro and supply faults
 # rst_n is bounded by set_max_delay and out_clk is a forwarded clock, so neither has a port delay.
@@ -109,6 +132,15 @@ doc/images/placed.png: $(B)/5_place_detail.odb flow/save_image.tcl
 	for width in 640 560 480 400; do \
 		IMAGE_WIDTH=$$width IMAGE_DEF=$(abspath $(B))/5_place_detail.def IMAGE_PNG=$(abspath $@) \
 			$(IMAGE_CMD) flow/save_image.tcl > $(B)/logs/image.log 2>&1 || exit 1; \
+		[ $$(stat -c %s $@) -lt 300000 ] && break; \
+	done
+
+# picture of the routed chip
+image-routed: doc/images/routed.png
+doc/images/routed.png: $(B)/9_finish.odb flow/save_image.tcl
+	for width in 640 560 480 400; do \
+		IMAGE_WIDTH=$$width IMAGE_DEF=$(abspath $(B))/final/srx_chip.def IMAGE_PNG=$(abspath $@) \
+			$(IMAGE_CMD) flow/save_image.tcl > $(B)/logs/image_routed.log 2>&1 || exit 1; \
 		[ $$(stat -c %s $@) -lt 300000 ] && break; \
 	done
 

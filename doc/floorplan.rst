@@ -18,16 +18,20 @@ The core side is the larger of two lengths:
 * the side of a square that holds the standard cells and the SRAMs at 52% utilization, and
 * the width of one SRAM row with its halos and the two logic columns.
 
-The SRAM row is two 784.48 um macros with a 5 um gap, a 20 um halo at each end, a west column of
-at least 270 um and an east column of at least 150 um, which is 2,034.0 um. With the cell area
-measured after the scan swap (0.739 mm2, see `Sizes of the present netlist`_) and the macros'
-1.387 mm2, the square at 52% has a side of 2,021.9 um, so the SRAM row sets the core. The core
-is then 2,033.76 x 2,033.64 um (whole sites and rows), and the utilization after placement and
-repair is 53.2%.
+The SRAM row is two 784.48 um macros with a 300 um routing channel between them, a 20 um halo at
+each end, a west column of at least 270 um and an east column of at least 150 um, which is
+2,329.0 um. With the cell area measured after the scan swap (0.746 mm2) and the macros'
+1.387 mm2, the square at 52% has a side of 2,025.6 um, so the SRAM row sets the core. The core
+is then 2,328.48 um square (whole sites and rows), and the utilization after placement is 40.9%.
+
+The channel carries the wires that cross the SRAM strips. The strips block Metal1 to Metal4, and
+Metal5 runs east to west, so a wire from one logic band to the next can only pass through the
+columns or between the macros. With a 5 um gap, about 1,800 nets crossed each strip through
+420 um of columns, and global routing overflowed by 89,000 tracks (see the routing record).
 
 Each side of the die adds the seal ring (70 um), the bond pads (70 um), the pads (180 um) and 35 um
 between the pads and the core, which leaves room for the core supply ring (16.5 um with its
-offset) and the wires from the pads. That is 355 um a side, so the die is 2,744 um square.
+offset) and the wires from the pads. That is 355 um a side, so the die is 3,039 um square.
 
 When the cell area grows past the point where the 52% square is wider than the SRAM row, the
 floorplan stage sizes the core from the area instead, and the spare width goes 60% to the west
@@ -37,12 +41,12 @@ To freeze the outline at RTL freeze, set ``core_side`` in ``flow/settings.tcl``.
 ==========================  ======================  ================================================
 Quantity                    Value                   Source
 ==========================  ======================  ================================================
-Cell area after scan swap   0.739 mm2               floorplan stage log
+Cell area after scan swap   0.746 mm2               floorplan stage log
 SRAM area                   1.387 mm2               eight 784.48 x 191.34 um, two 784.48 x 118.78 um
-Side at 52%                 2,021.9 um              sqrt((0.739 + 1.387) / 0.52) mm
-SRAM row                    2,034.0 um              270 + 20 + 2 x 784.48 + 5 + 20 + 150
-Core                        2,033.76 x 2,033.64 um  rows of 3.78 um, sites of 0.48 um
-Die                         2,744 um                core + 2 x 355 um
+Side at 52%                 2,025.6 um              sqrt((0.746 + 1.387) / 0.52) mm
+SRAM row                    2,329.0 um              270 + 20 + 2 x 784.48 + 300 + 20 + 150
+Core                        2,328.48 x 2,328.48 um  rows of 3.78 um, sites of 0.48 um
+Die                         3,039 um                core + 2 x 355 um
 ==========================  ======================  ================================================
 
 SRAM strips
@@ -73,8 +77,10 @@ capture registers next to their pads, the front end and the FIFOs. The east colu
 output and ring registers next to the east pads.
 
 Every SRAM has a 20 um halo. The rows are cut around it, and a placement blockage over the halo
-keeps global placement out as well. Global placement aims at a cell density of 0.40, which spreads
-the logic over all three bands.
+keeps global placement out as well. A further blockage covers the channel between the two macros of
+each row over the height of the macros, so the channel holds wires only. Global placement aims at a
+cell density of 0.80, which keeps each unit's logic together and so cuts the wires across the strips
+(at 0.40 the logic spread over all three bands and doubled the overflow).
 
 Pad ring
 --------
@@ -82,7 +88,10 @@ Pad ring
 One list, ``flow/pads.csv``, gives every pad with its side, instance, port and cell, in the order
 of the architecture's pad table. The floorplan stage places the pads of each side at an even
 pitch in that order, puts corner cells in the corners and I/O fillers in every gap, so no supply
-pad abuts another pad, and adds a 70 um bond pad in front of each pad. The pinout
+pad abuts another pad, and adds a 70 um bond pad in front of each I/O cell. The fillers get none, since
+bond pads in front of them overlapped their neighbours' on every metal layer. The final stage moves
+each signal port from its bond pad (TopMetal2) to the pad cell's own terminal on Metal5, the same
+node, so that no signal net has a pin above the signal layers. The pinout
 (:doc:`pinout`) is generated from the same list by ``scripts/make_pinout.py`` (``make pinout``).
 
 The ADC pins follow the tuner's order counterclockwise from the north: ``adc_a[9]`` to
@@ -124,6 +133,49 @@ Via4 at a Metal4 pin        0.18 mA                 0.28 mA a cut       64% of o
 About ten TopMetal1 straps cross each SRAM, so each crossing carries a tenth of the macro's
 current, and the stripe carries at most half of that between two straps. The static drop is
 judged by sign-off at the BIST workload.
+
+Clock trees
+-----------
+
+The clock tree stage builds one tree for each clock from its pad or clock mux, and the scan shift
+mode is timed with the functional mode from then on, so the trees behind the three clock muxes are
+balanced against the core tree and hold is repaired in both modes. Leaf buffers drive at most 8
+registers, the library's fanout limit, and the skew is bounded at 0.5 ns.
+
+==============  ===============  ===================================================
+Clock           Registers        Tree
+==============  ===============  ===================================================
+core_clk        about 5,800      from the core_clk pad, through the 16 clock gates of
+                                 the demodulators and the decoder; the ten SRAMs on
+                                 the same tree
+adc_clk         about 900        from the ADC clock mux, captures next to the west pads
+ring_clk        about 100        from the ring clock mux
+out_div_clk     13               from the output clock mux, behind the divider register
+==============  ===============  ===================================================
+
+At the slow corner, on global-route wires, nine in ten registers of every tree arrive 2.5 to 2.8 ns
+after the pad's edge, and all within 0.4 ns of each other. The tree takes the divider register
+from near its root, so a delay cell in front of its clock pin keeps it within the 1.5 ns that
+sign-off allows a register on a port path in scan shift. The SRAM clock pins come 0.2 to 0.4 ns
+before the registers that capture their read data. Hold is repaired to 0.1 ns after the tree and
+at global route, and to 0.05 ns on the routed layout, which also covers the SRAMs' inputs.
+
+Routing
+-------
+
+The picture shows the routed chip with the density of its cells; the hatched boxes are the
+channels between the SRAM columns, which carry only wires.
+
+.. image:: images/routed.png
+   :width: 480
+
+Signals route on Metal1 to Metal5; TopMetal1 and TopMetal2 carry only the supply grid. Global
+routing keeps half of Metal1, 40% of Metal2, 30% of Metal3 and 10% of Metal4 and Metal5 free for
+detailed routing. Before global routing, an antenna diode is placed beside every SRAM input and
+beside every gate that an SRAM output drives, because the SRAM abstracts state no antenna areas.
+After routing the rows are filled with plain filler cells; decap cells are left out, since they
+break the kit's Metal1 spacing rule next to some cells. The layout stream adds the kit's seal ring
+in the 70 um margin and fill tiles on Activ, GatPoly and every metal, outside the cells and pads.
 
 Scan chains
 -----------

@@ -92,8 +92,12 @@ foreach side {NORTH EAST SOUTH WEST} {
     place_io_fill -row IO_$side {*}$io_fillers
 }
 connect_by_abutment
-place_bondpad -bond bondpad_70x70 [lmap inst [insts_of_kind pad] { $inst getName }] \
-    -offset [list 5.0 [expr {-$bondpad_size}]]
+# bond pads go in front of the I/O cells only; those of fillers overlapped their neighbours' on every metal
+set bonded {}
+foreach inst [insts_of_kind pad] {
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} { lappend bonded [$inst getName] }
+}
+place_bondpad -bond bondpad_70x70 $bonded -offset [list 5.0 [expr {-$bondpad_size}]]
 remove_io_rows
 
 # place the SRAMs in their strips, pins facing their logic band
@@ -145,6 +149,21 @@ foreach inst [insts_of_kind macro] {
     set halo [dbu $macro_halo]
     odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# keep cells out of the channels between SRAM columns, which carry the wires across the strips
+# Logic placed there took the channels' tracks, and global routing overflowed at every strip.
+foreach left [insts_of_kind macro] {
+    foreach right [insts_of_kind macro] {
+        set a [$left getBBox]
+        set b [$right getBBox]
+        set y0 [expr {max([$a yMin], [$b yMin])}]
+        set y1 [expr {min([$a yMax], [$b yMax])}]
+        if {[$b xMin] <= [$a xMax] || [$b xMin] - [$a xMax] > [dbu $sram_channel_max] || $y1 <= $y0} continue
+        odb::dbBlockage_create $block [$a xMax] $y0 [$b xMin] $y1
+        puts [format "floorplan: channel %.1f to %.1f um at y %.1f to %.1f um" \
+            [um [$a xMax]] [um [$b xMin]] [um $y0] [um $y1]]
+    }
 }
 
 # supplies of cells, pads and SRAMs

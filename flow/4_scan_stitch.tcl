@@ -165,7 +165,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             $tie setLocation $x $y
             $latch setPlacementStatus PLACED
             $tie setPlacementStatus PLACED
-            set tie_net [new_net scan_lockup_tie_${chain}_$position]
+            set tie_net [new_net scan_lockup_high_${chain}_$position]
             [$tie findITerm L_HI] connect $tie_net
             [$latch findITerm RESET_B] connect $tie_net
             [$latch findITerm D] connect $previous

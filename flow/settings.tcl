@@ -35,7 +35,8 @@ set west_column_min 270.0
 set east_column_min 150.0
 set west_share_of_spare 0.6
 set macro_halo 20.0
-set sram_gap 5.0
+set sram_gap 300.0
+set sram_channel_max 1000.0
 set band_shares {a 0.30 c 0.40 b 0.30}
 set core_side ""
 set site_width 0.48
@@ -74,10 +75,41 @@ set sram_stripe_width 4.0
 set sram_stripes {VDD 17.4 VSS 40.1 VDD 80.0}
 
 # Global placement
-set place_density 0.40
+set place_density 0.80
 set signal_layers Metal1-Metal5
 
 # Scan
 set scan_chains 4
 set scan_tree_order {*adc_clock_mux* u_pad_core_clk *ring_clock_mux* *out_div_clock_mux*}
 set scan_lockup_cell sg13g2_dllrq_1
+
+# Modes and corners from the clock tree on
+set sdc_func [file normalize [file join [file dirname [info script]] .. constraints func.sdc]]
+set sdc_shift [file normalize [file join [file dirname [info script]] .. constraints shift.sdc]]
+set fast_libs [list \
+    $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $pdk_ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+    $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib]
+
+# Clock tree
+set cts_cluster_size 8
+set cts_max_skew 0.5
+set divider_clock_cell sg13g2_dlygate4sd3_1
+set hold_margin 0.1
+
+# Global route
+set layer_adjustments {Metal1 0.5 Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set antenna_cell sg13g2_antennanp
+# A few gcell edges keep an overflow of under ten tracks, which detailed routing clears, so global
+# routing goes on with it.
+set global_route_allow_congestion 1
+
+# Routed repair and extraction
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+
+# Finish
+set port_pin_layer Metal5
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

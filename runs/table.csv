@@ -10,3 +10,17 @@ run,stage,acs_units,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,recor
 8,synthesis,8,40026,,,,,,640735,03_placement.rst
 8,global placement and scan stitch,8,,-1.436,-114.45,-0.478,0.0988,,773617,03_placement.rst
 8,detailed placement,8,,0.801,0.00,-0.628,,,813232,03_placement.rst
+9,global route,8,,,,,88978,,,07_routing.rst
+10,detailed route,8,,,,,4649,3317,,07_routing.rst
+11,detailed route,8,,,,,9,3306,,07_routing.rst
+12,detailed route,8,,0.885,0.00,0.060,7,0,,07_routing.rst
+13,clock tree,8,,0.199,0.00,0.100,,,,06_clock_tree.rst
+13,detailed route,8,,-0.266,-2.47,0.046,6,0,,06_clock_tree.rst
+14,routed repair,8,,0.022,0.00,0.052,,0,,06_clock_tree.rst
+15,clock tree,8,49809,0.802,0.00,0.100,,,831924,08_signoff_timing.rst
+15,global route,8,55056,0.536,0.00,0.100,7,,864386,08_signoff_timing.rst
+15,routed repair and fill,8,55063,0.120,0.00,0.053,7,0,864415,08_signoff_timing.rst
+15,sign-off timing,8,,0.723,0.00,0.054,,,,08_signoff_timing.rst
+16,clock tree,8,50628,0.695,0.00,0.100,,,848807,08_signoff_timing.rst
+16,global route,8,56135,0.495,0.00,0.081,56,,884582,08_signoff_timing.rst
+16,routed repair and fill,8,56145,0.055,0.00,0.059,56,0,884609,08_signoff_timing.rst

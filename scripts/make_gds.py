@@ -1,0 +1,184 @@
+#!/usr/bin/env python3
+"""Layout stream with seal ring and fill"""
+import argparse
+import os
+import re
+import subprocess
+import sys
+import tempfile
+import time
+
+import klayout.db as db
+
+PDK = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2")
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
+LEFS = ["sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef",
+        "RM_IHPSG13_1P_512x64_c2_bm_bist.lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef"]
+CELL_GDS = ["sg13g2_stdcell.gds", "sg13g2_io.gds", "bondpad_70x70.gds",
+            "RM_IHPSG13_1P_512x64_c2_bm_bist.gds", "RM_IHPSG13_1P_256x64_c2_bm_bist.gds"]
+# the SRAM layouts hold empty place-holder cells of the bit-cell kit
+EMPTY_ALLOWED = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|"
+                           r"LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)")
+
+# fill: layer, drawing datatypes that count, tile width and height, spacing, distance to other shapes (um)
+METAL_FILL = [
+    ("Metal1", 8, 2.0, 5.0, 1.2, 1.0),
+    ("Metal2", 10, 5.0, 2.0, 1.2, 1.0),
+    ("Metal3", 30, 2.0, 5.0, 1.2, 1.0),
+    ("Metal4", 50, 5.0, 2.0, 1.2, 1.0),
+    ("Metal5", 67, 2.0, 5.0, 1.2, 1.0),
+    ("TopMetal1", 126, 10.0, 10.0, 3.0, 3.0),
+    ("TopMetal2", 134, 10.0, 10.0, 3.0, 3.0),
+]
+FILL_DATATYPE = 22
+ACTIV = (1, 3.4, 3.4, 1.6, 1.1)
+GATPOLY = (5, 2.0, 2.0, 1.2, 1.1)
+SEAL_WIDTH = 60.0
+
+
+def log(message):
+    print(f"make_gds: {message}", flush=True)
+
+
+def read_def(def_path):
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.map_file = os.path.join(PLATFORM, "sg13g2.map")
+    config.lef_files = [os.path.join(PLATFORM, "lef", name) for name in LEFS]
+    config.read_lef_with_def = False
+    config.produce_cell_outlines = False
+    layout = db.Layout()
+    layout.read(def_path, options)
+    return layout
+
+
+def merge_cells(layout, top_name):
+    """Replace the LEF views by the cells' layouts and keep only the top's tree."""
+    top_index = layout.cell(top_name).cell_index()
+    for cell in layout.each_cell():
+        if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+            cell.clear()
+    for name in CELL_GDS:
+        layout.read(os.path.join(PLATFORM, "gds", name))
+    merged = db.Layout()
+    merged.dbu = layout.dbu
+    top = merged.create_cell(top_name)
+    top.copy_tree(layout.cell(top_name))
+    empty = [cell.name for cell in merged.each_cell()
+             if cell.is_empty() and not EMPTY_ALLOWED.match(cell.name) and cell.name != top_name]
+    if empty:
+        raise SystemExit(f"make_gds: cells without layout: {' '.join(sorted(empty)[:10])}")
+    return merged, top
+
+
+def seal_ring(die_width, die_height, folder):
+    """Seal ring from the kit's PCell, drawn by KLayout with the kit's technology."""
+    path = os.path.join(folder, "sealring.gds")
+    env = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=os.path.join(PDK, "libs.tech", "klayout"))
+    script = os.path.join(PDK, "libs.tech", "klayout", "tech", "scripts", "sealring.py")
+    subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", script, "-rd", f"width={die_width}",
+                    "-rd", f"height={die_height}", "-rd", f"output={path}"], env=env, check=True)
+    return path
+
+
+def tiles(layout, area, width, height, space, number):
+    """Boxes on a grid that lie wholly inside the area, flat on the fill datatype."""
+    dbu = layout.dbu
+    w, h, s = round(width / dbu), round(height / dbu), round(space / dbu)
+    scratch = db.Layout()
+    scratch.dbu = dbu
+    tile = scratch.create_cell("tile")
+    tile.shapes(scratch.layer(number, FILL_DATATYPE)).insert(db.Box(0, 0, w, h))
+    holder = scratch.create_cell("holder")
+    if area.is_deep():
+        flat = db.Region()
+        flat.insert(area.each_merged())
+        area = flat
+    # the footprint is the tile with half the spacing all round, so neighbours stand one spacing apart
+    footprint = db.Box(-s // 2, -s // 2, w + s - s // 2, h + s - s // 2)
+    holder.fill_region(area.sized(s // 2), tile.cell_index(), footprint, area.bbox().p1)
+    holder.flatten(True)
+    # copy the tiles out, since a region read from the scratch layout dies with it
+    fill = db.Region()
+    fill.insert(holder.shapes(scratch.layer(number, FILL_DATATYPE)))
+    return fill
+
+
+def add_fill(layout, top, core, keepout, outlines):
+    dbu = layout.dbu
+    shapes = db.DeepShapeStore()
+    for name, number, width, height, space, distance in METAL_FILL:
+        started = time.time()
+        drawn = db.Region(top.begin_shapes_rec_touching(layout.layer(number, 0), core.bbox()), shapes)
+        for datatype in (2, 4, 5):
+            drawn += db.Region(top.begin_shapes_rec(layout.layer(number, datatype)), shapes)
+        area = core - keepout - drawn.merged().sized(round(distance / dbu))
+        fill = tiles(layout, area, width, height, space, number)
+        top.shapes(layout.layer(number, FILL_DATATYPE)).insert(fill)
+        log(f"{name} fill {fill.count()} tiles in {time.time() - started:.0f} s")
+    # front-end fill stays clear of every cell's outline
+    for number, width, height, space, distance in (ACTIV, GATPOLY):
+        started = time.time()
+        area = core - keepout - outlines.sized(round(distance / dbu))
+        fill = tiles(layout, area, width, height, space, number)
+        top.shapes(layout.layer(number, FILL_DATATYPE)).insert(fill)
+        log(f"layer {number} fill {fill.count()} tiles in {time.time() - started:.0f} s")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--top", default="srx_chip")
+    parser.add_argument("--no-fill", action="store_true")
+    args = parser.parse_args()
+
+    started = time.time()
+    log(f"reading {args.def_path}")
+    layout = read_def(args.def_path)
+    layout, top = merge_cells(layout, args.top)
+    log(f"merged the cells' layouts in {time.time() - started:.0f} s")
+
+    # the die is the DEF's outline; the ring goes into the margin outside the pads
+    with open(args.def_path) as source:
+        head = source.read(20000)
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", head).group(1))
+    x0, y0, x1, y1 = (int(value) for value in
+                      re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", head).groups())
+    die = db.Box(round(x0 / units / layout.dbu), round(y0 / units / layout.dbu),
+                 round(x1 / units / layout.dbu), round(y1 / units / layout.dbu))
+    with tempfile.TemporaryDirectory() as folder:
+        ring = db.Layout()
+        ring.read(seal_ring((x1 - x0) / units, (y1 - y0) / units, folder))
+        ring_top = ring.top_cell()
+        target = layout.create_cell(ring_top.name)
+        target.copy_tree(ring_top)
+        top.insert(db.CellInstArray(target.cell_index(), db.Trans(die.left, die.bottom)))
+    log("seal ring added")
+
+    if not args.no_fill:
+        # fill the die inside the ring, clear of pads, bond pads and SRAMs
+        inner = db.Region(die.enlarged(-round(SEAL_WIDTH / layout.dbu)))
+        keepout = db.Region()
+        outlines = db.Region()
+        for instance in top.each_inst():
+            cell = instance.cell
+            if cell.name == ring_top.name:
+                continue
+            box = instance.bbox()
+            if cell.name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad", "RM_IHPSG13")):
+                keepout.insert(box)
+            elif not cell.name.startswith("VIA_"):
+                outlines.insert(box)
+        keepout = keepout.sized(round(2.0 / layout.dbu)).merged()
+        outlines.merge()
+        add_fill(layout, top, inner, keepout, outlines)
+
+    options = db.SaveLayoutOptions()
+    options.write_context_info = False
+    layout.write(args.out, options)
+    log(f"wrote {args.out} in {time.time() - started:.0f} s")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
