@@ -22,12 +22,19 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(abspath $(SDC_FUNC))
 export FLOW_NETLIST := $(abspath $(B)/synth/srx_chip.v)
 
-.PHONY: all ci synth floorplan place cts eco route gds signoff-timing signoff image-routed ci-flow early check-floorplan check-floorplan-bad equiv timing \
+.PHONY: all ci ci-signoff synth floorplan place cts eco route gds signoff-timing signoff image-routed ci-flow early check-floorplan check-floorplan-bad equiv timing \
 	image pinout clean FORCE
 all: place
 
 # continuous integration of the flow
-ci: ci-flow check-floorplan check-floorplan-bad equiv
+ci: ci-signoff units ci-flow check-floorplan check-floorplan-bad equiv early
+
+# sign-off's checks of the sources: the lock, the design description, the bench and its mutants
+ci-signoff:
+	signoff run signoff/srx_chip.toml --only lock,design,bench,mutants --out build/signoff-ci
+
+include tests/units/units.mk
+include tests/gate/gate.mk
 
 # synthesis
 SYNTH_ENV = SYNTH_OUT=$(B)/synth SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(SDC_FUNC) RTL_FILES="$(RTL_FILES)" \
