@@ -61,3 +61,73 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = []
 stage = "layout"
 reason = "The scan swap and stitch come after synthesis; scan_en at 0 keeps the flops functional."
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fifo_*.wr_gray", "u_core.u_fifo_*.rd_gray"]
+reason = "Sample FIFO pointers in Gray code, one bit changing a move, each bit through a two-stage synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fifo_*.wr_overflow"]
+reason = "Sticky overflow flag of each FIFO write side, synchronized into the core clock for FE_STATUS."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring_if.request_toggle", "u_core.u_ring_if.acknowledge_toggle"]
+reason = "Ring request and acknowledge toggles. Each changes once a transaction and then waits for the other."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring_if.irq_pending", "u_core.u_ring_if.core_alive"]
+reason = "Interrupt level for ring_irq and the core side's ready flag, registered levels synchronized into ring_clk."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clock_reset.u_reset_adc_fe.u_sync.sync_rest"]
+to = ["u_core.u_clock_reset.u_fe_state_sync.sync_first"]
+reason = "Front-end reset state, synchronized into the core clock for STATUS.FE_IN_RESET."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "The rst_n pad asserts asynchronously and is released by a two-stage reset synchronizer on each clock."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_ring_if.u_node_0.config_value[1]", "u_core.u_clock_reset.u_reset_adc_fe.u_sync.sync_rest",
+        "u_core.u_clock_reset.u_reset_core_dp.u_sync.sync_rest"]
+modes = ["func"]
+reason = "CTRL.FE_RESET into the front end, and each FIFO side's reset into the other side, assert at once and are released by a reset synchronizer on the destination clock."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring_if.request_write", "u_core.u_ring_if.request_address", "u_core.u_ring_if.request_data"]
+gated_by = ["u_core.u_ring_if.u_request_sync.sync_rest"]
+reason = "Held ring request, stable from its toggle to the acknowledge. The core side loads it when the synchronized toggle changes."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring_if.response_data"]
+gated_by = ["u_core.u_ring_if.u_acknowledge_sync.sync_rest"]
+reason = "Held read answer, stable until the next request. ring_do sends it only after the synchronized acknowledge."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_fifo_*.entries"]
+gated_by = ["u_core.u_fifo_*.g_pointer_sync*.u_wr_to_rd.sync_rest"]
+reason = "FIFO words, written at the edge that moves the write pointer. The read side takes a word only once the synchronized pointer shows it."
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_ring_if.u_node_0.config_value[32]", "u_core.u_ring_if.u_node_0.config_value[33]",
+        "u_core.u_ring_if.u_node_0.config_value[34]"]
+reason = "FE_CONFIG changes only while CTRL.FE_RESET holds the front end in reset. The register refuses writes at other times."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "Test mode passes rst_n around the reset synchronizers to every clear pin and to the reset-state synchronizers. rst_n stays high while the chains shift."
