@@ -29,9 +29,9 @@ all: place
 # continuous integration of the flow
 ci: ci-signoff units ci-flow check-floorplan check-floorplan-bad equiv early
 
-# sign-off's checks of the sources: the lock, the design description, the bench and its mutants
+# sign-off's checks of the sources: the lock, the design description, the bench, coverage and mutants
 ci-signoff:
-	signoff run signoff/srx_chip.toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/srx_chip.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 include tests/units/units.mk
 include tests/gate/gate.mk
