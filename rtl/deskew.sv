@@ -26,8 +26,9 @@ module deskew
   output logic          pair_is_data,
   output logic [15:0]   status_skew,
   output logic [15:0]   status_deskew,
+  input  logic          bist_rst_n,
   input  bist_request_t bist,
-  output logic [63:0]   bist_read_data [8]
+  output logic [7:0]    bist_fail
 );
 
   // write side, A at index 0
@@ -122,10 +123,10 @@ module deskew
         .address    (address),
         .write_data (write_data[stream]),
         .read_data  (read_data[stream][bank]),
-        .bist       (bist)
+        .bist_rst_n (bist_rst_n),
+        .bist       (bist),
+        .bist_fail  (bist_fail[4 * stream + bank])
       );
-
-      assign bist_read_data[4 * stream + bank] = read_data[stream][bank];
     end
   end
 

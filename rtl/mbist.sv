@@ -10,12 +10,11 @@ module mbist
   output logic          pass,
   output logic [9:0]    fail,
   output bist_request_t bist,
-  input  logic [63:0]   read_data [10]
+  input  logic [9:0]    sram_fail
 );
 
   localparam int ELEMENTS = 6;
   localparam logic [8:0] LAST_ADDRESS = 9'd511;
-  localparam int SMALL_FIRST = DESKEW_SRAMS;
 
   // March C- elements: {up/down w0; up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up/down r0}
   localparam logic [7:0] ELEMENT_READS  = 8'b00111110;
@@ -31,10 +30,6 @@ module mbist
   logic       last_operation;
   logic       element_done;
   logic [2:0] drain;
-
-  logic [2:0] compare_valid;
-  logic [2:0] compare_value;
-  logic [2:0] compare_small;
 
   // step through elements, addresses and operations
   assign element_done   = write_phase || !ELEMENT_WRITES[element] || !ELEMENT_READS[element]
@@ -75,7 +70,7 @@ module mbist
         write_phase <= !ELEMENT_READS[element];
       end
     end else begin
-      // wait for the last reads to come back through the wrappers
+      // wait for the wrappers to check the last reads
       drain <= drain >> 1;
       if (drain == 3'd1) begin
         busy <= 1'b0;
@@ -93,31 +88,12 @@ module mbist
       bist.write_enable  <= running && write_phase;
       bist.read_enable   <= running && !write_phase;
       bist.address       <= address;
-      bist.data          <= {64{WRITE_VALUE[element]}};
+      bist.background    <= write_phase ? WRITE_VALUE[element] : READ_VALUE[element];
+      bist.clear         <= !busy && start;
     end
 
-  // compare two cycles after the macro read
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      compare_valid <= '0;
-      compare_value <= '0;
-      compare_small <= '0;
-    end else begin
-      compare_valid <= {compare_valid[1:0], running && !write_phase};
-      compare_value <= {compare_value[1:0], READ_VALUE[element]};
-      compare_small <= {compare_small[1:0], ~address[8]};
-    end
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      fail <= '0;
-    end else if (!busy && start) begin
-      fail <= '0;
-    end else if (compare_valid[2]) begin
-      for (int m = 0; m < BIST_SRAMS; m++)
-        if ((m < SMALL_FIRST || compare_small[2]) && read_data[m] != {64{compare_value[2]}})
-          fail[m] <= 1'b1;
-    end
+  // hide the previous run's flags until the wrappers have cleared them
+  assign fail = bist.clear ? '0 : sram_fail;
 
   assign pass = done && fail == '0;
 

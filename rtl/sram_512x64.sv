@@ -8,7 +8,9 @@ module sram_512x64
   input  logic [8:0]    address,
   input  logic [63:0]   write_data,
   output logic [63:0]   read_data,
-  input  bist_request_t bist
+  input  logic          bist_rst_n,
+  input  bist_request_t bist,
+  output logic          bist_fail
 );
 
   logic [63:0] macro_read_data;
@@ -29,12 +31,31 @@ module sram_512x64
     .A_BIST_WEN  (bist.write_enable),
     .A_BIST_REN  (bist.read_enable),
     .A_BIST_ADDR (bist.address),
-    .A_BIST_DIN  (bist.data),
+    .A_BIST_DIN  ({64{bist.background}}),
     .A_BIST_BM   ({64{1'b1}})
   );
 
   // register the read data at the macro pins; the macro output leaves too little of the period to go further
   always_ff @(posedge clk)
     read_data <= macro_read_data;
+
+  // compare a BIST read with its background when it reaches read_data
+  // The check runs on bist_rst_n, not on the datapath reset, which the self-test holds for its whole run.
+  logic [1:0] check_due;
+  logic [1:0] check_background;
+
+  always_ff @(posedge clk or negedge bist_rst_n)
+    if (!bist_rst_n) begin
+      check_due        <= '0;
+      check_background <= '0;
+      bist_fail        <= 1'b0;
+    end else begin
+      check_due        <= {check_due[0], bist.read_enable};
+      check_background <= {check_background[0], bist.background};
+      if (bist.clear)
+        bist_fail <= 1'b0;
+      else if (check_due[1] && read_data != {64{check_background[1]}})
+        bist_fail <= 1'b1;
+    end
 
 endmodule

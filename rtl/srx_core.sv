@@ -236,9 +236,8 @@ module srx_core
 
   // deskew buffer
   bist_request_t bist;
-  logic [63:0]   deskew_bist_data [8];
-  logic [63:0]   viterbi_bist_data [2];
-  logic [63:0]   bist_read_data [10];
+  logic [7:0]    deskew_bist_fail;
+  logic [1:0]    viterbi_bist_fail;
 
   logic          pair_valid;
   symbol_t       pair_a_symbol, pair_b_symbol;
@@ -272,8 +271,9 @@ module srx_core
     .pair_is_data       (pair_is_data),
     .status_skew        (status_skew),
     .status_deskew      (status_deskew),
+    .bist_rst_n         (rst_core_reg_n),
     .bist               (bist),
-    .bist_read_data     (deskew_bist_data)
+    .bist_fail          (deskew_bist_fail)
   );
 
   // combiner and decoder
@@ -319,8 +319,9 @@ module srx_core
     .bit_data         (bit_data),
     .bit_frame_start  (bit_frame_start),
     .status_decoder   (status_decoder),
+    .bist_rst_n       (rst_core_reg_n),
     .bist             (bist),
-    .bist_read_data   (viterbi_bist_data)
+    .bist_fail        (viterbi_bist_fail)
   );
 
   // output port
@@ -361,14 +362,6 @@ module srx_core
   logic        bist_done, bist_pass;
   logic [9:0]  bist_fail;
 
-  for (genvar m = 0; m < DESKEW_SRAMS; m++) begin : g_deskew_bist
-    assign bist_read_data[m] = deskew_bist_data[m];
-  end
-
-  for (genvar m = 0; m < TRACEBACK_SRAMS; m++) begin : g_viterbi_bist
-    assign bist_read_data[DESKEW_SRAMS + m] = viterbi_bist_data[m];
-  end
-
   mbist u_mbist (
     .clk       (clk_core),
     .rst_n     (rst_core_reg_n),
@@ -378,7 +371,7 @@ module srx_core
     .pass      (bist_pass),
     .fail      (bist_fail),
     .bist      (bist),
-    .read_data (bist_read_data)
+    .sram_fail ({viterbi_bist_fail, deskew_bist_fail})
   );
 
   // interrupt events

@@ -37,12 +37,13 @@ package srx_pkg;
 
   // BIST request, broadcast to every SRAM
   typedef struct packed {
-    logic        enable;
-    logic        memory_enable;
-    logic        write_enable;
-    logic        read_enable;
-    logic [8:0]  address;
-    logic [63:0] data;
+    logic       enable;
+    logic       memory_enable;
+    logic       write_enable;
+    logic       read_enable;
+    logic [8:0] address;
+    logic       background;
+    logic       clear;
   } bist_request_t;
 
   localparam int DESKEW_SRAMS = 8;

@@ -18,8 +18,9 @@ module viterbi
   output logic              bit_data,
   output logic              bit_frame_start,
   output logic [15:0]       status_decoder,
+  input  logic              bist_rst_n,
   input  bist_request_t     bist,
-  output logic [63:0]       bist_read_data [2]
+  output logic [1:0]        bist_fail
 );
 
   localparam int CYCLES = 64 / ACS_UNITS;
@@ -317,10 +318,10 @@ module viterbi
       .address(write_here ? write_address : read_address),
       .write_data(decision_word),
       .read_data(read_data[sram]),
-      .bist(bist)
+      .bist_rst_n(bist_rst_n),
+      .bist(bist),
+      .bist_fail(bist_fail[sram])
     );
-
-    assign bist_read_data[sram] = read_data[sram];
   end
 
   // count trellis steps

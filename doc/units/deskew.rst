@@ -153,8 +153,8 @@ SKEW (``status_skew``) is the signed skew described above. DESKEW_STATUS (``stat
 BIST
 ----
 
-``bist`` goes to all eight wrappers. ``bist_read_data[0..3]`` are the macros of stream A (word address bits
-[10:9] = 0 to 3) and ``bist_read_data[4..7]`` those of stream B.
+``bist`` and ``bist_rst_n`` go to all eight wrappers. ``bist_fail[0..3]`` are the fail flags of the macros of
+stream A (word address bits [10:9] = 0 to 3) and ``bist_fail[4..7]`` those of stream B.
 
 Reset
 -----

@@ -231,14 +231,31 @@ all ones.
      - in
      - ``bist_request_t`` from ``mbist``. While ``bist.enable`` is 1 the macro
        takes only the BIST port and the functional port is ignored.
+   * - ``bist_rst_n``
+     - in
+     - ``rst_core_reg_n``. Resets the self-test check only.
+   * - ``bist_fail``
+     - out
+     - Sticky self-test fail flag of this SRAM
 
 A read presented before edge k is done by the macro at edge k, and the wrapper
 registers the macro output at edge k+1, so ``read_data`` is valid after edge
 k+1 and holds until the next read reaches the register. The register sits
 directly at the macro pins because the macro's slow-corner access time leaves no
-room for logic behind it. It has no reset, as the wrapper has no reset port, and
-it only carries data. ``sram_256x64`` takes BIST operations only while
-``bist.address[8]`` is 0, so a 9-bit BIST sweep never aliases its lower half.
+room for logic behind it. It has no reset and only carries data.
+``sram_256x64`` takes BIST operations only while ``bist.address[8]`` is 0, so a
+9-bit BIST sweep never aliases its lower half.
+
+Each wrapper checks its own self-test reads, so that only one request word and
+one fail bit per SRAM travel between ``mbist`` and the SRAM strips. The request
+carries a one-bit background, which the wrapper repeats on all 64 bits of
+``A_BIST_DIN`` for a write and which gives the expected word of a read. The
+wrapper delays ``bist.read_enable`` and ``bist.background`` by two edges, to the
+cycle in which the read's data is in ``read_data``, and sets ``bist_fail`` at the
+next edge if any bit differs from the background. In ``sram_256x64`` only the
+reads it takes are checked. ``bist.clear`` clears the flag. The check's four
+flip-flops and the flag are reset by ``bist_rst_n`` and not by the datapath
+reset, because a self-test holds the datapath in reset for its whole run.
 
 Sample FIFO
 -----------
@@ -401,7 +418,8 @@ Memory self-test
 ----------------
 
 ``mbist`` runs a March C- test over all ten SRAMs at once through their BIST
-ports, with a broadcast request of 9-bit address.
+ports, with a broadcast request of 9-bit address. The comparisons are made in
+the SRAM wrappers, and ``mbist`` collects their fail flags.
 
 .. list-table::
    :header-rows: 1
@@ -430,18 +448,39 @@ ports, with a broadcast request of 9-bit address.
    * - ``bist``
      - out
      - ``bist_request_t``, registered
-   * - ``read_data``
+   * - ``sram_fail``
      - in
-     - ``read_data`` of the ten wrappers: 0 to 7 deskew, 8 and 9 traceback
+     - ``bist_fail`` of the ten wrappers: 0 to 7 deskew, 8 and 9 traceback
 
 The elements are {up/down w0; up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0);
 up/down r0}, with all-zero and all-one words. The up/down elements run up. One
 operation is issued per cycle, so a run takes 10 x 512 operations and 5,123 core
 cycles (43 us) in all. A read comes back through the wrapper register, so each
-comparison is made three edges after the request register loads the read, and
-the run ends after the last comparison. The two 256-word SRAMs ignore requests
-with address bit 8 set, and their comparisons are skipped for those addresses.
-``done`` rising gives the interrupt event ``BIST_DONE``.
+wrapper sets its flag three edges after the request register loads the read,
+and the run ends at that edge for the last read. The two 256-word SRAMs ignore
+requests with address bit 8 set, and their comparisons are skipped for those
+addresses. ``done`` rising gives the interrupt event ``BIST_DONE``.
+
+.. list-table:: Request fields (``bist_request_t``)
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Field
+     - Meaning
+   * - ``enable``
+     - BIST port selected, 1 while ``busy``
+   * - ``memory_enable``, ``write_enable``, ``read_enable``
+     - One operation this cycle
+   * - ``address``
+     - Word address, 9 bits
+   * - ``background``
+     - Data of a write, or expected data of a read, on all 64 bits
+   * - ``clear``
+     - Clears every wrapper's flag. 1 for the cycle after a start.
+
+``fail`` is ``sram_fail`` forced to 0 while ``bist.clear`` is 1, so the flags of
+the previous run disappear at the start edge, one edge before the wrappers clear
+them.
 
 While ``bist.enable`` is 1 each macro switches its internal clock multiplexer to
 ``A_BIST_CLK``. Both clock pins carry ``clk_core``, so the switch cannot
@@ -484,8 +523,10 @@ test uses the kit's SRAM behavioural models, compiled with ``FUNCTIONAL``.
      - 14 packets, pass in both simulators
    * - ``mbist``
      - Ten SRAM wrappers with the kit's models. Good memories, a stuck-at-1
-       read bit in SRAM 3, a stuck-at-0 read bit in SRAM 9, an upset in word
-       300 of SRAM 6, operation counts, a start while busy
+       read bit in SRAM 3, a stuck-at-0 read bit in SRAM 9, a stuck-at-1 bit at
+       the macro pins of SRAM 8 and a reset after it, an upset in word 300 of
+       SRAM 6, operation counts, a run of exactly 5,123 cycles, ``fail`` clear
+       in the cycle after a start, a start while busy
      - fail bits exactly as injected, pass in both simulators
    * - ``clock_reset``
      - Release edges of every reset, 400 ns ``rst_n`` asserted at 20 clock

@@ -52,9 +52,9 @@ Ports
    * - ``status_decoder``
      - out
      - Trellis steps completed since reset, wrapping at 65,536 (``DECODER_STATUS``)
-   * - ``bist``, ``bist_read_data[0..1]``
-     - in, out
-     - Self-test port of traceback SRAMs 0 and 1
+   * - ``bist``, ``bist_rst_n``, ``bist_fail[1:0]``
+     - in, in, out
+     - Self-test port of traceback SRAMs 0 and 1, with their fail flags
 
 .. list-table:: Parameters
    :header-rows: 1

@@ -18,8 +18,9 @@ module deskew_tb;
   logic [3:0]    pair_a_snr_code, pair_b_snr_code;
   logic          pair_data_start, pair_is_data;
   logic [15:0]   status_skew, status_deskew;
+  logic          bist_rst_n = 1'b0;
   bist_request_t bist = '0;
-  logic [63:0]   bist_read_data [8];
+  logic [7:0]    bist_fail;
 
   deskew dut (.*);
 
@@ -85,6 +86,42 @@ module deskew_tb;
     end
   endtask
 
+  // one self-test operation on all eight SRAMs
+  task automatic bist_access(input logic write, input logic read, input logic [8:0] address,
+                             input logic background, input logic clear);
+    bist <= '{enable: 1'b1, memory_enable: write || read, write_enable: write, read_enable: read,
+              address: address, background: background, clear: clear};
+    @(posedge clk);
+  endtask
+
+  // let the last read reach the fail bits, then compare them
+  task automatic bist_expect(input logic [7:0] expected, input string what);
+    repeat (4) bist_access(1'b0, 1'b0, '0, 1'b0, 1'b0);
+    if (bist_fail !== expected) begin
+      $display("deskew_tb: self-test %s: bist_fail %b, expected %b", what, bist_fail, expected);
+      errors++;
+    end
+  endtask
+
+  // check the self-test port and its bit order while the deskew is in reset
+  task automatic check_bist();
+    bist_rst_n = 1'b1;
+    bist_access(1'b1, 1'b0, 9'd7, 1'b1, 1'b0);
+    bist_access(1'b0, 1'b1, 9'd7, 1'b1, 1'b0);
+    bist_expect(8'h00, "read of the written background");
+    force dut.g_stream[1].g_bank[2].u_sram.u_macro.A_DOUT[9] = 1'b0;
+    bist_access(1'b0, 1'b1, 9'd7, 1'b1, 1'b0);
+    bist_expect(8'h40, "stuck bit in stream B bank 2");
+    release dut.g_stream[1].g_bank[2].u_sram.u_macro.A_DOUT[9];
+    bist_access(1'b0, 1'b1, 9'd7, 1'b0, 1'b0);
+    bist_expect(8'hFF, "read against the other background");
+    bist_access(1'b0, 1'b0, '0, 1'b0, 1'b1);
+    bist_expect(8'h00, "clear");
+    bist <= '0;
+    @(posedge clk);
+    $display("deskew_tb: self-test port checked");
+  endtask
+
   initial begin
     string path;
     int    next_event;
@@ -95,6 +132,7 @@ module deskew_tb;
              events.size(), pairs.size(), last_cycle);
     #2 rst_n = 1'b0;
     repeat (4) @(posedge clk);
+    check_bist();
     next_event = 0;
     for (int cycle = 0; cycle < last_cycle; cycle++) begin
       #1;

@@ -5,6 +5,7 @@ module tb_mbist;
   import srx_pkg::*;
 
   localparam real CORE_PERIOD = 8.4688;
+  localparam int RUN_CYCLES = 5123;
 
   logic          clk = 1'b0;
   logic          rst_n = 1'b0;
@@ -13,6 +14,7 @@ module tb_mbist;
   logic [9:0]    fail;
   bist_request_t bist;
   logic [63:0]   read_data [10];
+  logic [9:0]    sram_fail;
 
   mbist u_dut (
     .clk       (clk),
@@ -23,7 +25,7 @@ module tb_mbist;
     .pass      (pass),
     .fail      (fail),
     .bist      (bist),
-    .read_data (read_data)
+    .sram_fail (sram_fail)
   );
 
   // the ten SRAMs with their functional ports idle
@@ -35,7 +37,9 @@ module tb_mbist;
       .address    ('0),
       .write_data ('0),
       .read_data  (read_data[m]),
-      .bist       (bist)
+      .bist_rst_n (rst_n),
+      .bist       (bist),
+      .bist_fail  (sram_fail[m])
     );
   end
 
@@ -47,7 +51,9 @@ module tb_mbist;
       .address    ('0),
       .write_data ('0),
       .read_data  (read_data[DESKEW_SRAMS + m]),
-      .bist       (bist)
+      .bist_rst_n (rst_n),
+      .bist       (bist),
+      .bist_fail  (sram_fail[DESKEW_SRAMS + m])
     );
   end
 
@@ -80,6 +86,7 @@ module tb_mbist;
     @(negedge clk);
     start = 1'b0;
     if (!busy) fail_check("not busy after start");
+    if (fail !== '0) fail_check($sformatf("%s: fail 0x%03h in the cycle after start", name, fail));
     while (busy) begin
       @(negedge clk);
       cycles++;
@@ -94,6 +101,7 @@ module tb_mbist;
     if (fail !== expected_fail) fail_check($sformatf("%s: fail 0x%03h, expected 0x%03h", name, fail, expected_fail));
     if (pass !== (expected_fail == '0)) fail_check($sformatf("%s: pass %0b", name, pass));
     if (reads != 5 * 512 || writes != 5 * 512) fail_check($sformatf("%s: %0d reads, %0d writes", name, reads, writes));
+    if (cycles != RUN_CYCLES) fail_check($sformatf("%s: %0d cycles, expected %0d", name, cycles, RUN_CYCLES));
     $display("%s: %0d cycles, %0d reads, %0d writes, fail 0x%03h, pass %0b, errors %0d",
              name, cycles, reads, writes, fail, pass, errors);
   endtask
@@ -115,6 +123,19 @@ module tb_mbist;
     force g_traceback[1].u_sram.read_data[63] = 1'b0;
     run(10'h200, "SRAM 9 bit 63 stuck at 0");
     release g_traceback[1].u_sram.read_data[63];
+
+    // stuck-at-1 bit at the macro pins of traceback SRAM 0, then a reset clears the flag
+    force g_traceback[0].u_sram.u_macro.A_DOUT[40] = 1'b1;
+    run(10'h100, "SRAM 8 macro bit 40 stuck at 1");
+    release g_traceback[0].u_sram.u_macro.A_DOUT[40];
+    repeat (20) @(negedge clk);
+    if (fail !== 10'h100) fail_check($sformatf("fail 0x%03h 20 cycles after the run", fail));
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+    if (done || pass || fail !== '0) fail_check($sformatf("fail 0x%03h after a reset", fail));
+    $display("reset after a failing run: fail 0x%03h, errors %0d", fail, errors);
 
     // an upset in the upper half of a deskew SRAM, after the first up element has passed it
     fork

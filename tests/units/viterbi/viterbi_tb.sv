@@ -25,8 +25,9 @@ module viterbi_tb;
   logic              bit_data;
   logic              bit_frame_start;
   logic [15:0]       status_decoder;
+  logic              bist_rst_n = 1'b0;
   bist_request_t     bist;
-  logic [63:0]       bist_read_data [2];
+  logic [1:0]        bist_fail;
 
   logic [15:0] step_memory [MAX_STEPS + 1];
   logic [15:0] expected_memory [MAX_STEPS + 1];
@@ -66,8 +67,9 @@ module viterbi_tb;
     .bit_data(bit_data),
     .bit_frame_start(bit_frame_start),
     .status_decoder(status_decoder),
+    .bist_rst_n(bist_rst_n),
     .bist(bist),
-    .bist_read_data(bist_read_data)
+    .bist_fail(bist_fail)
   );
 
   // compare every decoded bit with the model
@@ -107,10 +109,20 @@ module viterbi_tb;
     end
   end
 
-  task automatic bist_access(input logic write, input logic [8:0] address, input logic [63:0] data);
-    bist <= '{enable: 1'b1, memory_enable: 1'b1, write_enable: write, read_enable: !write, address: address,
-              data: data};
+  task automatic bist_access(input logic write, input logic read, input logic [8:0] address,
+                             input logic background, input logic clear);
+    bist <= '{enable: 1'b1, memory_enable: write || read, write_enable: write, read_enable: read,
+              address: address, background: background, clear: clear};
     @(posedge clk);
+  endtask
+
+  // let the last read reach the fail bits, then compare them
+  task automatic bist_expect(input logic [1:0] expected, input string what);
+    repeat (4) bist_access(1'b0, 1'b0, '0, 1'b0, 1'b0);
+    if (bist_fail !== expected) begin
+      $display("viterbi_tb: self-test %s: bist_fail %b, expected %b", what, bist_fail, expected);
+      mismatches++;
+    end
   endtask
 
   // drive the steps with random spacing
@@ -140,17 +152,22 @@ module viterbi_tb;
              ACS_UNITS, TRACEBACK_DEPTH, step_total, expected_total, MIN_SPACING, MAX_SPACING);
 
     // check the self-test port while the decoder is in reset
+    // An alias of the upper half would overwrite word 5 and fail the first read.
     repeat (2) @(posedge clk);
-    bist_access(1'b1, 9'h005, 64'h0123_4567_89AB_CDEF);
-    bist_access(1'b1, 9'h105, 64'hFFFF_0000_FFFF_0000);
-    bist_access(1'b0, 9'h005, 64'd0);
-    repeat (2) @(posedge clk);
-    for (int sram = 0; sram < 2; sram++) begin
-      if (bist_read_data[sram] !== 64'h0123_4567_89AB_CDEF) begin
-        $display("viterbi_tb: self-test read of SRAM %0d gives %h", sram, bist_read_data[sram]);
-        mismatches++;
-      end
-    end
+    bist_rst_n <= 1'b1;
+    bist_access(1'b1, 1'b0, 9'h005, 1'b1, 1'b0);
+    bist_access(1'b1, 1'b0, 9'h105, 1'b0, 1'b0);
+    bist_access(1'b0, 1'b1, 9'h005, 1'b1, 1'b0);
+    bist_access(1'b0, 1'b1, 9'h105, 1'b0, 1'b0);
+    bist_expect(2'b00, "read of the written background");
+    force u_dut.memory[1].u_sram.u_macro.A_DOUT[33] = 1'b0;
+    bist_access(1'b0, 1'b1, 9'h005, 1'b1, 1'b0);
+    bist_expect(2'b10, "stuck bit in SRAM 1");
+    release u_dut.memory[1].u_sram.u_macro.A_DOUT[33];
+    bist_access(1'b0, 1'b1, 9'h005, 1'b0, 1'b0);
+    bist_expect(2'b11, "read against the other background");
+    bist_access(1'b0, 1'b0, '0, 1'b0, 1'b1);
+    bist_expect(2'b00, "clear");
     $display("viterbi_tb: self-test port checked");
     bist <= '0;
     repeat (3) @(posedge clk);
