@@ -83,8 +83,8 @@ synchronizer's ``demod_lock`` is the AND of its demodulator's carrier and timing
 locks. The register ``FRAME_LENGTH`` drives both frame synchronizers and the
 deskew. ``out_port`` gets ``stream_lock`` as the OR of the two frame locks.
 ``deskew``'s ``pair_is_data`` is not used, because the deskew never sends
-unique-word positions. The self-test's ``read_data`` is the deskew's eight
-``bist_fail`` words followed by the decoder's two, and its request goes to
+unique-word positions. The self-test's ``sram_fail`` is the deskew's eight
+``bist_fail`` bits followed by the decoder's two, and its request goes to
 all ten SRAMs. The self-test is started by a write of 1 to bit 0 of
 ``BIST_CONTROL``.
 
