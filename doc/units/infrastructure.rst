@@ -195,7 +195,8 @@ units stay free of kit names.
    * - ``reset_sync``
      - none
      - A ``sync_bit`` with its input tied high and its clear driven by the raw
-       reset, and a multiplexer that passes the raw reset in test mode
+       reset, and an OR term that passes the raw reset in test mode (both terms
+       fall together when the raw reset asserts, so the output cannot glitch)
 
 The project's own simulations use behavioural models of these cells in
 ``tests/models``. Synthesis and the sign-off checks take them from the kit's
