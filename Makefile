@@ -35,6 +35,7 @@ ci-signoff:
 
 include tests/units/units.mk
 include tests/gate/gate.mk
+include scripts/checks.mk
 
 # synthesis
 SYNTH_ENV = SYNTH_OUT=$(B)/synth SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(SDC_FUNC) RTL_FILES="$(RTL_FILES)" \

@@ -20,8 +20,12 @@ floorplan, clock and power plans. Each unit has its own chapter under
 
    interface
    integration
+   floorplan
+   pinout
+   power
    design_review
    verification
+   gate_checks
 
 Data flow
 ---------

@@ -527,6 +527,7 @@ module srx_tb;
     $display("bist: start");
     reg_write(REG_BIST_CONTROL, 16'h0001);
     start_ns = ring.last_edge_ns;
+    $display("FIGURE bist_start_ns %0.0f", start_ns);
     reg_expect(REG_BIST_STATUS, 16'h0001, 16'h0001, "bist: busy");
     reg_expect(REG_STATUS, 16'h0030, 16'h0030, "bist: BIST_BUSY and DP_IN_RESET");
     reg_write(REG_BIST_CONTROL, 16'h0001);
@@ -541,6 +542,7 @@ module srx_tb;
     if (ring_irq !== 1'b1)
       bench_fail("bist: ring_irq low with BIST_DONE enabled and raised");
     check_bist_length(start_ns, "bist");
+    $display("FIGURE bist_end_ns %0.0f", irq_rise_ns);
     reg_write(REG_IRQ_STATUS, 16'h0001 << IRQ_BIST_DONE);
     ring.wait_irq(1'b0, 2, reached);
     if (!reached)

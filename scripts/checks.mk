@@ -1,0 +1,41 @@
+# Targets that sign-off does not measure
+
+# The full sign-off run sets the power workload to the peak run, so its ir folder is the peak's.
+PEAK_RUN ?= build/signoff-full
+FINAL_DEF ?= $(B)/final/srx_chip.def
+FINAL_NETLIST ?= $(B)/final/srx_chip.v
+FLOW_SETTINGS ?= flow/settings.tcl
+CHECKS_OUT := $(B)/checks
+
+.PHONY: checks checks-bad check-ir check-em check-utilization check-gating
+
+checks: check-ir check-em check-utilization check-gating
+
+# static drop and current density at 1.25 times the peak power
+check-ir:
+	$(PYTHON) scripts/check_ir.py --ir $(PEAK_RUN)/ir
+check-em:
+	$(PYTHON) scripts/check_em.py --ir $(PEAK_RUN)/ir --def $(FINAL_DEF)
+
+# core utilization and clock gating of the final layout
+check-utilization:
+	$(PYTHON) scripts/check_utilization.py --def $(FINAL_DEF) --settings $(FLOW_SETTINGS)
+check-gating:
+	$(PYTHON) scripts/check_gating.py --netlist $(FINAL_NETLIST)
+
+# each check must fail on its own bad case
+checks-bad:
+	@mkdir -p $(CHECKS_OUT)
+	$(PYTHON) scripts/check_ir.py --ir tests/cases/ir > $(CHECKS_OUT)/ir_bad.txt; test $$? -eq 1
+	grep -q "^FAIL VDD drop" $(CHECKS_OUT)/ir_bad.txt
+	$(PYTHON) scripts/check_em.py --ir tests/cases/em --def tests/cases/em/stripe_over_limit.def \
+		> $(CHECKS_OUT)/em_bad.txt; test $$? -eq 1
+	grep -q "over .*TopVia1" $(CHECKS_OUT)/em_bad.txt
+	grep -q "over .*Metal5" $(CHECKS_OUT)/em_bad.txt
+	$(PYTHON) scripts/check_utilization.py --def tests/cases/utilization/sparse_core.def --settings flow/settings.tcl \
+		> $(CHECKS_OUT)/utilization_bad.txt; test $$? -eq 1
+	grep -q "^FAIL utilization" $(CHECKS_OUT)/utilization_bad.txt
+	$(PYTHON) scripts/check_gating.py --netlist tests/cases/gating/ungated_demodulator.v \
+		> $(CHECKS_OUT)/gating_bad.txt; test $$? -eq 1
+	grep -q "^FAIL u_core.u_demod_a" $(CHECKS_OUT)/gating_bad.txt
+	@echo "checks-bad: every bad case failed as expected"

@@ -1,0 +1,40 @@
+// Demodulator A with its clock gate bypassed
+module srx_chip (core_clk, enable, d, q);
+ input core_clk;
+ input enable;
+ input d;
+ output q;
+ wire clk_root;
+ wire clk_gated_b;
+ wire clk_gated_v;
+ wire tie;
+
+ sg13g2_buf_8 clk_root_buffer (.A(core_clk), .X(clk_root));
+ sg13g2_tiehi tie_cell (.L_HI(tie));
+ sg13g2_slgcp_1 \u_core.u_demod_b.u_agc.u_gate.u_gate  (.GATE(enable), .SCE(tie), .CLK(clk_root), .GCLK(clk_gated_b));
+ sg13g2_slgcp_1 \u_core.u_viterbi.u_acs_gate.u_gate  (.GATE(enable), .SCE(tie), .CLK(clk_root), .GCLK(clk_gated_v));
+ sg13g2_sdfrbpq_1 \u_core.u_demod_a.u_agc.gain[0]$_DFF_PP0_  (.CLK(clk_root), .D(d), .RESET_B(tie), .SCD(d), .SCE(tie), .Q(q));
+ sg13g2_sdfrbpq_1 \u_core.u_demod_a.u_agc.gain[1]$_DFF_PP0_  (.CLK(clk_root), .D(d), .RESET_B(tie), .SCD(d), .SCE(tie), .Q(q));
+ sg13g2_sdfrbpq_1 \u_core.u_demod_a.u_agc.gain[2]$_DFF_PP0_  (.CLK(clk_root), .D(d), .RESET_B(tie), .SCD(d), .SCE(tie), .Q(q));
+ sg13g2_sdfrbpq_1 \u_core.u_demod_a.u_agc.gain[3]$_DFF_PP0_  (.CLK(clk_root), .D(d), .RESET_B(tie), .SCD(d), .SCE(tie), .Q(q));
+ sg13g2_sdfrbpq_1 \u_core.u_demod_a.u_agc.gain[4]$_DFF_PP0_  (.CLK(clk_root), .D(d), .RESET_B(tie), .SCD(d), .SCE(tie), .Q(q));
+ sg13g2_sdfrbpq_1 \u_core.u_demod_a.u_agc.gain[5]$_DFF_PP0_  (.CLK(clk_root), .D(d), .RESET_B(tie), .SCD(d), .SCE(tie), .Q(q));
+ sg13g2_sdfrbpq_1 \u_core.u_demod_a.u_agc.gain[6]$_DFF_PP0_  (.CLK(clk_root), .D(d), .RESET_B(tie), .SCD(d), .SCE(tie), .Q(q));
+ sg13g2_sdfrbpq_1 \u_core.u_demod_a.u_agc.gain[7]$_DFF_PP0_  (.CLK(clk_root), .D(d), .RESET_B(tie), .SCD(d), .SCE(tie), .Q(q));
+ sg13g2_sdfrbpq_1 \u_core.u_demod_b.u_agc.gain[0]$_DFF_PP0_  (.CLK(clk_gated_b), .D(d), .RESET_B(tie), .SCD(d), .SCE(tie), .Q(q));
+ sg13g2_sdfrbpq_1 \u_core.u_demod_b.u_agc.gain[1]$_DFF_PP0_  (.CLK(clk_gated_b), .D(d), .RESET_B(tie), .SCD(d), .SCE(tie), .Q(q));
+ sg13g2_sdfrbpq_1 \u_core.u_demod_b.u_agc.gain[2]$_DFF_PP0_  (.CLK(clk_gated_b), .D(d), .RESET_B(tie), .SCD(d), .SCE(tie), .Q(q));
+ sg13g2_sdfrbpq_1 \u_core.u_demod_b.u_agc.gain[3]$_DFF_PP0_  (.CLK(clk_gated_b), .D(d), .RESET_B(tie), .SCD(d), .SCE(tie), .Q(q));
+ sg13g2_sdfrbpq_1 \u_core.u_demod_b.u_agc.gain[4]$_DFF_PP0_  (.CLK(clk_gated_b), .D(d), .RESET_B(tie), .SCD(d), .SCE(tie), .Q(q));
+ sg13g2_sdfrbpq_1 \u_core.u_demod_b.u_agc.gain[5]$_DFF_PP0_  (.CLK(clk_gated_b), .D(d), .RESET_B(tie), .SCD(d), .SCE(tie), .Q(q));
+ sg13g2_sdfrbpq_1 \u_core.u_demod_b.u_agc.gain[6]$_DFF_PP0_  (.CLK(clk_gated_b), .D(d), .RESET_B(tie), .SCD(d), .SCE(tie), .Q(q));
+ sg13g2_sdfrbpq_1 \u_core.u_demod_b.u_agc.gain[7]$_DFF_PP0_  (.CLK(clk_gated_b), .D(d), .RESET_B(tie), .SCD(d), .SCE(tie), .Q(q));
+ sg13g2_sdfrbpq_1 \u_core.u_viterbi.metric[0]$_DFF_PP0_  (.CLK(clk_gated_v), .D(d), .RESET_B(tie), .SCD(d), .SCE(tie), .Q(q));
+ sg13g2_sdfrbpq_1 \u_core.u_viterbi.metric[1]$_DFF_PP0_  (.CLK(clk_gated_v), .D(d), .RESET_B(tie), .SCD(d), .SCE(tie), .Q(q));
+ sg13g2_sdfrbpq_1 \u_core.u_viterbi.metric[2]$_DFF_PP0_  (.CLK(clk_gated_v), .D(d), .RESET_B(tie), .SCD(d), .SCE(tie), .Q(q));
+ sg13g2_sdfrbpq_1 \u_core.u_viterbi.metric[3]$_DFF_PP0_  (.CLK(clk_gated_v), .D(d), .RESET_B(tie), .SCD(d), .SCE(tie), .Q(q));
+ sg13g2_sdfrbpq_1 \u_core.u_viterbi.metric[4]$_DFF_PP0_  (.CLK(clk_gated_v), .D(d), .RESET_B(tie), .SCD(d), .SCE(tie), .Q(q));
+ sg13g2_sdfrbpq_1 \u_core.u_viterbi.metric[5]$_DFF_PP0_  (.CLK(clk_gated_v), .D(d), .RESET_B(tie), .SCD(d), .SCE(tie), .Q(q));
+ sg13g2_sdfrbpq_1 \u_core.u_viterbi.metric[6]$_DFF_PP0_  (.CLK(clk_gated_v), .D(d), .RESET_B(tie), .SCD(d), .SCE(tie), .Q(q));
+ sg13g2_sdfrbpq_1 \u_core.u_viterbi.metric[7]$_DFF_PP0_  (.CLK(clk_gated_v), .D(d), .RESET_B(tie), .SCD(d), .SCE(tie), .Q(q));
+endmodule
