@@ -17,7 +17,7 @@ Port budgets
 ------------
 
 The functional SDC first took its port delays from the mean clock arrival at the registers (the
-reference pin of sign-off's helper). The ports are timed against the pin, so that moved every
+reference pin that sign-off's at_mean_arrival procedure adds). The ports are timed against the pin, so that moved every
 budget by the tree's latency and failed the sdc check:
 
 ::
