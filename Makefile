@@ -22,7 +22,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(abspath $(SDC_FUNC))
 export FLOW_NETLIST := $(abspath $(B)/synth/srx_chip.v)
 
-.PHONY: all ci ci-signoff synth floorplan place cts eco route gds signoff-timing signoff image-routed ci-flow early check-floorplan check-floorplan-bad equiv timing \
+.PHONY: all ci ci-signoff synth floorplan place cts eco route gds signoff-timing signoff image-routed ci-flow early check-floorplan check-floorplan-final check-floorplan-bad equiv timing \
 	image pinout clean FORCE
 all: place
 
@@ -119,6 +119,10 @@ early: $(B)/5_place_detail.odb
 # floorplan and scan targets
 check-floorplan: $(B)/5_place_detail.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(B)/5_place_detail.def --chains $(B)/scan_chains.csv \
+		--settings flow/settings.tcl --pads flow/pads.csv
+# the same rules on the final layout, where the utilization must still lie within its tolerance
+check-floorplan-final: $(B)/9_finish.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(B)/final/srx_chip.def --chains $(B)/scan_chains.csv \
 		--settings flow/settings.tcl --pads flow/pads.csv
 # a pad ring with adc_b[0] and adc_b[1] swapped must fail on both pad orders
 check-floorplan-bad:

@@ -15,39 +15,40 @@ Die and core
 
 The core side is the larger of two lengths:
 
-* the side of a square that holds the standard cells and the SRAMs at 52% utilization, and
+* the side of a square that holds the final layout's standard cells and the SRAMs at 52%
+  utilization, and
 * the width of one SRAM row with its halos and the two logic columns.
 
-The SRAM row is two 784.48 um macros with a 300 um routing channel between them, a 20 um halo at
-each end, a west column of at least 270 um and an east column of at least 150 um, which is
-2,329.0 um. With the cell area measured after the scan swap (0.746 mm2) and the macros'
-1.387 mm2, the square at 52% has a side of 2,025.6 um, so the SRAM row sets the core. The core
-is then 2,328.48 um square (whole sites and rows), and the utilization after placement is 40.9%.
-
-The channel carries the wires that cross the SRAM strips. The strips block Metal1 to Metal4, and
-Metal5 runs east to west, so a wire from one logic band to the next can only pass through the
-columns or between the macros. With a 5 um gap, about 1,800 nets crossed each strip through
-420 um of columns, and global routing overflowed by 89,000 tracks (see the routing record).
+The clock trees, the timing repairs and the antenna diodes add about 16% to the cell area that the
+floorplan stage measures after the scan swap, so the stage sizes the square for 1.16 times that
+area (``cell_area_growth``). With 0.757 mm2 of cells after the scan swap (0.878 mm2 grown) and the
+macros' 1.387 mm2, the square at 52% has a side of 2,087.1 um. The SRAM row is two 784.48 um
+macros with a 40 um channel between them, a 20 um halo at each end, a west column of at least
+270 um and an east column of at least 150 um, which is 2,069.0 um. The area therefore sets the
+core, and the 18 um to spare go 60% to the west column and 40% to the east column. The core is
+2,087.52 x 2,086.56 um (whole sites and rows).
 
 Each side of the die adds the seal ring (70 um), the bond pads (70 um), the pads (180 um) and 35 um
 between the pads and the core, which leaves room for the core supply ring (16.5 um with its
-offset) and the wires from the pads. That is 355 um a side, so the die is 3,039 um square.
-
-When the cell area grows past the point where the 52% square is wider than the SRAM row, the
-floorplan stage sizes the core from the area instead, and the spare width goes 60% to the west
-column and 40% to the east column. The stage prints both lengths, so you can see which one binds.
-To freeze the outline at RTL freeze, set ``core_side`` in ``flow/settings.tcl``.
+offset) and the wires from the pads. That is 355 um a side, so the die is 2,798 um square.
 
 ==========================  ======================  ================================================
 Quantity                    Value                   Source
 ==========================  ======================  ================================================
-Cell area after scan swap   0.746 mm2               floorplan stage log
+Cell area after scan swap   0.757 mm2               floorplan stage log
+Grown cell area             0.878 mm2               1.16 x 0.757 mm2
 SRAM area                   1.387 mm2               eight 784.48 x 191.34 um, two 784.48 x 118.78 um
-Side at 52%                 2,025.6 um              sqrt((0.746 + 1.387) / 0.52) mm
-SRAM row                    2,329.0 um              270 + 20 + 2 x 784.48 + 300 + 20 + 150
-Core                        2,328.48 x 2,328.48 um  rows of 3.78 um, sites of 0.48 um
-Die                         3,039 um                core + 2 x 355 um
+Side at 52%                 2,087.1 um              sqrt((0.878 + 1.387) / 0.52) mm
+SRAM row                    2,069.0 um              270 + 20 + 2 x 784.48 + 40 + 20 + 150
+Core                        2,087.52 x 2,086.56 um  rows of 3.78 um, sites of 0.48 um
+Die                         2,798 um                core + 2 x 355 um
+Utilization, placed         50.4%                   cells and macros over the core, before the tree
+Utilization, final          51.9%                   with the tree, repairs and antenna diodes
 ==========================  ======================  ================================================
+
+When the cell area changes, the floorplan stage sizes the core again and prints both lengths, so
+you can see which one binds. If the SRAM row binds, the utilization falls below 52% and the check
+below reports it. To freeze the outline at RTL freeze, set ``core_side`` in ``flow/settings.tcl``.
 
 SRAM strips
 -----------
@@ -56,31 +57,61 @@ The SRAMs have their pins on the bottom edge, so they are placed in R0 or mirror
 rotated, with each pin edge facing the logic band that uses it. Their instances are found by
 name patterns in ``flow/settings.tcl`` (``sram_roles``). From north to south:
 
-================  ====================================================  ===========  ==========
-Row               Contents                                              Orientation  Pins face
-================  ====================================================  ===========  ==========
-North edge        SRAMs deskew A 0 and 1                                R0           south
-Band A (273 um)   frame sync A, deskew A
-Strip A           SRAMs deskew A 2 and 3                                MX           north
-\                 SRAM traceback 0 (west half)                          R0           south
-Band C (364 um)   combiner, decoder, BIST, register nodes, output port
-Strip B           SRAM traceback 1 (west half)                          MX           north
-\                 SRAMs deskew B 2 and 3                                R0           south
-Band B (273 um)   frame sync B, deskew B
-South edge        SRAMs deskew B 0 and 1                                MX           north
-================  ====================================================  ===========  ==========
+==================  ====================================================  ===========  ==========
+Row                 Contents                                              Orientation  Pins face
+==================  ====================================================  ===========  ==========
+North edge          SRAMs deskew A 0 and 1                                R0           south
+Band A (143.3 um)   deskew A SRAM wrappers, ADC capture registers of A
+Strip A             SRAMs deskew A 2 and 3                                MX           north
+\                   SRAM traceback 0 (west half)                          R0           south
+Band C (668.9 um)   front end, FIFOs, demodulators, frame sync, deskew
+                    writes and reads, combiner, decoder, BIST, register
+                    nodes, output port, ring interface
+Strip B             SRAM traceback 1 (west half)                          MX           north
+\                   SRAMs deskew B 2 and 3                                R0           south
+Band B (143.3 um)   deskew B SRAM wrappers, ADC capture registers of B
+South edge          SRAMs deskew B 0 and 1                                MX           north
+==================  ====================================================  ===========  ==========
 
-The bands share the height that the strips and their halos leave in the ratio 30 : 40 : 30, band C
-being the largest because it holds the decoder. The traceback SRAMs sit under the west half of
-their strips, so the space beside them on the east joins band C. The west column holds the ADC
-capture registers next to their pads, the front end and the FIFOs. The east column holds the
-output and ring registers next to the east pads.
+The bands share the height that the strips, their halos and the two stack gaps leave in the ratio
+15 : 70 : 15, since bands A and B hold little more than the SRAM wrappers (``band_shares``). At
+30 : 40 : 30, band C was placed at about 93% and the outer bands stayed almost empty. The traceback SRAMs sit under the west half of their strips, so the space beside
+them on the east joins band C. In each back-to-back strip the two rows of macros stand 4 um apart
+(``sram_stack_gap``), because their N-wells need the kit's spacing (rule NW.b1); abutted, they
+gave 516 markers.
 
 Every SRAM has a 20 um halo. The rows are cut around it, and a placement blockage over the halo
-keeps global placement out as well. A further blockage covers the channel between the two macros of
-each row over the height of the macros, so the channel holds wires only. Global placement aims at a
-cell density of 0.80, which keeps each unit's logic together and so cuts the wires across the strips
-(at 0.40 the logic spread over all three bands and doubled the overflow).
+keeps global placement out as well. A further blockage covers the 40 um channel between the two
+macros of each row over the height of the macros, so the channel holds wires only.
+
+Placement fences
+~~~~~~~~~~~~~~~~
+
+The strips block Metal1 to Metal4, and Metal5 runs east to west, so a wire from one band to the
+next can only pass through the two columns beside the strips or through the channel, 481 um in
+all. Global placement therefore runs inside three fences, each the core's width between two
+strips (``fence_members`` in ``flow/settings.tcl``). A cell joins a fence by its instance name or,
+for the cells that synthesis names by number, by the fence of the nearest named register in the
+netlist. The fences are removed after global placement, so that the buffers of the clock trees and
+of the repairs, which join no fence, can go anywhere, and the columns beside the strips stay free
+for the wires across them.
+
+==========  ==========================================================================
+Fence       Units
+==========  ==========================================================================
+north       deskew A SRAM wrappers (``u_deskew.g_stream[0]``), ADC capture registers A
+middle      every other unit
+south       deskew B SRAM wrappers (``u_deskew.g_stream[1]``), ADC capture registers B
+==========  ==========================================================================
+
+The plan's bands A and B also held the frame sync and the deskew writer of their stream, and the
+west column the front end and the demodulators. Placed that way, 700 to 800 nets crossed each
+strip (the demodulators' configuration and status, the frame sync's links to its register node
+and to the deskew reader, and the writer's to the reader), and global routing overflowed by more
+than 100,000 tracks. With only the SRAM wrappers in the outer bands, about 270 nets cross each
+strip, mostly the wrappers' read data and the writers' addresses and data, and detailed routing
+clears the few hundred gcell edges that global routing leaves over capacity. See the routing
+record for the figures.
 
 Pad ring
 --------
@@ -148,7 +179,8 @@ Clock           Registers        Tree
 core_clk        about 5,800      from the core_clk pad, through the 16 clock gates of
                                  the demodulators and the decoder; the ten SRAMs on
                                  the same tree
-adc_clk         about 900        from the ADC clock mux, captures next to the west pads
+adc_clk         about 900        from the ADC clock mux; the 20 capture registers on a
+                                 branch of their own (see below)
 ring_clk        about 100        from the ring clock mux
 out_div_clk     13               from the output clock mux, behind the divider register
 ==============  ===============  ===================================================
@@ -159,6 +191,15 @@ from near its root, so a delay cell in front of its clock pin keeps it within th
 sign-off allows a register on a port path in scan shift. The SRAM clock pins come 0.2 to 0.4 ns
 before the registers that capture their read data. Hold is repaired to 0.1 ns after the tree and
 at global route, and to 0.05 ns on the routed layout, which also covers the SRAMs' inputs.
+
+The ADC capture registers take the pads' data on pin timing. Behind the whole tree, hold repair in
+scan shift (where the ADC inputs have a minimum delay of 0) put delay cells into every ADC input,
+and the functional setup kept 0.055 ns. The clock tree stage therefore moves the 20 capture
+registers onto a branch of their own: one ``sg13g2_buf_16`` on the ADC clock mux's output and one
+``sg13g2_buf_4`` for each run of at most seven registers along the pad ring. Sign-off lists them
+under ``[[timing.offset]]``. Until the layout is extracted, each input port also carries the
+1.8 pF of its bond pad (``bond_pad_load``), which placement parasitics leave out and which made
+hold repair pad the ADC inputs by about 0.7 ns too much.
 
 Routing
 -------
@@ -174,8 +215,12 @@ routing keeps half of Metal1, 40% of Metal2, 30% of Metal3 and 10% of Metal4 and
 detailed routing. Before global routing, an antenna diode is placed beside every SRAM input and
 beside every gate that an SRAM output drives, because the SRAM abstracts state no antenna areas.
 After routing the rows are filled with plain filler cells; decap cells are left out, since they
-break the kit's Metal1 spacing rule next to some cells. The layout stream adds the kit's seal ring
-in the 70 um margin and fill tiles on Activ, GatPoly and every metal, outside the cells and pads.
+break the kit's Metal1 spacing rule next to some cells. The layout stream adds the kit's seal ring in the 70 um margin and fill tiles on every metal,
+5 um squares 1 um apart with 2 um squares between the wires where those do not fit. Metal1 to Metal4
+keep out of the SRAMs, which hold 38 to 48% of each. Metal5 and the top metals, which the SRAMs
+leave empty, are filled over them too, and Metal2 also over the pad cells, which hold almost none,
+because the pad ring is a quarter of the die and the kit asks for 35% of every lower metal over the
+whole die. Activ and GatPoly fill stays clear of every cell.
 
 Scan chains
 -----------
@@ -203,8 +248,8 @@ Checks
 
 ``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the placed layout. It checks:
 
-* utilization at 52% within 3 points when the area sets the core, or at most 55% when the SRAM
-  row sets it,
+* utilization at 52% within 2 points when the area sets the core, or at most 54% when the SRAM
+  row sets it (``utilization_tolerance``),
 * the ten SRAMs inside the core, apart, in R0 or MX as their roles say, with the west and east
   columns at least 270 and 150 um wide and no cell inside a halo,
 * every pad on its side in the list's order, and the tuner's order around the ring,
@@ -222,27 +267,28 @@ The counts come from ``make synth`` (``synth/counts.txt`` and ``synth/counts_by_
 build folder). ``ACS_UNITS`` is 8: it is the value in the range 8 to 32 whose cell count lies
 nearest to the planned 31,000, since every larger value only adds cells.
 
-The netlist laid out has 40,026 cells: 38,558 logic cells and flip-flops without buffers and
-ties, 6,729 flip-flops, 16 clock gates and 0.641 mm2 of standard cells. The counts by unit come
-from a second synthesis that keeps the units' boundaries (40,566 cells), so their sum differs a
-little from the netlist laid out.
+The netlist laid out has 41,291 cells: 39,772 logic cells and flip-flops without buffers and
+ties, 6,853 flip-flops, 16 clock gates and 0.657 mm2 of standard cells. The counts by unit come
+from a second synthesis that keeps the units' boundaries (41,603 cells), so their sum differs a
+little from the netlist laid out. The SRAM wrappers, which now compare the self-test's read data
+themselves, count with the unit that holds them.
 
 ==================  ===========  ==========  ===============  ============
 Unit                Logic cells  Flip-flops  Behind a gate    Area (um2)
 ==================  ===========  ==========  ===============  ============
-u_demod_a           7,927        1,111       1,096            131,122
-u_demod_b           7,877        1,111       1,096            131,114
-u_deskew            3,909        1,078       0                91,535
-u_viterbi           3,056        1,157       832              86,549
-u_adc_frontend      2,738        579         0                55,551
-u_frame_sync_a      913          199         0                18,314
-u_frame_sync_b      897          199         0                18,174
-u_ring_if           642          233         0                17,362
-u_mbist             840          115         0                14,152
-u_fifo_a, u_fifo_b  487 each     183 each    0                13,777 each
-u_combiner          877          79          0                12,212
-u_out_port          409          135         0                10,315
-register nodes      1,010        359         0                27,063
+u_demod_a           8,140        1,140       1,117            135,073
+u_demod_b           8,203        1,140       1,117            135,468
+u_deskew            4,561        1,120       0                100,593
+u_viterbi           3,450        1,239       832              94,848
+u_adc_frontend      2,725        579         0                55,594
+u_frame_sync_a      901          199         0                18,128
+u_frame_sync_b      890          199         0                18,101
+u_ring_if           616          234         0                17,212
+u_combiner          1,060        101         0                15,025
+u_fifo_a, u_fifo_b  481, 484     183 each    0                13,703, 13,729
+u_out_port          401          135         0                10,220
+u_mbist             142          34          0                2,926
+register nodes      928          359         0                26,366
 ==================  ===========  ==========  ===============  ============
 
 Logic cells here leave out flip-flops, buffers and ties. Areas include the unit's buffers.

@@ -23,14 +23,14 @@ foreach master_name $sram_masters {
     set sram_width [expr {max($sram_width, [um [[[ord::get_db] findMaster $master_name] getWidth]])}]
 }
 set row_width [expr {$west_column_min + $macro_halo + 2 * $sram_width + $sram_gap + $macro_halo + $east_column_min}]
-set area_side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
+set area_side [expr {sqrt(($cell_area_growth * $cell_area + $macro_area) / $utilization)}]
 if {$core_side eq ""} {
     set core_side [expr {max($area_side, $row_width)}]
 }
 set ring_depth [expr {$sealring_offset + $bondpad_size + $io_length + $pad_to_core}]
 set die_side [expr {ceil($core_side + 2 * $ring_depth)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, side at %.0f%% %.1f um, SRAM row %.1f um, die %.0f um" \
-    $cell_area $macro_area [expr {100 * $utilization}] $area_side $row_width $die_side]
+puts [format "floorplan: cells %.0f um2 (%.0f um2 grown), macros %.0f um2, side at %.0f%% %.1f um, SRAM row %.1f um, die %.0f um" \
+    $cell_area [expr {$cell_area_growth * $cell_area}] $macro_area [expr {100 * $utilization}] $area_side $row_width $die_side]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_side $die_side] \
@@ -109,13 +109,13 @@ set tall [um [[[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist] getHeig
 set short [um [[[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist] getHeight]]
 set spare_width [expr {$core_x1 - $core_x0 - $row_width}]
 set sram_x0 [expr {$core_x0 + $west_column_min + $west_share_of_spare * $spare_width + $macro_halo}]
-set band_height [expr {$core_y1 - $core_y0 - 4 * $tall - 2 * $short - 6 * $macro_halo}]
+set band_height [expr {$core_y1 - $core_y0 - 4 * $tall - 2 * $short - 6 * $macro_halo - 2 * $sram_stack_gap}]
 set band_a [expr {[dict get $band_shares a] * $band_height}]
 set band_b [expr {[dict get $band_shares b] * $band_height}]
 set strip_y [dict create \
     south   $core_y0 \
     strip_b [expr {$core_y0 + $tall + 2 * $macro_halo + $band_b}] \
-    strip_a [expr {$core_y1 - $tall - 2 * $macro_halo - $band_a - $tall - $short}] \
+    strip_a [expr {$core_y1 - $tall - 2 * $macro_halo - $band_a - $tall - $sram_stack_gap - $short}] \
     north   [expr {$core_y1 - $tall}]]
 puts [format "floorplan: core %.2f x %.2f um, bands A %.1f C %.1f B %.1f um, SRAM row from x %.1f um" \
     [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $band_a \
@@ -133,8 +133,8 @@ foreach {role pattern strip orientation column} $sram_roles {
     set x [expr {$sram_x0 + $column * ($sram_width + $sram_gap)}]
     set y [dict get $strip_y $strip]
     # stack the back-to-back strips: the strip's lower macro sits at its base
-    if {$strip eq "strip_a" && $orientation eq "MX"} { set y [expr {$y + $short}] }
-    if {$strip eq "strip_b" && $orientation eq "MX"} { set y [expr {$y + $tall}] }
+    if {$strip eq "strip_a" && $orientation eq "MX"} { set y [expr {$y + $short + $sram_stack_gap}] }
+    if {$strip eq "strip_b" && $orientation eq "MX"} { set y [expr {$y + $tall + $sram_stack_gap}] }
     set x [expr {round($x / $site_width) * $site_width}]
     set y [expr {round($y * 100) / 100.0}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact

@@ -4,6 +4,7 @@ source $flow_dir/corners.tcl
 
 load_stage_corners 5_place_detail
 read_constraints_modes 0
+load_bond_pads
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
@@ -12,10 +13,89 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}[tool_tree_options]
 report_clock_skew
 
+# clock the ADC capture registers from the root of their tree through two buffers
+# The registers sit next to the pads and take the pins' data on pin timing. Behind the whole tree,
+# hold repair in scan shift put about 4 ns of delay cells into each ADC input, which left the
+# functional setup 0.06 ns. Sign-off lists them as clocked apart (timing offset).
+set block [ord::get_db_block]
+set db [ord::get_db]
+set capture {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $capture_registers {
+        if {[string match $pattern $name]} { lappend capture $inst; break }
+    }
+}
+set root_net NULL
+foreach inst [$block getInsts] {
+    if {[string match $capture_clock_root [$inst getName]]} { set root_net [[$inst findITerm X] getNet] }
+}
+if {$root_net eq "NULL" || ![llength $capture]} { error "no capture registers or clock root for them" }
+set trunk_net [odb::dbNet_create $block adc_capture_trunk_clock]
+$trunk_net setSigType CLOCK
+set trunk [odb::dbInst_create $block [$db findMaster $capture_trunk_cell] adc_capture_trunk]
+[$trunk findITerm A] connect $root_net
+[$trunk findITerm X] connect $trunk_net
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} { lassign [[$iterm getInst] getLocation] root_x root_y }
+}
+$trunk setLocation $root_x $root_y
+$trunk setPlacementStatus PLACED
+
+# one leaf buffer for each run of registers along the pad ring, at their middle
+set core [$block getCoreArea]
+set ordered [lsort -real -index 1 [lmap inst $capture {
+    lassign [$inst getLocation] x y
+    list $inst [expr {atan2($y - [$core yCenter], $x - [$core xCenter])}]
+}]]
+set emptied {}
+set leaf_count 0
+for {set first 0} {$first < [llength $ordered]} {incr first $capture_leaf_size} {
+    set group [lmap entry [lrange $ordered $first [expr {$first + $capture_leaf_size - 1}]] { lindex $entry 0 }]
+    # Nets and cells share one name space in the written netlist, so the two names differ.
+    set leaf_net [odb::dbNet_create $block adc_capture_clock_$leaf_count]
+    $leaf_net setSigType CLOCK
+    set leaf [odb::dbInst_create $block [$db findMaster $capture_leaf_cell] adc_capture_leaf_$leaf_count]
+    [$leaf findITerm A] connect $trunk_net
+    [$leaf findITerm X] connect $leaf_net
+    set sum_x 0
+    set sum_y 0
+    foreach register $group {
+        set clock_pin [$register findITerm CLK]
+        lappend emptied [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $leaf_net
+        lassign [$register getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $leaf setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $leaf setPlacementStatus PLACED
+    incr leaf_count
+}
+
+# remove the tree's buffers that the registers left without a load
+set removed 0
+foreach net [lsort -unique $emptied] {
+    while {$net ne "NULL"} {
+        set sinks 0
+        set source NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set source [$iterm getInst] } else { incr sinks }
+        }
+        if {$sinks || $source eq "NULL" || [$source getMaster] eq "NULL" || ![string match sg13g2_buf* [[$source getMaster] getName]]} break
+        set upstream [[$source findITerm A] getNet]
+        odb::dbInst_destroy $source
+        odb::dbNet_destroy $net
+        incr removed
+        set net $upstream
+    }
+}
+puts "capture clock: [llength $capture] registers on $leaf_count leaf buffers, $removed tree buffers removed"
+
 # give a scan link that leaves a clock net its own buffer
 # The divider's output is both the divided clock's source and a link of a scan chain. Repairs leave
 # clock nets alone, so the link's hold would stay short without a buffer that hold repair can size.
-set block [ord::get_db_block]
 foreach pin [get_pins -hierarchical */SCD] {
     set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue

@@ -4,6 +4,7 @@ source $flow_dir/corners.tcl
 
 load_stage_corners 6_cts
 read_constraints_modes
+load_bond_pads
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 

@@ -33,6 +33,17 @@ proc read_constraints_modes {{propagated 1}} {
     set_dont_use $::dont_use
 }
 
+# load each input port with its bond pad until the layout is extracted
+# Placement and global-route parasitics leave out the bond pad's TopMetal2, about 1.8 pF, so the ADC
+# inputs read 0.7 ns early at the fast corner and hold repair padded them with that much delay.
+proc load_bond_pads {} {
+    foreach mode {func shift} {
+        set_mode $mode
+        set_load -pin_load $::bond_pad_load [all_inputs]
+    }
+    set_mode func
+}
+
 # worst slack of each scene, printed and kept for the run table
 proc report_stage_timing {stage} {
     set reports $::build/reports

@@ -29,15 +29,20 @@ set scan_pairs {
 }
 
 # Floorplan outline
+# The clock trees, repairs and antenna diodes add about 16% to the cell area of the scan swap, so
+# the core is sized for the area of the final layout.
 set utilization 0.52
-set utilization_tolerance 0.03
+set utilization_tolerance 0.02
+set cell_area_growth 1.16
 set west_column_min 270.0
 set east_column_min 150.0
 set west_share_of_spare 0.6
 set macro_halo 20.0
-set sram_gap 300.0
+set sram_gap 40.0
+# Stacked SRAMs stand apart so that their wells keep the kit's N-well spacing.
+set sram_stack_gap 4.0
 set sram_channel_max 1000.0
-set band_shares {a 0.30 c 0.40 b 0.30}
+set band_shares {a 0.15 c 0.70 b 0.15}
 set core_side ""
 set site_width 0.48
 set row_height 3.78
@@ -75,7 +80,34 @@ set sram_stripe_width 4.0
 set sram_stripes {VDD 17.4 VSS 40.1 VDD 80.0}
 
 # Global placement
-set place_density 0.80
+set place_density 0.60
+
+# Placement fences by unit, first match wins
+# Each fence spans the core's width between two strips, so the columns beside the strips are left
+# to the wires that cross them. The fences hold global placement only and are removed after it, so
+# that the tree and repair buffers, which join no fence, can go anywhere. Cells without a name of
+# their own take the fence of the nearest named register in the netlist.
+set fence_members {
+    *u_deskew.g_stream?0?.*                 north
+    *u_adc_frontend.capture_a*              north
+    *u_deskew.g_stream?1?.*                 south
+    *u_adc_frontend.capture_b*              south
+    *u_adc_frontend.*                       middle
+    *u_fifo_?.*                             middle
+    *u_demod_?.*                            middle
+    *u_frame_sync_?.*                       middle
+    *u_deskew.u_writer_?.*                  middle
+    *u_deskew.u_reader.*                    middle
+    *u_combiner.*                           middle
+    *u_viterbi.*                            middle
+    *u_mbist.*                              middle
+    *u_node_*                               middle
+    *u_out_port.*                           middle
+    *u_ring_if.*                            middle
+}
+set fence_type INCLUSIVE
+set fence_margin 10.0
+set fence_fanout_max 24
 set signal_layers Metal1-Metal5
 
 # Scan
@@ -96,7 +128,13 @@ set fast_libs [list \
 set cts_cluster_size 8
 set cts_max_skew 0.5
 set divider_clock_cell sg13g2_dlygate4sd3_1
+set capture_registers {*u_adc_frontend.capture_a?* *u_adc_frontend.capture_b?*}
+set capture_clock_root *u_adc_clock_mux.u_mux
+set capture_trunk_cell sg13g2_buf_16
+set capture_leaf_cell sg13g2_buf_4
+set capture_leaf_size 7
 set hold_margin 0.1
+set bond_pad_load 1.8
 
 # Global route
 set layer_adjustments {Metal1 0.5 Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}

@@ -24,3 +24,6 @@ run,stage,acs_units,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,recor
 16,clock tree,8,50628,0.695,0.00,0.100,,,848807,08_signoff_timing.rst
 16,global route,8,56135,0.495,0.00,0.081,56,,884582,08_signoff_timing.rst
 16,routed repair and fill,8,56145,0.055,0.00,0.059,56,0,884609,08_signoff_timing.rst
+17,global route,8,,0.006,0.00,0.102,2454,,,09_floorplan.rst
+17,routed repair and fill,8,55331,0.018,0.00,0.090,2454,0,871413,09_floorplan.rst
+17,sign-off timing,8,,0.488,0.00,0.071,,,,09_floorplan.rst

@@ -20,16 +20,22 @@ CELL_GDS = ["sg13g2_stdcell.gds", "sg13g2_io.gds", "bondpad_70x70.gds",
 EMPTY_ALLOWED = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|"
                            r"LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)")
 
-# fill: layer, drawing datatypes that count, tile width and height, spacing, distance to other shapes (um)
+# fill: layer, GDS number, tile width and height, spacing, distance to other shapes (um), over the
+# SRAMs, over the pad cells
+# Square tiles of the largest allowed width cover 69% of the free area. The SRAMs carry no Metal5 or
+# top metal of their own, and the pad cells almost no Metal2, so those layers are filled over them:
+# the pad ring is a quarter of the die, and without Metal2 there the global density stayed at 26%.
 METAL_FILL = [
-    ("Metal1", 8, 2.0, 5.0, 1.2, 1.0),
-    ("Metal2", 10, 5.0, 2.0, 1.2, 1.0),
-    ("Metal3", 30, 2.0, 5.0, 1.2, 1.0),
-    ("Metal4", 50, 5.0, 2.0, 1.2, 1.0),
-    ("Metal5", 67, 2.0, 5.0, 1.2, 1.0),
-    ("TopMetal1", 126, 10.0, 10.0, 3.0, 3.0),
-    ("TopMetal2", 134, 10.0, 10.0, 3.0, 3.0),
+    ("Metal1", 8, 5.0, 5.0, 1.0, 1.0, False, False),
+    ("Metal2", 10, 5.0, 5.0, 1.0, 1.0, False, True),
+    ("Metal3", 30, 5.0, 5.0, 1.0, 1.0, False, False),
+    ("Metal4", 50, 5.0, 5.0, 1.0, 1.0, False, False),
+    ("Metal5", 67, 5.0, 5.0, 1.0, 1.0, True, False),
+    ("TopMetal1", 126, 10.0, 10.0, 3.0, 3.0, True, False),
+    ("TopMetal2", 134, 10.0, 10.0, 3.0, 3.0, True, False),
 ]
+# small tiles of the least allowed area in what the large ones leave between the wires
+SMALL_TILE = 2.0
 FILL_DATATYPE = 22
 ACTIV = (1, 3.4, 3.4, 1.6, 1.1)
 GATPOLY = (5, 2.0, 2.0, 1.2, 1.1)
@@ -104,22 +110,29 @@ def tiles(layout, area, width, height, space, number):
     return fill
 
 
-def add_fill(layout, top, core, keepout, outlines):
+def add_fill(layout, top, core, keepout, pads, srams, outlines):
     dbu = layout.dbu
     shapes = db.DeepShapeStore()
-    for name, number, width, height, space, distance in METAL_FILL:
+    for name, number, width, height, space, distance, over_srams, over_pads in METAL_FILL:
         started = time.time()
         drawn = db.Region(top.begin_shapes_rec_touching(layout.layer(number, 0), core.bbox()), shapes)
         for datatype in (2, 4, 5):
             drawn += db.Region(top.begin_shapes_rec(layout.layer(number, datatype)), shapes)
         area = core - keepout - drawn.merged().sized(round(distance / dbu))
+        if not over_srams:
+            area -= srams
+        if not over_pads:
+            area -= pads
         fill = tiles(layout, area, width, height, space, number)
+        if width > SMALL_TILE:
+            rest = area - fill.sized(round(space / dbu))
+            fill += tiles(layout, rest, SMALL_TILE, SMALL_TILE, space, number)
         top.shapes(layout.layer(number, FILL_DATATYPE)).insert(fill)
         log(f"{name} fill {fill.count()} tiles in {time.time() - started:.0f} s")
     # front-end fill stays clear of every cell's outline
     for number, width, height, space, distance in (ACTIV, GATPOLY):
         started = time.time()
-        area = core - keepout - outlines.sized(round(distance / dbu))
+        area = core - keepout - pads - srams - outlines.sized(round(distance / dbu))
         fill = tiles(layout, area, width, height, space, number)
         top.shapes(layout.layer(number, FILL_DATATYPE)).insert(fill)
         log(f"layer {number} fill {fill.count()} tiles in {time.time() - started:.0f} s")
@@ -157,22 +170,30 @@ def main():
     log("seal ring added")
 
     if not args.no_fill:
-        # fill the die inside the ring, clear of pads, bond pads and SRAMs
+        # fill the die inside the ring, clear of the bond pads, and of pads and SRAMs where they have metal
         inner = db.Region(die.enlarged(-round(SEAL_WIDTH / layout.dbu)))
         keepout = db.Region()
+        pads = db.Region()
+        srams = db.Region()
         outlines = db.Region()
         for instance in top.each_inst():
             cell = instance.cell
             if cell.name == ring_top.name:
                 continue
             box = instance.bbox()
-            if cell.name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad", "RM_IHPSG13")):
+            if cell.name.startswith("bondpad"):
                 keepout.insert(box)
+            elif cell.name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler")):
+                pads.insert(box)
+            elif cell.name.startswith("RM_IHPSG13"):
+                srams.insert(box)
             elif not cell.name.startswith("VIA_"):
                 outlines.insert(box)
         keepout = keepout.sized(round(2.0 / layout.dbu)).merged()
+        pads = pads.sized(round(2.0 / layout.dbu)).merged()
+        srams = srams.sized(round(2.0 / layout.dbu)).merged()
         outlines.merge()
-        add_fill(layout, top, inner, keepout, outlines)
+        add_fill(layout, top, inner, keepout, pads, srams, outlines)
 
     options = db.SaveLayoutOptions()
     options.write_context_info = False

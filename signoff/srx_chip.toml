@@ -58,6 +58,11 @@ name = ["u_pad_out_clk/pad", "u_pad_out_data_*/pad", "u_pad_out_valid/pad", "u_p
         "u_pad_out_lock/pad", "u_pad_ring_do/pad", "u_pad_ring_irq/pad"]
 reason = "The board loads each output with 10 pF; the pads' tables reach 30 pF, above their 2.1 pF limit."
 
+# ADC capture registers on a short branch of their tree
+[[timing.offset]]
+name = ["u_core.u_adc_frontend.capture_a*", "u_core.u_adc_frontend.capture_b*"]
+reason = "They take the ADC pins on pin timing from two buffers at the tree's root, so scan shift needs less hold delay in the ADC inputs, which the functional setup has to carry."
+
 # scan lockup latches, one where a chain passes to another clock tree
 [[allow]]
 what = "latch"
@@ -140,3 +145,7 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "Test mode passes rst_n around the reset synchronizers to every clear pin and to the reset-state synchronizers. rst_n stays high while the chains shift."
+
+# The kit's extra DRC rules run on one core for over an hour at this die size; a release leaves them out too.
+[decks]
+extra_rules = false
