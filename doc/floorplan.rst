@@ -46,9 +46,10 @@ Utilization, placed         50.4%                   cells and macros over the co
 Utilization, final          51.9%                   with the tree, repairs and antenna diodes
 ==========================  ======================  ================================================
 
-When the cell area changes, the floorplan stage sizes the core again and prints both lengths, so
-you can see which one binds. If the SRAM row binds, the utilization falls below 52% and the check
-below reports it. To freeze the outline at RTL freeze, set ``core_side`` in ``flow/settings.tcl``.
+The outline is frozen with the RTL: ``core_side`` in ``flow/settings.tcl`` holds the side of
+2,087.1 um that the frozen RTL's area gave. With ``core_side`` empty, the floorplan stage sizes the
+core again from the cell area and prints both lengths, so you can see which one binds. If the SRAM
+row binds, the utilization falls below 52% and the check below reports it.
 
 SRAM strips
 -----------

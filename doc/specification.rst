@@ -320,6 +320,37 @@ run's own power the drop may be at most 1.6%. Current density is held to 70% of
 the technology's DC limit in every strap, via and pad connection at 1.25 times
 peak power.
 
+RTL freeze
+----------
+
+The RTL is frozen at the self-test change (the commit that moves the SRAM read
+compare into the wrappers). Later RTL changes need a reason from a report, a
+review or a failing test. The outline follows from the frozen RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Standard cells at synthesis
+     - 41,291 cells, 6,853 flip-flops, 0.657 mm2
+     - ``make synth``
+   * - Standard cells in the final layout
+     - 0.871 mm2 (clock trees, repairs and antenna diodes added)
+     - run 17 of the run table
+   * - SRAMs
+     - 1.387 mm2
+     - eight 784.48 x 191.34 um and two 784.48 x 118.78 um
+   * - Core at 52% utilization
+     - 2,087.52 x 2,086.56 um
+     - :doc:`floorplan`
+   * - Die
+     - 2,798 um square
+     - core plus 355 um a side for pads, bond pads and seal ring
+
+The floorplan stage keeps this core side from now on instead of sizing it again.
+
 .. _units:
 
 Units

@@ -43,7 +43,8 @@ set sram_gap 40.0
 set sram_stack_gap 4.0
 set sram_channel_max 1000.0
 set band_shares {a 0.15 c 0.70 b 0.15}
-set core_side ""
+# Outline frozen at RTL freeze: the side that 52% gave for the frozen RTL's cell area.
+set core_side 2087.1
 set site_width 0.48
 set row_height 3.78
 
