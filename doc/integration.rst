@@ -39,7 +39,11 @@ Board
 Hand-off views
 --------------
 
-``make handoff`` builds the views for chip integration from the signed-off
-database: GDS with seal ring and fill, LEF abstract, Liberty at the slow, typical
-and fast corners, the final netlist, SPEF for each corner and the constraints of
-both modes. The README says which build they come from and what is still open.
+The views for chip integration are the GDS with seal ring and fill, a LEF abstract,
+Liberty at the slow, typical and fast corners, the final netlist, SPEF for each
+corner and the constraints of both modes. ``make route gds`` builds the final
+database, netlist, SPEF and GDS in ``build/srx_chip/final``, and the constraints
+are ``constraints/func.sdc`` and ``constraints/shift.sdc``. A make target that
+writes the LEF abstract and the Liberty views does not exist yet, so those views
+are not delivered. The README says which build the figures come from and what is
+still open.

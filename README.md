@@ -1,0 +1,110 @@
+# Embrune-SRX
+
+Embrune-SRX is a receiver chip for a dual-satellite QPSK broadcast. It samples two
+tuner channels at 59.04 MS/s, demodulates each satellite, aligns the two streams
+in time in eight SRAMs, combines them by maximal ratio, and decodes the rate-3/4
+punctured convolutional code with a 64-state Viterbi decoder that keeps its
+decisions in two more SRAMs. Decoded bytes leave on a 4-bit port with a forwarded
+clock, and a serial register ring gives access to configuration, status and the
+memory self-test. The chip is one flat level, `srx_chip`, in IHP SG13G2 at
+118.08 MHz, with a 58-pad ring.
+
+![Routed chip](doc/images/routed.png)
+
+## Status
+
+The design is **not signed off**. The full-size chip (41,291 cells at synthesis,
+ten SRAMs, 58 pads) is routed on a 2,798 um die with seal ring and fill, and the
+RTL is frozen. Sign-off was run group by group on that layout; timing, layout,
+logic and the bench pass, and the open items are listed below and in
+[signoff/pending](signoff/pending). A single whole `make signoff` run has not yet
+finished.
+
+Figures below come from the layout built from commit 82a4409 (frozen RTL of
+commit b003d3b) on 2026-12-23, sign-off 1.6d run by group
+(`signoff run signoff/srx_chip.toml --only GROUP`), unless a line says otherwise.
+
+## Targets and results
+
+| Target (specification) | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.4688 ns | setup slack +0.488 ns (func), +17.2 ns (shift) | sign-off slack |
+| ADC clock 59.04 MHz, ring clock 10 MHz, out_div_clk | met | 42 of 42 slack items pass | sign-off slack |
+| Hold, fast corner, 50 ps | >= 0 | +0.086 ns worst, both modes | sign-off slack |
+| ADC bus input delay | 2.0 ns min, 11.0 ns max | constraints pass; tightest capture setup +0.02 ns in the flow | sign-off sdc, runs/09 |
+| Output port, ring port budgets | 45% / 40% | pass; output setup slack 31 ns | sign-off slack, sdc |
+| Port registers near the mean arrival | 3% or 500 ps | port skew 0.739 ns, pass | sign-off clocks |
+| Slew, capacitance, fanout | Liberty and SDC | **23 pins over** (21 capacitance, 2 slew) | sign-off electrical |
+| Scan: four chains through shared pads | equal length | 1,690 to 1,694 flops, 3 lockup latches each; shift simulation passes | `make gate` |
+| Clock gating of demodulator and decoder registers | covered | 98.0% of each demodulator's flip-flops, 67.2% of the decoder's | `make checks` |
+| Core utilization at RTL freeze | 52% | 51.9% | sign-off placement |
+| Die, pads, seal ring, fill | square, 58 pads | 2,798 um, 58 pads, seal ring and fill in the GDS | `make gds` |
+| Pad sides and tuner order | plan | pass | `make check-floorplan` |
+| Signal layers | Metal1 to Metal5 | pass | sign-off routing |
+| Static drop at the peak run's power | 1.6% | 0.881% (self-test, 98.0 mW at the typical corner) | sign-off ir |
+| Static drop at 1.25 times peak | 2% per rail | 1.101% VDD, 1.003% VSS | `make checks` |
+| Current density at 1.25 times peak | 70% of the DC limit | worst item at 74.7% of that allowance (a Metal1 rail), none over | `make checks` |
+| Sustained rate | 72.4 core cycles a symbol | 71.97 | bench, test=workload |
+| Planned size | about 31,000 cells | 41,291 cells (33% over), ACS_UNITS = 8 | `make synth` |
+| DRC, LVS | no marker | DRC_LVS_RESULT | sign-off drc, lvs |
+
+Function: the top-level bench's twelve runs pass (17 of 17 items), coverage passes
+(lines, branches, toggles), and mutants pass (26 of 30 caught over all modules, 18
+of 20 in control logic; run of 2026-12-23 on commit e11c6c3). Equivalence, the
+RTL comparison, structure and crossings pass on the final netlist. The unit tests
+pass in Verilator and the simulator (`make units`), and the gate-level scan,
+reset and self-test simulations pass on the final netlist (`make gate`).
+
+## Open
+
+- Electrical limits: 21 pins over 300 fF and 2 over the 2.507 ns slew limit, on
+  nets that cross an SRAM strip. The routed repair of limits stops with an
+  internal error of the place-and-route tool (see tools/), so these need a
+  scripted ECO on the routed database.
+- DRC: DRC_OPEN
+- The ADC capture registers keep only about 0.02 ns of functional setup in the
+  flow, because shift-mode hold at a minimum input delay of 0 adds delay to every
+  ADC input.
+- The floorplan departs from the plan's band contents: only the SRAM wrappers and
+  the ADC capture registers stay in bands A and B, because the plan's assignment
+  overflowed global routing by 92,000 tracks (runs/09_floorplan.rst).
+- The chip is 41,291 cells against the planned 31,000; no function was cut.
+- Every synchronizer's first stage also drives the next scan flop's scan input,
+  which loads a node that can go metastable. No chain ends on a first stage.
+- A slip in the last 20 to 30 symbols of a frame can still corrupt that frame's
+  last bytes (doc/units/combiner.rst).
+- With Verilator's random start state the decoder's overwrite assertion can fire
+  before reset acts; the bench's own start passes.
+- The bench's twelve runs take 35 to 41 s on a busy machine against the 40 s
+  budget, and its largest skew is 1,000 symbols, not the 10,168 the chip
+  handles (the deskew unit test covers 10,168).
+- Not done yet: a capture-cycle simulation with back-annotated delays, the LEF
+  and Liberty hand-off views, and one whole `make signoff` run from a clean
+  checkout.
+
+## Using the repository
+
+The project needs the sign-off command `signoff`, Verilator, OpenROAD (pictures
+only), KLayout with its Python module, Python 3 with NumPy, and the four tools
+listed in [tools/README.rst](tools/README.rst), which also says which tool runs
+each step.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the unit tests, the flow through global placement with its constraint and floorplan checks, equivalence, and the early sign-off run |
+| `make units` | every unit test, in Verilator and in the simulator |
+| `make synth` | synthesis, with cell counts |
+| `make place` | the flow through detailed placement, with timing |
+| `make route gds` | clock tree, routing, finishing, and the GDS with seal ring and fill |
+| `make gate` | gate-level scan shift, four-state reset and self-test simulations on the final netlist |
+| `make checks` | own target checks: drop and current density at 1.25 times peak, utilization, clock gating |
+| `make signoff-timing`, `make signoff` | sign-off's timing groups, or the whole sign-off run |
+
+The specification is [doc/specification.rst](doc/specification.rst), the
+port-level interface [doc/interface.rst](doc/interface.rst), the review table
+[doc/design_review.rst](doc/design_review.rst), the test plan
+[doc/verification.rst](doc/verification.rst), the floorplan
+[doc/floorplan.rst](doc/floorplan.rst), the pinout [doc/pinout.rst](doc/pinout.rst)
+and the power plan [doc/power.rst](doc/power.rst). Runs that decided something are
+recorded in [runs/](runs/), with the table of runs in
+[runs/table.csv](runs/table.csv).
