@@ -250,7 +250,8 @@ Checks
 ``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the placed layout. It checks:
 
 * utilization at 52% within 2 points when the area sets the core, or at most 54% when the SRAM
-  row sets it (``utilization_tolerance``),
+  row sets it (``utilization_tolerance``); at global placement, before the tree and the repairs,
+  the cell area is first grown by ``cell_area_growth``, the same factor that sized the core,
 * the ten SRAMs inside the core, apart, in R0 or MX as their roles say, with the west and east
   columns at least 270 and 150 um wide and no cell inside a halo,
 * every pad on its side in the list's order, and the tuner's order around the ring,

@@ -127,6 +127,11 @@ def main():
     row_width = (float(settings["west_column_min"]) + 2 * halo + 2 * sram_width + float(settings["sram_gap"])
                  + float(settings["east_column_min"]))
     print(f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, utilization {100 * utilization:.1f}%")
+    # before the tree and the repairs, judge the area that the floorplan sized the core for
+    if args.global_placement:
+        growth = float(settings["cell_area_growth"])
+        utilization = (growth * cell_area + macro_area) / (core_width * core_height)
+        print(f"utilization {100 * utilization:.1f}% with the cell area grown by {growth} for the tree and repairs")
     if core_width > row_width + 2 * float(settings["site_width"]) + 1.0:
         result.check(abs(utilization - target) <= tolerance,
                      f"utilization {100 * utilization:.1f}% within {100 * tolerance:.0f} points of {100 * target:.0f}%")
