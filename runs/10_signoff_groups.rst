@@ -18,8 +18,10 @@ exceptions, parasitics, corners)                                      port skew 
 logic (size, equiv, rtl, structure, crossings)              pass      41,329 cells, 39,772 logic cells
 layout (placement, macros, grid, routing, antenna, power,   pass      utilization 51.85%, power 97.99 mW
 ir)                                                                   (self-test run), drop 0.881%
-decks (drc, lvs)                                            DECKS_VERDICT
-gatesim                                                     GATESIM_VERDICT
+decks (drc, lvs)                                            fail      LVS 25 of 25 pass; DRC: M2Fil.h 7
+                                                                      and M3Fil.h 8 windows, 589 other
+                                                                      rules clean (extra rules off)
+gatesim                                                     pass      24 of 24 items (1,214 s)
 ==========================================================  ========  ====================================
 
 The electrical misses sit on nets that cross an SRAM strip, for example::

@@ -15,8 +15,8 @@ memory self-test. The chip is one flat level, `srx_chip`, in IHP SG13G2 at
 
 The design is **not signed off**. The full-size chip (41,291 cells at synthesis,
 ten SRAMs, 58 pads) is routed on a 2,798 um die with seal ring and fill, and the
-RTL is frozen. Sign-off was run group by group on that layout; timing, layout,
-logic and the bench pass, and the open items are listed below and in
+RTL is frozen. Sign-off was run group by group on that layout; timing (but for
+electrical limits), layout, logic, gate-level simulation, LVS and the bench pass, and the open items are listed below and in
 [signoff/pending](signoff/pending). A single whole `make signoff` run has not yet
 finished.
 
@@ -46,7 +46,7 @@ commit b003d3b) on 2026-12-23, sign-off 1.6d run by group
 | Current density at 1.25 times peak | 70% of the DC limit | worst item at 74.7% of that allowance (a Metal1 rail), none over | `make checks` |
 | Sustained rate | 72.4 core cycles a symbol | 71.97 | bench, test=workload |
 | Planned size | about 31,000 cells | 41,291 cells (33% over), ACS_UNITS = 8 | `make synth` |
-| DRC, LVS | no marker | DRC_LVS_RESULT | sign-off drc, lvs |
+| DRC, LVS | no marker | **DRC: 15 density windows** (Metal2 7, Metal3 8, 800 um windows under 25%), all other rules clean; LVS 25 of 25 pass | sign-off drc, lvs |
 
 Function: the top-level bench's twelve runs pass (17 of 17 items), coverage passes
 (lines, branches, toggles), and mutants pass (26 of 30 caught over all modules, 18
@@ -61,7 +61,9 @@ reset and self-test simulations pass on the final netlist (`make gate`).
   nets that cross an SRAM strip. The routed repair of limits stops with an
   internal error of the place-and-route tool (see tools/), so these need a
   scripted ECO on the routed database.
-- DRC: DRC_OPEN
+- DRC: 15 windows of 800 um over band C and the SRAM strips fall under the 25% local
+  density of Metal2 (7) and Metal3 (8); the fill needs denser tiles there. The kit's
+  extra rules were left out (`[decks] extra_rules = false`, as at a release).
 - The ADC capture registers keep only about 0.02 ns of functional setup in the
   flow, because shift-mode hold at a minimum input delay of 0 adds delay to every
   ADC input.
