@@ -50,7 +50,8 @@ commit b003d3b) on 2026-12-23, sign-off 1.6d run by group
 
 Function: the top-level bench's twelve runs pass (17 of 17 items), coverage passes
 (lines, branches, toggles), and mutants pass (26 of 30 caught over all modules, 18
-of 20 in control logic; run of 2026-12-23 on commit e11c6c3). Equivalence, the
+of 20 in control logic). `make ci` passed from a clean clone of commit ff502d5 with
+an empty HOME in 9 minutes 48 seconds. Equivalence, the
 RTL comparison, structure and crossings pass on the final netlist. The unit tests
 pass in Verilator and the simulator (`make units`), and the gate-level scan,
 reset and self-test simulations pass on the final netlist (`make gate`).
