@@ -15,9 +15,9 @@ memory self-test. The chip is one flat level, `srx_chip`, in IHP SG13G2 at
 
 The design is **not signed off**. The full-size chip (41,291 cells at synthesis,
 ten SRAMs, 58 pads) is routed on a 2,798 um die with seal ring and fill, and the
-RTL is frozen. Sign-off was run group by group on that layout; timing (but for
-electrical limits), layout, logic, gate-level simulation, LVS and the bench pass, and the open items are listed below and in
-[signoff/pending](signoff/pending). A single whole `make signoff` run has not yet
+RTL is frozen. Sign-off was run group by group on that layout. Timing (but for
+electrical limits), layout, logic, gate-level simulation, LVS and the bench pass.
+The open items are listed below and in [signoff/pending](signoff/pending). A single whole `make signoff` run has not yet
 finished.
 
 Figures below come from the layout built from commit 82a4409 (frozen RTL of
@@ -35,7 +35,7 @@ commit b003d3b) on 2026-12-23, sign-off 1.6d run by group
 | Output port, ring port budgets | 45% / 40% | pass; output setup slack 31 ns | sign-off slack, sdc |
 | Port registers near the mean arrival | 3% or 500 ps | port skew 0.739 ns, pass | sign-off clocks |
 | Slew, capacitance, fanout | Liberty and SDC | **23 pins over** (21 capacitance, 2 slew) | sign-off electrical |
-| Scan: four chains through shared pads | equal length | 1,690 to 1,694 flops, 3 lockup latches each; shift simulation passes | `make gate` |
+| Scan: four chains through shared pads | equal length | 1,711 to 1,715 flops, 3 lockup latches each; shift simulation passes | `make gate` |
 | Clock gating of demodulator and decoder registers | covered | 98.0% of each demodulator's flip-flops, 67.2% of the decoder's | `make checks` |
 | Core utilization at RTL freeze | 52% | 51.9% | sign-off placement |
 | Die, pads, seal ring, fill | square, 58 pads | 2,798 um, 58 pads, seal ring and fill in the GDS | `make gds` |
@@ -50,9 +50,9 @@ commit b003d3b) on 2026-12-23, sign-off 1.6d run by group
 
 Function: the top-level bench's twelve runs pass (17 of 17 items), coverage passes
 (lines, branches, toggles), and mutants pass (26 of 30 caught over all modules, 18
-of 20 in control logic). `make ci` passed from a clean clone of commit ff502d5 with
-an empty HOME in 9 minutes 48 seconds. Equivalence, the
-RTL comparison, structure and crossings pass on the final netlist. The unit tests
+of 20 in control logic). `make ci` passed from a clean clone of commit ff502d5
+with an empty HOME in 9 minutes 48 seconds. Equivalence, the RTL comparison,
+structure and crossings pass on the final netlist. The unit tests
 pass in Verilator and the simulator (`make units`), and the gate-level scan,
 reset and self-test simulations pass on the final netlist (`make gate`).
 
