@@ -148,6 +148,8 @@ set global_route_allow_congestion 1
 set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+set eco_cap_margin 20
+set eco_slew_margin 10
 
 # Finish
 set port_pin_layer Metal5
