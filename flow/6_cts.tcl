@@ -42,36 +42,50 @@ foreach iterm [$root_net getITerms] {
 $trunk setLocation $root_x $root_y
 $trunk setPlacementStatus PLACED
 
-# one leaf buffer for each run of registers along the pad ring, at their middle
+# one leaf buffer for each run of registers along one side of the pad ring, at their middle
+# A run that turned a corner or crossed the east side, where no ADC pad sits, joined registers on
+# the north and south edges in one 2 mm net, whose clock slew broke the limit.
 set core [$block getCoreArea]
-set ordered [lsort -real -index 1 [lmap inst $capture {
+set sides {}
+foreach inst $capture {
     lassign [$inst getLocation] x y
-    list $inst [expr {atan2($y - [$core yCenter], $x - [$core xCenter])}]
-}]]
+    set distances [list \
+        west [expr {$x - [$core xMin]}] east [expr {[$core xMax] - $x}] \
+        south [expr {$y - [$core yMin]}] north [expr {[$core yMax] - $y}]]
+    set side [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+    dict lappend sides $side [list $inst [expr {$side in {west east} ? $y : $x}]]
+}
 set emptied {}
 set leaf_count 0
-for {set first 0} {$first < [llength $ordered]} {incr first $capture_leaf_size} {
-    set group [lmap entry [lrange $ordered $first [expr {$first + $capture_leaf_size - 1}]] { lindex $entry 0 }]
-    # Nets and cells share one name space in the written netlist, so the two names differ.
-    set leaf_net [odb::dbNet_create $block adc_capture_clock_$leaf_count]
-    $leaf_net setSigType CLOCK
-    set leaf [odb::dbInst_create $block [$db findMaster $capture_leaf_cell] adc_capture_leaf_$leaf_count]
-    [$leaf findITerm A] connect $trunk_net
-    [$leaf findITerm X] connect $leaf_net
-    set sum_x 0
-    set sum_y 0
-    foreach register $group {
-        set clock_pin [$register findITerm CLK]
-        lappend emptied [$clock_pin getNet]
-        $clock_pin disconnect
-        $clock_pin connect $leaf_net
-        lassign [$register getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
+dict for {side members} $sides {
+    set ordered [lmap entry [lsort -integer -index 1 $members] { lindex $entry 0 }]
+    set leaves [expr {([llength $ordered] + $capture_leaf_size - 1) / $capture_leaf_size}]
+    for {set leaf_index 0} {$leaf_index < $leaves} {incr leaf_index} {
+        set first [expr {$leaf_index * [llength $ordered] / $leaves}]
+        set last [expr {($leaf_index + 1) * [llength $ordered] / $leaves - 1}]
+        set group [lrange $ordered $first $last]
+        # Nets and cells share one name space in the written netlist, so the two names differ.
+        set leaf_net [odb::dbNet_create $block adc_capture_clock_$leaf_count]
+        $leaf_net setSigType CLOCK
+        set leaf [odb::dbInst_create $block [$db findMaster $capture_leaf_cell] adc_capture_leaf_$leaf_count]
+        [$leaf findITerm A] connect $trunk_net
+        [$leaf findITerm X] connect $leaf_net
+        set sum_x 0
+        set sum_y 0
+        foreach register $group {
+            set clock_pin [$register findITerm CLK]
+            lappend emptied [$clock_pin getNet]
+            $clock_pin disconnect
+            $clock_pin connect $leaf_net
+            lassign [$register getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $leaf setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $leaf setPlacementStatus PLACED
+        puts "capture clock: leaf $leaf_count on the $side side, [llength $group] registers"
+        incr leaf_count
     }
-    $leaf setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $leaf setPlacementStatus PLACED
-    incr leaf_count
 }
 
 # remove the tree's buffers that the registers left without a load
