@@ -36,6 +36,7 @@ ci-signoff:
 include tests/units/units.mk
 include tests/gate/gate.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # synthesis
 SYNTH_ENV = SYNTH_OUT=$(B)/synth SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(SDC_FUNC) RTL_FILES="$(RTL_FILES)" \
@@ -92,8 +93,13 @@ $(B)/final/srx_chip.gds: $(B)/9_finish.odb scripts/make_gds.py
 signoff-timing: $(B)/9_finish.odb
 	signoff run signoff/srx_chip.toml --only slack,electrical,clocks,sdc,constrained,exceptions \
 		--out build/signoff-timing
+# The project's own checks run on the same layout even when sign-off fails, and the target then fails.
+SIGNOFF_FLAGS ?=
 signoff: $(B)/final/srx_chip.gds
-	signoff run signoff/srx_chip.toml --out build/signoff-full
+	@status=0; \
+	signoff run signoff/srx_chip.toml --out build/signoff-full $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks gate || status=1; \
+	exit $$status
 
 # CI: through global placement and the scan stitch, failing on constraint, macro and supply faults
 # rst_n is bounded by set_max_delay and out_clk is a forwarded clock, so neither has a port delay.
