@@ -197,7 +197,8 @@ The ADC capture registers take the pads' data on pin timing. Behind the whole tr
 scan shift (where the ADC inputs have a minimum delay of 0) put delay cells into every ADC input,
 and the functional setup kept 0.055 ns. The clock tree stage therefore moves the 20 capture
 registers onto a branch of their own: one ``sg13g2_buf_16`` on the ADC clock mux's output and one
-``sg13g2_buf_4`` for each run of at most seven registers along the pad ring. Sign-off lists them
+``sg13g2_buf_4`` for each run of at most seven registers along one side of the pad ring (two on
+the west side, one on the north and one on the south, five registers each). Sign-off lists them
 under ``[[timing.offset]]``. Until the layout is extracted, each input port also carries the
 1.8 pF of its bond pad (``bond_pad_load``), which placement parasitics leave out and which made
 hold repair pad the ADC inputs by about 0.7 ns too much.
@@ -215,7 +216,12 @@ Signals route on Metal1 to Metal5; TopMetal1 and TopMetal2 carry only the supply
 routing keeps half of Metal1, 40% of Metal2, 30% of Metal3 and 10% of Metal4 and Metal5 free for
 detailed routing. Before global routing, an antenna diode is placed beside every SRAM input and
 beside every gate that an SRAM output drives, because the SRAM abstracts state no antenna areas.
-After routing the rows are filled with plain filler cells; decap cells are left out, since they
+After detailed routing, the ECO stage (``flow/eco.tcl``) works on the routed database with its
+own extraction. It buffers every net that is over its load or slew limit with a margin of 20% on
+load and 10% on slew, because the strip-crossing nets extract well above their global-route
+estimate and sign-off's extraction reads about a tenth above the flow's. Only the new buffers move,
+between cells that stay locked, and only the changed nets are routed again. Setup and hold are then
+repaired on extracted wires. After that the rows are filled with plain filler cells; decap cells are left out, since they
 break the kit's Metal1 spacing rule next to some cells. The layout stream adds the kit's seal ring in the 70 um margin and fill tiles on every metal,
 5 um squares 1 um apart with 2 um squares between the wires where those do not fit. Metal1 to Metal4
 keep out of the SRAMs, which hold 38 to 48% of each. Metal5 and the top metals, which the SRAMs
