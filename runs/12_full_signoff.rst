@@ -5,8 +5,8 @@ Whole sign-off run from a clean checkout
 empty build folder, on a 15-core machine, with sign-off 1.6d. It synthesized the RTL, ran every
 layout stage with the ECO, wrote the GDS with seal ring and fill, ran sign-off in full in both modes
 (func and shift) at the slow, typical and fast corners, and then the project's own checks
-(``make checks gate``). It took 89 minutes in all: 5 minutes of synthesis and layout, 6 for the
-GDS, 67 for sign-off, and the rest for the checks and the gate-level simulations.
+(``make checks gate``). It took 89 minutes in all: 5 minutes of synthesis and layout, 5 for the
+GDS, 78 for sign-off, and under two for the checks and the gate-level simulations.
 
 The layout is the one of the previous record (setup +0.789 ns, hold +0.105 ns, 55,873 cells), built
 again to the same figures, so the flow repeats at a fixed thread count.
