@@ -15,75 +15,85 @@ memory self-test. The chip is one flat level, `srx_chip`, in IHP SG13G2 at
 
 The design is **not signed off**. The full-size chip (41,291 cells at synthesis,
 ten SRAMs, 58 pads) is routed on a 2,798 um die with seal ring and fill, and the
-RTL is frozen. Sign-off was run group by group on that layout. Timing (but for
-electrical limits), layout, logic, gate-level simulation, LVS and the bench pass.
-The open items are listed below and in [signoff/pending](signoff/pending). A single whole `make signoff` run has not yet
-finished.
+RTL is frozen. One whole `make signoff` run from a clean checkout finished in both
+modes at the slow, typical and fast corners: 28 sign-off checks pass and DRC is
+open on 14 fill-density windows. The project's own checks and gate-level
+simulations pass. The open items are listed below and in
+[signoff/pending](signoff/pending).
 
-Figures below come from the layout built from commit 82a4409 (frozen RTL of
-commit b003d3b) on 2026-12-23, sign-off 1.6d run by group
-(`signoff run signoff/srx_chip.toml --only GROUP`), unless a line says otherwise.
+Figures below come from that run, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+on a clean clone of commit 3921a54 (frozen RTL of commit b003d3b) on 2026-12-23,
+with sign-off 1.6d ([runs/12_full_signoff.rst](runs/12_full_signoff.rst)), unless
+a line says otherwise.
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.4688 ns | setup slack +0.488 ns (func), +17.2 ns (shift) | sign-off slack |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.4688 ns | setup slack +0.789 ns (func), +17.28 ns (shift) | sign-off slack |
 | ADC clock 59.04 MHz, ring clock 10 MHz, out_div_clk | met | 42 of 42 slack items pass | sign-off slack |
-| Hold, fast corner, 50 ps | >= 0 | +0.086 ns worst, both modes | sign-off slack |
-| ADC bus input delay | 2.0 ns min, 11.0 ns max | constraints pass; tightest capture setup +0.02 ns in the flow | sign-off sdc, runs/09 |
-| Output port, ring port budgets | 45% / 40% | pass; output setup slack 31 ns | sign-off slack, sdc |
-| Port registers near the mean arrival | 3% or 500 ps | port skew 0.739 ns, pass | sign-off clocks |
-| Slew, capacitance, fanout | Liberty and SDC | **23 pins over** (21 capacitance, 2 slew) | sign-off electrical |
-| Scan: four chains through shared pads | equal length | 1,711 to 1,715 flops, 3 lockup latches each; shift simulation passes | `make gate` |
+| Hold, fast corner, 50 ps | >= 0 | +0.105 ns worst, both modes | sign-off slack |
+| ADC bus input delay | 2.0 ns min, 11.0 ns max | constraints pass; ADC capture setup +1.49 ns in sign-off, 0.00 ns in the flow's own timing | sign-off sdc, slack |
+| Output port, ring port budgets | 45% / 40% | pass; output setup +30.88 ns, output hold +0.447 ns (fast) | sign-off slack, sdc |
+| Port registers near the mean arrival | 3% or 500 ps | adc_clk port skew 0.078 ns, core_clk in shift 0.733 ns of 1.5 ns | sign-off clocks |
+| Clock slew at the typical corner | 150 ps | 130.8 ps | sign-off clocks |
+| Slew, capacitance, fanout | Liberty and SDC | 19 of 19 items pass | sign-off electrical |
+| Scan: four chains through shared pads | equal length | 1,711 to 1,715 flops, 3 lockup latches each; shift simulation passes with every soft-reset bit set | `make gate` |
 | Clock gating of demodulator and decoder registers | covered | 98.0% of each demodulator's flip-flops, 67.2% of the decoder's | `make checks` |
-| Core utilization at RTL freeze | 52% | 51.9% | sign-off placement |
+| Core utilization at RTL freeze | 52% | 52.0% | `make checks`, sign-off placement |
 | Die, pads, seal ring, fill | square, 58 pads | 2,798 um, 58 pads, seal ring and fill in the GDS | `make gds` |
 | Pad sides and tuner order | plan | pass | `make check-floorplan` |
 | Signal layers | Metal1 to Metal5 | pass | sign-off routing |
-| Static drop at the peak run's power | 1.6% | 0.881% (self-test, 98.0 mW at the typical corner) | sign-off ir |
-| Static drop at 1.25 times peak | 2% per rail | 1.101% VDD, 1.003% VSS | `make checks` |
-| Current density at 1.25 times peak | 70% of the DC limit | worst item at 74.7% of that allowance (a Metal1 rail), none over | `make checks` |
+| Static drop at the peak run's power | 1.6% | 0.876% VDD, 0.793% VSS (self-test, 97.98 mW at the typical corner) | sign-off ir |
+| Static drop at 1.25 times peak | 2% per rail | 1.096% VDD, 0.991% VSS | `make checks` |
+| Current density at 1.25 times peak | 70% of the DC limit | worst item at 74.8% of that allowance (a Metal1 rail), none over | `make checks` |
 | Sustained rate | 72.4 core cycles a symbol | 71.97 | bench, test=workload |
 | Planned size | about 31,000 cells | 41,291 cells (33% over), ACS_UNITS = 8 | `make synth` |
-| DRC, LVS | no marker | **DRC: 15 density windows** (Metal2 7, Metal3 8, 800 um windows under 25%), all other rules clean; LVS 25 of 25 pass | sign-off drc, lvs |
+| DRC, LVS | no marker | **DRC: 14 density windows** (Metal2 8, Metal3 6, 800 um windows under 25%), all other rules clean; LVS 25 of 25 pass | sign-off drc, lvs |
 
 Function: the top-level bench's twelve runs pass (17 of 17 items), coverage passes
-(lines, branches, toggles), and mutants pass (26 of 30 caught over all modules, 18
-of 20 in control logic). `make ci` passed from a clean clone of commit ff502d5
-with an empty HOME in 9 minutes 48 seconds. Equivalence, the RTL comparison,
-structure and crossings pass on the final netlist. The unit tests
-pass in Verilator and the simulator (`make units`), and the gate-level scan,
-reset and self-test simulations pass on the final netlist (`make gate`).
+(lines, branches, toggles), mutants pass with 6 survivors, and the gate-level
+bench passes (24 of 24). Equivalence, the RTL comparison, structure and crossings
+pass on the final netlist. `make ci` passed from a clean clone of commit ff502d5
+with an empty HOME in 9 minutes 48 seconds. The unit tests pass in Verilator and
+the simulator (`make units`), and the gate-level scan, reset and self-test
+simulations pass on the final netlist with their bad cases failing (`make gate`).
+`make handoff` writes the LEF abstract, the Liberty models at the three corners,
+the netlists, SPEF, SDC and GDS (see [doc/integration.rst](doc/integration.rst)).
 
 ## Open
 
-- Electrical limits: 21 pins over 300 fF and 2 over the 2.507 ns slew limit, on
-  nets that cross an SRAM strip. The routed repair of limits stops with an
-  internal error of the place-and-route tool (see tools/), so these need a
-  scripted ECO on the routed database.
-- DRC: 15 windows of 800 um over band C and the SRAM strips fall under the 25% local
-  density of Metal2 (7) and Metal3 (8); the fill needs denser tiles there. The kit's
+- DRC: 14 windows of 800 um over band C and the SRAM strips fall under the 25% local
+  density of Metal2 (8) and Metal3 (6); the fill needs denser tiles there. The kit's
   extra rules were left out (`[decks] extra_rules = false`, as at a release).
-- The ADC capture registers keep only about 0.02 ns of functional setup in the
-  flow, because shift-mode hold at a minimum input delay of 0 adds delay to every
-  ADC input.
+- The flow's own timing puts the ADC capture setup at 0.00 ns (capture_a[7], slow
+  corner), where sign-off reads +1.49 ns at worst. The flow's extraction gives each input
+  port net 1.64 pF (the bond pad), which the board's buffer model drives with
+  1.8 ns of delay and a 2.4 ns slew. Sign-off's own extraction carries no
+  parasitics for the port nets. The ADC inputs also carry about 4 ns of hold delay
+  because shift-mode hold is timed at a minimum input delay of 0.
+- Global routing ends with 2,592 tracks of overflow, at the SRAM read-data pins of
+  the deskew strips. Detailed routing clears it to no violation.
 - The floorplan departs from the plan's band contents: only the SRAM wrappers and
   the ADC capture registers stay in bands A and B, because the plan's assignment
   overflowed global routing by 92,000 tracks (runs/09_floorplan.rst).
 - The chip is 41,291 cells against the planned 31,000; no function was cut.
 - Every synchronizer's first stage also drives the next scan flop's scan input,
   which loads a node that can go metastable. No chain ends on a first stage.
+- The ECO's repair estimates that crosstalk could disturb four nets ahead of reset
+  pins (the worst is the test_mode net from its pad). No sign-off check covers
+  crosstalk, and this was not checked otherwise.
 - A slip in the last 20 to 30 symbols of a frame can still corrupt that frame's
   last bytes (doc/units/combiner.rst).
 - With Verilator's random start state the decoder's overwrite assertion can fire
   before reset acts; the bench's own start passes.
-- The bench's twelve runs take 35 to 41 s on a busy machine against the 40 s
-  budget, and its largest skew is 1,000 symbols, not the 10,168 the chip
-  handles (the deskew unit test covers 10,168).
-- Not done yet: a capture-cycle simulation with back-annotated delays, the LEF
-  and Liberty hand-off views, and one whole `make signoff` run from a clean
-  checkout.
+- The bench's twelve runs take 35 to 41 s on a quiet machine against the 40 s
+  budget (90 s during the whole run, beside other jobs), and its largest skew is
+  1,000 symbols, not the 10,168 the chip handles (the deskew unit test covers
+  10,168).
+- Two surviving mutants (the delay tracker's divide counter and the traceback's
+  start into its cut address) have no analysis yet.
+- Not done yet: a capture-cycle simulation with back-annotated delays.
 
 ## Using the repository
 
@@ -101,7 +111,8 @@ each step.
 | `make route gds` | clock tree, routing, finishing, and the GDS with seal ring and fill |
 | `make gate` | gate-level scan shift, four-state reset and self-test simulations on the final netlist |
 | `make checks` | own target checks: drop and current density at 1.25 times peak, utilization, clock gating |
-| `make signoff-timing`, `make signoff` | sign-off's timing groups, or the whole sign-off run |
+| `make signoff-timing`, `make signoff` | sign-off's timing groups, or the whole sign-off run followed by `make checks gate` (about 90 minutes) |
+| `make handoff` | the hand-off views: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC |
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 port-level interface [doc/interface.rst](doc/interface.rst), the review table
