@@ -50,6 +50,24 @@ The DRC windows are the ones of the group run, counted again on the same fill (t
 note read Metal2 7, Metal3 8). The figures that sign-off recorded are in runs/signoff.csv, which
 it writes with ``--record``.
 
+ADC capture setup, flow against sign-off
+----------------------------------------
+
+The previous record left open why the flow and sign-off disagree on the ADC capture setup. On
+this layout the flow's own timing puts capture_a[7] at 0.00 ns (slow corner), and sign-off's
+worst ADC capture is capture_b[2] at +1.49 ns. Both read the same constraints, including the
+board's sg13g2_buf_4 driver on every input. The flow's path shows the difference at the pin::
+
+   11.00   11.00 v input external delay
+    1.87    2.37    1.83   12.83 v adc_b[2] (in)
+    0.01    0.18    2.31   15.13 v u_pad_adc_b_2/p2c (sg13g2_IOPadIn)
+
+The flow's extraction gives each input port net 1.64 pF (the bond pad and its connection to the
+pad cell), so the driver model adds 1.83 ns and a 2.37 ns slew that slows the pad cell too.
+Sign-off's SPEF lists the ports but has no net entry for any of them, so it times the port nets
+without wires. The flow's figure is the conservative one. Which of the two the board sees was not
+settled: the 1.64 pF was not checked against the kit's pad data.
+
 Open
 ----
 
