@@ -20,26 +20,31 @@ CELL_GDS = ["sg13g2_stdcell.gds", "sg13g2_io.gds", "bondpad_70x70.gds",
 EMPTY_ALLOWED = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|"
                            r"LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)")
 
-# fill: layer, GDS number, tile width and height, spacing, distance to other shapes (um), over the
-# SRAMs, over the pad cells
-# Square tiles of the largest allowed width cover 69% of the free area. The SRAMs carry no Metal5 or
-# top metal of their own, and the pad cells almost no Metal2, so those layers are filled over them:
-# the pad ring is a quarter of the die, and without Metal2 there the global density stayed at 26%.
+# fill: layer, GDS number, tile sizes (width, height) from large to small, spacing, distance to other
+# shapes (um), over the SRAMs, over the pad cells
+# The SRAMs carry no Metal5 or top metal of their own, and the pad cells almost no Metal2, so those
+# layers are filled over them. The pad ring is a quarter of the die, and without Metal2 fill there
+# the global density stayed at 26%.
+# Metal2 and Metal3 keep 0.7 um between tiles and 0.5 um to the wires, which is above the kit's
+# 0.6 um and 0.42 um, and add 2 by 5 um strips along their routing direction. With 1 um spacing and
+# square tiles only, the worst 800 um window over the logic between the SRAM blocks was 21% on
+# Metal2 and 20% on Metal3, below the 25% minimum.
+# No tile is narrower than 2 um or smaller than 4 um2, the kit's stricter reading of the filler
+# width and area. Top metal fill is at least 5 um wide (TM1Fil.a, TM2Fil.a).
 METAL_FILL = [
-    ("Metal1", 8, 5.0, 5.0, 1.0, 1.0, False, False),
-    ("Metal2", 10, 5.0, 5.0, 1.0, 1.0, False, True),
-    ("Metal3", 30, 5.0, 5.0, 1.0, 1.0, False, False),
-    ("Metal4", 50, 5.0, 5.0, 1.0, 1.0, False, False),
-    ("Metal5", 67, 5.0, 5.0, 1.0, 1.0, True, False),
-    ("TopMetal1", 126, 10.0, 10.0, 3.0, 3.0, True, False),
-    ("TopMetal2", 134, 10.0, 10.0, 3.0, 3.0, True, False),
+    ("Metal1", 8, ((5.0, 5.0), (2.0, 2.0)), 1.0, 1.0, False, False),
+    ("Metal2", 10, ((5.0, 5.0), (2.0, 5.0), (2.0, 2.0)), 0.7, 0.5, False, True),
+    ("Metal3", 30, ((5.0, 5.0), (5.0, 2.0), (2.0, 2.0)), 0.7, 0.5, False, False),
+    ("Metal4", 50, ((5.0, 5.0), (2.0, 2.0)), 1.0, 1.0, False, False),
+    ("Metal5", 67, ((5.0, 5.0), (2.0, 2.0)), 1.0, 1.0, True, False),
+    ("TopMetal1", 126, ((10.0, 10.0), (5.0, 5.0)), 3.0, 3.0, True, False),
+    ("TopMetal2", 134, ((10.0, 10.0), (5.0, 5.0)), 3.0, 3.0, True, False),
 ]
-# small tiles of the least allowed area in what the large ones leave between the wires
-SMALL_TILE = 2.0
 FILL_DATATYPE = 22
 ACTIV = (1, 3.4, 3.4, 1.6, 1.1)
 GATPOLY = (5, 2.0, 2.0, 1.2, 1.1)
 SEAL_WIDTH = 60.0
+GRID = 0.005
 
 
 def log(message):
@@ -88,9 +93,9 @@ def seal_ring(die_width, die_height, folder):
 
 
 def tiles(layout, area, width, height, space, number):
-    """Boxes on a grid that lie wholly inside the area, flat on the fill datatype."""
+    """Boxes on the drawing grid that lie wholly inside the area, flat on the fill datatype."""
     dbu = layout.dbu
-    w, h, s = round(width / dbu), round(height / dbu), round(space / dbu)
+    w, h, s, g = (round(value / dbu) for value in (width, height, space, GRID))
     scratch = db.Layout()
     scratch.dbu = dbu
     tile = scratch.create_cell("tile")
@@ -100,20 +105,24 @@ def tiles(layout, area, width, height, space, number):
         flat = db.Region()
         flat.insert(area.each_merged())
         area = flat
-    # the footprint is the tile with half the spacing all round, so neighbours stand one spacing apart
-    footprint = db.Box(-s // 2, -s // 2, w + s - s // 2, h + s - s // 2)
-    holder.fill_region(area.sized(s // 2), tile.cell_index(), footprint, area.bbox().p1)
+    # Shifted copies of the pattern reach into the channels between the wires, and their tiles are
+    # snapped back to the drawing grid. The footprint adds half the spacing and one grid step to
+    # each side of the tile to keep snapped tiles one spacing apart and inside the area.
+    halo = s // 2 + g
+    footprint = db.Box(-halo, -halo, w + halo, h + halo)
+    holder.fill_region_multi(area.sized(s // 2), tile.cell_index(), footprint, db.Vector(w + s, 0),
+                             db.Vector(0, h + s), db.Vector(0, 0), None, db.Box())
     holder.flatten(True)
     # copy the tiles out, since a region read from the scratch layout dies with it
     fill = db.Region()
     fill.insert(holder.shapes(scratch.layer(number, FILL_DATATYPE)))
-    return fill
+    return fill.snapped(g, g)
 
 
 def add_fill(layout, top, core, keepout, pads, srams, outlines):
     dbu = layout.dbu
     shapes = db.DeepShapeStore()
-    for name, number, width, height, space, distance, over_srams, over_pads in METAL_FILL:
+    for name, number, sizes, space, distance, over_srams, over_pads in METAL_FILL:
         started = time.time()
         drawn = db.Region(top.begin_shapes_rec_touching(layout.layer(number, 0), core.bbox()), shapes)
         for datatype in (2, 4, 5):
@@ -123,10 +132,12 @@ def add_fill(layout, top, core, keepout, pads, srams, outlines):
             area -= srams
         if not over_pads:
             area -= pads
-        fill = tiles(layout, area, width, height, space, number)
-        if width > SMALL_TILE:
-            rest = area - fill.sized(round(space / dbu))
-            fill += tiles(layout, rest, SMALL_TILE, SMALL_TILE, space, number)
+        # fill the largest tiles first, then the smaller ones in what is left
+        fill = db.Region()
+        for width, height in sizes:
+            if not fill.is_empty():
+                area -= fill.sized(round(space / dbu))
+            fill += tiles(layout, area, width, height, space, number)
         top.shapes(layout.layer(number, FILL_DATATYPE)).insert(fill)
         log(f"{name} fill {fill.count()} tiles in {time.time() - started:.0f} s")
     # front-end fill stays clear of every cell's outline
