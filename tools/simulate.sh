@@ -4,7 +4,8 @@ set -euo pipefail
 
 usage() {
   echo "usage: simulate.sh --top TOP [--define NAME[=VALUE]]... [--param NAME=VALUE]... [--seed N]" >&2
-  echo "                   [--threads N] [--filelist FILE] [--no-specify] [--log FILE] FILES... [-- +PLUSARG...]" >&2
+  echo "                   [--threads N] [--filelist FILE] [--no-specify] [--sdf SCOPE=FILE] [--sdf-delays min|typ|max]" >&2
+  echo "                   [--timing-x] [--timing-report FILE] [--log FILE] FILES... [-- +PLUSARG...]" >&2
   exit 2
 }
 
@@ -13,6 +14,9 @@ top=
 seed=1
 threads=3
 log=
+sdf_delays=typ
+sdf_files=()
+timing_report=
 options=()
 sources=()
 plusargs=()
@@ -27,6 +31,10 @@ while [ $# -gt 0 ]; do
     --threads) threads=$2; shift 2 ;;
     --filelist) options+=(-f "$2"); shift 2 ;;
     --no-specify) options+=(-nospecify); shift ;;
+    --sdf) sdf_files+=("$2"); shift 2 ;;
+    --sdf-delays) sdf_delays=$2; shift 2 ;;
+    --timing-x) options+=(-tchk_xgen); shift ;;
+    --timing-report) timing_report=$2; options+=(-tchk_report "$2"); shift 2 ;;
     --log) log=$2; shift 2 ;;
     --) shift; plusargs=("$@"); break ;;
     -*) usage ;;
@@ -35,13 +43,49 @@ while [ $# -gt 0 ]; do
 done
 [ -n "$top" ] || usage
 
+# annotate each scope with the chosen value of every delay triple
+for sdf in "${sdf_files[@]}"; do
+  options+=(-sdf "$sdf_delays:$sdf")
+done
+
 command=("$simulator" sim --threads "$threads" --build-threads "$threads" --seed "$seed" --top "$top"
          "${options[@]}" "${sources[@]}" "${plusargs[@]}")
 
 # run, keeping the simulator's exit status through the log
-if [ -n "$log" ]; then
-  mkdir -p "$(dirname "$log")"
-  "${command[@]}" 2>&1 | tee "$log"
-else
+if [ -z "$log" ]; then
   exec "${command[@]}"
 fi
+mkdir -p "$(dirname "$log")"
+[ -z "$timing_report" ] || rm -f "$timing_report"
+status=0
+"${command[@]}" 2>&1 | tee "$log" || status=$?
+
+# restate the annotation and the timing checks in the tests' own words
+summary=$(
+  for sdf in "${sdf_files[@]}"; do
+    file=${sdf#*=}
+    pattern="cells ([0-9]+)/([0-9]+) matched \(([0-9]+) not found, ([0-9]+) CELLTYPE mismatch\); "
+    pattern+="IOPATH ([0-9]+) \(([0-9]+) applied\); INTERCONNECT/PORT ([0-9]+) \(([0-9]+) applied, ([0-9]+) unresolved\); "
+    pattern+="TIMINGCHECK ([0-9]+) \(([0-9]+) applied\);.* skipped constructs ([0-9]+); parse errors ([0-9]+);"
+    found=
+    while IFS= read -r line; do
+      if [[ $line == "[sdf] $file "* && $line =~ $pattern ]]; then
+        m=("${BASH_REMATCH[@]}")
+        echo "simulate: sdf $file: cells $((m[1] - m[4])) of ${m[2]}, paths ${m[6]} of ${m[5]}," \
+             "checks ${m[11]} of ${m[10]}, wires ${m[8]} of ${m[7]} (${m[9]} unresolved)," \
+             "${m[13]} parse errors, ${m[12]} entries skipped"
+        found=1
+      fi
+    done < "$log"
+    [ -n "$found" ] || echo "simulate: sdf $file: no annotation summary"
+  done
+  if [ -n "$timing_report" ]; then
+    if [ -f "$timing_report" ]; then
+      echo "simulate: $(tail -n +2 "$timing_report" | grep -c . || true) timing violations"
+    else
+      echo "simulate: no timing report"
+    fi
+  fi
+)
+[ -z "$summary" ] || echo "$summary" | tee -a "$log"
+exit $status
