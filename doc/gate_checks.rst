@@ -5,11 +5,13 @@ The gate-level checks simulate the layout netlist of ``srx_chip`` with the
 kit's own models of the standard cells, the pads and the SRAMs. They cover what
 the RTL tests cannot see: the stitched scan chains and their lockup latches,
 the clock tree, the buffers added by repair, and the reset and self-test paths
-as they were built. The simulator runs the netlist in four states from X, with
-the cells' specify blocks left out, so every cell has zero delay. The checks
-are functional only. Setup and hold belong to static timing.
+as they were built. The simulator runs the netlist in four states from X. The
+scan, reset and self-test checks leave the cells' specify blocks out, so every
+cell has zero delay and these checks are functional only. The capture check
+runs the same netlist a second time with the delays of the routed layout and
+compares the two. Static timing remains the sign-off for setup and hold.
 
-There are three checks, each with a failure demonstration:
+There are four checks, each with a failure demonstration:
 
 .. list-table::
    :header-rows: 1
@@ -27,9 +29,13 @@ There are three checks, each with a failure demonstration:
    * - ``gate-bist``
      - Memory self-test of the ten SRAMs, started and read over the ring
      - ``tests/gate/tb_gate_bist.sv``
+   * - ``gate-capture``
+     - Scan capture cycles with the layout's delays, every unloaded bit
+       compared with the same patterns without delays
+     - ``tests/gate/tb_gate_capture.sv``
    * - ``gate-bad``
      - Each check on a faulty input, which must fail
-     - the three above
+     - the four above
    * - ``gate``
      - All of the above, then a table of results and wall times
      -
@@ -60,7 +66,16 @@ targets directly. Each check prints its progress as it runs and ends with
      - Output folder: the simulation netlist, generated patterns, logs, results
    * - ``GATE_THREADS``
      - 4
-     - Simulator threads
+     - Simulator threads, and the number of capture groups that run side by side
+   * - ``GATE_SDF_CORNER``
+     - ``fast``
+     - Corner of the capture check's delays: ``fast`` (hold) or ``slow`` (setup)
+   * - ``GATE_CAPTURE_PATTERNS``
+     - 3
+     - Capture patterns in each group
+   * - ``GATE_BAD_CAPTURE_PATTERNS``
+     - 1
+     - Capture patterns of the failure demonstration
 
 The checks only read ``GATE_LAYOUT``, so you can run them while the layout is
 being built elsewhere. Because the routed netlist is replaced at the end of
@@ -115,11 +130,11 @@ low, so it adds no shift stage, and a chain's length is its number of flops.
      - 3
      - All
    * - Flops
-     - 1,690
-     - 1,693
-     - 1,693
-     - 1,694
-     - 6,770
+     - 1,711
+     - 1,714
+     - 1,713
+     - 1,715
+     - 6,853
    * - Lockup latches
      - 3
      - 3
@@ -127,7 +142,7 @@ low, so it adds no shift stage, and a chain's length is its number of flops.
      - 3
      - 12
 
-Each load shifts 1,694 bits, the longest chain, into every chain. After each
+Each load shifts 1,715 bits, the longest chain, into every chain. After each
 load the testbench reads the output of every scan flop through its instance
 name and compares it with the bit that the chain order places there. That
 catches a wrong order as well as a wrong length. Throughout, every scan output
@@ -157,10 +172,9 @@ soft reset that acted would clear the datapath or the front end while a load
 holds it at 1, and the flop comparison after that load would fail. The
 testbench prints the state of the three soft-reset flops after those loads.
 
-The captured values are not compared with a model. Bits shifted out of the
-capture are reported only as a count of unknown bits, which is 448: the read
-registers of seven SRAM wrappers capture the outputs of macros that have not
-been read since the start of the simulation.
+The scan check does not predict the captured values. It counts the unknown
+bits shifted out after its capture (128 on this layout). The capture check
+below compares the captured values and accounts for its unknown bits.
 
 Reset
 -----
@@ -202,6 +216,105 @@ its pins, N being the ``BIST_FAIL`` bit of that SRAM.
    * - 8, 9
      - ``u_core.u_viterbi.memory[0..1].u_sram.u_macro``
 
+Capture with the layout's delays
+--------------------------------
+
+The capture check runs scan capture cycles on the routed netlist with the
+delays of the layout. Each pattern is simulated twice, first without delays
+for the reference and then with delays, and every unloaded bit is compared.
+With the delays in place a hold failure, a clock tree late against its
+neighbour or a glitch on a clock gate changes what a flop captures, which the
+zero-delay checks cannot show.
+
+The check needs the routed layout and fails without it. ``tests/gate/write_sdf.tcl``
+writes the SDF file through the place-and-route
+tool of ``tools/``. It reads ``final/srx_chip.odb``, the Liberty of the chosen
+corner, the shift constraints and ``final/srx_chip.spef``, and times with
+propagated clocks. The shift constraints hold ``test_mode`` at 1 and leave
+``scan_en`` free, so the capture paths between the former clock domains are
+timed as well. The log of the step prints the worst hold and setup slack that
+the file carries. The timer gives no delay to the arcs from the resets and from
+constant pins such as ``test_mode``. Those arcs keep 0 in the file, and none of
+them changes in this test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Setting
+     - Value
+   * - Corner
+     - Fast (1.32 V, -40 C), the minimum of every delay, for hold.
+       ``GATE_SDF_CORNER=slow`` takes the slow corner and the maximum, for setup.
+   * - Timing checks
+     - On. A violation sets the flop or latch to X.
+   * - Groups
+     - ``GATE_THREADS`` (4), each on one simulator thread with its own seed
+   * - Patterns
+     - 3 random loads in each group, 12 in all
+   * - Cycles
+     - 6,863 shift and capture cycles in each group at 20 MHz
+
+The testbench drives the pins as in the scan check. It loads a pattern into
+all four chains and compares every flop with it. It then holds ``scan_en`` low
+for one ``core_clk`` pulse and checks that every flop took the value that its
+D input had before the edge. The next load shifts the captured values out,
+and at the end every unloaded bit must equal what its flop captured. The run
+without delays writes its unload as the reference, and only when its loads,
+captures and unloads were all right. The run with delays compares every
+unloaded bit with that reference. It passes only when it also has no load,
+capture or unload error.
+
+The simulator must annotate the whole file: every cell, every path delay and
+every timing check. The wires to the antenna diodes and bond pads cannot be
+annotated, because the simulation netlist leaves those cells out.
+``tests/gate/sdf_left_out.py`` counts them from the file and the netlist
+(3,526 on this layout), and the simulator must report exactly that number
+unresolved. Any timing violation fails the run too.
+
+Unknown bits
+~~~~~~~~~~~~
+
+The read registers of the SRAM wrappers (``u_sram.read_data``, 64 flops in
+each of the ten) capture the macro outputs. The macros start with unknown
+contents, and during the shift the random state of the chains reads and
+writes them at random. An output is therefore known only after a read of a
+word written before, or after a self-test access that writes and reads at
+once. A bit that is unknown in the reference is not compared. The testbench
+lists it by register in ``timed/unknown.txt``, and any such bit outside
+``u_sram.read_data`` fails the run. An unknown bit with delays where the
+reference is known counts as a mismatch. Both counts are printed for each
+group, for example::
+
+   capture_1: 20559 unloaded bits, 19471 compared, 1088 unknown in the reference (640 flops, 0 bits unexpected)
+   capture_1: 1088 unknown bits in this unload, 1088 of them unknown in the reference too
+
+Every flop of the chip is a scan flop, so the check covers all 6,853 flops
+except the SRAM read registers while they are unknown. The ADC capture
+registers are in the chains and are compared like any other flop.
+
+Run time
+~~~~~~~~
+
+Each group builds and runs its reference in about 8 s and its run with
+delays in about 12 minutes, because the timed simulation manages only about
+10 shift cycles a second on one thread. With ``GATE_THREADS=4`` the four groups
+run side by side and the check takes about 12 minutes of wall time (718 s in
+the last run). Each pattern more in every group adds about 2.5 minutes. The
+failure demonstration, with one pattern, adds about 5 minutes to ``gate-bad``.
+
+What the check cannot see
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Paths that the random patterns do not exercise. Twelve patterns give each
+  flop twelve captures, not every transition of its cone.
+* The SRAM read registers while they are unknown, and the timing inside the
+  macros beyond the checks of their models.
+* Functional clocks. In test mode every tree runs from ``core_clk``, so the
+  crossings between the functional domains are seen only at the capture edge.
+* One corner a run. The setup case needs a second run with
+  ``GATE_SDF_CORNER=slow``.
+
 Failure demonstrations
 ----------------------
 
@@ -227,15 +340,28 @@ them fails.
    * - ``bad_bist``
      - Read bit 17 of SRAM 3 stuck at 1 (``+stuck_sram=3``)
      - FAIL, and ``BIST_FAIL`` must read exactly 0x008
+   * - ``bad_capture_skew``
+     - Every delay of ``u_core.u_clock_reset.u_ring_clock_mux.u_mux`` 4 ns
+       longer in a copy of the SDF (``tests/gate/capture_skew.py``), so the
+       tree of the former ``ring_clk`` captures late
+     - FAIL on captured values alone: the reference passes, the file is
+       annotated in full, and the run has no load or unload error but capture
+       errors and mismatches
+
+The lockup latches keep the shift right with the late tree, so
+``bad_capture_skew`` fails only where a flop of that tree takes its D from a
+flop of another tree in the capture cycle. It runs ``GATE_BAD_CAPTURE_PATTERNS``
+patterns with the seed of group 1.
 
 Last results
 ------------
 
-Netlist ``build/srx_chip/final/srx_chip.v`` of the routed flow (written
-2026-12-23 05:27 UTC, MD5 ``f25f7ce83798814be933fe7ea2e9dee9``), chain list MD5
-``a0e71ad6ef4d01ee1b57f7372bcef130``, commit ``26af374`` with the working tree's
-changes, 51,393 cells simulated. Wall times are on four threads and include
-building the simulation.
+Netlist ``final/srx_chip.v`` of a clean routed build (written 2026-12-23
+11:54 UTC, MD5 ``efaef7b6840d6e8f769c30a73958af25``), chain list MD5
+``a08273db0c3ada3452339f6e7340b03f``, commit ``3921a54`` with the working
+tree's changes, 52,453 cells simulated. Wall times are on four threads and
+include building the simulation. The capture check runs its four groups side
+by side on one thread each.
 
 .. list-table::
    :header-rows: 1
@@ -247,42 +373,53 @@ building the simulation.
      - Details
    * - ``scan``
      - PASS
-     - 6.5 s
-     - 11,860 shift cycles, 33,900 scan-out bits and 7 x 6,770 flops compared, no error
+     - 11.3 s
+     - 12,007 shift cycles, 34,322 scan-out bits and 7 x 6,853 flops compared, no error
    * - ``reset``
      - PASS
-     - 1.0 s
+     - 1.2 s
      - No unknown output in 10 us after release
    * - ``bist``
      - PASS
-     - 1.2 s
+     - 1.7 s
      - ``BIST_STATUS`` 0x0006 after 46.8 us, ``BIST_FAIL`` 0x000, ``ring_irq`` set and cleared
+   * - ``capture``
+     - PASS
+     - 718.2 s
+     - 12 patterns, 82,236 unloaded bits: 80,249 compared, 1,987 unknown in the
+       reference (all in ``u_sram.read_data``, and unknown with delays too),
+       no load, capture or unload error, no mismatch, no timing violation
    * - ``bad_scan_swap``
      - FAIL
-     - 6.0 s
+     - 14.0 s
      - as expected
    * - ``bad_scan_length``
      - FAIL
-     - 5.6 s
+     - 15.3 s
      - as expected
    * - ``bad_reset``
      - FAIL
-     - 1.1 s
+     - 2.1 s
      - as expected
    * - ``bad_bist``
      - FAIL
-     - 1.4 s
+     - 1.8 s
      - as expected, ``BIST_FAIL`` 0x008
-
-The three checks also pass on the netlist written from ``5_place_detail.odb``
-of the same layout.
+   * - ``bad_capture_skew``
+     - FAIL
+     - 288.2 s
+     - as expected, 2 capture errors and 2 mismatches (``sync_first`` of
+       ``u_ring_if.u_core_ready_sync`` and ``u_ring_if.u_irq_sync``), no load
+       or unload error, no timing violation
 
 Limits
 ------
 
-* Zero delay. Hold on the shift paths, the lockup latches' timing and the
-  clock tree's skew are for static timing in the shift mode.
-* The capture cycle shows only that shifting resumes. Captured values are not
-  predicted.
+* The scan, reset and self-test checks run with zero delay. Only the capture
+  check has the layout's delays, at one corner a run and for the patterns it
+  loads. Static timing in the shift mode remains the sign-off for hold, the
+  lockup latches and the clock tree's skew.
+* The scan check shows only that shifting resumes after its capture. The
+  capture check compares the captured values.
 * The reset check looks at the pins. A flop inside that stays unknown without
   reaching an output in 10 us is not seen.
