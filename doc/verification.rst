@@ -396,7 +396,8 @@ timing loop and carrier loop, the loop hold and its disable bit, the loop gain
 selection, and a capture on the wrong ``adc_clk`` edge. The self-test length
 catches a run that ends early.
 
-These mutants survive, and no short test at the pins reaches them:
+These mutants survive. No short test at the pins reaches the first four, and
+the last two change no output of the chip:
 
 .. list-table::
    :header-rows: 1
@@ -424,6 +425,26 @@ These mutants survive, and no short test at the pins reaches them:
      - The read side leaves reset two ``core_clk`` cycles early, while the write
        side is still in reset, so no word can be lost or repeated. In test mode
        it matters only to scan, which the RTL does not stitch.
-   * - Deskew delay tracker, divide counter, and traceback start in the cut
-       address (control draw)
-     - Not analysed, because the control draw passes with four to spare
+   * - Deskew delay tracker, divide counter cleared in every state but the
+       target step and held in it (control draw)
+     - The counter is read only in the divide steps. A division always starts
+       from the target step, which is entered only from the lag step, and the
+       mutant clears the counter in the lag step, so every division still counts
+       14 steps from 0. Only the value between divisions differs (0 instead of
+       14), and nothing reads it. A proof of the delay tracker alone against the
+       mutant, from reset and for any inputs, found every output equal in every
+       cycle.
+   * - Traceback, cut address of a request taken in every cycle instead of at
+       the request (control draw)
+     - The traceback reads the held cut address only in the cycle after a
+       request, and both then hold the address of the request cycle. A proof of
+       the traceback alone shows this for every input in which each request
+       finds the traceback idle. The two differ only if a request waits while
+       the previous traceback is still sending its bits. With 8 ACS units a
+       decision word is written at most every 8 cycles, so the requests, one a
+       block at step 95, come at least 2,048 cycles apart. A traceback is idle
+       again about 880 cycles after its request (368 to read, then 512 to
+       send). A decoder run with steps at the highest rate measured requests
+       2,048 cycles apart and 881 cycles at most from a request to idle, over
+       3,083 tracebacks. Only 32 units with steps closer than 8 cycles could
+       make a request wait.
