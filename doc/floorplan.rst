@@ -223,7 +223,10 @@ estimate and sign-off's extraction reads about a tenth above the flow's. Only th
 between cells that stay locked, and only the changed nets are routed again. Setup and hold are then
 repaired on extracted wires. After that the rows are filled with plain filler cells; decap cells are left out, since they
 break the kit's Metal1 spacing rule next to some cells. The layout stream adds the kit's seal ring in the 70 um margin and fill tiles on every metal,
-5 um squares 1 um apart with 2 um squares between the wires where those do not fit. Metal1 to Metal4
+5 um squares with smaller tiles between the wires where those do not fit. On Metal2 and Metal3 the
+tiles keep 0.7 um apart and 0.5 um from the wires, and 2 by 5 um strips run along each layer's
+routing direction, because with 1 um spacing and squares alone the 800 um windows over the logic
+between the SRAM blocks stayed near 21%, under the 25% local minimum. Metal1 to Metal4
 keep out of the SRAMs, which hold 38 to 48% of each. Metal5 and the top metals, which the SRAMs
 leave empty, are filled over them too, and Metal2 also over the pad cells, which hold almost none,
 because the pad ring is a quarter of the die and the kit asks for 35% of every lower metal over the

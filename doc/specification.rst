@@ -337,8 +337,8 @@ review or a failing test. The outline follows from the frozen RTL:
      - 41,291 cells, 6,853 flip-flops, 0.657 mm2
      - ``make synth``
    * - Standard cells in the final layout
-     - 0.871 mm2 (clock trees, repairs and antenna diodes added)
-     - run 17 of the run table
+     - 0.876 mm2 (clock trees, repairs, ECO buffers and antenna diodes added)
+     - run 20 of the run table
    * - SRAMs
      - 1.387 mm2
      - eight 784.48 x 191.34 um and two 784.48 x 118.78 um
