@@ -91,9 +91,21 @@ the netlists, SPEF, SDC and GDS (see [doc/integration.rst](doc/integration.rst))
   budget (90 s during the whole run, beside other jobs), and its largest skew is
   1,000 symbols, not the 10,168 the chip handles (the deskew unit test covers
   10,168).
-- Two surviving mutants (the delay tracker's divide counter and the traceback's
-  start into its cut address) have no analysis yet.
-- Not done yet: a capture-cycle simulation with back-annotated delays.
+- Of the six surviving mutants, the delay tracker's divide counter is proved
+  equivalent. The traceback's cut address differs only if a traceback request
+  finds the previous one still busy, which a cycle count and a decoder stress run
+  rule out at 8 ACS units, but no proof of the whole decoder finished. The RTL
+  assertion in the traceback checks only requests during the read, not during
+  the output of bits (doc/verification.rst).
+- The gate-level capture check runs at the fast corner only, with 12 random
+  patterns, and its bad case (a tree 4 ns late) is caught by two flops. The
+  slow corner (`GATE_SDF_CORNER=slow`) was not run. `make gate` now takes about
+  18 minutes.
+- The fill's GatPoly tiles partly overlap its Activ tiles (rule GFil.j of the
+  kit's extra rules, 18,348 markers in a run of those rules on the fill alone).
+  Sign-off runs without the extra rules, which also hold the spacing rules
+  between fill tiles (M2Fil.b, M3Fil.b); the fill keeps 0.7 um against their
+  0.6 um by construction.
 
 ## Using the repository
 
