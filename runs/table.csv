@@ -30,3 +30,4 @@ run,stage,acs_units,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,recor
 18,sign-off by group,8,55331,0.488,0.00,0.086,,15,871413,10_signoff_groups.rst
 19,routed ECO and fill,8,55873,0.789,0.00,0.105,2592,,,11_eco_limits.rst
 20,whole sign-off,8,55873,0.789,0.00,0.105,2592,14,875940,12_full_signoff.rst
+21,whole sign-off (pass),8,55873,0.789,0.00,0.105,2592,0,875940,13_signoff_pass.rst
