@@ -13,17 +13,18 @@ memory self-test. The chip is one flat level, `srx_chip`, in IHP SG13G2 at
 
 ## Status
 
-The design is **not signed off**. The full-size chip (41,291 cells at synthesis,
-ten SRAMs, 58 pads) is routed on a 2,798 um die with seal ring and fill, and the
-RTL is frozen. One whole `make signoff` run from a clean checkout finished in both
-modes at the slow, typical and fast corners: 28 sign-off checks pass and DRC is
-open on 14 fill-density windows. The project's own checks and gate-level
-simulations pass. The open items are listed below and in
-[signoff/pending](signoff/pending).
+The design is **signed off**: one whole `make signoff` run from a clean checkout
+gave SIGNOFF PASS in both modes (func and shift) at the slow, typical and fast
+corners, with 29 checks passed and five not applicable to a flat design without
+an ECO configuration, and the project's own checks and gate-level simulations
+passed. The full-size chip (41,291 cells at synthesis, ten SRAMs, 58 pads) is
+routed on a 2,798 um die with seal ring and fill, and the RTL is frozen.
+[signoff/pending](signoff/pending) is empty. The weaknesses that remain are listed
+under Open below.
 
 Figures below come from that run, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
-on a clean clone of commit 3921a54 (frozen RTL of commit b003d3b) on 2026-12-23,
-with sign-off 1.6d ([runs/12_full_signoff.rst](runs/12_full_signoff.rst)), unless
+on a clean clone of commit 21765a1 (frozen RTL of commit b003d3b) on 2026-12-23,
+with sign-off 1.6d ([runs/13_signoff_pass.rst](runs/13_signoff_pass.rst)), unless
 a line says otherwise.
 
 ## Targets and results
@@ -49,23 +50,21 @@ a line says otherwise.
 | Current density at 1.25 times peak | 70% of the DC limit | worst item at 74.8% of that allowance (a Metal1 rail), none over | `make checks` |
 | Sustained rate | 72.4 core cycles a symbol | 71.97 | bench, test=workload |
 | Planned size | about 31,000 cells | 41,291 cells (33% over), ACS_UNITS = 8 | `make synth` |
-| DRC, LVS | no marker | **DRC: 14 density windows** (Metal2 8, Metal3 6, 800 um windows under 25%), all other rules clean; LVS 25 of 25 pass | sign-off drc, lvs |
+| DRC, LVS | no marker | DRC clean (591 rules with density, extra rules off); LVS 25 of 25 pass | sign-off drc, lvs |
 
 Function: the top-level bench's twelve runs pass (17 of 17 items), coverage passes
 (lines, branches, toggles), mutants pass with 6 survivors, and the gate-level
 bench passes (24 of 24). Equivalence, the RTL comparison, structure and crossings
-pass on the final netlist. `make ci` passed from a clean clone of commit ff502d5
-with an empty HOME in 9 minutes 48 seconds. The unit tests pass in Verilator and
-the simulator (`make units`), and the gate-level scan, reset and self-test
-simulations pass on the final netlist with their bad cases failing (`make gate`).
-`make handoff` writes the LEF abstract, the Liberty models at the three corners,
-the netlists, SPEF, SDC and GDS (see [doc/integration.rst](doc/integration.rst)).
+pass on the final netlist. The gate-level scan, reset, self-test and capture
+simulations pass on the final netlist, and their five bad cases fail
+(`make gate`). `make ci` passed from a clean clone of commit 21765a1 with an empty
+HOME in 24 minutes 14 seconds, beside other jobs. The unit tests pass in Verilator
+and the simulator (`make units`). `make handoff` writes the LEF abstract, the
+Liberty models at the three corners, the netlists, SPEF, SDC and GDS (see
+[doc/integration.rst](doc/integration.rst)).
 
 ## Open
 
-- DRC: 14 windows of 800 um over band C and the SRAM strips fall under the 25% local
-  density of Metal2 (8) and Metal3 (6); the fill needs denser tiles there. The kit's
-  extra rules were left out (`[decks] extra_rules = false`, as at a release).
 - The flow's own timing puts the ADC capture setup at 0.00 ns (capture_a[7], slow
   corner), where sign-off reads +1.49 ns at worst. The flow's extraction gives each input
   port net 1.64 pF (the bond pad), which the board's buffer model drives with
@@ -99,8 +98,7 @@ the netlists, SPEF, SDC and GDS (see [doc/integration.rst](doc/integration.rst))
   the output of bits (doc/verification.rst).
 - The gate-level capture check runs at the fast corner only, with 12 random
   patterns, and its bad case (a tree 4 ns late) is caught by two flops. The
-  slow corner (`GATE_SDF_CORNER=slow`) was not run. `make gate` now takes about
-  18 minutes.
+  slow corner (`GATE_SDF_CORNER=slow`) was not run.
 - The fill's GatPoly tiles partly overlap its Activ tiles (rule GFil.j of the
   kit's extra rules, 18,348 markers in a run of those rules on the fill alone).
   Sign-off runs without the extra rules, which also hold the spacing rules
@@ -121,7 +119,7 @@ each step.
 | `make synth` | synthesis, with cell counts |
 | `make place` | the flow through detailed placement, with timing |
 | `make route gds` | clock tree, routing, finishing, and the GDS with seal ring and fill |
-| `make gate` | gate-level scan shift, four-state reset and self-test simulations on the final netlist |
+| `make gate` | gate-level scan shift, four-state reset, self-test and capture simulations on the final netlist, with their bad cases (about 20 minutes) |
 | `make checks` | own target checks: drop and current density at 1.25 times peak, utilization, clock gating |
 | `make signoff-timing`, `make signoff` | sign-off's timing groups, or the whole sign-off run followed by `make checks gate` (about 90 minutes) |
 | `make handoff` | the hand-off views: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC |
