@@ -356,11 +356,11 @@ patterns with the seed of group 1.
 Last results
 ------------
 
-Netlist ``final/srx_chip.v`` of a clean routed build (written 2026-12-23
-11:54 UTC, MD5 ``efaef7b6840d6e8f769c30a73958af25``), chain list MD5
-``a08273db0c3ada3452339f6e7340b03f``, commit ``3921a54`` with the working
-tree's changes, 52,453 cells simulated. Wall times are on four threads and
-include building the simulation. The capture check runs its four groups side
+The whole sign-off run of commit ``21765a1`` (``make signoff`` from a clean
+clone) ran these checks on its netlist ``final/srx_chip.v`` (written 2026-12-23
+14:48 UTC, MD5 ``efaef7b6840d6e8f769c30a73958af25``), chain list MD5
+``a08273db0c3ada3452339f6e7340b03f``, 52,453 cells simulated. Wall times are on four threads and
+include building the simulation, and the machine also ran other jobs. The capture check runs its four groups side
 by side on one thread each.
 
 .. list-table::
@@ -373,41 +373,41 @@ by side on one thread each.
      - Details
    * - ``scan``
      - PASS
-     - 11.3 s
+     - 32.3 s
      - 12,007 shift cycles, 34,322 scan-out bits and 7 x 6,853 flops compared, no error
    * - ``reset``
      - PASS
-     - 1.2 s
+     - 2.6 s
      - No unknown output in 10 us after release
    * - ``bist``
      - PASS
-     - 1.7 s
+     - 4.4 s
      - ``BIST_STATUS`` 0x0006 after 46.8 us, ``BIST_FAIL`` 0x000, ``ring_irq`` set and cleared
    * - ``capture``
      - PASS
-     - 718.2 s
+     - 817.3 s
      - 12 patterns, 82,236 unloaded bits: 80,249 compared, 1,987 unknown in the
        reference (all in ``u_sram.read_data``, and unknown with delays too),
        no load, capture or unload error, no mismatch, no timing violation
    * - ``bad_scan_swap``
      - FAIL
-     - 14.0 s
+     - 15.8 s
      - as expected
    * - ``bad_scan_length``
      - FAIL
-     - 15.3 s
+     - 15.2 s
      - as expected
    * - ``bad_reset``
      - FAIL
-     - 2.1 s
+     - 2.0 s
      - as expected
    * - ``bad_bist``
      - FAIL
-     - 1.8 s
+     - 2.0 s
      - as expected, ``BIST_FAIL`` 0x008
    * - ``bad_capture_skew``
      - FAIL
-     - 288.2 s
+     - 285.7 s
      - as expected, 2 capture errors and 2 mismatches (``sync_first`` of
        ``u_ring_if.u_core_ready_sync`` and ``u_ring_if.u_irq_sync``), no load
        or unload error, no timing violation
