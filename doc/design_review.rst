@@ -41,7 +41,8 @@ named ``test=...`` are runs of the top-level testbench (:doc:`verification`).
      - The sign-off power workload is the self-test run, or whichever run
        measures larger. A second power and drop run gives the decode figures.
      - power runs of both workloads, with current density scaled by 1.25 on the
-       peak run (first full layout)
+       peak run: 97.98 mW self-test, 0.876% drop, 1.096% at 1.25 times
+       (runs/13_signoff_pass.rst)
    * - R4
      - One gate per demodulator stops the 66-product filter accumulation after
        one product, and a gate held open for the schedule gates nothing.
@@ -63,7 +64,8 @@ named ``test=...`` are runs of the top-level testbench (:doc:`verification`).
      - medium
      - Launch on the board's capture edge, one period ahead. Every ``out_*``
        pad is a 16 mA pad.
-     - output setup and hold at every corner in sign-off (first full layout)
+     - output setup and hold at every corner in sign-off: +30.88 ns setup
+       (slow), +0.447 ns hold (fast) at worst (runs/13_signoff_pass.rst)
    * - R7
      - The east pads span most of the east side, but band C reaches the east
        edge over only about 350 um, so output and ring wires crossed the SRAMs.
@@ -106,8 +108,8 @@ named ``test=...`` are runs of the top-level testbench (:doc:`verification`).
        most of every chain at the next edge.
      - medium
      - ``test_mode`` forces every internally generated reset inactive.
-     - scan shift simulation with patterns that set every soft-reset bit (first
-       full layout)
+     - scan shift simulation with patterns that set every soft-reset bit, passing
+       on the final netlist (``make gate``, runs/13_signoff_pass.rst)
    * - R13
      - ``ring_irq`` is timed against ``ring_clk`` but its events come from
        ``core_clk`` logic through no listed crossing.
@@ -153,4 +155,5 @@ named ``test=...`` are runs of the top-level testbench (:doc:`verification`).
        between the former domains, so hold is checked and repaired on capture
        paths.
      - shift-mode hold at the fast corner in sign-off, and a capture-cycle
-       simulation with back-annotated delays (first full layout)
+       simulation with back-annotated delays at the fast corner (``make gate``,
+       runs/13_signoff_pass.rst)

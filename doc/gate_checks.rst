@@ -299,8 +299,8 @@ Run time
 Each group builds and runs its reference in about 8 s and its run with
 delays in about 12 minutes, because the timed simulation manages only about
 10 shift cycles a second on one thread. With ``GATE_THREADS=4`` the four groups
-run side by side and the check takes about 12 minutes of wall time (718 s in
-the last run). Each pattern more in every group adds about 2.5 minutes. The
+run side by side and the check takes 12 to 14 minutes of wall time (817 s in
+the last whole sign-off run). Each pattern more in every group adds about 2.5 minutes. The
 failure demonstration, with one pattern, adds about 5 minutes to ``gate-bad``.
 
 What the check cannot see
