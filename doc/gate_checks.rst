@@ -313,7 +313,10 @@ What the check cannot see
 * Functional clocks. In test mode every tree runs from ``core_clk``, so the
   crossings between the functional domains are seen only at the capture edge.
 * One corner a run. The setup case needs a second run with
-  ``GATE_SDF_CORNER=slow``.
+  ``GATE_SDF_CORNER=slow``, which ``make gate`` does not make. One such run
+  on the layout of commit ``21765a1`` passed in 526 s with the same bits
+  compared. The simulator then reported 10 of its negative timing-check
+  adjustments as infeasible (none at the fast corner), which was not examined.
 
 Failure demonstrations
 ----------------------

@@ -65,7 +65,10 @@ bad_bist          FAIL    2.0 s
 bad_capture_skew  FAIL    285.7 s
 ================  ======  ========
 
-The five bad cases fail as they must. ``make ci`` ran beside the gate-level simulations from
+The five bad cases fail as they must. The capture check was also run once at the slow corner
+on the same layout (``make gate-capture GATE_SDF_CORNER=slow``): PASS in 526 s, 80,249 of 82,236
+unloaded bits compared and the same 1,987 unknown, no timing violation. The simulator reported 10
+of its negative timing-check adjustments as infeasible at that corner, which was not examined. ``make ci`` ran beside the gate-level simulations from
 another clean clone of the same commit, with an empty HOME, and passed in 24 minutes 14 seconds.
 
 Not checked

@@ -96,9 +96,12 @@ Liberty models at the three corners, the netlists, SPEF, SDC and GDS (see
   rule out at 8 ACS units, but no proof of the whole decoder finished. The RTL
   assertion in the traceback checks only requests during the read, not during
   the output of bits (doc/verification.rst).
-- The gate-level capture check runs at the fast corner only, with 12 random
-  patterns, and its bad case (a tree 4 ns late) is caught by two flops. The
-  slow corner (`GATE_SDF_CORNER=slow`) was not run.
+- The gate-level capture check uses 12 random patterns, and its bad case (a tree
+  4 ns late) is caught by two flops. `make gate` runs it at the fast corner. One
+  run at the slow corner (`make gate-capture GATE_SDF_CORNER=slow` on the same
+  layout) also passed, with the same 80,249 bits compared. There the simulator
+  reported 10 of its negative timing-check adjustments as infeasible, which was
+  not examined.
 - The fill's GatPoly tiles partly overlap its Activ tiles (rule GFil.j of the
   kit's extra rules, 18,348 markers in a run of those rules on the fill alone).
   Sign-off runs without the extra rules, which also hold the spacing rules
