@@ -110,3 +110,8 @@ load_ff = 10000
 [[goal]]
 figure = "bench_cycles_per_symbol"
 max = 72.4
+
+# outline at RTL freeze: 52% core utilization gives a 2,087.1 um core side and a 2,798 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 7828804
