@@ -7,7 +7,7 @@ FINAL_NETLIST ?= $(B)/final/srx_chip.v
 FLOW_SETTINGS ?= flow/settings.tcl
 CHECKS_OUT := $(B)/checks
 
-.PHONY: checks checks-bad check-ir check-em check-utilization check-gating
+.PHONY: checks checks-bad check-ir check-em check-utilization check-gating signoff-paths signoff-paths-bad
 
 checks: check-ir check-em check-utilization check-gating
 
@@ -24,7 +24,7 @@ check-gating:
 	$(PYTHON) scripts/check_gating.py --netlist $(FINAL_NETLIST)
 
 # each check must fail on its own bad case
-checks-bad:
+checks-bad: signoff-paths-bad
 	@mkdir -p $(CHECKS_OUT)
 	$(PYTHON) scripts/check_ir.py --ir tests/cases/ir > $(CHECKS_OUT)/ir_bad.txt; test $$? -eq 1
 	grep -q "^FAIL VDD drop" $(CHECKS_OUT)/ir_bad.txt
@@ -39,3 +39,19 @@ checks-bad:
 		> $(CHECKS_OUT)/gating_bad.txt; test $$? -eq 1
 	grep -q "^FAIL u_core.u_demod_a" $(CHECKS_OUT)/gating_bad.txt
 	@echo "checks-bad: every bad case failed as expected"
+
+# worst paths and near-failing endpoints of the whole sign-off run, for its run record
+SIGNOFF_RUN ?= build/signoff-full
+signoff-paths:
+	$(PYTHON) scripts/signoff_paths.py $(SIGNOFF_RUN) --out $(SIGNOFF_RUN)/paths.rst
+
+# the excerpt must stop at a setup report cut off in its first path, and write nothing
+PATHS_BAD := $(CHECKS_OUT)/signoff_paths_bad
+signoff-paths-bad:
+	@rm -rf $(PATHS_BAD) && mkdir -p $(PATHS_BAD)/timing/func/slow_1p08V_125C
+	cp tests/cases/signoff_paths/truncated_setup.rpt $(PATHS_BAD)/timing/func/slow_1p08V_125C/setup.rpt
+	$(PYTHON) scripts/signoff_paths.py $(PATHS_BAD) --out $(PATHS_BAD)/paths.rst 2> $(CHECKS_OUT)/signoff_paths_bad.txt; \
+		test $$? -eq 1
+	grep -q "setup.rpt:1: no 'data required time' line" $(CHECKS_OUT)/signoff_paths_bad.txt
+	test ! -e $(PATHS_BAD)/paths.rst
+	@echo "signoff-paths-bad: the truncated report stopped the excerpt as expected"

@@ -5,12 +5,24 @@ import re
 import sys
 
 ROW = re.compile(r"^(\S+)\s+(?:\(\S+\)\s+)?(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)")
+PAD = re.compile(r"^(IO_BOND_)?u_pad_")
 
 
 def unit_of(endpoint, depth=2):
     name = endpoint.split("/")[0]
     parts = name.split(".")
     return ".".join(parts[:depth]) if len(parts) > depth else f"port {name}" if "/" not in endpoint else "(top)"
+
+
+def top_unit(endpoint, depth=2):
+    """Like unit_of, but ports and pad cells form one unit, and registers of a level stay in that level."""
+    name = endpoint.split("/")[0]
+    if "/" not in endpoint or PAD.match(name):
+        return "pads/ports"
+    parts = name.split(".")
+    if 1 < len(parts) <= depth:
+        return ".".join(parts[:-1])
+    return unit_of(endpoint, depth)
 
 
 def main():
