@@ -130,7 +130,8 @@ check-floorplan: $(B)/5_place_detail.odb
 check-floorplan-final: $(B)/9_finish.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(B)/final/srx_chip.def --chains $(B)/scan_chains.csv \
 		--settings flow/settings.tcl --pads flow/pads.csv
-# a pad ring with adc_b[0] and adc_b[1] swapped must fail on both pad orders
+# a pad ring with adc_b[0] and adc_b[1] swapped must fail on both pad orders, and its chains, where a
+# synchronizer's first stage is followed by another flop, on the pairing
 check-floorplan-bad:
 	@mkdir -p $(B)
 	$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan/swapped_pads.def \
@@ -138,6 +139,7 @@ check-floorplan-bad:
 		> $(B)/check_floorplan_bad.txt; test $$? -eq 1
 	grep -q "^FAIL west pads in the list's order" $(B)/check_floorplan_bad.txt
 	grep -q "^FAIL tuner pins counterclockwise" $(B)/check_floorplan_bad.txt
+	grep -q "^FAIL every synchronizer's first stage followed by its own second stage" $(B)/check_floorplan_bad.txt
 	@echo "check-floorplan-bad: the swapped pads failed as expected"
 
 # equivalence of the stitched netlist with the RTL

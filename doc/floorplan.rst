@@ -199,9 +199,40 @@ and the functional setup kept 0.055 ns. The clock tree stage therefore moves the
 registers onto a branch of their own: one ``sg13g2_buf_16`` on the ADC clock mux's output and one
 ``sg13g2_buf_4`` for each run of at most seven registers along one side of the pad ring (two on
 the west side, one on the north and one on the south, five registers each). Sign-off lists them
-under ``[[timing.offset]]``. Until the layout is extracted, each input port also carries the
-1.8 pF of its bond pad (``bond_pad_load``), which placement parasitics leave out and which made
-hold repair pad the ADC inputs by about 0.7 ns too much.
+under ``[[timing.offset]]``. In test mode the mux takes ``core_clk`` from one ``sg13g2_buf_16``
+beside the ``core_clk`` pad, not from the end of the core tree, so the capture registers see the
+tester's clock about four tree levels earlier and the ADC inputs need less hold delay. The scan
+inputs ``adc_a[3:0]`` reach the first flop of their chain through a buffer of their own, so the
+hold delay of that branch stays out of the functional path.
+
+Bond pad load
+~~~~~~~~~~~~~
+
+Each signal pad has a 70 um bond pad in front of it, with plates on Metal2 to TopMetal2. The pad
+cell's own terminal is in its Liberty pin capacitance (about 0.23 pF for ``sg13g2_IOPadIn``), so
+the bond pad is the only load that the layout adds to a port net. From the technology LEF's area
+and edge capacitance to the substrate, with every plate counted as if it stood alone:
+
+================  ==================  =====================  ==========================
+Layer             Area (pF/um2)       Edge (pF/um)           70 um plate (pF)
+================  ==================  =====================  ==========================
+Metal2            1.81e-5             4.47e-5                0.101
+Metal3            1.20e-5             4.48e-5                0.071
+Metal4            8.94e-6             4.50e-5                0.056
+Metal5            7.13e-6             4.37e-5                0.047
+TopMetal1         5.64e-6             5.08e-5                0.042
+TopMetal2         3.23e-6             4.18e-5                0.028
+Sum                                                          0.346
+================  ==================  =====================  ==========================
+
+The plates are joined by vias, so the lower ones screen the upper ones and the true figure lies
+between the Metal2 plate alone (0.10 pF) and the sum. The flow uses the sum, 0.35 pF
+(``bond_pad_load``), as a pin load on every input until the layout is extracted. The router's
+extraction prices the pad terminal and each plate against the substrate, 1.64 pF a port, so the
+flow rewrites each port net's parasitics to the settled load before it reads them
+(``write_settled_spef`` in ``flow/corners.tcl``). Sign-off's extraction writes no parasitics for
+the port nets and reads the pad pin alone, so it times the ADC inputs and ``adc_clk`` 0.35 pF
+lighter than the flow does.
 
 Routing
 -------
@@ -213,9 +244,24 @@ channels between the SRAM columns, which carry only wires.
    :width: 480
 
 Signals route on Metal1 to Metal5; TopMetal1 and TopMetal2 carry only the supply grid. Global
-routing keeps half of Metal1, 40% of Metal2, 30% of Metal3 and 10% of Metal4 and Metal5 free for
-detailed routing. Before global routing, an antenna diode is placed beside every SRAM input and
-beside every gate that an SRAM output drives, because the SRAM abstracts state no antenna areas.
+routing keeps half of Metal1, 30% of Metal3 and 10% of Metal2, Metal4 and Metal5 free for
+detailed routing, and it must end without overflow (``global_route_allow_congestion`` is 0). A
+larger reserve on Metal2 cut the 40 um channels between the SRAMs, which hold no cells and no pins,
+below what the nets across the strips need there, and global routing left 1,900 to 2,600 tracks of
+overflow in them for detailed routing to clear. The routing record (``runs/14_closure_layout.rst``)
+gives the figures.
+
+The clock nets above the leaf nets, and the test and reset controls, route with a non-default
+rule of double spacing (``double_spacing``, from ``apply_spacing_rules`` in ``flow/corners.tcl``):
+every net from the ``test_mode`` and ``rst_n`` pads up to the first cell that is not a buffer (the
+reset synchronizers and the test multiplexers), and the nets of the ``scan_en`` buffer tree that
+drive further buffers. The leaf nets, about 900 clock nets and 860 ``scan_en`` nets, keep the
+default rule. The rule is set again after each repair, since new buffers make new nets. No
+sign-off check covers crosstalk. The repair step estimates which nets ahead of set or reset pins
+switching neighbours could disturb, and the routing record lists that estimate before and after.
+
+The SRAM views in the platform's LEF carry antenna areas for every pin, so the router's antenna
+check and repair see the wires into and out of the macros, and no diode is placed ahead of them.
 After detailed routing, the ECO stage (``flow/eco.tcl``) works on the routed database with its
 own extraction. It buffers every net that is over its load or slew limit with a margin of 20% on
 load and 10% on slew, because the strip-crossing nets extract well above their global-route
@@ -236,10 +282,12 @@ Scan chains
 -----------
 
 The scan swap replaces every flip-flop by its scan twin before the power grid is built. After
-global placement the stitch builds four chains of equal length by location. Each chain takes an
-equal share of every clock tree and visits the trees in the order ADC, core, ring, output, so it
-starts in the ADC registers next to its scan input and ends in the output registers next to its
-scan output. A lockup latch (``sg13g2_dllrq_1`` with ``RESET_B`` tied high, gated by the
+global placement the stitch builds four chains of equal length by location. The flops of each
+clock tree are sorted into rows 60 um high, from south to north, and each row is walked west to
+east and the next one back, so a chain crosses each SRAM strip only where its share of a tree
+spans it. Each chain takes an equal share of every clock tree and visits the trees in the order
+ADC, core, ring, output, so it starts in the ADC registers next to its scan input and ends in the
+output registers next to its scan output. A lockup latch (``sg13g2_dllrq_1`` with ``RESET_B`` tied high, gated by the
 launching clock) stands where a chain passes to another tree, which is three latches a chain.
 
 ==================  =======================================================================
@@ -251,7 +299,12 @@ Scan enable         the ``scan_en`` pad net, buffered to a fan-out of 8 by the r
 Chain order         ``scan_chains.csv`` in the build folder
 ==================  =======================================================================
 
-No chain ends on the first stage of a synchronizer.
+The first stage of a synchronizer can go metastable, so its output must load nothing but its own
+second stage. The stitch therefore puts every synchronizer's second stage directly behind its
+first stage in the chain, and a chain's share of a tree never ends between the two, so the first
+stage's output drives the second stage's data and scan inputs and no other flop. No chain ends on
+a first stage. The stitch stops with an error if a first stage is followed by any other flop. The
+32 first stages stay in the chains, so their stuck-at faults are tested as before.
 
 Checks
 ------

@@ -70,8 +70,43 @@ foreach tree [dict keys $trees] {
         set along [expr {$row % 2 ? -$x : $x}]
         lappend keyed [list $row $along $flop]
     }
-    dict set ordered $tree [lmap entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] { lindex $entry 2 }]
+    dict set ordered $tree [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }]
 }
+
+# put each synchronizer's second stage right behind its first stage
+# The first stage can go metastable, so its output drives no scan input but its own second stage's.
+proc second_stage_of {flop} {
+    set net [[$flop findITerm Q] getNet]
+    if {$net eq "NULL"} { error "synchronizer [$flop getName] has no output net" }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    error "synchronizer [$flop getName] has no second stage"
+}
+proc is_sync_first {flop} { string match *sync_first* [$flop getName] }
+set pairs 0
+foreach tree [dict keys $ordered] {
+    set flops_of_tree [dict get $ordered $tree]
+    set seconds {}
+    foreach flop $flops_of_tree {
+        if {[is_sync_first $flop]} { dict set seconds [second_stage_of $flop] $flop }
+    }
+    set paired {}
+    foreach flop $flops_of_tree {
+        if {[dict exists $seconds $flop]} continue
+        lappend paired $flop
+        if {[is_sync_first $flop]} {
+            set second [second_stage_of $flop]
+            if {$second ni $flops_of_tree} { error "second stage of [$flop getName] is on another clock tree" }
+            lappend paired $second
+            incr pairs
+        }
+    }
+    dict set ordered $tree $paired
+}
+puts "scan: $pairs synchronizers with their second stage behind the first"
 
 # visit the trees from the scan inputs on the west side to the scan outputs on the east side
 set tree_order {}
@@ -86,35 +121,33 @@ foreach tree [dict keys $ordered] {
 puts "scan: clock trees in chain order: $tree_order"
 
 # give every chain an equal share of each tree, so each starts next to its scan input pad
+# A share never ends on a synchronizer's first stage, so the pair stays in one chain.
 set chain_count $scan_chains
-set chains {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set members {}
-    foreach tree $tree_order {
-        set flops_of_tree [dict get $ordered $tree]
-        set total [llength $flops_of_tree]
-        set first [expr {$chain * $total / $chain_count}]
+set chains [lrepeat $chain_count {}]
+foreach tree $tree_order {
+    set flops_of_tree [dict get $ordered $tree]
+    set total [llength $flops_of_tree]
+    set first 0
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
         set last [expr {($chain + 1) * $total / $chain_count - 1}]
+        while {$last < $total - 1 && [is_sync_first [lindex $flops_of_tree $last]]} { incr last }
+        set members [lindex $chains $chain]
         foreach flop [lrange $flops_of_tree $first $last] { lappend members [list $flop $tree] }
+        lset chains $chain $members
+        set first [expr {$last + 1}]
     }
-    lappend chains $members
 }
 
-# a chain must not end on a synchronizer's first stage: swap it with the last flop that is none
-proc is_sync_first {flop} { string match *sync_first* [$flop getName] }
-set fixed {}
+# check the pairs: every first stage is followed by its own second stage
 foreach chain $chains {
-    set last [expr {[llength $chain] - 1}]
-    set position $last
-    while {$position > 0 && [is_sync_first [lindex $chain $position 0]]} { incr position -1 }
-    if {$position != $last} {
-        set end [lindex $chain $last]
-        set chain [lreplace $chain $last $last [lindex $chain $position]]
-        set chain [lreplace $chain $position $position $end]
+    for {set position 0} {$position < [llength $chain]} {incr position} {
+        set flop [lindex $chain $position 0]
+        if {![is_sync_first $flop]} continue
+        if {[lindex $chain [expr {$position + 1}] 0] ne [second_stage_of $flop]} {
+            error "scan: [$flop getName] is not followed by its second stage"
+        }
     }
-    lappend fixed $chain
 }
-set chains $fixed
 
 # find the scan-out muxes: trace each out_data pad back to a mux with one constant input
 proc scan_out_pin {pad} {
@@ -150,7 +183,7 @@ set report [open $build/scan_chains.csv w]
 puts $report "chain,position,instance,clock_tree,x_um,y_um"
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set previous [pad_net u_pad_adc_a_$chain p2c]
+    set previous [pad_net [lindex $scan_input_pads $chain] p2c]
     set previous_tree ""
     set previous_clock NULL
     set position 0

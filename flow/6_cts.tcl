@@ -88,6 +88,34 @@ dict for {side members} $sides {
     }
 }
 
+# take the capture mux's test clock straight from the core_clk pad
+# In scan shift the ADC pins change at the clock edge, so capture registers clocked at the end of
+# the core tree needed about 4 ns of hold delay in every ADC input, which the functional setup
+# carries too. One buffer at the pad reaches the mux some four tree levels earlier.
+set capture_mux NULL
+foreach inst [$block getInsts] {
+    if {[string match $capture_clock_root [$inst getName]]} { set capture_mux $inst }
+}
+set test_pin [$capture_mux findITerm $capture_test_clock_pin]
+set pad_net [[[$block findInst $test_clock_pad] findITerm p2c] getNet]
+if {$pad_net eq "NULL"} { error "no net on the test clock pad" }
+lappend emptied [$test_pin getNet]
+$test_pin disconnect
+set test_net [odb::dbNet_create $block adc_capture_test_clock]
+$test_net setSigType CLOCK
+set test_buffer [odb::dbInst_create $block [$db findMaster $capture_test_clock_cell] adc_capture_test_buffer]
+[$test_buffer findITerm A] connect $pad_net
+[$test_buffer findITerm X] connect $test_net
+$test_pin connect $test_net
+set pad_box [[$block findInst $test_clock_pad] getBBox]
+set core_box [$block getCoreArea]
+set margin [dbu 10]
+set x [expr {min(max(([$pad_box xMin] + [$pad_box xMax]) / 2, [$core_box xMin] + $margin), [$core_box xMax] - $margin)}]
+set y [expr {min(max(([$pad_box yMin] + [$pad_box yMax]) / 2, [$core_box yMin] + $margin), [$core_box yMax] - $margin)}]
+$test_buffer setLocation $x $y
+$test_buffer setPlacementStatus PLACED
+puts "capture clock: test clock from $test_clock_pad through one buffer at ([um $x], [um $y]) um"
+
 # remove the tree's buffers that the registers left without a load
 set removed 0
 foreach net [lsort -unique $emptied] {
@@ -114,6 +142,18 @@ foreach pin [get_pins -hierarchical */SCD] {
     set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
     insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -buffer_name scan_link -net_name scan_link
+}
+
+# give each scan input its own branch to the chain's first flop
+# adc_a[3:0] also carry ADC data to the capture registers. Shift hold wants more delay on the way
+# to the first flop than on the way to the capture register, and on a branch of its own the hold
+# repair keeps that delay out of the functional path.
+foreach pad $scan_input_pads {
+    set net [[[$block findInst $pad] findITerm p2c] getNet]
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        if {![string match */SCD [get_full_name $pin]]} continue
+        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -buffer_name ${pad}_scan_in -net_name ${pad}_scan_in
+    }
 }
 
 # delay the divider's clock, which the tree takes from near its root

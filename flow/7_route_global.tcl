@@ -8,39 +8,7 @@ load_bond_pads
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 
-# protect the SRAMs' pins with diodes
-# The SRAM abstracts carry no antenna areas, so the router's check cannot see long wires into their
-# inputs or from their outputs. A diode goes beside each macro input and each gate that a macro drives.
-set diode_master [[ord::get_db] findMaster $antenna_cell]
-set diodes 0
-proc add_diode {net x y} {
-    global block diode_master diodes
-    set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    incr diodes
-}
-foreach macro [insts_of_kind macro] {
-    foreach iterm [$macro getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            if {$found} { add_diode $net $x $y }
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {$load eq $iterm || ![$load isInputSignal]} continue
-                lassign [[$load getInst] getLocation] x y
-                add_diode $net $x $y
-            }
-        }
-    }
-}
-puts "antenna: $diodes diodes at the SRAMs"
-global_connect
-detailed_placement
-check_placement
+apply_spacing_rules
 
 # route Metal1 to Metal5, with room kept on the lower layers
 foreach {layer adjustment} $layer_adjustments {
@@ -60,6 +28,7 @@ repair_timing -hold -hold_margin $hold_margin
 # legalize and reroute what moved
 global_route -start_incremental
 detailed_placement
+apply_spacing_rules
 global_route -end_incremental -congestion_report_file $build/reports/congestion_7_incremental.rpt
 
 check_placement -verbose

@@ -53,6 +53,6 @@ save_stage 9_finish
 
 # time on extracted parasitics
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $final/srx_chip.spef
+write_settled_spef $final/srx_chip.spef
 read_spef $final/srx_chip.spef
 report_stage_timing 9_finish

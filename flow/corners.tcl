@@ -34,14 +34,73 @@ proc read_constraints_modes {{propagated 1}} {
 }
 
 # load each input port with its bond pad until the layout is extracted
-# Placement and global-route parasitics leave out the bond pad's TopMetal2, about 1.8 pF, so the ADC
-# inputs read 0.7 ns early at the fast corner and hold repair padded them with that much delay.
+# Placement and global-route parasitics leave out the bond pad, so each input port carries its load
+# (bond_pad_load, derived in the floorplan chapter) as a pin load.
 proc load_bond_pads {} {
     foreach mode {func shift} {
         set_mode $mode
         set_load -pin_load $::bond_pad_load [all_inputs]
     }
     set_mode func
+}
+
+# write the extracted parasitics with each port net's bond pad at its settled load
+# The extraction prices the pad cell's terminal and each of the bond pad's six plates as if each
+# stood alone over the substrate, 1.64 pF a port. The terminal is in the pad cell's Liberty pin
+# capacitance, so its node and the port's node get none, and the bond pad node gets bond_pad_load.
+proc write_settled_spef {path} {
+    write_spef $path.raw
+    set in [open $path.raw]
+    set out [open $path w]
+    set block {}
+    set settled 0
+    while {[gets $in line] >= 0} {
+        if {[string match "*D_NET *" $line]} {
+            set block [list $line]
+            continue
+        }
+        if {![llength $block]} {
+            puts $out $line
+            continue
+        }
+        lappend block $line
+        if {$line ne "*END"} continue
+        if {[lsearch -glob $block "*\*D bondpad_*"] >= 0} {
+            set block [settle_bond_pad_net $block]
+            incr settled
+        }
+        puts $out [join $block \n]
+        set block {}
+    }
+    close $in
+    close $out
+    file delete $path.raw
+    puts "parasitics: $settled port nets at the settled bond pad load of $::bond_pad_load pF"
+    if {!$settled} { error "parasitics: no port net with a bond pad in $path" }
+}
+
+proc settle_bond_pad_net {block} {
+    set pad_node ""
+    foreach line $block {
+        if {[regexp {^\*I (\S+) \S+ \*D bondpad_} $line -> node]} { set pad_node $node }
+    }
+    set result {}
+    set section ""
+    foreach line $block {
+        if {[string match "*D_NET *" $line]} {
+            lappend result [lreplace $line 2 2 $::bond_pad_load]
+            continue
+        }
+        if {[string index $line 0] eq "*"} { set section $line }
+        if {$section eq "*CAP" && [llength $line] == 3} {
+            lassign $line index node value
+            set line "$index $node [expr {$node eq $pad_node ? $::bond_pad_load : 0}]"
+        } elseif {$section eq "*CAP" && [llength $line] == 4} {
+            error "parasitics: coupling on a port net: $line"
+        }
+        lappend result $line
+    }
+    return $result
 }
 
 # worst slack of each scene, printed and kept for the run table
@@ -68,4 +127,58 @@ proc report_stage_timing {stage} {
     report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} > $reports/paths_$stage.txt
     report_checks -path_delay min -group_path_count 10 > $reports/hold_$stage.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_$stage.txt
+}
+
+# double spacing for the clock trees above the leaf nets and for the test and reset controls
+# Leaf nets stay at the default rule, since they are many and short. The controls from the
+# test_mode and rst_n pads keep the rule up to the first cell that is not a buffer, which is the
+# reset synchronizers and the test multiplexers. scan_en keeps it on the nets of its buffer tree
+# that drive other buffers.
+proc apply_spacing_rules {} {
+    set block [ord::get_db_block]
+    set rule [$block findNonDefaultRule $::spacing_rule]
+    if {$rule eq "NULL"} {
+        create_ndr -name $::spacing_rule -spacing *2
+        set rule [$block findNonDefaultRule $::spacing_rule]
+    }
+    set clocks 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [is_leaf_net $net]} continue
+        $net setNonDefaultRule $rule
+        incr clocks
+    }
+    set controls 0
+    foreach {pad reach} $::spacing_rule_pads {
+        set queue [list [[[$block findInst $pad] findITerm p2c] getNet]]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            if {$net eq "NULL"} continue
+            set buffers {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {![string match -nocase {sg13g2_[bid][unl][fvy]*} [[$inst getMaster] getName]]} continue
+                foreach pin [$inst getITerms] {
+                    if {[$pin isOutputSignal]} { lappend buffers [$pin getNet] }
+                }
+            }
+            if {$reach eq "all" || [llength $buffers]} {
+                $net setNonDefaultRule $rule
+                incr controls
+            }
+            lappend queue {*}$buffers
+        }
+    }
+    puts "spacing: rule $::spacing_rule on $clocks clock nets above the leaves and $controls control nets"
+}
+
+# a leaf net drives a register's or a macro's clock pin
+proc is_leaf_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} { return 1 }
+        if {[[$iterm getMTerm] getName] in {CLK GATE_N} && ![string match sg13g2_slgcp* [$master getName]]} { return 1 }
+    }
+    return 0
 }

@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 
 # time on extracted wires
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/eco_extracted.spef
+write_settled_spef $build/eco_extracted.spef
 read_spef $build/eco_extracted.spef
 report_check_types -max_slew -max_capacitance -violators > $build/reports/electrical_eco_before.txt
 
@@ -32,6 +32,7 @@ foreach inst $existing { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # route the changed nets
+apply_spacing_rules
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 detailed_route -output_drc $build/reports/drc_eco.rpt -verbose 1
 
@@ -40,7 +41,7 @@ tool_routed_repair
 tool_route_cleanup
 
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/eco_extracted.spef
+write_settled_spef $build/eco_extracted.spef
 read_spef $build/eco_extracted.spef
 report_stage_timing eco
 save_stage eco

@@ -115,6 +115,7 @@ set signal_layers Metal1-Metal5
 set scan_chains 4
 set scan_tree_order {*adc_clock_mux* u_pad_core_clk *ring_clock_mux* *out_div_clock_mux*}
 set scan_lockup_cell sg13g2_dllrq_1
+set scan_input_pads {u_pad_adc_a_0 u_pad_adc_a_1 u_pad_adc_a_2 u_pad_adc_a_3}
 
 # Modes and corners from the clock tree on
 set sdc_func [file normalize [file join [file dirname [info script]] .. constraints func.sdc]]
@@ -134,15 +135,20 @@ set capture_clock_root *u_adc_clock_mux.u_mux
 set capture_trunk_cell sg13g2_buf_16
 set capture_leaf_cell sg13g2_buf_4
 set capture_leaf_size 7
+set capture_test_clock_pin A1
+set capture_test_clock_cell sg13g2_buf_16
+set test_clock_pad u_pad_core_clk
 set hold_margin 0.1
-set bond_pad_load 1.8
+set bond_pad_load 0.35
 
 # Global route
-set layer_adjustments {Metal1 0.5 Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+# Metal2 keeps the reserve of the other vertical layer: a larger one cut the channels between the
+# SRAMs, which hold no cells, below what the wires across the strips need.
+set layer_adjustments {Metal1 0.5 Metal2 0.1 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set antenna_cell sg13g2_antennanp
-# A few gcell edges keep an overflow of under ten tracks, which detailed routing clears, so global
-# routing goes on with it.
-set global_route_allow_congestion 1
+set global_route_allow_congestion 0
+set spacing_rule double_spacing
+set spacing_rule_pads {u_pad_test_mode all u_pad_rst_n all u_pad_scan_en trunk}
 
 # Routed repair and extraction
 set rcx_rules $platform_dir/IHP_rcx_patterns.rules

@@ -31,3 +31,6 @@ run,stage,acs_units,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,recor
 19,routed ECO and fill,8,55873,0.789,0.00,0.105,2592,,,11_eco_limits.rst
 20,whole sign-off,8,55873,0.789,0.00,0.105,2592,14,875940,12_full_signoff.rst
 21,whole sign-off (pass),8,55873,0.789,0.00,0.105,2592,0,875940,13_signoff_pass.rst
+22,global route,8,,-0.397,-0.40,0.187,1765,,,14_closure_layout.rst
+23,routed ECO and fill,8,,1.184,0.00,0.076,0,0,,14_closure_layout.rst
+24,routed ECO and fill,8,,0.938,0.00,0.055,0,0,,14_closure_layout.rst

@@ -235,6 +235,14 @@ def main():
     result.check(spread <= args.chain_spread, f"chain lengths {lengths} within {100 * args.chain_spread:.0f}%")
     ends = [chains[c][-1]["instance"] for c in chains if "sync_first" in chains[c][-1]["instance"]]
     result.check(not ends, f"no chain ends on a synchronizer's first stage ({', '.join(ends) or 'none'})")
+    unpaired = []
+    for c in chains:
+        members = [r["instance"] for r in chains[c] if r["clock_tree"] != "lockup"]
+        for position, name in enumerate(members[:-1]):
+            if "sync_first" in name and not members[position + 1].startswith(name.split("sync_first")[0] + "sync_rest"):
+                unpaired.append(name)
+    result.check(not unpaired, f"every synchronizer's first stage followed by its own second stage "
+                               f"({len(unpaired)} not: {', '.join(unpaired[:3]) or 'none'})")
     absent = [r["instance"] for c in chains for r in chains[c] if r["instance"] not in components]
     result.check(not absent, f"chain members in the layout ({len(absent)} missing)")
 
