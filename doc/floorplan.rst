@@ -205,6 +205,38 @@ tester's clock about four tree levels earlier and the ADC inputs need less hold 
 inputs ``adc_a[3:0]`` reach the first flop of their chain through a buffer of their own, so the
 hold delay of that branch stays out of the functional path.
 
+ADC capture budget
+~~~~~~~~~~~~~~~~~~
+
+The ADC inputs have 16.94 ns from the converter's clock edge, of which the tuner takes 11.0 ns
+(setup) and leaves 2.0 ns (hold). In scan shift the tester may change them at the clock edge
+(minimum delay 0), against the capture registers' test clock from the ``core_clk`` pad. The
+table takes ``adc_a[9]``, the worst functional setup, from the flow's timing of run 23 on its
+extracted parasitics with the settled bond pad load. Times are in ns. The clock column holds the
+clock pad and the whole tree up to the register, and the margin is the slack after the register's
+setup or hold time and the clock uncertainty.
+
+=========  ======  =======  ===========  =====  =========  ==========  =======  =======
+Mode       Check   Corner   Input delay  Port   Input pad  Hold delay  Clock    Margin
+=========  ======  =======  ===========  =====  =========  ==========  =======  =======
+func       setup   slow     11.0         0.58   1.19       3.91        1.88     +1.32
+func       setup   fast     11.0         0.23   0.49       1.64        0.82     +3.76
+func       hold    slow     2.0          0.58   0.17       3.32        2.17     +4.08
+func       hold    fast     2.0          0.24   0.07       1.44        0.95     +2.84
+shift      setup   slow     20.0         0.58   1.19       3.91        1.86     +24.37
+shift      setup   fast     20.0         0.23   0.49       1.64        0.84     +26.85
+shift      hold    slow     0            0.58   0.17       3.32        2.15     +2.10
+shift      hold    fast     0            0.24   0.07       1.44        0.97     +0.82
+=========  ======  =======  ===========  =====  =========  ==========  =======  =======
+
+The port column is the board's ``sg13g2_buf_4`` driving the bond pad and the pad pin. Sign-off
+reads the same inputs without the bond pad: its worst functional setup at the slow corner is
++1.68 ns (``capture_a[9]``), and its worst shift hold at the fast corner +0.61 ns. The shift hold
+at the fast corner sets the delay, and at the slow corner that delay is 2.3 times longer, which
+the functional setup carries. The clock tree stage repairs this hold on placement parasitics,
+which price the capture branch's long leaf nets at about twice their routed load, so the routed
+layout keeps about 0.6 ns more hold margin at the fast corner than it needs.
+
 Bond pad load
 ~~~~~~~~~~~~~
 
