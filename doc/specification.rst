@@ -277,8 +277,12 @@ ring's soft resets and the self-test's hold among them), so that only ``rst_n``
 resets in test, and enables the test input of every clock gate. ``scan_en`` shifts
 four chains of about equal length, stitched by placement. Scan inputs share
 ``adc_a[3:0]`` and scan outputs share ``out_data[3:0]``. A lockup latch is placed
-where a chain passes between clock trees, and no chain ends on the first stage of
-a synchronizer.
+where a chain passes between clock trees. The first stage of a synchronizer takes
+an asynchronous input and can go metastable, so its output must drive nothing but
+its own second stage: in the chain each first stage is followed directly by its
+own second stage, whose data and scan inputs are then the only loads, and no chain
+ends on a first stage. The first stages stay in the chains, so their faults are
+tested like any other flop's.
 
 Clock gating
 ------------
