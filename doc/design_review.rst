@@ -157,3 +157,53 @@ named ``test=...`` are runs of the top-level testbench (:doc:`verification`).
      - shift-mode hold at the fast corner in sign-off, and a capture-cycle
        simulation with back-annotated delays at the fast corner (``make gate``,
        runs/13_signoff_pass.rst)
+
+Floorplan change
+----------------
+
+The floorplan's band contents changed from the plan (only the SRAM wrappers and the ADC capture
+registers stay in bands A and B). The changed floorplan chapter was read in the same way by one
+reader who got only the requirements and that chapter, and who worked cases through it: the data
+flow across the strips, the ``adc_clk`` paths from the capture registers into band C, the columns'
+wiring capacity and the output and ring paths to the east pads. The reader found the figures of the
+strips, bands, columns and the east port budgets sound, and the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The board loads each east output with 10 pF, but the output pads' Liberty limits are
+       2.10 pF (16 mA) and at most 9.69 pF (30 mA, fast corner), with a 1.2 ns slew limit
+       that 10 pF breaks at every corner.
+     - medium
+     - None in the layout: the pads' delay tables reach 30 pF, and sign-off holds the 10
+       listed pad pins to their tables' range instead of their Liberty limits
+       (``[[timing.macro_pin]]``, with its reason). The 16 mA pads meet the output budget.
+     - sign-off electrical and slack (output setup +30.88 ns, hold +0.447 ns in
+       runs/13_signoff_pass.rst)
+   * - F2
+     - The chapter said the SRAM views state no antenna areas, and put 3,476 diodes at the
+       SRAM pins. The platform's LEF views carry ``ANTENNAGATEAREA`` on every input and
+       ``ANTENNADIFFAREA`` on every output.
+     - low
+     - The diodes are gone; the router's antenna check and repair cover the SRAM nets.
+     - sign-off antenna; runs/14_closure_layout.rst
+   * - F3
+     - ``bond_pad_load`` of 1.8 pF is not a bond pad's capacitance: the technology LEF gives a
+       70 um pad well under 0.5 pF, and the load moved the ADC inputs' timing by more than
+       1 ns.
+     - low
+     - 0.35 pF, derived in the floorplan chapter, also written into the extracted port nets.
+     - runs/14_closure_layout.rst, the ADC capture budget table
+   * - F4
+     - The passage beside and between the strips was given as 481 um; from the chapter's own
+       sizes it is 478.5 um, and the spare width 18.52 um, not 18 um.
+     - low
+     - Figures corrected in the chapter.
+     - the floorplan stage's log of each run

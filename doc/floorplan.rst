@@ -25,7 +25,7 @@ area (``cell_area_growth``). With 0.757 mm2 of cells after the scan swap (0.878 
 macros' 1.387 mm2, the square at 52% has a side of 2,087.1 um. The SRAM row is two 784.48 um
 macros with a 40 um channel between them, a 20 um halo at each end, a west column of at least
 270 um and an east column of at least 150 um, which is 2,069.0 um. The area therefore sets the
-core, and the 18 um to spare go 60% to the west column and 40% to the east column. The core is
+core, and the 18.5 um to spare go 60% to the west column and 40% to the east column. The core is
 2,087.52 x 2,086.56 um (whole sites and rows).
 
 Each side of the die adds the seal ring (70 um), the bond pads (70 um), the pads (180 um) and 35 um
@@ -89,7 +89,7 @@ Placement fences
 ~~~~~~~~~~~~~~~~
 
 The strips block Metal1 to Metal4, and Metal5 runs east to west, so a wire from one band to the
-next can only pass through the two columns beside the strips or through the channel, 481 um in
+next can only pass through the two columns beside the strips or through the channel, 478.5 um in
 all. Global placement therefore runs inside three fences, each the core's width between two
 strips (``fence_members`` in ``flow/settings.tcl``). A cell joins a fence by its instance name or,
 for the cells that synthesis names by number, by the fence of the nearest named register in the
