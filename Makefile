@@ -98,6 +98,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(B)/final/srx_chip.gds
 	@status=0; \
 	signoff run signoff/srx_chip.toml --out build/signoff-full $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-paths || status=1; \
 	$(MAKE) --no-print-directory checks gate || status=1; \
 	exit $$status
 

@@ -179,6 +179,93 @@ because each rail carries the current of its row segment between two straps. The
 SRAM stripes carry 1.7 times the floorplan's estimate, which is still under a
 fifth of their limit. The decode run reaches at most 25% (Metal1) and 7% elsewhere.
 
+Clock gating
+------------
+
+The specification requires clock gates on the demodulator and decoder registers.
+``make check-gating`` therefore holds every flip-flop of ``u_demod_a``,
+``u_demod_b`` and ``u_viterbi`` to a clock gate, except the registers listed in
+``scripts/ungated_registers.txt``, each with its reason. It follows the clock pin
+of each flip-flop back through buffers and inverters, and it fails on an ungated
+flip-flop that is not listed and on a listed register that has no ungated
+flip-flop left. On the synthesis netlist (``ACS_UNITS`` = 8):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Flip-flops
+     - Behind gates
+     - Gates
+     - Listed
+   * - ``u_demod_a``
+     - 1,140
+     - 1,117
+     - 7
+     - 23
+   * - ``u_demod_b``
+     - 1,140
+     - 1,117
+     - 7
+     - 23
+   * - ``u_viterbi``
+     - 1,239
+     - 1,211
+     - 11
+     - 28
+
+The listed registers run on the free clock for these reasons:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Registers
+     - Flip-flops
+     - Reason
+   * - Demodulator schedule (``busy``, ``step``)
+     - 5
+     - It runs in 16 of the 18 cycles of a sample and makes the enables of
+       every stage gate, so a gate of its own would stay open nearly all the
+       time.
+   * - Demodulator gap counter and flag (``idle_count``, ``gap_pending``)
+     - 8
+     - They count the cycles since the last sample, also those in which every
+       stage gate is closed.
+   * - Demodulator reset release and first-sample flags (``running``,
+       ``ready``)
+     - 2
+     - One flip-flop each, set once after reset.
+   * - Demodulator window symbol counter (``symbol_count``)
+     - 8
+     - It loads once a symbol and has a load enable, so it could go behind a
+       gate. The demodulator's RTL has none for it.
+   * - Decoder strobes (``input_valid``, ``break_input_valid``,
+       ``write_pending``, ``bit_valid``, ``bit_frame_start``)
+     - 5
+     - Loaded in every cycle so that they fall one cycle after they rise. The
+       output strobes fall after the last bit of a block, when the traceback's
+       gate has closed.
+   * - Decoder input register (``input_soft0``, ``input_soft1``,
+       ``input_frame_start``, ``break_input``)
+     - 10
+     - Its enable is the decoder's input ``step_valid``. With a gate on it,
+       Verilator takes the unit testbench's ``step_valid`` into the decoder a
+       cycle early and the unit test fails.
+   * - Decoder queue count (``count``)
+     - 3
+     - Writes and takes change it, and they open different gates. A gate of its
+       own would cost more than it saves.
+   * - Self-test compare of both decoder SRAM wrappers (``check_due``,
+       ``check_background``, ``bist_fail``)
+     - 10
+     - It runs on ``bist_rst_n`` and takes the self-test's clear while the
+       self-test is idle. Its inputs hold still outside a self-test.
+
+The flip-flop counts of the demodulator rows are for each demodulator. The
+decoder's gates and what they clock are listed in the decoder chapter.
+
 Checks
 ------
 
@@ -212,17 +299,11 @@ FAIL, and ``make checks-bad`` passes only if each fails on its own case in
      - ``utilization/``: a 3 mm core with ten SRAMs only
      - 41.9% (the SRAM row sets the core, at most 55%)
    * - ``check-gating``
-     - Share of the flip-flops behind a clock gate, at least 95% in each
-       demodulator and 60% in the decoder
-     - ``gating/``: demodulator A clocked around its gate
-     - 98.0%, 98.0%, 67.7%
-
-The gating thresholds lie between the share with every gate in place and the
-share with the smallest gate of the unit removed. Each demodulator has 1,117 of
-its 1,140 flip-flops behind its seven gates, and losing the AGC gate (57
-flip-flops) leaves 93.0%. The decoder has 832 of 1,229 behind its two gates, and
-losing the stack gate (256) leaves 46.9%. Its ungated flip-flops are the step
-queue, schedule, traceback control and output, and the SRAM wrappers' read data.
+     - Every flip-flop of both demodulators and the decoder behind a clock
+       gate, except the listed registers (see Clock gating)
+     - ``gating/``: demodulator A's AGC, and the decoder's SRAM 0 read data,
+       clocked around their gates
+     - every other flip-flop gated, on the synthesis netlist
 
 Skew at the port registers and clock insertion delay need no script of their own.
 Sign-off's clock check holds every port register to the mean arrival of its clock
@@ -232,15 +313,21 @@ so the insertion delay is part of each port path's slack.
 Runs
 ----
 
-Every figure on this page comes from one final layout (``build/srx_chip/final``,
-written at 06:17 UTC on 2026-12-23 from the flow and RTL of commit 32624d5). Power
-and drop come from ``signoff run signoff/srx_chip.toml --only power,ir``, run once
-with each workload's ``[power]`` window, and the current density, utilization and
-gating figures from the scripts above on the same layout and runs.
+Every figure on this page except the clock gating counts comes from one final
+layout (``build/srx_chip/final``, written at 06:17 UTC on 2026-12-23 from the flow
+and RTL of commit 32624d5). Power and drop come from ``signoff run
+signoff/srx_chip.toml --only power,ir``, run once with each workload's ``[power]``
+window, and the current density and utilization figures from the scripts above on
+the same layout and runs. The clock gating counts come from ``make check-gating
+FINAL_NETLIST=build/srx_chip/synth/srx_chip.v`` on the synthesis netlist of the RTL
+with the decoder's added gates.
 
 Not checked
 -----------
 
+* Power with the decoder's added gates. The layout above has only its
+  ``u_acs_gate`` and ``u_stack_gate``, so the decode run's clock and flip-flop
+  power has not been measured with the others.
 * Glitch power. The activity comes from a simulation without cell delays.
 * Other corners. Power and drop are solved at the typical corner only. Leakage
   is under 0.1% of the total there and grows several times at the slow corner.

@@ -3,6 +3,8 @@ module branch_metric #(
   parameter int QUEUE_DEPTH = 4
 ) (
   input  logic              clk,
+  input  logic              queue_clk,
+  input  logic              take_clk,
   input  logic              rst_n,
   input  logic              step_valid,
   input  logic signed [3:0] step_soft0,
@@ -54,28 +56,40 @@ module branch_metric #(
   end
 
   // queue steps while the trellis is stalled
+  // The queue writes run on queue_clk, which opens with input_valid, and the head moves on
+  // take_clk, which opens with take. Both gates sit in the decoder.
   assign queue_full = (count == (POINTER_BITS + 1)'(QUEUE_DEPTH));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
         queue_soft0[entry] <= '0;
         queue_soft1[entry] <= '0;
         queue_frame_start[entry] <= 1'b0;
       end
     end else begin
-      if (input_valid) begin
-        queue_soft0[write_pointer] <= input_soft0;
-        queue_soft1[write_pointer] <= input_soft1;
-        queue_frame_start[write_pointer] <= input_frame_start;
-        write_pointer <= write_pointer + 1'b1;
-      end
-      if (take) begin
-        read_pointer <= read_pointer + 1'b1;
-      end
+      queue_soft0[write_pointer] <= input_soft0;
+      queue_soft1[write_pointer] <= input_soft1;
+      queue_frame_start[write_pointer] <= input_frame_start;
+      write_pointer <= write_pointer + 1'b1;
+    end
+  end
+
+  // advance the head with each take
+  always_ff @(posedge take_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+    end else begin
+      read_pointer <= read_pointer + 1'b1;
+    end
+  end
+
+  // count the queued steps
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
       count <= count + (POINTER_BITS + 1)'(input_valid) - (POINTER_BITS + 1)'(take);
     end
   end
@@ -97,9 +111,19 @@ module branch_metric #(
   assign head_metric[2] = 4'(cost0[1]) + 4'(cost1[0]);
   assign head_metric[3] = 4'(cost0[1]) + 4'(cost1[1]);
 
-  // latency rule: a step is in the input register in the cycle after step_valid
+  // Start the checks at the first reset, because until then the registers hold their start state.
   logic step_valid_previous;
+  logic reset_seen = 1'b0;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
+  // latency rule: a step is in the input register in the cycle after step_valid
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid_previous <= 1'b0;
@@ -109,7 +133,7 @@ module branch_metric #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && step_valid_previous) begin
+    if (rst_n && reset_seen && step_valid_previous) begin
       assert (input_valid)
         else $error("branch metric input register missed a step");
     end
@@ -117,11 +141,11 @@ module branch_metric #(
 
   // no step dropped
   always_ff @(posedge clk) begin
-    if (rst_n && input_valid) begin
+    if (rst_n && reset_seen && input_valid) begin
       assert (!queue_full || take)
         else $error("step queue overflow, a trellis step was dropped");
     end
-    if (rst_n && take) begin
+    if (rst_n && reset_seen && take) begin
       assert (head_valid)
         else $error("step taken from an empty queue");
     end

@@ -3,11 +3,13 @@ module sram_256x64
   import srx_pkg::*;
 (
   input  logic          clk,
+  input  logic          test_mode,
   input  logic          enable,
   input  logic          write,
   input  logic [7:0]    address,
   input  logic [63:0]   write_data,
   output logic [63:0]   read_data,
+  input  logic          read_due,
   input  logic          bist_rst_n,
   input  bist_request_t bist,
   output logic          bist_fail
@@ -15,6 +17,9 @@ module sram_256x64
 
   logic [63:0] macro_read_data;
   logic        bist_selected;
+  logic        read_clk;
+  logic [1:0]  check_due;
+  logic [1:0]  check_background;
 
   // take BIST operations only in the lower half of the BIST address space
   assign bist_selected = ~bist.address[8];
@@ -40,14 +45,19 @@ module sram_256x64
   );
 
   // register the read data at the macro pins; the macro output leaves too little of the period to go further
-  always_ff @(posedge clk)
+  // Clock the register only in the cycle after a read, a functional one (read_due) or a self-test one.
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_due | check_due[0]),
+    .test_enable (test_mode),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk)
     read_data <= macro_read_data;
 
   // compare a BIST read with its background when it reaches read_data
   // The check runs on bist_rst_n, not on the datapath reset, which the self-test holds for its whole run.
-  logic [1:0] check_due;
-  logic [1:0] check_background;
-
   always_ff @(posedge clk or negedge bist_rst_n)
     if (!bist_rst_n) begin
       check_due        <= '0;

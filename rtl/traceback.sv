@@ -20,6 +20,7 @@ module traceback #(
   output logic        read_sram,
   output logic [7:0]  read_address,
   input  logic [63:0] read_data [2],
+  output logic        read_due [2],
   output logic        release_older,
   output logic        bit_valid,
   output logic        bit_data,
@@ -47,6 +48,9 @@ module traceback #(
   logic        held_cut, held_end, muting, mute_now;
   logic [7:0]  held_cut_address, held_end_address;
   logic        issue;
+  logic        active;
+  logic        request_clk;
+  logic        active_clk;
 
   logic        tag_valid [2];
   logic        tag_decode [2];
@@ -63,24 +67,49 @@ module traceback #(
   logic        stack_enable;
   logic        stack_clk;
 
+  // Clock the request registers with a request, and the rest of the traceback from a request
+  // until it is idle again. While idle, the counters keep their last values, and the cycle of
+  // the next request clears them.
+  assign active = start || pending || (phase != IDLE);
+
+  clock_gate u_request_gate (
+    .clk(clk),
+    .enable(start),
+    .test_enable(test_mode),
+    .gated_clk(request_clk)
+  );
+
+  clock_gate u_active_gate (
+    .clk(clk),
+    .enable(active),
+    .test_enable(test_mode),
+    .gated_clk(active_clk)
+  );
+
   // hold a request until the previous block has left
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending <= 1'b0;
       pending_sram <= 1'b0;
       pending_mute <= 1'b0;
       pending_cut <= 1'b0;
       pending_end <= 1'b0;
       pending_cut_address <= '0;
       pending_end_address <= '0;
-    end else if (start) begin
-      pending <= 1'b1;
+    end else begin
       pending_sram <= start_sram;
       pending_mute <= start_mute;
       pending_cut <= cut_here;
       pending_end <= end_here;
       pending_cut_address <= cut_address;
       pending_end_address <= end_address;
+    end
+  end
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else if (start) begin
+      pending <= 1'b1;
     end else if (phase == IDLE) begin
       pending <= 1'b0;
     end
@@ -91,7 +120,7 @@ module traceback #(
   assign issue = read_enable;
   assign release_older = issue && (phase == DECODE_READ) && (read_address == 8'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
       read_sram <= 1'b0;
@@ -152,7 +181,7 @@ module traceback #(
   end
 
   // follow each read through the two-cycle SRAM latency
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid[0] <= 1'b0;
       tag_valid[1] <= 1'b0;
@@ -170,11 +199,15 @@ module traceback #(
     end
   end
 
+  // open the read-data register of the SRAM that was read
+  assign read_due[0] = tag_valid[0] && !tag_sram[0];
+  assign read_due[1] = tag_valid[0] && tag_sram[0];
+
   // step back one trellis step per word, from state 0 at the newest step
   assign word = read_data[tag_sram[1]];
   assign push = tag_valid[1] && tag_decode[1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= '0;
       push_count <= '0;
@@ -194,7 +227,7 @@ module traceback #(
   // pace the decoded bits oldest first
   assign pop = (phase == EMIT) && (spacing_count == '0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       spacing_count <= '0;
       emit_count <= '0;
@@ -209,15 +242,14 @@ module traceback #(
     end
   end
 
+  // The strobes must fall in the first idle cycle after the last bit, so they stay on clk.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bit_valid <= 1'b0;
-      bit_data <= 1'b0;
       bit_frame_start <= 1'b0;
     end else begin
       bit_valid <= pop && !mute_now;
       if (pop) begin
-        bit_data <= head_bit;
         bit_frame_start <= !mute_now && held_frame_valid && (emit_count[7:0] == held_frame_address);
       end else begin
         bit_frame_start <= 1'b0;
@@ -225,11 +257,19 @@ module traceback #(
     end
   end
 
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bit_data <= 1'b0;
+    end else if (pop) begin
+      bit_data <= head_bit;
+    end
+  end
+
   // mute the bits between a cut and the end of a break
   assign mute_now = (held_cut && emit_count[7:0] == held_cut_address) ? 1'b1
                   : (held_end && emit_count[7:0] == held_end_address) ? 1'b0 : muting;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       muting <= 1'b0;
     end else if (phase == IDLE && pending) begin
@@ -259,13 +299,24 @@ module traceback #(
     .head_bit(head_bit)
   );
 
-  // one traceback at a time
-  always_ff @(posedge clk) begin
-    if (rst_n && start) begin
-      assert (!pending && (phase != DEPTH_READ) && (phase != DECODE_READ))
-        else $error("traceback requested while the previous one is still reading");
+  // Start the checks at the first reset, because until then the registers hold their start state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
     end
-    if (rst_n && push) begin
+  end
+
+  // one traceback at a time, from its request to its last bit
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && start) begin
+      assert (!pending && (phase == IDLE))
+        else $error("traceback requested before the previous one has sent its last bit");
+    end
+    if (rst_n && reset_seen && push) begin
       assert (push_count < 9'(BLOCK_STEPS))
         else $error("traceback pushed more than a block");
     end

@@ -32,7 +32,10 @@ module viterbi
   logic                  head_frame_start;
   logic                  take;
   logic                  stall;
+  logic                  queue_clk;
+  logic                  take_clk;
 
+  logic                  schedule_clk;
   logic                  busy;
   logic [PHASE_BITS-1:0] phase;
   logic                  last_phase;
@@ -43,6 +46,8 @@ module viterbi
   logic                  acs_clk;
   logic [63:0]           decision_word;
 
+  logic                  write_clk;
+  logic                  block_clk;
   logic                  write_pending;
   logic                  write_sram;
   logic [7:0]            write_address;
@@ -58,6 +63,7 @@ module viterbi
   logic [7:0]            read_address;
   logic                  read_blocked;
   logic [63:0]           read_data [2];
+  logic                  read_due [2];
   logic [15:0]           step_count;
 
   logic                  step_break;
@@ -68,9 +74,27 @@ module viterbi
   logic [1:0]            break_write_pointer;
   logic [1:0]            break_read_pointer;
 
+  // Gate the queue writes and the takes. The queue's clock opens with break_input_valid, the copy
+  // of the input register's valid flag that the break queue keeps.
+  clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(break_input_valid),
+    .test_enable(test_mode),
+    .gated_clk(queue_clk)
+  );
+
+  clock_gate u_take_gate (
+    .clk(clk),
+    .enable(take),
+    .test_enable(test_mode),
+    .gated_clk(take_clk)
+  );
+
   // step input register and queue
   branch_metric u_branch_metric (
     .clk(clk),
+    .queue_clk(queue_clk),
+    .take_clk(take_clk),
     .rst_n(rst_n),
     .step_valid(step_valid),
     .step_soft0(step_soft0),
@@ -90,23 +114,31 @@ module viterbi
     if (!rst_n) begin
       break_input <= 1'b0;
       break_input_valid <= 1'b0;
-      break_write_pointer <= '0;
-      break_read_pointer <= '0;
-      for (int entry = 0; entry < 4; entry++) begin
-        break_queue[entry] <= 1'b0;
-      end
     end else begin
       break_input_valid <= step_valid;
       if (step_valid) begin
         break_input <= step_erase0 && step_erase1;
       end
-      if (break_input_valid) begin
-        break_queue[break_write_pointer] <= break_input;
-        break_write_pointer <= break_write_pointer + 1'b1;
+    end
+  end
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      break_write_pointer <= '0;
+      for (int entry = 0; entry < 4; entry++) begin
+        break_queue[entry] <= 1'b0;
       end
-      if (take) begin
-        break_read_pointer <= break_read_pointer + 1'b1;
-      end
+    end else begin
+      break_queue[break_write_pointer] <= break_input;
+      break_write_pointer <= break_write_pointer + 1'b1;
+    end
+  end
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      break_read_pointer <= '0;
+    end else begin
+      break_read_pointer <= break_read_pointer + 1'b1;
     end
   end
 
@@ -116,11 +148,30 @@ module viterbi
   assign last_phase = (phase == PHASE_BITS'(CYCLES - 1));
   assign take = head_valid && (!busy || last_phase) && !stall;
 
-  // step schedule
-  always_ff @(posedge clk or negedge rst_n) begin
+  // step schedule, clocked in the take and in every trellis cycle
+  clock_gate u_schedule_gate (
+    .clk(clk),
+    .enable(take || busy),
+    .test_enable(test_mode),
+    .gated_clk(schedule_clk)
+  );
+
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       phase <= '0;
+    end else if (take) begin
+      busy <= 1'b1;
+      phase <= '0;
+    end else begin
+      busy <= !last_phase;
+      phase <= phase + 1'b1;
+    end
+  end
+
+  // load the step from the head of the queue
+  always_ff @(posedge take_clk or negedge rst_n) begin
+    if (!rst_n) begin
       step_frame <= 1'b0;
       step_break <= 1'b0;
       step_index <= '0;
@@ -129,18 +180,11 @@ module viterbi
         branch_metric[index] <= '0;
       end
     end else begin
-      if (take) begin
-        busy <= 1'b1;
-        phase <= '0;
-        branch_metric <= head_metric;
-        step_frame <= head_frame_start;
-        step_break <= break_queue[break_read_pointer];
-        step_index <= next_index;
-        next_index <= next_index + 1'b1;
-      end else if (busy) begin
-        busy <= !last_phase;
-        phase <= phase + 1'b1;
-      end
+      branch_metric <= head_metric;
+      step_frame <= head_frame_start;
+      step_break <= break_queue[break_read_pointer];
+      step_index <= next_index;
+      next_index <= next_index + 1'b1;
     end
   end
 
@@ -167,23 +211,43 @@ module viterbi
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
+    end else begin
+      write_pending <= busy && last_phase;
+    end
+  end
+
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(busy && last_phase),
+    .test_enable(test_mode),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_sram <= 1'b0;
       write_address <= '0;
       write_frame <= 1'b0;
       write_break <= 1'b0;
     end else begin
-      write_pending <= busy && last_phase;
-      if (busy && last_phase) begin
-        write_sram <= step_index[8];
-        write_address <= step_index[7:0];
-        write_frame <= step_frame;
-        write_break <= step_break;
-      end
+      write_sram <= step_index[8];
+      write_address <= step_index[7:0];
+      write_frame <= step_frame;
+      write_break <= step_break;
     end
   end
 
+  // Clock the block bookkeeping, the break handling and the step count only with a decision
+  // write or a release. The break handling changes only with a write, so it needs no enable.
+  clock_gate u_block_gate (
+    .clk(clk),
+    .enable(write_pending || release_older),
+    .test_enable(test_mode),
+    .gated_clk(block_clk)
+  );
+
   // block bookkeeping per SRAM
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int sram = 0; sram < 2; sram++) begin
         occupied[sram] <= 1'b0;
@@ -254,7 +318,7 @@ module viterbi
   assign end_here = end_next && (end_index_next[8] == !write_sram);
   assign mute_after = end_here ? (cut_here && cut_index_next[7:0] > end_index_next[7:0]) : (cut_here || carry_mute);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
       broken <= 1'b1;
       cut_pending <= 1'b0;
@@ -297,6 +361,7 @@ module viterbi
     .read_sram(read_sram),
     .read_address(read_address),
     .read_data(read_data),
+    .read_due(read_due),
     .release_older(release_older),
     .bit_valid(bit_valid),
     .bit_data(bit_data),
@@ -313,11 +378,13 @@ module viterbi
 
     sram_256x64 u_sram (
       .clk(clk),
+      .test_mode(test_mode),
       .enable(write_here || read_here),
       .write(write_here),
       .address(write_here ? write_address : read_address),
       .write_data(decision_word),
       .read_data(read_data[sram]),
+      .read_due(read_due[sram]),
       .bist_rst_n(bist_rst_n),
       .bist(bist),
       .bist_fail(bist_fail[sram])
@@ -325,7 +392,7 @@ module viterbi
   end
 
   // count trellis steps
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_count <= '0;
     end else if (write_pending) begin
@@ -335,13 +402,24 @@ module viterbi
 
   assign status_decoder = step_count;
 
+  // Start the checks at the first reset, because until then the registers hold their start state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
   // no block that waits for its traceback is overwritten
   always_ff @(posedge clk) begin
-    if (rst_n && write_pending) begin
+    if (rst_n && reset_seen && write_pending) begin
       assert (!occupied[write_sram])
         else $error("decision word overwritten before its traceback read");
     end
-    if (rst_n && release_older) begin
+    if (rst_n && reset_seen && release_older) begin
       assert (occupied[read_sram])
         else $error("traceback released a block that was not waiting");
     end

@@ -5,7 +5,8 @@ import os
 import re
 import sys
 
-DEFAULT_UNITS = ["u_core.u_demod_a=0.95", "u_core.u_demod_b=0.95", "u_core.u_viterbi=0.60"]
+DEFAULT_UNITS = ["u_core.u_demod_a", "u_core.u_demod_b", "u_core.u_viterbi"]
+DEFAULT_LIST = os.path.join(os.path.dirname(os.path.abspath(__file__)), "ungated_registers.txt")
 
 
 def read_liberty(path):
@@ -53,18 +54,57 @@ def read_netlist(path):
     return instances
 
 
+def glob_regex(pattern):
+    """A pattern in which * stands for any text and ? for one character; brackets are literal."""
+    return "".join(".*" if char == "*" else "." if char == "?" else re.escape(char) for char in pattern)
+
+
+def read_list(path):
+    """Listed registers as [pattern, reason]; an indented line continues the reason above it."""
+    entries = []
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        if line[0].isspace():
+            if not entries:
+                raise SystemExit(f"{path}:{number}: a reason without a register")
+            entries[-1][1] += " " + line.strip()
+            continue
+        fields = line.split(None, 1)
+        if len(fields) < 2:
+            raise SystemExit(f"{path}:{number}: {fields[0]} has no reason")
+        entries.append([fields[0], fields[1].strip()])
+    return entries
+
+
+def register_of(instance):
+    """The RTL register of a flip-flop: its name before the synthesis suffix, without bit selects."""
+    return re.sub(r"(\[\d+\])+$", "", instance.split("$")[0])
+
+
+def applies(pattern, unit):
+    """Whether a listed pattern lies inside a unit, judged on the unit's own path levels."""
+    levels = unit.split(".")
+    heads = pattern.split(".")[:len(levels)]
+    return len(heads) == len(levels) and all(re.fullmatch(glob_regex(head), level)
+                                             for head, level in zip(heads, levels))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                         "platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"))
-    parser.add_argument("--unit", action="append", help="PREFIX=LEAST_SHARE, an instance path and its least gated share")
+    parser.add_argument("--unit", action="append", help="instance path of a unit whose flip-flops must be gated")
+    parser.add_argument("--list", default=DEFAULT_LIST, help="registers allowed on the free clock, with reasons")
     args = parser.parse_args()
+    units = args.unit or DEFAULT_UNITS
 
     print(f"check_gating: reading {args.netlist}")
     cells = read_liberty(args.liberty)
     instances = read_netlist(args.netlist)
-    print(f"{len(instances)} instances, {len(cells)} library cells")
+    listed = read_list(args.list)
+    print(f"{len(instances)} instances, {len(cells)} library cells, {len(listed)} listed registers in {args.list}")
 
     # map each net to the instance and cell that drive it
     driver = {}
@@ -90,37 +130,64 @@ def main():
             return "other", name
         return "loop", net
 
-    # count each unit's flip-flops and those behind a clock gate
+    # every listed register must lie in a checked unit, unless the run names its own units
     failures = 0
-    for entry in args.unit or DEFAULT_UNITS:
-        prefix, least = entry.split("=")
-        least = float(least)
+    if not args.unit:
+        for pattern, _ in listed:
+            if not any(applies(pattern, unit) for unit in units):
+                print(f"FAIL listed {pattern}: in none of the checked units")
+                failures += 1
+
+    # sort each unit's flip-flops into gated, listed and neither
+    for unit in units:
         flops = [(name, cell, pins) for name, cell, pins in instances
-                 if name.startswith(prefix + ".") and cells.get(cell, {}).get("kind") == "flop"]
-        gated = 0
+                 if name.startswith(unit + ".") and cells.get(cell, {}).get("kind") == "flop"]
+        if not flops:
+            print(f"FAIL {unit}: no flip-flop found")
+            failures += 1
+            continue
+        patterns = [(pattern, re.compile(glob_regex(pattern))) for pattern, _ in listed if applies(pattern, unit)]
         gates = set()
-        free = {}
+        gated = 0
+        matched = {pattern: 0 for pattern, _ in patterns}
+        unlisted = {}
         for name, cell, pins in flops:
             clock_pin = next(iter(cells[cell]["clocks"]))
             kind, source = clock_source(pins.get(clock_pin, ""))
             if kind == "gate":
                 gated += 1
                 gates.add(source)
+                continue
+            register = register_of(name)
+            hit = next((pattern for pattern, regex in patterns if regex.fullmatch(register)), None)
+            if hit:
+                matched[hit] += 1
             else:
-                free[source] = free.get(source, 0) + 1
-        if not flops:
-            print(f"FAIL {prefix}: no flip-flop found")
-            failures += 1
-            continue
-        share = gated / len(flops)
-        print(f"{prefix}: {gated} of {len(flops)} flip-flops behind {len(gates)} clock gates ({100 * share:.1f}%)")
-        for source, count in sorted(free.items(), key=lambda item: -item[1])[:3]:
-            print(f"  {count} clocked from {source}")
-        ok = share >= least
-        failures += not ok
-        print(f"{'PASS' if ok else 'FAIL'} {prefix} gated share {100 * share:.1f}%, at least {100 * least:.0f}%")
+                key = (register, source)
+                unlisted[key] = unlisted.get(key, 0) + 1
 
-    print("check_gating: " + ("PASS" if not failures else f"FAIL ({failures} units)"))
+        free = len(flops) - gated
+        print(f"{unit}: {gated} of {len(flops)} flip-flops behind {len(gates)} clock gates "
+              f"({100 * gated / len(flops):.1f}%), {free - sum(unlisted.values())} listed, "
+              f"{sum(unlisted.values())} neither")
+        for pattern, count in matched.items():
+            print(f"  listed {count:4d} {pattern}")
+
+        problems = 0
+        if unlisted:
+            print(f"FAIL {unit}: {sum(unlisted.values())} flip-flops neither behind a gate nor listed")
+            for (register, source), count in sorted(unlisted.items(), key=lambda item: -item[1])[:10]:
+                print(f"  {count:4d} {register}, clocked from {source}")
+            problems += 1
+        for pattern, count in matched.items():
+            if not count:
+                print(f"FAIL {unit}: listed {pattern} matches no ungated flip-flop")
+                problems += 1
+        if not problems:
+            print(f"PASS {unit}: every flip-flop is behind a gate or listed")
+        failures += problems
+
+    print("check_gating: " + ("PASS" if not failures else f"FAIL ({failures} {'problem' if failures == 1 else 'problems'})"))
     return 1 if failures else 0
 
 

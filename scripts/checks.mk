@@ -20,8 +20,11 @@ check-em:
 # core utilization and clock gating of the final layout
 check-utilization:
 	$(PYTHON) scripts/check_utilization.py --def $(FINAL_DEF) --settings $(FLOW_SETTINGS)
+# Every flip-flop of the demodulators and the decoder is behind a clock gate, except the registers
+# listed with their reasons in GATING_LIST.
+GATING_LIST ?= scripts/ungated_registers.txt
 check-gating:
-	$(PYTHON) scripts/check_gating.py --netlist $(FINAL_NETLIST)
+	$(PYTHON) scripts/check_gating.py --netlist $(FINAL_NETLIST) --list $(GATING_LIST)
 
 # each check must fail on its own bad case
 checks-bad: signoff-paths-bad
@@ -35,9 +38,13 @@ checks-bad: signoff-paths-bad
 	$(PYTHON) scripts/check_utilization.py --def tests/cases/utilization/sparse_core.def --settings flow/settings.tcl \
 		> $(CHECKS_OUT)/utilization_bad.txt; test $$? -eq 1
 	grep -q "^FAIL utilization" $(CHECKS_OUT)/utilization_bad.txt
-	$(PYTHON) scripts/check_gating.py --netlist tests/cases/gating/ungated_demodulator.v \
-		> $(CHECKS_OUT)/gating_bad.txt; test $$? -eq 1
-	grep -q "^FAIL u_core.u_demod_a" $(CHECKS_OUT)/gating_bad.txt
+	$(PYTHON) scripts/check_gating.py --netlist tests/cases/gating/ungated_demodulator.v --list $(GATING_LIST) \
+		--unit u_core.u_demod_a > $(CHECKS_OUT)/gating_bad.txt; test $$? -eq 1
+	grep -q "^FAIL u_core.u_demod_a: 8 flip-flops neither" $(CHECKS_OUT)/gating_bad.txt
+	$(PYTHON) scripts/check_gating.py --netlist tests/cases/gating/ungated_decoder.v --list $(GATING_LIST) \
+		--unit u_core.u_viterbi > $(CHECKS_OUT)/gating_decoder_bad.txt; test $$? -eq 1
+	grep -q "^FAIL u_core.u_viterbi: 4 flip-flops neither" $(CHECKS_OUT)/gating_decoder_bad.txt
+	grep -q "^ *4 u_core.u_viterbi.memory\[0\].u_sram.read_data," $(CHECKS_OUT)/gating_decoder_bad.txt
 	@echo "checks-bad: every bad case failed as expected"
 
 # worst paths and near-failing endpoints of the whole sign-off run, for its run record

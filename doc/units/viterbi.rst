@@ -29,7 +29,7 @@ Ports
      - ``core_clk`` and the core datapath reset
    * - ``test_mode``
      - in
-     - Opens both clock gates (scan)
+     - Opens every clock gate (scan)
    * - ``step_valid``
      - in
      - One trellis step, at least 8 cycles after the previous one
@@ -290,27 +290,76 @@ to ``bit_valid``.
 Clock gating
 ------------
 
+Every register group of the decoder that changes only on a known condition runs on
+a ``clock_gate`` opened by that condition. ``test_mode`` opens every gate. At
+``ACS_UNITS`` = 8, 1,211 of the 1,239 flip-flops are behind the eleven gates below.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 35 30 10
+   :widths: 27 25 38 10
 
    * - Gate
-     - Opened
+     - Enable
      - Registers
      - Flip-flops
    * - ``u_acs_gate``
-     - every trellis cycle (``busy``)
+     - ``busy``
      - state metrics (64 x 8), decision word (64)
      - 576
+   * - ``u_schedule_gate``
+     - ``take`` or ``busy``
+     - ``busy``, ``phase``
+     - 4
+   * - ``u_take_gate``
+     - ``take``
+     - step register (``branch_metric``, ``step_frame``, ``step_break``,
+       ``step_index``, ``next_index``), read pointers of both queues
+     - 40
+   * - ``u_queue_gate``
+     - ``break_input_valid``
+     - step queue (4 x 9), break queue (4), write pointers of both queues
+     - 44
+   * - ``u_write_gate``
+     - ``busy`` and ``last_phase``
+     - ``write_sram``, ``write_address``, ``write_frame``, ``write_break``
+     - 11
+   * - ``u_block_gate``
+     - ``write_pending`` or ``release_older``
+     - block bookkeeping (``occupied``, ``frame_valid``, ``frame_address``),
+       break handling (22), ``step_count``
+     - 58
+   * - ``u_traceback.u_request_gate``
+     - ``start``
+     - the request's SRAM, mute state, cut and end
+     - 20
+   * - ``u_traceback.u_active_gate``
+     - ``start``, ``pending`` or a phase other than ``IDLE``
+     - ``pending``, phase, read address, held block data, read tags, state,
+       push, spacing and emit counters, ``muting``, ``bit_data``
+     - 74
    * - ``u_traceback.u_stack_gate``
-     - every push and pop of the stack
+     - push or pop
      - bit stack (256)
      - 256
+   * - ``memory[0..1].u_sram.u_read_gate``
+     - ``read_due`` (a traceback read in the previous cycle) or a self-test read
+       in the previous cycle
+     - registered read data (64 each)
+     - 128
 
-The gated registers have no enable of their own. ``test_mode`` opens both gates.
-All other registers (step queue, schedule, traceback control, block bookkeeping,
-break handling and output, about 270 flip-flops, and the wrappers' registered
-read data) run on ``clk``. The break handling takes 72 of them.
+A register that loads in every cycle in which its gate is open has no load enable
+of its own. The others keep theirs, because their gate also opens for other
+registers. ``break_input_valid`` is the break queue's copy of the input register's
+valid flag and equals ``input_valid`` in every cycle. While the traceback is idle,
+its state, push, spacing and emit counters keep their last values instead of 0, and
+the cycle of the next request clears them before they are read. The outputs are the
+same in every cycle as with every register on ``clk``.
+
+The other 28 flip-flops run on ``clk``: the strobes (``input_valid``,
+``break_input_valid``, ``write_pending``, ``bit_valid``, ``bit_frame_start``), the
+input register, the queue count and the self-test compare of both SRAM wrappers.
+The power chapter (:doc:`../power`, Clock gating) gives the reason for each, and
+its gating check fails on any other ungated flip-flop.
 
 Reset
 -----
@@ -337,8 +386,13 @@ Assertions
      - No decision word is written to an SRAM whose block still waits for its
        traceback. Only a waiting block is released.
    * - ``traceback``
-     - No request arrives while a traceback is reading. The stack never takes
-       more than one block.
+     - No request arrives before the previous traceback has sent its last bit,
+       so a request never waits. The stack never takes more than one block.
+
+An assertion is judged only after ``rst_n`` has been low at a clock edge, because
+until then the registers that it reads hold the simulation's start state. The
+flag that records the reset (``reset_seen`` in each module) starts at 0 in
+simulation, and synthesis removes it with the assertions.
 
 Verification
 ------------
