@@ -76,6 +76,11 @@ summary=$(
              "${m[13]} parse errors, ${m[12]} entries skipped"
         found=1
       fi
+      negative="([0-9]+) check offsets \(([0-9]+) looser than their own limit from sharing\), ([0-9]+) infeasible"
+      if [[ $line == "[sdf] $file "* && $line =~ $negative ]]; then
+        echo "simulate: sdf $file: delayed signals for ${BASH_REMATCH[1]} checks," \
+             "${BASH_REMATCH[2]} looser than the file, ${BASH_REMATCH[3]} infeasible"
+      fi
     done < "$log"
     [ -n "$found" ] || echo "simulate: sdf $file: no annotation summary"
   done
