@@ -300,7 +300,9 @@ load and 10% on slew, because the strip-crossing nets extract well above their g
 estimate and sign-off's extraction reads about a tenth above the flow's. Only the new buffers move,
 between cells that stay locked, and only the changed nets are routed again. Setup and hold are then
 repaired on extracted wires. After that the rows are filled with plain filler cells; decap cells are left out, since they
-break the kit's Metal1 spacing rule next to some cells. The layout stream adds the kit's seal ring in the 70 um margin and fill tiles on every metal,
+break the kit's Metal1 spacing rule next to some cells.
+
+The layout stream adds the kit's seal ring in the 70 um margin and fill tiles on every metal,
 5 um squares with smaller tiles between the wires where those do not fit. On Metal2 and Metal3 the
 tiles keep 0.7 um apart and 0.5 um from the wires, and 2 by 5 um strips run along each layer's
 routing direction, because with 1 um spacing and squares alone the 800 um windows over the logic
@@ -308,7 +310,17 @@ between the SRAM blocks stayed near 21%, under the 25% local minimum. Metal1 to 
 keep out of the SRAMs, which hold 38 to 48% of each. Metal5 and the top metals, which the SRAMs
 leave empty, are filled over them too, and Metal2 also over the pad cells, which hold almost none,
 because the pad ring is a quarter of the die and the kit asks for 35% of every lower metal over the
-whole die. Activ and GatPoly fill stays clear of every cell.
+whole die.
+
+Activ and GatPoly fill keeps 1.1 um from every cell, and the two layers are placed together,
+because the kit's extra rules ask GatPoly fill that lies over Activ fill to overhang it by 0.18 um
+(GFil.j). Tiles placed on each layer by itself overlapped in part and broke that rule. Every
+3.4 um Activ tile is therefore crossed by two GatPoly strips, 1 um wide and 4.1 um long, which run
+0.35 um past its left and right edges and stop 0.3 um inside its top and bottom. The crossed tiles
+stand at least 0.9 um apart at the ends of the strips and 1.6 um along them. Where a crossed tile does
+not fit, a 3.4 um Activ tile or a 2 um GatPoly tile is placed alone, 1.1 um from the other layer.
+The fill adds 0.427 mm2 of Activ and 0.328 mm2 of GatPoly, which brings the chip to 37.5% Activ
+and 18.0% GatPoly against the kit's minimum of 35% and 15%.
 
 Scan chains
 -----------

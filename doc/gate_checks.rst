@@ -8,8 +8,9 @@ the clock tree, the buffers added by repair, and the reset and self-test paths
 as they were built. The simulator runs the netlist in four states from X. The
 scan, reset and self-test checks leave the cells' specify blocks out, so every
 cell has zero delay and these checks are functional only. The capture check
-runs the same netlist a second time with the delays of the routed layout and
-compares the two. Static timing remains the sign-off for setup and hold.
+runs the same netlist a second time with the delays of the routed layout, at
+the fast and at the slow corner, and compares the two. Static timing remains
+the sign-off for setup and hold.
 
 There are four checks, each with a failure demonstration:
 
@@ -30,11 +31,15 @@ There are four checks, each with a failure demonstration:
      - Memory self-test of the ten SRAMs, started and read over the ring
      - ``tests/gate/tb_gate_bist.sv``
    * - ``gate-capture``
-     - Scan capture cycles with the layout's delays, every unloaded bit
-       compared with the same patterns without delays
+     - Scan capture cycles with the layout's delays at one corner, every
+       unloaded bit compared with the same patterns without delays
+     - ``tests/gate/tb_gate_capture.sv``
+   * - ``gate-capture-corners``
+     - ``gate-capture`` at the fast corner, then at the slow corner
      - ``tests/gate/tb_gate_capture.sv``
    * - ``gate-bad``
-     - Each check on a faulty input, which must fail
+     - Each check on a faulty input, which must fail, the capture check at
+       both corners
      - the four above
    * - ``gate``
      - All of the above, then a table of results and wall times
@@ -69,7 +74,8 @@ targets directly. Each check prints its progress as it runs and ends with
      - Simulator threads, and the number of capture groups that run side by side
    * - ``GATE_SDF_CORNER``
      - ``fast``
-     - Corner of the capture check's delays: ``fast`` (hold) or ``slow`` (setup)
+     - Corner of ``gate-capture`` and ``gate-bad-capture`` run alone: ``fast``
+       (hold) or ``slow`` (setup). ``gate`` and ``gate-bad`` take both.
    * - ``GATE_CAPTURE_PATTERNS``
      - 3
      - Capture patterns in each group
@@ -227,15 +233,17 @@ neighbour or a glitch on a clock gate changes what a flop captures, which the
 zero-delay checks cannot show.
 
 The check needs the routed layout and fails without it. ``tests/gate/write_sdf.tcl``
-writes the SDF file through the place-and-route
-tool of ``tools/``. It reads ``final/srx_chip.odb``, the Liberty of the chosen
-corner, the shift constraints and ``final/srx_chip.spef``, and times with
-propagated clocks. The shift constraints hold ``test_mode`` at 1 and leave
+writes one SDF file for each corner through the place-and-route tool of
+``tools/``. It reads ``final/srx_chip.odb``, the Liberty of the corner, the
+shift constraints and ``final/srx_chip.spef``, and times with propagated
+clocks. The shift constraints hold ``test_mode`` at 1 and leave
 ``scan_en`` free, so the capture paths between the former clock domains are
 timed as well. The log of the step prints the worst hold and setup slack that
 the file carries. The timer gives no delay to the arcs from the resets and from
 constant pins such as ``test_mode``. Those arcs keep 0 in the file, and none of
-them changes in this test.
+them changes in this test. ``tests/gate/sdf_windows.py`` then widens the few
+timing-check windows that the simulator cannot represent (see below) and
+writes ``sdf/srx_chip_fast.sdf`` or ``sdf/srx_chip_slow.sdf`` in ``GATE_BUILD``.
 
 .. list-table::
    :header-rows: 1
@@ -243,9 +251,10 @@ them changes in this test.
 
    * - Setting
      - Value
-   * - Corner
-     - Fast (1.32 V, -40 C), the minimum of every delay, for hold.
-       ``GATE_SDF_CORNER=slow`` takes the slow corner and the maximum, for setup.
+   * - Corners
+     - Fast (1.32 V, -40 C) with the minimum of every delay, for hold, then
+       slow (1.08 V, 125 C) with the maximum, for setup. Each corner has its
+       own file, groups and results (``capture_fast``, ``capture_slow``).
    * - Timing checks
      - On. A violation sets the flop or latch to X.
    * - Groups
@@ -270,7 +279,65 @@ every timing check. The wires to the antenna diodes and bond pads cannot be
 annotated, because the simulation netlist leaves those cells out.
 ``tests/gate/sdf_left_out.py`` counts them from the file and the netlist
 (3,526 on this layout), and the simulator must report exactly that number
-unresolved. Any timing violation fails the run too.
+unresolved. It must also time every check as the file gives it, with no check
+looser than the file and none infeasible (below). Any timing violation fails
+the run too.
+
+Negative timing checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Many setup and hold limits in the file are negative. At the slow corner, for
+example, 98% of the SRAMs' setup limits are negative, so their inputs need to
+be stable only in a window that opens up to 0.96 ns after the clock edge. The
+simulator times such checks as IEEE 1800-2017, section 31.9, describes: it
+delays the checked signals until every limit is positive. For an SRAM pin it uses one delayed copy for both edges, so the
+pin's rising and falling windows must share an offset against the clock. At
+the slow corner they do not on 1,485 mask, data and address pins of the ten
+SRAMs, by up to 0.04 ns. ``A_BM[0]`` of
+``u_core.u_deskew.g_stream[0].g_bank[0].u_sram.u_macro``, for example, must
+hold a rising value from 0.962 to 1.079 ns after ``A_CLK`` and a falling value
+from 0.849 to 0.953 ns. The simulator then reports the SRAM as infeasible,
+once for each of the ten, and times it without delayed signals and with its
+negative limits at 0. That is stricter than the library, never looser. In a
+probe on the chip, a change of ``A_DIN[0]`` of
+``u_core.u_viterbi.memory[0].u_sram.u_macro`` 0.5 ns after the clock, which
+the library allows, was reported as a setup violation with a limit of 0. The
+slow-corner pass with the written file therefore stood, but a change that the
+library allows could have failed the run.
+
+``tests/gate/sdf_windows.py`` removes the conflict from the file. For every pin
+whose two edges share less than 2 ps of offset, it moves the setup and hold
+limits of each edge outward just far enough that both windows hold the middle
+of the gap and 1 ps on either side. A window only grows, so every check stays
+at least as strict as the library's. The standard cells, which the simulator
+times with a delayed copy for each edge, get the same treatment. The changed
+pins are listed in ``sdf/srx_chip_fast.windows`` and
+``sdf/srx_chip_slow.windows``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 16 28
+
+   * - Corner
+     - Pins widened
+     - Instances
+     - Largest change
+   * - Fast
+     - 9 (inputs of clock gates and lockup latches)
+     - 9
+     - 0.0023 ns
+   * - Slow
+     - 1,535 (1,517 on the SRAMs, 18 of clock gates, flip-flops and
+       lockup latches)
+     - 28
+     - 0.0225 ns
+
+With these files the simulator reports no infeasible check at either corner.
+The same probe then passes the change at 0.5 ns and reports a hold violation
+(limit 0.940 ns) for a change at 0.88 ns, as the library says. A timed run of one
+pattern on the slow corner's file as written, before the widening, fails on
+this condition (``delayed signals for 53663 checks, 0 looser than the file,
+10 infeasible``) although it has no timing violation.
 
 Unknown bits
 ~~~~~~~~~~~~
@@ -299,9 +366,10 @@ Run time
 Each group builds and runs its reference in about 8 s and its run with
 delays in about 12 minutes, because the timed simulation manages only about
 10 shift cycles a second on one thread. With ``GATE_THREADS=4`` the four groups
-run side by side and the check takes 12 to 14 minutes of wall time (817 s in
-the last whole sign-off run). Each pattern more in every group adds about 2.5 minutes. The
-failure demonstration, with one pattern, adds about 5 minutes to ``gate-bad``.
+run side by side and each corner takes 12 to 16 minutes of wall time. Each
+pattern more in every group adds about 2.5 minutes. The failure demonstration,
+with one pattern, adds about 4 minutes a corner to ``gate-bad``. The whole
+``make gate`` takes about 40 minutes.
 
 What the check cannot see
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,11 +380,13 @@ What the check cannot see
   macros beyond the checks of their models.
 * Functional clocks. In test mode every tree runs from ``core_clk``, so the
   crossings between the functional domains are seen only at the capture edge.
-* One corner a run. The setup case needs a second run with
-  ``GATE_SDF_CORNER=slow``, which ``make gate`` does not make. One such run
-  on the layout of commit ``21765a1`` passed in 526 s with the same bits
-  compared. The simulator then reported 10 of its negative timing-check
-  adjustments as infeasible (none at the fast corner), which was not examined.
+* The typical corner, and changes within 0.023 ns of the edge of a window
+  that ``sdf_windows.py`` widened. Those fail the run although the library
+  allows them.
+* The SRAMs' read path from ``A_BIST_CLK``. The library times ``A_DOUT`` from
+  ``A_CLK`` only, so the file has no delay for that path and the model's 1 ns
+  stays on it in each of the ten SRAMs. Both clocks of every SRAM come from
+  the same net.
 
 Failure demonstrations
 ----------------------
@@ -343,28 +413,30 @@ them fails.
    * - ``bad_bist``
      - Read bit 17 of SRAM 3 stuck at 1 (``+stuck_sram=3``)
      - FAIL, and ``BIST_FAIL`` must read exactly 0x008
-   * - ``bad_capture_skew``
+   * - ``bad_capture_skew_fast``, ``bad_capture_skew_slow``
      - Every delay of ``u_core.u_clock_reset.u_ring_clock_mux.u_mux`` 4 ns
-       longer in a copy of the SDF (``tests/gate/capture_skew.py``), so the
-       tree of the former ``ring_clk`` captures late
+       longer in a copy of the corner's SDF (``tests/gate/capture_skew.py``),
+       so the tree of the former ``ring_clk`` captures late
      - FAIL on captured values alone: the reference passes, the file is
        annotated in full, and the run has no load or unload error but capture
        errors and mismatches
 
 The lockup latches keep the shift right with the late tree, so
-``bad_capture_skew`` fails only where a flop of that tree takes its D from a
+``bad_capture_skew`` fails at each corner only where a flop of that tree takes its D from a
 flop of another tree in the capture cycle. It runs ``GATE_BAD_CAPTURE_PATTERNS``
 patterns with the seed of group 1.
 
 Last results
 ------------
 
-The whole sign-off run of commit ``21765a1`` (``make signoff`` from a clean
-clone) ran these checks on its netlist ``final/srx_chip.v`` (written 2026-12-23
-14:48 UTC, MD5 ``efaef7b6840d6e8f769c30a73958af25``), chain list MD5
-``a08273db0c3ada3452339f6e7340b03f``, 52,453 cells simulated. Wall times are on four threads and
-include building the simulation, and the machine also ran other jobs. The capture check runs its four groups side
-by side on one thread each.
+``make gate`` ran on the netlist of the signed-off layout of commit ``21765a1``
+(``final/srx_chip.v``, written 2026-12-23 14:48 UTC, MD5
+``efaef7b6840d6e8f769c30a73958af25``), chain list MD5
+``a08273db0c3ada3452339f6e7340b03f``, 52,453 cells simulated, with
+``GATE_THREADS=2`` and ``GATE_CAPTURE_PATTERNS=6``. Each corner's capture
+check therefore ran two groups of six patterns, 12 patterns in all as with
+the defaults. Wall times include building the simulation, and the machine
+also ran other jobs. The whole run took 42 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -376,51 +448,60 @@ by side on one thread each.
      - Details
    * - ``scan``
      - PASS
-     - 32.3 s
+     - 15.7 s
      - 12,007 shift cycles, 34,322 scan-out bits and 7 x 6,853 flops compared, no error
    * - ``reset``
      - PASS
-     - 2.6 s
+     - 2.0 s
      - No unknown output in 10 us after release
    * - ``bist``
      - PASS
-     - 4.4 s
+     - 2.0 s
      - ``BIST_STATUS`` 0x0006 after 46.8 us, ``BIST_FAIL`` 0x000, ``ring_irq`` set and cleared
-   * - ``capture``
+   * - ``capture_fast``
      - PASS
-     - 817.3 s
-     - 12 patterns, 82,236 unloaded bits: 80,249 compared, 1,987 unknown in the
+     - 971.7 s
+     - 12 patterns, 82,236 unloaded bits: 81,148 compared, 1,088 unknown in the
        reference (all in ``u_sram.read_data``, and unknown with delays too),
-       no load, capture or unload error, no mismatch, no timing violation
+       no load, capture or unload error, no mismatch, no timing violation,
+       no infeasible check
+   * - ``capture_slow``
+     - PASS
+     - 968.2 s
+     - The same figures as at the fast corner
    * - ``bad_scan_swap``
      - FAIL
-     - 15.8 s
+     - 13.7 s
      - as expected
    * - ``bad_scan_length``
      - FAIL
-     - 15.2 s
+     - 12.4 s
      - as expected
    * - ``bad_reset``
      - FAIL
-     - 2.0 s
+     - 1.6 s
      - as expected
    * - ``bad_bist``
      - FAIL
-     - 2.0 s
+     - 1.6 s
      - as expected, ``BIST_FAIL`` 0x008
-   * - ``bad_capture_skew``
+   * - ``bad_capture_skew_fast``
      - FAIL
-     - 285.7 s
+     - 219.8 s
      - as expected, 2 capture errors and 2 mismatches (``sync_first`` of
        ``u_ring_if.u_core_ready_sync`` and ``u_ring_if.u_irq_sync``), no load
        or unload error, no timing violation
+   * - ``bad_capture_skew_slow``
+     - FAIL
+     - 261.8 s
+     - as expected, the same two flops as at the fast corner
 
 Limits
 ------
 
 * The scan, reset and self-test checks run with zero delay. Only the capture
-  check has the layout's delays, at one corner a run and for the patterns it
-  loads. Static timing in the shift mode remains the sign-off for hold, the
+  check has the layout's delays, at the fast and slow corners and for the
+  patterns it loads. Static timing in the shift mode remains the sign-off for hold, the
   lockup latches and the clock tree's skew.
 * The scan check shows only that shifting resumes after its capture. The
   capture check compares the captured values.

@@ -41,8 +41,18 @@ METAL_FILL = [
     ("TopMetal2", 134, ((10.0, 10.0), (5.0, 5.0)), 3.0, 3.0, True, False),
 ]
 FILL_DATATYPE = 22
-ACTIV = (1, 3.4, 3.4, 1.6, 1.1)
-GATPOLY = (5, 2.0, 2.0, 1.2, 1.1)
+
+# front-end fill: layers, distance to the cells, crossed tile and its spacing, tiles alone and theirs (um)
+# GatPoly fill over Activ fill must overhang it by 0.18 um or more (GFil.j), so every Activ tile is crossed by
+# two GatPoly strips that run 0.35 um past its left and right edges and stop 0.3 um inside its top and bottom.
+# Activ or GatPoly tiles alone fill what the crossed tiles leave, 1.1 um from the other layer.
+ACTIV = 1
+GATPOLY = 5
+FRONT_DISTANCE = 1.1
+CROSSED = {ACTIV: [(0.35, 0.0, 3.75, 3.4)], GATPOLY: [(0.0, 0.3, 4.1, 1.3), (0.0, 2.1, 4.1, 3.1)]}
+CROSSED_SPACE = (0.9, 1.6)
+ACTIV_TILE = (3.4, 1.6)
+GATPOLY_TILE = (2.0, 1.2)
 SEAL_WIDTH = 60.0
 GRID = 0.005
 
@@ -92,14 +102,17 @@ def seal_ring(die_width, die_height, folder):
     return path
 
 
-def tiles(layout, area, width, height, space, number):
-    """Boxes on the drawing grid that lie wholly inside the area, flat on the fill datatype."""
+def tiles(layout, area, pattern, space_x, space_y):
+    """Copies of a pattern on the drawing grid that lie wholly inside the area, flat on the fill datatype."""
     dbu = layout.dbu
-    w, h, s, g = (round(value / dbu) for value in (width, height, space, GRID))
+    sx, sy, g = (round(value / dbu) for value in (space_x, space_y, GRID))
     scratch = db.Layout()
     scratch.dbu = dbu
     tile = scratch.create_cell("tile")
-    tile.shapes(scratch.layer(number, FILL_DATATYPE)).insert(db.Box(0, 0, w, h))
+    for number, boxes in pattern.items():
+        for box in boxes:
+            tile.shapes(scratch.layer(number, FILL_DATATYPE)).insert(db.Box(*(round(value / dbu) for value in box)))
+    bbox = tile.bbox()
     holder = scratch.create_cell("holder")
     if area.is_deep():
         flat = db.Region()
@@ -107,16 +120,19 @@ def tiles(layout, area, width, height, space, number):
         area = flat
     # Shifted copies of the pattern reach into the channels between the wires, and their tiles are
     # snapped back to the drawing grid. The footprint adds half the spacing and one grid step to
-    # each side of the tile to keep snapped tiles one spacing apart and inside the area.
-    halo = s // 2 + g
-    footprint = db.Box(-halo, -halo, w + halo, h + halo)
-    holder.fill_region_multi(area.sized(s // 2), tile.cell_index(), footprint, db.Vector(w + s, 0),
-                             db.Vector(0, h + s), db.Vector(0, 0), None, db.Box())
+    # each side of the pattern to keep snapped tiles one spacing apart and inside the area.
+    footprint = bbox.enlarged(sx // 2 + g, sy // 2 + g)
+    holder.fill_region_multi(area.sized(sx // 2, sy // 2), tile.cell_index(), footprint,
+                             db.Vector(bbox.width() + sx, 0), db.Vector(0, bbox.height() + sy), db.Vector(0, 0),
+                             None, db.Box())
     holder.flatten(True)
     # copy the tiles out, since a region read from the scratch layout dies with it
-    fill = db.Region()
-    fill.insert(holder.shapes(scratch.layer(number, FILL_DATATYPE)))
-    return fill.snapped(g, g)
+    fill = {}
+    for number in pattern:
+        region = db.Region()
+        region.insert(holder.shapes(scratch.layer(number, FILL_DATATYPE)))
+        fill[number] = region.snapped(g, g)
+    return fill
 
 
 def add_fill(layout, top, core, keepout, pads, srams, outlines):
@@ -137,16 +153,34 @@ def add_fill(layout, top, core, keepout, pads, srams, outlines):
         for width, height in sizes:
             if not fill.is_empty():
                 area -= fill.sized(round(space / dbu))
-            fill += tiles(layout, area, width, height, space, number)
+            fill += tiles(layout, area, {number: [(0.0, 0.0, width, height)]}, space, space)[number]
         top.shapes(layout.layer(number, FILL_DATATYPE)).insert(fill)
         log(f"{name} fill {fill.count()} tiles in {time.time() - started:.0f} s")
+
     # front-end fill stays clear of every cell's outline
-    for number, width, height, space, distance in (ACTIV, GATPOLY):
-        started = time.time()
-        area = core - keepout - pads - srams - outlines.sized(round(distance / dbu))
-        fill = tiles(layout, area, width, height, space, number)
-        top.shapes(layout.layer(number, FILL_DATATYPE)).insert(fill)
-        log(f"layer {number} fill {fill.count()} tiles in {time.time() - started:.0f} s")
+    started = time.time()
+    area = core - keepout - pads - srams - outlines.sized(round(FRONT_DISTANCE / dbu))
+    crossed = tiles(layout, area, CROSSED, *CROSSED_SPACE)
+    activ = crossed[ACTIV]
+    gatpoly = crossed[GATPOLY]
+    log(f"Activ fill {activ.count()} tiles crossed by {gatpoly.count()} GatPoly strips")
+
+    # add Activ and GatPoly tiles alone in what is left
+    width, space = ACTIV_TILE
+    clear = area - gatpoly.sized(round(FRONT_DISTANCE / dbu)) - activ.sized(round(space / dbu))
+    alone = tiles(layout, clear, {ACTIV: [(0.0, 0.0, width, width)]}, space, space)[ACTIV]
+    activ += alone
+    log(f"Activ fill {alone.count()} tiles alone")
+    width, space = GATPOLY_TILE
+    clear = area - activ.sized(round(FRONT_DISTANCE / dbu)) - gatpoly.sized(round(space / dbu))
+    alone = tiles(layout, clear, {GATPOLY: [(0.0, 0.0, width, width)]}, space, space)[GATPOLY]
+    gatpoly += alone
+    log(f"GatPoly fill {alone.count()} tiles alone")
+    top.shapes(layout.layer(ACTIV, FILL_DATATYPE)).insert(activ)
+    top.shapes(layout.layer(GATPOLY, FILL_DATATYPE)).insert(gatpoly)
+    square_mm = dbu * dbu / 1e6
+    log(f"Activ fill {activ.area() * square_mm:.3f} mm2, GatPoly fill {gatpoly.area() * square_mm:.3f} mm2 "
+        f"in {time.time() - started:.0f} s")
 
 
 def main():

@@ -29,7 +29,7 @@ GATE_HARNESS := $(GATE_TESTS)/gate_harness.sv
 GATE_FINAL := $(wildcard $(GATE_LAYOUT)/final/srx_chip.v)
 GATE_SOURCE := $(or $(GATE_FINAL),$(GATE_BUILD)/netlist/placed.v)
 
-.PHONY: gate gate-scan gate-reset gate-bist gate-capture gate-bad gate-bad-capture gate-netlist
+.PHONY: gate gate-scan gate-reset gate-bist gate-capture gate-capture-corners gate-bad gate-bad-capture gate-netlist
 
 $(GATE_BUILD)/netlist/placed.v: $(GATE_LAYOUT)/5_place_detail.odb $(GATE_TESTS)/write_placed_netlist.tcl
 	@mkdir -p $(dir $@)
@@ -85,9 +85,13 @@ gate-bist: $(GATE_NETLIST)
 # 4. capture cycle with the layout's delays, compared with the same patterns without delays
 # A run with delays simulates only 10 to 15 shift cycles a second, so the patterns are split into groups that
 # run side by side on one thread each, every group loading, capturing and unloading its own.
+GATE_CORNERS := fast slow
 GATE_SDF_CORNER ?= fast
 GATE_SDF := $(GATE_BUILD)/sdf/srx_chip_$(GATE_SDF_CORNER).sdf
+GATE_SDF_WRITTEN := $(GATE_BUILD)/sdf/srx_chip_$(GATE_SDF_CORNER)_written.sdf
 GATE_SDF_LEFT_OUT := $(basename $(GATE_SDF)).left_out
+GATE_CAPTURE := capture_$(GATE_SDF_CORNER)
+GATE_BAD_CAPTURE := bad_capture_skew_$(GATE_SDF_CORNER)
 GATE_CAPTURE_GROUPS ?= $(GATE_THREADS)
 GATE_CAPTURE_PATTERNS ?= 3
 GATE_BAD_CAPTURE_PATTERNS ?= 1
@@ -98,30 +102,36 @@ GATE_CAPTURE_CHIP := $(GATE_TESTS)/tb_gate_capture.sv $(GATE_CHIP)
 GATE_CAPTURE_UNKNOWN := .u_sram.read_data
 GATE_REFERENCE := $(GATE_ROOT)/tools/simulate.sh --threads 1 --no-specify --define FUNCTIONAL
 # Hold is timed on the shortest value of each delay at the fast corner, setup on the longest at the slow one.
-GATE_TIMED := $(GATE_ROOT)/tools/simulate.sh --threads 1 --timing-x \
-	--sdf-delays $(if $(filter slow,$(GATE_SDF_CORNER)),max,min)
+GATE_SDF_DELAYS := $(if $(filter slow,$(GATE_SDF_CORNER)),max,min)
+GATE_TIMED := $(GATE_ROOT)/tools/simulate.sh --threads 1 --timing-x --sdf-delays $(GATE_SDF_DELAYS)
 
+# write the corner's delays, then give both edges of every checked pin a common window
 $(GATE_SDF): $(GATE_LAYOUT)/final/srx_chip.odb $(GATE_LAYOUT)/final/srx_chip.spef $(GATE_TESTS)/write_sdf.tcl \
-		$(GATE_NETLIST) $(GATE_TESTS)/sdf_left_out.py
+		$(GATE_NETLIST) $(GATE_TESTS)/sdf_left_out.py $(GATE_TESTS)/sdf_windows.py
 	@mkdir -p $(dir $@)
 	@echo "gate: delays of the $(GATE_SDF_CORNER) corner from $(GATE_LAYOUT)/final"
-	cd $(GATE_ROOT) && FLOW_BUILD=$(GATE_LAYOUT) FLOW_THREADS=$(GATE_THREADS) GATE_SDF=$@ \
+	cd $(GATE_ROOT) && FLOW_BUILD=$(GATE_LAYOUT) FLOW_THREADS=$(GATE_THREADS) GATE_SDF=$(GATE_SDF_WRITTEN) \
 		GATE_SDF_CORNER=$(GATE_SDF_CORNER) $(PNR_CMD) $(GATE_TESTS)/write_sdf.tcl > $(basename $@).log 2>&1 \
-		|| { tail -20 $(basename $@).log; rm -f $@; exit 1; }
+		|| { tail -20 $(basename $@).log; rm -f $(GATE_SDF_WRITTEN); exit 1; }
 	@grep '^worst slack' $(basename $@).log
+	python3 $(GATE_TESTS)/sdf_windows.py $(GATE_SDF_WRITTEN) --delays $(GATE_SDF_DELAYS) --out $@ \
+		--report $(basename $@).windows || { rm -f $@; exit 1; }
 	python3 $(GATE_TESTS)/sdf_left_out.py $(GATE_NETLIST) $@ --out $(GATE_SDF_LEFT_OUT) || { rm -f $@; exit 1; }
 
-# fail a timed run whose file was not annotated in full or that broke a timing check: name, folder, SDF
+# fail a timed run whose file was not annotated in full, whose checks the simulator could not time as the
+# file says, or that broke a timing check: name, folder, SDF
 # Wires to the antenna diodes and bond pads, which the simulation netlist leaves out, stay unresolved.
 define gate_annotation
 	@log=$(2)/run.log; left_out=$$(cat $(GATE_SDF_LEFT_OUT)); \
 	all='cells ([0-9]+) of \1, paths ([0-9]+) of \2, checks ([0-9]+) of \3, wires [0-9]+ of [0-9]+'; \
 	if grep -Eq "^simulate: sdf $(3): $$all \($$left_out unresolved\), 0 parse errors, 0 entries skipped$$" $$log \
+		&& grep -Eq "^simulate: sdf $(3): delayed signals for [0-9]+ checks, 0 looser than the file, 0 infeasible$$" $$log \
 		&& grep -q '^simulate: 0 timing violations$$' $$log; then \
-		echo "gate: $(1) annotated in full, $$left_out wires to left-out cells, no timing violation" \
-			| tee $(2)/annotation.txt; \
+		echo "gate: $(1) annotated in full, $$left_out wires to left-out cells, every check as in the file," \
+			"no timing violation" | tee $(2)/annotation.txt; \
 	else \
-		echo "gate: $(1) FAIL, annotation incomplete or timing violations" | tee $(2)/annotation.txt; \
+		echo "gate: $(1) FAIL, annotation incomplete, checks not as in the file or timing violations" \
+			| tee $(2)/annotation.txt; \
 		grep '^simulate:' $$log | tee -a $(2)/annotation.txt; \
 		echo "$(1) FAIL $$(cut -d' ' -f3 $(GATE_RESULTS)/$(1))" > $(GATE_RESULTS)/$(1); \
 	fi
@@ -143,49 +153,57 @@ define gate_capture
 endef
 
 $(GATE_CAPTURE_RUNS): gate-capture-%: $(GATE_NETLIST) $(GATE_SDF)
-	$(call gate_capture,$(GATE_BUILD)/capture/group_$*,$(GATE_CAPTURE_PATTERNS),$(GATE_SDF),capture_$*,$*)
+	$(call gate_capture,$(GATE_BUILD)/$(GATE_CAPTURE)/group_$*,$(GATE_CAPTURE_PATTERNS),$(GATE_SDF),$(GATE_CAPTURE)_$*,$*)
 
 gate-capture: $(GATE_NETLIST) $(GATE_SDF)
-	@rm -f $(GATE_RESULTS)/capture*
-	@echo "gate: capture, $(GATE_CAPTURE_GROUPS) groups of $(GATE_CAPTURE_PATTERNS) patterns side by side"
+	@rm -f $(GATE_RESULTS)/$(GATE_CAPTURE) $(GATE_RESULTS)/$(GATE_CAPTURE)_*
+	@echo "gate: $(GATE_CAPTURE), $(GATE_CAPTURE_GROUPS) groups of $(GATE_CAPTURE_PATTERNS) patterns side by side"
 	@start=$$(date +%s%N); \
 	$(MAKE) --no-print-directory -f $(GATE_MAKEFILE) -j $(GATE_CAPTURE_GROUPS) $(GATE_CAPTURE_RUNS); \
 	seconds=$$(awk -v ns=$$(( $$(date +%s%N) - start )) 'BEGIN { printf "%.1f", ns / 1e9 }'); \
 	result=PASS; \
 	for group in $$(seq $(GATE_CAPTURE_GROUPS)); do \
-		for run in capture_$${group}_ref capture_$$group; do \
+		for run in $(GATE_CAPTURE)_$${group}_ref $(GATE_CAPTURE)_$$group; do \
 			grep -q PASS $(GATE_RESULTS)/$$run 2>/dev/null || result=FAIL; \
 		done; \
 	done; \
-	cat $(GATE_BUILD)/capture/group_*/timed/run.log | awk -v result=$$result ' \
-		/^capture_[0-9]+: [0-9]+ unloaded bits, / { bits += $$2; compared += $$5; unknown += $$7 } \
-		/^capture_[0-9]+: [0-9]+ unknown bits in this unload/ { timed_unknown += $$2 } \
-		END { printf "gate: capture %s, %d unloaded bits, %d compared, %d unknown in the reference, " \
+	cat $(GATE_BUILD)/$(GATE_CAPTURE)/group_*/timed/run.log | awk -v result=$$result ' \
+		/^$(GATE_CAPTURE)_[0-9]+: [0-9]+ unloaded bits, / { bits += $$2; compared += $$5; unknown += $$7 } \
+		/^$(GATE_CAPTURE)_[0-9]+: [0-9]+ unknown bits in this unload/ { timed_unknown += $$2 } \
+		END { printf "gate: $(GATE_CAPTURE) %s, %d unloaded bits, %d compared, %d unknown in the reference, " \
 			"%d unknown with delays\n", result, bits, compared, unknown, timed_unknown }'; \
-	echo "capture $$result $$seconds" > $(GATE_RESULTS)/capture; \
-	echo "gate: capture $$result in $$seconds s"; \
+	echo "$(GATE_CAPTURE) $$result $$seconds" > $(GATE_RESULTS)/$(GATE_CAPTURE); \
+	echo "gate: $(GATE_CAPTURE) $$result in $$seconds s"; \
 	[ $$result = PASS ]
+
+# capture at every corner, each with its own delays
+gate-capture-corners:
+	@status=0; \
+	for corner in $(GATE_CORNERS); do \
+		$(MAKE) --no-print-directory -f $(GATE_MAKEFILE) gate-capture GATE_SDF_CORNER=$$corner || status=1; \
+	done; \
+	exit $$status
 
 # the former ring_clk tree 4 ns late, so the ring side takes the core side's new values at the capture edge
 # The run must fail on captured values alone, with the loads and unloads right and the file annotated in full.
 gate-bad-capture: $(GATE_NETLIST) $(GATE_SDF)
-	@rm -f $(GATE_RESULTS)/bad_capture_skew*
-	@mkdir -p $(GATE_BUILD)/bad_capture_skew
-	python3 $(GATE_TESTS)/capture_skew.py $(GATE_SDF) $(GATE_BUILD)/bad_capture_skew/skew.sdf \
+	@rm -f $(GATE_RESULTS)/$(GATE_BAD_CAPTURE)*
+	@mkdir -p $(GATE_BUILD)/$(GATE_BAD_CAPTURE)
+	python3 $(GATE_TESTS)/capture_skew.py $(GATE_SDF) $(GATE_BUILD)/$(GATE_BAD_CAPTURE)/skew.sdf \
 		--instance u_core.u_clock_reset.u_ring_clock_mux.u_mux --delay 4.0
-	$(call gate_capture,$(GATE_BUILD)/bad_capture_skew,$(GATE_BAD_CAPTURE_PATTERNS),\
-		$(GATE_BUILD)/bad_capture_skew/skew.sdf,bad_capture_skew,1)
-	@folder=$(GATE_BUILD)/bad_capture_skew; \
-	if ! grep -q PASS $(GATE_RESULTS)/bad_capture_skew_ref 2>/dev/null; then \
-		echo "gate-bad: bad_capture_skew has no reference without delays"; exit 1; \
-	elif ! grep -q FAIL $(GATE_RESULTS)/bad_capture_skew 2>/dev/null; then \
-		echo "gate-bad: bad_capture_skew passed or did not run, expected FAIL"; exit 1; \
+	$(call gate_capture,$(GATE_BUILD)/$(GATE_BAD_CAPTURE),$(GATE_BAD_CAPTURE_PATTERNS),\
+		$(GATE_BUILD)/$(GATE_BAD_CAPTURE)/skew.sdf,$(GATE_BAD_CAPTURE),1)
+	@name=$(GATE_BAD_CAPTURE); folder=$(GATE_BUILD)/$$name; \
+	if ! grep -q PASS $(GATE_RESULTS)/$${name}_ref 2>/dev/null; then \
+		echo "gate-bad: $$name has no reference without delays"; exit 1; \
+	elif ! grep -q FAIL $(GATE_RESULTS)/$$name 2>/dev/null; then \
+		echo "gate-bad: $$name passed or did not run, expected FAIL"; exit 1; \
 	elif ! grep -q 'annotated in full' $$folder/timed/annotation.txt 2>/dev/null; then \
-		echo "gate-bad: bad_capture_skew failed on its annotation or timing checks"; exit 1; \
-	elif grep -q '^bad_capture_skew: 0 load errors, [1-9][0-9]* capture errors, 0 unload errors, [1-9][0-9]* mismatches' \
+		echo "gate-bad: $$name failed on its annotation or timing checks"; exit 1; \
+	elif grep -q "^$$name: 0 load errors, [1-9][0-9]* capture errors, 0 unload errors, [1-9][0-9]* mismatches" \
 		$$folder/timed/run.log; then \
-		echo "gate-bad: bad_capture_skew failed as expected, on captured values only"; \
-	else echo "gate-bad: bad_capture_skew failed, but not on captured values alone"; exit 1; fi
+		echo "gate-bad: $$name failed as expected, on captured values only"; \
+	else echo "gate-bad: $$name failed, but not on captured values alone"; exit 1; fi
 
 # each check on a faulty input must fail
 gate-bad: $(GATE_NETLIST)
@@ -202,7 +220,9 @@ gate-bad: $(GATE_NETLIST)
 	$(call gate_sim,bad_bist,$(GATE_BUILD)/bad_bist,tb_gate_bist,\
 		$(GATE_HARNESS) $(GATE_TESTS)/tb_gate_bist.sv $(GATE_CHIP),+stuck_sram=3)
 	@status=0; \
-	$(MAKE) --no-print-directory -f $(GATE_MAKEFILE) gate-bad-capture || status=1; \
+	for corner in $(GATE_CORNERS); do \
+		$(MAKE) --no-print-directory -f $(GATE_MAKEFILE) gate-bad-capture GATE_SDF_CORNER=$$corner || status=1; \
+	done; \
 	for check in bad_scan_swap bad_scan_length bad_reset bad_bist; do \
 		if grep -q PASS $(GATE_RESULTS)/$$check; then echo "gate-bad: $$check passed, expected FAIL"; status=1; \
 		else echo "gate-bad: $$check failed as expected"; fi; \
@@ -216,13 +236,14 @@ gate-bad: $(GATE_NETLIST)
 gate:
 	@rm -rf $(GATE_RESULTS)
 	@status=0; \
-	for target in gate-scan gate-reset gate-bist gate-capture gate-bad; do \
+	for target in gate-scan gate-reset gate-bist gate-capture-corners gate-bad; do \
 		$(MAKE) --no-print-directory -f $(GATE_MAKEFILE) $$target || status=1; \
 	done; \
 	echo; echo "gate: results"; cat $(GATE_BUILD)/netlist/source.txt | sed 's/^/  /'; \
-	for check in scan reset bist capture bad_scan_swap bad_scan_length bad_reset bad_bist bad_capture_skew; do \
+	for check in scan reset bist $(addprefix capture_,$(GATE_CORNERS)) bad_scan_swap bad_scan_length bad_reset bad_bist \
+		$(addprefix bad_capture_skew_,$(GATE_CORNERS)); do \
 		if [ -f $(GATE_RESULTS)/$$check ]; then cat $(GATE_RESULTS)/$$check; else echo "$$check NOT-RUN -"; fi; \
-	done | awk '{ printf "  %-16s %-8s %6s s\n", $$1, $$2, $$3 }'; \
+	done | awk '{ printf "  %-22s %-8s %6s s\n", $$1, $$2, $$3 }'; \
 	if [ $$status -eq 0 ]; then echo "gate: PASS"; else echo "gate: FAIL"; fi; \
 	exit $$status
 
