@@ -93,7 +93,9 @@ next can only pass through the two columns beside the strips or through the chan
 all. Global placement therefore runs inside three fences, each the core's width between two
 strips (``fence_members`` in ``flow/settings.tcl``). A cell joins a fence by its instance name or,
 for the cells that synthesis names by number, by the fence of the nearest named register in the
-netlist. The fences are removed after global placement, so that the buffers of the clock trees and
+netlist. A numbered cell whose inputs all come from cells of one outer fence then joins that
+fence, so the whole bank multiplexer of each stream's read data stands beside the SRAM wrappers
+and one 64-bit word crosses the strip instead of one for every pair of banks. The fences are removed after global placement, so that the buffers of the clock trees and
 of the repairs, which join no fence, can go anywhere, and the columns beside the strips stay free
 for the wires across them.
 
@@ -276,12 +278,15 @@ channels between the SRAM columns, which carry only wires.
    :width: 480
 
 Signals route on Metal1 to Metal5; TopMetal1 and TopMetal2 carry only the supply grid. Global
-routing keeps half of Metal1, 30% of Metal3 and 10% of Metal2, Metal4 and Metal5 free for
-detailed routing, and it must end without overflow (``global_route_allow_congestion`` is 0). A
-larger reserve on Metal2 cut the 40 um channels between the SRAMs, which hold no cells and no pins,
-below what the nets across the strips need there, and global routing left 1,900 to 2,600 tracks of
-overflow in them for detailed routing to clear. The routing record (``runs/14_closure_layout.rst``)
-gives the figures.
+routing keeps half of Metal1, 30% of Metal3 and 10% of Metal5 free for detailed routing, and
+nothing of the vertical layers Metal2 and Metal4. It must end without overflow: the stage reads
+the router's congestion report after each global route and stops on any gcell edge over capacity
+(``check_overflow`` in ``flow/corners.tcl``). About 230 nets cross each strip, nearly all of them
+through the 40 um channel between the SRAMs, which holds no cells and no pins, and with any
+reserve on Metal2 and Metal4 that channel, with the double-spaced clock and control nets in it,
+overflowed by up to 2,600 tracks for detailed routing to clear. Elsewhere the two layers are
+under a tenth used. The routing records (``runs/14_closure_layout.rst`` and
+``runs/15_closure_signoff.rst``) give the figures.
 
 The clock nets above the leaf nets, and the test and reset controls, route with a non-default
 rule of double spacing (``double_spacing``, from ``apply_spacing_rules`` in ``flow/corners.tcl``):

@@ -62,6 +62,36 @@ for {set head 0} {$head < [llength $queue]} {incr head} {
         }
     }
 }
+# move a cell fed only by the cells of one outer fence into that fence
+# The bank multiplexers of the deskew read data are fed by the SRAM wrappers alone, so one word
+# of each stream crosses the strip instead of one for every pair of banks.
+set by_connection [lrange $queue $named end]
+set moved 0
+for {set pass 0} {$pass < 8} {incr pass} {
+    set changes {}
+    foreach inst $by_connection {
+        if {[dict get $fence_of $inst] ne "middle"} continue
+        set sources {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set driver NULL
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+            }
+            if {$driver eq "NULL" || ![dict exists $fence_of $driver]} { set sources {}; break }
+            lappend sources [dict get $fence_of $driver]
+        }
+        set sources [lsort -unique $sources]
+        if {[llength $sources] == 1 && $sources ne "middle"} { lappend changes $inst $sources }
+    }
+    if {![llength $changes]} break
+    foreach {inst fence} $changes { dict set fence_of $inst $fence }
+    incr moved [expr {[llength $changes] / 2}]
+}
+puts "fences: $moved cells fed from one outer fence alone moved into it"
+
 set groups {}
 foreach fence [lsort -unique [dict values $fence_of]] {
     set region [odb::dbRegion_create $block $fence]

@@ -14,8 +14,10 @@ apply_spacing_rules
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+file delete $build/reports/congestion_7_route_global.rpt $build/reports/congestion_7_incremental.rpt
 set route_args [expr {$global_route_allow_congestion ? {-allow_congestion} : {}}]
 global_route -congestion_report_file $build/reports/congestion_7_route_global.rpt -verbose {*}$route_args
+check_overflow $build/reports/congestion_7_route_global.rpt
 
 # repair on global-route parasitics
 estimate_parasitics -global_routing
@@ -30,6 +32,7 @@ global_route -start_incremental
 detailed_placement
 apply_spacing_rules
 global_route -end_incremental -congestion_report_file $build/reports/congestion_7_incremental.rpt
+check_overflow $build/reports/congestion_7_incremental.rpt
 
 check_placement -verbose
 estimate_parasitics -global_routing

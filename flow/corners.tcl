@@ -182,3 +182,21 @@ proc is_leaf_net {net} {
     }
     return 0
 }
+
+# stop unless global routing left every gcell edge within its adjusted capacity
+# The router finishes without -allow_congestion as long as each edge keeps free tracks, so its
+# congestion report is read instead. It writes that report only when some edge is over, so the
+# stage deletes any old one before routing, and a missing report means no overflow.
+proc check_overflow {report} {
+    if {![file exists $report]} {
+        puts "global route: no gcell edge over capacity (no congestion report written)"
+        return
+    }
+    set text [read [open $report]]
+    set edges [regexp -all {violation type:} $text]
+    set tracks 0
+    foreach {match count} [regexp -all -inline {congestion:(\d+)} $text] { incr tracks $count }
+    if {!$edges} { error "global route: congestion report $report lists no edge" }
+    puts "global route: $edges gcell edges over capacity by $tracks tracks"
+    if {!$::global_route_allow_congestion} { error "global route: overflow of $tracks tracks" }
+}

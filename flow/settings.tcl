@@ -142,9 +142,10 @@ set hold_margin 0.1
 set bond_pad_load 0.35
 
 # Global route
-# Metal2 keeps the reserve of the other vertical layer: a larger one cut the channels between the
-# SRAMs, which hold no cells, below what the wires across the strips need.
-set layer_adjustments {Metal1 0.5 Metal2 0.1 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+# The vertical layers keep no reserve: the channels between the SRAMs hold no cells, and the nets
+# that cross the strips, clock and control nets at double spacing among them, need every track
+# there. Elsewhere Metal2 and Metal4 are under a tenth used.
+set layer_adjustments {Metal1 0.5 Metal2 0.0 Metal3 0.3 Metal4 0.0 Metal5 0.1}
 set antenna_cell sg13g2_antennanp
 set global_route_allow_congestion 0
 set spacing_rule double_spacing

@@ -8,6 +8,7 @@ MAX_SKEW = 10168
 UW_LENGTH = 32
 READ_SPACING = 24
 READ_LATENCY = 3
+BREAK_PAIRS = 4              # pairs without weight after a corrected slip
 DIVIDE_STEPS = 14
 
 
@@ -103,6 +104,8 @@ class Deskew:
         self.snapshot = {}
         self.pipeline = [None] * READ_LATENCY
         self.status_skew = 0
+        self.break_pairs = 0
+        self.slip_breaks = 0
         self.cycle_count = 0
 
     def ready(self):
@@ -143,10 +146,12 @@ class Deskew:
         can_step = active and not blocked
         uw_step = can_step and self.read_position < UW_LENGTH and self.ready()
         data_read = (can_step and self.read_position >= UW_LENGTH and self.ready()
-                     and self.spacing >= READ_SPACING - 1
+                     and self.spacing >= READ_SPACING - 1 and self.break_pairs == 0
                      and not writers[0].write_request and not writers[1].write_request)
+        break_pair = self.break_pairs > 0 and self.spacing >= READ_SPACING - 1
         advance = [0, 0]
         clear_uw = [False, False]
+        corrected = [False, False]
         issue = None
         if uw_step or data_read:
             for n, s in enumerate(streams):
@@ -160,15 +165,27 @@ class Deskew:
                     elif s.uw_end == next_address(*here):
                         advance[n] = 2
                         clear_uw[n] = True
-                        s.slip = True
+                        corrected[n] = True
                     elif s.uw_end == previous_address(*here):
                         advance[n] = 0
                         clear_uw[n] = True
-                        s.slip = True
+                        corrected[n] = True
+                    s.slip = s.slip or corrected[n]
             if data_read:
                 issue = dict(start=self.read_position == UW_LENGTH, use=[s.tracked for s in streams],
                              data=[self.memory[n][s.word] if s.tracked else None for n, s in enumerate(streams)],
                              slot=[s.slot for s in streams])
+
+        # A corrected slip sends four pairs without weight ahead of the frame's first data pair. The combiner
+        # breaks on them, so the decoder mutes the end of the frame that was read one symbol off. Their six
+        # steps also leave every state metric equal, because the inserted steps put the trellis one bit off.
+        if any(corrected) or break_pair:
+            issue = dict(start=False, use=[False, False], data=[None, None], slot=[0, 0])
+        if any(corrected):
+            self.break_pairs = BREAK_PAIRS - 1
+            self.slip_breaks += 1
+        elif break_pair:
+            self.break_pairs -= 1
 
         # pointer engine: snapshot, skew, lag, target address, divide by five
         finish = None
@@ -262,7 +279,7 @@ class Deskew:
 
         if uw_step or data_read:
             self.read_position = 0 if self.read_position >= N - 1 else self.read_position + 1
-        if data_read:
+        if issue is not None:
             self.spacing = 0
         elif self.spacing < READ_SPACING - 1:
             self.spacing += 1

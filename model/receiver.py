@@ -2,6 +2,8 @@
 """Receiver chain model."""
 
 import argparse
+import copy
+import multiprocessing
 import os
 import sys
 import time
@@ -229,7 +231,7 @@ def run_core(events, settings, result, trace, quiet):
     result.status = dict(weights=[weights.count(k) for k in range(4)], skew=buffer.status_skew,
                          deskew=buffer.status_deskew(), overflow=port.overflow, bytes=port.bytes,
                          fifo_peak=fifo_peak, steps=len(steps), pairs=len(pairs), cycles=last,
-                         misalignments=combine.misalignments)
+                         misalignments=combine.misalignments, slip_breaks=buffer.slip_breaks)
     if trace is not None:
         trace["deskew"] = pairs
         trace["combiner"] = step_trace
@@ -269,7 +271,7 @@ def receive(settings, trace=False, quiet=False):
     result.traces = traces or {}
     none, a_only, b_only, both = result.status["weights"]
     log(f"pairs weighted: both {both}, A only {a_only}, B only {b_only}, neither {none},"
-        f" misalignment breaks {result.status['misalignments']}", quiet)
+        f" misalignment breaks {result.status['misalignments']}, slip breaks {result.status['slip_breaks']}", quiet)
     log(f"core: {result.status['pairs']} pairs, {result.status['steps']} trellis steps,"
         f" {len(result.bytes)} bytes, SKEW {result.status['skew']}, DESKEW_STATUS 0x{result.status['deskew']:04x},"
         f" output FIFO peak {result.status['fifo_peak']}, overflow {int(result.status['overflow'])}"
@@ -283,7 +285,7 @@ def compare(result, frame_length):
     size = transmitter.frame_bytes(frame_length)
     got = np.array(result.bytes, dtype=np.int64)
     summary = dict(decoded=len(got), first=None, frame=None, errors=None, start_errors=None, cut=0, lost=0,
-                   error_frames=[])
+                   error_frames=[], pieces={})
     if not len(got) or not result.frame_starts or result.frame_starts[0] != 0:
         return summary
     frames = len(sent) // size
@@ -317,6 +319,7 @@ def compare(result, frame_length):
             summary["cut"] += 1
         if count:
             summary["error_frames"].append(frame)
+        summary["pieces"][frame] = len(piece)
         errors += count
         previous = frame
     summary.update(errors=errors, start_errors=start_errors)
@@ -343,6 +346,59 @@ def write_traces(traces, folder):
                 out.write(" ".join(str(int(v)) for v in row) + "\n")
 
 
+SWEEP_FRAME = 3
+
+
+def sweep_case(job):
+    """One run of the slip sweep: the satellite is off by one symbol from `position` of frame SWEEP_FRAME."""
+    base, satellite, shift, position = job
+    delay = max(base.skew, 0) if satellite == 0 else max(-base.skew, 0)
+    # a repeat shifts the symbols after the repeated one, a drop those from the dropped one on
+    index = SWEEP_FRAME * base.frame_length + position - (1 if shift > 0 else 0)
+    settings = copy.copy(base)
+    settings.slipped, settings.slip_symbol, settings.slip_shift = satellite, index + delay, shift
+    result = receive(settings, quiet=True)
+    summary = compare(result, base.frame_length)
+    return dict(satellite=satellite, shift=shift, position=position, summary=summary,
+                overflow=result.status["overflow"], misalignments=result.status["misalignments"],
+                slip_breaks=result.status["slip_breaks"])
+
+
+def slip_sweep(base, last, jobs):
+    """Slip each satellite one symbol late and early at each of the last `last` positions of a frame.
+    Returns the number of runs that sent a wrong byte or did not resume with the next frame whole."""
+    size = transmitter.frame_bytes(base.frame_length)
+    cases = [(base, satellite, shift, base.frame_length - k) for satellite in (0, 1) for shift in (1, -1)
+             for k in range(last, 0, -1)]
+    print(f"slip sweep: {len(cases)} runs, slips in frame {SWEEP_FRAME}, {size} bytes a frame, {jobs} processes",
+          flush=True)
+    print("sat  slip   position  frame bytes sent  byte errors  next frame  misalignment  slip breaks", flush=True)
+    groups = {}
+    failed = 0
+    with multiprocessing.Pool(jobs) as pool:
+        for run in pool.imap(sweep_case, cases):
+            summary = run["summary"]
+            sent = summary["pieces"].get(SWEEP_FRAME, 0)
+            whole = summary["pieces"].get(SWEEP_FRAME + 1) == size
+            bad = (summary["errors"] is None or summary["errors"] > 0 or summary["start_errors"] > 0
+                   or summary["lost"] > 0 or run["overflow"] or not whole)
+            failed += int(bad)
+            name = (STREAMS[run["satellite"]].upper(), "late" if run["shift"] > 0 else "early")
+            group = groups.setdefault(name, dict(runs=0, failed=0, sent=[], caught=0))
+            group["runs"] += 1
+            group["failed"] += int(bad)
+            group["sent"].append(sent)
+            group["caught"] += int(run["misalignments"] > 0)
+            print(f"{name[0]:3s}  {name[1]:5s}  {run['position']:8d}  {sent:16d}  {summary['errors']!s:>11s}"
+                  f"  {'whole' if whole else 'NOT WHOLE':>10s}  {run['misalignments']:12d}  {run['slip_breaks']:11d}"
+                  f"{'  FAIL' if bad else ''}", flush=True)
+    print("slip sweep summary:")
+    for (satellite, direction), group in groups.items():
+        print(f"  {satellite} {direction:5s}: {group['runs']} runs, {group['failed']} failed, frame bytes sent"
+              f" {min(group['sent'])} to {max(group['sent'])} of {size}, {group['caught']} caught by the detector")
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser(description="Receiver chain model driven by the transmitter model")
     parser.add_argument("--frame", type=int, default=1056, help="frame length N in symbols")
@@ -365,6 +421,9 @@ def main():
     parser.add_argument("--flip-expected", type=int, default=None,
                         help="invert one expected byte (transmitted index) to check that errors are caught")
     parser.add_argument("--trace", default=None, help="folder for per-unit traces")
+    parser.add_argument("--slip-sweep", type=int, default=0,
+                        help="slip each satellite late and early at each of the last N positions of a frame")
+    parser.add_argument("--jobs", type=int, default=2, help="processes for the slip sweep")
     arguments = parser.parse_args()
 
     es_n0_b = arguments.es_n0 if arguments.es_n0_b is None else arguments.es_n0_b
@@ -376,6 +435,14 @@ def main():
                         adc_ppm=arguments.adc_ppm, timing_ppm=(arguments.timing_ppm, -arguments.timing_ppm),
                         slipped=STREAMS.index(arguments.slip) if arguments.slip else None,
                         slip_symbol=arguments.slip_at, slip_shift=-1 if arguments.slip_earlier else 1)
+    if arguments.slip_sweep:
+        if arguments.frames < SWEEP_FRAME + 3 or arguments.slip:
+            sys.exit(f"--slip-sweep needs --frames {SWEEP_FRAME + 3} or more and no --slip")
+        failed = slip_sweep(settings, arguments.slip_sweep, arguments.jobs)
+        print(f"slip sweep: {failed} runs failed")
+        print("FAIL" if failed else "PASS")
+        sys.exit(1 if failed else 0)
+
     result = receive(settings, trace=arguments.trace is not None)
     if arguments.trace:
         write_traces(result.traces, arguments.trace)
@@ -397,7 +464,7 @@ def main():
     print(f"first decoded byte is transmitted byte {summary['first']} (frame {summary['frame']}, byte 0)")
     print(f"byte errors after lock: {summary['errors']}, misplaced frame starts: {summary['start_errors']}")
     print(f"frames cut short: {summary['cut']}, frames lost: {summary['lost']},"
-          f" misalignment breaks: {result.status['misalignments']}")
+          f" misalignment breaks: {result.status['misalignments']}, slip breaks: {result.status['slip_breaks']}")
     if summary["errors"] or summary["start_errors"] or result.status["overflow"]:
         print("FAIL")
         sys.exit(1)

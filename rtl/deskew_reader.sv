@@ -43,6 +43,7 @@ module deskew_reader
   logic               pacing;
   logic signed [15:0] floor;
   logic [4:0]         spacing;
+  logic [1:0]         break_count;
 
   // pointer tracker
   logic               tracker_busy, tracker_done, tracker_error, tracker_stream, tracker_other;
@@ -123,7 +124,7 @@ module deskew_reader
   assign can_step  = tracked[pacing] && !tracker_busy && (request == 2'b00) && (drop == 2'b00);
   assign uw_step   = can_step && (read_position < 15'(UW_LENGTH)) && ready;
   assign data_read = can_step && (read_position >= 15'(UW_LENGTH)) && ready &&
-                     (spacing >= READ_SPACING - 5'd1) && (write_request == 2'b00);
+                     (spacing >= READ_SPACING - 5'd1) && (break_count == 2'd0) && (write_request == 2'b00);
   assign step      = uw_step || data_read;
 
   // pointer advance, with the slip correction at the last UW position
@@ -160,6 +161,15 @@ module deskew_reader
     end
   end
 
+  // A corrected slip issues four pairs without weight ahead of the frame's first data pair. The combiner
+  // breaks on them, and their six steps leave the decoder's state metrics equal, because the inserted steps
+  // put its trellis one bit off. The first comes with the UW step, at least 32 cycles after the last read.
+  logic slip_break, break_pair, issue;
+
+  assign slip_break = (slip_now != 2'b00);
+  assign break_pair = (break_count != 2'd0) && (spacing >= READ_SPACING - 5'd1);
+  assign issue      = data_read || slip_break || break_pair;
+
   // tracking registers
   logic [1:0] finish, tracked_next;
 
@@ -186,6 +196,7 @@ module deskew_reader
       pacing        <= 1'b0;
       floor         <= '0;
       spacing       <= '0;
+      break_count   <= '0;
     end else begin
       for (int n = 0; n < 2; n++) begin
         // lag counts symbols written and not yet read
@@ -239,10 +250,15 @@ module deskew_reader
       if (step)
         read_position <= (read_position >= cfg_frame_length - 15'd1) ? 15'd0 : read_position + 15'd1;
 
-      if (data_read)
+      if (issue)
         spacing <= '0;
       else if (spacing < READ_SPACING - 5'd1)
         spacing <= spacing + 5'd1;
+
+      if (slip_break)
+        break_count <= 2'd3;
+      else if (break_pair)
+        break_count <= break_count - 2'd1;
 
       pacing <= pacing_next;
       floor  <= floor_next;
@@ -270,9 +286,9 @@ module deskew_reader
       stage_slot  <= '0;
       stage_bank  <= '0;
     end else begin
-      stage_valid[0] <= data_read;
-      stage_start[0] <= (read_position == 15'(UW_LENGTH));
-      stage_use[0]   <= tracked;
+      stage_valid[0] <= issue;
+      stage_start[0] <= data_read && (read_position == 15'(UW_LENGTH));
+      stage_use[0]   <= read_enable;
       for (int n = 0; n < 2; n++) begin
         stage_slot[0][n] <= read_slot[n];
         stage_bank[0][n] <= read_word[n][10:9];
@@ -326,15 +342,15 @@ module deskew_reader
       issue_history <= '0;
       since_read    <= 6'd63;
     end else begin
-      issue_history <= {issue_history[1:0], data_read};
-      if (data_read)
+      issue_history <= {issue_history[1:0], issue};
+      if (issue)
         since_read <= '0;
       else if (since_read != 6'd63)
         since_read <= since_read + 6'd1;
       assert (pair_valid == issue_history[2])
         else $error("deskew: pair_valid not three cycles after its read");
-      assert (!data_read || since_read >= 6'd23)
-        else $error("deskew: reads closer than 24 cycles");
+      assert (!issue || since_read >= 6'd23)
+        else $error("deskew: pairs closer than 24 cycles");
       assert (!(data_read && write_request != 2'b00))
         else $error("deskew: read in a write cycle");
     end

@@ -146,7 +146,9 @@ pair that has ``pair_data_start`` and a weight, so the decoder restarts at a
 frame's first data bit with the puncturing in phase. A weighted pair in the
 middle of a frame does not resume it.
 
-A misaligned pair (Misalignment detector) stops the combiner in the same way.
+A misaligned pair (Misalignment detector) stops the combiner in the same way. So
+do the four pairs without weight that the deskew buffer sends after it corrects
+a slip (Slips at the frame end).
 
 Depuncturing never erases both bits of a step, so the decoder takes such a step
 as a break. It mutes the bits that a break could falsify (see the decoder's
@@ -224,10 +226,103 @@ The decoder mutes the 96 steps (64 symbols) before a break, so a slip caught
 within about 60 symbols sends no wrong byte. In the receiver model a break 60
 symbols after the slip was still clean and one 80 symbols after it was not.
 
-Below code 5 on either stream the detector is off, so a slip there is realigned
-at the next unique word and the bytes up to it can be wrong. A slip in the last
-symbols of a frame is realigned at the next frame start before the detector
-reaches its limit, so the end of that frame can be wrong too.
+Slips at the frame end
+~~~~~~~~~~~~~~~~~~~~~~
+
+The deskew buffer realigns a slipped stream at the step of its read position from
+31 to 32, so the pairs are aligned again from the first data symbol of the next
+frame. Every pair from the slip to the end of the frame holds the slipped stream
+one symbol off. A score rises by at most 4 a pair, and on average the detector
+needs 18 to 26 symbols to break. A slip in the last 20 to 30 data symbols of a
+frame therefore often reaches the frame end without a break.
+
+To cover it, the deskew buffer follows every slip correction with four pairs
+without weight (symbols 0, SNR codes 0, no ``pair_data_start``), 24 cycles
+apart, before the frame's first data pair. The combiner stops on the first of
+them. A frame has an even number of data symbols, so the four pairs take the
+even, odd, even and odd phase and give six break steps. The first data pair of
+the new frame has weight and resumes the stream. The decoder mutes the 96 steps
+before the first break step, which are the last 64 data symbols of the slipped
+frame. If the detector has already stopped the combiner in that frame, the four
+pairs change nothing at the output.
+
+Six break steps are needed, not one. The encoder runs on across frames, and any
+step inserted between two frames puts the decoder's trellis off the code. After
+six break steps every state metric equals the best one, so the new frame starts
+as it does after any other break. With one inserted break step the model decoded
+the first byte of the next frame wrong (A one symbol early at the last data
+position, 10 dB).
+
+A slip is caught either by the detector, which is clean when it breaks within
+about 60 symbols of the slip, or by the slip correction, which mutes the last 64
+data symbols of the frame and is clean for a slip in the last 59. After a slip of one satellite while both have frame
+lock, you receive the following:
+
+* The slipped frame starts with ``out_sof`` as usual and ends early. Every byte
+  that is sent is correct.
+* If the detector has not broken in that frame, exactly its last 12 bytes
+  (96 bits) are missing, so (N - 32) x 3 / 16 - 12 bytes are sent.
+* If the detector broke at a pair of that frame, the frame ends at the 96th
+  step before the first break step, and the partial byte there is dropped. More
+  than 12 bytes are then missing (13 to 16 in the runs below).
+* No byte is sent after the cut until the next frame start.
+* The next frame, whose unique word carried the correction, is sent whole from
+  its first byte with ``out_sof``. ``DESKEW_STATUS.SLIP_A`` or ``SLIP_B`` is
+  set.
+
+The receiver model checks this with a slip at each of the last 30 data positions
+of frame 3, each satellite one symbol late (a repeated symbol) and one symbol
+early (a lost symbol), 1,056-symbol frames, A 100 symbols behind. The rows
+without the slip pairs ran the deskew model as it was before them.
+
+.. code-block:: none
+
+   python3 model/receiver.py --frame 1056 --frames 6 --skew 100 --es-n0 10 --seed 1 --slip-sweep 30
+
+.. list-table:: Slips in the last 30 data symbols (120 runs at each setting)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Setting
+     - Runs with a wrong byte
+     - Bytes sent of 192
+     - Caught by the detector
+   * - 10 dB, without the slip pairs
+     - 22 (33 wrong bytes)
+     - 176 to 192
+     - 52
+   * - 10 dB
+     - 0
+     - 176 to 180
+     - 52
+   * - 6 dB, seed 2, without the slip pairs
+     - 60 (199 wrong bytes)
+     - 177 to 192
+     - 22
+   * - 6 dB, seed 2
+     - 0
+     - 177 to 180
+     - 22
+
+In every run the next frame was sent whole.
+
+Some slips still send wrong bytes:
+
+* Below code 5 on either stream the detector is off. A slip in the last 59 data
+  symbols is muted by the slip correction, but an earlier one can send wrong
+  bytes from the slip up to the cut at the frame end.
+* A slip more than 60 symbols before the frame end that the detector catches
+  only after more than 60 symbols (at 4 dB later than 56 symbols with
+  probability 2 x 10^-3).
+* A slip of a satellite that is decoded alone (the other one is not tracked or
+  the mode selects one satellite). The detector needs both satellites, so only
+  the slip correction acts. With A alone at 10 dB (``--combiner 1``) the model
+  sent no wrong byte for a slip in the last 59 data symbols, and 1 to 4 wrong
+  bytes for most slips 60 to 80 symbols before the frame end.
+
+The slip pairs also come when the slipped stream carries no weight, for example
+in a single-satellite mode that uses the other one. They then cost the last 12
+bytes of a correct frame.
 
 Pipeline and latency
 --------------------
@@ -285,7 +380,10 @@ Verification
    * - Slips
      - A late early in a frame and B early at 12 dB, B late near the end of a
        frame at 6 dB, A early near the end at 4 dB, each with one break, and A
-       late 10 symbols before the frame end at 10 dB, realigned before the limit
+       late 10 symbols and B early 4 symbols before the frame end (10 and 6 dB),
+       realigned before the limit. Each slip is followed by the deskew buffer's
+       four pairs without weight, which must give six break steps just before
+       the realigned frame start
    * - Fade
      - 50 pairs in which B is noise at full weight, with no break
    * - False breaks

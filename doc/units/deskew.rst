@@ -4,7 +4,8 @@ Deskew buffer
 The deskew buffer stores the symbols of both satellite streams and reads them back in pairs that belong to the
 same transmitted symbol, so the combiner can add them. Each stream is written into its own circular buffer as
 it arrives. A delay tracker knows where each stream's frames start in its buffer, and one read position (a frame
-position common to both streams) addresses both buffers. Only data positions (32 to N-1) leave as pairs.
+position common to both streams) addresses both buffers. Data positions (32 to N-1) leave as pairs, and so do
+the pairs without weight that follow a slip correction.
 
 Buffer organization
 -------------------
@@ -61,6 +62,8 @@ Slip correction
   tracked stream whose recorded UW end sits one symbol after its pointer skips a symbol, and one whose UW end
   sits one symbol before its pointer repeats one. This follows the frame synchronizer's one-symbol slip window.
   The symbols between the slip and the next UW cannot be realigned, since the slip is only known at the UW.
+  Every correction is followed by four pairs without weight (below), so the combiner breaks and the decoder
+  mutes the end of the frame that was read one symbol off.
 
 Skew measurement
   While both streams have frame lock, SKEW is the frame-position difference B minus A of the two writers,
@@ -105,8 +108,25 @@ macros are read in the same cycle.
      - ``pair_valid`` asserted with both symbols and SNR codes
 
 The read-to-``pair_valid`` latency is exactly 3 cycles. Assertions in ``deskew_reader`` check this latency, the
-24-cycle spacing, and that no read meets a write. ``pair_data_start`` marks the pair at position 32, and
-``pair_is_data`` equals ``pair_valid``.
+24-cycle spacing of all pairs, and that no read meets a write. ``pair_data_start`` marks the pair at position 32,
+and ``pair_is_data`` equals ``pair_valid``.
+
+Pairs after a slip correction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the UW step from position 31 to 32 corrects a slip of either stream, the reader issues four pairs without
+weight before it reads position 32. They have symbols 0 on both streams, SNR codes 0 and no
+``pair_data_start``, and they read no SRAM. The first is issued in the cycle of the UW step, which comes at
+least 32 cycles after the last read, because the reader has stepped through the 32 UW positions since then. The
+other three and the read of position 32 follow at the 24-cycle spacing, so that read comes at least 96 cycles
+after the UW step. These pairs may come in a write cycle. A 2-bit count of the pairs still to send holds the
+data reads back meanwhile, and it is the only register that the correction adds.
+
+Because N - 32 is a multiple of 16, the four pairs reach the combiner in the even, odd, even and odd phase
+and give six break steps. The decoder mutes the 96 steps before the first of them, which are the last 64 data
+symbols of the frame. Six steps also leave every state metric of the decoder equal. The next frame needs this,
+because the encoder runs on across frames and the inserted steps put the decoder's trellis off the code. The
+combiner chapter (Misalignment detector, Slips at the frame end) gives what leaves the chip.
 
 Skew range
 ----------
@@ -166,7 +186,9 @@ Size
 ----
 
 Synthesis onto the SG13G2 typical library (Yosys, macros as black boxes) gives 572 flip-flops and about 4,400
-cells (69,700 um2), before the data flag added one flip-flop to each writer: 105 flip-flops in each writer, 203 in the reader and 159 in the delay tracker.
+cells (69,700 um2), before the data flag added one flip-flop to each writer and the count of pairs after a
+slip correction two to the reader: 105 flip-flops in each writer, 203 in the reader and 159 in the delay
+tracker.
 
 Verification
 ------------
@@ -190,7 +212,8 @@ the simulator that ``tools/`` names, after the generator has written the vectors
    * - ``skew_b_leads``
      - B leads by 10,168 symbols, SKEW = 10,168
    * - ``slip``
-     - A loses a symbol, later B gains one; both corrected at the next UW
+     - A loses a symbol, later B gains one; both corrected at the next UW, each followed by four pairs
+       without weight
    * - ``trailing_blockage``
      - B (trailing, pacing) blocked for more than five frames and loses lock; A is decoded without a missing
        symbol or a zero weight through the loss and the relock, with pairs 24 to 155 cycles apart as before
