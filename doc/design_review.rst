@@ -128,8 +128,9 @@ named ``test=...`` are runs of the top-level testbench (:doc:`verification`).
        rotation. A fade detector on the AGC gain drops lock within about 25
        symbols, and a stream whose samples stop loses lock after 64 cycles. A
        slip that keeps lock is found from the two streams' disagreement and stops
-       the output until the next frame. A slip in the last 20 to 30 symbols of a
-       frame can still corrupt that frame's last bytes.
+       the output until the next frame. The correction of a slip at the next
+       unique word also stops the output, so a slip in the last 59 symbols of a
+       frame drops that frame's last bytes instead of sending them wrong.
      - ``test=fade``, a fade that ends in mid-frame; ``test=skew``, slips of one
        symbol; ``test=fifo_resets`` and ``test=adc_fast``, interrupted samples
    * - S2

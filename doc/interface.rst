@@ -515,7 +515,11 @@ sample for more than 64 core cycles) both count as a loss of lock.
 
 A one-symbol slip of a satellite that keeps frame lock is found from the
 disagreement of the two satellites' hard decisions while both SNR codes are 5 or
-more (4 dB), and is handled like a loss of weight of both satellites.
+more (4 dB), and is handled like a loss of weight of both satellites. When the
+deskew buffer corrects a slip at the next unique word, the frame in which the slip
+happened ends early: its last 12 bytes or more are not sent, no byte that is sent
+is wrong, and the next frame is sent whole from its first byte with ``out_sof``
+(see the combiner's chapter, Slips at the frame end, for the bytes sent).
 
 While no satellite is both frame-locked and confirmed, no decoded byte is sent.
 The frame being decoded when this happens ends early: its last bytes are not
