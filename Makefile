@@ -26,7 +26,7 @@ export FLOW_NETLIST := $(abspath $(B)/synth/srx_chip.v)
 	image pinout clean FORCE
 all: place
 
-# continuous integration of the flow
+# continuous integration of the flow; the targets are independent, so make -j runs them side by side
 ci: ci-signoff units ci-flow check-floorplan check-floorplan-bad equiv early
 
 # sign-off's checks of the sources: the lock, the design description, the bench, coverage and mutants
@@ -34,6 +34,7 @@ ci-signoff:
 	signoff run signoff/srx_chip.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 include tests/units/units.mk
+include tb/bench.mk
 include tests/gate/gate.mk
 include scripts/checks.mk
 include flow/handoff.mk
@@ -93,12 +94,13 @@ $(B)/final/srx_chip.gds: $(B)/9_finish.odb scripts/make_gds.py
 signoff-timing: $(B)/9_finish.odb
 	signoff run signoff/srx_chip.toml --only slack,electrical,clocks,sdc,constrained,exceptions \
 		--out build/signoff-timing
-# The project's own checks run on the same layout even when sign-off fails, and the target then fails.
+# The project's own checks and the long bench runs go on even when sign-off fails, and the target then fails.
 SIGNOFF_FLAGS ?=
 signoff: $(B)/final/srx_chip.gds
 	@status=0; \
 	signoff run signoff/srx_chip.toml --out build/signoff-full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-paths || status=1; \
+	$(MAKE) --no-print-directory bench-long || status=1; \
 	$(MAKE) --no-print-directory checks gate || status=1; \
 	exit $$status
 

@@ -132,7 +132,9 @@ named ``test=...`` are runs of the top-level testbench (:doc:`verification`).
        unique word also stops the output, so a slip in the last 59 symbols of a
        frame drops that frame's last bytes instead of sending them wrong.
      - ``test=fade``, a fade that ends in mid-frame; ``test=skew``, slips of one
-       symbol; ``test=fifo_resets`` and ``test=adc_fast``, interrupted samples
+       symbol; the long runs ``end_slips_a`` and ``end_slips_b`` (``make
+       bench-long``), a slip in each of a frame's last 30 symbol positions;
+       ``test=fifo_resets`` and ``test=adc_fast``, interrupted samples
    * - S2
      - Reads paced by the trailing satellite stop or drift when that satellite is
        blocked, so the leading satellite's buffer overflows or underruns.

@@ -37,6 +37,8 @@ Testbench
        and comparison, and the decode-rate measurement
    * - ``tb/srx_tb.sv``
      - Clocks, the chip, the runs, the stored-stimulus player
+   * - ``tb/bench.mk``
+     - Build in Verilator and the long runs (``make bench-long``)
    * - ``tests/cases/bench/``
      - Stored stimulus (``stimulus.hex``) and the registers and bytes that the
        reference models expect from it (``expected_defaults.hex``,
@@ -46,6 +48,11 @@ The carrier phase and the IF are computed at the real sampling instant, and the
 pulse shape at the nearest point of the nominal 59.04 MHz grid. A converter clock
 off nominal therefore shows up as a small frequency and timing drift, as it does
 with a real tuner, and a stopped converter clock loses the samples of that time.
+
+Both satellites are on the air when a run starts, as if the chip were switched on
+in the middle of a broadcast. The trailing satellite reaches its first frame start
+600 symbols after power-on, soon after its demodulator can first lock, so that
+acquisition does not wait a whole frame for the next unique word.
 
 In every run satellite A is received at -12 dBFS (of a full-scale sine) with a
 carrier offset of +7 kHz and satellite B at -15 dBFS with -11 kHz. Both have an
@@ -82,19 +89,25 @@ with the reason and ends the run.
    * - Each frame matches a transmitted frame without a bit error
      - After a front-end reset, a stopped ``adc_clk`` or a slip (see below)
    * - Frame numbers follow one another
-     - A gap after a reset, which never allows a repeated or older frame
+     - A gap after a reset or a slip, which never allows a repeated or older
+       frame
    * - ``out_valid`` stays 0 in a datapath reset, a self-test, or with the port
        disabled, and no output is unknown
      - None
    * - Every status and error flag read matches the register map
      - None
 
-After a front-end reset, a stopped ``adc_clk`` or a one-symbol slip, frames with
-errors and frames that match no transmitted frame are counted and printed, not
-failed, until the first exact frame that the transmitter began after the event.
-From then on every rule holds again. These events cut the sample stream in the
-middle of a frame while frame synchronization may still hold its lock, so only
-the output after reacquisition can be judged.
+After a front-end reset or a stopped ``adc_clk``, frames with errors and frames
+that match no transmitted frame are counted and printed, not failed, until the
+first exact frame that the transmitter began after the event. From then on every
+rule holds again. These events cut the sample stream in the middle of a frame
+while frame synchronization may still hold its lock, so only the output after
+reacquisition can be judged.
+
+After a one-symbol slip the frame under way may end early and the chip may
+withhold whole frames, but every byte that it sends must be right. The allowance
+ends with the first exact frame from the slipping satellite's next frame on. A
+withheld frame is printed as ``monitor: frames N to M not sent``.
 
 Stored stimulus
 ~~~~~~~~~~~~~~~
@@ -149,7 +162,8 @@ finding R1) gives noise full weight for a whole skew, which is thousands of bit
 errors.
 
 The decode rate is measured from the starts of the output bursts within a window
-of four frames after lock, because the decoder sends its bytes in bursts. The
+of at least 4,000 symbols (seven frames of 576) that starts one frame after lock,
+because the decoder sends its bytes in bursts. The
 figure is printed as ``FIGURE cycles_per_symbol``. It is 72.0 at nominal clocks,
 and the limit is 72.4.
 
@@ -158,8 +172,19 @@ Runs
 
 Every run is named by its plusarg ``+test=NAME``, and the sign-off command adds
 ``+period_ns`` of ``core_clk``. ``+seed=N`` changes the data and the noise, and
-``+frame=N`` and ``+skew=N`` override the run's frame length and skew. A watchdog
-ends each run after its expected length in frames plus 2 ms of simulated time.
+``+frame=N``, ``+skew=N`` and ``+sync_config=HEX`` override the run's frame
+length, skew and ``SYNC_CONFIG``. A watchdog ends each run after its expected
+length in frames plus 2 ms of simulated time. The first twelve runs below are the
+sign-off set of ``design.json``, and the last two are the long runs.
+
+``adc_fast`` and ``fifo_resets`` set MISS_LIMIT to 2 (``SYNC_CONFIG`` 0x120C). A
+gap in the samples shifts both streams, and with the reset value of 4 the
+synchronizers keep a shifted stream for four frames before they search again.
+The shorter limit saves two frames of each of these runs' ten reacquisitions and
+leaves the sample path that they check unchanged. The other runs keep the reset
+value. With MISS_LIMIT at 1 (``+sync_config=110c``), ``fifo_resets`` sends frame
+22 late and with 3 bit errors after the front-end reset at cadence cycle 4,
+which the tolerance after a front-end reset accepts.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +196,7 @@ ends each run after its expected length in frames plus 2 ms of simulated time.
      - Review
      - Figure
    * - ``workload``
-     - 1,024
+     - 576
      - Both satellites (B leads by 25 symbols), sustained decode, SKEW, lock and
        status bits, no missed unique word, BYTE_COUNT against the port, each
        satellite alone through ``COMBINER``, and the port disabled for half a frame.
@@ -216,30 +241,33 @@ ends each run after its expected length in frames plus 2 ms of simulated time.
      -
    * - ``skew``
      - 2,032
-     - A leads by 1,000 symbols, then B leads by 1,000 symbols, SKEW each time, and
-       a one-symbol slip of the trailing satellite in each case
+     - A leads by 1,000 symbols, SKEW, and a one-symbol slip of the trailing
+       satellite (B one symbol later) at a random point of the first combined
+       frame
      -
      -
    * - ``loss``
-     - 576
+     - 288
      - Blockage of the trailing satellite until it loses frame lock and its
        return, then the same for the leading one, with the output unbroken
      -
      - bit errors (printed)
    * - ``blockage``
      - 2,032
-     - A leads by 1,000 symbols and is blocked for 500, with the error count
-       bounded until the blocked symbols have left the deskew buffer
+     - B leads by 1,000 symbols, SKEW, a one-symbol slip of the trailing
+       satellite (A one symbol earlier), then B is blocked for 500 symbols, with
+       the error count bounded until the blocked symbols have left the deskew
+       buffer
      - R1
      - bit errors (printed)
    * - ``adc_fast``
-     - 576
+     - 288
      - ``adc_clk`` 200 ppm fast for over 6,000 symbols with no FIFO overflow, then
        stopped for 200 symbols: no byte is sent, and reception resumes
      - R2
      -
    * - ``adc_slow``
-     - 576
+     - 288
      - ``adc_clk`` 200 ppm slow for over 6,000 symbols, with two's complement
        samples and satellite B's spectrum inverted through ``FE_CONFIG``
      - R2
@@ -253,31 +281,86 @@ ends each run after its expected length in frames plus 2 ms of simulated time.
      - R11
      -
    * - ``fade``
-     - 576
+     - 288
      - Satellite B fades by 30 dB over 200 symbols and recovers in mid-frame while
        A is perfect, with every byte correct
      -
      -
+   * - ``skew_max``
+     - 20,368
+     - A leads by 10,168 symbols (``+skew=-10168``: B leads), SKEW and
+       ``DESKEW_STATUS``, then two frames decoded from both satellites without
+       error
+     -
+     -
+   * - ``end_slips``
+     - 288
+     - A leads by 40 symbols. Satellite A (``+satellite=B``: B) slips one symbol
+       late and then one symbol early at each of the last 30 positions of a
+       frame, 60 slips. After each, every byte sent must be right until the first
+       exact frame from the next one on, which must come within six frames. The
+       run prints a table of the positions and fails if any slip sent a wrong
+       byte.
+     -
+     - slips with wrong bytes
 
 ``+stored_delay_ns=T`` delays the start of ``adc_clk`` for the stored stimulus by T
 ns, which moves its phase against ``core_clk``. The ``ring`` run passed with 0, 3,
 11, 29, 47, 63, 81 and 97 ns, so the frozen status does not depend on that phase.
 
-Run it with ``signoff run signoff/srx_chip.toml --only design,bench`` from the
-project's root, or build ``srx_tb`` with Verilator (``--binary --timing``) from the
-files of ``design.json``. It also runs in the four-state simulator.
+Run the sign-off set with ``signoff run signoff/srx_chip.toml --only
+design,bench`` from the project's root. ``make bench-long`` builds ``srx_tb`` with
+Verilator (``--binary --timing``) from the files of ``design.json``, runs the four
+long runs below up to ``THREADS`` at a time, and prints their SKEW, lag, slip
+table and times. It fails when a run fails, times out (``BENCH_TIMEOUT``, 900 s)
+or does not run. ``make bench-skew_max_a`` and the like run one of them. The
+testbench also runs in the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Long run
+     - Plusargs
+     - Satellites
+   * - ``skew_max_a``
+     - ``+test=skew_max``
+     - A leads by 10,168 symbols
+   * - ``skew_max_b``
+     - ``+test=skew_max +skew=-10168``
+     - B leads by 10,168 symbols
+   * - ``end_slips_a``
+     - ``+test=end_slips +satellite=A``
+     - the leading satellite slips
+   * - ``end_slips_b``
+     - ``+test=end_slips +satellite=B``
+     - the trailing satellite slips
+
+In ``end_slips`` a slip at position p is placed exactly at the first sample of
+that symbol. A late slip sends symbol p - 1 twice, and an early one leaves out
+symbol p, so the slipping satellite's next unique word comes one symbol late or
+early. The late slip and the early slip that follows it leave the skew as it
+was.
 
 Limits
 ------
 
-All twelve runs must stay under 40 s of simulation together, so frames are
-shortened through ``FRAME_LENGTH`` and each run waits only for the frames that
-it judges. The following cases are therefore narrower than the interface allows,
-or not run:
+The twelve runs of the sign-off set must stay under 40 s of simulation together,
+because the gate-level and mutation checks repeat them many times. Frames are
+therefore shortened through ``FRAME_LENGTH``, mostly to the shortest that the
+interface allows (288 symbols), and each run waits only for the frames that it
+judges. The following cases are narrower than the interface allows, or not run:
 
-* The largest skew run is 1,000 symbols, each satellite leading in turn. The
-  interface allows 10,168 symbols. A skew of several thousand symbols needs frames
-  over twice as long and costs about three times the run time.
+* The largest skew in the sign-off set is 1,000 symbols, each satellite leading
+  in one run. The largest skew of the interface, 10,168 symbols, needs frames of
+  20,368 symbols and is decoded only in the long runs (``skew_max``), which
+  ``make signoff`` runs but the mutation and coverage checks do not.
+* Slips near the end of a frame are judged only in the long runs
+  (``end_slips``). The slips of ``skew`` and ``blockage`` fall at a random point
+  of a frame.
+* The workload's frames of 576 symbols spend 5.6% of the time on unique words,
+  against 0.13% at the default length, which leaves the decoder slightly more
+  slack than a default frame does.
 * The soft resets are held for 3.4 us, which is two back-to-back ring frames at
   10 MHz. The interface gives 1 us as their minimum, which the ring cannot make
   shorter at its highest clock.

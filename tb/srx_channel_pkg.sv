@@ -31,6 +31,8 @@ package srx_channel_pkg;
     real amplitude;
     real sigma;
     longint cached_symbol;
+    longint slip_symbol;
+    int     slip_symbols;
     real    rail_i [TAPS_PER_PHASE];
     real    rail_q [TAPS_PER_PHASE];
 
@@ -102,6 +104,17 @@ package srx_channel_pkg;
       return cosine[int'($floor((cycles - $floor(cycles)) * SINE_TABLE + 0.5)) & (SINE_TABLE - 1)];
     endfunction
 
+    // Slip by a number of symbols, positive for later, at the first sample of a transmitted symbol
+    function void slip_at(longint symbol, int symbols);
+      slip_symbol = symbol;
+      slip_symbols = symbols;
+    endfunction
+
+    // Return the transmitted symbol under way at a time after the converter's first edge
+    function longint symbol_at(real time_ns);
+      return (longint'($floor(time_ns / ADC_PERIOD_NS + 0.5)) - delay_samples) / SAMPLES_PER_SYMBOL;
+    endfunction
+
     // Return the ADC code for a sample taken a time after the converter's first edge
     function logic [9:0] sample(real time_ns);
       longint grid;
@@ -125,6 +138,14 @@ package srx_channel_pkg;
       i_sum = 0.0;
       q_sum = 0.0;
       m = grid - delay_samples;
+
+      // apply a scheduled slip, repeating or skipping one whole symbol
+      if (slip_symbols != 0 && m >= slip_symbol * SAMPLES_PER_SYMBOL) begin
+        delay_samples += slip_symbols * SAMPLES_PER_SYMBOL;
+        m = grid - delay_samples;
+        slip_symbols = 0;
+      end
+
       if (gain != 0.0 && m >= 0) begin
         j = m / SAMPLES_PER_SYMBOL;
         p = int'(m - j * SAMPLES_PER_SYMBOL);

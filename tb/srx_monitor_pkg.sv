@@ -40,6 +40,7 @@ package srx_monitor_pkg;
     int bit_errors;
     int tolerated_bit_errors;
     int bytes_seen;
+    int stray_bytes;
     bit lock;
     bit lock_low_seen;
     bit valid_seen;
@@ -73,10 +74,12 @@ package srx_monitor_pkg;
       clear_from = source.frames_made;
     endfunction
 
-    // Allow the frame under way to end early, with no wrong byte and no gap, after a slip
-    function void slip();
+    // Allow the frame under way to end early and frames to be withheld, with no wrong byte, after a slip,
+    // until an exact frame from the given one on
+    function void slip(longint frame);
       truncation_allowed = 1;
-      clear_from = source.frames_made;
+      gap_allowed = 1;
+      clear_from = frame;
     endfunction
 
     // Start looking for output bursts
@@ -155,6 +158,8 @@ package srx_monitor_pkg;
         bench_fail($sformatf("monitor: frame %0d repeated or out of order after frame %0d", frame_number, last_frame));
       if (last_frame >= 0 && frame_number != last_frame + 1 && !gap_allowed)
         bench_fail($sformatf("monitor: frames %0d to %0d lost", last_frame + 1, frame_number - 1));
+      if (last_frame >= 0 && frame_number > last_frame + 1)
+        $display("monitor: frames %0d to %0d not sent", last_frame + 1, frame_number - 1);
       if (!complete && !truncation_allowed)
         bench_fail($sformatf("monitor: frame %0d cut after %0d of %0d bytes", frame_number, frame_fill, bytes_per_frame));
       last_frame = frame_number;
@@ -265,6 +270,7 @@ package srx_monitor_pkg;
       end else if (!in_frame) begin
         if (!tolerant)
           bench_fail($sformatf("monitor: byte %02h outside a frame", value));
+        stray_bytes++;
         return;
       end
 

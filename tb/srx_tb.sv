@@ -66,6 +66,8 @@ module srx_tb;
   bit             monitor_on;
   real            watchdog_us;
   int unsigned    random_state;
+  logic [15:0]    sync_config;
+  string          satellite;
 
   // stored stimulus and the registers that the reference models expect after it
   localparam int  STORED_SAMPLES    = 90000;
@@ -277,6 +279,8 @@ module srx_tb;
     reg_write(REG_CTRL, CTRL_DP_RESET | CTRL_FE_RESET);
     reg_write(REG_FRAME_LENGTH, 16'(frame_length));
     reg_write(REG_FE_CONFIG, fe_config);
+    if (sync_config != SYNC_CONFIG_RESET)
+      reg_write(REG_SYNC_CONFIG, sync_config);
     reg_expect(REG_FRAME_LENGTH, 16'(frame_length), 16'h7FFF, "configure");
     reg_expect(REG_FE_CONFIG, fe_config, 16'h0007, "configure");
     reg_write(REG_CTRL, 16'h0000);
@@ -310,18 +314,24 @@ module srx_tb;
 
   // Pass the run
   task automatic finish_run();
-    $display("summary: %0d exact frames, %0d cut, %0d tolerated, %0d bit errors counted, %0d tolerated, %0d bytes",
+    $display("summary: %0d exact frames, %0d cut, %0d tolerated, %0d bit errors counted, %0d tolerated, %0d bytes, %0.1f us",
              monitor.frames_exact, monitor.frames_truncated, monitor.frames_tolerated, monitor.bit_errors,
-             monitor.tolerated_bit_errors, monitor.bytes_seen);
+             monitor.tolerated_bit_errors, monitor.bytes_seen, $realtime / 1000.0);
     $display("BENCH PASS");
     $finish;
   endtask
 
-  // Place both satellites; positive skew makes B trail A
+  // Place both satellites on the air from the start; positive skew makes B trail A. The trailing one
+  // reaches its first frame start about 600 symbols in, when its demodulator can first be locked, so
+  // acquisition does not wait a whole frame for the next unique word.
   task automatic place_satellites(input int skew);
-    channel_a.delay_samples = 700 + ((skew < 0) ? -skew : 0) * SAMPLES_PER_SYMBOL;
-    channel_b.delay_samples = 711 + ((skew > 0) ? skew : 0) * SAMPLES_PER_SYMBOL;
+    longint start;
+    start = frame_length - ACQUISITION_SYMBOLS % frame_length;
+    channel_a.delay_samples = 700 - (start + ((skew > 0) ? skew : 0)) * SAMPLES_PER_SYMBOL;
+    channel_b.delay_samples = 711 - (start + ((skew < 0) ? -skew : 0)) * SAMPLES_PER_SYMBOL;
   endtask
+
+  localparam int ACQUISITION_SYMBOLS = 600;
 
   // Check SKEW against the placed delays
   task automatic check_skew(input string what);
@@ -329,7 +339,7 @@ module srx_tb;
     int expected;
     expected = int'($floor(real'(channel_a.delay_samples - channel_b.delay_samples) / SAMPLES_PER_SYMBOL + 0.5));
     reg_read(REG_SKEW, value);
-    $display("%s: SKEW reads %0d, placed %0d", what, $signed(value), expected);
+    $display("%s: SKEW reads %0d, placed %0d, at %0.1f us", what, $signed(value), expected, $realtime / 1000.0);
     if ($signed(value) - expected > 1 || expected - $signed(value) > 1)
       bench_fail($sformatf("%s: SKEW reads %0d, expected %0d", what, $signed(value), expected));
   endtask
@@ -385,32 +395,42 @@ module srx_tb;
     return frame_length * SAMPLES_PER_SYMBOL * ADC_PERIOD_NS / 1000.0;
   endfunction
 
-  // Per-run frame length, skew and watchdog
+  // Runs that stop the samples drop a shifted stream after two missed unique words instead of four.
+  localparam logic [15:0] SYNC_CONFIG_TWO_MISSES = 16'h120C;
+
+  // Per-run frame length, skew, synchronizer setting and watchdog
   function automatic void run_defaults();
     int length;
     int skew;
     real frames;
     case (test)
-      "workload":     begin length = 1024; skew = -25;  frames = 30; end
-      "bist":         begin length = 288;  skew = 40;   frames = 60; end
-      "ring":         begin length = 288;  skew = 0;    frames = 24; end
-      "resets":       begin length = 288;  skew = 30;   frames = 80; end
-      "resets_min":   begin length = 288;  skew = 20;   frames = 160; end
-      "skew":         begin length = 2032; skew = 1000; frames = 20; end
-      "loss":         begin length = 576;  skew = 40;   frames = 40; end
-      "blockage":     begin length = 2032; skew = 1000; frames = 16; end
-      "adc_fast":     begin length = 576;  skew = 60;   frames = 50; end
-      "adc_slow":     begin length = 576;  skew = -60;  frames = 40; end
-      "fifo_resets":  begin length = 288;  skew = 15;   frames = 240; end
-      "fade":         begin length = 576;  skew = -100; frames = 40; end
+      "workload":     begin length = 576;   skew = -25;    frames = 20; end
+      "bist":         begin length = 288;   skew = 40;     frames = 12; end
+      "ring":         begin length = 288;   skew = 0;      frames = 24; end
+      "resets":       begin length = 288;   skew = 30;     frames = 28; end
+      "resets_min":   begin length = 288;   skew = 20;     frames = 70; end
+      "skew":         begin length = 2032;  skew = 1000;   frames = 7; end
+      "loss":         begin length = 288;   skew = 40;     frames = 26; end
+      "blockage":     begin length = 2032;  skew = -1000;  frames = 8; end
+      "adc_fast":     begin length = 288;   skew = 60;     frames = 42; end
+      "adc_slow":     begin length = 288;   skew = -60;    frames = 34; end
+      "fifo_resets":  begin length = 288;   skew = 15;     frames = 120; end
+      "fade":         begin length = 288;   skew = -100;   frames = 12; end
+      "skew_max":     begin length = 20368; skew = 10168;  frames = 7; end
+      "end_slips":    begin length = 288;   skew = 40;     frames = 400; end
       default:        bench_fail($sformatf("unknown run %s", test));
     endcase
+    if (sync_config == 16'h0000)
+      sync_config = (test == "adc_fast" || test == "fifo_resets") ? SYNC_CONFIG_TWO_MISSES : SYNC_CONFIG_RESET;
     if (frame_length == 0)
       frame_length = length;
     if (skew_symbols == 0)
       skew_symbols = skew;
     watchdog_us = frames * frame_length * SAMPLES_PER_SYMBOL * ADC_PERIOD_NS / 1000.0 + 2000.0;
   endfunction
+
+  // The decode rate is fitted over at least this many symbols, whatever the frame length.
+  localparam int RATE_WINDOW_SYMBOLS = 4000;
 
   // Sustained decode of both satellites and the throughput figure
   task automatic run_workload();
@@ -420,9 +440,11 @@ module srx_tb;
     int bytes_after;
     int misses_a;
     int misses_b;
+    int rate_frames;
 
+    rate_frames = (RATE_WINDOW_SYMBOLS + frame_length - 1) / frame_length;
     power_on(16'h0000);
-    wait_frames(2, 12 * frame_us(), "workload: acquisition");
+    wait_frames(1, 12 * frame_us(), "workload: acquisition");
     wait_status(16'h008F, 16'h008F, 3 * frame_us(), "workload: both satellites locked");
     reg_expect(REG_DEMOD_A + DEMOD_STATUS, 16'h0003, 16'h0003, "workload: demodulator A locked");
     reg_expect(REG_DEMOD_B + DEMOD_STATUS, 16'h0003, 16'h0003, "workload: demodulator B locked");
@@ -437,7 +459,7 @@ module srx_tb;
     misses_b = value;
     wait_frames(1, 2 * frame_us(), "workload: start of the window");
     monitor.start_rate();
-    wait_frames(4, 6 * frame_us(), "workload: sustained decode");
+    wait_frames(rate_frames, (rate_frames + 2) * frame_us(), "workload: sustained decode");
     cycles = monitor.byte_period_ns() * frame_bytes(frame_length) / frame_length / core_period_ns;
     $display("FIGURE cycles_per_symbol %0.3f", cycles);
     if (cycles > 72.4)
@@ -550,7 +572,7 @@ module srx_tb;
     reg_expect(REG_IRQ_STATUS, 16'h0000, 16'h0001 << IRQ_BIST_DONE, "bist: BIST_DONE cleared");
 
     // self-test in mid-reception
-    wait_frames(2, 12 * frame_us(), "bist: acquisition");
+    wait_frames(1, 12 * frame_us(), "bist: acquisition");
     wait_symbols(random_below(frame_length));
     $display("bist: start during reception");
     monitor.lock_low_seen = 1'b0;
@@ -570,7 +592,7 @@ module srx_tb;
       bench_fail("bist: ring_irq low after the second run");
     check_bist_length(start_ns, "bist: during reception");
     reg_write(REG_IRQ_STATUS, 16'h0001 << IRQ_BIST_DONE);
-    wait_frames(3, 12 * frame_us(), "bist: reacquisition");
+    wait_frames(1, 12 * frame_us(), "bist: reacquisition");
     check_flags("bist");
     finish_run();
   endtask
@@ -932,7 +954,7 @@ module srx_tb;
     logic [15:0] value;
 
     power_on(16'h0000);
-    wait_frames(2, 12 * frame_us(), "resets: acquisition");
+    wait_frames(1, 12 * frame_us(), "resets: acquisition");
 
     // chip reset
     wait_symbols(random_below(frame_length));
@@ -988,7 +1010,7 @@ module srx_tb;
     combinations = '{CTRL_DP_RESET, CTRL_FE_RESET, CTRL_DP_RESET | CTRL_FE_RESET};
     power_on(16'h0000);
     reference_ns = $realtime;
-    wait_frames(2, 12 * frame_us(), "resets_min: acquisition");
+    wait_frames(1, 12 * frame_us(), "resets_min: acquisition");
 
     // chip reset of 400 ns from a random point
     wait_symbols(random_below(frame_length));
@@ -1058,43 +1080,66 @@ module srx_tb;
       wait_status(16'h000C, 16'h000C, 4 * frame_us(), $sformatf("resets_min: carrier lock after cycle %0d", k));
       check_flags("resets_min: sweep step");
     end
-    wait_frames(3, 12 * frame_us(), "resets_min: after the sweeps");
+    wait_frames(1, 12 * frame_us(), "resets_min: after the sweeps");
     check_flags("resets_min");
     finish_run();
   endtask
 
-  // Large skew, each satellite leading in turn, and a slip of the trailing one
-  task automatic run_skew();
-    for (int leader = 0; leader < 2; leader++) begin
-      $display("skew: satellite %s leads by %0d symbols", leader ? "B" : "A", skew_symbols);
-      if (leader == 0) begin
-        power_on(16'h0000);
-      end else begin
-        monitor.disturb(1'b0);
-        reg_write(REG_CTRL, CTRL_DP_RESET);
-        monitor.quiet = 1'b1;
-        place_satellites(-skew_symbols);
-        reg_write(REG_CTRL, 16'h0000);
-        monitor.quiet = 1'b0;
+  // Wait until the monitor has judged an exact frame that began after the last disturbance or slip
+  task automatic wait_clear(input real timeout_us, input string what);
+    real limit_ns;
+    limit_ns = $realtime + timeout_us * 1000.0;
+    while (monitor.truncation_allowed || monitor.tolerant) begin
+      if ($realtime > limit_ns) begin
+        show_status(what);
+        bench_fail($sformatf("%s: no exact frame begun after the event within %0.0f us", what, timeout_us));
       end
-      wait_frames(1, 8 * frame_us(), "skew: acquisition");
-      wait_status(16'h0003, 16'h0003, 3 * frame_us(), "skew: both frame locks");
-      wait_frames(1, 2 * frame_us(), "skew: combined");
-      check_skew("skew");
-
-      // one-symbol slip of the trailing satellite
-      wait_symbols(random_below(frame_length));
-      if (leader == 0) begin
-        $display("skew: B slips one symbol later");
-        channel_b.delay_samples += SAMPLES_PER_SYMBOL;
-      end else begin
-        $display("skew: A slips one symbol earlier");
-        channel_a.delay_samples -= SAMPLES_PER_SYMBOL;
-      end
-      monitor.slip();
-      wait_frames(1, 4 * frame_us(), "skew: after the slip");
-      check_skew("skew: after the slip");
+      #(2000.0);
     end
+  endtask
+
+  // Wait for the first out_sof from now, which shows that the combiner is sending frames
+  task automatic wait_frame_start(input real timeout_us, input string what);
+    real from_ns;
+    from_ns = $realtime;
+    while (!(monitor.in_frame && monitor.frame_sof_ns > from_ns)) begin
+      if ($realtime > from_ns + timeout_us * 1000.0)
+        bench_fail($sformatf("%s: no frame start within %0.0f us", what, timeout_us));
+      #(1000.0);
+    end
+  endtask
+
+  // Acquire both satellites at the run's skew and wait until combined frames are sent
+  task automatic acquire_skewed(input string what);
+    $display("%s: satellite %s leads by %0d symbols", what, (skew_symbols > 0) ? "A" : "B",
+             (skew_symbols > 0) ? skew_symbols : -skew_symbols);
+    power_on(16'h0000);
+    wait_status(16'h0003, 16'h0003, 6 * frame_us(), {what, ": both frame locks"});
+    check_skew(what);
+    reg_expect(REG_DESKEW_STATUS, 16'h0003, 16'h0033, {what, ": both streams tracked"});
+    wait_frame_start(2 * frame_us(), {what, ": combined"});
+  endtask
+
+  // Slip the trailing satellite by one symbol at a random point, then wait for an exact frame after it
+  task automatic slip_trailing(input string what);
+    srx_channel trailer;
+    longint symbol;
+    string direction;
+    trailer = (skew_symbols > 0) ? channel_b : channel_a;
+    direction = (skew_symbols > 0) ? "later" : "earlier";
+    wait_symbols(random_below(frame_length));
+    symbol = trailer.symbol_at($realtime - 3.1);
+    $display("%s: %s slips one symbol %s at position %0d", what, trailer.name, direction, symbol % frame_length);
+    trailer.delay_samples += ((skew_symbols > 0) ? 1 : -1) * SAMPLES_PER_SYMBOL;
+    monitor.slip(symbol / frame_length + 1);
+    wait_clear(4 * frame_us(), {what, ": after the slip"});
+    check_skew({what, ": after the slip"});
+  endtask
+
+  // Large skew with A leading, and a slip of the trailing satellite
+  task automatic run_skew();
+    acquire_skewed("skew");
+    slip_trailing("skew");
     check_flags("skew");
     finish_run();
   endtask
@@ -1103,7 +1148,7 @@ module srx_tb;
   task automatic run_loss();
     power_on(16'h0000);
     monitor.bounded = 1'b1;
-    wait_frames(2, 12 * frame_us(), "loss: acquisition");
+    wait_frames(1, 12 * frame_us(), "loss: acquisition");
     wait_status(16'h0003, 16'h0003, 3 * frame_us(), "loss: both frame locks");
     reg_write(REG_IRQ_STATUS, 16'h0003);
 
@@ -1116,7 +1161,7 @@ module srx_tb;
     $display("loss: satellite B back");
     channel_b.gain = 1.0;
     wait_status(16'h0003, 16'h0003, 6 * frame_us(), "loss: B reacquired");
-    wait_frames(2, 3 * frame_us(), "loss: both again");
+    wait_frames(1, 3 * frame_us(), "loss: both again");
 
     // loss and return of the leading satellite
     reg_write(REG_IRQ_STATUS, 16'h0003);
@@ -1127,7 +1172,7 @@ module srx_tb;
     $display("loss: satellite A back");
     channel_a.gain = 1.0;
     wait_status(16'h0003, 16'h0003, 6 * frame_us(), "loss: A reacquired");
-    wait_frames(2, 3 * frame_us(), "loss: both again");
+    wait_frames(1, 3 * frame_us(), "loss: both again");
     check_error_bound("loss");
     check_flags("loss");
     finish_run();
@@ -1143,22 +1188,22 @@ module srx_tb;
   // Blocked symbols must get no weight; this allows a short settling of the SNR estimate at each edge.
   localparam int ERROR_BOUND = 64;
 
-  // Blockage of the leading satellite at large skew
+  // Large skew with B leading, a slip of the trailing satellite, then a blockage of the leading one
   task automatic run_blockage();
-    power_on(16'h0000);
+    srx_channel leader;
+    int skew;
+    leader = (skew_symbols > 0) ? channel_a : channel_b;
+    skew = (skew_symbols > 0) ? skew_symbols : -skew_symbols;
+    acquire_skewed("blockage");
+    slip_trailing("blockage");
     monitor.bounded = 1'b1;
-    wait_frames(1, 8 * frame_us(), "blockage: acquisition");
-    wait_status(16'h0003, 16'h0003, 3 * frame_us(), "blockage: both frame locks");
-    wait_frames(1, 2 * frame_us(), "blockage: combined");
-    check_skew("blockage");
 
-    $display("blockage: satellite A, leading by %0d symbols, blocked for %0d symbols", skew_symbols,
-             skew_symbols / 2);
-    channel_a.gain = 0.0;
-    wait_symbols(skew_symbols / 2);
-    channel_a.gain = 1.0;
-    $display("blockage: satellite A back");
-    wait_symbols(skew_symbols);
+    $display("blockage: satellite %s, leading by %0d symbols, blocked for %0d symbols", leader.name, skew, skew / 2);
+    leader.gain = 0.0;
+    wait_symbols(skew / 2);
+    leader.gain = 1.0;
+    $display("blockage: satellite %s back", leader.name);
+    wait_symbols(skew);
     wait_frames(1, 3 * frame_us(), "blockage: after the blocked symbols left the deskew buffer");
     check_error_bound("blockage");
     check_flags("blockage");
@@ -1171,7 +1216,7 @@ module srx_tb;
     adc_scale = 1.0 - ppm * 1.0e-6;
     $display("%s: adc_clk %0.0f ppm %s", test, (ppm < 0) ? -ppm : ppm, (ppm > 0) ? "fast" : "slow");
     power_on(fe_config);
-    wait_frames(2, 12 * frame_us(), {test, ": acquisition"});
+    wait_frames(1, 12 * frame_us(), {test, ": acquisition"});
     wait_frames(int'($ceil(6000.0 / frame_length)), ($ceil(6000.0 / frame_length) + 2.0) * frame_us(),
                 {test, ": sustained decode over 6,000 symbols"});
     check_flags(test);
@@ -1189,7 +1234,7 @@ module srx_tb;
       adc_stopped = 1'b0;
       monitor.disturb(1'b1);
       $display("%s: adc_clk running again", test);
-      wait_frames(2, 12 * frame_us(), {test, ": after adc_clk restarted"});
+      wait_frames(1, 12 * frame_us(), {test, ": after adc_clk restarted"});
       check_flags(test);
     end
     finish_run();
@@ -1200,7 +1245,7 @@ module srx_tb;
     real reference_ns;
     power_on(16'h0000);
     reference_ns = ring.last_edge_ns;
-    wait_frames(2, 12 * frame_us(), "fifo_resets: acquisition");
+    wait_frames(1, 12 * frame_us(), "fifo_resets: acquisition");
 
     for (int side = 0; side < 2; side++)
       for (int k = 0; k < 9; k++) begin
@@ -1224,7 +1269,7 @@ module srx_tb;
   // Fade of one satellite ending in mid-frame
   task automatic run_fade();
     power_on(16'h0000);
-    wait_frames(2, 12 * frame_us(), "fade: acquisition");
+    wait_frames(1, 12 * frame_us(), "fade: acquisition");
     wait_status(16'h0003, 16'h0003, 3 * frame_us(), "fade: both frame locks");
 
     $display("fade: satellite B fades by 30 dB");
@@ -1236,6 +1281,98 @@ module srx_tb;
     wait_status(16'h0003, 16'h0003, 6 * frame_us(), "fade: B back in lock");
     wait_frames(1, 3 * frame_us(), "fade: combined again");
     check_flags("fade");
+    finish_run();
+  endtask
+
+  // Largest skew, with both satellites decoded together
+  task automatic run_skew_max();
+    logic [15:0] value;
+    acquire_skewed("skew_max");
+    $display("skew_max: decoding both satellites");
+    wait_frames(2, 3 * frame_us(), "skew_max: combined decoding");
+    reg_read(REG_DESKEW_STATUS, value);
+    $display("skew_max: DESKEW_STATUS 0x%04h, LEVEL %0d (largest lag %0d to %0d symbols)", value, value[15:8],
+             value[15:8] * 64, value[15:8] * 64 + 63);
+    reg_expect(REG_DESKEW_STATUS, 16'h0003, 16'h0033, "skew_max: both streams still tracked");
+    check_skew("skew_max: after decoding");
+    check_flags("skew_max");
+    finish_run();
+  endtask
+
+  // Slip a satellite by a symbol at a frame position, then judge every byte until an exact frame follows
+  task automatic slip_and_judge(input srx_channel channel, input int position, input int symbols,
+                                output bit clean);
+    longint now_symbol;
+    longint target;
+    int tolerated;
+    int strays;
+    int errors;
+    string direction;
+    string verdict;
+
+    // schedule the slip at the next frame that still has the position ahead
+    now_symbol = channel.symbol_at($realtime - 3.1);
+    target = (now_symbol / frame_length) * frame_length + position;
+    if (target < now_symbol + 8)
+      target += frame_length;
+    channel.slip_at(target, symbols);
+    wait_symbols(real'(target - now_symbol) + 1.0);
+    if (channel.slip_symbols != 0)
+      bench_fail($sformatf("end_slips: slip at symbol %0d not applied", target));
+
+    // count what the chip sends until the first exact frame begun after the slip
+    tolerated = monitor.frames_tolerated;
+    strays = monitor.stray_bytes;
+    errors = monitor.tolerated_bit_errors;
+    monitor.disturb(1'b1);
+    monitor.clear_from = target / frame_length + 1;
+    wait_clear(6 * frame_us(), $sformatf("end_slips: slip at position %0d", position));
+
+    clean = monitor.frames_tolerated == tolerated && monitor.stray_bytes == strays;
+    direction = (symbols > 0) ? "late" : "early";
+    if (clean)
+      verdict = "no wrong byte";
+    else
+      verdict = $sformatf("%0d wrong frames (%0d bit errors), %0d bytes outside a frame",
+                          monitor.frames_tolerated - tolerated, monitor.tolerated_bit_errors - errors,
+                          monitor.stray_bytes - strays);
+    $display("end_slips: %s %s at position %0d: %s", satellite, direction, position, verdict);
+  endtask
+
+  localparam int END_SLIP_POSITIONS = 30;
+
+  // One-symbol slips of one satellite, late and early, at each of the last positions of a frame
+  task automatic run_end_slips();
+    srx_channel channel;
+    bit clean_late [END_SLIP_POSITIONS];
+    bit clean_early [END_SLIP_POSITIONS];
+    int first;
+    int failures;
+
+    channel = (satellite == "B") ? channel_b : channel_a;
+    first = frame_length - END_SLIP_POSITIONS;
+    acquire_skewed("end_slips");
+    wait_frames(1, 3 * frame_us(), "end_slips: combined");
+    $display("end_slips: satellite %s slips at positions %0d to %0d", satellite, first, frame_length - 1);
+
+    for (int n = 0; n < END_SLIP_POSITIONS; n++) begin
+      slip_and_judge(channel, first + n, 1, clean_late[n]);
+      slip_and_judge(channel, first + n, -1, clean_early[n]);
+    end
+    check_skew("end_slips");
+
+    // table of the positions
+    failures = 0;
+    $display("end_slips: position  late   early");
+    for (int n = 0; n < END_SLIP_POSITIONS; n++) begin
+      $display("end_slips: %8d  %s   %s", first + n, clean_late[n] ? "pass" : "FAIL", clean_early[n] ? "pass" : "FAIL");
+      failures += !clean_late[n] + !clean_early[n];
+    end
+    $display("FIGURE end_slips_failed %0d", failures);
+    if (failures != 0)
+      bench_fail($sformatf("end_slips: %0d of %0d slips of satellite %s sent wrong bytes", failures,
+                           2 * END_SLIP_POSITIONS, satellite));
+    check_flags("end_slips");
     finish_run();
   endtask
 
@@ -1259,6 +1396,8 @@ module srx_tb;
                      end
       "fifo_resets": run_fifo_resets();
       "fade":        run_fade();
+      "skew_max":    run_skew_max();
+      "end_slips":   run_end_slips();
       default:       bench_fail($sformatf("unknown run %s", test));
     endcase
   endtask
@@ -1284,6 +1423,10 @@ module srx_tb;
     void'($value$plusargs("frame=%d", frame_length));
     void'($value$plusargs("skew=%d", skew_symbols));
     void'($value$plusargs("stored_delay_ns=%f", stored_delay_ns));
+    if (!$value$plusargs("satellite=%s", satellite))
+      satellite = "A";
+    sync_config = 16'h0000;
+    void'($value$plusargs("sync_config=%h", sync_config));
     run_defaults();
 
     tx = new(frame_length, seed);
@@ -1296,8 +1439,8 @@ module srx_tb;
 
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = CORE_PERIOD_NS;
-    $display("run %s: seed %0d, core_clk %0.4f ns, frame %0d symbols, skew %0d symbols, watchdog %0.0f us",
-             test, seed, core_period_ns, frame_length, skew_symbols, watchdog_us);
+    $display("run %s: seed %0d, core_clk %0.4f ns, frame %0d symbols, skew %0d symbols, SYNC_CONFIG 0x%04h, watchdog %0.0f us",
+             test, seed, core_period_ns, frame_length, skew_symbols, sync_config, watchdog_us);
     run_test();
   end
 

@@ -63,6 +63,7 @@ package srx_tb_pkg;
   localparam logic [15:0] CHIP_ID_VALUE      = 16'h5352;
   localparam logic [15:0] VERSION_VALUE      = 16'h0100;
   localparam int          FRAME_LENGTH_RESET = 24576;
+  localparam logic [15:0] SYNC_CONFIG_RESET  = 16'h140C;
   localparam int          SAMPLES_PER_SYMBOL = 36;
   localparam int          CYCLES_PER_SYMBOL  = 72;
 

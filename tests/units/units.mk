@@ -5,6 +5,7 @@ UNITS_ROOT := $(abspath $(dir $(UNITS_MAKEFILE))../..)
 UNITS_BUILD ?= $(UNITS_ROOT)/build/units
 UNITS_RESULTS = $(UNITS_BUILD)/results
 UNITS_GOAL_BEFORE := $(.DEFAULT_GOAL)
+UNITS_JOBS ?= 1
 export PDK_ROOT ?= /opt/pdk
 
 UNIT_NAMES := adc_frontend demodulator frame_sync deskew out_port viterbi combiner sample_fifo ring_if reg_node \
@@ -31,11 +32,12 @@ define unit_run
 	[ $$result = PASS ]
 endef
 
-# run a list of targets to the end, then print every result and fail if any failed or did not run
+# run a list of targets to the end, UNITS_JOBS at a time, then print every result and fail if any failed or
+# did not run
 define units_summary
 	@rm -rf $(UNITS_RESULTS)
 	@start=$$(date +%s%N); status=0; \
-	$(MAKE) --no-print-directory -j1 -k -f $(UNITS_MAKEFILE) $(1) || status=1; \
+	$(MAKE) --no-print-directory -j$(UNITS_JOBS) -k -f $(UNITS_MAKEFILE) $(2) || status=1; \
 	wall=$$(awk -v ns=$$(( $$(date +%s%N) - start )) 'BEGIN { printf "%.1f", ns / 1e9 }'); \
 	echo; echo "units: results"; \
 	for target in $(1); do \
@@ -53,18 +55,22 @@ define units_summary
 	exit $$status
 endef
 
-.PHONY: units units-verilator units-simulator units-clean unit-receiver unit-receiver-model \
+.PHONY: units units-verilator units-simulator units-clean units-every unit-receiver unit-receiver-model \
 	$(addprefix unit-,$(UNIT_NAMES)) $(UNIT_VERILATOR) $(UNIT_SIMULATOR)
 
 # every unit in Verilator and in the simulator, and the receiver model
 units:
-	$(call units_summary,$(UNIT_VERILATOR) $(UNIT_SIMULATOR) unit-receiver-model)
+	$(call units_summary,$(UNIT_VERILATOR) $(UNIT_SIMULATOR) unit-receiver-model,units-every)
 
 units-verilator:
-	$(call units_summary,$(UNIT_VERILATOR))
+	$(call units_summary,$(UNIT_VERILATOR),$(UNIT_VERILATOR))
 
 units-simulator:
-	$(call units_summary,$(UNIT_SIMULATOR))
+	$(call units_summary,$(UNIT_SIMULATOR),$(UNIT_SIMULATOR))
+
+# Run the simulator's units only after all Verilator units, because a unit's two runs share the vectors that
+# the first of them generates.
+units-every: $(UNIT_VERILATOR) .WAIT $(UNIT_SIMULATOR) unit-receiver-model
 
 # single units
 $(addprefix unit-,$(UNIT_NAMES)): unit-%: unit-%-verilator unit-%-simulator

@@ -1,0 +1,84 @@
+# Long testbench runs
+
+BENCH_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
+BENCH_ROOT := $(abspath $(dir $(BENCH_MAKEFILE))..)
+BENCH_BUILD ?= $(BENCH_ROOT)/build/bench_long
+BENCH_RESULTS = $(BENCH_BUILD)/results
+BENCH_JOBS ?= $(or $(THREADS),4)
+BENCH_TIMEOUT ?= 900
+BENCH_PYTHON ?= $(or $(PYTHON),python3)
+BENCH_GOAL_BEFORE := $(.DEFAULT_GOAL)
+export PDK_ROOT ?= /opt/pdk
+
+# sources in the order of the design description, with the kit's SRAM models and the pad and cell stand-ins
+BENCH_SOURCES := $(shell cd $(BENCH_ROOT) && $(BENCH_PYTHON) -c "import json; d = json.load(open('design.json')); \
+	print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_MODELS := $(BENCH_KIT_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(BENCH_KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(BENCH_KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(wildcard $(BENCH_ROOT)/tests/models/*.v)
+BENCH_BINARY := $(BENCH_BUILD)/obj/srx_tb
+
+# run name and plusargs
+BENCH_LONG := skew_max_a skew_max_b end_slips_a end_slips_b
+skew_max_a_args := +test=skew_max
+skew_max_b_args := +test=skew_max +skew=-10168
+end_slips_a_args := +test=end_slips +satellite=A
+end_slips_b_args := +test=end_slips +satellite=B
+
+.PHONY: bench-long bench-build $(addprefix bench-,$(BENCH_LONG))
+
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(addprefix $(BENCH_ROOT)/,$(BENCH_SOURCES) design.json) $(BENCH_MODELS)
+	@mkdir -p $(BENCH_BUILD)
+	@echo "bench: building srx_tb with Verilator"
+	@cd $(BENCH_ROOT) && verilator --binary --timing -j $(BENCH_JOBS) -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+		--top-module srx_tb --Mdir $(BENCH_BUILD)/obj -o srx_tb $(BENCH_MODELS) $(BENCH_SOURCES) \
+		> $(BENCH_BUILD)/build.log 2>&1 || { tail -30 $(BENCH_BUILD)/build.log; exit 1; }
+
+# One run passes when it exits cleanly within the time limit, with BENCH PASS as its verdict and no
+# failure, error or assertion in its log.
+$(addprefix bench-,$(BENCH_LONG)): bench-%: $(BENCH_BINARY)
+	@mkdir -p $(BENCH_RESULTS)
+	@rm -f $(BENCH_RESULTS)/$*
+	@echo "bench: $* ($($*_args))"
+	@start=$$(date +%s%N); \
+	cd $(BENCH_ROOT) && timeout $(BENCH_TIMEOUT) $(BENCH_BINARY) $($*_args) > $(BENCH_BUILD)/$*.log 2>&1; \
+	status=$$?; \
+	seconds=$$(awk -v ns=$$(( $$(date +%s%N) - start )) 'BEGIN { printf "%.1f", ns / 1e9 }'); \
+	simulated=$$(sed -n 's/^summary: .*, \([0-9.]*\) us$$/\1/p; s/^BENCH FAIL: .*(at \([0-9.]*\) us)$$/\1/p' \
+		$(BENCH_BUILD)/$*.log | tail -1); \
+	verdict=$$(grep -h "^BENCH " $(BENCH_BUILD)/$*.log | tail -1); \
+	if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] \
+		&& ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $(BENCH_BUILD)/$*.log; then \
+		result=PASS; \
+	elif [ $$status -eq 124 ]; then \
+		result=TIMEOUT; \
+	else \
+		result=FAIL; \
+	fi; \
+	grep -h "SKEW reads\|DESKEW_STATUS\|^end_slips: *[0-9]\|^end_slips: position\|^FIGURE\|^summary\|BENCH FAIL" \
+		$(BENCH_BUILD)/$*.log | sed 's/^/  /'; \
+	echo "$* $$result $$seconds $${simulated:--}" > $(BENCH_RESULTS)/$*; \
+	echo "bench: $* $$result in $$seconds s"; \
+	[ $$result = PASS ]
+
+# every long run, to the end, then the table; fails if a run failed or did not run
+bench-long: $(BENCH_BINARY)
+	@rm -rf $(BENCH_RESULTS)
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j $(BENCH_JOBS) -f $(BENCH_MAKEFILE) $(addprefix bench-,$(BENCH_LONG)) || status=1; \
+	echo; echo "bench: long runs"; \
+	for name in $(BENCH_LONG); do \
+		if [ -f $(BENCH_RESULTS)/$$name ]; then cat $(BENCH_RESULTS)/$$name; else echo "$$name NOT-RUN - -"; fi; \
+	done | awk '{ printf "  %-14s %-8s %8s s %12s us simulated\n", $$1, $$2, $$3, $$4 } \
+		$$2 == "PASS" { passed++ } $$2 != "PASS" { failed++ } \
+		END { printf "bench: %d passed, %d failed\n", passed, failed; exit (failed > 0) }' || status=1; \
+	exit $$status
+
+# keep the including Makefile's default goal
+ifeq ($(BENCH_GOAL_BEFORE),)
+.DEFAULT_GOAL := bench-long
+else
+.DEFAULT_GOAL := $(BENCH_GOAL_BEFORE)
+endif
