@@ -380,28 +380,26 @@ The counts come from ``make synth`` (``synth/counts.txt`` and ``synth/counts_by_
 build folder). ``ACS_UNITS`` is 8: it is the value in the range 8 to 32 whose cell count lies
 nearest to the planned 31,000, since every larger value only adds cells.
 
-The netlist laid out has 41,291 cells: 39,772 logic cells and flip-flops without buffers and
-ties, 6,853 flip-flops, 16 clock gates and 0.657 mm2 of standard cells. The counts by unit come
-from a second synthesis that keeps the units' boundaries (41,603 cells), so their sum differs a
-little from the netlist laid out. The SRAM wrappers, which now compare the self-test's read data
-themselves, count with the unit that holds them.
+The netlist laid out in run 27 (commit aa4891a) has 41,144 cells: 39,636 logic cells and
+flip-flops without buffers and ties, 6,855 flip-flops, 25 clock gates and 0.656 mm2 of standard
+cells. The counts by unit come from a second synthesis that keeps the units' boundaries (41,485
+cells), so their sum differs a little from the netlist laid out. The SRAM wrappers count with the
+unit that holds them.
 
 ==================  ===========  ==========  ===============  ============
 Unit                Logic cells  Flip-flops  Behind a gate    Area (um2)
 ==================  ===========  ==========  ===============  ============
-u_demod_a           8,140        1,140       1,117            135,073
-u_demod_b           8,203        1,140       1,117            135,468
-u_deskew            4,561        1,120       0                100,593
-u_viterbi           3,450        1,239       832              94,848
-u_adc_frontend      2,725        579         0                55,594
-u_frame_sync_a      901          199         0                18,128
-u_frame_sync_b      890          199         0                18,101
-u_ring_if           616          234         0                17,212
-u_combiner          1,060        101         0                15,025
-u_fifo_a, u_fifo_b  481, 484     183 each    0                13,703, 13,729
-u_out_port          401          135         0                10,220
-u_mbist             142          34          0                2,926
-register nodes      928          359         0                26,366
+u_demod_a           8,177        1,140       1,117            135,162
+u_demod_b           8,159        1,140       1,117            135,276
+u_deskew            4,516        1,122       0                100,399
+u_viterbi           3,361        1,239       1,211            93,661
+u_adc_frontend      2,746        579         0                55,526
+u_frame_sync_a      895          199         0                18,183
+u_frame_sync_b      885          199         0                18,061
+u_ring_if           612          234         0                17,117
+u_combiner          1,070        101         0                15,189
+u_fifo_a, u_fifo_b  478, 480     183 each    0                13,696, 13,674
+u_out_port          409          135         0                10,258
 ==================  ===========  ==========  ===============  ============
 
 Logic cells here leave out flip-flops, buffers and ties. Areas include the unit's buffers.

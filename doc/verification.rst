@@ -180,11 +180,12 @@ sign-off set of ``design.json``, and the last two are the long runs.
 ``adc_fast`` and ``fifo_resets`` set MISS_LIMIT to 2 (``SYNC_CONFIG`` 0x120C). A
 gap in the samples shifts both streams, and with the reset value of 4 the
 synchronizers keep a shifted stream for four frames before they search again.
-The shorter limit saves two frames of each of these runs' ten reacquisitions and
+The shorter limit saves two frames after each of the ten gaps in these runs and
 leaves the sample path that they check unchanged. The other runs keep the reset
-value. With MISS_LIMIT at 1 (``+sync_config=110c``), ``fifo_resets`` sends frame
-22 late and with 3 bit errors after the front-end reset at cadence cycle 4,
-which the tolerance after a front-end reset accepts.
+value. With MISS_LIMIT at 1 (``+sync_config=110c``), ``fifo_resets`` sends an old
+frame about four frames late and with a bit error (frame 27 after the front-end
+reset at cadence cycle 5), which the tolerance after a front-end reset accepts.
+This was not examined further.
 
 .. list-table::
    :header-rows: 1
@@ -376,84 +377,190 @@ judges. The following cases are narrower than the interface allows, or not run:
 Results
 -------
 
-All twelve runs pass. Run one after another on one thread each, they took 39.3 s
-together on a machine shared with other jobs (load about 15 on 15 cores), and the
-sign-off bench check reported 42.6 s at a similar load. The earlier bench took
-34.2 s in the same check on a quieter machine, and the stored stimulus adds about
-1.7 s, so a quiet machine gives about 36 s.
+All twelve runs of the sign-off set pass, and sign-off's bench, coverage and
+mutation checks pass on them (lines 97.8% and branches 96.6% covered, 26 of 30
+and 18 of 20 mutants caught). The table compares them with the runs before the
+frames were shortened. Simulated time is exact. The times are the shortest of
+five to eight runs of each binary built by the sign-off command, one after another
+on one thread, on a shared machine whose load varied between 0 and 6 on 15
+cores. Single times of the same run still differed by up to a factor of two, so
+only the totals are meaningful. The old runs took 60.4 s there, against the 35 to
+41 s measured for them earlier on a faster machine, and the sign-off bench check
+reported 71 s for the new runs (83 s for the old ones) with its runs side by side.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 10 64
+   :widths: 14 8 11 11 10 10 36
 
    * - Run
      - Result
-     - Time (s)
+     - Simulated before (ms)
+     - Simulated now (ms)
+     - Time before (s)
+     - Time now (s)
      - Notes
    * - ``workload``
      - pass
+     - 8.22
+     - 5.44
+     - 5.7
      - 3.6
-     - ``cycles_per_symbol`` 71.97
+     - ``cycles_per_symbol`` 72.06 (71.97 with frames of 1,024)
    * - ``bist``
      - pass
-     - 0.9
-     - ``ring_irq`` rose 43.60 us after the starting write, in both runs
+     - 1.91
+     - 1.56
+     - 1.3
+     - 1.0
+     - ``ring_irq`` rose 43.60 us after the starting write, in both runs.
+       Window 28,787 to 72,387 ns, as before
    * - ``ring``
      - pass
-     - 2.3
+     - 4.64
+     - 4.64
+     - 3.6
+     - 3.8
      - both stored cases match in every register and byte (256 and 150 bytes)
    * - ``resets``
      - pass
-     - 1.6
+     - 3.67
+     - 3.50
+     - 2.3
+     - 2.6
      -
    * - ``resets_min``
      - pass
-     - 4.1
+     - 9.45
+     - 8.77
+     - 6.2
+     - 5.9
      - four frames cut by resets
    * - ``skew``
      - pass
-     - 6.7
-     - SKEW reads -1,000 and +1,000, and moves by one at each slip
+     - 15.57
+     - 5.51
+     - 10.1
+     - 4.1
+     - SKEW reads -1,000, and -1,001 after B slipped at position 1,348
    * - ``loss``
      - pass
-     - 2.7
+     - 6.43
+     - 3.15
+     - 4.2
+     - 2.1
      - 0 bit errors
    * - ``blockage``
      - pass
-     - 2.9
-     - 0 bit errors (also 0 with a skew of 1,500 symbols and frames of 3,232)
+     - 6.97
+     - 6.67
+     - 4.5
+     - 4.6
+     - SKEW reads 1,000, and 999 after A slipped; 0 bit errors
    * - ``adc_fast``
      - pass
-     - 3.5
+     - 8.24
+     - 5.43
+     - 5.1
+     - 4.0
      - one frame cut when ``adc_clk`` stopped
    * - ``adc_slow``
      - pass
-     - 2.3
+     - 5.45
+     - 4.32
+     - 4.0
+     - 2.9
      -
    * - ``fifo_resets``
      - pass
-     - 7.6
+     - 18.58
+     - 15.26
+     - 11.7
+     - 10.2
      - 18 frames cut by the resets
    * - ``fade``
      - pass
-     - 1.1
+     - 2.61
+     - 1.39
+     - 1.7
+     - 0.9
      -
+   * - total
+     -
+     - 91.76
+     - 65.63
+     - 60.4
+     - 45.6
+     -
+
+The sign-off set simulates 28% less time than before and took 24% less time on
+this machine. At the speed of the earlier measurement it would take about 26 to
+31 s, but on this machine it stays over the 40 s budget.
+
+The long runs below come from ``make bench-long`` in the whole sign-off run of
+commit aa4891a (runs/16_closure_pass.rst), four at a time. All four pass. Before
+the slip correction's weightless pairs (the RTL of commit 69a35e9), both
+``end_slips`` runs failed: 8 and 4 of their 60 slips sent wrong bytes (2 to 17
+bit errors in the last bytes of the slipping frame), every one 2 to 18 symbols
+before the frame's end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 12 10 54
+
+   * - Long run
+     - Result
+     - Simulated (ms)
+     - Time (s)
+     - Notes
+   * - ``skew_max_a``
+     - pass
+     - 50.2
+     - 37.0
+     - SKEW reads -10,168, LEVEL 158 in ``DESKEW_STATUS``, three frames decoded
+       exactly, 11,456 bytes
+   * - ``skew_max_b``
+     - pass
+     - 50.2
+     - 34.6
+     - SKEW reads 10,168, the same figures
+   * - ``end_slips_a``
+     - pass
+     - 22.1
+     - 15.2
+     - a slip late and early at each of positions 258 to 287 of 288, no wrong
+       byte, no frame withheld after a slip
+   * - ``end_slips_b``
+     - pass
+     - 26.9
+     - 18.1
+     - the same for the trailing satellite, no wrong byte; after 24 of the 60
+       slips the whole next frame was withheld
+
+The combiner chapter says that the frame after a slip is sent whole from its
+first byte. When the trailing satellite slips, the chip withholds that frame in
+24 of 60 cases, which the monitor accepts (no wrong byte is ever sent). This
+departs from the specification and is listed as open; its cause was not looked
+into.
 
 The sample alignment of the interface chapter was checked with the stored
 stimulus: with sample 0 taken at the third ``adc_clk`` edge every register and
 byte matches, and with it taken at the second or the fourth edge the run fails.
 
-No run needed the tolerance for wrong frames described under Checks. Every
-frame that reached the monitor after a disturbance was either exact or cut by the
-disturbance itself.
+No run of the sign-off set needed the tolerance for wrong frames described under
+Checks. Every frame that reached the monitor after a disturbance was either exact
+or cut by the disturbance itself. Frames withheld after a slip, which the monitor
+now accepts, occurred in the long runs and, with some seeds and slip points, in
+``skew`` (``+seed=6`` of the earlier runs lost two frames after a slip near a
+frame's end).
 
 Mutation check
 --------------
 
 The sign-off mutation check draws 30 mutants over all modules and 20 more in
 control logic, and a mutant is caught when any run fails or hangs. The result
-below comes from ``signoff run signoff/srx_chip.toml --only mutants``, run from
-the project's root on 2026-12-23 (591 s).
+below comes from the whole sign-off run of commit aa4891a (``make signoff``,
+runs/16_closure_pass.rst), on the RTL with the decoder's clock gates and the slip
+correction's weightless pairs. Its six survivors are the ones listed below.
 
 .. list-table::
    :header-rows: 1
@@ -517,17 +624,21 @@ the last two change no output of the chip:
        14), and nothing reads it. A proof of the delay tracker alone against the
        mutant, from reset and for any inputs, found every output equal in every
        cycle.
-   * - Traceback, cut address of a request taken in every cycle instead of at
-       the request (control draw)
-     - The traceback reads the held cut address only in the cycle after a
-       request, and both then hold the address of the request cycle. A proof of
-       the traceback alone shows this for every input in which each request
-       finds the traceback idle. The two differ only if a request waits while
-       the previous traceback is still sending its bits. With 8 ACS units a
-       decision word is written at most every 8 cycles, so the requests, one a
-       block at step 95, come at least 2,048 cycles apart. A traceback is idle
-       again about 880 cycles after its request (368 to read, then 512 to
-       send). A decoder run with steps at the highest rate measured requests
-       2,048 cycles apart and 881 cycles at most from a request to idle, over
-       3,083 tracebacks. Only 32 units with steps closer than 8 cycles could
-       make a request wait.
+   * - Traceback, bit 3 of the push counter inverted (control draw)
+     - Inverting the stored bit changes only its value after reset, 8 instead
+       of 0. The counter is read only while the traceback reads a block, and
+       the cycle of each request clears it first, because the traceback's
+       gate opens with the request. A proof of the decoder against the mutant,
+       from reset and for any inputs outside test mode, found every output
+       equal in every cycle.
+
+The decoder relies on every traceback request finding the previous traceback
+idle, so that the request registers are never overwritten while a request waits.
+With 8 ACS units a decision word is written at most every 8 cycles, so the
+requests, one a block at step 95, come at least 2,048 cycles apart. A traceback is idle again about 880 cycles after its
+request (368 to read, then 512 to send). A decoder run with steps at the highest
+rate measured requests 2,048 cycles apart and 881 cycles at most from a request
+to idle, over 3,083 tracebacks. The traceback's assertion checks the claim in
+every run: a request fails it if another request is pending or the previous
+traceback is still reading or sending its bits. Only 32 units with steps closer
+than 8 cycles could make a request wait.
