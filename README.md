@@ -111,6 +111,10 @@ GDS (see [doc/integration.rst](doc/integration.rst)).
 - The sign-off bench's twelve runs take about 46 s one after another on one
   thread of this machine, against their 40 s budget (72 s in the whole run,
   beside other jobs), down from about 60 s.
+- From Verilator's random start state the decoder's assertions now hold (none
+  fired in 120 seeds of `test=bist`, where 30 had fired), but assertions in
+  `frame_sync`, `deskew_reader` and `combiner` still fire before reset acts in
+  57 of those 120 seeds. The bench's own start passes.
 - `make ci` was not timed on this commit. It now runs its independent targets
   side by side (`make -j4`) and the unit tests two at a time; the last timed run,
   sequential, took 24 minutes against the 20-minute aim; with the parallel
