@@ -16,7 +16,8 @@ SOURCES := $(ROOT)/rtl/srx_pkg.sv \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(addprefix $(ROOT)/rtl/,sram_512x64.sv sram_256x64.sv mbist.sv) \
+	$(ROOT)/tests/models/sg13g2_slgcp_1.v \
+	$(addprefix $(ROOT)/rtl/,clock_gate.sv sram_512x64.sv sram_256x64.sv mbist.sv) \
 	$(ROOT)/tests/units/$(UNIT)/tb_$(UNIT).sv
 
 .PHONY: all verilator simulator
