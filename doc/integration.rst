@@ -1,40 +1,486 @@
 Integration notes
 =================
 
-These notes are for the board and system designer who uses Embrune-SRX, and for
-the chip integrator who takes its views.
+Embrune-SRX receives a dual-satellite QPSK broadcast through two tuner channels
+and sends the decoded bytes on a 4-bit port with a forwarded clock. It is one
+flat die, ``srx_chip``, in IHP SG13G2, and a host configures and watches it over
+a serial register ring. These notes are for the board designer, for the chip
+integrator who takes its views, and for the test engineer.
+
+Supplies and pad ring
+---------------------
+
+The core runs from ``VDD`` and ``VSS`` at 1.2 V. The pads run from ``IOVDD`` and
+``IOVSS`` at 3.3 V, and every signal input is a CMOS input of that supply. The
+ranges that sign-off covers are those of the corner table under Hand-off views.
+Every side of the ring has at least one pad of each supply:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 10 10 46
+
+   * - Side
+     - ``VDD``
+     - ``VSS``
+     - ``IOVDD``
+     - ``IOVSS``
+     - Signal pads
+   * - North
+     - N6, N10
+     - N7, N11
+     - N8
+     - N9
+     - ``adc_a[9:5]``
+   * - East
+     - E9
+     - E10
+     - E11
+     - E12
+     - output port and register ring
+   * - South
+     - S7, S14
+     - S8, S15
+     - S12
+     - S13
+     - ``adc_b[9:5]``, ``core_clk``, ``rst_n``, ``scan_en``, ``test_mode``
+   * - West
+     - W7
+     - W9
+     - W4
+     - W12
+     - ``adc_a[4:0]``, ``adc_clk``, ``adc_b[4:0]``
+
+:doc:`pinout` lists every pad in order. On the north and south sides the first
+pair of core supply pads is centred and the second lies over the SRAM strips.
+The core ring meets the pad ring only on the west and east sides, so the north
+and south core pads feed the core through the pad ring's own rails around the
+corners. The drop figures in :doc:`power` include that path.
+
+Neither the design nor the kit's I/O library gives an order for the two
+supplies, and nothing in the design requires one. Hold ``rst_n`` low until both
+supplies are in range and ``core_clk`` and ``ring_clk`` run, because no
+flip-flop has a defined state before the reset.
+
+The core draws most during the memory self-test. The whole sign-off run of
+commit aa4891a (``make signoff``, run record Whole sign-off of the closed
+layout) gives 94.97 mW at the typical corner for it, which is about 79 mA from
+``VDD``. The current of the I/O supply was not computed.
+
+No decoupling capacitance is placed on the die, because the kit's decap cells
+break a Metal1 spacing rule next to some cells, and only the static drop has
+been solved. Decoupling of both supplies is therefore left to the package and
+the board, and the design gives no dynamic figure to size it by.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 24 28 26
+
+   * - Clock
+     - Pad
+     - Frequency
+     - Source
+     - Stopping
+   * - ``core_clk``
+     - S6
+     - 118.08 MHz
+     - a crystal of its own on the board
+     - keep it running
+   * - ``adc_clk``
+     - W8
+     - 59.04 MHz
+     - forwarded by the tuner's converter with its samples
+     - may stop at any time
+   * - ``ring_clk``
+     - E13
+     - 10 MHz at most
+     - the register ring host
+     - keep it running through the reset and while you wait for ``ring_irq``
+   * - ``out_clk`` (output)
+     - E1
+     - ``core_clk`` divided by 8 (14.76 MHz), 50% duty
+     - the chip
+     - runs whenever ``rst_n`` is high and is low during the reset
+
+The three input clocks are asynchronous to one another. The chip tolerates
+200 ppm between ``adc_clk`` and ``core_clk`` in either direction. ``core_clk``
+clocks the datapath, the register side of the ring, the self-test and the
+SRAMs, and every rate of the receiver is derived from its frequency
+(:doc:`specification`, Rates and budgets). The design is specified and verified
+only with ``core_clk`` running.
+
+When ``adc_clk`` stops, the sample FIFOs run empty, and the demodulators finish
+the samples already taken and then hold their status registers still. The stop
+counts as a loss of lock, so no decoded byte is sent. The ring, the output
+clock and the rest of the core keep running. When ``adc_clk`` returns, the
+receiver reacquires both satellites. If ``adc_clk`` is stopped when a front-end
+reset ends, its first two edges release the front end and the third takes the
+first sample (:doc:`interface`, Resets).
+
+``ring_do`` and ``ring_irq`` are registers on ``ring_clk``, and ``ring_irq``
+follows ``IRQ_STATUS`` within four ``ring_clk`` cycles. If your host stops
+``ring_clk`` between frames, an interrupt reaches the pin only when the clock
+runs again, so poll ``IRQ_STATUS`` instead.
+
+In test mode the ``core_clk`` pad clocks every register, through a clock
+multiplexer in front of each of the other three trees, and the ``out_clk`` pad
+carries ``core_clk`` itself. ``adc_clk`` and ``ring_clk`` are then unused. Scan
+test below gives the clocking of shift and capture.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 17 17 27 24
+
+   * - Reset
+     - Applied by
+     - Minimum length
+     - Resets
+     - Keeps running
+   * - ``rst_n``
+     - the pad low, asserted asynchronously
+     - 400 ns, with ``core_clk`` and ``ring_clk`` running
+     - the whole chip. The front end stays in reset until ``adc_clk`` runs.
+     - nothing
+   * - ``CTRL.DP_RESET``
+     - ``CTRL`` bit 0 set, then cleared
+     - 1 us
+     - demodulators, frame synchronization, deskew, combiner, decoder, output
+       port, both sample FIFOs
+     - register ring, configuration registers, front end, self-test
+   * - ``CTRL.FE_RESET``
+     - ``CTRL`` bit 1 set, then cleared
+     - 1 us
+     - front end, both sample FIFOs
+     - everything else
+   * - self-test
+     - a run started in ``BIST_CONTROL``
+     - the run
+     - as ``CTRL.DP_RESET``
+     - as ``CTRL.DP_RESET``
+
+The specification and the interface chapter give the same minimum for
+``rst_n``, and the gate-level reset check and the bench's shortest chip resets
+use exactly that length. ``rst_n`` reaches the clear of every flip-flop and
+synchronizer through at most one gate, so assertion needs no clock edge and the
+length does not depend on the clock rates (:doc:`units/infrastructure`, Reset
+lengths). Release does need edges. Each domain leaves reset on the second edge
+of its own clock after ``rst_n`` rises.
+
+After ``rst_n`` rises, keep ``ring_cs`` low for four ``ring_clk`` periods before
+you start the first frame. A frame that begins while the ring's own side or the
+core's register side is still in reset may be ignored, and a read in it returns
+0.
+
+The soft resets are bits of ``CTRL``, so each lasts from the ring frame that
+sets it to the frame that clears it. Two frames back to back take at least 34
+``ring_clk`` periods, which is longer than the minimum at any ring rate, so you
+need no extra wait. You can set both bits in one write, and the frame after the
+clearing one is served as usual.
+
+A datapath reset, from ``CTRL.DP_RESET`` or a running self-test, stops
+reception at once. ``out_valid`` and ``out_sof`` stay 0, ``out_lock`` falls,
+and the status registers of the units in reset read their reset values. The
+front end keeps running, but its samples are dropped until the FIFOs leave
+reset. A front-end reset clears the front end and both FIFOs, so the
+demodulators see no samples and lose lock, while the rest of the core keeps
+running. Configuration registers keep their values through both, and
+``STATUS`` shows each reset as the core sees it (``DP_IN_RESET``,
+``FE_IN_RESET``). After either reset the receiver reacquires, and the decoded
+stream resumes with the first complete frame after frame lock.
+
+``FE_CONFIG`` can be written only while ``CTRL.FE_RESET`` is 1. A write at
+another time is ignored and sets ``CONFIG_ERROR``. Change ``FRAME_LENGTH`` only
+while ``CTRL.DP_RESET`` is 1.
 
 Bringing the chip up
 --------------------
 
-1. Apply the core supply (1.2 V) and the I/O supply (3.3 V) and start
-   ``core_clk`` and ``ring_clk``. ``adc_clk`` may start later.
-2. Hold ``rst_n`` low for at least 400 ns, then release it. Tie ``test_mode`` and
-   ``scan_en`` low.
-3. Read ``CHIP_ID`` (0x5352) over the ring to check the connection.
-4. If your tuner's converter sends two's complement samples, or a channel's
-   spectrum is inverted, set ``CTRL.FE_RESET``, write ``FE_CONFIG``, and clear
-   ``CTRL.FE_RESET``.
-5. If your broadcast uses another frame length, set ``CTRL.DP_RESET``, write
-   ``FRAME_LENGTH``, and clear ``CTRL.DP_RESET``.
-6. Enable the interrupts that you need in ``IRQ_ENABLE``. ``LOCK_A_CHANGE`` and
-   ``LOCK_B_CHANGE`` tell you when a satellite is gained or lost.
+1. Hold ``rst_n``, ``test_mode``, ``scan_en`` and ``ring_cs`` low and apply both
+   supplies. On a board without a tester, tie ``test_mode`` and ``scan_en`` to
+   ground.
+2. Start ``core_clk`` and ``ring_clk``. ``adc_clk`` may start later.
+3. Release ``rst_n`` after its minimum length with both clocks running, and
+   wait before the first frame as Resets describes.
+4. Read ``CHIP_ID`` and ``VERSION`` to check the ring.
+5. Run the memory self-test if you want it (see Memory self-test).
+6. If your converter sends two's complement samples, if a channel's spectrum is
+   inverted, or if your broadcast uses another frame length, write ``CTRL`` =
+   0x0003, then ``FE_CONFIG`` and ``FRAME_LENGTH``, then ``CTRL`` = 0x0000.
+7. Enable the interrupts that you need in ``IRQ_ENABLE``. ``LOCK_A_CHANGE`` and
+   ``LOCK_B_CHANGE`` tell you when a satellite's frame lock is gained or lost.
 
-The defaults of every other register acquire the specified signal. Decoded bytes
-appear on the output port with the first complete frame after frame lock.
+The reset values of every other register acquire the specified signal.
+``out_lock`` rises when a satellite has frame lock, and decoded bytes follow on
+the output port.
+
+These are the registers that the notes use. :doc:`interface` (Register map)
+gives every register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 68
+
+   * - Addr
+     - Name
+     - Access
+     - Fields and values
+   * - 0x00
+     - ``CTRL``
+     - RW
+     - [0] ``DP_RESET``, [1] ``FE_RESET``
+   * - 0x01
+     - ``IRQ_ENABLE``
+     - RW
+     - one enable per ``IRQ_STATUS`` bit
+   * - 0x02
+     - ``FE_CONFIG``
+     - RW
+     - [0] ``ADC_TWOS``, [1] ``INVERT_A``, [2] ``INVERT_B``
+   * - 0x03
+     - ``CHIP_ID``
+     - RO
+     - 0x5352
+   * - 0x04
+     - ``VERSION``
+     - RO
+     - 0x0100
+   * - 0x05
+     - ``STATUS``
+     - RO
+     - [0] ``FRAME_LOCK_A``, [1] ``FRAME_LOCK_B``, [2] ``CARRIER_LOCK_A``, [3]
+       ``CARRIER_LOCK_B``, [4] ``BIST_BUSY``, [5] ``DP_IN_RESET``, [6]
+       ``FE_IN_RESET``, [7] ``OUT_LOCK``
+   * - 0x06
+     - ``IRQ_STATUS``
+     - W1C
+     - [0] ``LOCK_A_CHANGE``, [1] ``LOCK_B_CHANGE``, [2] ``BIST_DONE``, [3]
+       ``FIFO_OVERFLOW``, [4] ``OUT_OVERFLOW``, [5] ``CONFIG_ERROR``
+   * - 0x30
+     - ``FRAME_LENGTH``
+     - RW
+     - [14:0] frame length in symbols, 24,576 after reset
+   * - 0x60
+     - ``BIST_CONTROL``
+     - RW
+     - writing 1 to [0] starts a self-test
+   * - 0x61
+     - ``BIST_STATUS``
+     - RO
+     - [0] busy, [1] done, [2] pass
+   * - 0x62
+     - ``BIST_FAIL``
+     - RO
+     - [9:0] one bit per failing SRAM
+
+Register ring
+-------------
+
+A transaction is one frame of exactly 32 bits while ``ring_cs`` is high, most
+significant bit first. It holds a write flag, the 7-bit address, eight
+turnaround bits and 16 data bits. The chip samples ``ring_di`` and launches
+``ring_do`` at rising edges of ``ring_clk``, and you take read data at the same
+edges, bit 15 at the 17th edge of the frame and bit 0 at the 32nd. Keep
+``ring_cs`` low for at least two cycles between frames. A write takes effect
+after the 32nd edge, and a frame cut short has no effect. ``ring_irq`` is high
+while an enabled bit of ``IRQ_STATUS`` is set, and you clear a bit by writing 1
+to it. :doc:`interface` (Register ring) gives the frame and its rules in full.
 
 Board
 -----
 
 * Route ``adc_a``, ``adc_b`` and ``adc_clk`` as one bus from the tuner. The pads
   follow the tuner's pin order counterclockwise from the north side, so the
-  traces need not cross (:doc:`pinout`).
-* The ADC bus must be valid at the pins from 11.0 ns after a rising edge of
-  ``adc_clk`` until 2.0 ns after the next one.
-* Capture ``out_data``, ``out_valid``, ``out_sof`` and ``out_lock`` at the rising
-  edge of ``out_clk``. The chip changes them after that edge, so a value that
-  you capture was launched one period earlier.
-* Loads of up to 10 pF are allowed on every output.
+  traces need not cross.
+* Every port is specified with a driver like the kit's ``sg13g2_buf_4`` and a
+  board load of at most 10 pF.
+* The chip launches ``out_data``, ``out_valid``, ``out_sof`` and ``out_lock`` at
+  the rising edge of ``out_clk`` at which you capture the previous value. A
+  value that you capture was therefore launched one period earlier, and its
+  hold rests on the chip's clock-to-output delay.
+
+The functional constraints give your board these budgets at the pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Ports
+     - Reference
+     - Budget
+   * - ``adc_a``, ``adc_b``
+     - rising ``adc_clk``
+     - valid from 11.0 ns after an edge until 2.0 ns after the next
+   * - ``out_data``, ``out_valid``, ``out_sof``, ``out_lock``
+     - rising ``out_clk``
+     - 45% of the period before each capturing edge is left for your board and
+       receiver. Each value holds until after that edge.
+   * - ``ring_cs``, ``ring_di``
+     - rising ``ring_clk``
+     - may change from the edge until 40% of the period after it
+   * - ``ring_do``, ``ring_irq``
+     - rising ``ring_clk``
+     - 40% of the period before each sampling edge is left for your board and
+       host. Each value holds until after that edge.
+
+Memory self-test
+----------------
+
+The self-test runs a March C- test of all ten SRAMs at once through their BIST
+ports. You start it and read its result over the ring, at bring-up or at any
+later time. While it runs the datapath is held in reset, so reception stops,
+the SRAM contents are overwritten and the receiver reacquires afterwards.
+
+1. If you want an interrupt, set bit 2 (``BIST_DONE``) of ``IRQ_ENABLE``.
+2. Write 1 to ``BIST_CONTROL``. The run starts after the 32nd edge of that
+   frame. A start while a run is busy is ignored.
+3. Wait for the end. The run takes exactly 5,123 core cycles (43.4 us). With
+   ``BIST_DONE`` enabled, ``ring_irq`` rises 43.3 to 44.0 us after the 32nd edge
+   of the starting write at the nominal clocks (43.60 us in the bench's ``bist``
+   run, :doc:`verification`). Without the interrupt, poll ``BIST_STATUS`` until
+   done is 1. Meanwhile busy and ``STATUS.BIST_BUSY`` are 1, and the ring serves
+   frames as usual.
+4. Read ``BIST_STATUS``. Done and pass together (0x0006) mean that all ten
+   SRAMs passed. Otherwise read ``BIST_FAIL``, which has a bit for each failing
+   SRAM.
+5. Write 0x0004 to ``IRQ_STATUS`` to clear ``BIST_DONE``. ``ring_irq`` falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - ``BIST_FAIL``
+     - SRAM
+     - Macro instance
+   * - 0 to 3
+     - deskew buffer of satellite A, banks 0 to 3
+     - ``u_core.u_deskew.g_stream[0].g_bank[0..3].u_sram.u_macro``
+   * - 4 to 7
+     - deskew buffer of satellite B, banks 0 to 3
+     - ``u_core.u_deskew.g_stream[1].g_bank[0..3].u_sram.u_macro``
+   * - 8, 9
+     - traceback memories 0 and 1
+     - ``u_core.u_viterbi.memory[0..1].u_sram.u_macro``
+
+The self-test and its result belong to the register side of the core, so only
+``rst_n`` resets them. ``rst_n`` stops a running test and clears busy, done,
+pass and ``BIST_FAIL``. ``CTRL.DP_RESET`` and ``CTRL.FE_RESET`` neither stop a
+run nor clear its result, and a ``CTRL.DP_RESET`` that is still set when the
+run ends keeps the datapath in reset. Otherwise done and ``BIST_FAIL`` stay
+until the next start clears them. In test mode the self-test's hold on the
+datapath is masked like the soft resets.
+
+Scan test
+---------
+
+Every flip-flop of the chip is a scan flop, in four chains that the layout flow
+stitches by placement. The SRAMs are not in the chains, and the self-test
+covers them. With ``test_mode`` high the ``core_clk`` pad clocks every
+register, the reset synchronizers pass ``rst_n`` unchanged, and the soft resets
+and the self-test's hold are masked, so only ``rst_n`` clears a flop. Every
+clock gate is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Pin or item
+     - Setting
+   * - ``test_mode``
+     - 1 for the whole test
+   * - ``rst_n``
+     - 1. A low ``rst_n`` clears the flops asynchronously in test mode too.
+   * - ``scan_en``
+     - 1 to shift, 0 for a capture cycle
+   * - Shift and capture clock
+     - the ``core_clk`` pad, 50 ns period (20 MHz at most), rising edge at
+       0 ns and falling edge at 25 ns
+   * - ``adc_clk``, ``ring_clk``
+     - unused, held low by the gate-level tests
+   * - Other inputs
+     - sampled in a capture cycle by the flops behind them, as in normal
+       operation. The gate-level tests hold ``adc_a[9:4]``, ``adc_b``,
+       ``ring_cs`` and ``ring_di`` low.
+   * - Scan inputs
+     - ``adc_a[3:0]``, chain k from ``adc_a[k]``
+   * - Scan outputs
+     - ``out_data[3:0]``, chain k on ``out_data[k]``
+   * - Chain lengths
+     - 1,712, 1,714, 1,714 and 1,715 flops in chains 0 to 3, 6,855 in all
+   * - Lockup latches
+     - three in each chain
+   * - Other outputs
+     - ``out_clk`` carries ``core_clk``. ``out_valid``, ``out_sof``,
+       ``out_lock``, ``ring_do`` and ``ring_irq`` show their registers.
+
+The chain lengths come from ``scan_chains.csv`` of the layout flow's scan
+stitch (``make place``) on commit 0187336. That file, in the layout build folder
+``build/srx_chip``, lists every flop and latch of each chain in order with its
+clock tree and place, and you need it for your patterns. ``make handoff`` does
+not copy it.
+
+Times are given from the rising edge of ``core_clk`` at its pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Event
+     - Shift constraints (sign-off)
+     - Gate-level tests
+   * - Input change
+     - from 0 to 20 ns after the edge (input delay 0 to 40% of the period), on
+       every input, ``scan_en`` and ``rst_n`` included
+     - at the falling edge, 25 ns after the rising edge
+   * - Output strobe
+     - from 30 ns after the edge until the next rising edge (output delay 0 to
+       40% of the period)
+     - at the falling edge, before the inputs change
+   * - Clock uncertainty
+     - 1.5 ns for setup, 0.05 ns for hold
+     - none
+   * - Capture
+     - the same clock and period. ``scan_en`` is left free, so the capture
+       paths between the former clock domains are timed too.
+     - ``scan_en`` low from the falling edge before the capture edge to the
+       falling edge after it, so exactly one rising edge captures
+   * - Corners
+     - slow, typical and fast
+     - scan check without delays, capture check with the routed layout's
+       delays at the fast and the slow corner
+
+The gate-level tests drive and strobe at the falling edge, 5 ns outside each
+window of the shift constraints. The scan check runs without delays, so there
+the points show only the order of events. The capture check runs the layout's
+delays with the same points (:doc:`gate_checks`), and it passed at both corners
+in the whole sign-off run of commit aa4891a. Use the windows of the shift
+constraints on the tester, because sign-off times those.
+
+A load takes 1,715 shift cycles, the length of the longest chain. In a shorter
+chain the first bits shifted in fall out of its end, and its captured values
+appear on its output in the first cycles of the next load, one for each of its
+flops. The read registers of the SRAM wrappers (``u_sram.read_data``, 64 flops
+in each of the ten) capture the macro outputs, which stay unknown until a word
+has been written, so mask them in the unload of a capture as the gate-level
+capture check does.
+
+A chain visits the clock trees in the order ADC, core, ring and output, so it
+starts in the ADC registers next to its scan input and ends in the output
+registers next to its scan output. A lockup latch (``sg13g2_dllrq_1``) stands at
+each change of tree. It is transparent while its clock is low, so it adds no
+shift stage, and a chain's length is its number of flops. Static timing of the
+shift mode is the sign-off for the latches and for the skew between the trees.
+Each synchronizer's second stage follows its first stage directly, so a
+metastable first stage loads nothing else (:doc:`floorplan`, Scan chains).
+
+Change ``test_mode`` only while ``rst_n`` is low or before the first load,
+because the test clock multiplexers are plain multiplexer cells and can give a
+short clock pulse when they switch. After a test, apply the chip reset with
+``test_mode`` low before normal operation.
 
 Hand-off views
 --------------
@@ -154,3 +600,50 @@ and the fast model gives early output times about 0.1 ns late, so keep that
 much margin on the board's setup and hold budgets. The worst internal slacks
 in ``manifest.txt`` are of the same nominal timing and are not sign-off
 figures; the README gives those.
+
+Known limitations
+-----------------
+
+These points remain open on the current design. The README (Open) keeps the
+full list.
+
+* Crosstalk is not checked. The layout flow's repair step estimates that
+  switching neighbours could flip four nets ahead of reset pins, the worst
+  being the ``test_mode`` pad net at 1.00 of the supply. The clock nets above
+  the leaves and the test and reset controls are routed at double spacing, but
+  the estimate did not change, and it is not known whether it counts the
+  spacing. No sign-off check covers crosstalk.
+* The SRAM read path from the self-test clock is not timed. The kit's Liberty
+  views time ``A_DOUT`` from ``A_CLK`` only, and in the gate-level self-test
+  the SRAM models keep their 1 ns read delay from ``A_BIST_CLK``. The
+  self-test relies on both clock pins of every SRAM being on the same net.
+* Several figures rest on the kit's SRAM models alone. These are the
+  self-test power that sized the supply grid (about 6 mW for each SRAM at the
+  typical corner), the timing of the fast corner, whose SRAM library is
+  characterized at another temperature than the cells (see the corner table),
+  and everything inside the macros beyond the checks of their models, which
+  the gate-level capture check cannot see.
+* Power and drop were solved at the typical corner only, without glitch power,
+  dynamic drop or the I/O supply. The decode power has not been measured with
+  the decoder's added clock gates, and its window in :doc:`power` belongs to an
+  earlier bench.
+* The kit's extra DRC rules have not run on the final GDS. The fill rules were
+  run on the fill layers alone and found nothing.
+* A slip can still produce wrong bytes where neither the misalignment detector
+  nor the slip correction covers it. That happens below SNR code 5 on either
+  stream more than 59 symbols before the frame end, when the detector breaks
+  more than about 60 symbols after the slip, and for a slip more than 59
+  symbols before the frame end while one satellite is decoded alone
+  (:doc:`units/combiner`, Slips at the frame end).
+* When the trailing satellite slips, the chip withholds the whole next frame
+  in 24 of the 60 slips of the bench's ``end_slips_b`` run, where
+  :doc:`units/combiner` says that frame is sent whole. No wrong byte is sent,
+  and the cause is not known.
+* With ``SYNC_CONFIG`` MISS_LIMIT at 1, one bench probe after a front-end reset
+  sent a frame about four frames late with one bit error. Keep MISS_LIMIT at 2
+  or more. Its reset value is 4.
+* The top-level bench does not run input levels of -3 and -20 dBFS, carrier
+  offsets of 20 kHz, or test mode (:doc:`verification`).
+* The project has no ATPG patterns and no fault coverage figure. Its own scan
+  checks load fixed and random patterns and compare 12 random captures at the
+  fast and the slow corner, none at the typical corner.
