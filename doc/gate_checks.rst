@@ -117,8 +117,12 @@ With ``test_mode`` = 1, ``scan_en`` = 1 and ``rst_n`` = 1, the testbench shifts
 all four chains at once at 20 MHz on ``core_clk``, from ``adc_a[3:0]`` to
 ``out_data[3:0]``. ``adc_clk`` and ``ring_clk`` stay low, because test mode
 clocks every register from ``core_clk``. The scan inputs change on the falling
-edge and the scan outputs are compared just before the next rising edge. No
-reset is applied, so the flops start unknown and only shifting can define them.
+edge, and the scan outputs are compared at the same falling edge, 25 ns after the
+rising edge that shifted them. Both points lie 5 ns outside the windows of the
+shift constraints (inputs settled 20 ns after the edge, outputs strobed from
+30 ns), so the simulation asks the chip for more setup than the constraints do,
+and hold is left to the timing sign-off. No reset is applied, so the flops start
+unknown and only shifting can define them.
 
 ``tests/gate/scan_patterns.py`` reads the chain list and writes the plan into
 ``GATE_BUILD/scan``. A lockup latch sits where a chain passes from one clock

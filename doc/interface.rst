@@ -109,7 +109,8 @@ Port timing
        after the next edge (input delay minimum)
    * - ``out_data*``, ``out_valid``, ``out_sof``, ``out_lock``
      - rising ``out_clk``
-     - outputs change after the edge and settle within 45% of the period
+     - outputs change after the edge and are valid 45% of the period before the
+       next edge, at which the board captures them
    * - ``ring_cs``, ``ring_di``
      - rising ``ring_clk``
      - input delay 0 to 40% of the period

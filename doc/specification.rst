@@ -257,11 +257,11 @@ other domain still samples its Gray code.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-``rst_n`` must stay low for 400 ns, four ``ring_clk`` periods. The slowest running
-clock that it must clear is ``ring_clk``: the ring's synchronizer and the request
-and acknowledge toggles need two of its edges, and two more cover the interrupt
-synchronizer. All other synchronizers run faster. ``adc_clk`` may be stopped,
-because assertion is asynchronous.
+``rst_n`` must stay low for 400 ns, four periods of ``ring_clk``, the slowest
+clock that it must clear. Assertion is asynchronous and needs no clock edge. It
+clears every flip-flop, the ring's synchronizer, its request and acknowledge
+toggles and the interrupt synchronizer among them, one reset-network delay after
+``rst_n`` falls, so ``adc_clk`` may be stopped and 400 ns leaves a wide margin.
 
 ``CTRL.DP_RESET`` and ``CTRL.FE_RESET`` must stay set for 1 us. The front-end reset
 crosses into ``adc_clk`` through two stages and then into ``core_clk`` at the FIFO
