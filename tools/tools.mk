@@ -10,8 +10,8 @@ SYNTH_SCRIPT = tools/synth.tcl
 # place and route
 PNR ?= laypnr
 PNR_CMD = $(PNR) -exit -no_init
-PNR_HOOKS = tools/pnr_hooks.tcl
-export PNR_HOOKS := $(abspath $(PNR_HOOKS))
+PNR_HOOKS_FILE = tools/pnr_hooks.tcl
+export PNR_HOOKS := $(abspath $(PNR_HOOKS_FILE))
 
 # pictures; the place-and-route tool draws none
 IMAGE_CMD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
