@@ -487,44 +487,70 @@ Hand-off views
 
 ``make handoff`` gathers the views of the finished chip for the board and
 package into ``build/handoff`` (set ``HANDOFF_DIR`` to write them elsewhere). It
-builds the final layout and the GDS first if they are out of date, and then
-takes a few seconds. Every view comes from the same routed database, and
-``manifest.txt`` in the folder lists each file with its source, corner and
-SHA-256 checksum. The manifest is generated, so do not edit it.
+builds the final layout and the GDS first if they are out of date, writes the
+views in about a minute, and then checks them against the layout and against
+sign-off (Checks of the views below). Every view comes from the same routed
+database, and ``manifest.txt`` in the folder lists each file with its source,
+corner and SHA-256 checksum. The manifest is generated, so do not edit it.
 
-================================  ======================================  ==========
-File                              View                                    Corner
-================================  ======================================  ==========
-``srx_chip.gds``                  layout with seal ring and fill          none
-``srx_chip.lef``                  abstract of the die with its bond pads  none
-``srx_chip.v``                    final netlist                           none
-``srx_chip_pg.v``                 final netlist with supply connections   none
-``srx_chip.spef``                 extracted parasitics                    nominal RC
-``srx_chip_slow_1p08V_125C.lib``  timing model, functional mode           slow
-``srx_chip_typ_1p20V_25C.lib``    timing model, functional mode           typical
-``srx_chip_fast_1p32V_m40C.lib``  timing model, functional mode           fast
-``sdc/func.sdc``                  functional constraints                  all
-``sdc/shift.sdc``                 scan shift constraints                  all
-``sdc/board.sdc``                 board drivers, loads and derates        all
-``model_sdc/``                    constraints of the timing models        all
-``manifest.txt``                  sources and checksums of the views      none
-================================  ======================================  ==========
+==================================  ======================================  ==========
+File                                View                                    Corner
+==================================  ======================================  ==========
+``srx_chip.gds``                    layout with seal ring and fill          none
+``srx_chip.lef``                    abstract of the die with its bond pads  none
+``srx_chip.v``                      final netlist                           none
+``srx_chip_pg.v``                   final netlist with supply connections   none
+``srx_chip_slow_1p08V_125C.spef``   extracted parasitics, maximum RC        slow
+``srx_chip_typ_1p20V_25C.spef``     extracted parasitics, nominal RC        typical
+``srx_chip_fast_1p32V_m40C.spef``   extracted parasitics, minimum RC        fast
+``srx_chip_slow_1p08V_125C.lib``    timing model, functional mode           slow
+``srx_chip_typ_1p20V_25C.lib``      timing model, functional mode           typical
+``srx_chip_fast_1p32V_m40C.lib``    timing model, functional mode           fast
+``sdc/func.sdc``                    functional constraints                  all
+``sdc/shift.sdc``                   scan shift constraints                  all
+``sdc/board.sdc``                   board drivers, loads and derates        all
+``model_sdc/``                      constraints of the timing models        all
+``manifest.txt``                    sources and checksums of the views      none
+==================================  ======================================  ==========
 
 The three corners are those of the sign-off runs.
 
-========  ===========  ==========  ===========  ==========================
-Corner    Core supply  I/O supply  Temperature  Libraries
-========  ===========  ==========  ===========  ==========================
-slow      1.08 V       3.0 V       125 °C       kit's slow cells, pads and
-                                                SRAMs
-typical   1.20 V       3.3 V       25 °C        kit's typical cells, pads
+========  ===========  ==========  ===========  ==========================  ===========
+Corner    Core supply  I/O supply  Temperature  Libraries                   Wire
+                                                                            capacitance
+========  ===========  ==========  ===========  ==========================  ===========
+slow      1.08 V       3.0 V       125 °C       kit's slow cells, pads and  1.12 times
+                                                SRAMs                       nominal
+typical   1.20 V       3.3 V       25 °C        kit's typical cells, pads   nominal
                                                 and SRAMs
-fast      1.32 V       3.6 V       -40 °C       kit's fast cells and pads,
-                                                SRAMs at -55 °C
-========  ===========  ==========  ===========  ==========================
+fast      1.32 V       3.6 V       -40 °C       kit's fast cells and pads,  0.88 times
+                                                SRAMs at -55 °C             nominal
+========  ===========  ==========  ===========  ==========================  ===========
 
 Every library is the kit's own characterization, the SRAMs' typical view
-included, so no corner is scaled from another.
+included, so no corner's cell timing is scaled from another. Only the wire
+capacitance of the slow and fast corners is scaled, as the next section
+explains.
+
+Parasitics
+~~~~~~~~~~
+
+The layout is extracted once, with the kit's reference rules, which hold one
+nominal set of values. The kit also has rule sets for minimum, nominal and
+maximum RC (``*.magic.rules``), made with open tools. Averaged over every entry
+of their tables, these put the capacitance at maximum and minimum RC at 1.120
+and 0.882 times their own nominal set. The slow file is therefore the nominal
+extraction with every capacitance, coupling included, multiplied by 1.12, and
+the fast file by 0.88. The typical file is the nominal extraction unchanged.
+
+Resistance is nominal in all three files, although the same
+rule sets spread it by about 17% (1.17 and 0.83 times nominal, median over
+their tables). If your flow has its own maximum and minimum RC, you can extract
+the GDS again instead.
+
+Each port net carries its bond pad at the settled load of 0.35 pF at nominal
+(:doc:`floorplan`, Bond pad load), which is scaled with the rest to 0.392 pF at
+the slow corner and 0.308 pF at the fast corner.
 
 Layout and abstract
 ~~~~~~~~~~~~~~~~~~~
@@ -535,8 +561,10 @@ pads on TopMetal2. Each of the 38 signal ports has one bond pad, and the
 supplies have several each (``VDD`` and ``VSS`` six, ``IOVDD`` and ``IOVSS``
 four), written as separate ports of one pin, so you must bond every one of
 them. Every metal layer is blocked over the whole die, since nothing is routed
-across it. The blockage on TopMetal2 also covers the bond pads, which the
-abstract writer does not cut out of it.
+across it. The seal ring exists only in the GDS, so the flow adds its own
+blockage on TopMetal2 to cover the seal ring's band outside the bond pads. The
+blockage on TopMetal2 also covers the bond pads, which the abstract writer does
+not cut out of it.
 
 Netlists and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -557,15 +585,13 @@ Timing models
 ~~~~~~~~~~~~~
 
 Each Liberty file holds one cell, ``srx_chip``, timed in functional mode on
-the extracted layout. Each corner is written in a session of its own, since a
+the SPEF of its corner. Each corner is written in a session of its own, since a
 session with several corners loaded gave the fast model the slow minimum
 periods. The models are written from ``model_sdc/``, which is the functional
 constraints with the board's driving cell and derates commented out. You
 therefore add your own board driver and on-chip variation margin, and the
 models carry neither twice. Each output arc appears twice: the group with
-``sdf_cond`` holds the early delays and the other the late ones. Checked
-against timing of the flat layout at the slow and fast corners, the models'
-input checks and output times agreed within 10 ps.
+``sdf_cond`` holds the early delays and the other the late ones.
 
 The models do not hold:
 
@@ -589,17 +615,84 @@ limit (2.1 pF at the slow corner), below the 10 pF that the board may load. The
 pads' delay tables reach beyond 10 pF, and sign-off times the outputs at
 10 pF, so you can waive that limit as sign-off does.
 
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+After the manifest, ``make handoff`` runs ``make handoff-check``, which fails
+if a view disagrees with the final layout (``build/srx_chip/final/srx_chip.def``)
+or with sign-off.
+
+=====================  =====================================================
+View                   Check
+=====================  =====================================================
+``srx_chip.lef``       The size is that of the die. Every port of the layout
+                       is a pin with the same direction and use, and its
+                       shapes are exactly the bond pads of its net, on
+                       TopMetal2. Every layer that the layout uses is blocked
+                       over all that the layout and the seal ring draw on it.
+``srx_chip.v``         The layout tool reads it with the kit's LEF and slow
+                       Liberty and links it. It has the layout's instances,
+                       each of the same cell, and the layout's signal ports.
+``srx_chip_pg.v``      As ``srx_chip.v``, with the four supply ports. Every
+                       ``iovdd`` and ``iovss`` pin is on ``IOVDD`` and
+                       ``IOVSS``, and every other power and ground pin on
+                       ``VDD`` and ``VSS``.
+Liberty files          Every port path of the ADC bus, the output port and
+                       the ring that sign-off reports at the model's corner
+                       matches the model's arc within 0.15 ns.
+=====================  =====================================================
+
+The timing check reads the setup and hold reports of functional mode from a
+sign-off run of the slack group in ``build/signoff-handoff``. The target starts
+that run again, which takes a few minutes, when the GDS or the constraints are
+newer than its report, and fails if sign-off fails. Set ``HANDOFF_SIGNOFF`` to
+use the folder of another run of the same layout, for example
+``build/signoff-full``. From each reported path the check takes out the delay
+of the board's driving cell at the clock and data ports and divides every delay
+by its derate (1.05 late, 0.95 early). It then reads the model's arc at the
+slews that sign-off gives at the two ports and, for outputs, at sign-off's load
+on the pad. A setup or hold arc is compared with the data path less the clock
+path plus the register's setup time (or the clock path plus hold time less the
+data path), an output arc with the whole path from the clock port.
+
+Sign-off writes only the five worst paths of each path group, so the check
+compares the paths that these include, and lists the arcs that have none. On
+the layout of commit 0187336 (``make handoff``) these were 16 paths at each
+corner, and the model and sign-off differed as follows (model minus sign-off,
+in ns):
+
+=======  ===============  ================  ======================
+Corner   ``ring_cs``      ADC bus setup     Output port setup and
+         setup            (5 bits)          hold (5 bits each)
+=======  ===============  ================  ======================
+slow     +0.100           +0.052 to +0.057  -0.066 to +0.046
+typical  +0.078           +0.055 to +0.058  -0.065 to +0.012
+fast     +0.060           +0.044 to +0.047  -0.058 to -0.003
+=======  ===============  ================  ======================
+
+Sign-off times its own extraction of the layout, which leaves the port nets
+out, and the models are interpolated from tables. The differences were not
+traced further. The 0.15 ns tolerance leaves room for them, while a model of a
+neighbouring corner differs from sign-off by 0.6 ns or more on every compared
+arc. The hold checks of the ADC bus and the ring, ``ring_di`` and the ring's
+outputs have no path in sign-off's reports, so the check does not compare
+them.
+
+``make handoff-check-bad`` runs each check on a small bad case in
+``tests/cases/handoff`` and expects it to fail: an abstract with ``adc_clk``
+72 um off its bond pad, ``out_valid`` left out and TopMetal2 open over the seal
+ring, a netlist with a cell that the kit lacks (``sg13g2_buf_3``), a netlist
+with one supply pin left open, and a slow model whose setup arc of
+``adc_a[7]`` is 0.5 ns late.
+
 Estimates
 ~~~~~~~~~
 
-The extraction rules of the kit hold one set of nominal values, so there is a
-single SPEF, and every timing model uses it. Sign-off instead scales the
-extracted capacitance by 1.12 at the slow corner and by 0.88 at the fast
-corner. Against those, the slow model gives output times about 0.3 ns early,
-and the fast model gives early output times about 0.1 ns late, so keep that
-much margin on the board's setup and hold budgets. The worst internal slacks
-in ``manifest.txt`` are of the same nominal timing and are not sign-off
-figures; the README gives those.
+The worst internal slacks in ``manifest.txt`` come from the models' own
+sessions, on the corner's SPEF without the board driver and the derates, so
+they are not sign-off figures; the README gives those. Wire delay in the SPEF
+files, the models and sign-off alike rests on nominal resistance at every
+corner (Parasitics above).
 
 Known limitations
 -----------------

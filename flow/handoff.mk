@@ -5,21 +5,34 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 H := $(HANDOFF_DIR)
 
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(H)/srx_chip_$(corner).lib)
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(H)/srx_chip_$(corner).spef)
 HANDOFF_SDC := $(H)/sdc/func.sdc $(H)/sdc/shift.sdc $(H)/sdc/board.sdc
-HANDOFF_VIEWS := $(H)/srx_chip.gds $(H)/srx_chip.lef $(H)/srx_chip.v $(H)/srx_chip_pg.v $(H)/srx_chip.spef \
+HANDOFF_VIEWS := $(H)/srx_chip.gds $(H)/srx_chip.lef $(H)/srx_chip.v $(H)/srx_chip_pg.v $(HANDOFF_SPEFS) \
 	$(HANDOFF_LIBS) $(HANDOFF_SDC)
 
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-check-bad
 handoff: $(H)/manifest.txt
 	@cat $<
+	@$(MAKE) --no-print-directory handoff-check
 
-# layout stream, netlist and parasitics as the flow wrote them
+# layout stream and netlist as the flow wrote them
 $(H)/srx_chip.gds: $(B)/final/srx_chip.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(H)/srx_chip.v $(H)/srx_chip.spef: $(H)/%: $(B)/9_finish.odb
+$(H)/srx_chip.v: $(B)/9_finish.odb
 	@mkdir -p $(@D)
-	cp $(B)/final/$* $@
+	cp $(B)/final/srx_chip.v $@
+
+# parasitics at each corner, scaled from the one extraction
+# The kit's reference rules are nominal only. Its other rule sets (*.magic.rules) put the capacitance
+# at max and min RC at 1.120 and 0.882 times their nominal set, averaged over every table entry.
+# Resistance stays nominal.
+HANDOFF_CAP_SCALE_slow_1p08V_125C := 1.12
+HANDOFF_CAP_SCALE_typ_1p20V_25C := 1
+HANDOFF_CAP_SCALE_fast_1p32V_m40C := 0.88
+$(H)/srx_chip_%.spef: $(B)/9_finish.odb scripts/handoff_spef.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_spef.py $(B)/final/srx_chip.spef --capacitance-scale $(HANDOFF_CAP_SCALE_$*) --out $@
 
 # constraints of both modes, with the board file that they source
 $(H)/sdc/%.sdc: constraints/%.sdc
@@ -43,11 +56,11 @@ $(H)/model_sdc/func.sdc: constraints/func.sdc constraints/board.sdc
 	cp constraints/func.sdc $@
 	! grep -En '^[[:space:]]*(set_driving_cell|set_timing_derate)' $(@D)/func.sdc $(@D)/board.sdc
 
-# one timing model for each corner, each in a session of its own
-$(H)/srx_chip_%.lib: $(B)/9_finish.odb $(H)/model_sdc/func.sdc flow/handoff_liberty.tcl $(FLOW_COMMON)
+# one timing model for each corner, each in a session of its own on the corner's parasitics
+$(H)/srx_chip_%.lib: $(B)/9_finish.odb $(H)/srx_chip_%.spef $(H)/model_sdc/func.sdc flow/handoff_liberty.tcl $(FLOW_COMMON)
 	@mkdir -p $(H)/logs
 	HANDOFF_OUT=$(abspath $(H)) HANDOFF_CORNER=$* HANDOFF_SDC=$(abspath $(H)/model_sdc/func.sdc) \
-		$(PNR_CMD) flow/handoff_liberty.tcl > $(H)/logs/liberty_$*.log 2>&1 \
+		HANDOFF_SPEF=$(abspath $(H)/srx_chip_$*.spef) $(PNR_CMD) flow/handoff_liberty.tcl > $(H)/logs/liberty_$*.log 2>&1 \
 		|| { tail -30 $(H)/logs/liberty_$*.log; exit 1; }
 	@grep '^model ' $(H)/logs/liberty_$*.log
 
@@ -60,14 +73,70 @@ $(H)/manifest.txt: $(HANDOFF_VIEWS)
 	  $(call handoff_row,abstract,-,srx_chip.lef,$(B)/9_finish.odb by flow/handoff_lef.tcl); \
 	  $(call handoff_row,netlist,-,srx_chip.v,$(B)/final/srx_chip.v); \
 	  $(call handoff_row,netlist,-,srx_chip_pg.v,$(B)/9_finish.odb by flow/handoff_lef.tcl); \
-	  $(call handoff_row,parasitics,nominal RC,srx_chip.spef,$(B)/final/srx_chip.spef); \
+	  $(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call handoff_row,parasitics,$(corner),srx_chip_$(corner).spef,$(B)/final/srx_chip.spef C x $(HANDOFF_CAP_SCALE_$(corner)));) \
 	  $(foreach corner,$(HANDOFF_CORNERS),\
 	    $(call handoff_row,timing,$(corner),srx_chip_$(corner).lib,$(B)/9_finish.odb by flow/handoff_liberty.tcl);) \
 	  $(foreach file,$(notdir $(HANDOFF_SDC)),\
 	    $(call handoff_row,sdc,-,sdc/$(file),constraints/$(file));) \
 	  $(call handoff_row,model sdc,-,model_sdc/func.sdc,constraints/func.sdc); \
 	  $(call handoff_row,model sdc,-,model_sdc/board.sdc,constraints/board.sdc without driver and derates); \
-	  echo "# functional mode at each corner on nominal RC, without the board driver and derates (not sign-off figures)"; \
+	  echo "# functional mode at each corner on its own parasitics, without the board driver and derates (not sign-off figures)"; \
 	  grep -h '^model ' $(foreach corner,$(HANDOFF_CORNERS),$(H)/logs/liberty_$(corner).log) | sed 's/^/# /'; \
 	} > $@.tmp
 	mv $@.tmp $@
+
+# checks of the views
+# The timing models are compared with the port paths of a sign-off run of the slack group on the
+# same layout, which is started again when the layout or the constraints are newer than its report.
+HANDOFF_SIGNOFF ?= build/signoff-handoff
+HANDOFF_CHECKS := $(H)/checks
+$(HANDOFF_SIGNOFF)/report.json: $(B)/final/srx_chip.gds $(SDC_ALL) signoff/srx_chip.toml signoff/srx_chip.limits.toml
+	signoff run signoff/srx_chip.toml --only slack --out $(HANDOFF_SIGNOFF) || { rm -f $@; exit 1; }
+
+# The check takes the board driver and the derates out of sign-off's paths. What remains is up to
+# 0.10 ns on this layout (ring_cs setup at the slow corner), since sign-off times its own extraction,
+# without the port nets' bond pads, and the models are tables, so 0.15 ns is allowed.
+HANDOFF_LIBERTY_TOLERANCE := 0.15
+HANDOFF_SUPPLIES := VDD VSS IOVDD IOVSS
+
+# read a netlist back in the layout tool, keeping the check's own lines and its exit status
+handoff_netlist_check = HANDOFF_NETLIST=$(1) HANDOFF_DEF=$(2) HANDOFF_SUPPLIES="$(3)" \
+	$(PNR_CMD) scripts/check_handoff_netlist.tcl > $(4) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|check_handoff_netlist:)' $(4)
+
+handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_SIGNOFF)/report.json
+	@mkdir -p $(HANDOFF_CHECKS)
+	$(PYTHON) scripts/check_handoff_lef.py --lef $(H)/srx_chip.lef --def $(B)/final/srx_chip.def --seal-ring
+	$(call handoff_netlist_check,$(H)/srx_chip.v,$(B)/final/srx_chip.def,,$(HANDOFF_CHECKS)/netlist.log); \
+		test $$status -eq 0 && grep -q '^check_handoff_netlist: PASS' $(HANDOFF_CHECKS)/netlist.log
+	$(call handoff_netlist_check,$(H)/srx_chip_pg.v,$(B)/final/srx_chip.def,$(HANDOFF_SUPPLIES),$(HANDOFF_CHECKS)/netlist_pg.log); \
+		test $$status -eq 0 && grep -q '^check_handoff_netlist: PASS' $(HANDOFF_CHECKS)/netlist_pg.log
+	$(PYTHON) scripts/check_handoff_liberty.py --signoff $(HANDOFF_SIGNOFF) --board constraints/board.sdc \
+		--tolerance $(HANDOFF_LIBERTY_TOLERANCE) $(HANDOFF_LIBS)
+	@echo "handoff-check: every view passed"
+
+# each check must fail on its bad case: an abstract with a pin moved, one left out and the seal ring
+# open on TopMetal2, a cell that the kit lacks, a supply pin left open, and a setup arc 0.5 ns off
+HANDOFF_CASES := tests/cases/handoff
+handoff-check-bad:
+	@mkdir -p $(HANDOFF_CHECKS)
+	$(PYTHON) scripts/check_handoff_lef.py --lef $(HANDOFF_CASES)/moved_pin.lef --def $(HANDOFF_CASES)/layout.def \
+		--seal-ring > $(HANDOFF_CHECKS)/lef_bad.txt; test $$? -eq 1
+	grep -q "^FAIL every port of the layout in the abstract (1 missing: out_valid)" $(HANDOFF_CHECKS)/lef_bad.txt
+	grep -q "^FAIL every pin is its net's bond pads on TopMetal2, .*adc_clk: bond pad at (70.000 1364.000) not covered" \
+		$(HANDOFF_CHECKS)/lef_bad.txt
+	grep -q "^FAIL obstruction over .* seal ring .*1 not covered: TopMetal2" $(HANDOFF_CHECKS)/lef_bad.txt
+	$(call handoff_netlist_check,$(HANDOFF_CASES)/unknown_cell.v,$(HANDOFF_CASES)/layout.def,,$(HANDOFF_CHECKS)/netlist_bad.log); \
+		test $$status -eq 1
+	grep -q "^FAIL netlist links with the kit's cells" $(HANDOFF_CHECKS)/netlist_bad.log
+	$(call handoff_netlist_check,$(HANDOFF_CASES)/dangling_supply_pg.v,$(HANDOFF_CASES)/layout.def,$(HANDOFF_SUPPLIES),$(HANDOFF_CHECKS)/netlist_pg_bad.log); \
+		test $$status -eq 1
+	grep -q "^FAIL .* supply pins each on VDD, VSS, IOVDD or IOVSS by type (1 not: u_out_buffer/VSS on nothing)" \
+		$(HANDOFF_CHECKS)/netlist_pg_bad.log
+	$(PYTHON) scripts/check_handoff_liberty.py --signoff $(HANDOFF_CASES)/signoff --board constraints/board.sdc \
+		--tolerance $(HANDOFF_LIBERTY_TOLERANCE) $(HANDOFF_CASES)/srx_chip_slow_1p08V_125C.lib > $(HANDOFF_CHECKS)/liberty_bad.txt; \
+		test $$? -eq 1
+	grep -q "^FAIL slow_1p08V_125C setup.rpt adc_a\[7\] fall_constraint setup_rising from adc_clk: .*, +0.5" \
+		$(HANDOFF_CHECKS)/liberty_bad.txt
+	@echo "handoff-check-bad: every bad view failed as expected"

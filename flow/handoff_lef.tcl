@@ -31,6 +31,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "abstract: [llength [$block getBTerms]] ports on $bond_pins bond pads"
 
+# block TopMetal2 over the seal ring too
+# The seal ring is added to the GDS only, on every metal layer. TopMetal2 holds nothing else beyond
+# the bond pads, so without this shape its blockage would stop at their outer edges.
+set die [$block getDieArea]
+odb::dbObstruction_create $block $bond_layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+
 # write the abstract with every used layer blocked over the die
 # Nothing is routed across a die, so every layer is blocked whole, which also keeps the file small.
 write_abstract_lef -bloat_occupied_layers $output/srx_chip.lef

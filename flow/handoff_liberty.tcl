@@ -22,12 +22,12 @@ foreach lef $cell_lefs { read_lef $lef }
 foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
 read_db $build/9_finish.odb
 
-# time the functional mode on the extracted layout
+# time the functional mode on this corner's parasitics
 # The constraints are a copy whose board file has neither the driving cell nor the derates, so the
 # integrator's own driver and variation margin are not counted twice.
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
-read_spef $build/final/srx_chip.spef
+read_spef $::env(HANDOFF_SPEF)
 
 # report the slack and the forwarded clock's delay
 # The model has no arc from core_clk to out_clk, so the delay of that clock to its pad is given here.
