@@ -23,7 +23,7 @@ export FLOW_SDC := $(abspath $(SDC_FUNC))
 export FLOW_NETLIST := $(abspath $(B)/synth/srx_chip.v)
 
 .PHONY: all ci ci-signoff synth floorplan place cts eco route gds signoff-timing signoff image-routed ci-flow early check-floorplan check-floorplan-final check-floorplan-bad equiv timing \
-	image pinout drc-extra clean FORCE
+	image pinout pinout-bad drc-extra clean FORCE
 all: place
 
 # continuous integration of the flow; the targets are independent, so make -j runs them side by side
@@ -179,10 +179,22 @@ doc/images/routed.png: $(B)/9_finish.odb flow/save_image.tcl
 		[ $$(stat -c %s $@) -lt 300000 ] && break; \
 	done
 
-# published pinout from the pad list
-pinout: doc/pinout.rst
-doc/pinout.rst: flow/pads.csv scripts/make_pinout.py
-	$(PYTHON) scripts/make_pinout.py flow/pads.csv > $@
+# published pinout from the pad list and the final layout, which must agree pad by pad
+pinout: doc/pinout.rst doc/pinout.csv
+doc/pinout.rst doc/pinout.csv &: flow/pads.csv $(B)/9_finish.odb scripts/make_pinout.py
+	$(PYTHON) scripts/make_pinout.py --pads flow/pads.csv --def $(B)/final/srx_chip.def \
+		--rst doc/pinout.rst --csv doc/pinout.csv
+# a layout with two north pads swapped, one pad on the wrong side and one missing must fail, writing nothing
+PINOUT_BAD := $(B)/pinout_bad
+pinout-bad:
+	@rm -rf $(PINOUT_BAD) && mkdir -p $(PINOUT_BAD)
+	$(PYTHON) scripts/make_pinout.py --pads tests/cases/pinout/pads.csv --def tests/cases/pinout/misplaced.def \
+		--rst $(PINOUT_BAD)/pinout.rst --csv $(PINOUT_BAD)/pinout.csv > $(PINOUT_BAD)/log.txt; test $$? -eq 1
+	grep -q "^FAIL every pad of the list in the layout (8 of 9, missing u_pad_adc_clk)" $(PINOUT_BAD)/log.txt
+	grep -q "^FAIL north pads in the list's order" $(PINOUT_BAD)/log.txt
+	grep -q "^FAIL u_pad_out_data_3 on the east side" $(PINOUT_BAD)/log.txt
+	test ! -e $(PINOUT_BAD)/pinout.rst -a ! -e $(PINOUT_BAD)/pinout.csv
+	@echo "pinout-bad: the misplaced pads failed as expected"
 
 clean:
 	rm -rf $(B)

@@ -42,13 +42,18 @@ Both workloads are runs of the top-level testbench, simulated on the final
 netlist by the sign-off power check at the typical corner (1.2 V, 25 C) with
 extracted parasitics. Each power is the average over a window of the run:
 
-* ``test=bist``, 29,000 to 72,000 ns. This is the first self-test of the run, from
-  just after the ring write that starts it to just before ``BIST_DONE`` (the
-  self-test takes 43.6 us). All ten SRAMs are read and written in every core cycle,
-  and the core datapath is held in reset.
-* ``test=workload``, 3,278,000 to 5,752,000 ns. These are the four frames over which
-  the testbench measures the decode rate, with both satellites locked and
-  combined.
+* ``test=bist``, 28,787 to 72,387 ns. This is the first self-test of the run,
+  from the end of the ring write that starts it to the rise of ``ring_irq`` with
+  ``BIST_DONE`` (43.6 us). The testbench prints both edges (``bist_start_ns`` and
+  ``bist_end_ns``), and the configuration's ``[power]`` window names them. All ten
+  SRAMs are read and written in every core cycle, and the core datapath is held
+  in reset.
+* ``test=workload``, 1,568,000 to 3,994,000 ns. These are the seven frames of 576
+  symbols over which the testbench fits the decode rate (``cycles_per_symbol``,
+  72.06 in this run), with both satellites locked and combined. The run prints no
+  figure at the edges of this window, so ``make power-decode`` gives it in ns
+  (``DECODE_FROM_NS`` and ``DECODE_TO_NS``). You must measure it again when the
+  testbench's workload run changes.
 
 .. list-table::
    :header-rows: 1
@@ -58,126 +63,213 @@ extracted parasitics. Each power is the average over a window of the run:
      - Self-test
      - Decode
    * - Total
-     - 87.75
-     - 36.41
+     - 94.97
+     - 32.47
    * - SRAMs (ten macros)
-     - 59.89
-     - 0.29
+     - 69.16
+     - 0.28
    * - Clock network
-     - 8.58
-     - 9.51
+     - 7.32
+     - 8.26
    * - Flip-flops
-     - 16.06
-     - 20.16
+     - 14.41
+     - 17.56
    * - Combinational logic
-     - 1.31
-     - 4.49
+     - 2.16
+     - 4.39
    * - Pads
-     - 1.91
+     - 1.92
      - 1.96
    * - Leakage (in the total)
-     - 0.015
-     - 0.015
+     - 0.014
+     - 0.014
+   * - Window (us)
+     - 43.6
+     - 2,426
 
-The self-test draws 2.41 times the power of the decode run, 51.3 mW more, so it
-sets the grid. Each SRAM draws about 6.0 mW in the self-test, against the 11 mW
-that the plan assumed, so the peak is 88 mW rather than about 110 mW. In the
+The self-test draws 2.93 times the power of the decode run, 62.5 mW more, so it
+sets the grid. Each SRAM draws about 6.9 mW in the self-test, against the 11 mW
+that the plan assumed, so the peak is 95 mW rather than about 110 mW. In the
 decode run the SRAMs draw under 1% of the total, and the clock tree and the
-flip-flops draw 82%. ``signoff/srx_chip.toml`` sets the ``[power]`` workload to
+flip-flops draw 80%. ``signoff/srx_chip.toml`` sets the ``[power]`` workload to
 the self-test window, so every full sign-off run judges the drop at the peak.
 
 Static drop
 -----------
 
-The supply enters at the centres of the twelve bond pads (``power.sources`` in
-``signoff/srx_chip.toml``). The specification's limit is 2% of the supply on each
-rail at 1.25 times the peak power. Drop is linear in current, so sign-off holds
-the drop at the peak run's own power to 1.6%, and ``make check-ir`` scales the
-peak run's node voltages by 1.25 and holds them to 2%.
+The supply enters at the twelve core supply pads. Sign-off feeds each net at the
+TopMetal2 pin shapes of its six pads and solves the static drop with ideal
+supplies there. The specification's limit is 2% of the supply on each rail at
+1.25 times the peak power. Drop is linear in current, so sign-off holds the drop
+at the peak run's own power to 1.6%, and ``make check-ir`` scales every node
+voltage of a run by 1.25 and holds it to 2%.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 16 16 22 24
+   :widths: 20 15 15 15 15 20
 
    * - Workload
      - VDD
      - VSS
      - VDD at 1.25 times
-     - Worst VDD node
-   * - Self-test, 87.75 mW
-     - 8.84 mV, 0.74%
-     - 8.00 mV, 0.67%
-     - 11.05 mV, 0.92%
-     - (1176, 1531 um)
-   * - Decode, 36.41 mW
-     - 4.72 mV, 0.39%
-     - 4.24 mV, 0.35%
-     - 5.90 mV, 0.49%
-     - (1562, 1569 um)
+     - VSS at 1.25 times
+     - Worst nodes (um)
+   * - Self-test, 94.97 mW
+     - 10.02 mV, 0.835%
+     - 9.09 mV, 0.758%
+     - 12.53 mV, 1.044%
+     - 11.36 mV, 0.947%
+     - VDD (1129, 571), VSS (1048, 2346)
+   * - Decode, 32.47 mW
+     - 4.03 mV, 0.336%
+     - 3.54 mV, 0.295%
+     - 5.04 mV, 0.420%
+     - 4.42 mV, 0.368%
+     - VDD (1509, 1432), VSS (1735, 1482)
 
-The worst nodes lie near the centre of the core, farthest from the west and east
-stubs.
+The maps below show the drop of each rail at 1.25 times the self-test's power,
+with the worst node in each bin of 20 um. The SRAMs are outlined, and the rail's
+own supply pad cells are drawn in black. In the self-test the drop is largest in
+bands A and B between the SRAM strips and least along the west and east edges
+of the core, where the core ring meets the pad ring. The worst VDD node lies in
+band B, beside the cell ``adc_capture_test_buffer`` that sign-off names at
+(1117, 570 um), and the worst VSS node is the ground pin of the deskew A bank 0
+SRAM. In the decode run the drop is largest in the middle of band C, farthest
+from the core ring's stubs.
+
+.. image:: images/drop_vdd.png
+
+.. image:: images/drop_vss.png
 
 Current density
 ---------------
 
-``make check-em`` takes the current of every segment of the solved grid from the
-peak run, scales it by 1.25 and compares it with 70% of the technology LEF's DC
+``make check-em`` takes the current of every segment of the solved grid from a
+run, scales it by 1.25 and compares it with 70% of the technology LEF's DC
 limit (``DCCURRENTDENSITY``, in mA per um of width on metals and per cut on vias).
 A wire segment is judged at the narrowest width of the shapes that carry it,
 which covers the straps, the rails, the stubs, the core ring, the pad cells'
 supply rails and the bond pads. A via array is judged at its total current over
-its number of cuts. The worst item of each kind at 1.25 times the self-test power:
+its number of cuts. The share below is the item's current at 1.25 times over
+that allowance, so 100% would be 70% of the DC limit. The item and its figures
+are those of the rail with the larger share at the self-test.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 30 14 14 16
+   :widths: 11 33 10 10 10 10 16
 
-   * - Item
-     - Place
+   * - Layer
+     - Worst item at the self-test
      - Current
      - Limit at 70%
-     - Share of limit
-   * - Metal1 rail, 0.44 um
-     - VSS rail at (611, 1383 um)
-     - 0.134 mA
+     - VDD
+     - VSS
+     - Decode, larger rail
+   * - Metal1
+     - VDD rail, 0.44 um, from the core's west edge into the core ring at
+       y = 1425 um
+     - 0.223 mA
      - 0.308 mA
-     - 43.5%
-   * - Via1 to Via4 stack, 5 cuts
-     - VDD rail to a strap at (2675, 1047 um)
-     - 0.061 mA
-     - 1.4 mA
-     - 4.3%
-   * - Metal5 SRAM stripe, 4 um
-     - VSS stripe at (2480, 2047 um)
-     - 1.04 mA
+     - 72.3%
+     - 55.0%
+     - 31.9%
+   * - Via1 to Via4
+     - The stack of 12 cuts on each layer under that rail's end at
+       (341, 1425 um)
+     - 0.223 mA
+     - 3.36 mA
+     - 6.6%
+     - 5.0%
+     - 2.9%
+   * - Metal2
+     - Bond pad of the east VDD pad (E9), 70 um
+     - 1.15 mA
+     - 98 mA
+     - 1.2%
+     - 1.1%
+     - 0.4%
+   * - Metal3
+     - VDD pad ring rail, 18 um, beside the west VDD pad (W7) at
+       (309, 1464 to 1494 um)
+     - 4.80 mA
+     - 25.2 mA
+     - 19.1%
+     - 10.5%
+     - 6.6%
+   * - Metal4
+     - The same pad ring rail, 15.8 um
+     - 4.22 mA
+     - 22.1 mA
+     - 19.1%
+     - 10.5%
+     - 6.6%
+   * - Metal5
+     - VSS SRAM stripe, 4 um, at (2256, 2291 um) on the deskew A bank 1 SRAM
+     - 1.57 mA
      - 5.6 mA
-     - 18.5%
-   * - TopVia1, 8 cuts
-     - VSS stripe to strap at (2486, 2047 um)
-     - 1.75 mA
+     - 19.1%
+     - 28.1%
+     - 6.6%
+   * - TopVia1
+     - VSS stripe to a strap, 8 cuts, at the end of that stripe
+     - 1.57 mA
      - 7.84 mA
-     - 22.3%
-   * - TopMetal2 strap, 2.2 um
-     - VDD strap at the west ring
-     - 1.82 mA
-     - 24.6 mA
-     - 7.4%
-   * - TopVia2, 2 cuts
-     - VDD strap to the west ring
-     - 1.82 mA
-     - 14 mA
-     - 13.0%
-   * - TopMetal1 pad ring rail, 18 um
-     - VSS next to the west VSS pad
-     - 17.3 mA
+     - 15.3%
+     - 20.1%
+     - 4.3%
+   * - TopMetal1
+     - VSS pad ring rail, 18 um, at the west VSS pad (W9)
+     - 19.4 mA
      - 189 mA
-     - 9.2%
+     - 7.5%
+     - 10.3%
+     - 3.5%
+   * - TopVia2
+     - VDD strap to the east core ring, 2 cuts, at (2457, 1238 um)
+     - 1.97 mA
+     - 14 mA
+     - 14.0%
+     - 12.8%
+     - 6.1%
+   * - TopMetal2
+     - VDD strap, 2.2 um, between the core and the east core ring at
+       y = 785 um
+     - 1.99 mA
+     - 24.6 mA
+     - 8.1%
+     - 8.0%
+     - 3.4%
 
-No item exceeds 70% of its limit on either rail. The Metal1 rails are the closest,
-because each rail carries the current of its row segment between two straps. The
-SRAM stripes carry 1.7 times the floorplan's estimate, which is still under a
-fifth of their limit. The decode run reaches at most 25% (Metal1) and 7% elsewhere.
+No item exceeds 70% of its limit on either rail. The Metal1 rails are the
+closest, because each rail carries the current of its row segment, and the rail
+ends at the west and east edges carry it into the core ring. The VDD Metal5 item
+at 19.1% is the pad ring rail, so the VDD SRAM stripes stay below it.
+
+The pad connections are judged with the grid, except for the two kinds of link
+that have no width in the layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pad connection
+     - Self-test, at 1.25 times
+     - Judged
+   * - Bond pads (Metal2, 70 um)
+     - 1.2% VDD, 1.1% VSS
+     - yes, in the table above
+   * - Pad ring rails (Metal3 to Metal5, TopMetal1)
+     - at most 19.1% (VDD, Metal3 and Metal5)
+     - yes, in the table above
+   * - Links from a pad cell's supply pin to the pad ring rail (TopMetal1)
+     - largest 11.6 mA (VDD, pad E9) and 16.5 mA (VSS, pad W9)
+     - no. On the 18 um rail they would be 6.2% and 8.7%.
+   * - TopVia2 inside the VDD pads (195 segments)
+     - largest 1.99 mA
+     - no. As a single cut it would be 28%.
+   * - SRAM supply pins on Metal4
+     - largest 0.22 mA (VDD) and 0.52 mA (VSS)
+     - no
 
 Clock gating
 ------------
@@ -188,7 +280,7 @@ The specification requires clock gates on the demodulator and decoder registers.
 ``scripts/ungated_registers.txt``, each with its reason. It follows the clock pin
 of each flip-flop back through buffers and inverters, and it fails on an ungated
 flip-flop that is not listed and on a listed register that has no ungated
-flip-flop left. On the synthesis netlist (``ACS_UNITS`` = 8):
+flip-flop left. On the final netlist (``ACS_UNITS`` = 8):
 
 .. list-table::
    :header-rows: 1
@@ -271,10 +363,10 @@ Checks
 
 The scripts that sign-off does not run are included in the ``Makefile`` from
 ``scripts/checks.mk``. ``make checks`` runs the four checks below on the final
-layout and on the ``ir`` folder of the full sign-off run (``PEAK_RUN``, by default
-``build/signoff-full``). Each check prints its progress and ends with PASS or
-FAIL, and ``make checks-bad`` passes only if each fails on its own case in
-``tests/cases/``.
+layout and on the ``ir`` folder of a sign-off run (``PEAK_RUN``, by default the
+full run in ``build/signoff-full``). Each check prints its progress and ends with
+PASS or FAIL, and ``make checks-bad`` passes only if each fails on its own case
+in ``tests/cases/``.
 
 .. list-table::
    :header-rows: 1
@@ -287,23 +379,43 @@ FAIL, and ``make checks-bad`` passes only if each fails on its own case in
    * - ``check-ir``
      - Worst drop of each rail, scaled by 1.25, at most 2%
      - ``ir/``: 1.7% on VDD
-     - 0.92% VDD, 0.83% VSS
+     - 1.044% VDD, 0.947% VSS
    * - ``check-em``
      - Every strap, rail, via and pad connection at 1.25 times, at most 70% of
        the DC limit
      - ``em/``: a Metal5 stripe and its TopVia1 array over the limit
-     - 43.5% at most
+     - 72.3% of that at most (a Metal1 rail)
    * - ``check-utilization``
      - Cells, taps and macros over the core, with the floorplan check's rule and
        tolerance
      - ``utilization/``: a 3 mm core with ten SRAMs only
-     - 41.9% (the SRAM row sets the core, at most 55%)
+     - 51.2%, within 2 points of 52%
    * - ``check-gating``
      - Every flip-flop of both demodulators and the decoder behind a clock
        gate, except the listed registers (see Clock gating)
      - ``gating/``: demodulator A's AGC, and the decoder's SRAM 0 read data,
        clocked around their gates
-     - every other flip-flop gated, on the synthesis netlist
+     - every other flip-flop gated, on the final netlist
+
+Three more targets make the figures of this page without a full sign-off run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Target
+     - What it does
+   * - ``power-peak``
+     - Sign-off's power and drop checks alone, with the configured self-test
+       window, into ``build/signoff-peak``
+   * - ``power-decode``
+     - The same with the decode window, into ``build/signoff-decode``. It writes a
+       copy of the configuration under ``build/srx_chip/decode/`` in which only the
+       three ``[power]`` lines differ, and stops if any other line does.
+   * - ``drop-maps``
+     - The two drop maps from ``PEAK_RUN``, with the SRAMs and supply pads of the
+       final DEF. The script fails on a missing or unreadable voltage file and on
+       a picture over 150 kB, and ``make checks-bad`` includes both input faults.
 
 Skew at the port registers and clock insertion delay need no script of their own.
 Sign-off's clock check holds every port register to the mean arrival of its clock
@@ -313,21 +425,21 @@ so the insertion delay is part of each port path's slack.
 Runs
 ----
 
-Every figure on this page except the clock gating counts comes from one final
-layout (``build/srx_chip/final``, written at 06:17 UTC on 2026-12-23 from the flow
-and RTL of commit 32624d5). Power and drop come from ``signoff run
-signoff/srx_chip.toml --only power,ir``, run once with each workload's ``[power]``
-window, and the current density and utilization figures from the scripts above on
-the same layout and runs. The clock gating counts come from ``make check-gating
-FINAL_NETLIST=build/srx_chip/synth/srx_chip.v`` on the synthesis netlist of the RTL
-with the decoder's added gates.
+Every figure on this page comes from one final layout, ``build/srx_chip/final``
+as the flow of commit 0187336 wrote it. Its layout is that of the signed-off commit
+aa4891a, and the self-test's power and drop equal those of that commit's full
+sign-off run. The runs used sign-off 1.6d:
+
+* ``make power-peak`` and ``make power-decode`` for the power and drop tables.
+* ``make check-ir check-em PEAK_RUN=build/signoff-peak`` for the self-test's
+  figures at 1.25 times, and the same with ``PEAK_RUN=build/signoff-decode`` for
+  the decode column.
+* ``make drop-maps PEAK_RUN=build/signoff-peak`` for the pictures.
+* ``make check-utilization check-gating`` on the final DEF and netlist.
 
 Not checked
 -----------
 
-* Power with the decoder's added gates. The layout above has only its
-  ``u_acs_gate`` and ``u_stack_gate``, so the decode run's clock and flip-flop
-  power has not been measured with the others.
 * Glitch power. The activity comes from a simulation without cell delays.
 * Other corners. Power and drop are solved at the typical corner only. Leakage
   is under 0.1% of the total there and grows several times at the slow corner.
@@ -335,8 +447,9 @@ Not checked
   placed.
 * The I/O supply (``IOVDD``, ``IOVSS``) and the pads' own current, which the
   solver leaves out.
-* The SRAMs' own supply pins on Metal4 and the vias inside the pad cells. The
-  current check lists them as not judged. The largest is 0.38 mA on an SRAM pin
-  and 1.8 mA on a pad's TopVia2.
+* The links that have no width in the layout: the pad cells' supply pins to the
+  pad ring rails, the vias inside the pad cells and the SRAMs' own supply pins
+  on Metal4. The current check lists them as not judged, with their largest
+  currents in the table of pad connections.
 * Self-tests with other data patterns or a different SRAM count. The test runs
   all ten SRAMs at once, which is the largest load that the design can make.

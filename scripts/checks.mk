@@ -7,7 +7,8 @@ FINAL_NETLIST ?= $(B)/final/srx_chip.v
 FLOW_SETTINGS ?= flow/settings.tcl
 CHECKS_OUT := $(B)/checks
 
-.PHONY: checks checks-bad check-ir check-em check-utilization check-gating signoff-paths signoff-paths-bad
+.PHONY: checks checks-bad check-ir check-em check-utilization check-gating signoff-paths signoff-paths-bad \
+	power-peak power-decode drop-maps drop-map-bad
 
 checks: check-ir check-em check-utilization check-gating
 
@@ -26,8 +27,46 @@ GATING_LIST ?= scripts/ungated_registers.txt
 check-gating:
 	$(PYTHON) scripts/check_gating.py --netlist $(FINAL_NETLIST) --list $(GATING_LIST)
 
+# power and drop of the peak workload alone, the configured self-test window
+power-peak: $(B)/9_finish.odb
+	signoff run signoff/srx_chip.toml --only power,ir -j $(THREADS) --out build/signoff-peak
+
+# The decode run prints no figure at the edges of its rate window, so the window is given in ns
+# (from the bench's start_rate() to its fit). A copy of the configuration with only the power
+# workload changed keeps the peak run as the one that sign-off judges.
+DECODE_WORKLOAD ?= test=workload
+DECODE_FROM_NS ?= 1568000
+DECODE_TO_NS ?= 3994000
+DECODE_CONFIG := $(B)/decode/srx_chip.toml
+power-decode: $(B)/9_finish.odb
+	@mkdir -p $(dir $(DECODE_CONFIG))
+	sed -e 's/^workload = .*/workload = "$(DECODE_WORKLOAD)"/' -e 's/^from_ns = .*/from_ns = $(DECODE_FROM_NS)/' \
+		-e 's/^to_ns = .*/to_ns = $(DECODE_TO_NS)/' signoff/srx_chip.toml > $(DECODE_CONFIG)
+	test $$(diff signoff/srx_chip.toml $(DECODE_CONFIG) | grep -c '^>') -eq 3
+	signoff run $(DECODE_CONFIG) --only power,ir -j $(THREADS) --out build/signoff-decode
+
+# drop maps of both rails at 1.25 times the peak run's power
+DROP_MAPS := doc/images/drop_vdd.png doc/images/drop_vss.png
+drop-maps:
+	$(PYTHON_GDS) scripts/drop_map.py --ir $(PEAK_RUN)/ir --def $(FINAL_DEF) --net VDD --out doc/images/drop_vdd.png
+	$(PYTHON_GDS) scripts/drop_map.py --ir $(PEAK_RUN)/ir --def $(FINAL_DEF) --net VSS --out doc/images/drop_vss.png
+
+# a run without voltage files, and a current file in place of a voltage file, must draw nothing
+DROP_BAD := $(CHECKS_OUT)/drop_map_bad
+drop-map-bad:
+	@rm -rf $(DROP_BAD) && mkdir -p $(DROP_BAD)/ir
+	$(PYTHON_GDS) scripts/drop_map.py --ir tests/cases/em --def tests/cases/em/stripe_over_limit.def --net VDD \
+		--out $(DROP_BAD)/missing.png > $(DROP_BAD)/missing.txt; test $$? -eq 1
+	grep -q "^drop_map: FAIL .*VDD.voltage.csv" $(DROP_BAD)/missing.txt
+	cp tests/cases/em/VDD.current.csv $(DROP_BAD)/ir/VDD.voltage.csv
+	$(PYTHON_GDS) scripts/drop_map.py --ir $(DROP_BAD)/ir --def tests/cases/em/stripe_over_limit.def --net VDD \
+		--out $(DROP_BAD)/unparsed.png > $(DROP_BAD)/unparsed.txt; test $$? -eq 1
+	grep -q "^drop_map: FAIL .*line 1" $(DROP_BAD)/unparsed.txt
+	test ! -e $(DROP_BAD)/missing.png -a ! -e $(DROP_BAD)/unparsed.png
+	@echo "drop-map-bad: both bad runs drew nothing, as expected"
+
 # each check must fail on its own bad case
-checks-bad: signoff-paths-bad
+checks-bad: signoff-paths-bad pinout-bad drop-map-bad
 	@mkdir -p $(CHECKS_OUT)
 	$(PYTHON) scripts/check_ir.py --ir tests/cases/ir > $(CHECKS_OUT)/ir_bad.txt; test $$? -eq 1
 	grep -q "^FAIL VDD drop" $(CHECKS_OUT)/ir_bad.txt

@@ -1,45 +1,255 @@
 #!/usr/bin/env python3
-"""Pinout page from the pad list"""
+"""Pinout from the pad list and the placed layout"""
+import argparse
 import csv
+import io
+import os
+import re
 import sys
 
 SIDES = [("north", "North side, west to east"), ("east", "East side, south to north"),
          ("south", "South side, west to east"), ("west", "West side, north to south")]
-KINDS = {"sg13g2_IOPadIn": ("input", "signal input"), "sg13g2_IOPadOut16mA": ("output", "signal output, 16 mA"),
-         "sg13g2_IOPadVdd": ("supply", "core VDD"), "sg13g2_IOPadVss": ("supply", "core VSS"),
-         "sg13g2_IOPadIOVdd": ("supply", "I/O VDD"), "sg13g2_IOPadIOVss": ("supply", "I/O VSS")}
+KINDS = {"sg13g2_IOPadIn": ("input", None, "I/O"), "sg13g2_IOPadOut16mA": ("output", None, "I/O"),
+         "sg13g2_IOPadVdd": ("supply", "VDD", "core"), "sg13g2_IOPadVss": ("supply", "VSS", "core"),
+         "sg13g2_IOPadIOVdd": ("supply", "IOVDD", "I/O"), "sg13g2_IOPadIOVss": ("supply", "IOVSS", "I/O")}
+ROTATED = {"W", "E", "FW", "FE"}
+BOND_PREFIX = "IO_BOND_"
+CSV_FIELDS = ["pad", "side", "position", "x_um", "y_um", "signal", "direction", "cell", "domain", "instance"]
 
 
-def table(rows):
-    header = ("Pad", "Port", "Direction", "Cell", "Instance")
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif macro and words[:1] == ["SIZE"]:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path, wanted):
+    """Die, placed components whose masters are wanted, and the instances on each port's net."""
+    units = None
+    die = None
+    components = {}
+    port_nets = {}
+    section = None
+    statement = ""
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    units = int(words[3])
+                elif words[0] == "DIEAREA":
+                    numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                    die = numbers[:4]
+                elif words[0] in ("COMPONENTS", "NETS", "SPECIALNETS"):
+                    section = words[0]
+                continue
+            if words[0] == "END" and words[1:2] == [section]:
+                section = None
+                continue
+
+            # gather a statement up to its ';', or up to its first option for nets with routing
+            statement += " " + line.strip()
+            if section != "COMPONENTS" and "+" in line and ";" not in line:
+                statement = statement.split("+")[0] + ";"
+            if ";" not in statement:
+                continue
+            text, statement = statement, ""
+            head = re.match(r"\s*-\s+(\S+)\s+(\S+)", text)
+            if not head:
+                continue
+            if section == "COMPONENTS":
+                name, master = head.groups()
+                if not wanted(master):
+                    continue
+                place = re.search(r"\+\s*(?:FIXED|PLACED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", text)
+                if place:
+                    components[name.replace("\\", "")] = (master, int(place.group(1)), int(place.group(2)), place.group(3))
+            else:
+                pins = re.findall(r"\(\s*PIN\s+(\S+)\s*\)", text)
+                for port in pins:
+                    port_nets[port.replace("\\", "")] = {instance.replace("\\", "")
+                                                         for instance in re.findall(r"\(\s*(\S+)\s+\S+\s*\)", text)}
+    if units is None or die is None:
+        raise ValueError(f"{path}: no UNITS or DIEAREA line")
+    scaled = {name: (master, x / units, y / units, orient) for name, (master, x, y, orient) in components.items()}
+    return [value / units for value in die], scaled, port_nets
+
+
+def centre(component, sizes):
+    master, x, y, orient = component
+    width, height = sizes[master]
+    if orient in ROTATED:
+        width, height = height, width
+    return x + width / 2, y + height / 2
+
+
+def side_of(point, die):
+    x, y = point
+    gaps = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(gaps, key=gaps.get)
+
+
+def heading(side, point):
+    """Distance along a side in the direction in which its pads are numbered."""
+    x, y = point
+    return {"north": x, "south": x, "east": y, "west": -y}[side]
+
+
+def table(header, rows):
     body = [header] + rows
     widths = [max(len(row[i]) for row in body) for i in range(len(header))]
-    rule = "  ".join("=" * w for w in widths)
+    rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
     lines += ["  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip() for row in rows]
     lines.append(rule)
     return lines
 
 
-def main():
-    pads = list(csv.DictReader(open(sys.argv[1])))
-    out = [".. Generated by scripts/make_pinout.py from flow/pads.csv; edit the list, not this page.", "",
+def page(source, pads, rows, die, bond_size):
+    count_signal = sum(1 for pad in pads if pad["port"])
+    out = [f".. Generated by scripts/make_pinout.py from {source}; edit the list, not this page.", "",
            "Pinout", "======", "",
-           f"The chip has {len(pads)} pads in one ring: "
-           f"{sum(1 for p in pads if p['port'])} signal pads and "
-           f"{sum(1 for p in pads if not p['port'])} supply pads. "
-           "The same list places the pads in the layout, so this page and the die agree pad by pad. "
+           f"The chip has {len(pads)} pads in one ring: {count_signal} signal pads and "
+           f"{len(pads) - count_signal} supply pads. The pad list places the pads in the layout, and this page "
+           "is written from the list and the placed layout together, so it fails to build when they disagree. "
            "The tuner's pins run counterclockwise from the north: adc_a[9] to adc_a[0], adc_clk, "
-           "then adc_b[0] to adc_b[9].", ""]
+           "then adc_b[0] to adc_b[9].", "",
+           f"Coordinates are the centres of the {bond_size[0]:g} by {bond_size[1]:g} um bond pads, in um from "
+           f"the lower left corner of the {die[2] - die[0]:,.0f} by {die[3] - die[1]:,.0f} um die. Each side "
+           "numbers its pads in the direction of its heading. The same table, with the pad instances, is "
+           "in ``doc/pinout.csv`` for the package and board tools.", "",
+           "The signal pads and the I/O supply pads are in the I/O domain (``IOVDD`` and ``IOVSS``, 3.3 V). "
+           "The core supply pads (``VDD`` and ``VSS``, 1.2 V) are in the core domain and feed the core ring "
+           "and the grid.", ""]
+    header = ("Pad", "Signal", "Direction", "X (um)", "Y (um)", "Domain", "Cell")
     for side, title in SIDES:
-        rows = []
-        for number, pad in enumerate((p for p in pads if p["side"] == side), 1):
-            direction, kind = KINDS[pad["cell"]]
-            rows.append((f"{side[0].upper()}{number}", pad["port"] or kind, direction, pad["cell"], pad["instance"]))
-        out += [title, "-" * len(title), ""] + table(rows) + [""]
-    out += ["Each side numbers its pads in the direction of its heading.", ""]
-    sys.stdout.write("\n".join(out))
+        chosen = [(row["pad"], row["signal"], row["direction"], f"{float(row['x_um']):.1f}", f"{float(row['y_um']):.1f}",
+                   row["domain"], row["cell"]) for row in rows if row["side"] == side]
+        out += [title, "-" * len(title), ""] + table(header, chosen) + [""]
+    return "\n".join(out)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--pads", required=True, help="pad list: side, instance, port, cell")
+    parser.add_argument("--def", dest="def_path", required=True, help="placed layout")
+    parser.add_argument("--rst", required=True)
+    parser.add_argument("--csv", dest="csv_path", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    args = parser.parse_args()
+
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
+    lefs = args.lef or [os.path.join(platform, "sg13g2_io.lef"), os.path.join(platform, "bondpad_70x70.lef")]
+    try:
+        pads = list(csv.DictReader(open(args.pads)))
+        sizes = read_lef_sizes(lefs)
+    except OSError as error:
+        print(f"make_pinout: FAIL ({error})")
+        return 1
+    if not pads or set(pads[0]) != {"side", "instance", "port", "cell"}:
+        print(f"make_pinout: FAIL ({args.pads} is not a list of side, instance, port and cell)")
+        return 1
+    unknown = sorted({pad["cell"] for pad in pads} - KINDS.keys())
+    sides = {pad["side"] for pad in pads} - {side for side, _ in SIDES}
+    if unknown or sides:
+        print(f"make_pinout: FAIL (unknown cells {unknown} or sides {sorted(sides)} in {args.pads})")
+        return 1
+    bond_master = "bondpad_70x70"
+    missing_views = sorted(({pad["cell"] for pad in pads} | {bond_master}) - sizes.keys())
+    if missing_views:
+        print(f"make_pinout: FAIL (no LEF size for {', '.join(missing_views)})")
+        return 1
+
+    print(f"make_pinout: reading {args.def_path}")
+    try:
+        die, components, port_nets = read_def(args.def_path, lambda master: master.startswith("sg13g2_IOPad")
+                                              or master == bond_master)
+    except (OSError, ValueError) as error:
+        print(f"make_pinout: FAIL ({error})")
+        return 1
+    print(f"die {die[2] - die[0]:g} x {die[3] - die[1]:g} um, {sum(1 for c in components.values() if c[0] != bond_master)} "
+          f"pad cells and {sum(1 for c in components.values() if c[0] == bond_master)} bond pads placed")
+    failures = 0
+
+    def check(ok, text):
+        nonlocal failures
+        print(f"{'PASS' if ok else 'FAIL'} {text}")
+        failures += not ok
+
+    # every listed pad, with its cell and bond pad
+    listed = {pad["instance"] for pad in pads}
+    missing = [pad["instance"] for pad in pads if pad["instance"] not in components]
+    check(not missing, f"every pad of the list in the layout ({len(pads) - len(missing)} of {len(pads)}"
+                       + (f", missing {', '.join(missing)})" if missing else ")"))
+    unlisted = sorted(name for name, c in components.items() if c[0] != bond_master and name not in listed)
+    check(not unlisted, "no pad in the layout outside the list" + (f" ({', '.join(unlisted)})" if unlisted else ""))
+    present = [pad for pad in pads if pad["instance"] in components]
+    wrong_cell = [pad["instance"] for pad in present if components[pad["instance"]][0] != pad["cell"]]
+    check(not wrong_cell, "every pad of the listed cell" + (f" (not {', '.join(wrong_cell)})" if wrong_cell else ""))
+    unbonded = [pad["instance"] for pad in present if BOND_PREFIX + pad["instance"] not in components]
+    check(not unbonded, "a bond pad in front of every pad" + (f" (none for {', '.join(unbonded)})" if unbonded else ""))
+
+    # side and order of each pad, from the centre of its cell
+    places = {}
+    for pad in present:
+        cell = centre(components[pad["instance"]], sizes)
+        bond = components.get(BOND_PREFIX + pad["instance"])
+        places[pad["instance"]] = (side_of(cell, die), cell, centre(bond, sizes) if bond else None)
+    for side, title in SIDES:
+        wanted = [pad["instance"] for pad in pads if pad["side"] == side]
+        for instance in wanted:
+            if instance in places and places[instance][0] != side:
+                check(False, f"{instance} on the {side} side, as listed (it is on the {places[instance][0]} side)")
+            bond = places.get(instance, (None, None, None))[2]
+            if bond and side_of(bond, die) != places[instance][0]:
+                check(False, f"the bond pad of {instance} on the side of its cell")
+        found = sorted((name for name in wanted if name in places and places[name][0] == side),
+                       key=lambda name: heading(side, places[name][1]))
+        expected = [name for name in wanted if name in found]
+        direction = title.split(", ")[1]
+        check(found == expected, f"{side} pads in the list's order, {direction} ({len(found)} of {len(wanted)} on this side)")
+        if found != expected:
+            print(f"  listed: {' '.join(expected)}")
+            print(f"  placed: {' '.join(found)}")
+
+    # each signal pad on its port's net
+    astray = [pad["instance"] for pad in present if pad["port"] and pad["instance"] not in port_nets.get(pad["port"], ())]
+    check(not astray, "every signal pad on its port's net" + (f" (not {', '.join(astray)})" if astray else ""))
+
+    if failures:
+        print(f"make_pinout: FAIL ({failures} checks), nothing written")
+        return 1
+
+    rows = []
+    for side, _ in SIDES:
+        for number, pad in enumerate((pad for pad in pads if pad["side"] == side), 1):
+            direction, supply, domain = KINDS[pad["cell"]]
+            x, y = places[pad["instance"]][2]
+            rows.append({"pad": f"{side[0].upper()}{number}", "side": side, "position": str(number),
+                         "x_um": f"{x:.3f}", "y_um": f"{y:.3f}", "signal": pad["port"] or supply,
+                         "direction": direction, "cell": pad["cell"], "domain": domain, "instance": pad["instance"]})
+    source = f"{args.pads} and {args.def_path}"
+    table_text = io.StringIO()
+    table_text.write(f"# Generated by scripts/make_pinout.py from {source}\n")
+    writer = csv.DictWriter(table_text, CSV_FIELDS, lineterminator="\n")
+    writer.writeheader()
+    writer.writerows(rows)
+    with open(args.rst, "w") as stream:
+        stream.write(page(source, pads, rows, die, sizes[bond_master]))
+    with open(args.csv_path, "w") as stream:
+        stream.write(table_text.getvalue())
+    print(f"make_pinout: PASS, wrote {args.rst} and {args.csv_path} ({len(rows)} pads)")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
