@@ -95,13 +95,17 @@ signoff-timing: $(B)/9_finish.odb
 	signoff run signoff/srx_chip.toml --only slack,electrical,clocks,sdc,constrained,exceptions \
 		--out build/signoff-timing
 # The project's own checks and the long bench runs go on even when sign-off fails, and the target then fails.
+# The release run adds SIGNOFF_FLAGS="--release --record"; the hand-off views, the decode run's power
+# and the drop maps come from the same build.
 SIGNOFF_FLAGS ?=
-signoff: $(B)/final/srx_chip.gds
+signoff: $(B)/final/srx_chip.gds $(PINOUT_BUILT)
 	@status=0; \
 	signoff run signoff/srx_chip.toml --out build/signoff-full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-paths || status=1; \
 	$(MAKE) --no-print-directory bench-long || status=1; \
-	$(MAKE) --no-print-directory checks gate || status=1; \
+	$(MAKE) --no-print-directory checks checks-bad gate || status=1; \
+	$(MAKE) --no-print-directory handoff handoff-check-bad HANDOFF_SIGNOFF=build/signoff-full || status=1; \
+	$(MAKE) --no-print-directory power-decode drop-maps || status=1; \
 	exit $$status
 
 # the kit's extra DRC rules on the final GDS, which a release run of this size leaves out
@@ -180,10 +184,14 @@ doc/images/routed.png: $(B)/9_finish.odb flow/save_image.tcl
 	done
 
 # published pinout from the pad list and the final layout, which must agree pad by pad
-pinout: doc/pinout.rst doc/pinout.csv
-doc/pinout.rst doc/pinout.csv &: flow/pads.csv $(B)/9_finish.odb scripts/make_pinout.py
+# Sign-off holds the committed pages to the ones built from the layout ([[rebuilt]]).
+PINOUT_BUILT := $(B)/pinout/pinout.rst $(B)/pinout/pinout.csv
+pinout: $(PINOUT_BUILT)
+	cp $(PINOUT_BUILT) doc/
+$(PINOUT_BUILT) &: flow/pads.csv $(B)/9_finish.odb scripts/make_pinout.py
+	@mkdir -p $(B)/pinout
 	$(PYTHON) scripts/make_pinout.py --pads flow/pads.csv --def $(B)/final/srx_chip.def \
-		--rst doc/pinout.rst --csv doc/pinout.csv
+		--rst $(B)/pinout/pinout.rst --csv $(B)/pinout/pinout.csv
 # a layout with two north pads swapped, one pad on the wrong side and one missing must fail, writing nothing
 PINOUT_BAD := $(B)/pinout_bad
 pinout-bad:

@@ -126,7 +126,8 @@ pad abuts another pad, and adds a 70 um bond pad in front of each I/O cell. The 
 bond pads in front of them overlapped their neighbours' on every metal layer. The final stage moves
 each signal port from its bond pad (TopMetal2) to the pad cell's own terminal on Metal5, the same
 node, so that no signal net has a pin above the signal layers. The pinout
-(:doc:`pinout`) is generated from the same list by ``scripts/make_pinout.py`` (``make pinout``).
+(:doc:`pinout`, with the table ``doc/pinout.csv``) is generated from the same list and the final
+layout by ``scripts/make_pinout.py`` (``make pinout``), which fails where the two disagree.
 
 The ADC pins follow the tuner's order counterclockwise from the north: ``adc_a[9]`` to
 ``adc_a[0]``, ``adc_clk``, then ``adc_b[0]`` to ``adc_b[9]``. The floorplan check compares the placed

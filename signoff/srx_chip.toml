@@ -149,3 +149,12 @@ reason = "Test mode passes rst_n around the reset synchronizers to every clear p
 # The kit's extra DRC rules run on one core for over an hour at this die size; a release leaves them out too.
 [decks]
 extra_rules = false
+
+# published pinout, generated from the pad list and the final layout
+[[rebuilt]]
+committed = "doc/pinout.csv"
+built = "build/srx_chip/pinout/pinout.csv"
+
+[[rebuilt]]
+committed = "doc/pinout.rst"
+built = "build/srx_chip/pinout/pinout.rst"
