@@ -140,11 +140,11 @@ low, so it adds no shift stage, and a chain's length is its number of flops.
      - 3
      - All
    * - Flops
-     - 1,711
+     - 1,712
      - 1,714
-     - 1,713
+     - 1,714
      - 1,715
-     - 6,853
+     - 6,855
    * - Lockup latches
      - 3
      - 3
@@ -360,7 +360,7 @@ group, for example::
    capture_1: 20559 unloaded bits, 19471 compared, 1088 unknown in the reference (640 flops, 0 bits unexpected)
    capture_1: 1088 unknown bits in this unload, 1088 of them unknown in the reference too
 
-Every flop of the chip is a scan flop, so the check covers all 6,853 flops
+Every flop of the chip is a scan flop, so the check covers all 6,855 flops
 except the SRAM read registers while they are unknown. The ADC capture
 registers are in the chains and are compared like any other flop.
 
@@ -433,14 +433,13 @@ patterns with the seed of group 1.
 Last results
 ------------
 
-``make gate`` ran on the netlist of the signed-off layout of commit ``21765a1``
-(``final/srx_chip.v``, written 2026-12-23 14:48 UTC, MD5
-``efaef7b6840d6e8f769c30a73958af25``), chain list MD5
-``a08273db0c3ada3452339f6e7340b03f``, 52,453 cells simulated, with
-``GATE_THREADS=2`` and ``GATE_CAPTURE_PATTERNS=6``. Each corner's capture
-check therefore ran two groups of six patterns, 12 patterns in all as with
-the defaults. Wall times include building the simulation, and the machine
-also ran other jobs. The whole run took 42 minutes.
+``make gate`` ran on the netlist of the final layout built from commit ``0187336``,
+whose layout equals the signed-off one of commit ``aa4891a`` (``final/srx_chip.v``,
+written 2026-12-24 00:17 UTC, MD5 ``ae1135f995d7499195ea4ef17fb3e0a3``), chain list
+MD5 ``fd8a424d577f691b7c39260ed36f40c3``, with the defaults (``GATE_THREADS=4``, four
+capture groups of three patterns at each corner). Wall times include building the
+simulation, and the machine also ran other jobs. The whole run took about 25
+minutes. The run record is ``runs/18_release_gate.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -452,52 +451,52 @@ also ran other jobs. The whole run took 42 minutes.
      - Details
    * - ``scan``
      - PASS
-     - 15.7 s
-     - 12,007 shift cycles, 34,322 scan-out bits and 7 x 6,853 flops compared, no error
+     - 8.2 s
+     - 12,007 shift cycles, 34,318 scan-out bits and 7 x 6,855 flops compared, no error
    * - ``reset``
      - PASS
-     - 2.0 s
+     - 1.0 s
      - No unknown output in 10 us after release
    * - ``bist``
      - PASS
-     - 2.0 s
+     - 1.3 s
      - ``BIST_STATUS`` 0x0006 after 46.8 us, ``BIST_FAIL`` 0x000, ``ring_irq`` set and cleared
    * - ``capture_fast``
      - PASS
-     - 971.7 s
-     - 12 patterns, 82,236 unloaded bits: 81,148 compared, 1,088 unknown in the
+     - 449.2 s
+     - 12 patterns, 82,260 unloaded bits: 80,320 compared, 1,940 unknown in the
        reference (all in ``u_sram.read_data``, and unknown with delays too),
        no load, capture or unload error, no mismatch, no timing violation,
        no infeasible check
    * - ``capture_slow``
      - PASS
-     - 968.2 s
+     - 441.2 s
      - The same figures as at the fast corner
    * - ``bad_scan_swap``
      - FAIL
-     - 13.7 s
+     - 6.6 s
      - as expected
    * - ``bad_scan_length``
      - FAIL
-     - 12.4 s
+     - 6.7 s
      - as expected
    * - ``bad_reset``
      - FAIL
-     - 1.6 s
+     - 0.8 s
      - as expected
    * - ``bad_bist``
      - FAIL
-     - 1.6 s
+     - 0.9 s
      - as expected, ``BIST_FAIL`` 0x008
    * - ``bad_capture_skew_fast``
      - FAIL
-     - 219.8 s
+     - 152.5 s
      - as expected, 2 capture errors and 2 mismatches (``sync_first`` of
        ``u_ring_if.u_core_ready_sync`` and ``u_ring_if.u_irq_sync``), no load
        or unload error, no timing violation
    * - ``bad_capture_skew_slow``
      - FAIL
-     - 261.8 s
+     - 146.7 s
      - as expected, the same two flops as at the fast corner
 
 Limits
