@@ -31,7 +31,7 @@ Part                                   Rules        Markers
 Main rules (front end, back end)       main tables  0
 Wells                                  nwell, nbulay 0
 Density                                all tables   0
-Extra rules, six parts                 291          0
+Extra rules, six parts                 292          0
 Bond pad against its I/O cell          Pad.fR       744, inside the kit's pad cells, not counted
 =====================================  ===========  ===========
 
