@@ -38,7 +38,8 @@ Testbench
    * - ``tb/srx_tb.sv``
      - Clocks, the chip, the runs, the stored-stimulus player
    * - ``tb/bench.mk``
-     - Build in Verilator and the long runs (``make bench-long``)
+     - Build in Verilator, the long runs (``make bench-long``) and the runs from a
+       random start state (``make bench-random-start``)
    * - ``tests/cases/bench/``
      - Stored stimulus (``stimulus.hex``) and the registers and bytes that the
        reference models expect from it (``expected_defaults.hex``,
@@ -343,6 +344,50 @@ symbol p, so the slipping satellite's next unique word comes one symbol late or
 early. The late slip and the early slip that follows it leave the skew as it
 was.
 
+Random start state
+~~~~~~~~~~~~~~~~~~
+
+``make bench-random-start`` runs one test once for each seed from 1 to
+``RANDOM_START_SEEDS`` (120 by default) with ``+verilator+rand+reset+2
++verilator+seed+N``, so every register and latch of the chip begins at a random
+value before the first reset. ``RANDOM_START_TEST`` names the test (``bist`` by
+default). A seed passes as a long run does, and a seed whose log shows a failed
+assertion is counted as such. The target prints the count by result and by
+assertion, and it fails when any seed fails or does not run.
+
+Each clocked assertion in the RTL is off until its own reset has been asserted
+once, because until then the registers hold their start state. The frame
+synchronizer's check of its input register also waits until ``symbol_valid`` has
+been low once after that reset. In Verilator a reset that is already low at time
+zero gives the registers no edge, so a register behind a closed clock gate keeps
+its start value through the whole reset, and the demodulator can hold
+``symbol_valid`` high for up to about 1 us (115 cycles) after the release, until
+its gate first opens. The chip's registers follow the level of the reset, so
+after a real reset every check is on from the first cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run
+     - Seeds
+     - With an assertion, before
+     - With an assertion, now
+   * - ``make bench-random-start``
+     - 120
+     - 59
+     - 0
+   * - ``make bench-random-start RANDOM_START_TEST=workload RANDOM_START_SEEDS=30``
+     - 30
+     - 13
+     - 0
+
+Every seed ends with ``BENCH PASS``. "Before" is the RTL of commit 0187336. In
+its ``bist`` seeds the frame synchronizers' check fired in 41 (20 at the first
+clock edge, 21 after the reset release), the deskew reader's latency check in 21
+and its spacing check in 4, and the combiner's second-step check in 7, each of
+these three at the first clock edge only.
+
 Limits
 ------
 
@@ -365,9 +410,9 @@ judges. The following cases are narrower than the interface allows, or not run:
 * The soft resets are held for 3.4 us, which is two back-to-back ring frames at
   10 MHz. The interface gives 1 us as their minimum, which the ring cannot make
   shorter at its highest clock.
-* The random start state is a random point in traffic, drawn from the seed. A
-  random state of the chip's registers is left to the gate-level runs, which
-  start from random values.
+* The seed draws the point in traffic at which a run starts. Random register
+  values are run only from the start of ``bist`` and ``workload`` (Random start
+  state above) and in the gate-level runs, which start from random values.
 * Levels of -3 and -20 dBFS, carrier offsets of 20 kHz, and test mode with scan
   are not run by this testbench.
 * The stored stimulus is one signal of 2,304 symbols, so its bit-exact checks

@@ -275,9 +275,20 @@ module combiner
     end
   end
 
+  // Start the check at the first reset, because until then the registers hold their start state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
   // a pair never arrives while the second step of the previous one waits
   always_ff @(posedge clk) begin
-    if (rst_n && summed_valid) begin
+    if (rst_n && reset_seen && summed_valid) begin
       assert (!second_pending)
         else $error("pair arrived before the previous second step left");
     end

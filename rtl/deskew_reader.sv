@@ -347,11 +347,31 @@ module deskew_reader
         since_read <= '0;
       else if (since_read != 6'd63)
         since_read <= since_read + 6'd1;
+    end
+  end
+
+  // Start the checks at the first reset, because until then the registers hold their start state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (pair_valid == issue_history[2])
         else $error("deskew: pair_valid not three cycles after its read");
-      assert (!issue || since_read >= 6'd23)
+    end
+    if (rst_n && reset_seen && issue) begin
+      assert (since_read >= 6'd23)
         else $error("deskew: pairs closer than 24 cycles");
-      assert (!(data_read && write_request != 2'b00))
+    end
+    if (rst_n && reset_seen && data_read) begin
+      assert (write_request == 2'b00)
         else $error("deskew: read in a write cycle");
     end
   end

@@ -69,8 +69,6 @@ module frame_sync
       end else if (load) begin
         input_full <= 1'b0;
       end
-      assert (!(symbol_valid && input_full && !load))
-        else $error("frame_sync: symbol arrived before the previous one was taken");
     end
   end
 
@@ -293,5 +291,35 @@ module frame_sync
   end
 
   assign frame_lock = (state == LOCKED);
+
+  // Start the check at the first reset, because until then the registers hold their start state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
+  // Wait also for symbol_valid to be low once after that. From a random start state the demodulator's
+  // gated registers can keep symbol_valid high until their clock first runs, because a reset that is
+  // already low at time zero gives them no edge in Verilator.
+  logic symbol_valid_settled = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !symbol_valid) begin
+      symbol_valid_settled <= 1'b1;
+    end
+  end
+
+  // at most one symbol waiting
+  always_ff @(posedge clk) begin
+    if (rst_n && symbol_valid_settled && symbol_valid && input_full) begin
+      assert (load)
+        else $error("frame_sync: symbol arrived before the previous one was taken");
+    end
+  end
 
 endmodule

@@ -76,6 +76,55 @@ bench-long: $(BENCH_BINARY)
 		END { printf "bench: %d passed, %d failed\n", passed, failed; exit (failed > 0) }' || status=1; \
 	exit $$status
 
+# Random start state: every register begins at Verilator's random value for the seed, before the first
+# reset, and the assertions must hold from there
+RANDOM_START_TEST ?= bist
+RANDOM_START_SEEDS ?= 120
+RANDOM_START_DIR = $(BENCH_BUILD)/random_start/$(RANDOM_START_TEST)
+RANDOM_START_RUNS := $(addprefix bench-random-start-,$(shell seq 1 $(RANDOM_START_SEEDS)))
+
+.PHONY: bench-random-start $(RANDOM_START_RUNS)
+
+# A seed passes as a long run does. A seed whose log shows an assertion counts as ASSERTION, whatever its end.
+$(RANDOM_START_RUNS): bench-random-start-%: $(BENCH_BINARY)
+	@mkdir -p $(RANDOM_START_DIR)
+	@log=$(RANDOM_START_DIR)/$*.log; \
+	cd $(BENCH_ROOT) && timeout $(BENCH_TIMEOUT) $(BENCH_BINARY) +test=$(RANDOM_START_TEST) \
+		+verilator+rand+reset+2 +verilator+seed+$* > $$log 2>&1; \
+	status=$$?; \
+	verdict=$$(grep -h "^BENCH " $$log | tail -1); \
+	first=$$(grep -m1 "Assertion failed" $$log | sed 's/^.*%Error: //'); \
+	if [ -n "$$first" ]; then \
+		result=ASSERTION; \
+	elif [ $$status -eq 124 ]; then \
+		result=TIMEOUT; \
+	elif [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $$log; then \
+		result=PASS; \
+	else \
+		result=FAIL; \
+	fi; \
+	echo "$* $$result $$first" > $(RANDOM_START_DIR)/$*.result; \
+	echo "bench: random start $(RANDOM_START_TEST) seed $* $$result$${first:+ ($$first)}"; \
+	[ $$result = PASS ]
+
+# every seed, to the end, then the count by result and by assertion; fails if a seed failed or did not run
+bench-random-start: $(BENCH_BINARY)
+	@rm -rf $(RANDOM_START_DIR)
+	@echo "bench: random start, +test=$(RANDOM_START_TEST), seeds 1 to $(RANDOM_START_SEEDS)"
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j $(BENCH_JOBS) -f $(BENCH_MAKEFILE) $(RANDOM_START_RUNS) || status=1; \
+	echo; echo "bench: random start, +test=$(RANDOM_START_TEST)"; \
+	for seed in $$(seq 1 $(RANDOM_START_SEEDS)); do \
+		if [ -f $(RANDOM_START_DIR)/$$seed.result ]; then cat $(RANDOM_START_DIR)/$$seed.result; \
+		else echo "$$seed NOT-RUN"; fi; \
+	done | awk '{ count[$$2]++; seeds++ } \
+		$$2 == "ASSERTION" { message = $$0; sub(/^[0-9]+ ASSERTION /, "", message); fired[message]++ } \
+		END { for (result in count) printf "  %-10s %4d seeds\n", result, count[result]; \
+			for (message in fired) printf "  %4d x %s\n", fired[message], message; \
+			printf "bench: %d of %d seeds passed\n", count["PASS"], seeds; exit (seeds == 0 || count["PASS"] != seeds) }' \
+		|| status=1; \
+	exit $$status
+
 # keep the including Makefile's default goal
 ifeq ($(BENCH_GOAL_BEFORE),)
 .DEFAULT_GOAL := bench-long
