@@ -299,12 +299,13 @@ This was not examined further.
      - 288
      - A leads by 40 symbols. Satellite A (``+satellite=B``: B) slips one symbol
        late and then one symbol early at each of the last 30 positions of a
-       frame, 60 slips. After each, every byte sent must be right until the first
-       exact frame from the next one on, which must come within six frames. The
-       run prints a table of the positions and fails if any slip sent a wrong
-       byte.
+       frame, 60 slips. After each, every byte sent must be right, and the next
+       frame must be the first exact frame, within six frames. The run prints a
+       table of the positions (``FAIL`` for a wrong byte, ``held`` for a
+       withheld next frame) and fails if any slip sent a wrong byte or withheld
+       the next frame.
      -
-     - slips with wrong bytes
+     - slips with wrong bytes, slips with the next frame withheld
 
 ``+stored_delay_ns=T`` delays the start of ``adc_clk`` for the stored stimulus by T
 ns, which moves its phase against ``core_clk``. The ``ring`` run passed with 0, 3,

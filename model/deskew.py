@@ -109,9 +109,12 @@ class Deskew:
         self.cycle_count = 0
 
     def ready(self):
-        """Every tracked stream has the symbol in SRAM and the pacing stream is past its floor."""
+        """Every tracked stream has the symbol in SRAM and the pacing stream is past its floor. The step from
+        the last UW position also waits for the symbol after each pointer, whose UW end marks a late UW."""
         for n, s in enumerate(self.streams):
             if s.tracked and s.lag <= self.writers[n].slot:
+                return False
+            if s.tracked and self.read_position == UW_LENGTH - 1 and s.lag < 2:
                 return False
         return self.streams[self.pacing].lag > self.floor
 

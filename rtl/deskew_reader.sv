@@ -114,11 +114,16 @@ module deskew_reader
   // step and read decision
   logic ready, can_step, uw_step, data_read, step;
 
+  // The step from the last UW position also waits for the symbol after each pointer. A UW found one symbol
+  // late ends there, and the pacing stream can otherwise step before that symbol and its UW end arrive.
   always_comb begin
     ready = lag[pacing] > floor;
-    for (int n = 0; n < 2; n++)
+    for (int n = 0; n < 2; n++) begin
       if (tracked[n] && lag[n] <= $signed({13'd0, write_slot[n]}))
         ready = 1'b0;
+      if (tracked[n] && read_position == UW_END && lag[n] < 16'sd2)
+        ready = 1'b0;
+    end
   end
 
   assign can_step  = tracked[pacing] && !tracker_busy && (request == 2'b00) && (drop == 2'b00);

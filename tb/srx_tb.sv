@@ -1301,7 +1301,7 @@ module srx_tb;
 
   // Slip a satellite by a symbol at a frame position, then judge every byte until an exact frame follows
   task automatic slip_and_judge(input srx_channel channel, input int position, input int symbols,
-                                output bit clean);
+                                output bit clean, output bit withheld);
     longint now_symbol;
     longint target;
     int tolerated;
@@ -1328,7 +1328,9 @@ module srx_tb;
     monitor.clear_from = target / frame_length + 1;
     wait_clear(6 * frame_us(), $sformatf("end_slips: slip at position %0d", position));
 
+    // the frame after the slipped one must be the exact frame that ended the wait
     clean = monitor.frames_tolerated == tolerated && monitor.stray_bytes == strays;
+    withheld = monitor.last_frame != monitor.clear_from;
     direction = (symbols > 0) ? "late" : "early";
     if (clean)
       verdict = "no wrong byte";
@@ -1336,18 +1338,28 @@ module srx_tb;
       verdict = $sformatf("%0d wrong frames (%0d bit errors), %0d bytes outside a frame",
                           monitor.frames_tolerated - tolerated, monitor.tolerated_bit_errors - errors,
                           monitor.stray_bytes - strays);
+    if (withheld)
+      verdict = $sformatf("%s, frames %0d to %0d withheld", verdict, monitor.clear_from, monitor.last_frame - 1);
     $display("end_slips: %s %s at position %0d: %s", satellite, direction, position, verdict);
   endtask
 
   localparam int END_SLIP_POSITIONS = 30;
+
+  // table entry of one slip: FAIL for a wrong byte, held for a withheld frame
+  function automatic string slip_verdict(bit clean, bit withheld);
+    return !clean ? "FAIL" : (withheld ? "held" : "pass");
+  endfunction
 
   // One-symbol slips of one satellite, late and early, at each of the last positions of a frame
   task automatic run_end_slips();
     srx_channel channel;
     bit clean_late [END_SLIP_POSITIONS];
     bit clean_early [END_SLIP_POSITIONS];
+    bit withheld_late [END_SLIP_POSITIONS];
+    bit withheld_early [END_SLIP_POSITIONS];
     int first;
     int failures;
+    int withheld;
 
     channel = (satellite == "B") ? channel_b : channel_a;
     first = frame_length - END_SLIP_POSITIONS;
@@ -1356,21 +1368,28 @@ module srx_tb;
     $display("end_slips: satellite %s slips at positions %0d to %0d", satellite, first, frame_length - 1);
 
     for (int n = 0; n < END_SLIP_POSITIONS; n++) begin
-      slip_and_judge(channel, first + n, 1, clean_late[n]);
-      slip_and_judge(channel, first + n, -1, clean_early[n]);
+      slip_and_judge(channel, first + n, 1, clean_late[n], withheld_late[n]);
+      slip_and_judge(channel, first + n, -1, clean_early[n], withheld_early[n]);
     end
     check_skew("end_slips");
 
     // table of the positions
     failures = 0;
+    withheld = 0;
     $display("end_slips: position  late   early");
     for (int n = 0; n < END_SLIP_POSITIONS; n++) begin
-      $display("end_slips: %8d  %s   %s", first + n, clean_late[n] ? "pass" : "FAIL", clean_early[n] ? "pass" : "FAIL");
+      $display("end_slips: %8d  %s   %s", first + n, slip_verdict(clean_late[n], withheld_late[n]),
+               slip_verdict(clean_early[n], withheld_early[n]));
       failures += !clean_late[n] + !clean_early[n];
+      withheld += withheld_late[n] + withheld_early[n];
     end
     $display("FIGURE end_slips_failed %0d", failures);
+    $display("FIGURE end_slips_withheld %0d", withheld);
     if (failures != 0)
       bench_fail($sformatf("end_slips: %0d of %0d slips of satellite %s sent wrong bytes", failures,
+                           2 * END_SLIP_POSITIONS, satellite));
+    if (withheld != 0)
+      bench_fail($sformatf("end_slips: %0d of %0d slips of satellite %s withheld the next frame", withheld,
                            2 * END_SLIP_POSITIONS, satellite));
     check_flags("end_slips");
     finish_run();

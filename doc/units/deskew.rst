@@ -84,7 +84,13 @@ from its new UW, the read position and the other stream's pointer are left as th
 to 0. A stream that is not tracked is read with symbol 0 and SNR code 0. While no stream is tracked, nothing is
 read.
 
-UW positions 0 to 31 are stepped through at one a cycle under the same pacing rule, without SRAM reads.
+UW positions 0 to 31 are stepped through at one a cycle under the same pacing rule, without SRAM reads. The step
+from 31 to 32 also waits until every tracked stream has a symbol written after its pointer (a lag of at least 2).
+A UW found one symbol late ends on that symbol, and the slip correction needs its UW end. The pacing stream can
+otherwise take the step as soon as its pointer's symbol completes a word, before the late UW end arrives, and the
+whole next frame would be read one symbol off. The wait bites only when a pointer sits on the last slot of a
+word. The read of position 32 then needs the next word anyway, except after a UW found one symbol early, where
+it comes up to one symbol later.
 
 Read schedule and latency
 -------------------------
@@ -214,6 +220,9 @@ the simulator that ``tools/`` names, after the generator has written the vectors
    * - ``slip``
      - A loses a symbol, later B gains one; both corrected at the next UW, each followed by four pairs
        without weight
+   * - ``trailing_late``
+     - A (trailing, pacing) gains a symbol in five frames, once at each slot of a word at its UW end; each late
+       UW is corrected at the step that follows it
    * - ``trailing_blockage``
      - B (trailing, pacing) blocked for more than five frames and loses lock; A is decoded without a missing
        symbol or a zero weight through the loss and the relock, with pairs 24 to 155 cycles apart as before

@@ -209,6 +209,12 @@ def main():
     b.inserts = [6 * short + 300]
     cases.append(("slip", short, [a, b], 9 * short))
 
+    # The trailing stream A gains a symbol in five frames. Each gain moves its UW by one slot of a word, so one
+    # UW step finds A's pointer on the last slot of a word, with the late UW end not yet written.
+    a, b = StreamPlan(250, 11, 11), StreamPlan(40, 7, 12)
+    a.inserts = [(4 + 2 * k) * short + 1100 for k in range(5)]
+    cases.append(("trailing_late", short, [a, b], 15 * short))
+
     # long blockage of the trailing stream B
     a, b = StreamPlan(100, 11, 7), StreamPlan(500, 7, 8)
     b.blocks = [(4 * short + 600, 10 * short)]
