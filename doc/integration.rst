@@ -728,10 +728,6 @@ full list.
   more than about 60 symbols after the slip, and for a slip more than 59
   symbols before the frame end while one satellite is decoded alone
   (:doc:`units/combiner`, Slips at the frame end).
-* When the trailing satellite slips, the chip withholds the whole next frame
-  in 24 of the 60 slips of the bench's ``end_slips_b`` run, where
-  :doc:`units/combiner` says that frame is sent whole. No wrong byte is sent,
-  and the cause is not known.
 * With ``SYNC_CONFIG`` MISS_LIMIT at 1, one bench probe after a front-end reset
   sent a frame about four frames late with one bit error. Keep MISS_LIMIT at 2
   or more. Its reset value is 4.

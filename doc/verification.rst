@@ -542,8 +542,10 @@ The sign-off set simulates 28% less time than before and took 24% less time on
 this machine. At the speed of the earlier measurement it would take about 26 to
 31 s, but on this machine it stays over the 40 s budget.
 
-The long runs below come from ``make bench-long`` in the whole sign-off run of
-commit aa4891a (runs/16_closure_pass.rst), four at a time. All four pass. Before
+The ``skew_max`` rows below come from ``make bench-long`` in the whole sign-off
+run of commit aa4891a (runs/16_closure_pass.rst), four at a time, and the
+``end_slips`` rows from ``make bench-long THREADS=4`` on commit 766c27c, which
+holds the deskew fix. All four pass. Before
 the slip correction's weightless pairs (the RTL of commit 69a35e9), both
 ``end_slips`` runs failed: 8 and 4 of their 60 slips sent wrong bytes (2 to 17
 bit errors in the last bytes of the slipping frame), every one 2 to 18 symbols
@@ -572,21 +574,25 @@ before the frame's end.
    * - ``end_slips_a``
      - pass
      - 22.1
-     - 15.2
+     - 22.1
      - a slip late and early at each of positions 258 to 287 of 288, no wrong
        byte, no frame withheld after a slip
    * - ``end_slips_b``
      - pass
-     - 26.9
-     - 18.1
-     - the same for the trailing satellite, no wrong byte; after 24 of the 60
-       slips the whole next frame was withheld
+     - 22.1
+     - 23.2
+     - the same for the trailing satellite, no wrong byte and no frame withheld
+       (``FIGURE end_slips_withheld 0``)
 
 The combiner chapter says that the frame after a slip is sent whole from its
-first byte. When the trailing satellite slips, the chip withholds that frame in
-24 of 60 cases, which the monitor accepts (no wrong byte is ever sent). This
-departs from the specification and is listed as open; its cause was not looked
-into.
+first byte. Before commit 766c27c the chip withheld that frame in 24 of the 60
+slips of ``end_slips_b``: the deskew reader stepped past the unique word before
+the trailing stream's late unique-word end was written, so the next frame was
+read one symbol off (the deskew chapter gives the rule that fixed it). With the
+trailing satellite decoded alone, the same slips sent wrong bytes in 23 of 60
+cases. ``end_slips`` now fails on a withheld frame as well as on a wrong byte,
+and the figures above are of the fixed RTL (``make bench-long THREADS=4`` on
+commit 766c27c, beside other jobs).
 
 The sample alignment of the interface chapter was checked with the stored
 stimulus: with sample 0 taken at the third ``adc_clk`` edge every register and
@@ -594,10 +600,11 @@ byte matches, and with it taken at the second or the fourth edge the run fails.
 
 No run of the sign-off set needed the tolerance for wrong frames described under
 Checks. Every frame that reached the monitor after a disturbance was either exact
-or cut by the disturbance itself. Frames withheld after a slip, which the monitor
-now accepts, occurred in the long runs and, with some seeds and slip points, in
-``skew`` (``+seed=6`` of the earlier runs lost two frames after a slip near a
-frame's end).
+or cut by the disturbance itself. Before the deskew fix of commit 766c27c,
+frames withheld after a slip occurred in the long runs and, with some seeds and
+slip points, in ``skew`` (``+seed=6`` of the earlier runs lost two frames after a
+slip near a frame's end); the monitor still accepts a withheld frame in the
+other runs.
 
 Mutation check
 --------------
