@@ -16,6 +16,7 @@ SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) constraints/board.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 STAMP = $(PYTHON) scripts/stamp.py
 B := $(BUILD)
+PINOUT_BUILT := $(B)/pinout/pinout.rst $(B)/pinout/pinout.csv
 
 export FLOW_BUILD := $(abspath $(B))
 export FLOW_THREADS := $(THREADS)
@@ -185,7 +186,6 @@ doc/images/routed.png: $(B)/9_finish.odb flow/save_image.tcl
 
 # published pinout from the pad list and the final layout, which must agree pad by pad
 # Sign-off holds the committed pages to the ones built from the layout ([[rebuilt]]).
-PINOUT_BUILT := $(B)/pinout/pinout.rst $(B)/pinout/pinout.csv
 pinout: $(PINOUT_BUILT)
 	cp $(PINOUT_BUILT) doc/
 $(PINOUT_BUILT) &: flow/pads.csv $(B)/9_finish.odb scripts/make_pinout.py
