@@ -24,7 +24,7 @@ export FLOW_SDC := $(abspath $(SDC_FUNC))
 export FLOW_NETLIST := $(abspath $(B)/synth/srx_chip.v)
 
 .PHONY: all ci ci-signoff synth floorplan place cts eco route gds signoff-timing signoff image-routed ci-flow early check-floorplan check-floorplan-final check-floorplan-bad equiv timing \
-	image pinout pinout-bad drc-extra clean FORCE
+	image image-gds pinout pinout-bad drc-extra clean FORCE
 all: place
 
 # continuous integration of the flow; the targets are independent, so make -j runs them side by side
@@ -183,6 +183,11 @@ doc/images/routed.png: $(B)/9_finish.odb flow/save_image.tcl
 			$(IMAGE_CMD) flow/save_image.tcl > $(B)/logs/image_routed.log 2>&1 || exit 1; \
 		[ $$(stat -c %s $@) -lt 300000 ] && break; \
 	done
+
+# picture of the GDS as streamed, with seal ring and fill
+image-gds: doc/images/gds.png
+doc/images/gds.png: $(B)/final/srx_chip.gds scripts/gds_image.py
+	$(PYTHON_GDS) scripts/gds_image.py --gds $(B)/final/srx_chip.gds --out $@ --width 320
 
 # published pinout from the pad list and the final layout, which must agree pad by pad
 # Sign-off holds the committed pages to the ones built from the layout ([[rebuilt]]).
