@@ -433,10 +433,11 @@ patterns with the seed of group 1.
 Last results
 ------------
 
-``make gate`` ran on the netlist of the final layout built from commit ``0187336``,
-whose layout equals the signed-off one of commit ``aa4891a`` (``final/srx_chip.v``,
-written 2026-12-24 00:17 UTC, MD5 ``ae1135f995d7499195ea4ef17fb3e0a3``), chain list
-MD5 ``fd8a424d577f691b7c39260ed36f40c3``, with the defaults (``GATE_THREADS=4``, four
+``make gate`` ran on the netlist of the release layout, within the release run's
+``make signoff`` (``final/srx_chip.v`` of a clean clone of commit ``619de89``, which
+builds the same layout as the release commit ``3aba9f5``, written 2026-12-24 02:36
+UTC, MD5 ``46d97cfad7d359cd3ab93d117f753111``), chain list MD5
+``b5f2e5c5503ef442b57a638bb6daf7a9``, with the defaults (``GATE_THREADS=4``, four
 capture groups of three patterns at each corner). Wall times include building the
 simulation, and the machine also ran other jobs. The whole run took about 25
 minutes. The run record is ``runs/18_release_gate.rst``.
@@ -451,52 +452,52 @@ minutes. The run record is ``runs/18_release_gate.rst``.
      - Details
    * - ``scan``
      - PASS
-     - 8.2 s
+     - 5.5 s
      - 12,007 shift cycles, 34,318 scan-out bits and 7 x 6,855 flops compared, no error
    * - ``reset``
      - PASS
-     - 1.0 s
+     - 0.7 s
      - No unknown output in 10 us after release
    * - ``bist``
      - PASS
-     - 1.3 s
+     - 1.0 s
      - ``BIST_STATUS`` 0x0006 after 46.8 us, ``BIST_FAIL`` 0x000, ``ring_irq`` set and cleared
    * - ``capture_fast``
      - PASS
-     - 449.2 s
-     - 12 patterns, 82,260 unloaded bits: 80,320 compared, 1,940 unknown in the
+     - 406.1 s
+     - 12 patterns, 82,260 unloaded bits: 80,648 compared, 1,612 unknown in the
        reference (all in ``u_sram.read_data``, and unknown with delays too),
        no load, capture or unload error, no mismatch, no timing violation,
        no infeasible check
    * - ``capture_slow``
      - PASS
-     - 441.2 s
+     - 556.3 s
      - The same figures as at the fast corner
    * - ``bad_scan_swap``
      - FAIL
-     - 6.6 s
+     - 9.0 s
      - as expected
    * - ``bad_scan_length``
      - FAIL
-     - 6.7 s
+     - 7.1 s
      - as expected
    * - ``bad_reset``
      - FAIL
-     - 0.8 s
+     - 1.3 s
      - as expected
    * - ``bad_bist``
      - FAIL
-     - 0.9 s
+     - 1.3 s
      - as expected, ``BIST_FAIL`` 0x008
    * - ``bad_capture_skew_fast``
      - FAIL
-     - 152.5 s
+     - 191.5 s
      - as expected, 2 capture errors and 2 mismatches (``sync_first`` of
-       ``u_ring_if.u_core_ready_sync`` and ``u_ring_if.u_irq_sync``), no load
+       ``u_ring_if.u_acknowledge_sync`` and ``u_ring_if.u_irq_sync``), no load
        or unload error, no timing violation
    * - ``bad_capture_skew_slow``
      - FAIL
-     - 146.7 s
+     - 190.7 s
      - as expected, the same two flops as at the fast corner
 
 Limits

@@ -63,23 +63,23 @@ extracted parasitics. Each power is the average over a window of the run:
      - Self-test
      - Decode
    * - Total
-     - 94.97
-     - 32.47
+     - 94.38
+     - 31.91
    * - SRAMs (ten macros)
      - 69.16
      - 0.28
    * - Clock network
-     - 7.32
-     - 8.26
+     - 6.89
+     - 7.76
    * - Flip-flops
      - 14.41
-     - 17.56
+     - 17.57
    * - Combinational logic
-     - 2.16
-     - 4.39
+     - 1.99
+     - 4.32
    * - Pads
      - 1.92
-     - 1.96
+     - 1.97
    * - Leakage (in the total)
      - 0.014
      - 0.014
@@ -87,7 +87,7 @@ extracted parasitics. Each power is the average over a window of the run:
      - 43.6
      - 2,426
 
-The self-test draws 2.93 times the power of the decode run, 62.5 mW more, so it
+The self-test draws 2.96 times the power of the decode run, 62.5 mW more, so it
 sets the grid. Each SRAM draws about 6.9 mW in the self-test, against the 11 mW
 that the plan assumed, so the peak is 95 mW rather than about 110 mW. In the
 decode run the SRAMs draw under 1% of the total, and the clock tree and the
@@ -114,18 +114,18 @@ voltage of a run by 1.25 and holds it to 2%.
      - VDD at 1.25 times
      - VSS at 1.25 times
      - Worst nodes (um)
-   * - Self-test, 94.97 mW
-     - 10.02 mV, 0.835%
-     - 9.09 mV, 0.758%
-     - 12.53 mV, 1.044%
-     - 11.36 mV, 0.947%
-     - VDD (1129, 571), VSS (1048, 2346)
-   * - Decode, 32.47 mW
-     - 4.03 mV, 0.336%
-     - 3.54 mV, 0.295%
-     - 5.04 mV, 0.420%
-     - 4.42 mV, 0.368%
-     - VDD (1509, 1432), VSS (1735, 1482)
+   * - Self-test, 94.38 mW
+     - 9.98 mV, 0.832%
+     - 9.07 mV, 0.756%
+     - 12.47 mV, 1.039%
+     - 11.34 mV, 0.945%
+     - VDD (1117, 570), VSS (1048, 2346)
+   * - Decode, 31.91 mW
+     - 3.92 mV, 0.327%
+     - 3.49 mV, 0.291%
+     - 4.91 mV, 0.409%
+     - 4.36 mV, 0.363%
+     - VDD (1577, 1365), VSS (1743, 1406)
 
 The maps below show the drop of each rail at 1.25 times the self-test's power,
 with the worst node in each bin of 20 um. The SRAMs are outlined, and the rail's
@@ -167,23 +167,23 @@ are those of the rail with the larger share at the self-test.
      - Decode, larger rail
    * - Metal1
      - VDD rail, 0.44 um, from the core's west edge into the core ring at
-       y = 1425 um
-     - 0.223 mA
+       y = 1402 um
+     - 0.220 mA
      - 0.308 mA
-     - 72.3%
-     - 55.0%
-     - 31.9%
+     - 71.5%
+     - 60.3%
+     - 31.8%
    * - Via1 to Via4
      - The stack of 12 cuts on each layer under that rail's end at
-       (341, 1425 um)
-     - 0.223 mA
+       (341, 1402 um)
+     - 0.220 mA
      - 3.36 mA
      - 6.6%
-     - 5.0%
-     - 2.9%
+     - 5.5%
+     - 3.0%
    * - Metal2
      - Bond pad of the east VDD pad (E9), 70 um
-     - 1.15 mA
+     - 1.14 mA
      - 98 mA
      - 1.2%
      - 1.1%
@@ -191,46 +191,46 @@ are those of the rail with the larger share at the self-test.
    * - Metal3
      - VDD pad ring rail, 18 um, beside the west VDD pad (W7) at
        (309, 1464 to 1494 um)
-     - 4.80 mA
+     - 4.70 mA
      - 25.2 mA
-     - 19.1%
+     - 18.7%
      - 10.5%
-     - 6.6%
+     - 6.3%
    * - Metal4
      - The same pad ring rail, 15.8 um
-     - 4.22 mA
+     - 4.13 mA
      - 22.1 mA
-     - 19.1%
+     - 18.7%
      - 10.5%
-     - 6.6%
+     - 6.3%
    * - Metal5
      - VSS SRAM stripe, 4 um, at (2256, 2291 um) on the deskew A bank 1 SRAM
-     - 1.57 mA
+     - 1.56 mA
      - 5.6 mA
-     - 19.1%
-     - 28.1%
-     - 6.6%
+     - 18.7%
+     - 27.9%
+     - 6.3%
    * - TopVia1
      - VSS stripe to a strap, 8 cuts, at the end of that stripe
-     - 1.57 mA
+     - 1.56 mA
      - 7.84 mA
      - 15.3%
-     - 20.1%
-     - 4.3%
+     - 20.0%
+     - 4.0%
    * - TopMetal1
      - VSS pad ring rail, 18 um, at the west VSS pad (W9)
-     - 19.4 mA
+     - 19.3 mA
      - 189 mA
      - 7.5%
-     - 10.3%
+     - 10.2%
      - 3.5%
    * - TopVia2
-     - VDD strap to the east core ring, 2 cuts, at (2457, 1238 um)
-     - 1.97 mA
+     - VDD strap to the east core ring, 2 cuts, at (2457, 407 um)
+     - 1.93 mA
      - 14 mA
-     - 14.0%
+     - 13.8%
      - 12.8%
-     - 6.1%
+     - 5.7%
    * - TopMetal2
      - VDD strap, 2.2 um, between the core and the east core ring at
        y = 785 um
@@ -238,12 +238,12 @@ are those of the rail with the larger share at the self-test.
      - 24.6 mA
      - 8.1%
      - 8.0%
-     - 3.4%
+     - 3.2%
 
 No item exceeds 70% of its limit on either rail. The Metal1 rails are the
 closest, because each rail carries the current of its row segment, and the rail
 ends at the west and east edges carry it into the core ring. The VDD Metal5 item
-at 19.1% is the pad ring rail, so the VDD SRAM stripes stay below it.
+at 18.7% is the pad ring rail, so the VDD SRAM stripes stay below it.
 
 The pad connections are judged with the grid, except for the two kinds of link
 that have no width in the layout:
@@ -384,7 +384,7 @@ in ``tests/cases/``.
      - Every strap, rail, via and pad connection at 1.25 times, at most 70% of
        the DC limit
      - ``em/``: a Metal5 stripe and its TopVia1 array over the limit
-     - 72.3% of that at most (a Metal1 rail)
+     - 71.5% of that at most (a Metal1 rail)
    * - ``check-utilization``
      - Cells, taps and macros over the core, with the floorplan check's rule and
        tolerance
@@ -425,17 +425,22 @@ so the insertion delay is part of each port path's slack.
 Runs
 ----
 
-Every figure on this page comes from one final layout, ``build/srx_chip/final``
-as the flow of commit 0187336 wrote it. Its layout is that of the signed-off commit
-aa4891a, and the self-test's power and drop equal those of that commit's full
-sign-off run. The runs used sign-off 1.6d:
+Every figure on this page comes from the release layout of commit 3aba9f5, in the
+first release run's ``make signoff`` (a clean clone of commit 619de89, which builds
+the same layout; runs/20_release.rst), with sign-off 1.6d:
 
-* ``make power-peak`` and ``make power-decode`` for the power and drop tables.
-* ``make check-ir check-em PEAK_RUN=build/signoff-peak`` for the self-test's
-  figures at 1.25 times, and the same with ``PEAK_RUN=build/signoff-decode`` for
-  the decode column.
-* ``make drop-maps PEAK_RUN=build/signoff-peak`` for the pictures.
-* ``make check-utilization check-gating`` on the final DEF and netlist.
+* the whole sign-off run (``build/signoff-full``, the self-test window) and
+  ``make power-decode`` for the power and drop tables;
+* ``make checks`` for the self-test's figures at 1.25 times, and
+  ``scripts/check_ir.py`` and ``scripts/check_em.py`` on ``build/signoff-decode``
+  for the decode column;
+* ``make drop-maps`` for the pictures.
+
+The power by group sums sign-off's power of each instance: the SRAM macros, the
+pad cells, the flip-flops and latches, the clock tree's buffers and clock gates,
+and the rest as combinational logic. The layout of commit 0187336, before the
+deskew fix, gave 94.97 and 32.47 mW and a worst current density of 72.3%
+(runs/17_release_power.rst).
 
 Not checked
 -----------

@@ -1,29 +1,30 @@
 Gate-level simulations of the release netlist
 =============================================
 
-``make gate`` ran on the final netlist of the layout built from commit 0187336
-(``build/srx_chip/final/srx_chip.v``, written 2026-12-24 00:17 UTC, MD5
-``ae1135f995d7499195ea4ef17fb3e0a3``; chain list MD5
-``fd8a424d577f691b7c39260ed36f40c3``), with the test files of commit f93d8f3 and the
-defaults (``GATE_THREADS=4``, four capture groups of three patterns at each corner). That
-layout equals the one of the signed-off commit aa4891a: the flow's slack after routing is
-+0.855 ns setup and +0.060 ns hold at both, as in row 26 of the run table. The whole
-target took about 25 minutes beside other jobs and ended with ``gate: PASS``.
+``make gate`` ran on the final netlist of the release layout within the release runs'
+``make signoff`` (``build/srx_chip/final/srx_chip.v`` of the clean clone of commit 619de89,
+written 2026-12-24 02:36 UTC, MD5 ``46d97cfad7d359cd3ab93d117f753111``; chain list MD5
+``b5f2e5c5503ef442b57a638bb6daf7a9``), with the defaults (``GATE_THREADS=4``, four capture
+groups of three patterns at each corner). The release commit 3aba9f5 builds the same
+layout (runs/20_release.rst). The target took about 25 minutes beside other jobs and
+ended with ``gate: PASS``. The same target on the layout before the deskew fix (commit
+0187336, equal to the closure run's) gave the same results, with 80,320 of 82,260 bits
+compared in each capture check.
 
 ::
 
    gate: results
-     scan                   PASS        8.2 s
-     reset                  PASS        1.0 s
-     bist                   PASS        1.3 s
-     capture_fast           PASS      449.2 s
-     capture_slow           PASS      441.2 s
-     bad_scan_swap          FAIL        6.6 s
-     bad_scan_length        FAIL        6.7 s
-     bad_reset              FAIL        0.8 s
-     bad_bist               FAIL        0.9 s
-     bad_capture_skew_fast  FAIL      152.5 s
-     bad_capture_skew_slow  FAIL      146.7 s
+     scan                   PASS        5.5 s
+     reset                  PASS        0.7 s
+     bist                   PASS        1.0 s
+     capture_fast           PASS      406.1 s
+     capture_slow           PASS      556.3 s
+     bad_scan_swap          FAIL        9.0 s
+     bad_scan_length        FAIL        7.1 s
+     bad_reset              FAIL        1.3 s
+     bad_bist               FAIL        1.3 s
+     bad_capture_skew_fast  FAIL      191.5 s
+     bad_capture_skew_slow  FAIL      190.7 s
    gate: PASS
 
 .. list-table::
@@ -51,22 +52,22 @@ target took about 25 minutes beside other jobs and ended with ``gate: PASS``.
    * - ``capture_fast``, ``capture_slow``
      - 12 scan patterns each with one functional capture, on the layout's delays of each
        corner (SDF from the final layout and its parasitics): 82,260 bits unloaded,
-       80,320 compared, 1,940 unknown in the zero-delay reference (all in
-       ``u_sram.read_data``) and the same 1,940 unknown with delays. No load, capture or
+       80,648 compared, 1,612 unknown in the zero-delay reference (all in
+       ``u_sram.read_data``) and the same 1,612 unknown with delays. No load, capture or
        unload error, no timing-check violation, and 0 infeasible negative timing-check
        adjustments at either corner (10 at the slow corner before).
    * - ``bad_scan_swap``
      - Two neighbouring flops of chain 1 swapped in the plan: 6 flop errors. Fails.
    * - ``bad_scan_length``
-     - One flop left out of chain 2's plan: 4,268 scan-out bits and 3,600 flops wrong.
+     - One flop left out of chain 2's plan: 4,267 scan-out bits and 3,600 flops wrong.
        Fails.
    * - ``bad_reset``
-     - No reset applied: ``out_data[2:0]`` unknown after the release time. Fails.
+     - No reset applied: ``out_data[0]`` unknown after the release time. Fails.
    * - ``bad_bist``
      - A stuck bit in SRAM 3: ``BIST_FAIL`` 0x008, as the check requires. Fails.
    * - ``bad_capture_skew_fast``, ``bad_capture_skew_slow``
      - The former ``ring_clk`` tree 4 ns late: 2 capture errors and 2 mismatches at
-       ``sync_first`` of ``u_ring_if.u_irq_sync`` and ``u_ring_if.u_core_ready_sync``,
+       ``sync_first`` of ``u_ring_if.u_irq_sync`` and ``u_ring_if.u_acknowledge_sync``,
        no load or unload error, annotation in full. Fails at each corner.
 
 Not run: the scan, reset and self-test checks run without delays; only the capture check
