@@ -61,9 +61,9 @@ supplies, and nothing in the design requires one. Hold ``rst_n`` low until both
 supplies are in range and ``core_clk`` and ``ring_clk`` run, because no
 flip-flop has a defined state before the reset.
 
-The core draws most during the memory self-test. The whole sign-off run of
-commit aa4891a (``make signoff``, run record Whole sign-off of the closed
-layout) gives 94.97 mW at the typical corner for it, which is about 79 mA from
+The core draws most during the memory self-test. The release run of commit
+3aba9f5 (``make signoff``, run record Release 1.0) gives 94.38 mW at the
+typical corner for it, which is about 79 mA from
 ``VDD``. The current of the I/O supply was not computed.
 
 No decoupling capacitance is placed on the die, because the kit's decap cells
@@ -418,7 +418,7 @@ clock gate is open.
        ``out_lock``, ``ring_do`` and ``ring_irq`` show their registers.
 
 The chain lengths come from ``scan_chains.csv`` of the layout flow's scan
-stitch (``make place``) on commit 0187336. That file, in the layout build folder
+stitch (``make place``) on the release commit 3aba9f5. That file, in the layout build folder
 ``build/srx_chip``, lists every flop and latch of each chain in order with its
 clock tree and place, and you need it for your patterns. ``make handoff`` does
 not copy it.
@@ -457,7 +457,7 @@ The gate-level tests drive and strobe at the falling edge, 5 ns outside each
 window of the shift constraints. The scan check runs without delays, so there
 the points show only the order of events. The capture check runs the layout's
 delays with the same points (:doc:`gate_checks`), and it passed at both corners
-in the whole sign-off run of commit aa4891a. Use the windows of the shift
+in the release run of commit 3aba9f5. Use the windows of the shift
 constraints on the tester, because sign-off times those.
 
 A load takes 1,715 shift cycles, the length of the longest chain. In a shorter
@@ -657,26 +657,26 @@ data path), an output arc with the whole path from the clock port.
 
 Sign-off writes only the five worst paths of each path group, so the check
 compares the paths that these include, and lists the arcs that have none. On
-the layout of commit 0187336 (``make handoff``) these were 16 paths at each
-corner, and the model and sign-off differed as follows (model minus sign-off,
-in ns):
+the release layout (``make handoff`` in the release run of commit 3aba9f5) these
+were 16 paths at each corner, and the model and sign-off differed as follows
+(model minus sign-off, in ns):
 
 =======  ===============  ================  ======================
-Corner   ``ring_cs``      ADC bus setup     Output port setup and
-         setup            (5 bits)          hold (5 bits each)
+Corner   ``ring_irq``     ADC bus setup     Output port setup and
+         output           (5 bits)          hold (5 bits each)
 =======  ===============  ================  ======================
-slow     +0.100           +0.052 to +0.057  -0.066 to +0.046
-typical  +0.078           +0.055 to +0.058  -0.065 to +0.012
-fast     +0.060           +0.044 to +0.047  -0.058 to -0.003
+slow     +0.053           +0.056 to +0.083  -0.042 to +0.055
+typical  +0.032           +0.056 to +0.059  -0.046 to +0.018
+fast     +0.024           +0.044 to +0.062  -0.044 to +0.007
 =======  ===============  ================  ======================
 
 Sign-off times its own extraction of the layout, which leaves the port nets
 out, and the models are interpolated from tables. The differences were not
 traced further. The 0.15 ns tolerance leaves room for them, while a model of a
 neighbouring corner differs from sign-off by 0.6 ns or more on every compared
-arc. The hold checks of the ADC bus and the ring, ``ring_di`` and the ring's
-outputs have no path in sign-off's reports, so the check does not compare
-them.
+arc. The hold checks of the ADC bus, ``ring_cs``, ``ring_di``, ``ring_do`` and
+some output arcs have no path in sign-off's reports, so the check does not
+compare them and lists them on every run.
 
 ``make handoff-check-bad`` runs each check on a small bad case in
 ``tests/cases/handoff`` and expects it to fail: an abstract with ``adc_clk``

@@ -37,3 +37,5 @@ run,stage,acs_units,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,recor
 25,whole sign-off (pass),8,41076,0.415,0.00,0.074,811,0,838070,15_closure_signoff.rst
 26,routed ECO and fill,8,,0.855,0.00,0.060,0,0,,15_closure_signoff.rst
 27,whole sign-off (pass),8,41182,1.049,0.00,0.053,0,0,842030,16_closure_pass.rst
+28,release sign-off (record fail),8,41170,0.773,0.00,0.062,0,0,827907,20_release.rst
+29,release sign-off (pass),8,41170,0.773,0.00,0.062,0,0,827907,20_release.rst

@@ -11,66 +11,89 @@ memory self-test. The chip is one flat level, `srx_chip`, in IHP SG13G2 at
 
 ![Routed chip](doc/images/routed.png)
 
-## Status
+## Release 1.0
 
-The design is **signed off**: one whole `make signoff` run from a clean checkout
-gave SIGNOFF PASS in both modes (func and shift) at the slow, typical and fast
-corners, with 29 checks passed and five not applicable to a flat design without
-an ECO configuration, including the die-area goal of the frozen outline. The
-project's own checks, the long bench runs and the gate-level simulations that
-the same target runs passed too. The full-size chip (41,182 cells at synthesis,
-ten SRAMs, 58 pads) is routed on a 2,798 um die with seal ring and fill; global
-routing ends without overflow and detailed routing without a violation.
-[signoff/pending](signoff/pending) is empty. The weaknesses that remain are
-listed under Open below.
+Release 1.0 is commit 3aba9f5, tagged `v1.0`. A whole `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` run from a clean clone of that commit gave **SIGNOFF
+PASS** under the release bars on 2026-12-24, with sign-off 1.6d: 31 checks
+passed, and the three that have nothing to judge in a flat design without an ECO
+configuration or listed faults were not applicable. The run covers both modes
+(func and shift) at the slow, typical and fast corners, the die-area goal, and
+the main figures against the record. The project's own checks, the long bench
+runs, the gate-level simulations, the hand-off views with their checks, and the
+decode run's power, which the same target runs, passed too, and the target
+ended with exit status 0 after 83 minutes ([runs/20_release.rst](runs/20_release.rst)). The full-size chip (41,170 cells
+at synthesis, ten SRAMs, 58 pads) is routed on a 2,798 um die with seal ring and
+fill. Global routing ends without overflow and detailed routing without a
+violation, and [signoff/pending](signoff/pending) is empty. The kit's extra DRC
+rules, which a release run of this size leaves out, ran once on the final GDS
+and found no marker ([runs/19_extra_drc.rst](runs/19_extra_drc.rst)).
 
-Figures below come from that run, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
-on a clean clone of commit aa4891a on 2026-12-23, with sign-off 1.6d
-([runs/16_closure_pass.rst](runs/16_closure_pass.rst), worst paths in
-[runs/16_signoff_paths.rst](runs/16_signoff_paths.rst)), unless a line says
-otherwise. The RTL changed after the freeze of commit b003d3b for the decoder's
-clock gates and for the slip correction near a frame's end; the outline did not.
+Figures below come from that run unless a line says otherwise. The RTL changed
+after the freeze of commit b003d3b for the decoder's clock gates, for the slip
+correction near a frame's end, and for the deskew reader's step past a unique
+word (commit 766c27c); the outline did not.
+
+| Deliverable | Where | Made by |
+|---|---|---|
+| GDS with seal ring and fill | `build/srx_chip/final/srx_chip.gds`, [picture as streamed](doc/images/gds.png) | `make gds`, `make image-gds` |
+| Pinout | [doc/pinout.rst](doc/pinout.rst), [doc/pinout.csv](doc/pinout.csv) | `make pinout`, held to the layout by sign-off's rebuilt check |
+| IR drop and current density at 1.25 times peak, with the workload | [doc/power.rst](doc/power.rst), [runs/17_release_power.rst](runs/17_release_power.rst), drop maps in doc/images | `make checks`, `make power-decode`, `make drop-maps` |
+| BIST and scan simulations on the final netlist | [doc/gate_checks.rst](doc/gate_checks.rst), [runs/18_release_gate.rst](runs/18_release_gate.rst) | `make gate` |
+| Hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC), each checked | [doc/integration.rst](doc/integration.rst) | `make handoff` |
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.4688 ns | setup slack +1.049 ns (func), +19.51 ns (shift) | sign-off slack |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.4688 ns | setup slack +0.773 ns (func), +18.26 ns (shift) | sign-off slack |
 | ADC clock 59.04 MHz, ring clock 10 MHz, out_div_clk | met | 42 of 42 slack items pass | sign-off slack |
-| Hold, fast corner, 50 ps | >= 0 | +0.053 ns worst, both modes | sign-off slack |
-| ADC bus input delay | 2.0 ns min, 11.0 ns max | constraints pass; ADC capture setup at the slow corner +1.80 ns in sign-off and +1.43 ns in the flow's own timing (both capture_a[7]) | sign-off sdc, slack; flow |
-| Output port, ring port budgets | 45% / 40% | pass; output setup +31.55 ns, output hold +0.369 ns (fast) | sign-off slack, sdc |
-| Port registers near the mean arrival | 3% or 500 ps | adc_clk port skew 0.029 ns, core_clk in shift 0.753 ns of 1.5 ns | sign-off clocks |
-| Clock slew at the typical corner | 150 ps | 129.4 ps | sign-off clocks |
+| Hold, fast corner, 50 ps | >= 0 | +0.062 ns worst, both modes | sign-off slack |
+| ADC bus input delay | 2.0 ns min, 11.0 ns max | constraints pass; ADC capture setup at the slow corner +1.51 ns in sign-off and +1.15 ns in the flow's own timing (both capture_a[7]) | sign-off sdc, slack; flow |
+| Output port, ring port budgets | 45% / 40% | pass; output setup +31.77 ns, output hold +0.404 ns (fast) | sign-off slack, sdc |
+| Port registers near the mean arrival | 3% or 500 ps | adc_clk port skew 0.038 ns, core_clk in shift 0.651 ns of 1.5 ns | sign-off clocks |
+| Clock slew at the typical corner | 150 ps | 127.0 ps | sign-off clocks |
 | Slew, capacitance, fanout | Liberty and SDC | 19 of 19 items pass | sign-off electrical |
-| Scan: four chains through shared pads | equal length | 1,711 to 1,715 flops, 3 lockup latches each, each synchronizer's second stage right behind its first; shift simulation passes with every soft-reset bit set | `make gate`, `make check-floorplan` |
+| Scan: four chains through shared pads | equal length | 1,712 to 1,715 flops, 3 lockup latches each, each synchronizer's second stage right behind its first; shift simulation passes with every soft-reset bit set | `make gate`, `make check-floorplan` |
 | Clock gating of demodulator and decoder registers | covered | every flip-flop behind a gate or listed with its reason: 1,117 of 1,140 in each demodulator, 1,211 of 1,239 in the decoder | `make checks` |
-| Core utilization at RTL freeze | 52% | 51.2% | `make checks`, sign-off placement |
+| Core utilization at RTL freeze | 52% | 50.9% | `make checks`, sign-off placement |
 | Die, pads, seal ring, fill | square, 58 pads; die area goal 7,828,804 um2 | 2,798 um (7,828,804 um2), 58 pads, seal ring and fill in the GDS | `make gds`, sign-off goals |
-| Pad sides and tuner order | plan | pass | `make check-floorplan` |
+| Pad sides and tuner order | plan | pass | `make check-floorplan`, `make pinout` |
 | Signal layers | Metal1 to Metal5 | pass | sign-off routing |
-| Static drop at the peak run's power | 1.6% | 0.835% VDD, 0.758% VSS (self-test, 94.97 mW at the typical corner) | sign-off ir |
-| Static drop at 1.25 times peak | 2% per rail | 1.044% VDD, 0.947% VSS | `make checks` |
-| Current density at 1.25 times peak | 70% of the DC limit | worst item at 72.3% of that allowance (a Metal1 rail), none over | `make checks` |
+| Static drop at the peak run's power | 1.6% | 0.832% VDD, 0.756% VSS (self-test, 94.38 mW at the typical corner) | sign-off ir |
+| Static drop at 1.25 times peak | 2% per rail | 1.039% VDD, 0.945% VSS | `make checks` |
+| Current density at 1.25 times peak | 70% of the DC limit | worst item at 71.5% of that allowance (a Metal1 rail), none over | `make checks` |
 | Sustained rate | 72.4 core cycles a symbol | 72.06 | bench, test=workload |
 | Skew between the satellites | 10,168 symbols | decoded exactly with A and with B leading | `make bench-long` |
-| Planned size | about 31,000 cells | 41,182 cells (33% over), ACS_UNITS = 8 | sign-off size |
-| DRC, LVS | no marker | DRC clean (main deck with density, extra rules off); LVS 25 of 25 pass | sign-off drc, lvs |
+| Planned size | about 31,000 cells | 41,170 cells (33% over), ACS_UNITS = 8 | sign-off size |
+| DRC, LVS | no marker | DRC clean (main deck with density; the extra rules ran once apart, 0 markers); LVS 25 of 25 pass | sign-off drc, lvs; `make drc-extra` |
 
 Function: the top-level bench's twelve runs pass (17 of 17 items), coverage passes
-(lines, branches, toggles), mutants pass with six survivors, each with a written
+(lines 97.9%, branches 96.7%), mutants pass with six survivors, each with a written
 reason in [doc/verification.rst](doc/verification.rst), and the gate-level bench
 passes (24 of 24). Equivalence, the RTL comparison, structure and crossings pass on
 the final netlist. The long bench runs pass: the largest skew with each satellite
 leading, and a slip, late and early, at each of the last 30 symbol positions of a
-frame for each satellite, with no wrong byte sent. The gate-level scan, reset,
-self-test and capture simulations pass on the final netlist, the capture check at
-the fast and the slow corner, and their bad cases fail (`make gate`). The unit
-tests pass in Verilator and the simulator (`make units`). `make handoff` writes the
-LEF abstract, the Liberty models at the three corners, the netlists, SPEF, SDC and
-GDS (see [doc/integration.rst](doc/integration.rst)).
+frame for each satellite, with no wrong byte sent and no frame withheld. The
+gate-level scan, reset, self-test and capture simulations pass on the final
+netlist, the capture check at the fast and the slow corner, and their bad cases
+fail (`make gate`). The unit tests pass in Verilator and the simulator (`make
+units`). `make handoff` writes the views and checks each of them, and each check
+fails on its bad case (`make handoff-check-bad`).
 
-## Open
+## Closed and open
+
+Closed in this release, besides the targets above: global routing without
+overflow; the ADC capture margin above 1 ns at the slow corner in both timers;
+the decoder's clock gating; synchronizer pairs in the scan chains; the withheld
+or wrong frames after a late slip of the trailing satellite (the deskew reader's
+step past a unique word, commit 766c27c); assertions that hold from a random
+start state; the kit's extra DRC rules on the final GDS; the pinout, drop maps,
+decode-run figures, gate-level summaries and checked hand-off views. `make ci`
+of commit 0187336 took 10 minutes 56 seconds with its targets side by side,
+against the 20-minute aim.
+
+Open:
 
 - The repair step's estimate says that switching neighbours could flip four nets
   ahead of reset pins, the worst the `test_mode` pad net at 1.00 of the supply.
@@ -88,38 +111,19 @@ GDS (see [doc/integration.rst](doc/integration.rst)).
   the read-data bank multiplexers and the ADC capture registers stay in bands A
   and B (runs/09_floorplan.rst). A fresh review of the changed chapter found
   four faults, entered with their fixes in doc/design_review.rst (F1 to F4).
-- The chip is 41,182 cells against the planned 31,000; no function was cut.
+- The chip is 41,170 cells against the planned 31,000; no function was cut.
 - A slip is still sent wrong where neither the misalignment detector nor the slip
   correction covers it: below SNR code 5 on either stream more than 59 symbols
   before the frame end, or when the detector breaks more than about 60 symbols
   after the slip (doc/units/combiner.rst).
-- The kit's extra DRC rules have not run on the final GDS; the fill's own rules
-  (GFil.j and the other fill rules) were run on the fill layers alone and found
-  none.
 - In the gate-level self-test run the SRAM models keep their 1 ns read delay
   from the self-test clock, which the Liberty views do not time.
-- When the trailing satellite slips, the chip withholds the whole next frame in
-  24 of the 60 slips of `end_slips_b`, where the combiner chapter says that frame
-  is sent whole. No wrong byte is sent, and the bench accepts withheld frames; the
-  cause was not looked into.
 - With `SYNC_CONFIG` MISS_LIMIT at 1, one probe of `fifo_resets` sent a frame
   about four frames late with one bit error, inside the tolerance after a
   front-end reset. It was not looked into; the sign-off runs use MISS_LIMIT 2.
-- The power chapter's decode-run window (3,278,000 to 5,752,000 ns) belongs to
-  the bench before its runs were shortened; the decode power there was not
-  measured again. The peak run (`test=bist`) and its window are unchanged.
 - The sign-off bench's twelve runs take about 46 s one after another on one
-  thread of this machine, against their 40 s budget (72 s in the whole run,
-  beside other jobs), down from about 60 s.
-- From Verilator's random start state the decoder's assertions now hold (none
-  fired in 120 seeds of `test=bist`, where 30 had fired), but assertions in
-  `frame_sync`, `deskew_reader` and `combiner` still fire before reset acts in
-  57 of those 120 seeds. The bench's own start passes.
-- `make ci` was not timed on this commit. It now runs its independent targets
-  side by side (`make -j4`) and the unit tests two at a time; the last timed run,
-  sequential, took 24 minutes against the 20-minute aim; with the parallel
-  targets, a clean `make ci` of the bench changes on the earlier RTL took 15
-  minutes 39 seconds.
+  thread of this machine in release 1.0, against their 40 s budget, and sign-off
+  notes that this slows its gate-level and mutation checks.
 
 ## Using the repository
 
@@ -135,11 +139,15 @@ each step.
 | `make synth` | synthesis, with cell counts |
 | `make place` | the flow through detailed placement, with timing |
 | `make route gds` | clock tree, routing, finishing, and the GDS with seal ring and fill |
-| `make gate` | gate-level scan shift, four-state reset, self-test and capture simulations (fast and slow corner) on the final netlist, with their bad cases (about 40 minutes) |
+| `make gate` | gate-level scan shift, four-state reset, self-test and capture simulations (fast and slow corner) on the final netlist, with their bad cases (about 25 minutes) |
 | `make bench-long` | the top-level bench at the largest skew and with slips at a frame's end |
-| `make checks` | own target checks: drop and current density at 1.25 times peak, utilization, clock gating |
-| `make signoff-timing`, `make signoff` | sign-off's timing groups, or the whole sign-off run followed by the worst-path excerpt, `make bench-long`, `make checks` and `make gate` (about 110 minutes) |
-| `make handoff` | the hand-off views: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC |
+| `make bench-random-start` | the self-test run from 120 random start states, failing on any assertion |
+| `make checks`, `make checks-bad` | own target checks: drop and current density at 1.25 times peak, utilization, clock gating; and each on its bad case |
+| `make pinout` | doc/pinout.rst and doc/pinout.csv from the pad list and the final layout |
+| `make power-decode`, `make drop-maps` | power and drop with the decode workload, and the drop map of each rail |
+| `make drc-extra` | the kit's extra DRC rules on the final GDS (about an hour) |
+| `make signoff-timing`, `make signoff` | sign-off's timing groups, or the whole sign-off run followed by the worst-path excerpt, `make bench-long`, `make checks`, `make gate`, `make handoff`, the decode run and the drop maps (about 100 minutes); the release run adds `SIGNOFF_FLAGS=--release` |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC), each checked |
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 port-level interface [doc/interface.rst](doc/interface.rst), the review table
