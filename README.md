@@ -121,6 +121,15 @@ Open:
 - With `SYNC_CONFIG` MISS_LIMIT at 1, one probe of `fifo_resets` sent a frame
   about four frames late with one bit error, inside the tolerance after a
   front-end reset. It was not looked into; the sign-off runs use MISS_LIMIT 2.
+- The hand-off check compares each Liberty model with sign-off's port paths,
+  but sign-off reports only the worst paths of each group, so 16 of the 56 port
+  arcs at each corner are compared; ADC and ring hold arcs have no reported
+  path. The corner SPEF files scale the one nominal extraction's capacitance by
+  1.12 and 0.88 and keep its resistance (doc/integration.rst).
+- The decode run's power window is given in ns (`DECODE_FROM_NS`,
+  `DECODE_TO_NS`), because the bench prints no figure at its edges; it must be
+  measured again when the workload run changes.
+- The scan chains have no ATPG pattern set and no fault coverage figure.
 - The sign-off bench's twelve runs take about 46 s one after another on one
   thread of this machine in release 1.0, against their 40 s budget, and sign-off
   notes that this slows its gate-level and mutation checks.
