@@ -90,8 +90,8 @@ or wrong frames after a late slip of the trailing satellite (the deskew reader's
 step past a unique word, commit 766c27c); assertions that hold from a random
 start state; the kit's extra DRC rules on the final GDS; the pinout, drop maps,
 decode-run figures, gate-level summaries and checked hand-off views. `make ci`
-of commit 0187336 took 10 minutes 56 seconds with its targets side by side,
-against the 20-minute aim.
+(`.ci/run` with an empty HOME on a clean clone) passed in 11 minutes 48 seconds
+on commit bec883e, with its targets side by side, against the 20-minute aim.
 
 Open:
 
