@@ -63,6 +63,14 @@ rising edge of ``ring_clk`` (10 MHz), and the output port is taken at the fallin
 edge of ``out_clk``, which gives what a rising-edge capture gets in the chip's
 output budget.
 
+Every edge of ``core_clk`` is exact, with the 50% duty cycle that the
+constraints give it, because the latches of the chip's clock gates take the
+falling edge. The rising edges of ``adc_clk`` and ``ring_clk`` are exact too, and
+their falling edges are placed on the nearest edge of ``core_clk`` (up to 2.1 ns
+off). The chip uses only the rising edges of these two clocks, so the samples,
+captures and results do not change. A time step of its own would cost the
+simulator a whole evaluation of the chip (see Results).
+
 The transmitter coder takes the newest bit as the most significant bit of the
 7-bit generators, as in DVB-S, and the IF is formed as Re{x exp(j 2 pi f t)}.
 The coder, puncturer and framer were checked against an independent Viterbi
@@ -123,10 +131,12 @@ symbols, and frames have 288 symbols.
 
 The player resets and configures the chip with ``adc_clk`` stopped, starts the
 clock and drives sample n so that the edge n + 3 takes it, as the interface
-chapter gives for the front-end reset. Each code is valid only from 11.0 ns after
-a rising edge to 2.0 ns after the next one, and random codes fill the rest of
-the cycle. After the last sample has left the front end, ``adc_clk`` stops, and
-100 us later the run reads these registers and compares every bit:
+chapter gives for the front-end reset. Each code is put on the pins at the first
+``core_clk`` edge from 11.0 ns after a rising edge and replaced by a random code at
+the first ``core_clk`` edge from 2.0 ns after the next one, so a capture on the
+falling edge (6.4 to 10.6 ns after the rising one) takes the random code. After
+the last sample has left the front end, ``adc_clk`` stops, and 100 us later the
+run reads these registers and compares every bit:
 ``DEMOD_STATUS``, ``SNR``, ``FREQUENCY`` and ``AGC_GAIN`` of both demodulators,
 ``SYNC_STATUS``, ``SKEW``, ``DESKEW_STATUS``, both ``UW_MISSES``,
 ``DECODER_STATUS`` and ``BYTE_COUNT``. Every byte from the output port must also
@@ -178,15 +188,25 @@ length, skew and ``SYNC_CONFIG``. A watchdog ends each run after its expected
 length in frames plus 2 ms of simulated time. The first twelve runs below are the
 sign-off set of ``design.json``, and the last two are the long runs.
 
-``adc_fast`` and ``fifo_resets`` set MISS_LIMIT to 2 (``SYNC_CONFIG`` 0x120C). A
-gap in the samples shifts both streams, and with the reset value of 4 the
-synchronizers keep a shifted stream for four frames before they search again.
-The shorter limit saves two frames after each of the ten gaps in these runs and
-leaves the sample path that they check unchanged. The other runs keep the reset
-value. With MISS_LIMIT at 1 (``+sync_config=110c``), ``fifo_resets`` sends an old
-frame about four frames late and with a bit error (frame 27 after the front-end
-reset at cadence cycle 5), which the tolerance after a front-end reset accepts.
-This was not examined further.
+``adc_fast``, ``fifo_resets`` and ``resets`` set MISS_LIMIT to 2 (``SYNC_CONFIG``
+0x120C). A gap in the samples shifts both streams, and with the reset value of 4
+the synchronizers keep a shifted stream for four frames before they search again.
+The shorter limit saves two frames after each of the eleven gaps in these runs and
+leaves the sample path that they check unchanged. The run writes ``SYNC_CONFIG``
+just after it releases the soft resets of its configuration, so the release comes
+at the same time as in the other runs. Written before the release, it delays the
+release by one ring frame (3.4 us), the receiver misses the first unique word
+after lock, and acquisition takes a frame (176 us) longer. With MISS_LIMIT at 1
+(``+sync_config=110c``), ``fifo_resets`` sends an old frame about four frames late
+and with a bit error (frame 27 after the front-end reset at cadence cycle 5),
+which the tolerance after a front-end reset accepts. This was seen with the
+testbench of commit 0187336 and not examined further.
+
+The other runs keep the reset value. ``resets_min`` keeps it although its
+front-end reset also leaves a gap: with MISS_LIMIT 2 that case took two frames
+less, but the later steps then fell at other points of the carrier loop's
+acquisition, satellite B took 680 us instead of 211 us to regain carrier lock
+after two of the nine cadence steps, and the run took 0.35 ms longer with seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -425,14 +445,32 @@ Results
 
 All twelve runs of the sign-off set pass, and sign-off's bench, coverage and
 mutation checks pass on them (lines 97.8% and branches 96.6% covered, 26 of 30
-and 18 of 20 mutants caught). The table compares them with the runs before the
-frames were shortened. Simulated time is exact. The times are the shortest of
-five to eight runs of each binary built by the sign-off command, one after another
-on one thread, on a shared machine whose load varied between 0 and 6 on 15
-cores. Single times of the same run still differed by up to a factor of two, so
-only the totals are meaningful. The old runs took 60.4 s there, against the 35 to
-41 s measured for them earlier on a faster machine, and the sign-off bench check
-reported 71 s for the new runs (83 s for the old ones) with its runs side by side.
+and 18 of 20 mutants caught, with the six survivors listed under Mutation check).
+Each mutant is caught by the same run as with the testbench of commit 0187336.
+Sign-off's gate-level check (``--only gatesim``) passes all twelve runs from its
+four start states on the synthesized and on the final netlist (24 of 24 items).
+These netlists were built from commit 619de89, whose RTL differs from that of
+commit 0187336 in the deskew reader and in three assertion blocks.
+
+The runs print the same lines as before, frame for frame, except for the three
+runs whose synchronizer setting changed (see Runs), which judge the same number
+of exact and cut frames as before. The codes that ``adc_clk`` captures and the
+time of each of its rising edges, to 1 ps, are the same as with the testbench of
+commit 0187336 in all twelve runs. For those three runs the earlier testbench was
+given the same synchronizer setting for this comparison.
+
+The table compares this testbench with the one of commit 0187336, both on the RTL
+of that commit. Simulated time is exact. The times are user CPU time
+(``/usr/bin/time``) of the binaries that ``signoff run signoff/srx_chip.toml --only
+lock,design,bench,gatesim`` builds, with each run started as the sign-off command
+starts it (``+verilator+seed+1 +test=NAME +period_ns=8.4688``), one after another
+on one thread. The two binaries took turns run by run, and each time is the
+shortest of three. The machine is shared, and its speed varied from one
+measurement to the next. Three such measurements gave totals of 39.6, 41.3 and
+37.3 s for this testbench against 47.2, 47.9 and 44.3 s for the earlier one. The
+table gives the last, taken with no other load on the machine. The sign-off bench
+check itself, with its runs side by side, reported ``rtl_simulation_s`` 39.1 s for
+this testbench.
 
 .. list-table::
    :header-rows: 1
@@ -447,100 +485,120 @@ reported 71 s for the new runs (83 s for the old ones) with its runs side by sid
      - Notes
    * - ``workload``
      - pass
-     - 8.22
      - 5.44
-     - 5.7
-     - 3.6
-     - ``cycles_per_symbol`` 72.06 (71.97 with frames of 1,024)
+     - 5.44
+     - 3.60
+     - 2.99
+     - ``cycles_per_symbol`` 72.06 (71.97 with frames of 1,024), as before
    * - ``bist``
      - pass
-     - 1.91
      - 1.56
-     - 1.3
-     - 1.0
+     - 1.56
+     - 0.96
+     - 0.83
      - ``ring_irq`` rose 43.60 us after the starting write, in both runs.
        Window 28,787 to 72,387 ns, as before
    * - ``ring``
      - pass
      - 4.64
      - 4.64
-     - 3.6
-     - 3.8
+     - 3.42
+     - 2.52
      - both stored cases match in every register and byte (256 and 150 bytes)
    * - ``resets``
      - pass
-     - 3.67
      - 3.50
-     - 2.3
-     - 2.6
-     -
+     - 3.15
+     - 2.18
+     - 1.80
+     - MISS_LIMIT 2: 4 frames instead of 6 not sent after ``FE_RESET``
    * - ``resets_min``
      - pass
-     - 9.45
      - 8.77
-     - 6.2
-     - 5.9
+     - 8.77
+     - 6.02
+     - 4.99
      - four frames cut by resets
    * - ``skew``
      - pass
-     - 15.57
-     - 5.51
-     - 10.1
-     - 4.1
+     - 5.50
+     - 5.50
+     - 3.71
+     - 3.14
      - SKEW reads -1,000, and -1,001 after B slipped at position 1,348
    * - ``loss``
      - pass
-     - 6.43
      - 3.15
-     - 4.2
-     - 2.1
+     - 3.15
+     - 2.08
+     - 1.80
      - 0 bit errors
    * - ``blockage``
      - pass
-     - 6.97
      - 6.67
-     - 4.5
-     - 4.6
+     - 6.67
+     - 4.38
+     - 3.74
      - SKEW reads 1,000, and 999 after A slipped; 0 bit errors
    * - ``adc_fast``
      - pass
-     - 8.24
      - 5.43
-     - 5.1
-     - 4.0
-     - one frame cut when ``adc_clk`` stopped
+     - 5.25
+     - 3.54
+     - 2.95
+     - one frame cut when ``adc_clk`` stopped; acquisition a frame shorter
    * - ``adc_slow``
      - pass
-     - 5.45
      - 4.32
-     - 4.0
-     - 2.9
+     - 4.32
+     - 2.97
+     - 2.44
      -
    * - ``fifo_resets``
      - pass
-     - 18.58
      - 15.26
-     - 11.7
-     - 10.2
-     - 18 frames cut by the resets
+     - 14.91
+     - 10.55
+     - 9.26
+     - 18 frames cut by the resets; acquisition a frame shorter
    * - ``fade``
      - pass
-     - 2.61
      - 1.39
-     - 1.7
-     - 0.9
+     - 1.39
+     - 0.91
+     - 0.83
      -
    * - total
      -
-     - 91.76
      - 65.63
-     - 60.4
-     - 45.6
+     - 64.75
+     - 44.3
+     - 37.3
      -
 
-The sign-off set simulates 28% less time than before and took 24% less time on
-this machine. At the speed of the earlier measurement it would take about 26 to
-31 s, but on this machine it stays over the 40 s budget.
+The runs take 37.3 s together here, 16% less than before, and 14 to 16% less in
+each of the three measurements, which keeps them under the 40 s budget in two of
+the three. Most of the time is the evaluation of the chip. A profile (``perf``)
+of ``fifo_resets`` with the earlier testbench put 80% of it in the chip's own
+code, 15% in the testbench's clock processes and the simulator's event
+scheduling, and 2 to 3% in the channel model, which already takes its pulse
+shape, noise and sine values from tables and was left as it was. A time step
+costs about the same (1.8 us) whether the receiver runs or ``adc_clk`` is
+stopped, so the time follows the number of time steps. The earlier testbench
+took three for every ``core_clk`` cycle, its two edges and one edge of
+``adc_clk``. Placing the falling edges of ``adc_clk`` and ``ring_clk`` on
+``core_clk`` edges (see Testbench) cut them by 18% in ``fade`` (521,020 to
+425,035). The remaining ones cannot be shared, because each edge of ``core_clk``
+and each rising edge of ``adc_clk`` and ``ring_clk`` must stay where it is. The
+converter driver is a plain ``always`` block, no longer a process that the
+simulator resumes at every edge of ``adc_clk``, and ``posedge ring_clk`` is the
+only event that a process waits for, instead of seven, each of which cost the
+simulator two calls in every evaluation pass. Together these take 17% of the
+instructions out of ``fade`` (callgrind, 4.45 to 3.67 billion). Simulated time
+fell by only 1.3%, from the shorter synchronizer limit and the earlier
+acquisition (see Runs). The other runs already wait only for the frames that they
+judge, and each of the 18 cases of ``fifo_resets`` (9.26 s) needs the receiver to
+lock again and send an exact frame, four to five frames of 288 symbols.
 
 The ``skew_max`` rows below come from ``make bench-long`` in the whole sign-off
 run of commit aa4891a (runs/16_closure_pass.rst), four at a time, and the
@@ -583,6 +641,10 @@ before the frame's end.
      - 23.2
      - the same for the trailing satellite, no wrong byte and no frame withheld
        (``FIGURE end_slips_withheld 0``)
+
+With this testbench on the RTL of commit 0187336, ``make bench-long THREADS=4``
+passes all four with the same simulated times, SKEW, LEVEL and slip tables (24
+frames withheld in ``end_slips_b``), in 35.0, 33.4, 16.0 and 20.5 s.
 
 The combiner chapter says that the frame after a slip is sent whole from its
 first byte. Before commit 766c27c the chip withheld that frame in 24 of the 60

@@ -83,6 +83,8 @@ module srx_tb;
   bit             stored_on;
   int             stored_samples;
   longint         adc_edges;
+  real            stored_stop_ns;
+  bit             adc_clock_running;
   int unsigned    garbage_state;
   logic [7:0]     stored_bytes [STORED_BYTES];
   int             stored_byte_count;
@@ -94,72 +96,112 @@ module srx_tb;
   srx_channel     channel_b;
   srx_monitor     monitor;
 
-  // core clock, edges placed on exact multiples so the mean frequency is exact
-  initial begin
-    real next_ns;
-    core_clk = 1'b0;
-    wait (core_period_ns > 0.0);
-    next_ns = 0.0;
+  // next core_clk edge
+  real core_edge_ns;
+
+  // Run core_clk with its edges on exact multiples of half the period, so its frequency and duty cycle are exact
+  task automatic run_core_clock();
+    core_edge_ns = 0.0;
     forever begin
-      next_ns += core_period_ns / 2.0;
-      #(next_ns - $realtime);
+      core_edge_ns += core_period_ns / 2.0;
+      #(core_edge_ns - $realtime);
       core_clk = ~core_clk;
     end
-  end
+  endtask
 
-  // converter clock, which can run off nominal or stop low
-  initial begin
+  // Return the core_clk edge nearest to a time, or with after set the first one at or after it. The falling
+  // edges of adc_clk and ring_clk are moved onto it, because the chip uses only their rising edges and every
+  // time step of its own costs a whole evaluation of the chip.
+  function automatic real core_edge_near(real time_ns, bit after = 1'b0);
+    real edge_ns;
+    edge_ns = core_edge_ns;
+    while (edge_ns < time_ns - (after ? 0.0 : core_period_ns / 4.0))
+      edge_ns += core_period_ns / 2.0;
+    return edge_ns;
+  endfunction
+
+  // Run the converter clock from a time until it finds adc_stopped set at a falling edge, when it stops
+  // low. In a stored-stimulus run it also drives each code inside the pin window only, with random codes
+  // elsewhere. The window runs from 11.0 ns after a rising edge to 2.0 ns after the next one, and the
+  // codes change on the first core_clk edge at or after those times, so a capture on the falling edge
+  // (6.4 to 10.6 ns after the rising one) takes the random codes.
+  task automatic run_adc_clock(input real start_ns);
     real next_ns;
-    adc_clk = 1'b0;
-    next_ns = 3.1;
-    #(next_ns);
-    forever begin
-      if (adc_stopped && !adc_clk) begin
-        wait (!adc_stopped);
-        next_ns = $realtime;
-      end
+    real rise_ns;
+    longint index;
+    bit stopping;
+    adc_clock_running = 1'b1;
+    next_ns = start_ns;
+    #(next_ns - $realtime);
+    stopping = adc_stopped;
+    while (!stopping) begin
       next_ns += ADC_PERIOD_NS * adc_scale / 2.0;
       #(next_ns - $realtime);
-      adc_clk = ~adc_clk;
-    end
-  end
+      adc_clk = 1'b1;
+      rise_ns = $realtime;
 
-  // ring clock
-  initial begin
-    ring_clk = 1'b0;
-    #(37.0);
-    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
-  end
+      // count the edge and put random codes on the pins
+      if (stored_on) begin
+        adc_edges++;
+        index = adc_edges - FIRST_SAMPLE_EDGE + 1;
+        if (adc_edges == FIRST_SAMPLE_EDGE + stored_samples + 8) begin
+          adc_stopped = 1'b1;
+          stored_stop_ns = $realtime;
+        end
+        #(core_edge_near(rise_ns + ADC_HOLD_NS, 1'b1) - $realtime);
+        adc_a = 10'(xorshift(garbage_state));
+        adc_b = 10'(xorshift(garbage_state));
+      end
+
+      next_ns += ADC_PERIOD_NS * adc_scale / 2.0;
+      #(core_edge_near(next_ns) - $realtime);
+      adc_clk = 1'b0;
+      stopping = adc_stopped;
+
+      // put the code on the pins for the edge after next
+      if (stored_on) begin
+        #(core_edge_near(rise_ns + ADC_SETUP_NS, 1'b1) - $realtime);
+        if (index >= 0 && index < stored_samples)
+          {adc_a, adc_b} = stimulus[index];
+        else
+          {adc_a, adc_b} = {10'h200, 10'h200};
+      end
+    end
+    adc_clock_running = 1'b0;
+  endtask
+
+  // Start adc_clk again, with its first rising edge half a period from now
+  task automatic start_adc_clock();
+    adc_stopped = 1'b0;
+    if (!adc_clock_running)
+      fork
+        run_adc_clock($realtime);
+      join_none
+  endtask
+
+  // Run the ring clock
+  task automatic run_ring_clock();
+    real next_ns;
+    next_ns = 37.0;
+    #(next_ns);
+    forever begin
+      next_ns += RING_PERIOD_NS / 2.0;
+      #((ring_clk ? core_edge_near(next_ns) : next_ns) - $realtime);
+      ring_clk = ~ring_clk;
+    end
+  endtask
 
   // converter data, launched just after the edge that the chip samples with
-  always @(posedge adc_clk) begin
-    if (stored_on) begin
-      drive_stored();
-    end else if (signal_on) begin
-      adc_a <= channel_a.sample($realtime - 3.1);
-      adc_b <= channel_b.sample($realtime - 3.1);
-    end else begin
-      adc_a <= 10'h200;
-      adc_b <= 10'h200;
+  always @(posedge adc_clk)
+    if (!stored_on) begin
+      if (signal_on) begin
+        adc_a <= channel_a.sample($realtime - 3.1);
+        adc_b <= channel_b.sample($realtime - 3.1);
+      end else begin
+        adc_a <= 10'h200;
+        adc_b <= 10'h200;
+      end
     end
-  end
-
-  // Drive the stored stimulus inside the pin window only, with random codes elsewhere.
-  // The window runs from 11.0 ns after a rising edge to 2.0 ns after the next one, so a
-  // capture on any other edge takes the random codes.
-  task automatic drive_stored();
-    longint index;
-    adc_edges++;
-    index = adc_edges - FIRST_SAMPLE_EDGE + 1;
-    #(ADC_HOLD_NS);
-    adc_a = 10'(xorshift(garbage_state));
-    adc_b = 10'(xorshift(garbage_state));
-    #(ADC_SETUP_NS - ADC_HOLD_NS);
-    if (index >= 0 && index < stored_samples)
-      {adc_a, adc_b} = stimulus[index];
-    else
-      {adc_a, adc_b} = {10'h200, 10'h200};
-  endtask
 
   // decoded bytes of the stored stimulus, taken as launched at the last rising edge of out_clk
   always @(negedge out_clk)
@@ -180,22 +222,29 @@ module srx_tb;
     if (monitor_on)
       monitor.sample(out_data, out_valid, out_sof, out_lock);
 
-  // outputs held at 0 through a chip reset
-  always @(negedge rst_n)
-    if (monitor_on) begin
-      #(380.0);
-      if (!rst_n && (out_valid !== 1'b0 || out_sof !== 1'b0 || out_lock !== 1'b0 || ring_irq !== 1'b0 || ring_do !== 1'b0))
-        bench_fail($sformatf("outputs not reset: valid %b sof %b lock %b irq %b do %b",
-                             out_valid, out_sof, out_lock, ring_irq, ring_do));
-    end
+  // Assert the chip reset. Once the monitor runs, the outputs must stay 0 from 380 ns after it.
+  task automatic assert_chip_reset();
+    if (monitor_on && rst_n === 1'b1)
+      fork
+        check_reset_outputs();
+      join_none
+    rst_n = 1'b0;
+  endtask
 
-  // watchdog in simulated time
-  initial begin
-    wait (watchdog_us > 0.0);
+  // Check that the outputs are held at 0 through a chip reset
+  task automatic check_reset_outputs();
+    #(380.0);
+    if (!rst_n && (out_valid !== 1'b0 || out_sof !== 1'b0 || out_lock !== 1'b0 || ring_irq !== 1'b0 || ring_do !== 1'b0))
+      bench_fail($sformatf("outputs not reset: valid %b sof %b lock %b irq %b do %b",
+                           out_valid, out_sof, out_lock, ring_irq, ring_do));
+  endtask
+
+  // End the run after its expected length in simulated time
+  task automatic run_watchdog();
     while ($realtime < watchdog_us * 1000.0)
       #(10000.0);
     bench_fail($sformatf("watchdog: run %s still going after %0.0f us", test, watchdog_us));
-  end
+  endtask
 
   // Return a random number below a bound
   function automatic int unsigned random_below(int unsigned bound);
@@ -274,21 +323,24 @@ module srx_tb;
     end
   endtask
 
-  // Set frame length and front-end configuration under both soft resets
+  // Set frame length and front-end configuration under both soft resets, then SYNC_CONFIG if the run
+  // needs another value. SYNC_CONFIG is written after the release so that the release comes at the same
+  // time in every run: one ring frame later, the first unique word after lock is missed and acquisition
+  // takes a frame longer.
   task automatic configure(input logic [15:0] fe_config);
     reg_write(REG_CTRL, CTRL_DP_RESET | CTRL_FE_RESET);
     reg_write(REG_FRAME_LENGTH, 16'(frame_length));
     reg_write(REG_FE_CONFIG, fe_config);
-    if (sync_config != SYNC_CONFIG_RESET)
-      reg_write(REG_SYNC_CONFIG, sync_config);
     reg_expect(REG_FRAME_LENGTH, 16'(frame_length), 16'h7FFF, "configure");
     reg_expect(REG_FE_CONFIG, fe_config, 16'h0007, "configure");
     reg_write(REG_CTRL, 16'h0000);
+    if (sync_config != SYNC_CONFIG_RESET)
+      reg_write(REG_SYNC_CONFIG, sync_config);
   endtask
 
   // Hold the chip reset for a time, then wait until the ring is served
   task automatic chip_reset(input real low_ns);
-    rst_n = 1'b0;
+    assert_chip_reset();
     #(low_ns);
     @(posedge ring_clk);
     #(5.0);
@@ -421,7 +473,8 @@ module srx_tb;
       default:        bench_fail($sformatf("unknown run %s", test));
     endcase
     if (sync_config == 16'h0000)
-      sync_config = (test == "adc_fast" || test == "fifo_resets") ? SYNC_CONFIG_TWO_MISSES : SYNC_CONFIG_RESET;
+      sync_config = (test == "adc_fast" || test == "fifo_resets" || test == "resets") ? SYNC_CONFIG_TWO_MISSES
+                                                                                       : SYNC_CONFIG_RESET;
     if (frame_length == 0)
       frame_length = length;
     if (skew_symbols == 0)
@@ -788,7 +841,7 @@ module srx_tb;
 
     // frames during a chip reset are ignored
     $display("ring: access during a chip reset");
-    rst_n = 1'b0;
+    assert_chip_reset();
     #(400.0);
     reg_write(REG_IRQ_ENABLE, 16'h003F);
     reg_read(REG_CHIP_ID, value);
@@ -861,12 +914,12 @@ module srx_tb;
     reg_write(REG_CTRL, 16'h0000);
     #(stored_delay_ns);
 
-    // run adc_clk until the last sample is through the front end, then stop it
-    adc_stopped = 1'b0;
-    wait (adc_edges == FIRST_SAMPLE_EDGE + stored_samples + 8);
-    adc_stopped = 1'b1;
+    // run adc_clk until it stops once the last sample is through the front end
+    start_adc_clock();
+    while (!adc_stopped)
+      #(10000.0);
     $display("stored %s: adc_clk stopped after %0d edges", name, adc_edges);
-    #(100000.0);
+    #(stored_stop_ns + 100000.0 - $realtime);
 
     // frozen status against the models
     errors = 0;
@@ -901,7 +954,7 @@ module srx_tb;
     else
       $display("stored %s: every status register and all %0d bytes match", name, expected_bytes);
     stored_on = 1'b0;
-    adc_stopped = 1'b0;
+    start_adc_clock();
   endtask
 
   localparam logic [15:0] patterns_combiner [4] = '{16'h0001, 16'h0002, 16'hFFFC, 16'h0001};
@@ -960,7 +1013,7 @@ module srx_tb;
     wait_symbols(random_below(frame_length));
     $display("resets: chip reset in mid-frame");
     monitor.disturb(1'b0);
-    rst_n = 1'b0;
+    assert_chip_reset();
     #(1000.0);
     release_with_access(10.0, "resets: after rst_n");
     configure(16'h0000);
@@ -1016,7 +1069,7 @@ module srx_tb;
     wait_symbols(random_below(frame_length));
     $display("resets_min: rst_n for 400 ns");
     monitor.disturb(1'b0);
-    rst_n = 1'b0;
+    assert_chip_reset();
     #(400.0);
     release_with_access(20.0, "resets_min: after rst_n");
     configure(16'h0000);
@@ -1035,7 +1088,7 @@ module srx_tb;
     monitor.disturb(1'b1);
     reg_write(REG_CTRL, CTRL_DP_RESET | CTRL_FE_RESET);
     monitor.quiet = 1'b1;
-    rst_n = 1'b0;
+    assert_chip_reset();
     #(400.0);
     release_with_access(50.0, "resets_min: after rst_n in soft resets");
     monitor.quiet = 1'b0;
@@ -1053,7 +1106,7 @@ module srx_tb;
         reg_write(REG_COMBINER, 16'h0002);
         begin
           #(target_ns - $realtime);
-          rst_n = 1'b0;
+          assert_chip_reset();
         end
       join
       #(400.0);
@@ -1072,7 +1125,7 @@ module srx_tb;
                   + (k + 0.3 * (k % 3)) * period;
       #(target_ns - $realtime);
       monitor.disturb(1'b0);
-      rst_n = 1'b0;
+      assert_chip_reset();
       #(400.0);
       release_with_access(30.0, $sformatf("resets_min: rst_n at sample cycle %0d", k));
       reference_ns = $realtime;
@@ -1231,7 +1284,7 @@ module srx_tb;
       wait_symbols(100.0);
       if (monitor.bytes_seen != bytes)
         bench_fail($sformatf("%s: %0d bytes sent with adc_clk stopped", test, monitor.bytes_seen - bytes));
-      adc_stopped = 1'b0;
+      start_adc_clock();
       monitor.disturb(1'b1);
       $display("%s: adc_clk running again", test);
       wait_frames(1, 12 * frame_us(), {test, ": after adc_clk restarted"});
@@ -1422,6 +1475,9 @@ module srx_tb;
   endtask
 
   initial begin
+    core_clk = 1'b0;
+    adc_clk = 1'b0;
+    ring_clk = 1'b0;
     rst_n = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
@@ -1429,7 +1485,6 @@ module srx_tb;
     adc_b = 10'h200;
     adc_scale = 1.0;
     signal_on = 1'b1;
-    core_period_ns = 0.0;
 
     if (!$value$plusargs("test=%s", test))
       test = "workload";
@@ -1458,6 +1513,15 @@ module srx_tb;
 
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = CORE_PERIOD_NS;
+
+    // start the clocks and the watchdog
+    fork
+      run_core_clock();
+      run_adc_clock(3.1);
+      run_ring_clock();
+      run_watchdog();
+    join_none
+
     $display("run %s: seed %0d, core_clk %0.4f ns, frame %0d symbols, skew %0d symbols, SYNC_CONFIG 0x%04h, watchdog %0.0f us",
              test, seed, core_period_ns, frame_length, skew_symbols, sync_config, watchdog_us);
     run_test();
