@@ -130,9 +130,13 @@ Open:
   `DECODE_TO_NS`), because the bench prints no figure at its edges; it must be
   measured again when the workload run changes.
 - The scan chains have no ATPG pattern set and no fault coverage figure.
-- The sign-off bench's twelve runs take about 46 s one after another on one
-  thread of this machine in release 1.0, against their 40 s budget, and sign-off
-  notes that this slows its gate-level and mutation checks.
+- The sign-off bench's twelve runs took about 46 s in release 1.0, against
+  their 40 s budget. After the release, the testbench's clock and stimulus
+  processes were simplified (commit after `v1.0`): 37.3 s of CPU time in total
+  one after another, under 40 s in two of three measurements, while sign-off's
+  own bench check still reported 46 s when it ran beside the long runs. Its
+  coverage and mutant checks were run with the new testbench on the RTL before
+  the deskew fix only; CI runs them on the current RTL.
 
 ## Using the repository
 
