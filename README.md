@@ -132,8 +132,8 @@ Open:
 - The scan chains have no ATPG pattern set and no fault coverage figure.
 - The sign-off bench's twelve runs took about 46 s in release 1.0, against
   their 40 s budget. After the release, the testbench's clock and stimulus
-  processes were simplified (commit fb8b2b8): 37.3 s of CPU time in total
-  one after another, under 40 s in two of three measurements, while sign-off's
+  processes were simplified (commit fb8b2b8): 37.3, 39.6 and 41.3 s of CPU time
+  in three measurements, against 44.3 to 47.9 s for the old testbench, while sign-off's
   own bench check still reported 46 s when it ran beside the long runs. Its
   coverage and mutant checks were run with the new testbench on the RTL before
   the deskew fix only; CI runs them on the current RTL.
