@@ -96,7 +96,8 @@ with the reason and ends the run.
    * - A frame has exactly (N - 32) x 3 / 16 bytes
      - A frame cut by a reset or by ``OUT_CONFIG.ENABLE``
    * - Each frame matches a transmitted frame without a bit error
-     - After a front-end reset, a stopped ``adc_clk`` or a slip (see below)
+     - After a front-end reset (except in ``fifo_resets``), a stopped ``adc_clk``
+       or a slip (see below)
    * - Frame numbers follow one another
      - A gap after a reset or a slip, which never allows a repeated or older
        frame
@@ -111,7 +112,8 @@ that match no transmitted frame are counted and printed, not failed, until the
 first exact frame that the transmitter began after the event. From then on every
 rule holds again. These events cut the sample stream in the middle of a frame
 while frame synchronization may still hold its lock, so only the output after
-reacquisition can be judged.
+reacquisition can be judged. ``fifo_resets`` allows cut and withheld frames after
+its resets but no wrong byte, as after a slip.
 
 After a one-symbol slip the frame under way may end early and the chip may
 withhold whole frames, but every byte that it sends must be right. The allowance
@@ -186,7 +188,7 @@ Every run is named by its plusarg ``+test=NAME``, and the sign-off command adds
 ``+frame=N``, ``+skew=N`` and ``+sync_config=HEX`` override the run's frame
 length, skew and ``SYNC_CONFIG``. A watchdog ends each run after its expected
 length in frames plus 2 ms of simulated time. The first twelve runs below are the
-sign-off set of ``design.json``, and the last two are the long runs.
+sign-off set of ``design.json``, and the others are the long runs.
 
 ``adc_fast``, ``fifo_resets`` and ``resets`` set MISS_LIMIT to 2 (``SYNC_CONFIG``
 0x120C). A gap in the samples shifts both streams, and with the reset value of 4
@@ -196,11 +198,30 @@ leaves the sample path that they check unchanged. The run writes ``SYNC_CONFIG``
 just after it releases the soft resets of its configuration, so the release comes
 at the same time as in the other runs. Written before the release, it delays the
 release by one ring frame (3.4 us), the receiver misses the first unique word
-after lock, and acquisition takes a frame (176 us) longer. With MISS_LIMIT at 1
-(``+sync_config=110c``), ``fifo_resets`` sends an old frame about four frames late
-and with a bit error (frame 27 after the front-end reset at cadence cycle 5),
-which the tolerance after a front-end reset accepts. This was seen with the
-testbench of commit 0187336 and not examined further.
+after lock, and acquisition takes a frame (176 us) longer.
+
+With MISS_LIMIT at 1 (``+sync_config=110c``) the chip breaks the rule for an
+interruption in the interface chapter (Interruptions and fades), and the long run
+``fifo_resets_miss1`` fails on it. Both synchronizers drop lock at their first
+unique word after the gap, and the deskew buffer reads nothing until a stream is
+placed again. The decoder, whose latency is counted in steps, keeps the bits of
+the interrupted frame that it has not sent yet and sends them when the steps of
+the next confirmed frame arrive, about 650 us after the frame's first bytes. If
+the buffer read no pair without weight before the streams dropped, the combiner
+did not stop either. The decoder then gets no break step, the old frame is sent
+whole and joined to the new one, and bits next to the join can be wrong on either
+side. With ``+seed=1`` the last 32 bytes of frame 27 (front-end reset at cadence
+cycle 5) come 646 us after its first 16, with one bit error in the last byte, and
+frame 19 comes just as late without an error. Seeds 2, 3, 4 and 6 also fail on a
+wrong byte at a join. Seed 5 passes, although the last bytes of one of its cut
+frames come 472 us after the others. With MISS_LIMIT 2 the streams keep lock
+through the first missed unique word, and the pairs without weight read in the
+next frame stop the combiner and empty the decoder before the streams drop, so
+seeds 1 to 6 pass with a cut frame at every reset. ``fifo_resets`` therefore
+accepts no wrong frame after a front-end reset, because the first symbol after a
+gap clears ``confirmed`` (frame synchronization chapter). These figures come from
+``make bench-long THREADS=4`` and from ``fifo_resets`` with ``+seed=1`` to ``6``,
+on the RTL of commit 4b95d59.
 
 The other runs keep the reset value. ``resets_min`` keeps it although its
 front-end reset also leaves a gap: with MISS_LIMIT 2 that case took two frames
@@ -299,7 +320,8 @@ after two of the nine cadence steps, and the run took 0.35 ms longer with seed 1
      - ``FE_RESET`` and then ``DP_RESET`` with the write that sets them ending at
        each of the nine cycles of the sample cadence (counted from the last
        front-end release), each followed by reacquisition, correct bytes, and no
-       FIFO overflow
+       FIFO overflow. ``+sync_config=110c`` gives MISS_LIMIT 1 (long run
+       ``fifo_resets_miss1``)
      - R11
      -
    * - ``fade``
@@ -333,7 +355,7 @@ ns, which moves its phase against ``core_clk``. The ``ring`` run passed with 0, 
 
 Run the sign-off set with ``signoff run signoff/srx_chip.toml --only
 design,bench`` from the project's root. ``make bench-long`` builds ``srx_tb`` with
-Verilator (``--binary --timing``) from the files of ``design.json``, runs the four
+Verilator (``--binary --timing``) from the files of ``design.json``, runs the five
 long runs below up to ``THREADS`` at a time, and prints their SKEW, lag, slip
 table and times. It fails when a run fails, times out (``BENCH_TIMEOUT``, 900 s)
 or does not run. ``make bench-skew_max_a`` and the like run one of them. The
@@ -358,6 +380,9 @@ testbench also runs in the four-state simulator.
    * - ``end_slips_b``
      - ``+test=end_slips +satellite=B``
      - the trailing satellite slips
+   * - ``fifo_resets_miss1``
+     - ``+test=fifo_resets +sync_config=110c``
+     - as ``fifo_resets``, with MISS_LIMIT 1 (fails, see Runs)
 
 In ``end_slips`` a slip at position p is placed exactly at the first sample of
 that symbol. A late slip sends symbol p - 1 twice, and an early one leaves out

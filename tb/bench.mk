@@ -19,11 +19,12 @@ BENCH_MODELS := $(BENCH_KIT_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(BENCH_KIT_
 BENCH_BINARY := $(BENCH_BUILD)/obj/srx_tb
 
 # run name and plusargs
-BENCH_LONG := skew_max_a skew_max_b end_slips_a end_slips_b
+BENCH_LONG := skew_max_a skew_max_b end_slips_a end_slips_b fifo_resets_miss1
 skew_max_a_args := +test=skew_max
 skew_max_b_args := +test=skew_max +skew=-10168
 end_slips_a_args := +test=end_slips +satellite=A
 end_slips_b_args := +test=end_slips +satellite=B
+fifo_resets_miss1_args := +test=fifo_resets +sync_config=110c
 
 .PHONY: bench-long bench-build $(addprefix bench-,$(BENCH_LONG))
 
@@ -71,7 +72,7 @@ bench-long: $(BENCH_BINARY)
 	echo; echo "bench: long runs"; \
 	for name in $(BENCH_LONG); do \
 		if [ -f $(BENCH_RESULTS)/$$name ]; then cat $(BENCH_RESULTS)/$$name; else echo "$$name NOT-RUN - -"; fi; \
-	done | awk '{ printf "  %-14s %-8s %8s s %12s us simulated\n", $$1, $$2, $$3, $$4 } \
+	done | awk '{ printf "  %-18s %-8s %8s s %12s us simulated\n", $$1, $$2, $$3, $$4 } \
 		$$2 == "PASS" { passed++ } $$2 != "PASS" { failed++ } \
 		END { printf "bench: %d passed, %d failed\n", passed, failed; exit (failed > 0) }' || status=1; \
 	exit $$status

@@ -1304,9 +1304,12 @@ module srx_tb;
       for (int k = 0; k < 9; k++) begin
         wait_symbols(random_below(frame_length / 2));
         $display("fifo_resets: %s at sample cycle %0d", side ? "DP_RESET" : "FE_RESET", k);
-        monitor.disturb(side == 0);
+
+        // Allow cut and withheld frames but no wrong byte after either reset. A front-end reset is a loss
+        // of lock for both satellites, and the frame under way must end early with every sent byte right.
+        monitor.disturb(1'b0);
         write_at(REG_CTRL, side ? CTRL_DP_RESET : CTRL_FE_RESET, reference_ns, k, 0.5 * (k % 2));
-        monitor.disturb(side == 0);
+        monitor.disturb(1'b0);
         if (side)
           monitor.quiet = 1'b1;
         reg_write(REG_CTRL, 16'h0000);

@@ -118,9 +118,14 @@ Open:
   after the slip (doc/units/combiner.rst).
 - In the gate-level self-test run the SRAM models keep their 1 ns read delay
   from the self-test clock, which the Liberty views do not time.
-- With `SYNC_CONFIG` MISS_LIMIT at 1, one probe of `fifo_resets` sent a frame
-  about four frames late with one bit error, inside the tolerance after a
-  front-end reset. It was not looked into; the sign-off runs use MISS_LIMIT 2.
+- Design fault: with `SYNC_CONFIG` MISS_LIMIT at 1, a front-end reset makes both
+  streams drop lock at their first unique word, the deskew buffer stops reading
+  before the combiner has stopped, and the decoder later sends the held tail of
+  the interrupted frame about 650 us late and joined to the next frame, with
+  wrong bits at the join (seeds 1 to 4 and 6 of 6). The long run
+  `fifo_resets_miss1` fails on it and stands in signoff/pending. `fifo_resets`
+  now accepts no wrong frame after a front-end reset. With MISS_LIMIT 2 and 4
+  the runs pass.
 - The hand-off check compares each Liberty model with sign-off's port paths,
   but sign-off reports only the worst paths of each group, so 16 of the 56 port
   arcs at each corner are compared; ADC and ring hold arcs have no reported
