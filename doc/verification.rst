@@ -65,11 +65,23 @@ output budget.
 
 Every edge of ``core_clk`` is exact, with the 50% duty cycle that the
 constraints give it, because the latches of the chip's clock gates take the
-falling edge. The rising edges of ``adc_clk`` and ``ring_clk`` are exact too, and
-their falling edges are placed on the nearest edge of ``core_clk`` (up to 2.1 ns
-off). The chip uses only the rising edges of these two clocks, so the samples,
-captures and results do not change. A time step of its own would cost the
-simulator a whole evaluation of the chip (see Results).
+falling edge. The falling edges of ``adc_clk`` and ``ring_clk`` are placed on the
+nearest edge of ``core_clk`` (up to 2.1 ns off), because the chip uses only their
+rising edges. Each rising edge of ``adc_clk`` is placed on the falling edge of
+``core_clk`` inside the same ``core_clk`` cycle (up to 4.2 ns off). It then keeps
+its order with every rising edge of ``core_clk``, so every transfer between the
+two clocks happens in the same ``core_clk`` cycle as with the exact edge, and the
+chip runs cycle for cycle as it would. The converter model still takes each
+sample at the exact edge time. Only the stored-stimulus cases of ``ring`` keep
+exact rising edges, because their pin window is measured from them. The rising
+edges of ``ring_clk`` stay exact. A time step of its own would cost the simulator
+a whole evaluation of the chip (see Results).
+
+Moving the rising edge has one visible effect. A testbench event that falls
+between the exact and the moved edge, such as a change of a satellite's gain,
+reaches the converter one sample earlier or later. With seed 1 this happens in
+``loss`` only, whose frames are sent up to 1.7 us apart from before, with the same
+frames judged and no bit error.
 
 The transmitter coder takes the newest bit as the most significant bit of the
 7-bit generators, as in DVB-S, and the IF is formed as Re{x exp(j 2 pi f t)}.
@@ -477,153 +489,118 @@ four start states on the synthesized and on the final netlist (24 of 24 items).
 These netlists were built from commit 619de89, whose RTL differs from that of
 commit 0187336 in the deskew reader and in three assertion blocks.
 
-The runs print the same lines as before, frame for frame, except for the three
-runs whose synchronizer setting changed (see Runs), which judge the same number
-of exact and cut frames as before. The codes that ``adc_clk`` captures and the
-time of each of its rising edges, to 1 ps, are the same as with the testbench of
-commit 0187336 in all twelve runs. For those three runs the earlier testbench was
-given the same synchronizer setting for this comparison.
+All twelve runs print the same lines as with the testbench of commit 4b95d59,
+frame for frame, except ``loss`` (see Testbench), on the RTL of that commit.
 
-The table compares this testbench with the one of commit 0187336, both on the RTL
-of that commit. Simulated time is exact. The times are user CPU time
-(``/usr/bin/time``) of the binaries that ``signoff run signoff/srx_chip.toml --only
-lock,design,bench,gatesim`` builds, with each run started as the sign-off command
-starts it (``+verilator+seed+1 +test=NAME +period_ns=8.4688``), one after another
-on one thread. The two binaries took turns run by run, and each time is the
-shortest of three. The machine is shared, and its speed varied from one
-measurement to the next. Three such measurements gave totals of 39.6, 41.3 and
-37.3 s for this testbench against 47.2, 47.9 and 44.3 s for the earlier one. The
-table gives the last, taken with no other load on the machine. The sign-off bench
-check itself, with its runs side by side, reported ``rtl_simulation_s`` 39.1 s for
-this testbench.
+Most of the time is the evaluation of the chip, and each time step costs about the
+same whether the receiver runs or ``adc_clk`` is stopped, so the time follows the
+number of time steps and of processes that the simulator resumes. The testbench of
+commit 0187336 took three time steps for every ``core_clk`` cycle, its two edges
+and one edge of ``adc_clk``. Commit fb8b2b8 placed the falling edges of ``adc_clk``
+and ``ring_clk`` on ``core_clk`` edges and made the converter driver a plain
+``always`` block, which took 17% of the instructions out of ``fade`` (callgrind,
+4.45 to 3.67 billion). The present testbench also places each rising edge of
+``adc_clk`` on a ``core_clk`` edge (see Testbench) and moves ``adc_clk`` from the
+``core_clk`` process, so only the rising edges of ``ring_clk`` still take time
+steps of their own. ``fade`` then takes 342,951 time steps instead of 425,035, and
+3.23 billion instructions instead of 3.66 billion (11.6% fewer). Moving the rising
+edges of ``ring_clk`` as well took another 2.3% out of ``fade``, but it shifted the
+ring accesses by a few ns, which moved the recorded self-test window and made
+``resets_min`` 0.35 ms longer, so it was left out.
+
+The table gives user CPU time (``/usr/bin/time``) of binaries built as the
+sign-off command builds them, on the RTL of commit 4b95d59, with each run started as
+the sign-off command starts it (``+verilator+seed+1 +test=NAME +period_ns=8.4688``),
+one after another on one thread. The two binaries took turns run by run, and each
+time is the shortest of three. The three rounds took 37.9, 37.1 and 36.2 s with the
+testbench of commit 4b95d59 and 33.2, 32.8 and 31.9 s with this one. Simulated time
+is unchanged.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 8 11 11 10 10 36
+   :widths: 16 12 12 12 48
 
    * - Run
-     - Result
-     - Simulated before (ms)
-     - Simulated now (ms)
+     - Simulated (ms)
      - Time before (s)
      - Time now (s)
      - Notes
    * - ``workload``
-     - pass
      - 5.44
-     - 5.44
-     - 3.60
-     - 2.99
-     - ``cycles_per_symbol`` 72.06 (71.97 with frames of 1,024), as before
+     - 3.00
+     - 2.64
+     - ``cycles_per_symbol`` 72.06, as before
    * - ``bist``
-     - pass
      - 1.56
-     - 1.56
-     - 0.96
-     - 0.83
-     - ``ring_irq`` rose 43.60 us after the starting write, in both runs.
-       Window 28,787 to 72,387 ns, as before
+     - 0.84
+     - 0.75
+     - self-test window 28,787 to 72,387 ns, as before
    * - ``ring``
-     - pass
      - 4.64
-     - 4.64
-     - 3.42
-     - 2.52
-     - both stored cases match in every register and byte (256 and 150 bytes)
+     - 2.51
+     - 2.36
+     - exact ``adc_clk`` edges in the stored cases, as before
    * - ``resets``
-     - pass
-     - 3.50
      - 3.15
-     - 2.18
-     - 1.80
-     - MISS_LIMIT 2: 4 frames instead of 6 not sent after ``FE_RESET``
+     - 1.71
+     - 1.55
+     -
    * - ``resets_min``
-     - pass
      - 8.77
-     - 8.77
-     - 6.02
-     - 4.99
-     - four frames cut by resets
+     - 4.80
+     - 4.29
+     -
    * - ``skew``
-     - pass
      - 5.50
-     - 5.50
-     - 3.71
-     - 3.14
-     - SKEW reads -1,000, and -1,001 after B slipped at position 1,348
+     - 3.05
+     - 2.66
+     -
    * - ``loss``
-     - pass
      - 3.15
-     - 3.15
-     - 2.08
-     - 1.80
-     - 0 bit errors
+     - 1.75
+     - 1.63
+     - frames sent up to 1.7 us apart from before (see Testbench)
    * - ``blockage``
-     - pass
      - 6.67
-     - 6.67
-     - 4.38
-     - 3.74
-     - SKEW reads 1,000, and 999 after A slipped; 0 bit errors
+     - 3.80
+     - 3.25
+     -
    * - ``adc_fast``
-     - pass
-     - 5.43
      - 5.25
-     - 3.54
-     - 2.95
-     - one frame cut when ``adc_clk`` stopped; acquisition a frame shorter
+     - 2.89
+     - 2.56
+     -
    * - ``adc_slow``
-     - pass
      - 4.32
-     - 4.32
-     - 2.97
-     - 2.44
+     - 2.40
+     - 2.07
      -
    * - ``fifo_resets``
-     - pass
-     - 15.26
      - 14.91
-     - 10.55
-     - 9.26
-     - 18 frames cut by the resets; acquisition a frame shorter
+     - 8.16
+     - 7.34
+     -
    * - ``fade``
-     - pass
      - 1.39
-     - 1.39
-     - 0.91
-     - 0.83
+     - 0.74
+     - 0.67
      -
    * - total
-     -
-     - 65.63
      - 64.75
-     - 44.3
-     - 37.3
+     - 35.65
+     - 31.77
      -
 
-The runs take 37.3 s together here, 16% less than before, and 14 to 16% less in
-each of the three measurements, which keeps them under the 40 s budget in two of
-the three. Most of the time is the evaluation of the chip. A profile (``perf``)
-of ``fifo_resets`` with the earlier testbench put 80% of it in the chip's own
-code, 15% in the testbench's clock processes and the simulator's event
-scheduling, and 2 to 3% in the channel model, which already takes its pulse
-shape, noise and sine values from tables and was left as it was. A time step
-costs about the same (1.8 us) whether the receiver runs or ``adc_clk`` is
-stopped, so the time follows the number of time steps. The earlier testbench
-took three for every ``core_clk`` cycle, its two edges and one edge of
-``adc_clk``. Placing the falling edges of ``adc_clk`` and ``ring_clk`` on
-``core_clk`` edges (see Testbench) cut them by 18% in ``fade`` (521,020 to
-425,035). The remaining ones cannot be shared, because each edge of ``core_clk``
-and each rising edge of ``adc_clk`` and ``ring_clk`` must stay where it is. The
-converter driver is a plain ``always`` block, no longer a process that the
-simulator resumes at every edge of ``adc_clk``, and ``posedge ring_clk`` is the
-only event that a process waits for, instead of seven, each of which cost the
-simulator two calls in every evaluation pass. Together these take 17% of the
-instructions out of ``fade`` (callgrind, 4.45 to 3.67 billion). Simulated time
-fell by only 1.3%, from the shorter synchronizer limit and the earlier
-acquisition (see Runs). The other runs already wait only for the frames that they
-judge, and each of the 18 cases of ``fifo_resets`` (9.26 s) needs the receiver to
-lock again and send an exact frame, four to five frames of 288 symbols.
+The sign-off command runs the twelve side by side, and its ``rtl_simulation_s``
+adds their CPU times, which rise when twelve runs share the machine's cache. The
+same twelve runs took 34.8 s one after another, 32.9 s six at a time, and 39.9 to
+46.3 s twelve at a time, depending on the other load. Sign-off's bench check
+(``--only bench``) reported 39.9 s for this testbench with one other simulation
+running, against 46 s for the testbench of commit 4b95d59 in a CI run. The budget
+of 40 s is therefore met one run at a time with 20% to spare, and only just in
+sign-off's own reading. The other runs already wait only for the frames that they
+judge, and each of the 18 cases of ``fifo_resets`` needs the receiver to lock again
+and send an exact frame, four to five frames of 288 symbols.
 
 The ``skew_max`` rows below come from ``make bench-long`` in the whole sign-off
 run of commit aa4891a (runs/16_closure_pass.rst), four at a time, and the

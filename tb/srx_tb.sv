@@ -83,6 +83,10 @@ module srx_tb;
   bit             stored_on;
   int             stored_samples;
   longint         adc_edges;
+  real            adc_rise_ns;
+  real            adc_exact_ns;
+  real            adc_edge_ns;
+  bit             adc_on_core;
   real            stored_stop_ns;
   bit             adc_clock_running;
   int unsigned    garbage_state;
@@ -99,13 +103,18 @@ module srx_tb;
   // next core_clk edge
   real core_edge_ns;
 
-  // Run core_clk with its edges on exact multiples of half the period, so its frequency and duty cycle are exact
+  // Run core_clk with its edges on exact multiples of half the period, so its frequency and duty cycle are
+  // exact. Outside a stored-stimulus run the same process also moves adc_clk, whose edges all fall on
+  // core_clk edges there, because every process that the simulator resumes costs it a pass over the chip.
   task automatic run_core_clock();
-    core_edge_ns = 0.0;
+    real edge_ns;
     forever begin
-      core_edge_ns += core_period_ns / 2.0;
       #(core_edge_ns - $realtime);
       core_clk = ~core_clk;
+      edge_ns = core_edge_ns;
+      core_edge_ns += core_period_ns / 2.0;
+      if (adc_on_core && edge_ns == adc_edge_ns)
+        step_adc_clock();
     end
   endtask
 
@@ -120,11 +129,53 @@ module srx_tb;
     return edge_ns;
   endfunction
 
-  // Run the converter clock from a time until it finds adc_stopped set at a falling edge, when it stops
-  // low. In a stored-stimulus run it also drives each code inside the pin window only, with random codes
-  // elsewhere. The window runs from 11.0 ns after a rising edge to 2.0 ns after the next one, and the
-  // codes change on the first core_clk edge at or after those times, so a capture on the falling edge
-  // (6.4 to 10.6 ns after the rising one) takes the random codes.
+  // Return the falling core_clk edge of the core cycle, from rising edge to rising edge, that holds a time.
+  // A rising edge of adc_clk moved there keeps its order with every rising edge of core_clk, so the chip
+  // behaves cycle for cycle as with the exact edge, without a time step of its own.
+  function automatic real core_fall_in_cycle(real time_ns);
+    real edge_ns;
+    real before_ns;
+    bit rising;
+    edge_ns = core_edge_ns;
+    before_ns = core_edge_ns;
+    rising = !core_clk;
+    while (!(rising && edge_ns > time_ns)) begin
+      before_ns = edge_ns;
+      edge_ns += core_period_ns / 2.0;
+      rising = !rising;
+    end
+    if (before_ns == edge_ns)
+      bench_fail($sformatf("no falling core_clk edge left before %0.3f ns in its cycle", time_ns));
+    return before_ns;
+  endfunction
+
+  // Take adc_clk one edge on, from the core_clk process. A rising edge is moved onto the falling core_clk
+  // edge of its core cycle, and a falling one onto the nearest core_clk edge. The clock stops low at the
+  // first falling edge that finds adc_stopped set.
+  function automatic void step_adc_clock();
+    if (!adc_clk) begin
+      adc_clk = 1'b1;
+      adc_rise_ns = adc_exact_ns;
+      adc_exact_ns += ADC_PERIOD_NS * adc_scale / 2.0;
+      adc_edge_ns = core_edge_near(adc_exact_ns);
+    end else begin
+      adc_clk = 1'b0;
+      if (adc_stopped) begin
+        adc_on_core = 1'b0;
+        adc_clock_running = 1'b0;
+      end else begin
+        adc_exact_ns += ADC_PERIOD_NS * adc_scale / 2.0;
+        adc_edge_ns = core_fall_in_cycle(adc_exact_ns);
+      end
+    end
+  endfunction
+
+  // Run the converter clock of a stored-stimulus run from a time until it finds adc_stopped set at a
+  // falling edge, when it stops low. Its rising edges are exact, because the pin window is measured from
+  // them. Each code is driven inside the pin window only, with random codes elsewhere. The window runs from
+  // 11.0 ns after a rising edge to 2.0 ns after the next one, and the codes change on the first core_clk edge
+  // at or after those times, so a capture on the falling edge (6.4 to 10.6 ns after the rising one) takes
+  // the random codes.
   task automatic run_adc_clock(input real start_ns);
     real next_ns;
     real rise_ns;
@@ -141,17 +192,15 @@ module srx_tb;
       rise_ns = $realtime;
 
       // count the edge and put random codes on the pins
-      if (stored_on) begin
-        adc_edges++;
-        index = adc_edges - FIRST_SAMPLE_EDGE + 1;
-        if (adc_edges == FIRST_SAMPLE_EDGE + stored_samples + 8) begin
-          adc_stopped = 1'b1;
-          stored_stop_ns = $realtime;
-        end
-        #(core_edge_near(rise_ns + ADC_HOLD_NS, 1'b1) - $realtime);
-        adc_a = 10'(xorshift(garbage_state));
-        adc_b = 10'(xorshift(garbage_state));
+      adc_edges++;
+      index = adc_edges - FIRST_SAMPLE_EDGE + 1;
+      if (adc_edges == FIRST_SAMPLE_EDGE + stored_samples + 8) begin
+        adc_stopped = 1'b1;
+        stored_stop_ns = $realtime;
       end
+      #(core_edge_near(rise_ns + ADC_HOLD_NS, 1'b1) - $realtime);
+      adc_a = 10'(xorshift(garbage_state));
+      adc_b = 10'(xorshift(garbage_state));
 
       next_ns += ADC_PERIOD_NS * adc_scale / 2.0;
       #(core_edge_near(next_ns) - $realtime);
@@ -159,24 +208,30 @@ module srx_tb;
       stopping = adc_stopped;
 
       // put the code on the pins for the edge after next
-      if (stored_on) begin
-        #(core_edge_near(rise_ns + ADC_SETUP_NS, 1'b1) - $realtime);
-        if (index >= 0 && index < stored_samples)
-          {adc_a, adc_b} = stimulus[index];
-        else
-          {adc_a, adc_b} = {10'h200, 10'h200};
-      end
+      #(core_edge_near(rise_ns + ADC_SETUP_NS, 1'b1) - $realtime);
+      if (index >= 0 && index < stored_samples)
+        {adc_a, adc_b} = stimulus[index];
+      else
+        {adc_a, adc_b} = {10'h200, 10'h200};
     end
     adc_clock_running = 1'b0;
   endtask
 
-  // Start adc_clk again, with its first rising edge half a period from now
+  // Start adc_clk, with its first rising edge half a period from now
   task automatic start_adc_clock();
     adc_stopped = 1'b0;
-    if (!adc_clock_running)
+    if (adc_clock_running)
+      return;
+    adc_clock_running = 1'b1;
+    if (stored_on) begin
       fork
         run_adc_clock($realtime);
       join_none
+    end else begin
+      adc_exact_ns = $realtime + ADC_PERIOD_NS * adc_scale / 2.0;
+      adc_edge_ns = core_fall_in_cycle(adc_exact_ns);
+      adc_on_core = 1'b1;
+    end
   endtask
 
   // Run the ring clock
@@ -195,8 +250,8 @@ module srx_tb;
   always @(posedge adc_clk)
     if (!stored_on) begin
       if (signal_on) begin
-        adc_a <= channel_a.sample($realtime - 3.1);
-        adc_b <= channel_b.sample($realtime - 3.1);
+        adc_a <= channel_a.sample(adc_rise_ns - 3.1);
+        adc_b <= channel_b.sample(adc_rise_ns - 3.1);
       end else begin
         adc_a <= 10'h200;
         adc_b <= 10'h200;
@@ -1518,9 +1573,14 @@ module srx_tb;
       core_period_ns = CORE_PERIOD_NS;
 
     // start the clocks and the watchdog
+    core_edge_ns = core_period_ns / 2.0;
     fork
       run_core_clock();
-      run_adc_clock(3.1);
+      begin
+        #(3.1);
+        if (!adc_stopped)
+          start_adc_clock();
+      end
       run_ring_clock();
       run_watchdog();
     join_none
