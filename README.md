@@ -135,13 +135,12 @@ Open:
   `DECODE_TO_NS`), because the bench prints no figure at its edges; it must be
   measured again when the workload run changes.
 - The scan chains have no ATPG pattern set and no fault coverage figure.
-- The sign-off bench's twelve runs took about 46 s in release 1.0, against
-  their 40 s budget. After the release, the testbench's clock and stimulus
-  processes were simplified (commit fb8b2b8): 37.3, 39.6 and 41.3 s of CPU time
-  in three measurements, against 44.3 to 47.9 s for the old testbench, while sign-off's
-  own bench check still reported 46 s when it ran beside the long runs. Its
-  coverage and mutant checks were run with the new testbench on the RTL before
-  the deskew fix only; CI runs them on the current RTL.
+- Bench time: the twelve sign-off runs take 31.8 s of CPU time one after
+  another (35.7 s before commit 243acd4, which moved the converter clock's rising
+  edges onto core_clk edges), against their 40 s budget. Sign-off's own reading,
+  with the twelve side by side, was 39.9 s (46 s in release 1.0), because runs
+  that share the machine's cache take longer; the margin there is thin
+  (doc/verification.rst, Results).
 
 ## Using the repository
 
