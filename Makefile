@@ -96,8 +96,9 @@ signoff-timing: $(B)/9_finish.odb
 	signoff run signoff/srx_chip.toml --only slack,electrical,clocks,sdc,constrained,exceptions \
 		--out build/signoff-timing
 # The project's own checks and the long bench runs go on even when sign-off fails, and the target then fails.
-# The release run adds SIGNOFF_FLAGS="--release --record"; the hand-off views, the decode run's power
-# and the drop maps come from the same build.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the recorded figures, and the
+# release run uses SIGNOFF_FLAGS=--release, which takes no --record. The hand-off views, the decode run's
+# power and the drop maps come from the same build.
 SIGNOFF_FLAGS ?=
 signoff: $(B)/final/srx_chip.gds $(PINOUT_BUILT)
 	@status=0; \
