@@ -504,6 +504,17 @@ The port carries 59 Mbit/s against a decoded rate of 2.46 Mbit/s, so it is idle
 most of the time. The decoded stream begins with the first complete frame after
 frame lock.
 
+The decoder sends the 256 bits of each traceback block in one burst. While
+``adc_clk`` runs, two consecutive bytes of one frame leave at most 150 us apart,
+and a frame that cannot continue within that time ends early instead. Bursts
+start at most 207 symbols apart, which is 126.2 us with ``adc_clk`` 200 ppm slow.
+These are the 171 data symbols that carry a block of 256 trellis steps, one
+unique word (a frame has at least 384 steps, so no second one fits) and four
+symbols by which the five-symbol words of the deskew buffer can delay a read. The
+time for which ``CTRL.FE_RESET`` is held adds to the bound. It does not apply
+across a stopped ``adc_clk``, and after ``OUT_CONFIG.ENABLE`` has been 0 the port
+resumes at the next frame start.
+
 Interruptions and fades
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -113,6 +113,10 @@ with the reason and ends the run.
    * - Frame numbers follow one another
      - A gap after a reset or a slip, which never allows a repeated or older
        frame
+   * - Two consecutive bytes of a frame leave at most 150 us apart (interface
+       chapter, Output port)
+     - A gap across a stop or a start of ``adc_clk``, and a frame dropped at a
+       restart of the port (``OUT_CONFIG.ENABLE``)
    * - ``out_valid`` stays 0 in a datapath reset, a self-test, or with the port
        disabled, and no output is unknown
      - None
@@ -131,6 +135,15 @@ After a one-symbol slip the frame under way may end early and the chip may
 withhold whole frames, but every byte that it sends must be right. The allowance
 ends with the first exact frame from the slipping satellite's next frame on. A
 withheld frame is printed as ``monitor: frames N to M not sent``.
+
+The monitor times every byte of a frame from the byte before it and prints the
+largest gap of the run in its ``summary`` line, which is 118.4 to 129.3 us in the
+sign-off set with seed 1 (``ring`` passes no byte to the monitor). Front-end
+resets are not excepted, because the runs hold them for 3.4 us (6.8 us in
+``resets``), which the margin of the bound over its derivation (126.2 us) covers.
+With MISS_LIMIT 1 (``+sync_config=110c``) ``fifo_resets`` fails on this rule with
+seeds 1 to 6, and with ``+seed=5`` at a byte 471.7 us after the one before it
+(``make -f tb/bench.mk bench-build`` on the RTL of commit 5a04490).
 
 Stored stimulus
 ~~~~~~~~~~~~~~~
@@ -225,8 +238,10 @@ whole and joined to the new one, and bits next to the join can be wrong on eithe
 side. With ``+seed=1`` the last 32 bytes of frame 27 (front-end reset at cadence
 cycle 5) come 646 us after its first 16, with one bit error in the last byte, and
 frame 19 comes just as late without an error. Seeds 2, 3, 4 and 6 also fail on a
-wrong byte at a join. Seed 5 passes, although the last bytes of one of its cut
-frames come 472 us after the others. With MISS_LIMIT 2 the streams keep lock
+wrong byte at a join, and seed 5 sends the last bytes of one of its cut frames
+472 us after the others without an error. The byte gap rule (see Checks) now fails
+all six seeds at the first held tail, with seed 1 at the first front-end reset
+(byte 16 of the frame begun at 675.3 us, 646.0 us after byte 15). With MISS_LIMIT 2 the streams keep lock
 through the first missed unique word, and the pairs without weight read in the
 next frame stop the combiner and empty the decoder before the streams drop, so
 seeds 1 to 6 pass with a cut frame at every reset. ``fifo_resets`` therefore
@@ -490,7 +505,8 @@ These netlists were built from commit 619de89, whose RTL differs from that of
 commit 0187336 in the deskew reader and in three assertion blocks.
 
 All twelve runs print the same lines as with the testbench of commit 4b95d59,
-frame for frame, except ``loss`` (see Testbench), on the RTL of that commit.
+frame for frame, except ``loss`` (see Testbench), on the RTL of that commit. The
+``summary`` line has since gained the largest byte gap (see Checks).
 
 Most of the time is the evaluation of the chip, and each time step costs about the
 same whether the receiver runs or ``adc_clk`` is stopped, so the time follows the

@@ -5,6 +5,9 @@ package srx_monitor_pkg;
   import srx_tb_pkg::*;
   import srx_transmitter_pkg::*;
 
+  // Largest time between two consecutive bytes of a frame while adc_clk runs (interface chapter, Output port)
+  localparam real BYTE_GAP_LIMIT_US = 150.0;
+
   class srx_monitor;
     srx_transmitter source;
     int bytes_per_frame;
@@ -20,6 +23,7 @@ package srx_monitor_pkg;
     byte unsigned frame [MAX_FRAME_BYTES];
     int frame_fill;
     real frame_sof_ns;
+    real byte_ns;
 
     // policy, set by the test
     bit quiet;
@@ -29,6 +33,7 @@ package srx_monitor_pkg;
     bit bounded;
     bit skip_to_sof;
     longint clear_from;
+    real gap_excused_ns;
 
     // results
     longint last_frame;
@@ -41,6 +46,7 @@ package srx_monitor_pkg;
     int tolerated_bit_errors;
     int bytes_seen;
     int stray_bytes;
+    real largest_gap_ns;
     bit lock;
     bit lock_low_seen;
     bit valid_seen;
@@ -100,6 +106,24 @@ package srx_monitor_pkg;
         bench_fail("monitor: too few output bursts to measure the decode rate");
       return (rate_count * rate_sum_kt - rate_sum_k * rate_sum_t)
              / (rate_count * rate_sum_kk - rate_sum_k * rate_sum_k);
+    endfunction
+
+    // Judge no byte gap that spans this moment, because adc_clk stops or starts here
+    function void excuse_gap();
+      gap_excused_ns = $realtime;
+    endfunction
+
+    // Fail on a byte that leaves too long after the previous byte of its frame
+    function void check_gap();
+      real gap_ns;
+      if (byte_ns < gap_excused_ns)
+        return;
+      gap_ns = $realtime - byte_ns;
+      if (gap_ns > largest_gap_ns)
+        largest_gap_ns = gap_ns;
+      if (gap_ns > BYTE_GAP_LIMIT_US * 1000.0)
+        bench_fail($sformatf("monitor: byte %0d of the frame begun at %0.1f us came %0.1f us after byte %0d, limit %0.0f us",
+                             frame_fill, frame_sof_ns / 1000.0, gap_ns / 1000.0, frame_fill - 1, BYTE_GAP_LIMIT_US));
     endfunction
 
     // Drop the open frame and ignore bytes up to the next frame start
@@ -273,6 +297,10 @@ package srx_monitor_pkg;
         stray_bytes++;
         return;
       end
+
+      if (!high_sof)
+        check_gap();
+      byte_ns = $realtime;
 
       frame[frame_fill] = value;
       frame_fill++;

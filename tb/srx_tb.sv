@@ -163,6 +163,7 @@ module srx_tb;
       if (adc_stopped) begin
         adc_on_core = 1'b0;
         adc_clock_running = 1'b0;
+        monitor.excuse_gap();
       end else begin
         adc_exact_ns += ADC_PERIOD_NS * adc_scale / 2.0;
         adc_edge_ns = core_fall_in_cycle(adc_exact_ns);
@@ -223,6 +224,7 @@ module srx_tb;
     if (adc_clock_running)
       return;
     adc_clock_running = 1'b1;
+    monitor.excuse_gap();
     if (stored_on) begin
       fork
         run_adc_clock($realtime);
@@ -421,9 +423,9 @@ module srx_tb;
 
   // Pass the run
   task automatic finish_run();
-    $display("summary: %0d exact frames, %0d cut, %0d tolerated, %0d bit errors counted, %0d tolerated, %0d bytes, %0.1f us",
+    $display("summary: %0d exact frames, %0d cut, %0d tolerated, %0d bit errors counted, %0d tolerated, %0d bytes, largest byte gap %0.1f us, %0.1f us",
              monitor.frames_exact, monitor.frames_truncated, monitor.frames_tolerated, monitor.bit_errors,
-             monitor.tolerated_bit_errors, monitor.bytes_seen, $realtime / 1000.0);
+             monitor.tolerated_bit_errors, monitor.bytes_seen, monitor.largest_gap_ns / 1000.0, $realtime / 1000.0);
     $display("BENCH PASS");
     $finish;
   endtask

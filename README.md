@@ -124,8 +124,9 @@ Open:
   the interrupted frame about 650 us late and joined to the next frame, with
   wrong bits at the join (seeds 1 to 4 and 6 of 6). The long run
   `fifo_resets_miss1` fails on it and stands in signoff/pending. `fifo_resets`
-  now accepts no wrong frame after a front-end reset. With MISS_LIMIT 2 and 4
-  the runs pass.
+  now accepts no wrong frame after a front-end reset, and the testbench fails
+  any frame whose bytes leave more than 150 us apart (interface chapter, Output
+  port), which catches every held tail. With MISS_LIMIT 2 and 4 the runs pass.
 - The hand-off check compares each Liberty model with sign-off's port paths,
   but sign-off reports only the worst paths of each group, so 16 of the 56 port
   arcs at each corner are compared; ADC and ring hold arcs have no reported
