@@ -255,6 +255,14 @@ front-end reset also leaves a gap: with MISS_LIMIT 2 that case took two frames
 less, but the later steps then fell at other points of the carrier loop's
 acquisition, satellite B took 680 us instead of 211 us to regain carrier lock
 after two of the nine cadence steps, and the run took 0.35 ms longer with seed 1.
+With ``+seed=21`` and the testbench of commit 243acd4, ``resets_min`` fails on its
+carrier lock limit of four frames (702 us) after the chip reset at cadence cycle
+4. With the limit raised in a scratch copy, satellite B regained carrier lock
+about 1,010 us after that reset, against 170 to 390 us for the other steps and
+768 symbols (468 us) for the slowest acquisition in the demodulator chapter. The
+testbench of commit 4b95d59 passed this seed, since the moved edges of
+``adc_clk`` put the front end's reset release at another point of the sample
+cadence. The slow acquisition was not examined further.
 
 .. list-table::
    :header-rows: 1

@@ -127,6 +127,11 @@ Open:
   now accepts no wrong frame after a front-end reset, and the testbench fails
   any frame whose bytes leave more than 150 us apart (interface chapter, Output
   port), which catches every held tail. With MISS_LIMIT 2 and 4 the runs pass.
+- Slow carrier acquisition: with `+seed=21`, `resets_min` fails its 702 us
+  carrier-lock limit after one of its nine chip resets, where satellite B took
+  about 1,010 us to lock, against at most 768 symbols (468 us) in the
+  demodulator chapter's acquisition table. Not examined; seed 1, which the
+  sign-off set runs, passes.
 - The hand-off check compares each Liberty model with sign-off's port paths,
   but sign-off reports only the worst paths of each group, so 16 of the 56 port
   arcs at each corner are compared; ADC and ring hold arcs have no reported
