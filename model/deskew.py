@@ -9,6 +9,7 @@ UW_LENGTH = 32
 READ_SPACING = 24
 READ_LATENCY = 3
 BREAK_PAIRS = 4              # pairs without weight after a corrected slip
+FLUSH_PAIRS = 170            # pairs without weight after the last tracked stream drops
 DIVIDE_STEPS = 14
 
 
@@ -237,6 +238,9 @@ class Deskew:
             finish = self.engine_stream
             self.engine = "idle"
 
+        # tracking before the updates
+        tracked_before = streams[0].tracked or streams[1].tracked
+
         # register updates
         for n, s in enumerate(streams):
             x = inputs[n]
@@ -272,6 +276,11 @@ class Deskew:
                 self.read_position = snap["position"]
                 pacing_next = finish
                 floor_next = 0
+
+        # Send FLUSH_PAIRS pairs without weight when the last tracked stream drops. The combiner breaks on
+        # the first, and their 255 break steps let the decoder send every bit ahead of its cut at once.
+        if tracked_before and not (streams[0].tracked or streams[1].tracked):
+            self.break_pairs = FLUSH_PAIRS
 
         for n, s in enumerate(streams):
             x = inputs[n]

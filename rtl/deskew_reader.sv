@@ -29,6 +29,8 @@ module deskew_reader
   localparam logic signed [15:0] LAG_LIMIT = 16'sd10235;
   localparam logic [4:0] READ_SPACING = 5'd24;
   localparam logic [14:0] UW_END = 15'(UW_LENGTH - 1);
+  localparam logic [7:0]  SLIP_PAIRS = 8'd4;
+  localparam logic [7:0]  FLUSH_PAIRS = 8'd170;
 
   // per-stream tracking state
   logic [1:0]         tracked, request, uw_end_valid, error_seen, slip_seen;
@@ -43,7 +45,7 @@ module deskew_reader
   logic               pacing;
   logic signed [15:0] floor;
   logic [4:0]         spacing;
-  logic [1:0]         break_count;
+  logic [7:0]         break_count;
 
   // pointer tracker
   logic               tracker_busy, tracker_done, tracker_error, tracker_stream, tracker_other;
@@ -129,7 +131,7 @@ module deskew_reader
   assign can_step  = tracked[pacing] && !tracker_busy && (request == 2'b00) && (drop == 2'b00);
   assign uw_step   = can_step && (read_position < 15'(UW_LENGTH)) && ready;
   assign data_read = can_step && (read_position >= 15'(UW_LENGTH)) && ready &&
-                     (spacing >= READ_SPACING - 5'd1) && (break_count == 2'd0) && (write_request == 2'b00);
+                     (spacing >= READ_SPACING - 5'd1) && (break_count == 8'd0) && (write_request == 2'b00);
   assign step      = uw_step || data_read;
 
   // pointer advance, with the slip correction at the last UW position
@@ -172,7 +174,7 @@ module deskew_reader
   logic slip_break, break_pair, issue;
 
   assign slip_break = (slip_now != 2'b00);
-  assign break_pair = (break_count != 2'd0) && (spacing >= READ_SPACING - 5'd1);
+  assign break_pair = (break_count != 8'd0) && (spacing >= READ_SPACING - 5'd1);
   assign issue      = data_read || slip_break || break_pair;
 
   // tracking registers
@@ -184,6 +186,13 @@ module deskew_reader
       tracked_next[n] = (tracked[n] && !drop[n]) || finish[n];
     end
   end
+
+  // Send 170 pairs without weight when the last tracked stream drops. The combiner breaks on the first, and
+  // their 255 break steps let the decoder trace back every bit ahead of its cut, which would otherwise wait
+  // in the decoder for the steps of the next frame.
+  logic all_lost;
+
+  assign all_lost = (tracked != 2'b00) && (tracked_next == 2'b00);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -260,10 +269,12 @@ module deskew_reader
       else if (spacing < READ_SPACING - 5'd1)
         spacing <= spacing + 5'd1;
 
-      if (slip_break)
-        break_count <= 2'd3;
+      if (all_lost)
+        break_count <= FLUSH_PAIRS;
+      else if (slip_break)
+        break_count <= SLIP_PAIRS - 8'd1;
       else if (break_pair)
-        break_count <= break_count - 2'd1;
+        break_count <= break_count - 8'd1;
 
       pacing <= pacing_next;
       floor  <= floor_next;

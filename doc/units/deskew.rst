@@ -5,7 +5,7 @@ The deskew buffer stores the symbols of both satellite streams and reads them ba
 same transmitted symbol, so the combiner can add them. Each stream is written into its own circular buffer as
 it arrives. A delay tracker knows where each stream's frames start in its buffer, and one read position (a frame
 position common to both streams) addresses both buffers. Data positions (32 to N-1) leave as pairs, and so do
-the pairs without weight that follow a slip correction.
+the pairs without weight that follow a slip correction or the loss of the last tracked stream.
 
 Buffer organization
 -------------------
@@ -81,8 +81,9 @@ When the pacing stream loses frame lock, the other stream paces and the floor is
 the change. The read position does not move and the reader keeps one read for each new symbol of that stream, so
 its decoding continues without a gap or a burst. When the lost stream is placed again, its pointer is computed
 from its new UW, the read position and the other stream's pointer are left as they are, and the floor returns
-to 0. A stream that is not tracked is read with symbol 0 and SNR code 0. While no stream is tracked, nothing is
-read.
+to 0. A stream that is not tracked is read with symbol 0 and SNR code 0. When the last tracked stream is lost,
+the reader sends 170 pairs without weight (Pairs after the last stream is lost), and after them nothing is read
+until a stream is placed again.
 
 UW positions 0 to 31 are stepped through at one a cycle under the same pacing rule, without SRAM reads. The step
 from 31 to 32 also waits until every tracked stream has a symbol written after its pointer (a lag of at least 2).
@@ -125,14 +126,37 @@ weight before it reads position 32. They have symbols 0 on both streams, SNR cod
 ``pair_data_start``, and they read no SRAM. The first is issued in the cycle of the UW step, which comes at
 least 32 cycles after the last read, because the reader has stepped through the 32 UW positions since then. The
 other three and the read of position 32 follow at the 24-cycle spacing, so that read comes at least 96 cycles
-after the UW step. These pairs may come in a write cycle. A 2-bit count of the pairs still to send holds the
-data reads back meanwhile, and it is the only register that the correction adds.
+after the UW step. These pairs may come in a write cycle. A count of the pairs still to send holds the data
+reads back meanwhile.
 
 Because N - 32 is a multiple of 16, the four pairs reach the combiner in the even, odd, even and odd phase
 and give six break steps. The decoder mutes the 96 steps before the first of them, which are the last 64 data
 symbols of the frame. Six steps also leave every state metric of the decoder equal. The next frame needs this,
 because the encoder runs on across frames and the inserted steps put the decoder's trellis off the code. The
 combiner chapter (Misalignment detector, Slips at the frame end) gives what leaves the chip.
+
+Pairs after the last stream is lost
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the last tracked stream drops (lock loss or lag overrun, one stream after the other or both in the same
+cycle), the reader sends 170 pairs without weight before it stops. They are formed like the pairs after a
+slip correction and counted by the same register. The first leaves as soon as 24 cycles have passed since the
+last pair, and the others follow 24 cycles apart, 4,080 cycles (34.6 us) in all. The combiner stops on the
+first of them, and the decoder mutes the 96 steps before its first break step as after any break. The frame
+under way therefore loses its last 12 bytes or more, even when all its data symbols were read before the
+loss, and every byte of it that is sent leaves without delay.
+
+The number follows from the decoder, whose latency is counted in steps. It sends the bits ahead of its cut
+with the traceback of their 256-step block, and that traceback starts when the next block holds 96 steps.
+From the first break step this takes at most 255 steps. The 170 pairs alternate between the even and the odd
+phase, so they give exactly 255 steps whatever the phase of the first. Without them the decoder would keep up
+to about 350 steps of the interrupted frame until the steps of the next confirmed frame arrive, and then send
+them late. With MISS_LIMIT 1 both streams drop at their first UW after a sample gap. If the gap falls into a
+UW, no pair without weight is read before the loss, the combiner does not stop either, and the held bits
+would be sent joined to the next frame with wrong bits at the join.
+
+A stream placed while these pairs are still being sent waits for them with its first data read. Its lag grows
+by at most 57 symbols at the nominal symbol rate, and the reads catch up afterwards.
 
 Skew range
 ----------
@@ -192,9 +216,8 @@ Size
 ----
 
 Synthesis onto the SG13G2 typical library (Yosys, macros as black boxes) gives 572 flip-flops and about 4,400
-cells (69,700 um2), before the data flag added one flip-flop to each writer and the count of pairs after a
-slip correction two to the reader: 105 flip-flops in each writer, 203 in the reader and 159 in the delay
-tracker.
+cells (69,700 um2), before the data flag added one flip-flop to each writer and the count of pairs without
+weight eight to the reader: 105 flip-flops in each writer, 209 in the reader and 159 in the delay tracker.
 
 Verification
 ------------
@@ -229,3 +252,8 @@ the simulator that ``tools/`` names, after the generator has written the vectors
    * - ``leading_blockage``
      - A (leading) blocked for 250 symbols, later for nearly six frames; A's weight is zero from its first
        blocked symbol to the confirming UW, B is decoded without a break
+   * - ``both_lost``
+     - A sample gap of 40 symbols on both streams, with MISS_LIMIT 1 and A 15 symbols behind. Both drop lock at
+       their first UW after it. The gap falls first into the UW, so every pair before the loss has weight, and
+       later among the data symbols. The first loss is followed by exactly 170 pairs without weight, and
+       through the combiner and decoder models the first bit decoded after each relock is a frame's first bit

@@ -7,7 +7,9 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 
+import combiner  # noqa: E402
 import deskew as dk  # noqa: E402
+import viterbi  # noqa: E402
 
 SPACING = 40          # cycles a symbol tick
 MISS_LIMIT = 4
@@ -26,12 +28,14 @@ def index_of(symbol):
 class StreamPlan:
     """What one satellite's frame synchronizer hands to the deskew buffer."""
 
-    def __init__(self, delay, snr, jitter_seed, acquire_at=0):
+    def __init__(self, delay, snr, jitter_seed, acquire_at=0, miss_limit=MISS_LIMIT):
         self.delay = delay
         self.snr = snr
         self.seed = jitter_seed
         self.acquire_at = acquire_at
+        self.miss_limit = miss_limit
         self.blocks = []       # (first tick, last tick) with the signal gone
+        self.gaps = []         # (first tick, last tick) without samples, whose symbols are never received
         self.drops = []        # transmitted indices never received
         self.inserts = []      # transmitted indices followed by an extra symbol
 
@@ -44,6 +48,7 @@ class StreamPlan:
         pending = False
         index = -self.delay
         extra = False
+        gap_seen = False
         for tick in range(ticks):
             if extra:
                 symbol = (31, 31)
@@ -59,6 +64,13 @@ class StreamPlan:
                 index += 1
             if index <= 0:
                 continue
+            # the demodulator drops carrier lock with the first symbol after a gap
+            if any(a <= tick <= b for a, b in self.gaps):
+                gap_seen = True
+                continue
+            if gap_seen:
+                confirmed = False
+                gap_seen = False
             blocked = any(a <= tick <= b for a, b in self.blocks)
             uw_end = true_position == 31 and not blocked and tick >= self.acquire_at
             count = 0 if count >= frame_length - 1 else count + 1
@@ -82,7 +94,7 @@ class StreamPlan:
                 elif count == 32 and pending:
                     pending = False
                     misses += 1
-                    if misses >= MISS_LIMIT:
+                    if misses >= self.miss_limit:
                         state, confirmed = "search", False
             locked = state == "locked"
             snr = self.snr if locked and confirmed and not blocked else 0
@@ -190,6 +202,45 @@ def stored_weight(first, last, zero_from, zero_to, frame_length):
     return check
 
 
+def flushed(first_cycle, last_cycle, weightless):
+    """Between two cycles, the last weighted pair is followed by the given number of pairs without weight,
+    24 cycles apart."""
+    def check(pairs):
+        window = [(cycle, p) for cycle, p in pairs if first_cycle <= cycle <= last_cycle]
+        weighted = [k for k, (_, p) in enumerate(window) if p["snr"][0] or p["snr"][1]]
+        assert weighted, "no weighted pair"
+        after = window[weighted[-1] + 1:]
+        assert len(after) == weightless, f"{len(after)} pairs without weight after the last weighted one"
+        assert all(not p["start"] for _, p in after), "frame start in the pairs without weight"
+        cycles = [cycle for cycle, _ in after]
+        assert all(b - a == dk.READ_SPACING for a, b in zip(cycles, cycles[1:])), "pairs not 24 cycles apart"
+        print(f"  {len(after)} pairs without weight from cycle {cycles[0]} to {cycles[-1]}")
+    return check
+
+
+def drained(pairs):
+    """Through the combiner and decoder models, the first bit decoded after the reads resume, following
+    pairs without weight or a pause, is the first bit of the new frame, so nothing of the frame that was
+    cut comes late."""
+    combine = combiner.Combiner()
+    decoder = viterbi.Decoder()
+    resumes = []
+    previous_cycle, previous_weight = None, False
+    for cycle, p in pairs:
+        (ai, aq), (bi, bq) = p["symbols"]
+        weight = bool(p["snr"][0] or p["snr"][1])
+        paused = previous_cycle is None or cycle - previous_cycle > 10000
+        if p["start"] and weight and (paused or not previous_weight):
+            resumes.append(len(decoder.output))
+        for step in combine.pair(ai, aq, bi, bq, p["snr"][0], p["snr"][1], p["start"]):
+            decoder.step(*step)
+        previous_cycle, previous_weight = cycle, weight
+    for mark in resumes:
+        assert mark < len(decoder.output), "no decoded bit after a resume"
+        assert decoder.output[mark][1] == 1, f"decoded bit {mark} after a resume is not a frame start"
+    print(f"  {len(resumes)} resumes, each followed at once by the first bit of its frame")
+
+
 def main():
     long_frame = 20368          # shortest frame with room for the full skew
     cases = []
@@ -225,6 +276,12 @@ def main():
     a.blocks = [(4 * short + 200, 4 * short + 450), (7 * short + 100, 13 * short)]
     cases.append(("leading_blockage", short, [a, b], 17 * short))
 
+    # Both streams lose frame lock at their first UW after a sample gap (miss limit 1), first with the gap in
+    # the UW, so every pair read before the loss has weight, then with the gap among the data symbols
+    a, b = StreamPlan(115, 11, 13, miss_limit=1), StreamPlan(100, 7, 14, miss_limit=1)
+    a.gaps = b.gaps = [(4 * short + 120, 4 * short + 159), (8 * short + 715, 8 * short + 754)]
+    cases.append(("both_lost", short, [a, b], 13 * short))
+
     if len(sys.argv) < 2:
         sys.exit("usage: generate.py OUTPUT_FOLDER [CASE ...]")
     folder = sys.argv[1]
@@ -246,6 +303,9 @@ def main():
             # back with the UW ending at index 6,031, and the data symbols that share a word with that UW
             # take their own weight
             checks.append(stored_weight(4000, 7000, (4895, 4900), (5999, 6035), frame_length))
+        if name == "both_lost":
+            checks.append(flushed(20 + (4 * short) * SPACING, 20 + (6 * short) * SPACING, dk.FLUSH_PAIRS))
+            checks.append(drained)
         build(folder, name, frame_length, plans, ticks, checks)
 
 
