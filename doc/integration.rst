@@ -728,9 +728,9 @@ full list.
   more than about 60 symbols after the slip, and for a slip more than 59
   symbols before the frame end while one satellite is decoded alone
   (:doc:`units/combiner`, Slips at the frame end).
-* With ``SYNC_CONFIG`` MISS_LIMIT at 1, one bench probe after a front-end reset
-  sent a frame about four frames late with one bit error. Keep MISS_LIMIT at 2
-  or more. Its reset value is 4.
+* After the chip reset at one point of the sample cadence, one bench seed saw a
+  satellite take about 1,010 us to regain carrier lock, about twice the slowest
+  acquisition of the demodulator chapter (:doc:`verification`, Runs).
 * The top-level bench does not run input levels of -3 and -20 dBFS, carrier
   offsets of 20 kHz, or test mode (:doc:`verification`).
 * The project has no ATPG patterns and no fault coverage figure. Its own scan

@@ -136,6 +136,10 @@ withhold whole frames, but every byte that it sends must be right. The allowance
 ends with the first exact frame from the slipping satellite's next frame on. A
 withheld frame is printed as ``monitor: frames N to M not sent``.
 
+The monitor identifies a frame, whole or cut, by its first bytes. A piece of a
+few bytes can match an old frame as well as a new one, so a tie goes to the first
+frame after the last one judged.
+
 The monitor times every byte of a frame from the byte before it and prints the
 largest gap of the run in its ``summary`` line, which is 118.4 to 129.3 us in the
 sign-off set with seed 1 (``ring`` passes no byte to the monitor). Front-end
@@ -225,30 +229,27 @@ at the same time as in the other runs. Written before the release, it delays the
 release by one ring frame (3.4 us), the receiver misses the first unique word
 after lock, and acquisition takes a frame (176 us) longer.
 
-With MISS_LIMIT at 1 (``+sync_config=110c``) the chip breaks the rule for an
-interruption in the interface chapter (Interruptions and fades), and the long run
-``fifo_resets_miss1`` fails on it. Both synchronizers drop lock at their first
-unique word after the gap, and the deskew buffer reads nothing until a stream is
-placed again. The decoder, whose latency is counted in steps, keeps the bits of
-the interrupted frame that it has not sent yet and sends them when the steps of
-the next confirmed frame arrive, about 650 us after the frame's first bytes. If
-the buffer read no pair without weight before the streams dropped, the combiner
-did not stop either. The decoder then gets no break step, the old frame is sent
-whole and joined to the new one, and bits next to the join can be wrong on either
-side. With ``+seed=1`` the last 32 bytes of frame 27 (front-end reset at cadence
-cycle 5) come 646 us after its first 16, with one bit error in the last byte, and
-frame 19 comes just as late without an error. Seeds 2, 3, 4 and 6 also fail on a
-wrong byte at a join, and seed 5 sends the last bytes of one of its cut frames
-472 us after the others without an error. The byte gap rule (see Checks) now fails
-all six seeds at the first held tail, with seed 1 at the first front-end reset
-(byte 16 of the frame begun at 675.3 us, 646.0 us after byte 15). With MISS_LIMIT 2 the streams keep lock
+With MISS_LIMIT at 1 (``+sync_config=110c``) the RTL before commit 50860b6 broke
+the rule for an interruption in the interface chapter (Interruptions and fades).
+Both synchronizers dropped lock at their first unique word after the gap, and the
+deskew buffer then read nothing until a stream was placed again. If it had read
+no pair without weight before the streams dropped, the combiner did not stop and
+the decoder got no break step. The decoder, whose latency is counted in steps,
+kept the tail of the interrupted frame and sent it about 650 us later, joined to
+the next confirmed frame, with bits next to the join wrong on either side. With
+``+seed=1`` the last 32 bytes of frame 27 (front-end reset at cadence cycle 5)
+came 646 us after its first 16, with one bit error in the last byte, and seeds 2,
+3, 4 and 6 failed on a wrong byte at a join. Seed 5 sent the last bytes of a cut
+frame 472 us late without an error. With MISS_LIMIT 2 the streams kept lock
 through the first missed unique word, and the pairs without weight read in the
-next frame stop the combiner and empty the decoder before the streams drop, so
-seeds 1 to 6 pass with a cut frame at every reset. ``fifo_resets`` therefore
-accepts no wrong frame after a front-end reset, because the first symbol after a
-gap clears ``confirmed`` (frame synchronization chapter). These figures come from
-``make bench-long THREADS=4`` and from ``fifo_resets`` with ``+seed=1`` to ``6``,
-on the RTL of commit 4b95d59.
+next frame stopped the combiner and emptied the decoder first. The deskew reader
+now sends 170 pairs without weight when its last tracked stream drops (deskew
+chapter, Pairs after the last stream is lost), and the long run
+``fifo_resets_miss1`` passes. With ``+sync_config=110c`` and seeds 1 to 6,
+``fifo_resets`` passes with 19 exact and 18 cut frames, no bit error and largest
+byte gaps of 127.2 to 129.7 us. ``fifo_resets`` accepts no wrong frame after a
+front-end reset, because the first symbol after a gap clears ``confirmed`` (frame
+synchronization chapter).
 
 The other runs keep the reset value. ``resets_min`` keeps it although its
 front-end reset also leaves a gap: with MISS_LIMIT 2 that case took two frames
@@ -417,7 +418,7 @@ testbench also runs in the four-state simulator.
      - the trailing satellite slips
    * - ``fifo_resets_miss1``
      - ``+test=fifo_resets +sync_config=110c``
-     - as ``fifo_resets``, with MISS_LIMIT 1 (fails, see Runs)
+     - as ``fifo_resets``, with MISS_LIMIT 1 (see Runs)
 
 In ``end_slips`` a slip at position p is placed exactly at the first sample of
 that symbol. A late slip sends symbol p - 1 twice, and an early one leaves out

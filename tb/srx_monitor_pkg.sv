@@ -151,6 +151,8 @@ package srx_monitor_pkg;
         return;
 
       // identify the frame by its first bytes
+      // A piece of a few bytes can match an old frame as well as a new one, so a tie goes to the first frame
+      // after the last one judged.
       probe = (frame_fill < 24) ? frame_fill : 24;
       best = -1;
       best_distance = 1 << 30;
@@ -158,7 +160,7 @@ package srx_monitor_pkg;
         distance = 0;
         for (int b = 0; b < probe; b++)
           distance += $countones(frame[b] ^ source.frame_byte(f, b));
-        if (distance < best_distance) begin
+        if (distance < best_distance || (distance == best_distance && best <= last_frame && f > last_frame)) begin
           best_distance = distance;
           best = f;
         end

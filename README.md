@@ -88,7 +88,10 @@ overflow; the ADC capture margin above 1 ns at the slow corner in both timers;
 the decoder's clock gating; synchronizer pairs in the scan chains; the withheld
 or wrong frames after a late slip of the trailing satellite (the deskew reader's
 step past a unique word, commit 766c27c); assertions that hold from a random
-start state; the kit's extra DRC rules on the final GDS; the pinout, drop maps,
+start state; held tails of an interrupted frame with MISS_LIMIT 1 (the deskew
+reader's pairs without weight after the last stream drops, commit 50860b6, and a
+150 us bound on the gap between bytes of a frame in the bench); the kit's extra
+DRC rules on the final GDS; the pinout, drop maps,
 decode-run figures, gate-level summaries and checked hand-off views. `make ci`
 (`.ci/run` with an empty HOME on a clean clone) passed in 11 minutes 48 seconds
 on commit bec883e, with its targets side by side, against the 20-minute aim.
@@ -118,15 +121,9 @@ Open:
   after the slip (doc/units/combiner.rst).
 - In the gate-level self-test run the SRAM models keep their 1 ns read delay
   from the self-test clock, which the Liberty views do not time.
-- Design fault: with `SYNC_CONFIG` MISS_LIMIT at 1, a front-end reset makes both
-  streams drop lock at their first unique word, the deskew buffer stops reading
-  before the combiner has stopped, and the decoder later sends the held tail of
-  the interrupted frame about 650 us late and joined to the next frame, with
-  wrong bits at the join (seeds 1 to 4 and 6 of 6). The long run
-  `fifo_resets_miss1` fails on it and stands in signoff/pending. `fifo_resets`
-  now accepts no wrong frame after a front-end reset, and the testbench fails
-  any frame whose bytes leave more than 150 us apart (interface chapter, Output
-  port), which catches every held tail. With MISS_LIMIT 2 and 4 the runs pass.
+- No test places a stream again while the 170 pairs without weight that follow
+  the loss of the last stream are still going out, which delays the first data
+  read by up to about 57 symbols (deskew chapter).
 - Slow carrier acquisition: with `+seed=21`, `resets_min` fails its 702 us
   carrier-lock limit after one of its nine chip resets, where satellite B took
   about 1,010 us to lock, against at most 768 symbols (468 us) in the
