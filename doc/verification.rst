@@ -505,13 +505,12 @@ Results
 -------
 
 All twelve runs of the sign-off set pass, and sign-off's bench, coverage and
-mutation checks pass on them (lines 97.8% and branches 96.6% covered, 26 of 30
+mutation checks pass on them (lines 97.9% and branches 96.7% covered, 26 of 30
 and 18 of 20 mutants caught, with the six survivors listed under Mutation check).
-Each mutant is caught by the same run as with the testbench of commit 0187336.
-Sign-off's gate-level check (``--only gatesim``) passes all twelve runs from its
-four start states on the synthesized and on the final netlist (24 of 24 items).
-These netlists were built from commit 619de89, whose RTL differs from that of
-commit 0187336 in the deskew reader and in three assertion blocks.
+Sign-off's gate-level check passes all twelve runs from its four start states on
+the synthesized and on the final netlist (24 of 24 items). These figures come from
+the whole ``make signoff`` run of commit cdb6fcd (runs/22_record_run.rst), which
+also ran the five long runs to a pass.
 
 All twelve runs print the same lines as with the testbench of commit 4b95d59,
 frame for frame, except ``loss`` (see Testbench), on the RTL of that commit. The

@@ -11,70 +11,82 @@ memory self-test. The chip is one flat level, `srx_chip`, in IHP SG13G2 at
 
 ![Routed chip](doc/images/routed.png)
 
-## Release 1.0
+## Release 1.0 and the state since
 
-Release 1.0 is commit 3aba9f5, tagged `v1.0`. A whole `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` run from a clean clone of that commit gave **SIGNOFF
-PASS** under the release bars on 2026-12-24, with sign-off 1.6d: 31 checks
-passed, and the three that have nothing to judge in a flat design without an ECO
-configuration or listed faults were not applicable. The run covers both modes
-(func and shift) at the slow, typical and fast corners, the die-area goal, and
-the main figures against the record. The project's own checks, the long bench
-runs, the gate-level simulations, the hand-off views with their checks, and the
-decode run's power, which the same target runs, passed too, and the target
-ended with exit status 0 after 83 minutes ([runs/20_release.rst](runs/20_release.rst)). The full-size chip (41,170 cells
-at synthesis, ten SRAMs, 58 pads) is routed on a 2,798 um die with seal ring and
-fill. Global routing ends without overflow and detailed routing without a
-violation, and [signoff/pending](signoff/pending) is empty. The kit's extra DRC
-rules, which a release run of this size leaves out, ran once on the final GDS
-and found no marker ([runs/19_extra_drc.rst](runs/19_extra_drc.rst)).
+Release 1.0 is commit 3aba9f5, tagged `v1.0`, signed off by a whole `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release` run from a clean clone under the release bars
+([runs/20_release.rst](runs/20_release.rst)). The kit's extra DRC rules, which a
+run of this size leaves out, ran once on that layout and found no marker
+([runs/19_extra_drc.rst](runs/19_extra_drc.rst)).
 
-Figures below come from that run unless a line says otherwise. The RTL changed
-after the freeze of commit b003d3b for the decoder's clock gates, for the slip
-correction near a frame's end, and for the deskew reader's step past a unique
-word (commit 766c27c); the outline did not.
+After the release a bench probe found a design fault: with `SYNC_CONFIG`
+MISS_LIMIT at 1 a front-end reset could leave the tail of the interrupted frame
+in the decoder, to be sent about 650 us later with wrong bits. The deskew reader
+now sends pairs without weight when its last tracked stream drops (commit
+50860b6), the testbench checks the gap between bytes of a frame and runs 11%
+faster, and the long run `fifo_resets_miss1` covers the case. Commit cdb6fcd was
+then signed off again: a whole `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+from a clean clone gave **SIGNOFF PASS** on 2026-12-24 with sign-off 1.6d (30
+checks passed; frozen, levels and faults had nothing to judge, and the record was
+written, not compared). The run covers both modes (func and shift) at the slow,
+typical and fast corners and the die-area goal. The project's own checks, the five
+long bench runs, the gate-level simulations, the hand-off views with their checks
+and the decode run's power, which the same target runs, passed, and the target
+ended with exit status 0 after 90 minutes
+([runs/22_record_run.rst](runs/22_record_run.rst)). The full-size chip (40,919
+cells at synthesis, ten SRAMs, 58 pads) is routed on a 2,798 um die with seal ring
+and fill, global routing ends without overflow and detailed routing without a
+violation, and [signoff/pending](signoff/pending) is empty. This commit has no
+release tag and has not had the release run.
+
+Figures below come from the run of commit cdb6fcd unless a line says otherwise.
+The RTL changed after the freeze of commit b003d3b for the decoder's clock gates,
+for the slip correction near a frame's end, for the deskew reader's step past a
+unique word (commit 766c27c) and for its pairs after the last stream is lost
+(commit 50860b6); the outline did not.
 
 | Deliverable | Where | Made by |
 |---|---|---|
 | GDS with seal ring and fill | `build/srx_chip/final/srx_chip.gds`, [picture as streamed](doc/images/gds.png) | `make gds`, `make image-gds` |
 | Pinout | [doc/pinout.rst](doc/pinout.rst), [doc/pinout.csv](doc/pinout.csv) | `make pinout`, held to the layout by sign-off's rebuilt check |
-| IR drop and current density at 1.25 times peak, with the workload | [doc/power.rst](doc/power.rst), [runs/17_release_power.rst](runs/17_release_power.rst), drop maps in doc/images | `make checks`, `make power-decode`, `make drop-maps` |
-| BIST and scan simulations on the final netlist | [doc/gate_checks.rst](doc/gate_checks.rst), [runs/18_release_gate.rst](runs/18_release_gate.rst) | `make gate` |
+| IR drop and current density at 1.25 times peak, with the workload | [doc/power.rst](doc/power.rst) and [runs/17_release_power.rst](runs/17_release_power.rst) (release layout), [runs/22_record_run.rst](runs/22_record_run.rst), drop maps in doc/images | `make checks`, `make power-decode`, `make drop-maps` |
+| BIST and scan simulations on the final netlist | [doc/gate_checks.rst](doc/gate_checks.rst), [runs/18_release_gate.rst](runs/18_release_gate.rst) (release layout), [runs/22_record_run.rst](runs/22_record_run.rst) | `make gate` |
 | Hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC), each checked | [doc/integration.rst](doc/integration.rst) | `make handoff` |
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.4688 ns | setup slack +0.773 ns (func), +18.26 ns (shift) | sign-off slack |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.4688 ns | setup slack +0.719 ns (func), +18.28 ns (shift) | sign-off slack |
 | ADC clock 59.04 MHz, ring clock 10 MHz, out_div_clk | met | 42 of 42 slack items pass | sign-off slack |
-| Hold, fast corner, 50 ps | >= 0 | +0.062 ns worst, both modes | sign-off slack |
-| ADC bus input delay | 2.0 ns min, 11.0 ns max | constraints pass; ADC capture setup at the slow corner +1.51 ns in sign-off and +1.15 ns in the flow's own timing (both capture_a[7]) | sign-off sdc, slack; flow |
-| Output port, ring port budgets | 45% / 40% | pass; output setup +31.77 ns, output hold +0.404 ns (fast) | sign-off slack, sdc |
-| Port registers near the mean arrival | 3% or 500 ps | adc_clk port skew 0.038 ns, core_clk in shift 0.651 ns of 1.5 ns | sign-off clocks |
-| Clock slew at the typical corner | 150 ps | 127.0 ps | sign-off clocks |
+| Hold, fast corner, 50 ps | >= 0 | +0.052 ns worst, both modes | sign-off slack |
+| ADC bus input delay | 2.0 ns min, 11.0 ns max | constraints pass; ADC capture setup at the slow corner +1.45 ns in sign-off and +1.13 ns in the flow's own timing (both capture_a[8]) | sign-off sdc, slack; flow |
+| Output port, ring port budgets | 45% / 40% | pass; output setup +31.41 ns, output hold +0.395 ns (fast) | sign-off slack, sdc |
+| Port registers near the mean arrival | 3% or 500 ps | adc_clk port skew 0.049 ns, core_clk in shift 0.639 ns of 1.5 ns | sign-off clocks |
+| Clock slew at the typical corner | 150 ps | 122.7 ps | sign-off clocks |
 | Slew, capacitance, fanout | Liberty and SDC | 19 of 19 items pass | sign-off electrical |
-| Scan: four chains through shared pads | equal length | 1,712 to 1,715 flops, 3 lockup latches each, each synchronizer's second stage right behind its first; shift simulation passes with every soft-reset bit set | `make gate`, `make check-floorplan` |
+| Scan: four chains through shared pads | equal length | 1,713 to 1,717 flops, 3 lockup latches each, each synchronizer's second stage right behind its first; shift simulation passes with every soft-reset bit set | `make gate`, `make check-floorplan` |
 | Clock gating of demodulator and decoder registers | covered | every flip-flop behind a gate or listed with its reason: 1,117 of 1,140 in each demodulator, 1,211 of 1,239 in the decoder | `make checks` |
-| Core utilization at RTL freeze | 52% | 50.9% | `make checks`, sign-off placement |
+| Core utilization at RTL freeze | 52% | 51.1% | `make checks`, sign-off placement |
 | Die, pads, seal ring, fill | square, 58 pads; die area goal 7,828,804 um2 | 2,798 um (7,828,804 um2), 58 pads, seal ring and fill in the GDS | `make gds`, sign-off goals |
 | Pad sides and tuner order | plan | pass | `make check-floorplan`, `make pinout` |
 | Signal layers | Metal1 to Metal5 | pass | sign-off routing |
-| Static drop at the peak run's power | 1.6% | 0.832% VDD, 0.756% VSS (self-test, 94.38 mW at the typical corner) | sign-off ir |
-| Static drop at 1.25 times peak | 2% per rail | 1.039% VDD, 0.945% VSS | `make checks` |
-| Current density at 1.25 times peak | 70% of the DC limit | worst item at 71.5% of that allowance (a Metal1 rail), none over | `make checks` |
+| Static drop at the peak run's power | 1.6% | 0.833% VDD, 0.755% VSS (self-test, 94.27 mW at the typical corner) | sign-off ir |
+| Static drop at 1.25 times peak | 2% per rail | 1.041% VDD, 0.944% VSS | `make checks` |
+| Current density at 1.25 times peak | 70% of the DC limit | worst item at 68.9% of that allowance (a Metal1 rail), none over | `make checks` |
 | Sustained rate | 72.4 core cycles a symbol | 72.06 | bench, test=workload |
 | Skew between the satellites | 10,168 symbols | decoded exactly with A and with B leading | `make bench-long` |
-| Planned size | about 31,000 cells | 41,170 cells (33% over), ACS_UNITS = 8 | sign-off size |
-| DRC, LVS | no marker | DRC clean (main deck with density; the extra rules ran once apart, 0 markers); LVS 25 of 25 pass | sign-off drc, lvs; `make drc-extra` |
+| Planned size | about 31,000 cells | 40,919 cells (32% over), ACS_UNITS = 8 | sign-off size |
+| DRC, LVS | no marker | DRC clean (main deck with density; the extra rules ran once on the release layout, 0 markers); LVS 25 of 25 pass | sign-off drc, lvs; `make drc-extra` |
 
 Function: the top-level bench's twelve runs pass (17 of 17 items), coverage passes
 (lines 97.9%, branches 96.7%), mutants pass with six survivors, each with a written
 reason in [doc/verification.rst](doc/verification.rst), and the gate-level bench
 passes (24 of 24). Equivalence, the RTL comparison, structure and crossings pass on
 the final netlist. The long bench runs pass: the largest skew with each satellite
-leading, and a slip, late and early, at each of the last 30 symbol positions of a
-frame for each satellite, with no wrong byte sent and no frame withheld. The
+leading, a slip, late and early, at each of the last 30 symbol positions of a
+frame for each satellite, with no wrong byte sent and no frame withheld, and the
+front-end and datapath resets at every cycle of the sample cadence with MISS_LIMIT 1. The
 gate-level scan, reset, self-test and capture simulations pass on the final
 netlist, the capture check at the fast and the slow corner, and their bad cases
 fail (`make gate`). The unit tests pass in Verilator and the simulator (`make
@@ -83,7 +95,7 @@ fails on its bad case (`make handoff-check-bad`).
 
 ## Closed and open
 
-Closed in this release, besides the targets above: global routing without
+Closed, besides the targets above: global routing without
 overflow; the ADC capture margin above 1 ns at the slow corner in both timers;
 the decoder's clock gating; synchronizer pairs in the scan chains; the withheld
 or wrong frames after a late slip of the trailing satellite (the deskew reader's
@@ -114,7 +126,7 @@ Open:
   the read-data bank multiplexers and the ADC capture registers stay in bands A
   and B (runs/09_floorplan.rst). A fresh review of the changed chapter found
   four faults, entered with their fixes in doc/design_review.rst (F1 to F4).
-- The chip is 41,170 cells against the planned 31,000; no function was cut.
+- The chip is 40,919 cells against the planned 31,000; no function was cut.
 - A slip is still sent wrong where neither the misalignment detector nor the slip
   correction covers it: below SNR code 5 on either stream more than 59 symbols
   before the frame end, or when the detector breaks more than about 60 symbols
@@ -140,9 +152,10 @@ Open:
 - The scan chains have no ATPG pattern set and no fault coverage figure.
 - Bench time: the twelve sign-off runs take 31.8 s of CPU time one after
   another (35.7 s before commit 243acd4, which moved the converter clock's rising
-  edges onto core_clk edges), against their 40 s budget. Sign-off's own reading,
-  with the twelve side by side, was 39.9 s (46 s in release 1.0), because runs
-  that share the machine's cache take longer; the margin there is thin
+  edges onto core_clk edges), against their 40 s budget. Sign-off adds the CPU
+  times of the twelve run side by side, which share the machine's cache: it read
+  39.9 s in a bench-only run and 40.3 s in the whole run of commit cdb6fcd, with
+  the other checks beside it (46 s in release 1.0), so its note stays
   (doc/verification.rst, Results).
 
 ## Using the repository
