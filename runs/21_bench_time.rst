@@ -58,7 +58,8 @@ of the twelve runs, which it starts side by side. The same binary took 34.8 s on
 after another, 32.9 s six at a time and 46.3 s twelve at a time with one other
 simulation running, so its reading depends on the load and lies 15 to 33% above
 the figure one after another. The 40 s budget is met with 20% to spare one after
-another, and only just in sign-off's reading.
+another, and only just in sign-off's reading. In the CI run of commit cc6f201, beside
+the unit tests and the flow, sign-off read 51 s.
 
 Not changed: simulated time, which every run needs for the frames it judges. The
 18 cases of ``fifo_resets`` (7.3 s) each wait for reacquisition and an exact

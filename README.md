@@ -105,8 +105,8 @@ reader's pairs without weight after the last stream drops, commit 50860b6, and a
 150 us bound on the gap between bytes of a frame in the bench); the kit's extra
 DRC rules on the final GDS; the pinout, drop maps,
 decode-run figures, gate-level summaries and checked hand-off views. `make ci`
-(`.ci/run` with an empty HOME on a clean clone) passed in 11 minutes 48 seconds
-on commit bec883e, with its targets side by side, against the 20-minute aim.
+(`.ci/run` with an empty HOME on a clean clone) passed in 11 minutes 46 seconds
+on commit cc6f201, with its targets side by side, against the 20-minute aim.
 
 Open:
 
@@ -154,8 +154,10 @@ Open:
   another (35.7 s before commit 243acd4, which moved the converter clock's rising
   edges onto core_clk edges), against their 40 s budget. Sign-off adds the CPU
   times of the twelve run side by side, which share the machine's cache: it read
-  39.9 s in a bench-only run and 40.3 s in the whole run of commit cdb6fcd, with
-  the other checks beside it (46 s in release 1.0), so its note stays
+  39.9 s in a bench-only run, 40.3 s in the whole run of commit cdb6fcd with the
+  other checks beside it, and 51 s in the CI run of commit cc6f201 beside the
+  unit tests and the flow (46 s for the testbench of release 1.0 in CI), so its
+  note stays and the budget is met only one run at a time
   (doc/verification.rst, Results).
 
 ## Using the repository
