@@ -153,7 +153,8 @@ Open:
 - Bench time: the twelve sign-off runs take 31.8 s of CPU time one after
   another (35.7 s before commit 243acd4, which moved the converter clock's rising
   edges onto core_clk edges), against their 40 s budget. Sign-off adds the CPU
-  times of the twelve runs, which it starts side by side in one cache: it read
+  times of the twelve runs, which it starts side by side, so they share the
+  processor's cache and each takes longer: it read
   39.9 s in a bench-only run, 40.3 s in the whole run of commit cdb6fcd with the
   other checks beside it, and 51 s in the CI run of commit cc6f201 beside the
   unit tests and the flow (46 s for the testbench of release 1.0 in CI), so its
