@@ -728,9 +728,10 @@ full list.
   more than about 60 symbols after the slip, and for a slip more than 59
   symbols before the frame end while one satellite is decoded alone
   (:doc:`units/combiner`, Slips at the frame end).
-* After the chip reset at one point of the sample cadence, one bench seed saw a
-  satellite take about 1,010 us to regain carrier lock, about twice the slowest
-  acquisition of the demodulator chapter (:doc:`verification`, Runs).
+* About 1% of acquisitions take longer than 768 symbols and the slowest seen took
+  2,048 symbols (1.25 ms), when the timing loop starts near the unstable point of
+  its detector (:doc:`units/demodulator`, Figures). Allow for that in the time that
+  your host waits for lock after a reset.
 * The top-level bench does not run input levels of -3 and -20 dBFS, carrier
   offsets of 20 kHz, or test mode (:doc:`verification`).
 * The project has no ATPG patterns and no fault coverage figure. Its own scan

@@ -258,12 +258,14 @@ acquisition, satellite B took 680 us instead of 211 us to regain carrier lock
 after two of the nine cadence steps, and the run took 0.35 ms longer with seed 1.
 With ``+seed=21`` and the testbench of commit 243acd4, ``resets_min`` fails on its
 carrier lock limit of four frames (702 us) after the chip reset at cadence cycle
-4. With the limit raised in a scratch copy, satellite B regained carrier lock
-about 1,010 us after that reset, against 170 to 390 us for the other steps and
-768 symbols (468 us) for the slowest acquisition in the demodulator chapter. The
-testbench of commit 4b95d59 passed this seed, since the moved edges of
-``adc_clk`` put the front end's reset release at another point of the sample
-cadence. The slow acquisition was not examined further.
+4. In a scratch copy with the limit raised and the demodulators probed, satellite
+B started about half a symbol from its timing lock point. Timing lock came after
+1,280 symbols and carrier lock after 1,536 symbols (937 us), while the other eight
+steps locked 183 us after their release. This is the timing loop's acquisition
+tail that the demodulator chapter gives (Figures), not a reset fault. The
+testbench of commit 4b95d59 passed this seed, since the moved edges of ``adc_clk``
+put the front end's reset release at another point of the sample cadence. The
+run's limit was left as it is, so a seed that meets the tail fails.
 
 .. list-table::
    :header-rows: 1

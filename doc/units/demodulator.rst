@@ -696,6 +696,18 @@ after the signal returns at 8 dB, +-20 kHz and +-200 ppm (four runs). With
 Carrier lock falls within a few tens of symbols of the start of a blockage
 (Fade detector), and timing lock within two windows.
 
+The 72 runs are too few to show the tail of timing acquisition. The Gardner
+detector has an unstable point where the on-time strobes fall on the symbol
+transitions, and a start within a few hundredths of a symbol of it holds the timing
+phase there for hundreds of symbols while the timing integral winds up. Carrier
+lock waits for timing lock, because the Costas loop is fed transition samples
+meanwhile. In 2,000 runs of the model at -15 dBFS, -11 kHz and 12 dB with random
+timing and carrier phase (a script outside the repository, on commit 3895082), the
+median acquisition was 256 symbols, 0.95% of the runs took longer than 768
+symbols, 0.2% longer than 1,024, and the worst took 2,048 symbols (1.25 ms). Every
+run longer than 512 symbols started between 0.90 and 0.96 of a symbol from the
+lock point. No requirement sets an acquisition time.
+
 Reset
 -----
 

@@ -136,11 +136,14 @@ Open:
 - No test places a stream again while the 170 pairs without weight that follow
   the loss of the last stream are still going out, which delays the first data
   read by up to about 57 symbols (deskew chapter).
-- Slow carrier acquisition: with `+seed=21`, `resets_min` fails its 702 us
-  carrier-lock limit after one of its nine chip resets, where satellite B took
-  about 1,010 us to lock, against at most 768 symbols (468 us) in the
-  demodulator chapter's acquisition table. Not examined; seed 1, which the
-  sign-off set runs, passes.
+- Slow acquisition: with `+seed=21`, `resets_min` fails its 702 us carrier-lock
+  limit after one of its nine chip resets. Satellite B started about half a
+  symbol from its timing lock point, where the Gardner detector is unstable, and
+  locked after 1,536 symbols (937 us). In 2,000 model runs 0.95% of the
+  acquisitions took longer than 768 symbols and the worst 2,048 symbols; the
+  demodulator chapter now gives this tail. No requirement bounds acquisition;
+  the timing loop has no escape from that point, and the bench's limit was left
+  as it is. Seed 1, which the sign-off set runs, passes.
 - The hand-off check compares each Liberty model with sign-off's port paths,
   but sign-off reports only the worst paths of each group, so 16 of the 56 port
   arcs at each corner are compared; ADC and ring hold arcs have no reported
