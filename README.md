@@ -39,7 +39,8 @@ and fill, global routing ends without overflow and detailed routing without a
 violation, and [signoff/pending](signoff/pending) is empty. This commit has no
 release tag and has not had the release run.
 
-Figures below come from the run of commit cdb6fcd unless a line says otherwise.
+Figures below come from the run of commit cdb6fcd unless a line says otherwise; the
+commits after it change only documents, records and pictures.
 The RTL changed after the freeze of commit b003d3b for the decoder's clock gates,
 for the slip correction near a frame's end, for the deskew reader's step past a
 unique word (commit 766c27c) and for its pairs after the last stream is lost
