@@ -63,22 +63,22 @@ extracted parasitics. Each power is the average over a window of the run:
      - Self-test
      - Decode
    * - Total
-     - 94.38
-     - 31.91
+     - 94.27
+     - 31.85
    * - SRAMs (ten macros)
      - 69.16
      - 0.28
    * - Clock network
-     - 6.89
-     - 7.76
+     - 6.66
+     - 7.53
    * - Flip-flops
-     - 14.41
-     - 17.57
+     - 14.40
+     - 17.59
    * - Combinational logic
-     - 1.99
-     - 4.32
+     - 2.12
+     - 4.47
    * - Pads
-     - 1.92
+     - 1.93
      - 1.97
    * - Leakage (in the total)
      - 0.014
@@ -87,11 +87,11 @@ extracted parasitics. Each power is the average over a window of the run:
      - 43.6
      - 2,426
 
-The self-test draws 2.96 times the power of the decode run, 62.5 mW more, so it
+The self-test draws 2.96 times the power of the decode run, 62.4 mW more, so it
 sets the grid. Each SRAM draws about 6.9 mW in the self-test, against the 11 mW
-that the plan assumed, so the peak is 95 mW rather than about 110 mW. In the
+that the plan assumed, so the peak is 94 mW rather than about 110 mW. In the
 decode run the SRAMs draw under 1% of the total, and the clock tree and the
-flip-flops draw 80%. ``signoff/srx_chip.toml`` sets the ``[power]`` workload to
+flip-flops draw 79%. ``signoff/srx_chip.toml`` sets the ``[power]`` workload to
 the self-test window, so every full sign-off run judges the drop at the peak.
 
 Static drop
@@ -114,18 +114,18 @@ voltage of a run by 1.25 and holds it to 2%.
      - VDD at 1.25 times
      - VSS at 1.25 times
      - Worst nodes (um)
-   * - Self-test, 94.38 mW
-     - 9.98 mV, 0.832%
-     - 9.07 mV, 0.756%
-     - 12.47 mV, 1.039%
-     - 11.34 mV, 0.945%
+   * - Self-test, 94.27 mW
+     - 9.99 mV, 0.833%
+     - 9.06 mV, 0.755%
+     - 12.49 mV, 1.041%
+     - 11.33 mV, 0.944%
      - VDD (1117, 570), VSS (1048, 2346)
-   * - Decode, 31.91 mW
-     - 3.92 mV, 0.327%
-     - 3.49 mV, 0.291%
-     - 4.91 mV, 0.409%
-     - 4.36 mV, 0.363%
-     - VDD (1577, 1365), VSS (1743, 1406)
+   * - Decode, 31.85 mW
+     - 3.97 mV, 0.331%
+     - 3.40 mV, 0.284%
+     - 4.96 mV, 0.414%
+     - 4.25 mV, 0.354%
+     - VDD (1498, 1418), VSS (1548, 1474)
 
 The maps below show the drop of each rail at 1.25 times the self-test's power,
 with the worst node in each bin of 20 um. The SRAMs are outlined, and the rail's
@@ -166,21 +166,21 @@ are those of the rail with the larger share at the self-test.
      - VSS
      - Decode, larger rail
    * - Metal1
-     - VDD rail, 0.44 um, from the core's west edge into the core ring at
-       y = 1402 um
-     - 0.220 mA
+     - VSS rail, 0.44 um, from the core's east edge into the core ring at
+       y = 1542 um
+     - 0.212 mA
      - 0.308 mA
-     - 71.5%
-     - 60.3%
-     - 31.8%
+     - 60.6%
+     - 68.9%
+     - 31.1%
    * - Via1 to Via4
      - The stack of 12 cuts on each layer under that rail's end at
-       (341, 1402 um)
-     - 0.220 mA
+       (2450, 1542 um)
+     - 0.212 mA
      - 3.36 mA
-     - 6.6%
-     - 5.5%
-     - 3.0%
+     - 6.0%
+     - 6.3%
+     - 2.9%
    * - Metal2
      - Bond pad of the east VDD pad (E9), 70 um
      - 1.14 mA
@@ -191,59 +191,59 @@ are those of the rail with the larger share at the self-test.
    * - Metal3
      - VDD pad ring rail, 18 um, beside the west VDD pad (W7) at
        (309, 1464 to 1494 um)
-     - 4.70 mA
+     - 4.68 mA
      - 25.2 mA
-     - 18.7%
-     - 10.5%
+     - 18.6%
+     - 10.4%
      - 6.3%
    * - Metal4
      - The same pad ring rail, 15.8 um
-     - 4.13 mA
+     - 4.12 mA
      - 22.1 mA
-     - 18.7%
-     - 10.5%
+     - 18.6%
+     - 10.4%
      - 6.3%
    * - Metal5
      - VSS SRAM stripe, 4 um, at (2256, 2291 um) on the deskew A bank 1 SRAM
      - 1.56 mA
      - 5.6 mA
-     - 18.7%
+     - 18.6%
      - 27.9%
      - 6.3%
    * - TopVia1
      - VSS stripe to a strap, 8 cuts, at the end of that stripe
      - 1.56 mA
      - 7.84 mA
-     - 15.3%
+     - 15.4%
      - 20.0%
-     - 4.0%
+     - 3.7%
    * - TopMetal1
      - VSS pad ring rail, 18 um, at the west VSS pad (W9)
-     - 19.3 mA
+     - 19.2 mA
      - 189 mA
-     - 7.5%
-     - 10.2%
-     - 3.5%
+     - 7.4%
+     - 10.1%
+     - 3.4%
    * - TopVia2
-     - VDD strap to the east core ring, 2 cuts, at (2457, 407 um)
-     - 1.93 mA
+     - VDD strap to the east core ring, 2 cuts, at (2457, 1238 um)
+     - 1.94 mA
      - 14 mA
      - 13.8%
-     - 12.8%
-     - 5.7%
+     - 12.7%
+     - 6.0%
    * - TopMetal2
-     - VDD strap, 2.2 um, between the core and the east core ring at
-       y = 785 um
-     - 1.99 mA
+     - VDD strap, 2.2 um, at y = 785 um in the east column, about 150 um
+       inside the core's east edge
+     - 2.01 mA
      - 24.6 mA
-     - 8.1%
-     - 8.0%
-     - 3.2%
+     - 8.2%
+     - 7.9%
+     - 3.4%
 
 No item exceeds 70% of its limit on either rail. The Metal1 rails are the
 closest, because each rail carries the current of its row segment, and the rail
 ends at the west and east edges carry it into the core ring. The VDD Metal5 item
-at 18.7% is the pad ring rail, so the VDD SRAM stripes stay below it.
+at 18.6% is the pad ring rail, so the VDD SRAM stripes stay below it.
 
 The pad connections are judged with the grid, except for the two kinds of link
 that have no width in the layout:
@@ -259,16 +259,16 @@ that have no width in the layout:
      - 1.2% VDD, 1.1% VSS
      - yes, in the table above
    * - Pad ring rails (Metal3 to Metal5, TopMetal1)
-     - at most 19.1% (VDD, Metal3 and Metal5)
+     - at most 18.6% (VDD, Metal3 to Metal5)
      - yes, in the table above
    * - Links from a pad cell's supply pin to the pad ring rail (TopMetal1)
-     - largest 11.6 mA (VDD, pad E9) and 16.5 mA (VSS, pad W9)
-     - no. On the 18 um rail they would be 6.2% and 8.7%.
+     - largest 11.6 mA (VDD, pad E9) and 16.3 mA (VSS, pad W9)
+     - no. On the 18 um rail they would be 6.2% and 8.6%.
    * - TopVia2 inside the VDD pads (195 segments)
-     - largest 1.99 mA
-     - no. As a single cut it would be 28%.
+     - largest 2.00 mA
+     - no. As a single cut it would be 29%.
    * - SRAM supply pins on Metal4
-     - largest 0.22 mA (VDD) and 0.52 mA (VSS)
+     - largest 0.22 mA (VDD) and 0.51 mA (VSS)
      - no
 
 Clock gating
@@ -379,17 +379,17 @@ in ``tests/cases/``.
    * - ``check-ir``
      - Worst drop of each rail, scaled by 1.25, at most 2%
      - ``ir/``: 1.7% on VDD
-     - 1.044% VDD, 0.947% VSS
+     - 1.041% VDD, 0.944% VSS
    * - ``check-em``
      - Every strap, rail, via and pad connection at 1.25 times, at most 70% of
        the DC limit
      - ``em/``: a Metal5 stripe and its TopVia1 array over the limit
-     - 71.5% of that at most (a Metal1 rail)
+     - 68.9% of that at most (a Metal1 rail)
    * - ``check-utilization``
      - Cells, taps and macros over the core, with the floorplan check's rule and
        tolerance
      - ``utilization/``: a 3 mm core with ten SRAMs only
-     - 51.2%, within 2 points of 52%
+     - 51.1%, within 2 points of 52%
    * - ``check-gating``
      - Every flip-flop of both demodulators and the decoder behind a clock
        gate, except the listed registers (see Clock gating)
@@ -425,9 +425,9 @@ so the insertion delay is part of each port path's slack.
 Runs
 ----
 
-Every figure on this page comes from the release layout of commit 3aba9f5, in the
-first release run's ``make signoff`` (a clean clone of commit 619de89, which builds
-the same layout; runs/20_release.rst), with sign-off 1.6d:
+Every figure on this page comes from the layout of commit cdb6fcd, in the whole
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` run on a clean clone of that
+commit (runs/22_record_run.rst), with sign-off 1.6d:
 
 * the whole sign-off run (``build/signoff-full``, the self-test window) and
   ``make power-decode`` for the power and drop tables;
@@ -437,10 +437,12 @@ the same layout; runs/20_release.rst), with sign-off 1.6d:
 * ``make drop-maps`` for the pictures.
 
 The power by group sums sign-off's power of each instance: the SRAM macros, the
-pad cells, the flip-flops and latches, the clock tree's buffers and clock gates,
-and the rest as combinational logic. The layout of commit 0187336, before the
-deskew fix, gave 94.97 and 32.47 mW and a worst current density of 72.3%
-(runs/17_release_power.rst).
+pad cells, the flip-flops and latches, the clock tree's buffers and clock gates
+together with the clock multiplexers, divider delay cells and output clock buffer
+of the clock and reset block, and the rest as combinational logic. The release 1.0
+layout of commit 3aba9f5 gave 94.38 and 31.91 mW and a worst current density of
+71.5% (runs/20_release.rst), and the layout of commit 0187336, before the deskew
+fix of that release, gave 94.97 and 32.47 mW and 72.3% (runs/17_release_power.rst).
 
 Not checked
 -----------
