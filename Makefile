@@ -37,6 +37,7 @@ ci-signoff:
 include tests/units/units.mk
 include tb/bench.mk
 include tests/gate/gate.mk
+include tests/atpg/atpg.mk
 include scripts/checks.mk
 include flow/handoff.mk
 
@@ -106,6 +107,7 @@ signoff: $(B)/final/srx_chip.gds $(PINOUT_BUILT)
 	$(MAKE) --no-print-directory signoff-paths || status=1; \
 	$(MAKE) --no-print-directory bench-long || status=1; \
 	$(MAKE) --no-print-directory checks checks-bad gate || status=1; \
+	$(MAKE) --no-print-directory atpg atpg-check atpg-bad || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-check-bad HANDOFF_SIGNOFF=build/signoff-full || status=1; \
 	$(MAKE) --no-print-directory power-decode drop-maps || status=1; \
 	exit $$status

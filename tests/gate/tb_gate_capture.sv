@@ -30,6 +30,17 @@ module tb_gate_capture;
   logic [MAX_LENGTH-1:0] reference [WORDS];
   string                 names [CHAINS][MAX_LENGTH];
 
+  // inputs of each capture cycle and the outputs strobed before its edge, when patterns set them
+  localparam int INPUT_BITS = 23;
+  localparam int OUTPUT_BITS = 9;
+  localparam string OUTPUT_NAMES [OUTPUT_BITS] = '{"ring_irq", "ring_do", "out_valid", "out_sof", "out_lock",
+                                                   "out_data[0]", "out_data[1]", "out_data[2]", "out_data[3]"};
+  logic [INPUT_BITS-1:0]  capture_inputs [PATTERNS];
+  logic [OUTPUT_BITS-1:0] strobed [PATTERNS];
+  logic [OUTPUT_BITS-1:0] outputs_reference [PATTERNS];
+  bit                     inputs_given = 1'b0;
+  bit                     outputs_given = 1'b0;
+
   string label = "capture";
   int load_errors = 0;
   int capture_errors = 0;
@@ -40,6 +51,7 @@ module tb_gate_capture;
   int unexplained = 0;
   int unknown_here = 0;
   int unknown_both = 0;
+  int compared_outputs = 0;
   string unknown_allowed = "";
 
   // register name of a flop: hierarchy and base name, without bit index or suffix
@@ -92,14 +104,17 @@ module tb_gate_capture;
     logic [MAX_LENGTH-1:0] expected [CHAINS];
     int wrong, unknown;
     scan_en = 1'b0;
+    if (inputs_given) {scan_en, ring_cs, ring_di, adc_a, adc_b} = capture_inputs[pattern];
     #(SHIFT_PERIOD / 2.0);
     u_probe.sample();
     expected = u_probe.next;
+    strobed[pattern] = {out_data[3], out_data[2], out_data[1], out_data[0], out_lock, out_sof, out_valid, ring_do, ring_irq};
     core_clk = 1'b1;
     #(SHIFT_PERIOD / 2.0);
     u_probe.sample();
     for (int chain = 0; chain < CHAINS; chain++) captured[pattern * CHAINS + chain] = u_probe.state[chain];
     core_clk = 1'b0;
+    if (inputs_given) {ring_cs, ring_di, adc_a, adc_b} = '0;
 
     wrong = 0;
     unknown = 0;
@@ -120,7 +135,8 @@ module tb_gate_capture;
   endtask
 
   initial begin
-    string folder, reference_in, reference_out, unknown_list;
+    string folder, reference_in, reference_out, unknown_list, inputs_in, outputs_in, mismatch_list;
+    int mismatch_file;
     int file, chain, position, count;
     string name;
     int group_bits [string];
@@ -133,6 +149,15 @@ module tb_gate_capture;
     if (!$value$plusargs("reference_out=%s", reference_out)) reference_out = "";
     if (!$value$plusargs("unknown_list=%s", unknown_list)) unknown_list = "";
     void'($value$plusargs("unknown_allowed=%s", unknown_allowed));
+    if (!$value$plusargs("mismatch_list=%s", mismatch_list)) mismatch_list = "";
+    if ($value$plusargs("inputs=%s", inputs_in)) begin
+      $readmemb(inputs_in, capture_inputs);
+      inputs_given = 1'b1;
+    end
+    if ($value$plusargs("outputs_reference=%s", outputs_in)) begin
+      $readmemb(outputs_in, outputs_reference);
+      outputs_given = 1'b1;
+    end
     $readmemb({folder, "/capture_loads.mem"}, loads);
 
     // read the flop names
@@ -190,6 +215,7 @@ module tb_gate_capture;
     // A bit unknown in the reference is not compared. It is listed, and it fails the run unless its register
     // is one that may be unknown (+unknown_allowed, the end of the register name).
     if (unknown_list != "") file = $fopen(unknown_list, "w");
+    if (mismatch_list != "") mismatch_file = $fopen(mismatch_list, "w");
     for (int word = 0; word < WORDS; word++) begin
       chain = word % CHAINS;
       for (int position = 0; position < LENGTH[chain]; position++) begin
@@ -211,12 +237,29 @@ module tb_gate_capture;
             if (mismatches < 20)
               $display("ERROR %s pattern %0d: %s (chain %0d position %0d) unloaded %b, reference %b", label,
                        word / CHAINS, name, chain, position, unloaded[word][position], reference[word][position]);
+            if (mismatch_list != "") $fdisplay(mismatch_file, "%0d %0d %0d %s", word / CHAINS, chain, position, name);
             mismatches++;
           end
         end
       end
     end
     if (unknown_list != "") $fclose(file);
+
+    // compare the strobed outputs where the reference knows them
+    if (outputs_given)
+      for (int pattern = 0; pattern < PATTERNS; pattern++)
+        for (int bit_index = 0; bit_index < OUTPUT_BITS; bit_index++)
+          if (!$isunknown(outputs_reference[pattern][bit_index])) begin
+            compared_outputs++;
+            if (strobed[pattern][bit_index] !== outputs_reference[pattern][bit_index]) begin
+              if (mismatches < 20)
+                $display("ERROR %s pattern %0d: output %s strobed %b, reference %b", label, pattern,
+                         OUTPUT_NAMES[bit_index], strobed[pattern][bit_index], outputs_reference[pattern][bit_index]);
+              if (mismatch_list != "") $fdisplay(mismatch_file, "%0d output %s", pattern, OUTPUT_NAMES[bit_index]);
+              mismatches++;
+            end
+          end
+    if (mismatch_list != "") $fclose(mismatch_file);
 
     // report the unknown bits by register
     foreach (group_bits[register]) begin
@@ -233,6 +276,7 @@ module tb_gate_capture;
              label, PATTERNS * FLOPS, compared, unpredictable, unknown_flop.num(), unexplained);
     $display("%s: %0d unknown bits in this unload, %0d of them unknown in the reference too", label, unknown_here,
              unknown_both);
+    if (outputs_given) $display("%s: %0d strobed output bits compared", label, compared_outputs);
     $display("%s: %0d load errors, %0d capture errors, %0d unload errors, %0d mismatches", label, load_errors,
              capture_errors, shift_errors, mismatches);
     if (load_errors == 0 && capture_errors == 0 && shift_errors == 0 && mismatches == 0 && unexplained == 0
