@@ -36,8 +36,7 @@ ended with exit status 0 after 90 minutes
 ([runs/22_record_run.rst](runs/22_record_run.rst)). The full-size chip (40,919
 cells at synthesis, ten SRAMs, 58 pads) is routed on a 2,798 um die with seal ring
 and fill, global routing ends without overflow and detailed routing without a
-violation, and [signoff/pending](signoff/pending) is empty. This commit has no
-release tag and has not had the release run.
+violation, and [signoff/pending](signoff/pending) is empty.
 
 Figures below come from the run of commit cdb6fcd unless a line says otherwise; the
 commits after it change only documents, records and pictures.
@@ -153,7 +152,6 @@ Open:
 - The decode run's power window is given in ns (`DECODE_FROM_NS`,
   `DECODE_TO_NS`), because the bench prints no figure at its edges; it must be
   measured again when the workload run changes.
-- The scan chains have no ATPG pattern set and no fault coverage figure.
 - Bench time: the twelve sign-off runs take 31.8 s of CPU time one after
   another (35.7 s before commit 243acd4, which moved the converter clock's rising
   edges onto core_clk edges), against their 40 s budget. Sign-off adds the CPU
