@@ -45,6 +45,13 @@ There are four checks, each with a failure demonstration:
      - All of the above, then a table of results and wall times
      -
 
+The stuck-at patterns of ``make atpg`` are simulated with the capture
+testbench too. ``make atpg-check`` loads a sample of them without delays and
+compares every unloaded bit and strobed output with the fault simulator's
+prediction, and ``make atpg-bad`` shows that a stuck-at fault injected into the
+netlist fails there at exactly the predicted flops (:doc:`integration`, Stuck-at
+patterns).
+
 Running the checks
 ------------------
 
@@ -433,14 +440,12 @@ patterns with the seed of group 1.
 Last results
 ------------
 
-``make gate`` ran on the netlist of the release layout, within the release run's
-``make signoff`` (``final/srx_chip.v`` of a clean clone of commit ``619de89``, which
-builds the same layout as the release commit ``3aba9f5``, written 2026-12-24 02:36
-UTC, MD5 ``46d97cfad7d359cd3ab93d117f753111``), chain list MD5
-``b5f2e5c5503ef442b57a638bb6daf7a9``, with the defaults (``GATE_THREADS=4``, four
+``make gate`` ran on the netlist of commit cdb6fcd, within the whole ``make
+signoff`` run of a clean clone of that commit (``final/srx_chip.v`` written
+2026-12-24 07:52 UTC, MD5 ``5f89e0a71e4108df4d0ed372ac9229ee``), chain list MD5
+``8e8e0a35b1f5cfd70561315b0a783b3e``, with the defaults (``GATE_THREADS=4``, four
 capture groups of three patterns at each corner). Wall times include building the
-simulation, and the machine also ran other jobs. The whole run took about 25
-minutes. The run record is ``runs/18_release_gate.rst``.
+simulation. The run record is ``runs/22_record_run.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -452,53 +457,56 @@ minutes. The run record is ``runs/18_release_gate.rst``.
      - Details
    * - ``scan``
      - PASS
-     - 5.5 s
-     - 12,007 shift cycles, 34,318 scan-out bits and 7 x 6,855 flops compared, no error
+     - 7.6 s
+     - Chains of 1,713, 1,716, 1,715 and 1,717 flops, 12,021 shift cycles,
+       34,362 scan-out bits and 7 x 6,861 flops compared, no error
    * - ``reset``
      - PASS
-     - 0.7 s
+     - 0.8 s
      - No unknown output in 10 us after release
    * - ``bist``
      - PASS
-     - 1.0 s
+     - 1.1 s
      - ``BIST_STATUS`` 0x0006 after 46.8 us, ``BIST_FAIL`` 0x000, ``ring_irq`` set and cleared
    * - ``capture_fast``
      - PASS
-     - 406.1 s
-     - 12 patterns, 82,260 unloaded bits: 80,648 compared, 1,612 unknown in the
+     - 486.4 s
+     - 12 patterns, 82,332 unloaded bits: 80,028 compared, 2,304 unknown in the
        reference (all in ``u_sram.read_data``, and unknown with delays too),
-       no load, capture or unload error, no mismatch, no timing violation,
-       no infeasible check
+       no load, capture or unload error, no mismatch, no timing violation
    * - ``capture_slow``
      - PASS
-     - 556.3 s
+     - 528.6 s
      - The same figures as at the fast corner
    * - ``bad_scan_swap``
      - FAIL
-     - 9.0 s
+     - 10.2 s
      - as expected
    * - ``bad_scan_length``
      - FAIL
-     - 7.1 s
+     - 9.8 s
      - as expected
    * - ``bad_reset``
      - FAIL
-     - 1.3 s
+     - 1.1 s
      - as expected
    * - ``bad_bist``
      - FAIL
-     - 1.3 s
+     - 1.2 s
      - as expected, ``BIST_FAIL`` 0x008
    * - ``bad_capture_skew_fast``
      - FAIL
-     - 191.5 s
+     - 229.1 s
      - as expected, 2 capture errors and 2 mismatches (``sync_first`` of
-       ``u_ring_if.u_acknowledge_sync`` and ``u_ring_if.u_irq_sync``), no load
-       or unload error, no timing violation
+       ``u_ring_if.u_acknowledge_sync`` and ``u_ring_if.u_core_ready_sync``), no
+       load or unload error, no timing violation
    * - ``bad_capture_skew_slow``
      - FAIL
-     - 190.7 s
+     - 255.6 s
      - as expected, the same two flops as at the fast corner
+
+The release 1.0 layout (commit 3aba9f5) gave the same verdicts with chains of
+1,712 to 1,715 flops (``runs/18_release_gate.rst``).
 
 Limits
 ------

@@ -61,8 +61,8 @@ supplies, and nothing in the design requires one. Hold ``rst_n`` low until both
 supplies are in range and ``core_clk`` and ``ring_clk`` run, because no
 flip-flop has a defined state before the reset.
 
-The core draws most during the memory self-test. The release run of commit
-3aba9f5 (``make signoff``, run record Release 1.0) gives 94.38 mW at the
+The core draws most during the memory self-test. The whole sign-off run of
+commit cdb6fcd (``make signoff``, runs/22_record_run.rst) gives 94.27 mW at the
 typical corner for it, which is about 79 mA from
 ``VDD``. The current of the I/O supply was not computed.
 
@@ -410,7 +410,7 @@ clock gate is open.
    * - Scan outputs
      - ``out_data[3:0]``, chain k on ``out_data[k]``
    * - Chain lengths
-     - 1,712, 1,714, 1,714 and 1,715 flops in chains 0 to 3, 6,855 in all
+     - 1,713, 1,716, 1,715 and 1,717 flops in chains 0 to 3, 6,861 in all
    * - Lockup latches
      - three in each chain
    * - Other outputs
@@ -418,7 +418,7 @@ clock gate is open.
        ``out_lock``, ``ring_do`` and ``ring_irq`` show their registers.
 
 The chain lengths come from ``scan_chains.csv`` of the layout flow's scan
-stitch (``make place``) on the release commit 3aba9f5. That file, in the layout build folder
+stitch (``make place``) on commit cdb6fcd. That file, in the layout build folder
 ``build/srx_chip``, lists every flop and latch of each chain in order with its
 clock tree and place, and you need it for your patterns. ``make handoff`` does
 not copy it.
@@ -457,10 +457,10 @@ The gate-level tests drive and strobe at the falling edge, 5 ns outside each
 window of the shift constraints. The scan check runs without delays, so there
 the points show only the order of events. The capture check runs the layout's
 delays with the same points (:doc:`gate_checks`), and it passed at both corners
-in the release run of commit 3aba9f5. Use the windows of the shift
+in the whole sign-off run of commit cdb6fcd. Use the windows of the shift
 constraints on the tester, because sign-off times those.
 
-A load takes 1,715 shift cycles, the length of the longest chain. In a shorter
+A load takes 1,717 shift cycles, the length of the longest chain. In a shorter
 chain the first bits shifted in fall out of its end, and its captured values
 appear on its output in the first cycles of the next load, one for each of its
 flops. The read registers of the SRAM wrappers (``u_sram.read_data``, 64 flops
@@ -481,6 +481,25 @@ Change ``test_mode`` only while ``rst_n`` is low or before the first load,
 because the test clock multiplexers are plain multiplexer cells and can give a
 short clock pulse when they switch. After a test, apply the chip reset with
 ``test_mode`` low before normal operation.
+
+Stuck-at patterns
+~~~~~~~~~~~~~~~~~
+
+``make atpg`` writes a stuck-at pattern set for this protocol from the final
+netlist into ``build/atpg/result``, with its report in ``build/atpg/report.txt``.
+Each pattern is one load, one capture cycle (or one shift cycle with ``scan_en``
+high) and one unload. The capture cycle sets ``adc_a[9:4]``, ``adc_b``,
+``ring_cs`` and ``ring_di``, holds the scan inputs at 0 and strobes the outputs
+before the capture edge. Mask the SRAM read registers in the unload. On the
+netlist of commit cdb6fcd the set has 2,380 patterns, which take about 205 ms
+at a 20 MHz shift, and reaches 93.25% fault coverage and 99.93% test coverage.
+``make atpg-check`` simulates 32 of the patterns on the netlist through the
+chains and compares every bit with the prediction. The set itself is kept in a
+binary form of the project's own. ``make atpg-check ATPG_SAMPLE=2380`` writes
+the whole set as text files of loads, capture inputs, strobed outputs and
+expected unloads in ``build/atpg/vectors`` and simulates it, in about seven
+minutes. The run record
+runs/23_atpg.rst gives the model and the untestable classes.
 
 Hand-off views
 --------------
@@ -657,25 +676,25 @@ data path), an output arc with the whole path from the clock port.
 
 Sign-off writes only the five worst paths of each path group, so the check
 compares the paths that these include, and lists the arcs that have none. On
-the release layout (``make handoff`` in the release run of commit 3aba9f5) these
+the layout of commit cdb6fcd (``make handoff`` in its whole sign-off run) these
 were 16 paths at each corner, and the model and sign-off differed as follows
 (model minus sign-off, in ns):
 
 =======  ===============  ================  ======================
-Corner   ``ring_irq``     ADC bus setup     Output port setup and
+Corner   ``ring_do``      ADC bus setup     Output port setup and
          output           (5 bits)          hold (5 bits each)
 =======  ===============  ================  ======================
-slow     +0.053           +0.056 to +0.083  -0.042 to +0.055
-typical  +0.032           +0.056 to +0.059  -0.046 to +0.018
-fast     +0.024           +0.044 to +0.062  -0.044 to +0.007
+slow     +0.038           +0.029 to +0.057  -0.017 to +0.058
+typical  +0.025           +0.030 to +0.057  -0.020 to +0.032
+fast     +0.020           +0.025 to +0.045  -0.018 to +0.022
 =======  ===============  ================  ======================
 
 Sign-off times its own extraction of the layout, which leaves the port nets
 out, and the models are interpolated from tables. The differences were not
 traced further. The 0.15 ns tolerance leaves room for them, while a model of a
 neighbouring corner differs from sign-off by 0.6 ns or more on every compared
-arc. The hold checks of the ADC bus, ``ring_cs``, ``ring_di``, ``ring_do`` and
-some output arcs have no path in sign-off's reports, so the check does not
+arc. The hold checks of the ADC bus, ``ring_cs`` and ``ring_di``, the early
+arcs of ``ring_do`` and ``ring_irq`` and some output arcs have no path in sign-off's reports, so the check does not
 compare them and lists them on every run.
 
 ``make handoff-check-bad`` runs each check on a small bad case in
@@ -734,6 +753,8 @@ full list.
   your host waits for lock after a reset.
 * The top-level bench does not run input levels of -3 and -20 dBFS, carrier
   offsets of 20 kHz, or test mode (:doc:`verification`).
-* The project has no ATPG patterns and no fault coverage figure. Its own scan
-  checks load fixed and random patterns and compare 12 random captures at the
-  fast and the slow corner, none at the typical corner.
+* The stuck-at patterns reach 99.93% test coverage but 93.25% fault coverage,
+  because the SRAMs' surroundings, the tied pins and the reset pins held
+  inactive have no test in one capture cycle. They carry no transition or
+  delay faults, and only the 12 random captures of the gate-level checks were
+  simulated with the layout's delays (fast and slow corner).
