@@ -1,13 +1,14 @@
 Stuck-at ATPG of the scan chains
 ================================
 
-``make atpg ATPG_LAYOUT=/var/cache/srx-final-build/srx_chip`` ran on the routed netlist of
-the record run's layout (``final/srx_chip.v``, MD5 ``5f89e0a71e4108df4d0ed372ac9229ee``, the
-netlist of commit cdb6fcd in runs/22_record_run.rst; chain list MD5
-``8e8e0a35b1f5cfd70561315b0a783b3e``) on commit 293cc8c with the files of ``tests/atpg``
-added, at ``ATPG_THREADS=4``. The whole target, from the netlist to the report, took 64 s
+``make atpg``, with ``ATPG_LAYOUT`` set to the layout build folder of the whole sign-off
+run of commit cdb6fcd (runs/22_record_run.rst), ran on that run's routed netlist
+(``final/srx_chip.v``, MD5 ``5f89e0a71e4108df4d0ed372ac9229ee``; chain list MD5
+``8e8e0a35b1f5cfd70561315b0a783b3e``) with the files of ``tests/atpg`` added to commit
+293cc8c, at ``ATPG_THREADS=4``. The whole target, from the netlist to the report, took 64 s
 on four cores. ``make atpg-check`` (8 s) and ``make atpg-bad`` (15 s) then ran on its
-patterns, and both passed.
+patterns, and both passed. The release run's ``make signoff`` repeats all three on its own
+build of the same netlist.
 
 Test model
 ----------

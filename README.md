@@ -75,7 +75,8 @@ unique word (commit 766c27c) and for its pairs after the last stream is lost
 | Static drop at 1.25 times peak | 2% per rail | 1.041% VDD, 0.944% VSS | `make checks` |
 | Current density at 1.25 times peak | 70% of the DC limit | worst item at 68.9% of that allowance (a Metal1 rail), none over | `make checks` |
 | Sustained rate | 72.4 core cycles a symbol | 72.06 | bench, test=workload |
-| Skew between the satellites | 10,168 symbols | decoded exactly with A and with B leading | `make bench-long` |
+| Skew between the satellites | 10,168 symbols | decoded exactly with A and with B leading | `make atpg`, `make atpg-check`, `make atpg-bad` | stuck-at patterns for the scan chains with their coverage report; a sample simulated on the final netlist against the prediction; and an injected fault that must fail there |
+| `make bench-long` |
 | Planned size | about 31,000 cells | 40,919 cells (32% over), ACS_UNITS = 8 | sign-off size |
 | DRC, LVS | no marker | DRC clean (main deck with density; the extra rules ran once on the release layout, 0 markers); LVS 25 of 25 pass | sign-off drc, lvs; `make drc-extra` |
 
@@ -89,7 +90,10 @@ frame for each satellite, with no wrong byte sent and no frame withheld, and the
 front-end and datapath resets at every cycle of the sample cadence with MISS_LIMIT 1. The
 gate-level scan, reset, self-test and capture simulations pass on the final
 netlist, the capture check at the fast and the slow corner, and their bad cases
-fail (`make gate`). The unit tests pass in Verilator and the simulator (`make
+fail (`make gate`). The stuck-at pattern set reaches 93.25% fault coverage and
+99.93% test coverage with 2,380 patterns, and a sample of 32 simulated on the
+final netlist matches the prediction bit for bit (`make atpg`, `make atpg-check`;
+[runs/23_atpg.rst](runs/23_atpg.rst)). The unit tests pass in Verilator and the simulator (`make
 units`). `make handoff` writes the views and checks each of them, and each check
 fails on its bad case (`make handoff-check-bad`).
 
@@ -184,7 +188,7 @@ each step.
 | `make pinout` | doc/pinout.rst and doc/pinout.csv from the pad list and the final layout |
 | `make power-decode`, `make drop-maps` | power and drop with the decode workload, and the drop map of each rail |
 | `make drc-extra` | the kit's extra DRC rules on the final GDS (about an hour) |
-| `make signoff-timing`, `make signoff` | sign-off's timing groups, or the whole sign-off run followed by the worst-path excerpt, `make bench-long`, `make checks`, `make gate`, `make handoff`, the decode run and the drop maps (about 100 minutes); the release run adds `SIGNOFF_FLAGS=--release` |
+| `make signoff-timing`, `make signoff` | sign-off's timing groups, or the whole sign-off run followed by the worst-path excerpt, `make bench-long`, `make checks`, `make gate`, `make atpg`, `make handoff`, the decode run and the drop maps (about 100 minutes); the release run adds `SIGNOFF_FLAGS=--release` |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC), each checked |
 
 The specification is [doc/specification.rst](doc/specification.rst), the
