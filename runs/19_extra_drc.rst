@@ -38,3 +38,25 @@ Bond pad against its I/O cell          Pad.fR       744, inside the kit's pad ce
 Not covered: the inside of the kit's black boxes (the SRAMs, pads, corner and filler cells
 and the bond pad), which sign-off reads as the kit's own layout, and the stricter antenna
 deck that the closing notes describe, which was not run.
+
+Layout of commit cdb6fcd
+------------------------
+
+The deskew reader's change of commit 50860b6 rebuilt the layout, so the extra rules ran
+again, with ``make drc-extra`` on the GDS of the whole sign-off run of commit cdb6fcd
+(runs/22_record_run.rst), MD5 ``365a53905888ef33d6cb1f1f1642825e``, final DEF MD5
+``3a8968203208094fb171ebed0de69fe7``, with sign-off 1.6d on 2026-12-24. A later clean
+build of the same commit's layout files gave the same DEF and netlist MD5.
+
+::
+
+   PASS  drc          3 of 3 items passed, 3191 s
+           note: not counted: 744 markers inside black boxes, where a bond pad meets its
+           I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+   gds/wires  0 shapes of the database are missing from the GDS
+   gds/cells  0 cells differ between the GDS and the database
+   deck       ran 863 KLayout rules, density
+
+The run took 53 minutes beside a flow run and two other jobs, and found no marker outside
+the kit's pad cells, as on the earlier layout. The same parts as above were not covered.
