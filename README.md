@@ -11,35 +11,38 @@ memory self-test. The chip is one flat level, `srx_chip`, in IHP SG13G2 at
 
 ![Routed chip](doc/images/routed.png)
 
-## Release 1.0 and the state since
+## Release 1.1
 
-Release 1.0 is commit 3aba9f5, tagged `v1.0`, signed off by a whole `make signoff
-THREADS=8 SIGNOFF_FLAGS=--release` run from a clean clone under the release bars
-([runs/20_release.rst](runs/20_release.rst)). The kit's extra DRC rules, which a
-run of this size leaves out, ran once on that layout and found no marker
-([runs/19_extra_drc.rst](runs/19_extra_drc.rst)).
+Release 1.1 is commit 5e5766c, tagged `v1.1`, signed off by a whole `make
+signoff THREADS=8 SIGNOFF_FLAGS=--release` run from a clean clone under the
+release bars, which gave **SIGNOFF PASS** on 2026-12-24 with sign-off 1.6d (31
+checks passed; frozen, levels and faults had nothing to judge) in both modes
+(func and shift) at the slow, typical and fast corners, with the die-area goal
+([runs/24_release.rst](runs/24_release.rst)). The project's own checks, the five
+long bench runs, the gate-level simulations, the stuck-at patterns and their
+simulation, the hand-off views with their checks and the decode run's power,
+which the same target runs, passed, and it ended with exit status 0 after 92
+minutes. It builds the same layout as the whole `--record` run of commit cdb6fcd
+([runs/22_record_run.rst](runs/22_record_run.rst)): the final DEF and netlist
+have the same MD5, and the GDS differs only in its time stamps. The kit's extra
+DRC rules, which a run of this size leaves out, ran on that layout and found no
+marker ([runs/19_extra_drc.rst](runs/19_extra_drc.rst)). The full-size chip
+(40,919 cells at synthesis, ten SRAMs, 58 pads) is routed on a 2,798 um die with
+seal ring and fill, global routing ends without overflow and detailed routing
+without a violation, and [signoff/pending](signoff/pending) is empty.
 
-After the release a bench probe found a design fault: with `SYNC_CONFIG`
-MISS_LIMIT at 1 a front-end reset could leave the tail of the interrupted frame
-in the decoder, to be sent about 650 us later with wrong bits. The deskew reader
-now sends pairs without weight when its last tracked stream drops (commit
-50860b6), the testbench checks the gap between bytes of a frame and runs 11%
-faster, and the long run `fifo_resets_miss1` covers the case. Commit cdb6fcd was
-then signed off again: a whole `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
-from a clean clone gave **SIGNOFF PASS** on 2026-12-24 with sign-off 1.6d (30
-checks passed; frozen, levels and faults had nothing to judge, and the record was
-written, not compared). The run covers both modes (func and shift) at the slow,
-typical and fast corners and the die-area goal. The project's own checks, the five
-long bench runs, the gate-level simulations, the hand-off views with their checks
-and the decode run's power, which the same target runs, passed, and the target
-ended with exit status 0 after 90 minutes
-([runs/22_record_run.rst](runs/22_record_run.rst)). The full-size chip (40,919
-cells at synthesis, ten SRAMs, 58 pads) is routed on a 2,798 um die with seal ring
-and fill, global routing ends without overflow and detailed routing without a
-violation, and [signoff/pending](signoff/pending) is empty.
+Release 1.0 (commit 3aba9f5, tag `v1.0`, [runs/20_release.rst](runs/20_release.rst))
+has a design fault that a bench probe found after it: with `SYNC_CONFIG`
+MISS_LIMIT at 1 a front-end reset could leave the tail of the interrupted frame in
+the decoder, to be sent about 650 us later with wrong bits. In release 1.1 the
+deskew reader sends pairs without weight when its last tracked stream drops
+(commit 50860b6), the testbench checks the gap between bytes of a frame and runs
+11% faster, and the long run `fifo_resets_miss1` covers the case. Release 1.1 also
+adds the stuck-at pattern set of the scan chains (`make atpg`). Use release 1.1.
 
-Figures below come from the run of commit cdb6fcd unless a line says otherwise; the
-commits after it change only documents, records and pictures.
+Figures below come from the release run of commit 5e5766c, which equal those of
+the run of commit cdb6fcd, unless a line says otherwise; the commits after
+5e5766c change only documents, records and pictures.
 The RTL changed after the freeze of commit b003d3b for the decoder's clock gates,
 for the slip correction near a frame's end, for the deskew reader's step past a
 unique word (commit 766c27c) and for its pairs after the last stream is lost
@@ -49,8 +52,8 @@ unique word (commit 766c27c) and for its pairs after the last stream is lost
 |---|---|---|
 | GDS with seal ring and fill | `build/srx_chip/final/srx_chip.gds`, [picture as streamed](doc/images/gds.png) | `make gds`, `make image-gds` |
 | Pinout | [doc/pinout.rst](doc/pinout.rst), [doc/pinout.csv](doc/pinout.csv) | `make pinout`, held to the layout by sign-off's rebuilt check |
-| IR drop and current density at 1.25 times peak, with the workload | [doc/power.rst](doc/power.rst) and [runs/17_release_power.rst](runs/17_release_power.rst) (release layout), [runs/22_record_run.rst](runs/22_record_run.rst), drop maps in doc/images | `make checks`, `make power-decode`, `make drop-maps` |
-| BIST and scan simulations on the final netlist | [doc/gate_checks.rst](doc/gate_checks.rst), [runs/18_release_gate.rst](runs/18_release_gate.rst) (release layout), [runs/22_record_run.rst](runs/22_record_run.rst) | `make gate` |
+| IR drop and current density at 1.25 times peak, with the workload | [doc/power.rst](doc/power.rst) and [runs/17_release_power.rst](runs/17_release_power.rst) (release 1.0 layout), [runs/22_record_run.rst](runs/22_record_run.rst), drop maps in doc/images | `make checks`, `make power-decode`, `make drop-maps` |
+| BIST and scan simulations on the final netlist | [doc/gate_checks.rst](doc/gate_checks.rst), [runs/18_release_gate.rst](runs/18_release_gate.rst) (release 1.0 layout), [runs/22_record_run.rst](runs/22_record_run.rst) | `make gate` |
 | Hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC), each checked | [doc/integration.rst](doc/integration.rst) | `make handoff` |
 
 ## Targets and results
@@ -161,9 +164,9 @@ Open:
   edges onto core_clk edges), against their 40 s budget. Sign-off adds the CPU
   times of the twelve runs, which it starts side by side, so they share the
   processor's cache and each takes longer: it read
-  39.9 s in a bench-only run, 40.3 s in the whole run of commit cdb6fcd with the
-  other checks beside it, and 51 s in the CI run of commit cc6f201 beside the
-  unit tests and the flow (46 s for the testbench of release 1.0 in CI), so its
+  39.9 s in a bench-only run, 40.3 s in the whole run of commit cdb6fcd and 48 s
+  in the release run of commit 5e5766c, with the other checks beside it, and 51 s
+  in the CI run of commit cc6f201 beside the unit tests and the flow (46 s for the testbench of release 1.0 in CI), so its
   note stays and the budget is met only one run at a time
   (doc/verification.rst, Results).
 
