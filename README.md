@@ -110,7 +110,7 @@ step past a unique word, commit 766c27c); assertions that hold from a random
 start state; held tails of an interrupted frame with MISS_LIMIT 1 (the deskew
 reader's pairs without weight after the last stream drops, commit 50860b6, and a
 150 us bound on the gap between bytes of a frame in the bench); the kit's extra
-DRC rules on the final GDS; the pinout, drop maps,
+DRC rules on the final GDS; the stuck-at pattern set with its coverage; the pinout, drop maps,
 decode-run figures, gate-level summaries and checked hand-off views. `make ci`
 (`.ci/run` with an empty HOME on a clean clone) passed in 11 minutes 46 seconds
 on commit cc6f201, with its targets side by side, against the 20-minute aim.
