@@ -84,7 +84,6 @@
       "+test=workload",
       "+test=bist",
       "+test=ring",
-      "+test=resets",
       "+test=resets_min",
       "+test=skew",
       "+test=loss",

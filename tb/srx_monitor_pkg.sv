@@ -137,6 +137,35 @@ package srx_monitor_pkg;
       skip_to_sof = 1;
     endfunction
 
+    // Return the transmitted frame that the first bytes of the open frame match best, with the number of
+    // bits that differ. A piece of a few bytes can match an old frame as well as a new one, so a tie goes to
+    // the first frame after the last one judged.
+    function longint identify(int probe, output int best_distance);
+      longint best;
+      int distance;
+      best = -1;
+      best_distance = 1 << 30;
+      for (longint f = source.oldest_frame(); f < source.frames_made; f++) begin
+        distance = 0;
+        for (int b = 0; b < probe; b++)
+          distance += $countones(frame[b] ^ source.frame_byte(f, b));
+        if (distance < best_distance || (distance == best_distance && best <= last_frame && f > last_frame)) begin
+          best_distance = distance;
+          best = f;
+        end
+      end
+      return best;
+    endfunction
+
+    // Tell whether the open frame began at the transmitter after the last disturbance, with its first bytes
+    // right
+    function bit new_frame_open(int bytes);
+      int distance;
+      if (!in_frame || frame_fill < bytes)
+        return 0;
+      return identify(bytes, distance) >= clear_from && distance == 0;
+    endfunction
+
     // Compare a received frame with the transmitted ones and judge it
     function void close_frame(bit complete);
       longint best;
@@ -151,20 +180,8 @@ package srx_monitor_pkg;
         return;
 
       // identify the frame by its first bytes
-      // A piece of a few bytes can match an old frame as well as a new one, so a tie goes to the first frame
-      // after the last one judged.
       probe = (frame_fill < 24) ? frame_fill : 24;
-      best = -1;
-      best_distance = 1 << 30;
-      for (longint f = source.oldest_frame(); f < source.frames_made; f++) begin
-        distance = 0;
-        for (int b = 0; b < probe; b++)
-          distance += $countones(frame[b] ^ source.frame_byte(f, b));
-        if (distance < best_distance || (distance == best_distance && best <= last_frame && f > last_frame)) begin
-          best_distance = distance;
-          best = f;
-        end
-      end
+      best = identify(probe, best_distance);
 
       if (best < 0 || best_distance > probe * 2) begin
         if (tolerant) begin

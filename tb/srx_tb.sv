@@ -516,7 +516,6 @@ module srx_tb;
       "workload":     begin length = 576;   skew = -25;    frames = 20; end
       "bist":         begin length = 288;   skew = 40;     frames = 12; end
       "ring":         begin length = 288;   skew = 0;      frames = 24; end
-      "resets":       begin length = 288;   skew = 30;     frames = 28; end
       "resets_min":   begin length = 288;   skew = 20;     frames = 70; end
       "skew":         begin length = 2032;  skew = 1000;   frames = 7; end
       "loss":         begin length = 288;   skew = 40;     frames = 26; end
@@ -530,8 +529,7 @@ module srx_tb;
       default:        bench_fail($sformatf("unknown run %s", test));
     endcase
     if (sync_config == 16'h0000)
-      sync_config = (test == "adc_fast" || test == "fifo_resets" || test == "resets") ? SYNC_CONFIG_TWO_MISSES
-                                                                                       : SYNC_CONFIG_RESET;
+      sync_config = (test == "adc_fast" || test == "fifo_resets") ? SYNC_CONFIG_TWO_MISSES : SYNC_CONFIG_RESET;
     if (frame_length == 0)
       frame_length = length;
     if (skew_symbols == 0)
@@ -1059,56 +1057,6 @@ module srx_tb;
     check_after_chip_reset(what);
   endtask
 
-  // Each reset alone in mid-traffic, with an access right after it
-  task automatic run_resets();
-    logic [15:0] value;
-
-    power_on(16'h0000);
-    wait_frames(1, 12 * frame_us(), "resets: acquisition");
-
-    // chip reset
-    wait_symbols(random_below(frame_length));
-    $display("resets: chip reset in mid-frame");
-    monitor.disturb(1'b0);
-    assert_chip_reset();
-    #(1000.0);
-    release_with_access(10.0, "resets: after rst_n");
-    configure(16'h0000);
-    wait_frames(1, 12 * frame_us(), "resets: after rst_n");
-
-    // datapath reset
-    wait_symbols(random_below(frame_length));
-    $display("resets: DP_RESET in mid-frame");
-    monitor.disturb(1'b0);
-    monitor.lock_low_seen = 1'b0;
-    reg_write(REG_CTRL, CTRL_DP_RESET);
-    monitor.quiet = 1'b1;
-    reg_expect(REG_STATUS, 16'h0020, 16'h00EF, "resets: STATUS under DP_RESET");
-    reg_expect(REG_SYNC_STATUS, 16'h0000, 16'h00C3, "resets: SYNC_STATUS under DP_RESET");
-    reg_write(REG_CTRL, 16'h0000);
-    monitor.quiet = 1'b0;
-    reg_expect(REG_FRAME_LENGTH, 16'(frame_length), 16'hFFFF, "resets: FRAME_LENGTH right after DP_RESET");
-    reg_write(REG_COMBINER, 16'h0000);
-    reg_expect(REG_COMBINER, 16'h0000, 16'hFFFF, "resets: COMBINER after DP_RESET");
-    if (!monitor.lock_low_seen)
-      bench_fail("resets: out_lock did not fall in DP_RESET");
-    wait_frames(1, 12 * frame_us(), "resets: after DP_RESET");
-
-    // front-end reset
-    wait_symbols(random_below(frame_length));
-    $display("resets: FE_RESET in mid-frame");
-    monitor.disturb(1'b1);
-    reg_write(REG_CTRL, CTRL_FE_RESET);
-    reg_expect(REG_STATUS, 16'h0040, 16'h0070, "resets: STATUS under FE_RESET");
-    reg_write(REG_CTRL, 16'h0000);
-    reg_expect(REG_FRAME_LENGTH, 16'(frame_length), 16'hFFFF, "resets: FRAME_LENGTH right after FE_RESET");
-    reg_expect(REG_FE_CONFIG, 16'h0000, 16'hFFFF, "resets: FE_CONFIG after FE_RESET");
-    wait_frames(1, 12 * frame_us(), "resets: after FE_RESET");
-
-    check_flags("resets");
-    finish_run();
-  endtask
-
   // Resets at their shortest, alone and together, and swept across clock crossings
   task automatic run_resets_min();
     logic [15:0] value;
@@ -1205,6 +1153,20 @@ module srx_tb;
         bench_fail($sformatf("%s: no exact frame begun after the event within %0.0f us", what, timeout_us));
       end
       #(2000.0);
+    end
+  endtask
+
+  // Wait until a frame that the transmitter began after the last disturbance is under way at the port, with
+  // its first eight bytes right. The rest of the frame is judged as it comes.
+  task automatic wait_new_frame(input real timeout_us, input string what);
+    real limit_ns;
+    limit_ns = $realtime + timeout_us * 1000.0;
+    while (!monitor.new_frame_open(8)) begin
+      if ($realtime > limit_ns) begin
+        show_status(what);
+        bench_fail($sformatf("%s: no new frame under way within %0.0f us", what, timeout_us));
+      end
+      #(1000.0);
     end
   endtask
 
@@ -1350,31 +1312,59 @@ module srx_tb;
     finish_run();
   endtask
 
-  // Front-end and datapath resets placed at each cycle of the sample cadence
+  // Front-end and datapath resets placed at each cycle of the sample cadence. The first of each kind also
+  // reads the status under the reset and the registers in the first ring frame after it.
   task automatic run_fifo_resets();
     real reference_ns;
+    string kind;
     power_on(16'h0000);
     reference_ns = ring.last_edge_ns;
     wait_frames(1, 12 * frame_us(), "fifo_resets: acquisition");
 
     for (int side = 0; side < 2; side++)
       for (int k = 0; k < 9; k++) begin
+        kind = side ? "DP_RESET" : "FE_RESET";
         wait_symbols(random_below(frame_length / 2));
-        $display("fifo_resets: %s at sample cycle %0d", side ? "DP_RESET" : "FE_RESET", k);
+        $display("fifo_resets: %s at sample cycle %0d", kind, k);
 
         // Allow cut and withheld frames but no wrong byte after either reset. A front-end reset is a loss
         // of lock for both satellites, and the frame under way must end early with every sent byte right.
         monitor.disturb(1'b0);
+        monitor.lock_low_seen = 1'b0;
         write_at(REG_CTRL, side ? CTRL_DP_RESET : CTRL_FE_RESET, reference_ns, k, 0.5 * (k % 2));
         monitor.disturb(1'b0);
         if (side)
           monitor.quiet = 1'b1;
+        if (k == 0 && side) begin
+          reg_expect(REG_STATUS, 16'h0020, 16'h00EF, "fifo_resets: STATUS under DP_RESET");
+          reg_expect(REG_SYNC_STATUS, 16'h0000, 16'h00C3, "fifo_resets: SYNC_STATUS under DP_RESET");
+        end
+        if (k == 0 && !side)
+          reg_expect(REG_STATUS, 16'h0040, 16'h0070, "fifo_resets: STATUS under FE_RESET");
         reg_write(REG_CTRL, 16'h0000);
         monitor.quiet = 1'b0;
         if (!side)
           reference_ns = ring.last_edge_ns;
-        wait_frames(1, 12 * frame_us(), "fifo_resets: reacquisition");
+
+        // registers in the first ring frame after the release
+        if (k == 0) begin
+          reg_expect(REG_FRAME_LENGTH, 16'(frame_length), 16'hFFFF, {"fifo_resets: FRAME_LENGTH right after ", kind});
+          if (side) begin
+            reg_write(REG_COMBINER, 16'h0000);
+            reg_expect(REG_COMBINER, 16'h0000, 16'hFFFF, "fifo_resets: COMBINER after DP_RESET");
+          end else begin
+            reg_expect(REG_FE_CONFIG, 16'h0000, 16'hFFFF, "fifo_resets: FE_CONFIG after FE_RESET");
+          end
+        end
+        if (side && !monitor.lock_low_seen)
+          bench_fail("fifo_resets: out_lock did not fall in DP_RESET");
+
+        // Reacquisition is shown by a frame begun after the reset, and the last step of each kind waits
+        // for it to end exact.
+        wait_new_frame(12 * frame_us(), "fifo_resets: reacquisition");
         check_flags("fifo_resets");
+        if (k == 8)
+          wait_frames(1, 2 * frame_us(), {"fifo_resets: a whole frame after the last ", kind});
       end
     finish_run();
   endtask
@@ -1514,7 +1504,6 @@ module srx_tb;
       "workload":    run_workload();
       "bist":        run_bist();
       "ring":        run_ring();
-      "resets":      run_resets();
       "resets_min":  run_resets_min();
       "skew":        run_skew();
       "loss":        run_loss();
