@@ -143,8 +143,9 @@ frame after the last one judged.
 The monitor times every byte of a frame from the byte before it and prints the
 largest gap of the run in its ``summary`` line, which is 118.4 to 129.3 us in the
 sign-off set with seed 1 (``ring`` passes no byte to the monitor). Front-end
-resets are not excepted, because the runs hold them for 3.4 us (6.8 us in
-``resets``), which the margin of the bound over its derivation (126.2 us) covers.
+resets are not excepted, because the runs hold them for 3.4 us (6.8 us for the
+first one of ``fifo_resets``), which the margin of the bound over its derivation
+(126.2 us) covers.
 With MISS_LIMIT 1 (``+sync_config=110c``) ``fifo_resets`` fails on this rule with
 seeds 1 to 6, and with ``+seed=5`` at a byte 471.7 us after the one before it
 (``make -f tb/bench.mk bench-build`` on the RTL of commit 5a04490).
@@ -216,13 +217,13 @@ Every run is named by its plusarg ``+test=NAME``, and the sign-off command adds
 ``+period_ns`` of ``core_clk``. ``+seed=N`` changes the data and the noise, and
 ``+frame=N``, ``+skew=N`` and ``+sync_config=HEX`` override the run's frame
 length, skew and ``SYNC_CONFIG``. A watchdog ends each run after its expected
-length in frames plus 2 ms of simulated time. The first twelve runs below are the
+length in frames plus 2 ms of simulated time. The first eleven runs below are the
 sign-off set of ``design.json``, and the others are the long runs.
 
-``adc_fast``, ``fifo_resets`` and ``resets`` set MISS_LIMIT to 2 (``SYNC_CONFIG``
+``adc_fast`` and ``fifo_resets`` set MISS_LIMIT to 2 (``SYNC_CONFIG``
 0x120C). A gap in the samples shifts both streams, and with the reset value of 4
 the synchronizers keep a shifted stream for four frames before they search again.
-The shorter limit saves two frames after each of the eleven gaps in these runs and
+The shorter limit saves two frames after each of the ten gaps in these runs and
 leaves the sample path that they check unchanged. The run writes ``SYNC_CONFIG``
 just after it releases the soft resets of its configuration, so the release comes
 at the same time as in the other runs. Written before the release, it delays the
@@ -246,8 +247,10 @@ next frame stopped the combiner and emptied the decoder first. The deskew reader
 now sends 170 pairs without weight when its last tracked stream drops (deskew
 chapter, Pairs after the last stream is lost), and the long run
 ``fifo_resets_miss1`` passes. With ``+sync_config=110c`` and seeds 1 to 6,
-``fifo_resets`` passes with 19 exact and 18 cut frames, no bit error and largest
-byte gaps of 127.2 to 129.7 us. ``fifo_resets`` accepts no wrong frame after a
+``fifo_resets`` passes with 5 to 10 exact and 16 to 18 cut frames, no bit error and
+largest byte gaps of 124.1 to 129.3 us (testbench of commit 4397329; the one
+before, which waited for an exact frame after each case, gave 19 exact and 18
+cut frames and gaps of 127.2 to 129.7 us). ``fifo_resets`` accepts no wrong frame after a
 front-end reset, because the first symbol after a gap clears ``confirmed`` (frame
 synchronization chapter).
 
@@ -304,16 +307,10 @@ run's limit was left as it is, so a seed that meets the tail fails.
        stored stimulus with the ``defaults`` and ``tuned`` cases
      - R13
      -
-   * - ``resets``
-     - 288
-     - ``rst_n``, ``DP_RESET`` and ``FE_RESET`` each alone in mid-frame, with a ring
-       access in the first ``ring_clk`` cycle after each, status under each reset,
-       output quiet in a datapath reset, reacquisition and correct bytes
-     -
-     -
    * - ``resets_min``
      - 288
-     - ``rst_n`` of 400 ns, each soft reset and both together at the shortest that
+     - ``rst_n`` of 400 ns in mid-frame, with a ring access in the first
+       ``ring_clk`` cycle after it, each soft reset and both together at the shortest that
        the ring gives, ``rst_n`` inside both soft resets, ``rst_n`` swept in steps of
        two core cycles across a ring write crossing into the core, and across
        nine cycles of the sample cadence, each followed by a working ring and
@@ -355,11 +352,15 @@ run's limit was left as it is, so a seed that meets the tail fails.
      -
    * - ``fifo_resets``
      - 288
-     - ``FE_RESET`` and then ``DP_RESET`` with the write that sets them ending at
-       each of the nine cycles of the sample cadence (counted from the last
-       front-end release), each followed by reacquisition, correct bytes, and no
-       FIFO overflow. ``+sync_config=110c`` gives MISS_LIMIT 1 (long run
-       ``fifo_resets_miss1``)
+     - ``FE_RESET`` and then ``DP_RESET``, each alone in mid-frame, with the write
+       that sets them ending at each of the nine cycles of the sample cadence
+       (counted from the last front-end release). Each is followed by
+       reacquisition (a frame begun after the reset, sent with correct bytes), and
+       no FIFO overflow, and the last of each kind by an exact frame. The first of
+       each kind also reads the status under the reset and the registers in the
+       first ring frame after it, and every datapath reset must take
+       ``out_lock`` low and keep the port quiet. ``+sync_config=110c`` gives
+       MISS_LIMIT 1 (long run ``fifo_resets_miss1``)
      - R11
      -
    * - ``fade``
@@ -475,7 +476,7 @@ these three at the first clock edge only.
 Limits
 ------
 
-The twelve runs of the sign-off set must stay under 40 s of simulation together,
+The eleven runs of the sign-off set must stay under 40 s of simulation together,
 because the gate-level and mutation checks repeat them many times. Frames are
 therefore shortened through ``FRAME_LENGTH``, mostly to the shortest that the
 interface allows (288 symbols), and each run waits only for the frames that it
@@ -506,16 +507,21 @@ judges. The following cases are narrower than the interface allows, or not run:
 Results
 -------
 
-All twelve runs of the sign-off set pass, and sign-off's bench, coverage and
-mutation checks pass on them (lines 97.9% and branches 96.7% covered, 26 of 30
+All eleven runs of the sign-off set pass, and sign-off's bench, coverage and
+mutation checks pass on them (lines 97.9% and branches 96.8% covered, 26 of 30
 and 18 of 20 mutants caught, with the six survivors listed under Mutation check).
-Sign-off's gate-level check passes all twelve runs from its four start states on
-the synthesized and on the final netlist (24 of 24 items). These figures come from
-the whole ``make signoff`` run of commit cdb6fcd (runs/22_record_run.rst), which
-also ran the five long runs to a pass.
+Sign-off's gate-level check passes all eleven runs from its four start states on
+the synthesized and on the final netlist (22 of 22 items). These figures come from
+sign-off's design, bench, coverage, mutation and gate-level checks on the
+testbench of commit 4397329 with the layout of release 1.1
+(runs/25_bench_time.rst). The whole ``make signoff`` run of commit cdb6fcd
+(runs/22_record_run.rst) gave the same mutation figures on the twelve runs of the
+testbench before (lines 97.9%, branches 96.7%), and ran the five long runs to a
+pass.
 
-All twelve runs print the same lines as with the testbench of commit 4b95d59,
-frame for frame, except ``loss`` (see Testbench), on the RTL of that commit. The
+Apart from ``fifo_resets``, whose cases now end sooner (runs/25_bench_time.rst),
+the runs print the same lines as with the testbench of commit 4b95d59, frame for
+frame, except ``loss`` (see Testbench), on the RTL of that commit. The
 ``summary`` line has since gained the largest byte gap (see Checks).
 
 Most of the time is the evaluation of the chip, and each time step costs about the
@@ -617,16 +623,24 @@ is unchanged.
      - 31.77
      -
 
-The sign-off command runs the twelve side by side, and its ``rtl_simulation_s``
-adds their CPU times, which rise when twelve runs share the machine's cache. The
-same twelve runs took 34.8 s one after another, 32.9 s six at a time, and 39.9 to
-46.3 s twelve at a time, depending on the other load. Sign-off's bench check
-(``--only bench``) reported 39.9 s for this testbench with one other simulation
-running, against 46 s for the testbench of commit 4b95d59 in a CI run. The budget
-of 40 s is therefore met one run at a time with 20% to spare, and only just in
-sign-off's own reading. The other runs already wait only for the frames that they
-judge, and each of the 18 cases of ``fifo_resets`` needs the receiver to lock again
-and send an exact frame, four to five frames of 288 symbols.
+The sign-off command runs the set side by side, and its ``rtl_simulation_s`` adds
+the CPU times of the runs. On the machine of the table the twelve runs took 34.8 s
+one after another, 32.9 s six at a time, and 39.9 to 46.3 s twelve at a time. On
+the machine of commit 4397329, which is slower, twelve copies of ``fade`` side by
+side took 1.09 to 1.26 s each against 1.11 s alone, and the twelve runs of commit
+a36ca7e took 54.7 s one after another at one time and 39.95 s about an hour
+later. The reading therefore follows the speed that the machine gives at the time
+more than the load of the other runs. On that machine and day sign-off read 38.7
+to 50 s for the twelve runs of commit a36ca7e and 40 to 50 s for the eleven of
+commit 4397329 (runs/25_bench_time.rst).
+
+Commit 4397329 leaves out ``resets``, whose three resets the other runs already
+made, and ends each case of ``fifo_resets`` when a frame begun after its reset is
+under way, which takes the set from 64.75 to 60.54 ms of simulated time. Every run
+waits only for the frames that it judges, and most of the rest is reacquisition
+after a reset or a loss, which cannot be shortened without judging less. The
+budget of 40 s is therefore met on a fast or quiet machine and missed on a slow
+one, and stays open.
 
 The ``skew_max`` rows below come from ``make bench-long`` in the whole sign-off
 run of commit aa4891a (runs/16_closure_pass.rst), four at a time, and the

@@ -29,7 +29,9 @@ DRC rules, which a run of this size leaves out, ran on that layout and found no
 marker ([runs/19_extra_drc.rst](runs/19_extra_drc.rst)). The full-size chip
 (40,919 cells at synthesis, ten SRAMs, 58 pads) is routed on a 2,798 um die with
 seal ring and fill, global routing ends without overflow and detailed routing
-without a violation, and [signoff/pending](signoff/pending) is empty.
+without a violation, and [signoff/pending](signoff/pending) was empty at the
+release. It now holds one row of the project's own, the bench time after the
+release (see Open).
 
 Release 1.0 (commit 3aba9f5, tag `v1.0`, [runs/20_release.rst](runs/20_release.rst))
 has a design fault that a bench probe found after it: with `SYNC_CONFIG`
@@ -83,10 +85,12 @@ unique word (commit 766c27c) and for its pairs after the last stream is lost
 | Planned size | about 31,000 cells | 40,919 cells (32% over), ACS_UNITS = 8 | sign-off size |
 | DRC, LVS | no marker | DRC clean (main deck with density; the extra rules ran once on the release layout, 0 markers); LVS 25 of 25 pass | sign-off drc, lvs; `make drc-extra` |
 
-Function: the top-level bench's twelve runs pass (17 of 17 items), coverage passes
-(lines 97.9%, branches 96.7%), mutants pass with six survivors, each with a written
+Function: the top-level bench's eleven runs pass (16 of 16 items), coverage passes
+(lines 97.9%, branches 96.8%), mutants pass with six survivors, each with a written
 reason in [doc/verification.rst](doc/verification.rst), and the gate-level bench
-passes (24 of 24). Equivalence, the RTL comparison, structure and crossings pass on
+passes (22 of 22), in sign-off's function checks on the testbench of commit
+4397329 with the netlists of release 1.1 ([runs/25_bench_time.rst](runs/25_bench_time.rst));
+release 1.1 ran the twelve runs of its testbench (17 of 17, 24 of 24). Equivalence, the RTL comparison, structure and crossings pass on
 the final netlist. The long bench runs pass: the largest skew with each satellite
 leading, a slip, late and early, at each of the last 30 symbol positions of a
 frame for each satellite, with no wrong byte sent and no frame withheld, and the
@@ -159,16 +163,19 @@ Open:
 - The decode run's power window is given in ns (`DECODE_FROM_NS`,
   `DECODE_TO_NS`), because the bench prints no figure at its edges; it must be
   measured again when the workload run changes.
-- Bench time: the twelve sign-off runs take 31.8 s of CPU time one after
-  another (35.7 s before commit 243acd4, which moved the converter clock's rising
-  edges onto core_clk edges), against their 40 s budget. Sign-off adds the CPU
-  times of the twelve runs, which it starts side by side, so they share the
-  processor's cache and each takes longer: it read
-  39.9 s in a bench-only run, 40.3 s in the whole run of commit cdb6fcd and 48 s
-  in the release run of commit 5e5766c, with the other checks beside it, and 51 s
-  in the CI run of commit cc6f201 beside the unit tests and the flow (46 s for the testbench of release 1.0 in CI), so its
-  note stays and the budget is met only one run at a time
-  (doc/verification.rst, Results).
+- Bench time: sign-off's reading of the sign-off set stays over its 40 s budget
+  on a slow machine. Commit 4397329 took the set from twelve runs to eleven and
+  from 64.75 to 60.54 ms of simulated time with every check kept (the resets of
+  `resets` are made by `resets_min` and `fifo_resets`, and each case of
+  `fifo_resets` ends when a frame begun after its reset is under way). On one
+  machine and day sign-off read 38.7 to 50 s for the set before and 40 to 50 s
+  for the new one, since the reading follows the speed that the machine gives at
+  the time; it read 39.9 to 51 s for the set before on other machines and loads.
+  The rest is mostly reacquisition after resets and losses, and 40% of the time
+  per simulated ms is the simulator's scheduling of the 25 clock gates and the
+  SRAM clocks, which the testbench cannot change
+  ([runs/25_bench_time.rst](runs/25_bench_time.rst), doc/verification.rst,
+  Results). The miss stands in `signoff/pending`.
 
 ## Using the repository
 
