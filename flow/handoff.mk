@@ -57,7 +57,8 @@ $(H)/model_sdc/func.sdc: constraints/func.sdc constraints/board.sdc
 	! grep -En '^[[:space:]]*(set_driving_cell|set_timing_derate)' $(@D)/func.sdc $(@D)/board.sdc
 
 # one timing model for each corner, each in a session of its own on the corner's parasitics
-$(H)/srx_chip_%.lib: $(B)/9_finish.odb $(H)/srx_chip_%.spef $(H)/model_sdc/func.sdc flow/handoff_liberty.tcl $(FLOW_COMMON)
+$(H)/srx_chip_%.lib: $(B)/9_finish.odb $(H)/srx_chip_%.spef $(H)/model_sdc/func.sdc flow/handoff_liberty.tcl \
+		flow/corner_libs.tcl $(FLOW_COMMON)
 	@mkdir -p $(H)/logs
 	HANDOFF_OUT=$(abspath $(H)) HANDOFF_CORNER=$* HANDOFF_SDC=$(abspath $(H)/model_sdc/func.sdc) \
 		HANDOFF_SPEF=$(abspath $(H)/srx_chip_$*.spef) $(PNR_CMD) flow/handoff_liberty.tcl > $(H)/logs/liberty_$*.log 2>&1 \
@@ -100,12 +101,26 @@ $(HANDOFF_SIGNOFF)/report.json: $(B)/final/srx_chip.gds $(SDC_ALL) signoff/srx_c
 HANDOFF_LIBERTY_TOLERANCE := 0.15
 HANDOFF_SUPPLIES := VDD VSS IOVDD IOVSS
 
+# every port path of the models' interfaces, on sign-off's parasitics of each corner
+# Sign-off's reports hold only the worst paths of each group, so the timer reports the worst path of
+# each port and data edge there, in sign-off's form, and every arc of the models is compared with one.
+STA ?= sta
+HANDOFF_PORT_PATHS := $(H)/port_paths
+HANDOFF_PORT_REPORTS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PORT_PATHS)/$(corner)/setup.rpt)
+$(HANDOFF_PORT_PATHS)/%/setup.rpt: $(HANDOFF_SIGNOFF)/report.json $(H)/srx_chip.v scripts/handoff_port_paths.tcl \
+		flow/corner_libs.tcl $(SDC_ALL)
+	@mkdir -p $(@D)
+	HANDOFF_CORNER=$* HANDOFF_PATHS=$(@D) HANDOFF_NETLIST=$(H)/srx_chip.v HANDOFF_SDC=$(SDC_FUNC) \
+		HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$*.spef $(STA) -no_splash -exit scripts/handoff_port_paths.tcl \
+		> $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+	@grep '^handoff_port_paths:' $(@D).log
+
 # read a netlist back in the layout tool, keeping the check's own lines and its exit status
 handoff_netlist_check = HANDOFF_NETLIST=$(1) HANDOFF_DEF=$(2) HANDOFF_SUPPLIES="$(3)" \
 	$(PNR_CMD) scripts/check_handoff_netlist.tcl > $(4) 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|check_handoff_netlist:)' $(4)
 
-handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_SIGNOFF)/report.json
+handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_PORT_REPORTS)
 	@mkdir -p $(HANDOFF_CHECKS)
 	$(PYTHON) scripts/check_handoff_lef.py --lef $(H)/srx_chip.lef --def $(B)/final/srx_chip.def --seal-ring
 	$(call handoff_netlist_check,$(H)/srx_chip.v,$(B)/final/srx_chip.def,,$(HANDOFF_CHECKS)/netlist.log); \
@@ -114,10 +129,13 @@ handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_SIGNOFF)/report.json
 		test $$status -eq 0 && grep -q '^check_handoff_netlist: PASS' $(HANDOFF_CHECKS)/netlist_pg.log
 	$(PYTHON) scripts/check_handoff_liberty.py --signoff $(HANDOFF_SIGNOFF) --board constraints/board.sdc \
 		--tolerance $(HANDOFF_LIBERTY_TOLERANCE) $(HANDOFF_LIBS)
+	$(PYTHON) scripts/check_handoff_liberty.py --reports $(HANDOFF_PORT_PATHS) --every-arc --board constraints/board.sdc \
+		--tolerance $(HANDOFF_LIBERTY_TOLERANCE) $(HANDOFF_LIBS)
 	@echo "handoff-check: every view passed"
 
 # each check must fail on its bad case: an abstract with a pin moved, one left out and the seal ring
-# open on TopMetal2, a cell that the kit lacks, a supply pin left open, and a setup arc 0.5 ns off
+# open on TopMetal2, a cell that the kit lacks, a supply pin left open, a setup arc 0.5 ns off, and port
+# reports that leave arcs of the models without a path
 HANDOFF_CASES := tests/cases/handoff
 handoff-check-bad:
 	@mkdir -p $(HANDOFF_CHECKS)
@@ -139,4 +157,8 @@ handoff-check-bad:
 		test $$? -eq 1
 	grep -q "^FAIL slow_1p08V_125C setup.rpt adc_a\[7\] fall_constraint setup_rising from adc_clk: .*, +0.5" \
 		$(HANDOFF_CHECKS)/liberty_bad.txt
+	$(PYTHON) scripts/check_handoff_liberty.py --reports $(HANDOFF_CASES)/signoff/timing/func --every-arc \
+		--board constraints/board.sdc --tolerance $(HANDOFF_LIBERTY_TOLERANCE) $(HANDOFF_CASES)/srx_chip_slow_1p08V_125C.lib \
+		> $(HANDOFF_CHECKS)/liberty_arcs_bad.txt; test $$? -eq 1
+	grep -q "^FAIL slow_1p08V_125C: [0-9]* arcs of the interfaces have no path" $(HANDOFF_CHECKS)/liberty_arcs_bad.txt
 	@echo "handoff-check-bad: every bad view failed as expected"

@@ -3,15 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set corner $::env(HANDOFF_CORNER)
 set output $::env(HANDOFF_OUT)
-set typ_libs [list \
-    $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $pdk_ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-    $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
-    $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib]
-set corner_libs [dict create \
-    slow_1p08V_125C $slow_libs \
-    typ_1p20V_25C $typ_libs \
-    fast_1p32V_m40C $fast_libs]
+source [file join [file dirname [info script]] corner_libs.tcl]
 if {![dict exists $corner_libs $corner]} { error "unknown corner $corner" }
 
 # load this corner's libraries alone

@@ -274,12 +274,17 @@ def read_derates(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--signoff", required=True, help="a sign-off run's folder")
+    parser.add_argument("--signoff", help="a sign-off run's folder")
+    parser.add_argument("--reports", help="a folder of CORNER/setup.rpt and CORNER/hold.rpt of every port")
+    parser.add_argument("--every-arc", action="store_true", help="fail on an arc of the interfaces with no path")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--board", required=True, help="the SDC with the derates that the models leave out")
     parser.add_argument("--tolerance", type=float, required=True, help="ns")
     parser.add_argument("models", nargs="+", help="srx_chip_CORNER.lib")
     args = parser.parse_args()
+    if (args.signoff is None) == (args.reports is None):
+        parser.error("give one of --signoff and --reports")
+    source = "signed off" if args.signoff else "timed"
 
     failures = 0
     try:
@@ -293,7 +298,10 @@ def main():
             corner = corner.group(1)
             progress(f"reading {model}")
             arcs = read_model(model)
-            folder = os.path.join(args.signoff, "timing", args.mode, corner)
+            if args.signoff:
+                folder = os.path.join(args.signoff, "timing", args.mode, corner)
+            else:
+                folder = os.path.join(args.reports, corner)
             compared = {name: 0 for name in INTERFACES}
             used = set()
             for report, side in SIDES.items():
@@ -327,21 +335,24 @@ def main():
                     failures += not ok
                     compared[interface] += 1
                     used.add(key)
-                    print(f"{'PASS' if ok else 'FAIL'} {label}: model {value:.4f} ns, signed off {found['figure']:.4f} ns, "
+                    print(f"{'PASS' if ok else 'FAIL'} {label}: model {value:.4f} ns, {source} {found['figure']:.4f} ns, "
                           f"{difference:+.4f} ns")
 
             # every interface must have a signed-off path to compare with
             for name, count in compared.items():
                 if not count:
-                    print(f"FAIL {corner}: no path of the {name} in the sign-off reports")
+                    print(f"FAIL {corner}: no path of the {name} in the reports")
                     failures += 1
             missing = {}
             for port, _, kind, early in sorted(set(arcs) - used):
                 if any(re.fullmatch(pattern, port) for pattern in INTERFACES.values()):
                     word = kind.split("_")[0] if not kind.endswith("_edge") else "early delay" if early else "late delay"
                     missing.setdefault(port, []).append(word)
-            progress(f"{corner}: {sum(compared.values())} paths compared; no signed-off path for "
+            progress(f"{corner}: {sum(compared.values())} paths compared, {len(used)} arcs; no {source} path for "
                      + ("; ".join(f"{port} {' '.join(words)}" for port, words in missing.items()) or "no arc"))
+            if args.every_arc and missing:
+                print(f"FAIL {corner}: {sum(len(words) for words in missing.values())} arcs of the interfaces have no path")
+                failures += 1
     except RunError as error:
         progress(f"FAIL {error}")
         return 1
