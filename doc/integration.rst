@@ -658,7 +658,10 @@ View                   Check
                        ``VDD`` and ``VSS``.
 Liberty files          Every port path of the ADC bus, the output port and
                        the ring that sign-off reports at the model's corner
-                       matches the model's arc within 0.15 ns.
+                       matches the model's arc within 0.15 ns, and so does
+                       the worst path of each of these ports for each data
+                       edge, timed on sign-off's parasitics of the corner.
+                       Every arc of these ports is compared.
 =====================  =====================================================
 
 The timing check reads the setup and hold reports of functional mode from a
@@ -694,15 +697,41 @@ out, and the models are interpolated from tables. The differences were not
 traced further. The 0.15 ns tolerance leaves room for them, while a model of a
 neighbouring corner differs from sign-off by 0.6 ns or more on every compared
 arc. The hold checks of the ADC bus, ``ring_cs`` and ``ring_di``, the early
-arcs of ``ring_do`` and ``ring_irq`` and some output arcs have no path in sign-off's reports, so the check does not
-compare them and lists them on every run.
+arcs of ``ring_do`` and ``ring_irq`` and some output arcs have no path in sign-off's reports, so this part
+of the check does not compare them and lists them on every run.
+
+The second part therefore times every port itself. ``scripts/handoff_port_paths.tcl``
+reads the final netlist, the corner's libraries, the functional constraints with
+the board file and sign-off's own extraction of that corner from the same sign-off
+run, and reports the worst late and early path from each input port and to each
+output port of the three interfaces, for a rising and a falling data edge, in
+sign-off's report form (``build/handoff/port_paths``). The same comparison then
+runs on these 124 paths at each corner and fails when an arc of those ports has
+no path. On the layout of release 1.1 (``make handoff`` with the parasitics of
+the whole sign-off run of commit 2957756, runs/26_record_run.rst), all 62 arcs
+of each corner were compared, and the model and the timed paths
+differed as follows (model minus timed path, in ns):
+
+=======  ================  ================  ================  ================
+Corner   ADC bus setup     ADC bus hold      Output port and   Ring, setup and
+         (20 bits)         (20 bits)         flags (7 ports)   hold (4 ports)
+=======  ================  ================  ================  ================
+slow     +0.008 to +0.049  -0.047 to -0.015  +0.006 to +0.034  -0.028 to +0.062
+typical  +0.009 to +0.051  -0.050 to -0.019  -0.003 to +0.014  -0.027 to +0.041
+fast     +0.009 to +0.040  -0.046 to -0.018  -0.006 to +0.007  -0.019 to +0.022
+=======  ================  ================  ================  ================
+
+These paths are timed by OpenSTA (``sta``) on sign-off's extraction, and agree
+with sign-off's own reported paths within a few ps where both exist (``adc_a[8]`` setup at the slow corner: data
+arrival 16.1777 ns against 16.1748 ns).
 
 ``make handoff-check-bad`` runs each check on a small bad case in
 ``tests/cases/handoff`` and expects it to fail: an abstract with ``adc_clk``
 72 um off its bond pad, ``out_valid`` left out and TopMetal2 open over the seal
 ring, a netlist with a cell that the kit lacks (``sg13g2_buf_3``), a netlist
-with one supply pin left open, and a slow model whose setup arc of
-``adc_a[7]`` is 0.5 ns late.
+with one supply pin left open, a slow model whose setup arc of
+``adc_a[7]`` is 0.5 ns late, and the same model against port reports that leave
+two of its arcs without a path.
 
 Estimates
 ~~~~~~~~~

@@ -512,12 +512,10 @@ mutation checks pass on them (lines 97.9% and branches 96.8% covered, 26 of 30
 and 18 of 20 mutants caught, with the six survivors listed under Mutation check).
 Sign-off's gate-level check passes all eleven runs from its four start states on
 the synthesized and on the final netlist (22 of 22 items). These figures come from
-sign-off's design, bench, coverage, mutation and gate-level checks on the
-testbench of commit 4397329 with the layout of release 1.1
-(runs/25_bench_time.rst). The whole ``make signoff`` run of commit cdb6fcd
+the whole ``make signoff`` run of commit 2957756 (runs/26_record_run.rst), which
+also ran the five long runs to a pass. The whole run of commit cdb6fcd
 (runs/22_record_run.rst) gave the same mutation figures on the twelve runs of the
-testbench before (lines 97.9%, branches 96.7%), and ran the five long runs to a
-pass.
+testbench before (lines 97.9%, branches 96.7%).
 
 Apart from ``fifo_resets``, whose cases now end sooner (runs/25_bench_time.rst),
 the runs print the same lines as with the testbench of commit 4b95d59, frame for
@@ -632,7 +630,8 @@ a36ca7e took 54.7 s one after another at one time and 39.95 s about an hour
 later. The reading therefore follows the speed that the machine gives at the time
 more than the load of the other runs. On that machine and day sign-off read 38.7
 to 50 s for the twelve runs of commit a36ca7e and 40 to 50 s for the eleven of
-commit 4397329 (runs/25_bench_time.rst).
+commit 4397329, 46 s of them in the whole run of commit 2957756
+(runs/25_bench_time.rst).
 
 Commit 4397329 leaves out ``resets``, whose three resets the other runs already
 made, and ends each case of ``fifo_resets`` when a frame begun after its reset is

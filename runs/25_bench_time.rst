@@ -77,7 +77,7 @@ Results
      - 3 exact, 18 cut
    * - Sign-off's bench reading on this machine (s)
      - 47, 38.7, 50
-     - 40, 50, 48
+     - 40, 50, 48; 46 in the whole run of commit 2957756
 
 Every run of the new set passes. Sign-off's design, bench, coverage, mutation and
 gate-level checks on commit 4397329, with the synthesized and final netlists of

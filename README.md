@@ -33,6 +33,18 @@ without a violation, and [signoff/pending](signoff/pending) was empty at the
 release. It now holds one row of the project's own, the bench time after the
 release (see Open).
 
+After the release the testbench lost its `resets` run, whose resets the other
+runs make, and shortened the cases of `fifo_resets` (commit 4397329,
+[runs/25_bench_time.rst](runs/25_bench_time.rst)). The whole `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` run of commit 2957756 from a clean clone gave
+**SIGNOFF PASS** (30 checks passed) with the same layout, netlist and recorded
+figures as release 1.1, and every step after it passed, with exit status 0 after
+90 minutes ([runs/26_record_run.rst](runs/26_record_run.rst)). The hand-off
+check then gained a comparison of every port arc of the timing models (commit
+403b8f3), which passed on that layout. The targets table below holds the
+figures of that layout, which the runs of commits cdb6fcd, 5e5766c and 2957756
+each gave.
+
 Release 1.0 (commit 3aba9f5, tag `v1.0`, [runs/20_release.rst](runs/20_release.rst))
 has a design fault that a bench probe found after it: with `SYNC_CONFIG`
 MISS_LIMIT at 1 a front-end reset could leave the tail of the interrupted frame in
@@ -88,9 +100,8 @@ unique word (commit 766c27c) and for its pairs after the last stream is lost
 Function: the top-level bench's eleven runs pass (16 of 16 items), coverage passes
 (lines 97.9%, branches 96.8%), mutants pass with six survivors, each with a written
 reason in [doc/verification.rst](doc/verification.rst), and the gate-level bench
-passes (22 of 22), in sign-off's function checks on the testbench of commit
-4397329 with the netlists of release 1.1 ([runs/25_bench_time.rst](runs/25_bench_time.rst));
-release 1.1 ran the twelve runs of its testbench (17 of 17, 24 of 24). Equivalence, the RTL comparison, structure and crossings pass on
+passes (22 of 22), in the whole run of commit 2957756; release 1.1 ran the
+twelve runs of its testbench (17 of 17, 24 of 24). Equivalence, the RTL comparison, structure and crossings pass on
 the final netlist. The long bench runs pass: the largest skew with each satellite
 leading, a slip, late and early, at each of the last 30 symbol positions of a
 frame for each satellite, with no wrong byte sent and no frame withheld, and the
@@ -115,7 +126,9 @@ start state; held tails of an interrupted frame with MISS_LIMIT 1 (the deskew
 reader's pairs without weight after the last stream drops, commit 50860b6, and a
 150 us bound on the gap between bytes of a frame in the bench); the kit's extra
 DRC rules on the final GDS; the stuck-at pattern set with its coverage; the pinout, drop maps,
-decode-run figures, gate-level summaries and checked hand-off views. `make ci`
+decode-run figures, gate-level summaries and checked hand-off views, with every
+port arc of the timing models compared at each corner on sign-off's parasitics
+(62 arcs a corner, commit 403b8f3). `make ci`
 (`.ci/run` with an empty HOME on a clean clone) passed in 11 minutes 46 seconds
 on commit cc6f201, with its targets side by side, against the 20-minute aim.
 
@@ -155,11 +168,9 @@ Open:
   demodulator chapter now gives this tail. No requirement bounds acquisition;
   the timing loop has no escape from that point, and the bench's limit was left
   as it is. Seed 1, which the sign-off set runs, passes.
-- The hand-off check compares each Liberty model with sign-off's port paths,
-  but sign-off reports only the worst paths of each group, so 16 of the 56 port
-  arcs at each corner are compared; ADC and ring hold arcs have no reported
-  path. The corner SPEF files scale the one nominal extraction's capacitance by
-  1.12 and 0.88 and keep its resistance (doc/integration.rst).
+- The corner SPEF files of the hand-off scale the one nominal extraction's
+  capacitance by 1.12 and 0.88 and keep its resistance, as sign-off's own
+  corners do (doc/integration.rst).
 - The decode run's power window is given in ns (`DECODE_FROM_NS`,
   `DECODE_TO_NS`), because the bench prints no figure at its edges; it must be
   measured again when the workload run changes.
@@ -169,7 +180,7 @@ Open:
   `resets` are made by `resets_min` and `fifo_resets`, and each case of
   `fifo_resets` ends when a frame begun after its reset is under way). On one
   machine and day sign-off read 38.7 to 50 s for the set before and 40 to 50 s
-  for the new one, since the reading follows the speed that the machine gives at
+  for the new one (46 s in the whole run of commit 2957756), since the reading follows the speed that the machine gives at
   the time; it read 39.9 to 51 s for the set before on other machines and loads.
   The rest is mostly reacquisition after resets and losses, and 40% of the time
   per simulated ms is the simulator's scheduling of the 25 clock gates and the
@@ -180,7 +191,7 @@ Open:
 ## Using the repository
 
 The project needs the sign-off command `signoff`, Verilator, OpenROAD (pictures
-only), KLayout with its Python module, Python 3 with NumPy, and the four tools
+only), OpenSTA (the hand-off port paths), KLayout with its Python module, Python 3 with NumPy, and the four tools
 listed in [tools/README.rst](tools/README.rst), which also says which tool runs
 each step.
 
