@@ -129,8 +129,9 @@ DRC rules on the final GDS; the stuck-at pattern set with its coverage; the pino
 decode-run figures, gate-level summaries and checked hand-off views, with every
 port arc of the timing models compared at each corner on sign-off's parasitics
 (62 arcs a corner, commit 403b8f3). `make ci`
-(`.ci/run` with an empty HOME on a clean clone) passed in 11 minutes 46 seconds
-on commit cc6f201, with its targets side by side, against the 20-minute aim.
+(`.ci/run` with an empty HOME on a clean clone) passed in 10 minutes 24 seconds
+on commit 52b6820, with its targets side by side, against the 20-minute aim
+(its bench check read 47 s).
 
 Open:
 
