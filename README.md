@@ -92,8 +92,7 @@ unique word (commit 766c27c) and for its pairs after the last stream is lost
 | Static drop at 1.25 times peak | 2% per rail | 1.041% VDD, 0.944% VSS | `make checks` |
 | Current density at 1.25 times peak | 70% of the DC limit | worst item at 68.9% of that allowance (a Metal1 rail), none over | `make checks` |
 | Sustained rate | 72.4 core cycles a symbol | 72.06 | bench, test=workload |
-| Skew between the satellites | 10,168 symbols | decoded exactly with A and with B leading | `make atpg`, `make atpg-check`, `make atpg-bad` | stuck-at patterns for the scan chains with their coverage report; a sample simulated on the final netlist against the prediction; and an injected fault that must fail there |
-| `make bench-long` |
+| Skew between the satellites | 10,168 symbols | decoded exactly with A and with B leading | `make bench-long` |
 | Planned size | about 31,000 cells | 40,919 cells (32% over), ACS_UNITS = 8 | sign-off size |
 | DRC, LVS | no marker | DRC clean (main deck with density; the extra rules ran once on the release layout, 0 markers); LVS 25 of 25 pass | sign-off drc, lvs; `make drc-extra` |
 
@@ -205,6 +204,7 @@ each step.
 | `make route gds` | clock tree, routing, finishing, and the GDS with seal ring and fill |
 | `make gate` | gate-level scan shift, four-state reset, self-test and capture simulations (fast and slow corner) on the final netlist, with their bad cases (about 25 minutes) |
 | `make bench-long` | the top-level bench at the largest skew and with slips at a frame's end |
+| `make atpg`, `make atpg-check`, `make atpg-bad` | stuck-at patterns for the scan chains with their coverage report; a sample simulated on the final netlist against the prediction; and an injected fault that must fail there |
 | `make bench-random-start` | the self-test run from 120 random start states, failing on any assertion |
 | `make checks`, `make checks-bad` | own target checks: drop and current density at 1.25 times peak, utilization, clock gating; and each on its bad case |
 | `make pinout` | doc/pinout.rst and doc/pinout.csv from the pad list and the final layout |
