@@ -50,10 +50,10 @@ extracted parasitics. Each power is the average over a window of the run:
   in reset.
 * ``test=workload``, 1,568,000 to 3,994,000 ns. These are the seven frames of 576
   symbols over which the testbench fits the decode rate (``cycles_per_symbol``,
-  72.06 in this run), with both satellites locked and combined. The run prints no
-  figure at the edges of this window, so ``make power-decode`` gives it in ns
-  (``DECODE_FROM_NS`` and ``DECODE_TO_NS``). You must measure it again when the
-  testbench's workload run changes.
+  72.06 in this run), with both satellites locked and combined. The testbench
+  prints both edges (``decode_start_ns`` and ``decode_end_ns``), and ``make
+  power-decode`` names them in its copy of the configuration, so the window
+  follows the run when the testbench changes.
 
 .. list-table::
    :header-rows: 1

@@ -31,12 +31,11 @@ check-gating:
 power-peak: $(B)/9_finish.odb
 	signoff run signoff/srx_chip.toml --only power,ir -j $(THREADS) --out build/signoff-peak
 
-# The decode run prints no figure at the edges of its rate window, so the window is given in ns
-# (from the bench's start_rate() to its fit). A copy of the configuration with only the power
-# workload changed keeps the peak run as the one that sign-off judges.
+# The window is the decode run's rate window, whose edges the bench prints as figures. A copy of the
+# configuration with only the power workload changed keeps the peak run as the one that sign-off judges.
 DECODE_WORKLOAD ?= test=workload
-DECODE_FROM_NS ?= 1568000
-DECODE_TO_NS ?= 3994000
+DECODE_FROM_NS ?= "decode_start_ns"
+DECODE_TO_NS ?= "decode_end_ns"
 DECODE_CONFIG := $(B)/decode/srx_chip.toml
 power-decode: $(B)/9_finish.odb
 	@mkdir -p $(dir $(DECODE_CONFIG))

@@ -45,7 +45,7 @@ sdc = ["constraints/shift.sdc"]
 
 # power and drop at the peak workload, the first self-test of all ten SRAMs in the bist run
 # The window starts just after the write that starts the self-test and ends before BIST_DONE. The
-# decode run (test=workload, 1,568,000 to 3,994,000 ns, make power-decode) drew 32.5 mW against 95.0 mW here.
+# decode run (test=workload over its rate window, make power-decode) drew 32.5 mW against 95.0 mW here.
 [power]
 # the memory self-test on all ten SRAMs draws 2.9 times the decode run; the supplies are fed at their pads
 workload = "test=bist"

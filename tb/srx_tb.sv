@@ -567,7 +567,9 @@ module srx_tb;
     misses_b = value;
     wait_frames(1, 2 * frame_us(), "workload: start of the window");
     monitor.start_rate();
+    $display("FIGURE decode_start_ns %0.0f", $realtime);
     wait_frames(rate_frames, (rate_frames + 2) * frame_us(), "workload: sustained decode");
+    $display("FIGURE decode_end_ns %0.0f", $realtime);
     cycles = monitor.byte_period_ns() * frame_bytes(frame_length) / frame_length / core_period_ns;
     $display("FIGURE cycles_per_symbol %0.3f", cycles);
     if (cycles > 72.4)

@@ -125,7 +125,9 @@ start state; held tails of an interrupted frame with MISS_LIMIT 1 (the deskew
 reader's pairs without weight after the last stream drops, commit 50860b6, and a
 150 us bound on the gap between bytes of a frame in the bench); the kit's extra
 DRC rules on the final GDS; the stuck-at pattern set with its coverage; the pinout, drop maps,
-decode-run figures, gate-level summaries and checked hand-off views, with every
+decode-run figures (its power window now taken from the edges that the workload run
+prints, 31.847 mW as before in `make power-decode` on the layout of release 1.1),
+gate-level summaries and checked hand-off views, with every
 port arc of the timing models compared at each corner on sign-off's parasitics
 (62 arcs a corner, commit 403b8f3). `make ci`
 (`.ci/run` with an empty HOME on a clean clone) passed in 10 minutes 24 seconds
@@ -171,9 +173,6 @@ Open:
 - The corner SPEF files of the hand-off scale the one nominal extraction's
   capacitance by 1.12 and 0.88 and keep its resistance, as sign-off's own
   corners do (doc/integration.rst).
-- The decode run's power window is given in ns (`DECODE_FROM_NS`,
-  `DECODE_TO_NS`), because the bench prints no figure at its edges; it must be
-  measured again when the workload run changes.
 - Bench time: sign-off's reading of the sign-off set stays over its 40 s budget
   on a slow machine. Commit 4397329 took the set from twelve runs to eleven and
   from 64.75 to 60.54 ms of simulated time with every check kept (the resets of
