@@ -254,6 +254,34 @@ cut frames and gaps of 127.2 to 129.7 us). ``fifo_resets`` accepts no wrong fram
 front-end reset, because the first symbol after a gap clears ``confirmed`` (frame
 synchronization chapter).
 
+Known faults
+~~~~~~~~~~~~
+
+Two design faults that the testbench has found stand in the sign-off
+configuration as faults (``[[fault]]``). Every whole sign-off run plants each in a
+copy of the project and passes only when the named run fails on it and passes
+without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Fault
+     - Patch in ``tests/cases/faults``
+     - Caught by
+   * - Each side of a sample FIFO reset by its own domain's reset alone (review
+       item R11)
+     - ``fifo_one_sided_reset.patch``
+     - ``fifo_resets``: register 0x06 reads 0x000b under the first ``DP_RESET``
+       (8,282.687 us)
+   * - No pairs without weight after the last tracked stream drops (the deskew
+       reader before commit 50860b6)
+     - ``held_tail.patch``
+     - ``fifo_resets_miss1``: byte 16 of a frame 822.8 us after byte 15, against
+       the 150 us limit
+
+``signoff run signoff/srx_chip.toml --only faults`` caught both in 479 s.
+
 The other runs keep the reset value. ``resets_min`` keeps it although its
 front-end reset also leaves a gap: with MISS_LIMIT 2 that case took two frames
 less, but the later steps then fell at other points of the carrier loop's

@@ -158,3 +158,16 @@ built = "build/srx_chip/pinout/pinout.csv"
 [[rebuilt]]
 committed = "doc/pinout.rst"
 built = "build/srx_chip/pinout/pinout.rst"
+
+# known design faults that the testbench must catch
+[[fault]]
+name = "fifo_one_sided_reset"
+patch = "tests/cases/faults/fifo_one_sided_reset.patch"
+fails = "bench:run/test=fifo_resets"
+
+# The held tail shows only with MISS_LIMIT 1, which only a long run sets.
+[[fault]]
+name = "held_tail"
+patch = "tests/cases/faults/held_tail.patch"
+command = "make -f tb/bench.mk bench-fifo_resets_miss1 THREADS=4"
+says = "bench: fifo_resets_miss1 FAIL"
