@@ -254,34 +254,6 @@ cut frames and gaps of 127.2 to 129.7 us). ``fifo_resets`` accepts no wrong fram
 front-end reset, because the first symbol after a gap clears ``confirmed`` (frame
 synchronization chapter).
 
-Known faults
-~~~~~~~~~~~~
-
-Two design faults that the testbench has found stand in the sign-off
-configuration as faults (``[[fault]]``). Every whole sign-off run plants each in a
-copy of the project and passes only when the named run fails on it and passes
-without it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 30 36
-
-   * - Fault
-     - Patch in ``tests/cases/faults``
-     - Caught by
-   * - Each side of a sample FIFO reset by its own domain's reset alone (review
-       item R11)
-     - ``fifo_one_sided_reset.patch``
-     - ``fifo_resets``: register 0x06 reads 0x000b under the first ``DP_RESET``
-       (8,282.687 us)
-   * - No pairs without weight after the last tracked stream drops (the deskew
-       reader before commit 50860b6)
-     - ``held_tail.patch``
-     - ``fifo_resets_miss1``: byte 16 of a frame 822.8 us after byte 15, against
-       the 150 us limit
-
-``signoff run signoff/srx_chip.toml --only faults`` caught both in 479 s.
-
 The other runs keep the reset value. ``resets_min`` keeps it although its
 front-end reset also leaves a gap: with MISS_LIMIT 2 that case took two frames
 less, but the later steps then fell at other points of the carrier loop's
@@ -415,6 +387,16 @@ run's limit was left as it is, so a seed that meets the tail fails.
        the next frame.
      -
      - slips with wrong bytes, slips with the next frame withheld
+   * - ``replace_pairs``
+     - 288
+     - B leads by 5 symbols, with MISS_LIMIT 1. A drops frame lock, and B drops
+       as the last tracked stream 8 symbols before the unique word that
+       confirms A, so A is placed while the pairs without weight after the loss
+       of B are still going out. The frame under way is cut with every byte
+       right, the next one comes exact from A alone, and both satellites are
+       combined again after B returns (see below).
+     -
+     - ``out_lock`` low time, last byte of the cut frame after the loss
 
 ``+stored_delay_ns=T`` delays the start of ``adc_clk`` for the stored stimulus by T
 ns, which moves its phase against ``core_clk``. The ``ring`` run passed with 0, 3,
@@ -422,7 +404,7 @@ ns, which moves its phase against ``core_clk``. The ``ring`` run passed with 0, 
 
 Run the sign-off set with ``signoff run signoff/srx_chip.toml --only
 design,bench`` from the project's root. ``make bench-long`` builds ``srx_tb`` with
-Verilator (``--binary --timing``) from the files of ``design.json``, runs the five
+Verilator (``--binary --timing``) from the files of ``design.json``, runs the six
 long runs below up to ``THREADS`` at a time, and prints their SKEW, lag, slip
 table and times. It fails when a run fails, times out (``BENCH_TIMEOUT``, 900 s)
 or does not run. ``make bench-skew_max_a`` and the like run one of them. The
@@ -450,12 +432,104 @@ testbench also runs in the four-state simulator.
    * - ``fifo_resets_miss1``
      - ``+test=fifo_resets +sync_config=110c``
      - as ``fifo_resets``, with MISS_LIMIT 1 (see Runs)
+   * - ``replace_pairs``
+     - ``+test=replace_pairs``
+     - B leads by 5 symbols, then by 8, MISS_LIMIT 1 (0x110C) by default
 
 In ``end_slips`` a slip at position p is placed exactly at the first sample of
 that symbol. A late slip sends symbol p - 1 twice, and an early one leaves out
 symbol p, so the slipping satellite's next unique word comes one symbol late or
 early. The late slip and the early slip that follows it leave the skew as it
 was.
+
+``replace_pairs`` places a stream while the 170 pairs without weight that follow
+the loss of the last tracked stream are still going out (deskew chapter, Pairs
+after the last stream is lost). The pairs take 4,080 core cycles, about 57
+symbols, so the unique word that confirms the new stream must end less than that
+after the loss. Satellite A, which trails B by 5 symbols, slips three symbols
+late at the first symbol of a unique word. That unique word then ends beyond the
+synchronizer's one-symbol window, so A misses it and drops frame lock with
+MISS_LIMIT 1, while its demodulator keeps lock. In SEARCH it finds the shifted
+unique word at once, and it confirms the next one, which now ends 8 symbols after
+B's. B is blocked, with its noise going on, from the first sample of that unique
+word, so it misses it and drops as the last tracked stream. A fade would not fix
+the frame in which A confirms, because the demodulator declares carrier lock only
+at the end of a 256-symbol window (demodulator chapter, Fade detector).
+
+The run fails unless the pins and registers show that order:
+
+* Before B is blocked, ``SYNC_STATUS`` shows A without frame lock and B locked
+  and confirmed, and ``DESKEW_STATUS`` shows B tracked alone, pacing and held.
+* ``out_lock`` falls exactly once, so for a while no stream has frame lock and
+  none is tracked, and it rises again with A's lock less than 4,062 cycles later
+  (the pairs less the 18 cycles of a placement).
+* The first ``DESKEW_STATUS`` read after the rise shows A tracked alone at LEVEL
+  0, and it ends within 4,080 cycles of the fall.
+* ``UW_MISSES_A`` and ``UW_MISSES_B`` each rise by one.
+* The frame under way is cut, with every byte right, and its last byte leaves
+  within 6,000 cycles of the fall. That is the pairs, two tracebacks of about 880
+  cycles and 160 cycles for the step queue and the output port.
+* The next frame, decoded from A alone, is the first exact one, and no frame is
+  withheld.
+* After B returns, both streams are tracked and confirmed, and a frame that A
+  begins after that is exact.
+
+On the RTL of commit 94e2eef the run passes in ``make bench-long THREADS=4``
+(1.87 ms simulated, 1.4 s), the same binary passes it with seeds 2 to 4, and the
+four-state simulator prints the same lines with seed 1.
+``out_lock`` is low for 472 core cycles (488 with seeds 2 and 3), the
+``DESKEW_STATUS`` read ends 855 cycles (871) after the fall and reads 0x0001, and
+the cut frame sends 36 of its 48 bytes, the last of them 4,036 cycles after the
+fall. With a lead of 63 symbols (``+skew=-60``) A locks 4,448 cycles after the
+fall, and the run fails.
+
+Two changes of the deskew reader in a scratch copy make the run fail. When data
+reads no longer wait for the pairs while a stream is tracked, the weightless pairs
+fall among A's first reads, A's first frame is not sent, and the run fails with
+``BENCH FAIL: monitor: frames 6 to 6 lost``. When the placement clears the count
+of pairs still to send, the decoder holds the end of the cut frame until A's
+steps start the traceback of its block, and the run fails with ``BENCH FAIL:
+replace_pairs: frame 5 sent 10404 core cycles after the loss of B, limit 6000``.
+That frame's bytes are right and no byte gap passes 120.5 us, so with that bound
+raised the run passes, and only the bound catches this fault.
+
+Known faults
+~~~~~~~~~~~~
+
+Two design faults that the testbench has found, and the two changes of the deskew
+reader that ``replace_pairs`` must catch (see Runs), stand in the sign-off
+configuration as faults (``[[fault]]``). Every whole sign-off run plants each in a
+copy of the project and passes only when the named run fails on it and passes
+without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Fault
+     - Patch in ``tests/cases/faults``
+     - Caught by
+   * - Each side of a sample FIFO reset by its own domain's reset alone (review
+       item R11)
+     - ``fifo_one_sided_reset.patch``
+     - ``fifo_resets``: register 0x06 reads 0x000b under the first ``DP_RESET``
+       (8,282.687 us)
+   * - No pairs without weight after the last tracked stream drops (the deskew
+       reader before commit 50860b6)
+     - ``held_tail.patch``
+     - ``fifo_resets_miss1``: byte 16 of a frame 822.8 us after byte 15, against
+       the 150 us limit
+   * - Data reads of the deskew reader not held back by the pairs while a stream
+       is tracked
+     - ``reads_pass_pairs.patch``
+     - ``replace_pairs``: the first frame from A alone is lost
+   * - Placement of a stream clears the count of pairs still to send
+     - ``pairs_cut_on_placement.patch``
+     - ``replace_pairs``: the cut frame's last byte 10,404 core cycles after the
+       loss, against the 6,000-cycle bound
+
+``signoff run signoff/srx_chip.toml --only faults`` caught all four in 510 s on
+commit 0474ba3 with the testbench of ``replace_pairs``.
 
 Random start state
 ~~~~~~~~~~~~~~~~~~

@@ -171,3 +171,16 @@ name = "held_tail"
 patch = "tests/cases/faults/held_tail.patch"
 command = "make -f tb/bench.mk bench-fifo_resets_miss1 THREADS=4"
 says = "bench: fifo_resets_miss1 FAIL"
+
+# A stream placed while the pairs after the last loss go out must wait for them.
+[[fault]]
+name = "reads_pass_pairs"
+patch = "tests/cases/faults/reads_pass_pairs.patch"
+command = "make -f tb/bench.mk bench-replace_pairs THREADS=4"
+says = "bench: replace_pairs FAIL"
+
+[[fault]]
+name = "pairs_cut_on_placement"
+patch = "tests/cases/faults/pairs_cut_on_placement.patch"
+command = "make -f tb/bench.mk bench-replace_pairs THREADS=4"
+says = "bench: replace_pairs FAIL"

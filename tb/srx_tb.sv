@@ -507,6 +507,9 @@ module srx_tb;
   // Runs that stop the samples drop a shifted stream after two missed unique words instead of four.
   localparam logic [15:0] SYNC_CONFIG_TWO_MISSES = 16'h120C;
 
+  // replace_pairs needs each stream to drop at its first missed unique word.
+  localparam logic [15:0] SYNC_CONFIG_ONE_MISS = 16'h110C;
+
   // Per-run frame length, skew, synchronizer setting and watchdog
   function automatic void run_defaults();
     int length;
@@ -526,10 +529,15 @@ module srx_tb;
       "fade":         begin length = 288;   skew = -100;   frames = 12; end
       "skew_max":     begin length = 20368; skew = 10168;  frames = 7; end
       "end_slips":    begin length = 288;   skew = 40;     frames = 400; end
+      "replace_pairs": begin length = 288;  skew = -5;     frames = 12; end
       default:        bench_fail($sformatf("unknown run %s", test));
     endcase
     if (sync_config == 16'h0000)
-      sync_config = (test == "adc_fast" || test == "fifo_resets") ? SYNC_CONFIG_TWO_MISSES : SYNC_CONFIG_RESET;
+      case (test)
+        "adc_fast", "fifo_resets": sync_config = SYNC_CONFIG_TWO_MISSES;
+        "replace_pairs":           sync_config = SYNC_CONFIG_ONE_MISS;
+        default:                   sync_config = SYNC_CONFIG_RESET;
+      endcase
     if (frame_length == 0)
       frame_length = length;
     if (skew_symbols == 0)
@@ -1500,6 +1508,176 @@ module srx_tb;
     finish_run();
   endtask
 
+  // pairs without weight after the last tracked stream is lost, and the cycles of a placement
+  localparam int LOST_PAIRS_CYCLES = 170 * 24;
+  localparam int PLACEMENT_CYCLES  = 18;
+
+  // The bytes of a frame cut by that loss go out on the 255 break steps of the pairs. The traceback of the
+  // last block may wait for the one before it, each takes about 880 cycles to read and send, and 160 cycles
+  // cover the step queue and the output port.
+  localparam int CUT_FRAME_CYCLES = LOST_PAIRS_CYCLES + 2 * 880 + 160;
+
+  // times of the last fall and rise of out_lock
+  real lock_fall_ns;
+  real lock_rise_ns;
+  int  lock_falls;
+  always @(negedge out_lock) begin
+    lock_fall_ns = $realtime;
+    lock_falls++;
+  end
+  always @(posedge out_lock)
+    lock_rise_ns = $realtime;
+
+  // Return the time at which the converter takes the first sample of a transmitted symbol of a satellite
+  function automatic real symbol_start_ns(input srx_channel channel, input longint symbol);
+    return real'(symbol * SAMPLES_PER_SYMBOL + channel.delay_samples) * ADC_PERIOD_NS + 3.1;
+  endfunction
+
+  // Read a register, show it and compare the masked bits
+  task automatic show_expect(input logic [6:0] address, input string name, input logic [15:0] expected,
+                             input logic [15:0] mask, input string what);
+    logic [15:0] value;
+    reg_read(address, value);
+    $display("%s: %s 0x%04h at %0.1f us", what, name, value, $realtime / 1000.0);
+    if ((value & mask) !== (expected & mask))
+      bench_fail($sformatf("%s: %s reads 0x%04h, expected 0x%04h under mask 0x%04h", what, name, value,
+                           expected, mask));
+  endtask
+
+  // Satellite A loses frame lock and B, the last tracked stream, drops a few symbols before A's confirming
+  // unique word, so A is placed while the pairs after B's loss are still going out
+  task automatic run_replace_pairs();
+    logic [15:0] value;
+    logic [15:0] misses;
+    longint now_symbol;
+    longint frame;
+    longint combined;
+    real limit_ns;
+    real loss_ns;
+    real read_ns;
+    real cut_end_ns;
+    real low_cycles;
+    int lead;
+    int falls;
+    int truncated;
+
+    if (sync_config[11:8] > 4'd1)
+      bench_fail($sformatf("replace_pairs: SYNC_CONFIG 0x%04h, the run needs MISS_LIMIT 1", sync_config));
+    acquire_skewed("replace_pairs");
+    wait_frames(1, 3 * frame_us(), "replace_pairs: combined");
+
+    // A slips three symbols later at the start of a unique word, beyond the one-symbol window, so it
+    // misses that unique word, finds it at once and confirms it one frame later
+    reg_read(REG_UW_MISSES_A, misses);
+    now_symbol = channel_a.symbol_at($realtime - 3.1);
+    frame = now_symbol / frame_length + 1;
+    if (frame * frame_length < now_symbol + 8)
+      frame++;
+    channel_a.slip_at(frame * frame_length, 3);
+    $display("replace_pairs: A slips three symbols at the unique word of frame %0d", frame);
+    #(symbol_start_ns(channel_a, frame * frame_length + 60) - $realtime);
+    if (channel_a.slip_symbols != 0)
+      bench_fail("replace_pairs: slip of A not applied");
+    reg_expect(REG_UW_MISSES_A, misses + 16'd1, 16'hFFFF, "replace_pairs: A missed one unique word");
+    show_expect(REG_SYNC_STATUS, "SYNC_STATUS", 16'h0082, 16'h00C3, "replace_pairs: A lost, B locked and confirmed");
+    show_expect(REG_DESKEW_STATUS, "DESKEW_STATUS", 16'h000E, 16'h003F,
+                "replace_pairs: B tracked alone, pacing and held");
+    reg_read(REG_UW_MISSES_B, misses);
+
+    // Block B from the first sample of its next unique word, set half a sample early because the converter
+    // edge may be moved by up to 4.2 ns. The frame under way may lose its end, with every byte that is sent
+    // right, and the next frame comes from A alone.
+    truncated = monitor.frames_truncated;
+    falls = lock_falls;
+    #(symbol_start_ns(channel_b, (frame + 1) * frame_length) - ADC_PERIOD_NS / 2.0 - $realtime);
+    monitor.truncation_allowed = 1'b1;
+    monitor.clear_from = frame + 1;
+    channel_b.gain = 0.0;
+    lead = int'($floor(real'(channel_a.delay_samples - channel_b.delay_samples) / SAMPLES_PER_SYMBOL + 0.5));
+    $display("replace_pairs: B blocked from the unique word of frame %0d, %0d symbols before A's", frame + 1, lead);
+
+    // B drops at its unique word, and A locks within the pairs
+    limit_ns = symbol_start_ns(channel_a, (frame + 1) * frame_length + 60);
+    while (!(lock_falls > falls && lock_rise_ns > lock_fall_ns)) begin
+      if ($realtime > limit_ns)
+        bench_fail($sformatf("replace_pairs: out_lock %s by symbol 60 of A's frame %0d",
+                             (lock_falls > falls) ? "did not rise again" : "did not fall", frame + 1));
+      #(100.0);
+    end
+    if (lock_falls != falls + 1)
+      bench_fail($sformatf("replace_pairs: out_lock fell %0d times", lock_falls - falls));
+    loss_ns = lock_fall_ns;
+    low_cycles = (lock_rise_ns - lock_fall_ns) / core_period_ns;
+    $display("replace_pairs: out_lock low from %0.2f to %0.2f us, %0.0f core cycles", lock_fall_ns / 1000.0,
+             lock_rise_ns / 1000.0, low_cycles);
+    $display("FIGURE replace_pairs_lock_low_cycles %0.0f", low_cycles);
+    if (low_cycles + PLACEMENT_CYCLES > LOST_PAIRS_CYCLES)
+      bench_fail($sformatf("replace_pairs: A locked %0.0f cycles after the loss of B, after the %0d cycles of pairs",
+                           low_cycles, LOST_PAIRS_CYCLES));
+
+    // A placed alone while the pairs go on
+    reg_read(REG_DESKEW_STATUS, value);
+    read_ns = ring.last_edge_ns;
+    $display("replace_pairs: DESKEW_STATUS 0x%04h, LEVEL %0d, %0.0f core cycles after out_lock fell", value,
+             value[15:8], (read_ns - loss_ns) / core_period_ns);
+    if ((value & 16'hFF37) != 16'h0001)
+      bench_fail($sformatf("replace_pairs: DESKEW_STATUS 0x%04h, expected A tracked alone at LEVEL 0", value));
+    if (read_ns - loss_ns > LOST_PAIRS_CYCLES * core_period_ns)
+      bench_fail("replace_pairs: DESKEW_STATUS read after the pairs");
+    show_expect(REG_SYNC_STATUS, "SYNC_STATUS", 16'h0041, 16'h00C3, "replace_pairs: A locked and confirmed, B lost");
+    reg_expect(REG_UW_MISSES_B, misses + 16'd1, 16'hFFFF, "replace_pairs: B missed one unique word");
+
+    // B returns once the pairs are out
+    #(loss_ns + LOST_PAIRS_CYCLES * core_period_ns + 2000.0 - $realtime);
+    show_expect(REG_DESKEW_STATUS, "DESKEW_STATUS", 16'h0001, 16'hFF37, "replace_pairs: A tracked after the pairs");
+    channel_b.gain = 1.0;
+    $display("replace_pairs: B back");
+
+    // the cut frame leaves on the pairs, ahead of the first byte from A alone
+    limit_ns = $realtime + 2 * frame_us() * 1000.0;
+    cut_end_ns = monitor.byte_ns;
+    while (!(monitor.in_frame && monitor.frame_sof_ns > loss_ns)) begin
+      if ($realtime > limit_ns)
+        bench_fail("replace_pairs: no frame start after the loss of B");
+      cut_end_ns = monitor.byte_ns;
+      #(500.0);
+    end
+    $display("replace_pairs: last byte of frame %0d %0.0f core cycles after out_lock fell, next frame start %0.1f us after it rose",
+             monitor.last_frame, (cut_end_ns - loss_ns) / core_period_ns, (monitor.frame_sof_ns - lock_rise_ns) / 1000.0);
+    $display("FIGURE replace_pairs_cut_frame_cycles %0.0f", (cut_end_ns - loss_ns) / core_period_ns);
+    if (monitor.last_frame != frame || monitor.frames_truncated != truncated + 1)
+      bench_fail($sformatf("replace_pairs: frame %0d not cut, last frame judged %0d", frame, monitor.last_frame));
+    if (cut_end_ns - loss_ns > CUT_FRAME_CYCLES * core_period_ns)
+      bench_fail($sformatf("replace_pairs: frame %0d sent %0.0f core cycles after the loss of B, limit %0d",
+                           frame, (cut_end_ns - loss_ns) / core_period_ns, CUT_FRAME_CYCLES));
+
+    // the next frame exact from A alone
+    limit_ns = $realtime + 2 * frame_us() * 1000.0;
+    while (monitor.truncation_allowed) begin
+      if ($realtime > limit_ns)
+        bench_fail($sformatf("replace_pairs: frame %0d not exact", frame + 1));
+      #(2000.0);
+    end
+    if (monitor.last_frame != frame + 1)
+      bench_fail($sformatf("replace_pairs: frame %0d cut, first exact frame %0d", frame + 1, monitor.last_frame));
+
+    // both combined again
+    wait_status(16'h0003, 16'h0003, 6 * frame_us(), "replace_pairs: B reacquired");
+    show_expect(REG_SYNC_STATUS, "SYNC_STATUS", 16'h00C3, 16'h00C3, "replace_pairs: both locked and confirmed");
+    show_expect(REG_DESKEW_STATUS, "DESKEW_STATUS", 16'h0003, 16'h0033, "replace_pairs: both tracked");
+    combined = channel_a.symbol_at($realtime - 3.1) / frame_length + 1;
+    limit_ns = $realtime + 3 * frame_us() * 1000.0;
+    while (monitor.last_frame < combined) begin
+      if ($realtime > limit_ns)
+        bench_fail($sformatf("replace_pairs: combined frame %0d not sent", combined));
+      #(2000.0);
+    end
+    $display("replace_pairs: frame %0d combined and exact", combined);
+    check_skew("replace_pairs");
+    check_flags("replace_pairs");
+    finish_run();
+  endtask
+
   // Run the test named by the plusargs
   task automatic run_test();
     case (test)
@@ -1521,6 +1699,7 @@ module srx_tb;
       "fade":        run_fade();
       "skew_max":    run_skew_max();
       "end_slips":   run_end_slips();
+      "replace_pairs": run_replace_pairs();
       default:       bench_fail($sformatf("unknown run %s", test));
     endcase
   endtask

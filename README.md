@@ -103,8 +103,10 @@ passes (22 of 22), in the whole run of commit 2957756; release 1.1 ran the
 twelve runs of its testbench (17 of 17, 24 of 24). Equivalence, the RTL comparison, structure and crossings pass on
 the final netlist. The long bench runs pass: the largest skew with each satellite
 leading, a slip, late and early, at each of the last 30 symbol positions of a
-frame for each satellite, with no wrong byte sent and no frame withheld, and the
-front-end and datapath resets at every cycle of the sample cadence with MISS_LIMIT 1. The
+frame for each satellite, with no wrong byte sent and no frame withheld, the
+front-end and datapath resets at every cycle of the sample cadence with
+MISS_LIMIT 1, and a satellite placed again while the pairs without weight that
+follow the loss of the last tracked stream are still going out. The
 gate-level scan, reset, self-test and capture simulations pass on the final
 netlist, the capture check at the fast and the slow corner, and their bad cases
 fail (`make gate`). The stuck-at pattern set reaches 93.25% fault coverage and
@@ -159,9 +161,6 @@ Open:
   after the slip (doc/units/combiner.rst).
 - In the gate-level self-test run the SRAM models keep their 1 ns read delay
   from the self-test clock, which the Liberty views do not time.
-- No test places a stream again while the 170 pairs without weight that follow
-  the loss of the last stream are still going out, which delays the first data
-  read by up to about 57 symbols (deskew chapter).
 - Slow acquisition: with `+seed=21`, `resets_min` fails its 702 us carrier-lock
   limit after one of its nine chip resets. Satellite B started about half a
   symbol from its timing lock point, where the Gardner detector is unstable, and
@@ -202,7 +201,7 @@ each step.
 | `make place` | the flow through detailed placement, with timing |
 | `make route gds` | clock tree, routing, finishing, and the GDS with seal ring and fill |
 | `make gate` | gate-level scan shift, four-state reset, self-test and capture simulations (fast and slow corner) on the final netlist, with their bad cases (about 25 minutes) |
-| `make bench-long` | the top-level bench at the largest skew and with slips at a frame's end |
+| `make bench-long` | the long top-level bench runs: the largest skew, slips at a frame's end, the sample-cadence resets with MISS_LIMIT 1, and a stream placed during the pairs after the last loss |
 | `make atpg`, `make atpg-check`, `make atpg-bad` | stuck-at patterns for the scan chains with their coverage report; a sample simulated on the final netlist against the prediction; and an injected fault that must fail there |
 | `make bench-random-start` | the self-test run from 120 random start states, failing on any assertion |
 | `make checks`, `make checks-bad` | own target checks: drop and current density at 1.25 times peak, utilization, clock gating; and each on its bad case |
