@@ -295,8 +295,51 @@ every net from the ``test_mode`` and ``rst_n`` pads up to the first cell that is
 reset synchronizers and the test multiplexers), and the nets of the ``scan_en`` buffer tree that
 drive further buffers. The leaf nets, about 900 clock nets and 860 ``scan_en`` nets, keep the
 default rule. The rule is set again after each repair, since new buffers make new nets. No
-sign-off check covers crosstalk. The repair step estimates which nets ahead of set or reset pins
-switching neighbours could disturb, and the routing record lists that estimate before and after.
+sign-off check covers crosstalk, so ``make check-crosstalk`` gives an own glitch estimate on the final
+layout, which is described below.
+
+The estimate extracts the routed layout with the kit's rules and the via resistances of sign-off,
+keeping every coupling above 0.001 fF as a coupling. Its victims are every net from the
+``test_mode``, ``rst_n`` and ``scan_en`` pads up to the first cell that is not a buffer or inverter,
+every net into an asynchronous set or reset pin, and the two pad nets that the routed repair's
+crosstalk warning names. Each victim gets two figures, as shares of the supply, with every aggressor
+switching at once. The first is the charge-sharing bound, the sum of its couplings over its total
+capacitance (wire to ground, receiver pins and couplings). The second lets the victim's driver hold
+the net against each aggressor's ramp. The holding resistance is the slope of the driver's delay
+against load at the slow corner, divided by ln 2, plus the wire resistance to the farthest receiver.
+The slow corner is used because its drivers are the weakest. The aggressor's ramp comes from its
+driver's slow-corner transition at its wire load alone, which makes the edge faster than it is. Tie
+cells have no drive in the Liberty files, so their nets take the weakest holding resistance of the
+library (27.2 kohm). The kit gives no noise data for its cells, so the check takes the conventional
+0.3 of VDD (0.324 V at 1.08 V) as the receivers' noise margin. It fails when a victim's driven figure
+exceeds that margin.
+
+On the release 1.1 layout (``make check-crosstalk`` on the final database of commit 5e5766c) the
+check fails. Six of its 2,502 victim nets are over the margin with their drivers holding, and 49 by
+charge sharing alone. Four of the six are ``scan_en`` nets and one is a ``test_mode`` net into the
+decoder's clock gates, all of them long nets (395 to 1,192 um). The sixth is a
+tie-cell net into a reset pin, whose figure rests on the assumed tie resistance. The pad nets that
+the repair step names stay far below its figure of 1.00 of the supply.
+
+============  =================  =======  =======  ======================  =======  ======
+Net           Source             Cg (fF)  Cc (fF)  Largest aggressor (fF)  Sharing  Driven
+============  =================  =======  =======  ======================  =======  ======
+``_00749_``   ``test_mode`` pad  49.18    1.71     ``scan_en_core``, 1.41  0.034    0.009
+``_00748_``   ``rst_n`` pad      27.19    0.59     SRAM read data, 0.27    0.021    0.007
+``net24831``  ``test_mode``      86.78    59.46    ``_00882_``, 6.93       0.407    0.342
+``net25304``  ``scan_en``        24.23    33.92    ``_12865_``, 19.17      0.583    0.323
+============  =================  =======  =======  ======================  =======  ======
+
+The double spacing shows in the extraction. Signal nets of 150 to 1,500 um couple 0.030 fF per
+micron under the rule and 0.071 at the default spacing (medians of 94 and 3,359 nets). The largest
+couplings that remain come from neighbours that run beside a rule net for most of its length just
+outside the rule's spacing, as ``_12865_`` does beside ``net25304`` on Metal4. Note that OpenRCX in
+OpenROAD, with the same rules, gives no coupling at all on the rule nets, because the kit's rules for
+Metal2 to Metal5 price a coupling only at the minimum spacing of 0.21 um and count the side
+capacitance of wires 0.42 um or more apart as ground. The estimate therefore uses the layout tool's
+extraction, which keeps that capacitance as coupling. The check does not cover the effect of coupling
+on setup and hold, the delay change of clock nets, noise that passes through a cell or dynamic noise
+on the supplies, and it takes no account of when the aggressors switch.
 
 The SRAM views in the platform's LEF carry antenna areas for every pin, so the router's antenna
 check and repair see the wires into and out of the macros, and no diode is placed ahead of them.

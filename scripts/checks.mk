@@ -8,7 +8,7 @@ FLOW_SETTINGS ?= flow/settings.tcl
 CHECKS_OUT := $(B)/checks
 
 .PHONY: checks checks-bad check-ir check-em check-utilization check-gating signoff-paths signoff-paths-bad \
-	power-peak power-decode drop-maps drop-map-bad
+	power-peak power-decode drop-maps drop-map-bad check-crosstalk crosstalk-bad
 
 checks: check-ir check-em check-utilization check-gating
 
@@ -64,8 +64,51 @@ drop-map-bad:
 	test ! -e $(DROP_BAD)/missing.png -a ! -e $(DROP_BAD)/unparsed.png
 	@echo "drop-map-bad: both bad runs drew nothing, as expected"
 
+# crosstalk glitch estimate on the pad controls and the set and reset nets
+# The named nets are the ones that the routed repair's crosstalk warning names on the release layout.
+CROSSTALK_ODB ?= $(B)/9_finish.odb
+CROSSTALK_OUT := $(CHECKS_OUT)/crosstalk
+CROSSTALK_PADS ?= u_pad_test_mode u_pad_rst_n u_pad_scan_en
+CROSSTALK_NAMED ?= _00749_ _00748_
+CROSSTALK_LIBS := $(foreach lib,sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib,--liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/$(lib))
+CROSSTALK_CHECK = $(PYTHON) scripts/check_crosstalk.py $(CROSSTALK_LIBS)
+check-crosstalk:
+	@mkdir -p $(CROSSTALK_OUT) && rm -f $(CROSSTALK_OUT)/status
+	test -f $(CROSSTALK_ODB)
+	CROSSTALK_ODB=$(abspath $(CROSSTALK_ODB)) CROSSTALK_OUT=$(abspath $(CROSSTALK_OUT)) \
+		$(PNR_CMD) scripts/crosstalk.tcl > $(CROSSTALK_OUT)/extract.log 2>&1 || { tail -30 $(CROSSTALK_OUT)/extract.log; exit 1; }
+	{ $(CROSSTALK_CHECK) --spef $(CROSSTALK_OUT)/srx_chip_coupled.spef --nets $(CROSSTALK_OUT)/nets.tsv \
+		$(addprefix --pad ,$(CROSSTALK_PADS)) $(addprefix --named ,$(CROSSTALK_NAMED)) \
+		$(addprefix --show ,$(CROSSTALK_NAMED)); echo $$? > $(CROSSTALK_OUT)/status; } | tee $(CROSSTALK_OUT)/report.txt
+	test "$$(cat $(CROSSTALK_OUT)/status)" = 0
+
+# A reset line with 40 fF to one aggressor must fail, and so must a line that the reader does not know,
+# a victim net that is not there and a missing file.
+CROSSTALK_CASE := tests/cases/crosstalk/coupled_reset
+CROSSTALK_BAD := $(CHECKS_OUT)/crosstalk_bad
+crosstalk-bad:
+	@rm -rf $(CROSSTALK_BAD) && mkdir -p $(CROSSTALK_BAD)
+	$(CROSSTALK_CHECK) --spef $(CROSSTALK_CASE).spef --nets $(CROSSTALK_CASE).tsv > $(CROSSTALK_BAD)/coupled.txt; \
+		test $$? -eq 1
+	grep -q "^FAIL crosstalk: 1 of 1 victim nets over the noise margin" $(CROSSTALK_BAD)/coupled.txt
+	grep -q "^reset_line .* aggressor (40.000)" $(CROSSTALK_BAD)/coupled.txt
+	sed '/^\*RES/i 5 *1:2 0.001 extra' $(CROSSTALK_CASE).spef > $(CROSSTALK_BAD)/unparsed.spef
+	$(CROSSTALK_CHECK) --spef $(CROSSTALK_BAD)/unparsed.spef --nets $(CROSSTALK_CASE).tsv > $(CROSSTALK_BAD)/unparsed.txt; \
+		test $$? -eq 1
+	grep -q "^FAIL crosstalk: .*unparsed.spef:33: line not understood" $(CROSSTALK_BAD)/unparsed.txt
+	$(CROSSTALK_CHECK) --spef $(CROSSTALK_CASE).spef --nets $(CROSSTALK_CASE).tsv --named lost_line \
+		> $(CROSSTALK_BAD)/named.txt; test $$? -eq 1
+	grep -q "^FAIL crosstalk: named net lost_line not in the parasitics" $(CROSSTALK_BAD)/named.txt
+	$(CROSSTALK_CHECK) --spef $(CROSSTALK_BAD)/none.spef --nets $(CROSSTALK_CASE).tsv > $(CROSSTALK_BAD)/missing.txt; \
+		test $$? -eq 1
+	grep -q "^FAIL crosstalk: .*none.spef not found" $(CROSSTALK_BAD)/missing.txt
+	@echo "crosstalk-bad: every bad case failed as expected"
+
 # each check must fail on its own bad case
-checks-bad: signoff-paths-bad pinout-bad drop-map-bad
+checks-bad: signoff-paths-bad pinout-bad drop-map-bad crosstalk-bad
 	@mkdir -p $(CHECKS_OUT)
 	$(PYTHON) scripts/check_ir.py --ir tests/cases/ir > $(CHECKS_OUT)/ir_bad.txt; test $$? -eq 1
 	grep -q "^FAIL VDD drop" $(CHECKS_OUT)/ir_bad.txt
