@@ -10,7 +10,7 @@ CHECKS_OUT := $(B)/checks
 .PHONY: checks checks-bad check-ir check-em check-utilization check-gating signoff-paths signoff-paths-bad \
 	power-peak power-decode drop-maps drop-map-bad check-crosstalk crosstalk-bad
 
-checks: check-ir check-em check-utilization check-gating
+checks: check-ir check-em check-utilization check-gating check-crosstalk
 
 # static drop and current density at 1.25 times the peak power
 check-ir:
