@@ -314,24 +314,33 @@ library (27.2 kohm). The kit gives no noise data for its cells, so the check tak
 0.3 of VDD (0.324 V at 1.08 V) as the receivers' noise margin. It fails when a victim's driven figure
 exceeds that margin.
 
-On the release 1.1 layout (``make check-crosstalk`` on the final database of commit 5e5766c) the
-check fails. Six of its 2,502 victim nets are over the margin with their drivers holding, and 49 by
-charge sharing alone. Four of the six are ``scan_en`` nets and one is a ``test_mode`` net into the
-decoder's clock gates, all of them long nets (395 to 1,192 um). The sixth is a
-tie-cell net into a reset pin, whose figure rests on the assumed tie resistance. The pad nets that
-the repair step names stay far below its figure of 1.00 of the supply.
+On the release 1.1 layout (final database of commit 5e5766c) the check failed. Six of its 2,502
+victim nets were over the margin with their drivers holding, and 49 by charge sharing alone. Four of
+the six were ``scan_en`` nets held by x1 buffers that the load repair had put into its tree (about
+6.7 kohm), one a 1,192 um ``test_mode`` net into the decoder's clock gates behind an x2 buffer, and
+one a 338 um tie-cell net into eight reset pins, whose figure rests on the assumed tie resistance.
+The ECO stage therefore gives every buffer and inverter of the ``test_mode``, ``rst_n`` and
+``scan_en`` trees a drive of x8 (1,332 cells, followed through the hold delay cells, which keep
+their size), and a tie net longer than 150 um gets one tie cell for each of its pins (17 cells on
+three nets). This added 21,800 um2 of cell area (utilization 51.1% to 51.6%) and changed no timing
+figure by more than 4 ps. In the whole sign-off run of commit bf432b0 every victim is under the
+margin, and 34 are over it by charge sharing alone.
 
-============  =================  =======  =======  ======================  =======  ======
-Net           Source             Cg (fF)  Cc (fF)  Largest aggressor (fF)  Sharing  Driven
-============  =================  =======  =======  ======================  =======  ======
-``_00749_``   ``test_mode`` pad  49.18    1.71     ``scan_en_core``, 1.41  0.034    0.009
-``_00748_``   ``rst_n`` pad      27.19    0.59     SRAM read data, 0.27    0.021    0.007
-``net24831``  ``test_mode``      86.78    59.46    ``_00882_``, 6.93       0.407    0.342
-``net25304``  ``scan_en``        24.23    33.92    ``_12865_``, 19.17      0.583    0.323
-============  =================  =======  =======  ======================  =======  ======
+============  =================  =======  =======  ======================  =============  =============
+Net           Source             Cg (fF)  Cc (fF)  Largest aggressor (fF)  Sharing        Driven
+============  =================  =======  =======  ======================  =============  =============
+``_00749_``   ``test_mode`` pad  54.98    1.98     ``scan_en_core``, 1.44  0.035 (0.034)  0.012 (0.009)
+``_00748_``   ``rst_n`` pad      27.10    0.86     SRAM read data, 0.28    0.031 (0.021)  0.011 (0.007)
+``net24831``  ``test_mode``      99.23    59.40    ``_00882_``, 6.94       0.374 (0.407)  0.269 (0.342)
+``net28644``  reset              14.03    8.56     ``_27165_``, 3.68       0.379          0.259
+============  =================  =======  =======  ======================  =============  =============
+
+The figures in parentheses are those of the release 1.1 layout. ``net25304``, the worst ``scan_en``
+net there at 0.323, is no longer among the worst ten. The pad nets that the repair step names stay
+far below its figure of 1.00 of the supply, which it still prints after the change.
 
 The double spacing shows in the extraction. Signal nets of 150 to 1,500 um couple 0.030 fF per
-micron under the rule and 0.071 at the default spacing (medians of 94 and 3,359 nets). The largest
+micron under the rule and 0.071 at the default spacing (medians of 100 and 3,357 nets). The largest
 couplings that remain come from neighbours that run beside a rule net for most of its length just
 outside the rule's spacing, as ``_12865_`` does beside ``net25304`` on Metal4. Note that OpenRCX in
 OpenROAD, with the same rules, gives no coupling at all on the rule nets, because the kit's rules for
@@ -347,7 +356,8 @@ After detailed routing, the ECO stage (``flow/eco.tcl``) works on the routed dat
 own extraction. It buffers every net that is over its load or slew limit with a margin of 20% on
 load and 10% on slew, because the strip-crossing nets extract well above their global-route
 estimate and sign-off's extraction reads about a tenth above the flow's. Only the new buffers move,
-between cells that stay locked, and only the changed nets are routed again. Setup and hold are then
+between cells that stay locked, and only the changed nets are routed again. The same step sizes up
+the control trees and splits the long tie nets against crosstalk (see above). Setup and hold are then
 repaired on extracted wires. After that the rows are filled with plain filler cells; decap cells are left out, since they
 break the kit's Metal1 spacing rule next to some cells.
 

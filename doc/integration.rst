@@ -753,15 +753,14 @@ full list.
   and every net into a set or reset pin, from an extraction that keeps the
   couplings, with every aggressor switching at once against the victim's
   slow-corner driver and a noise margin of 0.3 of VDD (the kit has no noise
-  data). On the release 1.1 layout it fails: six of 2,502 nets are over the
-  margin, the worst a ``test_mode`` net into the decoder's clock gates at 0.34
-  of the supply, four of them ``scan_en`` nets and one a tie-cell reset net.
-  The ``test_mode`` pad net that the repair step puts at 1.00 of the supply is
-  at 0.009 (0.034 by charge sharing). Nets at double spacing couple less than
-  half as much per micron as the others. The estimate leaves out the effect of
-  coupling on setup and hold, the delay change of clock nets and dynamic noise
-  on the supplies, and it is not part of ``make checks``. The method and the
-  figures are in :doc:`floorplan`, Routing.
+  data). Every buffer of those control trees drives x8, and long tie nets are
+  split, so all 2,512 victims are under the margin, the worst a ``test_mode``
+  net into the decoder's clock gates at 0.27 of the supply. Tie cells are
+  taken at the library's weakest drive, since their Liberty gives none. The
+  estimate leaves out the effect of coupling on setup and hold, the delay
+  change of clock nets and dynamic noise on the supplies, and it takes no
+  account of when the aggressors switch. The method and the figures are in
+  :doc:`floorplan`, Routing.
 * The SRAM read path from the self-test clock is not timed. The kit's Liberty
   views time ``A_DOUT`` from ``A_CLK`` only, and in the gate-level self-test
   the SRAM models keep their 1 ns read delay from ``A_BIST_CLK``. The

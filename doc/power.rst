@@ -434,7 +434,11 @@ commit (runs/22_record_run.rst), with sign-off 1.6d:
 * ``make checks`` for the self-test's figures at 1.25 times, and
   ``scripts/check_ir.py`` and ``scripts/check_em.py`` on ``build/signoff-decode``
   for the decode column;
-* ``make drop-maps`` for the pictures.
+* ``make drop-maps`` for the pictures, which were drawn again in the whole run of
+  commit bf432b0 (runs/27_crosstalk_record.rst). That layout sizes the control
+  trees against crosstalk, and it moved the drop at 1.25 times to 1.038% (VDD)
+  and 0.943% (VSS) and the worst current density item to 69.0%, a VSS Metal1
+  rail. The self-test and decode powers stayed at 94.27 and 31.85 mW.
 
 The power by group sums sign-off's power of each instance: the SRAM macros, the
 pad cells, the flip-flops and latches, the clock tree's buffers and clock gates

@@ -615,7 +615,9 @@ and 18 of 20 mutants caught, with the six survivors listed under Mutation check)
 Sign-off's gate-level check passes all eleven runs from its four start states on
 the synthesized and on the final netlist (22 of 22 items). These figures come from
 the whole ``make signoff`` run of commit 2957756 (runs/26_record_run.rst), which
-also ran the five long runs to a pass. The whole run of commit cdb6fcd
+also ran the five long runs to a pass. The whole run of commit bf432b0
+(runs/27_crosstalk_record.rst) gave the same figures and ran the six long runs,
+``replace_pairs`` among them, to a pass. The whole run of commit cdb6fcd
 (runs/22_record_run.rst) gave the same mutation figures on the twelve runs of the
 testbench before (lines 97.9%, branches 96.7%).
 

@@ -33,18 +33,6 @@ without a violation, and [signoff/pending](signoff/pending) was empty at the
 release. It now holds one row of the project's own, the bench time after the
 release (see Open).
 
-After the release the testbench lost its `resets` run, whose resets the other
-runs make, and shortened the cases of `fifo_resets` (commit 4397329,
-[runs/25_bench_time.rst](runs/25_bench_time.rst)). The whole `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` run of commit 2957756 from a clean clone gave
-**SIGNOFF PASS** (30 checks passed) with the same layout, netlist and recorded
-figures as release 1.1, and every step after it passed, with exit status 0 after
-90 minutes ([runs/26_record_run.rst](runs/26_record_run.rst)). The hand-off
-check then gained a comparison of every port arc of the timing models (commit
-403b8f3), which passed on that layout. The targets table below holds the
-figures of that layout, which the runs of commits cdb6fcd, 5e5766c and 2957756
-each gave.
-
 Release 1.0 (commit 3aba9f5, tag `v1.0`, [runs/20_release.rst](runs/20_release.rst))
 has a design fault that a bench probe found after it: with `SYNC_CONFIG`
 MISS_LIMIT at 1 a front-end reset could leave the tail of the interrupted frame in
@@ -54,9 +42,31 @@ deskew reader sends pairs without weight when its last tracked stream drops
 11% faster, and the long run `fifo_resets_miss1` covers the case. Release 1.1 also
 adds the stuck-at pattern set of the scan chains (`make atpg`). Use release 1.1.
 
-Figures below come from the release run of commit 5e5766c, which equal those of
-the run of commit cdb6fcd, unless a line says otherwise; the commits after
-5e5766c change only documents, records and pictures.
+## After release 1.1
+
+After the release the testbench lost its `resets` run, whose resets the other
+runs make, and shortened the cases of `fifo_resets` (commit 4397329,
+[runs/25_bench_time.rst](runs/25_bench_time.rst)). The hand-off check gained a
+comparison of every port arc of the timing models (commit 403b8f3), the bench
+gained the long run `replace_pairs`, and sign-off's faults check now plants four
+known design faults, each of which a bench run must catch (commits 0474ba3 and
+f597a2b). An own crosstalk estimate (`make check-crosstalk`, commit d21f735)
+failed on six nets of the release 1.1 layout, so the ECO stage now sizes the
+control trees to x8 and splits long tie nets (commit bf432b0), which changes the
+layout. The whole `make signoff THREADS=8 SIGNOFF_FLAGS=--record` run of commit
+bf432b0 from a clean clone gave **SIGNOFF PASS** (31 checks passed, faults 4 of
+4 among them; frozen and levels had nothing to judge), and every step after it
+passed, crosstalk estimate included, with exit status 0 after 97 minutes
+([runs/27_crosstalk_record.rst](runs/27_crosstalk_record.rst)). That layout is
+signed off but not released: release 1.1 stays the last release, and its layout
+differs from it only by the crosstalk repair.
+
+Figures below come from the whole run of commit bf432b0 unless a line says
+otherwise; the commits after it change only documents, records and pictures.
+The power, gate-level and integration chapters give the figures of the release
+1.1 layout (commit cdb6fcd), and runs/27_crosstalk_record.rst lists what the
+crosstalk repair changed (setup +4 ps, cell area +2.6%, drop and current density
+within 0.1 point).
 The RTL changed after the freeze of commit b003d3b for the decoder's clock gates,
 for the slip correction near a frame's end, for the deskew reader's step past a
 unique word (commit 766c27c) and for its pairs after the last stream is lost
@@ -66,41 +76,42 @@ unique word (commit 766c27c) and for its pairs after the last stream is lost
 |---|---|---|
 | GDS with seal ring and fill | `build/srx_chip/final/srx_chip.gds`, [picture as streamed](doc/images/gds.png) | `make gds`, `make image-gds` |
 | Pinout | [doc/pinout.rst](doc/pinout.rst), [doc/pinout.csv](doc/pinout.csv) | `make pinout`, held to the layout by sign-off's rebuilt check |
-| IR drop and current density at 1.25 times peak, with the workload | [doc/power.rst](doc/power.rst) and [runs/17_release_power.rst](runs/17_release_power.rst) (release 1.0 layout), [runs/22_record_run.rst](runs/22_record_run.rst), drop maps in doc/images | `make checks`, `make power-decode`, `make drop-maps` |
-| BIST and scan simulations on the final netlist | [doc/gate_checks.rst](doc/gate_checks.rst), [runs/18_release_gate.rst](runs/18_release_gate.rst) (release 1.0 layout), [runs/22_record_run.rst](runs/22_record_run.rst) | `make gate` |
+| IR drop and current density at 1.25 times peak, with the workload | [doc/power.rst](doc/power.rst) (release 1.1 layout), [runs/27_crosstalk_record.rst](runs/27_crosstalk_record.rst) (layout of commit bf432b0), drop maps in doc/images (commit bf432b0) | `make checks`, `make power-decode`, `make drop-maps` |
+| BIST and scan simulations on the final netlist | [doc/gate_checks.rst](doc/gate_checks.rst) (release 1.1 layout), [runs/27_crosstalk_record.rst](runs/27_crosstalk_record.rst) (layout of commit bf432b0) | `make gate` |
 | Hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC), each checked | [doc/integration.rst](doc/integration.rst) | `make handoff` |
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.4688 ns | setup slack +0.719 ns (func), +18.28 ns (shift) | sign-off slack |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.4688 ns | setup slack +0.723 ns (func), +18.29 ns (shift) | sign-off slack |
 | ADC clock 59.04 MHz, ring clock 10 MHz, out_div_clk | met | 42 of 42 slack items pass | sign-off slack |
 | Hold, fast corner, 50 ps | >= 0 | +0.052 ns worst, both modes | sign-off slack |
 | ADC bus input delay | 2.0 ns min, 11.0 ns max | constraints pass; ADC capture setup at the slow corner +1.45 ns in sign-off and +1.13 ns in the flow's own timing (both capture_a[8]) | sign-off sdc, slack; flow |
-| Output port, ring port budgets | 45% / 40% | pass; output setup +31.41 ns, output hold +0.395 ns (fast) | sign-off slack, sdc |
-| Port registers near the mean arrival | 3% or 500 ps | adc_clk port skew 0.049 ns, core_clk in shift 0.639 ns of 1.5 ns | sign-off clocks |
-| Clock slew at the typical corner | 150 ps | 122.7 ps | sign-off clocks |
+| Output port, ring port budgets | 45% / 40% | pass; output setup +31.41 ns, output hold +0.393 ns (fast) | sign-off slack, sdc |
+| Port registers near the mean arrival | 3% or 500 ps | adc_clk port skew 0.049 ns, core_clk in shift 0.638 ns of 1.5 ns | sign-off clocks |
+| Clock slew at the typical corner | 150 ps | 122.8 ps | sign-off clocks |
 | Slew, capacitance, fanout | Liberty and SDC | 19 of 19 items pass | sign-off electrical |
 | Scan: four chains through shared pads | equal length | 1,713 to 1,717 flops, 3 lockup latches each, each synchronizer's second stage right behind its first; shift simulation passes with every soft-reset bit set | `make gate`, `make check-floorplan` |
 | Clock gating of demodulator and decoder registers | covered | every flip-flop behind a gate or listed with its reason: 1,117 of 1,140 in each demodulator, 1,211 of 1,239 in the decoder | `make checks` |
-| Core utilization at RTL freeze | 52% | 51.1% | `make checks`, sign-off placement |
+| Core utilization at RTL freeze | 52% | 51.6% (51.1% before the crosstalk repair) | `make checks`, sign-off placement |
 | Die, pads, seal ring, fill | square, 58 pads; die area goal 7,828,804 um2 | 2,798 um (7,828,804 um2), 58 pads, seal ring and fill in the GDS | `make gds`, sign-off goals |
 | Pad sides and tuner order | plan | pass | `make check-floorplan`, `make pinout` |
 | Signal layers | Metal1 to Metal5 | pass | sign-off routing |
-| Static drop at the peak run's power | 1.6% | 0.833% VDD, 0.755% VSS (self-test, 94.27 mW at the typical corner) | sign-off ir |
-| Static drop at 1.25 times peak | 2% per rail | 1.041% VDD, 0.944% VSS | `make checks` |
-| Current density at 1.25 times peak | 70% of the DC limit | worst item at 68.9% of that allowance (a Metal1 rail), none over | `make checks` |
+| Static drop at the peak run's power | 1.6% | 0.831% VDD, 0.754% VSS (self-test, 94.27 mW at the typical corner) | sign-off ir |
+| Static drop at 1.25 times peak | 2% per rail | 1.038% VDD, 0.943% VSS | `make checks` |
+| Current density at 1.25 times peak | 70% of the DC limit | worst item at 69.0% of that allowance (a VSS Metal1 rail), none over | `make checks` |
 | Sustained rate | 72.4 core cycles a symbol | 72.06 | bench, test=workload |
 | Skew between the satellites | 10,168 symbols | decoded exactly with A and with B leading | `make bench-long` |
 | Planned size | about 31,000 cells | 40,919 cells (32% over), ACS_UNITS = 8 | sign-off size |
-| DRC, LVS | no marker | DRC clean (main deck with density; the extra rules ran once on the release layout, 0 markers); LVS 25 of 25 pass | sign-off drc, lvs; `make drc-extra` |
+| DRC, LVS | no marker | DRC clean (main deck with density; the extra rules ran once on the release 1.1 layout, 0 markers); LVS 25 of 25 pass | sign-off drc, lvs; `make drc-extra` |
 
 Function: the top-level bench's eleven runs pass (16 of 16 items), coverage passes
 (lines 97.9%, branches 96.8%), mutants pass with six survivors, each with a written
 reason in [doc/verification.rst](doc/verification.rst), and the gate-level bench
-passes (22 of 22), in the whole run of commit 2957756; release 1.1 ran the
-twelve runs of its testbench (17 of 17, 24 of 24). Equivalence, the RTL comparison, structure and crossings pass on
+passes (22 of 22), in the whole run of commit bf432b0, where sign-off's faults
+check also saw the bench catch each of its four planted design faults; release
+1.1 ran the twelve runs of its testbench (17 of 17, 24 of 24). Equivalence, the RTL comparison, structure and crossings pass on
 the final netlist. The long bench runs pass: the largest skew with each satellite
 leading, a slip, late and early, at each of the last 30 symbol positions of a
 frame for each satellite, with no wrong byte sent and no frame withheld, the
@@ -110,9 +121,10 @@ follow the loss of the last tracked stream are still going out. The
 gate-level scan, reset, self-test and capture simulations pass on the final
 netlist, the capture check at the fast and the slow corner, and their bad cases
 fail (`make gate`). The stuck-at pattern set reaches 93.25% fault coverage and
-99.93% test coverage with 2,380 patterns, and a sample of 32 simulated on the
+99.93% test coverage with 2,406 patterns, and a sample of 32 simulated on the
 final netlist matches the prediction bit for bit (`make atpg`, `make atpg-check`;
-[runs/23_atpg.rst](runs/23_atpg.rst)). The unit tests pass in Verilator and the simulator (`make
+[runs/23_atpg.rst](runs/23_atpg.rst) for the method, 2,380 patterns on the
+release 1.1 layout). The unit tests pass in Verilator and the simulator (`make
 units`). `make handoff` writes the views and checks each of them, and each check
 fails on its bad case (`make handoff-check-bad`).
 
@@ -131,19 +143,23 @@ decode-run figures (its power window now taken from the edges that the workload 
 prints, 31.847 mW as before in `make power-decode` on the layout of release 1.1),
 gate-level summaries and checked hand-off views, with every
 port arc of the timing models compared at each corner on sign-off's parasitics
-(62 arcs a corner, commit 403b8f3). `make ci`
+(62 arcs a corner, commit 403b8f3); a stream placed again during the pairs
+without weight after the last loss (long run `replace_pairs`); known design
+faults planted by sign-off's faults check; crosstalk on the control and reset
+nets, where the own estimate (`make check-crosstalk`) now puts every one of 2,512
+victims under 0.3 of the supply after the ECO stage's sizing of the control trees
+(worst 0.269, was 0.342 with six nets over; runs/27_crosstalk_record.rst). `make ci`
 (`.ci/run` with an empty HOME on a clean clone) passed in 10 minutes 24 seconds
 on commit 52b6820, with its targets side by side, against the 20-minute aim
 (its bench check read 47 s).
 
 Open:
 
-- The repair step's estimate says that switching neighbours could flip four nets
-  ahead of reset pins, the worst the `test_mode` pad net at 1.00 of the supply.
-  The clock nets above the leaves and the test and reset controls now route at
-  double spacing, and a buffer at each control pad was tried, but the estimate
-  did not change, and it does not say whether it counts the spacing. No
-  sign-off check covers crosstalk, and none was run.
+- No sign-off check covers crosstalk. The own estimate takes every aggressor at
+  once and no switching windows, gives tie cells the library's weakest drive
+  (their Liberty gives none), and leaves out coupling's effect on delay. The
+  repair step's own estimate still names a pad net at 1.00 of the supply, which
+  the own estimate puts at 0.012; that step does not say how it computes it.
 - The ADC inputs carry 4 to 6 delay cells for scan-shift hold. The clock tree
   stage repairs that hold on placement parasitics, which price the capture
   branch's leaf nets at about twice their routed load, so the routed layout
@@ -172,19 +188,19 @@ Open:
 - The corner SPEF files of the hand-off scale the one nominal extraction's
   capacitance by 1.12 and 0.88 and keep its resistance, as sign-off's own
   corners do (doc/integration.rst).
-- Bench time: sign-off's reading of the sign-off set stays over its 40 s budget
-  on a slow machine. Commit 4397329 took the set from twelve runs to eleven and
-  from 64.75 to 60.54 ms of simulated time with every check kept (the resets of
-  `resets` are made by `resets_min` and `fifo_resets`, and each case of
-  `fifo_resets` ends when a frame begun after its reset is under way). On one
-  machine and day sign-off read 38.7 to 50 s for the set before and 40 to 50 s
-  for the new one (46 s in the whole run of commit 2957756), since the reading follows the speed that the machine gives at
-  the time; it read 39.9 to 51 s for the set before on other machines and loads.
-  The rest is mostly reacquisition after resets and losses, and 40% of the time
-  per simulated ms is the simulator's scheduling of the 25 clock gates and the
-  SRAM clocks, which the testbench cannot change
-  ([runs/25_bench_time.rst](runs/25_bench_time.rst), doc/verification.rst,
-  Results). The miss stands in `signoff/pending`.
+- Bench time: sign-off's reading of the sign-off set is over its 40 s budget in
+  whole runs (46 s in those of commits 2957756 and bf432b0), where the eleven runs
+  share the machine with the checks that sign-off starts beside them. Alone the
+  same set read 29.3 s, 37.1 s and 44.3 s on one evening, one after another on
+  one core it took 32.7 s, and side by side 34.0 s, so it meets the budget when
+  it runs alone at the machine's usual speed. Commit 4397329 took the set from
+  twelve runs to eleven and from 64.75 to 60.54 ms of simulated time with every
+  check kept. The rest is mostly reacquisition after resets and losses, and 40%
+  of the time per simulated ms is the simulator's scheduling of the 25 clock
+  gates and the SRAM clocks, which the testbench cannot change
+  ([runs/25_bench_time.rst](runs/25_bench_time.rst),
+  [runs/27_crosstalk_record.rst](runs/27_crosstalk_record.rst)). The miss stands
+  in `signoff/pending`.
 
 ## Using the repository
 
