@@ -149,9 +149,9 @@ faults planted by sign-off's faults check; crosstalk on the control and reset
 nets, where the own estimate (`make check-crosstalk`) now puts every one of 2,512
 victims under 0.3 of the supply after the ECO stage's sizing of the control trees
 (worst 0.269, was 0.342 with six nets over; runs/27_crosstalk_record.rst). `make ci`
-(`.ci/run` with an empty HOME on a clean clone) passed in 10 minutes 24 seconds
-on commit 52b6820, with its targets side by side, against the 20-minute aim
-(its bench check read 47 s).
+(`.ci/run` with an empty HOME on a clean clone) passed in 10 minutes 17 seconds
+on commit 284e362, with its targets side by side, against the 20-minute aim
+(its bench check read 42 s).
 
 Open:
 
