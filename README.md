@@ -220,7 +220,7 @@ each step.
 | `make bench-long` | the long top-level bench runs: the largest skew, slips at a frame's end, the sample-cadence resets with MISS_LIMIT 1, and a stream placed during the pairs after the last loss |
 | `make atpg`, `make atpg-check`, `make atpg-bad` | stuck-at patterns for the scan chains with their coverage report; a sample simulated on the final netlist against the prediction; and an injected fault that must fail there |
 | `make bench-random-start` | the self-test run from 120 random start states, failing on any assertion |
-| `make checks`, `make checks-bad` | own target checks: drop and current density at 1.25 times peak, utilization, clock gating; and each on its bad case |
+| `make checks`, `make checks-bad` | own target checks: drop and current density at 1.25 times peak, utilization, clock gating, the crosstalk estimate (`make check-crosstalk`); and each on its bad case |
 | `make pinout` | doc/pinout.rst and doc/pinout.csv from the pad list and the final layout |
 | `make power-decode`, `make drop-maps` | power and drop with the decode workload, and the drop map of each rail |
 | `make drc-extra` | the kit's extra DRC rules on the final GDS (about an hour) |
