@@ -1,0 +1,45 @@
+Release 1.2: the release run of commit b532f80
+==============================================
+
+Release 1.2 was signed off by ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a
+clean clone of commit b532f80 (build folder linked to an empty folder), with sign-off
+1.6d on 2026-12-24. Against release 1.1 it carries the ECO stage's sizing of the
+control trees and splitting of long tie nets against crosstalk (commit bf432b0), the
+own crosstalk estimate in ``make checks``, the sign-off faults check with four planted
+design faults, the long run ``replace_pairs``, the eleven-run testbench of commit
+4397329, the decode window taken from the workload run's figures and the hand-off
+check of every port arc. Sign-off gave SIGNOFF PASS under the release bars: 32 checks
+passed, faults and record among them, and frozen and levels had nothing to judge.
+
+::
+
+   PASS  bench        16 of 16 items passed, 133 s
+           note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
+   PASS  slack        42 of 42 items passed, 175 s
+   PASS  ir           2 of 2 items passed, 1275 s
+   PASS  rtl          7 of 7 items passed, 1591 s
+   PASS  gatesim      22 of 22 items passed, 1597 s
+   PASS  lvs          25 of 25 items passed, 1674 s
+   PASS  mutants      2 of 2 items passed, 1892 s
+   PASS  drc          3 of 3 items passed, 2428 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 547 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS srx_chip: 32 passed; not applicable: frozen, levels
+
+The record check passed its 20 items against ``runs/signoff.csv``, written by the
+whole run of commit bf432b0 (runs/27_crosstalk_record.rst). The clean build reproduced
+that run's layout: the final DEF (MD5 ``eb20647e9fe52d019a5709628637bbbb``) and the
+routed netlist (MD5 ``74296c6aed85c0411847820f848c1254``) are the same, so the
+figures of that record stand for this release (setup +0.723 ns at the slow corner,
+hold +0.052 ns at the fast one, 94.27 mW in the self-test, crosstalk estimate worst
+at 0.269 of the supply). The one row of ``signoff/pending``, the project's own bench
+time item, did not stop the release bars.
+
+The bench check read 44 s for the eleven runs beside the other checks of the run,
+against the 40 s budget, which stays open (runs/27_crosstalk_record.rst, Bench time).
+
+The kit's extra DRC rules and the steps after sign-off in the release target (long
+bench runs, own checks, gate-level runs, stuck-at patterns, hand-off views, decode
+run) were still running when this record was written; their result on the same
+layout in the run of commit bf432b0 was a pass throughout.

@@ -11,58 +11,43 @@ memory self-test. The chip is one flat level, `srx_chip`, in IHP SG13G2 at
 
 ![Routed chip](doc/images/routed.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 5e5766c, tagged `v1.1`, signed off by a whole `make
+Release 1.2 is commit b532f80, tagged `v1.2`, signed off by a whole `make
 signoff THREADS=8 SIGNOFF_FLAGS=--release` run from a clean clone under the
-release bars, which gave **SIGNOFF PASS** on 2026-12-24 with sign-off 1.6d (31
-checks passed; frozen, levels and faults had nothing to judge) in both modes
-(func and shift) at the slow, typical and fast corners, with the die-area goal
-([runs/24_release.rst](runs/24_release.rst)). The project's own checks, the five
-long bench runs, the gate-level simulations, the stuck-at patterns and their
-simulation, the hand-off views with their checks and the decode run's power,
-which the same target runs, passed, and it ended with exit status 0 after 92
-minutes. It builds the same layout as the whole `--record` run of commit cdb6fcd
-([runs/22_record_run.rst](runs/22_record_run.rst)): the final DEF and netlist
-have the same MD5, and the GDS differs only in its time stamps. The kit's extra
-DRC rules, which a run of this size leaves out, ran on that layout and found no
-marker ([runs/19_extra_drc.rst](runs/19_extra_drc.rst)). The full-size chip
-(40,919 cells at synthesis, ten SRAMs, 58 pads) is routed on a 2,798 um die with
-seal ring and fill, global routing ends without overflow and detailed routing
-without a violation, and [signoff/pending](signoff/pending) was empty at the
-release. It now holds one row of the project's own, the bench time after the
-release (see Open).
+release bars, which gave **SIGNOFF PASS** on 2026-12-24 with sign-off 1.6d (32
+checks passed, among them the faults check with four planted design faults and
+the record check; frozen and levels had nothing to judge) in both modes (func
+and shift) at the slow, typical and fast corners, with the die-area goal
+([runs/28_release.rst](runs/28_release.rst)). It builds the same layout as the
+whole `--record` run of commit bf432b0
+([runs/27_crosstalk_record.rst](runs/27_crosstalk_record.rst)), whose project
+checks, six long bench runs, gate-level simulations, stuck-at patterns, hand-off
+views and decode run all passed, with exit status 0 after 97 minutes. The
+full-size chip (40,919 cells at synthesis, ten SRAMs, 58 pads) is routed on a
+2,798 um die with seal ring and fill, global routing ends without overflow and
+detailed routing without a violation. [signoff/pending](signoff/pending) holds
+one row of the project's own, the bench time (see Open).
 
-Release 1.0 (commit 3aba9f5, tag `v1.0`, [runs/20_release.rst](runs/20_release.rst))
-has a design fault that a bench probe found after it: with `SYNC_CONFIG`
-MISS_LIMIT at 1 a front-end reset could leave the tail of the interrupted frame in
-the decoder, to be sent about 650 us later with wrong bits. In release 1.1 the
-deskew reader sends pairs without weight when its last tracked stream drops
-(commit 50860b6), the testbench checks the gap between bytes of a frame and runs
-11% faster, and the long run `fifo_resets_miss1` covers the case. Release 1.1 also
-adds the stuck-at pattern set of the scan chains (`make atpg`). Use release 1.1.
+Against release 1.1 (commit 5e5766c, tag `v1.1`,
+[runs/24_release.rst](runs/24_release.rst)) the layout differs by a crosstalk
+repair: an own estimate (`make check-crosstalk`) found six control and reset nets
+over 0.3 of the supply, and the ECO stage now sizes the `test_mode`, `rst_n` and
+`scan_en` trees to x8 and splits tie nets over 150 um (commit bf432b0). The
+testbench lost its `resets` run, whose resets the other runs make, and shortened
+the cases of `fifo_resets` ([runs/25_bench_time.rst](runs/25_bench_time.rst));
+it gained the long run `replace_pairs`, and the decode window now comes from the
+workload run's own figures. The hand-off check compares every port arc of the
+timing models (commit 403b8f3). The RTL did not change. Release 1.0 (commit
+3aba9f5, tag `v1.0`, [runs/20_release.rst](runs/20_release.rst)) has a design
+fault that a bench probe found after it: with `SYNC_CONFIG` MISS_LIMIT at 1 a
+front-end reset could leave the tail of the interrupted frame in the decoder, to
+be sent about 650 us later with wrong bits; release 1.1 fixed it (commit
+50860b6). Use release 1.2.
 
-## After release 1.1
-
-After the release the testbench lost its `resets` run, whose resets the other
-runs make, and shortened the cases of `fifo_resets` (commit 4397329,
-[runs/25_bench_time.rst](runs/25_bench_time.rst)). The hand-off check gained a
-comparison of every port arc of the timing models (commit 403b8f3), the bench
-gained the long run `replace_pairs`, and sign-off's faults check now plants four
-known design faults, each of which a bench run must catch (commits 0474ba3 and
-f597a2b). An own crosstalk estimate (`make check-crosstalk`, commit d21f735)
-failed on six nets of the release 1.1 layout, so the ECO stage now sizes the
-control trees to x8 and splits long tie nets (commit bf432b0), which changes the
-layout. The whole `make signoff THREADS=8 SIGNOFF_FLAGS=--record` run of commit
-bf432b0 from a clean clone gave **SIGNOFF PASS** (31 checks passed, faults 4 of
-4 among them; frozen and levels had nothing to judge), and every step after it
-passed, crosstalk estimate included, with exit status 0 after 97 minutes
-([runs/27_crosstalk_record.rst](runs/27_crosstalk_record.rst)). That layout is
-signed off but not released: release 1.1 stays the last release, and its layout
-differs from it only by the crosstalk repair.
-
-Figures below come from the whole run of commit bf432b0 unless a line says
-otherwise; the commits after it change only documents, records and pictures.
+Figures below come from the whole run of commit bf432b0, whose layout release 1.2
+reproduced, unless a line says otherwise; the commits after it change only
+documents, records and pictures.
 The power, gate-level and integration chapters give the figures of the release
 1.1 layout (commit cdb6fcd), and runs/27_crosstalk_record.rst lists what the
 crosstalk repair changed (setup +4 ps, cell area +2.6%, drop and current density
