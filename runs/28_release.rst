@@ -39,7 +39,16 @@ time item, did not stop the release bars.
 The bench check read 44 s for the eleven runs beside the other checks of the run,
 against the 40 s budget, which stays open (runs/27_crosstalk_record.rst, Bench time).
 
-The kit's extra DRC rules and the steps after sign-off in the release target (long
-bench runs, own checks, gate-level runs, stuck-at patterns, hand-off views, decode
-run) were still running when this record was written; their result on the same
-layout in the run of commit bf432b0 was a pass throughout.
+The kit's extra DRC rules ran once on this layout (``make drc-extra`` on the GDS of
+the whole run of commit bf432b0, whose DEF and netlist equal this release's): 863
+KLayout rules with density, no marker outside the black boxes, in 3,837 s::
+
+   PASS  drc          3 of 3 items passed, 3837 s
+           note: not counted: 744 markers inside black boxes, where a bond pad meets its
+           I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+The 744 markers inside black boxes are the same bond-pad joints as in
+runs/19_extra_drc.rst. In the release target the six long bench runs passed, as did
+``make checks`` with the crosstalk estimate (worst 0.269), ``make checks-bad``,
+``make gate``, ``make atpg atpg-check atpg-bad`` and ``make handoff
+handoff-check-bad``; the decode run was still going when this record was written.

@@ -89,7 +89,7 @@ unique word (commit 766c27c) and for its pairs after the last stream is lost
 | Sustained rate | 72.4 core cycles a symbol | 72.06 | bench, test=workload |
 | Skew between the satellites | 10,168 symbols | decoded exactly with A and with B leading | `make bench-long` |
 | Planned size | about 31,000 cells | 40,919 cells (32% over), ACS_UNITS = 8 | sign-off size |
-| DRC, LVS | no marker | DRC clean (main deck with density; the extra rules ran once on the release 1.1 layout, 0 markers); LVS 25 of 25 pass | sign-off drc, lvs; `make drc-extra` |
+| DRC, LVS | no marker | DRC clean (main deck with density; the extra rules ran on the release 1.1 and the release 1.2 layout, 0 markers each); LVS 25 of 25 pass | sign-off drc, lvs; `make drc-extra` |
 
 Function: the top-level bench's eleven runs pass (16 of 16 items), coverage passes
 (lines 97.9%, branches 96.8%), mutants pass with six survivors, each with a written
@@ -123,7 +123,7 @@ step past a unique word, commit 766c27c); assertions that hold from a random
 start state; held tails of an interrupted frame with MISS_LIMIT 1 (the deskew
 reader's pairs without weight after the last stream drops, commit 50860b6, and a
 150 us bound on the gap between bytes of a frame in the bench); the kit's extra
-DRC rules on the final GDS; the stuck-at pattern set with its coverage; the pinout, drop maps,
+DRC rules on the final GDS of releases 1.1 and 1.2; the stuck-at pattern set with its coverage; the pinout, drop maps,
 decode-run figures (its power window now taken from the edges that the workload run
 prints, 31.847 mW as before in `make power-decode` on the layout of release 1.1),
 gate-level summaries and checked hand-off views, with every
