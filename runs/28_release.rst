@@ -51,4 +51,6 @@ The 744 markers inside black boxes are the same bond-pad joints as in
 runs/19_extra_drc.rst. In the release target the six long bench runs passed, as did
 ``make checks`` with the crosstalk estimate (worst 0.269), ``make checks-bad``,
 ``make gate``, ``make atpg atpg-check atpg-bad`` and ``make handoff
-handoff-check-bad``; the decode run was still going when this record was written.
+handoff-check-bad``, and the decode run (31.85 mW), and ``make signoff`` ended with
+exit status 0 after 5,972 s (100 minutes) on 15 cores, with the kit's extra rules
+running beside it on one core.
