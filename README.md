@@ -19,7 +19,9 @@ release bars, which gave **SIGNOFF PASS** on 2026-12-24 with sign-off 1.6d (32
 checks passed, among them the faults check with four planted design faults and
 the record check; frozen and levels had nothing to judge) in both modes (func
 and shift) at the slow, typical and fast corners, with the die-area goal
-([runs/28_release.rst](runs/28_release.rst)). It builds the same layout as the
+([runs/28_release.rst](runs/28_release.rst)), and every step of the target after
+sign-off passed, with exit status 0 after 100 minutes. The kit's extra DRC rules
+ran on the same layout and found no marker. It builds the same layout as the
 whole `--record` run of commit bf432b0
 ([runs/27_crosstalk_record.rst](runs/27_crosstalk_record.rst)), whose project
 checks, six long bench runs, gate-level simulations, stuck-at patterns, hand-off
