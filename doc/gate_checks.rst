@@ -147,11 +147,11 @@ low, so it adds no shift stage, and a chain's length is its number of flops.
      - 3
      - All
    * - Flops
-     - 1,712
-     - 1,714
-     - 1,714
+     - 1,713
+     - 1,716
      - 1,715
-     - 6,855
+     - 1,717
+     - 6,861
    * - Lockup latches
      - 3
      - 3
@@ -159,7 +159,7 @@ low, so it adds no shift stage, and a chain's length is its number of flops.
      - 3
      - 12
 
-Each load shifts 1,715 bits, the longest chain, into every chain. After each
+Each load shifts 1,717 bits, the longest chain, into every chain. After each
 load the testbench reads the output of every scan flop through its instance
 name and compares it with the bit that the chain order places there. That
 catches a wrong order as well as a wrong length. Throughout, every scan output
@@ -190,7 +190,7 @@ holds it at 1, and the flop comparison after that load would fail. The
 testbench prints the state of the three soft-reset flops after those loads.
 
 The scan check does not predict the captured values. It counts the unknown
-bits shifted out after its capture (128 on this layout). The capture check
+bits shifted out after its capture (none on this layout). The capture check
 below compares the captured values and accounts for its unknown bits.
 
 Reset
@@ -273,7 +273,7 @@ writes ``sdf/srx_chip_fast.sdf`` or ``sdf/srx_chip_slow.sdf`` in ``GATE_BUILD``.
    * - Patterns
      - 3 random loads in each group, 12 in all
    * - Cycles
-     - 6,863 shift and capture cycles in each group at 20 MHz
+     - 6,871 shift and capture cycles in each group at 20 MHz
 
 The testbench drives the pins as in the scan check. It loads a pattern into
 all four chains and compares every flop with it. It then holds ``scan_en`` low
@@ -289,7 +289,7 @@ The simulator must annotate the whole file: every cell, every path delay and
 every timing check. The wires to the antenna diodes and bond pads cannot be
 annotated, because the simulation netlist leaves those cells out.
 ``tests/gate/sdf_left_out.py`` counts them from the file and the netlist
-(3,526 on this layout), and the simulator must report exactly that number
+(46 on this layout), and the simulator must report exactly that number
 unresolved. It must also time every check as the file gives it, with no check
 looser than the file and none infeasible (below). Any timing violation fails
 the run too.
@@ -334,14 +334,14 @@ pins are listed in ``sdf/srx_chip_fast.windows`` and
      - Instances
      - Largest change
    * - Fast
-     - 9 (inputs of clock gates and lockup latches)
-     - 9
-     - 0.0023 ns
+     - 52 (inputs of clock gates, flip-flops and lockup latches)
+     - 49
+     - 0.0181 ns
    * - Slow
-     - 1,535 (1,517 on the SRAMs, 18 of clock gates, flip-flops and
+     - 1,598 (1,550 on the SRAMs, 48 of clock gates, flip-flops and
        lockup latches)
-     - 28
-     - 0.0225 ns
+     - 53
+     - 0.0326 ns
 
 With these files the simulator reports no infeasible check at either corner.
 The same probe then passes the change at 0.5 ns and reports a hold violation
@@ -364,10 +364,10 @@ lists it by register in ``timed/unknown.txt``, and any such bit outside
 reference is known counts as a mismatch. Both counts are printed for each
 group, for example::
 
-   capture_1: 20559 unloaded bits, 19471 compared, 1088 unknown in the reference (640 flops, 0 bits unexpected)
-   capture_1: 1088 unknown bits in this unload, 1088 of them unknown in the reference too
+   capture_fast_3: 20583 unloaded bits, 19495 compared, 1088 unknown in the reference (576 flops, 0 bits unexpected)
+   capture_fast_3: 1088 unknown bits in this unload, 1088 of them unknown in the reference too
 
-Every flop of the chip is a scan flop, so the check covers all 6,855 flops
+Every flop of the chip is a scan flop, so the check covers all 6,861 flops
 except the SRAM read registers while they are unknown. The ADC capture
 registers are in the chains and are compared like any other flop.
 
@@ -391,7 +391,7 @@ What the check cannot see
   macros beyond the checks of their models.
 * Functional clocks. In test mode every tree runs from ``core_clk``, so the
   crossings between the functional domains are seen only at the capture edge.
-* The typical corner, and changes within 0.023 ns of the edge of a window
+* The typical corner, and changes within 0.033 ns of the edge of a window
   that ``sdf_windows.py`` widened. Those fail the run although the library
   allows them.
 * The SRAMs' read path from ``A_BIST_CLK``. The library times ``A_DOUT`` from
@@ -440,12 +440,13 @@ patterns with the seed of group 1.
 Last results
 ------------
 
-``make gate`` ran on the netlist of commit cdb6fcd, within the whole ``make
-signoff`` run of a clean clone of that commit (``final/srx_chip.v`` written
-2026-12-24 07:52 UTC, MD5 ``5f89e0a71e4108df4d0ed372ac9229ee``), chain list MD5
+``make gate`` ran on the netlist of release 1.2, within the whole release run of
+a clean clone of commit b532f80 (``make signoff`` with ``--release``,
+``final/srx_chip.v`` written 2026-12-25 00:02 UTC, MD5
+``74296c6aed85c0411847820f848c1254``), chain list MD5
 ``8e8e0a35b1f5cfd70561315b0a783b3e``, with the defaults (``GATE_THREADS=4``, four
 capture groups of three patterns at each corner). Wall times include building the
-simulation. The run record is ``runs/22_record_run.rst``.
+simulation. The run record is ``runs/28_release.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -457,52 +458,52 @@ simulation. The run record is ``runs/22_record_run.rst``.
      - Details
    * - ``scan``
      - PASS
-     - 7.6 s
+     - 7.5 s
      - Chains of 1,713, 1,716, 1,715 and 1,717 flops, 12,021 shift cycles,
        34,362 scan-out bits and 7 x 6,861 flops compared, no error
    * - ``reset``
      - PASS
-     - 0.8 s
+     - 0.9 s
      - No unknown output in 10 us after release
    * - ``bist``
      - PASS
-     - 1.1 s
+     - 1.5 s
      - ``BIST_STATUS`` 0x0006 after 46.8 us, ``BIST_FAIL`` 0x000, ``ring_irq`` set and cleared
    * - ``capture_fast``
      - PASS
-     - 486.4 s
+     - 477.8 s
      - 12 patterns, 82,332 unloaded bits: 80,028 compared, 2,304 unknown in the
        reference (all in ``u_sram.read_data``, and unknown with delays too),
        no load, capture or unload error, no mismatch, no timing violation
    * - ``capture_slow``
      - PASS
-     - 528.6 s
+     - 470.5 s
      - The same figures as at the fast corner
    * - ``bad_scan_swap``
      - FAIL
-     - 10.2 s
+     - 8.6 s
      - as expected
    * - ``bad_scan_length``
      - FAIL
-     - 9.8 s
+     - 6.4 s
      - as expected
    * - ``bad_reset``
      - FAIL
-     - 1.1 s
+     - 1.3 s
      - as expected
    * - ``bad_bist``
      - FAIL
-     - 1.2 s
+     - 1.5 s
      - as expected, ``BIST_FAIL`` 0x008
    * - ``bad_capture_skew_fast``
      - FAIL
-     - 229.1 s
+     - 175.3 s
      - as expected, 2 capture errors and 2 mismatches (``sync_first`` of
        ``u_ring_if.u_acknowledge_sync`` and ``u_ring_if.u_core_ready_sync``), no
        load or unload error, no timing violation
    * - ``bad_capture_skew_slow``
      - FAIL
-     - 255.6 s
+     - 155.9 s
      - as expected, the same two flops as at the fast corner
 
 The release 1.0 layout (commit 3aba9f5) gave the same verdicts with chains of

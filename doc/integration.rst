@@ -61,9 +61,9 @@ supplies, and nothing in the design requires one. Hold ``rst_n`` low until both
 supplies are in range and ``core_clk`` and ``ring_clk`` run, because no
 flip-flop has a defined state before the reset.
 
-The core draws most during the memory self-test. The whole sign-off run of
-commit cdb6fcd (``make signoff``, runs/22_record_run.rst) gives 94.27 mW at the
-typical corner for it, which is about 79 mA from
+The core draws most during the memory self-test. The whole release run of
+commit b532f80 (``make signoff`` with ``--release``, runs/28_release.rst) gives
+94.27 mW at the typical corner for it, which is about 79 mA from
 ``VDD``. The current of the I/O supply was not computed.
 
 No decoupling capacitance is placed on the die, because the kit's decap cells
@@ -418,7 +418,8 @@ clock gate is open.
        ``out_lock``, ``ring_do`` and ``ring_irq`` show their registers.
 
 The chain lengths come from ``scan_chains.csv`` of the layout flow's scan
-stitch (``make place``) on commit cdb6fcd. That file, in the layout build folder
+stitch (``make place``) in the whole release run of commit b532f80
+(runs/28_release.rst). That file, in the layout build folder
 ``build/srx_chip``, lists every flop and latch of each chain in order with its
 clock tree and place, and you need it for your patterns. ``make handoff`` does
 not copy it.
@@ -457,7 +458,7 @@ The gate-level tests drive and strobe at the falling edge, 5 ns outside each
 window of the shift constraints. The scan check runs without delays, so there
 the points show only the order of events. The capture check runs the layout's
 delays with the same points (:doc:`gate_checks`), and it passed at both corners
-in the whole sign-off run of commit cdb6fcd. Use the windows of the shift
+in the whole release run of commit b532f80. Use the windows of the shift
 constraints on the tester, because sign-off times those.
 
 A load takes 1,717 shift cycles, the length of the longest chain. In a shorter
@@ -491,15 +492,16 @@ Each pattern is one load, one capture cycle (or one shift cycle with ``scan_en``
 high) and one unload. The capture cycle sets ``adc_a[9:4]``, ``adc_b``,
 ``ring_cs`` and ``ring_di``, holds the scan inputs at 0 and strobes the outputs
 before the capture edge. Mask the SRAM read registers in the unload. On the
-netlist of commit cdb6fcd the set has 2,380 patterns, which take about 205 ms
+release 1.2 netlist (``make atpg`` in the whole release run of commit b532f80,
+runs/28_release.rst) the set has 2,406 patterns, which take about 207 ms
 at a 20 MHz shift, and reaches 93.25% fault coverage and 99.93% test coverage.
 ``make atpg-check`` simulates 32 of the patterns on the netlist through the
 chains and compares every bit with the prediction. The set itself is kept in a
-binary form of the project's own. ``make atpg-check ATPG_SAMPLE=2380`` writes
+binary form of the project's own. ``make atpg-check ATPG_SAMPLE=2406`` writes
 the whole set as text files of loads, capture inputs, strobed outputs and
-expected unloads in ``build/atpg/vectors`` and simulates it, in about seven
-minutes. The run record
-runs/23_atpg.rst gives the model and the untestable classes.
+expected unloads in ``build/atpg/vectors`` and simulates it. For the 2,380
+patterns of commit cdb6fcd that took about seven minutes. The run record
+runs/23_atpg.rst gives that run, the model and the untestable classes.
 
 Hand-off views
 --------------
@@ -679,17 +681,17 @@ data path), an output arc with the whole path from the clock port.
 
 Sign-off writes only the five worst paths of each path group, so the check
 compares the paths that these include, and lists the arcs that have none. On
-the layout of commit cdb6fcd (``make handoff`` in its whole sign-off run) these
-were 16 paths at each corner, and the model and sign-off differed as follows
-(model minus sign-off, in ns):
+the release 1.2 layout (``make handoff`` in the whole release run of commit
+b532f80, runs/28_release.rst) these were 16 paths at each corner, and the model
+and sign-off differed as follows (model minus sign-off, in ns):
 
 =======  ===============  ================  ======================
 Corner   ``ring_do``      ADC bus setup     Output port setup and
          output           (5 bits)          hold (5 bits each)
 =======  ===============  ================  ======================
-slow     +0.038           +0.029 to +0.057  -0.017 to +0.058
-typical  +0.025           +0.030 to +0.057  -0.020 to +0.032
-fast     +0.020           +0.025 to +0.045  -0.018 to +0.022
+slow     +0.039           +0.029 to +0.057  -0.017 to +0.061
+typical  +0.025           +0.030 to +0.058  -0.020 to +0.032
+fast     +0.020           +0.025 to +0.045  -0.018 to +0.021
 =======  ===============  ================  ======================
 
 Sign-off times its own extraction of the layout, which leaves the port nets
@@ -707,8 +709,8 @@ run, and reports the worst late and early path from each input port and to each
 output port of the three interfaces, for a rising and a falling data edge, in
 sign-off's report form (``build/handoff/port_paths``). The same comparison then
 runs on these 124 paths at each corner and fails when an arc of those ports has
-no path. On the layout of release 1.1 (``make handoff`` with the parasitics of
-the whole sign-off run of commit 2957756, runs/26_record_run.rst), all 62 arcs
+no path. On the release 1.2 layout (``make handoff`` with the parasitics of the
+whole release run of commit b532f80, runs/28_release.rst), all 62 arcs
 of each corner were compared, and the model and the timed paths
 differed as follows (model minus timed path, in ns):
 
@@ -716,8 +718,8 @@ differed as follows (model minus timed path, in ns):
 Corner   ADC bus setup     ADC bus hold      Output port and   Ring, setup and
          (20 bits)         (20 bits)         flags (7 ports)   hold (4 ports)
 =======  ================  ================  ================  ================
-slow     +0.008 to +0.049  -0.047 to -0.015  +0.006 to +0.034  -0.028 to +0.062
-typical  +0.009 to +0.051  -0.050 to -0.019  -0.003 to +0.014  -0.027 to +0.041
+slow     +0.008 to +0.048  -0.042 to -0.010  +0.006 to +0.037  -0.026 to +0.061
+typical  +0.009 to +0.051  -0.048 to -0.018  -0.002 to +0.014  -0.027 to +0.040
 fast     +0.009 to +0.040  -0.046 to -0.018  -0.006 to +0.007  -0.019 to +0.022
 =======  ================  ================  ================  ================
 
@@ -766,17 +768,17 @@ full list.
   the SRAM models keep their 1 ns read delay from ``A_BIST_CLK``. The
   self-test relies on both clock pins of every SRAM being on the same net.
 * Several figures rest on the kit's SRAM models alone. These are the
-  self-test power that sized the supply grid (about 6 mW for each SRAM at the
+  self-test power that sized the supply grid (about 6.9 mW for each SRAM at the
   typical corner), the timing of the fast corner, whose SRAM library is
   characterized at another temperature than the cells (see the corner table),
   and everything inside the macros beyond the checks of their models, which
   the gate-level capture check cannot see.
 * Power and drop were solved at the typical corner only, without glitch power,
-  dynamic drop or the I/O supply. The decode power has not been measured with
-  the decoder's added clock gates, and its window in :doc:`power` belongs to an
-  earlier bench.
-* The kit's extra DRC rules have not run on the final GDS. The fill rules were
-  run on the fill layers alone and found nothing.
+  dynamic drop or the I/O supply.
+* The kit's extra DRC rules are not part of sign-off's DRC. They ran once on the
+  final GDS of releases 1.1 and 1.2 (``make drc-extra``) and left no marker
+  outside the black boxes. The 744 markers inside them are the joints of bond
+  pads and their I/O cells.
 * A slip can still produce wrong bytes where neither the misalignment detector
   nor the slip correction covers it. That happens below SNR code 5 on either
   stream more than 59 symbols before the frame end, when the detector breaks

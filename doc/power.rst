@@ -69,8 +69,8 @@ extracted parasitics. Each power is the average over a window of the run:
      - 69.16
      - 0.28
    * - Clock network
-     - 6.66
-     - 7.53
+     - 6.67
+     - 7.54
    * - Flip-flops
      - 14.40
      - 17.59
@@ -81,8 +81,8 @@ extracted parasitics. Each power is the average over a window of the run:
      - 1.93
      - 1.97
    * - Leakage (in the total)
-     - 0.014
-     - 0.014
+     - 0.015
+     - 0.015
    * - Window (us)
      - 43.6
      - 2,426
@@ -115,17 +115,17 @@ voltage of a run by 1.25 and holds it to 2%.
      - VSS at 1.25 times
      - Worst nodes (um)
    * - Self-test, 94.27 mW
-     - 9.99 mV, 0.833%
-     - 9.06 mV, 0.755%
-     - 12.49 mV, 1.041%
-     - 11.33 mV, 0.944%
+     - 9.97 mV, 0.831%
+     - 9.05 mV, 0.754%
+     - 12.46 mV, 1.038%
+     - 11.31 mV, 0.943%
      - VDD (1117, 570), VSS (1048, 2346)
    * - Decode, 31.85 mW
-     - 3.97 mV, 0.331%
-     - 3.40 mV, 0.284%
-     - 4.96 mV, 0.414%
-     - 4.25 mV, 0.354%
-     - VDD (1498, 1418), VSS (1548, 1474)
+     - 3.95 mV, 0.330%
+     - 3.39 mV, 0.282%
+     - 4.94 mV, 0.412%
+     - 4.24 mV, 0.353%
+     - VDD (1508, 1418), VSS (1544, 1474)
 
 The maps below show the drop of each rail at 1.25 times the self-test's power,
 with the worst node in each bin of 20 um. The SRAMs are outlined, and the rail's
@@ -168,19 +168,19 @@ are those of the rail with the larger share at the self-test.
    * - Metal1
      - VSS rail, 0.44 um, from the core's east edge into the core ring at
        y = 1542 um
-     - 0.212 mA
+     - 0.213 mA
      - 0.308 mA
-     - 60.6%
-     - 68.9%
-     - 31.1%
+     - 64.5%
+     - 69.0%
+     - 34.9%
    * - Via1 to Via4
      - The stack of 12 cuts on each layer under that rail's end at
        (2450, 1542 um)
-     - 0.212 mA
+     - 0.213 mA
      - 3.36 mA
-     - 6.0%
+     - 5.9%
      - 6.3%
-     - 2.9%
+     - 3.2%
    * - Metal2
      - Bond pad of the east VDD pad (E9), 70 um
      - 1.14 mA
@@ -191,7 +191,7 @@ are those of the rail with the larger share at the self-test.
    * - Metal3
      - VDD pad ring rail, 18 um, beside the west VDD pad (W7) at
        (309, 1464 to 1494 um)
-     - 4.68 mA
+     - 4.69 mA
      - 25.2 mA
      - 18.6%
      - 10.4%
@@ -215,28 +215,28 @@ are those of the rail with the larger share at the self-test.
      - 1.56 mA
      - 7.84 mA
      - 15.4%
-     - 20.0%
+     - 19.9%
      - 3.7%
    * - TopMetal1
      - VSS pad ring rail, 18 um, at the west VSS pad (W9)
      - 19.2 mA
      - 189 mA
      - 7.4%
-     - 10.1%
+     - 10.2%
      - 3.4%
    * - TopVia2
-     - VDD strap to the east core ring, 2 cuts, at (2457, 1238 um)
-     - 1.94 mA
+     - VDD strap to the east core ring, 2 cuts, at (2457, 407 um)
+     - 1.93 mA
      - 14 mA
      - 13.8%
      - 12.7%
-     - 6.0%
+     - 5.9%
    * - TopMetal2
      - VDD strap, 2.2 um, at y = 785 um in the east column, about 150 um
        inside the core's east edge
-     - 2.01 mA
+     - 2.00 mA
      - 24.6 mA
-     - 8.2%
+     - 8.1%
      - 7.9%
      - 3.4%
 
@@ -265,8 +265,8 @@ that have no width in the layout:
      - largest 11.6 mA (VDD, pad E9) and 16.3 mA (VSS, pad W9)
      - no. On the 18 um rail they would be 6.2% and 8.6%.
    * - TopVia2 inside the VDD pads (195 segments)
-     - largest 2.00 mA
-     - no. As a single cut it would be 29%.
+     - largest 1.99 mA
+     - no. As a single cut it would be 28%.
    * - SRAM supply pins on Metal4
      - largest 0.22 mA (VDD) and 0.51 mA (VSS)
      - no
@@ -379,17 +379,17 @@ in ``tests/cases/``.
    * - ``check-ir``
      - Worst drop of each rail, scaled by 1.25, at most 2%
      - ``ir/``: 1.7% on VDD
-     - 1.041% VDD, 0.944% VSS
+     - 1.038% VDD, 0.943% VSS
    * - ``check-em``
      - Every strap, rail, via and pad connection at 1.25 times, at most 70% of
        the DC limit
      - ``em/``: a Metal5 stripe and its TopVia1 array over the limit
-     - 68.9% of that at most (a Metal1 rail)
+     - 69.0% of that at most (a Metal1 rail)
    * - ``check-utilization``
      - Cells, taps and macros over the core, with the floorplan check's rule and
        tolerance
      - ``utilization/``: a 3 mm core with ten SRAMs only
-     - 51.1%, within 2 points of 52%
+     - 51.6%, within 2 points of 52%
    * - ``check-gating``
      - Every flip-flop of both demodulators and the decoder behind a clock
        gate, except the listed registers (see Clock gating)
@@ -425,20 +425,23 @@ so the insertion delay is part of each port path's slack.
 Runs
 ----
 
-Every figure on this page comes from the layout of commit cdb6fcd, in the whole
-``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` run on a clean clone of that
-commit (runs/22_record_run.rst), with sign-off 1.6d:
+Every figure on this page comes from the release 1.2 layout, in the whole
+release run of commit b532f80 (``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+on a clean clone of that commit, runs/28_release.rst), with sign-off 1.6d:
 
 * the whole sign-off run (``build/signoff-full``, the self-test window) and
   ``make power-decode`` for the power and drop tables;
-* ``make checks`` for the self-test's figures at 1.25 times, and
-  ``scripts/check_ir.py`` and ``scripts/check_em.py`` on ``build/signoff-decode``
-  for the decode column;
-* ``make drop-maps`` for the pictures, which were drawn again in the whole run of
-  commit bf432b0 (runs/27_crosstalk_record.rst). That layout sizes the control
-  trees against crosstalk, and it moved the drop at 1.25 times to 1.038% (VDD)
-  and 0.943% (VSS) and the worst current density item to 69.0%, a VSS Metal1
-  rail. The self-test and decode powers stayed at 94.27 and 31.85 mW.
+* ``make checks`` and ``make drop-maps`` for the self-test's figures at 1.25
+  times, and ``scripts/check_ir.py`` and ``scripts/check_em.py`` on
+  ``build/signoff-decode`` for the decode column;
+* ``make drop-maps`` for the pictures, which are the same as those of the whole
+  run of commit bf432b0 (runs/27_crosstalk_record.rst), whose layout the release
+  reproduced.
+
+The release 1.1 layout of commit cdb6fcd (runs/22_record_run.rst), before the
+ECO stage sized the control trees against crosstalk, gave the same self-test and
+decode powers, 1.041% (VDD) and 0.944% (VSS) at 1.25 times, and a worst current
+density item of 68.9%.
 
 The power by group sums sign-off's power of each instance: the SRAM macros, the
 pad cells, the flip-flops and latches, the clock tree's buffers and clock gates

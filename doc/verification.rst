@@ -617,9 +617,9 @@ the synthesized and on the final netlist (22 of 22 items). These figures come fr
 the whole ``make signoff`` run of commit 2957756 (runs/26_record_run.rst), which
 also ran the five long runs to a pass. The whole run of commit bf432b0
 (runs/27_crosstalk_record.rst) gave the same figures and ran the six long runs,
-``replace_pairs`` among them, to a pass. The whole run of commit cdb6fcd
-(runs/22_record_run.rst) gave the same mutation figures on the twelve runs of the
-testbench before (lines 97.9%, branches 96.7%).
+``replace_pairs`` among them, to a pass. The whole release run of commit b532f80
+(``make signoff`` with ``--release``, runs/28_release.rst) gave the same figures
+and ran the six long runs to a pass.
 
 Apart from ``fifo_resets``, whose cases now end sooner (runs/25_bench_time.rst),
 the runs print the same lines as with the testbench of commit 4b95d59, frame for

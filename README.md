@@ -51,9 +51,9 @@ Figures below come from the whole run of commit bf432b0, whose layout release 1.
 reproduced, unless a line says otherwise; the commits after it change only
 documents, records and pictures.
 The power, gate-level and integration chapters give the figures of the release
-1.1 layout (commit cdb6fcd), and runs/27_crosstalk_record.rst lists what the
-crosstalk repair changed (setup +4 ps, cell area +2.6%, drop and current density
-within 0.1 point).
+1.2 run (runs/28_release.rst), and runs/27_crosstalk_record.rst lists what the
+crosstalk repair changed against release 1.1 (setup +4 ps, cell area +2.6%, drop
+and current density within 0.1 point).
 The RTL changed after the freeze of commit b003d3b for the decoder's clock gates,
 for the slip correction near a frame's end, for the deskew reader's step past a
 unique word (commit 766c27c) and for its pairs after the last stream is lost
@@ -63,8 +63,8 @@ unique word (commit 766c27c) and for its pairs after the last stream is lost
 |---|---|---|
 | GDS with seal ring and fill | `build/srx_chip/final/srx_chip.gds`, [picture as streamed](doc/images/gds.png) | `make gds`, `make image-gds` |
 | Pinout | [doc/pinout.rst](doc/pinout.rst), [doc/pinout.csv](doc/pinout.csv) | `make pinout`, held to the layout by sign-off's rebuilt check |
-| IR drop and current density at 1.25 times peak, with the workload | [doc/power.rst](doc/power.rst) (release 1.1 layout), [runs/27_crosstalk_record.rst](runs/27_crosstalk_record.rst) (layout of commit bf432b0), drop maps in doc/images (commit bf432b0) | `make checks`, `make power-decode`, `make drop-maps` |
-| BIST and scan simulations on the final netlist | [doc/gate_checks.rst](doc/gate_checks.rst) (release 1.1 layout), [runs/27_crosstalk_record.rst](runs/27_crosstalk_record.rst) (layout of commit bf432b0) | `make gate` |
+| IR drop and current density at 1.25 times peak, with the workload | [doc/power.rst](doc/power.rst) (release 1.2), [runs/27_crosstalk_record.rst](runs/27_crosstalk_record.rst) (layout of commit bf432b0), drop maps in doc/images (commit bf432b0) | `make checks`, `make power-decode`, `make drop-maps` |
+| BIST and scan simulations on the final netlist | [doc/gate_checks.rst](doc/gate_checks.rst) (release 1.2), [runs/27_crosstalk_record.rst](runs/27_crosstalk_record.rst) (layout of commit bf432b0) | `make gate` |
 | Hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC), each checked | [doc/integration.rst](doc/integration.rst) | `make handoff` |
 
 ## Targets and results
