@@ -32,7 +32,9 @@ named ``test=...`` are runs of the top-level testbench (:doc:`verification`).
      - high
      - The demodulator starts a sample's schedule when its FIFO holds one and
        finishes within 16 cycles. At least 200 ppm is accepted either way.
-     - ``test=adc_fast`` (with a stopped ``adc_clk``), ``test=adc_slow``
+     - ``test=adc_fast`` (with a stopped ``adc_clk``), ``test=adc_slow``, and
+       the long run ``adc_fast_long``, which fails on the fixed schedule (sign-off
+       fault ``fixed_sample_schedule``)
    * - R3
      - Drop and current density were judged at the decode run's power, where the
        SRAMs draw a hundredth of their self-test current, so a thin Metal5 grid

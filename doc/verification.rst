@@ -216,8 +216,10 @@ Runs
 Every run is named by its plusarg ``+test=NAME``, and the sign-off command adds
 ``+period_ns`` of ``core_clk``. ``+seed=N`` changes the data and the noise, and
 ``+frame=N``, ``+skew=N`` and ``+sync_config=HEX`` override the run's frame
-length, skew and ``SYNC_CONFIG``. A watchdog ends each run after its expected
-length in frames plus 2 ms of simulated time. The first eleven runs below are the
+length, skew and ``SYNC_CONFIG``, and ``+offset_symbols=N`` the length of the
+converter clock's offset in ``adc_fast`` and ``adc_slow`` (2,500 symbols). A
+watchdog ends each run after its expected length in frames plus 2 ms of
+simulated time. The first eleven runs below are the
 sign-off set of ``design.json``, and the others are the long runs.
 
 ``adc_fast`` and ``fifo_resets`` set MISS_LIMIT to 2 (``SYNC_CONFIG``
@@ -340,13 +342,13 @@ run's limit was left as it is, so a seed that meets the tail fails.
      - bit errors (printed)
    * - ``adc_fast``
      - 288
-     - ``adc_clk`` 200 ppm fast for over 6,000 symbols with no FIFO overflow, then
+     - ``adc_clk`` 200 ppm fast for over 2,500 symbols with no FIFO overflow, then
        stopped for 200 symbols: no byte is sent, and reception resumes
      - R2
      -
    * - ``adc_slow``
      - 288
-     - ``adc_clk`` 200 ppm slow for over 6,000 symbols, with two's complement
+     - ``adc_clk`` 200 ppm slow for over 2,500 symbols, with two's complement
        samples and satellite B's spectrum inverted through ``FE_CONFIG``
      - R2
      -
@@ -404,7 +406,7 @@ ns, which moves its phase against ``core_clk``. The ``ring`` run passed with 0, 
 
 Run the sign-off set with ``signoff run signoff/srx_chip.toml --only
 design,bench`` from the project's root. ``make bench-long`` builds ``srx_tb`` with
-Verilator (``--binary --timing``) from the files of ``design.json``, runs the six
+Verilator (``--binary --timing``) from the files of ``design.json``, runs the seven
 long runs below up to ``THREADS`` at a time, and prints their SKEW, lag, slip
 table and times. It fails when a run fails, times out (``BENCH_TIMEOUT``, 900 s)
 or does not run. ``make bench-skew_max_a`` and the like run one of them. The
@@ -435,6 +437,9 @@ testbench also runs in the four-state simulator.
    * - ``replace_pairs``
      - ``+test=replace_pairs``
      - B leads by 5 symbols, then by 8, MISS_LIMIT 1 (0x110C) by default
+   * - ``adc_fast_long``
+     - ``+test=adc_fast +offset_symbols=16000``
+     - as ``adc_fast``, with the offset held for 16,000 symbols
 
 In ``end_slips`` a slip at position p is placed exactly at the first sample of
 that symbol. A late slip sends symbol p - 1 twice, and an early one leaves out
@@ -496,9 +501,9 @@ raised the run passes, and only the bound catches this fault.
 Known faults
 ~~~~~~~~~~~~
 
-Two design faults that the testbench has found, and the two changes of the deskew
-reader that ``replace_pairs`` must catch (see Runs), stand in the sign-off
-configuration as faults (``[[fault]]``). Every whole sign-off run plants each in a
+Two design faults that the testbench has found, the two changes of the deskew
+reader that ``replace_pairs`` must catch (see Runs), and the fixed sample schedule
+of review item R2 stand in the sign-off configuration as faults (``[[fault]]``). Every whole sign-off run plants each in a
 copy of the project and passes only when the named run fails on it and passes
 without it.
 
@@ -527,9 +532,15 @@ without it.
      - ``pairs_cut_on_placement.patch``
      - ``replace_pairs``: the cut frame's last byte 10,404 core cycles after the
        loss, against the 6,000-cycle bound
+   * - A sample schedule started every 18 core cycles, blind to the converter's
+       offset (review item R2)
+     - ``fixed_sample_schedule.patch``
+     - ``adc_fast_long``: register 0x06 reads 0x000b at the end of the offset
+       (10,514.987 us)
 
 ``signoff run signoff/srx_chip.toml --only faults`` caught all four in 510 s on
-commit 0474ba3 with the testbench of ``replace_pairs``.
+commit 0474ba3 with the testbench of ``replace_pairs``. The partial sign-off run of runs/29_bench_time.rst caught all
+five in 254 s.
 
 Random start state
 ~~~~~~~~~~~~~~~~~~
@@ -743,7 +754,15 @@ under way, which takes the set from 64.75 to 60.54 ms of simulated time. Every r
 waits only for the frames that it judges, and most of the rest is reacquisition
 after a reset or a loss, which cannot be shortened without judging less. The
 budget of 40 s is therefore met on a fast or quiet machine and missed on a slow
-one, and stays open.
+one.
+
+``adc_fast`` and ``adc_slow`` now hold the converter's offset for 2,500 symbols
+instead of 6,000. A schedule blind to a 200 ppm offset overflows the sample FIFO
+only after about 10,000 symbols, so the old length did not catch the fault of
+review item R2 either, and the long run ``adc_fast_long`` now holds the offset
+for 16,000 symbols and fails on that fault (see Known faults). The sign-off set
+simulates 56.33 ms, and sign-off read 39.8 s for it with no budget note
+(runs/29_bench_time.rst).
 
 The ``skew_max`` rows below come from ``make bench-long`` in the whole sign-off
 run of commit aa4891a (runs/16_closure_pass.rst), four at a time, and the

@@ -184,3 +184,10 @@ name = "pairs_cut_on_placement"
 patch = "tests/cases/faults/pairs_cut_on_placement.patch"
 command = "make -f tb/bench.mk bench-replace_pairs THREADS=4"
 says = "bench: replace_pairs FAIL"
+
+# A schedule blind to the converter's offset overflows the sample FIFO only after about 10,000 symbols.
+[[fault]]
+name = "fixed_sample_schedule"
+patch = "tests/cases/faults/fixed_sample_schedule.patch"
+command = "make -f tb/bench.mk bench-adc_fast_long THREADS=4"
+says = "bench: adc_fast_long FAIL"

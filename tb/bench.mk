@@ -19,13 +19,14 @@ BENCH_MODELS := $(BENCH_KIT_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(BENCH_KIT_
 BENCH_BINARY := $(BENCH_BUILD)/obj/srx_tb
 
 # run name and plusargs
-BENCH_LONG := skew_max_a skew_max_b end_slips_a end_slips_b fifo_resets_miss1 replace_pairs
+BENCH_LONG := skew_max_a skew_max_b end_slips_a end_slips_b fifo_resets_miss1 replace_pairs adc_fast_long
 skew_max_a_args := +test=skew_max
 skew_max_b_args := +test=skew_max +skew=-10168
 end_slips_a_args := +test=end_slips +satellite=A
 end_slips_b_args := +test=end_slips +satellite=B
 fifo_resets_miss1_args := +test=fifo_resets +sync_config=110c
 replace_pairs_args := +test=replace_pairs
+adc_fast_long_args := +test=adc_fast +offset_symbols=16000
 
 .PHONY: bench-long bench-build $(addprefix bench-,$(BENCH_LONG))
 

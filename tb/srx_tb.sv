@@ -59,6 +59,7 @@ module srx_tb;
   int unsigned    seed;
   int             frame_length;
   int             skew_symbols;
+  int             offset_symbols;
   real            core_period_ns;
   real            adc_scale;
   bit             adc_stopped;
@@ -523,8 +524,8 @@ module srx_tb;
       "skew":         begin length = 2032;  skew = 1000;   frames = 7; end
       "loss":         begin length = 288;   skew = 40;     frames = 26; end
       "blockage":     begin length = 2032;  skew = -1000;  frames = 8; end
-      "adc_fast":     begin length = 288;   skew = 60;     frames = 42; end
-      "adc_slow":     begin length = 288;   skew = -60;    frames = 34; end
+      "adc_fast":     begin length = 288;   skew = 60;     frames = offset_symbols / 288 + 22; end
+      "adc_slow":     begin length = 288;   skew = -60;    frames = offset_symbols / 288 + 14; end
       "fifo_resets":  begin length = 288;   skew = 15;     frames = 120; end
       "fade":         begin length = 288;   skew = -100;   frames = 12; end
       "skew_max":     begin length = 20368; skew = 10168;  frames = 7; end
@@ -1299,8 +1300,9 @@ module srx_tb;
     $display("%s: adc_clk %0.0f ppm %s", test, (ppm < 0) ? -ppm : ppm, (ppm > 0) ? "fast" : "slow");
     power_on(fe_config);
     wait_frames(1, 12 * frame_us(), {test, ": acquisition"});
-    wait_frames(int'($ceil(6000.0 / frame_length)), ($ceil(6000.0 / frame_length) + 2.0) * frame_us(),
-                {test, ": sustained decode over 6,000 symbols"});
+    wait_frames(int'($ceil(real'(offset_symbols) / frame_length)),
+                ($ceil(real'(offset_symbols) / frame_length) + 2.0) * frame_us(),
+                $sformatf("%s: sustained decode over %0d symbols", test, offset_symbols));
     check_flags(test);
 
     if (stop) begin
@@ -1726,6 +1728,12 @@ module srx_tb;
     skew_symbols = 0;
     void'($value$plusargs("frame=%d", frame_length));
     void'($value$plusargs("skew=%d", skew_symbols));
+
+    // A sample schedule blind to a 200 ppm offset gains one decimated sample in 5,000 and overflows the
+    // eight-word sample FIFO after about 10,000 symbols, which only the long run adc_fast_long reaches.
+    // The sign-off set holds the offset for 2,500 symbols of sustained decoding.
+    offset_symbols = 2500;
+    void'($value$plusargs("offset_symbols=%d", offset_symbols));
     void'($value$plusargs("stored_delay_ns=%f", stored_delay_ns));
     if (!$value$plusargs("satellite=%s", satellite))
       satellite = "A";

@@ -175,19 +175,18 @@ Open:
 - The corner SPEF files of the hand-off scale the one nominal extraction's
   capacitance by 1.12 and 0.88 and keep its resistance, as sign-off's own
   corners do (doc/integration.rst).
-- Bench time: sign-off's reading of the sign-off set is over its 40 s budget in
-  whole runs (46 s in those of commits 2957756 and bf432b0), where the eleven runs
-  share the machine with the checks that sign-off starts beside them. Alone the
-  same set read 29.3 s, 37.1 s and 44.3 s on one evening, one after another on
-  one core it took 32.7 s, and side by side 34.0 s, so it meets the budget when
-  it runs alone at the machine's usual speed. Commit 4397329 took the set from
-  twelve runs to eleven and from 64.75 to 60.54 ms of simulated time with every
-  check kept. The rest is mostly reacquisition after resets and losses, and 40%
-  of the time per simulated ms is the simulator's scheduling of the 25 clock
-  gates and the SRAM clocks, which the testbench cannot change
-  ([runs/25_bench_time.rst](runs/25_bench_time.rst),
-  [runs/27_crosstalk_record.rst](runs/27_crosstalk_record.rst)). The miss stands
-  in `signoff/pending`.
+- Bench time: sign-off's budget for the sign-off set is 40 s. The set read 44 s
+  in the release 1.2 run and 46 s in the whole runs before it, on a host whose
+  speed varies by about a third from hour to hour. Commit 4397329 took the set
+  from 64.75 to 60.54 ms of simulated time, and the converter offset runs now
+  hold their offset for 2,500 symbols instead of 6,000, which takes it to
+  56.33 ms. A probe showed that the old length did not catch the fixed sample
+  schedule of review item R2 either, and the new long run `adc_fast_long` and
+  sign-off fault `fixed_sample_schedule` now do. Sign-off then read 39.8 s with
+  `--only` ([runs/29_bench_time.rst](runs/29_bench_time.rst)). The rest is
+  mostly reacquisition after resets and losses, which the receiver's 256-symbol
+  lock windows and two-unique-word frame lock set, so the budget is met only at
+  the host's usual speed, and the item stays in `signoff/pending`.
 
 ## Using the repository
 
@@ -204,7 +203,7 @@ each step.
 | `make place` | the flow through detailed placement, with timing |
 | `make route gds` | clock tree, routing, finishing, and the GDS with seal ring and fill |
 | `make gate` | gate-level scan shift, four-state reset, self-test and capture simulations (fast and slow corner) on the final netlist, with their bad cases (about 25 minutes) |
-| `make bench-long` | the long top-level bench runs: the largest skew, slips at a frame's end, the sample-cadence resets with MISS_LIMIT 1, and a stream placed during the pairs after the last loss |
+| `make bench-long` | the long top-level bench runs: the largest skew, slips at a frame's end, the sample-cadence resets with MISS_LIMIT 1, a stream placed during the pairs after the last loss, and the converter clock 200 ppm fast for 16,000 symbols |
 | `make atpg`, `make atpg-check`, `make atpg-bad` | stuck-at patterns for the scan chains with their coverage report; a sample simulated on the final netlist against the prediction; and an injected fault that must fail there |
 | `make bench-random-start` | the self-test run from 120 random start states, failing on any assertion |
 | `make checks`, `make checks-bad` | own target checks: drop and current density at 1.25 times peak, utilization, clock gating, the crosstalk estimate (`make check-crosstalk`); and each on its bad case |
