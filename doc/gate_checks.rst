@@ -375,12 +375,13 @@ Run time
 ~~~~~~~~
 
 Each group builds and runs its reference in about 8 s and its run with
-delays in about 12 minutes, because the timed simulation manages only about
-10 shift cycles a second on one thread. With ``GATE_THREADS=4`` the four groups
-run side by side and each corner takes 12 to 16 minutes of wall time. Each
-pattern more in every group adds about 2.5 minutes. The failure demonstration,
-with one pattern, adds about 4 minutes a corner to ``gate-bad``. The whole
-``make gate`` takes about 40 minutes.
+delays in about 8 minutes, because the timed simulation manages only about
+15 shift cycles a second on one thread. With ``GATE_THREADS=4`` the four groups
+run side by side, and each corner took 7.8 to 8.0 minutes of wall time in the
+release run of commit b532f80 (Last results). Each pattern more in every group
+adds about 2.5 minutes. The failure demonstration, with one pattern, adds about
+3 minutes a corner. The runs of ``make gate`` added up to about 22 minutes in that
+run.
 
 What the check cannot see
 ~~~~~~~~~~~~~~~~~~~~~~~~~
