@@ -761,8 +761,9 @@ instead of 6,000. A schedule blind to a 200 ppm offset overflows the sample FIFO
 only after about 10,000 symbols, so the old length did not catch the fault of
 review item R2 either, and the long run ``adc_fast_long`` now holds the offset
 for 16,000 symbols and fails on that fault (see Known faults). The sign-off set
-simulates 56.33 ms, and sign-off read 39.8 s for it with no budget note
-(runs/29_bench_time.rst).
+simulates 56.33 ms, and sign-off read 39.8 s for it with ``--only`` and 35.2 s in
+the whole run of commit a1cb49a, with no budget note (runs/29_bench_time.rst,
+runs/30_record_run.rst).
 
 The ``skew_max`` rows below come from ``make bench-long`` in the whole sign-off
 run of commit aa4891a (runs/16_closure_pass.rst), four at a time, and the

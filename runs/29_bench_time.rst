@@ -103,5 +103,5 @@ figures are unchanged (cycles per symbol 72.063, decode window 1,567,987 to
 
 The set is 7% shorter in simulated time. The reading of 39.8 s meets the budget
 with almost no margin, and at the host speed of the release run the same set
-would read about 41 s. Whether it holds in a whole run, where the bench runs
-beside sign-off's other checks, is decided by the next whole run.
+would read about 41 s. The whole run of commit a1cb49a, where the bench runs beside sign-off's other
+checks, read 35.2 s (runs/30_record_run.rst).

@@ -45,3 +45,4 @@ run,stage,acs_units,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,recor
 33,whole sign-off (record),8,40919,0.723,0.00,0.052,0,0,858340,27_crosstalk_record.rst
 34,release sign-off (pass),8,40919,0.723,0.00,0.052,0,0,858340,28_release.rst
 35,sign-off bench groups (partial),8,40919,,,,,,,29_bench_time.rst
+36,whole sign-off (record),8,40919,0.723,0.00,0.052,0,0,858340,30_record_run.rst

@@ -28,8 +28,17 @@ checks, six long bench runs, gate-level simulations, stuck-at patterns, hand-off
 views and decode run all passed, with exit status 0 after 97 minutes. The
 full-size chip (40,919 cells at synthesis, ten SRAMs, 58 pads) is routed on a
 2,798 um die with seal ring and fill, global routing ends without overflow and
-detailed routing without a violation. [signoff/pending](signoff/pending) holds
-one row of the project's own, the bench time (see Open).
+detailed routing without a violation.
+
+After the release, commit a1cb49a shortened the converter offset runs of the
+testbench and added the long run `adc_fast_long` with a fifth planted fault
+([runs/29_bench_time.rst](runs/29_bench_time.rst)). Its whole `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` run from a clean clone gave SIGNOFF PASS (31
+checks, the faults check with five faults among them), built the release's
+layout again, read 35.2 s for the bench against the 40 s budget, and every later
+step passed, with exit status 0 after 79 minutes
+([runs/30_record_run.rst](runs/30_record_run.rst)).
+[signoff/pending](signoff/pending) is empty.
 
 Against release 1.1 (commit 5e5766c, tag `v1.1`,
 [runs/24_release.rst](runs/24_release.rst)) the layout differs by a crosstalk
@@ -47,9 +56,9 @@ front-end reset could leave the tail of the interrupted frame in the decoder, to
 be sent about 650 us later with wrong bits; release 1.1 fixed it (commit
 50860b6). Use release 1.2.
 
-Figures below come from the whole run of commit bf432b0, whose layout release 1.2
-reproduced, unless a line says otherwise; the commits after it change only
-documents, records and pictures.
+Figures below come from the whole run of commit a1cb49a, whose layout is that of
+release 1.2 and of commit bf432b0, unless a line says otherwise; the commits after
+it change only documents and records.
 The power, gate-level and integration chapters give the figures of the release
 1.2 run (runs/28_release.rst), and runs/27_crosstalk_record.rst lists what the
 crosstalk repair changed against release 1.1 (setup +4 ps, cell area +2.6%, drop
@@ -138,7 +147,15 @@ victims under 0.3 of the supply after the ECO stage's sizing of the control tree
 (worst 0.269, was 0.342 with six nets over; runs/27_crosstalk_record.rst). `make ci`
 (`.ci/run` with an empty HOME on a clean clone) passed in 10 minutes 17 seconds
 on commit 284e362, with its targets side by side, against the 20-minute aim
-(its bench check read 42 s).
+(its bench check read 42 s). The bench's 40 s budget: the converter offset
+runs now hold their offset for 2,500 symbols, with coverage and the mutants caught
+as before. A probe showed that the 6,000 symbols before did not catch the fixed
+sample schedule of review item R2 either, and the new long run `adc_fast_long`
+does. The sign-off set of 56.33 ms
+read 35.2 s in the whole run of commit a1cb49a and 39.8 s with `--only`
+(runs/29_bench_time.rst, runs/30_record_run.rst). The reading follows the host's
+speed, which moved it by a third between hours of one day, so a slow host can
+still put it over the budget.
 
 Open:
 
@@ -175,18 +192,6 @@ Open:
 - The corner SPEF files of the hand-off scale the one nominal extraction's
   capacitance by 1.12 and 0.88 and keep its resistance, as sign-off's own
   corners do (doc/integration.rst).
-- Bench time: sign-off's budget for the sign-off set is 40 s. The set read 44 s
-  in the release 1.2 run and 46 s in the whole runs before it, on a host whose
-  speed varies by about a third from hour to hour. Commit 4397329 took the set
-  from 64.75 to 60.54 ms of simulated time, and the converter offset runs now
-  hold their offset for 2,500 symbols instead of 6,000, which takes it to
-  56.33 ms. A probe showed that the old length did not catch the fixed sample
-  schedule of review item R2 either, and the new long run `adc_fast_long` and
-  sign-off fault `fixed_sample_schedule` now do. Sign-off then read 39.8 s with
-  `--only` ([runs/29_bench_time.rst](runs/29_bench_time.rst)). The rest is
-  mostly reacquisition after resets and losses, which the receiver's 256-symbol
-  lock windows and two-unique-word frame lock set, so the budget is met only at
-  the host's usual speed, and the item stays in `signoff/pending`.
 
 ## Using the repository
 
