@@ -145,9 +145,9 @@ faults planted by sign-off's faults check; crosstalk on the control and reset
 nets, where the own estimate (`make check-crosstalk`) now puts every one of 2,512
 victims under 0.3 of the supply after the ECO stage's sizing of the control trees
 (worst 0.269, was 0.342 with six nets over; runs/27_crosstalk_record.rst). `make ci`
-(`.ci/run` with an empty HOME on a clean clone) passed in 10 minutes 17 seconds
-on commit 284e362, with its targets side by side, against the 20-minute aim
-(its bench check read 42 s). The bench's 40 s budget: the converter offset
+(`.ci/run` with an empty HOME on a clean clone) passed in 7 minutes 13 seconds
+on commit b6dca3a, with its targets side by side, against the 20-minute aim
+(its bench check read 30.6 s). The bench's 40 s budget: the converter offset
 runs now hold their offset for 2,500 symbols, with coverage and the mutants caught
 as before. A probe showed that the 6,000 symbols before did not catch the fixed
 sample schedule of review item R2 either, and the new long run `adc_fast_long`
