@@ -72,8 +72,8 @@ unique word (commit 766c27c) and for its pairs after the last stream is lost
 |---|---|---|
 | GDS with seal ring and fill | `build/srx_chip/final/srx_chip.gds`, [picture as streamed](doc/images/gds.png) | `make gds`, `make image-gds` |
 | Pinout | [doc/pinout.rst](doc/pinout.rst), [doc/pinout.csv](doc/pinout.csv) | `make pinout`, held to the layout by sign-off's rebuilt check |
-| IR drop and current density at 1.25 times peak, with the workload | [doc/power.rst](doc/power.rst) (release 1.2), [runs/27_crosstalk_record.rst](runs/27_crosstalk_record.rst) (layout of commit bf432b0), drop maps in doc/images (commit bf432b0) | `make checks`, `make power-decode`, `make drop-maps` |
-| BIST and scan simulations on the final netlist | [doc/gate_checks.rst](doc/gate_checks.rst) (release 1.2), [runs/27_crosstalk_record.rst](runs/27_crosstalk_record.rst) (layout of commit bf432b0) | `make gate` |
+| IR drop and current density at 1.25 times peak, with the workload | [doc/power.rst](doc/power.rst) (release 1.2), [runs/30_record_run.rst](runs/30_record_run.rst) (commit a1cb49a, the same layout), drop maps in doc/images (commits bf432b0 and a1cb49a) | `make checks`, `make power-decode`, `make drop-maps` |
+| BIST and scan simulations on the final netlist | [doc/gate_checks.rst](doc/gate_checks.rst) (release 1.2), [runs/30_record_run.rst](runs/30_record_run.rst) (commit a1cb49a, the same layout) | `make gate` |
 | Hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC), each checked | [doc/integration.rst](doc/integration.rst) | `make handoff` |
 
 ## Targets and results
@@ -105,15 +105,17 @@ unique word (commit 766c27c) and for its pairs after the last stream is lost
 Function: the top-level bench's eleven runs pass (16 of 16 items), coverage passes
 (lines 97.9%, branches 96.8%), mutants pass with six survivors, each with a written
 reason in [doc/verification.rst](doc/verification.rst), and the gate-level bench
-passes (22 of 22), in the whole run of commit bf432b0, where sign-off's faults
-check also saw the bench catch each of its four planted design faults; release
+passes (22 of 22), in the whole run of commit a1cb49a, where sign-off's faults
+check also saw the bench catch each of its five planted design faults; release
 1.1 ran the twelve runs of its testbench (17 of 17, 24 of 24). Equivalence, the RTL comparison, structure and crossings pass on
 the final netlist. The long bench runs pass: the largest skew with each satellite
 leading, a slip, late and early, at each of the last 30 symbol positions of a
 frame for each satellite, with no wrong byte sent and no frame withheld, the
 front-end and datapath resets at every cycle of the sample cadence with
 MISS_LIMIT 1, and a satellite placed again while the pairs without weight that
-follow the loss of the last tracked stream are still going out. The
+follow the loss of the last tracked stream are still going out, and the
+converter clock 200 ppm fast for 16,000 symbols, where a sample schedule blind
+to the offset fails. The
 gate-level scan, reset, self-test and capture simulations pass on the final
 netlist, the capture check at the fast and the slow corner, and their bad cases
 fail (`make gate`). The stuck-at pattern set reaches 93.25% fault coverage and
