@@ -7,23 +7,8 @@ set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 
 # find the four SRAM strips from the placed macros
-set halo [dbu $macro_halo]
 set core [$block getCoreArea]
-set spans {}
-foreach macro [insts_of_kind macro] {
-    set box [$macro getBBox]
-    lappend spans [list [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}]]
-}
-set strips {}
-foreach span [lsort -integer -index 0 $spans] {
-    lassign $span y0 y1
-    if {[llength $strips] && $y0 <= [lindex $strips end 1]} {
-        lset strips end 1 [expr {max([lindex $strips end 1], $y1)}]
-    } else {
-        lappend strips [list $y0 $y1]
-    }
-}
-if {[llength $strips] != 4} { error "[llength $strips] SRAM strips found, four expected" }
+set strips [sram_strips]
 
 # fence boxes: the core's width between the strips
 set margin [dbu $fence_margin]

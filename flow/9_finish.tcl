@@ -15,8 +15,7 @@ if {[check_antennas -report_file $antenna_report]} {
     check_antennas -report_file $antenna_report
 }
 
-# fill the rows with plain filler cells
-# Decap cells break the kit's Metal1 spacing rule next to some cells, so only fillers go in.
+# fill what the decap cells and the repairs left with plain filler cells
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

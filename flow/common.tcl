@@ -41,6 +41,27 @@ proc insts_of_kind {kind} {
     return $found
 }
 
+# y spans of the SRAM rows with their halos, south to north
+proc sram_strips {} {
+    set halo [dbu $::macro_halo]
+    set spans {}
+    foreach macro [insts_of_kind macro] {
+        set box [$macro getBBox]
+        lappend spans [list [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    set strips {}
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span y0 y1
+        if {[llength $strips] && $y0 <= [lindex $strips end 1]} {
+            lset strips end 1 [expr {max([lindex $strips end 1], $y1)}]
+        } else {
+            lappend strips [list $y0 $y1]
+        }
+    }
+    if {[llength $strips] != 4} { error "[llength $strips] SRAM strips found, four expected" }
+    return $strips
+}
+
 proc um {dbu} { expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 proc dbu {um} { expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])} }
 

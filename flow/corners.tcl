@@ -48,7 +48,8 @@ proc load_bond_pads {} {
 # The extraction prices the pad cell's terminal and each of the bond pad's six plates as if each
 # stood alone over the substrate, 1.64 pF a port. The terminal is in the pad cell's Liberty pin
 # capacitance, so its node and the port's node get none, and the bond pad node gets bond_pad_load.
-proc write_settled_spef {path} {
+proc write_settled_spef {path {load ""}} {
+    if {$load eq ""} { set load $::bond_pad_load }
     write_spef $path.raw
     set in [open $path.raw]
     set out [open $path w]
@@ -66,7 +67,7 @@ proc write_settled_spef {path} {
         lappend block $line
         if {$line ne "*END"} continue
         if {[lsearch -glob $block "*\*D bondpad_*"] >= 0} {
-            set block [settle_bond_pad_net $block]
+            set block [settle_bond_pad_net $block $load]
             incr settled
         }
         puts $out [join $block \n]
@@ -75,11 +76,11 @@ proc write_settled_spef {path} {
     close $in
     close $out
     file delete $path.raw
-    puts "parasitics: $settled port nets at the settled bond pad load of $::bond_pad_load pF"
+    puts "parasitics: $settled port nets at the settled bond pad load of $load pF"
     if {!$settled} { error "parasitics: no port net with a bond pad in $path" }
 }
 
-proc settle_bond_pad_net {block} {
+proc settle_bond_pad_net {block load} {
     set pad_node ""
     foreach line $block {
         if {[regexp {^\*I (\S+) \S+ \*D bondpad_} $line -> node]} { set pad_node $node }
@@ -88,19 +89,49 @@ proc settle_bond_pad_net {block} {
     set section ""
     foreach line $block {
         if {[string match "*D_NET *" $line]} {
-            lappend result [lreplace $line 2 2 $::bond_pad_load]
+            lappend result [lreplace $line 2 2 $load]
             continue
         }
         if {[string index $line 0] eq "*"} { set section $line }
         if {$section eq "*CAP" && [llength $line] == 3} {
             lassign $line index node value
-            set line "$index $node [expr {$node eq $pad_node ? $::bond_pad_load : 0}]"
+            set line "$index $node [expr {$node eq $pad_node ? $load : 0}]"
         } elseif {$section eq "*CAP" && [llength $line] == 4} {
             error "parasitics: coupling on a port net: $line"
         }
         lappend result $line
     }
     return $result
+}
+
+# data pins of the ADC capture registers
+proc capture_pins {} {
+    set pins {}
+    foreach pin [get_pins -hierarchical */D] {
+        set name [string map {\\ ""} [get_full_name $pin]]
+        foreach pattern $::capture_registers {
+            if {[string match $pattern/D $name]} { lappend pins $pin; break }
+        }
+    }
+    if {[llength $pins] != 20} { error "adc inputs: [llength $pins] capture registers found, 20 expected" }
+    return $pins
+}
+
+# keep hold repair off the ADC inputs, whose delay is sized on the routed wires
+# Only the capture registers' data pins leave the repair, so the scan-in branches that share the
+# ADC pads' nets are still repaired. The exception lives in this session alone and is never written.
+proc hold_adc_inputs {keep} {
+    set pins [capture_pins]
+    foreach mode {func shift} {
+        set_mode $mode
+        if {$keep} {
+            set_false_path -hold -to $pins
+        } else {
+            unset_path_exceptions -hold -to $pins
+        }
+    }
+    set_mode func
+    puts "adc inputs: [llength $pins] capture registers [expr {$keep ? "kept from" : "open to"}] hold repair"
 }
 
 # worst slack of each scene, printed and kept for the run table

@@ -25,36 +25,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# strengthen the control trees against coupling
-# A long control net held by a weak buffer turns the charge coupled from its neighbours into a glitch,
-# so every buffer and inverter of the test_mode, rst_n and scan_en trees drives at least x8. The trees
-# are followed through the hold delay cells, which keep their size.
-set control_pads {u_pad_test_mode u_pad_rst_n u_pad_scan_en}
-set control_drive {sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8
-                   sg13g2_inv_1 sg13g2_inv_8 sg13g2_inv_2 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_8}
 set moved {}
-set queue {}
-foreach pad $control_pads { lappend queue [[[$block findInst $pad] findITerm p2c] getNet] }
-set resized 0
-while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set name [[$inst getMaster] getName]
-        if {![regexp {^sg13g2_(buf|inv|dlygate)} $name]} continue
-        if {[dict exists $control_drive $name]} {
-            $inst swapMaster [[ord::get_db] findMaster [dict get $control_drive $name]]
-            lappend moved $inst
-            incr resized
-        }
-        foreach pin [$inst getITerms] {
-            if {[$pin isOutputSignal]} { lappend queue [$pin getNet] }
-        }
-    }
-}
-puts "control drive: $resized buffers and inverters resized"
 
 # give each pin of a long tie net a tie cell of its own
 # A tie cell holds its net only weakly, and a long tie net into reset pins picks up its neighbours'
@@ -102,8 +73,65 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 detailed_route -output_drc $build/reports/drc_eco.rpt -verbose 1
 
 # repair setup and hold on extracted wires, rerouting what changed
+hold_adc_inputs 1
 tool_routed_repair
 tool_route_cleanup
+hold_adc_inputs 0
+
+# pad the ADC inputs' scan-shift hold on the routed wires
+# Sign-off times the ports without their bond pads, which gives the ADC inputs their fastest edges,
+# so each round reads the extraction with no bond pad load. A chain of delay cells goes in front of
+# every capture register that is short of adc_hold_target at the fast corner, sized by the shortfall.
+set capture_pins [capture_pins]
+set padded [dict create]
+for {set round 1} {$round <= $adc_hold_rounds} {incr round} {
+    extract_parasitics -ext_model_file $rcx_rules
+    write_settled_spef $build/eco_adc.spef 0
+    read_spef $build/eco_adc.spef
+    set short {}
+    foreach pin $capture_pins {
+        set path [find_timing_paths -corner shift_fast -path_delay min -to $pin]
+        set slack [expr {[$path slack] * 1e9}]
+        puts [format "adc hold: round %d, %s %+.3f ns" $round [get_full_name $pin] $slack]
+        if {$slack < $adc_hold_target} { lappend short [list $pin [expr {$adc_hold_target - $slack}]] }
+    }
+    puts "adc hold: round $round, [llength $short] of [llength $capture_pins] inputs short of $adc_hold_target ns"
+    if {![llength $short]} break
+    if {$round == $adc_hold_rounds} { error "adc hold: [llength $short] inputs still short after $round rounds" }
+    set existing {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend existing $inst
+        }
+    }
+    global_route -start_incremental
+    set added {}
+    foreach entry $short {
+        lassign $entry pin shortfall
+        set cells {}
+        foreach {cell step} $adc_hold_cells {
+            while {$shortfall >= $step || ($step == [lindex $adc_hold_cells end] && $shortfall > 0)} {
+                lappend cells $cell
+                set shortfall [expr {$shortfall - $step}]
+            }
+        }
+        foreach cell $cells {
+            set index [dict size $padded]
+            set name adc_hold_$index
+            insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net
+            dict set padded $name $pin
+            lappend added [$block findInst $name]
+        }
+    }
+    detailed_placement
+    foreach inst $existing { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_adc.rpt
+    detailed_route -output_drc $build/reports/drc_eco_adc.rpt -verbose 1
+    tool_route_cleanup
+}
+puts "adc hold: [dict size $padded] delay cells in front of [llength $capture_pins] capture registers"
 
 extract_parasitics -ext_model_file $rcx_rules
 write_settled_spef $build/eco_extracted.spef

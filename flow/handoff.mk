@@ -8,7 +8,7 @@ HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(H)/srx_chip_$(corner).lib)
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(H)/srx_chip_$(corner).spef)
 HANDOFF_SDC := $(H)/sdc/func.sdc $(H)/sdc/shift.sdc $(H)/sdc/board.sdc
 HANDOFF_VIEWS := $(H)/srx_chip.gds $(H)/srx_chip.lef $(H)/srx_chip.v $(H)/srx_chip_pg.v $(HANDOFF_SPEFS) \
-	$(HANDOFF_LIBS) $(HANDOFF_SDC)
+	$(HANDOFF_LIBS) $(HANDOFF_SDC) $(H)/srx_chip_spares.csv
 
 .PHONY: handoff handoff-check handoff-check-bad
 handoff: $(H)/manifest.txt
@@ -22,6 +22,11 @@ $(H)/srx_chip.gds: $(B)/final/srx_chip.gds
 $(H)/srx_chip.v: $(B)/9_finish.odb
 	@mkdir -p $(@D)
 	cp $(B)/final/srx_chip.v $@
+
+# spare cells with their places, for fixes on the metal layers
+$(H)/srx_chip_spares.csv: $(B)/9_finish.odb scripts/spare_list.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_list.py --def $(B)/final/srx_chip.def --out $@
 
 # parasitics at each corner, scaled from the one extraction
 # The kit's reference rules are nominal only. Its other rule sets (*.magic.rules) put the capacitance
@@ -80,6 +85,7 @@ $(H)/manifest.txt: $(HANDOFF_VIEWS)
 	    $(call handoff_row,timing,$(corner),srx_chip_$(corner).lib,$(B)/9_finish.odb by flow/handoff_liberty.tcl);) \
 	  $(foreach file,$(notdir $(HANDOFF_SDC)),\
 	    $(call handoff_row,sdc,-,sdc/$(file),constraints/$(file));) \
+	  $(call handoff_row,spare list,-,srx_chip_spares.csv,$(B)/final/srx_chip.def by scripts/spare_list.py); \
 	  $(call handoff_row,model sdc,-,model_sdc/func.sdc,constraints/func.sdc); \
 	  $(call handoff_row,model sdc,-,model_sdc/board.sdc,constraints/board.sdc without driver and derates); \
 	  echo "# functional mode at each corner on its own parasitics, without the board driver and derates (not sign-off figures)"; \
@@ -161,4 +167,7 @@ handoff-check-bad:
 		--board constraints/board.sdc --tolerance $(HANDOFF_LIBERTY_TOLERANCE) $(HANDOFF_CASES)/srx_chip_slow_1p08V_125C.lib \
 		> $(HANDOFF_CHECKS)/liberty_arcs_bad.txt; test $$? -eq 1
 	grep -q "^FAIL slow_1p08V_125C: [0-9]* arcs of the interfaces have no path" $(HANDOFF_CHECKS)/liberty_arcs_bad.txt
+	$(PYTHON) scripts/spare_list.py --def tests/cases/dynamic/no_decaps.def --out $(HANDOFF_CHECKS)/spares_bad.csv \
+		> $(HANDOFF_CHECKS)/spares_bad.txt; test $$? -eq 1
+	grep -q "^spare_list: FAIL (no spare cell in the layout)" $(HANDOFF_CHECKS)/spares_bad.txt
 	@echo "handoff-check-bad: every bad view failed as expected"

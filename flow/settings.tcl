@@ -117,6 +117,23 @@ set scan_tree_order {*adc_clock_mux* u_pad_core_clk *ring_clock_mux* *out_div_cl
 set scan_lockup_cell sg13g2_dllrq_1
 set scan_input_pads {u_pad_adc_a_0 u_pad_adc_a_1 u_pad_adc_a_2 u_pad_adc_a_3}
 
+# Spare cells, one cluster for about every spare_logic_cells cells of a band
+set spare_logic_cells 1000
+set spare_cluster_rows 4
+set spare_cluster {
+    sg13g2_inv_2     3
+    sg13g2_buf_2     3
+    sg13g2_nand2_2   3
+    sg13g2_nor2_2    3
+    sg13g2_and2_2    2
+    sg13g2_or2_2     2
+    sg13g2_xor2_1    1
+    sg13g2_a21oi_2   1
+    sg13g2_mux2_2    2
+    sg13g2_sdfrbp_1  2
+}
+set spare_tie_cell sg13g2_tielo
+
 # Modes and corners from the clock tree on
 set sdc_func [file normalize [file join [file dirname [info script]] .. constraints func.sdc]]
 set sdc_shift [file normalize [file join [file dirname [info script]] .. constraints shift.sdc]]
@@ -129,6 +146,7 @@ set fast_libs [list \
 # Clock tree
 set cts_cluster_size 8
 set cts_max_skew 0.5
+set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set divider_clock_cell sg13g2_dlygate4sd3_1
 set capture_registers {*u_adc_frontend.capture_a?* *u_adc_frontend.capture_b?*}
 set capture_clock_root *u_adc_clock_mux.u_mux
@@ -147,6 +165,13 @@ set bond_pad_load 0.35
 # there. Elsewhere Metal2 and Metal4 are under a tenth used.
 set layer_adjustments {Metal1 0.5 Metal2 0.0 Metal3 0.3 Metal4 0.0 Metal5 0.1}
 set antenna_cell sg13g2_antennanp
+
+# Decap cells, placed after the repairs at global route and fixed
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_bin 10.0
+set decap_sram_reach 20.0
+set decap_acs_cells *u_viterbi.u_acs_array.*
+set decap_room_sites 12
 set global_route_allow_congestion 0
 set spacing_rule double_spacing
 set spacing_rule_pads {u_pad_test_mode all u_pad_rst_n all u_pad_scan_en trunk}
@@ -157,6 +182,12 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set eco_cap_margin 20
 set eco_slew_margin 10
+set adc_hold_target 0.05
+set adc_hold_rounds 8
+# fast-corner delay of each cell in an ADC input, largest first; the last one tops up any remainder
+# The figures are about the delays of cells beside the capture registers, and each round tops up
+# what the one before left short, so a path ends within one small step above the target.
+set adc_hold_cells {sg13g2_dlygate4sd3_1 0.24 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_1 0.04}
 
 # Finish
 set port_pin_layer Metal5

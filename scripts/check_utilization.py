@@ -35,11 +35,21 @@ def main():
 
     # cells, taps and macros; fill and decap cells are left out
     macros = [c for c in components.values() if classes.get(c[0]) == "BLOCK"]
-    cells = [c for c in components.values() if classes.get(c[0]) == "CORE" and not re.match(r"sg13g2_(fill|decap)", c[0])]
+    placed = {name: c for name, c in components.items()
+              if classes.get(c[0]) == "CORE" and not re.match(r"sg13g2_(fill|decap)", c[0])}
+    cells = [c for name, c in placed.items() if not name.startswith("spare_")]
+    spares = [c for name, c in placed.items() if name.startswith("spare_")]
     cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in cells)
+    spare_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in spares)
     macro_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in macros)
     utilization = (cell_area + macro_area) / (core_width * core_height)
     print(f"{len(cells)} cells {cell_area:.0f} um2, {len(macros)} macros {macro_area:.0f} um2")
+
+    # spare cells and their ties count apart from the function
+    with_spares = (cell_area + spare_area + macro_area) / (core_width * core_height)
+    ties = sum(1 for name in placed if name.startswith("spare_") and name.endswith("_tie"))
+    print(f"{len(spares) - ties} spare cells and {ties} tie cells {spare_area:.0f} um2, "
+          f"utilization {100 * with_spares:.2f}% with them, {100 * utilization:.2f}% without")
 
     # the SRAM row or the area sets the core, as in the floorplan stage
     target = float(settings["utilization"])

@@ -20,7 +20,7 @@ from atpg_model import FREE, MODE, STATE, Model  # noqa: F401
 
 SEED = 20261224
 SHIFT_HZ = 20e6
-CLASSES = ["tied", "test_mode", "reset", "sram", "redundant", "unclassified", "not modeled"]
+CLASSES = ["tied", "test_mode", "reset", "sram", "redundant", "unclassified", "not modeled", "spare"]
 
 context = None
 
@@ -387,6 +387,9 @@ def summarize(model, status, kind_of, sources, rows, position_of, final):
         unit_totals[unit] += 1
         if status[position] in ("undetected", "aborted"):
             units[unit] += 1
+    by_status["untestable"] += model.spare_faults
+    by_class["spare"] += model.spare_faults
+    total += model.spare_faults
     untestable = by_status["untestable"]
     detected = by_status["detected"]
     longest = max(len(chain) for chain in model.chains)

@@ -11,6 +11,7 @@ from liberty import parse_function, read_library
 from netlist import read_netlist
 
 PHYSICAL = re.compile(r"^(sg13g2_fill_\d+|sg13g2_decap_\d+|sg13g2_antennanp|bondpad_\w+|sg13g2_Filler\d+|sg13g2_Corner)$")
+SPARE = re.compile(r"^spare_\d+_\d+(_tie)?$")
 SRAM_CELLS = ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist")
 CLOCK_PORTS = {"core_clk": 1, "adc_clk": 0, "ring_clk": 0}
 SCAN_INPUTS = ["adc_a[0]", "adc_a[1]", "adc_a[2]", "adc_a[3]"]
@@ -52,6 +53,7 @@ class Model:
         self.chains = []
         self.flop_node = {}
         self.faults = []         # (instance, pin, value, signal, node, input position, flags)
+        self.spare_faults = 0
 
     def signal(self, name):
         if name not in self.index:
@@ -177,8 +179,17 @@ def main():
             fail(f"net {net} has two drivers: {drivers[net]} and {what}")
         drivers[net] = what
 
-    # sort the instances: physical, pads, SRAMs, standard cells
+    # sort the instances: spares, physical, pads, SRAMs, standard cells
+    # A spare cell has its inputs tied and its output open, so it stays out of the model, and both
+    # stuck-at faults of each of its pins count as untestable.
     for instance in instances:
+        if SPARE.match(instance.name):
+            if instance.cell not in cells:
+                fail(f"{instance.name}: cell {instance.cell} is in no library")
+            pins = [pin.name() for pin in cells[instance.cell].children("pin")]
+            model.spare_faults += 2 * len(pins)
+            counts["spare"] += 1
+            continue
         if PHYSICAL.match(instance.cell):
             library = cells.get(instance.cell)
             if library is not None and any(pin.attributes.get("function") for pin in library.children("pin")):
