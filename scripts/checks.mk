@@ -2,21 +2,36 @@
 
 # The full sign-off run sets the power workload to the peak run, so its ir folder is the peak's.
 PEAK_RUN ?= build/signoff-full
+DECODE_RUN ?= build/signoff-decode
 FINAL_DEF ?= $(B)/final/srx_chip.def
 FINAL_NETLIST ?= $(B)/final/srx_chip.v
 FLOW_SETTINGS ?= flow/settings.tcl
 CHECKS_OUT := $(B)/checks
 
-.PHONY: checks checks-bad check-ir check-em check-utilization check-gating signoff-paths signoff-paths-bad \
-	power-peak power-decode drop-maps drop-map-bad check-crosstalk crosstalk-bad
+.PHONY: checks checks-bad check-ir check-em check-utilization check-gating check-dynamic decap-capacitance signoff-paths \
+	signoff-paths-bad power-peak power-decode drop-maps drop-map-bad check-crosstalk crosstalk-bad
 
-checks: check-ir check-em check-utilization check-gating check-crosstalk
+checks: check-ir check-em check-utilization check-gating check-crosstalk check-dynamic
 
 # static drop and current density at 1.25 times the peak power
 check-ir:
 	$(PYTHON) scripts/check_ir.py --ir $(PEAK_RUN)/ir
 check-em:
 	$(PYTHON) scripts/check_em.py --ir $(PEAK_RUN)/ir --def $(FINAL_DEF)
+
+# droop of the core supply in one clock cycle at 1.25 times the power, held up by the decap cells alone
+# The integration notes ask the package and board for at most these charges a cycle beyond what the
+# decap cells give within the 60 mV budget.
+PACKAGE_CHARGE_PEAK_PC ?= 600
+PACKAGE_CHARGE_DECODE_PC ?= 20
+check-dynamic:
+	$(PYTHON) scripts/check_dynamic.py --power peak=$(PEAK_RUN) --power decode=$(DECODE_RUN) --def $(FINAL_DEF) \
+		--capacitance scripts/decap_capacitance.csv --supply 1.2 --period 8.4688 --scale 1.25 --budget-mv 60 \
+		--package-max peak=$(PACKAGE_CHARGE_PEAK_PC) --package-max decode=$(PACKAGE_CHARGE_DECODE_PC)
+
+# capacitance of the decap cells from the kit's models, the table that the dynamic check reads
+decap-capacitance:
+	$(PYTHON) scripts/decap_capacitance.py
 
 # core utilization and clock gating of the final layout
 check-utilization:
@@ -112,6 +127,12 @@ checks-bad: signoff-paths-bad pinout-bad drop-map-bad crosstalk-bad
 	@mkdir -p $(CHECKS_OUT)
 	$(PYTHON) scripts/check_ir.py --ir tests/cases/ir > $(CHECKS_OUT)/ir_bad.txt; test $$? -eq 1
 	grep -q "^FAIL VDD drop" $(CHECKS_OUT)/ir_bad.txt
+	$(PYTHON) scripts/check_dynamic.py --power tests/cases/dynamic --def tests/cases/dynamic/few_decaps.def \
+		--capacitance scripts/decap_capacitance.csv --package-max peak=0 > $(CHECKS_OUT)/dynamic_bad.txt; test $$? -eq 1
+	grep -q "^FAIL dynamic: peak over the package share" $(CHECKS_OUT)/dynamic_bad.txt
+	$(PYTHON) scripts/check_dynamic.py --power tests/cases/dynamic --def tests/cases/dynamic/no_decaps.def \
+		--capacitance scripts/decap_capacitance.csv --package-max peak=0 > $(CHECKS_OUT)/dynamic_none.txt; test $$? -eq 1
+	grep -q "^FAIL dynamic: .*no_decaps.def has no decap cells" $(CHECKS_OUT)/dynamic_none.txt
 	$(PYTHON) scripts/check_em.py --ir tests/cases/em --def tests/cases/em/stripe_over_limit.def \
 		> $(CHECKS_OUT)/em_bad.txt; test $$? -eq 1
 	grep -q "over .*TopVia1" $(CHECKS_OUT)/em_bad.txt
