@@ -9,9 +9,8 @@ set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
 # build the trees of every clock, gated branches balanced
-# The library allows a fanout of 8 on clock nets too, so leaf clusters stay at 8 sinks. The trees use
-# buffers alone, because the stuck-at model of the scan test follows a clock through buffers only.
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers {*}[tool_tree_options]
+# The library allows a fanout of 8 on clock nets too, so leaf clusters stay at 8 sinks.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}[tool_tree_options]
 report_clock_skew
 
 # clock the ADC capture registers from the root of their tree through two buffers
