@@ -134,9 +134,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# fill each gap with decap cells, keeping decap_room_sites free in gaps outside the priority bins
+# fill each gap with decap cells, keeping decap_room_sites free in long gaps outside the priority bins
 # The ECO stage places its hold and repair buffers on the routed layout, where no decap can move,
-# so every gap that leaves no priority bin keeps room for one buffer in its middle.
+# so every gap of 16 sites or more that touches no priority bin keeps room for one buffer in its middle.
 set decap_masters [lmap cell $decap_cells { [ord::get_db] findMaster $cell }]
 set placed [dict create]
 set room_kept 0
@@ -170,8 +170,6 @@ dict for {y segments} $rows_of {
                 set parts [list [list $x0 $left] \
                     [list [expr {$x0 + ($left + $decap_room_sites) * $site}] [expr {$sites - $left - $decap_room_sites}]]]
                 incr room_kept
-            } elseif {!$urgent} {
-                continue
             }
             foreach part $parts {
                 lassign $part x count
