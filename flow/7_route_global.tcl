@@ -60,6 +60,43 @@ puts "control drive: $resized buffers and inverters resized"
 
 # legalize and reroute what moved
 global_route -start_incremental
+
+# give each tie pin a tie cell of its own, beside it
+# A tie cell holds its net only weakly (its Liberty gives it no drive), and the placer leaves most tie
+# cells tens of microns from their pins, so a tie net into a reset pin picked up its neighbours'
+# switching like a long control net. Placed beside its pin before the decap cells take the free
+# sites, each tie net is a few microns long.
+proc tie_output {inst} { expr {[string match sg13g2_tiehi [[$inst getMaster] getName]] ? "L_HI" : "L_LO"} }
+set split 0
+set ties 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set net [[$inst findITerm [tie_output $inst]] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {![$pin isOutputSignal]} { lappend loads $pin }
+    }
+    if {![llength $loads]} continue
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr ties
+    foreach load [lrange $loads 1 end] {
+        set tie [odb::dbInst_create $block [$inst getMaster] "tie_split_$split"]
+        lassign [[$load getInst] getLocation] x y
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        set tie_net [odb::dbNet_create $block "tie_split_net_$split"]
+        $load disconnect
+        $load connect $tie_net
+        [$tie findITerm [tie_output $tie]] connect $tie_net
+        incr split
+    }
+}
+puts "tie cells: $ties moved beside their first pin, $split added for the other pins"
+global_connect
+
 detailed_placement
 apply_spacing_rules
 global_route -end_incremental -congestion_report_file $build/reports/congestion_7_incremental.rpt

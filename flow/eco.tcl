@@ -25,39 +25,6 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-set moved {}
-
-# give each pin of a long tie net a tie cell of its own
-# A tie cell holds its net only weakly, and a long tie net into reset pins picks up its neighbours'
-# switching like any other control net.
-set tie_net_limit 150
-proc tie_output {inst} { expr {[string match sg13g2_tiehi [[$inst getMaster] getName]] ? "L_HI" : "L_LO"} }
-set split 0
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm [tie_output $inst]] getNet]
-    if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} continue
-    if {[$wire getLength] <= $tie_net_limit * [$block getDbUnitsPerMicron]} continue
-    set loads {}
-    foreach pin [$net getITerms] {
-        if {![$pin isOutputSignal]} { lappend loads $pin }
-    }
-    foreach load [lrange $loads 1 end] {
-        set tie [odb::dbInst_create $block [$inst getMaster] "tie_split_$split"]
-        lassign [[$load getInst] getLocation] x y
-        $tie setLocation $x $y
-        $tie setPlacementStatus PLACED
-        set tie_net [odb::dbNet_create $block "tie_split_net_$split"]
-        $load disconnect
-        $load connect $tie_net
-        [$tie findITerm [tie_output $tie]] connect $tie_net
-        lappend moved $tie
-        incr split
-    }
-    odb::dbWire_destroy $wire
-}
-puts "tie split: $split tie cells added on tie nets over $tie_net_limit um"
-foreach inst $moved { $inst setPlacementStatus PLACED }
 global_connect
 
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
