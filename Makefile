@@ -97,7 +97,8 @@ signoff-timing: $(B)/9_finish.odb
 	signoff run signoff/srx_chip.toml --only slack,electrical,clocks,sdc,constrained,exceptions \
 		--out build/signoff-timing
 # The project's own checks and the long bench runs go on even when sign-off fails, and the target then fails.
-# The decode run comes before the checks, since the dynamic supply check reads it.
+# The decode run comes before the checks, since the dynamic supply check reads it. Every check runs
+# even when one fails, and a failing check does not keep the gate-level runs from starting.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the recorded figures, and the
 # release run uses SIGNOFF_FLAGS=--release, which takes no --record. The hand-off views, the decode run's
 # power and the drop maps come from the same build.
@@ -108,7 +109,9 @@ signoff: $(B)/final/srx_chip.gds $(PINOUT_BUILT)
 	$(MAKE) --no-print-directory signoff-paths || status=1; \
 	$(MAKE) --no-print-directory bench-long || status=1; \
 	$(MAKE) --no-print-directory power-decode drop-maps || status=1; \
-	$(MAKE) --no-print-directory checks checks-bad gate || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory checks-bad || status=1; \
+	$(MAKE) --no-print-directory gate || status=1; \
 	$(MAKE) --no-print-directory atpg atpg-check atpg-bad || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-check-bad HANDOFF_SIGNOFF=build/signoff-full || status=1; \
 	exit $$status
