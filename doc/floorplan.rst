@@ -43,7 +43,8 @@ SRAM row                    2,069.0 um              270 + 20 + 2 x 784.48 + 40 +
 Core                        2,087.52 x 2,086.56 um  rows of 3.78 um, sites of 0.48 um
 Die                         2,798 um                core + 2 x 355 um
 Utilization, placed         50.4%                   cells and macros over the core, before the tree
-Utilization, final          51.9%                   with the tree, repairs and antenna diodes
+Utilization, final          51.64%                  with the tree, repairs and antenna diodes
+Utilization with spares     52.19%                  with the 990 spare cells and their ties
 ==========================  ======================  ================================================
 
 The outline is frozen with the RTL: ``core_side`` in ``flow/settings.tcl`` holds the side of
@@ -116,6 +117,47 @@ strip, mostly the wrappers' read data and the writers' addresses and data, and d
 clears the few hundred gcell edges that global routing leaves over capacity. See the routing
 record for the figures.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later fix change the logic on the metal layers alone. The detailed placement
+stage (``flow/5_place_detail.tcl``) places them in clusters among the logic of each band, one
+cluster for about every 1,000 cells (``spare_logic_cells``). Each band's cells are split into groups
+of equal count by repeated halving across the longer side, and a cluster goes to the median point of
+each group, so the clusters follow the density of the logic. The cells are then legalized with the
+rest and fixed, and the gates are marked ``dont_touch`` so that no repair resizes or removes them.
+
+Each cluster holds 22 cells, which covers a fix of about 20 gates and two flip-flops:
+
+======================  ======  ==============================
+Cell                    Count   Use
+======================  ======  ==============================
+``sg13g2_inv_2``        3       inverting
+``sg13g2_buf_2``        3       non-inverting, or a delay
+``sg13g2_nand2_2``      3       two-input
+``sg13g2_nor2_2``       3       two-input
+``sg13g2_and2_2``       2       two-input
+``sg13g2_or2_2``        2       two-input
+``sg13g2_xor2_1``       1       comparison, parity
+``sg13g2_a21oi_2``      1       AND-OR
+``sg13g2_mux2_2``       2       selection
+``sg13g2_sdfrbp_1``     2       scan flip-flop with reset
+======================  ======  ==============================
+
+Every input of a spare cell, the flip-flops' clock and reset included, is tied low through a
+``sg13g2_tielo`` of its own placed beside it, and the outputs are open. A fix that takes a spare
+then disconnects only its own tie cell, and no tie net runs further than the next site. The spare
+flip-flops are therefore held in reset, out of the clock trees and off the scan chains. A fix that
+uses one connects its clock to the nearest leaf of the tree. Their faults, with those of every
+other spare pin, cannot be tested, and the stuck-at report counts them as a class of their own
+(see :doc:`integration`).
+
+The layout of this release holds 45 clusters: one in the north band, 43 in band C and one in the
+south band, 990 spare cells and 990 tie cells, 23,596 um2 in all (0.54% of the core). The
+hand-off list ``srx_chip_spares.csv`` (``make handoff``, from ``scripts/spare_list.py``) gives
+each spare cell with its cluster, place and tie cell. Spare cells and their ties count apart
+from the function in every cell count and utilization of this chapter.
+
 Pad ring
 --------
 
@@ -169,6 +211,33 @@ About ten TopMetal1 straps cross each SRAM, so each crossing carries a tenth of 
 current, and the stripe carries at most half of that between two straps. The static drop is
 judged by sign-off at the BIST workload.
 
+Decap cells
+~~~~~~~~~~~
+
+The free sites of the rows hold the kit's decap cells ``sg13g2_decap_8`` and ``sg13g2_decap_4``.
+The global route stage (``flow/7_route_global.tcl``) places them after its repairs, before
+detailed routing, and fixes them, so that the router draws every signal wire around their Metal1.
+Decap cells placed after routing can break the kit's Metal1 spacing rule (M1.b) against the routed
+wires, which is why the earlier layouts held plain fillers only. A trial on the routed layout of
+release 1.2 reproduced no such marker (runs/31_decap_spares.rst), and the order of the stages rules
+the fault out in any case. Each gap between cells is filled from the
+left with ``sg13g2_decap_8`` and then ``sg13g2_decap_4``, and what is left, under four sites, takes
+plain fillers in the finish stage.
+
+The capacitance goes first where the current is drawn. Bins of 10 um (``decap_bin``) are marked
+around every cell that drives a clock net (the clock tree's buffers, the clock gates and clock
+multiplexers, 1,585 cells), around every register of the ACS array (576), and over the 20 um of
+band in front of each SRAM's pin edge (``decap_sram_reach``), where the self-test current enters.
+A gap that touches a marked bin is filled whole, and so is any gap under 16 sites. A longer gap
+keeps 12 sites (5.76 um, ``decap_room_sites``) free in its middle, 1,840 gaps on this layout,
+because the ECO stage adds buffers and delay cells on the routed layout, where no decap can move. The bins around
+the 20 ADC capture registers get no decap at all, so that the delay cells of the ADC inputs sit next
+to their registers.
+
+The layout of this release holds 121,098 ``sg13g2_decap_8`` and 9,625 ``sg13g2_decap_4``,
+1.608 mm2, 78,968 of them in marked bins. The power chapter (:doc:`power`) derives their
+capacitance, 4.47 nF between ``VDD`` and ``VSS``, and the droop that it allows.
+
 Clock trees
 -----------
 
@@ -193,8 +262,9 @@ At the slow corner, on global-route wires, nine in ten registers of every tree a
 after the pad's edge, and all within 0.4 ns of each other. The tree takes the divider register
 from near its root, so a delay cell in front of its clock pin keeps it within the 1.5 ns that
 sign-off allows a register on a port path in scan shift. The SRAM clock pins come 0.2 to 0.4 ns
-before the registers that capture their read data. Hold is repaired to 0.1 ns after the tree and
-at global route, and to 0.05 ns on the routed layout, which also covers the SRAMs' inputs.
+before the registers that capture their read data. Hold is repaired to 0.1 ns after the tree and at global route, and to 0.05 ns on the routed
+layout, which also covers the SRAMs' inputs. The ADC capture registers are left out of the first
+two repairs (see the ADC capture budget).
 
 The ADC capture registers take the pads' data on pin timing. Behind the whole tree, hold repair in
 scan shift (where the ADC inputs have a minimum delay of 0) put delay cells into every ADC input,
@@ -213,32 +283,60 @@ ADC capture budget
 
 The ADC inputs have 16.94 ns from the converter's clock edge, of which the tuner takes 11.0 ns
 (setup) and leaves 2.0 ns (hold). In scan shift the tester may change them at the clock edge
-(minimum delay 0), against the capture registers' test clock from the ``core_clk`` pad. The
-table takes ``adc_a[9]``, the worst functional setup, from the flow's timing of run 23 on its
-extracted parasitics with the settled bond pad load. Times are in ns. The clock column holds the
-clock pad and the whole tree up to the register, and the margin is the slack after the register's
-setup or hold time and the clock uncertainty.
+(minimum delay 0), against the capture registers' test clock from the ``core_clk`` pad. That shift
+hold at the fast corner sets the delay in every ADC input, and at the slow corner the same cells
+are about 2.7 times slower, which the functional setup carries. The delay is therefore sized where
+the parasitics are final. Hold repair after the clock tree and at global route leaves the 20
+capture registers out (``hold_adc_inputs`` in ``flow/corners.tcl``), and the ECO stage pads their
+inputs on the extracted layout, after the routed repair of everything else. Each round extracts,
+times every capture register's data pin in shift mode at the fast corner, and puts a chain of
+delay cells in front of each register that is short of 0.05 ns, sized by its shortfall with
+``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1`` and ``sg13g2_buf_1`` (``adc_hold_cells``). The new
+cells are placed beside the register, where the decap stage left room, and only their nets are
+routed again. The rounds read the parasitics with no bond pad load on the ports, as sign-off does.
+On this layout the third round found every input within its target.
+
+The table takes ``adc_a[2]``, the worst functional setup in the flow's timing, from the final
+stage's extraction with the settled bond pad load (``scripts/adc_capture.tcl`` and a path report
+of the same layout). Times are in ns. The clock column holds the clock pad and the whole tree up to
+the register, and the margin is the slack after the register's setup or hold time and the clock
+uncertainty.
 
 =========  ======  =======  ===========  =====  =========  ==========  =======  =======
 Mode       Check   Corner   Input delay  Port   Input pad  Hold delay  Clock    Margin
 =========  ======  =======  ===========  =====  =========  ==========  =======  =======
-func       setup   slow     11.0         0.58   1.19       3.91        1.88     +1.32
-func       setup   fast     11.0         0.23   0.49       1.64        0.82     +3.76
-func       hold    slow     2.0          0.58   0.17       3.32        2.17     +4.08
-func       hold    fast     2.0          0.24   0.07       1.44        0.95     +2.84
-shift      setup   slow     20.0         0.58   1.19       3.91        1.86     +24.37
-shift      setup   fast     20.0         0.23   0.49       1.64        0.84     +26.85
-shift      hold    slow     0            0.58   0.17       3.32        2.15     +2.10
-shift      hold    fast     0            0.24   0.07       1.44        0.97     +0.82
+func       setup   slow     11.0         0.58   1.28       1.73        1.75     +3.26
+func       setup   fast     11.0         0.23   0.52       0.72        0.77     +4.58
+func       hold    slow     2.0          0.58   0.23       1.48        1.99     +2.46
+func       hold    fast     2.0          0.24   0.09       0.64        0.86     +2.12
+shift      setup   slow     20.0         0.58   1.28       1.73        1.82     +26.40
+shift      setup   fast     20.0         0.23   0.52       0.72        0.82     +27.70
+shift      hold    slow     0            0.58   0.23       1.48        2.07     +0.38
+shift      hold    fast     0            0.24   0.09       0.64        0.93     +0.06
 =========  ======  =======  ===========  =====  =========  ==========  =======  =======
 
-The port column is the board's ``sg13g2_buf_4`` driving the bond pad and the pad pin. Sign-off
-reads the same inputs without the bond pad: its worst functional setup at the slow corner is
-+1.68 ns (``capture_a[9]``), and its worst shift hold at the fast corner +0.61 ns. The shift hold
-at the fast corner sets the delay, and at the slow corner that delay is 2.3 times longer, which
-the functional setup carries. The clock tree stage repairs this hold on placement parasitics,
-which price the capture branch's long leaf nets at about twice their routed load, so the routed
-layout keeps about 0.6 ns more hold margin at the fast corner than it needs.
+The port column is the board's ``sg13g2_buf_4`` driving the bond pad and the pad pin. Until
+release 1.2 the clock tree stage repaired this hold on placement parasitics, which price the
+capture branch's long leaf nets at about twice their routed load. The ADC inputs then carried 3.91
+ns of hold delay at the slow corner (1.44 ns at the fast one), the shift hold kept 0.70 to 0.90 ns
+of margin, and the functional setup 1.13 to 1.61 ns in the flow's timing. By input, over the 20
+inputs:
+
+==============================================  =================  =================
+Figure                                          Release 1.2        Release 1.3
+==============================================  =================  =================
+Delay cells in each input (all 20)              5 to 7 (123)       4 to 7 (103)
+Shift hold, fast corner, flow                   +0.701 to +0.883   +0.035 to +0.067
+Shift hold, fast corner, sign-off               +0.709 to +0.899   +0.029 to +0.087
+Functional setup, slow corner, flow             +1.129 to +1.609   +3.257 to +3.481
+Functional setup, slow corner, sign-off         +1.451 to +1.946   +3.632 to +3.816
+==============================================  =================  =================
+
+The release 1.2 figures come from the whole run of commit a1cb49a (runs/30_record_run.rst), and the
+release 1.3 figures from its release run (runs/32_release.rst). Sign-off times the ports
+without the bond pads and with its own extraction, so its hold figures lie within about 20 ps of
+the flow's either way (7 ps under them at the worst input, ``adc_a[8]``), and its setup figures
+about 0.35 ns above them.
 
 Bond pad load
 ~~~~~~~~~~~~~
@@ -319,10 +417,13 @@ victim nets were over the margin with their drivers holding, and 49 by charge sh
 the six were ``scan_en`` nets held by x1 buffers that the load repair had put into its tree (about
 6.7 kohm), one a 1,192 um ``test_mode`` net into the decoder's clock gates behind an x2 buffer, and
 one a 338 um tie-cell net into eight reset pins, whose figure rests on the assumed tie resistance.
-The ECO stage therefore gives every buffer and inverter of the ``test_mode``, ``rst_n`` and
+The layout therefore gives every buffer and inverter of the ``test_mode``, ``rst_n`` and
 ``scan_en`` trees a drive of x8 (1,332 cells, followed through the hold delay cells, which keep
-their size), and a tie net longer than 150 um gets one tie cell for each of its pins (17 cells on
-three nets). This added 21,800 um2 of cell area (utilization 51.1% to 51.6%) and changed no timing
+their size). Release 1.2 also gave each pin of a tie net longer than 150 um a tie cell of its own
+(17 cells on three nets). From release 1.3 on both steps run in the global route stage, before the
+decap cells take the free sites, and every tie pin gets its own tie cell beside it, since the placer
+leaves most tie cells tens of microns from their pins. With the decap cells in place, a tie cell
+added after routing found no free site near its pin, and its 90 um net reached 0.352 of the supply. This added 21,800 um2 of cell area (utilization 51.1% to 51.6%) and changed no timing
 figure by more than 4 ps. In the whole sign-off run of commit bf432b0 every victim is under the
 margin, and 34 are over it by charge sharing alone.
 
@@ -356,10 +457,9 @@ After detailed routing, the ECO stage (``flow/eco.tcl``) works on the routed dat
 own extraction. It buffers every net that is over its load or slew limit with a margin of 20% on
 load and 10% on slew, because the strip-crossing nets extract well above their global-route
 estimate and sign-off's extraction reads about a tenth above the flow's. Only the new buffers move,
-between cells that stay locked, and only the changed nets are routed again. The same step sizes up
-the control trees and splits the long tie nets against crosstalk (see above). Setup and hold are then
-repaired on extracted wires. After that the rows are filled with plain filler cells; decap cells are left out, since they
-break the kit's Metal1 spacing rule next to some cells.
+between cells that stay locked, and only the changed nets are routed again. Setup and hold are
+then repaired on extracted wires, the ADC inputs' scan-shift hold last (see ADC capture budget). The finish stage fills what
+the decap cells and the repairs left free with plain filler cells.
 
 The layout stream adds the kit's seal ring in the 70 um margin and fill tiles on every metal,
 5 um squares with smaller tiles between the wires where those do not fit. On Metal2 and Metal3 the
@@ -456,4 +556,6 @@ u_fifo_a, u_fifo_b  478, 480     183 each    0                13,696, 13,674
 u_out_port          409          135         0                10,258
 ==================  ===========  ==========  ===============  ============
 
-Logic cells here leave out flip-flops, buffers and ties. Areas include the unit's buffers.
+Logic cells here leave out flip-flops, buffers and ties. Areas include the unit's buffers. The
+spare cells and their ties (1,980 cells, 23,596 um2) are added after synthesis and are in none of
+these counts.

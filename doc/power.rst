@@ -63,36 +63,37 @@ extracted parasitics. Each power is the average over a window of the run:
      - Self-test
      - Decode
    * - Total
-     - 94.27
-     - 31.85
+     - 95.07
+     - 32.71
    * - SRAMs (ten macros)
      - 69.16
      - 0.28
    * - Clock network
-     - 6.67
      - 7.54
+     - 8.45
    * - Flip-flops
-     - 14.40
-     - 17.59
+     - 14.43
+     - 17.62
    * - Combinational logic
-     - 2.12
-     - 4.47
+     - 2.00
+     - 4.37
    * - Pads
      - 1.93
-     - 1.97
+     - 1.98
    * - Leakage (in the total)
-     - 0.015
-     - 0.015
+     - 0.115
+     - 0.115
    * - Window (us)
      - 43.6
      - 2,426
 
-The self-test draws 2.96 times the power of the decode run, 62.4 mW more, so it
-sets the grid. Each SRAM draws about 6.9 mW in the self-test, against the 11 mW
-that the plan assumed, so the peak is 94 mW rather than about 110 mW. In the
-decode run the SRAMs draw under 1% of the total, and the clock tree and the
-flip-flops draw 79%. ``signoff/srx_chip.toml`` sets the ``[power]`` workload to
-the self-test window, so every full sign-off run judges the drop at the peak.
+The groups are sign-off's own. The self-test draws 2.91 times the power of the
+decode run, 62.4 mW more, so it sets the grid. Each SRAM draws about 6.9 mW in
+the self-test, against the 11 mW that the plan assumed, so the peak is 95 mW
+rather than about 110 mW. In the decode run the SRAMs draw under 1% of the total,
+and the clock tree and the flip-flops draw 80%. The decap cells leak 0.1 mW, most
+of the leakage. ``signoff/srx_chip.toml`` sets the ``[power]`` workload to the
+self-test window, so every full sign-off run judges the drop at the peak.
 
 Static drop
 -----------
@@ -114,28 +115,27 @@ voltage of a run by 1.25 and holds it to 2%.
      - VDD at 1.25 times
      - VSS at 1.25 times
      - Worst nodes (um)
-   * - Self-test, 94.27 mW
-     - 9.97 mV, 0.831%
-     - 9.05 mV, 0.754%
-     - 12.46 mV, 1.038%
-     - 11.31 mV, 0.943%
-     - VDD (1117, 570), VSS (1048, 2346)
-   * - Decode, 31.85 mW
-     - 3.95 mV, 0.330%
-     - 3.39 mV, 0.282%
-     - 4.94 mV, 0.412%
-     - 4.24 mV, 0.353%
-     - VDD (1508, 1418), VSS (1544, 1474)
+   * - Self-test, 95.07 mW
+     - 8.82 mV, 0.735%
+     - 8.00 mV, 0.666%
+     - 11.03 mV, 0.919%
+     - 10.00 mV, 0.833%
+     - VDD (1341, 571), VSS (1048, 2346)
+   * - Decode, 32.71 mW
+     - 3.87 mV, 0.323%
+     - 3.16 mV, 0.263%
+     - 4.84 mV, 0.403%
+     - 3.95 mV, 0.329%
+     - VDD (1730, 1433), VSS (1774, 1368)
 
 The maps below show the drop of each rail at 1.25 times the self-test's power,
 with the worst node in each bin of 20 um. The SRAMs are outlined, and the rail's
 own supply pad cells are drawn in black. In the self-test the drop is largest in
 bands A and B between the SRAM strips and least along the west and east edges
 of the core, where the core ring meets the pad ring. The worst VDD node lies in
-band B, beside the cell ``adc_capture_test_buffer`` that sign-off names at
-(1117, 570 um), and the worst VSS node is the ground pin of the deskew A bank 0
-SRAM. In the decode run the drop is largest in the middle of band C, farthest
-from the core ring's stubs.
+band B, at the clock buffer ``clkbuf_leaf_35__00752_`` (1341, 571 um), and the
+worst VSS node is the ground pin of the deskew A bank 0 SRAM. In the decode run
+the drop is largest in the middle of band C, farthest from the core ring's stubs.
 
 .. image:: images/drop_vdd.png
 
@@ -152,11 +152,12 @@ which covers the straps, the rails, the stubs, the core ring, the pad cells'
 supply rails and the bond pads. A via array is judged at its total current over
 its number of cuts. The share below is the item's current at 1.25 times over
 that allowance, so 100% would be 70% of the DC limit. The item and its figures
-are those of the rail with the larger share at the self-test.
+are those of the rail with the larger share at the self-test, on the final
+layout of release 1.3 (the release run, runs/32_release.rst).
 
 .. list-table::
    :header-rows: 1
-   :widths: 11 33 10 10 10 10 16
+   :widths: 11 37 10 10 10 10 12
 
    * - Layer
      - Worst item at the self-test
@@ -166,84 +167,83 @@ are those of the rail with the larger share at the self-test.
      - VSS
      - Decode, larger rail
    * - Metal1
-     - VSS rail, 0.44 um, from the core's east edge into the core ring at
-       y = 1542 um
-     - 0.213 mA
+     - VSS rail, 0.44 um, a 0.33 um segment between two decap cells at
+       (2224, 2139 um); see below
+     - 0.453 mA
      - 0.308 mA
-     - 64.5%
-     - 69.0%
-     - 34.9%
+     - 114.9%
+     - 147.1%
+     - 43.1%
    * - Via1 to Via4
-     - The stack of 12 cuts on each layer under that rail's end at
-       (2450, 1542 um)
-     - 0.213 mA
+     - The stack of 12 cuts on each layer under a VSS rail's end at the
+       east core ring, (2450, 2170 um)
+     - 0.409 mA
      - 3.36 mA
-     - 5.9%
-     - 6.3%
-     - 3.2%
+     - 7.8%
+     - 12.2%
+     - 3.9%
    * - Metal2
      - Bond pad of the east VDD pad (E9), 70 um
-     - 1.14 mA
+     - 1.16 mA
      - 98 mA
      - 1.2%
-     - 1.1%
+     - 1.2%
      - 0.4%
-   * - Metal3
-     - VDD pad ring rail, 18 um, beside the west VDD pad (W7) at
+   * - Metal3, Metal4
+     - VDD pad ring rail, 18 and 15.8 um, beside the west VDD pad (W7) at
        (309, 1464 to 1494 um)
-     - 4.69 mA
+     - 4.61 mA
      - 25.2 mA
-     - 18.6%
-     - 10.4%
-     - 6.3%
-   * - Metal4
-     - The same pad ring rail, 15.8 um
-     - 4.12 mA
-     - 22.1 mA
-     - 18.6%
+     - 18.3%
      - 10.4%
      - 6.3%
    * - Metal5
      - VSS SRAM stripe, 4 um, at (2256, 2291 um) on the deskew A bank 1 SRAM
-     - 1.56 mA
+     - 1.41 mA
      - 5.6 mA
-     - 18.6%
-     - 27.9%
+     - 18.3%
+     - 25.1%
      - 6.3%
    * - TopVia1
      - VSS stripe to a strap, 8 cuts, at the end of that stripe
-     - 1.56 mA
+     - 1.41 mA
      - 7.84 mA
-     - 15.4%
-     - 19.9%
-     - 3.7%
+     - 14.6%
+     - 18.0%
+     - 3.5%
    * - TopMetal1
      - VSS pad ring rail, 18 um, at the west VSS pad (W9)
-     - 19.2 mA
+     - 18.3 mA
      - 189 mA
      - 7.4%
-     - 10.2%
-     - 3.4%
+     - 9.7%
+     - 3.3%
    * - TopVia2
-     - VDD strap to the east core ring, 2 cuts, at (2457, 407 um)
-     - 1.93 mA
+     - VDD strap to the east core ring, 2 cuts, at (2457, 1238 um)
+     - 1.56 mA
      - 14 mA
-     - 13.8%
-     - 12.7%
-     - 5.9%
+     - 11.2%
+     - 9.9%
+     - 5.2%
    * - TopMetal2
-     - VDD strap, 2.2 um, at y = 785 um in the east column, about 150 um
-       inside the core's east edge
-     - 2.00 mA
+     - VDD strap, 2.2 um, at y = 407 um in the east column
+     - 1.67 mA
      - 24.6 mA
-     - 8.1%
-     - 7.9%
-     - 3.4%
+     - 6.8%
+     - 6.3%
+     - 2.9%
 
-No item exceeds 70% of its limit on either rail. The Metal1 rails are the
-closest, because each rail carries the current of its row segment, and the rail
-ends at the west and east edges carry it into the core ring. The VDD Metal5 item
-at 18.6% is the pad ring rail, so the VDD SRAM stripes stay below it.
+Every item but the Metal1 rails stays under 70% of its limit. On the rails, 25
+segments read over it (2 on VDD, 23 on VSS), every one a short gap between two
+decap cells, where release 1.2's rails carried about 29 uA. The currents that the
+drop solver gives these segments break Kirchhoff's current law at their nodes,
+and its voltage steps by about 90 uV across each such gap while it changes by
+1 uV along a whole decap cell, so they are a fault of the solver's network at
+the decap cells' pin shapes, whose leakage is nanoamps each. ``make
+check-em-nodecap`` (``scripts/strip_decaps.py``) therefore solves the same
+layout again without the decap cells and judges its currents. There the worst
+Metal1 item is a VSS rail at the core's east edge (y = 1542 um) at 66.9% of the allowance, 64.9% on VDD, so the check passes there, against 69.0% for the rails of release 1.2. ``check-em`` stays in ``make checks`` and fails, and
+``signoff/pending`` lists it with the reason.
 
 The pad connections are judged with the grid, except for the two kinds of link
 that have no width in the layout:
@@ -256,20 +256,109 @@ that have no width in the layout:
      - Self-test, at 1.25 times
      - Judged
    * - Bond pads (Metal2, 70 um)
-     - 1.2% VDD, 1.1% VSS
+     - 1.2% VDD, 1.2% VSS
      - yes, in the table above
    * - Pad ring rails (Metal3 to Metal5, TopMetal1)
-     - at most 18.6% (VDD, Metal3 to Metal5)
+     - at most 18.3% (VDD, Metal3 to Metal5)
      - yes, in the table above
    * - Links from a pad cell's supply pin to the pad ring rail (TopMetal1)
-     - largest 11.6 mA (VDD, pad E9) and 16.3 mA (VSS, pad W9)
-     - no. On the 18 um rail they would be 6.2% and 8.6%.
+     - largest 11.8 mA (VDD) and 15.6 mA (VSS), the largest currents from the
+       grid into any pin
+     - no. On the 18 um rail they would be 6.2% and 8.3%.
    * - TopVia2 inside the VDD pads (195 segments)
-     - largest 1.99 mA
-     - no. As a single cut it would be 28%.
+     - largest 1.4 mA
+     - no. As a single cut it would be 20%.
    * - SRAM supply pins on Metal4
-     - largest 0.22 mA (VDD) and 0.51 mA (VSS)
+     - largest 0.21 mA (VDD) and 0.46 mA (VSS)
      - no
+
+Decap cells
+-----------
+
+The free sites of the core hold the kit's decap cells between ``VDD`` and ``VSS``, placed before
+detailed routing as the floorplan chapter (:doc:`floorplan`) describes. Each is a thin-oxide
+NMOS and PMOS pair with its gates tied across the supply, so both channels are inverted at any
+supply above threshold. ``scripts/decap_capacitance.py`` (``make decap-capacitance``) measures each
+cell's capacitance on the kit's own transistor models and writes ``scripts/decap_capacitance.csv``,
+which the dynamic check reads. It builds an ngspice deck in a temporary folder that includes the
+cells' subcircuits from the kit's ``sg13g2_stdcell.spice`` and the typical corner ``mos_tt`` of the
+kit's ``cornerMOSlv.lib`` (PSP 103.6, loaded through the kit's ``.spiceinit``), drives each cell
+from one source with the supply as its DC value and 1 V as its AC value, and takes
+C = Im(I) / (2 pi f V) at 10 MHz and 100 MHz and 27 C, which agree to four digits. Gate sizes come
+from the kit's CDL and cell sizes from the platform's LEF.
+
+=================  ===========  ===============  ===========  ============  =================
+Cell               Size (um)    Gate area (um2)  C at 1.2 V   C at 1.08 V   fF per um2 of cell
+=================  ===========  ===============  ===========  ============  =================
+sg13g2_decap_4     1.92 x 3.78  1.42             17.92 fF     17.88 fF      2.47
+sg13g2_decap_8     3.36 x 3.78  2.84             35.46 fF     35.39 fF      2.79
+=================  ===========  ===============  ===========  ============  =================
+
+As a cross-check the script compares each figure with the oxide capacitance eps0 x ``epsroxo`` /
+``toxo`` of the model cards in ``sg13g2_moslv_parm.lib``: 15.41 fF/um2 for
+``sg13g2_lv_nmos_psp`` (``toxo`` 2.2404 nm) and 17.53 fF/um2 for ``sg13g2_lv_pmos_psp``
+(1.9704 nm), 16.90 fF/um2 weighted by the cells' gate areas. The cells measure 0.74 and 0.75 of
+that, which is expected, since the model's quantum-mechanical correction and poly depletion act in
+series with the oxide. The script fails outside 0.5 to 1.2 times the oxide figure.
+
+The layout of this release holds 121,098 ``sg13g2_decap_8`` and 9,625 ``sg13g2_decap_4``,
+which gives 4.47 nF between ``VDD`` and ``VSS`` at 1.2 V. The I/O supply (``IOVDD``, ``IOVSS``)
+gets no decap cells, and the pad cells' own capacitance is not known, so the design gives no
+on-die figure for it.
+
+Dynamic drop
+------------
+
+No sign-off check covers dynamic drop, so the design states a budget for it. The cells are timed
+at 1.08 V, 10% under the nominal 1.2 V, and that 120 mV is shared as follows: 2% on each rail for
+the static drop at 1.25 times peak power (the specification's limit, 48 mV across the cells), 1%
+for the regulator's set point and tolerance at the board, and 5% (60 mV) for the droop within a
+clock cycle. The dynamic figure is the droop that the on-die capacitance alone allows when it
+supplies one core cycle's charge at 1.25 times a run's power. The logic's own capacitance (the
+cells and wires that do not switch in the cycle, the SRAM arrays, the n-wells and the grid) is
+left out, so the droop is an upper bound.
+
+``make check-dynamic`` (``scripts/check_dynamic.py``) takes each run's power from its sign-off
+report, less the pads' power, which the I/O supply carries, and the decap cells from the final
+DEF:
+
+==============================  ==================================================================
+Figure                          Formula
+==============================  ==================================================================
+Core current I                  (``power_mw`` - ``pad_power_mw``) / 1.2 V
+Charge of one cycle Q           I x 8.4688 ns x 1.25
+On-die capacitance C            count of each decap cell x its capacitance at 1.2 V
+Droop                           Q / C
+Charge from the package         max(0, Q - C x 60 mV), what the package and board must supply
+                                within the cycle to hold the budget
+==============================  ==================================================================
+
+==========================================  =============  =============
+Figure                                      Self-test      Decode
+==========================================  =============  =============
+Core power (mW)                             93.14    30.73
+Charge of one cycle at 1.25 times (pC)      821.6       271.1
+On-die capacitance (nF)                     4.35       4.35
+Droop (mV)                                  183.9   60.7
+Charge from the package (pC)                553.6     3.1
+Capacitance for 60 mV (nF)                  13.69    4.52
+==========================================  =============  =============
+
+The decode run, the chip's normal operation, comes within 1% of the budget on the decap cells
+alone (60.7 mV), so the package and board supply 3.1 pC of its 271 pC a cycle. The self-test of
+all ten SRAMs needs about three times the capacitance that the free sites can hold, so the package
+and board must supply two thirds of its charge within each cycle. The integration
+notes (:doc:`integration`) state both charges as requirements, and the check fails when a run's
+charge from the package exceeds them (600 pC for the self-test, 20 pC for the decode run,
+``PACKAGE_CHARGE_PEAK_PC`` and ``PACKAGE_CHARGE_DECODE_PC`` in ``scripts/checks.mk``). It also fails
+on a missing or unreadable file or figure, a DEF component it cannot read and a layout without
+decap cells, and ``make checks-bad`` runs it on the two cases in ``tests/cases/dynamic/``.
+
+The check leaves out the package's and board's inductance and capacitors (it gives the charge
+that they must supply, not whether they can), where in the core the decap cells stand against the
+switching cells, the shape of the current within a cycle (Q is the average of the run's window,
+and a cycle above it is covered only by the factor 1.25), other corners, and the decap cells' gate
+leakage, which sign-off's power counts (0.1 mW).
 
 Clock gating
 ------------
@@ -362,11 +451,12 @@ Checks
 ------
 
 The scripts that sign-off does not run are included in the ``Makefile`` from
-``scripts/checks.mk``. ``make checks`` runs the four checks below on the final
-layout and on the ``ir`` folder of a sign-off run (``PEAK_RUN``, by default the
-full run in ``build/signoff-full``). Each check prints its progress and ends with
-PASS or FAIL, and ``make checks-bad`` passes only if each fails on its own case
-in ``tests/cases/``.
+``scripts/checks.mk``. ``make checks`` runs the checks below on the final
+layout and on a sign-off run (``PEAK_RUN``, by default the full run in
+``build/signoff-full``, and ``DECODE_RUN`` for the decode figures), and goes on
+past a failing one. Each check prints its progress and ends with PASS or FAIL,
+and ``make checks-bad`` passes only if each fails on its own case in
+``tests/cases/``. The results are those of the release run of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -379,23 +469,34 @@ in ``tests/cases/``.
    * - ``check-ir``
      - Worst drop of each rail, scaled by 1.25, at most 2%
      - ``ir/``: 1.7% on VDD
-     - 1.038% VDD, 0.943% VSS
+     - 0.919% VDD, 0.833% VSS
    * - ``check-em``
      - Every strap, rail, via and pad connection at 1.25 times, at most 70% of
        the DC limit
      - ``em/``: a Metal5 stripe and its TopVia1 array over the limit
-     - 69.0% of that at most (a Metal1 rail)
+     - fails on 25 Metal1 rail segments between decap cells (listed in
+       ``signoff/pending``, see Current density)
+   * - ``check-em-nodecap``
+     - The same on a power and drop run of the layout without its decap cells
+     - the same script and case as ``check-em``
+     - 66.9% at most (a VSS Metal1 rail at the core's east edge), every item under the limit
    * - ``check-utilization``
      - Cells, taps and macros over the core, with the floorplan check's rule and
-       tolerance
+       tolerance; spare cells and their ties apart
      - ``utilization/``: a 3 mm core with ten SRAMs only
-     - 51.6%, within 2 points of 52%
+     - 51.6% (52.2% with the spare cells), within 2 points of 52%
    * - ``check-gating``
      - Every flip-flop of both demodulators and the decoder behind a clock
        gate, except the listed registers (see Clock gating)
      - ``gating/``: demodulator A's AGC, and the decoder's SRAM 0 read data,
        clocked around their gates
      - every other flip-flop gated, on the final netlist
+   * - ``check-dynamic``
+     - Charge from the package and board within a core cycle at 1.25 times,
+       against the decap cells at 60 mV, at most 600 pC (self-test) and
+       20 pC (decode)
+     - ``dynamic/``: five decap cells, and none
+     - 553.6 pC and 3.1 pC
 
 Three more targets make the figures of this page without a full sign-off run:
 
@@ -425,31 +526,17 @@ so the insertion delay is part of each port path's slack.
 Runs
 ----
 
-Every figure on this page comes from the release 1.2 layout, in the whole
-release run of commit b532f80 (``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
-on a clean clone of that commit, runs/28_release.rst), with sign-off 1.6d:
+Every figure on this page comes from the release 1.3 layout. The layout of the
+release run (runs/32_release.rst) is the same as that of the partial run of
+commit 985df3f, whose ``make power-peak``, ``make power-decode`` and ``make
+check-em-nodecap`` gave the power, drop and current tables, all with sign-off
+1.6d. ``scripts/check_ir.py``, ``scripts/check_em.py`` and
+``scripts/check_dynamic.py`` read those runs for the figures at 1.25 times.
 
-* the whole sign-off run (``build/signoff-full``, the self-test window) and
-  ``make power-decode`` for the power and drop tables;
-* ``make checks`` and ``make drop-maps`` for the self-test's figures at 1.25
-  times, and ``scripts/check_ir.py`` and ``scripts/check_em.py`` on
-  ``build/signoff-decode`` for the decode column;
-* ``make drop-maps`` for the pictures, which are the same as those of the whole
-  run of commit bf432b0 (runs/27_crosstalk_record.rst), whose layout the release
-  reproduced.
-
-The release 1.1 layout of commit cdb6fcd (runs/22_record_run.rst), before the
-ECO stage sized the control trees against crosstalk, gave the same self-test and
-decode powers, 1.041% (VDD) and 0.944% (VSS) at 1.25 times, and a worst current
-density item of 68.9%.
-
-The power by group sums sign-off's power of each instance: the SRAM macros, the
-pad cells, the flip-flops and latches, the clock tree's buffers and clock gates
-together with the clock multiplexers, divider delay cells and output clock buffer
-of the clock and reset block, and the rest as combinational logic. The release 1.0
-layout of commit 3aba9f5 gave 94.38 and 31.91 mW and a worst current density of
-71.5% (runs/20_release.rst), and the layout of commit 0187336, before the deskew
-fix of that release, gave 94.97 and 32.47 mW and 72.3% (runs/17_release_power.rst).
+Release 1.2 (commit b532f80, runs/28_release.rst), with plain fillers in the
+free sites, gave 94.27 mW and 31.85 mW, 1.038% (VDD) and 0.943% (VSS) at 1.25
+times, and a worst current density item of 69.0% (a VSS Metal1 rail at the
+core's east edge). Its figures are kept in that record.
 
 Not checked
 -----------
@@ -457,8 +544,8 @@ Not checked
 * Glitch power. The activity comes from a simulation without cell delays.
 * Other corners. Power and drop are solved at the typical corner only. Leakage
   is under 0.1% of the total there and grows several times at the slow corner.
-* Dynamic drop. Only static drop is solved, and no decoupling capacitance is
-  placed.
+* Dynamic drop in the grid. The dynamic check above lumps the decap cells and
+  the charge of a cycle, and no transient solution of the grid is made.
 * The I/O supply (``IOVDD``, ``IOVSS``) and the pads' own current, which the
   solver leaves out.
 * The links that have no width in the layout: the pad cells' supply pins to the

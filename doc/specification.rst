@@ -305,6 +305,18 @@ logic bands and pads. Its main rules are:
   rotated. They form horizontal strips with each pin edge facing a logic band.
 * The west column holds the ADC capture registers, the front end and the FIFOs.
   The east column holds the output and ring registers next to their pads.
+* Spare cells for fixes on the metal layers stand in 45 clusters of 22 cells,
+  one for about every 1,000 cells of a band (one in the north band, 43 in band C,
+  one in the south band): three each of ``sg13g2_inv_2``, ``sg13g2_buf_2``,
+  ``sg13g2_nand2_2`` and ``sg13g2_nor2_2``, two each of ``sg13g2_and2_2``,
+  ``sg13g2_or2_2``, ``sg13g2_mux2_2`` and ``sg13g2_sdfrbp_1``, and one each of
+  ``sg13g2_xor2_1`` and ``sg13g2_a21oi_2``, 990 cells in all. Every input, the
+  flip-flops' clock and reset included, is tied low through a tie cell of its
+  own, and every output is open. The spare flip-flops are not on the scan chains,
+  so the faults of all spare cells (8,370 stuck-at faults) cannot be tested and
+  lower the fault coverage by about 2.2 points, while the test coverage is
+  unchanged. Spare cells and their ties count apart from the function in every
+  cell count and utilization.
 
 Power
 -----
@@ -323,6 +335,14 @@ limit is a static drop of 2% per rail at 1.25 times peak power, so at the peak
 run's own power the drop may be at most 1.6%. Current density is held to 70% of
 the technology's DC limit in every strap, via and pad connection at 1.25 times
 peak power.
+
+The free sites hold decap cells between ``VDD`` and ``VSS``, first next to the
+clock tree's cells, over the ACS array and in front of the SRAMs' pin edges. The
+droop within one core cycle, with the decap cells alone supplying the charge of a
+cycle at 1.25 times a run's power, has a budget of 60 mV (5% of 1.2 V). What
+the die's own capacitance cannot hold, the package and board must supply: at
+most 20 pC a cycle in the decode run and 600 pC in the self-test
+(:doc:`power`).
 
 RTL freeze
 ----------
