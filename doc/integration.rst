@@ -62,14 +62,31 @@ supplies are in range and ``core_clk`` and ``ring_clk`` run, because no
 flip-flop has a defined state before the reset.
 
 The core draws most during the memory self-test. The whole release run of
-commit b532f80 (``make signoff`` with ``--release``, runs/28_release.rst) gives
-94.27 mW at the typical corner for it, which is about 79 mA from
+commit 59e1127 (``make signoff`` with ``--release``, runs/32_release.rst) gives
+95.07 mW at the typical corner for it, which is about 78 mA from
 ``VDD``. The current of the I/O supply was not computed.
 
-No decoupling capacitance is placed on the die, because the kit's decap cells
-break a Metal1 spacing rule next to some cells, and only the static drop has
-been solved. Decoupling of both supplies is therefore left to the package and
-the board, and the design gives no dynamic figure to size it by.
+The core supply has 4.47 nF of decap cells on the die between ``VDD`` and
+``VSS`` (:doc:`power`, Decap cells). The I/O supply has none. The design holds
+the droop within one core cycle to 60 mV. The on-die capacitance alone nearly
+does that in the decode run (60.7 mV). In the self-test of all ten SRAMs, which
+draws about 78 mA from ``VDD``, it does not, so your package and board must
+supply the rest of each cycle's charge:
+
+=============================================  =============  =============
+Figure, at 1.25 times the run's power          Self-test      Decode
+=============================================  =============  =============
+Charge drawn in one core cycle (pC)            821.6       271.1
+Droop on the decap cells alone (mV)            183.9   60.7
+Charge that package and board supply (pC)      553.6     3.1
+Requirement on package and board (pC)          at most 600    at most 20
+=============================================  =============  =============
+
+For the self-test this is an average current of about 65 mA within each
+8.47 ns cycle, so keep the impedance of the core supply as the die sees it
+under about 0.9 ohm (60 mV over that current) up to 118 MHz, and hold the
+regulator within 1% of 1.2 V at the board. The figures leave out the logic's
+own capacitance, so they are upper bounds.
 
 Clocks
 ------
@@ -418,8 +435,8 @@ clock gate is open.
        ``out_lock``, ``ring_do`` and ``ring_irq`` show their registers.
 
 The chain lengths come from ``scan_chains.csv`` of the layout flow's scan
-stitch (``make place``) in the whole release run of commit b532f80
-(runs/28_release.rst). That file, in the layout build folder
+stitch (``make place``) in the whole release run of commit 59e1127
+(runs/32_release.rst), the same as in release 1.2. That file, in the layout build folder
 ``build/srx_chip``, lists every flop and latch of each chain in order with its
 clock tree and place, and you need it for your patterns. ``make handoff`` does
 not copy it.
@@ -458,7 +475,7 @@ The gate-level tests drive and strobe at the falling edge, 5 ns outside each
 window of the shift constraints. The scan check runs without delays, so there
 the points show only the order of events. The capture check runs the layout's
 delays with the same points (:doc:`gate_checks`), and it passed at both corners
-in the whole release run of commit b532f80. Use the windows of the shift
+in the whole release run of commit 59e1127. Use the windows of the shift
 constraints on the tester, because sign-off times those.
 
 A load takes 1,717 shift cycles, the length of the longest chain. In a shorter
@@ -492,9 +509,14 @@ Each pattern is one load, one capture cycle (or one shift cycle with ``scan_en``
 high) and one unload. The capture cycle sets ``adc_a[9:4]``, ``adc_b``,
 ``ring_cs`` and ``ring_di``, holds the scan inputs at 0 and strobes the outputs
 before the capture edge. Mask the SRAM read registers in the unload. On the
-release 1.2 netlist (``make atpg`` in the whole release run of commit b532f80,
-runs/28_release.rst) the set has 2,406 patterns, which take about 207 ms
-at a 20 MHz shift, and reaches 93.25% fault coverage and 99.93% test coverage.
+release 1.3 netlist (``make atpg`` on the routed netlist of the release run of
+commit 59e1127, MD5 ``45adebd744f17b930d40b0bc3b3095c8``) the set has 2,358
+patterns, which take about 203 ms at a 20 MHz shift, and reaches 90.91% fault
+coverage and 99.94% test coverage. The spare cells are not in the model, since
+their inputs are tied and their outputs open, and their 8,370 faults count as
+untestable (class ``spare``), which costs 2.3 points of fault coverage against
+the 93.25% of release 1.2. The tie cells that every tie pin now has add 541 tied
+faults.
 ``make atpg-check`` simulates 32 of the patterns on the netlist through the
 chains and compares every bit with the prediction. The set itself is kept in a
 binary form of the project's own. ``make atpg-check ATPG_SAMPLE=2406`` writes
@@ -531,6 +553,7 @@ File                                View                                    Corn
 ``sdc/shift.sdc``                   scan shift constraints                  all
 ``sdc/board.sdc``                   board drivers, loads and derates        all
 ``model_sdc/``                      constraints of the timing models        all
+``srx_chip_spares.csv``             spare cells with their places and ties  none
 ``manifest.txt``                    sources and checksums of the views      none
 ==================================  ======================================  ==========
 
@@ -683,7 +706,9 @@ Sign-off writes only the five worst paths of each path group, so the check
 compares the paths that these include, and lists the arcs that have none. On
 the release 1.2 layout (``make handoff`` in the whole release run of commit
 b532f80, runs/28_release.rst) these were 16 paths at each corner, and the model
-and sign-off differed as follows (model minus sign-off, in ns):
+and sign-off differed as follows (model minus sign-off, in ns). On release 1.3
+the check passed within the same tolerance, and its differences were not
+tabulated again:
 
 =======  ===============  ================  ======================
 Corner   ``ring_do``      ADC bus setup     Output port setup and
@@ -712,7 +737,8 @@ runs on these 124 paths at each corner and fails when an arc of those ports has
 no path. On the release 1.2 layout (``make handoff`` with the parasitics of the
 whole release run of commit b532f80, runs/28_release.rst), all 62 arcs
 of each corner were compared, and the model and the timed paths
-differed as follows (model minus timed path, in ns):
+differed as follows (model minus timed path, in ns). On release 1.3 all 62 arcs
+of each corner passed again, and the differences were not tabulated again:
 
 =======  ================  ================  ================  ================
 Corner   ADC bus setup     ADC bus hold      Output port and   Ring, setup and
@@ -773,10 +799,11 @@ full list.
   characterized at another temperature than the cells (see the corner table),
   and everything inside the macros beyond the checks of their models, which
   the gate-level capture check cannot see.
-* Power and drop were solved at the typical corner only, without glitch power,
-  dynamic drop or the I/O supply.
+* Power and drop were solved at the typical corner only, without glitch power
+  or the I/O supply. The dynamic figure lumps the decap cells and the charge of
+  a cycle, with no transient solution of the grid.
 * The kit's extra DRC rules are not part of sign-off's DRC. They ran once on the
-  final GDS of releases 1.1 and 1.2 (``make drc-extra``) and left no marker
+  final GDS of releases 1.1, 1.2 and 1.3 (``make drc-extra``) and left no marker
   outside the black boxes. The 744 markers inside them are the joints of bond
   pads and their I/O cells.
 * A slip can still produce wrong bytes where neither the misalignment detector
@@ -791,8 +818,8 @@ full list.
   your host waits for lock after a reset.
 * The top-level bench does not run input levels of -3 and -20 dBFS, carrier
   offsets of 20 kHz, or test mode (:doc:`verification`).
-* The stuck-at patterns reach 99.93% test coverage but 93.25% fault coverage,
-  because the SRAMs' surroundings, the tied pins and the reset pins held
-  inactive have no test in one capture cycle. They carry no transition or
+* The stuck-at patterns reach 99.94% test coverage but 90.91% fault coverage,
+  because the spare cells, the SRAMs' surroundings, the tied pins and the reset
+  pins held inactive have no test in one capture cycle. They carry no transition or
   delay faults, and only the 12 random captures of the gate-level checks were
   simulated with the layout's delays (fast and slow corner).

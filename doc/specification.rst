@@ -314,7 +314,7 @@ logic bands and pads. Its main rules are:
   flip-flops' clock and reset included, is tied low through a tie cell of its
   own, and every output is open. The spare flip-flops are not on the scan chains,
   so the faults of all spare cells (8,370 stuck-at faults) cannot be tested and
-  lower the fault coverage by about 2.2 points, while the test coverage is
+  lower the fault coverage by 2.3 points, while the test coverage is
   unchanged. Spare cells and their ties count apart from the function in every
   cell count and utilization.
 

@@ -46,3 +46,6 @@ run,stage,acs_units,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,recor
 34,release sign-off (pass),8,40919,0.723,0.00,0.052,0,0,858340,28_release.rst
 35,sign-off bench groups (partial),8,40919,,,,,,,29_bench_time.rst
 36,whole sign-off (record),8,40919,0.723,0.00,0.052,0,0,858340,30_record_run.rst
+37,whole sign-off (record),8,40919,0.803,0.00,0.036,0,0,881933,31_decap_spares.rst
+38,sign-off figure checks (partial record),8,40919,1.022,0.00,0.029,0,,885924,31_decap_spares.rst
+39,release sign-off (pass),8,40919,1.022,0.00,0.029,0,0,885924,32_release.rst

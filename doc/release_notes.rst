@@ -1,0 +1,182 @@
+Release notes
+=============
+
+This page gives the history of Embrune-SRX, newest release first. Each release
+names its commit, its tag and the run record that signed it off: a whole ``make
+signoff THREADS=8 SIGNOFF_FLAGS=--release`` run on a clean clone that ended in
+SIGNOFF PASS. If you use an older release, read its
+known faults below, and the `README <../README.md>`__ gives the figures of the
+current release.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 59e1127, tagged ``v1.3``. The run that signed it off is recorded in
+`runs/32_release.rst <../runs/32_release.rst>`__. It is the base for tapeout: its layout carries
+on-die decoupling and spare cells, and the ADC inputs carry only the hold delay that the routed
+layout needs.
+
+Sign-off gave SIGNOFF PASS under the release bars on 2026-12-25, with sign-off
+1.6d. It passed 32 checks, the faults check with five planted design faults and
+the record check among them, in both modes at the slow, typical and fast corners
+and with the die-area goal. Frozen and levels had nothing to judge. The kit's
+extra DRC rules ran once on the same layout and found no marker outside the
+black boxes. Of the project's own checks, ``check-em`` fails on Metal1 rail
+segments between decap cells, a fault of sign-off's drop solver there, and stays
+listed in ``signoff/pending`` with ``make check-em-nodecap`` standing in.
+
+Changes against release 1.2:
+
+* The RTL, the outline, the constraints and the pad ring did not change.
+* Decap cells fill the free sites, placed after the repairs at global route and before detailed
+  routing, first next to the clock tree's cells, over the ACS array and in front of the SRAMs' pin
+  edges: 4.48 nF between ``VDD`` and ``VSS`` (commits 9b57aa7 and aa7b811).
+* A dynamic supply check (``make check-dynamic``) sets the charge of one core cycle against the
+  decap cells with a 60 mV budget. The decode run stays within it on the die alone, and the
+  integration notes ask the package and board for the rest of the self-test's charge (commit
+  79c6d4d).
+* 45 clusters of 22 spare cells, each cell tied through a tie cell of its own, stand among the
+  logic of the three bands, and ``make handoff`` lists them in ``srx_chip_spares.csv``. Their
+  faults cannot be tested, which lowers the stuck-at fault coverage by 2.3 points.
+* The ADC inputs' scan-shift hold is padded on the extracted layout in the ECO stage instead of on
+  placement parasitics after the clock tree. The hold margin at the fast corner fell from about
+  0.7 ns to 0.04 to 0.09 ns, and the functional ADC capture setup at the slow corner rose from
+  +1.45 to +3.63 ns in sign-off's timing.
+* The sizing of the control trees against crosstalk moved from the ECO stage to the global route
+  stage, and every tie pin gets a tie cell of its own beside it there (commit 0d8455c), because a
+  tie cell added after the decap cells found no free site near its pin.
+* The own current density check (``check-em``) fails on Metal1 rail segments between decap cells,
+  whose currents in sign-off's drop solution break Kirchhoff's current law. It stays in ``make
+  checks`` as a listed miss with a ``tool:`` row in ``signoff/pending``, and ``make
+  check-em-nodecap`` stands in with the same layout solved without the decap cells (commit
+  985df3f).
+* The testbench holds the converter's 200 ppm offset for 2,500 symbols in ``adc_fast`` and
+  ``adc_slow``, and the new long run ``adc_fast_long`` holds it for 16,000, which catches the fixed
+  sample schedule of review item R2; sign-off plants that schedule as its fifth fault (commit
+  a1cb49a, `runs/29_bench_time.rst <../runs/29_bench_time.rst>`__). The sign-off set fell from
+  60.54 to 56.33 ms and met its 40 s budget in the whole run of that commit
+  (`runs/30_record_run.rst <../runs/30_record_run.rst>`__).
+* The README is short, and this page holds the history of the releases.
+
+Known limits: see the README (Open).
+
+Release 1.2
+-----------
+
+Release 1.2 is commit b532f80, tagged ``v1.2``. The run that signed it off is
+recorded in `runs/28_release.rst <../runs/28_release.rst>`__.
+
+Sign-off gave SIGNOFF PASS under the release bars on 2026-12-24, with sign-off
+1.6d. It passed 32 checks, among them the faults check with four planted design
+faults and the record check, in both modes (func and shift) at the slow, typical
+and fast corners and with the die-area goal. Frozen and levels had nothing to
+judge. Every step of the target after sign-off passed, and the target ended with
+exit status 0 after 100 minutes. The kit's extra DRC rules (863 rules) ran once
+on this layout and found no marker outside the black boxes.
+
+The release builds the same layout as the whole ``--record`` run of commit
+bf432b0 (`runs/27_crosstalk_record.rst <../runs/27_crosstalk_record.rst>`__):
+the final DEF and the routed netlist are the same. In that run the project
+checks, the six long bench runs, the gate-level simulations, the stuck-at
+patterns, the hand-off views and the decode run all passed, and the target ended
+with exit status 0 after 97 minutes.
+
+Changes against release 1.1:
+
+* The RTL did not change.
+* An own crosstalk estimate (``make check-crosstalk``, commit d21f735, now part
+  of ``make checks``) found six control and reset nets of the release 1.1 layout
+  over 0.3 of the supply. The ECO stage now sizes the ``test_mode``, ``rst_n``
+  and ``scan_en`` trees to x8 and gives each pin of a tie net over 150 um its own
+  tie cell (commit bf432b0). The worst net is now at 0.269 of the supply, against
+  0.342 before. Against release 1.1 the repair moved setup by +4 ps and the cell
+  area by +2.6%, and drop and current density by less than 0.1 point.
+* Sign-off's faults check plants four known design faults in every whole run,
+  and the bench must catch each of them (commits 0474ba3 and f597a2b).
+* The testbench lost its ``resets`` run, whose resets the other runs make, and
+  shortened the cases of ``fifo_resets`` (commit 4397329,
+  `runs/25_bench_time.rst <../runs/25_bench_time.rst>`__). The sign-off set now
+  has eleven runs.
+* The long run ``replace_pairs`` places a stream again while the pairs without
+  weight after the loss of the last stream are still going out (commit f597a2b).
+* The decode run takes its power window from the edges that the workload run
+  prints (commit fc73c05). It gave 31.847 mW on the release 1.1 layout, as
+  before.
+* The hand-off check compares every port arc of the timing models at each corner
+  on sign-off's parasitics, 62 arcs a corner (commit 403b8f3).
+* The stuck-at pattern set has 2,406 patterns on this layout (2,380 on the layout
+  of release 1.1), with the same coverage.
+
+Known limits: the converter offset runs of its testbench held their offset for
+6,000 symbols, which do not catch the fixed sample schedule of review item R2
+(`runs/29_bench_time.rst <../runs/29_bench_time.rst>`__). The bench check read
+44 s against its 40 s budget, the one row of ``signoff/pending`` at the release.
+Both were addressed in release 1.3.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 5e5766c, tagged ``v1.1``. The run that signed it off is
+recorded in `runs/24_release.rst <../runs/24_release.rst>`__.
+
+Sign-off gave SIGNOFF PASS under the release bars on 2026-12-24, with sign-off
+1.6d. It passed 31 checks, and frozen, levels and faults had nothing to judge.
+The project's own checks, the five long bench runs, the gate-level simulations,
+the stuck-at patterns and their simulation, the hand-off views and the decode run
+passed, and the target ended with exit status 0 after 92 minutes. The release
+builds the same layout as the whole ``--record`` run of commit cdb6fcd
+(`runs/22_record_run.rst <../runs/22_record_run.rst>`__), so the kit's extra DRC
+rules stand as run on that layout, with no marker
+(`runs/19_extra_drc.rst <../runs/19_extra_drc.rst>`__).
+
+Changes against release 1.0:
+
+* The deskew reader sends 170 pairs without weight when its last tracked stream
+  drops (commit 50860b6). This fixes the held tail of release 1.0.
+* The interface states, and the bench monitor checks, that the bytes of one frame
+  leave at most 150 us apart (commit 19c0d2b).
+* ``fifo_resets`` checks that no wrong frame is accepted after a front-end reset,
+  and the long run ``fifo_resets_miss1`` runs the resets with MISS_LIMIT 1 (commit
+  3e2e298).
+* The testbench runs about 11% faster (commits fb8b2b8 and 243acd4). Its twelve
+  runs passed (bench 17 of 17, gate-level bench 24 of 24).
+* The stuck-at pattern set of the scan chains (``make atpg``, commit 03ad5ac)
+  reaches 93.25% fault and 99.93% test coverage with 2,380 patterns
+  (`runs/23_atpg.rst <../runs/23_atpg.rst>`__).
+* The slow carrier acquisition after one chip reset of ``resets_min`` with seed 21
+  is explained and listed (commits eb645a4 and bcd4322).
+* The layout moved with the RTL change: 40,919 cells at synthesis (41,170 in
+  release 1.0) and setup slack +0.719 ns at the slow corner (+0.773 ns).
+
+Known faults: crosstalk was not checked. The own estimate added after the release
+found six control and reset nets of this layout over 0.3 of the supply, the worst
+a ``test_mode`` net into the decoder's clock gates at 0.342. Release 1.2 repairs
+them. The bench check read 48 s against its 40 s budget.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 3aba9f5, tagged ``v1.0``. The run that signed it off is
+recorded in `runs/20_release.rst <../runs/20_release.rst>`__.
+
+Sign-off gave SIGNOFF PASS under the release bars on 2026-12-24, with sign-off
+1.6d. It passed 31 checks, and frozen, levels and faults had nothing to judge.
+Every step after sign-off passed, and the target ended with exit status 0 after
+83 minutes. The kit's extra DRC rules ran once on the same layout and found no
+marker. A first release run, of commit 619de89, failed only the record check:
+it counted 284 excepted endpoints where the record held the 286 of the earlier
+layout. Commit 3aba9f5 records the new figures, and the second run passed.
+
+Release 1.0 is the first release. Against the signed-off closure run of commit
+aa4891a it carries the deskew reader's step past a unique word (commit 766c27c),
+so that a late slip of the trailing satellite no longer leaves a frame withheld or
+wrong. This moved the placement: setup slack at the slow corner fell from +1.049
+to +0.773 ns. The RTL changed after its freeze at commit b003d3b for the decoder's
+clock gates, for the slip correction near a frame's end and for this step; release
+1.1 changed it once more (commit 50860b6). The outline did not change.
+
+Known faults: a bench probe after the release found that with ``SYNC_CONFIG``
+MISS_LIMIT at 1 a front-end reset could leave the tail of the interrupted frame in
+the decoder, to be sent about 650 us later with wrong bits. Release 1.1 fixes it
+(commit 50860b6). Release 1.0 also had no crosstalk check and no stuck-at pattern
+set. Use release 1.2 instead.

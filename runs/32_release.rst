@@ -1,0 +1,67 @@
+Release 1.3: the release run of commit 59e1127
+==============================================
+
+Release 1.3 was signed off by ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean clone
+of commit 59e1127 (build folder linked to an empty folder) with sign-off 1.6d on 2026-12-25.
+Against release 1.2 it carries the decap cells, the spare cells, the ADC hold padded on the routed
+layout, the tie cells beside their pins and the dynamic supply check
+(runs/31_decap_spares.rst), and the testbench of commit a1cb49a (runs/30_record_run.rst). Sign-off
+gave SIGNOFF PASS under the release bars, 32 checks passed, faults and record among them::
+
+   PASS  bench        16 of 16 items passed, 135 s
+   PASS  slack        42 of 42 items passed, 159 s
+   PASS  power        5 of 5 items passed, 1353 s
+   PASS  gatesim      22 of 22 items passed, 1639 s
+   PASS  ir           2 of 2 items passed, 1695 s
+   PASS  lvs          25 of 25 items passed, 1833 s
+   PASS  mutants      2 of 2 items passed, 2009 s
+   PASS  routing      5 of 5 items passed, 2255 s
+   PASS  drc          3 of 3 items passed, 2630 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 538 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS srx_chip: 32 passed; not applicable: frozen, levels
+
+The record check compared the figures that the partial ``--record`` run of commit 985df3f wrote
+to ``runs/signoff.csv``. The clean build reproduced that layout and the trial builds of the same
+code: the final DEF (MD5 ``a123b8c3ce362342b424dc4340630969``) and the routed netlist (MD5
+``45adebd744f17b930d40b0bc3b3095c8``) are the same. Setup is +1.022 ns at the slow corner and hold
++0.029 ns at the fast one (``capture_a[8]`` in shift, padded to it), and the self-test draws
+95.07 mW. The bench read 39.7 s for its eleven runs and printed no budget note.
+
+The kit's extra DRC rules ran once on the GDS of the same layout (``make drc-extra`` on the trial
+build of commit 985df3f, whose DEF has the same MD5): 863 KLayout rules with density, no marker
+outside the black boxes, in 4,267 s. The 744 markers inside them are the bond-pad joints of
+runs/19_extra_drc.rst.
+
+Later steps of the target
+-------------------------
+
+After sign-off the target ran the worst-path excerpt, the seven long bench runs (7 passed) and the
+decode run (32.71 mW), and ``make checks`` with ``-k``. ``check-ir`` passed (0.919% VDD, 0.833% VSS
+at 1.25 times). ``check-em`` failed as listed in ``signoff/pending`` (``tool:``): 2 VDD and 23 VSS
+Metal1 rail segments between decap cells at up to 147% of the allowance, the solver fault described
+in runs/31_decap_spares.rst. The target therefore ends with a non-zero status by design of that
+listed miss.
+
+The figures of the stand-in and the other checks below come from runs of the same make targets on
+the trial build of commit 985df3f (clone of the partial record run), whose final DEF and netlist
+have the MD5s above, run beside the release target:
+
+* ``make check-em-nodecap``: PASS, worst 66.9% (VSS) and 64.9% (VDD), a Metal1 rail at the core's
+  east edge;
+* ``make check-dynamic``: PASS, 553.6 pC a cycle from the package and board in the self-test
+  (at most 600) and 3.1 pC in the decode run (at most 20), 4.47 nF of decap cells;
+* ``make check-crosstalk``: PASS, worst of 3,179 victims 0.265 of the supply (``net29108``);
+* ``make check-utilization``: PASS, 51.6% for the function, 52.2% with the spare cells;
+* ``make atpg atpg-check``: 2,358 patterns, 90.91% fault and 99.94% test coverage (8,370 spare
+  faults untestable), and the sample of 32 matched the prediction bit for bit;
+* ``make gate``: the scan shift through all four chains (8.9 s), the four-state reset (1.0 s),
+  the self-test (``BIST_FAIL`` 0x000, 1.2 s) and the fast-corner capture check with the layout's
+  delays (12 patterns, 80,028 bits compared, 382.8 s) passed; the slow-corner capture check and
+  the bad cases were still running when this record was written.
+
+Not checked here: the handoff views of this release run had not finished when this record was
+written; the release target's own runs of the steps above follow in the same build folder.
+
