@@ -38,23 +38,27 @@ runs/19_extra_drc.rst.
 Later steps of the target
 -------------------------
 
-After sign-off the target ran the worst-path excerpt, the seven long bench runs (7 passed) and the
-decode run (32.71 mW), and ``make checks`` with ``-k``. ``check-ir`` passed (0.919% VDD, 0.833% VSS
-at 1.25 times). ``check-em`` failed as listed in ``signoff/pending`` (``tool:``): 2 VDD and 23 VSS
-Metal1 rail segments between decap cells at up to 147% of the allowance, the solver fault described
-in runs/31_decap_spares.rst. The target therefore ends with a non-zero status by design of that
-listed miss.
+After sign-off the target ran the worst-path excerpt, the seven long bench runs (7 passed), the
+decode run (32.71 mW) and the drop maps, and ``make checks`` with ``-k``:
 
-The figures of the stand-in and the other checks below come from runs of the same make targets on
-the trial build of commit 985df3f (clone of the partial record run), whose final DEF and netlist
-have the MD5s above, run beside the release target:
+* ``check-ir``: PASS, 0.919% VDD and 0.833% VSS at 1.25 times;
+* ``check-em``: FAIL, as listed in ``signoff/pending`` (``tool:``), 2 VDD and 23 VSS Metal1 rail
+  segments between decap cells at up to 147% of the allowance, the solver fault described in
+  runs/31_decap_spares.rst;
+* ``check-em-nodecap``: PASS, the layout solved again without its 130,723 decap cells, worst 66.9%
+  (VSS) and 64.9% (VDD), a Metal1 rail at the core's east edge;
+* ``check-utilization``: PASS, 51.6% for the function (52.2% with the spare cells);
+* ``check-gating``: PASS;
+* ``check-crosstalk``: PASS, worst of 3,179 victims 0.265 of the supply (``net29108``);
+* ``check-dynamic``: PASS, 553.6 pC a cycle from the package and board in the self-test (at
+  most 600) and 3.1 pC in the decode run (at most 20), 4.467 nF of decap cells;
+* ``make checks-bad``: every bad case failed as expected.
 
-* ``make check-em-nodecap``: PASS, worst 66.9% (VSS) and 64.9% (VDD), a Metal1 rail at the core's
-  east edge;
-* ``make check-dynamic``: PASS, 553.6 pC a cycle from the package and board in the self-test
-  (at most 600) and 3.1 pC in the decode run (at most 20), 4.47 nF of decap cells;
-* ``make check-crosstalk``: PASS, worst of 3,179 victims 0.265 of the supply (``net29108``);
-* ``make check-utilization``: PASS, 51.6% for the function, 52.2% with the spare cells;
+The target therefore ends with a non-zero status, by the listed miss of ``check-em``. The
+stuck-at and gate-level figures below come from the same make targets run on the build of the
+partial record run of commit 985df3f, whose final DEF and netlist have the MD5s above, beside the
+release target:
+
 * ``make atpg atpg-check``: 2,358 patterns, 90.91% fault and 99.94% test coverage (8,370 spare
   faults untestable), and the sample of 32 matched the prediction bit for bit;
 * ``make gate``: the scan shift through all four chains (8.9 s), the four-state reset (1.0 s),
@@ -62,6 +66,6 @@ have the MD5s above, run beside the release target:
   delays (12 patterns, 80,028 bits compared, 382.8 s) passed; the slow-corner capture check and
   the bad cases were still running when this record was written.
 
-Not checked here: the handoff views of this release run had not finished when this record was
-written; the release target's own runs of the steps above follow in the same build folder.
+The release target's own runs of ``make gate``, ``make atpg`` and ``make handoff`` had not
+finished when this record was written.
 

@@ -21,7 +21,9 @@ the routed layout needs ([runs/31_decap_spares.rst](runs/31_decap_spares.rst)).
 ## Targets and results
 
 Every figure comes from the release run of commit 59e1127 unless a line says
-otherwise. [signoff/pending](signoff/pending) holds one row, the current density
+otherwise; the stuck-at set and the gate-level runs come from the same make
+targets on a build of the same layout, as [runs/32_release.rst](runs/32_release.rst)
+lists. [signoff/pending](signoff/pending) holds one row, the current density
 check, which is open as a fault of sign-off's drop solver at the decap cells
 (see Open).
 
@@ -56,8 +58,8 @@ mutants pass with six survivors, each with a written reason in
 [doc/verification.rst](doc/verification.rst); the gate-level bench passes (22 of
 22). Equivalence, the RTL comparison, structure and crossings pass on the final
 netlist, spare cells included. The seven long bench runs send no wrong byte and
-withhold no frame. The unit tests, gate-level simulations and hand-off checks
-pass, and their bad cases fail. The stuck-at set reaches 90.91% fault and 99.94%
+withhold no frame. The gate-level scan, reset, self-test and capture runs pass
+on the release netlist. The stuck-at set reaches 90.91% fault and 99.94%
 test coverage with 2,358 patterns; the spare cells' 8,370 faults cannot be
 tested and take 2.3 points of fault coverage.
 
