@@ -378,7 +378,8 @@ Each group builds and runs its reference in about 8 s and its run with
 delays in about 8 minutes, because the timed simulation manages only about
 15 shift cycles a second on one thread. With ``GATE_THREADS=4`` the four groups
 run side by side, and each corner took 7.8 to 8.0 minutes of wall time in the
-release run of commit b532f80 (Last results). Each pattern more in every group
+release run of commit b532f80. In the release run of commit 59e1127 (Last results) the
+two corners took 6.8 and 6.6 minutes. Each pattern more in every group
 adds about 2.5 minutes. The failure demonstration, with one pattern, adds about
 3 minutes a corner. The runs of ``make gate`` added up to about 22 minutes in that
 run.
@@ -441,13 +442,13 @@ patterns with the seed of group 1.
 Last results
 ------------
 
-``make gate`` ran on the netlist of release 1.2, within the whole release run of
-a clean clone of commit b532f80 (``make signoff`` with ``--release``,
-``final/srx_chip.v`` written 2026-12-25 00:02 UTC, MD5
-``74296c6aed85c0411847820f848c1254``), chain list MD5
-``8e8e0a35b1f5cfd70561315b0a783b3e``, with the defaults (``GATE_THREADS=4``, four
-capture groups of three patterns at each corner). Wall times include building the
-simulation. The run record is ``runs/28_release.rst``.
+``make gate`` ran on the netlist of release 1.3, within the whole release run of
+a clean clone of commit 59e1127 (``make signoff`` with ``--release``, final
+netlist MD5 ``45adebd744f17b930d40b0bc3b3095c8``, with its 990 spare cells and
+their tie cells), chain list MD5 ``8e8e0a35b1f5cfd70561315b0a783b3e``, with the
+defaults (``GATE_THREADS=4``, four capture groups of three patterns at each
+corner). Wall times include building the simulation. The run record is
+``runs/32_release.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -459,52 +460,52 @@ simulation. The run record is ``runs/28_release.rst``.
      - Details
    * - ``scan``
      - PASS
-     - 7.5 s
+     - 6.2 s
      - Chains of 1,713, 1,716, 1,715 and 1,717 flops, 12,021 shift cycles,
        34,362 scan-out bits and 7 x 6,861 flops compared, no error
    * - ``reset``
      - PASS
-     - 0.9 s
+     - 1.0 s
      - No unknown output in 10 us after release
    * - ``bist``
      - PASS
-     - 1.5 s
+     - 1.1 s
      - ``BIST_STATUS`` 0x0006 after 46.8 us, ``BIST_FAIL`` 0x000, ``ring_irq`` set and cleared
    * - ``capture_fast``
      - PASS
-     - 477.8 s
+     - 406.7 s
      - 12 patterns, 82,332 unloaded bits: 80,028 compared, 2,304 unknown in the
        reference (all in ``u_sram.read_data``, and unknown with delays too),
        no load, capture or unload error, no mismatch, no timing violation
    * - ``capture_slow``
      - PASS
-     - 470.5 s
+     - 394.1 s
      - The same figures as at the fast corner
    * - ``bad_scan_swap``
      - FAIL
-     - 8.6 s
+     - 5.6 s
      - as expected
    * - ``bad_scan_length``
      - FAIL
-     - 6.4 s
+     - 5.8 s
      - as expected
    * - ``bad_reset``
      - FAIL
-     - 1.3 s
+     - 0.7 s
      - as expected
    * - ``bad_bist``
      - FAIL
-     - 1.5 s
+     - 0.8 s
      - as expected, ``BIST_FAIL`` 0x008
    * - ``bad_capture_skew_fast``
      - FAIL
-     - 175.3 s
+     - 134.7 s
      - as expected, 2 capture errors and 2 mismatches (``sync_first`` of
        ``u_ring_if.u_acknowledge_sync`` and ``u_ring_if.u_core_ready_sync``), no
        load or unload error, no timing violation
    * - ``bad_capture_skew_slow``
      - FAIL
-     - 155.9 s
+     - 140.5 s
      - as expected, the same two flops as at the fast corner
 
 The release 1.0 layout (commit 3aba9f5) gave the same verdicts with chains of

@@ -54,18 +54,17 @@ decode run (32.71 mW) and the drop maps, and ``make checks`` with ``-k``:
   most 600) and 3.1 pC in the decode run (at most 20), 4.467 nF of decap cells;
 * ``make checks-bad``: every bad case failed as expected.
 
+``make gate`` passed on the release netlist: the scan shift through all four chains (34,362
+scan-out bits, no error, 6.2 s), the four-state reset (1.0 s), the self-test (``BIST_FAIL`` 0x000
+after 46.8 us, 1.1 s) and the capture check with the layout's delays at the fast and the slow
+corner (12 patterns, 80,028 bits compared at each, 406.7 and 394.1 s), and every bad case failed
+as expected (the skew case on the same two ``sync_first`` flops as in release 1.2).
+
 The target therefore ends with a non-zero status, by the listed miss of ``check-em``. The
-stuck-at and gate-level figures below come from the same make targets run on the build of the
-partial record run of commit 985df3f, whose final DEF and netlist have the MD5s above, beside the
-release target:
+stuck-at figures below come from ``make atpg atpg-check`` run on the build of the partial record
+run of commit 985df3f, whose final DEF and netlist have the MD5s above, beside the release target:
+2,358 patterns, 90.91% fault and 99.94% test coverage (8,370 spare faults untestable), and the
+sample of 32 matched the prediction bit for bit.
 
-* ``make atpg atpg-check``: 2,358 patterns, 90.91% fault and 99.94% test coverage (8,370 spare
-  faults untestable), and the sample of 32 matched the prediction bit for bit;
-* ``make gate``: the scan shift through all four chains (8.9 s), the four-state reset (1.0 s),
-  the self-test (``BIST_FAIL`` 0x000, 1.2 s) and the fast-corner capture check with the layout's
-  delays (12 patterns, 80,028 bits compared, 382.8 s) passed; the slow-corner capture check and
-  the bad cases were still running when this record was written.
-
-The release target's own runs of ``make gate``, ``make atpg`` and ``make handoff`` had not
-finished when this record was written.
-
+The release target's own runs of ``make atpg`` and ``make handoff`` had not finished when this
+record was written.

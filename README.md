@@ -21,9 +21,8 @@ the routed layout needs ([runs/31_decap_spares.rst](runs/31_decap_spares.rst)).
 ## Targets and results
 
 Every figure comes from the release run of commit 59e1127 unless a line says
-otherwise; the stuck-at set and the gate-level runs come from the same make
-targets on a build of the same layout, as [runs/32_release.rst](runs/32_release.rst)
-lists. [signoff/pending](signoff/pending) holds one row, the current density
+otherwise; the stuck-at set comes from the same make target on a build of the
+same layout, as [runs/32_release.rst](runs/32_release.rst) lists. [signoff/pending](signoff/pending) holds one row, the current density
 check, which is open as a fault of sign-off's drop solver at the decap cells
 (see Open).
 
