@@ -707,8 +707,10 @@ compares the paths that these include, and lists the arcs that have none. On
 the release 1.2 layout (``make handoff`` in the whole release run of commit
 b532f80, runs/28_release.rst) these were 16 paths at each corner, and the model
 and sign-off differed as follows (model minus sign-off, in ns). On release 1.3
-the check passed within the same tolerance, and its differences were not
-tabulated again:
+the check fails: the slow and typical models give ``adc_a[2]`` a setup
+constraint 1.36 and 0.90 ns above sign-off's path, and ``ring_cs`` setup is
+0.17 ns above it at the slow corner, over the 0.15 ns tolerance. The cause was
+not traced, so time the ports from sign-off's reports until it is:
 
 =======  ===============  ================  ======================
 Corner   ``ring_do``      ADC bus setup     Output port setup and
@@ -737,8 +739,8 @@ runs on these 124 paths at each corner and fails when an arc of those ports has
 no path. On the release 1.2 layout (``make handoff`` with the parasitics of the
 whole release run of commit b532f80, runs/28_release.rst), all 62 arcs
 of each corner were compared, and the model and the timed paths
-differed as follows (model minus timed path, in ns). On release 1.3 all 62 arcs
-of each corner passed again, and the differences were not tabulated again:
+differed as follows (model minus timed path, in ns). On release 1.3 this part
+did not run, because the first part failed:
 
 =======  ================  ================  ================  ================
 Corner   ADC bus setup     ADC bus hold      Output port and   Ring, setup and

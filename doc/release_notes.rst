@@ -58,7 +58,10 @@ Changes against release 1.2:
   (`runs/30_record_run.rst <../runs/30_record_run.rst>`__).
 * The README is short, and this page holds the history of the releases.
 
-Known limits: see the README (Open).
+Known limits: the hand-off check of the timing models fails (the slow and typical models give
+``adc_a[2]`` a setup constraint 0.9 to 1.4 ns above sign-off's path, and ``ring_cs`` 0.17 ns), and
+``check-em`` fails as a fault of sign-off's drop solver at the decap cells; both are listed in
+``signoff/pending``. The README (Open) has the rest.
 
 Release 1.2
 -----------

@@ -60,11 +60,23 @@ after 46.8 us, 1.1 s) and the capture check with the layout's delays at the fast
 corner (12 patterns, 80,028 bits compared at each, 406.7 and 394.1 s), and every bad case failed
 as expected (the skew case on the same two ``sync_first`` flops as in release 1.2).
 
-The target therefore ends with a non-zero status, by the listed miss of ``check-em``. The
-stuck-at figures below come from ``make atpg atpg-check`` run on the build of the partial record
-run of commit 985df3f, whose final DEF and netlist have the MD5s above, beside the release target:
-2,358 patterns, 90.91% fault and 99.94% test coverage (8,370 spare faults untestable), and the
-sample of 32 matched the prediction bit for bit.
+``make atpg atpg-check atpg-bad`` of the release run gave 2,358 patterns with 90.91% fault and
+99.94% test coverage (8,370 spare faults untestable), the sample of 32 matched the prediction bit
+for bit, and each injected fault failed as expected.
 
-The release target's own runs of ``make atpg`` and ``make handoff`` had not finished when this
-record was written.
+``make handoff`` wrote every view, the spare cell list among them, and its check failed on the
+timing models: the slow and typical models give ``adc_a[2]`` a setup constraint 1.364 and 0.904
+ns above the path that sign-off timed, and ``ring_cs`` setup 0.172 ns above it at the slow corner,
+against a tolerance of 0.15 ns (release 1.2: within 0.06 ns)::
+
+   FAIL slow_1p08V_125C setup.rpt adc_a[2] fall_constraint setup_rising from adc_clk:
+        model 2.9393 ns, signed off 1.5751 ns, +1.3643 ns
+   FAIL slow_1p08V_125C setup.rpt ring_cs fall_constraint setup_rising from ring_clk:
+        model 7.0682 ns, signed off 6.8967 ns, +0.1715 ns
+   FAIL typ_1p20V_25C setup.rpt adc_a[2] fall_constraint setup_rising from adc_clk:
+        model 1.8522 ns, signed off 0.9487 ns, +0.9035 ns
+
+The models are pessimistic on those arcs, not optimistic, but the cause was not traced in this
+release; ``signoff/pending`` lists it, and the port paths part of the check and
+``handoff-check-bad`` did not run after it. The target ended with exit status 2 after 110 minutes,
+by the listed misses of ``check-em`` and of the timing models.

@@ -22,9 +22,9 @@ the routed layout needs ([runs/31_decap_spares.rst](runs/31_decap_spares.rst)).
 
 Every figure comes from the release run of commit 59e1127 unless a line says
 otherwise; the stuck-at set comes from the same make target on a build of the
-same layout, as [runs/32_release.rst](runs/32_release.rst) lists. [signoff/pending](signoff/pending) holds one row, the current density
-check, which is open as a fault of sign-off's drop solver at the decap cells
-(see Open).
+same layout, as [runs/32_release.rst](runs/32_release.rst) lists. [signoff/pending](signoff/pending) holds two rows of the project's own checks:
+current density, open as a fault of sign-off's drop solver at the decap cells,
+and the hand-off timing models (see Open).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -70,7 +70,7 @@ tested and take 2.3 points of fault coverage.
 | Pinout | [doc/pinout.rst](doc/pinout.rst), [doc/pinout.csv](doc/pinout.csv) | `make pinout`, held to the layout by sign-off's rebuilt check |
 | IR drop and current density at 1.25 times peak, with the workload | [doc/power.rst](doc/power.rst), drop maps in doc/images (release 1.3) | `make checks`, `make power-decode`, `make drop-maps` |
 | BIST and scan simulations on the final netlist | [doc/gate_checks.rst](doc/gate_checks.rst) | `make gate` |
-| Hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC, spare cell list), each checked | [doc/integration.rst](doc/integration.rst) | `make handoff` |
+| Hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC, spare cell list), each checked; the timing models' check fails on release 1.3 (see Open) | [doc/integration.rst](doc/integration.rst) | `make handoff` |
 
 ## Using the repository
 
@@ -122,6 +122,7 @@ Closed, besides the targets above:
 Open:
 
 - Current density: the own check fails on Metal1 rail segments between decap cells, whose currents in sign-off's drop solution break Kirchhoff's law (a `tool:` row in [signoff/pending](signoff/pending)); the same layout solved without its decap cells reads 66.9% at worst, and that run stands in ([runs/31_decap_spares.rst](runs/31_decap_spares.rst)).
+- Hand-off timing models: their check fails, the slow and typical models giving `adc_a[2]` a setup constraint 1.36 and 0.90 ns above sign-off's path and `ring_cs` 0.17 ns at the slow corner, over the 0.15 ns tolerance; the cause is not traced, so time the ports from sign-off's reports ([runs/32_release.rst](runs/32_release.rst)).
 - The self-test's charge within a core cycle needs more capacitance than the free sites hold, so the package and board must supply up to 600 pC a cycle ([doc/integration.rst](doc/integration.rst)); the decode run needs 3.1 pC of them.
 - No sign-off check covers crosstalk; the own estimate takes every aggressor at once, no switching windows, tie cells at the library's weakest drive (their Liberty gives none) and no effect on delay.
 - The floorplan departs from the plan's band contents: only the SRAM wrappers, the read-data bank multiplexers and the ADC capture registers stay in bands A and B ([runs/09_floorplan.rst](runs/09_floorplan.rst)); a fresh review of the chapter found four faults, F1 to F4, with their fixes in [doc/design_review.rst](doc/design_review.rst).
