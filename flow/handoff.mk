@@ -101,10 +101,13 @@ HANDOFF_CHECKS := $(H)/checks
 $(HANDOFF_SIGNOFF)/report.json: $(B)/final/srx_chip.gds $(SDC_ALL) signoff/srx_chip.toml signoff/srx_chip.limits.toml
 	signoff run signoff/srx_chip.toml --only slack --out $(HANDOFF_SIGNOFF) || { rm -f $@; exit 1; }
 
-# The check takes the board driver and the derates out of sign-off's paths. What remains is up to
-# 0.10 ns on this layout (ring_cs setup at the slow corner), since sign-off times its own extraction,
-# without the port nets' bond pads, and the models are tables, so 0.15 ns is allowed.
+# The check takes the board driver and the derates out of sign-off's paths and compares each arc
+# with the most demanding path through it, since a model is the envelope of its paths. The models are
+# tables, so 0.15 ns is allowed either way. The flow's extraction gives each net a median 4.9% more
+# capacitance than sign-off's (release 1.3 layout, typical corner), so a model may also ask for 3% of
+# the path's figure more than sign-off does (ring_cs setup reads 0.17 ns over at the slow corner).
 HANDOFF_LIBERTY_TOLERANCE := 0.15
+HANDOFF_LIBERTY_RELATIVE := 0.03
 HANDOFF_SUPPLIES := VDD VSS IOVDD IOVSS
 
 # every port path of the models' interfaces, on sign-off's parasitics of each corner
@@ -134,17 +137,17 @@ handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_PORT_RE
 	$(call handoff_netlist_check,$(H)/srx_chip_pg.v,$(B)/final/srx_chip.def,$(HANDOFF_SUPPLIES),$(HANDOFF_CHECKS)/netlist_pg.log); \
 		test $$status -eq 0 && grep -q '^check_handoff_netlist: PASS' $(HANDOFF_CHECKS)/netlist_pg.log
 	$(PYTHON) scripts/check_handoff_liberty.py --signoff $(HANDOFF_SIGNOFF) --board constraints/board.sdc \
-		--tolerance $(HANDOFF_LIBERTY_TOLERANCE) $(HANDOFF_LIBS)
+		--tolerance $(HANDOFF_LIBERTY_TOLERANCE) --relative $(HANDOFF_LIBERTY_RELATIVE) $(HANDOFF_LIBS)
 	$(PYTHON) scripts/check_handoff_liberty.py --reports $(HANDOFF_PORT_PATHS) --every-arc --board constraints/board.sdc \
-		--tolerance $(HANDOFF_LIBERTY_TOLERANCE) $(HANDOFF_LIBS)
+		--tolerance $(HANDOFF_LIBERTY_TOLERANCE) --relative $(HANDOFF_LIBERTY_RELATIVE) $(HANDOFF_LIBS)
 	@echo "handoff-check: every view passed"
 
 # each check must fail on its bad case: an abstract with a pin moved, one left out and the seal ring
-# open on TopMetal2, a cell that the kit lacks, a supply pin left open, a setup arc 0.5 ns off, and port
-# reports that leave arcs of the models without a path
+# open on TopMetal2, a cell that the kit lacks, a supply pin left open, a setup arc 0.5 ns above and one
+# 0.45 ns below the layout's, and port reports that leave arcs of the models without a path
 HANDOFF_CASES := tests/cases/handoff
 handoff-check-bad:
-	@mkdir -p $(HANDOFF_CHECKS)
+	@mkdir -p $(HANDOFF_CHECKS)/optimistic
 	$(PYTHON) scripts/check_handoff_lef.py --lef $(HANDOFF_CASES)/moved_pin.lef --def $(HANDOFF_CASES)/layout.def \
 		--seal-ring > $(HANDOFF_CHECKS)/lef_bad.txt; test $$? -eq 1
 	grep -q "^FAIL every port of the layout in the abstract (1 missing: out_valid)" $(HANDOFF_CHECKS)/lef_bad.txt
@@ -159,12 +162,24 @@ handoff-check-bad:
 	grep -q "^FAIL .* supply pins each on VDD, VSS, IOVDD or IOVSS by type (1 not: u_out_buffer/VSS on nothing)" \
 		$(HANDOFF_CHECKS)/netlist_pg_bad.log
 	$(PYTHON) scripts/check_handoff_liberty.py --signoff $(HANDOFF_CASES)/signoff --board constraints/board.sdc \
-		--tolerance $(HANDOFF_LIBERTY_TOLERANCE) $(HANDOFF_CASES)/srx_chip_slow_1p08V_125C.lib > $(HANDOFF_CHECKS)/liberty_bad.txt; \
+		--tolerance $(HANDOFF_LIBERTY_TOLERANCE) --relative $(HANDOFF_LIBERTY_RELATIVE) $(HANDOFF_CASES)/srx_chip_slow_1p08V_125C.lib > $(HANDOFF_CHECKS)/liberty_bad.txt; \
 		test $$? -eq 1
 	grep -q "^FAIL slow_1p08V_125C setup.rpt adc_a\[7\] fall_constraint setup_rising from adc_clk: .*, +0.5" \
 		$(HANDOFF_CHECKS)/liberty_bad.txt
+	$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); \
+		start = text.index('timing_type : setup_rising', text.index('pin(\"adc_a[7]\")')); \
+		start = text.index('fall_constraint', start); end = text.index(');', start); \
+		low = re.sub(r'-?[0-9]+[.][0-9]+', lambda value: '%.5f' % (float(value.group()) - 1.0), text[start:end]); \
+		open(sys.argv[2], 'w').write(text[:start] + low + text[end:])" \
+		$(HANDOFF_CASES)/srx_chip_slow_1p08V_125C.lib $(HANDOFF_CHECKS)/optimistic/srx_chip_slow_1p08V_125C.lib
+	$(PYTHON) scripts/check_handoff_liberty.py --signoff $(HANDOFF_CASES)/signoff --board constraints/board.sdc \
+		--tolerance $(HANDOFF_LIBERTY_TOLERANCE) --relative $(HANDOFF_LIBERTY_RELATIVE) \
+		$(HANDOFF_CHECKS)/optimistic/srx_chip_slow_1p08V_125C.lib > $(HANDOFF_CHECKS)/liberty_optimistic_bad.txt; \
+		test $$? -eq 1
+	grep -q "^FAIL slow_1p08V_125C setup.rpt adc_a\[7\] fall_constraint setup_rising from adc_clk: .*, -0.4.* (model optimistic)" \
+		$(HANDOFF_CHECKS)/liberty_optimistic_bad.txt
 	$(PYTHON) scripts/check_handoff_liberty.py --reports $(HANDOFF_CASES)/signoff/timing/func --every-arc \
-		--board constraints/board.sdc --tolerance $(HANDOFF_LIBERTY_TOLERANCE) $(HANDOFF_CASES)/srx_chip_slow_1p08V_125C.lib \
+		--board constraints/board.sdc --tolerance $(HANDOFF_LIBERTY_TOLERANCE) --relative $(HANDOFF_LIBERTY_RELATIVE) $(HANDOFF_CASES)/srx_chip_slow_1p08V_125C.lib \
 		> $(HANDOFF_CHECKS)/liberty_arcs_bad.txt; test $$? -eq 1
 	grep -q "^FAIL slow_1p08V_125C: [0-9]* arcs of the interfaces have no path" $(HANDOFF_CHECKS)/liberty_arcs_bad.txt
 	$(PYTHON) scripts/spare_list.py --def tests/cases/dynamic/no_decaps.def --out $(HANDOFF_CHECKS)/spares_bad.csv \

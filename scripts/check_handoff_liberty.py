@@ -280,6 +280,8 @@ def main():
     parser.add_argument("--mode", default="func")
     parser.add_argument("--board", required=True, help="the SDC with the derates that the models leave out")
     parser.add_argument("--tolerance", type=float, required=True, help="ns")
+    parser.add_argument("--relative", type=float, default=0.0,
+                        help="share of the path's figure by which the model may also be more demanding")
     parser.add_argument("models", nargs="+", help="srx_chip_CORNER.lib")
     args = parser.parse_args()
     if (args.signoff is None) == (args.reports is None):
@@ -290,7 +292,7 @@ def main():
     try:
         derates = read_derates(args.board)
         progress(f"derates taken out of the signed-off paths: late {derates['late']}, early {derates['early']}; "
-                 f"tolerance {args.tolerance} ns")
+                 f"tolerance {args.tolerance} ns, and {args.relative:.1%} of the figure where the model is more demanding")
         for model in args.models:
             corner = re.fullmatch(r"srx_chip_(\S+)\.lib", os.path.basename(model))
             if not corner:
@@ -304,6 +306,7 @@ def main():
                 folder = os.path.join(args.reports, corner)
             compared = {name: 0 for name in INTERFACES}
             used = set()
+            found_paths = {}
             for report, side in SIDES.items():
                 for path in read_paths(os.path.join(folder, report)):
                     if path["type"] != side:
@@ -330,13 +333,29 @@ def main():
                         failures += 1
                         continue
                     value = arcs[key][found["table"]].at(**found["axes"])
+                    # positive margin: the model asks more of the integrator than the path does
+                    margin = found["figure"] - value if early else value - found["figure"]
+                    found_paths.setdefault((key, found["table"]), []).append((margin, value, found, label, interface))
+
+            # The model is the envelope of every path through its arc, so each path must lie within it, and
+            # the most demanding one must meet it within the tolerance and the extraction's share.
+            for (key, table), entries in found_paths.items():
+                entries.sort(key=lambda entry: entry[0])
+                for rank, (margin, value, found, label, interface) in enumerate(entries):
                     difference = value - found["figure"]
-                    ok = abs(difference) <= args.tolerance
-                    failures += not ok
+                    if margin < -args.tolerance:
+                        verdict, note = "FAIL", "model optimistic"
+                    elif rank == 0 and margin > args.tolerance + args.relative * abs(found["figure"]):
+                        verdict, note = "FAIL", "model pessimistic"
+                    elif rank == 0:
+                        verdict, note = "PASS", "most demanding path"
+                    else:
+                        verdict, note = "PASS", "within the model"
+                    failures += verdict == "FAIL"
                     compared[interface] += 1
                     used.add(key)
-                    print(f"{'PASS' if ok else 'FAIL'} {label}: model {value:.4f} ns, {source} {found['figure']:.4f} ns, "
-                          f"{difference:+.4f} ns")
+                    print(f"{verdict} {label}: model {value:.4f} ns, {source} {found['figure']:.4f} ns, "
+                          f"{difference:+.4f} ns ({note})")
 
             # every interface must have a signed-off path to compare with
             for name, count in compared.items():
