@@ -187,7 +187,7 @@ strips, bands, columns and the east port budgets sound, and the faults below.
        2.10 pF (16 mA) and at most 9.69 pF (30 mA, fast corner), with a 1.2 ns slew limit
        that 10 pF breaks at every corner.
      - medium
-     - None in the layout: the pads' delay tables reach 30 pF, and sign-off holds the 10
+     - None in the layout: the pads' delay tables reach 15 pF, and sign-off holds the 10
        listed pad pins to their tables' range instead of their Liberty limits
        (``[[timing.macro_pin]]``, with its reason). The 16 mA pads meet the output budget.
      - sign-off electrical and slack (output setup +30.88 ns, hold +0.447 ns in

@@ -204,8 +204,9 @@ reception at once. ``out_valid`` and ``out_sof`` stay 0, ``out_lock`` falls,
 and the status registers of the units in reset read their reset values. The
 front end keeps running, but its samples are dropped until the FIFOs leave
 reset. A front-end reset clears the front end and both FIFOs, so the
-demodulators see no samples and lose lock, while the rest of the core keeps
-running. Configuration registers keep their values through both, and
+demodulators see no samples, while the rest of the core keeps running. Their
+lock bits and ``out_lock`` keep their values while no sample arrives, and the
+loss of lock is taken with the first symbol after the samples return. Configuration registers keep their values through both, and
 ``STATUS`` shows each reset as the core sees it (``DP_IN_RESET``,
 ``FE_IN_RESET``). After either reset the receiver reacquires, and the decoded
 stream resumes with the first complete frame after frame lock.
@@ -387,8 +388,8 @@ The self-test and its result belong to the register side of the core, so only
 ``rst_n`` resets them. ``rst_n`` stops a running test and clears busy, done,
 pass and ``BIST_FAIL``. ``CTRL.DP_RESET`` and ``CTRL.FE_RESET`` neither stop a
 run nor clear its result, and a ``CTRL.DP_RESET`` that is still set when the
-run ends keeps the datapath in reset. Otherwise done and ``BIST_FAIL`` stay
-until the next start clears them. In test mode the self-test's hold on the
+run ends keeps the datapath in reset. Otherwise done, pass and ``BIST_FAIL``
+stay until the next start clears them. In test mode the self-test's hold on the
 datapath is masked like the soft resets.
 
 Scan test

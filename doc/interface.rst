@@ -129,6 +129,12 @@ frequency of a quarter of the sample rate (14.76 MHz), sampled at 59.04 MS/s. Th
 symbol rate is 1.64 Msym/s, so a symbol lasts 36 samples. Pulses are root raised
 cosine with a roll-off of 0.35.
 
+Decoding is specified down to an Es/N0 of 7 dB on each satellite that is
+combined or decoded alone. At 7 dB the receiver model sends about one wrong byte
+in 10,000 with one satellite alone (5 of 43,648 bytes, see the receiver model's
+chapter, Results). A quarter-turn slip of the carrier loop without a fade is
+taken only at the next unique word, so the rest of that frame can be sent wrong.
+
 Modulation and coding
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -219,7 +225,8 @@ most significant bit first.
 ``ring_do`` is launched on rising edges of ``ring_clk``, and you sample it at the
 same edges at which the chip samples ``ring_di``. In a read, you take read-data
 bit 15 at the 17th sampling edge of the frame and bit 0 at the 32nd. At every
-other time ``ring_do`` is 0.
+other time ``ring_do`` is 0, except at the first edge after a read frame that
+ends during its read data, where the next bit can still show.
 
 Rules
 ~~~~~
@@ -239,7 +246,8 @@ Interrupt
 
 ``ring_irq`` is 1 while any bit of ``IRQ_STATUS`` is set whose bit in
 ``IRQ_ENABLE`` is also set. It follows a change within four ``ring_clk`` cycles.
-You clear a status bit by writing 1 to it.
+You clear a status bit by writing 1 to it. After a write that clears or enables
+a bit, ``ring_irq`` follows within four ``ring_clk`` cycles of its 32nd edge.
 
 Register map
 ------------
@@ -291,10 +299,12 @@ Chip control (node 0)
    * - 0x05
      - ``STATUS``
      - RO
-     - 
+     - 0x0040
      - [0] ``FRAME_LOCK_A``, [1] ``FRAME_LOCK_B``, [2] ``CARRIER_LOCK_A``, [3]
        ``CARRIER_LOCK_B``, [4] ``BIST_BUSY``, [5] ``DP_IN_RESET``, [6]
-       ``FE_IN_RESET``, [7] ``OUT_LOCK``
+       ``FE_IN_RESET``, [7] ``OUT_LOCK``. ``FE_IN_RESET`` is 1 while the front
+       end is held in reset, which after ``rst_n`` lasts until the second
+       ``adc_clk`` edge.
    * - 0x06
      - ``IRQ_STATUS``
      - W1C
@@ -305,7 +315,7 @@ Chip control (node 0)
    * - 0x07
      - ``FE_STATUS``
      - RO
-     - 
+     - 0x0000
      - [0] sample FIFO A overflowed, [1] sample FIFO B overflowed. Both clear in
        a front-end or datapath reset.
 
@@ -367,33 +377,33 @@ Frame synchronization and deskew (node 3)
    * - 0x31
      - ``SYNC_CONFIG``
      - RW
-     - 
+     - 0x140C
      - Unique-word threshold and lock counts (frame synchronization chapter)
    * - 0x32
      - ``SYNC_STATUS``
      - RO
-     - 
+     - 0x0000
      - [0] frame lock A, [1] frame lock B, [3:2] rotation A, [5:4] rotation B,
        [6] stream A confirmed, [7] stream B confirmed
    * - 0x33
      - ``SKEW``
      - RO
-     - 
+     - 0x0000
      - Differential delay, A minus B, in symbols (two's complement)
    * - 0x34
      - ``DESKEW_STATUS``
      - RO
-     - 
+     - 0x0000
      - Deskew chapter
    * - 0x35
      - ``UW_MISSES_A``
      - RO
-     - 
+     - 0x0000
      - Missed unique words of A, wrapping
    * - 0x36
      - ``UW_MISSES_B``
      - RO
-     - 
+     - 0x0000
      - Missed unique words of B, wrapping
 
 Combiner and decoder (node 4)
@@ -417,8 +427,8 @@ Combiner and decoder (node 4)
    * - 0x41
      - ``DECODER_STATUS``
      - RO
-     - 
-     - Decoder chapter
+     - 0x0000
+     - [15:0] trellis steps completed since the datapath reset, wrapping
 
 Output port (node 5)
 ~~~~~~~~~~~~~~~~~~~~
@@ -441,12 +451,12 @@ Output port (node 5)
    * - 0x51
      - ``OUT_STATUS``
      - RO
-     - 
+     - 0x0000
      - [0] the byte FIFO overflowed (clears in a datapath reset)
    * - 0x52
      - ``BYTE_COUNT``
      - RO
-     - 
+     - 0x0000
      - Bytes sent, wrapping
 
 Memory self-test (node 6)
@@ -469,12 +479,12 @@ Memory self-test (node 6)
    * - 0x61
      - ``BIST_STATUS``
      - RO
-     - 
-     - [0] busy, [1] done, [2] pass (all ten SRAMs)
+     - 0x0000
+     - [0] busy, [1] done, [2] pass: done with no failing SRAM (0 while busy)
    * - 0x62
      - ``BIST_FAIL``
      - RO
-     - 
+     - 0x0000
      - [9:0] one bit per failing SRAM. Bits 0 to 3 are satellite A's deskew
        SRAMs, 4 to 7 satellite B's, 8 and 9 the two traceback SRAMs.
 
@@ -523,7 +533,9 @@ has no carrier or timing lock, and after a loss of lock until a unique word at t
 expected position, or a new acquisition, confirms its frame. A fade (the received
 level falling by more than 3.5 dB within a few tens of symbols) and an
 interruption of its samples (``CTRL.FE_RESET``, a stopped ``adc_clk``, or no
-sample for more than 64 core cycles) both count as a loss of lock.
+sample for more than 64 core cycles) both count as a loss of lock. While no
+sample arrives, the lock bits and ``out_lock`` keep their values. The loss of
+lock is taken with the first symbol after the samples return.
 
 A one-symbol slip of a satellite that keeps frame lock is found from the
 disagreement of the two satellites' hard decisions while both SNR codes are 5 or
@@ -531,7 +543,10 @@ more (4 dB), and is handled like a loss of weight of both satellites. When the
 deskew buffer corrects a slip at the next unique word, the frame in which the slip
 happened ends early: its last 12 bytes or more are not sent, no byte that is sent
 is wrong, and the next frame is sent whole from its first byte with ``out_sof``
-(see the combiner's chapter, Slips at the frame end, for the bytes sent).
+(see the combiner's chapter, Slips at the frame end, for the bytes sent). A
+satellite that comes back from a fade or a gap one symbol off is corrected as a
+slip, so the frame under way ends early even when the other satellite was
+received throughout.
 
 While no satellite is both frame-locked and confirmed, no decoded byte is sent.
 The frame being decoded when this happens ends early: its last bytes are not

@@ -56,7 +56,7 @@ to_ns = "bist_end_ns"
 [[timing.macro_pin]]
 name = ["u_pad_out_clk/pad", "u_pad_out_data_*/pad", "u_pad_out_valid/pad", "u_pad_out_sof/pad",
         "u_pad_out_lock/pad", "u_pad_ring_do/pad", "u_pad_ring_irq/pad"]
-reason = "The board loads each output with 10 pF; the pads' tables reach 30 pF, above their 2.1 pF limit."
+reason = "The board loads each output with 10 pF; the pads' tables reach 15 pF, above their 2.1 pF limit."
 
 # ADC capture registers on a short branch of their tree
 [[timing.offset]]

@@ -203,7 +203,9 @@ which a score reaches 34 is taken as misaligned.
 
 Because a stream of noise moves the scores down, a fade or blockage still ends
 through the demodulator's fade detector, and the other satellite goes on without
-a break. For the same reason, data that repeats from symbol to symbol, where a
+a break, unless the faded satellite comes back one symbol off while it kept frame
+lock. Its unique word is then taken in the slip window, and the correction ends
+the frame under way early, by its last 12 bytes. For the same reason, data that repeats from symbol to symbol, where a
 one-symbol slip does no harm, never breaks the stream.
 
 The scores are a Markov chain, so the figures below are exact for independent

@@ -151,7 +151,9 @@ symbol, but you should change the loop gains only while the datapath is in reset
      - [15:0]
      - 0
      - Carrier frequency integrator, signed, 1.564 Hz an LSB (positive means a
-       carrier above the nominal IF)
+       carrier above the nominal IF). With the channel's ``INVERT`` bit set the
+       sign is that of the carrier before the tuner's inversion, so a carrier
+       above the IF at the converter reads negative.
    * - ``AGC_GAIN``
      - [15:0]
      - 8192

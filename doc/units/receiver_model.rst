@@ -279,6 +279,12 @@ the 768 bytes of frames 2 to 5 in a six-frame run.
    * - A blocked with noise, 5,000 symbols, 12 frames
      - 1,888, 33
      - Errors at transmitted symbols 3,242 to 3,424
+   * - A alone (``--combiner 1``) at 7 dB, 60 frames, seeds 11 to 14
+     - 43,648, 5
+     - 0, 5, 0 and 0 errors in the four runs
+   * - A alone at 6 dB, 60 frames, seeds 11 to 14
+     - 43,622, 86
+     - 17 to 30 errors a run, and one frame lost after a break in seed 14
 
 The output byte FIFO never held more than one byte, because the decoder's bursts
 (a bit every 2 cycles) match the drain rate of the bus.
