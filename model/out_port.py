@@ -13,7 +13,18 @@ class OutPort:
     def __init__(self, phase=0):
         self.phase = phase            # core cycles from reset release to the first clk_out_div edge
         self.cycle_count = 0
-        # core side
+        self.reset_core()
+        # clk_out_div side
+        self.low_phase = False
+        self.low_nibble = 0
+        self.taken_toggle = 0
+        self.out = dict(data=0, valid=0, sof=0, lock=0)
+
+    def div_edge(self):
+        return (self.cycle_count - self.phase) % DIVIDE == 0 and self.cycle_count >= self.phase
+
+    def reset_core(self):
+        """Clear the core side, as the datapath reset does at once."""
         self.shift = 0
         self.bit_count = 0
         self.byte_sof = False
@@ -25,20 +36,23 @@ class OutPort:
         self.taken_seen = 0
         self.overflow = False
         self.bytes = 0
-        # clk_out_div side
-        self.low_phase = False
-        self.low_nibble = 0
-        self.taken_toggle = 0
-        self.out = dict(data=0, valid=0, sof=0, lock=0)
 
-    def div_edge(self):
-        return (self.cycle_count - self.phase) % DIVIDE == 0 and self.cycle_count >= self.phase
-
-    def cycle(self, bit_valid, bit_data, bit_frame_start, enable, stream_lock):
+    def cycle(self, bit_valid, bit_data, bit_frame_start, enable, stream_lock, dp_reset=False):
         """One core cycle; returns the pins the board samples if clk_out_div rises at its end."""
         edge = self.div_edge()
         sample = dict(self.out) if edge else None
         taken = self.taken_toggle
+
+        # datapath reset: the core side at once, the clk_out_div side at its edge
+        if dp_reset:
+            self.reset_core()
+            if edge:
+                self.low_phase = False
+                self.low_nibble = 0
+                self.taken_toggle = 0
+                self.out = dict(data=0, valid=0, sof=0, lock=0)
+            self.cycle_count += 1
+            return sample
 
         # clk_out_div side, from this cycle's core registers
         if edge:

@@ -2,6 +2,7 @@
 module out_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_reg_n,
   input  logic        clk_out_div,
   input  logic        cfg_enable,
   input  logic        stream_lock,
@@ -100,11 +101,22 @@ module out_port (
   end
 
   // nibble registers on clk_out_div, high nibble first
+  // The datapath reset asserts just after any core edge, so it clears these registers at the next clk_out_div
+  // edge and the pins still change only just after out_clk rises. Every source holds it far longer than one
+  // out_clk period. rst_reg_n follows rst_n and clears them at once.
   logic       low_phase;
   logic [3:0] low_nibble;
 
-  always_ff @(posedge clk_out_div or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_out_div or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      low_phase    <= 1'b0;
+      low_nibble   <= '0;
+      taken_toggle <= 1'b0;
+      out_data     <= '0;
+      out_valid    <= 1'b0;
+      out_sof      <= 1'b0;
+      out_lock     <= 1'b0;
+    end else if (!rst_n) begin
       low_phase    <= 1'b0;
       low_nibble   <= '0;
       taken_toggle <= 1'b0;

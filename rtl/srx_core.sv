@@ -333,6 +333,7 @@ module srx_core
   out_port u_out_port (
     .clk             (clk_core),
     .rst_n           (rst_core_dp_n),
+    .rst_reg_n       (rst_core_reg_n),
     .clk_out_div     (clk_out_div),
     .cfg_enable      (out_config[0]),
     .stream_lock     (frame_lock_a | frame_lock_b),

@@ -48,8 +48,9 @@ Enable and reset
 While OUT_CONFIG.ENABLE (``cfg_enable``) is 0, incoming bits and the FIFO are discarded and no new byte starts on
 the bus. A byte whose high nibble has already gone out is completed, so ``out_valid`` can stay 1 for one
 ``out_clk`` period after ENABLE falls. After ENABLE returns to 1, output resumes with the next frame start.
-In datapath reset every register, on both clocks, is cleared, so ``out_valid``, ``out_sof`` and ``out_lock``
-are 0.
+A datapath reset clears the core side at once and the registers on ``clk_out_div`` at the first rising
+``out_clk`` edge after it asserts, so ``out_valid``, ``out_sof`` and ``out_lock`` fall just after that edge like
+any other change and stay 0 until the reset ends. The chip's ``rst_n`` clears every register at once.
 
 Clock crossing
 --------------
@@ -69,8 +70,10 @@ stable across the next ``clk_out_div`` edge. The two sides read the same ENABLE 
 it is 0, the core side withdraws a pending offer by copying ``taken_toggle`` and the bus side does not take one,
 so a stale byte cannot reach the bus.
 
-The reset of the ``clk_out_div`` registers is released synchronously to the core clock, which shares its edges,
-so its recovery check is also an ordinary single-cycle path.
+The ``clk_out_div`` registers take the datapath reset as data, so it is another single-cycle core path into
+them. Only the register reset (``rst_reg_n``) clears them asynchronously. It is released synchronously to the
+core clock, which shares their edges, so its recovery check is also an ordinary single-cycle path. The
+datapath reset must last at least one ``out_clk`` period to reach them, and every source holds it far longer.
 
 Ports
 -----
@@ -85,6 +88,9 @@ Ports
    * - ``clk``, ``rst_n``
      - 1
      - Core clock and datapath reset
+   * - ``rst_reg_n``
+     - 1
+     - Register reset, which follows the chip's ``rst_n``
    * - ``clk_out_div``
      - 1
      - Core clock divided by 8, rising with ``clk``
@@ -125,7 +131,9 @@ Verification
 ``tests/cases/out_port/generate.py`` runs the cycle-accurate model ``model/out_port.py``, which checks itself
 against the bits packed from the first frame start, and writes the pins expected at every ``clk_out_div`` edge.
 The testbench ``tests/units/out_port/out_port_tb.sv`` makes both clocks in one process so that ``clk_out_div``
-rises in the same time step as ``clk``, and compares every sample, the overflow flag and the byte count.
+rises in the same time step as ``clk``, and compares every sample, the overflow flag and the byte count. It also
+fails when a pin changes in any other time step while ``rst_reg_n`` is high, and at the end of each case it
+asserts both resets between two ``clk_out_div`` edges and expects the pins cleared in that time step.
 ``make unit-out_port`` runs it in Verilator and in the simulator that ``tools/`` names.
 
 .. list-table::
@@ -142,3 +150,6 @@ rises in the same time step as ``clk``, and compares every sample, the overflow 
      - Bursts of 240 bits at one a cycle, overflow set, phase 3
    * - ``enable``
      - ENABLE off inside a frame and on again, output resumes at the next frame start, phase 6
+   * - ``dp_reset``
+     - 16 datapath resets of 8 to 40 cycles during bytes, two at each of the 8 core cycles of an ``out_clk``
+       period, output resumes at the next frame start, phase 2

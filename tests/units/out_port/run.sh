@@ -12,7 +12,7 @@ fi
 build=${BUILD_DIR:-$root/build/units/out_port}/$simulator
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
-  cases=(steady steady_phase5 burst_overflow enable)
+  cases=(steady steady_phase5 burst_overflow enable dp_reset)
 fi
 sources=("$root/rtl/out_port.sv" "$root/rtl/byte_fifo.sv" "$root/tests/units/out_port/out_port_tb.sv")
 mkdir -p "$build"
@@ -36,7 +36,7 @@ for name in "${cases[@]}"; do
   fi
   if "${command[@]}" > "$build/$name.log" 2>&1 && grep -q "PASS" "$build/$name.log"; then
     passed=$((passed + 1))
-    grep -E "checked|PASS" "$build/$name.log"
+    grep -E "checked|cleared|PASS" "$build/$name.log"
   else
     failed=$((failed + 1))
     tail -n 20 "$build/$name.log"
