@@ -382,14 +382,14 @@ flip-flop left. On the final netlist (``ACS_UNITS`` = 8):
      - Listed
    * - ``u_demod_a``
      - 1,140
-     - 1,117
-     - 7
-     - 23
+     - 1,125
+     - 8
+     - 15
    * - ``u_demod_b``
      - 1,140
-     - 1,117
-     - 7
-     - 23
+     - 1,125
+     - 8
+     - 15
    * - ``u_viterbi``
      - 1,239
      - 1,211
@@ -418,10 +418,6 @@ The listed registers run on the free clock for these reasons:
        ``ready``)
      - 2
      - One flip-flop each, set once after reset.
-   * - Demodulator window symbol counter (``symbol_count``)
-     - 8
-     - It loads once a symbol and has a load enable, so it could go behind a
-       gate. The demodulator's RTL has none for it.
    * - Decoder strobes (``input_valid``, ``break_input_valid``,
        ``write_pending``, ``bit_valid``, ``bit_frame_start``)
      - 5
@@ -488,8 +484,8 @@ and ``make checks-bad`` passes only if each fails on its own case in
    * - ``check-gating``
      - Every flip-flop of both demodulators and the decoder behind a clock
        gate, except the listed registers (see Clock gating)
-     - ``gating/``: demodulator A's AGC, and the decoder's SRAM 0 read data,
-       clocked around their gates
+     - ``gating/``: demodulator A's AGC and window symbol counter, and the
+       decoder's SRAM 0 read data, clocked around their gates
      - every other flip-flop gated, on the final netlist
    * - ``check-dynamic``
      - Charge from the package and board within a core cycle at 1.25 times,

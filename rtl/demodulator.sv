@@ -98,9 +98,19 @@ module demodulator
 
   assign window_last = symbol_count == 8'd255;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // gate: step 14 of each on-time strobe
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk(clk),
+    .enable(on_time && step == 4'd14),
+    .test_enable(test_mode),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) symbol_count <= '0;
-    else if (on_time && step == 4'd14) symbol_count <= symbol_count + 8'd1;
+    else symbol_count <= symbol_count + 8'd1;
   end
 
   // matched filter

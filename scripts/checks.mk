@@ -157,7 +157,9 @@ checks-bad: signoff-paths-bad pinout-bad drop-map-bad crosstalk-bad
 	grep -q "^FAIL utilization" $(CHECKS_OUT)/utilization_bad.txt
 	$(PYTHON) scripts/check_gating.py --netlist tests/cases/gating/ungated_demodulator.v --list $(GATING_LIST) \
 		--unit u_core.u_demod_a > $(CHECKS_OUT)/gating_bad.txt; test $$? -eq 1
-	grep -q "^FAIL u_core.u_demod_a: 8 flip-flops neither" $(CHECKS_OUT)/gating_bad.txt
+	grep -q "^FAIL u_core.u_demod_a: 9 flip-flops neither" $(CHECKS_OUT)/gating_bad.txt
+	grep -q "^ *8 u_core.u_demod_a.u_agc.gain," $(CHECKS_OUT)/gating_bad.txt
+	grep -q "^ *1 u_core.u_demod_a.symbol_count," $(CHECKS_OUT)/gating_bad.txt
 	$(PYTHON) scripts/check_gating.py --netlist tests/cases/gating/ungated_decoder.v --list $(GATING_LIST) \
 		--unit u_core.u_viterbi > $(CHECKS_OUT)/gating_decoder_bad.txt; test $$? -eq 1
 	grep -q "^FAIL u_core.u_viterbi: 4 flip-flops neither" $(CHECKS_OUT)/gating_decoder_bad.txt

@@ -354,13 +354,17 @@ value between steps has a load enable.
        quotient (10), flags (2), ratio (10), code (4), ``carrier_lock``,
        hold flag, hold counter (14), gain average (18), fade flags (2), gap flag
      - 103
+   * - ``u_count_gate``
+     - Step 14 of an on-time strobe
+     - Window symbol counter (8)
+     - 8
    * - none
      - Every cycle
-     - Reset release flag, schedule (busy, step), first-sample flag, symbol counter
-       (8), gap counter (7), gap pending flag
-     - 23
+     - Reset release flag, schedule (busy, step), first-sample flag, gap counter
+       (7), gap pending flag
+     - 15
 
-That is 1,117 of 1,140 register bits behind a gate (98.0%). The figures below
+That is 1,125 of 1,140 register bits behind a gate (98.7%). The figures below
 were taken before the gap detector added its 9 bits. Synthesis removes 4
 redundant bits and keeps 1,127 flip-flops. Synthesized alone at the slow corner,
 the demodulator takes about 8,980 cells and 130,700 um2, and every
