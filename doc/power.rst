@@ -392,9 +392,9 @@ flip-flop left. On the final netlist (``ACS_UNITS`` = 8):
      - 23
    * - ``u_viterbi``
      - 1,239
-     - 1,211
-     - 11
-     - 28
+     - 1,221
+     - 12
+     - 18
 
 The listed registers run on the free clock for these reasons:
 
@@ -428,12 +428,6 @@ The listed registers run on the free clock for these reasons:
      - Loaded in every cycle so that they fall one cycle after they rise. The
        output strobes fall after the last bit of a block, when the traceback's
        gate has closed.
-   * - Decoder input register (``input_soft0``, ``input_soft1``,
-       ``input_frame_start``, ``break_input``)
-     - 10
-     - Its enable is the decoder's input ``step_valid``. With a gate on it,
-       Verilator takes the unit testbench's ``step_valid`` into the decoder a
-       cycle early and the unit test fails.
    * - Decoder queue count (``count``)
      - 3
      - Writes and takes change it, and they open different gates. A gate of its

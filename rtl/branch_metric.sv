@@ -3,6 +3,7 @@ module branch_metric #(
   parameter int QUEUE_DEPTH = 4
 ) (
   input  logic              clk,
+  input  logic              input_clk,
   input  logic              queue_clk,
   input  logic              take_clk,
   input  logic              rst_n,
@@ -38,20 +39,26 @@ module branch_metric #(
   logic [2:0]        cost0 [2];
   logic [2:0]        cost1 [2];
 
-  // load the step in the cycle after step_valid, an erasure becomes soft value 0
+  // flag the step in the cycle after step_valid
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
+    end else begin
+      input_valid <= step_valid;
+    end
+  end
+
+  // load the step on input_clk, an erasure becomes soft value 0
+  // The gate on step_valid sits in the decoder.
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
       input_soft0 <= '0;
       input_soft1 <= '0;
       input_frame_start <= 1'b0;
     end else begin
-      input_valid <= step_valid;
-      if (step_valid) begin
-        input_soft0 <= step_erase0 ? 4'sd0 : step_soft0;
-        input_soft1 <= step_erase1 ? 4'sd0 : step_soft1;
-        input_frame_start <= step_frame_start;
-      end
+      input_soft0 <= step_erase0 ? 4'sd0 : step_soft0;
+      input_soft1 <= step_erase1 ? 4'sd0 : step_soft1;
+      input_frame_start <= step_frame_start;
     end
   end
 

@@ -32,6 +32,7 @@ module viterbi
   logic                  head_frame_start;
   logic                  take;
   logic                  stall;
+  logic                  input_clk;
   logic                  queue_clk;
   logic                  take_clk;
 
@@ -74,8 +75,15 @@ module viterbi
   logic [1:0]            break_write_pointer;
   logic [1:0]            break_read_pointer;
 
-  // Gate the queue writes and the takes. The queue's clock opens with break_input_valid, the copy
+  // Gate the input register, the queue writes and the takes. The queue's clock opens with break_input_valid, the copy
   // of the input register's valid flag that the break queue keeps.
+  clock_gate u_input_gate (
+    .clk(clk),
+    .enable(step_valid),
+    .test_enable(test_mode),
+    .gated_clk(input_clk)
+  );
+
   clock_gate u_queue_gate (
     .clk(clk),
     .enable(break_input_valid),
@@ -93,6 +101,7 @@ module viterbi
   // step input register and queue
   branch_metric u_branch_metric (
     .clk(clk),
+    .input_clk(input_clk),
     .queue_clk(queue_clk),
     .take_clk(take_clk),
     .rst_n(rst_n),
@@ -112,13 +121,17 @@ module viterbi
   // copy of the branch-metric queue, so the break is handled in step order at the decision write.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      break_input <= 1'b0;
       break_input_valid <= 1'b0;
     end else begin
       break_input_valid <= step_valid;
-      if (step_valid) begin
-        break_input <= step_erase0 && step_erase1;
-      end
+    end
+  end
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      break_input <= 1'b0;
+    end else begin
+      break_input <= step_erase0 && step_erase1;
     end
   end
 

@@ -300,7 +300,7 @@ Clock gating
 
 Every register group of the decoder that changes only on a known condition runs on
 a ``clock_gate`` opened by that condition. ``test_mode`` opens every gate. At
-``ACS_UNITS`` = 8, 1,211 of the 1,239 flip-flops are behind the eleven gates below.
+``ACS_UNITS`` = 8, 1,221 of the 1,239 flip-flops are behind the twelve gates below.
 
 .. list-table::
    :header-rows: 1
@@ -310,6 +310,11 @@ a ``clock_gate`` opened by that condition. ``test_mode`` opens every gate. At
      - Enable
      - Registers
      - Flip-flops
+   * - ``u_input_gate``
+     - ``step_valid``
+     - input register (``input_soft0``, ``input_soft1``, ``input_frame_start``,
+       ``break_input``)
+     - 10
    * - ``u_acs_gate``
      - ``busy``
      - state metrics (64 x 8), decision word (64)
@@ -363,9 +368,9 @@ its state, push, spacing and emit counters keep their last values instead of 0, 
 the cycle of the next request clears them before they are read. The outputs are the
 same in every cycle as with every register on ``clk``.
 
-The other 28 flip-flops run on ``clk``: the strobes (``input_valid``,
+The other 18 flip-flops run on ``clk``: the strobes (``input_valid``,
 ``break_input_valid``, ``write_pending``, ``bit_valid``, ``bit_frame_start``), the
-input register, the queue count and the self-test compare of both SRAM wrappers.
+queue count and the self-test compare of both SRAM wrappers.
 The power chapter (:doc:`../power`, Clock gating) gives the reason for each, and
 its gating check fails on any other ungated flip-flop.
 

@@ -174,18 +174,21 @@ module viterbi_tb;
     rst_n <= 1'b1;
     repeat (3) @(posedge clk);
 
+    // Drive the steps on the falling edge. The decoder's input register runs on a gate that
+    // step_valid opens, and a change at the rising edge could reach that gate in the same edge.
     for (int index = 1; index <= step_total; index++) begin
       int spacing;
       spacing = MIN_SPACING + int'($urandom(seed + index) % (MAX_SPACING - MIN_SPACING + 1));
       if ((index / 700) % 2 == 1) begin
         spacing = MIN_SPACING;
       end
-      {step_frame_start, step_erase1, step_erase0, step_soft1, step_soft0} <= step_memory[index][10:0];
-      step_valid <= 1'b1;
-      @(posedge clk);
-      step_valid <= 1'b0;
-      {step_frame_start, step_erase1, step_erase0, step_soft1, step_soft0} <= 'x;
-      repeat (spacing - 1) @(posedge clk);
+      @(negedge clk);
+      {step_frame_start, step_erase1, step_erase0, step_soft1, step_soft0} = step_memory[index][10:0];
+      step_valid = 1'b1;
+      @(negedge clk);
+      step_valid = 1'b0;
+      {step_frame_start, step_erase1, step_erase0, step_soft1, step_soft0} = 'x;
+      repeat (spacing - 2) @(negedge clk);
       if (index % 512 == 0) begin
         $display("viterbi_tb: %0d of %0d steps sent", index, step_total);
       end
