@@ -811,7 +811,7 @@ full list.
 * A slip can still produce wrong bytes where neither the misalignment detector
   nor the slip correction covers it. That happens below SNR code 5 on either
   stream more than 59 symbols before the frame end, when the detector breaks
-  more than about 60 symbols after the slip, and for a slip more than 59
+  more than 64 symbols after the slip, and for a slip more than 59
   symbols before the frame end while one satellite is decoded alone
   (:doc:`units/combiner`, Slips at the frame end).
 * About 1% of acquisitions take longer than 768 symbols and the slowest seen took

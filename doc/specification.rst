@@ -167,11 +167,13 @@ SRAM n mod 2. When block n holds D steps, the traceback starts at its newest ste
 runs back D steps and then decodes the 256 steps of block n - 1 in the other SRAM.
 With s cycles a step and a start latency of L cycles, the traceback takes
 256 + D s / (s - 1) + L cycles, while block n + 1 reaches address 0 of the older
-SRAM after s (256 - D) cycles. The decoder uses D = 96, chosen from the model's bit
-error rates (D = 64 loses 6 to 25% against it). At ``ACS_UNITS`` = 8 (s = 8) and
-L = 2 the traceback takes 368 cycles against 1,280. Because the combiner spaces
-trellis steps at least 8 cycles apart, the same 368 against 1,280 holds at every
-setting from 8 to 32. An assertion checks that no decision word is overwritten
+SRAM after s (256 - D) cycles. The model's bit error rates need D = 96 (D = 64
+loses 6 to 25% against it). The decoder uses D = 192, because D also sets the
+bits muted before a break, and a break that follows a slip must leave 96 correctly
+aligned steps before the cut (decoder chapter, Traceback depth). At
+``ACS_UNITS`` = 8 (s = 8) and L = 2 the traceback takes 478 cycles against 512.
+Because the combiner spaces trellis steps at least 8 cycles apart, the same 478
+against 512 holds at every setting from 8 to 32. An assertion checks that no decision word is overwritten
 before the traceback reads it.
 
 ``ACS_UNITS`` is 8. Synthesis of the whole chip at 8, 16 and 32 gave 54,499,

@@ -472,7 +472,7 @@ The run fails unless the pins and registers show that order:
   0, and it ends within 4,080 cycles of the fall.
 * ``UW_MISSES_A`` and ``UW_MISSES_B`` each rise by one.
 * The frame under way is cut, with every byte right, and its last byte leaves
-  within 6,000 cycles of the fall. That is the pairs, two tracebacks of about 880
+  within 6,000 cycles of the fall. That is the pairs, two tracebacks of about 990
   cycles and 160 cycles for the step queue and the output port.
 * The next frame, decoded from A alone, is the first exact one, and no frame is
   withheld.
@@ -915,10 +915,8 @@ the last two change no output of the chip:
 The decoder relies on every traceback request finding the previous traceback
 idle, so that the request registers are never overwritten while a request waits.
 With 8 ACS units a decision word is written at most every 8 cycles, so the
-requests, one a block at step 95, come at least 2,048 cycles apart. A traceback is idle again about 880 cycles after its
-request (368 to read, then 512 to send). A decoder run with steps at the highest
-rate measured requests 2,048 cycles apart and 881 cycles at most from a request
-to idle, over 3,083 tracebacks. The traceback's assertion checks the claim in
+requests, one a block at step 191, come at least 2,048 cycles apart. A traceback is idle again about 990 cycles after
+its request (478 to read, then 512 to send). The traceback's assertion checks the claim in
 every run: a request fails it if another request is pending or the previous
 traceback is still reading or sending its bits. Only 32 units with steps closer
 than 8 cycles could make a request wait.

@@ -13,7 +13,7 @@ import combiner  # noqa: E402
 STATES = 64
 BLOCK_STEPS = 256
 METRIC_BITS = 8
-TRACEBACK_DEPTH = 96
+TRACEBACK_DEPTH = 192
 SOFT_LIMIT = 7
 
 
@@ -103,11 +103,11 @@ class Decoder:
         self.output_steps = []
         self.tracebacks = 0
         self.largest_spread = 0
-        # muting around breaks, handled in step order at the decision write
+        # muting around breaks, handled in step order at the decision write; reset starts muted
         self.broken = True
         self.cut = None
         self.end = None
-        self.carry_mute = False
+        self.carry_mute = True
         self.block_events = None
 
     def break_events(self, index, is_break, frame_start):

@@ -3,7 +3,7 @@ module viterbi
   import srx_pkg::*;
 #(
   parameter int ACS_UNITS = 16,
-  parameter int TRACEBACK_DEPTH = 96
+  parameter int TRACEBACK_DEPTH = 192
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -284,10 +284,11 @@ module viterbi
   // trace back once the newest block holds TRACEBACK_DEPTH steps
   assign traceback_start = write_pending && (write_address == 8'(TRACEBACK_DEPTH - 1)) && occupied[!write_sram];
 
-  // Bits within TRACEBACK_DEPTH steps before a break would be traced back from unrelated steps, so
-  // they are muted from that cut up to the first bit of the frame that resumes the stream. One
-  // interval is kept: a break that comes before the last interval has been handed to the
-  // traceback joins it, which mutes more bits but never sends a wrong one.
+  // Bits within TRACEBACK_DEPTH steps before a break would be traced back from unrelated or
+  // misaligned steps, so they are muted from that cut up to the first bit of the frame that resumes
+  // the stream. One interval is kept: a break or a resumption that comes before the last interval
+  // has been handed to the traceback joins it, which mutes more bits but never sends a wrong one.
+  // A joined resumption keeps the mute that was on before the pending end, so reset starts muted.
   logic [8:0] write_index;
   logic       broken, cut_pending, end_valid, carry_mute;
   logic [8:0] cut_index, end_index;
@@ -336,7 +337,7 @@ module viterbi
       broken <= 1'b1;
       cut_pending <= 1'b0;
       end_valid <= 1'b0;
-      carry_mute <= 1'b0;
+      carry_mute <= 1'b1;
       cut_index <= '0;
       end_index <= '0;
     end else begin

@@ -225,9 +225,11 @@ noise. They were checked against the model on generated pairs.
    * - Slip caught, 12 dB
      - Mean 18 symbols, later than 40 symbols with probability 3 x 10^-7
 
-The decoder mutes the 96 steps (64 symbols) before a break, so a slip caught
-within about 60 symbols sends no wrong byte. In the receiver model a break 60
-symbols after the slip was still clean and one 80 symbols after it was not.
+The decoder mutes the 192 steps (128 symbols) before a break. A slip caught
+within 64 symbols leaves at least 96 correctly aligned steps between the cut and
+the slip, which is what the traceback needs (decoder chapter, Traceback depth), so
+it sends no wrong byte. The decoder's unit test checks this for misaligned
+stretches of 57 to 64 symbols before a break.
 
 Slips at the frame end
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -244,8 +246,8 @@ without weight (symbols 0, SNR codes 0, no ``pair_data_start``), 24 cycles
 apart, before the frame's first data pair. The combiner stops on the first of
 them. A frame has an even number of data symbols, so the four pairs take the
 even, odd, even and odd phase and give six break steps. The first data pair of
-the new frame has weight and resumes the stream. The decoder mutes the 96 steps
-before the first break step, which are the last 64 data symbols of the slipped
+the new frame has weight and resumes the stream. The decoder mutes the 192 steps
+before the first break step, which are the last 128 data symbols of the slipped
 frame. If the detector has already stopped the combiner in that frame, the four
 pairs change nothing at the output.
 
@@ -257,17 +259,17 @@ the first byte of the next frame wrong (A one symbol early at the last data
 position, 10 dB).
 
 A slip is caught either by the detector, which is clean when it breaks within
-about 60 symbols of the slip, or by the slip correction, which mutes the last 64
+64 symbols of the slip, or by the slip correction, which mutes the last 128
 data symbols of the frame and is clean for a slip in the last 59. After a slip of one satellite while both have frame
 lock, you receive the following:
 
 * The slipped frame starts with ``out_sof`` as usual and ends early. Every byte
   that is sent is correct.
-* If the detector has not broken in that frame, exactly its last 12 bytes
-  (96 bits) are missing, so (N - 32) x 3 / 16 - 12 bytes are sent.
-* If the detector broke at a pair of that frame, the frame ends at the 96th
+* If the detector has not broken in that frame, exactly its last 24 bytes
+  (192 bits) are missing, so (N - 32) x 3 / 16 - 24 bytes are sent.
+* If the detector broke at a pair of that frame, the frame ends at the 192nd
   step before the first break step, and the partial byte there is dropped. More
-  than 12 bytes are then missing (13 to 16 in the runs below).
+  than 24 bytes are then missing (25 to 28 in the runs below).
 * No byte is sent after the cut until the next frame start.
 * The next frame, whose unique word carried the correction, is sent whole from
   its first byte with ``out_sof``. ``DESKEW_STATUS.SLIP_A`` or ``SLIP_B`` is
@@ -275,8 +277,7 @@ lock, you receive the following:
 
 The receiver model checks this with a slip at each of the last 30 data positions
 of frame 3, each satellite one symbol late (a repeated symbol) and one symbol
-early (a lost symbol), 1,056-symbol frames, A 100 symbols behind. The rows
-without the slip pairs ran the deskew model as it was before them.
+early (a lost symbol), 1,056-symbol frames, A 100 symbols behind.
 
 .. code-block:: none
 
@@ -290,21 +291,13 @@ without the slip pairs ran the deskew model as it was before them.
      - Runs with a wrong byte
      - Bytes sent of 192
      - Caught by the detector
-   * - 10 dB, without the slip pairs
-     - 22 (33 wrong bytes)
-     - 176 to 192
-     - 52
    * - 10 dB
      - 0
-     - 176 to 180
+     - 164 to 168
      - 52
-   * - 6 dB, seed 2, without the slip pairs
-     - 60 (199 wrong bytes)
-     - 177 to 192
-     - 22
    * - 6 dB, seed 2
      - 0
-     - 177 to 180
+     - 165 to 168
      - 22
 
 In every run the next frame was sent whole.
@@ -314,17 +307,19 @@ Some slips still send wrong bytes:
 * Below code 5 on either stream the detector is off. A slip in the last 59 data
   symbols is muted by the slip correction, but an earlier one can send wrong
   bytes from the slip up to the cut at the frame end.
-* A slip more than 60 symbols before the frame end that the detector catches
-  only after more than 60 symbols (at 4 dB later than 56 symbols with
+* A slip more than 59 symbols before the frame end that the detector catches
+  only after more than 64 symbols (at 4 dB it is later than 56 symbols with
   probability 2 x 10^-3).
 * A slip of a satellite that is decoded alone (the other one is not tracked or
   the mode selects one satellite). The detector needs both satellites, so only
-  the slip correction acts. With A alone at 10 dB (``--combiner 1``) the model
-  sent no wrong byte for a slip in the last 59 data symbols, and 1 to 4 wrong
-  bytes for most slips 60 to 80 symbols before the frame end.
+  the slip correction acts, and a slip more than 59 data symbols before the
+  frame end can send wrong bytes ahead of the cut. With A alone at 14 dB the
+  model's slip sweep over the last 59 data symbols (``--frame 544 --es-n0 14
+  --combiner 1 --slip-sweep 59``, otherwise as above) sent no wrong byte in any
+  of the 118 slips of A, late and early, and every next frame was whole.
 
 The slip pairs also come when the slipped stream carries no weight, for example
-in a single-satellite mode that uses the other one. They then cost the last 12
+in a single-satellite mode that uses the other one. They then cost the last 24
 bytes of a correct frame.
 
 Pipeline and latency

@@ -130,7 +130,7 @@ after the UW step. These pairs may come in a write cycle. A count of the pairs s
 reads back meanwhile.
 
 Because N - 32 is a multiple of 16, the four pairs reach the combiner in the even, odd, even and odd phase
-and give six break steps. The decoder mutes the 96 steps before the first of them, which are the last 64 data
+and give six break steps. The decoder mutes the 192 steps before the first of them, which are the last 128 data
 symbols of the frame. Six steps also leave every state metric of the decoder equal. The next frame needs this,
 because the encoder runs on across frames and the inserted steps put the decoder's trellis off the code. The
 combiner chapter (Misalignment detector, Slips at the frame end) gives what leaves the chip.
@@ -142,15 +142,15 @@ When the last tracked stream drops (lock loss or lag overrun, one stream after t
 cycle), the reader sends 170 pairs without weight before it stops. They are formed like the pairs after a
 slip correction and counted by the same register. The first leaves as soon as 24 cycles have passed since the
 last pair, and the others follow 24 cycles apart, 4,080 cycles (34.6 us) in all. The combiner stops on the
-first of them, and the decoder mutes the 96 steps before its first break step as after any break. The frame
-under way therefore loses its last 12 bytes or more, even when all its data symbols were read before the
+first of them, and the decoder mutes the 192 steps before its first break step as after any break. The frame
+under way therefore loses its last 24 bytes or more, even when all its data symbols were read before the
 loss, and every byte of it that is sent leaves without delay.
 
 The number follows from the decoder, whose latency is counted in steps. It sends the bits ahead of its cut
-with the traceback of their 256-step block, and that traceback starts when the next block holds 96 steps.
+with the traceback of their 256-step block, and that traceback starts when the next block holds 192 steps.
 From the first break step this takes at most 255 steps. The 170 pairs alternate between the even and the odd
 phase, so they give exactly 255 steps whatever the phase of the first. Without them the decoder would keep up
-to about 350 steps of the interrupted frame until the steps of the next confirmed frame arrive, and then send
+to about 450 steps of the interrupted frame until the steps of the next confirmed frame arrive, and then send
 them late. With MISS_LIMIT 1 both streams drop at their first UW after a sample gap. If the gap falls into a
 UW, no pair without weight is read before the loss, the combiner does not stop either, and the held bits
 would be sent joined to the next frame with wrong bits at the join.

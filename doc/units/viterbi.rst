@@ -67,8 +67,9 @@ Ports
      - 16
      - 8, 16 or 32 units, so a step takes s = 64 / ``ACS_UNITS`` cycles
    * - ``TRACEBACK_DEPTH``
-     - 96
-     - Traceback depth D, at most 255
+     - 192
+     - Traceback depth D, which also sets the bits muted before a break, at most
+       255
 
 Word widths
 -----------
@@ -145,9 +146,21 @@ QPSK symbols of amplitude 16 in white noise quantized to the 6-bit symbol format
 Against D = 96, D = 64 raises the bit error rate by 6% at 4 dB and by 22 to 25% at 6
 and 6.5 dB,
 and D = 48 by 13% at 4 dB and more than twice at 6 dB and above, while D = 96 stays
-within 3% of D = 128. D is therefore 96. The
+within 3% of D = 128. A bit therefore needs 96 steps after it for its traceback. The
 amplitude of 16 is the level that the demodulator's AGC is assumed to hold, and at
 the combiner's default gain it gives soft values of about 4 for a clean symbol.
+
+D also sets how many bits are muted before a break (Breaks in the stream), and
+that needs more than 96. A break that follows a one-symbol slip of a satellite
+comes after a stretch of misaligned steps, and the traceback of the last bits
+before the cut passes through them. The combiner covers a slip with a break
+within 64 data symbols (96 steps) of it (combiner chapter, Slips at the frame
+end), so D = 192 leaves at least 96 correctly aligned steps between the cut and
+the slip, and the bits before the cut are decoded as well as any other. D is
+therefore 192, which is 128 data symbols or 24 bytes. With D = 96 only 8 to 10
+aligned steps were left for a slip 57 to 59 data symbols before the break, and
+about 2% of such slips sent a wrong byte. A deeper traceback does not raise the
+bit error rate.
 
 Architecture
 ------------
@@ -210,9 +223,9 @@ behind it, is what keeps the traceback ahead of the writes.
 With a start latency of L = 2 cycles (request to first read), the traceback takes
 256 + D p / (p - 1) + L cycles, where p is the number of cycles between decision
 writes, and the next block reaches address 0 of the older SRAM after p (256 - D)
-cycles. At D = 96:
+cycles. At D = 192:
 
-.. list-table:: Traceback bound at D = 96
+.. list-table:: Traceback bound at D = 192
    :header-rows: 1
 
    * - ``ACS_UNITS``
@@ -223,29 +236,29 @@ cycles. At D = 96:
      - Next block, p = 8
    * - 8
      - 8
-     - 368
-     - 1,280
-     - 368
-     - 1,280
+     - 478
+     - 512
+     - 478
+     - 512
    * - 16
      - 4
-     - 386
-     - 640
-     - 368
-     - 1,280
+     - 514
+     - 256
+     - 478
+     - 512
    * - 32
      - 2
-     - 450
-     - 320
-     - 368
-     - 1,280
+     - 642
+     - 128
+     - 478
+     - 512
 
 Steps arrive at least 8 cycles apart, so in operation p is 8 or more at every
-``ACS_UNITS`` and the bound holds with a wide margin. Only at 32 units, and only if
-steps were queued and written every s = 2 cycles, would the traceback fall behind,
-and then the stall holds back the first step of the next block until the release.
-The unit test provokes this with D = 198 at 32 units and steps 8 cycles apart
-(about 16 stall cycles a block, no step lost).
+``ACS_UNITS`` and the bound holds with a margin of 34 cycles. Only at 16 and 32
+units, and only if steps were queued and written every s cycles, would the
+traceback fall behind, and then the stall holds back the first step of the next
+block until the release. The unit test provokes this with D = 198 at 32 units and
+steps 8 cycles apart (195 stall cycles in 14 blocks, no step lost).
 
 Breaks in the stream
 --------------------
@@ -267,7 +280,8 @@ by its last D bits at least, and the output port realigns its bytes at the next
 frame start.
 
 The bits ahead of the cut leave with the traceback of their block, which starts
-when the next block holds D steps, at most 255 steps from the first break step on.
+when the next block holds D steps, at most 255 steps from the first break step on
+whatever D is.
 Because the latency is counted in steps, those bits would wait for the next frame
 if the steps ended with the break. After a fade or a slip correction the pairs go
 on, and when the last tracked stream is lost the deskew buffer sends 170 pairs
@@ -282,18 +296,25 @@ at the start of the block. The traceback mutes from the cut address and unmutes 
 the end address as it emits the block. A break whose cut would come before the
 end of the interval (the stream resumed less than D steps earlier), or that
 comes while the last cut has not been handed over yet, joins the interval and
-cancels its end. Such a join mutes correct bits between two breaks but never lets
-a false bit out. The bits that leave are those of the model, whatever the timing
-of the steps.
+cancels its end. A resumption that comes while the end of the interval has not
+been handed over yet joins it too: the new cut is dropped and the end moves to
+the new frame start, so the frame between the two breaks is muted whole. That
+needs a frame of fewer than 447 steps (N below 330 symbols) that starts within
+the first 63 steps of a block and breaks again. Such joins mute correct bits
+between two breaks but never let a false bit out, because the mute that was on
+before the earlier end stays on. For the same reason the decoder leaves reset
+muted, as after a break, and unmutes at the first frame start. The bits that
+leave are those of the model, whatever the timing of the steps.
 
 Latency
 -------
 
 The bit of the step at address a of a block leaves after the stream has reached
 step D - 1 of the next block, which is (256 - a) + D - 1 steps later, plus the
-traceback and the emission of a bits before it. At the nominal rate of one step
-every 48 cycles the unit test measured 5,485 to 17,215 cycles from ``step_valid``
-to ``bit_valid``.
+traceback and the emission of a bits before it. With steps 8 to 20 cycles apart
+the unit test measured 2,538 to 6,816 cycles from ``step_valid`` to ``bit_valid``
+(``units8`` in Verilator). At the nominal rate of one step every 48 cycles the
+same count gives about 10,200 to 21,900 cycles.
 
 Clock gating
 ------------
@@ -380,7 +401,8 @@ Reset
 Every register of the decoder has the asynchronous reset ``rst_n``. Reset clears
 the state metrics to 0, empties the queue and the stack, marks both SRAMs as free
 and abandons any traceback, so the bits of the blocks in flight are lost and
-decoding starts again with the next step. The SRAM contents are not cleared,
+decoding starts again with the next step. Reset also mutes the output until the
+first step with ``step_frame_start``. The SRAM contents are not cleared,
 because the traceback reads only words written since the reset.
 
 Assertions
@@ -410,10 +432,25 @@ simulation, and synthesis removes it with the assertions.
 Verification
 ------------
 
-``tests/units/viterbi`` runs 3,600 steps from ``tests/cases/viterbi/generate.py``
+``tests/units/viterbi`` runs 3,606 steps from ``tests/cases/viterbi/generate.py``
 (two noisy streams combined by the combiner model, fades, a stretch of code 0 on
 both streams and frames of 256 and 400 data symbols) and compares every decoded
-bit and frame flag with the model. The stretch of code 0 is a break: at D = 96
-the decoder sends 2,980 bits, all equal to the transmitted ones, and mutes the
-rest of that frame. ``make unit-viterbi`` runs it at 8, 16 and 32 units and the
-stall case, in Verilator and in the simulator that ``tools/`` names.
+bit and frame flag with the model. The first frame ends with the four pairs
+without weight of a slip correction, and the stretch of code 0 is a break. At
+D = 192 the decoder sends 2,494 bits in 6 frames, all equal to the transmitted
+ones. It mutes the first frame whole, because that frame breaks before the end
+of the interval at its first step has been handed to the traceback (Breaks in the
+stream), and it mutes the rest of the frame with the stretch.
+
+The run ``slips8`` decodes 120 frames of 320 data symbols of stream A alone at 8
+to 14 dB. In each frame one symbol is dropped or repeated 57 to 64 data symbols
+before its end, and the four pairs of the slip correction follow. The run checks
+every sent bit against the transmitted bit at its place in the frame, and that
+every frame start is sent. At D = 192 all 34,550 bits are right. With D = 96 the
+same steps gave 55 wrong bits in 21 of the 120 frames, all in the last three
+bytes before the cut.
+
+``make unit-viterbi`` runs the first vectors at 8, 16 and 32 units and the stall
+case, and ``slips8`` at 8 units, in Verilator and in the simulator that
+``tools/`` names. The stall case sets D = 198 and the others keep the decoder's
+own depth.

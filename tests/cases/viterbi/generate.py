@@ -25,6 +25,8 @@ def make_steps(seed, symbols, frame_lengths):
 
     model = combiner.Combiner(config=0)
     steps = []
+    step_bits = []
+    bit_index = 0
     frame_index = 0
     next_frame = 0
     for index, (first, second) in enumerate(symbols_sent):
@@ -32,6 +34,11 @@ def make_steps(seed, symbols, frame_lengths):
         if data_start:
             next_frame += frame_lengths[frame_index % len(frame_lengths)]
             frame_index += 1
+        # end the first frame with the four weightless pairs of a slip correction
+        if data_start and frame_index == 2:
+            for _ in range(4):
+                steps.extend(model.pair(0, 0, 0, 0, 0, 0, False))
+            step_bits.extend([-1] * (len(steps) - len(step_bits)))
         # vary the channel: a quiet stretch, a faded stream, a deep fade of both
         block = index // 512
         es_n0_a = [5.0, 9.0, 3.0, 6.0, 4.0, 12.0][block % 6]
@@ -53,7 +60,63 @@ def make_steps(seed, symbols, frame_lengths):
         steps.extend(
             model.pair(received[0][0], received[0][1], received[1][0], received[1][1], code_a, code_b, data_start)
         )
-    return bits, steps
+        for _ in range(len(steps) - len(step_bits)):
+            step_bits.append(bits[bit_index])
+            bit_index += 1
+    return np.array(step_bits), steps
+
+
+def make_slip_steps(seed, frames, frame_symbols):
+    """Stream A alone with a one-symbol slip 57 to 64 data symbols before the end of every frame,
+    each frame followed by the four weightless pairs of the slip correction."""
+    rng = np.random.default_rng(seed)
+    frame_bits = frame_symbols * 3 // 2
+    bits = rng.integers(0, 2, size=frames * frame_bits)
+    coded_x, coded_y, _ = viterbi.encode(bits)
+    symbols_sent = combiner.puncture(coded_x, coded_y)
+
+    model = combiner.Combiner(config=1)
+    steps = []
+    transmitted = []
+    amplitude = 16.0
+    for frame in range(frames):
+        # drop or repeat one symbol; a drop pulls in the first symbol of the next unique word
+        sent = symbols_sent[frame * frame_symbols:(frame + 1) * frame_symbols]
+        position = frame_symbols - int(rng.integers(57, 65))
+        if rng.integers(0, 2):
+            received = sent[:position] + sent[position + 1:] + [tuple(rng.integers(0, 2, size=2))]
+        else:
+            received = sent[:position] + [sent[position - 1]] + sent[position:-1]
+
+        es_n0 = rng.uniform(8.0, 14.0)
+        sigma = amplitude / np.sqrt(10.0 ** (es_n0 / 10.0))
+        code = int(round(es_n0)) + 1
+        for index, (first, second) in enumerate(received):
+            pair = [int(np.clip(np.rint(amplitude * (1 - 2 * coded) + sigma * rng.standard_normal()), -31, 31))
+                    for coded in (first, second)]
+            steps.extend(model.pair(pair[0], pair[1], 0, 0, code, 0, index == 0))
+        for _ in range(4):
+            steps.extend(model.pair(0, 0, 0, 0, 0, 0, False))
+
+        frame_data = bits[frame * frame_bits:(frame + 1) * frame_bits]
+        transmitted.extend((int(bit), int(index == 0)) for index, bit in enumerate(frame_data))
+    return transmitted, steps
+
+
+def sent_errors(output, transmitted):
+    """Count the sent bits that differ from the transmitted bit at their place in their frame."""
+    starts = [index for index, (_, frame_start) in enumerate(transmitted) if frame_start]
+    errors = 0
+    frame = -1
+    place = 0
+    for bit, frame_start in output:
+        if frame_start:
+            frame += 1
+            place = starts[frame]
+        else:
+            place += 1
+        errors += int(bit != transmitted[place][0])
+    return errors, frame + 1
 
 
 def write_steps(path, steps):
@@ -65,23 +128,25 @@ def write_steps(path, steps):
             handle.write(f"{word:03x}\n")
 
 
-def write_expected(path, output):
+def write_expected(path, output, output_steps):
+    """One word a bit: its step index from bit 2 on, the frame flag in bit 1 and the bit in bit 0."""
     with open(path, "w") as handle:
         handle.write(HEADER)
         handle.write(f"{len(output):x}\n")
-        for bit, frame_start in output:
-            handle.write(f"{(frame_start << 1) | bit:x}\n")
+        for (bit, frame_start), step in zip(output, output_steps):
+            handle.write(f"{(step << 2) | (frame_start << 1) | bit:x}\n")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--symbols", type=int, default=2400)
-    parser.add_argument("--depths", default="96,198")
+    parser.add_argument("--depths", default="192,198")
+    parser.add_argument("--slip-frames", type=int, default=120)
     arguments = parser.parse_args()
 
     here = os.path.dirname(os.path.abspath(__file__))
-    bits, steps = make_steps(arguments.seed, arguments.symbols, [256, 400])
+    step_bits, steps = make_steps(arguments.seed, arguments.symbols, [256, 400])
     write_steps(os.path.join(here, "steps.hex"), steps)
     print(f"steps: {len(steps)}")
     for depth in [int(value) for value in arguments.depths.split(",")]:
@@ -89,14 +154,31 @@ def main():
         for step in steps:
             decoder.step(*step)
         decoded = np.array([bit for bit, _ in decoder.output])
-        errors = int(np.count_nonzero(decoded != bits[np.array(decoder.output_steps, dtype=int)]))
+        errors = int(np.count_nonzero(decoded != step_bits[np.array(decoder.output_steps, dtype=int)]))
         frames = sum(flag for _, flag in decoder.output)
-        write_expected(os.path.join(here, f"expected_depth{depth}.hex"), decoder.output)
+        write_expected(os.path.join(here, f"expected_depth{depth}.hex"), decoder.output, decoder.output_steps)
         print(
             f"depth {depth}: {len(decoder.output)} bits, {frames} frame starts, "
             f"{errors} bit errors against the sent bits, {len(steps) - len(decoder.output)} steps muted or"
             f" not yet traced back, metric spread {decoder.largest_spread}"
         )
+
+    # slips before a break, at the decoder's depth and at D = 96 for comparison
+    transmitted, steps = make_slip_steps(arguments.seed, arguments.slip_frames, 320)
+    write_steps(os.path.join(here, "slip_steps.hex"), steps)
+    write_expected(os.path.join(here, "slip_transmitted.hex"), transmitted, [0] * len(transmitted))
+    print(f"slips: {len(steps)} steps, {arguments.slip_frames} frames")
+    for depth in (viterbi.TRACEBACK_DEPTH, 96):
+        decoder = viterbi.Decoder(depth=depth)
+        for step in steps:
+            decoder.step(*step)
+        errors, frames = sent_errors(decoder.output, transmitted)
+        print(f"slips at depth {depth}: {len(decoder.output)} bits in {frames} frames, {errors} differ from the"
+              " transmitted bits")
+        if depth == viterbi.TRACEBACK_DEPTH:
+            write_expected(os.path.join(here, "slip_expected.hex"), decoder.output, decoder.output_steps)
+            if errors or frames != arguments.slip_frames:
+                sys.exit("slips: the model sends a wrong bit or drops a frame start")
 
 
 if __name__ == "__main__":

@@ -5,16 +5,15 @@ module viterbi_tb;
   import srx_pkg::*;
 
   parameter int ACS_UNITS = 16;
-  parameter int TRACEBACK_DEPTH = 96;
   parameter int MIN_SPACING = 8;
   parameter int MAX_SPACING = 20;
   parameter bit EXPECT_STALL = 1'b0;
 
-  localparam int MAX_STEPS = 16384;
+  localparam int MAX_STEPS = 65536;
   localparam int DRAIN_CYCLES = 20000;
 
   logic              clk = 1'b0;
-  logic              rst_n = 1'b0;
+  logic              rst_n = 1'b1;
   logic              step_valid = 1'b0;
   logic signed [3:0] step_soft0 = '0;
   logic signed [3:0] step_soft1 = '0;
@@ -30,9 +29,18 @@ module viterbi_tb;
   logic [1:0]        bist_fail;
 
   logic [15:0] step_memory [MAX_STEPS + 1];
-  logic [15:0] expected_memory [MAX_STEPS + 1];
+  logic [31:0] expected_memory [MAX_STEPS + 1];
   string       steps_path;
   string       expected_path;
+  string       transmitted_path;
+  logic [15:0] transmitted_memory [MAX_STEPS + 1];
+  int          transmitted_total;
+  int          transmitted_first [MAX_STEPS / 384 + 1];
+  int          transmitted_frames;
+  int          transmitted_frame;
+  int          transmitted_place;
+  int          transmitted_errors;
+  bit          check_transmitted;
   int          step_total;
   int          expected_total;
   int          received;
@@ -45,15 +53,23 @@ module viterbi_tb;
   longint      step_cycle [MAX_STEPS + 1];
   longint      latency_least;
   longint      latency_most;
+  longint      latency;
 
   always #4.2344 clk = ~clk;
 
   initial bist = '0;
 
+  // keep the decoder's own depth unless the run sets one
+`ifdef TRACEBACK_DEPTH
   viterbi #(
     .ACS_UNITS(ACS_UNITS),
-    .TRACEBACK_DEPTH(TRACEBACK_DEPTH)
+    .TRACEBACK_DEPTH(`TRACEBACK_DEPTH)
   ) u_dut (
+`else
+  viterbi #(
+    .ACS_UNITS(ACS_UNITS)
+  ) u_dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(1'b0),
@@ -80,14 +96,15 @@ module viterbi_tb;
       steps_sent++;
     end
     if (rst_n && bit_valid && received < expected_total) begin
-      latency_least = (cycle - step_cycle[received + 1] < latency_least) ? cycle - step_cycle[received + 1]
-                                                                       : latency_least;
-      latency_most = (cycle - step_cycle[received + 1] > latency_most) ? cycle - step_cycle[received + 1]
-                                                                     : latency_most;
+      latency = cycle - step_cycle[expected_memory[received + 1][31:2] + 1];
+      latency_least = (latency < latency_least) ? latency : latency_least;
+      latency_most = (latency > latency_most) ? latency : latency_most;
     end
     if (rst_n && bit_valid) begin
       if (received >= expected_total) begin
-        $display("viterbi_tb: unexpected bit %0d after the last expected one", received);
+        if (received == expected_total) begin
+          $display("viterbi_tb: unexpected bits from bit %0d on, after the last expected one", received);
+        end
         mismatches++;
       end else if ({bit_frame_start, bit_data} !== expected_memory[received + 1][1:0]) begin
         if (mismatches < 10) begin
@@ -106,6 +123,34 @@ module viterbi_tb;
     end
     if (rst_n && u_dut.stall && u_dut.head_valid) begin
       stall_cycles++;
+    end
+  end
+
+  // compare every decoded bit with the transmitted bit at its place in its frame
+  always @(posedge clk) begin
+    if (rst_n && bit_valid && check_transmitted) begin
+      if (bit_frame_start) begin
+        transmitted_frame++;
+        transmitted_place = transmitted_first[transmitted_frame];
+      end else begin
+        transmitted_place++;
+      end
+      if (transmitted_frame < 0 || transmitted_frame >= transmitted_frames
+          || transmitted_place >= transmitted_first[transmitted_frame + 1]) begin
+        if (transmitted_errors < 10) begin
+          $display("viterbi_tb: bit %0d after frame start %0d lies outside the frame",
+                   transmitted_place - transmitted_first[transmitted_frame < 0 ? 0 : transmitted_frame],
+                   transmitted_frame);
+        end
+        transmitted_errors++;
+      end else if (bit_data !== transmitted_memory[transmitted_place + 1][0]) begin
+        if (transmitted_errors < 10) begin
+          $display("viterbi_tb: bit %0d of frame %0d is %0b, transmitted %0b", transmitted_place
+                   - transmitted_first[transmitted_frame], transmitted_frame, bit_data,
+                   transmitted_memory[transmitted_place + 1][0]);
+        end
+        transmitted_errors++;
+      end
     end
   end
 
@@ -140,6 +185,24 @@ module viterbi_tb;
     $readmemh(expected_path, expected_memory);
     step_total = int'(step_memory[0]);
     expected_total = int'(expected_memory[0]);
+
+    // find the frames of the transmitted bits
+    check_transmitted = $value$plusargs("transmitted=%s", transmitted_path);
+    transmitted_frames = 0;
+    transmitted_frame = -1;
+    transmitted_place = 0;
+    transmitted_errors = 0;
+    if (check_transmitted) begin
+      $readmemh(transmitted_path, transmitted_memory);
+      transmitted_total = int'(transmitted_memory[0]);
+      for (int index = 0; index < transmitted_total; index++) begin
+        if (transmitted_memory[index + 1][1]) begin
+          transmitted_first[transmitted_frames] = index;
+          transmitted_frames++;
+        end
+      end
+      transmitted_first[transmitted_frames] = transmitted_total;
+    end
     received = 0;
     mismatches = 0;
     frame_starts = 0;
@@ -149,7 +212,15 @@ module viterbi_tb;
     latency_least = 64'd1 << 40;
     latency_most = 0;
     $display("viterbi_tb: ACS_UNITS %0d, depth %0d, %0d steps, %0d expected bits, spacing %0d to %0d",
-             ACS_UNITS, TRACEBACK_DEPTH, step_total, expected_total, MIN_SPACING, MAX_SPACING);
+             ACS_UNITS, u_dut.TRACEBACK_DEPTH, step_total, expected_total, MIN_SPACING, MAX_SPACING);
+    if (check_transmitted) begin
+      $display("viterbi_tb: %0d frames of transmitted bits", transmitted_frames);
+    end
+
+    // Assert the reset at an edge of its own, because the registers on closed clock gates take
+    // their reset values only from a falling rst_n.
+    @(posedge clk);
+    rst_n <= 1'b0;
 
     // check the self-test port while the decoder is in reset
     // An alias of the upper half would overwrite word 5 and fail the first read.
@@ -205,6 +276,15 @@ module viterbi_tb;
     if (status_decoder != 16'(step_total)) begin
       $display("viterbi_tb: status_decoder %0d, %0d steps sent", status_decoder, step_total);
       mismatches++;
+    end
+    if (check_transmitted && transmitted_frame + 1 != transmitted_frames) begin
+      $display("viterbi_tb: %0d frame starts sent, %0d frames transmitted", transmitted_frame + 1,
+               transmitted_frames);
+      mismatches++;
+    end
+    if (check_transmitted) begin
+      $display("viterbi_tb: %0d sent bits differ from the transmitted ones", transmitted_errors);
+      mismatches += transmitted_errors;
     end
     if (EXPECT_STALL && stall_cycles == 0) begin
       $display("viterbi_tb: the trellis never stalled");
