@@ -391,8 +391,8 @@ flip-flop left. On the final netlist (``ACS_UNITS`` = 8):
      - 7
      - 23
    * - ``u_viterbi``
-     - 1,239
-     - 1,221
+     - 1,233
+     - 1,215
      - 12
      - 18
 

@@ -106,28 +106,30 @@ class Decoder:
         # muting around breaks, handled in step order at the decision write; reset starts muted
         self.broken = True
         self.cut = None
-        self.end = None
+        self.resume = [False, False]
+        self.last_end = None
         self.carry_mute = True
-        self.block_events = None
 
     def break_events(self, index, is_break, frame_start):
-        """A break mutes from `depth` steps before it up to the frame start that resumes the stream."""
+        """A break mutes from `depth` steps before it up to the frame start that resumes the stream.
+        The end is the frame start of its block, marked as resuming. A break that would cut before the
+        last end, or that finds a cut still waiting, cancels that end if it is still waiting too."""
         if is_break and not self.broken:
             self.broken = True
-            if self.end is not None and (self.cut is not None or (index - self.end) % 512 <= self.depth):
-                self.end = None
+            if self.last_end is not None and (self.cut is not None or (index - self.last_end) % 512 <= self.depth):
+                self.resume[self.last_end >> 8] = False
+                self.last_end = None
             else:
                 self.cut = (index - self.depth) % 512
         if frame_start and self.broken:
             self.broken = False
-            if self.end is not None:
-                self.cut = None
-            self.end = index % 512
+            self.resume[(index >> 8) & 1] = True
+            self.last_end = index % 512
 
     def take_events(self, sram):
         """Hand the cut and the end that fall in the block of `sram` to its traceback."""
         cut = self.cut if self.cut is not None and self.cut >> 8 == sram else None
-        end = self.end if self.end is not None and self.end >> 8 == sram else None
+        end = self.frame_address[sram] if self.resume[sram] else None
         start = self.carry_mute
         if end is not None:
             self.carry_mute = cut is not None and (cut & 0xFF) > (end & 0xFF)
@@ -135,9 +137,9 @@ class Decoder:
             self.carry_mute = True
         if cut is not None:
             self.cut = None
-        if end is not None:
-            self.end = None
-        return start, None if cut is None else cut & 0xFF, None if end is None else end & 0xFF
+        if self.last_end is not None and self.last_end >> 8 == sram:
+            self.last_end = None
+        return start, None if cut is None else cut & 0xFF, end
 
     def step(self, soft0, soft1, erase0, erase1, frame_start):
         table = np.array(branch_metrics(soft0, soft1, erase0, erase1))
@@ -148,11 +150,12 @@ class Decoder:
         sram = (self.step_index >> 8) & 1
         address = self.step_index & 0xFF
         self.memory[sram][address] = decisions.copy()
-        self.break_events(self.step_index, erase0 and erase1, frame_start)
         if address == 0:
             self.frame_address[sram] = None
+            self.resume[sram] = False
         if frame_start:
             self.frame_address[sram] = address
+        self.break_events(self.step_index, erase0 and erase1, frame_start)
         self.step_index += 1
 
         if address == BLOCK_STEPS - 1:

@@ -286,66 +286,88 @@ module viterbi
 
   // Bits within TRACEBACK_DEPTH steps before a break would be traced back from unrelated or
   // misaligned steps, so they are muted from that cut up to the first bit of the frame that resumes
-  // the stream. One interval is kept: a break or a resumption that comes before the last interval
-  // has been handed to the traceback joins it, which mutes more bits but never sends a wrong one.
-  // A joined resumption keeps the mute that was on before the pending end, so reset starts muted.
+  // the stream. That frame start is the end of the interval, marked per SRAM, so every block keeps
+  // its own. One cut is kept: a break whose cut would come before the last end, or that finds the
+  // last cut not yet handed to the traceback, cancels that end and joins the two intervals. This
+  // mutes more bits but never sends a wrong one while the bits ahead of the cancelled end are
+  // muted, so reset starts muted.
   logic [8:0] write_index;
-  logic       broken, cut_pending, end_valid, carry_mute;
-  logic [8:0] cut_index, end_index;
-  logic       broken_next, cut_next, end_next;
-  logic [8:0] cut_index_next, end_index_next;
-  logic       join_break;
+  logic       broken, cut_pending, carry_mute;
+  logic [8:0] cut_index;
+  logic       resume [2];
+  logic       end_waiting, end_sram;
+  logic       resumed, join_break;
+  logic       broken_next, cut_next, end_cancel;
+  logic [8:0] cut_index_next;
+  logic       resume_next [2];
   logic [8:0] since_end;
   logic       cut_here, end_here, mute_after;
 
   assign write_index = {write_sram, write_address};
-  assign since_end = write_index - end_index;
-  assign join_break = end_valid && (cut_pending || since_end <= 9'(TRACEBACK_DEPTH));
+  assign resumed = write_pending && write_frame && broken;
+  assign since_end = write_index - {end_sram, frame_address[end_sram]};
+  assign join_break = end_waiting && (cut_pending || since_end <= 9'(TRACEBACK_DEPTH));
 
   always_comb begin
     broken_next = broken;
     cut_next = cut_pending;
-    end_next = end_valid;
     cut_index_next = cut_index;
-    end_index_next = end_index;
+    end_cancel = 1'b0;
     if (write_pending && write_break && !broken) begin
       broken_next = 1'b1;
       if (join_break) begin
-        end_next = 1'b0;
+        end_cancel = 1'b1;
       end else begin
         cut_next = 1'b1;
         cut_index_next = write_index - 9'(TRACEBACK_DEPTH);
       end
     end
-    if (write_pending && write_frame && broken) begin
+    if (resumed) begin
       broken_next = 1'b0;
-      if (end_valid) begin
-        cut_next = 1'b0;
+    end
+  end
+
+  // mark the resuming frame start of each block
+  always_comb begin
+    for (int sram = 0; sram < 2; sram++) begin
+      resume_next[sram] = resume[sram];
+      if (write_pending && (write_sram == 1'(sram)) && ((write_address == 8'd0) || write_frame)) begin
+        resume_next[sram] = resumed;
       end
-      end_next = 1'b1;
-      end_index_next = write_index;
+      if (end_cancel && (end_sram == 1'(sram))) begin
+        resume_next[sram] = 1'b0;
+      end
     end
   end
 
   // hand the events of the block under traceback to it
   assign cut_here = cut_next && (cut_index_next[8] == !write_sram);
-  assign end_here = end_next && (end_index_next[8] == !write_sram);
-  assign mute_after = end_here ? (cut_here && cut_index_next[7:0] > end_index_next[7:0]) : (cut_here || carry_mute);
+  assign end_here = resume_next[!write_sram];
+  assign mute_after = end_here ? (cut_here && cut_index_next[7:0] > frame_address[!write_sram])
+                               : (cut_here || carry_mute);
 
   always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
       broken <= 1'b1;
       cut_pending <= 1'b0;
-      end_valid <= 1'b0;
       carry_mute <= 1'b1;
       cut_index <= '0;
-      end_index <= '0;
+      end_waiting <= 1'b0;
+      end_sram <= 1'b0;
+      for (int sram = 0; sram < 2; sram++) begin
+        resume[sram] <= 1'b0;
+      end
     end else begin
       broken <= broken_next;
       cut_pending <= cut_next && !(traceback_start && cut_here);
-      end_valid <= end_next && !(traceback_start && end_here);
       cut_index <= cut_index_next;
-      end_index <= end_index_next;
+      resume <= resume_next;
+      if (resumed) begin
+        end_waiting <= 1'b1;
+        end_sram <= write_sram;
+      end else if (end_cancel || (traceback_start && (end_sram == !write_sram))) begin
+        end_waiting <= 1'b0;
+      end
       if (traceback_start) begin
         carry_mute <= mute_after;
       end
@@ -369,7 +391,7 @@ module viterbi
     .cut_here(cut_here),
     .cut_address(cut_index_next[7:0]),
     .end_here(end_here),
-    .end_address(end_index_next[7:0]),
+    .end_address(frame_address[!write_sram]),
     .read_blocked(read_blocked),
     .read_enable(read_enable),
     .read_sram(read_sram),

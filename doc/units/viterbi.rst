@@ -280,31 +280,28 @@ by its last D bits at least, and the output port realigns its bytes at the next
 frame start.
 
 The bits ahead of the cut leave with the traceback of their block, which starts
-when the next block holds D steps, at most 255 steps from the first break step on
-whatever D is.
-Because the latency is counted in steps, those bits would wait for the next frame
-if the steps ended with the break. After a fade or a slip correction the pairs go
+when the next block holds D steps. Whatever D is, that is at most 255 steps after
+the first break step. Because the latency is counted in steps, those bits would
+wait for the next frame if the steps ended with the break. After a fade or a slip correction the pairs go
 on, and when the last tracked stream is lost the deskew buffer sends 170 pairs
 without weight, which give exactly 255 break steps (deskew buffer chapter, Pairs
 after the last stream is lost).
 
 A flag for each step follows it through a copy of the step queue, and the break
-is handled at the decision write, in step order. The decoder keeps one interval,
-a cut and an end as 9-bit step indices, and hands the cut and the end that fall
-into a block to the traceback when it requests that block, with the mute state
-at the start of the block. The traceback mutes from the cut address and unmutes at
-the end address as it emits the block. A break whose cut would come before the
-end of the interval (the stream resumed less than D steps earlier), or that
-comes while the last cut has not been handed over yet, joins the interval and
-cancels its end. A resumption that comes while the end of the interval has not
-been handed over yet joins it too: the new cut is dropped and the end moves to
-the new frame start, so the frame between the two breaks is muted whole. That
-needs a frame of fewer than 447 steps (N below 330 symbols) that starts within
-the first 63 steps of a block and breaks again. Such joins mute correct bits
-between two breaks but never let a false bit out, because the mute that was on
-before the earlier end stays on. For the same reason the decoder leaves reset
-muted, as after a break, and unmutes at the first frame start. The bits that
-leave are those of the model, whatever the timing of the steps.
+is handled at the decision write, in step order. The decoder keeps the cut as a
+9-bit step index. The end, the frame start that resumed the stream, is marked
+beside the frame start address of its SRAM, so every block keeps its own end. When
+the traceback requests a block, the decoder hands it the cut and the end that fall
+into that block, with the mute state at the start of the block. The traceback
+mutes from the cut address and unmutes at the end address as it emits the block.
+A break whose cut would come before the last end (the stream resumed less than D
+steps earlier), or that comes while the last cut has not been handed over yet,
+joins the two intervals: it cancels that end, which the traceback has not taken
+yet. Such a join mutes correct bits between two breaks but never lets a false bit
+out, because the mute that was on before the cancelled end stays on. For the same
+reason the decoder leaves reset muted, as after a break, and unmutes at the first
+frame start. The bits that leave are those of the model, whatever the timing of
+the steps.
 
 Latency
 -------
@@ -321,7 +318,7 @@ Clock gating
 
 Every register group of the decoder that changes only on a known condition runs on
 a ``clock_gate`` opened by that condition. ``test_mode`` opens every gate. At
-``ACS_UNITS`` = 8, 1,221 of the 1,239 flip-flops are behind the twelve gates below.
+``ACS_UNITS`` = 8, 1,215 of the 1,233 flip-flops are behind the twelve gates below.
 
 .. list-table::
    :header-rows: 1
@@ -360,8 +357,8 @@ a ``clock_gate`` opened by that condition. ``test_mode`` opens every gate. At
    * - ``u_block_gate``
      - ``write_pending`` or ``release_older``
      - block bookkeeping (``occupied``, ``frame_valid``, ``frame_address``),
-       break handling (22), ``step_count``
-     - 58
+       break handling (16), ``step_count``
+     - 52
    * - ``u_traceback.u_request_gate``
      - ``start``
      - the request's SRAM, mute state, cut and end
@@ -435,20 +432,20 @@ Verification
 ``tests/units/viterbi`` runs 3,606 steps from ``tests/cases/viterbi/generate.py``
 (two noisy streams combined by the combiner model, fades, a stretch of code 0 on
 both streams and frames of 256 and 400 data symbols) and compares every decoded
-bit and frame flag with the model. The first frame ends with the four pairs
-without weight of a slip correction, and the stretch of code 0 is a break. At
-D = 192 the decoder sends 2,494 bits in 6 frames, all equal to the transmitted
-ones. It mutes the first frame whole, because that frame breaks before the end
-of the interval at its first step has been handed to the traceback (Breaks in the
-stream), and it mutes the rest of the frame with the stretch.
+bit and frame flag with the model. Four pairs without weight break the first
+frame after 100 symbols, and the stretch of code 0 is another break. At D = 192
+the decoder sends 2,494 bits in 6 frames, all equal to the transmitted ones. It
+mutes the first frame whole, because its break comes less than D steps after the
+first frame start after reset, and the rest of the frame with the stretch.
 
-The run ``slips8`` decodes 120 frames of 320 data symbols of stream A alone at 8
-to 14 dB. In each frame one symbol is dropped or repeated 57 to 64 data symbols
-before its end, and the four pairs of the slip correction follow. The run checks
-every sent bit against the transmitted bit at its place in the frame, and that
-every frame start is sent. At D = 192 all 34,550 bits are right. With D = 96 the
-same steps gave 55 wrong bits in 21 of the 120 frames, all in the last three
-bytes before the cut.
+The run ``slips8`` decodes 120 frames of 256 data symbols (N = 288) of stream A
+alone at 8 to 14 dB. In each frame one symbol is dropped or repeated 57 to 64 data
+symbols before its end, and the four pairs of the slip correction follow. The run
+checks every sent bit against the transmitted bit at its place in the frame, and
+that every frame start is sent. In 29 frames the stream resumes while the end of
+the previous interval still waits for the traceback. At D = 192 all 23,030 bits
+are right. With D = 96 the same steps gave 14 wrong bits in 5 of the 120 frames,
+all in the last two bytes before the cut.
 
 ``make unit-viterbi`` runs the first vectors at 8, 16 and 32 units and the stall
 case, and ``slips8`` at 8 units, in Verilator and in the simulator that

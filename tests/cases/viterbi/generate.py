@@ -34,8 +34,8 @@ def make_steps(seed, symbols, frame_lengths):
         if data_start:
             next_frame += frame_lengths[frame_index % len(frame_lengths)]
             frame_index += 1
-        # end the first frame with the four weightless pairs of a slip correction
-        if data_start and frame_index == 2:
+        # break the first frame early with four weightless pairs, as when both streams are lost
+        if index == 100:
             for _ in range(4):
                 steps.extend(model.pair(0, 0, 0, 0, 0, 0, False))
             step_bits.extend([-1] * (len(steps) - len(step_bits)))
@@ -164,7 +164,7 @@ def main():
         )
 
     # slips before a break, at the decoder's depth and at D = 96 for comparison
-    transmitted, steps = make_slip_steps(arguments.seed, arguments.slip_frames, 320)
+    transmitted, steps = make_slip_steps(arguments.seed, arguments.slip_frames, 256)
     write_steps(os.path.join(here, "slip_steps.hex"), steps)
     write_expected(os.path.join(here, "slip_transmitted.hex"), transmitted, [0] * len(transmitted))
     print(f"slips: {len(steps)} steps, {arguments.slip_frames} frames")
