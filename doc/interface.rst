@@ -544,12 +544,14 @@ A one-symbol slip of a satellite that keeps frame lock is found from the
 disagreement of the two satellites' hard decisions while both SNR codes are 5 or
 more (4 dB), and is handled like a loss of weight of both satellites. When the
 deskew buffer corrects a slip at the next unique word, the frame in which the slip
-happened ends early: its last 12 bytes or more are not sent, no byte that is sent
+happened ends early: its last 24 bytes or more are not sent, no byte that is sent
 is wrong, and the next frame is sent whole from its first byte with ``out_sof``
 (see the combiner's chapter, Slips at the frame end, for the bytes sent). A
 satellite that comes back from a fade or a gap one symbol off is corrected as a
 slip, so the frame under way ends early even when the other satellite was
-received throughout.
+received throughout. The decoder mutes the 192 trellis steps before a break, so a
+break within 192 trellis steps of a frame's first data bit also ends the frame
+before it early.
 
 While no satellite is both frame-locked and confirmed, no decoded byte is sent.
 The frame being decoded when this happens ends early: its last bytes are not

@@ -205,8 +205,9 @@ Because a stream of noise moves the scores down, a fade or blockage still ends
 through the demodulator's fade detector, and the other satellite goes on without
 a break, unless the faded satellite comes back one symbol off while it kept frame
 lock. Its unique word is then taken in the slip window, and the correction ends
-the frame under way early, by its last 12 bytes. For the same reason, data that repeats from symbol to symbol, where a
-one-symbol slip does no harm, never breaks the stream.
+the frame under way early, by its last 24 bytes. For the same reason, data that
+repeats from symbol to symbol, where a one-symbol slip does no harm, never breaks
+the stream.
 
 The scores are a Markov chain, so the figures below are exact for independent
 noise. They were checked against the model on generated pairs.
@@ -262,8 +263,8 @@ position, 10 dB).
 
 A slip is caught either by the detector, which is clean when it breaks within
 64 symbols of the slip, or by the slip correction, which mutes the last 128
-data symbols of the frame and is clean for a slip in the last 59. After a slip of one satellite while both have frame
-lock, you receive the following:
+data symbols of the frame and is clean for a slip in the last 59. After a slip
+of one satellite while both have frame lock, you receive the following:
 
 * The slipped frame starts with ``out_sof`` as usual and ends early. Every byte
   that is sent is correct.
