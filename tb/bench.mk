@@ -19,7 +19,8 @@ BENCH_MODELS := $(BENCH_KIT_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(BENCH_KIT_
 BENCH_BINARY := $(BENCH_BUILD)/obj/srx_tb
 
 # run name and plusargs
-BENCH_LONG := skew_max_a skew_max_b end_slips_a end_slips_b fifo_resets_miss1 replace_pairs adc_fast_long
+BENCH_LONG := skew_max_a skew_max_b end_slips_a end_slips_b fifo_resets_miss1 replace_pairs adc_fast_long \
+	out_port_reset late_placement_a late_placement_b skew_half_b skew_half_a alone_slips_a alone_slips_b
 skew_max_a_args := +test=skew_max
 skew_max_b_args := +test=skew_max +skew=-10168
 end_slips_a_args := +test=end_slips +satellite=A
@@ -27,6 +28,13 @@ end_slips_b_args := +test=end_slips +satellite=B
 fifo_resets_miss1_args := +test=fifo_resets +sync_config=110c
 replace_pairs_args := +test=replace_pairs
 adc_fast_long_args := +test=adc_fast +offset_symbols=16000
+out_port_reset_args := +test=out_port_reset
+late_placement_a_args := +test=late_placement
+late_placement_b_args := +test=late_placement +skew=-297 +satellite=B
+skew_half_b_args := +test=skew_half
+skew_half_a_args := +test=skew_half +skew=528
+alone_slips_a_args := +test=alone_slips +satellite=A
+alone_slips_b_args := +test=alone_slips +satellite=B
 
 .PHONY: bench-long bench-build $(addprefix bench-,$(BENCH_LONG))
 
@@ -60,7 +68,7 @@ $(addprefix bench-,$(BENCH_LONG)): bench-%: $(BENCH_BINARY)
 	else \
 		result=FAIL; \
 	fi; \
-	grep -h "SKEW reads\|DESKEW_STATUS\|^end_slips: *[0-9]\|^end_slips: position\|^FIGURE\|^summary\|BENCH FAIL" \
+	grep -h "SKEW reads\|DESKEW_STATUS\|^end_slips: *[0-9]\|^end_slips: position\|^alone_slips: round\|^out_port_reset: .*late changes\|^FIGURE\|^port timing\|^summary\|BENCH FAIL" \
 		$(BENCH_BUILD)/$*.log | sed 's/^/  /'; \
 	echo "$* $$result $$seconds $${simulated:--}" > $(BENCH_RESULTS)/$*; \
 	echo "bench: $* $$result in $$seconds s"; \

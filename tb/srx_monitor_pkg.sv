@@ -8,6 +8,10 @@ package srx_monitor_pkg;
   // Largest time between two consecutive bytes of a frame while adc_clk runs (interface chapter, Output port)
   localparam real BYTE_GAP_LIMIT_US = 150.0;
 
+  // Latest output change after a rising edge of out_clk, as a fraction of its period. The board captures the
+  // outputs at the next edge and is left the last 45% of the period (interface chapter, Port timing).
+  localparam real LAUNCH_LIMIT = 0.55;
+
   class srx_monitor;
     srx_transmitter source;
     int bytes_per_frame;
@@ -34,6 +38,7 @@ package srx_monitor_pkg;
     bit skip_to_sof;
     longint clear_from;
     real gap_excused_ns;
+    bit launch_counted;
 
     // results
     longint last_frame;
@@ -47,6 +52,10 @@ package srx_monitor_pkg;
     int bytes_seen;
     int stray_bytes;
     real largest_gap_ns;
+    int frames_ended_early;
+    int last_cut_bytes;
+    real latest_launch_ns;
+    int late_changes;
     bit lock;
     bit lock_low_seen;
     bit valid_seen;
@@ -124,6 +133,23 @@ package srx_monitor_pkg;
       if (gap_ns > BYTE_GAP_LIMIT_US * 1000.0)
         bench_fail($sformatf("monitor: byte %0d of the frame begun at %0.1f us came %0.1f us after byte %0d, limit %0.0f us",
                              frame_fill, frame_sof_ns / 1000.0, gap_ns / 1000.0, frame_fill - 1, BYTE_GAP_LIMIT_US));
+    endfunction
+
+    // Fail on an output change too long after the last rising edge of out_clk, or with launch_counted set
+    // only report and count it
+    function void check_launch(string signals, real delay_ns, real period_ns);
+      string message;
+      if (delay_ns > latest_launch_ns)
+        latest_launch_ns = delay_ns;
+      if (delay_ns <= LAUNCH_LIMIT * period_ns)
+        return;
+      late_changes++;
+      message = $sformatf("monitor: %s changed %0.2f ns after the rising edge of out_clk, limit %0.2f ns",
+                          signals, delay_ns, LAUNCH_LIMIT * period_ns);
+      if (launch_counted)
+        $display("%s (at %0.3f us)", message, $realtime / 1000.0);
+      else
+        bench_fail(message);
     endfunction
 
     // Drop the open frame and ignore bytes up to the next frame start
@@ -207,6 +233,10 @@ package srx_monitor_pkg;
         bench_fail($sformatf("monitor: frame %0d cut after %0d of %0d bytes", frame_number, frame_fill, bytes_per_frame));
       last_frame = frame_number;
       sof_ns[frame_number % FRAME_HISTORY] = frame_sof_ns;
+      if (!complete) begin
+        frames_ended_early++;
+        last_cut_bytes = frame_fill;
+      end
 
       // bit errors
       errors = 0;
@@ -239,8 +269,8 @@ package srx_monitor_pkg;
       if (tolerant) begin
         tolerated_bit_errors += errors;
         frames_tolerated++;
-        $display("monitor: frame %0d has %0d bit errors at %0.1f us, tolerated after a disturbance",
-                 frame_number, errors, $realtime / 1000.0);
+        $display("monitor: frame %0d has %0d bit errors, first at byte %0d of %0d sent, at %0.1f us, tolerated after a disturbance",
+                 frame_number, errors, first_error, frame_fill, $realtime / 1000.0);
       end else if (bounded) begin
         bit_errors += errors;
         $display("monitor: frame %0d has %0d bit errors at %0.1f us (%0d in all)", frame_number, errors,

@@ -280,6 +280,49 @@ module srx_tb;
     if (monitor_on)
       monitor.sample(out_data, out_valid, out_sof, out_lock);
 
+  // output changes against the last rising edge of out_clk
+  real        out_clk_rise_ns;
+  logic       out_clk_seen;
+  logic [6:0] port_seen;
+  real        reset_fall_ns;
+  real        lock_fall_launch_ns;
+
+  always @(negedge rst_n)
+    reset_fall_ns = $realtime;
+
+  // Follow out_clk and the outputs in one process. An output launched at a rising edge changes in the time
+  // step of that edge, after out_clk has taken its new value, so the edge is always counted first. Only
+  // rst_n may change the outputs at another time.
+  always @(out_clk or out_data or out_valid or out_sof or out_lock) begin
+    logic [6:0] changed;
+    if (out_clk === 1'b1 && out_clk_seen !== 1'b1)
+      out_clk_rise_ns = $realtime;
+    out_clk_seen = out_clk;
+    changed = {out_data, out_valid, out_sof, out_lock} ^ port_seen;
+    if (changed !== 7'b0) begin
+      if (changed[0] === 1'b1 && out_lock === 1'b0)
+        lock_fall_launch_ns = $realtime - out_clk_rise_ns;
+      if (monitor != null && monitor.launch_counted && rst_n === 1'b1 && $realtime != reset_fall_ns)
+        monitor.check_launch(port_names(changed), $realtime - out_clk_rise_ns, 8.0 * core_period_ns);
+      port_seen = {out_data, out_valid, out_sof, out_lock};
+    end
+  end
+
+  // Name the output ports in a change mask
+  function automatic string port_names(input logic [6:0] changed);
+    string names;
+    names = "";
+    if (changed[6:3] !== 4'b0)
+      names = "out_data";
+    if (changed[2] !== 1'b0)
+      names = {names, (names == "") ? "" : ", ", "out_valid"};
+    if (changed[1] !== 1'b0)
+      names = {names, (names == "") ? "" : ", ", "out_sof"};
+    if (changed[0] !== 1'b0)
+      names = {names, (names == "") ? "" : ", ", "out_lock"};
+    return names;
+  endfunction
+
   // Assert the chip reset. Once the monitor runs, the outputs must stay 0 from 380 ns after it.
   task automatic assert_chip_reset();
     if (monitor_on && rst_n === 1'b1)
@@ -424,6 +467,8 @@ module srx_tb;
 
   // Pass the run
   task automatic finish_run();
+    $display("port timing: latest output change %0.2f ns after a rising edge of out_clk, limit %0.2f ns",
+             monitor.latest_launch_ns, LAUNCH_LIMIT * 8.0 * core_period_ns);
     $display("summary: %0d exact frames, %0d cut, %0d tolerated, %0d bit errors counted, %0d tolerated, %0d bytes, largest byte gap %0.1f us, %0.1f us",
              monitor.frames_exact, monitor.frames_truncated, monitor.frames_tolerated, monitor.bit_errors,
              monitor.tolerated_bit_errors, monitor.bytes_seen, monitor.largest_gap_ns / 1000.0, $realtime / 1000.0);
@@ -531,6 +576,10 @@ module srx_tb;
       "skew_max":     begin length = 20368; skew = 10168;  frames = 7; end
       "end_slips":    begin length = 288;   skew = 40;     frames = 400; end
       "replace_pairs": begin length = 288;  skew = -5;     frames = 12; end
+      "out_port_reset": begin length = 288; skew = 40;     frames = 150; end
+      "late_placement": begin length = 640; skew = 297;    frames = 80; end
+      "skew_half":    begin length = 1056;  skew = -528;   frames = 50; end
+      "alone_slips":  begin length = 544;   skew = 40;     frames = 240; end
       default:        bench_fail($sformatf("unknown run %s", test));
     endcase
     if (sync_config == 16'h0000)
@@ -1416,7 +1465,7 @@ module srx_tb;
 
   // Slip a satellite by a symbol at a frame position, then judge every byte until an exact frame follows
   task automatic slip_and_judge(input srx_channel channel, input int position, input int symbols,
-                                output bit clean, output bit withheld);
+                                output bit clean, output bit withheld, input string what = "end_slips");
     longint now_symbol;
     longint target;
     int tolerated;
@@ -1433,7 +1482,7 @@ module srx_tb;
     channel.slip_at(target, symbols);
     wait_symbols(real'(target - now_symbol) + 1.0);
     if (channel.slip_symbols != 0)
-      bench_fail($sformatf("end_slips: slip at symbol %0d not applied", target));
+      bench_fail($sformatf("%s: slip at symbol %0d not applied", what, target));
 
     // count what the chip sends until the first exact frame begun after the slip
     tolerated = monitor.frames_tolerated;
@@ -1441,7 +1490,7 @@ module srx_tb;
     errors = monitor.tolerated_bit_errors;
     monitor.disturb(1'b1);
     monitor.clear_from = target / frame_length + 1;
-    wait_clear(6 * frame_us(), $sformatf("end_slips: slip at position %0d", position));
+    wait_clear(6 * frame_us(), $sformatf("%s: slip at position %0d", what, position));
 
     // the frame after the slipped one must be the exact frame that ended the wait
     clean = monitor.frames_tolerated == tolerated && monitor.stray_bytes == strays;
@@ -1455,7 +1504,7 @@ module srx_tb;
                           monitor.stray_bytes - strays);
     if (withheld)
       verdict = $sformatf("%s, frames %0d to %0d withheld", verdict, monitor.clear_from, monitor.last_frame - 1);
-    $display("end_slips: %s %s at position %0d: %s", satellite, direction, position, verdict);
+    $display("%s: %s %s at position %0d: %s", what, channel.name, direction, position, verdict);
   endtask
 
   localparam int END_SLIP_POSITIONS = 30;
@@ -1680,6 +1729,314 @@ module srx_tb;
     finish_run();
   endtask
 
+  // out_valid just after the 32nd edge of the last write_at_out_phase
+  logic valid_at_write;
+
+  // Start a ring write whose 32nd edge falls in one eighth of the out_clk period, counted from its rising edge
+  task automatic write_at_out_phase(input logic [6:0] address, input logic [15:0] value, input int eighth);
+    real period;
+    real end_ns;
+    real phase;
+    period = 8.0 * core_period_ns;
+    forever begin
+      @(posedge ring_clk);
+      end_ns = $realtime + 32.0 * RING_PERIOD_NS;
+      phase = (end_ns - out_clk_rise_ns) / period;
+      phase = phase - $floor(phase);
+      if (phase >= eighth / 8.0 && phase < (eighth + 1) / 8.0)
+        break;
+    end
+    ring.ready_ns = $realtime;
+    fork
+      begin
+        #(end_ns + 1.0 - $realtime);
+        valid_at_write = out_valid;
+      end
+    join_none
+    #(0.0);
+    reg_write(address, value);
+  endtask
+
+  // Return the time from the last rising edge of out_clk to a moment
+  function automatic real out_phase_ns(input real time_ns);
+    real period;
+    period = 8.0 * core_period_ns;
+    return (time_ns - out_clk_rise_ns) - period * $floor((time_ns - out_clk_rise_ns) / period);
+  endfunction
+
+  // Phases at which the self-test is started in out_port_reset
+  localparam int BIST_EIGHTHS [4] = '{2, 3, 4, 6};
+
+  // Datapath resets and self-tests at each phase of out_clk, half of them in a byte burst, then rst_n
+  task automatic run_out_port_reset();
+    bit bist;
+    int eighth;
+    int late_before;
+    real start_ns;
+    real done_ns;
+    string kind;
+
+    power_on(16'h0000);
+    monitor.launch_counted = 1'b1;
+    wait_frames(1, 12 * frame_us(), "out_port_reset: acquisition");
+
+    for (int step = 0; step < 8 + $size(BIST_EIGHTHS); step++) begin
+      bist = step >= 8;
+      eighth = bist ? BIST_EIGHTHS[step - 8] : step;
+      kind = bist ? "BIST_CONTROL = 1" : "CTRL = 0x0001";
+      wait_status(16'h0083, 16'h0083, 6 * frame_us(), "out_port_reset: both satellites locked, out_lock high");
+
+      // start half of the writes with a burst, so a byte is under way when the reset takes effect
+      if (step % 2 == 0)
+        @(posedge out_valid);
+      late_before = monitor.late_changes;
+      monitor.disturb(1'b0);
+      monitor.lock_low_seen = 1'b0;
+      write_at_out_phase(bist ? REG_BIST_CONTROL : REG_CTRL, bist ? 16'h0001 : CTRL_DP_RESET, eighth);
+      start_ns = ring.last_edge_ns;
+      monitor.disturb(1'b0);
+      if (bist) begin
+        #(1000.0);
+        monitor.quiet = 1'b1;
+        wait_bist(400.0, done_ns);
+      end else begin
+        monitor.quiet = 1'b1;
+        reg_write(REG_CTRL, 16'h0000);
+      end
+      monitor.quiet = 1'b0;
+      if (!monitor.lock_low_seen)
+        bench_fail($sformatf("out_port_reset: out_lock did not fall after %s", kind));
+      $display("out_port_reset: %s, 32nd edge %0.1f ns after out_clk rose, byte under way %0d, out_lock fell %0.2f ns after out_clk rose, %0d late changes",
+               kind, out_phase_ns(start_ns), valid_at_write, lock_fall_launch_ns, monitor.late_changes - late_before);
+      if (bist)
+        reg_write(REG_IRQ_STATUS, 16'h0001 << IRQ_BIST_DONE);
+      wait_new_frame(12 * frame_us(), "out_port_reset: reacquisition");
+    end
+
+    // rst_n in mid-period and in a burst clears the outputs at once
+    wait_status(16'h0083, 16'h0083, 6 * frame_us(), "out_port_reset: locked before rst_n");
+    @(posedge out_valid);
+    #(3.5 * core_period_ns);
+    monitor.disturb(1'b0);
+    $display("out_port_reset: rst_n falls %0.1f ns after out_clk rose, out_valid %b out_lock %b",
+             $realtime - out_clk_rise_ns, out_valid, out_lock);
+    assert_chip_reset();
+    #(1.0);
+    if (out_data !== 4'h0 || out_valid !== 1'b0 || out_sof !== 1'b0 || out_lock !== 1'b0)
+      bench_fail($sformatf("out_port_reset: 1 ns after rst_n fell, data %h valid %b sof %b lock %b",
+                           out_data, out_valid, out_sof, out_lock));
+    $display("out_port_reset: rst_n cleared the outputs at once");
+    #(400.0);
+    @(posedge ring_clk);
+    #(5.0);
+    rst_n = 1'b1;
+    repeat (6) @(posedge ring_clk);
+    configure(16'h0000);
+    wait_frames(1, 12 * frame_us(), "out_port_reset: after rst_n");
+
+    $display("FIGURE out_port_reset_late_changes %0d", monitor.late_changes);
+    if (monitor.late_changes != 0)
+      bench_fail($sformatf("out_port_reset: %0d output changes later than %0.0f%% of the out_clk period after its rising edge",
+                           monitor.late_changes, LAUNCH_LIMIT * 100.0));
+    check_flags("out_port_reset");
+    finish_run();
+  endtask
+
+  // Wait until DESKEW_STATUS shows both streams tracked
+  task automatic wait_both_tracked(input real timeout_us, input string what);
+    logic [15:0] value;
+    real limit_ns;
+    limit_ns = $realtime + timeout_us * 1000.0;
+    forever begin
+      reg_read(REG_DESKEW_STATUS, value);
+      if (value[1:0] == 2'b11)
+        break;
+      if ($realtime > limit_ns)
+        bench_fail($sformatf("%s: DESKEW_STATUS 0x%04h, both streams not tracked within %0.0f us", what, value,
+                             timeout_us));
+      #(5000.0);
+    end
+  endtask
+
+  // Lag of the late satellite behind the other one at each placement in late_placement, in symbols. The
+  // first is set by the run, and a negative lag makes the late satellite lead.
+  localparam int LATE_SKEWS [4] = '{0, -250, 275, -300};
+
+  // One satellite comes on the air while the other is decoded alone, four times at different skews
+  task automatic run_late_placement();
+    srx_channel late;
+    srx_channel early;
+    logic [15:0] value;
+
+    early = (satellite == "B") ? channel_b : channel_a;
+    late = (satellite == "B") ? channel_a : channel_b;
+    late.gain = 0.0;
+    channel_a.configure(-12.0, 14.0, 7000.0);
+    channel_b.configure(-15.0, 14.0, -11000.0);
+    power_on(16'h0000);
+    wait_frames(2, 12 * frame_us(), {"late_placement: ", early.name, " alone"});
+    show_expect(REG_DESKEW_STATUS, "DESKEW_STATUS", (early == channel_a) ? 16'h0001 : 16'h0006, 16'h0037,
+                {"late_placement: ", early.name, " tracked alone"});
+
+    for (int n = 0; n < $size(LATE_SKEWS); n++) begin
+      // move the silent satellite to its next lag
+      if (n > 0) begin
+        late.delay_samples = early.delay_samples + LATE_SKEWS[n] * SAMPLES_PER_SYMBOL + 11;
+        late.cached_symbol = -1;
+      end
+
+      // bring the silent satellite on at a random point of a frame
+      wait_symbols(random_below(frame_length));
+      $display("late_placement: satellite %s on the air, B minus A %0.2f symbols", late.name,
+               real'(channel_b.delay_samples - channel_a.delay_samples) / SAMPLES_PER_SYMBOL);
+      monitor.disturb(1'b0);
+      late.gain = 1.0;
+      wait_status(16'h0003, 16'h0003, 8 * frame_us(), {"late_placement: ", late.name, " acquired"});
+      wait_both_tracked(2 * frame_us(), {"late_placement: ", late.name, " placed"});
+      check_skew("late_placement");
+      reg_read(REG_DESKEW_STATUS, value);
+      $display("late_placement: DESKEW_STATUS 0x%04h", value);
+      if (value[2] != (channel_b.delay_samples > channel_a.delay_samples))
+        bench_fail($sformatf("late_placement: DESKEW_STATUS 0x%04h, the leading satellite paces", value));
+      wait_clear(4 * frame_us(), "late_placement: combined");
+      wait_frames(1, 2 * frame_us(), "late_placement: combined");
+      $display("late_placement: largest byte gap so far %0.1f us", monitor.largest_gap_ns / 1000.0);
+
+      // take the satellite off the air again until its stream is dropped
+      if (n + 1 < $size(LATE_SKEWS)) begin
+        $display("late_placement: satellite %s off the air", late.name);
+        monitor.disturb(1'b0);
+        late.gain = 0.0;
+        wait_status(16'h0003, (early == channel_a) ? 16'h0001 : 16'h0002, 12 * frame_us(),
+                    {"late_placement: ", late.name, " lost"});
+        wait_frames(1, 3 * frame_us(), {"late_placement: ", early.name, " alone again"});
+      end
+    end
+    check_flags("late_placement");
+    finish_run();
+  endtask
+
+  // skews of skew_half in samples, 527.78 down to 527.58 symbols
+  localparam int HALF_SKEWS [4] = '{19000, 18997, 18995, 18993};
+
+  // Skews just below N/2, each acquired after a datapath reset
+  task automatic run_skew_half();
+    srx_channel leader;
+    srx_channel trailer;
+    logic [15:0] value;
+    int skew;
+    int misses;
+    string expected;
+
+    leader = (skew_symbols > 0) ? channel_a : channel_b;
+    trailer = (skew_symbols > 0) ? channel_b : channel_a;
+    channel_a.configure(-12.0, 12.0, 4000.0);
+    channel_b.configure(-15.0, 12.0, -3000.0);
+    channel_a.sigma = 0.0;
+    channel_b.sigma = 0.0;
+    misses = 0;
+    power_on(16'h0000);
+
+    for (int n = 0; n < $size(HALF_SKEWS); n++) begin
+      // A minus B, in symbols, so negative when A leads
+      skew = (skew_symbols > 0) ? -HALF_SKEWS[n] : HALF_SKEWS[n];
+      monitor.disturb(1'b0);
+      reg_write(REG_CTRL, CTRL_DP_RESET);
+      monitor.quiet = 1'b1;
+      leader.delay_samples = trailer.delay_samples - HALF_SKEWS[n];
+      leader.cached_symbol = -1;
+      reg_write(REG_CTRL, 16'h0000);
+      monitor.quiet = 1'b0;
+      $display("skew_half: %s leads by %0.2f symbols (A minus B %0.2f), N/2 = %0d", leader.name,
+               HALF_SKEWS[n] / 36.0, skew / 36.0, frame_length / 2);
+
+      // both tracked with the trailing satellite pacing, and SKEW either integer next to the skew
+      wait_status(16'h0003, 16'h0003, 6 * frame_us(), "skew_half: both frame locks");
+      wait_both_tracked(2 * frame_us(), "skew_half: both placed");
+      reg_read(REG_DESKEW_STATUS, value);
+      expected = (skew_symbols > 0) ? "B" : "A";
+      $display("skew_half: DESKEW_STATUS 0x%04h, %s paces, expected %s", value, value[2] ? "B" : "A", expected);
+      if ((value & 16'h0037) != ((skew_symbols > 0) ? 16'h0007 : 16'h0003)) begin
+        misses++;
+        $display("skew_half: DESKEW_STATUS 0x%04h, expected both tracked with %s, the trailing satellite, pacing",
+                 value, expected);
+      end
+      reg_read(REG_SKEW, value);
+      $display("skew_half: SKEW reads %0d, expected %0d or %0d", $signed(value), skew / 36,
+               (skew > 0) ? skew / 36 + 1 : skew / 36 - 1);
+      if (!($signed(value) == skew / 36 || $signed(value) == ((skew > 0) ? skew / 36 + 1 : skew / 36 - 1))) begin
+        misses++;
+        $display("skew_half: SKEW reads %0d, wrong for A minus B = %0.2f symbols", $signed(value), skew / 36.0);
+      end
+
+      if (misses != 0)
+        bench_fail($sformatf("skew_half: %0d wrong status readings at A minus B = %0.2f symbols", misses, skew / 36.0));
+
+      // every byte right, from a frame begun after the reset
+      wait_clear(4 * frame_us(), "skew_half: combined");
+      wait_frames(1, 2 * frame_us(), "skew_half: combined");
+    end
+    check_flags("skew_half");
+    finish_run();
+  endtask
+
+  // slip positions and rounds of alone_slips
+  localparam int ALONE_FIRST_POSITION = 485;
+  localparam int ALONE_POSITIONS      = 5;
+  localparam int ALONE_ROUNDS         = 10;
+
+  // One-symbol slips 55 to 59 data symbols before the frame end, of a satellite decoded alone
+  task automatic run_alone_slips();
+    srx_channel channel;
+    bit clean;
+    bit withheld;
+    int position;
+    int symbols;
+    int ended;
+    string direction;
+    int slips;
+    int failures;
+    int short_cuts;
+    int sent;
+
+    channel = (satellite == "B") ? channel_b : channel_a;
+    channel_a.configure(-12.0, 14.0, 7000.0);
+    channel_b.configure(-15.0, 14.0, -11000.0);
+    acquire_skewed("alone_slips");
+    reg_write(REG_COMBINER, (satellite == "B") ? 16'h0002 : 16'h0001);
+    wait_frames(2, 3 * frame_us(), {"alone_slips: ", channel.name, " alone"});
+    $display("alone_slips: satellite %s alone slips at positions %0d to %0d, %0d data symbols before the frame end",
+             channel.name, ALONE_FIRST_POSITION, ALONE_FIRST_POSITION + ALONE_POSITIONS - 1,
+             frame_length - ALONE_FIRST_POSITION);
+
+    for (int round = 0; round < ALONE_ROUNDS; round++)
+      for (int n = 0; n < 2 * ALONE_POSITIONS; n++) begin
+        position = ALONE_FIRST_POSITION + n / 2;
+        symbols = (n % 2) ? 1 : -1;
+        direction = (symbols > 0) ? "late" : "early";
+        ended = monitor.frames_ended_early;
+        slip_and_judge(channel, position, symbols, clean, withheld, "alone_slips");
+        slips++;
+        sent = (monitor.frames_ended_early > ended) ? monitor.last_cut_bytes : frame_bytes(frame_length);
+        if (!clean || withheld) begin
+          failures++;
+          $display("alone_slips: round %0d, %s slip at position %0d failed", round, direction, position);
+        end
+        if (frame_bytes(frame_length) - sent < 12) begin
+          short_cuts++;
+          $display("alone_slips: slipped frame sent %0d of %0d bytes, the last 12 or more must be muted", sent,
+                   frame_bytes(frame_length));
+        end
+      end
+
+    $display("FIGURE alone_slips_failed %0d", failures);
+    if (failures != 0 || short_cuts != 0)
+      bench_fail($sformatf("alone_slips: %0d of %0d slips of satellite %s alone sent a wrong byte or withheld a frame, %0d cut fewer than 12 bytes",
+                           failures, slips, channel.name, short_cuts));
+    check_flags("alone_slips");
+    finish_run();
+  endtask
+
   // Run the test named by the plusargs
   task automatic run_test();
     case (test)
@@ -1702,6 +2059,10 @@ module srx_tb;
       "skew_max":    run_skew_max();
       "end_slips":   run_end_slips();
       "replace_pairs": run_replace_pairs();
+      "out_port_reset": run_out_port_reset();
+      "late_placement": run_late_placement();
+      "skew_half":   run_skew_half();
+      "alone_slips": run_alone_slips();
       default:       bench_fail($sformatf("unknown run %s", test));
     endcase
   endtask
