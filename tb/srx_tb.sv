@@ -302,7 +302,7 @@ module srx_tb;
     if (changed !== 7'b0) begin
       if (changed[0] === 1'b1 && out_lock === 1'b0)
         lock_fall_launch_ns = $realtime - out_clk_rise_ns;
-      if (monitor != null && monitor.launch_counted && rst_n === 1'b1 && $realtime != reset_fall_ns)
+      if (monitor != null && rst_n === 1'b1 && $realtime != reset_fall_ns)
         monitor.check_launch(port_names(changed), $realtime - out_clk_rise_ns, 8.0 * core_period_ns);
       port_seen = {out_data, out_valid, out_sof, out_lock};
     end
