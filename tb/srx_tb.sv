@@ -2005,9 +2005,9 @@ module srx_tb;
     acquire_skewed("alone_slips");
     reg_write(REG_COMBINER, (satellite == "B") ? 16'h0002 : 16'h0001);
     wait_frames(2, 3 * frame_us(), {"alone_slips: ", channel.name, " alone"});
-    $display("alone_slips: satellite %s alone slips at positions %0d to %0d, %0d data symbols before the frame end",
+    $display("alone_slips: satellite %s alone slips at positions %0d to %0d, %0d to %0d data symbols before the frame end",
              channel.name, ALONE_FIRST_POSITION, ALONE_FIRST_POSITION + ALONE_POSITIONS - 1,
-             frame_length - ALONE_FIRST_POSITION);
+             frame_length - ALONE_FIRST_POSITION - ALONE_POSITIONS + 1, frame_length - ALONE_FIRST_POSITION);
 
     for (int round = 0; round < ALONE_ROUNDS; round++)
       for (int n = 0; n < 2 * ALONE_POSITIONS; n++) begin
