@@ -105,6 +105,7 @@ class Deskew:
         self.snapshot = {}
         self.pipeline = [None] * READ_LATENCY
         self.status_skew = 0
+        self.fresh = False           # within the first 234 data symbols after a stream was placed alone
         self.break_pairs = 0
         self.slip_breaks = 0
         self.cycle_count = 0
@@ -240,6 +241,7 @@ class Deskew:
 
         # tracking before the updates
         tracked_before = streams[0].tracked or streams[1].tracked
+        fresh_next = self.fresh and self.read_position <= UW_LENGTH + 234
 
         # register updates
         for n, s in enumerate(streams):
@@ -276,6 +278,13 @@ class Deskew:
                 self.read_position = snap["position"]
                 pacing_next = finish
                 floor_next = 0
+                fresh_next = True
+            elif snap["lambda"] < 0 and not self.fresh:
+                # The reads wait for a trailing stream until its symbols arrive, so end the frame under way
+                # with the pairs of a loss. In the first 234 data symbols after a lone placement no decoded
+                # bit has left (352 steps), and the decoder would not mute a break within 96 steps of its
+                # first frame start after reset.
+                self.break_pairs = FLUSH_PAIRS
 
         # Send FLUSH_PAIRS pairs without weight when the last tracked stream drops. The combiner breaks on
         # the first, and their 255 break steps let the decoder send every bit ahead of its cut at once.
@@ -298,6 +307,7 @@ class Deskew:
 
         self.pacing = pacing_next
         self.floor = floor_next
+        self.fresh = fresh_next
 
         if lock[0] and lock[1]:
             self.status_skew = signed_modulo(writers[1].next_position - writers[0].next_position, N)

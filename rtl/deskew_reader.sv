@@ -31,6 +31,7 @@ module deskew_reader
   localparam logic [14:0] UW_END = 15'(UW_LENGTH - 1);
   localparam logic [7:0]  SLIP_PAIRS = 8'd4;
   localparam logic [7:0]  FLUSH_PAIRS = 8'd170;
+  localparam logic [14:0] FRESH_END = 15'(UW_LENGTH + 234);
 
   // per-stream tracking state
   logic [1:0]         tracked, request, uw_end_valid, error_seen, slip_seen;
@@ -46,6 +47,7 @@ module deskew_reader
   logic signed [15:0] floor;
   logic [4:0]         spacing;
   logic [7:0]         break_count;
+  logic               fresh;
 
   // pointer tracker
   logic               tracker_busy, tracker_done, tracker_error, tracker_stream, tracker_other;
@@ -194,6 +196,15 @@ module deskew_reader
 
   assign all_lost = (tracked != 2'b00) && (tracked_next == 2'b00);
 
+  // Send them also when a stream is placed behind the read position. The reads then wait for its symbols,
+  // up to the whole skew, and the frame under way ends early instead of stalling. Skip them in the first 234
+  // data symbols after a stream was placed alone. The decoder sends its first bits only after 352 steps, so
+  // the wait costs no gap and the frame stays whole. It would also not mute a break within 96 steps of its
+  // first frame start after reset, and would send the break steps as bits.
+  logic placed_behind;
+
+  assign placed_behind = (finish != 2'b00) && tracker_other && (tracker_lag < 0) && !fresh;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tracked       <= '0;
@@ -211,6 +222,7 @@ module deskew_reader
       floor         <= '0;
       spacing       <= '0;
       break_count   <= '0;
+      fresh         <= 1'b0;
     end else begin
       for (int n = 0; n < 2; n++) begin
         // lag counts symbols written and not yet read
@@ -269,7 +281,7 @@ module deskew_reader
       else if (spacing < READ_SPACING - 5'd1)
         spacing <= spacing + 5'd1;
 
-      if (all_lost)
+      if (all_lost || placed_behind)
         break_count <= FLUSH_PAIRS;
       else if (slip_break)
         break_count <= SLIP_PAIRS - 8'd1;
@@ -278,10 +290,13 @@ module deskew_reader
 
       pacing <= pacing_next;
       floor  <= floor_next;
+      if (read_position > FRESH_END)
+        fresh <= 1'b0;
       if (tracker_done && frame_lock[tracker_stream] && !tracker_other) begin
         read_position <= tracker_position;
         pacing        <= tracker_stream;
         floor         <= '0;
+        fresh         <= 1'b1;
       end
     end
   end

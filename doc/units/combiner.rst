@@ -149,9 +149,9 @@ middle of a frame does not resume it.
 A misaligned pair (Misalignment detector) stops the combiner in the same way. So
 do the four pairs without weight that the deskew buffer sends after it corrects
 a slip (Slips at the frame end), and the 170 that it sends when the last tracked
-stream is lost. Their 255 break steps let the decoder send the bits that it
-holds ahead of its cut at once (deskew buffer chapter, Pairs after the last
-stream is lost).
+stream is lost or a stream is placed behind the read position. Their 255 break
+steps let the decoder send the bits that it holds ahead of its cut at once
+(deskew buffer chapter, Pairs after the last stream is lost).
 
 Depuncturing never erases both bits of a step, so the decoder takes such a step
 as a break. It mutes the bits that a break could falsify (see the decoder's

@@ -57,6 +57,21 @@ Pointer placement
   cycles of a placement. A lag beyond 10,235 either way, or one that would push the other stream's lag beyond
   10,235 while the reader waits, is refused with the stream's error flag, and the next UW tries again.
 
+  A negative lag places the stream behind the read position. This is the trailing satellite placed beside the
+  leading one, and the reads must wait for its symbols for up to the whole skew. The reader therefore sends
+  the 170 pairs without weight of a lost stream (Pairs after the last stream is lost) as soon as the stream is
+  placed. The frame under way ends early, its bytes before the cut leave without delay, and the combiner
+  resumes at the next frame's first data symbol with both streams. A lag of 0 or more costs no wait beyond the
+  usual one for a word, so a stream placed again after a short loss of lock does not break the other one's
+  decoding.
+
+  The pairs are left out while the read position is at most 266, in the first frame after a stream was
+  placed alone (no other stream tracked). The decoder sends its first bits only after 352 trellis steps (234
+  data symbols), so the reads can wait there without a gap between bytes, and that frame is sent whole. This
+  covers the usual acquisition after a reset with a skew of up to about 230 symbols. It also keeps placement
+  breaks out of the first 96 steps after a reset, which the decoder would join to its first frame start
+  without muting them.
+
 Slip correction
   Every UW end of a stream is recorded with its write address. When the read position steps from 31 to 32, a
   tracked stream whose recorded UW end sits one symbol after its pointer skips a symbol, and one whose UW end
@@ -158,6 +173,10 @@ would be sent joined to the next frame with wrong bits at the join.
 A stream placed while these pairs are still being sent waits for them with its first data read. Its lag grows
 by at most 57 symbols at the nominal symbol rate, and the reads catch up afterwards.
 
+The same 170 pairs follow the placement of a stream behind the read position (Pointer placement). The reads
+then go on, after the wait for that stream, with both weights but no ``pair_data_start`` up to the next frame,
+so the combiner stays stopped until then.
+
 Skew range
 ----------
 
@@ -218,6 +237,7 @@ Size
 Synthesis onto the SG13G2 typical library (Yosys, macros as black boxes) gives 572 flip-flops and about 4,400
 cells (69,700 um2), before the data flag added one flip-flop to each writer and the count of pairs without
 weight eight to the reader: 105 flip-flops in each writer, 209 in the reader and 159 in the delay tracker.
+The flag of the first frame after a lone placement adds one flip-flop to the reader, which gives 210.
 
 Verification
 ------------
@@ -257,3 +277,9 @@ the simulator that ``tools/`` names, after the generator has written the vectors
        their first UW after it. The gap falls first into the UW, so every pair before the loss has weight, and
        later among the data symbols. The first loss is followed by exactly 170 pairs without weight, and
        through the combiner and decoder models the first bit decoded after each relock is a frame's first bit
+   * - ``trailing_joins``
+     - A decoded alone for three 640-symbol frames, then B appears 297 symbols behind A. B's placement is
+       followed by 170 pairs without weight, and both are combined from the next frame on
+
+In every case the generator also runs the pairs through the combiner and decoder models and checks that two
+consecutive decoded bits of one frame come at most 246 symbols (150 us) apart.

@@ -261,8 +261,10 @@ the 768 bytes of frames 2 to 5 in a six-frame run.
      - 736, 0
      - SKEW -98
    * - N = 288, 8 frames, skew -60
-     - 256, 0
-     -
+     - 206, 0
+     - B gains frame lock a frame after A and is placed 60 symbols behind
+       it, after 58 data symbols of frame 3. Frame 2 loses its last 12 bits
+       (46 bytes sent), frame 3 is not sent, and frame 4 on are whole
    * - A silent, 5,000 symbols, 12 frames (``blockage_a``)
      - 1,888, 0
      - A lost frame lock at symbol 7,528 and regained it at 9,639. B alone for

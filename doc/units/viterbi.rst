@@ -270,9 +270,9 @@ The bits ahead of the cut leave with the traceback of their block, which starts
 when the next block holds D steps, at most 255 steps from the first break step on.
 Because the latency is counted in steps, those bits would wait for the next frame
 if the steps ended with the break. After a fade or a slip correction the pairs go
-on, and when the last tracked stream is lost the deskew buffer sends 170 pairs
-without weight, which give exactly 255 break steps (deskew buffer chapter, Pairs
-after the last stream is lost).
+on, and when the last tracked stream is lost or a stream is placed behind the
+read position the deskew buffer sends 170 pairs without weight, which give exactly
+255 break steps (deskew buffer chapter, Pairs after the last stream is lost).
 
 A flag for each step follows it through a copy of the step queue, and the break
 is handled at the decision write, in step order. The decoder keeps one interval,

@@ -13,6 +13,7 @@ import viterbi  # noqa: E402
 
 SPACING = 40          # cycles a symbol tick
 MISS_LIMIT = 4
+GAP_SYMBOLS = 246     # 150 us at the symbol rate
 
 
 def content(index):
@@ -241,6 +242,23 @@ def drained(pairs):
     print(f"  {len(resumes)} resumes, each followed at once by the first bit of its frame")
 
 
+def flowing(pairs):
+    """Through the combiner and decoder models, two consecutive decoded bits of one frame come at most
+    GAP_SYMBOLS symbols apart, so a frame that has to wait longer ends early."""
+    combine = combiner.Combiner()
+    decoder = viterbi.Decoder()
+    cycles = []
+    for cycle, p in pairs:
+        (ai, aq), (bi, bq) = p["symbols"]
+        for step in combine.pair(ai, aq, bi, bq, p["snr"][0], p["snr"][1], p["start"]):
+            decoder.step(*step)
+        cycles += [cycle] * (len(decoder.output) - len(cycles))
+    waits = [(b - a, k) for k, (a, b) in enumerate(zip(cycles, cycles[1:]), 1) if not decoder.output[k][1]]
+    longest, bit = max(waits)
+    print(f"  longest wait between two decoded bits of a frame: {longest / SPACING:.0f} symbols, before bit {bit}")
+    assert longest <= GAP_SYMBOLS * SPACING, f"decoded bit {bit} came {longest / SPACING:.0f} symbols after the last"
+
+
 def main():
     long_frame = 20368          # shortest frame with room for the full skew
     cases = []
@@ -282,6 +300,12 @@ def main():
     a.gaps = b.gaps = [(4 * short + 120, 4 * short + 159), (8 * short + 715, 8 * short + 754)]
     cases.append(("both_lost", short, [a, b], 13 * short))
 
+    # A decoded alone for three frames, then B appears 297 symbols behind A and is placed beside it. The reads
+    # wait for B, so the frame under way must end early instead of stalling.
+    joining = 640
+    a, b = StreamPlan(0, 11, 15), StreamPlan(297, 7, 16, acquire_at=3 * joining + 100)
+    cases.append(("trailing_joins", joining, [a, b], 9 * joining))
+
     if len(sys.argv) < 2:
         sys.exit("usage: generate.py OUTPUT_FOLDER [CASE ...]")
     folder = sys.argv[1]
@@ -290,7 +314,7 @@ def main():
     for name, frame_length, plans, ticks in cases:
         if only and name not in only:
             continue
-        checks = []
+        checks = [flowing]
         if name == "trailing_blockage":
             lo = 20 + (4 * short + 700) * SPACING
             hi = 20 + (15 * short - 300) * SPACING
