@@ -18,11 +18,13 @@ def to_signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
-def signed_modulo(value, modulus):
-    """value reduced into [-modulus/2, modulus/2); value in (-modulus, modulus)."""
-    if value >= modulus // 2:
+def signed_modulo(value, modulus, half_up=False):
+    """value reduced into [-modulus/2, modulus/2), or into (-modulus/2, modulus/2] with half_up; value in
+    (-modulus, modulus)."""
+    half = modulus // 2
+    if value > half or (value == half and not half_up):
         value -= modulus
-    elif value < -(modulus // 2):
+    elif value < -half or (value == -half and half_up):
         value += modulus
     return value
 
@@ -105,6 +107,7 @@ class Deskew:
         self.snapshot = {}
         self.pipeline = [None] * READ_LATENCY
         self.status_skew = 0
+        self.newest = 0              # streams with a symbol in the newest symbol cycle, A in bit 0
         self.fresh = False           # within the first 234 data symbols after a stream was placed alone
         self.break_pairs = 0
         self.slip_breaks = 0
@@ -203,12 +206,15 @@ class Deskew:
                                      position=writers[take].next_position,
                                      other_position=writers[other].next_position,
                                      other_lag=streams[other].lag,
-                                     other=streams[other].tracked and not drop[other])
+                                     other=streams[other].tracked and not drop[other],
+                                     newest=self.newest)
                 self.engine_stream = take
                 self.engine = "skew"
         elif self.engine == "skew":
             snap = self.snapshot
-            snap["skew"] = signed_modulo(snap["position"] - snap["other_position"], N)
+            # A difference of exactly N/2 is positive when the placed stream's symbol came last
+            placed_last = snap["newest"] == 1 << self.engine_stream
+            snap["skew"] = signed_modulo(snap["position"] - snap["other_position"], N, placed_last)
             snap["linear"] = snap["word"] * SLOTS + snap["slot"]
             self.engine = "lag"
         elif self.engine == "lag":
@@ -218,7 +224,10 @@ class Deskew:
         elif self.engine == "target":
             snap = self.snapshot
             lam = snap["lambda"]
-            ok = -LAG_LIMIT <= lam <= LAG_LIMIT and (not snap["other"] or snap["other_lag"] - lam <= LAG_LIMIT)
+            # refuse N/2 when both newest symbols came in the same cycle, whose order gives no sign
+            tie = snap["newest"] == 3 and snap["skew"] == -(N // 2)
+            ok = (-LAG_LIMIT <= lam <= LAG_LIMIT and (not snap["other"] or snap["other_lag"] - lam <= LAG_LIMIT)
+                  and not tie)
             target = snap["linear"] - lam
             if target < 0:
                 target += BUFFER
@@ -310,7 +319,10 @@ class Deskew:
         self.fresh = fresh_next
 
         if lock[0] and lock[1]:
-            self.status_skew = signed_modulo(writers[1].next_position - writers[0].next_position, N)
+            self.status_skew = signed_modulo(writers[1].next_position - writers[0].next_position, N,
+                                             self.newest == 2)
+        if valid[0] or valid[1]:
+            self.newest = int(valid[0]) | int(valid[1]) << 1
 
         # write side after the reader looked at this cycle's state
         for n in range(2):

@@ -12,6 +12,7 @@ module delay_tracker (
   input  logic [14:0]        other_position,
   input  logic signed [15:0] other_lag,
   input  logic               other_tracked,
+  input  logic [1:0]         newest,
   output logic               busy,
   output logic               done,
   output logic               error,
@@ -35,14 +36,17 @@ module delay_tracker (
 
   typedef enum logic [2:0] {IDLE, SKEW, LAG, TARGET, DIVIDE, FINISH} tracker_state_t;
 
+  // Reduce into [-N/2, N/2), or into (-N/2, N/2] with half_up. Integer positions differ by exactly N/2
+  // for a skew within a symbol of N/2 either way, and the stream whose symbol came last is then the one
+  // ahead.
   function automatic logic signed [15:0] signed_modulo(input logic [14:0] minuend, input logic [14:0] subtrahend,
-                                                       input logic [14:0] modulus);
+                                                       input logic [14:0] modulus, input logic half_up);
     logic signed [15:0] difference, half;
     difference = $signed({1'b0, minuend}) - $signed({1'b0, subtrahend});
     half = $signed({2'b0, modulus[14:1]});
-    if (difference >= half)
+    if (difference > half || (difference == half && !half_up))
       difference = difference - $signed({1'b0, modulus});
-    else if (difference < -half)
+    else if (difference < -half || (difference == -half && half_up))
       difference = difference + $signed({1'b0, modulus});
     return difference;
   endfunction
@@ -51,6 +55,7 @@ module delay_tracker (
   logic [10:0]        snap_word;
   logic [2:0]         snap_slot;
   logic [14:0]        snap_other_position;
+  logic [1:0]         snap_newest;
   logic signed [15:0] snap_other_lag;
   logic signed [15:0] skew;
   logic [13:0]        linear;
@@ -61,12 +66,14 @@ module delay_tracker (
 
   // bounds on the new lag and on the wait it imposes on the other stream
   logic signed [16:0] target, other_after;
-  logic               in_range;
+  logic               sign_unknown, in_range;
 
-  assign target      = $signed({3'b0, linear}) - 17'(result_lag);
-  assign other_after = 17'(snap_other_lag) - 17'(result_lag);
-  assign in_range    = (result_lag >= -LAG_LIMIT) && (result_lag <= LAG_LIMIT) &&
-                       (!result_other || other_after <= 17'(LAG_LIMIT));
+  // Refuse N/2 when both newest symbols came in the same cycle, because their order then gives no sign.
+  assign sign_unknown  = (snap_newest == 2'b11) && (skew == -$signed({2'b0, cfg_frame_length[14:1]}));
+  assign target        = $signed({3'b0, linear}) - 17'(result_lag);
+  assign other_after   = 17'(snap_other_lag) - 17'(result_lag);
+  assign in_range      = (result_lag >= -LAG_LIMIT) && (result_lag <= LAG_LIMIT) &&
+                         (!result_other || other_after <= 17'(LAG_LIMIT)) && !sign_unknown;
 
   // one bit of the divide by five
   logic [3:0] partial;
@@ -80,6 +87,7 @@ module delay_tracker (
       snap_word           <= '0;
       snap_slot           <= '0;
       snap_other_position <= '0;
+      snap_newest         <= '0;
       snap_other_lag      <= '0;
       skew                <= '0;
       linear              <= '0;
@@ -100,12 +108,14 @@ module delay_tracker (
             snap_slot           <= slot;
             result_position     <= position;
             snap_other_position <= other_position;
+            snap_newest         <= newest;
             snap_other_lag      <= other_lag;
             result_other        <= other_tracked;
           end
         end
         SKEW: begin
-          skew   <= signed_modulo(result_position, snap_other_position, cfg_frame_length);
+          skew   <= signed_modulo(result_position, snap_other_position, cfg_frame_length,
+                                  snap_newest == (stream ? 2'b10 : 2'b01));
           linear <= {snap_word, 2'b00} + {3'b0, snap_word} + {11'b0, snap_slot};
           state  <= LAG;
         end
@@ -153,7 +163,7 @@ module delay_tracker (
     if (!rst_n)
       status_skew <= '0;
     else if (lock_a && lock_b)
-      status_skew <= signed_modulo(position_b, position_a, cfg_frame_length);
+      status_skew <= signed_modulo(position_b, position_a, cfg_frame_length, newest == 2'b10);
   end
 
 endmodule

@@ -34,7 +34,7 @@ module deskew_reader
   localparam logic [14:0] FRESH_END = 15'(UW_LENGTH + 234);
 
   // per-stream tracking state
-  logic [1:0]         tracked, request, uw_end_valid, error_seen, slip_seen;
+  logic [1:0]         tracked, request, uw_end_valid, error_seen, slip_seen, newest;
   logic [1:0]         overrun, drop;
   logic [2:0]         read_slot [2];
   logic signed [15:0] lag [2];
@@ -72,6 +72,7 @@ module deskew_reader
     .other_position   (next_position[!take_stream]),
     .other_lag        (lag[!take_stream]),
     .other_tracked    (tracked[!take_stream] && !drop[!take_stream]),
+    .newest           (newest),
     .busy             (tracker_busy),
     .done             (tracker_done),
     .error            (tracker_error),
@@ -210,6 +211,7 @@ module deskew_reader
       tracked       <= '0;
       request       <= '0;
       uw_end_valid  <= '0;
+      newest        <= '0;
       error_seen    <= '0;
       slip_seen     <= '0;
       read_word     <= '{default: '0};
@@ -272,6 +274,10 @@ module deskew_reader
           request[n] <= 1'b0;
       end
       tracked <= tracked_next;
+
+      // streams that delivered the newest symbol
+      if (valid != 2'b00)
+        newest <= valid;
 
       if (step)
         read_position <= (read_position >= cfg_frame_length - 15'd1) ? 15'd0 : read_position + 15'd1;

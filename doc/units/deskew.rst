@@ -52,10 +52,11 @@ Pointer placement
   When a stream that is not tracked reports a UW end with frame lock, the delay tracker takes a snapshot and
   places its pointer. With no stream tracked, the read position becomes the stream's next frame position and
   the pointer its next write address. With the other stream tracked, the new lag is the other stream's lag plus
-  the frame-position difference of the two writers, reduced into [-N/2, N/2). The pointer is the write address
-  minus that lag, modulo 10,240, divided by five into word and slot in 14 cycles. Reads wait during the 18
-  cycles of a placement. A lag beyond 10,235 either way, or one that would push the other stream's lag beyond
-  10,235 while the reader waits, is refused with the stream's error flag, and the next UW tries again.
+  the frame-position difference of the two writers, reduced into [-N/2, N/2] as described under Differences of
+  N/2. The pointer is the write address minus that lag, modulo 10,240, divided by five into word and slot in 14
+  cycles. Reads wait during the 18 cycles of a placement. A lag beyond 10,235 either way, or one that would
+  push the other stream's lag beyond 10,235 while the reader waits, is refused with the stream's error flag,
+  and the next UW tries again.
 
   A negative lag places the stream behind the read position. This is the trailing satellite placed beside the
   leading one, and the reads must wait for its symbols for up to the whole skew. The reader therefore sends
@@ -72,6 +73,16 @@ Pointer placement
   breaks out of the first 96 steps after a reset, which the decoder would join to its first frame start
   without muting them.
 
+Differences of N/2
+  Two integer frame positions differ by exactly N/2 for any skew within one symbol of N/2 either way, so their
+  difference alone does not give the sign. The reader keeps a flag of the streams that delivered the newest
+  symbol. At a difference of exactly N/2, the stream whose newest symbol came later is ahead by N/2, because
+  its skew is then just below N/2, and the other stream is behind by N/2. When both newest symbols came in the
+  same cycle, a placement is refused with the stream's error flag, and the next UW tries again. The
+  demodulators hand out their symbols on the schedules of their samples, a quarter symbol apart, so this can
+  happen for a skew within a quarter symbol of N/2, and then repeats for as long as the two sample phases
+  stay put. The other stream is decoded alone meanwhile.
+
 Slip correction
   Every UW end of a stream is recorded with its write address. When the read position steps from 31 to 32, a
   tracked stream whose recorded UW end sits one symbol after its pointer skips a symbol, and one whose UW end
@@ -82,8 +93,9 @@ Slip correction
 
 Skew measurement
   While both streams have frame lock, SKEW is the frame-position difference B minus A of the two writers,
-  reduced into [-N/2, N/2). It is the delay of A minus the delay of B in symbols, so it is negative when A
-  leads.
+  reduced into [-N/2, N/2] by the same rule as the placement (Status registers). It is the delay of A minus
+  the delay of B in symbols, so it is negative when A leads. Between symbols it reads either of the two
+  integers next to the skew.
 
 Read pacing
 -----------
@@ -188,7 +200,22 @@ range, and frames of 20,368 symbols or more do too.
 Status registers
 ----------------
 
-SKEW (``status_skew``) is the signed skew described above. DESKEW_STATUS (``status_deskew``):
+SKEW (``status_skew``) is the signed skew described above. At a difference of exactly N/2 it reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Newest symbol
+     - SKEW
+   * - From B, after A's newest (B leads by just under N/2)
+     - N/2
+   * - From A, after B's newest (A leads by just under N/2)
+     - -N/2
+   * - From both in the same cycle
+     - -N/2
+
+DESKEW_STATUS (``status_deskew``):
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +264,8 @@ Size
 Synthesis onto the SG13G2 typical library (Yosys, macros as black boxes) gives 572 flip-flops and about 4,400
 cells (69,700 um2), before the data flag added one flip-flop to each writer and the count of pairs without
 weight eight to the reader: 105 flip-flops in each writer, 209 in the reader and 159 in the delay tracker.
-The flag of the first frame after a lone placement adds one flip-flop to the reader, which gives 210.
+The flags of the newest symbol and of the first frame after a lone placement add three flip-flops to the
+reader, and the tracker's copy of the newest-symbol flags two, which gives 212 and 161.
 
 Verification
 ------------
@@ -280,6 +308,14 @@ the simulator that ``tools/`` names, after the generator has written the vectors
    * - ``trailing_joins``
      - A decoded alone for three 640-symbol frames, then B appears 297 symbols behind A. B's placement is
        followed by 170 pairs without weight, and both are combined from the next frame on
+   * - ``half_frame_b_leads``
+     - B leads by 527.5 symbols in 1,056-symbol frames and is placed beside A at a position difference of
+       exactly N/2, SKEW = 528
+   * - ``half_frame_a_leads``
+     - A leads by 527.5 symbols and is placed beside B at exactly N/2, SKEW = -528
+   * - ``half_frame_tie``
+     - B's symbols come in the same cycles as A's, exactly N/2 ahead. Every placement of B is refused with
+       ERROR_B, and A is decoded alone
 
 In every case the generator also runs the pairs through the combiner and decoder models and checks that two
 consecutive decoded bits of one frame come at most 246 symbols (150 us) apart.

@@ -29,8 +29,9 @@ def index_of(symbol):
 class StreamPlan:
     """What one satellite's frame synchronizer hands to the deskew buffer."""
 
-    def __init__(self, delay, snr, jitter_seed, acquire_at=0, miss_limit=MISS_LIMIT):
+    def __init__(self, delay, snr, jitter_seed, acquire_at=0, miss_limit=MISS_LIMIT, offset=0):
         self.delay = delay
+        self.offset = offset   # cycles added to every tick, for a skew that is not a whole symbol
         self.snr = snr
         self.seed = jitter_seed
         self.acquire_at = acquire_at
@@ -108,7 +109,7 @@ def build(folder, name, frame_length, plans, ticks, checks=()):
     for n, plan in enumerate(plans):
         for tick, symbol, snr, position, start, lock in plan.events(frame_length, ticks):
             jitter = (plan.seed * 131 + tick * 197) % 7
-            cycle = 20 + tick * SPACING + jitter
+            cycle = 20 + tick * SPACING + plan.offset + jitter
             schedule.setdefault(cycle, [None, None])[n] = (symbol, snr, position, start, lock)
     last = max(schedule) + 400
     locks = [False, False]
@@ -259,6 +260,15 @@ def flowing(pairs):
     assert longest <= GAP_SYMBOLS * SPACING, f"decoded bit {bit} came {longest / SPACING:.0f} symbols after the last"
 
 
+def half_frame(leader, frame_length):
+    """Both streams are combined for more than a frame, so the check of equal halves has pairs to judge."""
+    def check(pairs):
+        both = [p for _, p in pairs if p["snr"][0] and p["snr"][1]]
+        assert len(both) > frame_length, f"{len(both)} pairs with both weights"
+        print(f"  {leader} placed beside the other, {len(both)} pairs with both weights")
+    return check
+
+
 def main():
     long_frame = 20368          # shortest frame with room for the full skew
     cases = []
@@ -306,6 +316,18 @@ def main():
     a, b = StreamPlan(0, 11, 15), StreamPlan(297, 7, 16, acquire_at=3 * joining + 100)
     cases.append(("trailing_joins", joining, [a, b], 9 * joining))
 
+    # The leading stream is placed last, half a symbol inside N/2, so the two writers' positions differ by
+    # exactly N/2 at its UW end.
+    half = 1056
+    a, b = StreamPlan(half // 2, 11, 17), StreamPlan(0, 7, 18, acquire_at=3 * half, offset=SPACING // 2)
+    cases.append(("half_frame_b_leads", half, [a, b], 8 * half))
+    a, b = StreamPlan(0, 11, 19, acquire_at=3 * half, offset=SPACING // 2), StreamPlan(half // 2, 7, 20)
+    cases.append(("half_frame_a_leads", half, [a, b], 8 * half))
+
+    # B's symbols come in the same cycles as A's, exactly N/2 ahead, so the sign is unknown and B is refused
+    a, b = StreamPlan(half // 2, 11, 21), StreamPlan(0, 7, 28, acquire_at=3 * half)
+    cases.append(("half_frame_tie", half, [a, b], 6 * half))
+
     if len(sys.argv) < 2:
         sys.exit("usage: generate.py OUTPUT_FOLDER [CASE ...]")
     folder = sys.argv[1]
@@ -315,6 +337,10 @@ def main():
         if only and name not in only:
             continue
         checks = [flowing]
+        if name == "half_frame_b_leads":
+            checks.append(half_frame("B", frame_length))
+        if name == "half_frame_a_leads":
+            checks.append(half_frame("A", frame_length))
         if name == "trailing_blockage":
             lo = 20 + (4 * short + 700) * SPACING
             hi = 20 + (15 * short - 300) * SPACING

@@ -13,7 +13,8 @@ unit_build=${BUILD_DIR:-$root/build/units/deskew}
 build=$unit_build/$simulator
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
-  cases=(skew_a_leads skew_b_leads slip trailing_late trailing_blockage leading_blockage both_lost trailing_joins)
+  cases=(skew_a_leads skew_b_leads slip trailing_late trailing_blockage leading_blockage both_lost trailing_joins
+         half_frame_b_leads half_frame_a_leads half_frame_tie)
 fi
 # the SRAM wrapper runs on the kit's behavioral model
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
