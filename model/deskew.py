@@ -10,6 +10,7 @@ READ_SPACING = 24
 READ_LATENCY = 3
 BREAK_PAIRS = 4              # pairs without weight after a corrected slip
 FLUSH_PAIRS = 170            # pairs without weight after the last tracked stream drops
+BEHIND_LIMIT = -32           # a longer wait for a placed stream ends the frame under way
 DIVIDE_STEPS = 14
 
 
@@ -288,11 +289,10 @@ class Deskew:
                 pacing_next = finish
                 floor_next = 0
                 fresh_next = True
-            elif snap["lambda"] < 0 and not self.fresh:
+            elif snap["lambda"] < BEHIND_LIMIT and not self.fresh:
                 # The reads wait for a trailing stream until its symbols arrive, so end the frame under way
-                # with the pairs of a loss. In the first 234 data symbols after a lone placement no decoded
-                # bit has left (352 steps), and the decoder would not mute a break within 96 steps of its
-                # first frame start after reset.
+                # with the pairs of a loss when the wait could break the 150 us byte gap. In the first 234
+                # data symbols after a lone placement no decoded bit has left (448 steps).
                 self.break_pairs = FLUSH_PAIRS
 
         # Send FLUSH_PAIRS pairs without weight when the last tracked stream drops. The combiner breaks on

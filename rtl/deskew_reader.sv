@@ -32,6 +32,7 @@ module deskew_reader
   localparam logic [7:0]  SLIP_PAIRS = 8'd4;
   localparam logic [7:0]  FLUSH_PAIRS = 8'd170;
   localparam logic [14:0] FRESH_END = 15'(UW_LENGTH + 234);
+  localparam logic signed [15:0] BEHIND_LIMIT = -16'sd32;
 
   // per-stream tracking state
   logic [1:0]         tracked, request, uw_end_valid, error_seen, slip_seen, newest;
@@ -197,14 +198,14 @@ module deskew_reader
 
   assign all_lost = (tracked != 2'b00) && (tracked_next == 2'b00);
 
-  // Send them also when a stream is placed behind the read position. The reads then wait for its symbols,
-  // up to the whole skew, and the frame under way ends early instead of stalling. Skip them in the first 234
-  // data symbols after a stream was placed alone. The decoder sends its first bits only after 352 steps, so
-  // the wait costs no gap and the frame stays whole. It would also not mute a break within 96 steps of its
-  // first frame start after reset, and would send the break steps as bits.
+  // Send them also when a stream is placed more than 32 symbols behind the read position. The reads would
+  // wait for its symbols, up to the whole skew, so the frame under way ends early instead of stalling. A
+  // shorter wait keeps two bytes of a frame within 150 us (239 symbols with adc_clk 200 ppm slow). Skip them
+  // in the first 234 data symbols after a stream was placed alone: the decoder sends its first bits only
+  // after 448 steps, so the wait costs no gap and the frame stays whole.
   logic placed_behind;
 
-  assign placed_behind = (finish != 2'b00) && tracker_other && (tracker_lag < 0) && !fresh;
+  assign placed_behind = (finish != 2'b00) && tracker_other && (tracker_lag < BEHIND_LIMIT) && !fresh;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

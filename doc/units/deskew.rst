@@ -59,19 +59,18 @@ Pointer placement
   and the next UW tries again.
 
   A negative lag places the stream behind the read position. This is the trailing satellite placed beside the
-  leading one, and the reads must wait for its symbols for up to the whole skew. The reader therefore sends
-  the 170 pairs without weight of a lost stream (Pairs after the last stream is lost) as soon as the stream is
-  placed. The frame under way ends early, its bytes before the cut leave without delay, and the combiner
+  leading one, and the reads must wait for its symbols for up to the whole skew. A wait of up to 32 symbols
+  keeps two bytes of a frame within 150 us (239 symbols between bursts with ``adc_clk`` 200 ppm slow). For a
+  lag below -32 the reader therefore sends the 170 pairs without weight of a lost stream (Pairs after the
+  last stream is lost) as soon as the stream is placed. The frame under way ends early, its bytes before the cut leave without delay, and the combiner
   resumes at the next frame's first data symbol with both streams. A lag of 0 or more costs no wait beyond the
   usual one for a word, so a stream placed again after a short loss of lock does not break the other one's
   decoding.
 
   The pairs are left out while the read position is at most 266, in the first frame after a stream was
-  placed alone (no other stream tracked). The decoder sends its first bits only after 352 trellis steps (234
+  placed alone (no other stream tracked). The decoder sends its first bits only after 448 trellis steps (298
   data symbols), so the reads can wait there without a gap between bytes, and that frame is sent whole. This
-  covers the usual acquisition after a reset with a skew of up to about 230 symbols. It also keeps placement
-  breaks out of the first 96 steps after a reset, which the decoder would join to its first frame start
-  without muting them.
+  covers the usual acquisition after a reset with a skew of up to about 230 symbols.
 
 Differences of N/2
   Two integer frame positions differ by exactly N/2 for any skew within one symbol of N/2 either way, so their
@@ -185,7 +184,7 @@ would be sent joined to the next frame with wrong bits at the join.
 A stream placed while these pairs are still being sent waits for them with its first data read. Its lag grows
 by at most 57 symbols at the nominal symbol rate, and the reads catch up afterwards.
 
-The same 170 pairs follow the placement of a stream behind the read position (Pointer placement). The reads
+The same 170 pairs follow the placement of a stream more than 32 symbols behind the read position (Pointer placement). The reads
 then go on, after the wait for that stream, with both weights but no ``pair_data_start`` up to the next frame,
 so the combiner stays stopped until then.
 
