@@ -191,7 +191,10 @@ Diversity
 
 Both satellites send the same bits. Either may lead, by up to 10,168 symbols
 (6.2 ms). The frame length must exceed twice the largest skew, because the
-differential delay is measured modulo the frame length. Each satellite may have
+differential delay is measured modulo the frame length. For a skew within a
+quarter symbol of N/2 the second satellite can be refused (``DESKEW_STATUS``
+error bit of that satellite set) while the two satellites' symbols arrive in the
+same core cycles, and the first is then decoded alone. Each satellite may have
 its own carrier offset (up to 20 kHz either way), level (-20 dBFS to -3 dBFS) and
 noise.
 
@@ -389,7 +392,9 @@ Frame synchronization and deskew (node 3)
      - ``SKEW``
      - RO
      - 0x0000
-     - Differential delay, A minus B, in symbols (two's complement)
+     - Differential delay, A minus B, in symbols (two's complement). At a skew
+       within one symbol of N/2 it reads N/2 or -N/2 (deskew chapter, Status
+       registers).
    * - 0x34
      - ``DESKEW_STATUS``
      - RO
@@ -549,7 +554,11 @@ is wrong, and the next frame is sent whole from its first byte with ``out_sof``
 (see the combiner's chapter, Slips at the frame end, for the bytes sent). A
 satellite that comes back from a fade or a gap one symbol off is corrected as a
 slip, so the frame under way ends early even when the other satellite was
-received throughout. The decoder mutes the 192 trellis steps before a break, so a
+received throughout. When the trailing satellite is placed more than 32 symbols
+behind the one being decoded, the frame under way ends early in the same way,
+except in the first 234 data symbols of the first frame after an acquisition,
+where that frame is held and sent whole. The decoder mutes the 192 trellis steps
+before a break, so a
 break within 192 trellis steps of a frame's first data bit also ends the frame
 before it early.
 
