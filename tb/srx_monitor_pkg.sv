@@ -36,6 +36,7 @@ package srx_monitor_pkg;
     bit tolerant;
     bit bounded;
     bit skip_to_sof;
+    int cuts_allowed;
     longint clear_from;
     real gap_excused_ns;
     bit launch_counted;
@@ -43,6 +44,7 @@ package srx_monitor_pkg;
     // results
     longint last_frame;
     real sof_ns [FRAME_HISTORY];
+    real end_ns [FRAME_HISTORY];
     int frames_exact;
     int frames_truncated;
     int frames_tolerated;
@@ -229,10 +231,15 @@ package srx_monitor_pkg;
         bench_fail($sformatf("monitor: frames %0d to %0d lost", last_frame + 1, frame_number - 1));
       if (last_frame >= 0 && frame_number > last_frame + 1)
         $display("monitor: frames %0d to %0d not sent", last_frame + 1, frame_number - 1);
-      if (!complete && !truncation_allowed)
-        bench_fail($sformatf("monitor: frame %0d cut after %0d of %0d bytes", frame_number, frame_fill, bytes_per_frame));
+      if (!complete && !truncation_allowed) begin
+        if (cuts_allowed > 0)
+          cuts_allowed--;
+        else
+          bench_fail($sformatf("monitor: frame %0d cut after %0d of %0d bytes", frame_number, frame_fill, bytes_per_frame));
+      end
       last_frame = frame_number;
       sof_ns[frame_number % FRAME_HISTORY] = frame_sof_ns;
+      end_ns[frame_number % FRAME_HISTORY] = byte_ns;
       if (!complete) begin
         frames_ended_early++;
         last_cut_bytes = frame_fill;

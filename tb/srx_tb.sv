@@ -1684,15 +1684,15 @@ module srx_tb;
     channel_b.gain = 1.0;
     $display("replace_pairs: B back");
 
-    // the cut frame leaves on the pairs, ahead of the first byte from A alone
+    // the cut frame leaves on the pairs, ahead of the first byte from A alone. Its out_sof may leave after
+    // the loss of B, so the frame is told by its number, which the monitor sets at the next out_sof.
     limit_ns = $realtime + 2 * frame_us() * 1000.0;
-    cut_end_ns = monitor.byte_ns;
-    while (!(monitor.in_frame && monitor.frame_sof_ns > loss_ns)) begin
+    while (monitor.last_frame < frame) begin
       if ($realtime > limit_ns)
-        bench_fail("replace_pairs: no frame start after the loss of B");
-      cut_end_ns = monitor.byte_ns;
+        bench_fail($sformatf("replace_pairs: frame %0d not ended within %0.0f us", frame, 2 * frame_us()));
       #(500.0);
     end
+    cut_end_ns = monitor.end_ns[frame % FRAME_HISTORY];
     $display("replace_pairs: last byte of frame %0d %0.0f core cycles after out_lock fell, next frame start %0.1f us after it rose",
              monitor.last_frame, (cut_end_ns - loss_ns) / core_period_ns, (monitor.frame_sof_ns - lock_rise_ns) / 1000.0);
     $display("FIGURE replace_pairs_cut_frame_cycles %0.0f", (cut_end_ns - loss_ns) / core_period_ns);
@@ -1867,6 +1867,9 @@ module srx_tb;
     srx_channel late;
     srx_channel early;
     logic [15:0] value;
+    longint placed_frame;
+    real limit_ns;
+    int ended;
 
     early = (satellite == "B") ? channel_b : channel_a;
     late = (satellite == "B") ? channel_a : channel_b;
@@ -1886,10 +1889,14 @@ module srx_tb;
       end
 
       // bring the silent satellite on at a random point of a frame
+      wait_clear(4 * frame_us(), {"late_placement: ", early.name, " alone"});
       wait_symbols(random_below(frame_length));
       $display("late_placement: satellite %s on the air, B minus A %0.2f symbols", late.name,
                real'(channel_b.delay_samples - channel_a.delay_samples) / SAMPLES_PER_SYMBOL);
-      monitor.disturb(1'b0);
+      // Allow the frame under way at the placement to end early, with every byte sent right. No frame may
+      // be lost or wrong, and the byte gap limit holds throughout.
+      ended = monitor.frames_ended_early;
+      monitor.cuts_allowed = 1;
       late.gain = 1.0;
       wait_status(16'h0003, 16'h0003, 8 * frame_us(), {"late_placement: ", late.name, " acquired"});
       wait_both_tracked(2 * frame_us(), {"late_placement: ", late.name, " placed"});
@@ -1898,7 +1905,18 @@ module srx_tb;
       $display("late_placement: DESKEW_STATUS 0x%04h", value);
       if (value[2] != (channel_b.delay_samples > channel_a.delay_samples))
         bench_fail($sformatf("late_placement: DESKEW_STATUS 0x%04h, the leading satellite paces", value));
-      wait_clear(4 * frame_us(), "late_placement: combined");
+
+      // require whole frames after the one under way at the placement
+      placed_frame = early.symbol_at($realtime - 3.1) / frame_length;
+      limit_ns = $realtime + 4 * frame_us() * 1000.0;
+      while (monitor.last_frame <= placed_frame) begin
+        if ($realtime > limit_ns)
+          bench_fail($sformatf("late_placement: frame %0d not sent whole after the placement", placed_frame + 1));
+        #(2000.0);
+      end
+      monitor.cuts_allowed = 0;
+      $display("late_placement: %0d frame ended early at the placement, frame %0d whole with out_sof",
+               monitor.frames_ended_early - ended, monitor.last_frame);
       wait_frames(1, 2 * frame_us(), "late_placement: combined");
       $display("late_placement: largest byte gap so far %0.1f us", monitor.largest_gap_ns / 1000.0);
 
@@ -1984,6 +2002,7 @@ module srx_tb;
   localparam int ALONE_FIRST_POSITION = 485;
   localparam int ALONE_POSITIONS      = 5;
   localparam int ALONE_ROUNDS         = 10;
+  localparam int ALONE_MUTED_BYTES    = 24;
 
   // One-symbol slips 55 to 59 data symbols before the frame end, of a satellite decoded alone
   task automatic run_alone_slips();
@@ -2022,17 +2041,17 @@ module srx_tb;
           failures++;
           $display("alone_slips: round %0d, %s slip at position %0d failed", round, direction, position);
         end
-        if (frame_bytes(frame_length) - sent < 12) begin
+        if (frame_bytes(frame_length) - sent < ALONE_MUTED_BYTES) begin
           short_cuts++;
-          $display("alone_slips: slipped frame sent %0d of %0d bytes, the last 12 or more must be muted", sent,
-                   frame_bytes(frame_length));
+          $display("alone_slips: slipped frame sent %0d of %0d bytes, the last %0d or more must be muted", sent,
+                   frame_bytes(frame_length), ALONE_MUTED_BYTES);
         end
       end
 
     $display("FIGURE alone_slips_failed %0d", failures);
     if (failures != 0 || short_cuts != 0)
-      bench_fail($sformatf("alone_slips: %0d of %0d slips of satellite %s alone sent a wrong byte or withheld a frame, %0d cut fewer than 12 bytes",
-                           failures, slips, channel.name, short_cuts));
+      bench_fail($sformatf("alone_slips: %0d of %0d slips of satellite %s alone sent a wrong byte or withheld a frame, %0d cut fewer than %0d bytes",
+                           failures, slips, channel.name, short_cuts, ALONE_MUTED_BYTES));
     check_flags("alone_slips");
     finish_run();
   endtask
