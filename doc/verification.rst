@@ -106,7 +106,8 @@ with the reason and ends the run.
    * - Every byte belongs to a frame that began with ``out_sof``
      - None
    * - A frame has exactly (N - 32) x 3 / 16 bytes
-     - A frame cut by a reset or by ``OUT_CONFIG.ENABLE``
+     - A frame cut by a reset or by ``OUT_CONFIG.ENABLE``, and in
+       ``late_placement`` the frame under way when a stream is placed
    * - Each frame matches a transmitted frame without a bit error
      - After a front-end reset (except in ``fifo_resets``), a stopped ``adc_clk``
        or a slip (see below)
@@ -120,6 +121,11 @@ with the reason and ends the run.
    * - ``out_valid`` stays 0 in a datapath reset, a self-test, or with the port
        disabled, and no output is unknown
      - None
+   * - Every change of ``out_data``, ``out_valid``, ``out_sof`` and ``out_lock``
+       comes within 55% of the ``out_clk`` period after its rising edge
+       (interface chapter, Port timing)
+     - In ``out_port_reset`` late changes are counted and printed, and the run
+       judges the count
    * - Every status and error flag read matches the register map
      - None
 
@@ -135,6 +141,17 @@ After a one-symbol slip the frame under way may end early and the chip may
 withhold whole frames, but every byte that it sends must be right. The allowance
 ends with the first exact frame from the slipping satellite's next frame on. A
 withheld frame is printed as ``monitor: frames N to M not sent``.
+
+When a stream is placed more than 32 symbols behind the read position beside a
+tracked one, the frame under way may end early (interface chapter, Output port).
+``late_placement`` allows exactly one such cut at each placement, with every byte
+that is sent right. No frame may be lost or wrong, the next frame must leave whole
+from its ``out_sof``, and the byte gap rule holds throughout. On the RTL of
+commit dc70830, which stalled the frame instead, ``late_placement_a`` fails with
+``BENCH FAIL: monitor: byte 38 of the frame begun at 2630.1 us came 280.0 us
+after byte 37, limit 150 us``, and ``late_placement_b`` with a gap of 281.0 us.
+On the current RTL the first and third placements of each run cut a frame after
+31 and 26 bytes, and the other two cut none.
 
 The monitor identifies a frame, whole or cut, by its first bytes. A piece of a
 few bytes can match an old frame as well as a new one, so a tie goes to the first
@@ -406,7 +423,7 @@ ns, which moves its phase against ``core_clk``. The ``ring`` run passed with 0, 
 
 Run the sign-off set with ``signoff run signoff/srx_chip.toml --only
 design,bench`` from the project's root. ``make bench-long`` builds ``srx_tb`` with
-Verilator (``--binary --timing``) from the files of ``design.json``, runs the seven
+Verilator (``--binary --timing``) from the files of ``design.json``, runs the 14
 long runs below up to ``THREADS`` at a time, and prints their SKEW, lag, slip
 table and times. It fails when a run fails, times out (``BENCH_TIMEOUT``, 900 s)
 or does not run. ``make bench-skew_max_a`` and the like run one of them. The
@@ -440,6 +457,31 @@ testbench also runs in the four-state simulator.
    * - ``adc_fast_long``
      - ``+test=adc_fast +offset_symbols=16000``
      - as ``adc_fast``, with the offset held for 16,000 symbols
+   * - ``out_port_reset``
+     - ``+test=out_port_reset``
+     - A leads by 40 symbols. Datapath resets and self-tests at each eighth of
+       the ``out_clk`` period, half of them in a byte burst, then ``rst_n``
+   * - ``late_placement_a``
+     - ``+test=late_placement``
+     - A decoded alone, B placed beside it four times, 297, -250, 275 and -300
+       symbols behind A (a negative lag makes B lead)
+   * - ``late_placement_b``
+     - ``+test=late_placement +skew=-297 +satellite=B``
+     - as ``late_placement_a`` with the satellites exchanged
+   * - ``skew_half_b``
+     - ``+test=skew_half``
+     - B leads by 527.78 down to 527.58 symbols (N/2 = 528), A paces
+   * - ``skew_half_a``
+     - ``+test=skew_half +skew=528``
+     - A leads by the same skews, B paces
+   * - ``alone_slips_a``
+     - ``+test=alone_slips +satellite=A``
+     - A decoded alone slips one symbol late and early 55 to 59 data symbols
+       before the frame end, ten rounds. Every byte right, no frame withheld and
+       the last 24 bytes or more of the slipped frame muted
+   * - ``alone_slips_b``
+     - ``+test=alone_slips +satellite=B``
+     - as ``alone_slips_a``, with B alone
 
 In ``end_slips`` a slip at position p is placed exactly at the first sample of
 that symbol. A late slip sends symbol p - 1 twice, and an early one leaves out
@@ -487,6 +529,11 @@ four-state simulator prints the same lines with seed 1.
 the cut frame sends 36 of its 48 bytes, the last of them 4,036 cycles after the
 fall. With a lead of 63 symbols (``+skew=-60``) A locks 4,448 cycles after the
 fall, and the run fails.
+
+With the decoder muting 192 steps before a break, the cut frame sends 24 of its 48
+bytes, the last of them 1,892 cycles after the fall, and its ``out_sof`` leaves
+after the fall. The run therefore tells the cut frame from A's next one by the
+transmitted frame that the monitor matched, not by the time of ``out_sof``.
 
 Two changes of the deskew reader in a scratch copy make the run fail. When data
 reads no longer wait for the pairs while a stream is tracked, the weightless pairs
