@@ -1915,7 +1915,7 @@ module srx_tb;
         #(2000.0);
       end
       monitor.cuts_allowed = 0;
-      $display("late_placement: %0d frame ended early at the placement, frame %0d whole with out_sof",
+      $display("late_placement: frames ended early at the placement %0d, frame %0d sent whole from out_sof",
                monitor.frames_ended_early - ended, monitor.last_frame);
       wait_frames(1, 2 * frame_us(), "late_placement: combined");
       $display("late_placement: largest byte gap so far %0.1f us", monitor.largest_gap_ns / 1000.0);
