@@ -144,14 +144,15 @@ withheld frame is printed as ``monitor: frames N to M not sent``.
 
 When a stream is placed more than 32 symbols behind the read position beside a
 tracked one, the frame under way may end early (interface chapter, Output port).
-``late_placement`` allows exactly one such cut at each placement, with every byte
+``late_placement`` allows at most one such cut at each placement, with every byte
 that is sent right. No frame may be lost or wrong, the next frame must leave whole
 from its ``out_sof``, and the byte gap rule holds throughout. On the RTL of
 commit dc70830, which stalled the frame instead, ``late_placement_a`` fails with
 ``BENCH FAIL: monitor: byte 38 of the frame begun at 2630.1 us came 280.0 us
 after byte 37, limit 150 us``, and ``late_placement_b`` with a gap of 281.0 us.
-On the current RTL the first and third placements of each run cut a frame after
-31 and 26 bytes, and the other two cut none.
+On the RTL of commit 1d0d914 the first and third placements of each run cut a
+frame after 31 and 26 bytes (27 in ``late_placement_b``), and the other two cut
+none.
 
 The monitor identifies a frame, whole or cut, by its first bytes. A piece of a
 few bytes can match an old frame as well as a new one, so a tie goes to the first
