@@ -200,9 +200,10 @@ need no extra wait. You can set both bits in one write, and the frame after the
 clearing one is served as usual.
 
 A datapath reset, from ``CTRL.DP_RESET`` or a running self-test, stops
-reception at once. From the next rising edge of ``out_clk`` on, ``out_valid``
-and ``out_sof`` stay 0 and ``out_lock`` is 0, and the status registers of the units in reset read their reset values. The
-front end keeps running, but its samples are dropped until the FIFOs leave
+reception at once. From the first rising edge of ``out_clk`` at least three core
+cycles later, ``out_valid`` and ``out_sof`` stay 0 and ``out_lock`` is 0, and the
+status registers of the units in reset read their reset values. The front end
+keeps running, but its samples are dropped until the FIFOs leave
 reset. A front-end reset clears the front end and both FIFOs, so the
 demodulators see no samples, while the rest of the core keeps running. Their
 lock bits and ``out_lock`` keep their values while no sample arrives, and the

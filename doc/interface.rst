@@ -513,8 +513,9 @@ high nibble first. ``out_sof`` is 1 together with the high nibble of the first
 byte of each frame. ``out_valid`` and ``out_sof`` stay 0 while the datapath is in
 reset, and no byte starts while ``OUT_CONFIG.ENABLE`` is 0 (a byte whose high
 nibble has been sent is completed). A datapath reset (``CTRL.DP_RESET`` or a
-self-test) reaches the port at the first rising edge of ``out_clk`` after it
-asserts, so ``out_valid``, ``out_sof`` and ``out_lock`` fall just after that edge.
+self-test) reaches the port at the first rising edge of ``out_clk`` at least three
+core cycles after it asserts, so ``out_valid``, ``out_sof`` and ``out_lock`` fall
+just after that edge.
 Only ``rst_n`` clears them at once. ``out_lock`` is 1 while at least one
 satellite has frame lock.
 

@@ -67,31 +67,48 @@ module out_port (
     .full  (fifo_full)
   );
 
+  // synchronize the datapath reset
+  // rst_n also follows the chip reset through its synchronizer's clear, so it reaches the offer and nibble
+  // registers as data only through a synchronizer of its own.
+  logic dp_running;
+
+  sync_bit u_dp_reset_sync (
+    .clk   (clk),
+    .rst_n (rst_reg_n),
+    .d     (rst_n),
+    .q     (dp_running)
+  );
+
   // The offer registers change only while offer_toggle equals taken_toggle, so the clk_out_div side reads
   // them at an edge where they have been stable for at least one core cycle. Both sides share the core
   // clock's edges, so these are ordinary single-cycle paths and need no synchronizer.
   logic       offer_toggle, offer_sof, taken_toggle, taken_seen;
   logic [7:0] offer_byte;
 
-  assign pop = cfg_enable && (offer_toggle == taken_toggle) && !fifo_empty;
+  assign pop = cfg_enable && dp_running && (offer_toggle == taken_toggle) && !fifo_empty;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Withdraw an offer while disabled or in datapath reset, so the other side takes none then. An offer
+  // cleared outright could differ from taken_toggle until that side leaves its own clear.
+  always_ff @(posedge clk or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
       offer_toggle <= 1'b0;
       offer_sof    <= 1'b0;
       offer_byte   <= '0;
+    end else if (!cfg_enable || !dp_running) begin
+      offer_toggle <= taken_toggle;
+    end else if (pop) begin
+      offer_byte   <= fifo_head[7:0];
+      offer_sof    <= fifo_head[8];
+      offer_toggle <= ~offer_toggle;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       taken_seen   <= 1'b0;
       overflow     <= 1'b0;
       status_bytes <= '0;
     end else begin
-      // withdraw an offer while disabled; the other side does not take one then
-      if (!cfg_enable) begin
-        offer_toggle <= taken_toggle;
-      end else if (pop) begin
-        offer_byte   <= fifo_head[7:0];
-        offer_sof    <= fifo_head[8];
-        offer_toggle <= ~offer_toggle;
-      end
       if (push && fifo_full)
         overflow <= 1'b1;
       taken_seen <= taken_toggle;
@@ -101,9 +118,9 @@ module out_port (
   end
 
   // nibble registers on clk_out_div, high nibble first
-  // The datapath reset asserts just after any core edge, so it clears these registers at the next clk_out_div
-  // edge and the pins still change only just after out_clk rises. Every source holds it far longer than one
-  // out_clk period. rst_reg_n follows rst_n and clears them at once.
+  // The datapath reset clears these registers at a clk_out_div edge, so the pins change only just after
+  // out_clk rises. Every source holds it far longer than the synchronizer and one out_clk period. rst_reg_n
+  // follows rst_n and clears them at once.
   logic       low_phase;
   logic [3:0] low_nibble;
 
@@ -116,7 +133,7 @@ module out_port (
       out_valid    <= 1'b0;
       out_sof      <= 1'b0;
       out_lock     <= 1'b0;
-    end else if (!rst_n) begin
+    end else if (!dp_running) begin
       low_phase    <= 1'b0;
       low_nibble   <= '0;
       taken_toggle <= 1'b0;

@@ -48,9 +48,13 @@ Enable and reset
 While OUT_CONFIG.ENABLE (``cfg_enable``) is 0, incoming bits and the FIFO are discarded and no new byte starts on
 the bus. A byte whose high nibble has already gone out is completed, so ``out_valid`` can stay 1 for one
 ``out_clk`` period after ENABLE falls. After ENABLE returns to 1, output resumes with the next frame start.
-A datapath reset clears the core side at once and the registers on ``clk_out_div`` at the first rising
-``out_clk`` edge after it asserts, so ``out_valid``, ``out_sof`` and ``out_lock`` fall just after that edge like
-any other change and stay 0 until the reset ends. The chip's ``rst_n`` clears every register at once.
+A datapath reset clears the byte assembly and the FIFO at once. A two-stage synchronizer on the core clock
+(``dp_running``) passes it to the offer registers, which withdraw their offer, and to the registers on
+``clk_out_div``, which clear at the first rising ``out_clk`` edge at least three core cycles after the reset
+asserts. ``out_valid``, ``out_sof`` and ``out_lock`` therefore fall just after that edge like any other change
+and stay 0 until the reset ends. The datapath reset also follows ``rst_n`` through the clear of its own
+synchronizer, so it enters these registers as data only through ``dp_running``. The chip's ``rst_n`` clears
+every register at once.
 
 Clock crossing
 --------------

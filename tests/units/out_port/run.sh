@@ -14,7 +14,7 @@ cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
   cases=(steady steady_phase5 burst_overflow enable dp_reset)
 fi
-sources=("$root/rtl/out_port.sv" "$root/rtl/byte_fifo.sv" "$root/tests/units/out_port/out_port_tb.sv")
+sources=("$root/rtl/out_port.sv" "$root/rtl/byte_fifo.sv" "$root/rtl/sync_bit.sv" "$root/tests/units/out_port/out_port_tb.sv")
 mkdir -p "$build"
 
 # build once
