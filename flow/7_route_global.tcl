@@ -100,6 +100,15 @@ global_connect
 detailed_placement
 apply_spacing_rules
 global_route -end_incremental -congestion_report_file $build/reports/congestion_7_incremental.rpt
+
+# route every net again where the incremental pass left an overflow
+# It reroutes only the nets near its congestion and can leave a few tracks over on edges that a full
+# route keeps free.
+if {[file exists $build/reports/congestion_7_incremental.rpt]} {
+    puts "global route: overflow after the incremental pass, routing every net again"
+    file delete $build/reports/congestion_7_incremental.rpt
+    global_route -congestion_report_file $build/reports/congestion_7_incremental.rpt {*}$route_args
+}
 check_overflow $build/reports/congestion_7_incremental.rpt
 
 # mark the regions that draw current first: clock cells, the ACS array, the SRAM pin edges

@@ -161,8 +161,10 @@ set bond_pad_load 0.35
 # Global route
 # The vertical layers keep no reserve: the channels between the SRAMs hold no cells, and the nets
 # that cross the strips, clock and control nets at double spacing among them, need every track
-# there. Elsewhere Metal2 and Metal4 are under a tenth used.
-set layer_adjustments {Metal1 0.5 Metal2 0.0 Metal3 0.3 Metal4 0.0 Metal5 0.1}
+# there. Elsewhere Metal2 and Metal4 are under a tenth used. Where those nets leave a channel they turn
+# onto Metal3 and Metal5, so Metal3 keeps a fifth in reserve and Metal5 a tenth: with 0.3 on Metal3 the
+# two mouths of the channel between the columns were a track over after the repairs at global route.
+set layer_adjustments {Metal1 0.5 Metal2 0.0 Metal3 0.2 Metal4 0.0 Metal5 0.1}
 set antenna_cell sg13g2_antennanp
 
 # Decap cells, placed after the repairs at global route and fixed
