@@ -377,10 +377,13 @@ channels between the SRAM columns, which carry only wires.
    :width: 480
 
 Signals route on Metal1 to Metal5; TopMetal1 and TopMetal2 carry only the supply grid. Global
-routing keeps half of Metal1, 30% of Metal3 and 10% of Metal5 free for detailed routing, and
+routing keeps half of Metal1, 20% of Metal3 and 10% of Metal5 free for detailed routing, and
 nothing of the vertical layers Metal2 and Metal4. It must end without overflow: the stage reads
 the router's congestion report after each global route and stops on any gcell edge over capacity
-(``check_overflow`` in ``flow/corners.tcl``). About 230 nets cross each strip, nearly all of them
+(``check_overflow`` in ``flow/corners.tcl``). Where the incremental route after the repairs
+leaves an overflow, the stage routes every net again first. The nets that leave the channel
+between the SRAM columns turn onto Metal3 and Metal5 at its two mouths, and with 30% of Metal3
+kept free those mouths were a track over. About 230 nets cross each strip, nearly all of them
 through the 40 um channel between the SRAMs, which holds no cells and no pins, and with any
 reserve on Metal2 and Metal4 that channel, with the double-spaced clock and control nets in it,
 overflowed by up to 2,600 tracks for detailed routing to clear. Elsewhere the two layers are
@@ -534,26 +537,26 @@ The counts come from ``make synth`` (``synth/counts.txt`` and ``synth/counts_by_
 build folder). ``ACS_UNITS`` is 8: it is the value in the range 8 to 32 whose cell count lies
 nearest to the planned 31,000, since every larger value only adds cells.
 
-The netlist laid out in run 27 (commit aa4891a) has 41,144 cells: 39,636 logic cells and
-flip-flops without buffers and ties, 6,855 flip-flops, 25 clock gates and 0.656 mm2 of standard
-cells. The counts by unit come from a second synthesis that keeps the units' boundaries (41,485
-cells), so their sum differs a little from the netlist laid out. The SRAM wrappers count with the
+The netlist of release 1.4 has 41,467 cells: 40,038 logic cells and flip-flops without buffers
+and ties, 6,862 flip-flops, 28 clock gates and 0.659 mm2 of standard cells. The counts by unit come
+from a second synthesis that keeps the units' boundaries (41,817 cells), so their sum differs a
+little from the netlist laid out. The SRAM wrappers count with the
 unit that holds them.
 
 ==================  ===========  ==========  ===============  ============
 Unit                Logic cells  Flip-flops  Behind a gate    Area (um2)
 ==================  ===========  ==========  ===============  ============
-u_demod_a           8,177        1,140       1,117            135,162
-u_demod_b           8,159        1,140       1,117            135,276
-u_deskew            4,516        1,122       0                100,399
-u_viterbi           3,361        1,239       1,211            93,661
-u_adc_frontend      2,746        579         0                55,526
-u_frame_sync_a      895          199         0                18,183
-u_frame_sync_b      885          199         0                18,061
-u_ring_if           612          234         0                17,117
-u_combiner          1,070        101         0                15,189
-u_fifo_a, u_fifo_b  478, 480     183 each    0                13,696, 13,674
-u_out_port          409          135         0                10,258
+u_demod_a           8,225        1,140       1,125            135,682
+u_demod_b           8,205        1,140       1,125            135,675
+u_deskew            4,758        1,133       0                103,401
+u_viterbi           3,313        1,233       1,215            93,164
+u_adc_frontend      2,718        579         0                55,459
+u_frame_sync_a      891          199         0                18,146
+u_frame_sync_b      887          199         0                18,094
+u_ring_if           614          234         0                17,220
+u_combiner          1,079        101         0                15,184
+u_fifo_a, u_fifo_b  481, 482     183 each    0                13,712, 13,771
+u_out_port          410          137         0                10,428
 ==================  ===========  ==========  ===============  ============
 
 Logic cells here leave out flip-flops, buffers and ties. Areas include the unit's buffers. The
