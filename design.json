@@ -91,7 +91,8 @@
       "+test=adc_fast",
       "+test=adc_slow",
       "+test=fifo_resets",
-      "+test=fade"
+      "+test=fade",
+      "+test=skew_half +half_skews=2"
     ]
   },
   "spec": "doc/specification.rst",

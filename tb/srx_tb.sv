@@ -60,6 +60,7 @@ module srx_tb;
   int             frame_length;
   int             skew_symbols;
   int             offset_symbols;
+  int             half_skews;
   real            core_period_ns;
   real            adc_scale;
   bit             adc_stopped;
@@ -1955,7 +1956,7 @@ module srx_tb;
     misses = 0;
     power_on(16'h0000);
 
-    for (int n = 0; n < $size(HALF_SKEWS); n++) begin
+    for (int n = 0; n < half_skews; n++) begin
       // A minus B, in symbols, so negative when A leads
       skew = (skew_symbols > 0) ? -HALF_SKEWS[n] : HALF_SKEWS[n];
       monitor.disturb(1'b0);
@@ -2108,6 +2109,13 @@ module srx_tb;
     skew_symbols = 0;
     void'($value$plusargs("frame=%d", frame_length));
     void'($value$plusargs("skew=%d", skew_symbols));
+
+    // The sign-off set runs the first two skews of skew_half. A sign taken from a cycle without a new
+    // symbol reverses SKEW at the second one, but not when that skew is placed first after power-on.
+    half_skews = $size(HALF_SKEWS);
+    void'($value$plusargs("half_skews=%d", half_skews));
+    if (half_skews < 1 || half_skews > $size(HALF_SKEWS))
+      bench_fail($sformatf("half_skews=%0d, skew_half has 1 to %0d skews", half_skews, $size(HALF_SKEWS)));
 
     // A sample schedule blind to a 200 ppm offset gains one decimated sample in 5,000 and overflows the
     // eight-word sample FIFO after about 10,000 symbols, which only the long run adc_fast_long reaches.
