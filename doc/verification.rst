@@ -235,9 +235,10 @@ Every run is named by its plusarg ``+test=NAME``, and the sign-off command adds
 ``+period_ns`` of ``core_clk``. ``+seed=N`` changes the data and the noise, and
 ``+frame=N``, ``+skew=N`` and ``+sync_config=HEX`` override the run's frame
 length, skew and ``SYNC_CONFIG``, and ``+offset_symbols=N`` the length of the
-converter clock's offset in ``adc_fast`` and ``adc_slow`` (2,500 symbols). A
-watchdog ends each run after its expected length in frames plus 2 ms of
-simulated time. The first eleven runs below are the
+converter clock's offset in ``adc_fast`` and ``adc_slow`` (2,500 symbols).
+``+half_skews=N`` runs only the first N of the four skews of ``skew_half``.
+A watchdog ends each run after its expected length in frames plus 2 ms of
+simulated time. The first twelve runs below are the
 sign-off set of ``design.json``, and the others are the long runs.
 
 ``adc_fast`` and ``fifo_resets`` set MISS_LIMIT to 2 (``SYNC_CONFIG``
@@ -387,6 +388,15 @@ run's limit was left as it is, so a seed that meets the tail fails.
      - 288
      - Satellite B fades by 30 dB over 200 symbols and recovers in mid-frame while
        A is perfect, with every byte correct
+     -
+     -
+   * - ``skew_half`` with ``+half_skews=2``
+     - 1,056
+     - B leads by 527.78 and then 527.69 symbols, within one symbol of N/2
+       (528), each placed after a datapath reset. ``DESKEW_STATUS`` shows both
+       tracked with A pacing, SKEW reads 527 or 528, and a frame begun after
+       the reset is sent exact. The long runs ``skew_half_b`` and
+       ``skew_half_a`` take all four skews
      -
      -
    * - ``skew_max``
@@ -637,7 +647,7 @@ these three at the first clock edge only.
 Limits
 ------
 
-The eleven runs of the sign-off set must stay under 40 s of simulation together,
+The twelve runs of the sign-off set must stay under 40 s of simulation together,
 because the gate-level and mutation checks repeat them many times. Frames are
 therefore shortened through ``FRAME_LENGTH``, mostly to the shortest that the
 interface allows (288 symbols), and each run waits only for the frames that it
@@ -670,7 +680,7 @@ Results
 
 All eleven runs of the sign-off set pass, and sign-off's bench, coverage and
 mutation checks pass on them (lines 97.9% and branches 96.8% covered, 26 of 30
-and 18 of 20 mutants caught, with the six survivors listed under Mutation check).
+and 18 of 20 mutants caught, with six survivors).
 Sign-off's gate-level check passes all eleven runs from its four start states on
 the synthesized and on the final netlist (22 of 22 items). These figures come from
 the whole ``make signoff`` run of commit 2957756 (runs/26_record_run.rst), which
@@ -885,26 +895,32 @@ Mutation check
 --------------
 
 The sign-off mutation check draws 30 mutants over all modules and 20 more in
-control logic, and a mutant is caught when any run fails or hangs. The result
-below comes from the whole sign-off run of commit aa4891a (``make signoff``,
-runs/16_closure_pass.rst), on the RTL with the decoder's clock gates and the slip
-correction's weightless pairs. Its six survivors are the ones listed below.
+control logic, and a mutant is caught when any run fails or hangs. The figures
+below come from the check on the RTL of commit 8784dd8, with the eleven runs that
+the sign-off set had then. The check has not been run with ``skew_half`` in the
+set. Its count follows from a scratch copy of the RTL with the mutant of the
+newest-symbol flag (below), in which ``skew_half`` with ``+half_skews=2`` fails
+at its second skew with ``SKEW reads -528, wrong for A minus B = 527.69
+symbols``. The same run passes on the RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 27 27
+   :widths: 22 16 22 20 20
 
    * - Draw
      - Needed
      - Before the stored stimulus
-     - Now
+     - Eleven runs
+     - With ``skew_half``
    * - All modules
      - 26 of 30
      - 16
+     - 25
      - 26
    * - Control logic
      - 14 of 20
      - 17
+     - 18
      - 18
 
 The earlier figures come from the same draw on the RTL before the combiner's
@@ -914,7 +930,15 @@ timing loop and carrier loop, the loop hold and its disable bit, the loop gain
 selection, and a capture on the wrong ``adc_clk`` edge. The self-test length
 catches a run that ends early.
 
-These mutants survive. No short test at the pins reaches the first four, and
+The eleven runs missed the deskew reader's newest-symbol flag with its guard
+``valid != 2'b00`` stuck at 1, so the flag is cleared in every cycle without a
+symbol. A placement at a position difference of exactly N/2 then takes its sign
+from a cleared flag and reverses SKEW. Only a skew within one symbol of N/2
+reaches that case, and ``skew_half`` was added to the sign-off set for it. The
+mutant needs the second skew, because the same skew placed first after power-on
+passes with seeds 1 to 4 in either direction.
+
+These mutants survive. No sign-off run shows the effect of the first four, and
 the last two change no output of the chip:
 
 .. list-table::
@@ -929,15 +953,29 @@ the last two change no output of the chip:
        lock, and the stored stimulus, which starts from that reset, showed no
        register or byte changed.
    * - ``ring_if`` request toggle of a queued request stuck
-     - A request is queued only when a second one arrives within about four
-       ``ring_clk`` periods of the first. The frame rules keep two requests at
-       least ten ``ring_clk`` edges apart, so no host that keeps them reaches
-       it.
+     - The toggle of the queued request (``pending``) never flips, so that
+       request is lost. A request is queued only when a second one arrives
+       within about four ``ring_clk`` periods of the first. The frame rules keep
+       two requests at least ten ``ring_clk`` edges apart, so no host that keeps
+       them reaches it, and no run breaks the rules.
    * - Deskew writer A, bit 2 of the word's SNR code stuck at 1 between symbols
      - The stored code changes only for a five-symbol word in which the code
        rises, which happens at a window decision of the demodulator. The pair
        weights then move for at most five symbols in 256, and the decoded bytes
-       change only if those symbols hold a decoding error.
+       change only if those symbols hold a decoding error. No sign-off run
+       decodes with errors at that point.
+   * - Deskew reader, first-frame flag ``fresh`` cleared in every cycle
+       (control draw)
+     - The flag spares the frame under way from the 170 pairs without weight
+       when a second stream is placed more than 32 symbols behind within the
+       first frame after a lone placement. With it cleared, that frame ends
+       early. In the sign-off runs this happens only at acquisition, before
+       the first exact frame, where the monitor accepts a cut frame. ``bist``
+       (skew 40) then sends 112 bytes instead of 128 and passes. No sign-off
+       run requires the first frame after acquisition to be whole. The short
+       ``skew_half`` run also passes, and so do ``late_placement_a`` and
+       ``late_placement_b``, whose placements beside a tracked stream come
+       after the first frame.
    * - Reset synchronizer of the read side of sample FIFO B bypassed outside
        test mode
      - The read side leaves reset two ``core_clk`` cycles early, while the write
@@ -952,13 +990,6 @@ the last two change no output of the chip:
        14), and nothing reads it. A proof of the delay tracker alone against the
        mutant, from reset and for any inputs, found every output equal in every
        cycle.
-   * - Traceback, bit 3 of the push counter inverted (control draw)
-     - Inverting the stored bit changes only its value after reset, 8 instead
-       of 0. The counter is read only while the traceback reads a block, and
-       the cycle of each request clears it first, because the traceback's
-       gate opens with the request. A proof of the decoder against the mutant,
-       from reset and for any inputs outside test mode, found every output
-       equal in every cycle.
 
 The decoder relies on every traceback request finding the previous traceback
 idle, so that the request registers are never overwritten while a request waits.
