@@ -683,12 +683,13 @@ View                   Check
                        ``iovdd`` and ``iovss`` pin is on ``IOVDD`` and
                        ``IOVSS``, and every other power and ground pin on
                        ``VDD`` and ``VSS``.
-Liberty files          Every port path of the ADC bus, the output port and
-                       the ring that sign-off reports at the model's corner
-                       matches the model's arc within 0.15 ns, and so does
-                       the worst path of each of these ports for each data
-                       edge, timed on sign-off's parasitics of the corner.
-                       Every arc of these ports is compared.
+Liberty files          Every arc of the ADC bus, the output port and the ring
+                       matches the most demanding of its port paths that
+                       sign-off reports at the model's corner, and every other
+                       path lies within the model. So does the worst path of
+                       each of these ports for each data edge, timed on
+                       sign-off's parasitics of the corner. Every arc of
+                       these ports is compared.
 =====================  =====================================================
 
 The timing check reads the setup and hold reports of functional mode from a
@@ -704,32 +705,34 @@ on the pad. A setup or hold arc is compared with the data path less the clock
 path plus the register's setup time (or the clock path plus hold time less the
 data path), an output arc with the whole path from the clock port.
 
+A model's arc is the envelope of every path through it. An input can have
+several (``adc_a[2]`` reaches both its capture register and the scan input of a
+FIFO's reset synchronizer), so the check compares each arc with its most
+demanding path and requires every other path to lie within the arc. The model
+may be less demanding than that path by at most 0.15 ns. It may be more
+demanding by 0.15 ns plus 3% of the path's figure, because the flow's
+extraction, from which the models are written, gives each net a median 4.9%
+more capacitance than sign-off's.
+
 Sign-off writes only the five worst paths of each path group, so the check
 compares the paths that these include, and lists the arcs that have none. On
-the release 1.2 layout (``make handoff`` in the whole release run of commit
-b532f80, runs/28_release.rst) these were 16 paths at each corner, and the model
-and sign-off differed as follows (model minus sign-off, in ns). On release 1.3
-the check fails: the slow and typical models give ``adc_a[2]`` a setup
-constraint 1.36 and 0.90 ns above sign-off's path, and ``ring_cs`` setup is
-0.17 ns above it at the slow corner, over the 0.15 ns tolerance. The cause was
-not traced, so time the ports from sign-off's reports until it is:
+the release 1.4 layout (``make handoff`` on the sign-off timing of the same
+layout, runs/33_receiver_faults.rst) the most demanding paths and the models
+differed as follows (model minus sign-off, in ns):
 
-=======  ===============  ================  ======================
-Corner   ``ring_do``      ADC bus setup     Output port setup and
-         output           (5 bits)          hold (5 bits each)
-=======  ===============  ================  ======================
-slow     +0.039           +0.029 to +0.057  -0.017 to +0.061
-typical  +0.025           +0.030 to +0.058  -0.020 to +0.032
-fast     +0.020           +0.025 to +0.045  -0.018 to +0.021
-=======  ===============  ================  ======================
+=======  ================  ================  ================
+Corner   ``ring_cs``       ADC bus setup     Output port setup
+         setup             (4 or 5 bits)     and hold (10)
+=======  ================  ================  ================
+slow     +0.124            +0.063 to +0.094  -0.022 to +0.099
+typical  +0.092            +0.058 to +0.081  -0.026 to +0.049
+fast     +0.069            +0.049 to +0.065  -0.022 to +0.029
+=======  ================  ================  ================
 
-Sign-off times its own extraction of the layout, which leaves the port nets
-out, and the models are interpolated from tables. The differences were not
-traced further. The 0.15 ns tolerance leaves room for them, while a model of a
-neighbouring corner differs from sign-off by 0.6 ns or more on every compared
-arc. The hold checks of the ADC bus, ``ring_cs`` and ``ring_di``, the early
-arcs of ``ring_do`` and ``ring_irq`` and some output arcs have no path in sign-off's reports, so this part
-of the check does not compare them and lists them on every run.
+The hold checks of the ADC bus, ``ring_cs`` and ``ring_di``, the early arcs of
+``ring_do`` and ``ring_irq`` and some output arcs have no path in sign-off's
+reports, so this part of the check does not compare them and lists them on
+every run.
 
 The second part therefore times every port itself. ``scripts/handoff_port_paths.tcl``
 reads the final netlist, the corner's libraries, the functional constraints with
@@ -738,24 +741,22 @@ run, and reports the worst late and early path from each input port and to each
 output port of the three interfaces, for a rising and a falling data edge, in
 sign-off's report form (``build/handoff/port_paths``). The same comparison then
 runs on these 124 paths at each corner and fails when an arc of those ports has
-no path. On the release 1.2 layout (``make handoff`` with the parasitics of the
-whole release run of commit b532f80, runs/28_release.rst), all 62 arcs
-of each corner were compared, and the model and the timed paths
-differed as follows (model minus timed path, in ns). On release 1.3 this part
-did not run, because the first part failed:
+no path. On the release 1.4 layout all 62 arcs of each corner were compared, and
+the models and the timed paths differed as follows (model minus timed path, in
+ns):
 
 =======  ================  ================  ================  ================
 Corner   ADC bus setup     ADC bus hold      Output port and   Ring, setup and
          (20 bits)         (20 bits)         flags (7 ports)   hold (4 ports)
 =======  ================  ================  ================  ================
-slow     +0.008 to +0.048  -0.042 to -0.010  +0.006 to +0.037  -0.026 to +0.061
-typical  +0.009 to +0.051  -0.048 to -0.018  -0.002 to +0.014  -0.027 to +0.040
-fast     +0.009 to +0.040  -0.046 to -0.018  -0.006 to +0.007  -0.019 to +0.022
+slow     +0.014 to +0.061  -0.061 to -0.015  +0.012 to +0.062  -0.024 to +0.116
+typical  +0.018 to +0.065  -0.064 to -0.019  -0.002 to +0.022  -0.026 to +0.068
+fast     +0.020 to +0.053  -0.054 to -0.021  -0.004 to +0.009  -0.020 to +0.042
 =======  ================  ================  ================  ================
 
-These paths are timed by OpenSTA (``sta``) on sign-off's extraction, and agree
-with sign-off's own reported paths within a few ps where both exist (``adc_a[8]`` setup at the slow corner: data
-arrival 16.1777 ns against 16.1748 ns).
+These paths are timed by OpenSTA (``sta``) on sign-off's extraction. A negative
+hold figure means that the model asks for less hold than the timed path, by at
+most 0.064 ns.
 
 ``make handoff-check-bad`` runs each check on a small bad case in
 ``tests/cases/handoff`` and expects it to fail: an abstract with ``adc_clk``
