@@ -22,6 +22,10 @@ GATE_TABLE = "L L L : - : L, L L H : - : H, L H L : - : H, L H H : - : H, H - - 
 FREE, ZERO, ONE, MODE, UNKNOWN, STATE = range(6)
 KIND_NAMES = ["free", "zero", "one", "scan_en", "sram", "state"]
 
+# single-input programs that a clock passes
+BUFFER_PROGRAM = (("in", 0),)
+INVERTER_PROGRAM = (("in", 0), ("not",))
+
 # operation codes of the simulator's programs
 OP_CODES = {"const0": 100, "const1": 101, "not": 102, "and": 103, "or": 104, "xor": 105}
 
@@ -360,7 +364,7 @@ def main():
         program = model.programs[node[6]]
         if kind == "gate":
             edge_pins[position] = {"CLK"}
-        elif kind == "comb" and len(pins) == 1 and program == (("in", 0),):
+        elif kind == "comb" and len(pins) == 1 and program in (BUFFER_PROGRAM, INVERTER_PROGRAM):
             edge_pins[position] = {pins[0]}
         elif kind == "comb" and set(pins) == {"A0", "A1", "S"}:
             edge_pins[position] = {"A0", "A1"}
@@ -371,19 +375,29 @@ def main():
     clock_nets = [signal for signal, kind, label in model.inputs if label in CLOCK_PORTS]
     frontier = list(clock_nets)
     model.edge = set(clock_nets)
+    # The tree builder may put inverter pairs into a clock tree, so a clock passes inverters too, but
+    # every clock pin must see the pad's own edge.
+    inverted = {signal: 0 for signal in clock_nets}
     clock_sinks = collections.Counter()
     while frontier:
         signal = frontier.pop()
         for position, slot in reading[signal]:
             node = model.nodes[position]
             pin = node[5][slot]
-            if node[2] == "flop" and pin == "CLK":
-                clock_sinks["flop clock pins"] += 1
-                continue
+            if node[2] in ("flop", "gate") and pin == "CLK":
+                if inverted[signal]:
+                    fail(f"clock net {model.signals[signal]} reaches {node[0]} inverted")
+                if node[2] == "flop":
+                    clock_sinks["flop clock pins"] += 1
+                    continue
             if pin in edge_pins.get(position, ()):
+                parity = inverted[signal] ^ (model.programs[node[6]] == INVERTER_PROGRAM)
                 if node[3] not in model.edge:
                     model.edge.add(node[3])
+                    inverted[node[3]] = parity
                     frontier.append(node[3])
+                elif inverted[node[3]] != parity:
+                    fail(f"clock net {model.signals[node[3]]} is reached with both polarities")
                 continue
             fail(f"clock net {model.signals[signal]} reaches data pin {pin} of {node[0]}")
     for signal in model.edge:
