@@ -229,14 +229,15 @@ around every cell that drives a clock net (the clock tree's buffers, the clock g
 multiplexers, 1,585 cells), around every register of the ACS array (576), and over the 20 um of
 band in front of each SRAM's pin edge (``decap_sram_reach``), where the self-test current enters.
 A gap that touches a marked bin is filled whole, and so is any gap under 16 sites. A longer gap
-keeps 12 sites (5.76 um, ``decap_room_sites``) free in its middle, 1,840 gaps on this layout,
+keeps 12 sites (5.76 um, ``decap_room_sites``) free in its middle,
 because the ECO stage adds buffers and delay cells on the routed layout, where no decap can move. The bins around
 the 20 ADC capture registers get no decap at all, so that the delay cells of the ADC inputs sit next
 to their registers.
 
-The layout of this release holds 121,098 ``sg13g2_decap_8`` and 9,625 ``sg13g2_decap_4``,
-1.608 mm2, 78,968 of them in marked bins. The power chapter (:doc:`power`) derives their
-capacitance, 4.47 nF between ``VDD`` and ``VSS``, and the droop that it allows.
+The layout of release 1.4 holds 121,692 ``sg13g2_decap_8`` and 9,720 ``sg13g2_decap_4``,
+78,021 of them in marked bins, and 1,904 long gaps keep their free sites. The power chapter
+(:doc:`power`) derives their capacitance, 4.49 nF between ``VDD`` and ``VSS``, and the droop that it
+allows.
 
 Clock trees
 -----------
@@ -322,18 +323,20 @@ ns of hold delay at the slow corner (1.44 ns at the fast one), the shift hold ke
 of margin, and the functional setup 1.13 to 1.61 ns in the flow's timing. By input, over the 20
 inputs:
 
-==============================================  =================  =================
-Figure                                          Release 1.2        Release 1.3
-==============================================  =================  =================
-Delay cells in each input (all 20)              5 to 7 (123)       4 to 7 (103)
-Shift hold, fast corner, flow                   +0.701 to +0.883   +0.035 to +0.067
-Shift hold, fast corner, sign-off               +0.709 to +0.899   +0.029 to +0.087
-Functional setup, slow corner, flow             +1.129 to +1.609   +3.257 to +3.481
-Functional setup, slow corner, sign-off         +1.451 to +1.946   +3.632 to +3.816
-==============================================  =================  =================
+==============================================  =================  =================  =================
+Figure                                          Release 1.2        Release 1.3        Release 1.4
+==============================================  =================  =================  =================
+Delay cells in each input (all 20)              5 to 7 (123)       4 to 7 (103)       4 to 7 (108)
+Shift hold, fast corner, flow                   +0.701 to +0.883   +0.035 to +0.067   +0.035 to +0.073
+Shift hold, fast corner, sign-off               +0.709 to +0.899   +0.029 to +0.087   +0.037 worst
+Functional setup, slow corner, flow             +1.129 to +1.609   +3.257 to +3.481   +3.183 to +3.396
+Functional setup, slow corner, sign-off         +1.451 to +1.946   +3.632 to +3.816   +3.551 worst
+==============================================  =================  =================  =================
 
-The release 1.2 figures come from the whole run of commit a1cb49a (runs/30_record_run.rst), and the
-release 1.3 figures from its release run (runs/32_release.rst). Sign-off times the ports
+The release 1.2 figures come from the whole run of commit a1cb49a (runs/30_record_run.rst), the
+release 1.3 figures from its release run (runs/32_release.rst), and the release 1.4 flow figures
+from ``scripts/adc_capture.tcl`` on the release layout, with sign-off's worst input from its
+reports (runs/33_receiver_faults.rst). Sign-off times the ports
 without the bond pads and with its own extraction, so its hold figures lie within about 20 ps of
 the flow's either way (7 ps under them at the worst input, ``adc_a[8]``), and its setup figures
 about 0.35 ns above them.

@@ -62,23 +62,23 @@ supplies are in range and ``core_clk`` and ``ring_clk`` run, because no
 flip-flop has a defined state before the reset.
 
 The core draws most during the memory self-test. The whole release run of
-commit 59e1127 (``make signoff`` with ``--release``, runs/32_release.rst) gives
-95.07 mW at the typical corner for it, which is about 78 mA from
+commit 98b5ac0 (``make signoff`` with ``--release``, runs/33_receiver_faults.rst)
+gives 94.46 mW at the typical corner for it, which is about 77 mA from
 ``VDD``. The current of the I/O supply was not computed.
 
-The core supply has 4.47 nF of decap cells on the die between ``VDD`` and
+The core supply has 4.49 nF of decap cells on the die between ``VDD`` and
 ``VSS`` (:doc:`power`, Decap cells). The I/O supply has none. The design holds
-the droop within one core cycle to 60 mV. The on-die capacitance alone nearly
-does that in the decode run (60.7 mV). In the self-test of all ten SRAMs, which
-draws about 78 mA from ``VDD``, it does not, so your package and board must
+the droop within one core cycle to 60 mV. The on-die capacitance alone does
+that in the decode run (58.9 mV). In the self-test of all ten SRAMs, which
+draws about 77 mA from ``VDD``, it does not, so your package and board must
 supply the rest of each cycle's charge:
 
 =============================================  =============  =============
 Figure, at 1.25 times the run's power          Self-test      Decode
 =============================================  =============  =============
-Charge drawn in one core cycle (pC)            821.6       271.1
-Droop on the decap cells alone (mV)            183.9   60.7
-Charge that package and board supply (pC)      553.6     3.1
+Charge drawn in one core cycle (pC)            816.3          264.6
+Droop on the decap cells alone (mV)            181.8          58.9
+Charge that package and board supply (pC)      546.9          0
 Requirement on package and board (pC)          at most 600    at most 20
 =============================================  =============  =============
 
@@ -511,14 +511,12 @@ Each pattern is one load, one capture cycle (or one shift cycle with ``scan_en``
 high) and one unload. The capture cycle sets ``adc_a[9:4]``, ``adc_b``,
 ``ring_cs`` and ``ring_di``, holds the scan inputs at 0 and strobes the outputs
 before the capture edge. Mask the SRAM read registers in the unload. On the
-release 1.3 netlist (``make atpg`` on the routed netlist of the release run of
-commit 59e1127, MD5 ``45adebd744f17b930d40b0bc3b3095c8``) the set has 2,358
-patterns, which take about 203 ms at a 20 MHz shift, and reaches 90.91% fault
-coverage and 99.94% test coverage. The spare cells are not in the model, since
+release 1.4 netlist (``make atpg`` at commit d2fbe4d on the routed netlist of
+the release layout, MD5 ``c43ed1b8f791bd6610519e36963e239e``) the set has 2,405
+patterns, which take about 207 ms at a 20 MHz shift, and reaches 90.48% fault
+coverage and 99.95% test coverage. The spare cells are not in the model, since
 their inputs are tied and their outputs open, and their 8,370 faults count as
-untestable (class ``spare``), which costs 2.3 points of fault coverage against
-the 93.25% of release 1.2. The tie cells that every tie pin now has add 541 tied
-faults.
+untestable (class ``spare``), which costs 2.3 points of fault coverage.
 ``make atpg-check`` simulates 32 of the patterns on the netlist through the
 chains and compares every bit with the prediction. The set itself is kept in a
 binary form of the project's own. ``make atpg-check ATPG_SAMPLE=2406`` writes

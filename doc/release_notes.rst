@@ -8,6 +8,51 @@ SIGNOFF PASS. If you use an older release, read its
 known faults below, and the `README <../README.md>`__ gives the figures of the
 current release.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 98b5ac0, tagged ``v1.4``. The run that signed it off is recorded in
+`runs/33_receiver_faults.rst <../runs/33_receiver_faults.rst>`__. It mends four faults of the
+receiver at the pins and two ungated register groups, and its layout was run anew from synthesis,
+with no ECO or metal patch.
+
+Sign-off gave SIGNOFF PASS under the release bars on 2026-12-25, with sign-off 1.6d. It passed 32
+checks, the faults check with five planted design faults, the record check and the mutation check
+(26 of 30 and 18 of 20) among them. Frozen and levels had nothing to judge. The kit's extra DRC
+rules ran on a build of the same layout and found no marker outside the black boxes. Of the
+project's own checks, ``check-em`` still fails on Metal1 rail segments between decap cells, a
+fault of sign-off's drop solver there, with ``make check-em-nodecap`` standing in. The stuck-at
+model of the release commit stopped at an inverter pair in the ring clock's tree, and commit
+d2fbe4d lets a clock pass it.
+
+Changes against release 1.3:
+
+* A datapath reset (``CTRL.DP_RESET`` or a self-test) reaches the output port at the first rising
+  ``out_clk`` edge at least three core cycles after it asserts, through a synchronizer of its own,
+  so the port changes only just after ``out_clk`` rises. Only ``rst_n`` clears it at once.
+* A trailing satellite placed more than 32 symbols behind the one being decoded ends the frame
+  under way early, and the next frame is sent whole, so two bytes of a frame never leave more than
+  150 us apart.
+* A skew within one symbol of N/2 is placed with the right sign, from the order of the two
+  streams' newest symbols, and ``SKEW`` reads N/2 or -N/2 there.
+* The decoder mutes 192 trellis steps (24 bytes) before a break instead of 96, so no slip in the
+  last 59 data symbols of a frame sends a wrong byte, also with one satellite decoded alone. The
+  decoded stream's latency grows by 96 steps.
+* The decoder's input register and each demodulator's window symbol counter are behind clock
+  gates.
+* The hand-off check of the timing models compares each arc with its most demanding path, and
+  allows a model 3% of the figure above sign-off's path for the flow's larger extraction.
+* Global routing keeps 20% of Metal3 in reserve instead of 30%, and routes every net again where
+  the incremental route after the repairs leaves an overflow.
+* The interface and integration notes give the reset values of every read-only register, the lowest
+  specified Es/N0 (7 dB) and several timings at the pins that were missing.
+
+Known faults of release 1.3, mended in 1.4: the output port could change up to 59 ns after an
+``out_clk`` edge after a datapath reset; a frame could stall for about the skew when the trailing
+satellite was placed late (byte gaps up to 283 us, 6.2 ms at the largest skew); a skew within one
+symbol of N/2 could be placed with the wrong sign, sending whole frames wrong; and a slip 57 to 59
+data symbols before the end of a frame of one satellite decoded alone could send one wrong byte.
+
 Release 1.3
 -----------
 

@@ -49,3 +49,5 @@ run,stage,acs_units,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,recor
 37,whole sign-off (record),8,40919,0.803,0.00,0.036,0,0,881933,31_decap_spares.rst
 38,sign-off figure checks (partial record),8,40919,1.022,0.00,0.029,0,,885924,31_decap_spares.rst
 39,release sign-off (pass),8,40919,1.022,0.00,0.029,0,0,885924,32_release.rst
+40,sign-off figure checks (partial record),8,41505,0.114,0.00,0.037,0,,882297,33_receiver_faults.rst
+41,release sign-off (pass),8,41505,0.114,0.00,0.037,0,0,882297,33_receiver_faults.rst

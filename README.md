@@ -9,57 +9,62 @@ clock, and a serial register ring gives access to configuration, status and the
 memory self-test. The chip is one flat level, `srx_chip`, in IHP SG13G2 at
 118.08 MHz, with a 58-pad ring.
 
-This README describes release 1.3, commit 59e1127, tagged `v1.3`, signed off with
-SIGNOFF PASS under the release bars ([runs/32_release.rst](runs/32_release.rst)).
-It is the tapeout base: the free sites hold decap cells, 990 spare cells stand
-in clusters among the logic, and the ADC inputs carry only the hold delay that
-the routed layout needs ([runs/31_decap_spares.rst](runs/31_decap_spares.rst)).
-[doc/release_notes.rst](doc/release_notes.rst) gives the history of the releases.
+This README describes release 1.4, commit 98b5ac0, tagged `v1.4`, signed off with SIGNOFF PASS under the release bars
+([runs/33_receiver_faults.rst](runs/33_receiver_faults.rst)). It mends four
+faults of release 1.3 at the pins (the output port in datapath reset, a late
+placement of the trailing satellite, a skew within a symbol of N/2, and late
+slips of one satellite decoded alone) and puts two more register groups behind
+clock gates; the layout was run anew from synthesis, with no ECO or metal patch.
+The free sites hold decap cells, and 990 spare cells stand in clusters among the
+logic. [doc/release_notes.rst](doc/release_notes.rst) gives the history of the
+releases.
 
 ![Routed chip](doc/images/routed.png)
 
 ## Targets and results
 
-Every figure comes from the release run of commit 59e1127 unless a line says
-otherwise; the stuck-at set comes from the same make target on a build of the
-same layout, as [runs/32_release.rst](runs/32_release.rst) lists. [signoff/pending](signoff/pending) holds two rows of the project's own checks:
-current density, open as a fault of sign-off's drop solver at the decap cells,
-and the hand-off timing models (see Open).
+Every figure comes from the release run of commit 98b5ac0 unless a line says
+otherwise ([runs/33_receiver_faults.rst](runs/33_receiver_faults.rst)).
+[signoff/pending](signoff/pending) holds one row of the project's own checks:
+current density, open as a fault of sign-off's drop solver at the decap cells
+(see Open).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.4688 ns | setup slack +1.022 ns (func), +17.18 ns (shift) | sign-off slack |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.4688 ns | setup slack +0.114 ns (func, a deskew read-data path), +18.03 ns (shift) | sign-off slack |
 | ADC clock 59.04 MHz, ring clock 10 MHz, out_div_clk | met | 42 of 42 slack items pass | sign-off slack |
-| Hold, fast corner, 50 ps | >= 0 | +0.029 ns worst (an ADC input in shift, padded to it on the routed layout) | sign-off slack |
-| ADC bus input delay | 2.0 ns min, 11.0 ns max | constraints pass; ADC capture setup at the slow corner +3.63 ns in sign-off and +3.26 ns in the flow's own timing (both capture_a[2]) | sign-off sdc, slack; flow |
-| Output port, ring port budgets | 45% / 40% | pass; output setup +31.45 ns, output hold +0.398 ns (fast) | sign-off slack, sdc |
-| Port registers near the mean arrival | 3% or 500 ps | adc_clk port skew 0.050 ns, core_clk in shift 0.607 ns of 1.5 ns | sign-off clocks |
-| Clock slew at the typical corner | 150 ps | 115.6 ps | sign-off clocks |
+| Hold, fast corner, 50 ps | >= 0 | +0.037 ns worst (an ADC input in shift, padded to it on the routed layout) | sign-off slack |
+| ADC bus input delay | 2.0 ns min, 11.0 ns max | constraints pass; ADC capture setup at the slow corner +3.55 ns in sign-off (capture_a[3]) | sign-off sdc, slack; flow |
+| Output port, ring port budgets | 45% / 40% | pass; output setup +31.52 ns, output hold +0.379 ns (fast) | sign-off slack, sdc |
+| Port registers near the mean arrival | 3% or 500 ps | adc_clk port skew 0.041 ns, core_clk in shift 0.594 ns of 1.5 ns | sign-off clocks |
+| Clock slew at the typical corner | 150 ps | 135.1 ps | sign-off clocks |
 | Slew, capacitance, fanout | Liberty and SDC | 19 of 19 items pass | sign-off electrical |
 | Scan: four chains through shared pads | equal length | 1,713 to 1,717 flops, 3 lockup latches each, each synchronizer's second stage right behind its first; shift simulation passes with every soft-reset bit set | `make gate`, `make check-floorplan` |
-| Clock gating of demodulator and decoder registers | covered | every flip-flop behind a gate or listed with its reason: 1,117 of 1,140 in each demodulator, 1,211 of 1,239 in the decoder | `make checks` |
-| Core utilization at RTL freeze | 52% | 51.6% for the function, 52.2% with the spare cells and their ties | `make checks`, sign-off placement |
+| Clock gating of demodulator and decoder registers | covered | every flip-flop behind a gate or listed with its reason: 1,125 of 1,140 in each demodulator, 1,215 of 1,233 in the decoder | `make checks` |
+| Core utilization at RTL freeze | 52% | 51.6% for the function, 52.1% with the spare cells and their ties | `make checks`, sign-off placement |
 | Die, pads, seal ring, fill | square, 58 pads; die area goal 7,828,804 um2 | 2,798 um (7,828,804 um2), 58 pads, seal ring and fill in the GDS | `make gds`, sign-off goals |
 | Pad sides and tuner order | plan | pass | `make check-floorplan`, `make pinout` |
 | Signal layers | Metal1 to Metal5 | pass | sign-off routing |
-| Static drop at the peak run's power | 1.6% | 0.735% VDD, 0.666% VSS (self-test, 95.07 mW at the typical corner) | sign-off ir |
-| Static drop at 1.25 times peak | 2% per rail | 0.919% VDD, 0.833% VSS | `make checks` |
-| Current density at 1.25 times peak | 70% of the DC limit | open: 25 Metal1 rail segments between decap cells read up to 147% of the allowance in the solver's currents, which break Kirchhoff's law there; with the decap cells left out of the solved layout the worst item is 66.9% (a Metal1 rail) | `make checks` (check-em, check-em-nodecap) |
-| Droop within a core cycle (own budget) | 60 mV on the decap cells; package and board at most 600 pC a cycle (self-test), 20 pC (decode) | 183.9 mV in the self-test and 60.7 mV in the decode run on the 4.47 nF of decap cells alone, leaving 553.6 and 3.1 pC a cycle to the package and board | `make checks` (check-dynamic) |
-| Sustained rate | 72.4 core cycles a symbol | 72.06 | bench, test=workload |
+| Static drop at the peak run's power | 1.6% | 0.731% VDD, 0.668% VSS (self-test, 94.46 mW at the typical corner) | sign-off ir |
+| Static drop at 1.25 times peak | 2% per rail | 0.914% VDD, 0.835% VSS | `make checks` |
+| Current density at 1.25 times peak | 70% of the DC limit | open: 16 Metal1 rail segments between decap cells read up to 138% of the allowance in the solver's currents, which break Kirchhoff's law there; with the decap cells left out of the solved layout the worst item is 74.1% of the allowance (a VDD Metal1 rail), under the limit | `make checks` (check-em, check-em-nodecap) |
+| Droop within a core cycle (own budget) | 60 mV on the decap cells; package and board at most 600 pC a cycle (self-test), 20 pC (decode) | 181.8 mV in the self-test and 58.9 mV in the decode run on the 4.49 nF of decap cells alone, leaving 546.9 and 0 pC a cycle to the package and board | `make checks` (check-dynamic) |
+| Sustained rate | 72.4 core cycles a symbol | 72.14 | bench, test=workload |
 | Skew between the satellites | 10,168 symbols | decoded exactly with A and with B leading | `make bench-long` |
-| Planned size | about 31,000 cells | 40,919 cells at synthesis (32% over), ACS_UNITS = 8; the layout adds 990 spare cells and 990 tie cells | sign-off size, `make checks` |
+| Planned size | about 31,000 cells | 41,505 cells at synthesis (34% over), ACS_UNITS = 8; the layout adds 990 spare cells and 990 tie cells | sign-off size, `make checks` |
 | DRC, LVS | no marker | DRC clean (main deck with density; the kit's extra rules on the release layout, 0 markers); LVS 25 of 25 pass | sign-off drc, lvs; `make drc-extra` |
 
-Function: the top-level bench's eleven runs pass (16 of 16 items) and catch each
-of the five planted design faults; coverage passes (lines 97.9%, branches 96.8%);
-mutants pass with six survivors, each with a written reason in
-[doc/verification.rst](doc/verification.rst); the gate-level bench passes (22 of
-22). Equivalence, the RTL comparison, structure and crossings pass on the final
-netlist, spare cells included. The seven long bench runs send no wrong byte and
-withhold no frame. The gate-level scan, reset, self-test and capture runs pass
-on the release netlist. The stuck-at set reaches 90.91% fault and 99.94%
-test coverage with 2,358 patterns; the spare cells' 8,370 faults cannot be
+Function: the top-level bench's twelve runs pass (17 of 17 items) and catch each
+of the five planted design faults; coverage passes (lines 97.9%, branches 96.9%);
+mutants pass (26 of 30 and 18 of 20 caught), with six survivors, each with a
+written reason in [doc/verification.rst](doc/verification.rst); the gate-level
+bench passes (24 of 24). Equivalence, the RTL comparison, structure and crossings pass on the final
+netlist, spare cells included. The 14 long bench runs pass, each of the four new ones
+failing on release 1.3. The gate-level scan, reset, self-test and capture runs pass
+on the release netlist, but one of their bad cases no longer fails (see Open). The stuck-at set reaches 90.48% fault and 99.95%
+test coverage with 2,405 patterns on the release netlist, with the model of
+commit d2fbe4d, which lets a clock pass the inverter pair that the tree builder
+put into the ring clock's tree; the spare cells' 8,370 faults cannot be
 tested and take 2.3 points of fault coverage.
 
 ## Deliverables
@@ -68,9 +73,9 @@ tested and take 2.3 points of fault coverage.
 |---|---|---|
 | GDS with seal ring and fill | `build/srx_chip/final/srx_chip.gds`, [picture as streamed](doc/images/gds.png) | `make gds`, `make image-gds` |
 | Pinout | [doc/pinout.rst](doc/pinout.rst), [doc/pinout.csv](doc/pinout.csv) | `make pinout`, held to the layout by sign-off's rebuilt check |
-| IR drop and current density at 1.25 times peak, with the workload | [doc/power.rst](doc/power.rst), drop maps in doc/images (release 1.3) | `make checks`, `make power-decode`, `make drop-maps` |
+| IR drop and current density at 1.25 times peak, with the workload | [doc/power.rst](doc/power.rst), drop maps in doc/images (release 1.4) | `make checks`, `make power-decode`, `make drop-maps` |
 | BIST and scan simulations on the final netlist | [doc/gate_checks.rst](doc/gate_checks.rst) | `make gate` |
-| Hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC, spare cell list), each checked; the timing models' check fails on release 1.3 (see Open) | [doc/integration.rst](doc/integration.rst) | `make handoff` |
+| Hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC, spare cell list), each checked | [doc/integration.rst](doc/integration.rst) | `make handoff` |
 
 ## Using the repository
 
@@ -89,7 +94,7 @@ tool runs each step).
 | `make place` | the flow through detailed placement, with timing |
 | `make route gds` | clock tree, routing, finishing, and the GDS with seal ring and fill |
 | `make gate` | gate-level scan shift, four-state reset, self-test and capture simulations (fast and slow corner) on the final netlist, with their bad cases (about 25 minutes) |
-| `make bench-long` | the long top-level bench runs: the largest skew, slips at a frame's end, the sample-cadence resets with MISS_LIMIT 1, a stream placed during the pairs after the last loss, and the converter clock 200 ppm fast for 16,000 symbols |
+| `make bench-long` | the 14 long top-level bench runs: the largest skew, slips at a frame's end with both satellites and with one alone, the sample-cadence resets with MISS_LIMIT 1, a stream placed during the pairs after the last loss, the converter clock 200 ppm fast for 16,000 symbols, the output port across datapath resets, a late placement of the trailing satellite, and skews within a symbol of N/2 |
 | `make atpg`, `make atpg-check`, `make atpg-bad` | stuck-at patterns for the scan chains with their coverage report; a sample simulated on the final netlist against the prediction; and an injected fault that must fail there |
 | `make bench-random-start` | the self-test run from 120 random start states, failing on any assertion |
 | `make checks`, `make checks-bad` | own target checks: drop and current density at 1.25 times peak (the latter also on the layout without its decap cells), utilization, clock gating, the crosstalk estimate (`make check-crosstalk`), the dynamic supply figure (`make check-dynamic`); and each on its bad case |
@@ -111,23 +116,29 @@ that decided something are in [runs/](runs/), listed in [runs/table.csv](runs/ta
 Closed, besides the targets above:
 
 - Routing: global routing without overflow, detailed routing without a violation, on the 2,798 um die with seal ring and fill.
-- Decoupling: 4.47 nF of decap cells between VDD and VSS, placed before detailed routing next to the clock cells, over the ACS array and in front of the SRAM pin edges; the capacitance of each cell is measured on the kit's transistor models ([doc/power.rst](doc/power.rst)).
+- Decoupling: 4.49 nF of decap cells between VDD and VSS, placed before detailed routing next to the clock cells, over the ACS array and in front of the SRAM pin edges; the capacitance of each cell is measured on the kit's transistor models ([doc/power.rst](doc/power.rst)).
 - Spare cells: 45 clusters of 22 (inverters, buffers, two-input gates, AND-OR, multiplexers, scan flip-flops with reset), each cell tied through its own tie cell, listed in the hand-off's `srx_chip_spares.csv` ([doc/floorplan.rst](doc/floorplan.rst)).
-- ADC hold: padded on the extracted layout to the fast-corner hold plus its 50 ps (103 delay cells in the 20 inputs, 123 before), which raised the functional ADC capture setup at the slow corner from +1.45 to +3.63 ns in sign-off.
-- Slips: no frame withheld or wrong after a late slip of the trailing satellite (commit 766c27c); assertions hold from a random start state.
+- ADC hold: padded on the extracted layout to the fast-corner hold plus its 50 ps (108 delay cells in the 20 inputs), which leaves the functional ADC capture setup at the slow corner at +3.55 ns or more in sign-off.
+- Slips: no frame withheld or wrong after a late slip of the trailing satellite (commit 766c27c), and no wrong byte after a slip in the last 59 data symbols of a satellite decoded alone, since the decoder now mutes 192 steps (24 bytes) before a break; assertions hold from a random start state.
+- The output port changes only just after rising `out_clk` edges, in datapath reset too; a trailing satellite placed late ends the frame under way instead of stalling it (byte gaps up to 283 us in release 1.3); a skew within a symbol of N/2 is placed with the right sign. A long bench run for each fails on release 1.3 and passes now ([runs/33_receiver_faults.rst](runs/33_receiver_faults.rst)).
+- Hand-off timing models: the check compares each arc with its most demanding signed-off path and passes at all three corners ([flow/handoff.mk](flow/handoff.mk)).
 - Held tails of an interrupted frame with MISS_LIMIT 1: the deskew reader sends pairs without weight after the last stream drops (commit 50860b6), and `replace_pairs` places a stream again during those pairs.
 - Crosstalk on the control and reset nets: `make check-crosstalk` puts every victim under 0.3 of the supply, worst 0.265 (a reset net); every tie pin has its own tie cell beside it.
 - `make ci` (`.ci/run` with an empty HOME on a clean clone) passed in 7 minutes 13 seconds on commit b6dca3a, against the 20-minute aim; the bench check reads 30 to 40 s against its 40 s budget, following the host's speed ([runs/29_bench_time.rst](runs/29_bench_time.rst)).
 
 Open:
 
-- Current density: the own check fails on Metal1 rail segments between decap cells, whose currents in sign-off's drop solution break Kirchhoff's law (a `tool:` row in [signoff/pending](signoff/pending)); the same layout solved without its decap cells reads 66.9% at worst, and that run stands in ([runs/31_decap_spares.rst](runs/31_decap_spares.rst)).
-- Hand-off timing models: their check fails, the slow and typical models giving `adc_a[2]` a setup constraint 1.36 and 0.90 ns above sign-off's path and `ring_cs` 0.17 ns at the slow corner, over the 0.15 ns tolerance; the cause is not traced, so time the ports from sign-off's reports ([runs/32_release.rst](runs/32_release.rst)).
-- The self-test's charge within a core cycle needs more capacitance than the free sites hold, so the package and board must supply up to 600 pC a cycle ([doc/integration.rst](doc/integration.rst)); the decode run needs 3.1 pC of them.
+- Current density: the own check fails on Metal1 rail segments between decap cells, whose currents in sign-off's drop solution break Kirchhoff's law (a `tool:` row in [signoff/pending](signoff/pending)); the same layout solved without its decap cells reads 74.1% of the allowance at worst, and that run stands in; sign-off 1.6d gave the same fault again on release 1.4 (16 segments, up to 138%) ([runs/31_decap_spares.rst](runs/31_decap_spares.rst)).
+- A skew within a quarter symbol of N/2 can be refused while both satellites' newest symbols arrive in the same core cycle, since their order then gives no sign; the first satellite is then decoded alone, with correct bytes ([doc/units/deskew.rst](doc/units/deskew.rst)). A finer sign would need the timing loops' fractional phase.
+- Setup at the slow corner has +0.114 ns left, on a deskew read-data path whose weak gates drive long wires; the flow's own timing, on nominal capacitance, reads +0.589 ns there.
+- No sign-off run needs the first frame after an acquisition to be whole, so a mutant that always cuts it at a late placement survives, as do three others without effect at the pins; each has its reason in [doc/verification.rst](doc/verification.rst).
+- Gate-level bad case: `bad_capture_skew`, the ring clock's tree made 4 ns late in the capture run, passes on the release 1.4 netlist at both corners instead of failing (also with 3 patterns, and with 8 ns), so the capture run's sensitivity to a late tree is not shown on this netlist. In release 1.3 it failed on two ring-side synchronizers whose core-side sources changed in the capture cycle; with the new chain order the random load of group 1's seed leaves them unchanged ([runs/33_receiver_faults.rst](runs/33_receiver_faults.rst)).
+- The stuck-at model of the release commit stops at the inverter pair that the tree builder put into the ring clock's tree, so `make atpg` of the release run failed; the model of commit d2fbe4d passes inverters, and its figures above come from it on the same netlist. Its new failure for a clock pin reached inverted has no bad case yet.
+- The self-test's charge within a core cycle needs more capacitance than the free sites hold, so the package and board must supply up to 600 pC a cycle ([doc/integration.rst](doc/integration.rst)); the decode run needs none.
 - No sign-off check covers crosstalk; the own estimate takes every aggressor at once, no switching windows, tie cells at the library's weakest drive (their Liberty gives none) and no effect on delay.
 - The floorplan departs from the plan's band contents: only the SRAM wrappers, the read-data bank multiplexers and the ADC capture registers stay in bands A and B ([runs/09_floorplan.rst](runs/09_floorplan.rst)); a fresh review of the chapter found four faults, F1 to F4, with their fixes in [doc/design_review.rst](doc/design_review.rst).
-- The chip is 40,919 cells against the planned 31,000; no function was cut.
-- A slip is still sent wrong where neither the misalignment detector nor the slip correction covers it: below SNR code 5 on either stream more than 59 symbols before the frame end, or when the detector breaks more than about 60 symbols after the slip ([doc/units/combiner.rst](doc/units/combiner.rst)).
+- The chip is 41,505 cells against the planned 31,000; no function was cut.
+- A slip is still sent wrong where neither the misalignment detector nor the slip correction covers it: below SNR code 5 on either stream more than 59 symbols before the frame end, or when the detector breaks more than 64 symbols after the slip ([doc/units/combiner.rst](doc/units/combiner.rst)).
 - In the gate-level self-test run the SRAM models keep their 1 ns read delay from the self-test clock, which the Liberty views do not time.
 - Slow acquisition: with `+seed=21`, `resets_min` fails its 702 us carrier-lock limit after one of nine chip resets (937 us, from about half a symbol off the timing lock point, where the Gardner detector is unstable); in 2,000 model runs 0.95% took longer than 768 symbols; no requirement bounds acquisition, and seed 1, which the sign-off set runs, passes ([doc/units/demodulator.rst](doc/units/demodulator.rst)).
 - The corner SPEF files of the hand-off scale the one nominal extraction's capacitance by 1.12 and 0.88 and keep its resistance, as sign-off's own corners do ([doc/integration.rst](doc/integration.rst)).
