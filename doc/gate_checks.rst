@@ -444,7 +444,7 @@ Last results
 
 On the netlist of release 1.4 (MD5 ``c43ed1b8f791bd6610519e36963e239e``, chain list MD5
 ``86f4e29d6c8ad4d083fa91cf36c707dd``, chains of 1,713 to 1,717 flops), ``make gate`` ran in the
-checkout beside the release run (runs/33_receiver_faults.rst). Scan, reset, self-test and the
+release run and in the checkout, with the same verdicts (runs/33_receiver_faults.rst). Scan, reset, self-test and the
 capture runs at both corners passed (capture 401.9 s fast, 384.9 s slow), and ``bad_scan_swap``,
 ``bad_scan_length``, ``bad_reset`` and ``bad_bist`` failed as they must. Both
 ``bad_capture_skew`` cases passed instead of failing, so the target ends in FAIL: with the new

@@ -181,8 +181,8 @@ check-dynamic          PASS, 181.8 mV and 546.9 pC (self-test), 58.9 mV and 0 pC
 checks-bad             PASS, every bad case failed
 =====================  ==============================================================
 
-``make gate`` ran on a build of the same netlist in the checkout (MD5
-c43ed1b8f791bd6610519e36963e239e) beside the release run: scan, reset, self-test and the capture
+``make gate`` in the release run, and on a build of the same netlist in the checkout (MD5
+c43ed1b8f791bd6610519e36963e239e), gave the same verdicts: scan, reset, self-test and the capture
 runs at both corners passed, and four of its six bad cases failed as they must. The two
 ``bad_capture_skew`` cases passed instead of failing, so ``make gate`` ends in FAIL. The ring
 clock's tree made 4 ns late did not change a captured bit, and neither did 3 patterns or 8 ns
@@ -196,3 +196,8 @@ with the seed of group 1. The case stays as it is, a listed miss.
 followed clocks through buffers only. Commit d2fbe4d lets a clock pass inverters and fails on a
 clock pin reached inverted. On the same netlist it gave 2,405 patterns, 90.48% fault and 99.95%
 test coverage, and ``atpg-check`` and ``atpg-bad`` passed.
+
+``make handoff`` and ``handoff-check-bad`` passed in the release run: every view, both halves of
+the timing models' check at the three corners, and every bad case. The target ended with exit
+status 2 after 105 minutes, by the listed misses of ``check-em``, the gate-level bad case and the
+stuck-at model.
