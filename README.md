@@ -9,8 +9,8 @@ clock, and a serial register ring gives access to configuration, status and the
 memory self-test. The chip is one flat level, `srx_chip`, in IHP SG13G2 at
 118.08 MHz, with a 58-pad ring.
 
-This README describes release 1.4, commit 98b5ac0, tagged `v1.4`, signed off with SIGNOFF PASS under the release bars
-([runs/33_receiver_faults.rst](runs/33_receiver_faults.rst)). It mends four
+This README describes release 1.4, commit 98b5ac0, tagged `v1.4`, signed off
+with SIGNOFF PASS under the release bars ([runs/33_receiver_faults.rst](runs/33_receiver_faults.rst)). It mends four
 faults of release 1.3 at the pins (the output port in datapath reset, a late
 placement of the trailing satellite, a skew within a symbol of N/2, and late
 slips of one satellite decoded alone) and puts two more register groups behind
@@ -124,7 +124,7 @@ Closed, besides the targets above:
 - Hand-off timing models: the check compares each arc with its most demanding signed-off path and passes at all three corners ([flow/handoff.mk](flow/handoff.mk)).
 - Held tails of an interrupted frame with MISS_LIMIT 1: the deskew reader sends pairs without weight after the last stream drops (commit 50860b6), and `replace_pairs` places a stream again during those pairs.
 - Crosstalk on the control and reset nets: `make check-crosstalk` puts every victim under 0.3 of the supply, worst 0.265 (a reset net); every tie pin has its own tie cell beside it.
-- `make ci` (`.ci/run` with an empty HOME on a clean clone) passed in 7 minutes 13 seconds on commit b6dca3a, against the 20-minute aim; the bench check reads 30 to 40 s against its 40 s budget, following the host's speed ([runs/29_bench_time.rst](runs/29_bench_time.rst)).
+- `make ci` (`.ci/run` with an empty HOME on a clean clone) passed in 9 minutes 54 seconds on commit c10e109, against the 20-minute aim; the twelve sign-off bench runs took 30.9 s one after another on a lightly loaded host, against their 40 s budget ([doc/verification.rst](doc/verification.rst)).
 
 Open:
 
