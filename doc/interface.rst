@@ -191,10 +191,14 @@ Diversity
 
 Both satellites send the same bits. Either may lead, by up to 10,168 symbols
 (6.2 ms). The frame length must exceed twice the largest skew, because the
-differential delay is measured modulo the frame length. For a skew within a
-quarter symbol of N/2 the second satellite can be refused (``DESKEW_STATUS``
-error bit of that satellite set) while the two satellites' symbols arrive in the
-same core cycles, and the first is then decoded alone. Each satellite may have
+differential delay is measured modulo the frame length. The sign of a skew
+within one symbol of N/2 is taken from the arrival times of the two satellites'
+symbols, resolved to 1/1024 symbol. Within that of N/2 the second satellite is
+refused (``DESKEW_STATUS`` error bit of that satellite set), and the first is
+then decoded alone. The order is only as exact as the two timing loops, and a
+skew closer to N/2 than their phase jitter can be combined a frame off, with
+whole frames wrong. Skews down to 1/36 symbol (one converter sample) below N/2
+are verified. Each satellite may have
 its own carrier offset (up to 20 kHz either way), level (-20 dBFS to -3 dBFS) and
 noise.
 

@@ -12,6 +12,7 @@ BREAK_PAIRS = 4              # pairs without weight after a corrected slip
 FLUSH_PAIRS = 170            # pairs without weight after the last tracked stream drops
 BEHIND_LIMIT = -32           # a longer wait for a placed stream ends the frame under way
 DIVIDE_STEPS = 14
+AGE_LIMIT = 127              # cycles since a stream's newest symbol, saturating
 
 
 def to_signed(value, bits):
@@ -108,7 +109,9 @@ class Deskew:
         self.snapshot = {}
         self.pipeline = [None] * READ_LATENCY
         self.status_skew = 0
-        self.newest = 0              # streams with a symbol in the newest symbol cycle, A in bit 0
+        self.newest = 0              # streams whose newest symbol arrived last, A in bit 0, both on a tie
+        self.age = [AGE_LIMIT, AGE_LIMIT]
+        self.last_phase = [0, 0]
         self.fresh = False           # within the first 234 data symbols after a stream was placed alone
         self.break_pairs = 0
         self.slip_breaks = 0
@@ -213,7 +216,7 @@ class Deskew:
                 self.engine = "skew"
         elif self.engine == "skew":
             snap = self.snapshot
-            # A difference of exactly N/2 is positive when the placed stream's symbol came last
+            # A difference of exactly N/2 is positive when the placed stream's symbol arrived last
             placed_last = snap["newest"] == 1 << self.engine_stream
             snap["skew"] = signed_modulo(snap["position"] - snap["other_position"], N, placed_last)
             snap["linear"] = snap["word"] * SLOTS + snap["slot"]
@@ -225,7 +228,7 @@ class Deskew:
         elif self.engine == "target":
             snap = self.snapshot
             lam = snap["lambda"]
-            # refuse N/2 when both newest symbols came in the same cycle, whose order gives no sign
+            # refuse N/2 when both newest symbols arrived at the same time, whose order gives no sign
             tie = snap["newest"] == 3 and snap["skew"] == -(N // 2)
             ok = (-LAG_LIMIT <= lam <= LAG_LIMIT and (not snap["other"] or snap["other_lag"] - lam <= LAG_LIMIT)
                   and not tie)
@@ -321,8 +324,16 @@ class Deskew:
         if lock[0] and lock[1]:
             self.status_skew = signed_modulo(writers[1].next_position - writers[0].next_position, N,
                                              self.newest == 2)
+        arrival = []
+        for n in range(2):
+            if valid[n]:
+                self.age[n] = 0
+                self.last_phase[n] = inputs[n].get("phase", 0)
+            else:
+                self.age[n] = min(AGE_LIMIT, self.age[n] + 1)
+            arrival.append(self.last_phase[n] + (self.last_phase[n] >> 3) - 16 * self.age[n])
         if valid[0] or valid[1]:
-            self.newest = int(valid[0]) | int(valid[1]) << 1
+            self.newest = 1 if arrival[0] > arrival[1] else 2 if arrival[1] > arrival[0] else 3
 
         # write side after the reader looked at this cycle's state
         for n in range(2):

@@ -35,19 +35,23 @@ STREAMS = ("a", "b")
 
 
 class TimedDemodulator(demodulator.Demodulator):
-    """Demodulator that also notes the sample behind each symbol."""
+    """Demodulator that also notes the sample and the interpolator phase behind each symbol."""
 
     def __init__(self, **settings):
         super().__init__(**settings)
         self.sample_index = -1
         self.symbol_samples = []
+        self.symbol_phases = []
+        self.strobe_nco = 0
 
     def timing(self, y):
         self.sample_index += 1
+        self.strobe_nco = self.nco
         super().timing(y)
 
     def carrier(self, point):
         self.symbol_samples.append(self.sample_index)
+        self.symbol_phases.append(min(255, self.strobe_nco >> (demodulator.NCO_BITS - 9)))
         super().carrier(point)
 
 
@@ -133,8 +137,10 @@ def synchronize(demod, frame_length, adc_ppm, trace, name):
     sync = frame_sync.FrameSync(frame_length)
     sample_cycles = SAMPLE_CYCLES / (1 + adc_ppm * 1e-6)
     events = []
-    for n, (i, q, code, carrier_lock, timing_lock) in zip(demod.symbol_samples, demod.symbols):
+    for n, phase, (i, q, code, carrier_lock, timing_lock) in zip(demod.symbol_samples, demod.symbol_phases,
+                                                                 demod.symbols):
         record = sync.step(i, q, code, bool(carrier_lock and timing_lock))
+        record["phase"] = phase
         cycle = int(sample_cycles * (n + 1)) + FIFO_CYCLES + DEMOD_CYCLES + SYNC_CYCLES
         events.append((cycle, record))
     if trace is not None:
@@ -177,7 +183,7 @@ def run_core(events, settings, result, trace, quiet):
             if record["frame_lock"] != locks[n]:
                 result.lock_changes[n].append((cycle, record["frame_lock"]))
             locks[n] = record["frame_lock"]
-            inputs.append(dict(valid=1, symbol=record["symbol"], snr=record["snr_code"],
+            inputs.append(dict(valid=1, symbol=record["symbol"], snr=record["snr_code"], phase=record["phase"],
                                position=record["position"], start=record["start_seen"], lock=record["frame_lock"]))
 
         # deskew pair into the combiner

@@ -46,6 +46,10 @@ Ports
    * - ``symbol``
      - out
      - I and Q in -31..+31, positive for bit 0, held until the next pulse
+   * - ``symbol_phase``
+     - out
+     - mu of the symbol's on-time interpolant, in 1/256 of a sample, valid with
+       ``symbol_valid``
    * - ``snr_code``
      - out
      - SNR code of the stream, 0 unless both locks are asserted

@@ -74,13 +74,27 @@ Pointer placement
 
 Differences of N/2
   Two integer frame positions differ by exactly N/2 for any skew within one symbol of N/2 either way, so their
-  difference alone does not give the sign. The reader keeps a flag of the streams that delivered the newest
-  symbol. At a difference of exactly N/2, the stream whose newest symbol came later is ahead by N/2, because
-  its skew is then just below N/2, and the other stream is behind by N/2. When both newest symbols came in the
-  same cycle, a placement is refused with the stream's error flag, and the next UW tries again. The
-  demodulators hand out their symbols on the schedules of their samples, a quarter symbol apart, so this can
-  happen for a skew within a quarter symbol of N/2, and then repeats for as long as the two sample phases
-  stay put. The other stream is decoded alone meanwhile.
+  difference alone does not give the sign. At a difference of exactly N/2, the stream whose newest symbol
+  arrived later is ahead by N/2, because its skew is then just below N/2, and the other stream is behind by
+  N/2.
+
+  The demodulators hand out their symbols on the schedules of their samples, so the symbols of both streams
+  that belong to one sample come in the same cycle. The reader therefore orders them by arrival time, measured
+  more finely than a cycle. Each symbol comes with the interpolator's mu of its on-time strobe
+  (``symbol_phase``, in 1/256 of a sample, demodulator chapter), which the frame synchronizer passes on with
+  the symbol. For each stream the reader keeps the phase of its newest symbol and the age of that symbol in
+  cycles (0 in the cycle of ``valid``, one more in every later cycle, saturating at 127). The arrival time in
+  1/16 cycle is t = p + p / 8 - 16 a for phase p and age a, where p / 8 is rounded down, because a sample
+  lasts 18 cycles. It is compared in every cycle with a new symbol, and the stream with the larger t delivered
+  the newest symbol.
+
+  Equal times need the same cycle and the same phase, which is a skew within 1/1024 symbol of N/2. A
+  placement at a difference of N/2 with equal times is refused with the stream's error flag, the next UW tries
+  again, and the other stream is decoded alone meanwhile. Note that the order is only as fine as the two timing
+  loops' phases. Their jitter, and a pointer synchronizer of one sample FIFO that takes an ``adc_clk`` edge one
+  cycle later than the other (1/72 symbol), can reverse the order for a skew closer to N/2 than that. The
+  stream is then placed a frame off and combined with the other stream's symbols of another frame, so whole
+  frames are decoded wrong until one of the streams loses lock.
 
 Slip correction
   Every UW end of a stream is recorded with its write address. When the read position steps from 31 to 32, a
@@ -207,11 +221,11 @@ SKEW (``status_skew``) is the signed skew described above. At a difference of ex
 
    * - Newest symbol
      - SKEW
-   * - From B, after A's newest (B leads by just under N/2)
+   * - From B, arrived after A's newest (B leads by just under N/2)
      - N/2
-   * - From A, after B's newest (A leads by just under N/2)
+   * - From A, arrived after B's newest (A leads by just under N/2)
      - -N/2
-   * - From both in the same cycle
+   * - From both, at the same arrival time
      - -N/2
 
 DESKEW_STATUS (``status_deskew``):

@@ -67,9 +67,9 @@ Ports
    * - ``clk``, ``rst_n``
      - 1
      - Core clock and datapath reset (active low, asynchronous assertion)
-   * - ``symbol_valid``, ``symbol``, ``snr_code``
-     - 1, 12, 4
-     - Symbol from the demodulator and its SNR code
+   * - ``symbol_valid``, ``symbol``, ``snr_code``, ``symbol_phase``
+     - 1, 12, 4, 8
+     - Symbol from the demodulator, its SNR code and its interpolator phase
    * - ``demod_lock``
      - 1
      - Carrier and timing lock of the demodulator, sampled with each symbol
@@ -85,6 +85,9 @@ Ports
    * - ``out_snr_code``
      - 4
      - Input SNR code while locked and confirmed, else 0
+   * - ``out_symbol_phase``
+     - 8
+     - Input ``symbol_phase``, unchanged
    * - ``out_frame_position``
      - 15
      - Position of ``out_symbol`` in its frame, 0 for the first UW symbol
