@@ -37,7 +37,7 @@ module delay_tracker (
   typedef enum logic [2:0] {IDLE, SKEW, LAG, TARGET, DIVIDE, FINISH} tracker_state_t;
 
   // Reduce into [-N/2, N/2), or into (-N/2, N/2] with half_up. Integer positions differ by exactly N/2
-  // for a skew within a symbol of N/2 either way, and the stream whose symbol came last is then the one
+  // for a skew within a symbol of N/2 either way, and the stream whose symbol arrived last is then the one
   // ahead.
   function automatic logic signed [15:0] signed_modulo(input logic [14:0] minuend, input logic [14:0] subtrahend,
                                                        input logic [14:0] modulus, input logic half_up);
@@ -68,7 +68,7 @@ module delay_tracker (
   logic signed [16:0] target, other_after;
   logic               sign_unknown, in_range;
 
-  // Refuse N/2 when both newest symbols came in the same cycle, because their order then gives no sign.
+  // Refuse N/2 when both newest symbols arrived at the same time, because their order then gives no sign.
   assign sign_unknown  = (snap_newest == 2'b11) && (skew == -$signed({2'b0, cfg_frame_length[14:1]}));
   assign target        = $signed({3'b0, linear}) - 17'(result_lag);
   assign other_after   = 17'(snap_other_lag) - 17'(result_lag);

@@ -14,6 +14,7 @@ module demodulator
   input  logic [15:0] cfg_agc_target,
   output logic        symbol_valid,
   output symbol_t     symbol,
+  output logic [7:0]  symbol_phase,
   output logic [3:0]  snr_code,
   output logic        carrier_lock,
   output logic        timing_lock,
@@ -171,6 +172,7 @@ module demodulator
     .hold(hold),
     .window_last(window_last),
     .on_time(on_time),
+    .phase(symbol_phase),
     .point_i(point_i),
     .point_q(point_q),
     .timing_lock(timing_lock)

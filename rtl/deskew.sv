@@ -8,12 +8,14 @@ module deskew
   input  logic          a_valid,
   input  symbol_t       a_symbol,
   input  logic [3:0]    a_snr_code,
+  input  logic [7:0]    a_symbol_phase,
   input  logic [14:0]   a_frame_position,
   input  logic          a_frame_start_seen,
   input  logic          a_frame_lock,
   input  logic          b_valid,
   input  symbol_t       b_symbol,
   input  logic [3:0]    b_snr_code,
+  input  logic [7:0]    b_symbol_phase,
   input  logic [14:0]   b_frame_position,
   input  logic          b_frame_start_seen,
   input  logic          b_frame_lock,
@@ -72,6 +74,7 @@ module deskew
   );
 
   // read side
+  logic [7:0]  symbol_phase [2];
   logic [1:0]  read_enable;
   logic [10:0] read_word [2];
   logic [63:0] read_data [2][4];
@@ -83,6 +86,7 @@ module deskew
     .rst_n            (rst_n),
     .cfg_frame_length (cfg_frame_length),
     .valid            ({b_valid, a_valid}),
+    .symbol_phase     (symbol_phase),
     .frame_start_seen ({b_frame_start_seen, a_frame_start_seen}),
     .frame_lock       ({b_frame_lock, a_frame_lock}),
     .write_word       (write_word),
@@ -99,6 +103,9 @@ module deskew
     .status_skew      (status_skew),
     .status_deskew    (status_deskew)
   );
+
+  assign symbol_phase[0] = a_symbol_phase;
+  assign symbol_phase[1] = b_symbol_phase;
 
   assign pair_a_symbol   = pair_symbol[0];
   assign pair_b_symbol   = pair_symbol[1];

@@ -7,6 +7,7 @@ module deskew_reader
   input  logic [14:0] cfg_frame_length,
   // stream A at index 0, B at index 1
   input  logic [1:0]  valid,
+  input  logic [7:0]  symbol_phase [2],
   input  logic [1:0]  frame_start_seen,
   input  logic [1:0]  frame_lock,
   input  logic [10:0] write_word [2],
@@ -41,6 +42,8 @@ module deskew_reader
   logic signed [15:0] lag [2];
   logic [10:0]        uw_end_word [2];
   logic [2:0]         uw_end_slot [2];
+  logic [6:0]         age [2];
+  logic [7:0]         last_phase [2];
 
   // common read state
   logic [14:0]        read_position;
@@ -89,6 +92,29 @@ module deskew_reader
     .position_b       (next_position[1]),
     .status_skew      (status_skew)
   );
+
+  // Order the newest symbols of the two streams by arrival time, in 1/16 cycle: the phase of the
+  // interpolant (1/256 of an 18-cycle sample) less 16 per cycle of age. The two demodulators hand out the
+  // symbols of one sample in the same cycle, so the cycle alone cannot order them.
+  logic [6:0]         age_next [2];
+  logic [7:0]         phase_next [2];
+  logic signed [12:0] arrival [2];
+  logic [1:0]         newest_next;
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      age_next[n]   = valid[n] ? 7'd0 : (age[n] == 7'd127) ? age[n] : age[n] + 7'd1;
+      phase_next[n] = valid[n] ? symbol_phase[n] : last_phase[n];
+      arrival[n]    = $signed({4'b0, {1'b0, phase_next[n]} + {4'b0, phase_next[n][7:3]}}) -
+                      $signed({2'b0, age_next[n], 4'b0});
+    end
+    if (arrival[0] > arrival[1])
+      newest_next = 2'b01;
+    else if (arrival[1] > arrival[0])
+      newest_next = 2'b10;
+    else
+      newest_next = 2'b11;
+  end
 
   // lock loss and overrun
 
@@ -220,6 +246,8 @@ module deskew_reader
       lag           <= '{default: '0};
       uw_end_word   <= '{default: '0};
       uw_end_slot   <= '{default: '0};
+      age           <= '{default: 7'd127};
+      last_phase    <= '{default: '0};
       read_position <= '0;
       pacing        <= 1'b0;
       floor         <= '0;
@@ -277,8 +305,10 @@ module deskew_reader
       tracked <= tracked_next;
 
       // streams that delivered the newest symbol
+      age        <= age_next;
+      last_phase <= phase_next;
       if (valid != 2'b00)
-        newest <= valid;
+        newest <= newest_next;
 
       if (step)
         read_position <= (read_position >= cfg_frame_length - 15'd1) ? 15'd0 : read_position + 15'd1;

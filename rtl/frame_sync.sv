@@ -7,12 +7,14 @@ module frame_sync
   input  logic        symbol_valid,
   input  symbol_t     symbol,
   input  logic [3:0]  snr_code,
+  input  logic [7:0]  symbol_phase,
   input  logic        demod_lock,
   input  logic [14:0] cfg_frame_length,
   input  logic [15:0] cfg_sync,
   output logic        out_valid,
   output symbol_t     out_symbol,
   output logic [3:0]  out_snr_code,
+  output logic [7:0]  out_symbol_phase,
   output logic [14:0] out_frame_position,
   output logic        out_frame_start_seen,
   output logic        frame_lock,
@@ -38,9 +40,11 @@ module frame_sync
   logic       input_full;
   symbol_t    input_symbol;
   logic [3:0] input_snr;
+  logic [7:0] input_phase;
   logic       input_lock;
   symbol_t    current_symbol;
   logic [3:0] current_snr;
+  logic [7:0] current_phase;
   logic       current_lock;
 
   // hard-decision window, bit 31 oldest, matched bit for bit to UW_I / UW_Q
@@ -59,12 +63,14 @@ module frame_sync
       input_full   <= 1'b0;
       input_symbol <= '0;
       input_snr    <= '0;
+      input_phase  <= '0;
       input_lock   <= 1'b0;
     end else begin
       if (symbol_valid) begin
         input_full   <= 1'b1;
         input_symbol <= symbol;
         input_snr    <= snr_code;
+        input_phase  <= symbol_phase;
         input_lock   <= demod_lock;
       end else if (load) begin
         input_full <= 1'b0;
@@ -93,6 +99,7 @@ module frame_sync
       window_q       <= '0;
       current_symbol <= '0;
       current_snr    <= '0;
+      current_phase  <= '0;
       current_lock   <= 1'b0;
       scanning       <= 1'b0;
       deciding       <= 1'b0;
@@ -106,6 +113,7 @@ module frame_sync
         window_q       <= {window_q[30:0], input_symbol.q[SYMBOL_BITS-1]};
         current_symbol <= input_symbol;
         current_snr    <= input_snr;
+        current_phase  <= input_phase;
         current_lock   <= input_lock;
         scanning       <= 1'b1;
         scan_step      <= '0;
@@ -266,6 +274,7 @@ module frame_sync
       out_valid            <= 1'b0;
       out_symbol           <= '0;
       out_snr_code         <= '0;
+      out_symbol_phase     <= '0;
       out_frame_position   <= '0;
       out_frame_start_seen <= 1'b0;
     end else begin
@@ -284,6 +293,7 @@ module frame_sync
           status_uw_misses <= status_uw_misses + 16'd1;
         out_symbol           <= derotated;
         out_snr_code         <= (state_next == LOCKED && confirmed_next) ? current_snr : 4'd0;
+        out_symbol_phase     <= current_phase;
         out_frame_position   <= position_next;
         out_frame_start_seen <= start_next;
       end

@@ -127,6 +127,7 @@ module srx_core
   logic [4*16-1:0] demod_config_a, demod_config_b;
   logic            symbol_valid_a, symbol_valid_b;
   symbol_t         symbol_a, symbol_b;
+  logic [7:0]      symbol_phase_a, symbol_phase_b;
   logic [3:0]      snr_code_a, snr_code_b;
   logic            carrier_lock_a, carrier_lock_b;
   logic            timing_lock_a, timing_lock_b;
@@ -147,6 +148,7 @@ module srx_core
     .cfg_agc_target   (demod_config_a[3*16 +: 16]),
     .symbol_valid     (symbol_valid_a),
     .symbol           (symbol_a),
+    .symbol_phase     (symbol_phase_a),
     .snr_code         (snr_code_a),
     .carrier_lock     (carrier_lock_a),
     .timing_lock      (timing_lock_a),
@@ -168,6 +170,7 @@ module srx_core
     .cfg_agc_target   (demod_config_b[3*16 +: 16]),
     .symbol_valid     (symbol_valid_b),
     .symbol           (symbol_b),
+    .symbol_phase     (symbol_phase_b),
     .snr_code         (snr_code_b),
     .carrier_lock     (carrier_lock_b),
     .timing_lock      (timing_lock_b),
@@ -184,6 +187,7 @@ module srx_core
   logic            sync_valid_a, sync_valid_b;
   symbol_t         sync_symbol_a, sync_symbol_b;
   logic [3:0]      sync_snr_code_a, sync_snr_code_b;
+  logic [7:0]      sync_phase_a, sync_phase_b;
   logic [14:0]     sync_position_a, sync_position_b;
   logic            sync_start_seen_a, sync_start_seen_b;
   logic            frame_lock_a, frame_lock_b;
@@ -200,12 +204,14 @@ module srx_core
     .symbol_valid         (symbol_valid_a),
     .symbol               (symbol_a),
     .snr_code             (snr_code_a),
+    .symbol_phase         (symbol_phase_a),
     .demod_lock           (carrier_lock_a & timing_lock_a),
     .cfg_frame_length     (cfg_frame_length),
     .cfg_sync             (cfg_sync),
     .out_valid            (sync_valid_a),
     .out_symbol           (sync_symbol_a),
     .out_snr_code         (sync_snr_code_a),
+    .out_symbol_phase     (sync_phase_a),
     .out_frame_position   (sync_position_a),
     .out_frame_start_seen (sync_start_seen_a),
     .frame_lock           (frame_lock_a),
@@ -220,12 +226,14 @@ module srx_core
     .symbol_valid         (symbol_valid_b),
     .symbol               (symbol_b),
     .snr_code             (snr_code_b),
+    .symbol_phase         (symbol_phase_b),
     .demod_lock           (carrier_lock_b & timing_lock_b),
     .cfg_frame_length     (cfg_frame_length),
     .cfg_sync             (cfg_sync),
     .out_valid            (sync_valid_b),
     .out_symbol           (sync_symbol_b),
     .out_snr_code         (sync_snr_code_b),
+    .out_symbol_phase     (sync_phase_b),
     .out_frame_position   (sync_position_b),
     .out_frame_start_seen (sync_start_seen_b),
     .frame_lock           (frame_lock_b),
@@ -253,12 +261,14 @@ module srx_core
     .a_valid            (sync_valid_a),
     .a_symbol           (sync_symbol_a),
     .a_snr_code         (sync_snr_code_a),
+    .a_symbol_phase     (sync_phase_a),
     .a_frame_position   (sync_position_a),
     .a_frame_start_seen (sync_start_seen_a),
     .a_frame_lock       (frame_lock_a),
     .b_valid            (sync_valid_b),
     .b_symbol           (sync_symbol_b),
     .b_snr_code         (sync_snr_code_b),
+    .b_symbol_phase     (sync_phase_b),
     .b_frame_position   (sync_position_b),
     .b_frame_start_seen (sync_start_seen_b),
     .b_frame_lock       (frame_lock_b),

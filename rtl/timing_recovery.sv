@@ -12,6 +12,7 @@ module timing_recovery (
   input  logic               hold,
   input  logic               window_last,
   output logic               on_time,
+  output logic [7:0]         phase,
   output logic signed [11:0] point_i,
   output logic signed [11:0] point_q,
   output logic               timing_lock
@@ -194,6 +195,7 @@ module timing_recovery (
   assign sum = ((step == 4'd10) ? lock_metric : accumulator) + 26'(product);
 
   assign on_time = busy && strobe && !toggle && step >= 4'd2;
+  assign phase = mu;
 
   always_ff @(posedge strobe_clk or negedge rst_n) begin
     if (!rst_n) begin
