@@ -51,6 +51,11 @@ compares every unloaded bit and strobed output with the fault simulator's
 prediction, and ``make atpg-bad`` shows that a stuck-at fault injected into the
 netlist fails there at exactly the predicted flops (:doc:`integration`, Stuck-at
 patterns).
+``make atpg-model-bad`` builds the test model of three small netlists in
+``tests/cases/atpg``. It needs neither the chip netlist nor the ATPG Python
+environment and runs in about a second. A clock tree with an inverter pair must
+give a model, while a flop clocked through a single inverter and a clock net
+reached with both polarities must each stop the model with its own message.
 
 Running the checks
 ------------------

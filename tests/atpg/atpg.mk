@@ -39,7 +39,7 @@ ATPG_SIM_NETLIST := $(ATPG_BUILD)/netlist/srx_chip_sim.v
 ATPG_TB := $(ATPG_ROOT)/tests/gate/tb_gate_capture.sv
 ATPG_SOURCES := $(ATPG_TESTS)/atpg_model.py $(ATPG_TESTS)/liberty.py $(ATPG_TESTS)/netlist.py
 
-.PHONY: atpg atpg-check atpg-bad
+.PHONY: atpg atpg-check atpg-bad atpg-model-bad
 
 # Python with the SAT solver, in a folder of its own
 $(ATPG_PYTHON):
@@ -114,6 +114,32 @@ atpg-bad: $(ATPG_SIM_NETLIST) $(ATPG_PYTHON) $(ATPG_FAULT_SIM)
 	cd $(ATPG_TESTS) && $(ATPG_PYTHON) atpg_vectors.py verdict --log $(ATPG_BUILD)/bad_prediction/run.log \
 		--label bad_prediction --expect fail --predicted $(ATPG_BUILD)/bad_prediction/predicted.txt \
 		--observed $(ATPG_BUILD)/bad_prediction/mismatches.txt
+
+# clock network of the test model on small netlists
+ATPG_CASES := $(ATPG_ROOT)/tests/cases/atpg
+ATPG_MODEL_BAD := $(ATPG_BUILD)/model_bad
+ATPG_MODEL_CASES := clock_inverter_pair clock_inverted clock_both_polarities
+
+# one netlist through the model: name, expected exit status, expected line of the log
+define atpg_model_case
+	@echo "atpg-model-bad: $(1)"
+	@python3 $(ATPG_TESTS)/atpg_model.py --netlist $(ATPG_CASES)/$(1).v --chains $(ATPG_CASES)/scan_chains.csv \
+		$(ATPG_LIBERTY) --out $(ATPG_MODEL_BAD)/$(1) > $(ATPG_MODEL_BAD)/$(1).log 2>&1; status=$$?; \
+		sed 's/^/    /' $(ATPG_MODEL_BAD)/$(1).log; \
+		test $$status -eq $(2) || { echo "atpg-model-bad: $(1) ended with status $$status, expected $(2)"; exit 1; }
+	@grep -qxF "$(3)" $(ATPG_MODEL_BAD)/$(1).log || { echo "atpg-model-bad: $(1) lacks the line '$(3)'"; exit 1; }
+endef
+
+# an inverter pair in the clock tree must give a model, and a flop clocked through one inverter or a clock net
+# reached with both polarities must stop it
+atpg-model-bad: $(ATPG_SOURCES) $(ATPG_CASES)/scan_chains.csv $(ATPG_MODEL_CASES:%=$(ATPG_CASES)/%.v)
+	@rm -rf $(ATPG_MODEL_BAD)
+	@mkdir -p $(ATPG_MODEL_BAD)
+	$(call atpg_model_case,clock_inverter_pair,0,atpg_model: clock network of 3 nets to 2 flop clock pins)
+	@test -s $(ATPG_MODEL_BAD)/clock_inverter_pair/model.txt || { echo "atpg-model-bad: clock_inverter_pair wrote no model"; exit 1; }
+	$(call atpg_model_case,clock_inverted,1,atpg_model: clock net clk_root_n reaches u_second inverted)
+	$(call atpg_model_case,clock_both_polarities,1,atpg_model: clock net clk_leaf is reached with both polarities)
+	@echo "atpg-model-bad: the inverter pair passed, and the inverted clock pin and the mixed polarities failed as expected"
 
 ifeq ($(ATPG_GOAL_BEFORE),)
 .DEFAULT_GOAL := atpg

@@ -95,7 +95,7 @@ tool runs each step).
 | `make route gds` | clock tree, routing, finishing, and the GDS with seal ring and fill |
 | `make gate` | gate-level scan shift, four-state reset, self-test and capture simulations (fast and slow corner) on the final netlist, with their bad cases (about 25 minutes) |
 | `make bench-long` | the 14 long top-level bench runs: the largest skew, slips at a frame's end with both satellites and with one alone, the sample-cadence resets with MISS_LIMIT 1, a stream placed during the pairs after the last loss, the converter clock 200 ppm fast for 16,000 symbols, the output port across datapath resets, a late placement of the trailing satellite, and skews within a symbol of N/2 |
-| `make atpg`, `make atpg-check`, `make atpg-bad` | stuck-at patterns for the scan chains with their coverage report; a sample simulated on the final netlist against the prediction; and an injected fault that must fail there |
+| `make atpg`, `make atpg-check`, `make atpg-bad`, `make atpg-model-bad` | stuck-at patterns for the scan chains with their coverage report; a sample simulated on the final netlist against the prediction; an injected fault that must fail there; and the test model's clock tracing on three small netlists (seconds, no chip netlist needed) |
 | `make bench-random-start` | the self-test run from 120 random start states, failing on any assertion |
 | `make checks`, `make checks-bad` | own target checks: drop and current density at 1.25 times peak (the latter also on the layout without its decap cells), utilization, clock gating, the crosstalk estimate (`make check-crosstalk`), the dynamic supply figure (`make check-dynamic`); and each on its bad case |
 | `make pinout` | doc/pinout.rst and doc/pinout.csv from the pad list and the final layout |
