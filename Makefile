@@ -28,7 +28,7 @@ export FLOW_NETLIST := $(abspath $(B)/synth/srx_chip.v)
 all: place
 
 # continuous integration of the flow; the targets are independent, so make -j runs them side by side
-ci: ci-signoff units ci-flow check-floorplan check-floorplan-bad equiv early
+ci: ci-signoff units ci-flow check-floorplan check-floorplan-bad atpg-model-bad equiv early
 
 # sign-off's checks of the sources: the lock, the design description, the bench, coverage and mutants
 ci-signoff:
@@ -112,7 +112,7 @@ signoff: $(B)/final/srx_chip.gds $(PINOUT_BUILT)
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory checks-bad || status=1; \
 	$(MAKE) --no-print-directory gate || status=1; \
-	$(MAKE) --no-print-directory atpg atpg-check atpg-bad || status=1; \
+	$(MAKE) --no-print-directory atpg atpg-check atpg-bad atpg-model-bad || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-check-bad HANDOFF_SIGNOFF=build/signoff-full || status=1; \
 	exit $$status
 

@@ -88,7 +88,7 @@ tool runs each step).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the unit tests, the flow through global placement with its constraint and floorplan checks, equivalence, and the early sign-off run |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the unit tests, the flow through global placement with its constraint and floorplan checks, the stuck-at model's clock cases, equivalence, and the early sign-off run |
 | `make units` | every unit test, in Verilator and in the simulator |
 | `make synth` | synthesis, with cell counts |
 | `make place` | the flow through detailed placement, with timing |
