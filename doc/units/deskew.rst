@@ -284,12 +284,17 @@ Verification
 ------------
 
 ``tests/cases/deskew/generate.py`` builds both streams as the frame synchronizer would deliver them (symbols
-named by their transmitted index, SNR codes, positions, UW ends, lock) and runs the cycle-accurate model
-``model/deskew.py``. The model's pairs must hold the same transmitted symbol in both halves wherever both have
-weight, outside the frame after a slip. The testbench ``tests/units/deskew/deskew_tb.sv`` drives the same inputs
-and checks every pair, its cycle and the final status registers. ``make unit-deskew`` runs it in Verilator and in
-the simulator that ``tools/`` names, after the generator has written the vectors (about 10 MB, 30 seconds) into
-``build/units/deskew/cases``. The SRAM wrapper runs on the kit's behavioral macro model.
+named by their transmitted index, SNR codes, interpolator phases, positions, UW ends, lock) and runs the
+cycle-accurate model ``model/deskew.py``. A symbol comes 0 to 6 cycles after its tick. Unless a case sets the
+phases, a symbol's phase takes that delay back, so every symbol of a stream arrives at the same time after its
+tick. The model's pairs must hold the same transmitted symbol in both halves wherever both have weight, outside
+the frame after a slip. In the cases at a difference of N/2 the model's final SKEW and DESKEW_STATUS [7:0] must
+also equal the values in the table. The testbench ``tests/units/deskew/deskew_tb.sv`` drives the same inputs,
+with other phases in the cycles without a symbol, and checks every pair, its cycle and the final status
+registers against the model. ``make unit-deskew`` runs it in Verilator and in the simulator that ``tools/``
+names, after the generator has written the vectors (about 18 MB, 80 seconds) into ``build/units/deskew/cases``.
+A case that fails the generator's own checks keeps its vectors and is counted as failed. The SRAM wrapper runs
+on the kit's behavioral macro model.
 
 .. list-table::
    :header-rows: 1
@@ -327,8 +332,22 @@ the simulator that ``tools/`` names, after the generator has written the vectors
    * - ``half_frame_a_leads``
      - A leads by 527.5 symbols and is placed beside B at exactly N/2, SKEW = -528
    * - ``half_frame_tie``
-     - B's symbols come in the same cycles as A's, exactly N/2 ahead. Every placement of B is refused with
-       ERROR_B, and A is decoded alone
+     - B's symbols come in the same cycles as A's and with the same phase, exactly N/2 ahead. Every placement
+       of B is refused with ERROR_B, and A is decoded alone, SKEW = -528, DESKEW_STATUS [7:0] = 0x21
+   * - ``half_frame_phase_b_leads``
+     - Symbols in the same cycles, B's phase one step (1/1024 symbol) later than A's. B leads by just under
+       N/2 and is placed beside A, SKEW = 528, DESKEW_STATUS [7:0] = 0x03
+   * - ``half_frame_phase_a_leads``
+     - As ``half_frame_phase_b_leads`` with A's phase one step later. A is placed, SKEW = -528,
+       DESKEW_STATUS [7:0] = 0x07
+   * - ``half_frame_age``
+     - B's symbols come one cycle after A's, with phase 0 against A's 255, so A arrived 16.9 cycles later
+       and leads. B is placed 528 symbols behind A, SKEW = -528, DESKEW_STATUS [7:0] = 0x07
+   * - ``half_frame_age_leader_last``
+     - As ``half_frame_age`` with A placed last. The snapshot one cycle after A's UW end does not yet hold
+       B's symbol of the same sample, so the writers differ by N/2 + 1 and A is placed a frame off (A's
+       symbol n + 1,056 beside B's n). The model and the RTL agree, the check of equal halves fails, and the
+       case stays as a listed miss
 
 In every case the generator also runs the pairs through the combiner and decoder models and checks that two
 consecutive decoded bits of one frame come at most 246 symbols (150 us) apart.

@@ -10,6 +10,7 @@ module deskew_tb;
   logic          a_valid = 1'b0, b_valid = 1'b0;
   symbol_t       a_symbol = '0, b_symbol = '0;
   logic [3:0]    a_snr_code = '0, b_snr_code = '0;
+  logic [7:0]    a_symbol_phase = '0, b_symbol_phase = '0;
   logic [14:0]   a_frame_position = '0, b_frame_position = '0;
   logic          a_frame_start_seen = 1'b0, b_frame_start_seen = 1'b0;
   logic          a_frame_lock = 1'b0, b_frame_lock = 1'b0;
@@ -27,7 +28,7 @@ module deskew_tb;
   always #4.2344 clk = ~clk;
 
   typedef struct {
-    int cycle, stream, i, q, snr, position, start, lock;
+    int cycle, stream, i, q, snr, phase, position, start, lock;
   } event_t;
 
   typedef struct {
@@ -48,9 +49,9 @@ module deskew_tb;
     code = $fgets(comment, file);
     code = $fscanf(file, "%d %d %d %d\n", frame_length, event_count, pair_count, last_cycle);
     for (int n = 0; n < event_count; n++) begin
-      code = $fscanf(file, "%d %d %d %d %d %d %d %d\n", e.cycle, e.stream, e.i, e.q, e.snr, e.position,
-                     e.start, e.lock);
-      if (code != 8) $fatal(1, "short event list at %0d", n);
+      code = $fscanf(file, "%d %d %d %d %d %d %d %d %d\n", e.cycle, e.stream, e.i, e.q, e.snr, e.phase,
+                     e.position, e.start, e.lock);
+      if (code != 9) $fatal(1, "short event list at %0d", n);
       events.push_back(e);
     end
     for (int n = 0; n < pair_count; n++) begin
@@ -122,6 +123,10 @@ module deskew_tb;
     $display("deskew_tb: self-test port checked");
   endtask
 
+  // Drive a different phase in every cycle without a symbol, because the reader must take the phase only
+  // with valid.
+  logic [7:0] idle_phase = 8'h5A;
+
   initial begin
     string path;
     int    next_event;
@@ -141,6 +146,9 @@ module deskew_tb;
       b_valid = 1'b0;
       a_frame_start_seen = 1'b0;
       b_frame_start_seen = 1'b0;
+      idle_phase = {idle_phase[6:0], idle_phase[7] ^ idle_phase[5] ^ idle_phase[4] ^ idle_phase[3]};
+      a_symbol_phase = idle_phase;
+      b_symbol_phase = ~idle_phase;
 
       // apply this cycle's symbols
       while (next_event < events.size() && events[next_event].cycle == cycle) begin
@@ -150,6 +158,7 @@ module deskew_tb;
           a_valid = 1'b1;
           a_symbol = '{i: 6'(e.i), q: 6'(e.q)};
           a_snr_code = 4'(e.snr);
+          a_symbol_phase = 8'(e.phase);
           a_frame_position = 15'(e.position);
           a_frame_start_seen = e.start[0];
           a_frame_lock = e.lock[0];
@@ -157,6 +166,7 @@ module deskew_tb;
           b_valid = 1'b1;
           b_symbol = '{i: 6'(e.i), q: 6'(e.q)};
           b_snr_code = 4'(e.snr);
+          b_symbol_phase = 8'(e.phase);
           b_frame_position = 15'(e.position);
           b_frame_start_seen = e.start[0];
           b_frame_lock = e.lock[0];

@@ -14,7 +14,8 @@ build=$unit_build/$simulator
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
   cases=(skew_a_leads skew_b_leads slip trailing_late trailing_blockage leading_blockage both_lost trailing_joins
-         half_frame_b_leads half_frame_a_leads half_frame_tie)
+         half_frame_b_leads half_frame_a_leads half_frame_tie half_frame_phase_b_leads half_frame_phase_a_leads
+         half_frame_age half_frame_age_leader_last)
 fi
 # the SRAM wrapper runs on the kit's behavioral model
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -35,8 +36,15 @@ for name in "${cases[@]}"; do
   [ -f "$vectors_dir/$name.txt" ] || stale=1
 done
 if [ "$stale" -eq 1 ]; then
-  echo "generating the vectors in $vectors_dir (about 30 s)"
-  python3 "$generator" "$vectors_dir" > "$unit_build/generate.log" 2>&1 || { cat "$unit_build/generate.log"; exit 1; }
+  echo "generating the vectors in $vectors_dir (about 80 s)"
+  rm -f "$vectors_dir/failures"
+  if ! python3 "$generator" "$vectors_dir" > "$unit_build/generate.log" 2>&1; then
+    # a case that failed its own checks still has vectors; anything else stops the run
+    if [ ! -s "$vectors_dir/failures" ]; then
+      cat "$unit_build/generate.log"
+      exit 1
+    fi
+  fi
   touch "$stamp"
 fi
 
@@ -58,11 +66,17 @@ for name in "${cases[@]}"; do
     command=("$root/tools/simulate.sh" --top deskew_tb --define FUNCTIONAL "${sources[@]}" -- "+case=$vectors")
   fi
   if "${command[@]}" > "$build/$name.log" 2>&1 && grep -q "PASS" "$build/$name.log"; then
-    passed=$((passed + 1))
     grep -E "checked|PASS" "$build/$name.log"
+    if grep -qsx "$name" "$vectors_dir/failures"; then
+      failed=$((failed + 1))
+      grep -s "^$name: FAIL" "$unit_build/generate.log" || echo "$name: FAIL in the generator's checks"
+    else
+      passed=$((passed + 1))
+    fi
   else
     failed=$((failed + 1))
     tail -n 20 "$build/$name.log"
+    grep -s "^$name: FAIL" "$unit_build/generate.log" || true
   fi
 done
 echo "deskew $simulator: $passed passed, $failed failed"
