@@ -203,8 +203,9 @@ Verification
 
 The testbench ``tests/units/frame_sync/frame_sync_tb.sv`` feeds the vectors made by
 ``tests/cases/frame_sync/generate.py`` at random spacings of 34 to 65 cycles and compares every output with the
-model. ``make unit-frame_sync`` writes the vectors into ``build/units/frame_sync/cases`` and runs the test in
-Verilator and in the simulator that ``tools/`` names.
+model. It gives each symbol a pseudo-random ``symbol_phase``, changes the input between symbols, and checks that
+``out_symbol_phase`` equals the phase of the symbol that comes out. ``make unit-frame_sync`` writes the vectors
+into ``build/units/frame_sync/cases`` and runs the test in Verilator and in the simulator that ``tools/`` names.
 
 .. list-table::
    :header-rows: 1

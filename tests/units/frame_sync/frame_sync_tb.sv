@@ -9,12 +9,14 @@ module frame_sync_tb;
   logic        symbol_valid = 1'b0;
   symbol_t     symbol = '0;
   logic [3:0]  snr_code = '0;
+  logic [7:0]  symbol_phase = '0;
   logic        demod_lock = 1'b0;
   logic [14:0] cfg_frame_length = FRAME_LENGTH_DEFAULT;
   logic [15:0] cfg_sync = '0;
   logic        out_valid;
   symbol_t     out_symbol;
   logic [3:0]  out_snr_code;
+  logic [7:0]  out_symbol_phase;
   logic [14:0] out_frame_position;
   logic        out_frame_start_seen;
   logic        frame_lock;
@@ -37,6 +39,7 @@ module frame_sync_tb;
   int   errors = 0;
   int   checked = 0;
   int   lock_cycles = 0;
+  int   phase_checked = 0;
 
   task automatic load_case(string path);
     int    file, frame_length, setting, count, code;
@@ -66,8 +69,18 @@ module frame_sync_tb;
     return 34 + int'(lfsr[4:0]);
   endfunction
 
+  // pseudo-random phase for each symbol, kept until its output
+  logic [15:0] phase_lfsr = 16'h1D0F;
+  logic [7:0]  phases [$];
+
+  function automatic logic [7:0] next_phase();
+    phase_lfsr = {phase_lfsr[14:0], phase_lfsr[15] ^ phase_lfsr[13] ^ phase_lfsr[12] ^ phase_lfsr[10]};
+    return phase_lfsr[15:8];
+  endfunction
+
   initial begin
     string path;
+    logic [7:0] phase;
     if (!$value$plusargs("case=%s", path)) $fatal(1, "no +case=FILE given");
     load_case(path);
     $display("frame_sync_tb: %s, %0d symbols, frame length %0d, SYNC_CONFIG 0x%04h", path, total,
@@ -82,8 +95,13 @@ module frame_sync_tb;
       symbol.q     <= 6'(rows[n].in_q);
       snr_code     <= 4'(rows[n].in_snr);
       demod_lock   <= rows[n].in_lock[0];
+      phase = next_phase();
+      phases.push_back(phase);
+      symbol_phase <= phase;
       @(posedge clk);
       symbol_valid <= 1'b0;
+      // change the phase between symbols, where it must not be taken
+      symbol_phase <= ~phase;
       repeat (next_gap() - 1) @(posedge clk);
     end
     repeat (100) @(posedge clk);
@@ -92,7 +110,8 @@ module frame_sync_tb;
       errors++;
     end
     if (errors == 0) begin
-      $display("frame_sync_tb: %0d symbols checked, %0d with frame lock", checked, lock_cycles);
+      $display("frame_sync_tb: %0d symbols checked, %0d with frame lock, %0d phases checked", checked,
+               lock_cycles, phase_checked);
       $display("frame_sync_tb: PASS");
       $finish;
     end else begin
@@ -119,6 +138,14 @@ module frame_sync_tb;
                      checked, out_symbol.i, out_symbol.q, out_snr_code, out_frame_position,
                      out_frame_start_seen, frame_lock, rotation, confirmed, status_uw_misses, e.i, e.q,
                      e.snr, e.position, e.start, e.lock, e.rotation, e.confirmed, e.misses);
+        end
+        if (out_symbol_phase != phases[checked]) begin
+          errors++;
+          if (errors <= 10)
+            $display("frame_sync_tb: symbol %0d phase %0d, expected %0d", checked, out_symbol_phase,
+                     phases[checked]);
+        end else begin
+          phase_checked++;
         end
         if (frame_lock) lock_cycles++;
       end
