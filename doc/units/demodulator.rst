@@ -734,8 +734,9 @@ Verification
 The testbench ``tests/units/demodulator/tb_demodulator.sv`` offers the samples of
 six cases from ``tests/cases/demodulator`` with random gaps of 0 to 4 cycles, so
 schedules run back to back as well as apart, and stops them for 200 cycles
-before each sample that a case lists as following a gap. It compares every symbol, the SNR
-code and both lock flags with the model, then the three status words, and checks
+before each sample that a case lists as following a gap. It compares every symbol, its
+``symbol_phase`` (the model's mu of the on-time strobe), the SNR code and both lock flags
+with the model, then the three status words, and checks
 that no sample waits more than 16 cycles after a pop.
 
 .. list-table::

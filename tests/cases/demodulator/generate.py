@@ -12,14 +12,16 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 import adc_frontend  # noqa: E402
 import channel  # noqa: E402
 import demodulator  # noqa: E402
+from receiver import TimedDemodulator  # noqa: E402
 
 
 def write_case(name, i, q, gaps=(), **settings):
     """Run the model and write inputs, sample gaps, expected symbols and final status.
 
-    A gap is written as the index of the sample that it precedes.
+    A gap is written as the index of the sample that it precedes. Each symbol carries the mu of its on-time
+    strobe.
     """
-    model = demodulator.Demodulator(**settings)
+    model = TimedDemodulator(**settings)
     start = 0
     for index in list(gaps) + [len(i)]:
         model.run(i[start:index], q[start:index])
@@ -42,8 +44,8 @@ def write_case(name, i, q, gaps=(), **settings):
             out.write(f"{index}\n")
         for a, b in zip(i, q):
             out.write(f"{int(a) & 0xfff:03x} {int(b) & 0xfff:03x}\n")
-        for s_i, s_q, code, carrier, timing in symbols:
-            out.write(f"{s_i & 0x3f:02x} {s_q & 0x3f:02x} {code:x} {carrier} {timing}\n")
+        for (s_i, s_q, code, carrier, timing), phase in zip(symbols, model.symbol_phases):
+            out.write(f"{s_i & 0x3f:02x} {s_q & 0x3f:02x} {code:x} {carrier} {timing} {phase:02x}\n")
     locked = sum(1 for s in symbols if s[3] and s[4])
     print(f"wrote {path}: {len(i)} samples, {len(symbols)} symbols, {locked} locked")
     return model

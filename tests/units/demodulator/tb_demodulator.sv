@@ -17,6 +17,7 @@ module tb_demodulator;
   logic [15:0] cfg_agc_target = '0;
   logic        symbol_valid;
   symbol_t     symbol;
+  logic [7:0]  symbol_phase;
   logic [3:0]  snr_code;
   logic        carrier_lock;
   logic        timing_lock;
@@ -34,11 +35,13 @@ module tb_demodulator;
     logic [3:0] code;
     logic       carrier;
     logic       timing;
+    logic [7:0] phase;
   } expected_t;
 
   expected_t expected [$];
   int errors = 0;
   int checked = 0;
+  int phases = 0;
   int locked = 0;
   int pops = 0;
 
@@ -57,6 +60,16 @@ module tb_demodulator;
                    expected[checked].q, expected[checked].code, expected[checked].carrier,
                    expected[checked].timing);
         errors++;
+      end
+      // check the on-time strobe's mu
+      if (checked < expected.size()) begin
+        if (symbol_phase !== expected[checked].phase) begin
+          if (errors < 10)
+            $display("FAIL: symbol %0d phase %02x expected %02x", checked, symbol_phase, expected[checked].phase);
+          errors++;
+        end else begin
+          phases++;
+        end
       end
       if (carrier_lock && timing_lock) locked++;
       checked++;
@@ -91,6 +104,7 @@ module tb_demodulator;
     int c;
     int d;
     int e;
+    int f;
     int gap;
     int gap_count;
     int gap_index;
@@ -121,8 +135,8 @@ module tb_demodulator;
         values_q.push_back(12'(b));
       end
       for (int k = 0; k < symbols; k++) begin
-        code = $fscanf(file, "%h %h %h %d %d", a, b, c, d, e);
-        expected.push_back('{6'(a), 6'(b), 4'(c), d[0], e[0]});
+        code = $fscanf(file, "%h %h %h %d %d %h", a, b, c, d, e, f);
+        expected.push_back('{6'(a), 6'(b), 4'(c), d[0], e[0], 8'(f)});
       end
       $fclose(file);
       $display("case %0d: %0d samples, %0d symbols, %0d sample gaps", index, samples, symbols, gap_count);
@@ -135,6 +149,7 @@ module tb_demodulator;
       cfg_timing_gain = 16'(registers[2]);
       cfg_agc_target = 16'(registers[3]);
       checked = 0;
+      phases = 0;
       locked = 0;
       repeat (4) @(negedge clk);
       rst_n = 1'b1;
@@ -159,7 +174,8 @@ module tb_demodulator;
       end
       repeat (40) @(negedge clk);
 
-      $display("case %0d: %0d of %0d symbols checked, %0d locked", index, checked, symbols, locked);
+      $display("case %0d: %0d of %0d symbols checked, %0d locked, %0d phases matched", index, checked, symbols,
+               locked, phases);
       if (checked != symbols) begin
         $display("FAIL: symbol count");
         errors++;
