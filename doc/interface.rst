@@ -396,9 +396,8 @@ Frame synchronization and deskew (node 3)
      - ``SKEW``
      - RO
      - 0x0000
-     - Differential delay, A minus B, in symbols (two's complement). At a skew
-       within one symbol of N/2 it reads N/2 or -N/2 (deskew chapter, Status
-       registers).
+     - Differential delay, A minus B, in symbols (two's complement), rounded
+       to the nearest integer (deskew chapter, Status registers)
    * - 0x34
      - ``DESKEW_STATUS``
      - RO

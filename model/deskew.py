@@ -13,6 +13,7 @@ FLUSH_PAIRS = 170            # pairs without weight after the last tracked strea
 BEHIND_LIMIT = -32           # a longer wait for a placed stream ends the frame under way
 DIVIDE_STEPS = 14
 AGE_LIMIT = 127              # cycles since a stream's newest symbol, saturating
+SYMBOL_UNITS = 1152          # a symbol of 72 cycles in 1/16 cycle
 
 
 def to_signed(value, bits):
@@ -20,15 +21,43 @@ def to_signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
-def signed_modulo(value, modulus, half_up=False):
-    """value reduced into [-modulus/2, modulus/2), or into (-modulus/2, modulus/2] with half_up; value in
-    (-modulus, modulus)."""
+def signed_modulo(value, modulus):
+    """value reduced into [-modulus/2, modulus/2); value in (-modulus, modulus)."""
     half = modulus // 2
-    if value > half or (value == half and not half_up):
+    if value >= half:
         value -= modulus
-    elif value < -half or (value == -half and half_up):
+    elif value < -half:
         value += modulus
     return value
+
+
+def half_side(reduced, offset, modulus):
+    """Side of N/2 of the true difference reduced + offset / SYMBOL_UNITS, for a reduced difference in
+    [-N/2, N/2) and an arrival offset in 1/16 cycle: 'down' when it is N/2 or more, 'up' when it is below
+    -N/2, 'tie' when it is exactly N/2 or -N/2, else None."""
+    half = modulus // 2
+    above = reduced - half
+    below = reduced + half
+    if above in (-1, -2) and offset >= -above * SYMBOL_UNITS:
+        return "tie" if offset == -above * SYMBOL_UNITS else "down"
+    if below in (0, 1, 2) and offset <= -below * SYMBOL_UNITS:
+        return "tie" if offset == -below * SYMBOL_UNITS else "up"
+    return None
+
+
+def wrap(reduced, side, modulus):
+    return reduced - modulus if side == "down" else reduced + modulus if side == "up" else reduced
+
+
+def round_offset(offset):
+    """offset / SYMBOL_UNITS rounded to the nearest integer, halves up, within -2..2."""
+    for limit, value in ((3 * SYMBOL_UNITS // 2, 2), (SYMBOL_UNITS // 2, 1)):
+        if offset >= limit:
+            return value
+    for limit, value in ((-3 * SYMBOL_UNITS // 2, -2), (-SYMBOL_UNITS // 2, -1)):
+        if offset < limit:
+            return value
+    return 0
 
 
 def next_address(word, slot):
@@ -109,7 +138,8 @@ class Deskew:
         self.snapshot = {}
         self.pipeline = [None] * READ_LATENCY
         self.status_skew = 0
-        self.newest = 0              # streams whose newest symbol arrived last, A in bit 0, both on a tie
+        self.arrival_difference = 0  # arrival of A's newest symbol less B's, 1/16 cycle
+        self.status_stage = (0, 0, False)
         self.age = [AGE_LIMIT, AGE_LIMIT]
         self.last_phase = [0, 0]
         self.fresh = False           # within the first 234 data symbols after a stream was placed alone
@@ -211,14 +241,16 @@ class Deskew:
                                      other_position=writers[other].next_position,
                                      other_lag=streams[other].lag,
                                      other=streams[other].tracked and not drop[other],
-                                     newest=self.newest)
+                                     offset=(self.arrival_difference if take else -self.arrival_difference))
                 self.engine_stream = take
                 self.engine = "skew"
         elif self.engine == "skew":
             snap = self.snapshot
             # A difference of exactly N/2 is positive when the placed stream's symbol arrived last
-            placed_last = snap["newest"] == 1 << self.engine_stream
-            snap["skew"] = signed_modulo(snap["position"] - snap["other_position"], N, placed_last)
+            reduced = signed_modulo(snap["position"] - snap["other_position"], N)
+            side = half_side(reduced, snap["offset"], N)
+            snap["skew"] = wrap(reduced, side, N)
+            snap["tie"] = side == "tie"
             snap["linear"] = snap["word"] * SLOTS + snap["slot"]
             self.engine = "lag"
         elif self.engine == "lag":
@@ -228,8 +260,8 @@ class Deskew:
         elif self.engine == "target":
             snap = self.snapshot
             lam = snap["lambda"]
-            # refuse N/2 when both newest symbols arrived at the same time, whose order gives no sign
-            tie = snap["newest"] == 3 and snap["skew"] == -(N // 2)
+            # refuse a true difference of exactly N/2, which has no sign
+            tie = snap["tie"]
             ok = (-LAG_LIMIT <= lam <= LAG_LIMIT and (not snap["other"] or snap["other_lag"] - lam <= LAG_LIMIT)
                   and not tie)
             target = snap["linear"] - lam
@@ -321,9 +353,13 @@ class Deskew:
         self.floor = floor_next
         self.fresh = fresh_next
 
-        if lock[0] and lock[1]:
-            self.status_skew = signed_modulo(writers[1].next_position - writers[0].next_position, N,
-                                             self.newest == 2)
+        # SKEW a cycle after its inputs: B minus A on the side of N/2 that the arrival times give, rounded
+        reduced, offset, locked = self.status_stage
+        if locked:
+            self.status_skew = wrap(reduced, half_side(reduced, offset, N), N) + round_offset(offset)
+        self.status_stage = (signed_modulo(writers[1].next_position - writers[0].next_position, N),
+                             self.arrival_difference, bool(lock[0] and lock[1]))
+
         arrival = []
         for n in range(2):
             if valid[n]:
@@ -332,8 +368,7 @@ class Deskew:
             else:
                 self.age[n] = min(AGE_LIMIT, self.age[n] + 1)
             arrival.append(self.last_phase[n] + (self.last_phase[n] >> 3) - 16 * self.age[n])
-        if valid[0] or valid[1]:
-            self.newest = 1 if arrival[0] > arrival[1] else 2 if arrival[1] > arrival[0] else 3
+        self.arrival_difference = arrival[0] - arrival[1]
 
         # write side after the reader looked at this cycle's state
         for n in range(2):

@@ -12,7 +12,7 @@ module delay_tracker (
   input  logic [14:0]        other_position,
   input  logic signed [15:0] other_lag,
   input  logic               other_tracked,
-  input  logic [1:0]         newest,
+  input  logic signed [12:0] arrival_difference,
   output logic               busy,
   output logic               done,
   output logic               error,
@@ -33,29 +33,47 @@ module delay_tracker (
   localparam logic signed [16:0] BUFFER = 17'sd10240;
   localparam logic signed [15:0] LAG_LIMIT = 16'sd10235;
   localparam int DIVIDE_STEPS = 14;
+  localparam logic signed [13:0] SYMBOL = 14'sd1152;
 
   typedef enum logic [2:0] {IDLE, SKEW, LAG, TARGET, DIVIDE, FINISH} tracker_state_t;
 
-  // Reduce into [-N/2, N/2), or into (-N/2, N/2] with half_up. Integer positions differ by exactly N/2
-  // for a skew within a symbol of N/2 either way, and the stream whose symbol arrived last is then the one
-  // ahead.
+  // reduce into [-N/2, N/2)
   function automatic logic signed [15:0] signed_modulo(input logic [14:0] minuend, input logic [14:0] subtrahend,
-                                                       input logic [14:0] modulus, input logic half_up);
+                                                       input logic [14:0] modulus);
     logic signed [15:0] difference, half;
     difference = $signed({1'b0, minuend}) - $signed({1'b0, subtrahend});
     half = $signed({2'b0, modulus[14:1]});
-    if (difference > half || (difference == half && !half_up))
+    if (difference >= half)
       difference = difference - $signed({1'b0, modulus});
-    else if (difference < -half || (difference == -half && half_up))
+    else if (difference < -half)
       difference = difference + $signed({1'b0, modulus});
     return difference;
   endfunction
 
+  // The true position difference is the integer one plus the arrival difference of the two newest symbols
+  // (1/16 cycle, 1152 a symbol), which can reach about two symbols. Near N/2 that sum, not the integer,
+  // decides on which side of N/2 the difference lies, and a sum of exactly N/2 either way has no sign.
+  function automatic logic [1:0] half_side(input logic signed [15:0] reduced, input logic signed [13:0] offset,
+                                           input logic [14:0] modulus);
+    logic signed [15:0] above, below;
+    above = reduced - $signed({2'b0, modulus[14:1]});
+    below = reduced + $signed({2'b0, modulus[14:1]});
+    half_side = 2'b00;
+    if ((above == -16'sd1 && offset >= SYMBOL) || (above == -16'sd2 && offset >= 2 * SYMBOL))
+      half_side = (offset == -14'(above) * SYMBOL) ? 2'b11 : 2'b10;
+    else if ((below == 16'sd0 && offset <= 0) || (below == 16'sd1 && offset <= -SYMBOL) ||
+             (below == 16'sd2 && offset <= -2 * SYMBOL))
+      half_side = (offset == -14'(below) * SYMBOL) ? 2'b11 : 2'b01;
+  endfunction
+
   tracker_state_t     state;
+  logic signed [15:0] placed_reduced;
+  logic [1:0]         placed_side;
   logic [10:0]        snap_word;
   logic [2:0]         snap_slot;
   logic [14:0]        snap_other_position;
-  logic [1:0]         snap_newest;
+  logic signed [13:0] snap_offset;
+  logic               sign_unknown;
   logic signed [15:0] snap_other_lag;
   logic signed [15:0] skew;
   logic [13:0]        linear;
@@ -66,14 +84,16 @@ module delay_tracker (
 
   // bounds on the new lag and on the wait it imposes on the other stream
   logic signed [16:0] target, other_after;
-  logic               sign_unknown, in_range;
+  logic               in_range;
 
-  // Refuse N/2 when both newest symbols arrived at the same time, because their order then gives no sign.
-  assign sign_unknown  = (snap_newest == 2'b11) && (skew == -$signed({2'b0, cfg_frame_length[14:1]}));
   assign target        = $signed({3'b0, linear}) - 17'(result_lag);
   assign other_after   = 17'(snap_other_lag) - 17'(result_lag);
   assign in_range      = (result_lag >= -LAG_LIMIT) && (result_lag <= LAG_LIMIT) &&
                          (!result_other || other_after <= 17'(LAG_LIMIT)) && !sign_unknown;
+
+  // placed stream minus the other, at the snapshot
+  assign placed_reduced = signed_modulo(result_position, snap_other_position, cfg_frame_length);
+  assign placed_side    = half_side(placed_reduced, snap_offset, cfg_frame_length);
 
   // one bit of the divide by five
   logic [3:0] partial;
@@ -87,7 +107,8 @@ module delay_tracker (
       snap_word           <= '0;
       snap_slot           <= '0;
       snap_other_position <= '0;
-      snap_newest         <= '0;
+      snap_offset         <= '0;
+      sign_unknown        <= 1'b0;
       snap_other_lag      <= '0;
       skew                <= '0;
       linear              <= '0;
@@ -108,14 +129,18 @@ module delay_tracker (
             snap_slot           <= slot;
             result_position     <= position;
             snap_other_position <= other_position;
-            snap_newest         <= newest;
+            snap_offset         <= start_stream ? 14'(arrival_difference) : -14'(arrival_difference);
             snap_other_lag      <= other_lag;
             result_other        <= other_tracked;
           end
         end
         SKEW: begin
-          skew   <= signed_modulo(result_position, snap_other_position, cfg_frame_length,
-                                  snap_newest == (stream ? 2'b10 : 2'b01));
+          unique case (placed_side)
+            2'b10:   skew <= placed_reduced - $signed({1'b0, cfg_frame_length});
+            2'b01:   skew <= placed_reduced + $signed({1'b0, cfg_frame_length});
+            default: skew <= placed_reduced;
+          endcase
+          sign_unknown <= (placed_side == 2'b11);
           linear <= {snap_word, 2'b00} + {3'b0, snap_word} + {11'b0, snap_slot};
           state  <= LAG;
         end
@@ -159,11 +184,39 @@ module delay_tracker (
   assign result_word = quotient;
   assign result_slot = remainder;
 
+  // B minus A, on the side of N/2 that the arrival times give, rounded to the nearest symbol, a cycle later
+  logic signed [15:0] status_reduced, status_wrapped;
+  logic signed [13:0] status_offset;
+  logic               status_locked;
+  logic [1:0]         status_side;
+  logic signed [15:0] status_round;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_reduced <= '0;
+      status_offset  <= '0;
+      status_locked  <= 1'b0;
+    end else begin
+      status_reduced <= signed_modulo(position_b, position_a, cfg_frame_length);
+      status_offset  <= 14'(arrival_difference);
+      status_locked  <= lock_a && lock_b;
+    end
+  end
+
+  assign status_side    = half_side(status_reduced, status_offset, cfg_frame_length);
+  assign status_wrapped = (status_side == 2'b10) ? status_reduced - $signed({1'b0, cfg_frame_length}) :
+                          (status_side == 2'b01) ? status_reduced + $signed({1'b0, cfg_frame_length}) :
+                          status_reduced;
+  assign status_round   = (status_offset >= 3 * SYMBOL / 2)  ? 16'sd2 :
+                          (status_offset >= SYMBOL / 2)      ? 16'sd1 :
+                          (status_offset < -3 * SYMBOL / 2)  ? -16'sd2 :
+                          (status_offset < -SYMBOL / 2)      ? -16'sd1 : 16'sd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       status_skew <= '0;
-    else if (lock_a && lock_b)
-      status_skew <= signed_modulo(position_b, position_a, cfg_frame_length, newest == 2'b10);
+    else if (status_locked)
+      status_skew <= status_wrapped + status_round;
   end
 
 endmodule

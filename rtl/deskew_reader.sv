@@ -36,7 +36,7 @@ module deskew_reader
   localparam logic signed [15:0] BEHIND_LIMIT = -16'sd32;
 
   // per-stream tracking state
-  logic [1:0]         tracked, request, uw_end_valid, error_seen, slip_seen, newest;
+  logic [1:0]         tracked, request, uw_end_valid, error_seen, slip_seen;
   logic [1:0]         overrun, drop;
   logic [2:0]         read_slot [2];
   logic signed [15:0] lag [2];
@@ -44,6 +44,7 @@ module deskew_reader
   logic [2:0]         uw_end_slot [2];
   logic [6:0]         age [2];
   logic [7:0]         last_phase [2];
+  logic signed [12:0] arrival_difference;
 
   // common read state
   logic [14:0]        read_position;
@@ -65,41 +66,41 @@ module deskew_reader
   assign take_stream = !request[0];
 
   delay_tracker u_tracker (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .cfg_frame_length (cfg_frame_length),
-    .start            (take),
-    .start_stream     (take_stream),
-    .word             (write_word[take_stream]),
-    .slot             (write_slot[take_stream]),
-    .position         (next_position[take_stream]),
-    .other_position   (next_position[!take_stream]),
-    .other_lag        (lag[!take_stream]),
-    .other_tracked    (tracked[!take_stream] && !drop[!take_stream]),
-    .newest           (newest),
-    .busy             (tracker_busy),
-    .done             (tracker_done),
-    .error            (tracker_error),
-    .stream           (tracker_stream),
-    .result_word      (tracker_word),
-    .result_slot      (tracker_slot),
-    .result_lag       (tracker_lag),
-    .result_position  (tracker_position),
-    .result_other     (tracker_other),
-    .lock_a           (frame_lock[0]),
-    .lock_b           (frame_lock[1]),
-    .position_a       (next_position[0]),
-    .position_b       (next_position[1]),
-    .status_skew      (status_skew)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .cfg_frame_length   (cfg_frame_length),
+    .start              (take),
+    .start_stream       (take_stream),
+    .word               (write_word[take_stream]),
+    .slot               (write_slot[take_stream]),
+    .position           (next_position[take_stream]),
+    .other_position     (next_position[!take_stream]),
+    .other_lag          (lag[!take_stream]),
+    .other_tracked      (tracked[!take_stream] && !drop[!take_stream]),
+    .arrival_difference (arrival_difference),
+    .busy               (tracker_busy),
+    .done               (tracker_done),
+    .error              (tracker_error),
+    .stream             (tracker_stream),
+    .result_word        (tracker_word),
+    .result_slot        (tracker_slot),
+    .result_lag         (tracker_lag),
+    .result_position    (tracker_position),
+    .result_other       (tracker_other),
+    .lock_a             (frame_lock[0]),
+    .lock_b             (frame_lock[1]),
+    .position_a         (next_position[0]),
+    .position_b         (next_position[1]),
+    .status_skew        (status_skew)
   );
 
-  // Order the newest symbols of the two streams by arrival time, in 1/16 cycle: the phase of the
-  // interpolant (1/256 of an 18-cycle sample) less 16 per cycle of age. The two demodulators hand out the
-  // symbols of one sample in the same cycle, so the cycle alone cannot order them.
+  // Time the newest symbol of each stream in 1/16 cycle: the phase of its interpolant (1/256 of an
+  // 18-cycle sample) less 16 per cycle of age. The frame positions alone are a whole symbol apart when
+  // one stream's symbol of a sample has come and the other's not yet, and the symbols of one sample can
+  // come in one cycle or in neighbouring ones.
   logic [6:0]         age_next [2];
   logic [7:0]         phase_next [2];
   logic signed [12:0] arrival [2];
-  logic [1:0]         newest_next;
 
   always_comb begin
     for (int n = 0; n < 2; n++) begin
@@ -108,12 +109,6 @@ module deskew_reader
       arrival[n]    = $signed({4'b0, {1'b0, phase_next[n]} + {4'b0, phase_next[n][7:3]}}) -
                       $signed({2'b0, age_next[n], 4'b0});
     end
-    if (arrival[0] > arrival[1])
-      newest_next = 2'b01;
-    else if (arrival[1] > arrival[0])
-      newest_next = 2'b10;
-    else
-      newest_next = 2'b11;
   end
 
   // lock loss and overrun
@@ -238,7 +233,7 @@ module deskew_reader
       tracked       <= '0;
       request       <= '0;
       uw_end_valid  <= '0;
-      newest        <= '0;
+      arrival_difference <= '0;
       error_seen    <= '0;
       slip_seen     <= '0;
       read_word     <= '{default: '0};
@@ -304,11 +299,10 @@ module deskew_reader
       end
       tracked <= tracked_next;
 
-      // streams that delivered the newest symbol
-      age        <= age_next;
-      last_phase <= phase_next;
-      if (valid != 2'b00)
-        newest <= newest_next;
+      // arrival of A's newest symbol less that of B's
+      age                <= age_next;
+      last_phase         <= phase_next;
+      arrival_difference <= arrival[0] - arrival[1];
 
       if (step)
         read_position <= (read_position >= cfg_frame_length - 15'd1) ? 15'd0 : read_position + 15'd1;

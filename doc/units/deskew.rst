@@ -73,28 +73,33 @@ Pointer placement
   covers the usual acquisition after a reset with a skew of up to about 230 symbols.
 
 Differences of N/2
-  Two integer frame positions differ by exactly N/2 for any skew within one symbol of N/2 either way, so their
-  difference alone does not give the sign. At a difference of exactly N/2, the stream whose newest symbol
-  arrived later is ahead by N/2, because its skew is then just below N/2, and the other stream is behind by
-  N/2.
+  The frame-position difference of the two writers in one cycle is an integer, and it can be a whole symbol
+  off the true difference, since one stream's symbol of a sample can come before the other's. Near N/2 this
+  decides the sign. A skew of N/2 - 0.2 symbols, say, shows as N/2 - 1, N/2 or N/2 + 1, and N/2 + 1 reduces
+  to -N/2 + 1, so the integer alone would place the stream a frame off.
 
-  The demodulators hand out their symbols on the schedules of their samples, so the symbols of both streams
-  that belong to one sample come in the same cycle. The reader therefore orders them by arrival time, measured
-  more finely than a cycle. Each symbol comes with the interpolator's mu of its on-time strobe
-  (``symbol_phase``, in 1/256 of a sample, demodulator chapter), which the frame synchronizer passes on with
-  the symbol. For each stream the reader keeps the phase of its newest symbol and the age of that symbol in
-  cycles (0 in the cycle of ``valid``, one more in every later cycle, saturating at 127). The arrival time in
-  1/16 cycle is t = p + p / 8 - 16 a for phase p and age a, where p / 8 is rounded down, because a sample
-  lasts 18 cycles. It is compared in every cycle with a new symbol, and the stream with the larger t delivered
-  the newest symbol.
+  The reader therefore keeps the arrival time of each stream's newest symbol, measured more finely than a
+  cycle. Each symbol comes with the interpolator's mu of its on-time strobe (``symbol_phase``, in 1/256 of a
+  sample, demodulator chapter), which the frame synchronizer passes on with the symbol. For each stream the
+  reader keeps the phase p of its newest symbol and the age a of that symbol in cycles (0 in the cycle after
+  ``valid``, saturating at 127). The arrival time in 1/16 cycle is t = p + p / 8 - 16 a, with p / 8 rounded
+  down, because a sample lasts 18 cycles. The true position difference of the placed stream minus the other is
+  then
 
-  Equal times need the same cycle and the same phase, which is a skew within 1/1024 symbol of N/2. A
-  placement at a difference of N/2 with equal times is refused with the stream's error flag, the next UW tries
-  again, and the other stream is decoded alone meanwhile. Note that the order is only as fine as the two timing
-  loops' phases. Their jitter, and a pointer synchronizer of one sample FIFO that takes an ``adc_clk`` edge one
-  cycle later than the other (1/72 symbol), can reverse the order for a skew closer to N/2 than that. The
-  stream is then placed a frame off and combined with the other stream's symbols of another frame, so whole
-  frames are decoded wrong until one of the streams loses lock.
+     D + (t_other - t_placed) / 1152
+
+  where D is the integer difference and 1152 is a symbol of 72 cycles in 1/16 cycle. D is reduced into
+  [-N/2, N/2), and when the true difference, which lies within about two symbols of D, is N/2 or more, N is
+  subtracted, and when it is below -N/2, N is added. A true difference of exactly N/2 or -N/2 has no sign, and
+  the placement is refused with the stream's error flag. The next UW tries again, and the other stream is
+  decoded alone meanwhile. This needs a skew within 1/1024 symbol of N/2.
+
+  The conversion takes the nominal symbol period of 72 cycles, which the converter clock's offset of up to
+  200 ppm changes by 0.02 cycles. Note that the true difference is only as exact as the two timing loops'
+  phases. Their jitter, and a pointer synchronizer of one sample FIFO that takes an ``adc_clk`` edge one cycle
+  later than the other (1/72 symbol), can move it across N/2 for a skew closer to N/2 than that. The stream is
+  then placed a frame off and combined with the other stream's symbols of another frame, so whole frames are
+  decoded wrong until one of the streams loses lock.
 
 Slip correction
   Every UW end of a stream is recorded with its write address. When the read position steps from 31 to 32, a
@@ -105,10 +110,10 @@ Slip correction
   mutes the end of the frame that was read one symbol off.
 
 Skew measurement
-  While both streams have frame lock, SKEW is the frame-position difference B minus A of the two writers,
-  reduced into [-N/2, N/2] by the same rule as the placement (Status registers). It is the delay of A minus
-  the delay of B in symbols, so it is negative when A leads. Between symbols it reads either of the two
-  integers next to the skew.
+  While both streams have frame lock, SKEW is the true position difference B minus A, found by the same rule
+  as a placement (Differences of N/2) and rounded to the nearest integer, halves up. It is the delay of A
+  minus the delay of B in symbols, so it is negative when A leads, and it lies in [-N/2, N/2]. It follows the
+  positions one cycle later.
 
 Read pacing
 -----------
@@ -213,20 +218,8 @@ range, and frames of 20,368 symbols or more do too.
 Status registers
 ----------------
 
-SKEW (``status_skew``) is the signed skew described above. At a difference of exactly N/2 it reads:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Newest symbol
-     - SKEW
-   * - From B, arrived after A's newest (B leads by just under N/2)
-     - N/2
-   * - From A, arrived after B's newest (A leads by just under N/2)
-     - -N/2
-   * - From both, at the same arrival time
-     - -N/2
+SKEW (``status_skew``) is the signed skew described above (Skew measurement). A skew of N/2 - 0.2
+symbols reads N/2 when B leads and -N/2 when A leads, and a true difference of exactly N/2 reads either.
 
 DESKEW_STATUS (``status_deskew``):
 
