@@ -53,22 +53,34 @@ module delay_tracker (
   // The true position difference is the integer one plus the arrival difference of the two newest symbols
   // (1/16 cycle, 1152 a symbol), which can reach about two symbols. Near N/2 that sum, not the integer,
   // decides on which side of N/2 the difference lies, and a sum of exactly N/2 either way has no sign.
-  function automatic logic [1:0] half_side(input logic signed [15:0] reduced, input logic signed [13:0] offset,
-                                           input logic [14:0] modulus);
-    logic signed [15:0] above, below;
-    above = reduced - $signed({2'b0, modulus[14:1]});
-    below = reduced + $signed({2'b0, modulus[14:1]});
-    half_side = 2'b00;
-    if ((above == -16'sd1 && offset >= SYMBOL) || (above == -16'sd2 && offset >= 2 * SYMBOL))
-      half_side = (offset == -14'(above) * SYMBOL) ? 2'b11 : 2'b10;
-    else if ((below == 16'sd0 && offset <= 0) || (below == 16'sd1 && offset <= -SYMBOL) ||
-             (below == 16'sd2 && offset <= -2 * SYMBOL))
-      half_side = (offset == -14'(below) * SYMBOL) ? 2'b11 : 2'b01;
+  logic signed [15:0] half, half_less_one, half_less_two, half_negative, half_negative_one, half_negative_two;
+
+  assign half              = $signed({2'b0, cfg_frame_length[14:1]});
+  assign half_less_one     = half - 16'sd1;
+  assign half_less_two     = half - 16'sd2;
+  assign half_negative     = -half;
+  assign half_negative_one = 16'sd1 - half;
+  assign half_negative_two = 16'sd2 - half;
+
+  // N to add to a difference reduced into [-N/2, N/2)
+  function automatic logic signed [15:0] half_wrap(input logic signed [15:0] reduced, input logic signed [13:0] offset);
+    logic down, up;
+    down = (reduced == half_less_one && offset >= SYMBOL) || (reduced == half_less_two && offset >= 2 * SYMBOL);
+    up   = (reduced == half_negative && offset <= 0) || (reduced == half_negative_one && offset <= -SYMBOL) ||
+           (reduced == half_negative_two && offset <= -2 * SYMBOL);
+    return down ? -$signed({1'b0, cfg_frame_length}) : up ? $signed({1'b0, cfg_frame_length}) : 16'sd0;
+  endfunction
+
+  // a true difference of exactly N/2 or -N/2
+  function automatic logic half_tie(input logic signed [15:0] reduced, input logic signed [13:0] offset);
+    return (reduced == half_less_one && offset == SYMBOL) || (reduced == half_less_two && offset == 2 * SYMBOL) ||
+           (reduced == half_negative && offset == 0) || (reduced == half_negative_one && offset == -SYMBOL) ||
+           (reduced == half_negative_two && offset == -2 * SYMBOL);
   endfunction
 
   tracker_state_t     state;
-  logic signed [15:0] placed_reduced;
-  logic [1:0]         placed_side;
+  logic signed [15:0] placed_reduced, placed_wrap;
+  logic               placed_tie;
   logic [10:0]        snap_word;
   logic [2:0]         snap_slot;
   logic [14:0]        snap_other_position;
@@ -93,7 +105,8 @@ module delay_tracker (
 
   // placed stream minus the other, at the snapshot
   assign placed_reduced = signed_modulo(result_position, snap_other_position, cfg_frame_length);
-  assign placed_side    = half_side(placed_reduced, snap_offset, cfg_frame_length);
+  assign placed_wrap    = half_wrap(placed_reduced, snap_offset);
+  assign placed_tie     = half_tie(placed_reduced, snap_offset);
 
   // one bit of the divide by five
   logic [3:0] partial;
@@ -135,12 +148,8 @@ module delay_tracker (
           end
         end
         SKEW: begin
-          unique case (placed_side)
-            2'b10:   skew <= placed_reduced - $signed({1'b0, cfg_frame_length});
-            2'b01:   skew <= placed_reduced + $signed({1'b0, cfg_frame_length});
-            default: skew <= placed_reduced;
-          endcase
-          sign_unknown <= (placed_side == 2'b11);
+          skew         <= placed_reduced + placed_wrap;
+          sign_unknown <= placed_tie;
           linear <= {snap_word, 2'b00} + {3'b0, snap_word} + {11'b0, snap_slot};
           state  <= LAG;
         end
@@ -185,10 +194,9 @@ module delay_tracker (
   assign result_slot = remainder;
 
   // B minus A, on the side of N/2 that the arrival times give, rounded to the nearest symbol, a cycle later
-  logic signed [15:0] status_reduced, status_wrapped;
+  logic signed [15:0] status_reduced, status_wrap;
   logic signed [13:0] status_offset;
   logic               status_locked;
-  logic [1:0]         status_side;
   logic signed [15:0] status_round;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -203,10 +211,7 @@ module delay_tracker (
     end
   end
 
-  assign status_side    = half_side(status_reduced, status_offset, cfg_frame_length);
-  assign status_wrapped = (status_side == 2'b10) ? status_reduced - $signed({1'b0, cfg_frame_length}) :
-                          (status_side == 2'b01) ? status_reduced + $signed({1'b0, cfg_frame_length}) :
-                          status_reduced;
+  assign status_wrap    = half_wrap(status_reduced, status_offset);
   assign status_round   = (status_offset >= 3 * SYMBOL / 2)  ? 16'sd2 :
                           (status_offset >= SYMBOL / 2)      ? 16'sd1 :
                           (status_offset < -3 * SYMBOL / 2)  ? -16'sd2 :
@@ -216,7 +221,7 @@ module delay_tracker (
     if (!rst_n)
       status_skew <= '0;
     else if (status_locked)
-      status_skew <= status_wrapped + status_round;
+      status_skew <= status_reduced + status_wrap + status_round;
   end
 
 endmodule
