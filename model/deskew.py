@@ -12,7 +12,7 @@ BREAK_PAIRS = 4              # pairs without weight after a corrected slip
 FLUSH_PAIRS = 170            # pairs without weight after the last tracked stream drops
 BEHIND_LIMIT = -32           # a longer wait for a placed stream ends the frame under way
 DIVIDE_STEPS = 14
-AGE_LIMIT = 127              # cycles since a stream's newest symbol, saturating
+AGE_LIMIT = 127              # cycles since a stream's newest symbol; both ages stop when one reaches it
 SYMBOL_UNITS = 1152          # a symbol of 72 cycles in 1/16 cycle
 
 
@@ -139,7 +139,7 @@ class Deskew:
         self.pipeline = [None] * READ_LATENCY
         self.status_skew = 0
         self.arrival_difference = 0  # arrival of A's newest symbol less B's, 1/16 cycle
-        self.status_stage = (0, 0, False)
+        self.status_stages = [(0, 0, False), (0, 0, False)]
         self.age = [AGE_LIMIT, AGE_LIMIT]
         self.last_phase = [0, 0]
         self.fresh = False           # within the first 234 data symbols after a stream was placed alone
@@ -353,20 +353,23 @@ class Deskew:
         self.floor = floor_next
         self.fresh = fresh_next
 
-        # SKEW a cycle after its inputs: B minus A on the side of N/2 that the arrival times give, rounded
-        reduced, offset, locked = self.status_stage
-        if locked:
-            self.status_skew = wrap(reduced, half_side(reduced, offset, N), N) + round_offset(offset)
-        self.status_stage = (signed_modulo(writers[1].next_position - writers[0].next_position, N),
-                             self.arrival_difference, bool(lock[0] and lock[1]))
+        # SKEW from the difference, its reduction and the side of N/2, in three cycles
+        difference, offset, locked = self.status_stages[0]
+        reduced, later_offset, later_locked = self.status_stages[1]
+        if later_locked:
+            self.status_skew = wrap(reduced, half_side(reduced, later_offset, N), N) + round_offset(later_offset)
+        self.status_stages = [(writers[1].next_position - writers[0].next_position, self.arrival_difference,
+                               bool(lock[0] and lock[1])),
+                              (signed_modulo(difference, N), offset, locked)]
 
         arrival = []
+        age_full = AGE_LIMIT in self.age
         for n in range(2):
             if valid[n]:
                 self.age[n] = 0
                 self.last_phase[n] = inputs[n].get("phase", 0)
-            else:
-                self.age[n] = min(AGE_LIMIT, self.age[n] + 1)
+            elif not age_full:
+                self.age[n] += 1
             arrival.append(self.last_phase[n] + (self.last_phase[n] >> 3) - 16 * self.age[n])
         self.arrival_difference = arrival[0] - arrival[1]
 

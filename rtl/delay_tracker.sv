@@ -37,16 +37,14 @@ module delay_tracker (
 
   typedef enum logic [2:0] {IDLE, SKEW, LAG, TARGET, DIVIDE, FINISH} tracker_state_t;
 
-  // reduce into [-N/2, N/2)
-  function automatic logic signed [15:0] signed_modulo(input logic [14:0] minuend, input logic [14:0] subtrahend,
-                                                       input logic [14:0] modulus);
-    logic signed [15:0] difference, half;
-    difference = $signed({1'b0, minuend}) - $signed({1'b0, subtrahend});
+  // reduce a difference of two positions into [-N/2, N/2)
+  function automatic logic signed [15:0] reduce(input logic signed [15:0] difference, input logic [14:0] modulus);
+    logic signed [15:0] half;
     half = $signed({2'b0, modulus[14:1]});
     if (difference >= half)
-      difference = difference - $signed({1'b0, modulus});
+      return difference - $signed({1'b0, modulus});
     else if (difference < -half)
-      difference = difference + $signed({1'b0, modulus});
+      return difference + $signed({1'b0, modulus});
     return difference;
   endfunction
 
@@ -79,7 +77,7 @@ module delay_tracker (
   endfunction
 
   tracker_state_t     state;
-  logic signed [15:0] placed_reduced, placed_wrap;
+  logic signed [15:0] placed_wrap;
   logic               placed_tie;
   logic [10:0]        snap_word;
   logic [2:0]         snap_slot;
@@ -103,10 +101,9 @@ module delay_tracker (
   assign in_range      = (result_lag >= -LAG_LIMIT) && (result_lag <= LAG_LIMIT) &&
                          (!result_other || other_after <= 17'(LAG_LIMIT)) && !sign_unknown;
 
-  // placed stream minus the other, at the snapshot
-  assign placed_reduced = signed_modulo(result_position, snap_other_position, cfg_frame_length);
-  assign placed_wrap    = half_wrap(placed_reduced, snap_offset);
-  assign placed_tie     = half_tie(placed_reduced, snap_offset);
+  // placed stream minus the other, at the snapshot, reduced in SKEW and moved across N/2 in LAG
+  assign placed_wrap = half_wrap(skew, snap_offset);
+  assign placed_tie  = half_tie(skew, snap_offset);
 
   // one bit of the divide by five
   logic [3:0] partial;
@@ -148,13 +145,14 @@ module delay_tracker (
           end
         end
         SKEW: begin
-          skew         <= placed_reduced + placed_wrap;
-          sign_unknown <= placed_tie;
+          skew   <= reduce($signed({1'b0, result_position}) - $signed({1'b0, snap_other_position}),
+                           cfg_frame_length);
           linear <= {snap_word, 2'b00} + {3'b0, snap_word} + {11'b0, snap_slot};
           state  <= LAG;
         end
         LAG: begin
-          result_lag <= result_other ? snap_other_lag + skew : 16'sd0;
+          result_lag   <= result_other ? snap_other_lag + skew + placed_wrap : 16'sd0;
+          sign_unknown <= placed_tie;
           state      <= TARGET;
         end
         TARGET: begin
@@ -193,34 +191,38 @@ module delay_tracker (
   assign result_word = quotient;
   assign result_slot = remainder;
 
-  // B minus A, on the side of N/2 that the arrival times give, rounded to the nearest symbol, a cycle later
-  logic signed [15:0] status_reduced, status_wrap;
-  logic signed [13:0] status_offset;
-  logic               status_locked;
+  // B minus A, on the side of N/2 that the arrival times give, rounded to the nearest symbol: difference,
+  // reduction and SKEW in three cycles
+  logic signed [15:0] status_difference, status_reduced, status_wrap;
+  logic signed [13:0] status_offset [2];
+  logic [1:0]         status_locked;
   logic signed [15:0] status_round;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_reduced <= '0;
-      status_offset  <= '0;
-      status_locked  <= 1'b0;
+      status_difference <= '0;
+      status_reduced    <= '0;
+      status_offset     <= '{default: '0};
+      status_locked     <= '0;
     end else begin
-      status_reduced <= signed_modulo(position_b, position_a, cfg_frame_length);
-      status_offset  <= 14'(arrival_difference);
-      status_locked  <= lock_a && lock_b;
+      status_difference <= $signed({1'b0, position_b}) - $signed({1'b0, position_a});
+      status_reduced    <= reduce(status_difference, cfg_frame_length);
+      status_offset[0]  <= 14'(arrival_difference);
+      status_offset[1]  <= status_offset[0];
+      status_locked     <= {status_locked[0], lock_a && lock_b};
     end
   end
 
-  assign status_wrap    = half_wrap(status_reduced, status_offset);
-  assign status_round   = (status_offset >= 3 * SYMBOL / 2)  ? 16'sd2 :
-                          (status_offset >= SYMBOL / 2)      ? 16'sd1 :
-                          (status_offset < -3 * SYMBOL / 2)  ? -16'sd2 :
-                          (status_offset < -SYMBOL / 2)      ? -16'sd1 : 16'sd0;
+  assign status_wrap  = half_wrap(status_reduced, status_offset[1]);
+  assign status_round = (status_offset[1] >= 3 * SYMBOL / 2) ? 16'sd2 :
+                        (status_offset[1] >= SYMBOL / 2)     ? 16'sd1 :
+                        (status_offset[1] < -3 * SYMBOL / 2) ? -16'sd2 :
+                        (status_offset[1] < -SYMBOL / 2)     ? -16'sd1 : 16'sd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       status_skew <= '0;
-    else if (status_locked)
+    else if (status_locked[1])
       status_skew <= status_reduced + status_wrap + status_round;
   end
 

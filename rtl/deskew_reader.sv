@@ -102,9 +102,14 @@ module deskew_reader
   logic [7:0]         phase_next [2];
   logic signed [12:0] arrival [2];
 
+  // Stop both ages once either reaches 127, so a sample gap on both streams keeps their difference.
+  logic age_full;
+
+  assign age_full = (age[0] == 7'd127) || (age[1] == 7'd127);
+
   always_comb begin
     for (int n = 0; n < 2; n++) begin
-      age_next[n]   = valid[n] ? 7'd0 : (age[n] == 7'd127) ? age[n] : age[n] + 7'd1;
+      age_next[n]   = valid[n] ? 7'd0 : age_full ? age[n] : age[n] + 7'd1;
       phase_next[n] = valid[n] ? symbol_phase[n] : last_phase[n];
       arrival[n]    = $signed({4'b0, {1'b0, phase_next[n]} + {4'b0, phase_next[n][7:3]}}) -
                       $signed({2'b0, age_next[n], 4'b0});

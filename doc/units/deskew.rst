@@ -82,7 +82,8 @@ Differences of N/2
   cycle. Each symbol comes with the interpolator's mu of its on-time strobe (``symbol_phase``, in 1/256 of a
   sample, demodulator chapter), which the frame synchronizer passes on with the symbol. For each stream the
   reader keeps the phase p of its newest symbol and the age a of that symbol in cycles (0 in the cycle after
-  ``valid``, saturating at 127). The arrival time in 1/16 cycle is t = p + p / 8 - 16 a, with p / 8 rounded
+  ``valid``). Both ages stop once either reaches 127, so a gap in the samples of both streams keeps their
+  difference. The arrival time in 1/16 cycle is t = p + p / 8 - 16 a, with p / 8 rounded
   down, because a sample lasts 18 cycles. The true position difference of the placed stream minus the other is
   then
 
@@ -113,7 +114,7 @@ Skew measurement
   While both streams have frame lock, SKEW is the true position difference B minus A, found by the same rule
   as a placement (Differences of N/2) and rounded to the nearest integer, halves up. It is the delay of A
   minus the delay of B in symbols, so it is negative when A leads, and it lies in [-N/2, N/2]. It follows the
-  positions one cycle later.
+  positions two cycles later.
 
 Read pacing
 -----------
