@@ -278,16 +278,25 @@ Verification
 
 ``tests/cases/deskew/generate.py`` builds both streams as the frame synchronizer would deliver them (symbols
 named by their transmitted index, SNR codes, interpolator phases, positions, UW ends, lock) and runs the
-cycle-accurate model ``model/deskew.py``. A symbol comes 0 to 6 cycles after its tick. Unless a case sets the
-phases, a symbol's phase takes that delay back, so every symbol of a stream arrives at the same time after its
-tick. The model's pairs must hold the same transmitted symbol in both halves wherever both have weight, outside
-the frame after a slip. In the cases at a difference of N/2 the model's final SKEW and DESKEW_STATUS [7:0] must
-also equal the values in the table. The testbench ``tests/units/deskew/deskew_tb.sv`` drives the same inputs,
-with other phases in the cycles without a symbol, and checks every pair, its cycle and the final status
-registers against the model. ``make unit-deskew`` runs it in Verilator and in the simulator that ``tools/``
-names, after the generator has written the vectors (about 18 MB, 80 seconds) into ``build/units/deskew/cases``.
-A case that fails the generator's own checks keeps its vectors and is counted as failed. The SRAM wrapper runs
-on the kit's behavioral macro model.
+cycle-accurate model ``model/deskew.py``. Symbol ticks are 40 cycles apart to keep the runs short, except in the
+cases at a difference of N/2, which need the 72-cycle symbol period that the reader's arrival difference is
+converted with. A symbol comes 0 to 6 cycles after its tick. Unless a case sets the phases, a symbol's phase
+takes that delay back, so every symbol of a stream arrives at the same time after its tick. A case that sets
+the phases also sets the delays, so that the arrival times are those given in the table. The model's pairs
+must hold the same transmitted symbol in both halves wherever both have weight, outside the frame after a slip.
+
+In the cases at a difference of N/2 the writers' difference at the placement must also be the one given in the
+table, and the model's SKEW and DESKEW_STATUS [7:0] two cycles after the last symbol must equal the values in
+the table. SKEW is then the case's true skew rounded by the rule of Skew measurement, with either sign allowed
+at exactly N/2. The status is taken there because later, with no symbol coming, both ages saturate and the
+arrival difference no longer gives the true difference. SKEW near N/2 can then read a frame off.
+
+The testbench ``tests/units/deskew/deskew_tb.sv`` drives the same inputs, with other phases in the cycles
+without a symbol, and checks every pair, its cycle, and the status registers two cycles after the last symbol
+and at the end against the model. ``make unit-deskew`` runs it in Verilator and in the simulator that
+``tools/`` names, after the generator has written the vectors (about 19 MB, 2 minutes) into
+``build/units/deskew/cases``. A case that fails the generator's own checks keeps its vectors and is counted as
+failed. The SRAM wrapper runs on the kit's behavioral macro model.
 
 .. list-table::
    :header-rows: 1
@@ -321,26 +330,30 @@ on the kit's behavioral macro model.
        followed by 170 pairs without weight, and both are combined from the next frame on
    * - ``half_frame_b_leads``
      - B leads by 527.5 symbols in 1,056-symbol frames and is placed beside A at a position difference of
-       exactly N/2, SKEW = 528
+       exactly N/2. Both streams have the same delays after their ticks, so the arrival difference at the
+       status is exactly half a symbol, SKEW = 528, DESKEW_STATUS [7:0] = 0x03
    * - ``half_frame_a_leads``
-     - A leads by 527.5 symbols and is placed beside B at exactly N/2, SKEW = -528
+     - A leads by 527.5 symbols and is placed beside B at exactly N/2. The half rounds up, SKEW = -527,
+       DESKEW_STATUS [7:0] = 0x07
    * - ``half_frame_tie``
      - B's symbols come in the same cycles as A's and with the same phase, exactly N/2 ahead. Every placement
-       of B is refused with ERROR_B, and A is decoded alone, SKEW = -528, DESKEW_STATUS [7:0] = 0x21
+       of B, at a position difference of exactly N/2, is refused with ERROR_B, and A is decoded alone,
+       SKEW = -528 (either sign allowed), DESKEW_STATUS [7:0] = 0x21
    * - ``half_frame_phase_b_leads``
-     - Symbols in the same cycles, B's phase one step (1/1024 symbol) later than A's. B leads by just under
-       N/2 and is placed beside A, SKEW = 528, DESKEW_STATUS [7:0] = 0x03
+     - Symbols in the same cycles, B's phase one step (1/1024 symbol) later than A's. B leads by 527.999
+       symbols and is placed beside A at exactly N/2, SKEW = 528, DESKEW_STATUS [7:0] = 0x03
    * - ``half_frame_phase_a_leads``
-     - As ``half_frame_phase_b_leads`` with A's phase one step later. A is placed, SKEW = -528,
-       DESKEW_STATUS [7:0] = 0x07
+     - As ``half_frame_phase_b_leads`` with A's phase one step later. A leads by 527.999 symbols and is
+       placed, SKEW = -528, DESKEW_STATUS [7:0] = 0x07
    * - ``half_frame_age``
-     - B's symbols come one cycle after A's, with phase 0 against A's 255, so A arrived 16.9 cycles later
-       and leads. B is placed 528 symbols behind A, SKEW = -528, DESKEW_STATUS [7:0] = 0x07
+     - B's symbols come one cycle after A's, with phase 0 against A's 255 and no delay after their ticks, so
+       A arrived 16.9 cycles later and leads by 527.77 symbols. B is placed 528 symbols behind A,
+       at a position difference of exactly N/2, SKEW = -528, DESKEW_STATUS [7:0] = 0x07
    * - ``half_frame_age_leader_last``
      - As ``half_frame_age`` with A placed last. The snapshot one cycle after A's UW end does not yet hold
-       B's symbol of the same sample, so the writers differ by N/2 + 1 and A is placed a frame off (A's
-       symbol n + 1,056 beside B's n). The model and the RTL agree, the check of equal halves fails, and the
-       case stays as a listed miss
+       B's symbol of the same sample, so the writers differ by N/2 + 1. The arrival difference of 1.23
+       symbols keeps the true difference below N/2, and A is placed 529 symbols ahead of B's writer,
+       SKEW = -528, DESKEW_STATUS [7:0] = 0x07
 
 In every case the generator also runs the pairs through the combiner and decoder models and checks that two
 consecutive decoded bits of one frame come at most 246 symbols (150 us) apart.

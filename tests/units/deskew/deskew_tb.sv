@@ -38,6 +38,7 @@ module deskew_tb;
   event_t events[$];
   pair_t  pairs[$];
   int     frame_length, last_cycle, expected_skew, expected_status;
+  int     status_cycle, status_skew_expected, status_deskew_expected;
 
   task automatic load_case(string path);
     int     file, event_count, pair_count, code;
@@ -60,12 +61,24 @@ module deskew_tb;
       if (code != 8) $fatal(1, "short pair list at %0d", n);
       pairs.push_back(p);
     end
+    code = $fscanf(file, "%d %d %d\n", status_cycle, status_skew_expected, status_deskew_expected);
+    if (code != 3) $fatal(1, "no status after the last symbol");
     code = $fscanf(file, "%d %d\n", expected_skew, expected_status);
+    if (code != 2) $fatal(1, "no final status");
     $fclose(file);
   endtask
 
   int errors = 0;
   int received = 0;
+
+  // compare both status registers with the model's
+  task automatic check_status(string when, int skew, int deskew);
+    if (status_skew != 16'(skew) || status_deskew != 16'(deskew)) begin
+      $display("deskew_tb: status %s: skew %0d deskew 0x%04h, expected %0d 0x%04h", when, $signed(status_skew),
+               status_deskew, $signed(16'(skew)), 16'(deskew));
+      errors++;
+    end
+  endtask
 
   task automatic check_pair(int cycle);
     pair_t p;
@@ -142,6 +155,15 @@ module deskew_tb;
     for (int cycle = 0; cycle < last_cycle; cycle++) begin
       #1;
       rst_n = 1'b1;
+
+      // Check the status of the cycle before here, after its edge has settled, because the registers
+      // read right at the edge could still hold their old values.
+      if (cycle == status_cycle + 1) begin
+        check_status("after the last symbol", status_skew_expected, status_deskew_expected);
+        $display("deskew_tb: cycle %0d, skew %0d, status 0x%04h after the last symbol", status_cycle,
+                 $signed(status_skew), status_deskew);
+      end
+
       a_valid = 1'b0;
       b_valid = 1'b0;
       a_frame_start_seen = 1'b0;
@@ -188,11 +210,7 @@ module deskew_tb;
       $display("deskew_tb: %0d pairs, expected %0d", received, pairs.size());
       errors++;
     end
-    if (status_skew != 16'(expected_skew) || status_deskew != 16'(expected_status)) begin
-      $display("deskew_tb: status skew %0d deskew 0x%04h, expected %0d 0x%04h", $signed(status_skew),
-               status_deskew, $signed(16'(expected_skew)), 16'(expected_status));
-      errors++;
-    end
+    check_status("at the end", expected_skew, expected_status);
     if (errors == 0) begin
       $display("deskew_tb: %0d pairs checked, skew %0d, status 0x%04h", received, $signed(status_skew),
                status_deskew);

@@ -36,7 +36,7 @@ for name in "${cases[@]}"; do
   [ -f "$vectors_dir/$name.txt" ] || stale=1
 done
 if [ "$stale" -eq 1 ]; then
-  echo "generating the vectors in $vectors_dir (about 80 s)"
+  echo "generating the vectors in $vectors_dir (about 2 minutes)"
   rm -f "$vectors_dir/failures"
   if ! python3 "$generator" "$vectors_dir" > "$unit_build/generate.log" 2>&1; then
     # a case that failed its own checks still has vectors; anything else stops the run
@@ -66,7 +66,7 @@ for name in "${cases[@]}"; do
     command=("$root/tools/simulate.sh" --top deskew_tb --define FUNCTIONAL "${sources[@]}" -- "+case=$vectors")
   fi
   if "${command[@]}" > "$build/$name.log" 2>&1 && grep -q "PASS" "$build/$name.log"; then
-    grep -E "checked|PASS" "$build/$name.log"
+    grep -E "after the last symbol|checked|PASS" "$build/$name.log"
     if grep -qsx "$name" "$vectors_dir/failures"; then
       failed=$((failed + 1))
       grep -s "^$name: FAIL" "$unit_build/generate.log" || echo "$name: FAIL in the generator's checks"
