@@ -354,6 +354,14 @@ failed. The SRAM wrapper runs on the kit's behavioral macro model.
        B's symbol of the same sample, so the writers differ by N/2 + 1. The arrival difference of 1.23
        symbols keeps the true difference below N/2, and A is placed 529 symbols ahead of B's writer,
        SKEW = -528, DESKEW_STATUS [7:0] = 0x07
+   * - ``half_frame_early_b_leads``
+     - B's symbols come two cycles before A's of the same sample, with phase 240 against A's 7, so B arrived
+       14.4 cycles later and leads by 527.8 symbols. At B's placement the writers differ by N/2 + 1, which
+       reduces to -N/2 + 1, and only the arrival difference of 1.2 symbols places B ahead. SKEW = 528,
+       DESKEW_STATUS [7:0] = 0x03
+   * - ``half_frame_early_a_leads``
+     - As ``half_frame_early_b_leads`` with the streams swapped. A is placed ahead, SKEW = -528,
+       DESKEW_STATUS [7:0] = 0x07
 
 In every case the generator also runs the pairs through the combiner and decoder models and checks that two
 consecutive decoded bits of one frame come at most 246 symbols (150 us) apart.

@@ -413,6 +413,18 @@ def main():
     b = StreamPlan(half // 2, 7, 32, offset=1, phases=lambda tick: 0, jitter=lambda tick: 0)
     cases.append(("half_frame_age_leader_last", half, [a, b], 8 * half, SYMBOL_CYCLES))
 
+    # The leader's symbols come two cycles before the other stream's of the same sample, but the leader was
+    # strobed late in its sample (phase 240, 16.88 cycles) and the other early (phase 7, 0.49 cycles), so the
+    # leader arrived 14.38 cycles (0.2 symbol) later and leads by 527.80 symbols. The snapshot one cycle after
+    # the leader's UW end sees the writers N/2 + 1 apart, which reduces to -N/2 + 1, and only the arrival
+    # difference of 1.2 symbols puts the leader on the right side of N/2.
+    a = StreamPlan(half // 2, 11, 26, phases=lambda tick: 7, jitter=lambda tick: 2)
+    b = StreamPlan(0, 7, 33, acquire_at=3 * half, phases=lambda tick: 240, jitter=lambda tick: 0)
+    cases.append(("half_frame_early_b_leads", half, [a, b], 8 * half, SYMBOL_CYCLES))
+    a = StreamPlan(0, 11, 27, acquire_at=3 * half, phases=lambda tick: 240, jitter=lambda tick: 0)
+    b = StreamPlan(half // 2, 7, 34, phases=lambda tick: 7, jitter=lambda tick: 2)
+    cases.append(("half_frame_early_a_leads", half, [a, b], 8 * half, SYMBOL_CYCLES))
+
     if len(sys.argv) < 2:
         sys.exit("usage: generate.py OUTPUT_FOLDER [CASE ...]")
     folder = sys.argv[1]
@@ -429,6 +441,8 @@ def main():
         "half_frame_phase_a_leads": ("A", -(528 - 1 / 1024), 0x07, 528),
         "half_frame_age": ("B", -527.77, 0x07, 528),
         "half_frame_age_leader_last": ("A", -527.77, 0x07, 529),
+        "half_frame_early_b_leads": ("B", 527.80, 0x03, 529),
+        "half_frame_early_a_leads": ("A", -527.80, 0x07, 529),
     }
 
     # A case whose own checks fail keeps its vectors, and run.sh counts it as failed.

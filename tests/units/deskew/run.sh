@@ -15,7 +15,7 @@ cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
   cases=(skew_a_leads skew_b_leads slip trailing_late trailing_blockage leading_blockage both_lost trailing_joins
          half_frame_b_leads half_frame_a_leads half_frame_tie half_frame_phase_b_leads half_frame_phase_a_leads
-         half_frame_age half_frame_age_leader_last)
+         half_frame_age half_frame_age_leader_last half_frame_early_b_leads half_frame_early_a_leads)
 fi
 # the SRAM wrapper runs on the kit's behavioral model
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
