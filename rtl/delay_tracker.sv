@@ -60,12 +60,12 @@ module delay_tracker (
   assign half_negative_one = 16'sd1 - half;
   assign half_negative_two = 16'sd2 - half;
 
-  // N to add to a difference reduced into [-N/2, N/2)
+  // N to add to a difference reduced into [-N/2, N/2), none on a tie
   function automatic logic signed [15:0] half_wrap(input logic signed [15:0] reduced, input logic signed [13:0] offset);
     logic down, up;
-    down = (reduced == half_less_one && offset >= SYMBOL) || (reduced == half_less_two && offset >= 2 * SYMBOL);
-    up   = (reduced == half_negative && offset <= 0) || (reduced == half_negative_one && offset <= -SYMBOL) ||
-           (reduced == half_negative_two && offset <= -2 * SYMBOL);
+    down = (reduced == half_less_one && offset > SYMBOL) || (reduced == half_less_two && offset > 2 * SYMBOL);
+    up   = (reduced == half_negative && offset < 0) || (reduced == half_negative_one && offset < -SYMBOL) ||
+           (reduced == half_negative_two && offset < -2 * SYMBOL);
     return down ? -$signed({1'b0, cfg_frame_length}) : up ? $signed({1'b0, cfg_frame_length}) : 16'sd0;
   endfunction
 
