@@ -20,7 +20,8 @@ BENCH_BINARY := $(BENCH_BUILD)/obj/srx_tb
 
 # run name and plusargs
 BENCH_LONG := skew_max_a skew_max_b end_slips_a end_slips_b fifo_resets_miss1 replace_pairs adc_fast_long \
-	out_port_reset late_placement_a late_placement_b skew_half_b skew_half_a alone_slips_a alone_slips_b
+	out_port_reset late_placement_a late_placement_b skew_half_b skew_half_a skew_near_half_b skew_near_half_a \
+	alone_slips_a alone_slips_b
 skew_max_a_args := +test=skew_max
 skew_max_b_args := +test=skew_max +skew=-10168
 end_slips_a_args := +test=end_slips +satellite=A
@@ -33,6 +34,8 @@ late_placement_a_args := +test=late_placement
 late_placement_b_args := +test=late_placement +skew=-297 +satellite=B
 skew_half_b_args := +test=skew_half
 skew_half_a_args := +test=skew_half +skew=528
+skew_near_half_b_args := +test=skew_half +near_half
+skew_near_half_a_args := +test=skew_half +near_half +skew=528
 alone_slips_a_args := +test=alone_slips +satellite=A
 alone_slips_b_args := +test=alone_slips +satellite=B
 

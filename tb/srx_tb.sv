@@ -61,6 +61,7 @@ module srx_tb;
   int             skew_symbols;
   int             offset_symbols;
   int             half_skews;
+  bit             near_half;
   real            core_period_ns;
   real            adc_scale;
   bit             adc_stopped;
@@ -1938,15 +1939,25 @@ module srx_tb;
   // skews of skew_half in samples, 527.78 down to 527.58 symbols
   localparam int HALF_SKEWS [4] = '{19000, 18997, 18995, 18993};
 
+  // skews of skew_half with +near_half, 1 to 8 samples below N/2, and the trailing delay modulo 9 samples
+  localparam int NEAR_HALF_SKEWS [4] = '{19007, 19005, 19003, 19000};
+  localparam int NEAR_HALF_PHASE = 2;
+
   // Skews just below N/2, each acquired after a datapath reset
   task automatic run_skew_half();
     srx_channel leader;
     srx_channel trailer;
     logic [15:0] value;
+    int skews [4];
     int skew;
     int misses;
+    int combine_frames;
     string expected;
 
+    if (near_half)
+      skews = NEAR_HALF_SKEWS;
+    else
+      skews = HALF_SKEWS;
     leader = (skew_symbols > 0) ? channel_a : channel_b;
     trailer = (skew_symbols > 0) ? channel_b : channel_a;
     channel_a.configure(-12.0, 12.0, 4000.0);
@@ -1954,24 +1965,39 @@ module srx_tb;
     channel_a.sigma = 0.0;
     channel_b.sigma = 0.0;
     misses = 0;
+
+    // At this phase both newest symbols come in one core cycle at every listed skew, which release 1.4 refused.
+    if (near_half)
+      trailer.delay_samples += ((NEAR_HALF_PHASE - trailer.delay_samples) % 9 + 9) % 9;
     power_on(16'h0000);
 
     for (int n = 0; n < half_skews; n++) begin
       // A minus B, in symbols, so negative when A leads
-      skew = (skew_symbols > 0) ? -HALF_SKEWS[n] : HALF_SKEWS[n];
+      skew = (skew_symbols > 0) ? -skews[n] : skews[n];
       monitor.disturb(1'b0);
       reg_write(REG_CTRL, CTRL_DP_RESET);
       monitor.quiet = 1'b1;
-      leader.delay_samples = trailer.delay_samples - HALF_SKEWS[n];
+      leader.delay_samples = trailer.delay_samples - skews[n];
       leader.cached_symbol = -1;
       reg_write(REG_CTRL, 16'h0000);
       monitor.quiet = 1'b0;
       $display("skew_half: %s leads by %0.2f symbols (A minus B %0.2f), N/2 = %0d", leader.name,
-               HALF_SKEWS[n] / 36.0, skew / 36.0, frame_length / 2);
+               skews[n] / 36.0, skew / 36.0, frame_length / 2);
+      $display("skew_half: delays A %0d, B %0d samples", channel_a.delay_samples, channel_b.delay_samples);
 
       // both tracked with the trailing satellite pacing, and SKEW either integer next to the skew
       wait_status(16'h0003, 16'h0003, 6 * frame_us(), "skew_half: both frame locks");
       wait_both_tracked(2 * frame_us(), "skew_half: both placed");
+
+      // An exact frame before both are tracked came from one satellite alone for over a frame. Placing the
+      // trailing one beside it then cuts the frame under way, and the next frame waits up to N/2 for the
+      // trailing symbols (deskew chapter, Pointer placement).
+      combine_frames = 2;
+      if (!monitor.truncation_allowed) begin
+        $display("skew_half: one satellite decoded alone before the other was placed, one cut frame allowed");
+        monitor.cuts_allowed = 1;
+        combine_frames = 3;
+      end
       reg_read(REG_DESKEW_STATUS, value);
       expected = (skew_symbols > 0) ? "B" : "A";
       $display("skew_half: DESKEW_STATUS 0x%04h, %s paces, expected %s", value, value[2] ? "B" : "A", expected);
@@ -1993,7 +2019,8 @@ module srx_tb;
 
       // every byte right, from a frame begun after the reset
       wait_clear(4 * frame_us(), "skew_half: combined");
-      wait_frames(1, 2 * frame_us(), "skew_half: combined");
+      wait_frames(1, combine_frames * frame_us(), "skew_half: combined");
+      monitor.cuts_allowed = 0;
     end
     check_flags("skew_half");
     finish_run();
@@ -2116,6 +2143,7 @@ module srx_tb;
     void'($value$plusargs("half_skews=%d", half_skews));
     if (half_skews < 1 || half_skews > $size(HALF_SKEWS))
       bench_fail($sformatf("half_skews=%0d, skew_half has 1 to %0d skews", half_skews, $size(HALF_SKEWS)));
+    near_half = $test$plusargs("near_half");
 
     // A sample schedule blind to a 200 ppm offset gains one decimated sample in 5,000 and overflows the
     // eight-word sample FIFO after about 10,000 symbols, which only the long run adc_fast_long reaches.
