@@ -236,7 +236,9 @@ Every run is named by its plusarg ``+test=NAME``, and the sign-off command adds
 ``+frame=N``, ``+skew=N`` and ``+sync_config=HEX`` override the run's frame
 length, skew and ``SYNC_CONFIG``, and ``+offset_symbols=N`` the length of the
 converter clock's offset in ``adc_fast`` and ``adc_slow`` (2,500 symbols).
-``+half_skews=N`` runs only the first N of the four skews of ``skew_half``.
+``+half_skews=N`` runs only the first N of the four skews of ``skew_half``, and
+``+near_half`` gives it four skews closer to N/2, described after the table of
+long runs.
 A watchdog ends each run after its expected length in frames plus 2 ms of
 simulated time. The first twelve runs below are the
 sign-off set of ``design.json``, and the others are the long runs.
@@ -434,7 +436,7 @@ ns, which moves its phase against ``core_clk``. The ``ring`` run passed with 0, 
 
 Run the sign-off set with ``signoff run signoff/srx_chip.toml --only
 design,bench`` from the project's root. ``make bench-long`` builds ``srx_tb`` with
-Verilator (``--binary --timing``) from the files of ``design.json``, runs the 14
+Verilator (``--binary --timing``) from the files of ``design.json``, runs the 16
 long runs below up to ``THREADS`` at a time, and prints their SKEW, lag, slip
 table and times. It fails when a run fails, times out (``BENCH_TIMEOUT``, 900 s)
 or does not run. ``make bench-skew_max_a`` and the like run one of them. The
@@ -485,6 +487,13 @@ testbench also runs in the four-state simulator.
    * - ``skew_half_a``
      - ``+test=skew_half +skew=528``
      - A leads by the same skews, B paces
+   * - ``skew_near_half_b``
+     - ``+test=skew_half +near_half``
+     - B leads by 527.97 down to 527.78 symbols, with both newest symbols in
+       one core cycle. Both combined with A pacing, SKEW 527 or 528
+   * - ``skew_near_half_a``
+     - ``+test=skew_half +near_half +skew=528``
+     - A leads by the same skews, B paces, SKEW -527 or -528
    * - ``alone_slips_a``
      - ``+test=alone_slips +satellite=A``
      - A decoded alone slips one symbol late and early 55 to 59 data symbols
@@ -493,6 +502,17 @@ testbench also runs in the four-state simulator.
    * - ``alone_slips_b``
      - ``+test=alone_slips +satellite=B``
      - as ``alone_slips_a``, with B alone
+
+With ``+near_half`` the skews are 19,007, 19,005, 19,003 and 19,000 converter
+samples, 1 to 8 samples below N/2, and the trailing satellite's delay is set to 2
+modulo 9 samples. The newest symbols of both satellites then belong to one
+decimated sample and come in the same core cycle, so only their interpolator
+phases order them. Release 1.4 took the order from the cycle, and both runs fail
+there at the first skew with ``DESKEW_STATUS`` 0x0030, both satellites refused
+and neither tracked. When one satellite sends an exact frame alone before the
+other is placed, the trailing satellite is placed at a lag below -32 and the
+frame under way is cut (deskew chapter, Pointer placement). The run then allows
+that one cut frame and waits three frames instead of two for the next exact one.
 
 In ``end_slips`` a slip at position p is placed exactly at the first sample of
 that symbol. A late slip sends symbol p - 1 twice, and an early one leaves out
