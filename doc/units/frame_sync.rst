@@ -195,8 +195,9 @@ window is all zero, and the counters and outputs are 0.
 Size
 ----
 
-Synthesis onto the SG13G2 typical library (Yosys, flattened) gives 199 flip-flops and about 1,000 cells
-(18,400 um2). The window holds 64 of the flip-flops.
+Synthesis onto the SG13G2 typical library (Yosys, flattened) gave 199 flip-flops and about 1,000 cells
+(18,400 um2) before the interpolator phase was passed through. The phase adds 24 flip-flops, and the chip's
+synthesis of commit f27f241 keeps 223. The window holds 64 of them.
 
 Verification
 ------------
