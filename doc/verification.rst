@@ -238,7 +238,8 @@ length, skew and ``SYNC_CONFIG``, and ``+offset_symbols=N`` the length of the
 converter clock's offset in ``adc_fast`` and ``adc_slow`` (2,500 symbols).
 ``+half_skews=N`` runs only the first N of the four skews of ``skew_half``, and
 ``+near_half`` gives it four skews closer to N/2, described after the table of
-long runs.
+long runs. ``+near_phase=N`` (0 to 8, default 2) sets the trailing satellite's
+delay modulo 9 samples in the ``+near_half`` runs.
 A watchdog ends each run after its expected length in frames plus 2 ms of
 simulated time. The first twelve runs below are the
 sign-off set of ``design.json``, and the others are the long runs.
@@ -392,13 +393,14 @@ run's limit was left as it is, so a seed that meets the tail fails.
        A is perfect, with every byte correct
      -
      -
-   * - ``skew_half`` with ``+half_skews=2``
+   * - ``skew_half`` with ``+near_half +near_phase=0 +half_skews=2``
      - 1,056
-     - B leads by 527.78 and then 527.69 symbols, within one symbol of N/2
-       (528), each placed after a datapath reset. ``DESKEW_STATUS`` shows both
-       tracked with A pacing, SKEW reads 527 or 528, and a frame begun after
-       the reset is sent exact. The long runs ``skew_half_b`` and
-       ``skew_half_a`` take all four skews
+     - B leads by 527.97 and then 527.92 symbols, within 1/10 symbol of N/2
+       (528), each placed after a datapath reset, with the trailing delay 0
+       modulo 9 samples. ``DESKEW_STATUS`` shows both tracked with A pacing,
+       SKEW reads 527 or 528, and a frame begun after the reset is sent exact.
+       The long runs ``skew_near_half_b`` and ``skew_near_half_a`` take all four
+       skews at phase 2
      -
      -
    * - ``skew_max``
@@ -505,7 +507,7 @@ testbench also runs in the four-state simulator.
 
 With ``+near_half`` the skews are 19,007, 19,005, 19,003 and 19,000 converter
 samples, 1 to 8 samples below N/2, and the trailing satellite's delay is set to 2
-modulo 9 samples. The newest symbols of both satellites then belong to one
+modulo 9 samples unless ``+near_phase`` gives another value. The newest symbols of both satellites then belong to one
 decimated sample and come in the same core cycle, so only their interpolator
 phases order them. Release 1.4 took the order from the cycle, and both runs fail
 there at the first skew with ``DESKEW_STATUS`` 0x0030, both satellites refused
@@ -917,8 +919,7 @@ Mutation check
 The sign-off mutation check draws 30 mutants over all modules and 20 more in
 control logic, and a mutant is caught when any run fails or hangs. The figures
 below come from the check on the RTL of commit 8784dd8, with the eleven runs that
-the sign-off set had then. The check has not been run with ``skew_half`` in the
-set. Its count follows from a scratch copy of the RTL with the mutant of the
+the sign-off set had then. The count with ``skew_half`` follows from a scratch copy of the RTL with the mutant of the
 newest-symbol flag (below), in which ``skew_half`` with ``+half_skews=2`` fails
 at its second skew with ``SKEW reads -528, wrong for A minus B = 527.69
 symbols``. The same run passes on the RTL.
@@ -957,6 +958,33 @@ from a cleared flag and reverses SKEW. Only a skew within one symbol of N/2
 reaches that case, and ``skew_half`` was added to the sign-off set for it. The
 mutant needs the second skew, because the same skew placed first after power-on
 passes with seeds 1 to 4 in either direction.
+
+The reader now takes the sign at N/2 from the arrival times of the newest
+symbols (deskew chapter, Differences of N/2), and the newest-symbol flag is gone.
+With ``+half_skews=2`` as the twelfth run, the check on that RTL caught 25 of 30
+over all modules. The new survivor inverts ``valid`` of stream B where the
+reader chooses the phase of the newest symbol, so in the cycle of each B symbol
+it takes the interpolator phase of B's previous symbol. A stale phase matters
+only when B's phase changes by most of a sample between two symbols, which
+happens when B's strobe moves across a sample boundary (phase 0 to 255 or back).
+The skews of ``+half_skews=2`` never place B in such a cycle.
+
+The twelfth run is therefore ``skew_half`` with ``+near_half +near_phase=0
++half_skews=2``. Its first skew is 527.97 symbols, 1/36 symbol below N/2, and B
+is placed beside A in a cycle where B's phase has just gone from 0 to 254. The
+mutant takes 0, which moves the true difference across N/2 and reverses its
+sign, so B is placed a frame off and paces instead of A. In a scratch copy of
+the RTL with the mutant the run fails at that skew::
+
+   skew_half: DESKEW_STATUS 0x0007, B paces, expected A
+   skew_half: SKEW reads 528, expected 527 or 528
+   BENCH FAIL: skew_half: 1 wrong status readings at A minus B = 527.97 symbols (at 1386.587 us)
+
+The same run passes on the RTL. Note that the hit depends on the drift of the
+two timing loops, which decides the cycle in which B's strobe crosses a sample
+boundary, so an RTL change in the demodulator can move it away from the
+placement. After such a change, run this run against the mutant again, and
+choose another ``+near_phase`` if it no longer fails.
 
 These mutants survive. No sign-off run shows the effect of the first four, and
 the last two change no output of the chip:

@@ -62,6 +62,7 @@ module srx_tb;
   int             offset_symbols;
   int             half_skews;
   bit             near_half;
+  int             near_phase;
   real            core_period_ns;
   real            adc_scale;
   bit             adc_stopped;
@@ -1941,7 +1942,6 @@ module srx_tb;
 
   // skews of skew_half with +near_half, 1 to 8 samples below N/2, and the trailing delay modulo 9 samples
   localparam int NEAR_HALF_SKEWS [4] = '{19007, 19005, 19003, 19000};
-  localparam int NEAR_HALF_PHASE = 2;
 
   // Skews just below N/2, each acquired after a datapath reset
   task automatic run_skew_half();
@@ -1966,9 +1966,9 @@ module srx_tb;
     channel_b.sigma = 0.0;
     misses = 0;
 
-    // At this phase both newest symbols come in one core cycle at every listed skew, which release 1.4 refused.
+    // At phase 2 both newest symbols come in one core cycle at every listed skew, which release 1.4 refused.
     if (near_half)
-      trailer.delay_samples += ((NEAR_HALF_PHASE - trailer.delay_samples) % 9 + 9) % 9;
+      trailer.delay_samples += ((near_phase - trailer.delay_samples) % 9 + 9) % 9;
     power_on(16'h0000);
 
     for (int n = 0; n < half_skews; n++) begin
@@ -2137,13 +2137,19 @@ module srx_tb;
     void'($value$plusargs("frame=%d", frame_length));
     void'($value$plusargs("skew=%d", skew_symbols));
 
-    // The sign-off set runs the first two skews of skew_half. A sign taken from a cycle without a new
-    // symbol reverses SKEW at the second one, but not when that skew is placed first after power-on.
+    // The sign-off set runs the first two skews of +near_half at phase 0. A stale phase of B reverses
+    // the sign at the first one, where B's strobe has just crossed a sample boundary.
     half_skews = $size(HALF_SKEWS);
     void'($value$plusargs("half_skews=%d", half_skews));
     if (half_skews < 1 || half_skews > $size(HALF_SKEWS))
       bench_fail($sformatf("half_skews=%0d, skew_half has 1 to %0d skews", half_skews, $size(HALF_SKEWS)));
     near_half = $test$plusargs("near_half");
+
+    // trailing delay of +near_half modulo 9 samples
+    near_phase = 2;
+    void'($value$plusargs("near_phase=%d", near_phase));
+    if (near_phase < 0 || near_phase > 8)
+      bench_fail($sformatf("near_phase=%0d, the trailing delay modulo 9 is 0 to 8", near_phase));
 
     // A sample schedule blind to a 200 ppm offset gains one decimated sample in 5,000 and overflows the
     // eight-word sample FIFO after about 10,000 symbols, which only the long run adc_fast_long reaches.
