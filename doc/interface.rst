@@ -198,7 +198,8 @@ refused (``DESKEW_STATUS`` error bit of that satellite set), and the first is
 then decoded alone. The order is only as exact as the two timing loops, and a
 skew closer to N/2 than their phase jitter can be combined a frame off, with
 whole frames wrong. Skews down to 1/36 symbol (one converter sample) below N/2
-are verified. Each satellite may have
+are verified without noise. At 8 dB Es/N0 a skew that close to N/2 was once
+placed a frame off. Each satellite may have
 its own carrier offset (up to 20 kHz either way), level (-20 dBFS to -3 dBFS) and
 noise.
 
