@@ -165,6 +165,13 @@ foreach pin [get_pins -hierarchical */CLK] {
         -buffer_name divider_clock -net_name divider_clock]
 }
 
+# buffer long clock wires
+# A leaf cluster of the tree builder joined a register of deskew A's first SRAM wrapper, at the SRAM's
+# pin edge, with writer registers 380 um away, and sign-off read its clock slew at the typical corner
+# as 184.9 ps against 150 ps (layout of commit f9e8db9).
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $cts_max_wire_length
+
 # time behind the built tree
 foreach mode {func shift} {
     set_mode $mode
