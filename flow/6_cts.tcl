@@ -169,8 +169,12 @@ foreach pin [get_pins -hierarchical */CLK] {
 # A leaf cluster of the tree builder joined a register of deskew A's first SRAM wrapper, at the SRAM's
 # pin edge, with writer registers 380 um away, and sign-off read its clock slew at the typical corner
 # as 184.9 ps against 150 ps (layout of commit f9e8db9).
+# The ADC capture branches are left as built, because their delay is set against the pins' hold.
+set capture_clock_nets [get_nets {adc_capture_trunk_clock adc_capture_clock_* adc_capture_test_clock}]
+set_dont_touch $capture_clock_nets
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $cts_max_wire_length
+unset_dont_touch $capture_clock_nets
 
 # time behind the built tree
 foreach mode {func shift} {

@@ -107,14 +107,14 @@ puts "adc hold: $padded delay cells in front of [llength $capture_pins] capture 
 # pad what the routed repair left short of hold
 # The repair undoes a whole round when a new buffer leaves a gap that no filler fits (DPL-0002 on
 # commit f968a23), which left two SRAM data inputs at -0.006 ns. Every endpoint still under
-# eco_hold_margin at a fast corner gets delay cells in front of its pin, as the ADC inputs do.
+# eco_hold_margin at either corner gets delay cells in front of its pin, as the ADC inputs do.
 set capture_names [lmap pin $capture_pins { get_full_name $pin }]
 for {set round 1} {$round <= $adc_hold_rounds} {incr round} {
     extract_parasitics -ext_model_file $rcx_rules
     write_settled_spef $build/eco_extracted.spef
     read_spef $build/eco_extracted.spef
     set worst [dict create]
-    foreach corner {func_fast shift_fast} {
+    foreach corner {func_fast shift_fast func_slow shift_slow} {
         set mode [lindex [split $corner _] 0]
         set_mode $mode
         foreach path [find_timing_paths -corner $corner -path_delay min -group_path_count 200 -endpoint_path_count 1 \

@@ -146,7 +146,7 @@ set fast_libs [list \
 # Clock tree
 set cts_cluster_size 8
 set cts_max_skew 0.5
-set cts_max_wire_length 200
+set cts_max_wire_length 300
 set divider_clock_cell sg13g2_dlygate4sd3_1
 set capture_registers {*u_adc_frontend.capture_a?* *u_adc_frontend.capture_b?*}
 set capture_clock_root *u_adc_clock_mux.u_mux
