@@ -8,6 +8,38 @@ SIGNOFF PASS. If you use an older release, read its
 known faults below, and the `README <../README.md>`__ gives the figures of the
 current release.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit eb83079, tagged ``v1.5``. The runs that signed it off are recorded in
+`runs/34_half_skew_sign.rst <../runs/34_half_skew_sign.rst>`__. It takes the sign of a skew near N/2
+from the interpolator phase of each stream's newest symbol, and its layout was run anew from
+synthesis, with the clock stage's wire repair and the ECO's general hold pass, and no metal patch.
+
+Sign-off gave SIGNOFF PASS under the release bars on 2026-12-26, with sign-off 1.6d. It passed 32
+checks, the faults check with five planted design faults, the record check and the mutation check
+(26 of 30 and 18 of 20) among them. Frozen and levels had nothing to judge. Of the project's own
+checks, ``check-em`` is the ``tool:`` row of ``signoff/pending``, with ``make check-em-nodecap``
+standing in.
+
+Changes against release 1.4:
+
+* Each symbol carries the interpolator's mu of its on-time strobe through the frame synchronizer
+  to the deskew reader, which keeps the arrival time of each stream's newest symbol in 1/16 cycle.
+  The side of N/2 of a placement and of ``SKEW`` comes from the integer position difference plus
+  the arrival difference, so no skew more than 1/1024 symbol below N/2 is refused, and a skew within
+  a quarter symbol of N/2 is combined with both satellites. ``SKEW`` is rounded to the nearest
+  symbol and follows the positions two cycles later.
+* The clock stage buffers clock wires longer than 300 um, the ADC capture branches apart, and the
+  ECO pads every endpoint that the routed repair leaves short of hold.
+* Two long bench runs acquire skews 1 to 8 converter samples below N/2, and the twelfth sign-off
+  run places B beside A where a stale interpolator phase would reverse the sign.
+* The stuck-at model's clock polarity checks have bad cases (``make atpg-model-bad``).
+
+Known fault of release 1.4, mended in 1.5: a skew within about a quarter symbol of N/2 could be
+refused while both satellites' newest symbols came in the same core cycle, and in the deepest case
+both satellites were refused and nothing was decoded.
+
 Release 1.4
 -----------
 

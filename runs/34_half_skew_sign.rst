@@ -42,16 +42,69 @@ On that layout the routed repair undid its only hold round, because a new hold b
 ns at the fast corner. The ECO stage now pads every endpoint still under its hold margin of 0.05 ns
 with delay cells, as it pads the ADC inputs, and it padded the two inputs in one round.
 
-==============================  ==================  ==================
-Figure (partial record run)     Release 1.4         Commit f27f241
-==============================  ==================  ==================
-Setup, slow corner (ns)         +0.114              +0.691
-Hold, fast corner (ns)          +0.037              +0.039
-Cells at synthesis              41,505              42,419
-Cell area (um2)                 882,297             908,769
-Wire length (m)                 2.884               3.015
-Self-test power, typical (mW)   94.46               95.69
-==============================  ==================  ==================
+Clock slew
+----------
+
+The first release run of these changes (commit f9e8db9, same layout as f27f241) failed sign-off's
+clocks check, and it was stopped there::
+
+   FAIL  clocks       14 of 16 items passed, 854 s
+         fail slew/func/typ_1p20V_25C: 184.9 ps (at most 150),
+         u_core.u_deskew.g_stream[0].g_bank[0].u_sram.check_due[0]$_DFF_PP0_/CLK; 1 of 7038 pins over
+
+The tree builder's leaf cluster of eight joined that register, which sits at the pin edge of deskew
+A's first SRAM, with seven writer and reader registers about 380 um away. The clock stage now
+buffers every clock wire longer than ``cts_max_wire_length`` once the trees and the hand-built
+branches stand. At 200 um it put 261 buffers into 70 nets, the ADC capture branches among them, and
+the flow read hold in scan shift at the slow corner as -0.099 ns at ``adc_a[9]``, so that run was
+stopped after its flow. The capture branches are now kept from the repair, whose delay is set against
+the pins' hold, the limit is 300 um (102 buffers in 37 nets), and the ECO's general hold pass also
+looks at the slow scenes. The flow of commit eb83079 reads setup +0.577 ns and hold +0.060 ns
+(functional, fast corner) and +0.039 ns (scan shift, an ADC input).
+
+Sign-off
+--------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran on a clean clone of commit eb83079 (build
+folder linked to an empty folder) with sign-off 1.6d on 2026-12-26 and rebuilt the layout of the main
+build (DEF MD5 1a6d81eed306b3e3427f28922f203666, netlist 660a3111e7e6195d30dbb796e764f339)::
+
+   PASS  bench        17 of 17 items passed, 675 s
+   PASS  slack        42 of 42 items passed, 676 s
+   PASS  clocks       16 of 16 items passed, 748 s
+   PASS  coverage     3 of 3 items passed, 838 s
+   PASS  routing      5 of 5 items passed, 2027 s
+   PASS  lvs          25 of 25 items passed, 2160 s
+   PASS  gatesim      24 of 24 items passed, 2494 s
+   PASS  mutants      2 of 2 items passed, 2558 s
+   PASS  drc          3 of 3 items passed, 2680 s
+   PASS  faults       5 of 5 items passed, 976 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS srx_chip: 32 passed; not applicable: frozen, levels
+
+The record check compared the run with the figures of the layout of f27f241; setup and hold slack
+are held to 2% of the period there. The figures of ``runs/signoff.csv`` were then renewed from a
+partial ``--record`` run on the main build of the same layout (commit 571bb11).
+
+==============================  ==================  ==================  ==================
+Figure (sign-off)               Release 1.4         Commit f27f241      Release 1.5
+==============================  ==================  ==================  ==================
+Setup, slow corner (ns)         +0.114              +0.691              +0.662
+Hold, fast corner (ns)          +0.037              +0.039              +0.042
+Cells at synthesis              41,505              42,419              42,419
+Cell area (um2)                 882,297             908,769             922,380
+Wire length (m)                 2.884               3.015               2.987
+Self-test power, typical (mW)   94.46               95.69               95.91
+Clock slew, typical (ps)        135.1               184.9               117.1
+Static drop, VDD / VSS (%)      0.731 / 0.668                           0.755 / 0.664
+==============================  ==================  ==================  ==================
+
+The column of f27f241 comes from a partial ``--record`` run (bench, size, placement, routing, power,
+slack, exceptions, constrained, sdc) on the main build, and its clock slew from the stopped release
+run. The worst setup path now runs from the output port's offer toggle to its low nibble register. In
+scan shift at the slow corner one SRAM read-data register of deskew B's fourth bank is clocked
+1.443 ns after the mean of the core_clk port registers, against the limit of 1.5 ns (0.594 ns in
+release 1.4), because the clock-wire buffers lengthened its branch.
 
 Tests
 -----

@@ -51,3 +51,8 @@ run,stage,acs_units,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,recor
 39,release sign-off (pass),8,40919,1.022,0.00,0.029,0,0,885924,32_release.rst
 40,sign-off figure checks (partial record),8,41505,0.114,0.00,0.037,0,,882297,33_receiver_faults.rst
 41,release sign-off (pass),8,41505,0.114,0.00,0.037,0,0,882297,33_receiver_faults.rst
+42,sign-off figure checks (partial record),8,42419,0.691,0.00,0.039,0,,908769,34_half_skew_sign.rst
+43,release sign-off (stopped at clocks fail: slew 184.9 ps),8,42419,0.691,0.00,0.039,0,,908769,34_half_skew_sign.rst
+44,flow with clock-wire repair at 200 um (stopped: shift hold -0.099 ns),8,42419,0.406,0.00,-0.099,0,,,34_half_skew_sign.rst
+45,release sign-off (pass),8,42419,0.662,0.00,0.042,0,0,922380,34_half_skew_sign.rst
+46,sign-off figure checks (partial record),8,42419,0.662,0.00,0.042,0,,922380,34_half_skew_sign.rst

@@ -9,35 +9,40 @@ clock, and a serial register ring gives access to configuration, status and the
 memory self-test. The chip is one flat level, `srx_chip`, in IHP SG13G2 at
 118.08 MHz, with a 58-pad ring.
 
-This README describes release 1.4, commit 98b5ac0, tagged `v1.4`, signed off
-with SIGNOFF PASS under the release bars ([runs/33_receiver_faults.rst](runs/33_receiver_faults.rst)). It mends four
-faults of release 1.3 at the pins (the output port in datapath reset, a late
-placement of the trailing satellite, a skew within a symbol of N/2, and late
-slips of one satellite decoded alone) and puts two more register groups behind
-clock gates; the layout was run anew from synthesis, with no ECO or metal patch.
-The free sites hold decap cells, and 990 spare cells stand in clusters among the
-logic. [doc/release_notes.rst](doc/release_notes.rst) gives the history of the
+This README describes release 1.5, commit eb83079, tagged `v1.5`, signed off
+with SIGNOFF PASS under the release bars ([runs/34_half_skew_sign.rst](runs/34_half_skew_sign.rst)). It takes the
+sign of a skew near N/2 from the interpolator phase of each satellite's newest
+symbol, so a skew within a quarter symbol of N/2, which release 1.4 refused, is
+combined with both satellites. The layout was run anew from synthesis; the clock
+stage now buffers long clock wires and the ECO pads every endpoint left short of
+hold, with no metal patch. The free sites hold decap cells, and 990 spare cells
+stand in clusters among the logic. [doc/release_notes.rst](doc/release_notes.rst) gives the history of the
 releases.
 
 ![Routed chip](doc/images/routed.png)
 
 ## Targets and results
 
-Every figure comes from the release run of commit 98b5ac0 unless a line says
-otherwise ([runs/33_receiver_faults.rst](runs/33_receiver_faults.rst)).
+Every sign-off figure comes from the release run of commit eb83079
+(`make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean clone, layout DEF
+MD5 1a6d81eed306b3e3427f28922f203666)
+([runs/34_half_skew_sign.rst](runs/34_half_skew_sign.rst)). The rows of the
+project's own checks (drop and current density at 1.25 times peak, droop,
+utilization, gating, scan chains) still give release 1.4's figures, because
+that run's own checks had not finished when this page was written.
 [signoff/pending](signoff/pending) holds one row of the project's own checks:
 current density, open as a fault of sign-off's drop solver at the decap cells
 (see Open).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.4688 ns | setup slack +0.114 ns (func, a deskew read-data path), +18.03 ns (shift) | sign-off slack |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.4688 ns | setup slack +0.662 ns (func, output port offer to nibble register), +16.72 ns (shift) | sign-off slack |
 | ADC clock 59.04 MHz, ring clock 10 MHz, out_div_clk | met | 42 of 42 slack items pass | sign-off slack |
-| Hold, fast corner, 50 ps | >= 0 | +0.037 ns worst (an ADC input in shift, padded to it on the routed layout) | sign-off slack |
+| Hold, fast corner, 50 ps | >= 0 | +0.042 ns worst (an ADC input in shift, padded to it on the routed layout); +0.062 ns in func | sign-off slack |
 | ADC bus input delay | 2.0 ns min, 11.0 ns max | constraints pass; ADC capture setup at the slow corner +3.55 ns in sign-off (capture_a[3]) | sign-off sdc, slack; flow |
-| Output port, ring port budgets | 45% / 40% | pass; output setup +31.52 ns, output hold +0.379 ns (fast) | sign-off slack, sdc |
-| Port registers near the mean arrival | 3% or 500 ps | adc_clk port skew 0.041 ns, core_clk in shift 0.594 ns of 1.5 ns | sign-off clocks |
-| Clock slew at the typical corner | 150 ps | 135.1 ps | sign-off clocks |
+| Output port, ring port budgets | 45% / 40% | pass; output setup +31.15 ns, output hold +0.411 ns (fast) | sign-off slack, sdc |
+| Port registers near the mean arrival | 3% or 500 ps | adc_clk port skew 0.277 ns of 0.508 ns, core_clk in shift 1.443 ns of 1.5 ns (slow corner, an SRAM read-data register) | sign-off clocks |
+| Clock slew at the typical corner | 150 ps | 117.1 ps | sign-off clocks |
 | Slew, capacitance, fanout | Liberty and SDC | 19 of 19 items pass | sign-off electrical |
 | Scan: four chains through shared pads | equal length | 1,713 to 1,717 flops, 3 lockup latches each, each synchronizer's second stage right behind its first; shift simulation passes with every soft-reset bit set | `make gate`, `make check-floorplan` |
 | Clock gating of demodulator and decoder registers | covered | every flip-flop behind a gate or listed with its reason: 1,125 of 1,140 in each demodulator, 1,215 of 1,233 in the decoder | `make checks` |
@@ -45,17 +50,17 @@ current density, open as a fault of sign-off's drop solver at the decap cells
 | Die, pads, seal ring, fill | square, 58 pads; die area goal 7,828,804 um2 | 2,798 um (7,828,804 um2), 58 pads, seal ring and fill in the GDS | `make gds`, sign-off goals |
 | Pad sides and tuner order | plan | pass | `make check-floorplan`, `make pinout` |
 | Signal layers | Metal1 to Metal5 | pass | sign-off routing |
-| Static drop at the peak run's power | 1.6% | 0.731% VDD, 0.668% VSS (self-test, 94.46 mW at the typical corner) | sign-off ir |
+| Static drop at the peak run's power | 1.6% | 0.755% VDD, 0.664% VSS (self-test, 95.91 mW at the typical corner) | sign-off ir |
 | Static drop at 1.25 times peak | 2% per rail | 0.914% VDD, 0.835% VSS | `make checks` |
 | Current density at 1.25 times peak | 70% of the DC limit | open: 16 Metal1 rail segments between decap cells read up to 138% of the allowance in the solver's currents, which break Kirchhoff's law there; with the decap cells left out of the solved layout the worst item is 74.1% of the allowance (a VDD Metal1 rail), under the limit | `make checks` (check-em, check-em-nodecap) |
 | Droop within a core cycle (own budget) | 60 mV on the decap cells; package and board at most 600 pC a cycle (self-test), 20 pC (decode) | 181.8 mV in the self-test and 58.9 mV in the decode run on the 4.49 nF of decap cells alone, leaving 546.9 and 0 pC a cycle to the package and board | `make checks` (check-dynamic) |
 | Sustained rate | 72.4 core cycles a symbol | 72.14 | bench, test=workload |
 | Skew between the satellites | 10,168 symbols | decoded exactly with A and with B leading | `make bench-long` |
-| Planned size | about 31,000 cells | 41,505 cells at synthesis (34% over), ACS_UNITS = 8; the layout adds 990 spare cells and 990 tie cells | sign-off size, `make checks` |
+| Planned size | about 31,000 cells | 42,419 cells at synthesis (37% over), ACS_UNITS = 8; the layout adds 990 spare cells and 990 tie cells | sign-off size, `make checks` |
 | DRC, LVS | no marker | DRC clean (main deck with density; the kit's extra rules on the release layout, 0 markers); LVS 25 of 25 pass | sign-off drc, lvs; `make drc-extra` |
 
 Function: the top-level bench's twelve runs pass (17 of 17 items) and catch each
-of the five planted design faults; coverage passes (lines 97.9%, branches 96.9%);
+of the five planted design faults; coverage passes (lines 97.9%, branches 96.6%);
 mutants pass (26 of 30 and 18 of 20 caught), with six survivors, each with a
 written reason in [doc/verification.rst](doc/verification.rst); the gate-level
 bench passes (24 of 24). Equivalence, the RTL comparison, structure and crossings pass on the final
@@ -94,7 +99,7 @@ tool runs each step).
 | `make place` | the flow through detailed placement, with timing |
 | `make route gds` | clock tree, routing, finishing, and the GDS with seal ring and fill |
 | `make gate` | gate-level scan shift, four-state reset, self-test and capture simulations (fast and slow corner) on the final netlist, with their bad cases (about 25 minutes) |
-| `make bench-long` | the 14 long top-level bench runs: the largest skew, slips at a frame's end with both satellites and with one alone, the sample-cadence resets with MISS_LIMIT 1, a stream placed during the pairs after the last loss, the converter clock 200 ppm fast for 16,000 symbols, the output port across datapath resets, a late placement of the trailing satellite, and skews within a symbol of N/2 |
+| `make bench-long` | the 16 long top-level bench runs: the largest skew, slips at a frame's end with both satellites and with one alone, the sample-cadence resets with MISS_LIMIT 1, a stream placed during the pairs after the last loss, the converter clock 200 ppm fast for 16,000 symbols, the output port across datapath resets, a late placement of the trailing satellite, and skews within a symbol and within a quarter symbol of N/2 |
 | `make atpg`, `make atpg-check`, `make atpg-bad`, `make atpg-model-bad` | stuck-at patterns for the scan chains with their coverage report; a sample simulated on the final netlist against the prediction; an injected fault that must fail there; and the test model's clock tracing on three small netlists (seconds, no chip netlist needed) |
 | `make bench-random-start` | the self-test run from 120 random start states, failing on any assertion |
 | `make checks`, `make checks-bad` | own target checks: drop and current density at 1.25 times peak (the latter also on the layout without its decap cells), utilization, clock gating, the crosstalk estimate (`make check-crosstalk`), the dynamic supply figure (`make check-dynamic`); and each on its bad case |
@@ -121,6 +126,8 @@ Closed, besides the targets above:
 - ADC hold: padded on the extracted layout to the fast-corner hold plus its 50 ps (108 delay cells in the 20 inputs), which leaves the functional ADC capture setup at the slow corner at +3.55 ns or more in sign-off.
 - Slips: no frame withheld or wrong after a late slip of the trailing satellite (commit 766c27c), and no wrong byte after a slip in the last 59 data symbols of a satellite decoded alone, since the decoder now mutes 192 steps (24 bytes) before a break; assertions hold from a random start state.
 - The output port changes only just after rising `out_clk` edges, in datapath reset too; a trailing satellite placed late ends the frame under way instead of stalling it (byte gaps up to 283 us in release 1.3); a skew within a symbol of N/2 is placed with the right sign. A long bench run for each fails on release 1.3 and passes now ([runs/33_receiver_faults.rst](runs/33_receiver_faults.rst)).
+- A skew within a quarter symbol of N/2 is combined with both satellites: the sign comes from the integer position difference plus the arrival difference of the newest symbols, timed to 1/16 cycle from the interpolator phase. The long runs `skew_near_half_a` and `skew_near_half_b` (1 to 8 converter samples below N/2) fail on release 1.4, with both satellites refused, and pass now ([runs/34_half_skew_sign.rst](runs/34_half_skew_sign.rst)).
+- Clock slew: the clock stage buffers clock wires over 300 um, the ADC capture branches apart; the first release run of these changes had failed sign-off's clocks check at 184.9 ps on one register.
 - Hand-off timing models: the check compares each arc with its most demanding signed-off path and passes at all three corners ([flow/handoff.mk](flow/handoff.mk)).
 - Held tails of an interrupted frame with MISS_LIMIT 1: the deskew reader sends pairs without weight after the last stream drops (commit 50860b6), and `replace_pairs` places a stream again during those pairs.
 - Crosstalk on the control and reset nets: `make check-crosstalk` puts every victim under 0.3 of the supply, worst 0.265 (a reset net); every tie pin has its own tie cell beside it.
@@ -129,15 +136,15 @@ Closed, besides the targets above:
 Open:
 
 - Current density: the own check fails on Metal1 rail segments between decap cells, whose currents in sign-off's drop solution break Kirchhoff's law (a `tool:` row in [signoff/pending](signoff/pending)); the same layout solved without its decap cells reads 74.1% of the allowance at worst, and that run stands in; sign-off 1.6d gave the same fault again on release 1.4 (16 segments, up to 138%) ([runs/31_decap_spares.rst](runs/31_decap_spares.rst)).
-- A skew within a quarter symbol of N/2 can be refused while both satellites' newest symbols arrive in the same core cycle, since their order then gives no sign; the first satellite is then decoded alone, with correct bytes ([doc/units/deskew.rst](doc/units/deskew.rst)). A finer sign would need the timing loops' fractional phase.
-- Setup at the slow corner has +0.114 ns left, on a deskew read-data path whose weak gates drive long wires; the flow's own timing, on nominal capacitance, reads +0.589 ns there.
+- The sign of a skew near N/2 is only as exact as the two timing loops: without noise skews down to 1/36 symbol below N/2 are placed right, but at 8 dB Es/N0 a skew 1/36 symbol below N/2 was once placed a frame off, and SKEW read across N/2 at 10 dB ([runs/34_half_skew_sign.rst](runs/34_half_skew_sign.rst)).
+- Sign-off's twelfth bench run catches the mutant with a stale phase of stream B only because B's strobe crosses a sample boundary at that placement; a change in the demodulator can move that cycle, and the run must then be checked against the mutant again ([doc/verification.rst](doc/verification.rst)).
 - No sign-off run needs the first frame after an acquisition to be whole, so a mutant that always cuts it at a late placement survives, as do three others without effect at the pins; each has its reason in [doc/verification.rst](doc/verification.rst).
 - Gate-level bad case: `bad_capture_skew`, the ring clock's tree made 4 ns late in the capture run, passes on the release 1.4 netlist at both corners instead of failing (also with 3 patterns, and with 8 ns), so the capture run's sensitivity to a late tree is not shown on this netlist. In release 1.3 it failed on two ring-side synchronizers whose core-side sources changed in the capture cycle; with the new chain order the random load of group 1's seed leaves them unchanged ([runs/33_receiver_faults.rst](runs/33_receiver_faults.rst)).
-- The stuck-at model of the release commit stops at the inverter pair that the tree builder put into the ring clock's tree, so `make atpg` of the release run failed; the model of commit d2fbe4d passes inverters, and its figures above come from it on the same netlist. Its new failure for a clock pin reached inverted has no bad case yet.
 - The self-test's charge within a core cycle needs more capacitance than the free sites hold, so the package and board must supply up to 600 pC a cycle ([doc/integration.rst](doc/integration.rst)); the decode run needs none.
 - No sign-off check covers crosstalk; the own estimate takes every aggressor at once, no switching windows, tie cells at the library's weakest drive (their Liberty gives none) and no effect on delay.
 - The floorplan departs from the plan's band contents: only the SRAM wrappers, the read-data bank multiplexers and the ADC capture registers stay in bands A and B ([runs/09_floorplan.rst](runs/09_floorplan.rst)); a fresh review of the chapter found four faults, F1 to F4, with their fixes in [doc/design_review.rst](doc/design_review.rst).
-- The chip is 41,505 cells against the planned 31,000; no function was cut.
+- The chip is 42,419 cells against the planned 31,000; no function was cut.
+- In scan shift at the slow corner one SRAM read-data register's clock arrives 1.443 ns after the mean of the core_clk port registers, against sign-off's 1.5 ns; the clock-wire buffers of this release moved it there (0.594 ns in release 1.4).
 - A slip is still sent wrong where neither the misalignment detector nor the slip correction covers it: below SNR code 5 on either stream more than 59 symbols before the frame end, or when the detector breaks more than 64 symbols after the slip ([doc/units/combiner.rst](doc/units/combiner.rst)).
 - In the gate-level self-test run the SRAM models keep their 1 ns read delay from the self-test clock, which the Liberty views do not time.
 - Slow acquisition: with `+seed=21`, `resets_min` fails its 702 us carrier-lock limit after one of nine chip resets (937 us, from about half a symbol off the timing lock point, where the Gardner detector is unstable); in 2,000 model runs 0.95% took longer than 768 symbols; no requirement bounds acquisition, and seed 1, which the sign-off set runs, passes ([doc/units/demodulator.rst](doc/units/demodulator.rst)).
