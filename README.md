@@ -131,7 +131,7 @@ Closed, besides the targets above:
 - Hand-off timing models: the check compares each arc with its most demanding signed-off path and passes at all three corners ([flow/handoff.mk](flow/handoff.mk)).
 - Held tails of an interrupted frame with MISS_LIMIT 1: the deskew reader sends pairs without weight after the last stream drops (commit 50860b6), and `replace_pairs` places a stream again during those pairs.
 - Crosstalk on the control and reset nets: `make check-crosstalk` puts every victim under 0.3 of the supply, worst 0.265 (a reset net); every tie pin has its own tie cell beside it.
-- `make ci` (`.ci/run` with an empty HOME on a clean clone) passed in 9 minutes 54 seconds on commit c10e109, against the 20-minute aim; the twelve sign-off bench runs took 30.9 s one after another on a lightly loaded host, against their 40 s budget ([doc/verification.rst](doc/verification.rst)).
+- `make ci` (`.ci/run` with an empty HOME on a clean clone) passed in 15 minutes 12 seconds on commit 5da651b, while the release run shared the host, against the 20-minute aim; the twelve sign-off bench runs took 46 s one after another on that loaded host, against their 40 s budget, and 38.3 s on a lighter one ([doc/verification.rst](doc/verification.rst)).
 
 Open:
 
