@@ -15,7 +15,7 @@ sign of a skew near N/2 from the interpolator phase of each satellite's newest
 symbol, so a skew within a quarter symbol of N/2, which release 1.4 refused, is
 combined with both satellites. The layout was run anew from synthesis; the clock
 stage now buffers long clock wires and the ECO pads every endpoint left short of
-hold, with no metal patch. The free sites hold decap cells, and 990 spare cells
+hold, with no metal patch. The free sites hold decap cells, and 1,034 spare cells
 stand in clusters among the logic. [doc/release_notes.rst](doc/release_notes.rst) gives the history of the
 releases.
 
@@ -27,9 +27,9 @@ Every sign-off figure comes from the release run of commit eb83079
 (`make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean clone, layout DEF
 MD5 1a6d81eed306b3e3427f28922f203666)
 ([runs/34_half_skew_sign.rst](runs/34_half_skew_sign.rst)). The rows of the
-project's own checks (drop and current density at 1.25 times peak, droop,
-utilization, gating, scan chains) still give release 1.4's figures, because
-that run's own checks had not finished when this page was written.
+project's own checks come from the same run's `make checks`; its gate-level,
+stuck-at and hand-off steps were still running when this page was written, and
+the lines on them below give release 1.4's results.
 [signoff/pending](signoff/pending) holds one row of the project's own checks:
 current density, open as a fault of sign-off's drop solver at the decap cells
 (see Open).
@@ -44,19 +44,19 @@ current density, open as a fault of sign-off's drop solver at the decap cells
 | Port registers near the mean arrival | 3% or 500 ps | adc_clk port skew 0.277 ns of 0.508 ns, core_clk in shift 1.443 ns of 1.5 ns (slow corner, an SRAM read-data register) | sign-off clocks |
 | Clock slew at the typical corner | 150 ps | 117.1 ps | sign-off clocks |
 | Slew, capacitance, fanout | Liberty and SDC | 19 of 19 items pass | sign-off electrical |
-| Scan: four chains through shared pads | equal length | 1,713 to 1,717 flops, 3 lockup latches each, each synchronizer's second stage right behind its first; shift simulation passes with every soft-reset bit set | `make gate`, `make check-floorplan` |
+| Scan: four chains through shared pads | equal length | 1,754 to 1,758 flops, 12 lockup latches in all, each synchronizer's second stage right behind its first; shift simulation passes with every soft-reset bit set | `make gate`, `make check-floorplan` |
 | Clock gating of demodulator and decoder registers | covered | every flip-flop behind a gate or listed with its reason: 1,125 of 1,140 in each demodulator, 1,215 of 1,233 in the decoder | `make checks` |
-| Core utilization at RTL freeze | 52% | 51.6% for the function, 52.1% with the spare cells and their ties | `make checks`, sign-off placement |
+| Core utilization at RTL freeze | 52% | 52.5% for the function, 53.0% with the spare cells and their ties | `make checks`, sign-off placement |
 | Die, pads, seal ring, fill | square, 58 pads; die area goal 7,828,804 um2 | 2,798 um (7,828,804 um2), 58 pads, seal ring and fill in the GDS | `make gds`, sign-off goals |
 | Pad sides and tuner order | plan | pass | `make check-floorplan`, `make pinout` |
 | Signal layers | Metal1 to Metal5 | pass | sign-off routing |
 | Static drop at the peak run's power | 1.6% | 0.755% VDD, 0.664% VSS (self-test, 95.91 mW at the typical corner) | sign-off ir |
-| Static drop at 1.25 times peak | 2% per rail | 0.914% VDD, 0.835% VSS | `make checks` |
-| Current density at 1.25 times peak | 70% of the DC limit | open: 16 Metal1 rail segments between decap cells read up to 138% of the allowance in the solver's currents, which break Kirchhoff's law there; with the decap cells left out of the solved layout the worst item is 74.1% of the allowance (a VDD Metal1 rail), under the limit | `make checks` (check-em, check-em-nodecap) |
-| Droop within a core cycle (own budget) | 60 mV on the decap cells; package and board at most 600 pC a cycle (self-test), 20 pC (decode) | 181.8 mV in the self-test and 58.9 mV in the decode run on the 4.49 nF of decap cells alone, leaving 546.9 and 0 pC a cycle to the package and board | `make checks` (check-dynamic) |
+| Static drop at 1.25 times peak | 2% per rail | 0.944% VDD, 0.830% VSS | `make checks` |
+| Current density at 1.25 times peak | 70% of the DC limit | open: 22 VSS Metal1 rail segments between decap cells read up to 127.5% of the allowance in the solver's currents, which break Kirchhoff's law there (VDD at most 80.9%); with the decap cells left out of the solved layout the worst item is 75.2% of the allowance (a Metal1 rail), under the limit | `make checks` (check-em, check-em-nodecap) |
+| Droop within a core cycle (own budget) | 60 mV on the decap cells; package and board at most 600 pC a cycle (self-test), 20 pC (decode) | 189.5 mV in the self-test and 63.4 mV in the decode run on the 4.375 nF of decap cells alone, leaving 566.7 and 14.9 pC a cycle to the package and board | `make checks` (check-dynamic) |
 | Sustained rate | 72.4 core cycles a symbol | 72.14 | bench, test=workload |
 | Skew between the satellites | 10,168 symbols | decoded exactly with A and with B leading | `make bench-long` |
-| Planned size | about 31,000 cells | 42,419 cells at synthesis (37% over), ACS_UNITS = 8; the layout adds 990 spare cells and 990 tie cells | sign-off size, `make checks` |
+| Planned size | about 31,000 cells | 42,419 cells at synthesis (37% over), ACS_UNITS = 8; the layout adds 1,034 spare cells and 1,034 tie cells | sign-off size, `make checks` |
 | DRC, LVS | no marker | DRC clean (main deck with density; the kit's extra rules on the release layout, 0 markers); LVS 25 of 25 pass | sign-off drc, lvs; `make drc-extra` |
 
 Function: the top-level bench's twelve runs pass (17 of 17 items) and catch each
@@ -64,8 +64,8 @@ of the five planted design faults; coverage passes (lines 97.9%, branches 96.6%)
 mutants pass (26 of 30 and 18 of 20 caught), with six survivors, each with a
 written reason in [doc/verification.rst](doc/verification.rst); the gate-level
 bench passes (24 of 24). Equivalence, the RTL comparison, structure and crossings pass on the final
-netlist, spare cells included. The 14 long bench runs pass, each of the four new ones
-failing on release 1.3. The gate-level scan, reset, self-test and capture runs pass
+netlist, spare cells included. The 16 long bench runs pass, the two new ones
+failing on release 1.4. The gate-level scan, reset, self-test and capture runs pass
 on the release netlist, but one of their bad cases no longer fails (see Open). The stuck-at set reaches 90.48% fault and 99.95%
 test coverage with 2,405 patterns on the release netlist, with the model of
 commit d2fbe4d, which lets a clock pass the inverter pair that the tree builder
@@ -121,7 +121,7 @@ that decided something are in [runs/](runs/), listed in [runs/table.csv](runs/ta
 Closed, besides the targets above:
 
 - Routing: global routing without overflow, detailed routing without a violation, on the 2,798 um die with seal ring and fill.
-- Decoupling: 4.49 nF of decap cells between VDD and VSS, placed before detailed routing next to the clock cells, over the ACS array and in front of the SRAM pin edges; the capacitance of each cell is measured on the kit's transistor models ([doc/power.rst](doc/power.rst)).
+- Decoupling: 4.375 nF of decap cells between VDD and VSS, placed before detailed routing next to the clock cells, over the ACS array and in front of the SRAM pin edges; the capacitance of each cell is measured on the kit's transistor models ([doc/power.rst](doc/power.rst)).
 - Spare cells: 45 clusters of 22 (inverters, buffers, two-input gates, AND-OR, multiplexers, scan flip-flops with reset), each cell tied through its own tie cell, listed in the hand-off's `srx_chip_spares.csv` ([doc/floorplan.rst](doc/floorplan.rst)).
 - ADC hold: padded on the extracted layout to the fast-corner hold plus its 50 ps (108 delay cells in the 20 inputs), which leaves the functional ADC capture setup at the slow corner at +3.55 ns or more in sign-off.
 - Slips: no frame withheld or wrong after a late slip of the trailing satellite (commit 766c27c), and no wrong byte after a slip in the last 59 data symbols of a satellite decoded alone, since the decoder now mutes 192 steps (24 bytes) before a break; assertions hold from a random start state.
@@ -130,12 +130,12 @@ Closed, besides the targets above:
 - Clock slew: the clock stage buffers clock wires over 300 um, the ADC capture branches apart; the first release run of these changes had failed sign-off's clocks check at 184.9 ps on one register.
 - Hand-off timing models: the check compares each arc with its most demanding signed-off path and passes at all three corners ([flow/handoff.mk](flow/handoff.mk)).
 - Held tails of an interrupted frame with MISS_LIMIT 1: the deskew reader sends pairs without weight after the last stream drops (commit 50860b6), and `replace_pairs` places a stream again during those pairs.
-- Crosstalk on the control and reset nets: `make check-crosstalk` puts every victim under 0.3 of the supply, worst 0.265 (a reset net); every tie pin has its own tie cell beside it.
+- Crosstalk on the control and reset nets: `make check-crosstalk` puts every victim under 0.3 of the supply, worst 0.294 (net25767); every tie pin has its own tie cell beside it.
 - `make ci` (`.ci/run` with an empty HOME on a clean clone) passed in 15 minutes 12 seconds on commit 5da651b, while the release run shared the host, against the 20-minute aim; the twelve sign-off bench runs took 46 s one after another on that loaded host, against their 40 s budget, and 38.3 s on a lighter one ([doc/verification.rst](doc/verification.rst)).
 
 Open:
 
-- Current density: the own check fails on Metal1 rail segments between decap cells, whose currents in sign-off's drop solution break Kirchhoff's law (a `tool:` row in [signoff/pending](signoff/pending)); the same layout solved without its decap cells reads 74.1% of the allowance at worst, and that run stands in; sign-off 1.6d gave the same fault again on release 1.4 (16 segments, up to 138%) ([runs/31_decap_spares.rst](runs/31_decap_spares.rst)).
+- Current density: the own check fails on Metal1 rail segments between decap cells, whose currents in sign-off's drop solution break Kirchhoff's law (a `tool:` row in [signoff/pending](signoff/pending)); the same layout solved without its decap cells reads 75.2% of the allowance at worst, and that run stands in; sign-off 1.6d gave the same fault again on release 1.5 (22 segments, up to 127.5%) ([runs/31_decap_spares.rst](runs/31_decap_spares.rst)).
 - The sign of a skew near N/2 is only as exact as the two timing loops: without noise skews down to 1/36 symbol below N/2 are placed right, but at 8 dB Es/N0 a skew 1/36 symbol below N/2 was once placed a frame off, and SKEW read across N/2 at 10 dB ([runs/34_half_skew_sign.rst](runs/34_half_skew_sign.rst)).
 - Sign-off's twelfth bench run catches the mutant with a stale phase of stream B only because B's strobe crosses a sample boundary at that placement; a change in the demodulator can move that cycle, and the run must then be checked against the mutant again ([doc/verification.rst](doc/verification.rst)).
 - No sign-off run needs the first frame after an acquisition to be whole, so a mutant that always cuts it at a late placement survives, as do three others without effect at the pins; each has its reason in [doc/verification.rst](doc/verification.rst).
