@@ -57,7 +57,7 @@ current density, open as a fault of sign-off's drop solver at the decap cells
 | Sustained rate | 72.4 core cycles a symbol | 72.14 | bench, test=workload |
 | Skew between the satellites | 10,168 symbols | decoded exactly with A and with B leading | `make bench-long` |
 | Planned size | about 31,000 cells | 42,419 cells at synthesis (37% over), ACS_UNITS = 8; the layout adds 1,034 spare cells and 1,034 tie cells | sign-off size, `make checks` |
-| DRC, LVS | no marker | DRC clean (main deck with density; the kit's extra rules on the release layout, 0 markers); LVS 25 of 25 pass | sign-off drc, lvs; `make drc-extra` |
+| DRC, LVS | no marker | DRC clean (main deck with density); the kit's extra rules found 0 markers on release 1.4's layout and were still running on this layout when this page was written; LVS 25 of 25 pass | sign-off drc, lvs; `make drc-extra` |
 
 Function: the top-level bench's twelve runs pass (17 of 17 items) and catch each
 of the five planted design faults; coverage passes (lines 97.9%, branches 96.6%);
@@ -65,8 +65,9 @@ mutants pass (26 of 30 and 18 of 20 caught), with six survivors, each with a
 written reason in [doc/verification.rst](doc/verification.rst); the gate-level
 bench passes (24 of 24). Equivalence, the RTL comparison, structure and crossings pass on the final
 netlist, spare cells included. The 16 long bench runs pass, the two new ones
-failing on release 1.4. The gate-level scan, reset, self-test and capture runs pass
-on the release netlist, but one of their bad cases no longer fails (see Open). The stuck-at set reaches 90.48% fault and 99.95%
+failing on release 1.4. On the release 1.5 netlist the gate-level scan, reset and self-test runs and the
+four fast-corner capture groups passed; the rest of `make gate` was still running
+when this page was written. On release 1.4 one of its bad cases no longer failed (see Open). The stuck-at set reaches 90.48% fault and 99.95%
 test coverage with 2,405 patterns on the release netlist, with the model of
 commit d2fbe4d, which lets a clock pass the inverter pair that the tree builder
 put into the ring clock's tree; the spare cells' 8,370 faults cannot be
