@@ -126,3 +126,21 @@ placed both satellites with the right sign but read SKEW 528 where -528 was due.
 placed B a frame off (``DESKEW_STATUS`` 0x0003, A pacing instead of B) and seed 2 read SKEW 528. The
 two timing loops' phase jitter moves the true difference across N/2 there, so the sign of a skew that
 close to N/2 is not assured in noise.
+
+Gate-level capture
+------------------
+
+``make gate`` of the release run passed the scan, reset and self-test runs on the release netlist,
+but the capture run at the fast corner failed in all four pattern groups, on read-data registers of
+the decoder's first SRAM::
+
+   ERROR capture_fast_3 pattern 1: u_core.u_viterbi.memory[0].u_sram.read_data[1]$_DFF_P_
+         (chain 3 position 1180) unloaded 1, reference 0
+   gate: capture_fast FAIL, 84312 unloaded bits, 81587 compared, 2725 unknown in the reference,
+         2831 unknown with delays
+
+The simulation reported no timing violation, and sign-off's hold passes there with the macro's
+Liberty. The kit's behavioral SRAM model gives every read a fixed 1 ns after its clock, so a
+register whose clock comes more than that after the macro's takes the new word. The clock-wire
+buffers of this release are the likely cause, which was not checked before this record was written,
+and the fault is listed open.

@@ -65,9 +65,9 @@ mutants pass (26 of 30 and 18 of 20 caught), with six survivors, each with a
 written reason in [doc/verification.rst](doc/verification.rst); the gate-level
 bench passes (24 of 24). Equivalence, the RTL comparison, structure and crossings pass on the final
 netlist, spare cells included. The 16 long bench runs pass, the two new ones
-failing on release 1.4. On the release 1.5 netlist the gate-level scan, reset and self-test runs and the
-four fast-corner capture groups passed; the rest of `make gate` was still running
-when this page was written. On release 1.4 one of its bad cases no longer failed (see Open). The stuck-at set reaches 90.48% fault and 99.95%
+failing on release 1.4. On the release 1.5 netlist the gate-level scan, reset and self-test runs pass,
+but the capture run at the fast corner fails (see Open); the slow-corner capture
+run and the bad cases were still running when this page was written. The stuck-at set reaches 90.48% fault and 99.95%
 test coverage with 2,405 patterns on the release netlist, with the model of
 commit d2fbe4d, which lets a clock pass the inverter pair that the tree builder
 put into the ring clock's tree; the spare cells' 8,370 faults cannot be
@@ -140,6 +140,7 @@ Open:
 - The sign of a skew near N/2 is only as exact as the two timing loops: without noise skews down to 1/36 symbol below N/2 are placed right, but at 8 dB Es/N0 a skew 1/36 symbol below N/2 was once placed a frame off, and SKEW read across N/2 at 10 dB ([runs/34_half_skew_sign.rst](runs/34_half_skew_sign.rst)).
 - Sign-off's twelfth bench run catches the mutant with a stale phase of stream B only because B's strobe crosses a sample boundary at that placement; a change in the demodulator can move that cycle, and the run must then be checked against the mutant again ([doc/verification.rst](doc/verification.rst)).
 - No sign-off run needs the first frame after an acquisition to be whole, so a mutant that always cuts it at a late placement survives, as do three others without effect at the pins; each has its reason in [doc/verification.rst](doc/verification.rst).
+- Gate-level capture run at the fast corner fails on the release 1.5 netlist: in each of the four pattern groups the read-data registers of the decoder's first SRAM unload the SRAM's new word instead of the old one. Sign-off's timing, with the macro's Liberty, passes hold at every corner, and the kit's behavioral SRAM model gives every read a fixed 1 ns; the likely cause, not yet checked, is that the clock-wire buffers of this release put those registers' clock more than 1 ns behind the macro's clock in the simulation with fast-corner delays ([runs/34_half_skew_sign.rst](runs/34_half_skew_sign.rst)).
 - Gate-level bad case: `bad_capture_skew`, the ring clock's tree made 4 ns late in the capture run, passes on the release 1.4 netlist at both corners instead of failing (also with 3 patterns, and with 8 ns), so the capture run's sensitivity to a late tree is not shown on this netlist. In release 1.3 it failed on two ring-side synchronizers whose core-side sources changed in the capture cycle; with the new chain order the random load of group 1's seed leaves them unchanged ([runs/33_receiver_faults.rst](runs/33_receiver_faults.rst)).
 - The self-test's charge within a core cycle needs more capacitance than the free sites hold, so the package and board must supply up to 600 pC a cycle ([doc/integration.rst](doc/integration.rst)); the decode run needs none.
 - No sign-off check covers crosstalk; the own estimate takes every aggressor at once, no switching windows, tie cells at the library's weakest drive (their Liberty gives none) and no effect on delay.
