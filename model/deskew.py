@@ -14,6 +14,9 @@ BEHIND_LIMIT = -32           # a longer wait for a placed stream ends the frame 
 DIVIDE_STEPS = 14
 AGE_LIMIT = 127              # cycles since a stream's newest symbol; both ages stop when one reaches it
 SYMBOL_UNITS = 1152          # a symbol of 72 cycles in 1/16 cycle
+NEAR_BAND = 3                # a placement this close to N/2 waits for the pairing check
+CHECK_PAIRS = 64             # pairs of both streams in a pairing check
+CHECK_AGREE = 96             # sign bits of 128 that must agree for weight
 
 
 def to_signed(value, bits):
@@ -33,16 +36,37 @@ def signed_modulo(value, modulus):
 
 def half_side(reduced, offset, modulus):
     """Side of N/2 of the true difference reduced + offset / SYMBOL_UNITS, for a reduced difference in
-    [-N/2, N/2) and an arrival offset in 1/16 cycle: 'down' when it is N/2 or more, 'up' when it is below
-    -N/2, 'tie' when it is exactly N/2 or -N/2, else None."""
+    [-N/2, N/2) and an arrival offset in 1/16 cycle: 'down' when it is above N/2, 'up' when it is below
+    -N/2, else None."""
     half = modulus // 2
     above = reduced - half
     below = reduced + half
-    if above in (-1, -2) and offset >= -above * SYMBOL_UNITS:
-        return "tie" if offset == -above * SYMBOL_UNITS else "down"
-    if below in (0, 1, 2) and offset <= -below * SYMBOL_UNITS:
-        return "tie" if offset == -below * SYMBOL_UNITS else "up"
+    if above in (-1, -2) and offset > -above * SYMBOL_UNITS:
+        return "down"
+    if below in (0, 1, 2) and offset < -below * SYMBOL_UNITS:
+        return "up"
     return None
+
+
+def near_half(reduced, modulus):
+    """A reduced difference within NEAR_BAND symbols of N/2 either way."""
+    half = modulus // 2
+    return reduced >= half - NEAR_BAND or reduced < NEAR_BAND - half
+
+
+def side_wrap(value, b_leads, modulus):
+    """N to add to a rounded SKEW near N/2 so that its sign follows the lags of a confirmed pairing."""
+    half = modulus // 2
+    if b_leads and value <= NEAR_BAND - half:
+        return modulus
+    if not b_leads and value >= half - NEAR_BAND:
+        return -modulus
+    return 0
+
+
+def signs_agreeing(first, second):
+    """Sign bits of I and Q that two soft symbols share."""
+    return int((first[0] < 0) == (second[0] < 0)) + int((first[1] < 0) == (second[1] < 0))
 
 
 def wrap(reduced, side, modulus):
@@ -121,6 +145,9 @@ class Stream:
         self.request = False
         self.error = False
         self.slip = False
+        self.unconfirmed = False     # placed near N/2, without weight until the pairing check passes
+        self.retry = False           # to be placed again a frame the other way, trailing
+        self.flipped = False         # placed by such a retry
 
 
 class Deskew:
@@ -142,7 +169,10 @@ class Deskew:
         self.status_stages = [(0, 0, False), (0, 0, False)]
         self.age = [AGE_LIMIT, AGE_LIMIT]
         self.last_phase = [0, 0]
-        self.fresh = False           # within the first 234 data symbols after a stream was placed alone
+        self.fresh = False           # within the first 234 data symbols after the first lone placement
+        self.pairs_sent = False      # a pair was issued since the reset
+        self.check_count = 0
+        self.check_agree = 0
         self.break_pairs = 0
         self.slip_breaks = 0
         self.cycle_count = 0
@@ -168,6 +198,14 @@ class Deskew:
         # lock loss and overrun
         overrun = [s.tracked and s.lag > LAG_LIMIT for s in streams]
         drop = [s.tracked and (not lock[n] or overrun[n]) for n, s in enumerate(streams)]
+
+        # end of a pairing check, from last cycle's counts
+        check_end = any(s.unconfirmed for s in streams) and self.check_count == CHECK_PAIRS
+        check_pass = self.check_agree >= CHECK_AGREE
+        reject = [check_end and s.unconfirmed and not check_pass for s in streams]
+        checking = any(s.unconfirmed for s in streams)
+        side_known = streams[0].tracked and streams[1].tracked and not checking
+        b_leads = streams[1].lag > streams[0].lag
 
         # pacing from last cycle's tracking state
         if streams[0].tracked and streams[1].tracked:
@@ -215,6 +253,7 @@ class Deskew:
                     s.slip = s.slip or corrected[n]
             if data_read:
                 issue = dict(start=self.read_position == UW_LENGTH, use=[s.tracked for s in streams],
+                             weight=[s.tracked and not s.unconfirmed for s in streams],
                              data=[self.memory[n][s.word] if s.tracked else None for n, s in enumerate(streams)],
                              slot=[s.slot for s in streams])
 
@@ -222,7 +261,7 @@ class Deskew:
         # breaks on them, so the decoder mutes the end of the frame that was read one symbol off. Their six
         # steps also leave every state metric equal, because the inserted steps put the trellis one bit off.
         if any(corrected) or break_pair:
-            issue = dict(start=False, use=[False, False], data=[None, None], slot=[0, 0])
+            issue = dict(start=False, use=[False, False], weight=[False, False], data=[None, None], slot=[0, 0])
         if any(corrected):
             self.break_pairs = BREAK_PAIRS - 1
             self.slip_breaks += 1
@@ -241,29 +280,31 @@ class Deskew:
                                      other_position=writers[other].next_position,
                                      other_lag=streams[other].lag,
                                      other=streams[other].tracked and not drop[other],
-                                     offset=(self.arrival_difference if take else -self.arrival_difference))
+                                     offset=(self.arrival_difference if take else -self.arrival_difference),
+                                     force=streams[take].retry)
                 self.engine_stream = take
                 self.engine = "skew"
         elif self.engine == "skew":
             snap = self.snapshot
-            # A difference of exactly N/2 is positive when the placed stream's symbol arrived last
-            reduced = signed_modulo(snap["position"] - snap["other_position"], N)
-            side = half_side(reduced, snap["offset"], N)
-            snap["skew"] = wrap(reduced, side, N)
-            snap["tie"] = side == "tie"
+            snap["skew"] = signed_modulo(snap["position"] - snap["other_position"], N)
             snap["linear"] = snap["word"] * SLOTS + snap["slot"]
             self.engine = "lag"
         elif self.engine == "lag":
+            # Within NEAR_BAND of N/2 the stream is placed leading, or trailing on a retry, and waits for
+            # the pairing check, since no timing measurement decides that side at every legal noise.
             snap = self.snapshot
-            snap["lambda"] = to_signed(snap["other_lag"] + snap["skew"], 16) if snap["other"] else 0
+            skew = snap["skew"]
+            snap["near"] = snap["other"] and near_half(skew, N)
+            if snap["near"] and snap["force"] and skew >= 0:
+                skew -= N
+            elif snap["near"] and not snap["force"] and skew < 0:
+                skew += N
+            snap["lambda"] = to_signed(snap["other_lag"] + skew, 16) if snap["other"] else 0
             self.engine = "target"
         elif self.engine == "target":
             snap = self.snapshot
             lam = snap["lambda"]
-            # refuse a true difference of exactly N/2, which has no sign
-            tie = snap["tie"]
-            ok = (-LAG_LIMIT <= lam <= LAG_LIMIT and (not snap["other"] or snap["other_lag"] - lam <= LAG_LIMIT)
-                  and not tie)
+            ok = -LAG_LIMIT <= lam <= LAG_LIMIT and (not snap["other"] or snap["other_lag"] - lam <= LAG_LIMIT)
             target = snap["linear"] - lam
             if target < 0:
                 target += BUFFER
@@ -275,6 +316,7 @@ class Deskew:
                 self.divide_count = 0
             else:
                 streams[self.engine_stream].error = True
+                streams[self.engine_stream].retry = False
                 self.engine = "idle"
         elif self.engine == "divide":
             self.divide_count += 1
@@ -304,10 +346,16 @@ class Deskew:
             if valid[n] and x["start"]:
                 s.uw_end_valid = True
                 s.uw_end = (writers[n].word, writers[n].slot)
-            if drop[n]:
+            if drop[n] or reject[n]:
                 s.tracked = False
-            if overrun[n]:
+            if overrun[n] or (reject[n] and s.flipped):
                 s.error = True
+            if check_end and s.unconfirmed:
+                if not check_pass and not s.flipped:
+                    s.retry = True
+                    s.request = True
+                s.unconfirmed = False
+                s.flipped = False
 
         if take is not None:
             streams[take].lag = int(valid[take])
@@ -319,16 +367,26 @@ class Deskew:
             s.tracked = True
             s.word, s.slot = divmod(snap["target"], SLOTS)
             s.lag = to_signed(s.lag + snap["lambda"], 16)
+            s.unconfirmed = snap["near"]
+            s.flipped = s.retry
+            s.retry = False
             if not snap["other"]:
                 self.read_position = snap["position"]
                 pacing_next = finish
                 floor_next = 0
-                fresh_next = True
+                fresh_next = not self.pairs_sent
             elif snap["lambda"] < BEHIND_LIMIT and not self.fresh:
                 # The reads wait for a trailing stream until its symbols arrive, so end the frame under way
                 # with the pairs of a loss when the wait could break the 150 us byte gap. In the first 234
-                # data symbols after a lone placement no decoded bit has left (448 steps).
+                # data symbols after the first lone placement since the reset no decoded bit has left (448
+                # steps). After a loss of both streams the decoder can send bits of the resumed frame sooner.
                 self.break_pairs = FLUSH_PAIRS
+
+        # a check ends when either stream is no longer tracked; a placement's own result stands
+        placed = finish if finish is not None and lock[finish] else None
+        for n, s in enumerate(streams):
+            if n != placed and (not s.tracked or not streams[1 - n].tracked):
+                s.unconfirmed = False
 
         # Send FLUSH_PAIRS pairs without weight when the last tracked stream drops. The combiner breaks on
         # the first, and their 255 break steps let the decoder send every bit ahead of its cut at once.
@@ -341,11 +399,13 @@ class Deskew:
                 s.request = True
             if not lock[n]:
                 s.request = False
+                s.retry = False
 
         if uw_step or data_read:
             self.read_position = 0 if self.read_position >= N - 1 else self.read_position + 1
         if issue is not None:
             self.spacing = 0
+            self.pairs_sent = True
         elif self.spacing < READ_SPACING - 1:
             self.spacing += 1
 
@@ -357,7 +417,11 @@ class Deskew:
         difference, offset, locked = self.status_stages[0]
         reduced, later_offset, later_locked = self.status_stages[1]
         if later_locked:
-            self.status_skew = wrap(reduced, half_side(reduced, later_offset, N), N) + round_offset(later_offset)
+            value = reduced + round_offset(later_offset)
+            if side_known:
+                self.status_skew = value + side_wrap(value, b_leads, N)
+            else:
+                self.status_skew = wrap(value, half_side(reduced, later_offset, N), N)
         self.status_stages = [(writers[1].next_position - writers[0].next_position, self.arrival_difference,
                                bool(lock[0] and lock[1])),
                               (signed_modulo(difference, N), offset, locked)]
@@ -379,18 +443,25 @@ class Deskew:
             writers[n].clock(valid[n], x.get("symbol", (0, 0)), x.get("snr", 0), x.get("position", 0), N,
                              self.memory[n])
 
+        # pairing check on the pair one cycle from the output, as read from both streams
+        checked = self.pipeline[1]
+        if not checking or check_end:
+            self.check_count = 0
+            self.check_agree = 0
+        elif checked is not None and all(checked["use"]):
+            self.check_count += 1
+            self.check_agree += signs_agreeing(*checked["read"])
+
         # output pipeline
         pair = None
         if issue is not None:
-            pair = dict(start=issue["start"], symbols=[], snr=[])
+            pair = dict(start=issue["start"], symbols=[], snr=[], use=issue["use"], read=[])
             for n in range(2):
                 word = issue["data"][n]
-                if issue["use"][n] and word is not None:
-                    pair["symbols"].append(word[0][issue["slot"][n]])
-                    pair["snr"].append(word[1])
-                else:
-                    pair["symbols"].append((0, 0))
-                    pair["snr"].append(0)
+                symbol, snr = (word[0][issue["slot"][n]], word[1]) if issue["use"][n] and word is not None else ((0, 0), 0)
+                pair["read"].append(symbol)
+                pair["symbols"].append(symbol if issue["weight"][n] else (0, 0))
+                pair["snr"].append(snr if issue["weight"][n] else 0)
         self.pipeline = self.pipeline[1:] + [pair]
         self.cycle_count += 1
         return output

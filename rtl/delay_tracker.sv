@@ -13,6 +13,7 @@ module delay_tracker (
   input  logic signed [15:0] other_lag,
   input  logic               other_tracked,
   input  logic signed [12:0] arrival_difference,
+  input  logic               force_trail,
   output logic               busy,
   output logic               done,
   output logic               error,
@@ -22,11 +23,14 @@ module delay_tracker (
   output logic signed [15:0] result_lag,
   output logic [14:0]        result_position,
   output logic               result_other,
+  output logic               result_near,
   // measured skew, A minus B
   input  logic               lock_a,
   input  logic               lock_b,
   input  logic [14:0]        position_a,
   input  logic [14:0]        position_b,
+  input  logic               side_known,
+  input  logic               b_leads,
   output logic [15:0]        status_skew
 );
 
@@ -50,17 +54,20 @@ module delay_tracker (
 
   // The true position difference is the integer one plus the arrival difference of the two newest symbols
   // (1/16 cycle, 1152 a symbol), which can reach about two symbols. Near N/2 that sum, not the integer,
-  // decides on which side of N/2 the difference lies, and a sum of exactly N/2 either way has no sign.
-  logic signed [15:0] half, half_less_one, half_less_two, half_negative, half_negative_one, half_negative_two;
+  // gives the side of N/2 for SKEW until the pairing of both streams is confirmed.
+  logic signed [15:0] half, half_less_one, half_less_two, half_less_three;
+  logic signed [15:0] half_negative, half_negative_one, half_negative_two, half_negative_three;
 
-  assign half              = $signed({2'b0, cfg_frame_length[14:1]});
-  assign half_less_one     = half - 16'sd1;
-  assign half_less_two     = half - 16'sd2;
-  assign half_negative     = -half;
-  assign half_negative_one = 16'sd1 - half;
-  assign half_negative_two = 16'sd2 - half;
+  assign half                = $signed({2'b0, cfg_frame_length[14:1]});
+  assign half_less_one       = half - 16'sd1;
+  assign half_less_two       = half - 16'sd2;
+  assign half_less_three     = half - 16'sd3;
+  assign half_negative       = -half;
+  assign half_negative_one   = 16'sd1 - half;
+  assign half_negative_two   = 16'sd2 - half;
+  assign half_negative_three = 16'sd3 - half;
 
-  // N to add to a difference reduced into [-N/2, N/2), none on a tie
+  // N to add to a difference reduced into [-N/2, N/2), from the arrival offset
   function automatic logic signed [15:0] half_wrap(input logic signed [15:0] reduced, input logic signed [13:0] offset);
     logic down, up;
     down = (reduced == half_less_one && offset > SYMBOL) || (reduced == half_less_two && offset > 2 * SYMBOL);
@@ -69,21 +76,12 @@ module delay_tracker (
     return down ? -$signed({1'b0, cfg_frame_length}) : up ? $signed({1'b0, cfg_frame_length}) : 16'sd0;
   endfunction
 
-  // a true difference of exactly N/2 or -N/2
-  function automatic logic half_tie(input logic signed [15:0] reduced, input logic signed [13:0] offset);
-    return (reduced == half_less_one && offset == SYMBOL) || (reduced == half_less_two && offset == 2 * SYMBOL) ||
-           (reduced == half_negative && offset == 0) || (reduced == half_negative_one && offset == -SYMBOL) ||
-           (reduced == half_negative_two && offset == -2 * SYMBOL);
-  endfunction
-
   tracker_state_t     state;
-  logic signed [15:0] placed_wrap;
-  logic               placed_tie;
+  logic               snap_force;
   logic [10:0]        snap_word;
   logic [2:0]         snap_slot;
   logic [14:0]        snap_other_position;
   logic signed [13:0] snap_offset;
-  logic               sign_unknown;
   logic signed [15:0] snap_other_lag;
   logic signed [15:0] skew;
   logic [13:0]        linear;
@@ -99,11 +97,18 @@ module delay_tracker (
   assign target        = $signed({3'b0, linear}) - 17'(result_lag);
   assign other_after   = 17'(snap_other_lag) - 17'(result_lag);
   assign in_range      = (result_lag >= -LAG_LIMIT) && (result_lag <= LAG_LIMIT) &&
-                         (!result_other || other_after <= 17'(LAG_LIMIT)) && !sign_unknown;
+                         (!result_other || other_after <= 17'(LAG_LIMIT));
 
-  // placed stream minus the other, at the snapshot, reduced in SKEW and moved across N/2 in LAG
-  assign placed_wrap = half_wrap(skew, snap_offset);
-  assign placed_tie  = half_tie(skew, snap_offset);
+  // No timing measurement between two streams decides the side of N/2 for every noise at a legal skew.
+  // A stream placed within three symbols of N/2 is placed leading, or trailing when forced, and the reader
+  // gives it weight only when the symbols of both streams confirm the pairing.
+  logic               near;
+  logic signed [15:0] placed_wrap;
+
+  assign near        = result_other && ((skew >= half_less_three) || (skew <= half_negative_two));
+  assign placed_wrap = !near ? 16'sd0 :
+                       (snap_force && skew >= 0) ? -$signed({1'b0, cfg_frame_length}) :
+                       (!snap_force && skew < 0) ? $signed({1'b0, cfg_frame_length}) : 16'sd0;
 
   // one bit of the divide by five
   logic [3:0] partial;
@@ -118,7 +123,7 @@ module delay_tracker (
       snap_slot           <= '0;
       snap_other_position <= '0;
       snap_offset         <= '0;
-      sign_unknown        <= 1'b0;
+      snap_force          <= 1'b0;
       snap_other_lag      <= '0;
       skew                <= '0;
       linear              <= '0;
@@ -129,6 +134,7 @@ module delay_tracker (
       result_lag          <= '0;
       result_position     <= '0;
       result_other        <= 1'b0;
+      result_near         <= 1'b0;
     end else begin
       unique case (state)
         IDLE: begin
@@ -141,6 +147,7 @@ module delay_tracker (
             snap_other_position <= other_position;
             snap_offset         <= start_stream ? 14'(arrival_difference) : -14'(arrival_difference);
             snap_other_lag      <= other_lag;
+            snap_force          <= force_trail;
             result_other        <= other_tracked;
           end
         end
@@ -151,9 +158,9 @@ module delay_tracker (
           state  <= LAG;
         end
         LAG: begin
-          result_lag   <= result_other ? snap_other_lag + skew + placed_wrap : 16'sd0;
-          sign_unknown <= placed_tie;
-          state      <= TARGET;
+          result_lag  <= result_other ? snap_other_lag + skew + placed_wrap : 16'sd0;
+          result_near <= near;
+          state       <= TARGET;
         end
         TARGET: begin
           if (target < 0)
@@ -191,12 +198,12 @@ module delay_tracker (
   assign result_word = quotient;
   assign result_slot = remainder;
 
-  // B minus A, on the side of N/2 that the arrival times give, rounded to the nearest symbol: difference,
-  // reduction and SKEW in three cycles
+  // B minus A rounded to the nearest symbol, halves up: difference, reduction and SKEW in three cycles. Near
+  // N/2 the side comes from the lags of a confirmed pairing, else from the arrival times.
   logic signed [15:0] status_difference, status_reduced, status_wrap;
   logic signed [13:0] status_offset [2];
   logic [1:0]         status_locked;
-  logic signed [15:0] status_round;
+  logic signed [15:0] status_round, status_value, status_side_wrap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -218,12 +225,16 @@ module delay_tracker (
                         (status_offset[1] >= SYMBOL / 2)     ? 16'sd1 :
                         (status_offset[1] < -3 * SYMBOL / 2) ? -16'sd2 :
                         (status_offset[1] < -SYMBOL / 2)     ? -16'sd1 : 16'sd0;
+  assign status_value = status_reduced + status_round;
+  assign status_side_wrap = (b_leads && status_value <= half_negative_three) ? $signed({1'b0, cfg_frame_length}) :
+                            (!b_leads && status_value >= half_less_three) ? -$signed({1'b0, cfg_frame_length}) :
+                            16'sd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       status_skew <= '0;
     else if (status_locked[1])
-      status_skew <= status_reduced + status_wrap + status_round;
+      status_skew <= status_value + (side_known ? status_side_wrap : status_wrap);
   end
 
 endmodule

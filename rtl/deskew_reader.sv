@@ -34,6 +34,8 @@ module deskew_reader
   localparam logic [7:0]  FLUSH_PAIRS = 8'd170;
   localparam logic [14:0] FRESH_END = 15'(UW_LENGTH + 234);
   localparam logic signed [15:0] BEHIND_LIMIT = -16'sd32;
+  localparam logic [6:0]  CHECK_PAIRS = 7'd64;
+  localparam logic [7:0]  CHECK_AGREE = 8'd96;
 
   // per-stream tracking state
   logic [1:0]         tracked, request, uw_end_valid, error_seen, slip_seen;
@@ -53,10 +55,16 @@ module deskew_reader
   logic [4:0]         spacing;
   logic [7:0]         break_count;
   logic               fresh;
+  logic               pairs_sent;
+
+  // pairing check of a stream placed near N/2
+  logic [1:0]         unconfirmed, retry, flipped, reject;
+  logic [6:0]         check_count;
+  logic [7:0]         check_agree;
 
   // pointer tracker
   logic               tracker_busy, tracker_done, tracker_error, tracker_stream, tracker_other;
-  logic               take, take_stream;
+  logic               take, take_stream, tracker_near;
   logic [10:0]        tracker_word;
   logic [2:0]         tracker_slot;
   logic signed [15:0] tracker_lag;
@@ -78,6 +86,7 @@ module deskew_reader
     .other_lag          (lag[!take_stream]),
     .other_tracked      (tracked[!take_stream] && !drop[!take_stream]),
     .arrival_difference (arrival_difference),
+    .force_trail        (retry[take_stream]),
     .busy               (tracker_busy),
     .done               (tracker_done),
     .error              (tracker_error),
@@ -87,10 +96,13 @@ module deskew_reader
     .result_lag         (tracker_lag),
     .result_position    (tracker_position),
     .result_other       (tracker_other),
+    .result_near        (tracker_near),
     .lock_a             (frame_lock[0]),
     .lock_b             (frame_lock[1]),
     .position_a         (next_position[0]),
     .position_b         (next_position[1]),
+    .side_known         ((tracked == 2'b11) && (unconfirmed == 2'b00)),
+    .b_leads            (lag[1] > lag[0]),
     .status_skew        (status_skew)
   );
 
@@ -213,7 +225,7 @@ module deskew_reader
   always_comb begin
     for (int n = 0; n < 2; n++) begin
       finish[n]       = tracker_done && (tracker_stream == 1'(n)) && frame_lock[n];
-      tracked_next[n] = (tracked[n] && !drop[n]) || finish[n];
+      tracked_next[n] = (tracked[n] && !drop[n] && !reject[n]) || finish[n];
     end
   end
 
@@ -227,11 +239,23 @@ module deskew_reader
   // Send them also when a stream is placed more than 32 symbols behind the read position. The reads would
   // wait for its symbols, up to the whole skew, so the frame under way ends early instead of stalling. A
   // shorter wait keeps two bytes of a frame within 150 us (239 symbols with adc_clk 200 ppm slow). Skip them
-  // in the first 234 data symbols after a stream was placed alone: the decoder sends its first bits only
-  // after 448 steps, so the wait costs no gap and the frame stays whole.
+  // in the first 234 data symbols after the first stream placed since the reset: the decoder sends its first
+  // bits only after 448 steps, so the wait costs no gap and the frame stays whole. After a loss of both
+  // streams the decoder keeps its block position and can send bits of the resumed frame much sooner.
   logic placed_behind;
 
   assign placed_behind = (finish != 2'b00) && tracker_other && (tracker_lag < BEHIND_LIMIT) && !fresh;
+
+  // End a pairing check after 64 pairs of both streams: weight when 96 of their 128 sign bits agree, else
+  // place the stream a frame the other way, and drop it when it was moved already.
+  logic check_end, check_pass;
+
+  assign check_end  = (unconfirmed != 2'b00) && (check_count == CHECK_PAIRS);
+  assign check_pass = check_agree >= CHECK_AGREE;
+
+  always_comb
+    for (int n = 0; n < 2; n++)
+      reject[n] = check_end && unconfirmed[n] && !check_pass;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -254,6 +278,10 @@ module deskew_reader
       spacing       <= '0;
       break_count   <= '0;
       fresh         <= 1'b0;
+      pairs_sent    <= 1'b0;
+      unconfirmed   <= '0;
+      retry         <= '0;
+      flipped       <= '0;
     end else begin
       for (int n = 0; n < 2; n++) begin
         // lag counts symbols written and not yet read
@@ -281,8 +309,18 @@ module deskew_reader
 
         if (slip_now[n])
           slip_seen[n] <= 1'b1;
-        if (overrun[n] || (tracker_error && tracker_stream == 1'(n)))
+        if (overrun[n] || (tracker_error && tracker_stream == 1'(n)) || (reject[n] && flipped[n]))
           error_seen[n] <= 1'b1;
+
+        // pairing check: weight on a pass, a move on the first miss, a drop on the second
+        if (check_end && unconfirmed[n]) begin
+          unconfirmed[n] <= 1'b0;
+          flipped[n]     <= 1'b0;
+          if (!check_pass && !flipped[n])
+            retry[n] <= 1'b1;
+        end
+        if (!tracked_next[n] || !tracked_next[1 - n])
+          unconfirmed[n] <= 1'b0;
 
         // restart the lag count at the snapshot
         if (take && take_stream == 1'(n))
@@ -290,17 +328,24 @@ module deskew_reader
 
         // place a stream found by the tracker
         if (finish[n]) begin
-          read_word[n] <= tracker_word;
-          read_slot[n] <= tracker_slot;
-          lag[n]       <= lag[n] + 16'(valid[n]) + tracker_lag;
+          read_word[n]   <= tracker_word;
+          read_slot[n]   <= tracker_slot;
+          lag[n]         <= lag[n] + 16'(valid[n]) + tracker_lag;
+          unconfirmed[n] <= tracker_near;
+          flipped[n]     <= retry[n];
+          retry[n]       <= 1'b0;
         end
 
         if (take && take_stream == 1'(n))
           request[n] <= 1'b0;
         if (valid[n] && frame_start_seen[n] && frame_lock[n] && !tracked_next[n])
           request[n] <= 1'b1;
+        if (reject[n] && !flipped[n])
+          request[n] <= 1'b1;
         if (!frame_lock[n])
           request[n] <= 1'b0;
+        if (!frame_lock[n] || (tracker_error && tracker_stream == 1'(n)))
+          retry[n] <= 1'b0;
       end
       tracked <= tracked_next;
 
@@ -328,18 +373,20 @@ module deskew_reader
       floor  <= floor_next;
       if (read_position > FRESH_END)
         fresh <= 1'b0;
+      if (issue)
+        pairs_sent <= 1'b1;
       if (tracker_done && frame_lock[tracker_stream] && !tracker_other) begin
         read_position <= tracker_position;
         pacing        <= tracker_stream;
         floor         <= '0;
-        fresh         <= 1'b1;
+        fresh         <= !pairs_sent;
       end
     end
   end
 
   // read pipeline: issue, macro, wrapper register, pair register
   logic [1:0]            stage_valid, stage_start;
-  logic [1:0][1:0]       stage_use;
+  logic [1:0][1:0]       stage_use, stage_weight;
   logic [1:0][1:0][2:0]  stage_slot;
   logic [1:0][1:0][1:0]  stage_bank;
 
@@ -350,12 +397,14 @@ module deskew_reader
       stage_valid <= '0;
       stage_start <= '0;
       stage_use   <= '0;
+      stage_weight <= '0;
       stage_slot  <= '0;
       stage_bank  <= '0;
     end else begin
       stage_valid[0] <= issue;
       stage_start[0] <= data_read && (read_position == 15'(UW_LENGTH));
       stage_use[0]   <= read_enable;
+      stage_weight[0] <= read_enable & ~unconfirmed;
       for (int n = 0; n < 2; n++) begin
         stage_slot[0][n] <= read_slot[n];
         stage_bank[0][n] <= read_word[n][10:9];
@@ -363,17 +412,40 @@ module deskew_reader
       stage_valid[1] <= stage_valid[0];
       stage_start[1] <= stage_start[0];
       stage_use[1]   <= stage_use[0];
+      stage_weight[1] <= stage_weight[0];
       stage_slot[1]  <= stage_slot[0];
       stage_bank[1]  <= stage_bank[0];
     end
   end
 
-  // pick the symbol out of the word; a stream without tracking weighs nothing
+  // pick the symbol out of the word; a stream without tracking or confirmed pairing weighs nothing
   logic [63:0] selected_word [2];
+  symbol_t     read_symbol [2];
 
   always_comb
-    for (int n = 0; n < 2; n++)
+    for (int n = 0; n < 2; n++) begin
       selected_word[n] = read_data[n][stage_bank[1][n]];
+      read_symbol[n]   = selected_word[n][12 * stage_slot[1][n] +: 12];
+    end
+
+  // count the sign bits of I and Q that agree in the pairs of both streams
+  logic [1:0] agree;
+
+  assign agree = 2'(read_symbol[0].i[SYMBOL_BITS-1] == read_symbol[1].i[SYMBOL_BITS-1]) +
+                 2'(read_symbol[0].q[SYMBOL_BITS-1] == read_symbol[1].q[SYMBOL_BITS-1]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_count <= '0;
+      check_agree <= '0;
+    end else if (unconfirmed == 2'b00 || check_end) begin
+      check_count <= '0;
+      check_agree <= '0;
+    end else if (stage_valid[1] && stage_use[1] == 2'b11) begin
+      check_count <= check_count + 7'd1;
+      check_agree <= check_agree + 8'(agree);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -386,8 +458,8 @@ module deskew_reader
       if (stage_valid[1]) begin
         pair_data_start <= stage_start[1];
         for (int n = 0; n < 2; n++) begin
-          if (stage_use[1][n]) begin
-            pair_symbol[n]   <= selected_word[n][12 * stage_slot[1][n] +: 12];
+          if (stage_weight[1][n]) begin
+            pair_symbol[n]   <= read_symbol[n];
             pair_snr_code[n] <= selected_word[n][63:60];
           end else begin
             pair_symbol[n]   <= '0;

@@ -52,8 +52,8 @@ Pointer placement
   When a stream that is not tracked reports a UW end with frame lock, the delay tracker takes a snapshot and
   places its pointer. With no stream tracked, the read position becomes the stream's next frame position and
   the pointer its next write address. With the other stream tracked, the new lag is the other stream's lag plus
-  the frame-position difference of the two writers, reduced into [-N/2, N/2] as described under Differences of
-  N/2. The pointer is the write address minus that lag, modulo 10,240, divided by five into word and slot in 14
+  the frame-position difference of the two writers, reduced into [-N/2, N/2), and near N/2 placed as
+  described under Differences of N/2. The pointer is the write address minus that lag, modulo 10,240, divided by five into word and slot in 14
   cycles. Reads wait during the 18 cycles of a placement. A lag beyond 10,235 either way, or one that would
   push the other stream's lag beyond 10,235 while the reader waits, is refused with the stream's error flag,
   and the next UW tries again.
@@ -67,40 +67,43 @@ Pointer placement
   usual one for a word, so a stream placed again after a short loss of lock does not break the other one's
   decoding.
 
-  The pairs are left out while the read position is at most 266, in the first frame after a stream was
-  placed alone (no other stream tracked). The decoder sends its first bits only after 448 trellis steps (298
-  data symbols), so the reads can wait there without a gap between bytes, and that frame is sent whole. This
-  covers the usual acquisition after a reset with a skew of up to about 230 symbols.
+  The pairs are left out while the read position is at most 266, in the first frame after the first lone
+  placement since the reset (a stream placed with no other stream tracked, before any pair was issued). The
+  decoder, reset with the reader, sends its first bits only after 448 trellis steps (298 data symbols), so
+  the reads can wait there without a gap between bytes, and that frame is sent whole. This covers the usual
+  acquisition after a reset with a skew of up to about 230 symbols. After both streams were lost the decoder
+  keeps its block position through the 255 break steps of the 170 pairs, and it can send the first bits of
+  the resumed frame about 130 data symbols into it. A stream placed more than 32 symbols behind then ends
+  that frame early, as anywhere else.
 
 Differences of N/2
   The frame-position difference of the two writers in one cycle is an integer, and it can be a whole symbol
   off the true difference, since one stream's symbol of a sample can come before the other's. Near N/2 this
   decides the sign. A skew of N/2 - 0.2 symbols, say, shows as N/2 - 1, N/2 or N/2 + 1, and N/2 + 1 reduces
-  to -N/2 + 1, so the integer alone would place the stream a frame off.
+  to -N/2 + 1, so the integer would place the stream a frame off. A finer timing measurement does not mend
+  this, because the two timing loops' phase jitter at 7 dB Es/N0, and a pointer synchronizer of one sample
+  FIFO that takes an ``adc_clk`` edge one cycle later than the other (1/72 symbol), move any such measurement
+  across N/2 for skews close enough to it. Near N/2 the pairing is therefore decided by the symbols.
 
-  The reader therefore keeps the arrival time of each stream's newest symbol, measured more finely than a
-  cycle. Each symbol comes with the interpolator's mu of its on-time strobe (``symbol_phase``, in 1/256 of a
-  sample, demodulator chapter), which the frame synchronizer passes on with the symbol. For each stream the
-  reader keeps the phase p of its newest symbol and the age a of that symbol in cycles (0 in the cycle after
-  ``valid``). Both ages stop once either reaches 127, so a gap in the samples of both streams keeps their
-  difference. The arrival time in 1/16 cycle is t = p + p / 8 - 16 a, with p / 8 rounded
-  down, because a sample lasts 18 cycles. The true position difference of the placed stream minus the other is
-  then
+  A stream placed beside the other with a reduced difference within three symbols of N/2 (D >= N/2 - 3 or
+  D <= -N/2 + 2) is placed leading, at the lag of the other stream plus D, or D + N when D is negative. Its
+  pairs are read as usual, but it has no weight (symbol 0 and SNR code 0 in the pair) until a pairing check
+  passes. The check counts the first 64 pairs read from both streams and compares the sign bits of I and Q of
+  the two symbols of each pair. When at least 96 of the 128 sign bits agree, the stream takes its weight from
+  the next pair. Both satellites send the same bits, so a right pairing agrees in about 97% of the bits at
+  7 dB Es/N0, and a pairing a frame off agrees in about half, unless both frames carry the same data.
 
-     D + (t_other - t_placed) / 1152
+  When the check fails, the stream is no longer tracked for a moment and is placed again at once, from the
+  write pointers of that cycle, this time trailing (at D, or D - N when D is 0 or more). The usual rule for a
+  trailing stream then applies (Pointer placement): the reads wait for its symbols, and beyond 32 symbols the
+  frame under way ends early. The new pairing is checked in the same way. When that check fails as well, the
+  stream is dropped with its error flag set and waits for its next UW, where the whole sequence starts again.
+  Meanwhile the other stream is decoded alone. A check also ends, with weight, when the other stream is no
+  longer tracked.
 
-  where D is the integer difference and 1152 is a symbol of 72 cycles in 1/16 cycle. D is reduced into
-  [-N/2, N/2), and when the true difference, which lies within about two symbols of D, is N/2 or more, N is
-  subtracted, and when it is below -N/2, N is added. A true difference of exactly N/2 or -N/2 has no sign, and
-  the placement is refused with the stream's error flag. The next UW tries again, and the other stream is
-  decoded alone meanwhile. This needs a skew within 1/1024 symbol of N/2.
-
-  The conversion takes the nominal symbol period of 72 cycles, which the converter clock's offset of up to
-  200 ppm changes by 0.02 cycles. Note that the true difference is only as exact as the two timing loops'
-  phases. Their jitter, and a pointer synchronizer of one sample FIFO that takes an ``adc_clk`` edge one cycle
-  later than the other (1/72 symbol), can move it across N/2 for a skew closer to N/2 than that. The stream is
-  then placed a frame off and combined with the other stream's symbols of another frame, so whole frames are
-  decoded wrong until one of the streams loses lock.
+  Placing the stream leading first means that the wrong guess costs only the 64 pairs of the check, because
+  moving a stream from leading to trailing only makes the reads wait. The other way round, the reads would
+  have to catch up N/2 symbols at three pairs a symbol, a burst that the output could not take.
 
 Slip correction
   Every UW end of a stream is recorded with its write address. When the read position steps from 31 to 32, a
@@ -111,10 +114,24 @@ Slip correction
   mutes the end of the frame that was read one symbol off.
 
 Skew measurement
-  While both streams have frame lock, SKEW is the true position difference B minus A, found by the same rule
-  as a placement (Differences of N/2) and rounded to the nearest integer, halves up. It is the delay of A
-  minus the delay of B in symbols, so it is negative when A leads, and it lies in [-N/2, N/2]. It follows the
-  positions two cycles later.
+  While both streams have frame lock, SKEW is the position difference B minus A plus the arrival difference of
+  the two newest symbols, rounded to the nearest integer, halves up. It is the delay of A minus the delay of B
+  in symbols, so it is negative when A leads. It follows the positions two cycles later.
+
+  The arrival time of each stream's newest symbol is measured more finely than a cycle. Each symbol comes with
+  the interpolator's mu of its on-time strobe (``symbol_phase``, in 1/256 of a sample, demodulator chapter),
+  which the frame synchronizer passes on with the symbol. For each stream the reader keeps the phase p of its
+  newest symbol and the age a of that symbol in cycles (0 in the cycle after ``valid``). Both ages stop once
+  either reaches 127, so a gap in the samples of both streams keeps their difference. The arrival time in 1/16
+  cycle is t = p + p / 8 - 16 a, with p / 8 rounded down, because a sample lasts 18 cycles. The true
+  difference B minus A is then D + (t_A - t_B) / 1152, where D is the integer difference reduced into
+  [-N/2, N/2) and 1152 is a symbol of 72 cycles in 1/16 cycle. It takes the nominal symbol period, which the
+  converter clock's offset of up to 200 ppm changes by 0.02 cycles.
+
+  Within three symbols of N/2 the side of N/2 comes from the lags while both streams are tracked and no
+  pairing check is under way: SKEW is positive when B's lag is the larger, so it reads the sign of the skew
+  that the checked pairing found. Otherwise, and near N/2 only until a check passes, a true difference above
+  N/2 has N subtracted and one below -N/2 has N added. SKEW lies in [-N/2, N/2].
 
 Read pacing
 -----------
@@ -219,8 +236,8 @@ range, and frames of 20,368 symbols or more do too.
 Status registers
 ----------------
 
-SKEW (``status_skew``) is the signed skew described above (Skew measurement). A skew of N/2 - 0.2
-symbols reads N/2 when B leads and -N/2 when A leads, and a true difference of exactly N/2 reads either.
+SKEW (``status_skew``) is the signed skew described above (Skew measurement). Once both streams are paired,
+a skew of N/2 - 0.2 symbols reads N/2 when B leads and -N/2 when A leads.
 
 DESKEW_STATUS (``status_deskew``):
 
@@ -245,7 +262,8 @@ DESKEW_STATUS (``status_deskew``):
      - The pacing stream is kept at a nonzero lag after the other stream was lost
    * - [4], [5]
      - ERROR_A, ERROR_B
-     - Placement refused or lag overrun, sticky until datapath reset
+     - Placement refused, lag overrun, or a pairing near N/2 found wrong both ways, sticky until datapath
+       reset
    * - [6], [7]
      - SLIP_A, SLIP_B
      - A slip was corrected, sticky until datapath reset
