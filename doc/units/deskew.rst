@@ -299,24 +299,28 @@ Verification
 ``tests/cases/deskew/generate.py`` builds both streams as the frame synchronizer would deliver them (symbols
 named by their transmitted index, SNR codes, interpolator phases, positions, UW ends, lock) and runs the
 cycle-accurate model ``model/deskew.py``. Symbol ticks are 40 cycles apart to keep the runs short, except in the
-cases at a difference of N/2, which need the 72-cycle symbol period that the reader's arrival difference is
-converted with. A symbol comes 0 to 6 cycles after its tick. Unless a case sets the phases, a symbol's phase
+cases at or near a difference of N/2, which need the 72-cycle symbol period that the reader's arrival difference
+is converted with. A symbol comes 0 to 6 cycles after its tick. Unless a case sets the phases, a symbol's phase
 takes that delay back, so every symbol of a stream arrives at the same time after its tick. A case that sets
-the phases also sets the delays, so that the arrival times are those given in the table. The model's pairs
-must hold the same transmitted symbol in both halves wherever both have weight, outside the frame after a slip.
+the phases also sets the delays, so that the arrival times are those given in the table. A case can also give a
+stream other symbols than the transmitted ones, so that a pairing check fails or passes by a given number of
+sign bits. The model's pairs must hold the same transmitted symbol in both halves wherever both have weight,
+outside the frame after a slip.
 
-In the cases at a difference of N/2 the writers' difference at the placement must also be the one given in the
-table, and the model's SKEW and DESKEW_STATUS [7:0] two cycles after the last symbol must equal the values in
-the table. SKEW is then the case's true skew rounded by the rule of Skew measurement, with either sign allowed
-at exactly N/2. The status is taken there because later, with no symbol coming, both ages saturate and the
-arrival difference no longer gives the true difference. SKEW near N/2 can then read a frame off.
+In the cases at or near a difference of N/2 that give SKEW in the table, the writers' difference at the last
+placement must also be the one given there, and the model's SKEW and DESKEW_STATUS [7:0] two cycles after the
+last symbol must equal the values in the table. SKEW is then the case's true skew rounded by the rule of Skew
+measurement, with either sign allowed at exactly N/2. The status is taken there because later, with no symbol
+coming, both ages saturate and the arrival difference no longer gives the true difference. SKEW near N/2 can
+then read a frame off.
 
 The testbench ``tests/units/deskew/deskew_tb.sv`` drives the same inputs, with other phases in the cycles
 without a symbol, and checks every pair, its cycle, and the status registers two cycles after the last symbol
 and at the end against the model. ``make unit-deskew`` runs it in Verilator and in the simulator that
-``tools/`` names, after the generator has written the vectors (about 19 MB, 2 minutes) into
-``build/units/deskew/cases``. A case that fails the generator's own checks keeps its vectors and is counted as
-failed. The SRAM wrapper runs on the kit's behavioral macro model.
+``tools/`` names, after the generator has written the vectors (about 23 MB, 45 seconds) into
+``build/units/deskew/cases``. The generator builds up to four cases at a time (``GENERATE_JOBS``). A case
+that fails the generator's own checks keeps its vectors and is counted as failed. The SRAM wrapper runs on the
+kit's behavioral macro model.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +337,8 @@ failed. The SRAM wrapper runs on the kit's behavioral macro model.
        without weight
    * - ``trailing_late``
      - A (trailing, pacing) gains a symbol in five frames, once at each slot of a word at its UW end; each late
-       UW is corrected at the step that follows it
+       UW is corrected at the step that follows it. A is placed 210 symbols behind B in the first frame after
+       the reset, and no pair without weight comes before the first slip
    * - ``trailing_blockage``
      - B (trailing, pacing) blocked for more than five frames and loses lock; A is decoded without a missing
        symbol or a zero weight through the loss and the relock, with pairs 24 to 155 cycles apart as before
@@ -356,9 +361,10 @@ failed. The SRAM wrapper runs on the kit's behavioral macro model.
      - A leads by 527.5 symbols and is placed beside B at exactly N/2. The half rounds up, SKEW = -527,
        DESKEW_STATUS [7:0] = 0x07
    * - ``half_frame_tie``
-     - B's symbols come in the same cycles as A's and with the same phase, exactly N/2 ahead. Every placement
-       of B, at a position difference of exactly N/2, is refused with ERROR_B, and A is decoded alone,
-       SKEW = -528 (either sign allowed), DESKEW_STATUS [7:0] = 0x21
+     - B's symbols come in the same cycles as A's and with the same phase, exactly N/2 ahead. B is placed
+       leading at a position difference of exactly N/2 and has no weight in the 64 pairs of its check. It is
+       weighted from the first data symbol of its confirming frame on, with A's symbols of the same index,
+       SKEW = 528 (either sign allowed), DESKEW_STATUS [7:0] = 0x03
    * - ``half_frame_phase_b_leads``
      - Symbols in the same cycles, B's phase one step (1/1024 symbol) later than A's. B leads by 527.999
        symbols and is placed beside A at exactly N/2, SKEW = 528, DESKEW_STATUS [7:0] = 0x03
@@ -367,8 +373,9 @@ failed. The SRAM wrapper runs on the kit's behavioral macro model.
        placed, SKEW = -528, DESKEW_STATUS [7:0] = 0x07
    * - ``half_frame_age``
      - B's symbols come one cycle after A's, with phase 0 against A's 255 and no delay after their ticks, so
-       A arrived 16.9 cycles later and leads by 527.77 symbols. B is placed 528 symbols behind A,
-       at a position difference of exactly N/2, SKEW = -528, DESKEW_STATUS [7:0] = 0x07
+       A arrived 16.9 cycles later and leads by 527.77 symbols. B, at a position difference of exactly N/2,
+       is placed leading and fails its check. It is placed again 528 symbols behind A, the 170 pairs without
+       weight follow at once, and B has weight after its second check, SKEW = -528, DESKEW_STATUS [7:0] = 0x07
    * - ``half_frame_age_leader_last``
      - As ``half_frame_age`` with A placed last. The snapshot one cycle after A's UW end does not yet hold
        B's symbol of the same sample, so the writers differ by N/2 + 1. The arrival difference of 1.23
@@ -382,6 +389,35 @@ failed. The SRAM wrapper runs on the kit's behavioral macro model.
    * - ``half_frame_early_a_leads``
      - As ``half_frame_early_b_leads`` with the streams swapped. A is placed ahead, SKEW = -528,
        DESKEW_STATUS [7:0] = 0x07
+   * - ``near_check_pass``
+     - A leads by 525 symbols, at the edge of the band (writers 525 apart). Its symbols before its lock are
+       noise, so both checks of its first placement fail and ERROR_A is set. At its next UW A is placed
+       leading again with stored symbols that carry weight. It has no weight in the 64 pairs of the check and
+       weight in every pair after them, with B's symbols of the same index, SKEW = -525,
+       DESKEW_STATUS [7:0] = 0x17
+   * - ``near_check_move``
+     - B trails by 526 symbols, at the other edge of the band (writers 530 apart). B is placed leading with A
+       pacing, and placed again behind A when its check fails. The 170 pairs without weight follow at once,
+       B paces, and from the pair after its second check on it has weight with A's symbols of the same index,
+       SKEW = -526, DESKEW_STATUS [7:0] = 0x07
+   * - ``near_check_both_wrong``
+     - B leads by 527 symbols with symbols unrelated to A's. Both checks fail at each of B's UWs, B never has
+       weight, and ERROR_B is set. A is read without a missing symbol and loses its weight only in the 170
+       pairs without weight after each of B's moves, which end A's frame early
+   * - ``near_check_other_lost``
+     - B trails by 527 symbols. While the reads wait for B after its move, A's UW is blocked and A drops lock
+       (MISS_LIMIT 1). B's check ends there, and B has weight in every pair read after the loss, with
+       consecutive data symbols
+   * - ``near_check_threshold``
+     - B leads by 526 symbols. Its symbols before its lock agree with A's in 95 sign bits of every 64 data
+       symbols, so its first check fails, the check after its move fails a frame off, and ERROR_B is set. Its
+       first 64 data symbols after the lock agree in 96, and at its next UW B is placed leading again and
+       passes. SKEW = 526, DESKEW_STATUS [7:0] = 0x23
+   * - ``late_after_loss``
+     - A trails B by 210 symbols, as in ``trailing_late``. A sample gap of 40 symbols on both streams drops
+       both (MISS_LIMIT 1). When they lock again, B is placed alone and A behind it 207 data symbols into the
+       resumed frame. The 170 pairs without weight follow A's placement within 24 cycles, whereas after the
+       reset in ``trailing_late`` none are sent
 
 In every case the generator also runs the pairs through the combiner and decoder models and checks that two
 consecutive decoded bits of one frame come at most 246 symbols (150 us) apart.

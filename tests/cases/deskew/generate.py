@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Deskew test vectors."""
 
+import contextlib
+import io
 import math
+import multiprocessing
 import os
 import sys
 
@@ -18,6 +21,9 @@ JITTER_CYCLES = 7     # a symbol comes 0 to 6 cycles after its tick
 SAMPLE_CYCLES = 18    # the interpolator phase counts 1/256 of a sample
 MISS_LIMIT = 4
 GAP_SYMBOLS = 246     # 150 us at the symbol rate
+UW_LENGTH = 32
+CHECK_PAIRS = 64      # pairs counted by the pairing check of a stream placed near N/2
+CHECK_AGREE = 96      # sign bits of the 128 in those pairs that must agree for weight
 
 
 def content(index):
@@ -34,11 +40,12 @@ class StreamPlan:
     """What one satellite's frame synchronizer hands to the deskew buffer."""
 
     def __init__(self, delay, snr, jitter_seed, acquire_at=0, miss_limit=MISS_LIMIT, offset=0, phases=None,
-                 jitter=None):
+                 jitter=None, symbols=content):
         self.delay = delay
         self.offset = offset   # cycles added to every tick, for a skew that is not a whole symbol
         self.phases = phases   # interpolator phase of the symbol at each tick, else one that undoes the jitter
         self.jitter = jitter   # cycles from each tick to its symbol, else 0 to 6 from the seed
+        self.symbols = symbols  # symbol received for each transmitted index
         self.snr = snr
         self.seed = jitter_seed
         self.acquire_at = acquire_at
@@ -47,6 +54,9 @@ class StreamPlan:
         self.gaps = []         # (first tick, last tick) without samples, whose symbols are never received
         self.drops = []        # transmitted indices never received
         self.inserts = []      # transmitted indices followed by an extra symbol
+
+    def cycle(self, tick, spacing):
+        return 20 + tick * spacing + self.offset + self.lateness(tick)
 
     def lateness(self, tick):
         if self.jitter is not None:
@@ -78,7 +88,7 @@ class StreamPlan:
             else:
                 if index in self.drops:
                     index += 1
-                symbol = content(index)
+                symbol = self.symbols(index)
                 true_position = index % frame_length
                 if index in self.inserts:
                     extra = True
@@ -127,9 +137,8 @@ def build(folder, name, frame_length, plans, ticks, spacing, checks=(), final=No
     schedule = {}
     for n, plan in enumerate(plans):
         for tick, symbol, snr, position, start, lock in plan.events(frame_length, ticks):
-            jitter = plan.lateness(tick)
-            cycle = 20 + tick * spacing + plan.offset + jitter
-            phase = plan.phase(tick, jitter)
+            cycle = plan.cycle(tick, spacing)
+            phase = plan.phase(tick, plan.lateness(tick))
             schedule.setdefault(cycle, [None, None])[n] = (symbol, snr, phase, position, start, lock)
     last = max(schedule) + 400
 
@@ -156,6 +165,7 @@ def build(folder, name, frame_length, plans, ticks, spacing, checks=(), final=No
                 events.append((cycle, n, symbol[0], symbol[1], snr, phase, position, int(start), int(lock)))
         pair = model.cycle(inputs)
         if pair is not None:
+            pair["status"] = model.status_deskew()
             pairs.append((cycle, pair))
         if cycle == status_cycle:
             status = (model.status_skew, model.status_deskew())
@@ -313,6 +323,248 @@ def half_frame(placed, frame_length):
     return check
 
 
+def signs_shared(first, second):
+    """Sign bits of I and Q that two symbols have in common."""
+    return int((first[0] < 0) == (second[0] < 0)) + int((first[1] < 0) == (second[1] < 0))
+
+
+def uw_ends(plan, frame_length, ticks, spacing):
+    """Cycles of the UW ends that the plan reports with frame lock."""
+    return [plan.cycle(tick, spacing) for tick, _, _, _, start, lock in plan.events(frame_length, ticks)
+            if start and lock]
+
+
+def lock_lost(plan, frame_length, ticks, spacing):
+    """Cycle of the first symbol without frame lock after the plan had it."""
+    locked = False
+    for tick, _, _, _, _, lock in plan.events(frame_length, ticks):
+        if locked and not lock:
+            return plan.cycle(tick, spacing)
+        locked = locked or lock
+    raise AssertionError("frame lock never lost")
+
+
+def transmitted(pairs, stream):
+    """Transmitted index of the stream's symbol in every pair, or None where the stream has no weight. The
+    index is counted on across the period of content(), so the reads must not pause for half of it."""
+    indices = []
+    base, previous = 0, None
+    for _, p in pairs:
+        if not p["snr"][stream]:
+            indices.append(None)
+            continue
+        index = index_of(p["symbols"][stream])
+        if previous is not None and index < previous - 3721 // 2:
+            base += 3721
+        previous = index
+        indices.append(base + index)
+    return indices
+
+
+def flag(p, bit):
+    """DESKEW_STATUS bit when the pair left: TRACK_A 0, TRACK_B 1, PACE_B 2, ERROR_A 4, ERROR_B 5."""
+    return bool(p["status"] >> bit & 1)
+
+
+def issued_after(pairs, cycle):
+    """Position of the first pair read after the cycle."""
+    return next((n for n, (c, _) in enumerate(pairs) if c > cycle + dk.READ_LATENCY), len(pairs))
+
+
+def check_window(pairs, other, start):
+    """Positions of the pairs that a pairing check counts: the first 64 from start on with the other stream
+    read."""
+    window = [n for n in range(start, len(pairs)) if pairs[n][1]["snr"][other]][:CHECK_PAIRS]
+    assert len(window) == CHECK_PAIRS, f"{len(window)} pairs for a pairing check from pair {start} on"
+    return window
+
+
+def paired_from(pairs, start, name):
+    """From start on, every pair has both weights and the same transmitted symbol in both halves."""
+    for cycle, p in pairs[start:]:
+        assert p["snr"][0] and p["snr"][1], f"{name}: pair at cycle {cycle} without both weights"
+        indices = [index_of(symbol) for symbol in p["symbols"]]
+        assert indices[0] == indices[1], f"{name}: pair at cycle {cycle} holds indices {indices[0]} and {indices[1]}"
+
+
+def agreeing(placed, placement, plans, expected):
+    """The 64 pairs that the check after a placement counts hold symbols whose signs agree in exactly the
+    expected number of bits."""
+    other = 1 - placed
+
+    def check(pairs):
+        indices = transmitted(pairs, other)
+        window = check_window(pairs, other, issued_after(pairs, placement))
+        agree = sum(signs_shared(plans[other].symbols(indices[n]), plans[placed].symbols(indices[n]))
+                    for n in window)
+        print(f"  check from transmitted symbol {indices[window[0]]}: {agree} of 128 sign bits agree")
+        assert agree == expected, f"{agree} sign bits agree in the check, expected {expected}"
+    return check
+
+
+def confirmed(placed, placement, at_once=True):
+    """A stream placed near N/2 at a UW end stays where it is placed, with the other stream pacing, and has no
+    weight in the 64 pairs of the check. It takes its weight with the next pair, or, without at_once, with the
+    first data symbol of its confirming frame, since the symbols it received before carry SNR code 0. From
+    there on every pair has both weights and one transmitted index."""
+    other = 1 - placed
+    name = "AB"[placed]
+
+    def check(pairs):
+        window = check_window(pairs, other, issued_after(pairs, placement))
+        for cycle, p in pairs[window[0]:]:
+            assert flag(p, placed) and flag(p, 2) == bool(other), \
+                f"{name} not tracked or pacing at cycle {cycle}, status 0x{p['status']:04x}"
+        assert not any(pairs[n][1]["snr"][placed] for n in window), f"{name} weighted during the check"
+        weighted = next((n for n in range(window[-1] + 1, len(pairs)) if pairs[n][1]["snr"][placed]), None)
+        assert weighted is not None, f"{name} never weighted after the check"
+        if at_once:
+            assert weighted == window[-1] + 1, f"{name} weighted {weighted - window[-1]} pairs after the check"
+        else:
+            assert pairs[weighted][1]["start"], f"{name} weighted from cycle {pairs[weighted][0]}, not a frame start"
+        paired_from(pairs, weighted, name)
+        print(f"  {name} without weight in the 64 pairs of its check, weighted from pair {weighted - window[0] + 1}"
+              f" after it")
+    return check
+
+
+def moved(placed, placement, passes=True):
+    """A stream placed near N/2 at a UW end whose first check fails: it was placed leading, with the other
+    stream pacing, and is placed again trailing. The 170 pairs without weight follow the check at once, the
+    stream paces from then on, and it has no weight in the 64 pairs of its second check. After that check it
+    has weight in every pair, or, when the check fails as well, it is dropped with its error flag."""
+    other = 1 - placed
+    name = "AB"[placed]
+
+    def check(pairs):
+        first = check_window(pairs, other, issued_after(pairs, placement))
+        for n in first:
+            cycle, p = pairs[n]
+            assert not p["snr"][placed], f"{name} weighted at cycle {cycle} in the first check"
+            assert flag(p, 2) == bool(other), f"{name} paces at cycle {cycle} in the first check"
+        flush = pairs[first[-1] + 1:first[-1] + 1 + dk.FLUSH_PAIRS]
+        assert len(flush) == dk.FLUSH_PAIRS, f"{len(flush)} pairs after the first check"
+        assert flush[0][0] - pairs[first[-1]][0] <= 2 * dk.READ_SPACING, "frame not ended at once after the check"
+        for cycle, p in flush:
+            assert not (p["snr"][0] or p["snr"][1]), f"pair with weight at cycle {cycle} after the first check"
+            assert flag(p, 2) == bool(placed), f"{name} not pacing at cycle {cycle} after the first check"
+        second = check_window(pairs, other, first[-1] + 1 + dk.FLUSH_PAIRS)
+        assert second[0] == first[-1] + 1 + dk.FLUSH_PAIRS, f"{second[0] - first[-1] - 1} pairs without weight"
+        for n in second:
+            cycle, p = pairs[n]
+            assert not p["snr"][placed], f"{name} weighted at cycle {cycle} in the second check"
+            assert flag(p, 2) == bool(placed), f"{name} not pacing at cycle {cycle} in the second check"
+        assert second[-1] + 1 < len(pairs), "no pair after the second check"
+        after = pairs[second[-1] + 1]
+        if passes:
+            assert not flag(after[1], 4 + placed), f"error flag of {name} set"
+            paired_from(pairs, second[-1] + 1, name)
+            print(f"  {name} placed leading, then trailing, weighted from cycle {after[0]}")
+        else:
+            assert flag(after[1], 4 + placed) and not flag(after[1], placed), \
+                f"{name} not dropped with its error flag at cycle {after[0]}, status 0x{after[1]['status']:04x}"
+            print(f"  {name} placed leading, then trailing, dropped at cycle {after[0]}")
+    return check
+
+
+def unweighted(stream):
+    """The stream has no weight in any pair."""
+    def check(pairs):
+        weighted = [cycle for cycle, p in pairs if p["snr"][stream]]
+        assert not weighted, f"{'AB'[stream]} weighted from cycle {weighted[0]}"
+    return check
+
+
+def alone(stream):
+    """From its first weighted pair on, the stream's pairs carry consecutive data symbols, and it lacks weight
+    only in runs of exactly 170 pairs without any weight, where another stream's trailing placement ended the
+    frame early."""
+    def check(pairs):
+        previous = None
+        run = 0
+        runs = 0
+        for cycle, p in pairs:
+            if p["snr"][stream]:
+                index = index_of(p["symbols"][stream])
+                if previous is not None:
+                    step = (index - previous) % 3721
+                    assert step in (1, 1 + 32), f"break at cycle {cycle}: {previous} -> {index}"
+                assert run in (0, dk.FLUSH_PAIRS), f"{run} pairs without weight before cycle {cycle}"
+                runs += run > 0
+                previous, run = index, 0
+            elif previous is not None:
+                assert not (p["snr"][0] or p["snr"][1]), f"{'AB'[stream]} without weight at cycle {cycle}"
+                run += 1
+        print(f"  {'AB'[stream]} decoded alone with {runs} frames ended early")
+    return check
+
+
+def takes_over(placed, placement, loss, frame_length):
+    """The other stream loses frame lock while the stream placed near N/2 is still under its check: the placed
+    stream has no weight before the loss and weight in every pair read after it, with consecutive data
+    symbols."""
+    name = "AB"[placed]
+
+    def check(pairs):
+        start = issued_after(pairs, placement)
+        after = issued_after(pairs, loss)
+        assert start < after < len(pairs), "no pairs around the loss"
+        assert flag(pairs[after - 1][1], placed), f"{name} not tracked before the loss"
+        assert not any(p["snr"][placed] for _, p in pairs[start:after]), f"{name} weighted before the loss"
+        unbroken(placed, pairs[after][0], pairs[-1][0], frame_length)(pairs)
+        print(f"  {name} weighted from cycle {pairs[after][0]}, the first pair after the loss at cycle {loss}")
+    return check
+
+
+def cut_early(placement):
+    """A stream placed more than 32 symbols behind at a UW end ends the frame under way at once, even when
+    the reads are still in the first 234 data symbols of a frame: the first pair without weight follows the
+    placement within its 18 cycles and two read spacings, and fewer than 235 pairs since the frame's first data
+    pair came before it."""
+    def check(pairs):
+        start = issued_after(pairs, placement)
+        empty = [n for n in range(start, len(pairs)) if not (pairs[n][1]["snr"][0] or pairs[n][1]["snr"][1])]
+        assert empty, "no pair without weight after the placement"
+        cut = empty[0]
+        delay = pairs[cut][0] - placement
+        assert delay <= 18 + 2 * dk.READ_SPACING, f"first pair without weight {delay} cycles after the placement"
+        frame_starts = [n for n in range(cut) if pairs[n][1]["start"]]
+        assert frame_starts, "no frame start before the cut"
+        data = cut - frame_starts[-1]
+        assert data <= 234, f"frame cut after {data} data symbols"
+        print(f"  frame cut after {data} data symbols, {delay} cycles after the placement")
+    return check
+
+
+def held(last_cycle):
+    """Up to the cycle every pair has a weight, so no frame was ended early."""
+    def check(pairs):
+        empty = [cycle for cycle, p in pairs if cycle <= last_cycle and not (p["snr"][0] or p["snr"][1])]
+        assert not empty, f"pair without weight at cycle {empty[0]}"
+        print(f"  no pair without weight up to cycle {last_cycle}")
+    return check
+
+
+def noise(index):
+    """Symbol of another transmitted index, unrelated in sign to content(index)."""
+    return content(index * 1597 + 811)
+
+
+def marginal(locked, frame_length):
+    """Symbols that differ from content() in the sign of I at every even index up to 64 symbols after the
+    index locked, and before it also in the sign of Q at the first of every 64 data symbols of a frame. Any 64
+    data symbols in a row then agree with content() in 95 sign bits of 128, and those from locked on in 96."""
+    def symbol(index):
+        i, q = content(index)
+        if index < locked + CHECK_PAIRS and index % 2 == 0:
+            i = -1 - i
+        position = index % frame_length
+        if index < locked and position >= UW_LENGTH and (position - UW_LENGTH) % CHECK_PAIRS == 0:
+            q = -1 - q
+        return i, q
+    return symbol
+
+
 def readings(skew, frame_length):
     """SKEW for a true skew B minus A in symbols: the nearest integer, halves up, and either sign at N/2."""
     half = frame_length // 2
@@ -324,6 +576,23 @@ def readings(skew, frame_length):
 def scrambled(tick):
     """Pseudo-random interpolator phase from 0 to 254."""
     return (tick * 173 + 89) % 255
+
+
+PENDING = []
+
+
+def run_case(number):
+    """Build one collected case in a worker and return its name, its report and whether its checks passed."""
+    name = PENDING[number][1]
+    report = io.StringIO()
+    with contextlib.redirect_stdout(report):
+        try:
+            build(*PENDING[number])
+            passed = True
+        except AssertionError as error:
+            print(f"{name}: FAIL, {error}")
+            passed = False
+    return name, report.getvalue(), passed
 
 
 def main():
@@ -386,8 +655,8 @@ def main():
     a, b = StreamPlan(0, 11, 19, acquire_at=3 * half, offset=half_symbol), StreamPlan(half // 2, 7, 19)
     cases.append(("half_frame_a_leads", half, [a, b], 8 * half, SYMBOL_CYCLES))
 
-    # B's symbols come in the same cycles as A's with the same phase, exactly N/2 (528 symbols) ahead, so the
-    # sign is unknown and B is refused
+    # B's symbols come in the same cycles as A's with the same phase, exactly N/2 (528 symbols) ahead. B is
+    # placed leading and paired by its pairing check.
     a = StreamPlan(half // 2, 11, 21, phases=scrambled)
     b = StreamPlan(0, 7, 28, acquire_at=3 * half, phases=scrambled)
     cases.append(("half_frame_tie", half, [a, b], 6 * half, SYMBOL_CYCLES))
@@ -425,6 +694,48 @@ def main():
     b = StreamPlan(half // 2, 7, 34, phases=lambda tick: 7, jitter=lambda tick: 2)
     cases.append(("half_frame_early_a_leads", half, [a, b], 8 * half, SYMBOL_CYCLES))
 
+    # The pairing checks near N/2 take both streams' symbols in the same cycles, so the writers differ by the
+    # skew. The stream placed last locks at its UW ending at transmitted index 4,255.
+    steady = dict(phases=lambda tick: 0, jitter=lambda tick: 0)
+    locked = 4 * half + UW_LENGTH
+
+    # A leads by 525, at the edge of the band. Its symbols before the lock are noise, so its first placement
+    # fails both checks. At its next UW it is placed leading again and its stored symbols carry weight.
+    a = StreamPlan(0, 11, 35, acquire_at=3 * half, symbols=lambda index: noise(index) if index < locked else
+                   content(index), **steady)
+    b = StreamPlan(525, 7, 36, **steady)
+    cases.append(("near_check_pass", half, [a, b], 7 * half, SYMBOL_CYCLES))
+
+    # B trails by 526, at the other edge of the band, so it is placed leading first and moved
+    a = StreamPlan(0, 11, 37, **steady)
+    b = StreamPlan(526, 7, 38, acquire_at=3 * half, **steady)
+    cases.append(("near_check_move", half, [a, b], 7 * half, SYMBOL_CYCLES))
+
+    # B leads by 527 with symbols unrelated to A's, so neither pairing passes at any of its UWs
+    a = StreamPlan(527, 11, 39, **steady)
+    b = StreamPlan(0, 7, 40, acquire_at=3 * half, symbols=noise, **steady)
+    cases.append(("near_check_both_wrong", half, [a, b], 7 * half, SYMBOL_CYCLES))
+
+    # B trails by 527. A's UW ending at index 5,311 is blocked while the reads wait for B after its move, and
+    # A drops lock at the next symbol (miss limit 1).
+    a = StreamPlan(0, 11, 41, miss_limit=1, **steady)
+    a.blocks = [(5 * half, 5 * half + 40)]
+    b = StreamPlan(527, 7, 42, acquire_at=3 * half, **steady)
+    cases.append(("near_check_other_lost", half, [a, b], 7 * half, SYMBOL_CYCLES))
+
+    # B leads by 526. Its symbols before the lock agree with A's in 95 sign bits of every 64 data symbols, its
+    # first 64 data symbols after the lock in 96.
+    a = StreamPlan(526, 11, 43, **steady)
+    b = StreamPlan(0, 7, 44, acquire_at=3 * half, symbols=marginal(locked, half), **steady)
+    cases.append(("near_check_threshold", half, [a, b], 7 * half, SYMBOL_CYCLES))
+
+    # As trailing_late, A 210 symbols behind B, with both streams lost after a sample gap (miss limit 1). B is
+    # placed alone when both lock again, and A, placed 210 behind in the first data symbols of that frame,
+    # ends the frame at once.
+    a, b = StreamPlan(250, 11, 45, miss_limit=1), StreamPlan(40, 7, 46, miss_limit=1)
+    a.gaps = b.gaps = [(4 * short + 600, 4 * short + 639)]
+    cases.append(("late_after_loss", short, [a, b], 9 * short, SPACING))
+
     if len(sys.argv) < 2:
         sys.exit("usage: generate.py OUTPUT_FOLDER [CASE ...]")
     folder = sys.argv[1]
@@ -436,17 +747,19 @@ def main():
     half_frames = {
         "half_frame_b_leads": ("B", 527.5, 0x03, 528),
         "half_frame_a_leads": ("A", -527.5, 0x07, 528),
-        "half_frame_tie": (None, 528, 0x21, 528),
+        "half_frame_tie": ("B", 528, 0x03, 528),
         "half_frame_phase_b_leads": ("B", 528 - 1 / 1024, 0x03, 528),
         "half_frame_phase_a_leads": ("A", -(528 - 1 / 1024), 0x07, 528),
         "half_frame_age": ("B", -527.77, 0x07, 528),
         "half_frame_age_leader_last": ("A", -527.77, 0x07, 529),
         "half_frame_early_b_leads": ("B", 527.80, 0x03, 529),
         "half_frame_early_a_leads": ("A", -527.80, 0x07, 529),
+        "near_check_pass": ("A", -525, 0x17, 525),
+        "near_check_move": ("B", -526, 0x07, 530),
+        "near_check_threshold": ("B", 526, 0x23, 526),
     }
 
-    # A case whose own checks fail keeps its vectors, and run.sh counts it as failed.
-    failures = []
+    # collect the cases and their checks
     for name, frame_length, plans, ticks, spacing in cases:
         if only and name not in only:
             continue
@@ -473,11 +786,40 @@ def main():
         if name == "both_lost":
             checks.append(flushed(20 + (4 * short) * SPACING, 20 + (6 * short) * SPACING, dk.FLUSH_PAIRS))
             checks.append(drained)
-        try:
-            build(folder, name, frame_length, plans, ticks, spacing, checks, final, snapshot)
-        except AssertionError as error:
-            print(f"{name}: FAIL, {error}")
-            failures.append(name)
+        placements = [uw_ends(plan, frame_length, ticks, spacing) for plan in plans]
+        if name == "half_frame_tie":
+            checks.append(confirmed(1, placements[1][0], at_once=False))
+        if name in ("half_frame_age", "near_check_move"):
+            checks.append(moved(1, placements[1][0]))
+        if name == "near_check_pass":
+            checks.append(moved(0, placements[0][0], passes=False))
+            checks.append(confirmed(0, placements[0][1]))
+        if name == "near_check_both_wrong":
+            checks += [moved(1, placements[1][0], passes=False), unweighted(1), alone(0)]
+        if name == "near_check_other_lost":
+            loss = lock_lost(plans[0], frame_length, ticks, spacing)
+            checks.append(takes_over(1, placements[1][0], loss, frame_length))
+        if name == "near_check_threshold":
+            first, second = placements[1][:2]
+            checks += [agreeing(1, first, plans, CHECK_AGREE - 1), moved(1, first, passes=False),
+                       agreeing(1, second, plans, CHECK_AGREE), confirmed(1, second)]
+        if name == "late_after_loss":
+            loss = lock_lost(plans[0], frame_length, ticks, spacing)
+            relock = [cycle for cycle in placements[0] if cycle > loss][0]
+            checks += [flushed(relock - 40 * spacing, relock + 150 * spacing, dk.FLUSH_PAIRS), cut_early(relock)]
+        if name == "trailing_late":
+            checks.append(held(20 + 4 * short * SPACING))
+        PENDING.append((folder, name, frame_length, plans, ticks, spacing, checks, final, snapshot))
+
+    # Build the cases in parallel. A case whose own checks fail keeps its vectors, and run.sh counts it as
+    # failed.
+    jobs = int(os.environ.get("GENERATE_JOBS", min(4, os.cpu_count() or 1)))
+    failures = []
+    with multiprocessing.get_context("fork").Pool(jobs) as pool:
+        for name, report, passed in pool.imap_unordered(run_case, range(len(PENDING))):
+            print(report, end="", flush=True)
+            if not passed:
+                failures.append(name)
 
     with open(os.path.join(folder, "failures"), "w") as out:
         out.writelines(f"{name}\n" for name in failures)

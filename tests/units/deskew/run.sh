@@ -15,7 +15,9 @@ cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
   cases=(skew_a_leads skew_b_leads slip trailing_late trailing_blockage leading_blockage both_lost trailing_joins
          half_frame_b_leads half_frame_a_leads half_frame_tie half_frame_phase_b_leads half_frame_phase_a_leads
-         half_frame_age half_frame_age_leader_last half_frame_early_b_leads half_frame_early_a_leads)
+         half_frame_age half_frame_age_leader_last half_frame_early_b_leads half_frame_early_a_leads
+         near_check_pass near_check_move near_check_both_wrong near_check_other_lost near_check_threshold
+         late_after_loss)
 fi
 # the SRAM wrapper runs on the kit's behavioral model
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -36,7 +38,7 @@ for name in "${cases[@]}"; do
   [ -f "$vectors_dir/$name.txt" ] || stale=1
 done
 if [ "$stale" -eq 1 ]; then
-  echo "generating the vectors in $vectors_dir (about 2 minutes)"
+  echo "generating the vectors in $vectors_dir (about a minute)"
   rm -f "$vectors_dir/failures"
   if ! python3 "$generator" "$vectors_dir" > "$unit_build/generate.log" 2>&1; then
     # a case that failed its own checks still has vectors; anything else stops the run
