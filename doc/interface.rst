@@ -191,15 +191,14 @@ Diversity
 
 Both satellites send the same bits. Either may lead, by up to 10,168 symbols
 (6.2 ms). The frame length must exceed twice the largest skew, because the
-differential delay is measured modulo the frame length. The sign of a skew
-within one symbol of N/2 is taken from the arrival times of the two satellites'
-symbols, resolved to 1/1024 symbol. Within that of N/2 the second satellite is
-refused (``DESKEW_STATUS`` error bit of that satellite set), and the first is
-then decoded alone. The order is only as exact as the two timing loops, and a
-skew closer to N/2 than their phase jitter can be combined a frame off, with
-whole frames wrong. Skews down to 1/36 symbol (one converter sample) below N/2
-are verified without noise. At 8 dB Es/N0 a skew that close to N/2 was once
-placed a frame off. Each satellite may have
+differential delay is measured modulo the frame length. When the second
+satellite is found within three symbols of N/2, the chip cannot tell from its
+timing alone which frame of the first it belongs with. It then decodes the
+first satellite alone for about 64 more data symbols while it compares the two
+satellites' symbols, and combines them once they match. When they do not, the
+second satellite is moved by a frame, which can end the frame under way early,
+and compared again. Both satellites must send different data in consecutive
+frames for this to work, which scrambled or coded payload does. Each satellite may have
 its own carrier offset (up to 20 kHz either way), level (-20 dBFS to -3 dBFS) and
 noise.
 
@@ -561,8 +560,8 @@ satellite that comes back from a fade or a gap one symbol off is corrected as a
 slip, so the frame under way ends early even when the other satellite was
 received throughout. When the trailing satellite is placed more than 32 symbols
 behind the one being decoded, the frame under way ends early in the same way,
-except in the first 234 data symbols of the first frame after an acquisition,
-where that frame is held and sent whole. The decoder mutes the 192 trellis steps
+except in the first 234 data symbols of the first frame decoded after a
+datapath reset, where that frame is held and sent whole. The decoder mutes the 192 trellis steps
 before a break, so a
 break within 192 trellis steps of a frame's first data bit also ends the frame
 before it early.

@@ -443,23 +443,25 @@ class Deskew:
             writers[n].clock(valid[n], x.get("symbol", (0, 0)), x.get("snr", 0), x.get("position", 0), N,
                              self.memory[n])
 
-        # pairing check on the pair one cycle from the output, as read from both streams
+        # Pairing check on the pair one cycle from the output, as read from both streams. A word with SNR code 0
+        # holds symbols from before that stream's frame lock, which can have another rotation.
         checked = self.pipeline[1]
         if not checking or check_end:
             self.check_count = 0
             self.check_agree = 0
-        elif checked is not None and all(checked["use"]):
+        elif checked is not None and all(checked["use"]) and all(checked["read_snr"]):
             self.check_count += 1
             self.check_agree += signs_agreeing(*checked["read"])
 
         # output pipeline
         pair = None
         if issue is not None:
-            pair = dict(start=issue["start"], symbols=[], snr=[], use=issue["use"], read=[])
+            pair = dict(start=issue["start"], symbols=[], snr=[], use=issue["use"], read=[], read_snr=[])
             for n in range(2):
                 word = issue["data"][n]
                 symbol, snr = (word[0][issue["slot"][n]], word[1]) if issue["use"][n] and word is not None else ((0, 0), 0)
                 pair["read"].append(symbol)
+                pair["read_snr"].append(snr)
                 pair["symbols"].append(symbol if issue["weight"][n] else (0, 0))
                 pair["snr"].append(snr if issue["weight"][n] else 0)
         self.pipeline = self.pipeline[1:] + [pair]
@@ -472,5 +474,5 @@ class Deskew:
         lags = [s.lag for s in self.streams if s.tracked]
         if lags:
             level = min(255, max(0, max(lags)) >> 6)
-        return (int(a.tracked) | int(b.tracked) << 1 | self.pacing << 2 | int(self.floor != 0) << 3
+        return (int(a.tracked and not a.unconfirmed) | int(b.tracked and not b.unconfirmed) << 1 | self.pacing << 2 | int(self.floor != 0) << 3
                 | int(a.error) << 4 | int(b.error) << 5 | int(a.slip) << 6 | int(b.slip) << 7 | level << 8)

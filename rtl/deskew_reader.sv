@@ -428,8 +428,13 @@ module deskew_reader
       read_symbol[n]   = selected_word[n][12 * stage_slot[1][n] +: 12];
     end
 
-  // count the sign bits of I and Q that agree in the pairs of both streams
+  // Count the sign bits of I and Q that agree in the pairs of both streams. Skip a word with SNR code 0,
+  // whose symbols came before that stream's frame lock and can have another rotation.
   logic [1:0] agree;
+  logic       compared;
+
+  assign compared = stage_valid[1] && (stage_use[1] == 2'b11) && (selected_word[0][63:60] != 4'd0) &&
+                    (selected_word[1][63:60] != 4'd0);
 
   assign agree = 2'(read_symbol[0].i[SYMBOL_BITS-1] == read_symbol[1].i[SYMBOL_BITS-1]) +
                  2'(read_symbol[0].q[SYMBOL_BITS-1] == read_symbol[1].q[SYMBOL_BITS-1]);
@@ -441,7 +446,7 @@ module deskew_reader
     end else if (unconfirmed == 2'b00 || check_end) begin
       check_count <= '0;
       check_agree <= '0;
-    end else if (stage_valid[1] && stage_use[1] == 2'b11) begin
+    end else if (compared) begin
       check_count <= check_count + 7'd1;
       check_agree <= check_agree + 8'(agree);
     end
@@ -526,6 +531,6 @@ module deskew_reader
   end
 
   assign status_deskew = {(level[15:14] != 2'b00) ? 8'hFF : level[13:6], slip_seen, error_seen,
-                          floor != 16'sd0, pacing, tracked};
+                          floor != 16'sd0, pacing, tracked & ~unconfirmed};
 
 endmodule

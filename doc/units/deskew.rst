@@ -88,8 +88,10 @@ Differences of N/2
   A stream placed beside the other with a reduced difference within three symbols of N/2 (D >= N/2 - 3 or
   D <= -N/2 + 2) is placed leading, at the lag of the other stream plus D, or D + N when D is negative. Its
   pairs are read as usual, but it has no weight (symbol 0 and SNR code 0 in the pair) until a pairing check
-  passes. The check counts the first 64 pairs read from both streams and compares the sign bits of I and Q of
-  the two symbols of each pair. When at least 96 of the 128 sign bits agree, the stream takes its weight from
+  passes. The check counts the first 64 pairs read from both streams whose words both have a nonzero SNR code,
+  and compares the sign bits of I and Q of the two symbols of each pair. A word with SNR code 0 holds symbols
+  from before that stream's frame lock, which a leading stream placed soon after its lock still has in the
+  buffer, and their rotation can differ. When at least 96 of the 128 sign bits agree, the stream takes its weight from
   the next pair. Both satellites send the same bits, so a right pairing agrees in about 97% of the bits at
   7 dB Es/N0, and a pairing a frame off agrees in about half, unless both frames carry the same data.
 
@@ -250,10 +252,11 @@ DESKEW_STATUS (``status_deskew``):
      - Meaning
    * - [0]
      - TRACK_A
-     - Stream A has a read pointer
+     - Stream A has a read pointer and weight, which a stream placed near N/2 takes when its pairing check
+       passes
    * - [1]
      - TRACK_B
-     - Stream B has a read pointer
+     - The same for stream B
    * - [2]
      - PACE_B
      - B paces the reader (0 for A)
