@@ -194,7 +194,7 @@ Both satellites send the same bits. Either may lead, by up to 10,168 symbols
 differential delay is measured modulo the frame length. When the second
 satellite is found within three symbols of N/2, the chip cannot tell from its
 timing alone which frame of the first it belongs with. It then decodes the
-first satellite alone for about 64 more data symbols while it compares the two
+first satellite alone for 192 more data symbols while it compares the two
 satellites' symbols, and combines them once they match. When they do not, the
 second satellite is moved by a frame, which can end the frame under way early,
 and compared again. Both satellites must send different data in consecutive

@@ -15,8 +15,8 @@ DIVIDE_STEPS = 14
 AGE_LIMIT = 127              # cycles since a stream's newest symbol; both ages stop when one reaches it
 SYMBOL_UNITS = 1152          # a symbol of 72 cycles in 1/16 cycle
 NEAR_BAND = 3                # a placement this close to N/2 waits for the pairing check
-CHECK_PAIRS = 64             # pairs of both streams in a pairing check
-CHECK_AGREE = 96             # sign bits of 128 that must agree for weight
+CHECK_PAIRS = 192            # pairs of both streams in a pairing check, past the decoder's 192-step mute
+CHECK_AGREE = 288            # sign bits of 384 that must agree for weight
 
 
 def to_signed(value, bits):

@@ -34,8 +34,8 @@ module deskew_reader
   localparam logic [7:0]  FLUSH_PAIRS = 8'd170;
   localparam logic [14:0] FRESH_END = 15'(UW_LENGTH + 234);
   localparam logic signed [15:0] BEHIND_LIMIT = -16'sd32;
-  localparam logic [6:0]  CHECK_PAIRS = 7'd64;
-  localparam logic [7:0]  CHECK_AGREE = 8'd96;
+  localparam logic [7:0]  CHECK_PAIRS = 8'd192;
+  localparam logic [8:0]  CHECK_AGREE = 9'd288;
 
   // per-stream tracking state
   logic [1:0]         tracked, request, uw_end_valid, error_seen, slip_seen;
@@ -59,8 +59,8 @@ module deskew_reader
 
   // pairing check of a stream placed near N/2
   logic [1:0]         unconfirmed, retry, flipped, reject;
-  logic [6:0]         check_count;
-  logic [7:0]         check_agree;
+  logic [7:0]         check_count;
+  logic [8:0]         check_agree;
 
   // pointer tracker
   logic               tracker_busy, tracker_done, tracker_error, tracker_stream, tracker_other;
@@ -246,8 +246,10 @@ module deskew_reader
 
   assign placed_behind = (finish != 2'b00) && tracker_other && (tracker_lag < BEHIND_LIMIT) && !fresh;
 
-  // End a pairing check after 64 pairs of both streams: weight when 96 of their 128 sign bits agree, else
-  // place the stream a frame the other way, and drop it when it was moved already.
+  // End a pairing check after 192 pairs of both streams: weight when 288 of their 384 sign bits agree, else
+  // place the stream a frame the other way, and drop it when it was moved already. A check that begins at
+  // a frame's first data symbol thus ends past the 192 trellis steps that the decoder mutes before a
+  // break, so the move's break leaves the frame before whole.
   logic check_end, check_pass;
 
   assign check_end  = (unconfirmed != 2'b00) && (check_count == CHECK_PAIRS);
@@ -447,8 +449,8 @@ module deskew_reader
       check_count <= '0;
       check_agree <= '0;
     end else if (compared) begin
-      check_count <= check_count + 7'd1;
-      check_agree <= check_agree + 8'(agree);
+      check_count <= check_count + 8'd1;
+      check_agree <= check_agree + 9'(agree);
     end
   end
 

@@ -88,22 +88,26 @@ Differences of N/2
   A stream placed beside the other with a reduced difference within three symbols of N/2 (D >= N/2 - 3 or
   D <= -N/2 + 2) is placed leading, at the lag of the other stream plus D, or D + N when D is negative. Its
   pairs are read as usual, but it has no weight (symbol 0 and SNR code 0 in the pair) until a pairing check
-  passes. The check counts the first 64 pairs read from both streams whose words both have a nonzero SNR code,
+  passes. The check counts the first 192 pairs read from both streams whose words both have a nonzero SNR code,
   and compares the sign bits of I and Q of the two symbols of each pair. A word with SNR code 0 holds symbols
   from before that stream's frame lock, which a leading stream placed soon after its lock still has in the
-  buffer, and their rotation can differ. When at least 96 of the 128 sign bits agree, the stream takes its weight from
-  the next pair. Both satellites send the same bits, so a right pairing agrees in about 97% of the bits at
+  buffer, and their rotation can differ. When at least 288 of the 384 sign bits agree, the stream takes its
+  weight from the next pair. Both satellites send the same bits, so a right pairing agrees in about 97% of the bits at
   7 dB Es/N0, and a pairing a frame off agrees in about half, unless both frames carry the same data.
 
   When the check fails, the stream is no longer tracked for a moment and is placed again at once, from the
   write pointers of that cycle, this time trailing (at D, or D - N when D is 0 or more). The usual rule for a
   trailing stream then applies (Pointer placement): the reads wait for its symbols, and beyond 32 symbols the
-  frame under way ends early. The new pairing is checked in the same way. When that check fails as well, the
+  frame under way ends early. A stream placed soon after its lock has SNR code 0 in its stored words up to
+  its lock, so its check begins at a frame's first data symbol, and 192 pairs take it past the 192 trellis
+  steps (128 data symbols) that the decoder mutes before a break. The break of a move then ends only the frame
+  in which the check ran, and that frame still sends its first 64 data symbols' bytes. The new pairing is
+  checked in the same way. When that check fails as well, the
   stream is dropped with its error flag set and waits for its next UW, where the whole sequence starts again.
   Meanwhile the other stream is decoded alone. A check also ends, with weight, when the other stream is no
   longer tracked.
 
-  Placing the stream leading first means that the wrong guess costs only the 64 pairs of the check, because
+  Placing the stream leading first means that the wrong guess costs only the 192 pairs of the check, because
   moving a stream from leading to trailing only makes the reads wait. The other way round, the reads would
   have to catch up N/2 symbols at three pairs a symbol, a burst that the output could not take.
 
