@@ -25,7 +25,8 @@ Testbench
    * - ``tb/srx_channel_pkg.sv``
      - One satellite path and tuner channel: root-raised-cosine pulses (roll-off
        0.35, eight symbols long, 36 polyphase branches, so each sample costs eight
-       multiply-adds a rail), delay, carrier offset, level, spectrum inversion, IF
+       multiply-adds a rail), delay in samples and fractions of a sample, carrier
+       offset, level, spectrum inversion, IF
        at a quarter of 59.04 MHz, white Gaussian noise and a 10-bit converter in
        offset binary or two's complement
    * - ``tb/srx_ring_host.sv``
@@ -49,6 +50,9 @@ The carrier phase and the IF are computed at the real sampling instant, and the
 pulse shape at the nearest point of the nominal 59.04 MHz grid. A converter clock
 off nominal therefore shows up as a small frequency and timing drift, as it does
 with a real tuner, and a stopped converter clock loses the samples of that time.
+A satellite can also be delayed by a fraction of a sample. Its pulse is then
+evaluated at the shifted times with the scale of the grid's table, and with no
+fraction the grid's table itself is used.
 
 Both satellites are on the air when a run starts, as if the chip were switched on
 in the middle of a broadcast. The trailing satellite reaches its first frame start
@@ -106,14 +110,15 @@ with the reason and ends the run.
    * - Every byte belongs to a frame that began with ``out_sof``
      - None
    * - A frame has exactly (N - 32) x 3 / 16 bytes
-     - A frame cut by a reset or by ``OUT_CONFIG.ENABLE``, and in
-       ``late_placement`` the frame under way when a stream is placed
+     - A frame cut by a reset or by ``OUT_CONFIG.ENABLE``, in ``late_placement``
+       and the ``near_half`` runs the frame under way when a stream is placed,
+       and in ``both_return`` the frame under way when both streams are lost
    * - Each frame matches a transmitted frame without a bit error
      - After a front-end reset (except in ``fifo_resets``), a stopped ``adc_clk``
        or a slip (see below)
    * - Frame numbers follow one another
-     - A gap after a reset or a slip, which never allows a repeated or older
-       frame
+     - A gap after a reset, a slip or the loss of both streams, which never
+       allows a repeated or older frame
    * - Two consecutive bytes of a frame leave at most 150 us apart (interface
        chapter, Output port)
      - A gap across a stop or a start of ``adc_clk``, and a frame dropped at a
@@ -239,7 +244,9 @@ converter clock's offset in ``adc_fast`` and ``adc_slow`` (2,500 symbols).
 ``+half_skews=N`` runs only the first N of the four skews of ``skew_half``, and
 ``+near_half`` gives it four skews closer to N/2, described after the table of
 long runs. ``+near_phase=N`` (0 to 8, default 2) sets the trailing satellite's
-delay modulo 9 samples in the ``+near_half`` runs.
+delay modulo 9 samples in the ``+near_half`` runs. ``+return_position=N``
+(default 200) sets the position of the leading satellite's frame at which the
+signals of ``both_return`` come back.
 A watchdog ends each run after its expected length in frames plus 2 ms of
 simulated time. The first twelve runs below are the
 sign-off set of ``design.json``, and the others are the long runs.
@@ -438,7 +445,7 @@ ns, which moves its phase against ``core_clk``. The ``ring`` run passed with 0, 
 
 Run the sign-off set with ``signoff run signoff/srx_chip.toml --only
 design,bench`` from the project's root. ``make bench-long`` builds ``srx_tb`` with
-Verilator (``--binary --timing``) from the files of ``design.json``, runs the 16
+Verilator (``--binary --timing``) from the files of ``design.json``, runs the 20
 long runs below up to ``THREADS`` at a time, and prints their SKEW, lag, slip
 table and times. It fails when a run fails, times out (``BENCH_TIMEOUT``, 900 s)
 or does not run. ``make bench-skew_max_a`` and the like run one of them. The
@@ -504,6 +511,19 @@ testbench also runs in the four-state simulator.
    * - ``alone_slips_b``
      - ``+test=alone_slips +satellite=B``
      - as ``alone_slips_a``, with B alone
+   * - ``near_half_noise``
+     - ``+test=near_half_noise``
+     - A or B, drawn in each of 14 rounds, leads by 143.972 symbols (N/2 = 144)
+       at 8 dB Es/N0
+   * - ``near_half_fraction``
+     - ``+test=near_half_fraction``
+     - as ``near_half_noise`` without noise, at 143.975 to 143.996 symbols
+   * - ``both_return_a``
+     - ``+test=both_return``
+     - A leads by 211.9 symbols, both vanish and return four times, MISS_LIMIT 1
+   * - ``both_return_b``
+     - ``+test=both_return +satellite=B``
+     - as ``both_return_a``, with B leading
 
 With ``+near_half`` the skews are 19,007, 19,005, 19,003 and 19,000 converter
 samples, 1 to 8 samples below N/2, and the trailing satellite's delay is set to 2
@@ -515,6 +535,41 @@ and neither tracked. When one satellite sends an exact frame alone before the
 other is placed, the trailing satellite is placed at a lag below -32 and the
 frame under way is cut (deskew chapter, Pointer placement). The run then allows
 that one cut frame and waits three frames instead of two for the next exact one.
+
+``near_half_noise`` and ``near_half_fraction`` use frames of 288 symbols, with
+satellite A at +4 kHz and B at -3 kHz. Each of their 14 rounds draws the leading
+satellite, sets ``CTRL.DP_RESET``, moves both satellites to the round's skew and
+starts the write that clears the bit 2 us later, so the reset is held for 5.2
+us. The run then waits until both satellites have frame lock and both streams
+are tracked, prints ``DESKEW_STATUS`` and SKEW, and receives three exact frames.
+Every byte must be right. One frame that ends early after the placement is
+accepted, since the interface lets the frame under way end there. After the
+three frames ``DESKEW_STATUS`` must show both streams tracked with the trailing
+satellite pacing and no hold, and SKEW must read N/2 or N/2 - 1 with the sign of
+A minus B. An error flag is printed but not judged, because a placement can be
+refused once when the timing loops' jitter brings the measured skew within
+1/1024 symbol of N/2. ``near_half_noise`` holds the skew one converter sample
+below N/2 with both satellites at 8 dB Es/N0. ``near_half_fraction`` has no
+noise and draws the skew in each round between 1/256 and 1/40 symbol below N/2,
+which the channel model makes with a delay of a fraction of a sample (see
+Testbench).
+
+``both_return`` uses frames of 640 symbols, MISS_LIMIT 1, both satellites at 14
+dB Es/N0 and A leading B by 211.9 symbols (``+satellite=B`` makes B lead). Once
+both are decoded, both signals vanish at once, with their noise going on, for a
+length drawn between 900 and 1,300 symbols. Both frame locks must fall and
+neither stream may be tracked before the signals come back at position 200 of
+the leading satellite's frame. The trailing satellite's unique word ends 44
+symbols after that, before either demodulator can relock. The leading satellite
+then finds its next unique word first and is placed alone when it locks a frame
+later, and the trailing one is placed about 212 symbols after it. The run
+follows the placements in ``DESKEW_STATUS``, checks the trailing satellite
+pacing and SKEW, and waits for two exact frames. Every byte must be right, and
+no two consecutive bytes of a frame may leave more than 150 us apart at the
+output port. A return after which the trailing satellite is placed first,
+because the leading satellite's demodulator missed its first unique word, is
+judged as well but not counted. The run needs four returns with the leading
+satellite placed first, within eight.
 
 In ``end_slips`` a slip at position p is placed exactly at the first sample of
 that symbol. A late slip sends symbol p - 1 twice, and an early one leaves out

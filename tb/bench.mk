@@ -21,7 +21,7 @@ BENCH_BINARY := $(BENCH_BUILD)/obj/srx_tb
 # run name and plusargs
 BENCH_LONG := skew_max_a skew_max_b end_slips_a end_slips_b fifo_resets_miss1 replace_pairs adc_fast_long \
 	out_port_reset late_placement_a late_placement_b skew_half_b skew_half_a skew_near_half_b skew_near_half_a \
-	alone_slips_a alone_slips_b
+	alone_slips_a alone_slips_b near_half_noise near_half_fraction both_return_a both_return_b
 skew_max_a_args := +test=skew_max
 skew_max_b_args := +test=skew_max +skew=-10168
 end_slips_a_args := +test=end_slips +satellite=A
@@ -38,6 +38,10 @@ skew_near_half_b_args := +test=skew_half +near_half
 skew_near_half_a_args := +test=skew_half +near_half +skew=528
 alone_slips_a_args := +test=alone_slips +satellite=A
 alone_slips_b_args := +test=alone_slips +satellite=B
+near_half_noise_args := +test=near_half_noise
+near_half_fraction_args := +test=near_half_fraction
+both_return_a_args := +test=both_return
+both_return_b_args := +test=both_return +satellite=B
 
 .PHONY: bench-long bench-build $(addprefix bench-,$(BENCH_LONG))
 
@@ -71,7 +75,7 @@ $(addprefix bench-,$(BENCH_LONG)): bench-%: $(BENCH_BINARY)
 	else \
 		result=FAIL; \
 	fi; \
-	grep -h "SKEW reads\|DESKEW_STATUS\|^end_slips: *[0-9]\|^end_slips: position\|^alone_slips: round\|^out_port_reset: .*late changes\|^FIGURE\|^port timing\|^summary\|BENCH FAIL" \
+	grep -h "SKEW reads\|DESKEW_STATUS\|^end_slips: *[0-9]\|^end_slips: position\|^alone_slips: round\|^both_return: return [0-9]*, [0-9]* frames ended\|^out_port_reset: .*late changes\|^FIGURE\|^port timing\|^summary\|BENCH FAIL" \
 		$(BENCH_BUILD)/$*.log | sed 's/^/  /'; \
 	echo "$* $$result $$seconds $${simulated:--}" > $(BENCH_RESULTS)/$*; \
 	echo "bench: $* $$result in $$seconds s"; \

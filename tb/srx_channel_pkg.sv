@@ -14,6 +14,7 @@ package srx_channel_pkg;
 
   class srx_channel;
     static real pulse [FILTER_TAPS];
+    static real pulse_scale;
     static real gauss [NOISE_TABLE];
     static real cosine [SINE_TABLE];
     static bit  tables_ready = 0;
@@ -35,6 +36,8 @@ package srx_channel_pkg;
     int     slip_symbols;
     real    rail_i [TAPS_PER_PHASE];
     real    rail_q [TAPS_PER_PHASE];
+    real    delay_fraction;
+    real    shape [FILTER_TAPS];
 
     function new(string name, srx_transmitter source, int unsigned seed);
       this.name = name;
@@ -47,6 +50,7 @@ package srx_channel_pkg;
       cached_symbol = -1;
       if (!tables_ready)
         make_tables();
+      set_fraction(0.0);
       configure(-12.0, 12.0, 0.0);
     endfunction
 
@@ -60,9 +64,19 @@ package srx_channel_pkg;
       sigma = 3.0 * amplitude / $sqrt($pow(10.0, esn0_db / 10.0));
     endfunction
 
+    // Return the unscaled root-raised-cosine pulse at a time in symbols from its peak
+    static function real root_raised_cosine(real t);
+      if (t > -1e-9 && t < 1e-9)
+        return 1.0 - ROLL_OFF + 4.0 * ROLL_OFF / PI;
+      if ((t * 4.0 * ROLL_OFF) ** 2 > 1.0 - 1e-9 && (t * 4.0 * ROLL_OFF) ** 2 < 1.0 + 1e-9)
+        return ROLL_OFF / $sqrt(2.0) * ((1.0 + 2.0 / PI) * $sin(PI / (4.0 * ROLL_OFF))
+                                       + (1.0 - 2.0 / PI) * $cos(PI / (4.0 * ROLL_OFF)));
+      return ($sin(PI * t * (1.0 - ROLL_OFF)) + 4.0 * ROLL_OFF * t * $cos(PI * t * (1.0 + ROLL_OFF)))
+             / (PI * t * (1.0 - (4.0 * ROLL_OFF * t) ** 2));
+    endfunction
+
     // Fill the root-raised-cosine, noise and sine tables
     static function void make_tables();
-      real t;
       real sum;
       real u1;
       real u2;
@@ -70,21 +84,14 @@ package srx_channel_pkg;
 
       sum = 0.0;
       for (int n = 0; n < FILTER_TAPS; n++) begin
-        t = real'(n - FILTER_TAPS / 2) / SAMPLES_PER_SYMBOL;
-        if (n == FILTER_TAPS / 2)
-          pulse[n] = 1.0 - ROLL_OFF + 4.0 * ROLL_OFF / PI;
-        else if ((t * 4.0 * ROLL_OFF) ** 2 > 1.0 - 1e-9 && (t * 4.0 * ROLL_OFF) ** 2 < 1.0 + 1e-9)
-          pulse[n] = ROLL_OFF / $sqrt(2.0) * ((1.0 + 2.0 / PI) * $sin(PI / (4.0 * ROLL_OFF))
-                                             + (1.0 - 2.0 / PI) * $cos(PI / (4.0 * ROLL_OFF)));
-        else
-          pulse[n] = ($sin(PI * t * (1.0 - ROLL_OFF)) + 4.0 * ROLL_OFF * t * $cos(PI * t * (1.0 + ROLL_OFF)))
-                     / (PI * t * (1.0 - (4.0 * ROLL_OFF * t) ** 2));
+        pulse[n] = root_raised_cosine(real'(n - FILTER_TAPS / 2) / SAMPLES_PER_SYMBOL);
         sum += pulse[n] * pulse[n];
       end
 
       // scale to unit complex power for symbols of +-1 on each rail
+      pulse_scale = $sqrt(18.0 / sum);
       for (int n = 0; n < FILTER_TAPS; n++)
-        pulse[n] = pulse[n] * $sqrt(18.0 / sum);
+        pulse[n] = pulse[n] * pulse_scale;
 
       state = 32'h2545F491;
       for (int n = 0; n < NOISE_TABLE; n += 2) begin
@@ -102,6 +109,20 @@ package srx_channel_pkg;
     // Return the cosine of a phase given in cycles
     static function real cos_cycles(real cycles);
       return cosine[int'($floor((cycles - $floor(cycles)) * SINE_TABLE + 0.5)) & (SINE_TABLE - 1)];
+    endfunction
+
+    // Delay the pulses by a fraction of a sample (0 to 1) on top of delay_samples. The pulse is evaluated
+    // at the shifted times with the scale of the nominal table, so the level stays the same, and a
+    // fraction of 0 takes the nominal table itself.
+    function void set_fraction(real fraction);
+      if (fraction < 0.0 || fraction >= 1.0)
+        bench_fail($sformatf("channel %s: delay fraction %0.4f outside 0 to 1 sample", name, fraction));
+      delay_fraction = fraction;
+      for (int n = 0; n < FILTER_TAPS; n++)
+        if (fraction == 0.0)
+          shape[n] = pulse[n];
+        else
+          shape[n] = root_raised_cosine((real'(n - FILTER_TAPS / 2) - fraction) / SAMPLES_PER_SYMBOL) * pulse_scale;
     endfunction
 
     // Slip by a number of symbols, positive for later, at the first sample of a transmitted symbol
@@ -166,7 +187,7 @@ package srx_channel_pkg;
         end
 
         for (int k = 0; k < TAPS_PER_PHASE; k++) begin
-          h = pulse[p + SAMPLES_PER_SYMBOL * k];
+          h = shape[p + SAMPLES_PER_SYMBOL * k];
           i_sum += h * rail_i[k];
           q_sum += h * rail_q[k];
         end

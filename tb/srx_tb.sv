@@ -63,6 +63,7 @@ module srx_tb;
   int             half_skews;
   bit             near_half;
   int             near_phase;
+  int             return_position;
   real            core_period_ns;
   real            adc_scale;
   bit             adc_stopped;
@@ -495,7 +496,8 @@ module srx_tb;
   task automatic check_skew(input string what);
     logic [15:0] value;
     int expected;
-    expected = int'($floor(real'(channel_a.delay_samples - channel_b.delay_samples) / SAMPLES_PER_SYMBOL + 0.5));
+    expected = int'($floor((real'(channel_a.delay_samples - channel_b.delay_samples) + channel_a.delay_fraction
+                            - channel_b.delay_fraction) / SAMPLES_PER_SYMBOL + 0.5));
     reg_read(REG_SKEW, value);
     $display("%s: SKEW reads %0d, placed %0d, at %0.1f us", what, $signed(value), expected, $realtime / 1000.0);
     if ($signed(value) - expected > 1 || expected - $signed(value) > 1)
@@ -583,12 +585,15 @@ module srx_tb;
       "late_placement": begin length = 640; skew = 297;    frames = 80; end
       "skew_half":    begin length = 1056;  skew = -528;   frames = 50; end
       "alone_slips":  begin length = 544;   skew = 40;     frames = 240; end
+      "near_half_noise", "near_half_fraction":
+                      begin length = 288;   skew = 144;    frames = 240; end
+      "both_return":  begin length = 640;   skew = (satellite == "B") ? -212 : 212; frames = 100; end
       default:        bench_fail($sformatf("unknown run %s", test));
     endcase
     if (sync_config == 16'h0000)
       case (test)
         "adc_fast", "fifo_resets": sync_config = SYNC_CONFIG_TWO_MISSES;
-        "replace_pairs":           sync_config = SYNC_CONFIG_ONE_MISS;
+        "replace_pairs", "both_return": sync_config = SYNC_CONFIG_ONE_MISS;
         default:                   sync_config = SYNC_CONFIG_RESET;
       endcase
     if (frame_length == 0)
@@ -1584,7 +1589,7 @@ module srx_tb;
 
   // Return the time at which the converter takes the first sample of a transmitted symbol of a satellite
   function automatic real symbol_start_ns(input srx_channel channel, input longint symbol);
-    return real'(symbol * SAMPLES_PER_SYMBOL + channel.delay_samples) * ADC_PERIOD_NS + 3.1;
+    return (real'(symbol * SAMPLES_PER_SYMBOL + channel.delay_samples) + channel.delay_fraction) * ADC_PERIOD_NS + 3.1;
   endfunction
 
   // Read a register, show it and compare the masked bits
@@ -2084,6 +2089,234 @@ module srx_tb;
     finish_run();
   endtask
 
+  // Put the trailing satellite a number of samples behind the leading one. The trailing satellite keeps a
+  // given whole delay and takes the fraction of a sample as a delay of its pulses.
+  function automatic void set_lead(input srx_channel leader, input srx_channel trailer, input longint trailing_delay,
+                                   input real samples);
+    trailer.delay_samples = trailing_delay;
+    trailer.set_fraction(samples - $floor(samples));
+    trailer.cached_symbol = -1;
+    leader.delay_samples = trailing_delay - longint'($floor(samples));
+    leader.set_fraction(0.0);
+    leader.cached_symbol = -1;
+  endfunction
+
+  // Read DESKEW_STATUS and SKEW and count the readings that do not show both satellites tracked, the
+  // trailing one pacing and the sign of the skew. An error flag is shown and not judged, because a placement
+  // may be refused once when the loops' jitter puts the measured skew within 1/1024 symbol of N/2.
+  task automatic read_near_half(input bit a_leads, input string what, output int misses,
+                                output logic [15:0] status, output logic [15:0] skew);
+    int half;
+    int magnitude;
+    half = frame_length / 2;
+    misses = 0;
+    reg_read(REG_DESKEW_STATUS, status);
+    reg_read(REG_SKEW, skew);
+    $display("%s: DESKEW_STATUS 0x%04h (%s paces), SKEW %0d, expected %s pacing and SKEW %0d or %0d", what, status,
+             status[2] ? "B" : "A", $signed(skew), a_leads ? "B" : "A", a_leads ? -half : half,
+             a_leads ? 1 - half : half - 1);
+    if ((status & 16'h000F) != (a_leads ? 16'h0007 : 16'h0003))
+      misses++;
+    magnitude = a_leads ? -$signed(skew) : $signed(skew);
+    if (magnitude != half && magnitude != half - 1)
+      misses++;
+  endtask
+
+  // rounds of the near_half runs, and the skews of near_half_fraction in symbols below N/2
+  localparam int  NEAR_HALF_ROUNDS     = 14;
+  localparam real NEAR_HALF_CLOSEST    = 1.0 / 256.0;
+  localparam real NEAR_HALF_FARTHEST   = 1.0 / 40.0;
+
+  // Skews just below N/2, with the leading satellite drawn in each round and each acquired after a
+  // datapath reset. near_half_noise takes one sample below N/2 at 8 dB Es/N0, near_half_fraction a fraction
+  // of a sample below N/2 without noise.
+  task automatic run_near_half(input bit fraction);
+    srx_channel leader;
+    srx_channel trailer;
+    logic [15:0] status;
+    logic [15:0] skew;
+    longint trailing_delay;
+    real samples;
+    real set_ns;
+    int misses;
+    int ended;
+    bit a_leads;
+
+    channel_a.configure(-12.0, 8.0, 4000.0);
+    channel_b.configure(-15.0, 8.0, -3000.0);
+    if (fraction) begin
+      channel_a.sigma = 0.0;
+      channel_b.sigma = 0.0;
+    end
+    trailing_delay = channel_b.delay_samples;
+    power_on(16'h0000);
+
+    for (int round = 0; round < NEAR_HALF_ROUNDS; round++) begin
+      // draw the leading satellite and the skew
+      a_leads = random_below(2) == 0;
+      leader = a_leads ? channel_a : channel_b;
+      trailer = a_leads ? channel_b : channel_a;
+      if (fraction)
+        samples = SAMPLES_PER_SYMBOL * (frame_length / 2.0 - NEAR_HALF_CLOSEST
+                                        - (NEAR_HALF_FARTHEST - NEAR_HALF_CLOSEST) * random_below(1001) / 1000.0);
+      else
+        samples = SAMPLES_PER_SYMBOL * frame_length / 2.0 - 1.0;
+
+      // move the satellites under a datapath reset
+      monitor.disturb(1'b0);
+      reg_write(REG_CTRL, CTRL_DP_RESET);
+      set_ns = ring.last_edge_ns;
+      monitor.quiet = 1'b1;
+      set_lead(leader, trailer, trailing_delay, samples);
+      #(set_ns + 2000.0 - $realtime);
+      reg_write(REG_CTRL, 16'h0000);
+      monitor.quiet = 1'b0;
+      $display("%s: round %0d, %s leads by %0.4f symbols (%0.3f samples below N/2 = %0d), DP_RESET held %0.2f us",
+               test, round, leader.name, samples / SAMPLES_PER_SYMBOL, SAMPLES_PER_SYMBOL * frame_length / 2.0 - samples,
+               frame_length / 2, (ring.last_edge_ns - set_ns) / 1000.0);
+
+      // both acquired and placed
+      wait_status(16'h0003, 16'h0003, 12 * frame_us(), {test, ": both frame locks"});
+      wait_both_tracked(3 * frame_us(), {test, ": both placed"});
+      read_near_half(a_leads, {test, ": placed"}, misses, status, skew);
+
+      // Placing the trailing satellite may end the frame under way early, once, with every byte sent right.
+      ended = monitor.frames_ended_early;
+      monitor.cuts_allowed = 1;
+      wait_frames(3, 8 * frame_us(), {test, ": three frames from both satellites"});
+      monitor.cuts_allowed = 0;
+
+      read_near_half(a_leads, $sformatf("%s: round %0d", test, round), misses, status, skew);
+      $display("%s: round %0d, %0d frames ended early after the placement, largest byte gap so far %0.1f us", test,
+               round, monitor.frames_ended_early - ended, monitor.largest_gap_ns / 1000.0);
+      if (misses != 0)
+        bench_fail($sformatf("%s: round %0d, DESKEW_STATUS 0x%04h and SKEW %0d with %s leading by %0.4f symbols",
+                             test, round, status, $signed(skew), leader.name, samples / SAMPLES_PER_SYMBOL));
+    end
+    check_flags(test);
+    finish_run();
+  endtask
+
+  // skew, vanish lengths and rounds of both_return
+  localparam real SYMBOL_NS           = SAMPLES_PER_SYMBOL * ADC_PERIOD_NS;
+  localparam real RETURN_LEAD_SYMBOLS = 211.9;
+  localparam int  VANISH_SHORTEST     = 900;
+  localparam int  VANISH_LONGEST      = 1300;
+  localparam int  RETURN_ROUNDS       = 4;
+  localparam int  RETURN_TRIES        = 8;
+
+  // Both satellites vanish together until both streams are dropped, and come back a few times
+  task automatic run_both_return();
+    srx_channel leader;
+    srx_channel trailer;
+    logic [15:0] value;
+    logic [1:0] leader_bit;
+    logic [1:0] first_tracked;
+    string first_name;
+    longint now_symbol;
+    longint back_symbol;
+    real start_ns;
+    real back_ns;
+    real first_ns;
+    real both_ns;
+    real relock_ns [2];
+    real limit_ns;
+    int vanish;
+    int ended;
+    int rounds;
+
+    if (sync_config[11:8] > 4'd1)
+      bench_fail($sformatf("both_return: SYNC_CONFIG 0x%04h, the run needs MISS_LIMIT 1", sync_config));
+    leader = (satellite == "B") ? channel_b : channel_a;
+    trailer = (satellite == "B") ? channel_a : channel_b;
+    leader_bit = (satellite == "B") ? 2'b10 : 2'b01;
+    channel_a.configure(-12.0, 14.0, 7000.0);
+    channel_b.configure(-15.0, 14.0, -11000.0);
+    set_lead(leader, trailer, trailer.delay_samples, RETURN_LEAD_SYMBOLS * SAMPLES_PER_SYMBOL);
+    acquire_skewed("both_return");
+    wait_frames(2, 4 * frame_us(), "both_return: both satellites decoded");
+
+    // A return counts as a round only when the leading satellite is placed first. It can come second when
+    // its demodulator misses its first unique word after the return, and such a return is judged all the
+    // same but not counted.
+    rounds = 0;
+    for (int attempt = 0; rounds < RETURN_ROUNDS; attempt++) begin
+      if (attempt == RETURN_TRIES)
+        bench_fail($sformatf("both_return: %s placed first in %0d of %0d returns, the run needs %0d", leader.name,
+                             rounds, attempt, RETURN_ROUNDS));
+
+      // schedule the return into a frame of the leading satellite, the vanish before it
+      vanish = VANISH_SHORTEST + random_below(VANISH_LONGEST - VANISH_SHORTEST + 1);
+      now_symbol = leader.symbol_at($realtime - 3.1);
+      back_symbol = (now_symbol / frame_length) * frame_length + return_position;
+      while (back_symbol - vanish < now_symbol + 8)
+        back_symbol += frame_length;
+      start_ns = symbol_start_ns(leader, back_symbol - vanish);
+      back_ns = symbol_start_ns(leader, back_symbol);
+
+      // both signals off, noise going on
+      #(start_ns - $realtime);
+      ended = monitor.frames_ended_early;
+      monitor.disturb(1'b0);
+      channel_a.gain = 0.0;
+      channel_b.gain = 0.0;
+      $display("both_return: return %0d, both satellites off the air for %0d symbols", attempt, vanish);
+
+      // both streams dropped before the signals return
+      wait_status(16'h0003, 16'h0000, (back_ns - $realtime) / 1000.0 - 10.0, "both_return: both frame locks lost");
+      show_expect(REG_DESKEW_STATUS, "DESKEW_STATUS", 16'h0000, 16'h0003, "both_return: neither stream tracked");
+      #(back_ns - $realtime);
+      channel_a.gain = 1.0;
+      channel_b.gain = 1.0;
+      $display("both_return: return %0d, both satellites back at position %0d of %s", attempt, return_position,
+               leader.name);
+
+      // carrier lock of both, the leading satellite placed alone, then the trailing one
+      first_tracked = 2'b00;
+      relock_ns = '{-1.0, -1.0};
+      limit_ns = $realtime + 8 * frame_us() * 1000.0;
+      forever begin
+        reg_read(REG_STATUS, value);
+        for (int n = 0; n < 2; n++)
+          if (relock_ns[n] < 0.0 && value[ST_CARRIER_LOCK_A + n])
+            relock_ns[n] = ring.last_edge_ns;
+        reg_read(REG_DESKEW_STATUS, value);
+        if (first_tracked == 2'b00 && value[1:0] != 2'b00) begin
+          first_tracked = value[1:0];
+          first_ns = ring.last_edge_ns;
+        end
+        if (value[1:0] == 2'b11)
+          break;
+        if ($realtime > limit_ns)
+          bench_fail($sformatf("both_return: DESKEW_STATUS 0x%04h, both streams not tracked within %0.0f us", value,
+                               8 * frame_us()));
+        #(1000.0);
+      end
+      both_ns = ring.last_edge_ns;
+      if (first_tracked == 2'b11)
+        first_name = "A and B";
+      else
+        first_name = (first_tracked == 2'b01) ? "A" : "B";
+      $display("both_return: return %0d, carrier lock of A and B %0.0f and %0.0f symbols after the return, %s placed %0.0f symbols after it, both %0.0f symbols later",
+               attempt, (relock_ns[0] - back_ns) / SYMBOL_NS, (relock_ns[1] - back_ns) / SYMBOL_NS, first_name,
+               (first_ns - back_ns) / SYMBOL_NS, (both_ns - first_ns) / SYMBOL_NS);
+      if (first_tracked == leader_bit)
+        rounds++;
+      else
+        $display("both_return: return %0d, %s not placed alone first, not counted", attempt, leader.name);
+      show_expect(REG_DESKEW_STATUS, "DESKEW_STATUS", (trailer == channel_b) ? 16'h0007 : 16'h0003, 16'h0037,
+                  "both_return: both tracked, the trailing satellite pacing");
+      check_skew("both_return");
+
+      // every byte right and no byte gap over the limit, through the frames after the return
+      wait_frames(2, 4 * frame_us(), "both_return: both satellites decoded again");
+      $display("both_return: return %0d, %0d frames ended early, largest byte gap so far %0.1f us", attempt,
+               monitor.frames_ended_early - ended, monitor.largest_gap_ns / 1000.0);
+    end
+    check_flags("both_return");
+    finish_run();
+  endtask
+
   // Run the test named by the plusargs
   task automatic run_test();
     case (test)
@@ -2110,6 +2343,9 @@ module srx_tb;
       "late_placement": run_late_placement();
       "skew_half":   run_skew_half();
       "alone_slips": run_alone_slips();
+      "near_half_noise": run_near_half(1'b0);
+      "near_half_fraction": run_near_half(1'b1);
+      "both_return": run_both_return();
       default:       bench_fail($sformatf("unknown run %s", test));
     endcase
   endtask
@@ -2150,6 +2386,12 @@ module srx_tb;
     void'($value$plusargs("near_phase=%d", near_phase));
     if (near_phase < 0 || near_phase > 8)
       bench_fail($sformatf("near_phase=%0d, the trailing delay modulo 9 is 0 to 8", near_phase));
+
+    // The signals of both_return come back at this position of the leading satellite's frame. The trailing
+    // satellite's unique word then ends 44 symbols later, before either demodulator can relock at a window
+    // end, and the leading satellite's next one 472 symbols later, after both have relocked.
+    return_position = 200;
+    void'($value$plusargs("return_position=%d", return_position));
 
     // A sample schedule blind to a 200 ppm offset gains one decimated sample in 5,000 and overflows the
     // eight-word sample FIFO after about 10,000 symbols, which only the long run adc_fast_long reaches.
