@@ -307,8 +307,11 @@ is converted with. A symbol comes 0 to 6 cycles after its tick. Unless a case se
 takes that delay back, so every symbol of a stream arrives at the same time after its tick. A case that sets
 the phases also sets the delays, so that the arrival times are those given in the table. A case can also give a
 stream other symbols than the transmitted ones, so that a pairing check fails or passes by a given number of
-sign bits. The model's pairs must hold the same transmitted symbol in both halves wherever both have weight,
-outside the frame after a slip.
+sign bits. The generator finds the pairs of a check on its own. It derives the SNR code that each word of the
+placed stream holds from the symbols and codes that stream delivered, and counts a pair only when that code and
+the other stream's code are both nonzero. Around a check it also reads the DESKEW_STATUS that leaves with each
+pair, in which the placed stream's TRACK bit must stay clear until the check passes. The model's pairs must hold
+the same transmitted symbol in both halves wherever both have weight, outside the frame after a slip.
 
 In the cases at or near a difference of N/2 that give SKEW in the table, the writers' difference at the last
 placement must also be the one given there, and the model's SKEW and DESKEW_STATUS [7:0] two cycles after the
@@ -320,7 +323,7 @@ then read a frame off.
 The testbench ``tests/units/deskew/deskew_tb.sv`` drives the same inputs, with other phases in the cycles
 without a symbol, and checks every pair, its cycle, and the status registers two cycles after the last symbol
 and at the end against the model. ``make unit-deskew`` runs it in Verilator and in the simulator that
-``tools/`` names, after the generator has written the vectors (about 23 MB, 45 seconds) into
+``tools/`` names, after the generator has written the vectors (about 23 MB, 50 seconds) into
 ``build/units/deskew/cases``. The generator builds up to four cases at a time (``GENERATE_JOBS``). A case
 that fails the generator's own checks keeps its vectors and is counted as failed. The SRAM wrapper runs on the
 kit's behavioral macro model.
@@ -365,9 +368,9 @@ kit's behavioral macro model.
        DESKEW_STATUS [7:0] = 0x07
    * - ``half_frame_tie``
      - B's symbols come in the same cycles as A's and with the same phase, exactly N/2 ahead. B is placed
-       leading at a position difference of exactly N/2 and has no weight in the 64 pairs of its check. It is
-       weighted from the first data symbol of its confirming frame on, with A's symbols of the same index,
-       SKEW = 528 (either sign allowed), DESKEW_STATUS [7:0] = 0x03
+       leading at a position difference of exactly N/2 and has no weight in the 64 pairs of its check, which
+       starts at the first data symbol of its confirming frame. It is weighted from the next pair on, with A's
+       symbols of the same index, SKEW = 528 (either sign allowed), DESKEW_STATUS [7:0] = 0x03
    * - ``half_frame_phase_b_leads``
      - Symbols in the same cycles, B's phase one step (1/1024 symbol) later than A's. B leads by 527.999
        symbols and is placed beside A at exactly N/2, SKEW = 528, DESKEW_STATUS [7:0] = 0x03
@@ -393,29 +396,32 @@ kit's behavioral macro model.
      - As ``half_frame_early_b_leads`` with the streams swapped. A is placed ahead, SKEW = -528,
        DESKEW_STATUS [7:0] = 0x07
    * - ``near_check_pass``
-     - A leads by 525 symbols, at the edge of the band (writers 525 apart). Its symbols before its lock are
-       noise, so both checks of its first placement fail and ERROR_A is set. At its next UW A is placed
-       leading again with stored symbols that carry weight. It has no weight in the 64 pairs of the check and
-       weight in every pair after them, with B's symbols of the same index, SKEW = -525,
-       DESKEW_STATUS [7:0] = 0x17
+     - A leads by 525 symbols, at the edge of the band (writers 525 apart), and is placed right after its
+       lock. Its symbols before the lock are noise with SNR code 0, so the check skips them and counts A's
+       first 64 data symbols after the lock, which agree with B's in all 128 sign bits. A has neither weight
+       nor TRACK_A up to the end of that check and both in every pair after it, with B's symbols of the same
+       index, SKEW = -525, DESKEW_STATUS [7:0] = 0x07
    * - ``near_check_move``
      - B trails by 526 symbols, at the other edge of the band (writers 530 apart). B is placed leading with A
-       pacing, and placed again behind A when its check fails. The 170 pairs without weight follow at once,
-       B paces, and from the pair after its second check on it has weight with A's symbols of the same index,
+       pacing, a frame off, and its check starts where B's words were written after its lock. B is placed
+       again behind A when that check fails. The 170 pairs without weight follow at once, B paces, and from
+       the pair after its second check on it has weight and TRACK_B, with A's symbols of the same index,
        SKEW = -526, DESKEW_STATUS [7:0] = 0x07
    * - ``near_check_both_wrong``
      - B leads by 527 symbols with symbols unrelated to A's. Both checks fail at each of B's UWs, B never has
        weight, and ERROR_B is set. A is read without a missing symbol and loses its weight only in the 170
        pairs without weight after each of B's moves, which end A's frame early
    * - ``near_check_other_lost``
-     - B trails by 527 symbols. While the reads wait for B after its move, A's UW is blocked and A drops lock
-       (MISS_LIMIT 1). B's check ends there, and B has weight in every pair read after the loss, with
-       consecutive data symbols
+     - B trails by 527 symbols and is placed again behind A when its first check, a frame off, fails. A fades
+       32 symbols into B's second check, whose pairs with A's words of SNR code 0 do not count, and A drops
+       lock at its next UW (MISS_LIMIT 1). The check ends there with fewer than 64 pairs, and B has weight
+       and TRACK_B in every pair read after the loss, with consecutive data symbols
    * - ``near_check_threshold``
-     - B leads by 526 symbols. Its symbols before its lock agree with A's in 95 sign bits of every 64 data
-       symbols, so its first check fails, the check after its move fails a frame off, and ERROR_B is set. Its
-       first 64 data symbols after the lock agree in 96, and at its next UW B is placed leading again and
-       passes. SKEW = 526, DESKEW_STATUS [7:0] = 0x23
+     - B leads by 526 symbols. Its first 64 data symbols after its lock agree with A's in 95 sign bits, so
+       its first check fails, the check after its move fails a frame off, and ERROR_B is set. B's UW ending at
+       index 6,367 is blocked, so B drops lock (MISS_LIMIT 1) and locks again two frames later. Its first 64
+       data symbols after that agree in 96, and B, placed leading again, passes that check, SKEW = 526,
+       DESKEW_STATUS [7:0] = 0x23
    * - ``late_after_loss``
      - A trails B by 210 symbols, as in ``trailing_late``. A sample gap of 40 symbols on both streams drops
        both (MISS_LIMIT 1). When they lock again, B is placed alone and A behind it 207 data symbols into the

@@ -22,6 +22,10 @@ SAMPLE_CYCLES = 18    # the interpolator phase counts 1/256 of a sample
 MISS_LIMIT = 4
 GAP_SYMBOLS = 246     # 150 us at the symbol rate
 UW_LENGTH = 32
+WORD_SYMBOLS = 5      # symbols in a buffer word, which stores the lowest SNR code of its data symbols
+READ_SPACING = 24
+READ_LATENCY = 3
+FLUSH_PAIRS = 170     # pairs without weight after the last stream is lost or a placement far behind
 CHECK_PAIRS = 64      # pairs counted by the pairing check of a stream placed near N/2
 CHECK_AGREE = 96      # sign bits of the 128 in those pairs that must agree for weight
 
@@ -266,7 +270,7 @@ def flushed(first_cycle, last_cycle, weightless):
         assert len(after) == weightless, f"{len(after)} pairs without weight after the last weighted one"
         assert all(not p["start"] for _, p in after), "frame start in the pairs without weight"
         cycles = [cycle for cycle, _ in after]
-        assert all(b - a == dk.READ_SPACING for a, b in zip(cycles, cycles[1:])), "pairs not 24 cycles apart"
+        assert all(b - a == READ_SPACING for a, b in zip(cycles, cycles[1:])), "pairs not 24 cycles apart"
         print(f"  {len(after)} pairs without weight from cycle {cycles[0]} to {cycles[-1]}")
     return check
 
@@ -362,19 +366,53 @@ def transmitted(pairs, stream):
 
 
 def flag(p, bit):
-    """DESKEW_STATUS bit when the pair left: TRACK_A 0, TRACK_B 1, PACE_B 2, ERROR_A 4, ERROR_B 5."""
+    """DESKEW_STATUS bit when the pair left: TRACK_A 0, TRACK_B 1, PACE_B 2, ERROR_A 4, ERROR_B 5. A TRACK bit
+    shows a stream with a read pointer and weight."""
     return bool(p["status"] >> bit & 1)
 
 
 def issued_after(pairs, cycle):
     """Position of the first pair read after the cycle."""
-    return next((n for n, (c, _) in enumerate(pairs) if c > cycle + dk.READ_LATENCY), len(pairs))
+    return next((n for n, (c, _) in enumerate(pairs) if c > cycle + READ_LATENCY), len(pairs))
 
 
-def check_window(pairs, other, start):
-    """Positions of the pairs that a pairing check counts: the first 64 from start on with the other stream
-    read."""
-    window = [n for n in range(start, len(pairs)) if pairs[n][1]["snr"][other]][:CHECK_PAIRS]
+def word_codes(plan, frame_length, ticks):
+    """SNR code stored with each transmitted index of a stream: the lowest code of the data symbols of its
+    word, or of all five in a word of UW symbols only. Words are counted from the first symbol received."""
+    assert not plan.drops and not plan.inserts, "stored codes need a stream without slips"
+    events = list(plan.events(frame_length, ticks))
+    codes = {}
+    for first in range(0, len(events) - WORD_SYMBOLS + 1, WORD_SYMBOLS):
+        word = events[first:first + WORD_SYMBOLS]
+        data = [snr for _, _, snr, position, _, _ in word if position >= UW_LENGTH]
+        code = min(data or [snr for _, _, snr, _, _, _ in word])
+        for tick, *_ in word:
+            codes[tick - plan.delay] = code
+    return codes
+
+
+def counted(pairs, placed, codes, shift, start, stop=None):
+    """Positions from start on, before stop, of the pairs that a pairing check of the placed stream counts, at
+    most 64. A pair counts when the other stream has weight and the placed stream reads a word with a nonzero
+    SNR code. The placed stream reads the other's transmitted index plus shift, which is 0 on the right side
+    of N/2 and a frame either way on the wrong one."""
+    indices = transmitted(pairs, 1 - placed)
+    window = []
+    for n in range(start, len(pairs) if stop is None else stop):
+        if len(window) == CHECK_PAIRS:
+            break
+        if indices[n] is None:
+            continue
+        index = indices[n] + shift
+        assert index in codes, f"{'AB'[placed]} read at cycle {pairs[n][0]} from symbol {index}, never received"
+        if codes[index]:
+            window.append(n)
+    return window
+
+
+def check_window(pairs, placed, start, codes, shift):
+    """Positions of the 64 pairs of a pairing check that starts at pair start."""
+    window = counted(pairs, placed, codes, shift, start)
     assert len(window) == CHECK_PAIRS, f"{len(window)} pairs for a pairing check from pair {start} on"
     return window
 
@@ -387,14 +425,20 @@ def paired_from(pairs, start, name):
         assert indices[0] == indices[1], f"{name}: pair at cycle {cycle} holds indices {indices[0]} and {indices[1]}"
 
 
-def agreeing(placed, placement, plans, expected):
-    """The 64 pairs that the check after a placement counts hold symbols whose signs agree in exactly the
-    expected number of bits."""
+def tracked_from(pairs, start, placed):
+    """From start on, the placed stream's TRACK bit is set in every pair."""
+    for cycle, p in pairs[start:]:
+        assert flag(p, placed), f"TRACK_{'AB'[placed]} clear at cycle {cycle}, status 0x{p['status']:04x}"
+
+
+def agreeing(placed, placement, plans, codes, expected):
+    """The 64 pairs that the check after a placement on the right side counts hold symbols whose signs agree
+    in exactly the expected number of bits."""
     other = 1 - placed
 
     def check(pairs):
         indices = transmitted(pairs, other)
-        window = check_window(pairs, other, issued_after(pairs, placement))
+        window = check_window(pairs, placed, issued_after(pairs, placement), codes, 0)
         agree = sum(signs_shared(plans[other].symbols(indices[n]), plans[placed].symbols(indices[n]))
                     for n in window)
         print(f"  check from transmitted symbol {indices[window[0]]}: {agree} of 128 sign bits agree")
@@ -402,63 +446,69 @@ def agreeing(placed, placement, plans, expected):
     return check
 
 
-def confirmed(placed, placement, at_once=True):
-    """A stream placed near N/2 at a UW end stays where it is placed, with the other stream pacing, and has no
-    weight in the 64 pairs of the check. It takes its weight with the next pair, or, without at_once, with the
-    first data symbol of its confirming frame, since the symbols it received before carry SNR code 0. From
-    there on every pair has both weights and one transmitted index."""
+def confirmed(placed, placement, codes, skipped=False):
+    """A stream placed near N/2 at a UW end, on the right side, stays where it is placed with the other stream
+    pacing. Up to the last pair of its check it has neither weight nor its TRACK bit. From the next pair on it
+    has both, and every pair holds one transmitted index in both halves. With skipped, the check starts only
+    after pairs in which the stream read words from before its frame lock."""
     other = 1 - placed
     name = "AB"[placed]
 
     def check(pairs):
-        window = check_window(pairs, other, issued_after(pairs, placement))
-        for cycle, p in pairs[window[0]:]:
-            assert flag(p, placed) and flag(p, 2) == bool(other), \
-                f"{name} not tracked or pacing at cycle {cycle}, status 0x{p['status']:04x}"
-        assert not any(pairs[n][1]["snr"][placed] for n in window), f"{name} weighted during the check"
-        weighted = next((n for n in range(window[-1] + 1, len(pairs)) if pairs[n][1]["snr"][placed]), None)
-        assert weighted is not None, f"{name} never weighted after the check"
-        if at_once:
-            assert weighted == window[-1] + 1, f"{name} weighted {weighted - window[-1]} pairs after the check"
-        else:
-            assert pairs[weighted][1]["start"], f"{name} weighted from cycle {pairs[weighted][0]}, not a frame start"
-        paired_from(pairs, weighted, name)
-        print(f"  {name} without weight in the 64 pairs of its check, weighted from pair {weighted - window[0] + 1}"
-              f" after it")
+        start = issued_after(pairs, placement)
+        window = check_window(pairs, placed, start, codes, 0)
+        for cycle, p in pairs[start:]:
+            assert flag(p, 2) == bool(other), f"{name} paces at cycle {cycle}, status 0x{p['status']:04x}"
+        for cycle, p in pairs[start:window[-1]]:
+            assert not flag(p, placed), f"TRACK_{name} set at cycle {cycle} before its check passed"
+        assert not any(p["snr"][placed] for _, p in pairs[start:window[-1] + 1]), f"{name} weighted during the check"
+        assert window[-1] + 1 < len(pairs), "no pair after the check"
+        paired_from(pairs, window[-1] + 1, name)
+        tracked_from(pairs, window[-1] + 1, placed)
+        if skipped:
+            assert window[0] > start, f"{name} check counted the first pair after the placement"
+        print(f"  {name} without weight in the 64 pairs of its check, {window[0] - start} pairs skipped before it,"
+              f" weighted from cycle {pairs[window[-1] + 1][0]}")
     return check
 
 
-def moved(placed, placement, passes=True):
+def moved(placed, placement, codes, frame_length, leads, passes=True):
     """A stream placed near N/2 at a UW end whose first check fails: it was placed leading, with the other
     stream pacing, and is placed again trailing. The 170 pairs without weight follow the check at once, the
     stream paces from then on, and it has no weight in the 64 pairs of its second check. After that check it
-    has weight in every pair, or, when the check fails as well, it is dropped with its error flag."""
+    has weight and its TRACK bit in every pair, or, when the check fails as well, it is dropped with its error
+    flag. A stream that truly leads is read a frame ahead in the second check, one that trails a frame back in
+    the first."""
     other = 1 - placed
     name = "AB"[placed]
 
     def check(pairs):
-        first = check_window(pairs, other, issued_after(pairs, placement))
-        for n in first:
-            cycle, p = pairs[n]
+        start = issued_after(pairs, placement)
+        first = check_window(pairs, placed, start, codes, 0 if leads else -frame_length)
+        for cycle, p in pairs[start:first[-1] + 1]:
             assert not p["snr"][placed], f"{name} weighted at cycle {cycle} in the first check"
+            assert not flag(p, placed), f"TRACK_{name} set at cycle {cycle} in the first check"
             assert flag(p, 2) == bool(other), f"{name} paces at cycle {cycle} in the first check"
-        flush = pairs[first[-1] + 1:first[-1] + 1 + dk.FLUSH_PAIRS]
-        assert len(flush) == dk.FLUSH_PAIRS, f"{len(flush)} pairs after the first check"
-        assert flush[0][0] - pairs[first[-1]][0] <= 2 * dk.READ_SPACING, "frame not ended at once after the check"
+        flush = pairs[first[-1] + 1:first[-1] + 1 + FLUSH_PAIRS]
+        assert len(flush) == FLUSH_PAIRS, f"{len(flush)} pairs after the first check"
+        assert flush[0][0] - pairs[first[-1]][0] <= 2 * READ_SPACING, "frame not ended at once after the check"
         for cycle, p in flush:
             assert not (p["snr"][0] or p["snr"][1]), f"pair with weight at cycle {cycle} after the first check"
             assert flag(p, 2) == bool(placed), f"{name} not pacing at cycle {cycle} after the first check"
-        second = check_window(pairs, other, first[-1] + 1 + dk.FLUSH_PAIRS)
-        assert second[0] == first[-1] + 1 + dk.FLUSH_PAIRS, f"{second[0] - first[-1] - 1} pairs without weight"
-        for n in second:
-            cycle, p = pairs[n]
+        resumed = first[-1] + 1 + FLUSH_PAIRS
+        second = check_window(pairs, placed, resumed, codes, frame_length if leads else 0)
+        assert second[0] == resumed, f"{second[0] - first[-1] - 1} pairs without weight"
+        for cycle, p in pairs[second[0]:second[-1] + 1]:
             assert not p["snr"][placed], f"{name} weighted at cycle {cycle} in the second check"
             assert flag(p, 2) == bool(placed), f"{name} not pacing at cycle {cycle} in the second check"
+        for cycle, p in pairs[second[0]:second[-1]]:
+            assert not flag(p, placed), f"TRACK_{name} set at cycle {cycle} in the second check"
         assert second[-1] + 1 < len(pairs), "no pair after the second check"
         after = pairs[second[-1] + 1]
         if passes:
             assert not flag(after[1], 4 + placed), f"error flag of {name} set"
             paired_from(pairs, second[-1] + 1, name)
+            tracked_from(pairs, second[-1] + 1, placed)
             print(f"  {name} placed leading, then trailing, weighted from cycle {after[0]}")
         else:
             assert flag(after[1], 4 + placed) and not flag(after[1], placed), \
@@ -489,7 +539,7 @@ def alone(stream):
                 if previous is not None:
                     step = (index - previous) % 3721
                     assert step in (1, 1 + 32), f"break at cycle {cycle}: {previous} -> {index}"
-                assert run in (0, dk.FLUSH_PAIRS), f"{run} pairs without weight before cycle {cycle}"
+                assert run in (0, FLUSH_PAIRS), f"{run} pairs without weight before cycle {cycle}"
                 runs += run > 0
                 previous, run = index, 0
             elif previous is not None:
@@ -499,20 +549,29 @@ def alone(stream):
     return check
 
 
-def takes_over(placed, placement, loss, frame_length):
-    """The other stream loses frame lock while the stream placed near N/2 is still under its check: the placed
-    stream has no weight before the loss and weight in every pair read after it, with consecutive data
-    symbols."""
+def takes_over(placed, placement, loss, codes, frame_length):
+    """A stream that trails by nearly N/2 is placed leading, fails its first check a frame off and is placed
+    again trailing. The other stream loses frame lock after the second check has counted some of its 64 pairs,
+    and the check ends there. The placed stream has neither weight nor its TRACK bit before the loss, and both
+    in every pair read after it, with consecutive data symbols."""
     name = "AB"[placed]
 
     def check(pairs):
         start = issued_after(pairs, placement)
         after = issued_after(pairs, loss)
         assert start < after < len(pairs), "no pairs around the loss"
-        assert flag(pairs[after - 1][1], placed), f"{name} not tracked before the loss"
+        first = check_window(pairs, placed, start, codes, -frame_length)
+        assert first[-1] < after, "first check not over at the loss"
+        second = counted(pairs, placed, codes, 0, first[-1] + 1, after)
+        assert 0 < len(second) < CHECK_PAIRS, f"{len(second)} pairs of the second check before the loss"
+        before = pairs[after - 1][1]
+        assert flag(before, 2) == bool(placed) and not flag(before, placed), \
+            f"{name} not trailing without weight before the loss, status 0x{before['status']:04x}"
         assert not any(p["snr"][placed] for _, p in pairs[start:after]), f"{name} weighted before the loss"
+        tracked_from(pairs, after, placed)
         unbroken(placed, pairs[after][0], pairs[-1][0], frame_length)(pairs)
-        print(f"  {name} weighted from cycle {pairs[after][0]}, the first pair after the loss at cycle {loss}")
+        print(f"  {name} weighted from cycle {pairs[after][0]}, the first pair after the loss at cycle {loss},"
+              f" {len(second)} pairs into its second check")
     return check
 
 
@@ -527,7 +586,7 @@ def cut_early(placement):
         assert empty, "no pair without weight after the placement"
         cut = empty[0]
         delay = pairs[cut][0] - placement
-        assert delay <= 18 + 2 * dk.READ_SPACING, f"first pair without weight {delay} cycles after the placement"
+        assert delay <= 18 + 2 * READ_SPACING, f"first pair without weight {delay} cycles after the placement"
         frame_starts = [n for n in range(cut) if pairs[n][1]["start"]]
         assert frame_starts, "no frame start before the cut"
         data = cut - frame_starts[-1]
@@ -550,16 +609,15 @@ def noise(index):
     return content(index * 1597 + 811)
 
 
-def marginal(locked, frame_length):
-    """Symbols that differ from content() in the sign of I at every even index up to 64 symbols after the
-    index locked, and before it also in the sign of Q at the first of every 64 data symbols of a frame. Any 64
-    data symbols in a row then agree with content() in 95 sign bits of 128, and those from locked on in 96."""
+def marginal(locked, relocked):
+    """Symbols that differ from content() in the sign of I at every even index of the 64 from locked on and of
+    the 64 from relocked on, and in the sign of Q at one index among the first 64. Those 64 symbols then agree
+    with content() in 95 sign bits of 128, the 64 from relocked on in 96, and every other symbol in all."""
     def symbol(index):
         i, q = content(index)
-        if index < locked + CHECK_PAIRS and index % 2 == 0:
+        if any(first <= index < first + CHECK_PAIRS for first in (locked, relocked)) and index % 2 == 0:
             i = -1 - i
-        position = index % frame_length
-        if index < locked and position >= UW_LENGTH and (position - UW_LENGTH) % CHECK_PAIRS == 0:
+        if index == locked + CHECK_PAIRS // 2 - 1:
             q = -1 - q
         return i, q
     return symbol
@@ -699,8 +757,8 @@ def main():
     steady = dict(phases=lambda tick: 0, jitter=lambda tick: 0)
     locked = 4 * half + UW_LENGTH
 
-    # A leads by 525, at the edge of the band. Its symbols before the lock are noise, so its first placement
-    # fails both checks. At its next UW it is placed leading again and its stored symbols carry weight.
+    # A leads by 525, at the edge of the band, and is placed right after its lock. Its symbols before the lock
+    # are noise, which the check must skip to pass.
     a = StreamPlan(0, 11, 35, acquire_at=3 * half, symbols=lambda index: noise(index) if index < locked else
                    content(index), **steady)
     b = StreamPlan(525, 7, 36, **steady)
@@ -716,18 +774,23 @@ def main():
     b = StreamPlan(0, 7, 40, acquire_at=3 * half, symbols=noise, **steady)
     cases.append(("near_check_both_wrong", half, [a, b], 7 * half, SYMBOL_CYCLES))
 
-    # B trails by 527. A's UW ending at index 5,311 is blocked while the reads wait for B after its move, and
-    # A drops lock at the next symbol (miss limit 1).
+    # B trails by 527, so its first check, a frame off, counts A's symbols 5,312 to 5,375 and its second check
+    # starts at 5,376. A fades from 5,408 on, which stops that check, and drops lock after its UW ending at
+    # 6,367 (miss limit 1).
     a = StreamPlan(0, 11, 41, miss_limit=1, **steady)
-    a.blocks = [(5 * half, 5 * half + 40)]
+    a.blocks = [(5 * half + 128, 6 * half + 40)]
     b = StreamPlan(527, 7, 42, acquire_at=3 * half, **steady)
     cases.append(("near_check_other_lost", half, [a, b], 7 * half, SYMBOL_CYCLES))
 
-    # B leads by 526. Its symbols before the lock agree with A's in 95 sign bits of every 64 data symbols, its
-    # first 64 data symbols after the lock in 96.
+    # B leads by 526. Its first 64 data symbols after the lock agree with A's in 95 sign bits. Its UW ending at
+    # 6,367 is blocked, so it drops lock (miss limit 1) and locks again at 8,479, and its first 64 data
+    # symbols after that agree in 96. Both checks then start at a known symbol, after the words from before
+    # the lock.
     a = StreamPlan(526, 11, 43, **steady)
-    b = StreamPlan(0, 7, 44, acquire_at=3 * half, symbols=marginal(locked, half), **steady)
-    cases.append(("near_check_threshold", half, [a, b], 7 * half, SYMBOL_CYCLES))
+    b = StreamPlan(0, 7, 44, acquire_at=3 * half, miss_limit=1, symbols=marginal(locked, 8 * half + UW_LENGTH),
+                   **steady)
+    b.blocks = [(6 * half, 6 * half + UW_LENGTH)]
+    cases.append(("near_check_threshold", half, [a, b], 10 * half, SYMBOL_CYCLES))
 
     # As trailing_late, A 210 symbols behind B, with both streams lost after a sample gap (miss limit 1). B is
     # placed alone when both lock again, and A, placed 210 behind in the first data symbols of that frame,
@@ -754,7 +817,7 @@ def main():
         "half_frame_age_leader_last": ("A", -527.77, 0x07, 529),
         "half_frame_early_b_leads": ("B", 527.80, 0x03, 529),
         "half_frame_early_a_leads": ("A", -527.80, 0x07, 529),
-        "near_check_pass": ("A", -525, 0x17, 525),
+        "near_check_pass": ("A", -525, 0x07, 525),
         "near_check_move": ("B", -526, 0x07, 530),
         "near_check_threshold": ("B", 526, 0x23, 526),
     }
@@ -784,29 +847,39 @@ def main():
             # take their own weight
             checks.append(stored_weight(4000, 7000, (4895, 4900), (5999, 6035), frame_length))
         if name == "both_lost":
-            checks.append(flushed(20 + (4 * short) * SPACING, 20 + (6 * short) * SPACING, dk.FLUSH_PAIRS))
+            checks.append(flushed(20 + (4 * short) * SPACING, 20 + (6 * short) * SPACING, FLUSH_PAIRS))
             checks.append(drained)
         placements = [uw_ends(plan, frame_length, ticks, spacing) for plan in plans]
         if name == "half_frame_tie":
-            checks.append(confirmed(1, placements[1][0], at_once=False))
+            codes = word_codes(plans[1], frame_length, ticks)
+            checks.append(confirmed(1, placements[1][0], codes))
         if name in ("half_frame_age", "near_check_move"):
-            checks.append(moved(1, placements[1][0]))
+            codes = word_codes(plans[1], frame_length, ticks)
+            checks.append(moved(1, placements[1][0], codes, frame_length, leads=False))
         if name == "near_check_pass":
-            checks.append(moved(0, placements[0][0], passes=False))
-            checks.append(confirmed(0, placements[0][1]))
+            codes = word_codes(plans[0], frame_length, ticks)
+            checks += [agreeing(0, placements[0][0], plans, codes, 2 * CHECK_PAIRS),
+                       confirmed(0, placements[0][0], codes, skipped=True)]
         if name == "near_check_both_wrong":
-            checks += [moved(1, placements[1][0], passes=False), unweighted(1), alone(0)]
+            codes = word_codes(plans[1], frame_length, ticks)
+            checks += [moved(1, placements[1][0], codes, frame_length, leads=True, passes=False), unweighted(1),
+                       alone(0)]
         if name == "near_check_other_lost":
+            codes = word_codes(plans[1], frame_length, ticks)
             loss = lock_lost(plans[0], frame_length, ticks, spacing)
-            checks.append(takes_over(1, placements[1][0], loss, frame_length))
+            checks.append(takes_over(1, placements[1][0], loss, codes, frame_length))
         if name == "near_check_threshold":
-            first, second = placements[1][:2]
-            checks += [agreeing(1, first, plans, CHECK_AGREE - 1), moved(1, first, passes=False),
-                       agreeing(1, second, plans, CHECK_AGREE), confirmed(1, second)]
+            codes = word_codes(plans[1], frame_length, ticks)
+            loss = lock_lost(plans[1], frame_length, ticks, spacing)
+            first = placements[1][0]
+            second = [cycle for cycle in placements[1] if cycle > loss][0]
+            checks += [agreeing(1, first, plans, codes, CHECK_AGREE - 1),
+                       moved(1, first, codes, frame_length, leads=True, passes=False),
+                       agreeing(1, second, plans, codes, CHECK_AGREE), confirmed(1, second, codes, skipped=True)]
         if name == "late_after_loss":
             loss = lock_lost(plans[0], frame_length, ticks, spacing)
             relock = [cycle for cycle in placements[0] if cycle > loss][0]
-            checks += [flushed(relock - 40 * spacing, relock + 150 * spacing, dk.FLUSH_PAIRS), cut_early(relock)]
+            checks += [flushed(relock - 40 * spacing, relock + 150 * spacing, FLUSH_PAIRS), cut_early(relock)]
         if name == "trailing_late":
             checks.append(held(20 + 4 * short * SPACING))
         PENDING.append((folder, name, frame_length, plans, ticks, spacing, checks, final, snapshot))
