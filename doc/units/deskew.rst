@@ -314,8 +314,11 @@ stream other symbols than the transmitted ones, so that a pairing check fails or
 sign bits. The generator finds the pairs of a check on its own. It derives the SNR code that each word of the
 placed stream holds from the symbols and codes that stream delivered, and counts a pair only when that code and
 the other stream's code are both nonzero. Around a check it also reads the DESKEW_STATUS that leaves with each
-pair, in which the placed stream's TRACK bit must stay clear until the check passes. The model's pairs must hold
-the same transmitted symbol in both halves wherever both have weight, outside the frame after a slip.
+pair, in which the placed stream's TRACK bit must stay clear until the check passes. When a failed check began at
+a frame's first data symbol, the 170 pairs without weight of the move must come at least 128 data symbols into
+that frame, because the decoder mutes the 192 steps before a break and the frame before must be sent whole. The
+model's pairs must hold the same transmitted symbol in both halves wherever both have weight, outside the frame
+after a slip.
 
 In the cases at or near a difference of N/2 that give SKEW in the table, the writers' difference at the last
 placement must also be the one given there, and the model's SKEW and DESKEW_STATUS [7:0] two cycles after the
@@ -372,7 +375,7 @@ kit's behavioral macro model.
        DESKEW_STATUS [7:0] = 0x07
    * - ``half_frame_tie``
      - B's symbols come in the same cycles as A's and with the same phase, exactly N/2 ahead. B is placed
-       leading at a position difference of exactly N/2 and has no weight in the 64 pairs of its check, which
+       leading at a position difference of exactly N/2 and has no weight in the 192 pairs of its check, which
        starts at the first data symbol of its confirming frame. It is weighted from the next pair on, with A's
        symbols of the same index, SKEW = 528 (either sign allowed), DESKEW_STATUS [7:0] = 0x03
    * - ``half_frame_phase_b_leads``
@@ -402,15 +405,16 @@ kit's behavioral macro model.
    * - ``near_check_pass``
      - A leads by 525 symbols, at the edge of the band (writers 525 apart), and is placed right after its
        lock. Its symbols before the lock are noise with SNR code 0, so the check skips them and counts A's
-       first 64 data symbols after the lock, which agree with B's in all 128 sign bits. A has neither weight
+       first 192 data symbols after the lock, which agree with B's in all 384 sign bits. A has neither weight
        nor TRACK_A up to the end of that check and both in every pair after it, with B's symbols of the same
        index, SKEW = -525, DESKEW_STATUS [7:0] = 0x07
    * - ``near_check_move``
      - B trails by 526 symbols, at the other edge of the band (writers 530 apart). B is placed leading with A
-       pacing, a frame off, and its check starts where B's words were written after its lock. B is placed
-       again behind A when that check fails. The 170 pairs without weight follow at once, B paces, and from
-       the pair after its second check on it has weight and TRACK_B, with A's symbols of the same index,
-       SKEW = -526, DESKEW_STATUS [7:0] = 0x07
+       pacing, a frame off, and its check starts where B's words were written after its lock. That must be
+       the first data symbol of a frame, and the case fails otherwise. B is placed again behind A when the
+       check fails. The 170 pairs without weight follow at once, 192 data symbols into that frame, B paces,
+       and from the pair after its second check on it has weight and TRACK_B, with A's symbols of the same
+       index, SKEW = -526, DESKEW_STATUS [7:0] = 0x07
    * - ``near_check_both_wrong``
      - B leads by 527 symbols with symbols unrelated to A's. Both checks fail at each of B's UWs, B never has
        weight, and ERROR_B is set. A is read without a missing symbol and loses its weight only in the 170
@@ -418,13 +422,13 @@ kit's behavioral macro model.
    * - ``near_check_other_lost``
      - B trails by 527 symbols and is placed again behind A when its first check, a frame off, fails. A fades
        32 symbols into B's second check, whose pairs with A's words of SNR code 0 do not count, and A drops
-       lock at its next UW (MISS_LIMIT 1). The check ends there with fewer than 64 pairs, and B has weight
+       lock at its next UW (MISS_LIMIT 1). The check ends there with fewer than 192 pairs, and B has weight
        and TRACK_B in every pair read after the loss, with consecutive data symbols
    * - ``near_check_threshold``
-     - B leads by 526 symbols. Its first 64 data symbols after its lock agree with A's in 95 sign bits, so
+     - B leads by 526 symbols. Its first 192 data symbols after its lock agree with A's in 287 sign bits, so
        its first check fails, the check after its move fails a frame off, and ERROR_B is set. B's UW ending at
-       index 6,367 is blocked, so B drops lock (MISS_LIMIT 1) and locks again two frames later. Its first 64
-       data symbols after that agree in 96, and B, placed leading again, passes that check, SKEW = 526,
+       index 6,367 is blocked, so B drops lock (MISS_LIMIT 1) and locks again two frames later. Its first 192
+       data symbols after that agree in 288, and B, placed leading again, passes that check, SKEW = 526,
        DESKEW_STATUS [7:0] = 0x23
    * - ``late_after_loss``
      - A trails B by 210 symbols, as in ``trailing_late``. A sample gap of 40 symbols on both streams drops

@@ -26,8 +26,9 @@ WORD_SYMBOLS = 5      # symbols in a buffer word, which stores the lowest SNR co
 READ_SPACING = 24
 READ_LATENCY = 3
 FLUSH_PAIRS = 170     # pairs without weight after the last stream is lost or a placement far behind
-CHECK_PAIRS = 64      # pairs counted by the pairing check of a stream placed near N/2
-CHECK_AGREE = 96      # sign bits of the 128 in those pairs that must agree for weight
+CHECK_PAIRS = 192     # pairs counted by the pairing check of a stream placed near N/2
+CHECK_AGREE = 288     # sign bits of the 384 in those pairs that must agree for weight
+MUTE_SYMBOLS = 128    # data symbols of the decoder's 192-step mute before a break
 
 
 def content(index):
@@ -393,7 +394,7 @@ def word_codes(plan, frame_length, ticks):
 
 def counted(pairs, placed, codes, shift, start, stop=None):
     """Positions from start on, before stop, of the pairs that a pairing check of the placed stream counts, at
-    most 64. A pair counts when the other stream has weight and the placed stream reads a word with a nonzero
+    most CHECK_PAIRS. A pair counts when the other stream has weight and the placed stream reads a word with a nonzero
     SNR code. The placed stream reads the other's transmitted index plus shift, which is 0 on the right side
     of N/2 and a frame either way on the wrong one."""
     indices = transmitted(pairs, 1 - placed)
@@ -411,7 +412,7 @@ def counted(pairs, placed, codes, shift, start, stop=None):
 
 
 def check_window(pairs, placed, start, codes, shift):
-    """Positions of the 64 pairs of a pairing check that starts at pair start."""
+    """Positions of the CHECK_PAIRS pairs of a pairing check that starts at pair start."""
     window = counted(pairs, placed, codes, shift, start)
     assert len(window) == CHECK_PAIRS, f"{len(window)} pairs for a pairing check from pair {start} on"
     return window
@@ -432,7 +433,7 @@ def tracked_from(pairs, start, placed):
 
 
 def agreeing(placed, placement, plans, codes, expected):
-    """The 64 pairs that the check after a placement on the right side counts hold symbols whose signs agree
+    """The CHECK_PAIRS pairs that the check after a placement on the right side counts hold symbols whose signs agree
     in exactly the expected number of bits."""
     other = 1 - placed
 
@@ -441,7 +442,7 @@ def agreeing(placed, placement, plans, codes, expected):
         window = check_window(pairs, placed, issued_after(pairs, placement), codes, 0)
         agree = sum(signs_shared(plans[other].symbols(indices[n]), plans[placed].symbols(indices[n]))
                     for n in window)
-        print(f"  check from transmitted symbol {indices[window[0]]}: {agree} of 128 sign bits agree")
+        print(f"  check from transmitted symbol {indices[window[0]]}: {agree} of {2 * CHECK_PAIRS} sign bits agree")
         assert agree == expected, f"{agree} sign bits agree in the check, expected {expected}"
     return check
 
@@ -467,18 +468,20 @@ def confirmed(placed, placement, codes, skipped=False):
         tracked_from(pairs, window[-1] + 1, placed)
         if skipped:
             assert window[0] > start, f"{name} check counted the first pair after the placement"
-        print(f"  {name} without weight in the 64 pairs of its check, {window[0] - start} pairs skipped before it,"
-              f" weighted from cycle {pairs[window[-1] + 1][0]}")
+        print(f"  {name} without weight in the {CHECK_PAIRS} pairs of its check, {window[0] - start} pairs skipped"
+              f" before it, weighted from cycle {pairs[window[-1] + 1][0]}")
     return check
 
 
-def moved(placed, placement, codes, frame_length, leads, passes=True):
+def moved(placed, placement, codes, frame_length, leads, passes=True, frame_start=False):
     """A stream placed near N/2 at a UW end whose first check fails: it was placed leading, with the other
     stream pacing, and is placed again trailing. The 170 pairs without weight follow the check at once, the
-    stream paces from then on, and it has no weight in the 64 pairs of its second check. After that check it
-    has weight and its TRACK bit in every pair, or, when the check fails as well, it is dropped with its error
-    flag. A stream that truly leads is read a frame ahead in the second check, one that trails a frame back in
-    the first."""
+    stream paces from then on, and it has no weight in the CHECK_PAIRS pairs of its second check. After that
+    check it has weight and its TRACK bit in every pair, or, when the check fails as well, it is dropped with
+    its error flag. A stream that truly leads is read a frame ahead in the second check, one that trails a frame
+    back in the first. When the first check begins at a frame's first data pair, which frame_start demands, the
+    break comes at least MUTE_SYMBOLS data pairs into that frame, so the decoder's mute stays within it and the
+    frame before is sent whole."""
     other = 1 - placed
     name = "AB"[placed]
 
@@ -495,6 +498,16 @@ def moved(placed, placement, codes, frame_length, leads, passes=True):
         for cycle, p in flush:
             assert not (p["snr"][0] or p["snr"][1]), f"pair with weight at cycle {cycle} after the first check"
             assert flag(p, 2) == bool(placed), f"{name} not pacing at cycle {cycle} after the first check"
+
+        # break of the move against the start of the check's frame
+        opening = max((n for n in range(first[-1] + 1) if pairs[n][1]["start"]), default=None)
+        assert opening is not None, "no frame start before the end of the first check"
+        assert opening == first[0] or not frame_start, \
+            f"first check began {first[0] - opening} pairs after the first data pair of its frame"
+        if opening == first[0]:
+            into = first[-1] + 1 - opening
+            assert into >= MUTE_SYMBOLS, f"break {into} data symbols after the first data symbol of the check's frame"
+            print(f"  break of the move {into} data symbols into the frame of the first check")
         resumed = first[-1] + 1 + FLUSH_PAIRS
         second = check_window(pairs, placed, resumed, codes, frame_length if leads else 0)
         assert second[0] == resumed, f"{second[0] - first[-1] - 1} pairs without weight"
@@ -551,7 +564,7 @@ def alone(stream):
 
 def takes_over(placed, placement, loss, codes, frame_length):
     """A stream that trails by nearly N/2 is placed leading, fails its first check a frame off and is placed
-    again trailing. The other stream loses frame lock after the second check has counted some of its 64 pairs,
+    again trailing. The other stream loses frame lock after the second check has counted some of its CHECK_PAIRS pairs,
     and the check ends there. The placed stream has neither weight nor its TRACK bit before the loss, and both
     in every pair read after it, with consecutive data symbols."""
     name = "AB"[placed]
@@ -610,9 +623,10 @@ def noise(index):
 
 
 def marginal(locked, relocked):
-    """Symbols that differ from content() in the sign of I at every even index of the 64 from locked on and of
-    the 64 from relocked on, and in the sign of Q at one index among the first 64. Those 64 symbols then agree
-    with content() in 95 sign bits of 128, the 64 from relocked on in 96, and every other symbol in all."""
+    """Symbols that differ from content() in the sign of I at every even index of the CHECK_PAIRS from locked on
+    and of the CHECK_PAIRS from relocked on, and in the sign of Q at one index among the first of them. The
+    symbols from locked on then agree with content() in one sign bit fewer than CHECK_AGREE, those from relocked
+    on in exactly CHECK_AGREE, and every other symbol in all."""
     def symbol(index):
         i, q = content(index)
         if any(first <= index < first + CHECK_PAIRS for first in (locked, relocked)) and index % 2 == 0:
@@ -774,17 +788,17 @@ def main():
     b = StreamPlan(0, 7, 40, acquire_at=3 * half, symbols=noise, **steady)
     cases.append(("near_check_both_wrong", half, [a, b], 7 * half, SYMBOL_CYCLES))
 
-    # B trails by 527, so its first check, a frame off, counts A's symbols 5,312 to 5,375 and its second check
-    # starts at 5,376. A fades from 5,408 on, which stops that check, and drops lock after its UW ending at
+    # B trails by 527, so its first check, a frame off, counts A's symbols 5,312 to 5,503 and its second check
+    # starts at 5,504. A fades from 5,536 on, which stops that check, and drops lock after its UW ending at
     # 6,367 (miss limit 1).
     a = StreamPlan(0, 11, 41, miss_limit=1, **steady)
-    a.blocks = [(5 * half + 128, 6 * half + 40)]
+    a.blocks = [(5 * half + 256, 6 * half + 40)]
     b = StreamPlan(527, 7, 42, acquire_at=3 * half, **steady)
     cases.append(("near_check_other_lost", half, [a, b], 7 * half, SYMBOL_CYCLES))
 
-    # B leads by 526. Its first 64 data symbols after the lock agree with A's in 95 sign bits. Its UW ending at
-    # 6,367 is blocked, so it drops lock (miss limit 1) and locks again at 8,479, and its first 64 data
-    # symbols after that agree in 96. Both checks then start at a known symbol, after the words from before
+    # B leads by 526. Its first 192 data symbols after the lock agree with A's in 287 sign bits. Its UW ending
+    # at 6,367 is blocked, so it drops lock (miss limit 1) and locks again at 8,479, and its first 192 data
+    # symbols after that agree in 288. Both checks then start at a known symbol, after the words from before
     # the lock.
     a = StreamPlan(526, 11, 43, **steady)
     b = StreamPlan(0, 7, 44, acquire_at=3 * half, miss_limit=1, symbols=marginal(locked, 8 * half + UW_LENGTH),
@@ -853,9 +867,12 @@ def main():
         if name == "half_frame_tie":
             codes = word_codes(plans[1], frame_length, ticks)
             checks.append(confirmed(1, placements[1][0], codes))
-        if name in ("half_frame_age", "near_check_move"):
+        if name == "half_frame_age":
             codes = word_codes(plans[1], frame_length, ticks)
             checks.append(moved(1, placements[1][0], codes, frame_length, leads=False))
+        if name == "near_check_move":
+            codes = word_codes(plans[1], frame_length, ticks)
+            checks.append(moved(1, placements[1][0], codes, frame_length, leads=False, frame_start=True))
         if name == "near_check_pass":
             codes = word_codes(plans[0], frame_length, ticks)
             checks += [agreeing(0, placements[0][0], plans, codes, 2 * CHECK_PAIRS),
