@@ -243,9 +243,16 @@ module srx_core
   );
 
   // deskew buffer
-  bist_request_t bist;
+  bist_request_t bist, sram_bist;
   logic [7:0]    deskew_bist_fail;
   logic [1:0]    viterbi_bist_fail;
+
+  // Hold the SRAMs' self-test enable low in test mode. The macros' timing views leave A_BIST_EN untimed,
+  // and in scan shift and capture its scan register would switch it just after a clock edge.
+  always_comb begin
+    sram_bist        = bist;
+    sram_bist.enable = bist.enable & ~test_mode;
+  end
 
   logic          pair_valid;
   symbol_t       pair_a_symbol, pair_b_symbol;
@@ -282,7 +289,7 @@ module srx_core
     .status_skew        (status_skew),
     .status_deskew      (status_deskew),
     .bist_rst_n         (rst_core_reg_n),
-    .bist               (bist),
+    .bist               (sram_bist),
     .bist_fail          (deskew_bist_fail)
   );
 
@@ -330,7 +337,7 @@ module srx_core
     .bit_frame_start  (bit_frame_start),
     .status_decoder   (status_decoder),
     .bist_rst_n       (rst_core_reg_n),
-    .bist             (bist),
+    .bist             (sram_bist),
     .bist_fail        (viterbi_bist_fail)
   );
 
