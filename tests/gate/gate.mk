@@ -89,6 +89,7 @@ GATE_CORNERS := fast slow
 GATE_SDF_CORNER ?= fast
 GATE_SDF := $(GATE_BUILD)/sdf/srx_chip_$(GATE_SDF_CORNER).sdf
 GATE_SDF_WRITTEN := $(GATE_BUILD)/sdf/srx_chip_$(GATE_SDF_CORNER)_written.sdf
+GATE_SDF_SRAM := $(GATE_BUILD)/sdf/srx_chip_$(GATE_SDF_CORNER)_sram.sdf
 GATE_SDF_LEFT_OUT := $(basename $(GATE_SDF)).left_out
 GATE_CAPTURE := capture_$(GATE_SDF_CORNER)
 GATE_BAD_CAPTURE := bad_capture_skew_$(GATE_SDF_CORNER)
@@ -105,16 +106,19 @@ GATE_REFERENCE := $(GATE_ROOT)/tools/simulate.sh --threads 1 --no-specify --defi
 GATE_SDF_DELAYS := $(if $(filter slow,$(GATE_SDF_CORNER)),max,min)
 GATE_TIMED := $(GATE_ROOT)/tools/simulate.sh --threads 1 --timing-x --sdf-delays $(GATE_SDF_DELAYS)
 
-# write the corner's delays, then give both edges of every checked pin a common window
+# write the corner's delays, copy the SRAM read paths onto the self-test clock, then give both edges of
+# every checked pin a common window
 $(GATE_SDF): $(GATE_LAYOUT)/final/srx_chip.odb $(GATE_LAYOUT)/final/srx_chip.spef $(GATE_TESTS)/write_sdf.tcl \
-		$(GATE_NETLIST) $(GATE_TESTS)/sdf_left_out.py $(GATE_TESTS)/sdf_windows.py
+		$(GATE_NETLIST) $(GATE_TESTS)/sdf_left_out.py $(GATE_TESTS)/sdf_sram.py $(GATE_TESTS)/sdf_windows.py
 	@mkdir -p $(dir $@)
 	@echo "gate: delays of the $(GATE_SDF_CORNER) corner from $(GATE_LAYOUT)/final"
 	cd $(GATE_ROOT) && FLOW_BUILD=$(GATE_LAYOUT) FLOW_THREADS=$(GATE_THREADS) GATE_SDF=$(GATE_SDF_WRITTEN) \
 		GATE_SDF_CORNER=$(GATE_SDF_CORNER) $(PNR_CMD) $(GATE_TESTS)/write_sdf.tcl > $(basename $@).log 2>&1 \
 		|| { tail -20 $(basename $@).log; rm -f $(GATE_SDF_WRITTEN); exit 1; }
 	@grep '^worst slack' $(basename $@).log
-	python3 $(GATE_TESTS)/sdf_windows.py $(GATE_SDF_WRITTEN) --delays $(GATE_SDF_DELAYS) --out $@ \
+	python3 $(GATE_TESTS)/sdf_sram.py $(GATE_SDF_WRITTEN) --out $(GATE_SDF_SRAM) \
+		|| { rm -f $(GATE_SDF_SRAM); exit 1; }
+	python3 $(GATE_TESTS)/sdf_windows.py $(GATE_SDF_SRAM) --delays $(GATE_SDF_DELAYS) --out $@ \
 		--report $(basename $@).windows || { rm -f $@; exit 1; }
 	python3 $(GATE_TESTS)/sdf_left_out.py $(GATE_NETLIST) $@ --out $(GATE_SDF_LEFT_OUT) || { rm -f $@; exit 1; }
 
