@@ -280,7 +280,6 @@ class Deskew:
                                      other_position=writers[other].next_position,
                                      other_lag=streams[other].lag,
                                      other=streams[other].tracked and not drop[other],
-                                     offset=(self.arrival_difference if take else -self.arrival_difference),
                                      force=streams[take].retry)
                 self.engine_stream = take
                 self.engine = "skew"

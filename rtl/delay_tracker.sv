@@ -81,7 +81,6 @@ module delay_tracker (
   logic [10:0]        snap_word;
   logic [2:0]         snap_slot;
   logic [14:0]        snap_other_position;
-  logic signed [13:0] snap_offset;
   logic signed [15:0] snap_other_lag;
   logic signed [15:0] skew;
   logic [13:0]        linear;
@@ -122,7 +121,6 @@ module delay_tracker (
       snap_word           <= '0;
       snap_slot           <= '0;
       snap_other_position <= '0;
-      snap_offset         <= '0;
       snap_force          <= 1'b0;
       snap_other_lag      <= '0;
       skew                <= '0;
@@ -145,7 +143,6 @@ module delay_tracker (
             snap_slot           <= slot;
             result_position     <= position;
             snap_other_position <= other_position;
-            snap_offset         <= start_stream ? 14'(arrival_difference) : -14'(arrival_difference);
             snap_other_lag      <= other_lag;
             snap_force          <= force_trail;
             result_other        <= other_tracked;
