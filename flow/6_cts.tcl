@@ -182,6 +182,75 @@ foreach mode {func shift} {
     set_propagated_clock [all_clocks]
 }
 set_mode func
+
+# delay the ADC branch behind the capture mux until scan shift sees it near the core registers
+# In scan shift the mux takes core_clk from the pad through one buffer, and the ADC registers below it
+# came 1.95 ns ahead of the mean of the core registers at the slow corner, against the 1.5 ns that
+# sign-off allows (layout of commit 03235ea). The capture registers keep their own trunk from the mux,
+# since their delay is set against the pins' hold.
+# mean clock arrival of all registers less the earliest of the branch, in shift at the slow corner
+proc adc_branch_gap {mux} {
+    set_mode shift
+    estimate_parasitics -placement
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter is_register_clock] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    set earliest 1e9
+    set queue [list [[$mux findITerm X] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+                }
+                continue
+            }
+            set name [string map {\\ ""} [$inst getName]]
+            set listed 0
+            foreach pattern $::capture_registers { if {[string match $pattern $name]} { set listed 1 } }
+            if {$listed} continue
+            set arrival [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+            if {[string is double -strict $arrival] && $arrival < $earliest} {
+                set earliest $arrival
+                set ::adc_branch_earliest $name
+            }
+        }
+    }
+    set_mode func
+    expr {$sum / $count - $earliest}
+}
+
+set adc_mux NULL
+foreach inst [$block getInsts] {
+    if {[string match $capture_clock_root [$inst getName]]} { set adc_mux $inst }
+}
+set gap [adc_branch_gap $adc_mux]
+set delays 0
+set delay_cells {}
+while {$gap > $adc_branch_gap_limit && $delays < 4} {
+    set loads {}
+    foreach iterm [[[$adc_mux findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "adc_capture_trunk"} continue
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    lappend delay_cells [insert_buffer -buffer_cell $adc_branch_delay_cell -load_pins $loads \
+        -buffer_name adc_branch_delay -net_name adc_branch_delay]
+    incr delays
+    puts "capture clock: ADC branch [format %.3f $gap] ns ahead of the mean ($adc_branch_earliest), delay $delays added"
+    set gap [adc_branch_gap $adc_mux]
+}
+if {[llength $delay_cells]} { set_dont_touch $delay_cells }
+puts "capture clock: ADC branch [format %.3f $gap] ns ahead of the mean in shift ($adc_branch_earliest)"
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -155,6 +155,8 @@ set capture_leaf_cell sg13g2_buf_4
 set capture_leaf_size 7
 set capture_test_clock_pin A1
 set capture_test_clock_cell sg13g2_buf_16
+set adc_branch_gap_limit 0.8
+set adc_branch_delay_cell sg13g2_dlygate4sd3_1
 set test_clock_pad u_pad_core_clk
 set hold_margin 0.1
 set bond_pad_load 0.35
