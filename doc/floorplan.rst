@@ -279,6 +279,17 @@ tester's clock about four tree levels earlier and the ADC inputs need less hold 
 inputs ``adc_a[3:0]`` reach the first flop of their chain through a buffer of their own, so the
 hold delay of that branch stays out of the functional path.
 
+The rest of the ADC domain below the mux then sees the tester's clock early as well, while sign-off
+holds every register on a port path in scan shift within 1.5 ns of the mean arrival. How early
+depends on the depth of the core tree, which the tree builder sets anew for each placement: the
+branch was 1.443 ns ahead on release 1.5 and 1.95 ns on the first layout of release 1.6. The clock
+stage therefore measures, in scan shift at the slow corner on placement wires, the mean clock
+arrival of all registers and the earliest register of the branch, and puts ``sg13g2_dlygate4sd3_1``
+cells (about 0.53 ns each there) between the mux and the branch, the capture registers' trunk
+excepted, until the branch is at most 0.8 ns (``adc_branch_gap_limit``) ahead. In functional mode
+the cells delay the ADC domain's registers against the capture registers, which only adds hold
+margin on those paths, and the capture registers keep their timing against the pins.
+
 ADC capture budget
 ~~~~~~~~~~~~~~~~~~
 

@@ -257,9 +257,22 @@ clocks. The shift constraints hold ``test_mode`` at 1 and leave
 timed as well. The log of the step prints the worst hold and setup slack that
 the file carries. The timer gives no delay to the arcs from the resets and from
 constant pins such as ``test_mode``. Those arcs keep 0 in the file, and none of
-them changes in this test. ``tests/gate/sdf_windows.py`` then widens the few
+them changes in this test. ``tests/gate/sdf_sram.py`` copies each SRAM's read
+paths from ``A_CLK`` onto ``A_BIST_CLK``. The kit's model times ``A_DOUT`` from
+both clocks and takes the shorter path, while the Liberty times it from
+``A_CLK`` only, so without the copy the model's own 1 ns from ``A_BIST_CLK``,
+which shares the net, would set every read delay. The script fails when the two
+pins of an SRAM are on different nets or when the file already has a path from
+``A_BIST_CLK``. ``tests/gate/sdf_windows.py`` then widens the few
 timing-check windows that the simulator cannot represent (see below) and
 writes ``sdf/srx_chip_fast.sdf`` or ``sdf/srx_chip_slow.sdf`` in ``GATE_BUILD``.
+
+In test mode the SRAMs' ``A_BIST_EN`` is held low. The macros' timing views leave
+that pin untimed, and its self-test register is part of a scan chain. Before
+commit 140ce0f it switched about 0.14 ns after the clock edge in shift and
+capture, and the macro model, whose inputs are taken on a clock delayed by the
+macro's negative setup limits (0.32 ns at the fast corner), saw the new value,
+so that both capture runs failed on the SRAM read registers of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -401,10 +414,6 @@ What the check cannot see
 * The typical corner, and changes within 0.033 ns of the edge of a window
   that ``sdf_windows.py`` widened. Those fail the run although the library
   allows them.
-* The SRAMs' read path from ``A_BIST_CLK``. The library times ``A_DOUT`` from
-  ``A_CLK`` only, so the file has no delay for that path and the model's 1 ns
-  stays on it in each of the ten SRAMs. Both clocks of every SRAM come from
-  the same net.
 
 Failure demonstrations
 ----------------------
