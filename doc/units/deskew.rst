@@ -296,9 +296,9 @@ Size
 Synthesis onto the SG13G2 typical library (Yosys, macros as black boxes) gives 572 flip-flops and about 4,400
 cells (69,700 um2), before the data flag added one flip-flop to each writer and the count of pairs without
 weight eight to the reader: 105 flip-flops in each writer, 209 in the reader and 159 in the delay tracker.
-In the chip's synthesis of commit f27f241 the reader has 249 flip-flops, with the ages, phases and arrival
-difference of the newest symbols and the flag of the first frame after a lone placement, and the tracker has
-236, with the snapshot of the arrival difference and the three stages of SKEW.
+In the chip's synthesis of commit 77aaa42 the reader has 287 flip-flops, with the ages, phases and arrival
+difference of the newest symbols, the flags of the first frame after a reset, and the pairing check's
+counters and flags, and the tracker has 223, with the three stages of SKEW.
 
 Verification
 ------------
