@@ -259,11 +259,13 @@ the file carries. The timer gives no delay to the arcs from the resets and from
 constant pins such as ``test_mode``. Those arcs keep 0 in the file, and none of
 them changes in this test. ``tests/gate/sdf_sram.py`` copies each SRAM's read
 paths from ``A_CLK`` onto ``A_BIST_CLK``. The kit's model times ``A_DOUT`` from
-both clocks and takes the shorter path, while the Liberty times it from
-``A_CLK`` only, so without the copy the model's own 1 ns from ``A_BIST_CLK``,
-which shares the net, would set every read delay. The script fails when the two
-pins of an SRAM are on different nets or when the file already has a path from
-``A_BIST_CLK``. ``tests/gate/sdf_windows.py`` then widens the few
+the clock pin that switched last, or by the shorter path when both switch
+together, while the Liberty times it from ``A_CLK`` only. Both pins take the same
+clock, so without the copy the model's own 1 ns from ``A_BIST_CLK`` would set
+every read delay. The tree builder can hang the two pins on different leaves (on
+the layout of commit 77aaa42 in one deskew SRAM), and the script lists each
+such SRAM with both drivers. It fails when a clock pin has no wire in the file
+or when the file already has a path from ``A_BIST_CLK``. ``tests/gate/sdf_windows.py`` then widens the few
 timing-check windows that the simulator cannot represent (see below) and
 writes ``sdf/srx_chip_fast.sdf`` or ``sdf/srx_chip_slow.sdf`` in ``GATE_BUILD``.
 

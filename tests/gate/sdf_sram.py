@@ -49,15 +49,17 @@ def main():
             if pin in ("A_CLK", "A_BIST_CLK"):
                 wires[(sram, pin)] = match.group(2)
 
-    # Copy the read paths onto A_BIST_CLK. The model times A_DOUT from both clocks with the shorter path
-    # winning, so its own 1 ns from A_BIST_CLK would replace the Liberty's read delay. The Liberty times
-    # A_DOUT from A_CLK only, and the copy holds only where both pins share one net.
+    # Copy the read paths onto A_BIST_CLK. The model times A_DOUT from the clock pin that switched last, or
+    # by the shorter path when both switch together, so its own 1 ns from A_BIST_CLK would replace the
+    # Liberty's read delay, which runs from A_CLK only. Both pins take the same clock, on one leaf or two.
     inserted = defaultdict(list)
     for sram, numbers in sorted(reads.items()):
         clock = wires.get((sram, "A_CLK"))
         bist_clock = wires.get((sram, "A_BIST_CLK"))
-        if clock is None or bist_clock is None or clock != bist_clock:
-            raise SystemExit(f"sdf_sram: {sram}: A_CLK and A_BIST_CLK are not driven from one net")
+        if clock is None or bist_clock is None:
+            raise SystemExit(f"sdf_sram: {sram}: no wire into A_CLK or A_BIST_CLK")
+        if clock != bist_clock:
+            print(f"sdf_sram: {sram.replace(chr(92), '')}: A_CLK from {clock}, A_BIST_CLK from {bist_clock}")
         for number in numbers:
             match = IOPATH.match(lines[number])
             inserted[numbers[-1]].append(f"{match.group(1)}(IOPATH A_BIST_CLK {match.group(2)} {match.group(3)})\n")
