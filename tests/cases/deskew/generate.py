@@ -204,7 +204,7 @@ def build(folder, name, frame_length, plans, ticks, spacing, checks=(), final=No
     if snapshot is not None:
         snap = model.snapshot
         difference = (snap["position"] - snap["other_position"]) % frame_length
-        print(f"  writers {difference} apart at the last placement, arrival offset {snap['offset']}")
+        print(f"  writers {difference} apart at the last placement")
         assert difference == snapshot, f"writers {difference} apart at the placement, expected {snapshot}"
     if final is not None:
         allowed, flags = final
