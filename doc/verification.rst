@@ -159,6 +159,27 @@ On the RTL of commit 1d0d914 the first and third placements of each run cut a
 frame after 31 and 26 bytes (27 in ``late_placement_b``), and the other two cut
 none.
 
+The first frame decoded after a datapath reset (``CTRL.DP_RESET`` or a self-test)
+is the exception. When the trailing satellite is placed more than 32 symbols
+behind within its first 234 data symbols, that frame is held and must be sent
+whole (interface chapter, Output port). ``bist`` judges this after each of its two
+self-tests. It reads ``STATUS`` until both frame locks are set. The frame in which
+the first satellite locked is the first one decoded, and it is held when the other
+satellite trails by more than 32 symbols and its lock is seen before position 266
+of that frame. It must then be the first frame sent after the reset, whole. The
+position is counted at the converter, from the end of the read that showed the
+lock, so it is later than the chip's read position and a held frame can go
+unjudged but is never judged by mistake. With a skew of 40 symbols nothing is held
+when B locks first or a frame after A, which happened after 28 of the 47
+self-tests and datapath resets of seeds 1 to 17. ``bist`` then adds up to eight
+datapath resets at random points of a frame, and it fails when none of these
+acquisitions held its first frame. No seed needed more than two. With seed 1 both
+self-tests were followed by B locking first, and the first datapath reset held
+frame 14::
+
+   bist: after the datapath reset: A locked first in frame 14, B 40.31 symbols behind locked at position 86
+   bist: after the datapath reset: frame 14 held for B and sent whole
+
 The monitor identifies a frame, whole or cut, by its first bytes. A piece of a
 few bytes can match an old frame as well as a new one, so a tie goes to the first
 frame after the last one judged.
@@ -324,7 +345,9 @@ run's limit was left as it is, so a seed that meets the tail fails.
        SRAM, ``BIST_DONE`` on ``ring_irq`` and its clearing, and its length from
        the starting write to the rise of ``ring_irq`` (43.3 to 44.0 us). Then a
        self-test in mid-reception: ``out_lock`` falls, no byte is sent,
-       reacquisition, and the same length.
+       reacquisition, and the same length. At least one acquisition must hold
+       its first frame for the trailing satellite and send it whole (see
+       Checks).
      -
      - self-test length in us (printed)
    * - ``ring``

@@ -43,6 +43,7 @@ package srx_monitor_pkg;
 
     // results
     longint last_frame;
+    bit last_complete;
     real sof_ns [FRAME_HISTORY];
     real end_ns [FRAME_HISTORY];
     int frames_exact;
@@ -238,6 +239,7 @@ package srx_monitor_pkg;
           bench_fail($sformatf("monitor: frame %0d cut after %0d of %0d bytes", frame_number, frame_fill, bytes_per_frame));
       end
       last_frame = frame_number;
+      last_complete = complete;
       sof_ns[frame_number % FRAME_HISTORY] = frame_sof_ns;
       end_ns[frame_number % FRAME_HISTORY] = byte_ns;
       if (!complete) begin

@@ -710,11 +710,86 @@ module srx_tb;
                            what, length_us, BIST_IRQ_MIN_US, BIST_IRQ_MAX_US));
   endtask
 
+  // A trailing satellite placed more than this many symbols behind ends the frame under way early, except in
+  // the first data symbols of the first frame decoded after a datapath reset, which is held and sent whole
+  // (interface chapter, Output port).
+  localparam int    HELD_BEHIND_SYMBOLS = 32;
+  localparam int    HELD_DATA_SYMBOLS   = 234;
+
+  // datapath resets that bist adds when neither acquisition after a self-test held its first frame
+  localparam int    HELD_RESETS         = 8;
+
+  // Time both frame locks after a datapath reset and judge the first frame decoded, the one whose unique word
+  // gave the first lock. Positions are taken at the converter and each lock at the end of the read that shows
+  // it. Both come late, so a late reading can only leave a held frame unjudged.
+  task automatic check_first_frame(input real timeout_us, input string what, output bit judged);
+    logic [15:0] status;
+    srx_channel first;
+    srx_channel second;
+    real lock_ns [2];
+    real limit_ns;
+    real behind;
+    longint frame;
+    longint position;
+
+    // time both frame locks
+    judged = 1'b0;
+    lock_ns = '{-1.0, -1.0};
+    limit_ns = $realtime + timeout_us * 1000.0;
+    while (lock_ns[0] < 0.0 || lock_ns[1] < 0.0) begin
+      reg_read(REG_STATUS, status);
+      for (int n = 0; n < 2; n++)
+        if (lock_ns[n] < 0.0 && status[ST_FRAME_LOCK_A + n])
+          lock_ns[n] = ring.last_edge_ns;
+      if ($realtime > limit_ns)
+        bench_fail($sformatf("%s: STATUS 0x%04h, both frame locks not seen within %0.0f us", what, status, timeout_us));
+    end
+    if (lock_ns[0] == lock_ns[1]) begin
+      $display("%s: both frame locks seen in one read at %0.1f us, first frame not judged", what, lock_ns[0] / 1000.0);
+      return;
+    end
+
+    // position of the first satellite's frame when the second locked
+    first = (lock_ns[0] < lock_ns[1]) ? channel_a : channel_b;
+    second = (lock_ns[0] < lock_ns[1]) ? channel_b : channel_a;
+    frame = first.symbol_at(lock_ns[first == channel_b] - 3.1) / frame_length;
+    position = first.symbol_at(lock_ns[second == channel_b] - 3.1) - frame * frame_length;
+    behind = (real'(second.delay_samples - first.delay_samples) + second.delay_fraction - first.delay_fraction)
+             / SAMPLES_PER_SYMBOL;
+    $display("%s: %s locked first in frame %0d, %s %0.2f symbols behind locked at position %0d", what, first.name,
+             frame, second.name, behind, position);
+    if (behind <= HELD_BEHIND_SYMBOLS || position >= 32 + HELD_DATA_SYMBOLS) begin
+      $display("%s: frame %0d not held, not judged", what, frame);
+      return;
+    end
+
+    // the held frame leaves whole, first after the reset
+    limit_ns = $realtime + 3 * frame_us() * 1000.0;
+    while (monitor.last_frame < frame) begin
+      if ($realtime > limit_ns)
+        bench_fail($sformatf("%s: frame %0d, held for %s, not sent within %0.0f us", what, frame, second.name,
+                             3 * frame_us()));
+      #(1000.0);
+    end
+    if (monitor.last_frame != frame)
+      bench_fail($sformatf("%s: frame %0d, held for %s placed at position %0d, not sent, frame %0d came first", what,
+                           frame, second.name, position, monitor.last_frame));
+    else if (!monitor.last_complete)
+      bench_fail($sformatf("%s: frame %0d, held for %s placed at position %0d, cut after %0d bytes", what, frame,
+                           second.name, position, monitor.last_cut_bytes));
+    else begin
+      judged = 1'b1;
+      $display("%s: frame %0d held for %s and sent whole", what, frame, second.name);
+    end
+  endtask
+
   // Memory self-test, idle and during reception
   task automatic run_bist();
     real start_ns;
     real done_ns;
     bit reached;
+    bit judged;
+    int held;
 
     power_on(16'h0000);
     reg_write(REG_IRQ_ENABLE, 16'h0001 << IRQ_BIST_DONE);
@@ -748,7 +823,10 @@ module srx_tb;
     reg_expect(REG_IRQ_STATUS, 16'h0000, 16'h0001 << IRQ_BIST_DONE, "bist: BIST_DONE cleared");
 
     // self-test in mid-reception
-    wait_frames(1, 12 * frame_us(), "bist: acquisition");
+    check_first_frame(12 * frame_us(), "bist: acquisition", judged);
+    held = judged;
+    if (!judged)
+      wait_frames(1, 12 * frame_us(), "bist: acquisition");
     wait_symbols(random_below(frame_length));
     $display("bist: start during reception");
     monitor.lock_low_seen = 1'b0;
@@ -768,7 +846,24 @@ module srx_tb;
       bench_fail("bist: ring_irq low after the second run");
     check_bist_length(start_ns, "bist: during reception");
     reg_write(REG_IRQ_STATUS, 16'h0001 << IRQ_BIST_DONE);
-    wait_frames(1, 12 * frame_us(), "bist: reacquisition");
+    check_first_frame(12 * frame_us(), "bist: reacquisition", judged);
+    held += judged;
+    if (!judged)
+      wait_frames(1, 12 * frame_us(), "bist: reacquisition");
+
+    // When the demodulators lock between the two unique words, the trailing satellite locks first and nothing
+    // is held. Reset the datapath at other points of a frame until one acquisition holds its first frame.
+    for (int attempt = 0; held == 0 && attempt < HELD_RESETS; attempt++) begin
+      wait_symbols(random_below(frame_length));
+      soft_reset(CTRL_DP_RESET, "bist: datapath reset");
+      check_first_frame(12 * frame_us(), "bist: after the datapath reset", judged);
+      held += judged;
+      if (!judged)
+        wait_frames(1, 12 * frame_us(), "bist: after the datapath reset");
+    end
+    if (held == 0)
+      bench_fail($sformatf("bist: no first frame held in %0d acquisitions", HELD_RESETS + 2));
+    $display("bist: acquisitions that held their first frame and sent it whole: %0d", held);
     check_flags("bist");
     finish_run();
   endtask
