@@ -562,20 +562,22 @@ that one cut frame and waits three frames instead of two for the next exact one.
 ``near_half_noise`` and ``near_half_fraction`` use frames of 288 symbols, with
 satellite A at +4 kHz and B at -3 kHz. Each of their 14 rounds draws the leading
 satellite, sets ``CTRL.DP_RESET``, moves both satellites to the round's skew and
-starts the write that clears the bit 2 us later, so the reset is held for 5.2
-us. The run then waits until both satellites have frame lock and both streams
-are tracked, prints ``DESKEW_STATUS`` and SKEW, and receives three exact frames.
-Every byte must be right. One frame that ends early after the placement is
-accepted, since the interface lets the frame under way end there. After the
-three frames ``DESKEW_STATUS`` must show both streams tracked with the trailing
-satellite pacing and no hold, and SKEW must read N/2 or N/2 - 1 with the sign of
-A minus B. An error flag is printed but not judged, because a placement can be
-refused once when the timing loops' jitter brings the measured skew within
-1/1024 symbol of N/2. ``near_half_noise`` holds the skew one converter sample
-below N/2 with both satellites at 8 dB Es/N0. ``near_half_fraction`` has no
-noise and draws the skew in each round between 1/256 and 1/40 symbol below N/2,
-which the channel model makes with a delay of a fraction of a sample (see
-Testbench).
+starts the write that clears the bit 2 us later, so the reset is held for 5.2 us.
+The run then waits until both satellites have frame lock and both streams are
+tracked, prints ``DESKEW_STATUS`` and SKEW, and receives three exact frames. Every
+byte must be right. One frame that ends early after the placement is accepted,
+since the interface lets the frame under way end there. After the three frames
+``DESKEW_STATUS`` must show both streams tracked with the trailing satellite
+pacing and no hold, and SKEW must read N/2 or N/2 - 1 with the sign of A minus B.
+Neither error flag (``ERROR_A``, ``ERROR_B``) may be set, because a stream is
+dropped with its flag only when its pairing check fails both ways (deskew chapter,
+Differences of N/2), which a legal skew and Es/N0 must not cause. In a scratch
+copy of the RTL that sets the flag at every placement, ``near_half_noise`` fails
+in its first round with ``DESKEW_STATUS 0x0233 and SKEW 144 with B leading by
+143.9722 symbols``. ``near_half_noise`` holds the skew one converter sample below
+N/2 with both satellites at 8 dB Es/N0. ``near_half_fraction`` has no noise and
+draws the skew in each round between 1/256 and 1/40 symbol below N/2, which the
+channel model makes with a delay of a fraction of a sample (see Testbench).
 
 ``both_return`` uses frames of 640 symbols, MISS_LIMIT 1, both satellites at 14
 dB Es/N0 and A leading B by 211.9 symbols (``+satellite=B`` makes B lead). Once

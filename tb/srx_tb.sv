@@ -2197,8 +2197,7 @@ module srx_tb;
   endfunction
 
   // Read DESKEW_STATUS and SKEW and count the readings that do not show both satellites tracked, the
-  // trailing one pacing and the sign of the skew. An error flag is shown and not judged, because a placement
-  // may be refused once when the loops' jitter puts the measured skew within 1/1024 symbol of N/2.
+  // trailing one pacing, no error flag and the sign of the skew
   task automatic read_near_half(input bit a_leads, input string what, output int misses,
                                 output logic [15:0] status, output logic [15:0] skew);
     int half;
@@ -2207,10 +2206,10 @@ module srx_tb;
     misses = 0;
     reg_read(REG_DESKEW_STATUS, status);
     reg_read(REG_SKEW, skew);
-    $display("%s: DESKEW_STATUS 0x%04h (%s paces), SKEW %0d, expected %s pacing and SKEW %0d or %0d", what, status,
-             status[2] ? "B" : "A", $signed(skew), a_leads ? "B" : "A", a_leads ? -half : half,
+    $display("%s: DESKEW_STATUS 0x%04h (%s paces), SKEW %0d, expected %s pacing, no error and SKEW %0d or %0d", what,
+             status, status[2] ? "B" : "A", $signed(skew), a_leads ? "B" : "A", a_leads ? -half : half,
              a_leads ? 1 - half : half - 1);
-    if ((status & 16'h000F) != (a_leads ? 16'h0007 : 16'h0003))
+    if ((status & 16'h003F) != (a_leads ? 16'h0007 : 16'h0003))
       misses++;
     magnitude = a_leads ? -$signed(skew) : $signed(skew);
     if (magnitude != half && magnitude != half - 1)
