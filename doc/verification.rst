@@ -267,7 +267,8 @@ converter clock's offset in ``adc_fast`` and ``adc_slow`` (2,500 symbols).
 long runs. ``+near_phase=N`` (0 to 8, default 2) sets the trailing satellite's
 delay modulo 9 samples in the ``+near_half`` runs. ``+return_position=N``
 (default 200) sets the position of the leading satellite's frame at which the
-signals of ``both_return`` come back.
+signals of ``both_return`` come back, and ``+skew_reads=N`` (default 9,000) the
+number of SKEW readings of ``skew_reads``.
 A watchdog ends each run after its expected length in frames plus 2 ms of
 simulated time. The first twelve runs below are the
 sign-off set of ``design.json``, and the others are the long runs.
@@ -468,7 +469,7 @@ ns, which moves its phase against ``core_clk``. The ``ring`` run passed with 0, 
 
 Run the sign-off set with ``signoff run signoff/srx_chip.toml --only
 design,bench`` from the project's root. ``make bench-long`` builds ``srx_tb`` with
-Verilator (``--binary --timing``) from the files of ``design.json``, runs the 20
+Verilator (``--binary --timing``) from the files of ``design.json``, runs the 21
 long runs below up to ``THREADS`` at a time, and prints their SKEW, lag, slip
 table and times. It fails when a run fails, times out (``BENCH_TIMEOUT``, 900 s)
 or does not run. ``make bench-skew_max_a`` and the like run one of them. The
@@ -547,6 +548,10 @@ testbench also runs in the four-state simulator.
    * - ``both_return_b``
      - ``+test=both_return +satellite=B``
      - as ``both_return_a``, with B leading
+   * - ``skew_reads``
+     - ``+test=skew_reads``
+     - A leads by 40.28 symbols, B's interpolator phase about a sample
+       boundary, SKEW read 9,000 times
 
 With ``+near_half`` the skews are 19,007, 19,005, 19,003 and 19,000 converter
 samples, 1 to 8 samples below N/2, and the trailing satellite's delay is set to 2
@@ -595,6 +600,21 @@ output port. A return after which the trailing satellite is placed first,
 because the leading satellite's demodulator missed its first unique word, is
 judged as well but not counted. The run needs four returns with the leading
 satellite placed first, within eight.
+
+``skew_reads`` uses frames of 288 symbols and places A 40.28 symbols ahead of B,
+with B's delay 1.1 samples and A's 2 samples later than in the other runs, which
+on the RTL of commit 03bbe9e keeps B's interpolator phase about a sample boundary.
+Once both satellites are decoded, the run sets B's ``TIMING_GAIN`` to 0x4052
+(tracking proportional path error >> 0, integral step error >> 4), the widest
+tracking gain, so that B's strobe crosses the boundary more often. It then reads
+SKEW 9,000 times, 0 to 5 ring cycles apart so that the reads fall in every core
+cycle of a symbol. Every reading must be -40, A minus B rounded to the nearest
+symbol (interface chapter, register ``SKEW``), and every byte must be right. The
+run is there for a fault that shows in single core cycles of SKEW (see Mutation
+check). It passes in 16 to 19 s (34.3 ms simulated), and every reading was -40
+with seeds 1 to 3 as well. In a scratch copy of the testbench that printed the
+reader's arrival difference, the fraction that SKEW rounds stayed between 0.08 and
+0.43 symbol, at least 0.07 symbol from the rounding point.
 
 In ``end_slips`` a slip at position p is placed exactly at the first sample of
 that symbol. A late slip sends symbol p - 1 twice, and an early one leaves out

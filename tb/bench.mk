@@ -21,7 +21,7 @@ BENCH_BINARY := $(BENCH_BUILD)/obj/srx_tb
 # run name and plusargs
 BENCH_LONG := skew_max_a skew_max_b end_slips_a end_slips_b fifo_resets_miss1 replace_pairs adc_fast_long \
 	out_port_reset late_placement_a late_placement_b skew_half_b skew_half_a skew_near_half_b skew_near_half_a \
-	alone_slips_a alone_slips_b near_half_noise near_half_fraction both_return_a both_return_b
+	alone_slips_a alone_slips_b near_half_noise near_half_fraction both_return_a both_return_b skew_reads
 skew_max_a_args := +test=skew_max
 skew_max_b_args := +test=skew_max +skew=-10168
 end_slips_a_args := +test=end_slips +satellite=A
@@ -42,6 +42,7 @@ near_half_noise_args := +test=near_half_noise
 near_half_fraction_args := +test=near_half_fraction
 both_return_a_args := +test=both_return
 both_return_b_args := +test=both_return +satellite=B
+skew_reads_args := +test=skew_reads
 
 .PHONY: bench-long bench-build $(addprefix bench-,$(BENCH_LONG))
 

@@ -64,6 +64,7 @@ module srx_tb;
   bit             near_half;
   int             near_phase;
   int             return_position;
+  int             skew_reads;
   real            core_period_ns;
   real            adc_scale;
   bit             adc_stopped;
@@ -492,12 +493,17 @@ module srx_tb;
 
   localparam int ACQUISITION_SYMBOLS = 600;
 
+  // Return A minus B of the placed delays in symbols
+  function automatic real placed_skew();
+    return (real'(channel_a.delay_samples - channel_b.delay_samples) + channel_a.delay_fraction
+            - channel_b.delay_fraction) / SAMPLES_PER_SYMBOL;
+  endfunction
+
   // Check SKEW against the placed delays
   task automatic check_skew(input string what);
     logic [15:0] value;
     int expected;
-    expected = int'($floor((real'(channel_a.delay_samples - channel_b.delay_samples) + channel_a.delay_fraction
-                            - channel_b.delay_fraction) / SAMPLES_PER_SYMBOL + 0.5));
+    expected = int'($floor(placed_skew() + 0.5));
     reg_read(REG_SKEW, value);
     $display("%s: SKEW reads %0d, placed %0d, at %0.1f us", what, $signed(value), expected, $realtime / 1000.0);
     if ($signed(value) - expected > 1 || expected - $signed(value) > 1)
@@ -572,6 +578,7 @@ module srx_tb;
       "ring":         begin length = 288;   skew = 0;      frames = 24; end
       "resets_min":   begin length = 288;   skew = 20;     frames = 70; end
       "skew":         begin length = 2032;  skew = 1000;   frames = 7; end
+      "skew_reads":   begin length = 288;   skew = 40;     frames = 12 + skew_reads * 0.022; end
       "loss":         begin length = 288;   skew = 40;     frames = 26; end
       "blockage":     begin length = 2032;  skew = -1000;  frames = 8; end
       "adc_fast":     begin length = 288;   skew = 60;     frames = offset_symbols / 288 + 22; end
@@ -1376,6 +1383,52 @@ module srx_tb;
     acquire_skewed("skew");
     slip_trailing("skew");
     check_flags("skew");
+    finish_run();
+  endtask
+
+  // In skew_reads B is moved 1.1 samples and A 2 samples later than in the other runs, so B's interpolator
+  // phase stays about a sample boundary and A minus B is 40.28 symbols. B's timing loop is then set to its
+  // widest tracking gain, which makes its strobe cross the boundary more often.
+  localparam int          READS_SHIFT_A     = 2;
+  localparam int          READS_SHIFT_B     = 1;
+  localparam real         READS_FRACTION_B  = 0.1;
+  localparam logic [15:0] READS_TIMING_GAIN = 16'h4052;
+
+  // SKEW read again and again while both satellites are decoded, every reading the placed skew rounded
+  task automatic run_skew_reads();
+    logic [15:0] value;
+    int expected;
+    int wrong;
+
+    channel_a.delay_samples += READS_SHIFT_A;
+    channel_b.delay_samples += READS_SHIFT_B;
+    channel_b.set_fraction(READS_FRACTION_B);
+    acquire_skewed("skew_reads");
+    reg_write(REG_DEMOD_B + DEMOD_TIMING_GAIN, READS_TIMING_GAIN);
+    wait_frames(1, 3 * frame_us(), "skew_reads: combined");
+
+    // Space the reads by 0 to 5 extra ring cycles, so they fall in every core cycle of a symbol.
+    expected = int'($floor(placed_skew() + 0.5));
+    wrong = 0;
+    $display("skew_reads: A minus B %0.3f symbols, %0d readings of SKEW, each must be %0d", placed_skew(), skew_reads,
+             expected);
+    for (int n = 1; n <= skew_reads; n++) begin
+      repeat (random_below(6)) @(posedge ring_clk);
+      reg_read(REG_SKEW, value);
+      if ($signed(value) != expected) begin
+        wrong++;
+        if (wrong <= 10)
+          $display("skew_reads: reading %0d of SKEW is %0d, expected %0d, at %0.3f us", n, $signed(value), expected,
+                   ring.last_edge_ns / 1000.0);
+      end
+      if (n % 1000 == 0)
+        $display("skew_reads: %0d readings, %0d wrong, at %0.1f us", n, wrong, $realtime / 1000.0);
+    end
+    $display("FIGURE skew_reads_wrong %0d", wrong);
+    if (wrong != 0)
+      bench_fail($sformatf("skew_reads: %0d of %0d readings of SKEW not %0d, A minus B %0.3f symbols", wrong,
+                           skew_reads, expected, placed_skew()));
+    check_flags("skew_reads");
     finish_run();
   endtask
 
@@ -2419,6 +2472,7 @@ module srx_tb;
       "ring":        run_ring();
       "resets_min":  run_resets_min();
       "skew":        run_skew();
+      "skew_reads":  run_skew_reads();
       "loss":        run_loss();
       "blockage":    run_blockage();
       "adc_fast":    run_adc(200.0, 1'b1, 16'h0000);
@@ -2486,6 +2540,10 @@ module srx_tb;
     // end, and the leading satellite's next one 472 symbols later, after both have relocked.
     return_position = 200;
     void'($value$plusargs("return_position=%d", return_position));
+
+    // readings of SKEW in skew_reads
+    skew_reads = 9000;
+    void'($value$plusargs("skew_reads=%d", skew_reads));
 
     // A sample schedule blind to a 200 ppm offset gains one decimated sample in 5,000 and overflows the
     // eight-word sample FIFO after about 10,000 symbols, which only the long run adc_fast_long reaches.
