@@ -800,6 +800,15 @@ judges. The following cases are narrower than the interface allows, or not run:
 Results
 -------
 
+On the RTL of commit 03bbe9e with this testbench, sign-off's lock, design and
+bench checks pass (17 of 17 bench items), and the twelve runs took 33.9 s together
+(``rtl_simulation_s``) on a quiet machine. They simulate 65.49 ms, 0.88 ms more
+than with the testbench of commit 03bbe9e, all of it in ``bist``, whose datapath
+reset with seed 1 holds the first frame (see Checks). ``make -f tb/bench.mk``
+passes ``near_half_noise`` (7.4 s), ``near_half_fraction`` (7.3 s) and
+``skew_reads`` (16.1 s). The mutation check reads 25 of 30 and 19 of 20 (see
+Mutation check). The figures below are those of earlier commits.
+
 All eleven runs of the sign-off set pass, and sign-off's bench, coverage and
 mutation checks pass on them (lines 97.9% and branches 96.8% covered, 26 of 30
 and 18 of 20 mutants caught, with six survivors).
@@ -1059,35 +1068,64 @@ reaches that case, and ``skew_half`` was added to the sign-off set for it. The
 mutant needs the second skew, because the same skew placed first after power-on
 passes with seeds 1 to 4 in either direction.
 
-The reader now takes the sign at N/2 from the arrival times of the newest
-symbols (deskew chapter, Differences of N/2), and the newest-symbol flag is gone.
-With ``+half_skews=2`` as the twelfth run, the check on that RTL caught 25 of 30
-over all modules. The new survivor inverts ``valid`` of stream B where the
-reader chooses the phase of the newest symbol, so in the cycle of each B symbol
-it takes the interpolator phase of B's previous symbol. A stale phase matters
-only when B's phase changes by most of a sample between two symbols, which
-happens when B's strobe moves across a sample boundary (phase 0 to 255 or back).
-The skews of ``+half_skews=2`` never place B in such a cycle.
+The reader later took the sign at N/2 from the arrival times of the newest
+symbols, and the twelfth run became ``skew_half`` with ``+near_half
++near_phase=0 +half_skews=2``. Its first skew, 527.97 symbols, placed B in a
+cycle where B's phase had just gone from 0 to 254, which caught the mutant that
+inverts ``valid`` of stream B where the reader chooses the phase of the newest
+symbol. With it the check on the RTL of commit 25a88f3 caught 26 of 30 mutants
+over all modules and 18 of 20 in control logic.
 
-The twelfth run is therefore ``skew_half`` with ``+near_half +near_phase=0
-+half_skews=2``. Its first skew is 527.97 symbols, 1/36 symbol below N/2, and B
-is placed beside A in a cycle where B's phase has just gone from 0 to 254. The
-mutant takes 0, which moves the true difference across N/2 and reverses its
-sign, so B is placed a frame off and paces instead of A. In a scratch copy of
-the RTL with the mutant the run fails at that skew::
+The pairing near N/2 is now decided by a pairing check of the symbols (deskew
+chapter, Differences of N/2), and no placement reads the arrival times. The
+twelfth run stays in the set for its two placements within 1/10 symbol of N/2,
+each followed by a pairing check, but it no longer catches that mutant. The
+check on the RTL of commit 03bbe9e caught 25 of 30 over all modules, with the
+mutant among the survivors, and 18 of 20 in control logic.
 
-   skew_half: DESKEW_STATUS 0x0007, B paces, expected A
-   skew_half: SKEW reads 528, expected 527 or 528
-   BENCH FAIL: skew_half: 1 wrong status readings at A minus B = 527.97 symbols (at 1386.587 us)
+With the mutant the reader takes the interpolator phase of B's previous symbol in
+the cycle of each B symbol. The frame synchronizer holds the phase between
+symbols, so the next cycle is right again, and only SKEW shows the fault, for one
+core cycle. The stale phase moves the arrival difference by nearly a quarter
+symbol when B's strobe has just crossed a sample boundary (phase 255 to 0 or
+back), and SKEW then reads one off when that moves the skew across the rounding
+point, which needs a fraction within a quarter symbol of one half. A reading of
+SKEW takes the register in one core cycle, so it finds the fault only when it
+falls in such a cycle.
 
-The same run passes on the RTL. Note that the hit depends on the drift of the
-two timing loops, which decides the cycle in which B's strobe crosses a sample
-boundary, so an RTL change in the demodulator can move it away from the
-placement. After such a change, run this run against the mutant again, and
-choose another ``+near_phase`` if it no longer fails.
+In a scratch copy of the testbench that printed B's phase at each symbol, B's
+strobe crossed from 255 to 0 in 0.3 to 2% of its symbols with the delays and gains
+of the other runs, and in 8% with those of ``skew_reads``. A copy with the mutant
+read SKEW one off in a single core cycle at such a crossing. In ``skew_reads``
+that is one cycle in about 1,200, and the mutant gave 9, 8 and 8 wrong readings in
+9,000 with seeds 1, 2 and 3. At one reading every 3.8 us a catch with a
+probability of 95% takes about 3,600 readings, 14 ms of simulated time and about 8
+s, which the sign-off budget of 40 s cannot hold. The mutant therefore stays a
+survivor of the sign-off set, and the long run ``skew_reads`` catches it. In a
+scratch copy of the RTL with the mutant, ``make -f tb/bench.mk bench-skew_reads``
+fails::
 
-With this run in the set, the mutation check on the RTL of commit 25a88f3 caught
-26 of 30 mutants over all modules and 18 of 20 in control logic, with the
+   skew_reads: reading 2353 of SKEW is -41, expected -40, at 9495.787 us
+   skew_reads: reading 2433 of SKEW is -41, expected -40, at 9795.787 us
+   skew_reads: 3000 readings, 2 wrong, at 11910.2 us
+   ...
+   BENCH FAIL: skew_reads: 9 of 9000 readings of SKEW not -40, A minus B -40.281 symbols (at 34295.187 us)
+
+The same run passes on the RTL, with every reading -40.
+
+The control-draw survivor that clears the first-frame flag ``fresh`` in every
+cycle is now caught by ``bist``, which requires the held first frame (see
+Checks). In a scratch copy of the RTL with the mutant, ``bist`` fails at its
+datapath reset::
+
+   bist: after the datapath reset: A locked first in frame 14, B 40.31 symbols behind locked at position 86
+   monitor: frame 10 cut after 16 bytes, all correct
+   monitor: frames 11 to 14 not sent
+   BENCH FAIL: bist: after the datapath reset: frame 14, held for B placed at position 86, not sent, frame 15 came first (at 2774.087 us)
+
+With this testbench the check on the RTL of commit 03bbe9e (``signoff run
+signoff/srx_chip.toml --only mutants``, 897 s) caught 25 of 30 mutants over all
+modules, one short of the 26 needed, and 19 of 20 in control logic, with the
 survivors below.
 
 These mutants survive. No sign-off run shows the effect of the first four, and
@@ -1116,18 +1154,12 @@ the last two change no output of the chip:
        weights then move for at most five symbols in 256, and the decoded bytes
        change only if those symbols hold a decoding error. No sign-off run
        decodes with errors at that point.
-   * - Deskew reader, first-frame flag ``fresh`` cleared in every cycle
-       (control draw)
-     - The flag spares the frame under way from the 170 pairs without weight
-       when a second stream is placed more than 32 symbols behind within the
-       first frame after a lone placement. With it cleared, that frame ends
-       early. In the sign-off runs this happens only at acquisition, before
-       the first exact frame, where the monitor accepts a cut frame. ``bist``
-       (skew 40) then sends 112 bytes instead of 128 and passes. No sign-off
-       run requires the first frame after acquisition to be whole. The short
-       ``skew_half`` run also passes, and so do ``late_placement_a`` and
-       ``late_placement_b``, whose placements beside a tracked stream come
-       after the first frame.
+   * - Deskew reader, ``valid`` of stream B inverted where the phase of the
+       newest symbol is chosen
+     - SKEW reads one off for one core cycle when B's strobe has just crossed a
+       sample boundary, at best one cycle in about 1,200 (see above). The long
+       run ``skew_reads`` catches it with 9,000 readings, which the sign-off set
+       cannot hold.
    * - Reset synchronizer of the read side of sample FIFO B bypassed outside
        test mode
      - The read side leaves reset two ``core_clk`` cycles early, while the write

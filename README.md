@@ -61,7 +61,7 @@ current density, open as a fault of sign-off's drop solver at the decap cells
 
 Function: the top-level bench's twelve runs pass (17 of 17 items) and catch each
 of the five planted design faults; coverage passes (lines 97.9%, branches 96.6%);
-mutants pass (26 of 30 and 18 of 20 caught), with six survivors, each with a
+mutants catch 25 of 30 (26 needed) and 19 of 20, with six survivors, each with a
 written reason in [doc/verification.rst](doc/verification.rst); the gate-level
 bench passes (24 of 24). Equivalence, the RTL comparison, structure and crossings pass on the final
 netlist, spare cells included. The 16 long bench runs pass, the two new ones
@@ -138,8 +138,8 @@ Open:
 
 - Current density: the own check fails on Metal1 rail segments between decap cells, whose currents in sign-off's drop solution break Kirchhoff's law (a `tool:` row in [signoff/pending](signoff/pending)); the same layout solved without its decap cells reads 75.2% of the allowance at worst, and that run stands in; sign-off 1.6d gave the same fault again on release 1.5 (22 segments, up to 127.5%) ([runs/31_decap_spares.rst](runs/31_decap_spares.rst)).
 - The sign of a skew near N/2 is only as exact as the two timing loops: without noise skews down to 1/36 symbol below N/2 are placed right, but at 8 dB Es/N0 a skew 1/36 symbol below N/2 was once placed a frame off, and SKEW read across N/2 at 10 dB ([runs/34_half_skew_sign.rst](runs/34_half_skew_sign.rst)).
-- Sign-off's twelfth bench run catches the mutant with a stale phase of stream B only because B's strobe crosses a sample boundary at that placement; a change in the demodulator can move that cycle, and the run must then be checked against the mutant again ([doc/verification.rst](doc/verification.rst)).
-- No sign-off run needs the first frame after an acquisition to be whole, so a mutant that always cuts it at a late placement survives, as do three others without effect at the pins; each has its reason in [doc/verification.rst](doc/verification.rst).
+- Sign-off's mutant check over all modules catches 25 of 30, one short of its bar. The mutant with a stale phase of stream B makes SKEW one off for single core cycles, at best one in about 1,200; the long run `skew_reads` catches it in 9,000 readings, but a catch with 95% in the sign-off set would cost about 8 s more than its 40 s allow ([doc/verification.rst](doc/verification.rst)).
+- Five other mutants survive, three without effect in any sign-off run and two that change no output; each has its reason in [doc/verification.rst](doc/verification.rst).
 - Gate-level capture run at the fast corner fails on the release 1.5 netlist: in each of the four pattern groups the read-data registers of the decoder's first SRAM unload the SRAM's new word instead of the old one. Sign-off's timing, with the macro's Liberty, passes hold at every corner, and the kit's behavioral SRAM model gives every read a fixed 1 ns; the likely cause, not yet checked, is that the clock-wire buffers of this release put those registers' clock more than 1 ns behind the macro's clock in the simulation with fast-corner delays ([runs/34_half_skew_sign.rst](runs/34_half_skew_sign.rst)).
 - Gate-level bad case: `bad_capture_skew`, the ring clock's tree made 4 ns late in the capture run, passes on the release 1.4 netlist at both corners instead of failing (also with 3 patterns, and with 8 ns), so the capture run's sensitivity to a late tree is not shown on this netlist. In release 1.3 it failed on two ring-side synchronizers whose core-side sources changed in the capture cycle; with the new chain order the random load of group 1's seed leaves them unchanged ([runs/33_receiver_faults.rst](runs/33_receiver_faults.rst)).
 - The self-test's charge within a core cycle needs more capacitance than the free sites hold, so the package and board must supply up to 600 pC a cycle ([doc/integration.rst](doc/integration.rst)); the decode run needs none.
