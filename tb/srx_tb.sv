@@ -64,6 +64,7 @@ module srx_tb;
   bit             near_half;
   int             near_phase;
   int             return_position;
+  int             skew_reads;
   real            core_period_ns;
   real            adc_scale;
   bit             adc_stopped;
@@ -492,12 +493,17 @@ module srx_tb;
 
   localparam int ACQUISITION_SYMBOLS = 600;
 
+  // Return A minus B of the placed delays in symbols
+  function automatic real placed_skew();
+    return (real'(channel_a.delay_samples - channel_b.delay_samples) + channel_a.delay_fraction
+            - channel_b.delay_fraction) / SAMPLES_PER_SYMBOL;
+  endfunction
+
   // Check SKEW against the placed delays
   task automatic check_skew(input string what);
     logic [15:0] value;
     int expected;
-    expected = int'($floor((real'(channel_a.delay_samples - channel_b.delay_samples) + channel_a.delay_fraction
-                            - channel_b.delay_fraction) / SAMPLES_PER_SYMBOL + 0.5));
+    expected = int'($floor(placed_skew() + 0.5));
     reg_read(REG_SKEW, value);
     $display("%s: SKEW reads %0d, placed %0d, at %0.1f us", what, $signed(value), expected, $realtime / 1000.0);
     if ($signed(value) - expected > 1 || expected - $signed(value) > 1)
@@ -572,6 +578,7 @@ module srx_tb;
       "ring":         begin length = 288;   skew = 0;      frames = 24; end
       "resets_min":   begin length = 288;   skew = 20;     frames = 70; end
       "skew":         begin length = 2032;  skew = 1000;   frames = 7; end
+      "skew_reads":   begin length = 288;   skew = 40;     frames = 12 + skew_reads * 0.022; end
       "loss":         begin length = 288;   skew = 40;     frames = 26; end
       "blockage":     begin length = 2032;  skew = -1000;  frames = 8; end
       "adc_fast":     begin length = 288;   skew = 60;     frames = offset_symbols / 288 + 22; end
@@ -710,11 +717,86 @@ module srx_tb;
                            what, length_us, BIST_IRQ_MIN_US, BIST_IRQ_MAX_US));
   endtask
 
+  // A trailing satellite placed more than this many symbols behind ends the frame under way early, except in
+  // the first data symbols of the first frame decoded after a datapath reset, which is held and sent whole
+  // (interface chapter, Output port).
+  localparam int    HELD_BEHIND_SYMBOLS = 32;
+  localparam int    HELD_DATA_SYMBOLS   = 234;
+
+  // datapath resets that bist adds when neither acquisition after a self-test held its first frame
+  localparam int    HELD_RESETS         = 8;
+
+  // Time both frame locks after a datapath reset and judge the first frame decoded, the one whose unique word
+  // gave the first lock. Positions are taken at the converter and each lock at the end of the read that shows
+  // it. Both come late, so a late reading can only leave a held frame unjudged.
+  task automatic check_first_frame(input real timeout_us, input string what, output bit judged);
+    logic [15:0] status;
+    srx_channel first;
+    srx_channel second;
+    real lock_ns [2];
+    real limit_ns;
+    real behind;
+    longint frame;
+    longint position;
+
+    // time both frame locks
+    judged = 1'b0;
+    lock_ns = '{-1.0, -1.0};
+    limit_ns = $realtime + timeout_us * 1000.0;
+    while (lock_ns[0] < 0.0 || lock_ns[1] < 0.0) begin
+      reg_read(REG_STATUS, status);
+      for (int n = 0; n < 2; n++)
+        if (lock_ns[n] < 0.0 && status[ST_FRAME_LOCK_A + n])
+          lock_ns[n] = ring.last_edge_ns;
+      if ($realtime > limit_ns)
+        bench_fail($sformatf("%s: STATUS 0x%04h, both frame locks not seen within %0.0f us", what, status, timeout_us));
+    end
+    if (lock_ns[0] == lock_ns[1]) begin
+      $display("%s: both frame locks seen in one read at %0.1f us, first frame not judged", what, lock_ns[0] / 1000.0);
+      return;
+    end
+
+    // position of the first satellite's frame when the second locked
+    first = (lock_ns[0] < lock_ns[1]) ? channel_a : channel_b;
+    second = (lock_ns[0] < lock_ns[1]) ? channel_b : channel_a;
+    frame = first.symbol_at(lock_ns[first == channel_b] - 3.1) / frame_length;
+    position = first.symbol_at(lock_ns[second == channel_b] - 3.1) - frame * frame_length;
+    behind = (real'(second.delay_samples - first.delay_samples) + second.delay_fraction - first.delay_fraction)
+             / SAMPLES_PER_SYMBOL;
+    $display("%s: %s locked first in frame %0d, %s %0.2f symbols behind locked at position %0d", what, first.name,
+             frame, second.name, behind, position);
+    if (behind <= HELD_BEHIND_SYMBOLS || position >= 32 + HELD_DATA_SYMBOLS) begin
+      $display("%s: frame %0d not held, not judged", what, frame);
+      return;
+    end
+
+    // the held frame leaves whole, first after the reset
+    limit_ns = $realtime + 3 * frame_us() * 1000.0;
+    while (monitor.last_frame < frame) begin
+      if ($realtime > limit_ns)
+        bench_fail($sformatf("%s: frame %0d, held for %s, not sent within %0.0f us", what, frame, second.name,
+                             3 * frame_us()));
+      #(1000.0);
+    end
+    if (monitor.last_frame != frame)
+      bench_fail($sformatf("%s: frame %0d, held for %s placed at position %0d, not sent, frame %0d came first", what,
+                           frame, second.name, position, monitor.last_frame));
+    else if (!monitor.last_complete)
+      bench_fail($sformatf("%s: frame %0d, held for %s placed at position %0d, cut after %0d bytes", what, frame,
+                           second.name, position, monitor.last_cut_bytes));
+    else begin
+      judged = 1'b1;
+      $display("%s: frame %0d held for %s and sent whole", what, frame, second.name);
+    end
+  endtask
+
   // Memory self-test, idle and during reception
   task automatic run_bist();
     real start_ns;
     real done_ns;
     bit reached;
+    bit judged;
+    int held;
 
     power_on(16'h0000);
     reg_write(REG_IRQ_ENABLE, 16'h0001 << IRQ_BIST_DONE);
@@ -748,7 +830,10 @@ module srx_tb;
     reg_expect(REG_IRQ_STATUS, 16'h0000, 16'h0001 << IRQ_BIST_DONE, "bist: BIST_DONE cleared");
 
     // self-test in mid-reception
-    wait_frames(1, 12 * frame_us(), "bist: acquisition");
+    check_first_frame(12 * frame_us(), "bist: acquisition", judged);
+    held = judged;
+    if (!judged)
+      wait_frames(1, 12 * frame_us(), "bist: acquisition");
     wait_symbols(random_below(frame_length));
     $display("bist: start during reception");
     monitor.lock_low_seen = 1'b0;
@@ -768,7 +853,24 @@ module srx_tb;
       bench_fail("bist: ring_irq low after the second run");
     check_bist_length(start_ns, "bist: during reception");
     reg_write(REG_IRQ_STATUS, 16'h0001 << IRQ_BIST_DONE);
-    wait_frames(1, 12 * frame_us(), "bist: reacquisition");
+    check_first_frame(12 * frame_us(), "bist: reacquisition", judged);
+    held += judged;
+    if (!judged)
+      wait_frames(1, 12 * frame_us(), "bist: reacquisition");
+
+    // When the demodulators lock between the two unique words, the trailing satellite locks first and nothing
+    // is held. Reset the datapath at other points of a frame until one acquisition holds its first frame.
+    for (int attempt = 0; held == 0 && attempt < HELD_RESETS; attempt++) begin
+      wait_symbols(random_below(frame_length));
+      soft_reset(CTRL_DP_RESET, "bist: datapath reset");
+      check_first_frame(12 * frame_us(), "bist: after the datapath reset", judged);
+      held += judged;
+      if (!judged)
+        wait_frames(1, 12 * frame_us(), "bist: after the datapath reset");
+    end
+    if (held == 0)
+      bench_fail($sformatf("bist: no first frame held in %0d acquisitions", HELD_RESETS + 2));
+    $display("bist: acquisitions that held their first frame and sent it whole: %0d", held);
     check_flags("bist");
     finish_run();
   endtask
@@ -1281,6 +1383,52 @@ module srx_tb;
     acquire_skewed("skew");
     slip_trailing("skew");
     check_flags("skew");
+    finish_run();
+  endtask
+
+  // In skew_reads B is moved 1.1 samples and A 2 samples later than in the other runs, so B's interpolator
+  // phase stays about a sample boundary and A minus B is 40.28 symbols. B's timing loop is then set to its
+  // widest tracking gain, which makes its strobe cross the boundary more often.
+  localparam int          READS_SHIFT_A     = 2;
+  localparam int          READS_SHIFT_B     = 1;
+  localparam real         READS_FRACTION_B  = 0.1;
+  localparam logic [15:0] READS_TIMING_GAIN = 16'h4052;
+
+  // SKEW read again and again while both satellites are decoded, every reading the placed skew rounded
+  task automatic run_skew_reads();
+    logic [15:0] value;
+    int expected;
+    int wrong;
+
+    channel_a.delay_samples += READS_SHIFT_A;
+    channel_b.delay_samples += READS_SHIFT_B;
+    channel_b.set_fraction(READS_FRACTION_B);
+    acquire_skewed("skew_reads");
+    reg_write(REG_DEMOD_B + DEMOD_TIMING_GAIN, READS_TIMING_GAIN);
+    wait_frames(1, 3 * frame_us(), "skew_reads: combined");
+
+    // Space the reads by 0 to 5 extra ring cycles, so they fall in every core cycle of a symbol.
+    expected = int'($floor(placed_skew() + 0.5));
+    wrong = 0;
+    $display("skew_reads: A minus B %0.3f symbols, %0d readings of SKEW, each must be %0d", placed_skew(), skew_reads,
+             expected);
+    for (int n = 1; n <= skew_reads; n++) begin
+      repeat (random_below(6)) @(posedge ring_clk);
+      reg_read(REG_SKEW, value);
+      if ($signed(value) != expected) begin
+        wrong++;
+        if (wrong <= 10)
+          $display("skew_reads: reading %0d of SKEW is %0d, expected %0d, at %0.3f us", n, $signed(value), expected,
+                   ring.last_edge_ns / 1000.0);
+      end
+      if (n % 1000 == 0)
+        $display("skew_reads: %0d readings, %0d wrong, at %0.1f us", n, wrong, $realtime / 1000.0);
+    end
+    $display("FIGURE skew_reads_wrong %0d", wrong);
+    if (wrong != 0)
+      bench_fail($sformatf("skew_reads: %0d of %0d readings of SKEW not %0d, A minus B %0.3f symbols", wrong,
+                           skew_reads, expected, placed_skew()));
+    check_flags("skew_reads");
     finish_run();
   endtask
 
@@ -2102,8 +2250,7 @@ module srx_tb;
   endfunction
 
   // Read DESKEW_STATUS and SKEW and count the readings that do not show both satellites tracked, the
-  // trailing one pacing and the sign of the skew. An error flag is shown and not judged, because a placement
-  // may be refused once when the loops' jitter puts the measured skew within 1/1024 symbol of N/2.
+  // trailing one pacing, no error flag and the sign of the skew
   task automatic read_near_half(input bit a_leads, input string what, output int misses,
                                 output logic [15:0] status, output logic [15:0] skew);
     int half;
@@ -2112,10 +2259,10 @@ module srx_tb;
     misses = 0;
     reg_read(REG_DESKEW_STATUS, status);
     reg_read(REG_SKEW, skew);
-    $display("%s: DESKEW_STATUS 0x%04h (%s paces), SKEW %0d, expected %s pacing and SKEW %0d or %0d", what, status,
-             status[2] ? "B" : "A", $signed(skew), a_leads ? "B" : "A", a_leads ? -half : half,
+    $display("%s: DESKEW_STATUS 0x%04h (%s paces), SKEW %0d, expected %s pacing, no error and SKEW %0d or %0d", what,
+             status, status[2] ? "B" : "A", $signed(skew), a_leads ? "B" : "A", a_leads ? -half : half,
              a_leads ? 1 - half : half - 1);
-    if ((status & 16'h000F) != (a_leads ? 16'h0007 : 16'h0003))
+    if ((status & 16'h003F) != (a_leads ? 16'h0007 : 16'h0003))
       misses++;
     magnitude = a_leads ? -$signed(skew) : $signed(skew);
     if (magnitude != half && magnitude != half - 1)
@@ -2325,6 +2472,7 @@ module srx_tb;
       "ring":        run_ring();
       "resets_min":  run_resets_min();
       "skew":        run_skew();
+      "skew_reads":  run_skew_reads();
       "loss":        run_loss();
       "blockage":    run_blockage();
       "adc_fast":    run_adc(200.0, 1'b1, 16'h0000);
@@ -2392,6 +2540,10 @@ module srx_tb;
     // end, and the leading satellite's next one 472 symbols later, after both have relocked.
     return_position = 200;
     void'($value$plusargs("return_position=%d", return_position));
+
+    // readings of SKEW in skew_reads
+    skew_reads = 9000;
+    void'($value$plusargs("skew_reads=%d", skew_reads));
 
     // A sample schedule blind to a 200 ppm offset gains one decimated sample in 5,000 and overflows the
     // eight-word sample FIFO after about 10,000 symbols, which only the long run adc_fast_long reaches.
