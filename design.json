@@ -92,7 +92,7 @@
       "+test=adc_slow",
       "+test=fifo_resets",
       "+test=fade",
-      "+test=skew_half +near_half +near_phase=0 +half_skews=2"
+      "+test=skew_reads +skew_reads=3000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1424,7 +1424,6 @@ module srx_tb;
       if (n % 1000 == 0)
         $display("skew_reads: %0d readings, %0d wrong, at %0.1f us", n, wrong, $realtime / 1000.0);
     end
-    $display("FIGURE skew_reads_wrong %0d", wrong);
     if (wrong != 0)
       bench_fail($sformatf("skew_reads: %0d of %0d readings of SKEW not %0d, A minus B %0.3f symbols", wrong,
                            skew_reads, expected, placed_skew()));
