@@ -8,6 +8,44 @@ SIGNOFF PASS. If you use an older release, read its
 known faults below, and the `README <../README.md>`__ gives the figures of the
 current release.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit a9285b8, tagged ``v1.6``. The runs that signed it off are recorded in
+`runs/35_pairing_check.rst <../runs/35_pairing_check.rst>`__. It decides the pairing of the two
+satellites near N/2 by their symbols, and its layout was run anew from synthesis, with no ECO patch
+or metal change.
+
+Sign-off gave SIGNOFF PASS under the release bars on 2026-12-26, with sign-off 1.6d. It passed 32
+checks, the faults check with five planted design faults, the record check and the mutation check
+(26 of 30 and 19 of 20) among them. Frozen and levels had nothing to judge. The kit's extra DRC
+rules ran on a build of the same layout and found no marker outside the black boxes. Of the
+project's own checks, ``check-em`` is the ``tool:`` row of ``signoff/pending``, with ``make
+check-em-nodecap`` standing in.
+
+Changes against release 1.5:
+
+* A stream placed within three symbols of N/2 is placed leading and has no weight until a pairing
+  check passes: at least 288 of the 384 sign bits of its first 192 pairs with the other stream,
+  over words with a nonzero SNR code, must agree. On a miss it is placed trailing and checked again,
+  and a second miss drops it with its error flag. A difference of exactly N/2 is no longer refused.
+  ``TRACK_A`` and ``TRACK_B`` show a stream once it has weight, and near N/2 the lags of the checked
+  pairing give ``SKEW`` its side.
+* The first frame is held for a trailing satellite placed late only after the first lone placement
+  since a datapath reset. After a loss of both satellites that frame ends early.
+* The SRAMs' self-test enable is held low in test mode, and the gate-level SDF copies each SRAM's
+  read paths onto its self-test clock.
+* The clock stage delays the ADC branch behind the capture mux until scan shift sees it within 0.8
+  ns of the mean clock arrival at the slow corner.
+* Five long bench runs (``near_half_noise``, ``near_half_fraction``, ``both_return_a``,
+  ``both_return_b``, ``skew_reads``) and a thirteenth sign-off run; ``bist`` requires the first
+  frame after a datapath reset to be held whole.
+
+Known faults of release 1.5, mended in 1.6: a skew closer to N/2 than the timing loops' jitter
+could be combined a frame off, with whole frames wrong, also without noise (1/256 to 1/40 symbol
+below N/2); after both satellites returned, two bytes of the first frame could leave up to 236 us
+apart; the gate-level capture runs failed at both corners on the SRAM read registers.
+
 Release 1.5
 -----------
 

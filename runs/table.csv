@@ -56,3 +56,6 @@ run,stage,acs_units,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,recor
 44,flow with clock-wire repair at 200 um (stopped: shift hold -0.099 ns),8,42419,0.406,0.00,-0.099,0,,,34_half_skew_sign.rst
 45,release sign-off (pass),8,42419,0.662,0.00,0.042,0,0,922380,34_half_skew_sign.rst
 46,sign-off figure checks (partial record),8,42419,0.662,0.00,0.042,0,,922380,34_half_skew_sign.rst
+47,sign-off timing groups (clocks fail: shift port skew 1.952 ns),8,,0.367,0.00,0.021,0,,,35_pairing_check.rst
+48,sign-off figure checks (partial record),8,42427,0.494,0.00,0.027,0,,917870,35_pairing_check.rst
+49,release sign-off (pass),8,42427,0.494,0.00,0.027,0,0,917870,35_pairing_check.rst
