@@ -17,7 +17,7 @@ frame for a late trailing satellite only after a datapath reset, keeps the SRAMs
 self-test enable low in test mode, and delays the ADC clock branch in scan shift.
 The layout was run anew from synthesis, with no ECO patch or metal change; the
 flow's own ECO stage pads hold as before. The free sites hold decap cells, and
-1,034 spare cells stand in clusters among the logic.
+1,012 spare cells stand in clusters among the logic.
 [doc/release_notes.rst](doc/release_notes.rst) gives the history of the releases.
 
 ![Routed chip](doc/images/routed.png)
@@ -29,9 +29,9 @@ Every sign-off figure comes from the release run of commit a9285b8
 MD5 203813c51bd33bb05397655952886d95)
 ([runs/35_pairing_check.rst](runs/35_pairing_check.rst)). The rows of the
 project's own checks, the gate-level runs, the stuck-at set and the hand-off
-views come from the same run, whose last steps were still running when this page
-was written (rows marked pending). The gate-level runs quoted below ran on the
-main build of the same layout. The kit's extra DRC rules ran on a build of the
+views come from the same run, whose gate-level, stuck-at and hand-off steps were
+still running when this page was written. The gate-level runs quoted below ran
+on the main build of the same layout. The kit's extra DRC rules ran on a build of the
 same layout (same DEF MD5).
 [signoff/pending](signoff/pending) holds one row of the project's own checks:
 current density, open as a fault of sign-off's drop solver at the decap cells
@@ -48,18 +48,18 @@ current density, open as a fault of sign-off's drop solver at the decap cells
 | Clock slew at the typical corner | 150 ps | 141.0 ps | sign-off clocks |
 | Slew, capacitance, fanout | Liberty and SDC | 19 of 19 items pass | sign-off electrical |
 | Scan: four chains through shared pads | equal length | 1,758 to 1,762 flops, 12 lockup latches in all, each synchronizer's second stage right behind its first; shift simulation passes with every soft-reset bit set | `make gate`, `make check-floorplan` |
-| Clock gating of demodulator and decoder registers | covered | pending: the release run's `make checks` was still running when this page was written | `make checks` |
-| Core utilization at RTL freeze | 52% | 52.9% with the spare cells and their ties in sign-off's placement check; the own check's split is pending: the release run's `make checks` was still running when this page was written | `make checks`, sign-off placement |
+| Clock gating of demodulator and decoder registers | covered | every flip-flop behind a gate or listed with its reason: 1,125 of 1,140 in each demodulator, 1,215 of 1,233 in the decoder | `make checks` |
+| Core utilization at RTL freeze | 52% | 52.4% for the function, 52.9% with the spare cells and their ties | `make checks`, sign-off placement |
 | Die, pads, seal ring, fill | square, 58 pads; die area goal 7,828,804 um2 | 2,798 um (7,828,804 um2), 58 pads, seal ring and fill in the GDS | `make gds`, sign-off goals |
 | Pad sides and tuner order | plan | pass | `make check-floorplan`, `make pinout` |
 | Signal layers | Metal1 to Metal5 | pass | sign-off routing |
 | Static drop at the peak run's power | 1.6% | 0.732% VDD, 0.656% VSS (self-test, 95.83 mW at the typical corner) | sign-off ir |
-| Static drop at 1.25 times peak | 2% per rail | pending: the release run's `make checks` was still running when this page was written | `make checks` |
-| Current density at 1.25 times peak | 70% of the DC limit | pending: the release run's `make checks` was still running when this page was written | `make checks` (check-em, check-em-nodecap) |
-| Droop within a core cycle (own budget) | 60 mV on the decap cells; package and board at most 600 pC a cycle (self-test), 20 pC (decode) | pending: the release run's `make checks` was still running when this page was written | `make checks` (check-dynamic) |
+| Static drop at 1.25 times peak | 2% per rail | 0.915% VDD, 0.819% VSS | `make checks` |
+| Current density at 1.25 times peak | 70% of the DC limit | open: 22 VDD and 17 VSS Metal1 rail segments between decap cells read up to 100.6% and 150.4% of the allowance in the solver's currents, which break Kirchhoff's law there; with the decap cells left out of the solved layout the worst item is 74.8% of the allowance (a Metal1 rail), under the limit | `make checks` (check-em, check-em-nodecap) |
+| Droop within a core cycle (own budget) | 60 mV on the decap cells; package and board at most 600 pC a cycle (self-test), 20 pC (decode) | 188.8 mV in the self-test and 63.2 mV in the decode run on the 4.388 nF of decap cells alone, leaving 565.2 and 13.8 pC a cycle to the package and board | `make checks` (check-dynamic) |
 | Sustained rate | 72.4 core cycles a symbol | 72.14 | bench, test=workload |
 | Skew between the satellites | 10,168 symbols | decoded exactly with A and with B leading | `make bench-long` |
-| Planned size | about 31,000 cells | 42,427 cells at synthesis (37% over), ACS_UNITS = 8; the layout adds 1,034 spare cells and 1,034 tie cells | sign-off size, `make checks` |
+| Planned size | about 31,000 cells | 42,427 cells at synthesis (37% over), ACS_UNITS = 8; the layout adds 1,012 spare cells and 1,012 tie cells | sign-off size, `make checks` |
 | DRC, LVS | no marker | DRC clean (main deck with density); the kit's extra rules found 0 markers outside the kit's black boxes; LVS 25 of 25 pass | sign-off drc, lvs; `make drc-extra` |
 
 Function: the top-level bench's twelve runs pass (17 of 17 items) and catch each
@@ -127,19 +127,19 @@ Closed, besides the targets above:
 - Byte gaps after both satellites return: the first frame is held for a late trailing satellite only after a datapath reset; `both_return_a` and `both_return_b` fail on release 1.5 with bytes 229 us apart and pass now.
 - Gate-level capture runs: the SRAMs' self-test enable, which the macros' timing views leave untimed and a scan register used to switch just after each edge, is held low in test mode; the SDF gives the SRAM reads the Liberty's delay from both clock pins. Both corners pass on the release netlist, and the late-tree bad case fails at both, as it must ([doc/gate_checks.rst](doc/gate_checks.rst)).
 - Scan-shift port skew: the clock stage delays the ADC branch until it is within 0.8 ns of the mean at the slow corner (sign-off 1.008 ns of 1.5 ns, against 1.95 ns on the first layout of this release) ([doc/floorplan.rst](doc/floorplan.rst)).
-- Decoupling: 4.375 nF of decap cells between VDD and VSS, placed before detailed routing next to the clock cells, over the ACS array and in front of the SRAM pin edges; the capacitance of each cell is measured on the kit's transistor models ([doc/power.rst](doc/power.rst)).
-- Spare cells: 45 clusters of 22 (inverters, buffers, two-input gates, AND-OR, multiplexers, scan flip-flops with reset), each cell tied through its own tie cell, listed in the hand-off's `srx_chip_spares.csv` ([doc/floorplan.rst](doc/floorplan.rst)).
+- Decoupling: 4.388 nF of decap cells between VDD and VSS, placed before detailed routing next to the clock cells, over the ACS array and in front of the SRAM pin edges; the capacitance of each cell is measured on the kit's transistor models ([doc/power.rst](doc/power.rst)).
+- Spare cells: 46 clusters of 22 (inverters, buffers, two-input gates, AND-OR, multiplexers, scan flip-flops with reset), each cell tied through its own tie cell, listed in the hand-off's `srx_chip_spares.csv` ([doc/floorplan.rst](doc/floorplan.rst)).
 - ADC hold: padded on the extracted layout to the fast-corner hold plus its 50 ps, which leaves the functional ADC capture setup at the slow corner at +4.00 ns or more in sign-off.
 - Slips: no frame withheld or wrong after a late slip of the trailing satellite, and no wrong byte after a slip in the last 59 data symbols of a satellite decoded alone; assertions hold from a random start state.
 - The output port changes only just after rising `out_clk` edges, in datapath reset too; a trailing satellite placed late ends the frame under way instead of stalling it ([runs/33_receiver_faults.rst](runs/33_receiver_faults.rst)).
 - Held tails of an interrupted frame with MISS_LIMIT 1: the deskew reader sends pairs without weight after the last stream drops, and `replace_pairs` places a stream again during those pairs.
 - Hand-off timing models: the check compares each arc with its most demanding signed-off path and passes at all three corners ([flow/handoff.mk](flow/handoff.mk)).
-- Crosstalk on the control and reset nets: `make check-crosstalk` puts every victim under 0.3 of the supply, worst 0.294 on release 1.5 (the release run's estimate for this layout was still running when this page was written); every tie pin has its own tie cell beside it.
+- Crosstalk on the control and reset nets: `make check-crosstalk` puts every victim under 0.3 of the supply, worst 0.225 (net28904); every tie pin has its own tie cell beside it.
 - `make ci` (`.ci/run` with an empty HOME on a clean clone) passed in 13 minutes 48 seconds on commit a9285b8, while the release run shared the host, against the 20-minute aim; the twelve sign-off bench runs took 39.8 s on a lighter host and 46 s on that loaded one, against their 40 s budget ([doc/verification.rst](doc/verification.rst)).
 
 Open:
 
-- Current density: the own check fails on Metal1 rail segments between decap cells, whose currents in sign-off's drop solution break Kirchhoff's law (a `tool:` row in [signoff/pending](signoff/pending)); the same layout solved without its decap cells read 75.2% of the allowance at worst on release 1.5, and that run stands in; this layout's figures were still being computed when this page was written ([runs/31_decap_spares.rst](runs/31_decap_spares.rst)).
+- Current density: the own check fails on Metal1 rail segments between decap cells, whose currents in sign-off's drop solution break Kirchhoff's law (a `tool:` row in [signoff/pending](signoff/pending)); the same layout solved without its decap cells reads 74.8% of the allowance at worst, and that run stands in; sign-off 1.6d gave the same fault again on release 1.6 (22 VDD and 17 VSS segments, up to 150.4%) ([runs/31_decap_spares.rst](runs/31_decap_spares.rst)).
 - The pairing check needs consecutive frames to carry different data: with the same data in every frame a pairing a frame apart passes it, and bytes stay right but SKEW can read the wrong side of N/2. A satellite whose check fails both ways is dropped and tried again at each of its unique words, and with a skew near N/2 each trailing move ends the other satellite's frame under way early, so a satellite whose check keeps failing, far below the specified Es/N0 for example, costs the good one part of every frame (found in the deskew unit case `near_check_both_wrong`) ([doc/units/deskew.rst](doc/units/deskew.rst)).
 - The first placement of a trailing satellite near N/2 comes leading, and its check and move end that frame early (the frame before stays whole).
 - Sign-off's twelfth bench run catches the mutant with a stale phase of stream B at its 2,353rd of 3,000 readings of SKEW with seed 1; a change in the demodulator's timing loop can move that reading, and the run must then be checked against the mutant again ([doc/verification.rst](doc/verification.rst)).
