@@ -799,14 +799,12 @@ judges. The following cases are narrower than the interface allows, or not run:
 Results
 -------
 
-On the RTL of commit 03bbe9e with this testbench, sign-off's lock, design and
-bench checks pass (17 of 17 bench items), and the twelve runs took 33.9 s together
-(``rtl_simulation_s``) on a quiet machine. They simulate 65.49 ms, 0.88 ms more
-than with the testbench of commit 03bbe9e, all of it in ``bist``, whose datapath
-reset with seed 1 holds the first frame (see Checks). ``make -f tb/bench.mk``
-passes ``near_half_noise`` (7.4 s), ``near_half_fraction`` (7.3 s) and
-``skew_reads`` (16.1 s). The mutation check reads 25 of 30 and 19 of 20 (see
-Mutation check). The figures below are those of earlier commits.
+In the release run of commit a9285b8, sign-off's bench check passes (17 of 17
+items), with the twelve runs, ``skew_reads`` among them, taking 48.9 s together
+(``rtl_simulation_s``) on a host shared with another run, and 39.8 s on the main
+build of commit eaeb8d3. Coverage reads 97.5% of lines and 95.7% of branches, the
+mutation check 26 of 30 and 19 of 20 (see Mutation check), and the 21 long runs
+of ``make bench-long`` pass. The figures below are those of earlier commits.
 
 All eleven runs of the sign-off set pass, and sign-off's bench, coverage and
 mutation checks pass on them (lines 97.9% and branches 96.8% covered, 26 of 30
