@@ -29,13 +29,11 @@ Every sign-off figure comes from the release run of commit a9285b8
 MD5 203813c51bd33bb05397655952886d95)
 ([runs/35_pairing_check.rst](runs/35_pairing_check.rst)). The rows of the
 project's own checks, the gate-level runs, the stuck-at set and the hand-off
-views come from the same run, whose gate-level, stuck-at and hand-off steps were
-still running when this page was written. The gate-level runs quoted below ran
-on the main build of the same layout. The kit's extra DRC rules ran on a build of the
-same layout (same DEF MD5).
-[signoff/pending](signoff/pending) holds one row of the project's own checks:
-current density, open as a fault of sign-off's drop solver at the decap cells
-(see Open).
+views come from the same run. Its only failure was `make check-em`, the one row
+of [signoff/pending](signoff/pending): current density, open as a fault of
+sign-off's drop solver at the decap cells, with `make check-em-nodecap` passing
+in its place (see Open). The kit's extra DRC rules ran on a build of the same
+layout (same DEF MD5).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -72,7 +70,7 @@ place a satellite just below N/2 with noise or a fractional delay and take both
 satellites away and back fail on release 1.5. On the release netlist the
 gate-level scan, reset, self-test and capture runs pass at both corners, and
 every bad case fails as it must, the late ring clock tree at both corners among
-them. The stuck-at set and the hand-off views were still being made by the release run when this page was written.
+them. The stuck-at set reaches 90.53% fault and 99.96% test coverage with 2,636 patterns on the release netlist, and a sample of 32 simulated on it matches the prediction; the spare cells' 8,556 faults cannot be tested. Every hand-off view passes its check, and every bad view fails.
 
 ## Deliverables
 
@@ -80,7 +78,7 @@ them. The stuck-at set and the hand-off views were still being made by the relea
 |---|---|---|
 | GDS with seal ring and fill | `build/srx_chip/final/srx_chip.gds`, [picture as streamed](doc/images/gds.png) | `make gds`, `make image-gds` |
 | Pinout | [doc/pinout.rst](doc/pinout.rst), [doc/pinout.csv](doc/pinout.csv) | `make pinout`, held to the layout by sign-off's rebuilt check |
-| IR drop and current density at 1.25 times peak, with the workload | [doc/power.rst](doc/power.rst), drop maps in doc/images | `make checks`, `make power-decode`, `make drop-maps` |
+| IR drop and current density at 1.25 times peak, with the workload | [doc/power.rst](doc/power.rst), drop maps in doc/images (release 1.6) | `make checks`, `make power-decode`, `make drop-maps` |
 | BIST and scan simulations on the final netlist | [doc/gate_checks.rst](doc/gate_checks.rst) | `make gate` |
 | Hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC, spare cell list), each checked | [doc/integration.rst](doc/integration.rst) | `make handoff` |
 
