@@ -458,6 +458,15 @@ patterns with the seed of group 1.
 Last results
 ------------
 
+On the netlist of release 1.6 (MD5 ``c6007e69f0248c5f376c65ce4286bb6a``, chain list MD5
+``92d02ff7af650e7789205f04a9230908``, chains of 1,758 to 1,762 flops), ``make gate`` ran in the
+release run of commit a9285b8 and on the main build of the same layout, with the same verdicts
+(runs/35_pairing_check.rst). Scan, reset, self-test and the capture runs at both corners passed
+(capture 534.8 s fast, 559.5 s slow in the release run), and every bad case failed as it must,
+``bad_capture_skew`` at both corners on the two ring-side synchronizers (215.9 s and 198.1 s). On the
+netlist of release 1.5 both capture runs had failed on the SRAM read registers (see the SDF step
+above).
+
 On the netlist of release 1.4 (MD5 ``c43ed1b8f791bd6610519e36963e239e``, chain list MD5
 ``86f4e29d6c8ad4d083fa91cf36c707dd``, chains of 1,713 to 1,717 flops), ``make gate`` ran in the
 release run and in the checkout, with the same verdicts (runs/33_receiver_faults.rst). Scan, reset, self-test and the
