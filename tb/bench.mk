@@ -21,7 +21,8 @@ BENCH_BINARY := $(BENCH_BUILD)/obj/srx_tb
 # run name and plusargs
 BENCH_LONG := skew_max_a skew_max_b end_slips_a end_slips_b fifo_resets_miss1 replace_pairs adc_fast_long \
 	out_port_reset late_placement_a late_placement_b skew_half_b skew_half_a skew_near_half_b skew_near_half_a \
-	alone_slips_a alone_slips_b near_half_noise near_half_fraction both_return_a both_return_b skew_reads
+	alone_slips_a alone_slips_b near_half_noise near_half_fraction both_return_a both_return_b skew_reads \
+	near_half_same near_half_fixed near_half_fixed_close near_half_held near_half_margin
 skew_max_a_args := +test=skew_max
 skew_max_b_args := +test=skew_max +skew=-10168
 end_slips_a_args := +test=end_slips +satellite=A
@@ -43,6 +44,11 @@ near_half_fraction_args := +test=near_half_fraction
 both_return_a_args := +test=both_return
 both_return_b_args := +test=both_return +satellite=B
 skew_reads_args := +test=skew_reads
+near_half_same_args := +test=near_half_same
+near_half_fixed_args := +test=near_half_fixed
+near_half_fixed_close_args := +test=near_half_fixed_close
+near_half_held_args := +test=near_half_held
+near_half_margin_args := +test=near_half_margin
 
 .PHONY: bench-long bench-build $(addprefix bench-,$(BENCH_LONG))
 
@@ -76,7 +82,7 @@ $(addprefix bench-,$(BENCH_LONG)): bench-%: $(BENCH_BINARY)
 	else \
 		result=FAIL; \
 	fi; \
-	grep -h "SKEW reads\|DESKEW_STATUS\|^end_slips: *[0-9]\|^end_slips: position\|^alone_slips: round\|^both_return: return [0-9]*, [0-9]* frames ended\|^out_port_reset: .*late changes\|^FIGURE\|^port timing\|^summary\|BENCH FAIL" \
+	grep -h "SKEW reads\|DESKEW_STATUS\|^near_half_[a-z_]*: round [0-9]*, [AB] leads\|^end_slips: *[0-9]\|^end_slips: position\|^alone_slips: round\|^both_return: return [0-9]*, [0-9]* frames ended\|^out_port_reset: .*late changes\|^FIGURE\|^port timing\|^summary\|BENCH FAIL" \
 		$(BENCH_BUILD)/$*.log | sed 's/^/  /'; \
 	echo "$* $$result $$seconds $${simulated:--}" > $(BENCH_RESULTS)/$*; \
 	echo "bench: $* $$result in $$seconds s"; \
@@ -90,7 +96,7 @@ bench-long: $(BENCH_BINARY)
 	echo; echo "bench: long runs"; \
 	for name in $(BENCH_LONG); do \
 		if [ -f $(BENCH_RESULTS)/$$name ]; then cat $(BENCH_RESULTS)/$$name; else echo "$$name NOT-RUN - -"; fi; \
-	done | awk '{ printf "  %-18s %-8s %8s s %12s us simulated\n", $$1, $$2, $$3, $$4 } \
+	done | awk '{ printf "  %-21s %-8s %8s s %12s us simulated\n", $$1, $$2, $$3, $$4 } \
 		$$2 == "PASS" { passed++ } $$2 != "PASS" { failed++ } \
 		END { printf "bench: %d passed, %d failed\n", passed, failed; exit (failed > 0) }' || status=1; \
 	exit $$status

@@ -74,6 +74,7 @@ module srx_tb;
   int unsigned    random_state;
   logic [15:0]    sync_config;
   string          satellite;
+  string          payload_name;
 
   // stored stimulus and the registers that the reference models expect after it
   localparam int  STORED_SAMPLES    = 90000;
@@ -594,6 +595,8 @@ module srx_tb;
       "alone_slips":  begin length = 544;   skew = 40;     frames = 240; end
       "near_half_noise", "near_half_fraction":
                       begin length = 288;   skew = 144;    frames = 240; end
+      "near_half_same", "near_half_fixed", "near_half_fixed_close", "near_half_held", "near_half_margin":
+                      begin length = 544;   skew = 272;    frames = 300; end
       "both_return":  begin length = 640;   skew = (satellite == "B") ? -212 : 212; frames = 100; end
       default:        bench_fail($sformatf("unknown run %s", test));
     endcase
@@ -2249,24 +2252,29 @@ module srx_tb;
   endfunction
 
   // Read DESKEW_STATUS and SKEW and count the readings that do not show both satellites tracked, the
-  // trailing one pacing, no error flag and the sign of the skew
+  // trailing one pacing and no error flag, or a SKEW more than a symbol from the placed skew. Below N/2 that
+  // range holds only integers of the skew's own sign.
   task automatic read_near_half(input bit a_leads, input string what, output int misses,
                                 output logic [15:0] status, output logic [15:0] skew);
-    int half;
-    int magnitude;
-    half = frame_length / 2;
+    int lowest;
+    int highest;
+    lowest = int'($ceil(placed_skew() - 1.0));
+    highest = int'($floor(placed_skew() + 1.0));
     misses = 0;
     reg_read(REG_DESKEW_STATUS, status);
     reg_read(REG_SKEW, skew);
-    $display("%s: DESKEW_STATUS 0x%04h (%s paces), SKEW %0d, expected %s pacing, no error and SKEW %0d or %0d", what,
-             status, status[2] ? "B" : "A", $signed(skew), a_leads ? "B" : "A", a_leads ? -half : half,
-             a_leads ? 1 - half : half - 1);
+    $display("%s: DESKEW_STATUS 0x%04h (%s paces), SKEW %0d, expected %s pacing, no error and SKEW %0d to %0d", what,
+             status, status[2] ? "B" : "A", $signed(skew), a_leads ? "B" : "A", lowest, highest);
     if ((status & 16'h003F) != (a_leads ? 16'h0007 : 16'h0003))
       misses++;
-    magnitude = a_leads ? -$signed(skew) : $signed(skew);
-    if (magnitude != half && magnitude != half - 1)
+    if ($signed(skew) < lowest || $signed(skew) > highest)
       misses++;
   endtask
+
+  // Return a skew in converter samples, drawn between two distances below N/2 given in symbols
+  function automatic real draw_near_half(input real closest, input real farthest);
+    return SAMPLES_PER_SYMBOL * (frame_length / 2.0 - closest - (farthest - closest) * random_below(1001) / 1000.0);
+  endfunction
 
   // rounds of the near_half runs, and the skews of near_half_fraction in symbols below N/2
   localparam int  NEAR_HALF_ROUNDS     = 14;
@@ -2303,8 +2311,7 @@ module srx_tb;
       leader = a_leads ? channel_a : channel_b;
       trailer = a_leads ? channel_b : channel_a;
       if (fraction)
-        samples = SAMPLES_PER_SYMBOL * (frame_length / 2.0 - NEAR_HALF_CLOSEST
-                                        - (NEAR_HALF_FARTHEST - NEAR_HALF_CLOSEST) * random_below(1001) / 1000.0);
+        samples = draw_near_half(NEAR_HALF_CLOSEST, NEAR_HALF_FARTHEST);
       else
         samples = SAMPLES_PER_SYMBOL * frame_length / 2.0 - 1.0;
 
@@ -2334,6 +2341,148 @@ module srx_tb;
 
       read_near_half(a_leads, $sformatf("%s: round %0d", test, round), misses, status, skew);
       $display("%s: round %0d, %0d frames ended early after the placement, largest byte gap so far %0.1f us", test,
+               round, monitor.frames_ended_early - ended, monitor.largest_gap_ns / 1000.0);
+      if (misses != 0)
+        bench_fail($sformatf("%s: round %0d, DESKEW_STATUS 0x%04h and SKEW %0d with %s leading by %0.4f symbols",
+                             test, round, status, $signed(skew), leader.name, samples / SAMPLES_PER_SYMBOL));
+    end
+    check_flags(test);
+    finish_run();
+  endtask
+
+  // rounds, skews in symbols below N/2, noise and carrier offsets of the payload runs near N/2
+  localparam int  PAYLOAD_ROUNDS     = 10;
+  localparam int  HELD_ROUNDS        = 6;
+  localparam int  HELD_FRAMES        = 8;
+  localparam int  TRACK_FRAMES       = 6;
+  localparam real WIDE_CLOSEST       = 0.5;
+  localparam real WIDE_FARTHEST      = 2.5;
+  localparam real MARGIN_CLOSEST     = 0.30;
+  localparam real MARGIN_FARTHEST    = 0.45;
+  localparam real MARGIN_ESN0_DB     = 7.0;
+  localparam real OFFSET_LIMIT_HZ    = 5000.0;
+
+  // Return a carrier offset in Hz drawn within OFFSET_LIMIT_HZ either way
+  function automatic real draw_offset();
+    return OFFSET_LIMIT_HZ * (2.0 * random_below(1001) / 1000.0 - 1.0);
+  endfunction
+
+  // Skews near N/2 in rounds as in run_near_half, each with the payload of the run. Where the payload repeats
+  // from frame to frame, a pairing a frame off agrees in nearly every bit of the first data symbols.
+  // near_half_same changes to random bytes once both streams are tracked and near_half_held after
+  // HELD_FRAMES frames. The other runs keep their payload throughout.
+  task automatic run_near_half_payload();
+    srx_channel leader;
+    srx_channel trailer;
+    logic [15:0] status;
+    logic [15:0] skew;
+    longint trailing_delay;
+    payload_t first_payload;
+    real closest;
+    real farthest;
+    real samples;
+    real offset_a;
+    real offset_b;
+    real set_ns;
+    int rounds;
+    int misses;
+    int ended;
+    bit a_leads;
+    bit noisy;
+
+    // payload, skews, noise and rounds of the run
+    rounds = PAYLOAD_ROUNDS;
+    noisy = 1'b0;
+    case (test)
+      "near_half_same":        begin first_payload = PAYLOAD_REPEATED; closest = WIDE_CLOSEST; farthest = WIDE_FARTHEST; end
+      "near_half_fixed":       begin first_payload = PAYLOAD_HEADER; closest = WIDE_CLOSEST; farthest = WIDE_FARTHEST; end
+      "near_half_fixed_close": begin first_payload = PAYLOAD_HEADER; closest = NEAR_HALF_CLOSEST; farthest = NEAR_HALF_FARTHEST; end
+      "near_half_held":        begin
+                                 first_payload = PAYLOAD_REPEATED;
+                                 closest = NEAR_HALF_CLOSEST;
+                                 farthest = NEAR_HALF_FARTHEST;
+                                 rounds = HELD_ROUNDS;
+                               end
+      "near_half_margin":      begin
+                                 first_payload = PAYLOAD_RANDOM;
+                                 closest = MARGIN_CLOSEST;
+                                 farthest = MARGIN_FARTHEST;
+                                 noisy = 1'b1;
+                               end
+      default:                 bench_fail($sformatf("unknown payload run %s", test));
+    endcase
+    case (payload_name)
+      "":         ;
+      "random":   first_payload = PAYLOAD_RANDOM;
+      "repeated": first_payload = PAYLOAD_REPEATED;
+      "header":   first_payload = PAYLOAD_HEADER;
+      default:    bench_fail($sformatf("payload=%s, the payloads are random, repeated and header", payload_name));
+    endcase
+    tx.set_payload(first_payload);
+    trailing_delay = channel_b.delay_samples;
+    power_on(16'h0000);
+
+    for (int round = 0; round < rounds; round++) begin
+      // draw the leading satellite, the skew and both carrier offsets
+      a_leads = random_below(2) == 0;
+      leader = a_leads ? channel_a : channel_b;
+      trailer = a_leads ? channel_b : channel_a;
+      samples = draw_near_half(closest, farthest);
+      offset_a = draw_offset();
+      offset_b = draw_offset();
+
+      // move the satellites and restart the payload under a datapath reset
+      monitor.disturb(1'b0);
+      reg_write(REG_CTRL, CTRL_DP_RESET);
+      set_ns = ring.last_edge_ns;
+      monitor.quiet = 1'b1;
+      set_lead(leader, trailer, trailing_delay, samples);
+      channel_a.configure(-12.0, MARGIN_ESN0_DB, offset_a);
+      channel_b.configure(-15.0, MARGIN_ESN0_DB, offset_b);
+      if (!noisy) begin
+        channel_a.sigma = 0.0;
+        channel_b.sigma = 0.0;
+      end
+      if (tx.payload != first_payload)
+        tx.set_payload(first_payload);
+      #(set_ns + 2000.0 - $realtime);
+      reg_write(REG_CTRL, 16'h0000);
+      monitor.quiet = 1'b0;
+      $display("%s: round %0d, %s leads by %0.4f symbols (%0.4f symbols below N/2 = %0d), offsets A %0.0f Hz, B %0.0f Hz, payload %s, DP_RESET held %0.2f us",
+               test, round, leader.name, samples / SAMPLES_PER_SYMBOL, frame_length / 2.0 - samples / SAMPLES_PER_SYMBOL,
+               frame_length / 2, offset_a, offset_b, tx.payload.name(), (ring.last_edge_ns - set_ns) / 1000.0);
+
+      wait_status(16'h0003, 16'h0003, 12 * frame_us(), {test, ": both frame locks"});
+
+      // Placing the trailing satellite may end the frame under way early, once, with every byte sent right.
+      ended = monitor.frames_ended_early;
+      monitor.cuts_allowed = 1;
+
+      // hold the repeated payload for HELD_FRAMES frames, showing DESKEW_STATUS once a frame
+      if (test == "near_half_held") begin
+        for (int frame = 1; frame <= HELD_FRAMES; frame++) begin
+          #(frame_us() * 1000.0);
+          reg_read(REG_DESKEW_STATUS, status);
+          reg_read(REG_SKEW, skew);
+          $display("%s: round %0d, held frame %0d, DESKEW_STATUS 0x%04h, SKEW %0d, %0d exact frames, %0d cut", test,
+                   round, frame, status, $signed(skew), monitor.frames_exact, monitor.frames_truncated);
+        end
+        tx.set_payload(PAYLOAD_RANDOM);
+        $display("%s: round %0d, random bytes from frame %0d", test, round, tx.frames_made);
+      end
+
+      // both placed, and random bytes from then on in near_half_same
+      wait_both_tracked(TRACK_FRAMES * frame_us(), {test, ": both placed"});
+      if (test == "near_half_same") begin
+        tx.set_payload(PAYLOAD_RANDOM);
+        $display("%s: round %0d, random bytes from frame %0d", test, round, tx.frames_made);
+      end
+      read_near_half(a_leads, {test, ": placed"}, misses, status, skew);
+      wait_frames(3, 8 * frame_us(), {test, ": three frames from both satellites"});
+      monitor.cuts_allowed = 0;
+
+      read_near_half(a_leads, $sformatf("%s: round %0d", test, round), misses, status, skew);
+      $display("%s: round %0d, %0d frames ended early after both frame locks, largest byte gap so far %0.1f us", test,
                round, monitor.frames_ended_early - ended, monitor.largest_gap_ns / 1000.0);
       if (misses != 0)
         bench_fail($sformatf("%s: round %0d, DESKEW_STATUS 0x%04h and SKEW %0d with %s leading by %0.4f symbols",
@@ -2492,6 +2641,8 @@ module srx_tb;
       "alone_slips": run_alone_slips();
       "near_half_noise": run_near_half(1'b0);
       "near_half_fraction": run_near_half(1'b1);
+      "near_half_same", "near_half_fixed", "near_half_fixed_close", "near_half_held", "near_half_margin":
+                     run_near_half_payload();
       "both_return": run_both_return();
       default:       bench_fail($sformatf("unknown run %s", test));
     endcase
@@ -2552,6 +2703,10 @@ module srx_tb;
     void'($value$plusargs("stored_delay_ns=%f", stored_delay_ns));
     if (!$value$plusargs("satellite=%s", satellite))
       satellite = "A";
+
+    // first payload of the runs near N/2 with a chosen payload, in place of the run's own
+    payload_name = "";
+    void'($value$plusargs("payload=%s", payload_name));
     sync_config = 16'h0000;
     void'($value$plusargs("sync_config=%h", sync_config));
     run_defaults();

@@ -8,6 +8,11 @@ package srx_transmitter_pkg;
   localparam int FRAME_HISTORY  = 64;
   localparam int MAX_FRAME_BYTES = 6144;
 
+  // Frame payload. PAYLOAD_REPEATED sends the held bytes in every frame after a two-byte frame number (high
+  // byte first). PAYLOAD_HEADER does the same but ends each frame with HEADER_TAIL_BYTES random bytes.
+  typedef enum {PAYLOAD_RANDOM, PAYLOAD_REPEATED, PAYLOAD_HEADER} payload_t;
+  localparam int HEADER_TAIL_BYTES = 8;
+
   class srx_transmitter;
     int frame_length;
     int bytes_per_frame;
@@ -17,6 +22,8 @@ package srx_transmitter_pkg;
     byte unsigned data [FRAME_HISTORY][MAX_FRAME_BYTES];
     logic [5:0] coder_state;
     int unsigned random_state;
+    payload_t payload;
+    byte unsigned held [MAX_FRAME_BYTES];
 
     function new(int frame_length, int unsigned seed);
       this.frame_length = frame_length;
@@ -25,6 +32,28 @@ package srx_transmitter_pkg;
       coder_state = '0;
       symbols_made = 0;
       frames_made = 0;
+      payload = PAYLOAD_RANDOM;
+    endfunction
+
+    // Set the payload of the frames made from now on, with new held bytes for a mode that repeats them
+    function void set_payload(payload_t mode);
+      payload = mode;
+      if (mode != PAYLOAD_RANDOM)
+        for (int b = 0; b < bytes_per_frame; b++)
+          held[b] = 8'(xorshift(random_state) >> 11);
+    endfunction
+
+    // Return a data byte of the frame being made
+    function byte unsigned payload_byte(int index);
+      logic [15:0] number;
+      if (payload == PAYLOAD_RANDOM || (payload == PAYLOAD_HEADER && index >= bytes_per_frame - HEADER_TAIL_BYTES))
+        return 8'(xorshift(random_state) >> 11);
+      number = 16'(frames_made);
+      if (index == 0)
+        return number[15:8];
+      if (index == 1)
+        return number[7:0];
+      return held[index];
     endfunction
 
     // Code one bit with the rate 1/2 code (171, 133), newest bit in the MSB
@@ -55,7 +84,7 @@ package srx_transmitter_pkg;
         symbols[(base + k) % SYMBOL_HISTORY] = {UW_I[31 - k], UW_Q[31 - k]};
 
       for (int b = 0; b < bytes_per_frame; b++)
-        data[slot][b] = 8'(xorshift(random_state) >> 11);
+        data[slot][b] = payload_byte(b);
 
       // send X1 Y1 as the first symbol of a pair, Y2 X3 as the second
       for (int t = 0; t < (frame_length - 32) / 2; t++) begin
