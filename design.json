@@ -25,6 +25,7 @@
     "rtl/matched_filter.sv",
     "rtl/mbist.sv",
     "rtl/out_port.sv",
+    "rtl/pairing_check.sv",
     "rtl/reg_node.sv",
     "rtl/reset_sync.sv",
     "rtl/ring_if.sv",

@@ -192,13 +192,15 @@ Diversity
 Both satellites send the same bits. Either may lead, by up to 10,168 symbols
 (6.2 ms). The frame length must exceed twice the largest skew, because the
 differential delay is measured modulo the frame length. When the second
-satellite is found within three symbols of N/2, the chip cannot tell from its
+satellite is found within a quarter symbol of N/2, the chip cannot tell from its
 timing alone which frame of the first it belongs with. It then decodes the
-first satellite alone for 192 more data symbols while it compares the two
-satellites' symbols, and combines them once they match. When they do not, the
-second satellite is moved by a frame, which can end the frame under way early,
-and compared again. Both satellites must send different data in consecutive
-frames for this to work, which scrambled or coded payload does. Each satellite may have
+first satellite alone and compares the second with both frames of the first it
+could belong with. It combines the two once the comparisons have told the
+frames apart, which takes 256 symbols in which consecutive frames differ in
+enough sign bits, then up to a frame, and up to another frame when the second
+satellite turns out to trail and is moved (deskew chapter, Pairing check). The
+move can end the frame under way early. While the frames repeat, the first
+satellite is decoded alone and every byte is still sent right. Each satellite may have
 its own carrier offset (up to 20 kHz either way), level (-20 dBFS to -3 dBFS) and
 noise.
 

@@ -14,9 +14,14 @@ BEHIND_LIMIT = -32           # a longer wait for a placed stream ends the frame 
 DIVIDE_STEPS = 14
 AGE_LIMIT = 127              # cycles since a stream's newest symbol; both ages stop when one reaches it
 SYMBOL_UNITS = 1152          # a symbol of 72 cycles in 1/16 cycle
-NEAR_BAND = 3                # a placement this close to N/2 waits for the pairing check
-CHECK_PAIRS = 192            # pairs of both streams in a pairing check, past the decoder's 192-step mute
-CHECK_AGREE = 288            # sign bits of 384 that must agree for weight
+HALF_SYMBOLS = 3             # the side of a difference this close to N/2 needs the arrival difference
+NEAR_UNITS = 288             # a placement within a quarter symbol of N/2 waits for the pairing check
+CHECK_WINDOW = 256           # compared symbols of each stream in a window of the pairing check
+CHECK_MARGIN = 32            # disagreeing sign bits beyond twice the other stream's that decide a window
+CHECK_POSITION = UW_LENGTH + 192  # read position from which a move takes effect
+QUIET_EXTRA = 8              # A's symbols beyond N/2 without a jump before a window counts
+BACK_MIN = 8                 # nearest and farthest stored symbols that the pairing check compares
+BACK_MAX = 10220
 
 
 def to_signed(value, bits):
@@ -49,24 +54,45 @@ def half_side(reduced, offset, modulus):
 
 
 def near_half(reduced, modulus):
-    """A reduced difference within NEAR_BAND symbols of N/2 either way."""
+    """A reduced difference within HALF_SYMBOLS symbols of N/2 either way."""
     half = modulus // 2
-    return reduced >= half - NEAR_BAND or reduced < NEAR_BAND - half
+    return reduced >= half - HALF_SYMBOLS or reduced < HALF_SYMBOLS - half
+
+
+def half_distance(reduced, offset, modulus):
+    """True difference less N/2, or plus N/2 for a negative one, in 1/16 cycle: the reduced difference of a
+    placement near N/2 and the arrival offset of the placed stream's newest symbol against the other's."""
+    half = modulus // 2
+    whole = reduced - half if reduced >= 0 else reduced + half
+    return whole * SYMBOL_UNITS + offset
+
+
+def placed_wrap(reduced, offset, force, modulus):
+    """Whether a placement waits for the pairing check, and the N to add to its reduced difference. Within a
+    quarter symbol of N/2 the stream is placed leading, and elsewhere near N/2 the arrival offset gives the
+    side. A placement forced by the check goes trailing anywhere near N/2 and never waits."""
+    if not near_half(reduced, modulus):
+        return False, 0
+    if force:
+        return False, -modulus if reduced >= 0 else 0
+    distance = half_distance(reduced, offset, modulus)
+    if -NEAR_UNITS < distance < NEAR_UNITS:
+        return True, modulus if reduced < 0 else 0
+    if reduced >= 0 and distance > 0:
+        return False, -modulus
+    if reduced < 0 and distance < 0:
+        return False, modulus
+    return False, 0
 
 
 def side_wrap(value, b_leads, modulus):
     """N to add to a rounded SKEW near N/2 so that its sign follows the lags of a confirmed pairing."""
     half = modulus // 2
-    if b_leads and value <= NEAR_BAND - half:
+    if b_leads and value <= HALF_SYMBOLS - half:
         return modulus
-    if not b_leads and value >= half - NEAR_BAND:
+    if not b_leads and value >= half - HALF_SYMBOLS:
         return -modulus
     return 0
-
-
-def signs_agreeing(first, second):
-    """Sign bits of I and Q that two soft symbols share."""
-    return int((first[0] < 0) == (second[0] < 0)) + int((first[1] < 0) == (second[1] < 0))
 
 
 def wrap(reduced, side, modulus):
@@ -147,7 +173,173 @@ class Stream:
         self.slip = False
         self.unconfirmed = False     # placed near N/2, without weight until the pairing check passes
         self.retry = False           # to be placed again a frame the other way, trailing
-        self.flipped = False         # placed by such a retry
+
+
+class Probe:
+    """Comparison of one stream's arriving symbols with the other stream's stored ones."""
+
+    def __init__(self):
+        self.state = "idle"
+        self.sign = (False, False)
+        self.usable = False
+        self.back = 0
+        self.linear = 0
+        self.dividend = 0
+        self.steps = 0
+        self.word = None
+        self.slot = 0
+        self.arrived = False
+        self.expected = 0
+        self.coded_before = False    # SNR codes of the stream's two newest symbols
+        self.coded_now = False
+        self.compared = False
+        self.disagree = 0
+
+
+class PairingCheck:
+    """Sign-bit comparison of each arriving symbol with the other stream's newest symbol at the same frame
+    position, read from its SRAM in a cycle without a pair read or a write, in windows of CHECK_WINDOW
+    compared symbols a stream. A window decides for the pairing whose stream disagrees in at least twice the
+    sign bits of the other plus CHECK_MARGIN. Windows count only after N/2 + QUIET_EXTRA of A's symbols
+    without a jump of either stream's frame position between two symbols with an SNR code, and a decision is
+    reported once both streams have ended a UW after its window without such a jump."""
+
+    def __init__(self):
+        self.probes = [Probe(), Probe()]
+        self.count = [0, 0]
+        self.total = [0, 0]
+        self.quiet = 0
+        self.pending = False
+        self.pending_b_leads = False
+        self.uw_seen = [False, False]
+        self.counting = False
+        self.decided = False
+        self.b_leads = False
+        self.windows = []            # (cycle, totals, 'a', 'b' or None) at every window end
+        self.cancels = []            # (cycle, UWs seen) where a jump dropped a pending decision
+        self.jumps = []              # (cycle, stream, counted) of every position jump
+        self.counting_changes = []   # (cycle, counting) whenever the windows start or stop counting
+        self.decisions = []          # (cycle, b_leads) of every decision reported
+
+    def clock(self, run, valid, inputs, writers, memory, port_busy, frame_length, cycle):
+        N = frame_length
+        probes = self.probes
+
+        jump = [p.arrived and writers[n].next_position != p.expected for n, p in enumerate(probes)]
+        counted = [jump[n] and (p.coded_before or p.coded_now) for n, p in enumerate(probes)]
+        for n in range(2):
+            if jump[n]:
+                self.jumps.append((cycle, n, counted[n]))
+        quiet_limit = N // 2 + QUIET_EXTRA
+
+        # skip the windows and probes while neither has anything to do
+        if not run and not self.pending and probes[0].state == probes[1].state == "idle" \
+                and not (probes[0].compared or probes[1].compared):
+            self.track(valid, inputs, writers, N)
+            self.log_counting(False, cycle)
+            if any(counted):
+                self.quiet = 0
+            elif valid[0] and self.quiet != quiet_limit:
+                self.quiet += 1
+            self.decided = False
+            self.count = [0, 0]
+            self.total = [0, 0]
+            return
+
+        compared = [p.compared for p in probes]
+        disagree = [p.disagree for p in probes]
+
+        # count the windows, and hold a decision until both streams end a UW without a jump
+        window_end = self.count == [CHECK_WINDOW, CHECK_WINDOW]
+        a_wins = self.total[0] >= 2 * self.total[1] + CHECK_MARGIN
+        b_wins = self.total[1] >= 2 * self.total[0] + CHECK_MARGIN
+        counting = run and self.quiet == quiet_limit and not self.pending
+        decide = counting and window_end and (a_wins or b_wins)
+        self.log_counting(counting, cycle)
+        if counting and window_end:
+            self.windows.append((cycle, tuple(self.total), "b" if b_wins else "a" if a_wins else None))
+        if any(counted):
+            self.quiet = 0
+        elif valid[0] and self.quiet != quiet_limit:
+            self.quiet += 1
+        self.decided = False
+        if not run or any(counted):
+            if self.pending and any(counted):
+                self.cancels.append((cycle, tuple(self.uw_seen)))
+            self.pending = False
+        elif decide:
+            self.pending = True
+            self.pending_b_leads = b_wins
+            self.uw_seen = [False, False]
+        elif self.pending and all(self.uw_seen):
+            self.pending = False
+            self.decided = True
+            self.b_leads = self.pending_b_leads
+            self.decisions.append((cycle, self.b_leads))
+        elif self.pending:
+            self.uw_seen = [self.uw_seen[n] or (valid[n] and bool(inputs[n]["start"])) for n in range(2)]
+        for n in range(2):
+            if not counting or window_end:
+                self.count[n] = 0
+                self.total[n] = 0
+            elif compared[n] and self.count[n] != CHECK_WINDOW:
+                self.count[n] += 1
+                self.total[n] += disagree[n]
+
+        # probe of each stream: offset, address, divide by five, read, macro, compare
+        for n, p in enumerate(self.probes):
+            other = 1 - n
+            p.compared = False
+            if p.state == "idle":
+                if valid[n] and run:
+                    i, q = inputs[n].get("symbol", (0, 0))
+                    p.sign = (i < 0, q < 0)
+                    p.usable = bool(inputs[n].get("snr", 0))
+                    p.state = "offset"
+            elif p.state == "offset":
+                p.back = (writers[other].next_position - writers[n].next_position) % N
+                p.linear = writers[other].word * SLOTS + writers[other].slot
+                p.state = "address"
+            elif p.state == "address":
+                target = p.linear - 1 - p.back
+                p.dividend = (target + BUFFER if target < 0 else target) & 0x3FFF
+                p.usable = p.usable and BACK_MIN <= p.back <= BACK_MAX
+                p.steps = 0
+                p.state = "divide"
+            elif p.state == "divide":
+                p.steps += 1
+                if p.steps == DIVIDE_STEPS:
+                    p.state = "read"
+            elif p.state == "read":
+                if not port_busy and not writers[other].write_request:
+                    p.word = memory[other][(p.dividend // SLOTS) % WORDS]
+                    p.slot = p.dividend % SLOTS
+                    p.state = "macro"
+            elif p.state == "macro":
+                p.state = "compare"
+            else:
+                # take a word never written as code 0
+                code = p.word[1] if p.word is not None else 0
+                i, q = p.word[0][p.slot] if p.word is not None else (0, 0)
+                p.compared = p.usable and code != 0
+                p.disagree = int(p.sign[0] != (i < 0)) + int(p.sign[1] != (q < 0))
+                p.state = "idle"
+        self.track(valid, inputs, writers, N)
+
+    def log_counting(self, counting, cycle):
+        if counting != self.counting:
+            self.counting_changes.append((cycle, counting))
+        self.counting = counting
+
+    def track(self, valid, inputs, writers, frame_length):
+        """Position each stream's next symbol must have, and the SNR codes of its two newest symbols."""
+        for n, p in enumerate(self.probes):
+            p.arrived = valid[n]
+            if valid[n]:
+                position = writers[n].next_position
+                p.expected = 0 if position >= frame_length - 1 else position + 1
+                p.coded_before = p.coded_now
+                p.coded_now = bool(inputs[n].get("snr", 0))
 
 
 class Deskew:
@@ -171,10 +363,12 @@ class Deskew:
         self.last_phase = [0, 0]
         self.fresh = False           # within the first 234 data symbols after the first lone placement
         self.pairs_sent = False      # a pair was issued since the reset
-        self.check_count = 0
-        self.check_agree = 0
+        self.check = PairingCheck()
+        self.check_ready = False     # a decision of the pairing check waits for its read position
+        self.check_ready_b_leads = False
         self.break_pairs = 0
         self.slip_breaks = 0
+        self.placements = []         # (cycle, stream, snapshot) of every placement
         self.cycle_count = 0
 
     def ready(self):
@@ -192,18 +386,27 @@ class Deskew:
         N = self.frame_length
         streams, writers = self.streams, self.writers
         output = self.pipeline[0]
-        valid = [bool(x["valid"]) for x in inputs]
-        lock = [bool(x["lock"]) for x in inputs]
+        valid = (bool(inputs[0]["valid"]), bool(inputs[1]["valid"]))
+        lock = (bool(inputs[0]["lock"]), bool(inputs[1]["lock"]))
 
         # lock loss and overrun
         overrun = [s.tracked and s.lag > LAG_LIMIT for s in streams]
         drop = [s.tracked and (not lock[n] or overrun[n]) for n, s in enumerate(streams)]
 
-        # end of a pairing check, from last cycle's counts
-        check_end = any(s.unconfirmed for s in streams) and self.check_count == CHECK_PAIRS
-        check_pass = self.check_agree >= CHECK_AGREE
+        # A decision of the pairing check that confirms the side takes effect at once. A move waits until 192
+        # data symbols into a frame, so its break comes after the decoder's 192-step mute and the frame
+        # before stays whole.
+        checking = streams[0].unconfirmed or streams[1].unconfirmed
+        check_run = streams[0].tracked and streams[1].tracked and checking
+        check_pass = self.check_ready_b_leads == (streams[1].lag > streams[0].lag)
+        check_end = self.check_ready and checking and (check_pass or self.read_position >= CHECK_POSITION)
         reject = [check_end and s.unconfirmed and not check_pass for s in streams]
-        checking = any(s.unconfirmed for s in streams)
+        if not check_run or check_end:
+            check_ready = False
+        elif self.check.decided:
+            check_ready, self.check_ready_b_leads = True, self.check.b_leads
+        else:
+            check_ready = self.check_ready
         side_known = streams[0].tracked and streams[1].tracked and not checking
         b_leads = streams[1].lag > streams[0].lag
 
@@ -222,7 +425,7 @@ class Deskew:
 
         # reader step
         active = streams[self.pacing].tracked
-        blocked = (self.engine != "idle" or streams[0].request or streams[1].request or any(drop))
+        blocked = (self.engine != "idle" or streams[0].request or streams[1].request or drop[0] or drop[1])
         can_step = active and not blocked
         uw_step = can_step and self.read_position < UW_LENGTH and self.ready()
         data_read = (can_step and self.read_position >= UW_LENGTH and self.ready()
@@ -252,7 +455,7 @@ class Deskew:
                         corrected[n] = True
                     s.slip = s.slip or corrected[n]
             if data_read:
-                issue = dict(start=self.read_position == UW_LENGTH, use=[s.tracked for s in streams],
+                issue = dict(start=self.read_position == UW_LENGTH,
                              weight=[s.tracked and not s.unconfirmed for s in streams],
                              data=[self.memory[n][s.word] if s.tracked else None for n, s in enumerate(streams)],
                              slot=[s.slot for s in streams])
@@ -260,9 +463,10 @@ class Deskew:
         # A corrected slip sends four pairs without weight ahead of the frame's first data pair. The combiner
         # breaks on them, so the decoder mutes the end of the frame that was read one symbol off. Their six
         # steps also leave every state metric equal, because the inserted steps put the trellis one bit off.
-        if any(corrected) or break_pair:
-            issue = dict(start=False, use=[False, False], weight=[False, False], data=[None, None], slot=[0, 0])
-        if any(corrected):
+        slip_break = corrected[0] or corrected[1]
+        if slip_break or break_pair:
+            issue = dict(start=False, weight=[False, False], data=[None, None], slot=[0, 0])
+        if slip_break:
             self.break_pairs = BREAK_PAIRS - 1
             self.slip_breaks += 1
         elif break_pair:
@@ -280,7 +484,8 @@ class Deskew:
                                      other_position=writers[other].next_position,
                                      other_lag=streams[other].lag,
                                      other=streams[other].tracked and not drop[other],
-                                     force=streams[take].retry)
+                                     force=streams[take].retry,
+                                     offset=self.arrival_difference if take else -self.arrival_difference)
                 self.engine_stream = take
                 self.engine = "skew"
         elif self.engine == "skew":
@@ -289,16 +494,10 @@ class Deskew:
             snap["linear"] = snap["word"] * SLOTS + snap["slot"]
             self.engine = "lag"
         elif self.engine == "lag":
-            # Within NEAR_BAND of N/2 the stream is placed leading, or trailing on a retry, and waits for
-            # the pairing check, since no timing measurement decides that side at every legal noise.
             snap = self.snapshot
-            skew = snap["skew"]
-            snap["near"] = snap["other"] and near_half(skew, N)
-            if snap["near"] and snap["force"] and skew >= 0:
-                skew -= N
-            elif snap["near"] and not snap["force"] and skew < 0:
-                skew += N
-            snap["lambda"] = to_signed(snap["other_lag"] + skew, 16) if snap["other"] else 0
+            near, extra = placed_wrap(snap["skew"], snap["offset"], snap["force"], N) if snap["other"] else (False, 0)
+            snap["near"] = near
+            snap["lambda"] = to_signed(snap["other_lag"] + snap["skew"] + extra, 16) if snap["other"] else 0
             self.engine = "target"
         elif self.engine == "target":
             snap = self.snapshot
@@ -334,10 +533,8 @@ class Deskew:
             x = inputs[n]
             if s.tracked:
                 s.lag = to_signed(s.lag + valid[n] - advance[n], 16)
-                word, slot = s.word, s.slot
                 for _ in range(advance[n]):
-                    word, slot = next_address(word, slot)
-                s.word, s.slot = word, slot
+                    s.word, s.slot = next_address(s.word, s.slot)
             else:
                 s.lag = to_signed(s.lag + valid[n], 16)
             if clear_uw[n]:
@@ -347,18 +544,19 @@ class Deskew:
                 s.uw_end = (writers[n].word, writers[n].slot)
             if drop[n] or reject[n]:
                 s.tracked = False
-            if overrun[n] or (reject[n] and s.flipped):
+            if overrun[n]:
                 s.error = True
             if check_end and s.unconfirmed:
-                if not check_pass and not s.flipped:
+                if not check_pass:
                     s.retry = True
-                    s.request = True
                 s.unconfirmed = False
-                s.flipped = False
 
         if take is not None:
             streams[take].lag = int(valid[take])
             streams[take].request = False
+        for n, s in enumerate(streams):
+            if reject[n]:
+                s.request = True
 
         if finish is not None and lock[finish]:
             s = streams[finish]
@@ -367,7 +565,7 @@ class Deskew:
             s.word, s.slot = divmod(snap["target"], SLOTS)
             s.lag = to_signed(s.lag + snap["lambda"], 16)
             s.unconfirmed = snap["near"]
-            s.flipped = s.retry
+            self.placements.append((self.cycle_count, finish, dict(snap)))
             s.retry = False
             if not snap["other"]:
                 self.read_position = snap["position"]
@@ -436,34 +634,30 @@ class Deskew:
             arrival.append(self.last_phase[n] + (self.last_phase[n] >> 3) - 16 * self.age[n])
         self.arrival_difference = arrival[0] - arrival[1]
 
+        # pairing check, on this cycle's SRAM contents
+        self.check.clock(check_run, valid, inputs, writers, self.memory, data_read, N, self.cycle_count)
+        self.check_ready = check_ready
+
         # write side after the reader looked at this cycle's state
         for n in range(2):
             x = inputs[n]
-            writers[n].clock(valid[n], x.get("symbol", (0, 0)), x.get("snr", 0), x.get("position", 0), N,
-                             self.memory[n])
-
-        # Pairing check on the pair one cycle from the output, as read from both streams. A word with SNR code 0
-        # holds symbols from before that stream's frame lock, which can have another rotation.
-        checked = self.pipeline[1]
-        if not checking or check_end:
-            self.check_count = 0
-            self.check_agree = 0
-        elif checked is not None and all(checked["use"]) and all(checked["read_snr"]):
-            self.check_count += 1
-            self.check_agree += signs_agreeing(*checked["read"])
+            if valid[n]:
+                writers[n].clock(True, x.get("symbol", (0, 0)), x.get("snr", 0), x.get("position", 0), N,
+                                 self.memory[n])
+            else:
+                writers[n].clock(False, None, 0, 0, N, self.memory[n])
 
         # output pipeline
         pair = None
         if issue is not None:
-            pair = dict(start=issue["start"], symbols=[], snr=[], use=issue["use"], read=[], read_snr=[])
+            pair = dict(start=issue["start"], symbols=[], snr=[])
             for n in range(2):
                 word = issue["data"][n]
-                symbol, snr = (word[0][issue["slot"][n]], word[1]) if issue["use"][n] and word is not None else ((0, 0), 0)
-                pair["read"].append(symbol)
-                pair["read_snr"].append(snr)
+                symbol, snr = (word[0][issue["slot"][n]], word[1]) if word is not None else ((0, 0), 0)
                 pair["symbols"].append(symbol if issue["weight"][n] else (0, 0))
                 pair["snr"].append(snr if issue["weight"][n] else 0)
-        self.pipeline = self.pipeline[1:] + [pair]
+        self.pipeline.pop(0)
+        self.pipeline.append(pair)
         self.cycle_count += 1
         return output
 

@@ -38,6 +38,7 @@ module delay_tracker (
   localparam logic signed [15:0] LAG_LIMIT = 16'sd10235;
   localparam int DIVIDE_STEPS = 14;
   localparam logic signed [13:0] SYMBOL = 14'sd1152;
+  localparam logic signed [15:0] NEAR_BAND = 16'sd288;
 
   typedef enum logic [2:0] {IDLE, SKEW, LAG, TARGET, DIVIDE, FINISH} tracker_state_t;
 
@@ -54,7 +55,8 @@ module delay_tracker (
 
   // The true position difference is the integer one plus the arrival difference of the two newest symbols
   // (1/16 cycle, 1152 a symbol), which can reach about two symbols. Near N/2 that sum, not the integer,
-  // gives the side of N/2 for SKEW until the pairing of both streams is confirmed.
+  // gives the side of N/2 of a placement outside a quarter symbol of N/2, and of SKEW until the pairing of
+  // both streams is confirmed.
   logic signed [15:0] half, half_less_one, half_less_two, half_less_three;
   logic signed [15:0] half_negative, half_negative_one, half_negative_two, half_negative_three;
 
@@ -78,6 +80,7 @@ module delay_tracker (
 
   tracker_state_t     state;
   logic               snap_force;
+  logic signed [13:0] snap_offset;
   logic [10:0]        snap_word;
   logic [2:0]         snap_slot;
   logic [14:0]        snap_other_position;
@@ -98,16 +101,34 @@ module delay_tracker (
   assign in_range      = (result_lag >= -LAG_LIMIT) && (result_lag <= LAG_LIMIT) &&
                          (!result_other || other_after <= 17'(LAG_LIMIT));
 
-  // No timing measurement between two streams decides the side of N/2 for every noise at a legal skew.
-  // A stream placed within three symbols of N/2 is placed leading, or trailing when forced, and the reader
-  // gives it weight only when the symbols of both streams confirm the pairing.
-  logic               near;
-  logic signed [15:0] placed_wrap;
+  // Within a quarter symbol of N/2 the timing loops' jitter can put the arrival difference on either side.
+  // Such a stream is placed leading, and the reader gives it weight only when the pairing check confirms the
+  // side. A placement forced by the check is trailing anywhere within three symbols of N/2. Elsewhere there
+  // the true difference gives the side.
+  logic               window, high_side, near;
+  logic signed [2:0]  whole;
+  logic signed [15:0] distance, placed_wrap;
 
-  assign near        = result_other && ((skew >= half_less_three) || (skew <= half_negative_two));
-  assign placed_wrap = !near ? 16'sd0 :
-                       (snap_force && skew >= 0) ? -$signed({1'b0, cfg_frame_length}) :
-                       (!snap_force && skew < 0) ? $signed({1'b0, cfg_frame_length}) : 16'sd0;
+  assign window    = result_other && ((skew >= half_less_three) || (skew <= half_negative_two));
+  assign high_side = skew >= 0;
+  assign whole     = high_side ? 3'(skew - half) : 3'(skew + half);
+  assign distance  = 16'(whole) * 16'(SYMBOL) + 16'(snap_offset);
+  assign near      = window && (snap_force || ((distance > -NEAR_BAND) && (distance < NEAR_BAND)));
+
+  always_comb begin
+    placed_wrap = 16'sd0;
+    if (near) begin
+      if (snap_force && high_side)
+        placed_wrap = -$signed({1'b0, cfg_frame_length});
+      else if (!snap_force && !high_side)
+        placed_wrap = $signed({1'b0, cfg_frame_length});
+    end else if (window) begin
+      if (high_side && distance > 0)
+        placed_wrap = -$signed({1'b0, cfg_frame_length});
+      else if (!high_side && distance < 0)
+        placed_wrap = $signed({1'b0, cfg_frame_length});
+    end
+  end
 
   // one bit of the divide by five
   logic [3:0] partial;
@@ -122,6 +143,7 @@ module delay_tracker (
       snap_slot           <= '0;
       snap_other_position <= '0;
       snap_force          <= 1'b0;
+      snap_offset         <= '0;
       snap_other_lag      <= '0;
       skew                <= '0;
       linear              <= '0;
@@ -145,6 +167,7 @@ module delay_tracker (
             snap_other_position <= other_position;
             snap_other_lag      <= other_lag;
             snap_force          <= force_trail;
+            snap_offset         <= start_stream ? 14'(arrival_difference) : -14'(arrival_difference);
             result_other        <= other_tracked;
           end
         end
@@ -156,7 +179,7 @@ module delay_tracker (
         end
         LAG: begin
           result_lag  <= result_other ? snap_other_lag + skew + placed_wrap : 16'sd0;
-          result_near <= near;
+          result_near <= near && !snap_force;
           state       <= TARGET;
         end
         TARGET: begin

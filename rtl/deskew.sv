@@ -75,8 +75,9 @@ module deskew
 
   // read side
   logic [7:0]  symbol_phase [2];
-  logic [1:0]  read_enable;
-  logic [10:0] read_word [2];
+  logic [1:0]  fresh_sign [2];
+  logic [1:0]  read_enable, probe_enable;
+  logic [10:0] read_word [2], probe_word [2];
   logic [63:0] read_data [2][4];
   symbol_t     pair_symbol [2];
   logic [3:0]  pair_snr_code [2];
@@ -93,8 +94,12 @@ module deskew
     .write_slot       (write_slot),
     .next_position    (next_position),
     .write_request    (write_request),
+    .fresh_sign       (fresh_sign),
+    .fresh_coded      ({b_snr_code != 4'd0, a_snr_code != 4'd0}),
     .read_enable      (read_enable),
     .read_word        (read_word),
+    .probe_enable     (probe_enable),
+    .probe_word       (probe_word),
     .read_data        (read_data),
     .pair_valid       (pair_valid),
     .pair_symbol      (pair_symbol),
@@ -106,6 +111,8 @@ module deskew
 
   assign symbol_phase[0] = a_symbol_phase;
   assign symbol_phase[1] = b_symbol_phase;
+  assign fresh_sign[0]   = {a_symbol.i[SYMBOL_BITS-1], a_symbol.q[SYMBOL_BITS-1]};
+  assign fresh_sign[1]   = {b_symbol.i[SYMBOL_BITS-1], b_symbol.q[SYMBOL_BITS-1]};
 
   assign pair_a_symbol   = pair_symbol[0];
   assign pair_b_symbol   = pair_symbol[1];
@@ -113,15 +120,18 @@ module deskew
   assign pair_b_snr_code = pair_snr_code[1];
   assign pair_is_data    = pair_valid;
 
-  // four SRAMs a stream, picked by word address bits [10:9]; a write always wins the port
+  // four SRAMs a stream, picked by word address bits [10:9]; a write always wins the port, and the pairing
+  // check reads only in cycles without a pair read
   for (genvar stream = 0; stream < 2; stream++) begin : g_stream
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-      logic       write_here, read_here;
+      logic       write_here, read_here, probe_here;
       logic [8:0] address;
 
       assign write_here = write_request[stream] && (write_address[stream][10:9] == 2'(bank));
-      assign read_here  = read_enable[stream] && (read_word[stream][10:9] == 2'(bank));
-      assign address    = write_here ? write_address[stream][8:0] : read_word[stream][8:0];
+      assign probe_here = probe_enable[stream] && (probe_word[stream][10:9] == 2'(bank));
+      assign read_here  = (read_enable[stream] && (read_word[stream][10:9] == 2'(bank))) || probe_here;
+      assign address    = write_here ? write_address[stream][8:0] :
+                          probe_here ? probe_word[stream][8:0] : read_word[stream][8:0];
 
       sram_512x64 u_sram (
         .clk        (clk),

@@ -14,9 +14,13 @@ module deskew_reader
   input  logic [2:0]  write_slot [2],
   input  logic [14:0] next_position [2],
   input  logic [1:0]  write_request,
+  input  logic [1:0]  fresh_sign [2],
+  input  logic [1:0]  fresh_coded,
   // SRAM read port, four banks a stream
   output logic [1:0]  read_enable,
   output logic [10:0] read_word [2],
+  output logic [1:0]  probe_enable,
+  output logic [10:0] probe_word [2],
   input  logic [63:0] read_data [2][4],
   // aligned pairs
   output logic        pair_valid,
@@ -34,8 +38,7 @@ module deskew_reader
   localparam logic [7:0]  FLUSH_PAIRS = 8'd170;
   localparam logic [14:0] FRESH_END = 15'(UW_LENGTH + 234);
   localparam logic signed [15:0] BEHIND_LIMIT = -16'sd32;
-  localparam logic [7:0]  CHECK_PAIRS = 8'd192;
-  localparam logic [8:0]  CHECK_AGREE = 9'd288;
+  localparam logic [14:0] CHECK_POSITION = 15'(UW_LENGTH + 192);
 
   // per-stream tracking state
   logic [1:0]         tracked, request, uw_end_valid, error_seen, slip_seen;
@@ -58,9 +61,8 @@ module deskew_reader
   logic               pairs_sent;
 
   // pairing check of a stream placed near N/2
-  logic [1:0]         unconfirmed, retry, flipped, reject;
-  logic [7:0]         check_count;
-  logic [8:0]         check_agree;
+  logic [1:0]         unconfirmed, retry, reject;
+  logic               check_run, check_decided, check_b_leads, check_ready, check_ready_b_leads;
 
   // pointer tracker
   logic               tracker_busy, tracker_done, tracker_error, tracker_stream, tracker_other;
@@ -246,14 +248,49 @@ module deskew_reader
 
   assign placed_behind = (finish != 2'b00) && tracker_other && (tracker_lag < BEHIND_LIMIT) && !fresh;
 
-  // End a pairing check after 192 pairs of both streams: weight when 288 of their 384 sign bits agree, else
-  // place the stream a frame the other way, and drop it when it was moved already. A check that begins at
-  // a frame's first data symbol thus ends past the 192 trellis steps that the decoder mutes before a
-  // break, so the move's break leaves the frame before whole.
+  // A stream placed within a quarter symbol of N/2 has no weight while the pairing check runs. It takes its
+  // weight as soon as the check finds it on the side it was placed. Otherwise it is placed again trailing,
+  // with weight, once the read position is 192 data symbols into a frame. The move's break then comes after
+  // the 192 trellis steps that the decoder mutes before a break, so the frame before stays whole.
   logic check_end, check_pass;
 
-  assign check_end  = (unconfirmed != 2'b00) && (check_count == CHECK_PAIRS);
-  assign check_pass = check_agree >= CHECK_AGREE;
+  assign check_run = (tracked == 2'b11) && (unconfirmed != 2'b00);
+
+  pairing_check u_check (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .cfg_frame_length (cfg_frame_length),
+    .run              (check_run),
+    .valid            (valid),
+    .fresh_sign       (fresh_sign),
+    .fresh_coded      (fresh_coded),
+    .frame_start_seen (frame_start_seen),
+    .next_position    (next_position),
+    .write_word       (write_word),
+    .write_slot       (write_slot),
+    .write_request    (write_request),
+    .port_busy        (data_read),
+    .probe_enable     (probe_enable),
+    .probe_word       (probe_word),
+    .read_data        (read_data),
+    .decided          (check_decided),
+    .b_leads          (check_b_leads)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_ready         <= 1'b0;
+      check_ready_b_leads <= 1'b0;
+    end else if (!check_run || check_end) begin
+      check_ready <= 1'b0;
+    end else if (check_decided) begin
+      check_ready         <= 1'b1;
+      check_ready_b_leads <= check_b_leads;
+    end
+  end
+
+  assign check_pass = check_ready_b_leads == (lag[1] > lag[0]);
+  assign check_end  = check_ready && (unconfirmed != 2'b00) && (check_pass || read_position >= CHECK_POSITION);
 
   always_comb
     for (int n = 0; n < 2; n++)
@@ -283,7 +320,6 @@ module deskew_reader
       pairs_sent    <= 1'b0;
       unconfirmed   <= '0;
       retry         <= '0;
-      flipped       <= '0;
     end else begin
       for (int n = 0; n < 2; n++) begin
         // lag counts symbols written and not yet read
@@ -311,14 +347,13 @@ module deskew_reader
 
         if (slip_now[n])
           slip_seen[n] <= 1'b1;
-        if (overrun[n] || (tracker_error && tracker_stream == 1'(n)) || (reject[n] && flipped[n]))
+        if (overrun[n] || (tracker_error && tracker_stream == 1'(n)))
           error_seen[n] <= 1'b1;
 
-        // pairing check: weight on a pass, a move on the first miss, a drop on the second
+        // pairing check: weight on a pass, else a move to trailing
         if (check_end && unconfirmed[n]) begin
           unconfirmed[n] <= 1'b0;
-          flipped[n]     <= 1'b0;
-          if (!check_pass && !flipped[n])
+          if (!check_pass)
             retry[n] <= 1'b1;
         end
         if (!tracked_next[n] || !tracked_next[1 - n])
@@ -334,7 +369,6 @@ module deskew_reader
           read_slot[n]   <= tracker_slot;
           lag[n]         <= lag[n] + 16'(valid[n]) + tracker_lag;
           unconfirmed[n] <= tracker_near;
-          flipped[n]     <= retry[n];
           retry[n]       <= 1'b0;
         end
 
@@ -342,7 +376,7 @@ module deskew_reader
           request[n] <= 1'b0;
         if (valid[n] && frame_start_seen[n] && frame_lock[n] && !tracked_next[n])
           request[n] <= 1'b1;
-        if (reject[n] && !flipped[n])
+        if (reject[n])
           request[n] <= 1'b1;
         if (!frame_lock[n])
           request[n] <= 1'b0;
@@ -388,7 +422,7 @@ module deskew_reader
 
   // read pipeline: issue, macro, wrapper register, pair register
   logic [1:0]            stage_valid, stage_start;
-  logic [1:0][1:0]       stage_use, stage_weight;
+  logic [1:0][1:0]       stage_weight;
   logic [1:0][1:0][2:0]  stage_slot;
   logic [1:0][1:0][1:0]  stage_bank;
 
@@ -398,14 +432,12 @@ module deskew_reader
     if (!rst_n) begin
       stage_valid <= '0;
       stage_start <= '0;
-      stage_use   <= '0;
       stage_weight <= '0;
       stage_slot  <= '0;
       stage_bank  <= '0;
     end else begin
       stage_valid[0] <= issue;
       stage_start[0] <= data_read && (read_position == 15'(UW_LENGTH));
-      stage_use[0]   <= read_enable;
       stage_weight[0] <= read_enable & ~unconfirmed;
       for (int n = 0; n < 2; n++) begin
         stage_slot[0][n] <= read_slot[n];
@@ -413,7 +445,6 @@ module deskew_reader
       end
       stage_valid[1] <= stage_valid[0];
       stage_start[1] <= stage_start[0];
-      stage_use[1]   <= stage_use[0];
       stage_weight[1] <= stage_weight[0];
       stage_slot[1]  <= stage_slot[0];
       stage_bank[1]  <= stage_bank[0];
@@ -429,30 +460,6 @@ module deskew_reader
       selected_word[n] = read_data[n][stage_bank[1][n]];
       read_symbol[n]   = selected_word[n][12 * stage_slot[1][n] +: 12];
     end
-
-  // Count the sign bits of I and Q that agree in the pairs of both streams. Skip a word with SNR code 0,
-  // whose symbols came before that stream's frame lock and can have another rotation.
-  logic [1:0] agree;
-  logic       compared;
-
-  assign compared = stage_valid[1] && (stage_use[1] == 2'b11) && (selected_word[0][63:60] != 4'd0) &&
-                    (selected_word[1][63:60] != 4'd0);
-
-  assign agree = 2'(read_symbol[0].i[SYMBOL_BITS-1] == read_symbol[1].i[SYMBOL_BITS-1]) +
-                 2'(read_symbol[0].q[SYMBOL_BITS-1] == read_symbol[1].q[SYMBOL_BITS-1]);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      check_count <= '0;
-      check_agree <= '0;
-    end else if (unconfirmed == 2'b00 || check_end) begin
-      check_count <= '0;
-      check_agree <= '0;
-    end else if (compared) begin
-      check_count <= check_count + 8'd1;
-      check_agree <= check_agree + 9'(agree);
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -519,6 +526,10 @@ module deskew_reader
     if (rst_n && reset_seen && data_read) begin
       assert (write_request == 2'b00)
         else $error("deskew: read in a write cycle");
+    end
+    if (rst_n && reset_seen) begin
+      assert ((probe_enable & (read_enable | write_request)) == 2'b00)
+        else $error("deskew: pairing check read in a read or write cycle of its stream");
     end
   end
 

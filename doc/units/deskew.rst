@@ -80,36 +80,62 @@ Differences of N/2
   The frame-position difference of the two writers in one cycle is an integer, and it can be a whole symbol
   off the true difference, since one stream's symbol of a sample can come before the other's. Near N/2 this
   decides the sign. A skew of N/2 - 0.2 symbols, say, shows as N/2 - 1, N/2 or N/2 + 1, and N/2 + 1 reduces
-  to -N/2 + 1, so the integer would place the stream a frame off. A finer timing measurement does not mend
-  this, because the two timing loops' phase jitter at 7 dB Es/N0, and a pointer synchronizer of one sample
-  FIFO that takes an ``adc_clk`` edge one cycle later than the other (1/72 symbol), move any such measurement
-  across N/2 for skews close enough to it. Near N/2 the pairing is therefore decided by the symbols.
+  to -N/2 + 1, so the integer would place the stream a frame off. A stream placed beside the other with a
+  reduced difference within three symbols of N/2 (D >= N/2 - 3 or D <= -N/2 + 2) therefore takes its side of
+  N/2 from the true difference, D plus the arrival difference of the two newest symbols (Skew measurement).
+  A true difference above N/2 has N subtracted from its lag, and one below -N/2 has N added.
 
-  A stream placed beside the other with a reduced difference within three symbols of N/2 (D >= N/2 - 3 or
-  D <= -N/2 + 2) is placed leading, at the lag of the other stream plus D, or D + N when D is negative. Its
-  pairs are read as usual, but it has no weight (symbol 0 and SNR code 0 in the pair) until a pairing check
-  passes. The check counts the first 192 pairs read from both streams whose words both have a nonzero SNR code,
-  and compares the sign bits of I and Q of the two symbols of each pair. A word with SNR code 0 holds symbols
-  from before that stream's frame lock, which a leading stream placed soon after its lock still has in the
-  buffer, and their rotation can differ. When at least 288 of the 384 sign bits agree, the stream takes its
-  weight from the next pair. Both satellites send the same bits, so a right pairing agrees in about 97% of the bits at
-  7 dB Es/N0, and a pairing a frame off agrees in about half, unless both frames carry the same data.
+  That measurement has an error of its own. The two timing loops' phase jitter at 7 dB Es/N0, and a pointer
+  synchronizer of one sample FIFO that takes an ``adc_clk`` edge one cycle later than the other (1/72
+  symbol), can move it across N/2 for skews close enough to it. In the receiver model, with both satellites
+  locked, the measured true difference strays from the real skew with a standard deviation of 0.029 symbol
+  at 7 dB Es/N0 and 0.007 symbol without noise, and by at most 0.131 symbol in 1.05 s of locked time over 16
+  seeds at 7 dB. A true difference within a quarter symbol of N/2 or -N/2 (1/16-cycle distance below 288),
+  8.8 standard deviations at 7 dB, is therefore not trusted. Such a stream is placed leading, at
+  the lag of the other stream plus D, or D + N when D is negative. Its pairs are read as usual, but it has no
+  weight (symbol 0 and SNR code 0 in the pair) until the pairing check below finds its side.
 
-  When the check fails, the stream is no longer tracked for a moment and is placed again at once, from the
-  write pointers of that cycle, this time trailing (at D, or D - N when D is 0 or more). The usual rule for a
-  trailing stream then applies (Pointer placement): the reads wait for its symbols, and beyond 32 symbols the
-  frame under way ends early. A stream placed soon after its lock has SNR code 0 in its stored words up to
-  its lock, so its check begins at a frame's first data symbol, and 192 pairs take it past the 192 trellis
-  steps (128 data symbols) that the decoder mutes before a break. The break of a move then ends only the frame
-  in which the check ran, and that frame still sends its first 64 data symbols' bytes. The new pairing is
-  checked in the same way. When that check fails as well, the
-  stream is dropped with its error flag set and waits for its next UW, where the whole sequence starts again.
-  Meanwhile the other stream is decoded alone. A check also ends, with weight, when the other stream is no
-  longer tracked.
+Pairing check
+  The check compares the two pairings that a stream near N/2 can have on the same symbols. For each symbol
+  that arrives on one stream, it reads the other stream's newest symbol at the same frame position from that
+  stream's SRAM and compares the sign bits of I and Q. The address is the other writer's address less one,
+  less the difference of the two writers' next frame positions modulo N, divided by five into word and slot
+  in 14 cycles. The read takes a cycle without a pair read and without a write on that stream. Near N/2 the
+  other stream's newest symbol at that position is the one that a pairing with the arriving stream trailing
+  would combine, so the comparisons on A's symbols test B leading and those on B's symbols test A leading.
+  Both satellites send the same bits, so the right pairing disagrees only where noise flips a sign. The wrong
+  one, a frame off, also disagrees wherever two consecutive frames differ. A comparison counts only when both
+  symbols carry a nonzero SNR code, because symbols from before a stream's frame lock can have another
+  rotation, and when the other symbol lies 8 to 10,220 symbols back.
 
-  Placing the stream leading first means that the wrong guess costs only the 192 pairs of the check, because
-  moving a stream from leading to trailing only makes the reads wait. The other way round, the reads would
-  have to catch up N/2 symbols at three pairs a symbol, a burst that the output could not take.
+  The check counts the disagreeing sign bits of 256 compared symbols on each stream. A leads when A's count
+  is at least twice B's plus 32, and B leads when B's is at least twice A's plus 32. Otherwise the next 256
+  are counted. With random data the wrong pairing disagrees in about half of its 512 bits and the right one
+  in about 2.5% at 7 dB Es/N0. Frames that repeat give both counts the same distribution, and the stream
+  stays without weight until frames differ in enough bits. Noise alone decides a window with a probability
+  of at most 6.8e-9 at any bit error rate (two equal binomial counts of 512 bits).
+
+  A slip moves a stream's frame positions only at its next UW, up to a frame after the symbols it moved, and
+  comparisons by frame position across it are wrong on both sides. Near N/2 the comparisons reach at most
+  N/2 + 3 symbols back. The check therefore counts only after N/2 + 8 of A's symbols without a jump in
+  either stream's frame position next to a symbol with a nonzero SNR code, and it reports a window's
+  decision only once both streams have ended a UW after it without such a jump. The jump of a stream's
+  search for its first UW does not count, because the symbols on both sides of it carry SNR code 0.
+
+  When the check finds the stream on the side it was placed, the stream takes its weight from the next
+  pair. Otherwise it is no longer tracked for a moment and is placed again, with weight, once the read
+  position is 192 data symbols into a frame, from the write pointers of that cycle and this time trailing
+  (at D, or D - N when D is 0 or more). The usual rule for a trailing stream then applies (Pointer
+  placement): the reads wait for its symbols, and beyond 32 symbols the frame under way ends early. Because
+  the move comes past the 192 trellis steps (128 data symbols) that the decoder mutes before a break, its
+  break ends only that frame, and the frame before is sent whole. Meanwhile the other stream is decoded
+  alone. A check also ends, with weight, when the other stream is no longer tracked.
+
+  A decision thus takes 256 compared symbols after the placement, and then up to a frame for the UWs of
+  both streams, and for a move up to another frame. Placing the stream leading first means that a wrong
+  guess costs only that wait, because moving a stream from leading to trailing only makes the reads wait.
+  The other way round, the reads would have to catch up N/2 symbols at three pairs a symbol, a burst that
+  the output could not take.
 
 Slip correction
   Every UW end of a stream is recorded with its write address. When the read position steps from 31 to 32, a
@@ -135,9 +161,9 @@ Skew measurement
   converter clock's offset of up to 200 ppm changes by 0.02 cycles.
 
   Within three symbols of N/2 the side of N/2 comes from the lags while both streams are tracked and no
-  pairing check is under way: SKEW is positive when B's lag is the larger, so it reads the sign of the skew
-  that the checked pairing found. Otherwise, and near N/2 only until a check passes, a true difference above
-  N/2 has N subtracted and one below -N/2 has N added. SKEW lies in [-N/2, N/2].
+  pairing check is under way: SKEW is positive when B's lag is the larger, so it reads the sign of the
+  pairing that was placed or checked. Otherwise, and during a check, a true difference above N/2 has N
+  subtracted and one below -N/2 has N added. SKEW lies in [-N/2, N/2].
 
 Read pacing
 -----------
@@ -256,8 +282,8 @@ DESKEW_STATUS (``status_deskew``):
      - Meaning
    * - [0]
      - TRACK_A
-     - Stream A has a read pointer and weight, which a stream placed near N/2 takes when its pairing check
-       passes
+     - Stream A has a read pointer and weight, which a stream placed within a quarter symbol of N/2 takes
+       when its pairing check finds its side
    * - [1]
      - TRACK_B
      - The same for stream B
@@ -269,8 +295,7 @@ DESKEW_STATUS (``status_deskew``):
      - The pacing stream is kept at a nonzero lag after the other stream was lost
    * - [4], [5]
      - ERROR_A, ERROR_B
-     - Placement refused, lag overrun, or a pairing near N/2 found wrong both ways, sticky until datapath
-       reset
+     - Placement refused or lag overrun, sticky until datapath reset
    * - [6], [7]
      - SLIP_A, SLIP_B
      - A slip was corrected, sticky until datapath reset
@@ -297,8 +322,10 @@ Synthesis onto the SG13G2 typical library (Yosys, macros as black boxes) gives 5
 cells (69,700 um2), before the data flag added one flip-flop to each writer and the count of pairs without
 weight eight to the reader: 105 flip-flops in each writer, 209 in the reader and 159 in the delay tracker.
 In the chip's synthesis of commit 77aaa42 the reader has 287 flip-flops, with the ages, phases and arrival
-difference of the newest symbols, the flags of the first frame after a reset, and the pairing check's
-counters and flags, and the tracker has 223, with the three stages of SKEW.
+difference of the newest symbols and the flags of the first frame after a reset, and the tracker has 223, with
+the three stages of SKEW. The pairing check of a quarter symbol band brought the whole unit from 1,264 to
+1,502 flip-flops and from 5,706 to about 7,400 logic cells in the chip's synthesis, mostly for the two
+comparison paths, each with its address arithmetic, divider and read pipeline.
 
 Verification
 ------------
@@ -311,14 +338,14 @@ is converted with. A symbol comes 0 to 6 cycles after its tick. Unless a case se
 takes that delay back, so every symbol of a stream arrives at the same time after its tick. A case that sets
 the phases also sets the delays, so that the arrival times are those given in the table. A case can also give a
 stream other symbols than the transmitted ones, so that a pairing check fails or passes by a given number of
-sign bits. The generator finds the pairs of a check on its own. It derives the SNR code that each word of the
-placed stream holds from the symbols and codes that stream delivered, and counts a pair only when that code and
-the other stream's code are both nonzero. Around a check it also reads the DESKEW_STATUS that leaves with each
-pair, in which the placed stream's TRACK bit must stay clear until the check passes. When a failed check began at
-a frame's first data symbol, the 170 pairs without weight of the move must come at least 128 data symbols into
-that frame, because the decoder mutes the 192 steps before a break and the frame before must be sent whole. The
-model's pairs must hold the same transmitted symbol in both halves wherever both have weight, outside the frame
-after a slip.
+sign bits, send frames that repeat or differ in a few positions, or gain or lose a symbol. The model records
+its placements, the distance of each from N/2, the pairing check's windows with their counts, its decisions, and
+every jump of a stream's frame position with whether it counted, and the generator's checks read them. Around a
+check the generator also reads the DESKEW_STATUS that leaves with each pair, in which the placed stream's TRACK
+bit must stay clear until the check decides. The 170 pairs without weight of a move must come at least 128 data
+symbols into a frame, because the decoder mutes the 192 steps before a break and the frame before must be sent
+whole. The model's pairs must hold the same transmitted symbol in both halves wherever both have weight,
+outside the frame after a slip, and a case states it where a pairing is combined a frame off on purpose.
 
 In the cases at or near a difference of N/2 that give SKEW in the table, the writers' difference at the last
 placement must also be the one given there, and the model's SKEW and DESKEW_STATUS [7:0] two cycles after the
@@ -330,8 +357,8 @@ then read a frame off.
 The testbench ``tests/units/deskew/deskew_tb.sv`` drives the same inputs, with other phases in the cycles
 without a symbol, and checks every pair, its cycle, and the status registers two cycles after the last symbol
 and at the end against the model. ``make unit-deskew`` runs it in Verilator and in the simulator that
-``tools/`` names, after the generator has written the vectors (about 23 MB, 50 seconds) into
-``build/units/deskew/cases``. The generator builds up to four cases at a time (``GENERATE_JOBS``). A case
+``tools/`` names, after the generator has written the vectors into
+``build/units/deskew/cases``, about 75 seconds. The generator builds up to four cases at a time (``GENERATE_JOBS``). A case
 that fails the generator's own checks keeps its vectors and is counted as failed. The SRAM wrapper runs on the
 kit's behavioral macro model.
 
@@ -368,68 +395,84 @@ kit's behavioral macro model.
        followed by 170 pairs without weight, and both are combined from the next frame on
    * - ``half_frame_b_leads``
      - B leads by 527.5 symbols in 1,056-symbol frames and is placed beside A at a position difference of
-       exactly N/2. Both streams have the same delays after their ticks, so the arrival difference at the
-       status is exactly half a symbol, SKEW = 528, DESKEW_STATUS [7:0] = 0x03
+       exactly N/2. The arrival difference puts it half a symbol inside N/2, outside the quarter symbol band,
+       so it has weight at once, SKEW = 528, DESKEW_STATUS [7:0] = 0x03
    * - ``half_frame_a_leads``
-     - A leads by 527.5 symbols and is placed beside B at exactly N/2. The half rounds up, SKEW = -527,
-       DESKEW_STATUS [7:0] = 0x07
+     - A leads by 527.5 symbols and is placed beside B at exactly N/2, with weight at once. The half rounds up,
+       SKEW = -527, DESKEW_STATUS [7:0] = 0x07
+   * - ``half_frame_b_trails``, ``half_frame_a_trails``
+     - The placed stream trails by 527.5 symbols. The snapshot holds the other stream's symbol of the sample
+       before, so the writers are N/2 - 1 apart, and the arrival difference places it trailing at once
+   * - ``half_frame_below_b_leads``, ``half_frame_below_a_leads``
+     - The leader comes in the same cycles, strobed a sample earlier, and leads by 527.25 symbols. The writers
+       are N/2 - 1 apart, 0.75 symbol from N/2, and the leader is placed leading at once
    * - ``half_frame_tie``
      - B's symbols come in the same cycles as A's and with the same phase, exactly N/2 ahead. B is placed
-       leading at a position difference of exactly N/2 and has no weight in the 192 pairs of its check, which
-       starts at the first data symbol of its confirming frame. It is weighted from the next pair on, with A's
-       symbols of the same index, SKEW = 528 (either sign allowed), DESKEW_STATUS [7:0] = 0x03
-   * - ``half_frame_phase_b_leads``
-     - Symbols in the same cycles, B's phase one step (1/1024 symbol) later than A's. B leads by 527.999
-       symbols and is placed beside A at exactly N/2, SKEW = 528, DESKEW_STATUS [7:0] = 0x03
-   * - ``half_frame_phase_a_leads``
-     - As ``half_frame_phase_b_leads`` with A's phase one step later. A leads by 527.999 symbols and is
-       placed, SKEW = -528, DESKEW_STATUS [7:0] = 0x07
+       leading without weight, its pairing check finds it leading, and it has weight from the next pair on,
+       SKEW = 528 (either sign allowed), DESKEW_STATUS [7:0] = 0x03
+   * - ``half_frame_phase_b_leads``, ``half_frame_phase_a_leads``
+     - Symbols in the same cycles, the leader's phase one step (1/1024 symbol) later. The leader leads by
+       527.999 symbols, is placed within the band and confirmed by its check, SKEW = 528 or -528
    * - ``half_frame_age``
-     - B's symbols come one cycle after A's, with phase 0 against A's 255 and no delay after their ticks, so
-       A arrived 16.9 cycles later and leads by 527.77 symbols. B, at a position difference of exactly N/2,
-       is placed leading and fails its check. It is placed again 528 symbols behind A, the 170 pairs without
-       weight follow at once, and B has weight after its second check, SKEW = -528, DESKEW_STATUS [7:0] = 0x07
+     - B's symbols come one cycle after A's, with phase 0 against A's 255, so A arrived 16.9 cycles later and
+       leads by 527.77 symbols. B, 0.23 symbol inside N/2, is placed leading and moved by its check, the 170
+       pairs without weight follow, and B trails with weight, SKEW = -528, DESKEW_STATUS [7:0] = 0x07
    * - ``half_frame_age_leader_last``
      - As ``half_frame_age`` with A placed last. The snapshot one cycle after A's UW end does not yet hold
        B's symbol of the same sample, so the writers differ by N/2 + 1. The arrival difference of 1.23
-       symbols keeps the true difference below N/2, and A is placed 529 symbols ahead of B's writer,
-       SKEW = -528, DESKEW_STATUS [7:0] = 0x07
-   * - ``half_frame_early_b_leads``
-     - B's symbols come two cycles before A's of the same sample, with phase 240 against A's 7, so B arrived
-       14.4 cycles later and leads by 527.8 symbols. At B's placement the writers differ by N/2 + 1, which
-       reduces to -N/2 + 1, and only the arrival difference of 1.2 symbols places B ahead. SKEW = 528,
-       DESKEW_STATUS [7:0] = 0x03
-   * - ``half_frame_early_a_leads``
-     - As ``half_frame_early_b_leads`` with the streams swapped. A is placed ahead, SKEW = -528,
-       DESKEW_STATUS [7:0] = 0x07
+       symbols puts A within the band, and its check confirms it leading, SKEW = -528
+   * - ``half_frame_early_b_leads``, ``half_frame_early_a_leads``
+     - The leader's symbols come two cycles before the other's of the same sample, strobed late, so it
+       arrived 14.4 cycles later and leads by 527.8 symbols. The writers differ by N/2 + 1, which reduces to
+       -N/2 + 1, and the arrival difference puts the leader 0.2 symbol inside N/2, where its check confirms it
+   * - ``near_band_287_leads``, ``near_band_288_leads``
+     - B leads by N/2 less 0.249 or 0.25 symbol. At a distance of -287 it is placed near and confirmed by its
+       check, at -288 it is placed leading with weight at once
+   * - ``near_band_287_trails``, ``near_band_288_trails``
+     - B trails by the same amounts. At 287 it is placed leading and moved by its check, at 288 it is placed
+       trailing with weight at once
    * - ``near_check_pass``
-     - A leads by 525 symbols, at the edge of the band (writers 525 apart), and is placed right after its
-       lock. Its symbols before the lock are noise with SNR code 0, so the check skips them and counts A's
-       first 192 data symbols after the lock, which agree with B's in all 384 sign bits. A has neither weight
-       nor TRACK_A up to the end of that check and both in every pair after it, with B's symbols of the same
-       index, SKEW = -525, DESKEW_STATUS [7:0] = 0x07
+     - A leads by exactly N/2 and is placed right after its lock. Its symbols before the lock are noise with
+       SNR code 0, which B's comparisons read from A's buffer and skip. A's check confirms it, and A has
+       neither weight nor TRACK_A before and both after, SKEW = -528, DESKEW_STATUS [7:0] = 0x07
    * - ``near_check_move``
-     - B trails by 526 symbols, at the other edge of the band (writers 530 apart). B is placed leading with A
-       pacing, a frame off, and its check starts where B's words were written after its lock. That must be
-       the first data symbol of a frame, and the case fails otherwise. B is placed again behind A when the
-       check fails. The 170 pairs without weight follow at once, 192 data symbols into that frame, B paces,
-       and from the pair after its second check on it has weight and TRACK_B, with A's symbols of the same
-       index, SKEW = -526, DESKEW_STATUS [7:0] = 0x07
+     - B trails by N/2 and is placed leading. Its check finds it trailing, and B is placed again behind A
+       exactly 192 data symbols into a frame. The 170 pairs without weight follow, B paces and has weight and
+       TRACK_B from the next frame's first pair on, and nothing decides again, SKEW = -528
    * - ``near_check_both_wrong``
-     - B leads by 527 symbols with symbols unrelated to A's. Both checks fail at each of B's UWs, B never has
-       weight, and ERROR_B is set. A is read without a missing symbol and loses its weight only in the 170
-       pairs without weight after each of B's moves, which end A's frame early
+     - B leads, but up to transmitted index 5,280 it sends A's symbols of the frame before. The check finds A
+       leading and moves B, which then has weight and no error flag. From index 5,280 on B's half of a pair
+       holds the symbol a frame after A's, and nothing checks the pairing again
    * - ``near_check_other_lost``
-     - B trails by 527 symbols and is placed again behind A when its first check, a frame off, fails. A fades
-       32 symbols into B's second check, whose pairs with A's words of SNR code 0 do not count, and A drops
-       lock at its next UW (MISS_LIMIT 1). The check ends there with fewer than 192 pairs, and B has weight
-       and TRACK_B in every pair read after the loss, with consecutive data symbols
+     - B trails and is moved by its check with weight. A fades and drops lock at its next UW (MISS_LIMIT 1),
+       and B keeps its weight and TRACK_B in every pair, with consecutive data symbols, and paces alone
    * - ``near_check_threshold``
-     - B leads by 526 symbols. Its first 192 data symbols after its lock agree with A's in 287 sign bits, so
-       its first check fails, the check after its move fails a frame off, and ERROR_B is set. B's UW ending at
-       index 6,367 is blocked, so B drops lock (MISS_LIMIT 1) and locks again two frames later. Its first 192
-       data symbols after that agree in 288, and B, placed leading again, passes that check, SKEW = 526,
-       DESKEW_STATUS [7:0] = 0x23
+     - Frames of 1,024 symbols, B leading by 512. Consecutive frames differ in 39 sign bits of any 256
+       positions up to index 5,120 and in 40 after it, and A's symbols carry 8 more of their own. Windows of 47
+       against 8 do not decide, and the first of 48 against 8 does, SKEW = 512, DESKEW_STATUS [7:0] = 0x03
+   * - ``near_check_port``
+     - B leads 0.13 or 0.22 symbol inside N/2, with its symbols 9 and 16 cycles after A's in turn, so about
+       one comparison in seven finds the other stream's SRAM busy with a pair read or a write and waits
+   * - ``near_check_repeat``
+     - B leads in frames that repeat exactly. No window decides, and B stays without weight and TRACK_B to the
+       end, DESKEW_STATUS [7:0] = 0x01
+   * - ``near_check_part``
+     - As ``near_check_repeat``, with frames that differ from the one before in 20 symbols at positions 700 to
+       719. Windows without them decide nothing, and the first window over them decides for B
+   * - ``near_check_jump``
+     - B leads, and A gains a symbol after the first window has decided. The decision waits for both
+       streams' UW ends, and A's UW end moves A's positions, so the decision is dropped. A later window
+       decides, SKEW = 529
+   * - ``near_check_jump_waiting``
+     - As ``near_check_jump`` with B gaining a symbol. B's next UW end, the first the decision waits for,
+       drops it, SKEW = 527
+   * - ``near_check_lock_jump``
+     - B leads, fades right after its placement with frame lock held, and loses a symbol. The UW that
+       confirms its lock again moves B's positions after a symbol without SNR code. The jump stops the
+       windows, counting starts again N/2 + 8 of A's symbols later, and the first window after that decides
+   * - ``near_check_move_outside``
+     - B trails by N/2, 0.15 symbol late, and is placed leading within the band. Its arrival then changes, and
+       the snapshot of its move lies 0.35 symbol from N/2, outside the band. The move still places it trailing
    * - ``late_after_loss``
      - A trails B by 210 symbols, as in ``trailing_late``. A sample gap of 40 symbols on both streams drops
        both (MISS_LIMIT 1). When they lock again, B is placed alone and A behind it 207 data symbols into the

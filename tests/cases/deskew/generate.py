@@ -22,13 +22,11 @@ SAMPLE_CYCLES = 18    # the interpolator phase counts 1/256 of a sample
 MISS_LIMIT = 4
 GAP_SYMBOLS = 246     # 150 us at the symbol rate
 UW_LENGTH = 32
-WORD_SYMBOLS = 5      # symbols in a buffer word, which stores the lowest SNR code of its data symbols
 READ_SPACING = 24
 READ_LATENCY = 3
 FLUSH_PAIRS = 170     # pairs without weight after the last stream is lost or a placement far behind
-CHECK_PAIRS = 192     # pairs counted by the pairing check of a stream placed near N/2
-CHECK_AGREE = 288     # sign bits of the 384 in those pairs that must agree for weight
 MUTE_SYMBOLS = 128    # data symbols of the decoder's 192-step mute before a break
+TAKE_EFFECT = 2       # cycles from a reported decision to the last read without its weight
 
 
 def content(index):
@@ -137,7 +135,7 @@ class StreamPlan:
             yield tick, symbol, snr, count, start, locked
 
 
-def build(folder, name, frame_length, plans, ticks, spacing, checks=(), final=None, snapshot=None):
+def build(folder, name, frame_length, plans, ticks, spacing, checks=(), final=None, snapshot=None, alike=None):
     model = dk.Deskew(frame_length)
     schedule = {}
     for n, plan in enumerate(plans):
@@ -154,14 +152,14 @@ def build(folder, name, frame_length, plans, ticks, spacing, checks=(), final=No
     locks = [False, False]
     pairs = []
     events = []
-    idle = dict(valid=0, lock=0, start=0)
+    idle = [dict(valid=0, lock=False, start=0), dict(valid=0, lock=True, start=0)]
     for cycle in range(last):
         slot = schedule.get(cycle)
         inputs = []
         for n in range(2):
             entry = slot[n] if slot else None
             if entry is None:
-                inputs.append(dict(idle, lock=locks[n]))
+                inputs.append(idle[locks[n]])
             else:
                 symbol, snr, phase, position, start, lock = entry
                 locks[n] = lock
@@ -196,11 +194,12 @@ def build(folder, name, frame_length, plans, ticks, spacing, checks=(), final=No
             windows += [v % 3721 for v in range(index, end + 1)]
     windows = set(windows) | {index_of((31, 31))}
     both = [p for _, p in pairs if p["snr"][0] and p["snr"][1]]
-    differ = [p for p in both if p["symbols"][0] != p["symbols"][1]]
+    alike = alike or (lambda a, b: a == b)
+    differ = [p for p in both if not alike(*p["symbols"])]
     assert all(index_of(p["symbols"][0]) in windows or index_of(p["symbols"][1]) in windows for p in differ), \
         "halves differ"
     for check in checks:
-        check(pairs)
+        check(pairs, model)
     if snapshot is not None:
         snap = model.snapshot
         difference = (snap["position"] - snap["other_position"]) % frame_length
@@ -220,7 +219,7 @@ def build(folder, name, frame_length, plans, ticks, spacing, checks=(), final=No
 
 def unbroken(stream, first_cycle, last_cycle, frame_length):
     """Pairs between two cycles carry consecutive data symbols of one stream."""
-    def check(pairs):
+    def check(pairs, model):
         previous = None
         for cycle, p in pairs:
             if not first_cycle <= cycle <= last_cycle:
@@ -237,7 +236,7 @@ def unbroken(stream, first_cycle, last_cycle, frame_length):
 
 def stored_weight(first, last, zero_from, zero_to, frame_length):
     """Between transmitted indices first and last, A has no weight exactly on its blocked symbols."""
-    def check(pairs):
+    def check(pairs, model):
         previous = None
         base = 0
         zero = []
@@ -263,7 +262,7 @@ def stored_weight(first, last, zero_from, zero_to, frame_length):
 def flushed(first_cycle, last_cycle, weightless):
     """Between two cycles, the last weighted pair is followed by the given number of pairs without weight,
     24 cycles apart."""
-    def check(pairs):
+    def check(pairs, model):
         window = [(cycle, p) for cycle, p in pairs if first_cycle <= cycle <= last_cycle]
         weighted = [k for k, (_, p) in enumerate(window) if p["snr"][0] or p["snr"][1]]
         assert weighted, "no weighted pair"
@@ -276,7 +275,7 @@ def flushed(first_cycle, last_cycle, weightless):
     return check
 
 
-def drained(pairs):
+def drained(pairs, model):
     """Through the combiner and decoder models, the first bit decoded after the reads resume, following
     pairs without weight or a pause, is the first bit of the new frame, so nothing of the frame that was
     cut comes late."""
@@ -302,7 +301,7 @@ def drained(pairs):
 def flowing(spacing):
     """Through the combiner and decoder models, two consecutive decoded bits of one frame come at most
     GAP_SYMBOLS symbols apart, so a frame that has to wait longer ends early."""
-    def check(pairs):
+    def check(pairs, model):
         combine = combiner.Combiner()
         decoder = viterbi.Decoder()
         cycles = []
@@ -321,16 +320,11 @@ def flowing(spacing):
 
 def half_frame(placed, frame_length):
     """Both streams are combined for more than a frame, so the check of equal halves has pairs to judge."""
-    def check(pairs):
+    def check(pairs, model):
         both = [p for _, p in pairs if p["snr"][0] and p["snr"][1]]
         assert len(both) > frame_length, f"{len(both)} pairs with both weights"
         print(f"  {placed} placed beside the other, {len(both)} pairs with both weights")
     return check
-
-
-def signs_shared(first, second):
-    """Sign bits of I and Q that two symbols have in common."""
-    return int((first[0] < 0) == (second[0] < 0)) + int((first[1] < 0) == (second[1] < 0))
 
 
 def uw_ends(plan, frame_length, ticks, spacing):
@@ -349,23 +343,6 @@ def lock_lost(plan, frame_length, ticks, spacing):
     raise AssertionError("frame lock never lost")
 
 
-def transmitted(pairs, stream):
-    """Transmitted index of the stream's symbol in every pair, or None where the stream has no weight. The
-    index is counted on across the period of content(), so the reads must not pause for half of it."""
-    indices = []
-    base, previous = 0, None
-    for _, p in pairs:
-        if not p["snr"][stream]:
-            indices.append(None)
-            continue
-        index = index_of(p["symbols"][stream])
-        if previous is not None and index < previous - 3721 // 2:
-            base += 3721
-        previous = index
-        indices.append(base + index)
-    return indices
-
-
 def flag(p, bit):
     """DESKEW_STATUS bit when the pair left: TRACK_A 0, TRACK_B 1, PACE_B 2, ERROR_A 4, ERROR_B 5. A TRACK bit
     shows a stream with a read pointer and weight."""
@@ -377,53 +354,13 @@ def issued_after(pairs, cycle):
     return next((n for n, (c, _) in enumerate(pairs) if c > cycle + READ_LATENCY), len(pairs))
 
 
-def word_codes(plan, frame_length, ticks):
-    """SNR code stored with each transmitted index of a stream: the lowest code of the data symbols of its
-    word, or of all five in a word of UW symbols only. Words are counted from the first symbol received."""
-    assert not plan.drops and not plan.inserts, "stored codes need a stream without slips"
-    events = list(plan.events(frame_length, ticks))
-    codes = {}
-    for first in range(0, len(events) - WORD_SYMBOLS + 1, WORD_SYMBOLS):
-        word = events[first:first + WORD_SYMBOLS]
-        data = [snr for _, _, snr, position, _, _ in word if position >= UW_LENGTH]
-        code = min(data or [snr for _, _, snr, _, _, _ in word])
-        for tick, *_ in word:
-            codes[tick - plan.delay] = code
-    return codes
-
-
-def counted(pairs, placed, codes, shift, start, stop=None):
-    """Positions from start on, before stop, of the pairs that a pairing check of the placed stream counts, at
-    most CHECK_PAIRS. A pair counts when the other stream has weight and the placed stream reads a word with a nonzero
-    SNR code. The placed stream reads the other's transmitted index plus shift, which is 0 on the right side
-    of N/2 and a frame either way on the wrong one."""
-    indices = transmitted(pairs, 1 - placed)
-    window = []
-    for n in range(start, len(pairs) if stop is None else stop):
-        if len(window) == CHECK_PAIRS:
-            break
-        if indices[n] is None:
-            continue
-        index = indices[n] + shift
-        assert index in codes, f"{'AB'[placed]} read at cycle {pairs[n][0]} from symbol {index}, never received"
-        if codes[index]:
-            window.append(n)
-    return window
-
-
-def check_window(pairs, placed, start, codes, shift):
-    """Positions of the CHECK_PAIRS pairs of a pairing check that starts at pair start."""
-    window = counted(pairs, placed, codes, shift, start)
-    assert len(window) == CHECK_PAIRS, f"{len(window)} pairs for a pairing check from pair {start} on"
-    return window
-
-
-def paired_from(pairs, start, name):
+def paired_from(pairs, start, name, alike=None):
     """From start on, every pair has both weights and the same transmitted symbol in both halves."""
     for cycle, p in pairs[start:]:
         assert p["snr"][0] and p["snr"][1], f"{name}: pair at cycle {cycle} without both weights"
         indices = [index_of(symbol) for symbol in p["symbols"]]
-        assert indices[0] == indices[1], f"{name}: pair at cycle {cycle} holds indices {indices[0]} and {indices[1]}"
+        same = alike(*p["symbols"]) if alike else indices[0] == indices[1]
+        assert same, f"{name}: pair at cycle {cycle} holds indices {indices[0]} and {indices[1]}"
 
 
 def tracked_from(pairs, start, placed):
@@ -432,159 +369,276 @@ def tracked_from(pairs, start, placed):
         assert flag(p, placed), f"TRACK_{'AB'[placed]} clear at cycle {cycle}, status 0x{p['status']:04x}"
 
 
-def agreeing(placed, placement, plans, codes, expected):
-    """The CHECK_PAIRS pairs that the check after a placement on the right side counts hold symbols whose signs agree
-    in exactly the expected number of bits."""
-    other = 1 - placed
+def beside(model, stream):
+    """Cycle and snapshot of each placement of the stream beside the other one."""
+    return [(cycle, snap) for cycle, n, snap in model.placements if n == stream and snap["other"]]
 
-    def check(pairs):
-        indices = transmitted(pairs, other)
-        window = check_window(pairs, placed, issued_after(pairs, placement), codes, 0)
-        agree = sum(signs_shared(plans[other].symbols(indices[n]), plans[placed].symbols(indices[n]))
-                    for n in window)
-        print(f"  check from transmitted symbol {indices[window[0]]}: {agree} of {2 * CHECK_PAIRS} sign bits agree")
-        assert agree == expected, f"{agree} sign bits agree in the check, expected {expected}"
+
+def leading(snap):
+    return snap["lambda"] > snap["other_lag"]
+
+
+def distance_of(snap, model):
+    return dk.half_distance(snap["skew"], snap["offset"], model.frame_length)
+
+
+def placed_near(model, stream, distance=None):
+    """The stream's first placement beside the other: near N/2, leading, and at the given distance."""
+    cycle, snap = beside(model, stream)[0]
+    found = distance_of(snap, model)
+    assert snap["near"] and leading(snap), \
+        f"{'AB'[stream]} placed {'near' if snap['near'] else 'not near'}, lag {snap['lambda']}, distance {found}"
+    assert distance is None or found == distance, f"distance {found} at the placement, expected {distance}"
+    print(f"  {'AB'[stream]} placed leading near N/2 at cycle {cycle}, distance {found}")
+    return cycle, snap
+
+
+def decisions_after(model, cycle):
+    return [(c, b_leads) for c, b_leads in model.check.decisions if c > cycle]
+
+
+def waiting(pairs, first, last, stream, paces):
+    """In the pairs from first to last the stream has no weight and its TRACK bit is clear (but in the last,
+    which can leave after the decision took effect), and PACE_B is as given."""
+    name = "AB"[stream]
+    for cycle, p in pairs[first:last]:
+        assert not p["snr"][stream], f"{name} weighted at cycle {cycle} before a decision"
+        assert flag(p, 2) == paces, f"PACE_B {int(flag(p, 2))} at cycle {cycle}"
+    for cycle, p in pairs[first:last - 1]:
+        assert not flag(p, stream), f"TRACK_{name} set at cycle {cycle} before a decision"
+
+
+def first_weight(pairs, start, stream):
+    return next((n for n in range(start, len(pairs)) if pairs[n][1]["snr"][stream]), len(pairs))
+
+
+def at_once(stream, leads, distance=None):
+    """The stream is placed beside the other within three symbols of N/2, but outside the quarter symbol
+    band, on the side that the arrival difference gives. It has its TRACK bit from the first pair read after
+    the placement on, and its weight within a frame, as soon as it reads words stored after its lock. From
+    then on every pair with weight carries its weight."""
+    name = "AB"[stream]
+
+    def check(pairs, model):
+        cycle, snap = beside(model, stream)[0]
+        found = distance_of(snap, model)
+        assert dk.near_half(snap["skew"], model.frame_length), f"{name} placed at {snap['skew']}, not near N/2"
+        assert not snap["near"], f"{name} placed near N/2 at distance {found}"
+        assert distance is None or found == distance, f"distance {found} at the placement, expected {distance}"
+        assert leading(snap) == leads, f"{name} placed {'trailing' if leads else 'leading'}"
+        start = issued_after(pairs, cycle)
+        tracked_from(pairs, start, stream)
+        weight = first_weight(pairs, start, stream)
+        assert weight - start <= model.frame_length + FLUSH_PAIRS, f"{name} without weight after its placement"
+        weighted = [(c, p) for c, p in pairs[weight:] if p["snr"][0] or p["snr"][1]]
+        assert all(p["snr"][stream] for _, p in weighted), f"{name} without weight after its first weighted pair"
+        print(f"  {name} placed {'leading' if leads else 'trailing'} at distance {found}, weighted from cycle"
+              f" {pairs[weight][0]}")
     return check
 
 
-def confirmed(placed, placement, codes, skipped=False):
-    """A stream placed near N/2 at a UW end, on the right side, stays where it is placed with the other stream
-    pacing. Up to the last pair of its check it has neither weight nor its TRACK bit. From the next pair on it
-    has both, and every pair holds one transmitted index in both halves. With skipped, the check starts only
-    after pairs in which the stream read words from before its frame lock."""
-    other = 1 - placed
-    name = "AB"[placed]
+def confirmed(stream, distance=None, alike=None):
+    """A stream placed leading near N/2 waits without weight or TRACK bit, with the other stream pacing,
+    until the pairing check reports the stream leading. That decision takes effect at once, whatever the read
+    position: from the first pair read after it the stream has both, and every pair holds one transmitted
+    index in both halves."""
+    name = "AB"[stream]
+    other = 1 - stream
 
-    def check(pairs):
-        start = issued_after(pairs, placement)
-        window = check_window(pairs, placed, start, codes, 0)
-        for cycle, p in pairs[start:]:
-            assert flag(p, 2) == bool(other), f"{name} paces at cycle {cycle}, status 0x{p['status']:04x}"
-        for cycle, p in pairs[start:window[-1]]:
-            assert not flag(p, placed), f"TRACK_{name} set at cycle {cycle} before its check passed"
-        assert not any(p["snr"][placed] for _, p in pairs[start:window[-1] + 1]), f"{name} weighted during the check"
-        assert window[-1] + 1 < len(pairs), "no pair after the check"
-        paired_from(pairs, window[-1] + 1, name)
-        tracked_from(pairs, window[-1] + 1, placed)
-        if skipped:
-            assert window[0] > start, f"{name} check counted the first pair after the placement"
-        print(f"  {name} without weight in the {CHECK_PAIRS} pairs of its check, {window[0] - start} pairs skipped"
-              f" before it, weighted from cycle {pairs[window[-1] + 1][0]}")
+    def check(pairs, model):
+        cycle, snap = placed_near(model, stream, distance)
+        decisions = decisions_after(model, cycle)
+        assert decisions, "no decision after the placement"
+        decided, b_leads = decisions[0]
+        assert b_leads == bool(stream), f"{'AB'[b_leads]} found leading"
+        start = issued_after(pairs, cycle)
+        weight = first_weight(pairs, start, stream)
+        assert weight < len(pairs), f"{name} never weighted"
+        assert weight == issued_after(pairs, decided + TAKE_EFFECT), \
+            f"{name} weighted at cycle {pairs[weight][0]}, not from the first pair read after the decision"
+        waiting(pairs, start, weight, stream, bool(other))
+        paired_from(pairs, weight, name, alike)
+        tracked_from(pairs, weight, stream)
+        print(f"  decision at cycle {decided}, {name} weighted from cycle {pairs[weight][0]}")
     return check
 
 
-def moved(placed, placement, codes, frame_length, leads, passes=True, frame_start=False):
-    """A stream placed near N/2 at a UW end whose first check fails: it was placed leading, with the other
-    stream pacing, and is placed again trailing. The 170 pairs without weight follow the check at once, the
-    stream paces from then on, and it has no weight in the CHECK_PAIRS pairs of its second check. After that
-    check it has weight and its TRACK bit in every pair, or, when the check fails as well, it is dropped with
-    its error flag. A stream that truly leads is read a frame ahead in the second check, one that trails a frame
-    back in the first. When the first check begins at a frame's first data pair, which frame_start demands, the
-    break comes at least MUTE_SYMBOLS data pairs into that frame, so the decoder's mute stays within it and the
-    frame before is sent whole."""
-    other = 1 - placed
-    name = "AB"[placed]
+def moved(stream, distance=None, outside=False, last=None):
+    """A stream placed leading near N/2 whose pairing check finds the other stream leading is placed again
+    trailing, once, and with weight. The 170 pairs without weight follow at once, at least MUTE_SYMBOLS data
+    pairs into the frame, so the decoder's mute before the break stays within that frame. From the first pair
+    after them the stream paces with weight and its TRACK bit, no further decision comes, and up to the cycle
+    last every pair holds one transmitted index in both halves. No ERROR flag is ever set. With outside, the
+    move's snapshot lies outside the quarter symbol band."""
+    name = "AB"[stream]
+    other = 1 - stream
 
-    def check(pairs):
-        start = issued_after(pairs, placement)
-        first = check_window(pairs, placed, start, codes, 0 if leads else -frame_length)
-        for cycle, p in pairs[start:first[-1] + 1]:
-            assert not p["snr"][placed], f"{name} weighted at cycle {cycle} in the first check"
-            assert not flag(p, placed), f"TRACK_{name} set at cycle {cycle} in the first check"
-            assert flag(p, 2) == bool(other), f"{name} paces at cycle {cycle} in the first check"
-        flush = pairs[first[-1] + 1:first[-1] + 1 + FLUSH_PAIRS]
-        assert len(flush) == FLUSH_PAIRS, f"{len(flush)} pairs after the first check"
-        assert flush[0][0] - pairs[first[-1]][0] <= 2 * READ_SPACING, "frame not ended at once after the check"
-        for cycle, p in flush:
-            assert not (p["snr"][0] or p["snr"][1]), f"pair with weight at cycle {cycle} after the first check"
-            assert flag(p, 2) == bool(placed), f"{name} not pacing at cycle {cycle} after the first check"
+    def check(pairs, model):
+        cycle, snap = placed_near(model, stream, distance)
+        decisions = decisions_after(model, cycle)
+        assert decisions and decisions[0][1] == bool(other), f"first decision {decisions[:1]}"
+        again = [(c, s) for c, s in beside(model, stream) if c > decisions[0][0]]
+        assert len(again) == 1, f"{name} placed {len(again)} times after the first decision"
+        moved_at, moved_snap = again[0]
+        found = distance_of(moved_snap, model)
+        assert moved_snap["force"] and not moved_snap["near"] and not leading(moved_snap), \
+            f"{name} placed again at lag {moved_snap['lambda']}, {'' if moved_snap['near'] else 'not '}near"
+        if outside:
+            assert dk.near_half(moved_snap["skew"], model.frame_length) and abs(found) >= dk.NEAR_UNITS, \
+                f"move at distance {found}, expected outside the quarter symbol band"
+        start = issued_after(pairs, cycle)
+        flush = issued_after(pairs, moved_at)
+        waiting(pairs, start, flush, stream, bool(other))
 
-        # break of the move against the start of the check's frame
-        opening = max((n for n in range(first[-1] + 1) if pairs[n][1]["start"]), default=None)
-        assert opening is not None, "no frame start before the end of the first check"
-        assert opening == first[0] or not frame_start, \
-            f"first check began {first[0] - opening} pairs after the first data pair of its frame"
-        if opening == first[0]:
-            into = first[-1] + 1 - opening
-            assert into >= MUTE_SYMBOLS, f"break {into} data symbols after the first data symbol of the check's frame"
-            print(f"  break of the move {into} data symbols into the frame of the first check")
-        resumed = first[-1] + 1 + FLUSH_PAIRS
-        second = check_window(pairs, placed, resumed, codes, frame_length if leads else 0)
-        assert second[0] == resumed, f"{second[0] - first[-1] - 1} pairs without weight"
-        for cycle, p in pairs[second[0]:second[-1] + 1]:
-            assert not p["snr"][placed], f"{name} weighted at cycle {cycle} in the second check"
-            assert flag(p, 2) == bool(placed), f"{name} not pacing at cycle {cycle} in the second check"
-        for cycle, p in pairs[second[0]:second[-1]]:
-            assert not flag(p, placed), f"TRACK_{name} set at cycle {cycle} in the second check"
-        assert second[-1] + 1 < len(pairs), "no pair after the second check"
-        after = pairs[second[-1] + 1]
-        if passes:
-            assert not flag(after[1], 4 + placed), f"error flag of {name} set"
-            paired_from(pairs, second[-1] + 1, name)
-            tracked_from(pairs, second[-1] + 1, placed)
-            print(f"  {name} placed leading, then trailing, weighted from cycle {after[0]}")
-        else:
-            assert flag(after[1], 4 + placed) and not flag(after[1], placed), \
-                f"{name} not dropped with its error flag at cycle {after[0]}, status 0x{after[1]['status']:04x}"
-            print(f"  {name} placed leading, then trailing, dropped at cycle {after[0]}")
+        # pairs without weight of the move, against the start of their frame
+        weightless = pairs[flush:flush + FLUSH_PAIRS]
+        assert len(weightless) == FLUSH_PAIRS, f"{len(weightless)} pairs after the move"
+        assert not any(p["snr"][0] or p["snr"][1] for _, p in weightless), "pair with weight in the move's break"
+        assert weightless[0][0] - moved_at <= 2 * READ_SPACING, "frame not ended at once after the move"
+        opening = max((n for n in range(flush) if pairs[n][1]["start"]), default=None)
+        assert opening is not None, "no frame start before the move"
+        into = flush - opening
+        assert into >= MUTE_SYMBOLS, f"break {into} data symbols into its frame"
+
+        # check weight and pacing right after the break, and that nothing decides again
+        weight = flush + FLUSH_PAIRS
+        assert weight < len(pairs) and pairs[weight][1]["snr"][stream], f"{name} without weight after the move"
+        assert flag(pairs[weight][1], 2) == bool(stream), f"{name} not pacing after the move"
+        assert not decisions_after(model, moved_at), "a decision after the move"
+        end = len(pairs) if last is None else next((n for n, (c, _) in enumerate(pairs) if c > last), len(pairs))
+        paired_from(pairs[:end], weight, name)
+        tracked_from(pairs, weight, stream)
+        errors = [c for c, p in pairs if flag(p, 4) or flag(p, 5)]
+        assert not errors, f"ERROR flag set at cycle {errors[0]}"
+        print(f"  moved {into} data symbols into a frame at distance {found}, weighted from cycle"
+              f" {pairs[weight][0]}")
     return check
 
 
-def unweighted(stream):
-    """The stream has no weight in any pair."""
-    def check(pairs):
-        weighted = [cycle for cycle, p in pairs if p["snr"][stream]]
-        assert not weighted, f"{'AB'[stream]} weighted from cycle {weighted[0]}"
+def undecided(stream, windows):
+    """The stream is placed leading near N/2, at least the given number of windows end without a decision,
+    and it never has weight or its TRACK bit."""
+    name = "AB"[stream]
+
+    def check(pairs, model):
+        cycle, _ = placed_near(model, stream)
+        ended = model.check.windows
+        assert len(ended) >= windows, f"{len(ended)} windows ended"
+        assert not any(found for _, _, found in ended) and not model.check.decisions, "a window decided"
+        waiting(pairs, issued_after(pairs, cycle), len(pairs), stream, bool(1 - stream))
+        totals = sorted({total for _, total, _ in ended})
+        print(f"  {len(ended)} windows without a decision, disagreements (A, B) {totals}")
     return check
 
 
-def alone(stream):
-    """From its first weighted pair on, the stream's pairs carry consecutive data symbols, and it lacks weight
-    only in runs of exactly 170 pairs without any weight, where another stream's trailing placement ended the
-    frame early."""
-    def check(pairs):
-        previous = None
-        run = 0
-        runs = 0
-        for cycle, p in pairs:
-            if p["snr"][stream]:
-                index = index_of(p["symbols"][stream])
-                if previous is not None:
-                    step = (index - previous) % 3721
-                    assert step in (1, 1 + 32), f"break at cycle {cycle}: {previous} -> {index}"
-                assert run in (0, FLUSH_PAIRS), f"{run} pairs without weight before cycle {cycle}"
-                runs += run > 0
-                previous, run = index, 0
-            elif previous is not None:
-                assert not (p["snr"][0] or p["snr"][1]), f"{'AB'[stream]} without weight at cycle {cycle}"
-                run += 1
-        print(f"  {'AB'[stream]} decoded alone with {runs} frames ended early")
+def threshold(short, exact):
+    """Windows whose disagreements (A, B) are short end without a decision, and the first deciding window
+    has exactly the given ones."""
+    def check(pairs, model):
+        ended = model.check.windows
+        deciding = [k for k, (_, _, found) in enumerate(ended) if found]
+        assert deciding, "no window decided"
+        before = ended[:deciding[0]]
+        assert before and all(total == short for _, total, _ in before), \
+            f"windows before the decision {[total for _, total, _ in before]}"
+        assert ended[deciding[0]][1] == exact, f"deciding window {ended[deciding[0]][1]}"
+        print(f"  {len(before)} windows at {short} without a decision, then one at {exact}")
     return check
 
 
-def takes_over(placed, placement, loss, codes, frame_length):
-    """A stream that trails by nearly N/2 is placed leading, fails its first check a frame off and is placed
-    again trailing. The other stream loses frame lock after the second check has counted some of its CHECK_PAIRS pairs,
-    and the check ends there. The placed stream has neither weight nor its TRACK bit before the loss, and both
-    in every pair read after it, with consecutive data symbols."""
-    name = "AB"[placed]
+def part_decides(stream):
+    """Windows end without a decision until one of them holds enough disagreements of the part of the frames
+    that differs, and the other stream disagrees in none."""
+    def check(pairs, model):
+        ended = model.check.windows
+        deciding = [k for k, (_, _, found) in enumerate(ended) if found]
+        assert deciding, "no window decided"
+        before = [total for _, total, _ in ended[:deciding[0]]]
+        found = ended[deciding[0]][1]
+        assert (0, 0) in before, f"no window without disagreements before the decision: {before}"
+        assert found[1 - stream] == 0 and found[stream] >= dk.CHECK_MARGIN, f"deciding window {found}"
+        print(f"  windows before the decision {before}, deciding window {found}")
+    return check
 
-    def check(pairs):
-        start = issued_after(pairs, placement)
+
+def cancelled(seen):
+    """A window decides, and a counted jump of a frame position comes while the decision waits for a UW end
+    of both streams, with the UW ends of A and B seen so far as given, and drops it. Counting starts again
+    N/2 + 8 of A's symbols after the jump, and a later window decides."""
+    def check(pairs, model):
+        ended = model.check.windows
+        deciding = [cycle for cycle, _, found in ended if found]
+        cancels = model.check.cancels
+        assert len(deciding) >= 2 and cancels, f"windows deciding at {deciding}, cancels at {cancels}"
+        cancel, uw_seen = cancels[0]
+        assert deciding[0] < cancel < deciding[1], "cancel not between two deciding windows"
+        assert uw_seen == seen, f"UW ends {uw_seen} seen at the cancel, expected {seen}"
+        assert (cancel, 0, True) in model.check.jumps or (cancel, 1, True) in model.check.jumps, "no counted jump"
+        assert not [c for c, _ in model.check.decisions if c < deciding[1]], "decision before the second window"
+        restart = next(c for c, on in model.check.counting_changes if on and c > cancel)
+        quiet = (model.frame_length // 2 + dk.QUIET_EXTRA) * SYMBOL_CYCLES
+        assert abs(restart - cancel - quiet) <= SYMBOL_CYCLES, \
+            f"counting again {restart - cancel} cycles after the jump"
+        print(f"  window decided at cycle {deciding[0]}, dropped at {cancel} with UW ends {uw_seen}, counting again"
+              f" at {restart}, decided again at {deciding[1]}")
+    return check
+
+
+def counted(stream):
+    """The stream's frame positions jump at a UW end whose symbol carries an SNR code and whose previous symbol
+    does not, as after a fade with frame lock held. The jump counts: the windows stop, counting starts again
+    only after N/2 + 8 of A's symbols, and the first window after that decides."""
+    name = "AB"[stream]
+
+    def check(pairs, model):
+        placed, _ = beside(model, stream)[0]
+        jumps = [(c, counted) for c, n, counted in model.check.jumps if n == stream and c > placed]
+        assert len(jumps) == 1 and jumps[0][1], f"jumps of {name} after its placement: {jumps}"
+        jump = jumps[0][0]
+        changes = model.check.counting_changes
+        stopped = [c for c, on in changes if not on and c >= jump]
+        assert stopped and stopped[0] <= jump + 1, f"counting changed at {changes[-4:]}, jump at {jump}"
+        resumed = [c for c, on in changes if on and c > stopped[0]]
+        assert resumed, f"counting never resumed after the jump at {jump}"
+        ended = [cycle for cycle, _, winner in model.check.windows if cycle > jump and winner]
+        assert ended and ended[0] > resumed[0], f"windows ended at {ended[:3]}, counting resumed at {resumed[0]}"
+        print(f"  {name} jumped at cycle {jump}, counting stopped and resumed at cycle {resumed[0]}, first window"
+              f" after it decided at cycle {ended[0]}")
+    return check
+
+
+def takes_over(stream, loss, frame_length):
+    """A stream placed leading near N/2 is moved by its check and placed again trailing with weight. The
+    other stream then fades and loses frame lock. The stream keeps its weight and TRACK bit in every pair from
+    the move on, with consecutive data symbols, and paces alone after the loss."""
+    name = "AB"[stream]
+    other = 1 - stream
+
+    def check(pairs, model):
+        moves = [c for c, snap in beside(model, stream) if snap["force"]]
+        assert moves and moves[0] < loss, f"{name} not moved before the loss"
+        weight = first_weight(pairs, issued_after(pairs, moves[0]), stream)
         after = issued_after(pairs, loss)
-        assert start < after < len(pairs), "no pairs around the loss"
-        first = check_window(pairs, placed, start, codes, -frame_length)
-        assert first[-1] < after, "first check not over at the loss"
-        second = counted(pairs, placed, codes, 0, first[-1] + 1, after)
-        assert 0 < len(second) < CHECK_PAIRS, f"{len(second)} pairs of the second check before the loss"
-        before = pairs[after - 1][1]
-        assert flag(before, 2) == bool(placed) and not flag(before, placed), \
-            f"{name} not trailing without weight before the loss, status 0x{before['status']:04x}"
-        assert not any(p["snr"][placed] for _, p in pairs[start:after]), f"{name} weighted before the loss"
-        tracked_from(pairs, after, placed)
-        unbroken(placed, pairs[after][0], pairs[-1][0], frame_length)(pairs)
-        print(f"  {name} weighted from cycle {pairs[after][0]}, the first pair after the loss at cycle {loss},"
-              f" {len(second)} pairs into its second check")
+        assert weight < after < len(pairs), "no pairs around the loss"
+        tracked_from(pairs, weight, stream)
+        unbroken(stream, pairs[weight][0], pairs[-1][0], frame_length)(pairs, model)
+        for cycle, p in pairs[after:]:
+            assert flag(p, 2) == bool(stream) and not flag(p, other), \
+                f"{name} not alone after the loss at cycle {cycle}, status 0x{p['status']:04x}"
+        print(f"  {name} weighted from cycle {pairs[weight][0]}, alone from the first pair after the loss at"
+              f" cycle {loss}")
+    return check
+
+
+def frame_off(stream, first):
+    """From the given cycle on, pairs with both weights hold in the stream's half the symbol a frame after
+    the other half's, because nothing checks the pairing again after a move."""
+    def check(pairs, model):
+        later = [(c, p) for c, p in pairs if c > first and p["snr"][0] and p["snr"][1]]
+        assert later, "no pairs with both weights"
+        steps = {(index_of(p["symbols"][stream]) - index_of(p["symbols"][1 - stream])) % 3721 for _, p in later}
+        assert steps == {model.frame_length}, f"halves {sorted(steps)} apart"
+        print(f"  {len(later)} pairs a frame off from cycle {later[0][0]}")
     return check
 
 
@@ -593,7 +647,7 @@ def cut_early(placement):
     the reads are still in the first 234 data symbols of a frame: the first pair without weight follows the
     placement within its 18 cycles and two read spacings, and fewer than 235 pairs since the frame's first data
     pair came before it."""
-    def check(pairs):
+    def check(pairs, model):
         start = issued_after(pairs, placement)
         empty = [n for n in range(start, len(pairs)) if not (pairs[n][1]["snr"][0] or pairs[n][1]["snr"][1])]
         assert empty, "no pair without weight after the placement"
@@ -610,7 +664,7 @@ def cut_early(placement):
 
 def held(last_cycle):
     """Up to the cycle every pair has a weight, so no frame was ended early."""
-    def check(pairs):
+    def check(pairs, model):
         empty = [cycle for cycle, p in pairs if cycle <= last_cycle and not (p["snr"][0] or p["snr"][1])]
         assert not empty, f"pair without weight at cycle {empty[0]}"
         print(f"  no pair without weight up to cycle {last_cycle}")
@@ -622,19 +676,47 @@ def noise(index):
     return content(index * 1597 + 811)
 
 
-def marginal(locked, relocked):
-    """Symbols that differ from content() in the sign of I at every even index of the CHECK_PAIRS from locked on
-    and of the CHECK_PAIRS from relocked on, and in the sign of Q at one index among the first of them. The
-    symbols from locked on then agree with content() in one sign bit fewer than CHECK_AGREE, those from relocked
-    on in exactly CHECK_AGREE, and every other symbol in all."""
+def repeating(frame_length, part=None):
+    """Frames that repeat exactly, each symbol that of its frame position. Within part, a range of frame
+    positions, every other frame has both signs turned."""
     def symbol(index):
-        i, q = content(index)
-        if any(first <= index < first + CHECK_PAIRS for first in (locked, relocked)) and index % 2 == 0:
-            i = -1 - i
-        if index == locked + CHECK_PAIRS // 2 - 1:
-            q = -1 - q
+        position = index % frame_length
+        i, q = content(position)
+        if part is not None and part[0] <= position < part[1] and index // frame_length % 2:
+            i, q = -1 - i, -1 - q
         return i, q
     return symbol
+
+
+def marked(frame_length, switch, receiver=False):
+    """Frames that repeat but for sign marks turned in every other frame: the signs of I and Q at positions 0
+    and 8 modulo 32 and of I at 24 modulo 32, 40 sign bits in any 256 positions of a frame of a multiple of
+    256. Before the transmitted index switch the Q mark at positions 0 modulo 256 is left out, one sign bit
+    fewer. With receiver, the stream also turns Q at positions 16 modulo 32, 8 sign bits in any 256
+    positions."""
+    def symbol(index):
+        position = index % frame_length
+        i, q = content(position)
+        turn_i = turn_q = False
+        if index // frame_length % 2:
+            turn_i = position % 32 in (0, 8, 24)
+            turn_q = position % 32 in (0, 8) and (index >= switch or position % 256 != 0)
+        if receiver and position % 32 == 16:
+            turn_q = True
+        return (-1 - i if turn_i else i), (-1 - q if turn_q else q)
+    return symbol
+
+
+def q_turned(a_symbol, b_symbol):
+    """The halves hold one symbol, or A's has the sign of Q turned."""
+    return a_symbol == b_symbol or a_symbol == (b_symbol[0], -1 - b_symbol[1])
+
+
+def frame_after(frame_length):
+    """The halves hold one symbol, or B's holds the symbol a frame after A's."""
+    def alike(a_symbol, b_symbol):
+        return a_symbol == b_symbol or (index_of(b_symbol) - index_of(a_symbol)) % 3721 == frame_length
+    return alike
 
 
 def readings(skew, frame_length):
@@ -717,7 +799,8 @@ def main():
     # The cases at N/2 run at the chip's symbol period, because the reader converts the arrival difference
     # with it. The leading stream is placed last, half a symbol inside N/2, so the two writers' positions
     # differ by exactly N/2 at its UW end. Both streams take the same jitter, so two symbols of one tick
-    # arrive exactly half a symbol apart. B leads by 527.5 symbols.
+    # arrive exactly half a symbol apart. B leads by 527.5 symbols, outside the quarter symbol band, and the
+    # arrival difference places it leading with weight at once.
     half = 1056
     half_symbol = SYMBOL_CYCLES // 2
     a, b = StreamPlan(half // 2, 11, 17), StreamPlan(0, 7, 17, acquire_at=3 * half, offset=half_symbol)
@@ -727,11 +810,28 @@ def main():
     a, b = StreamPlan(0, 11, 19, acquire_at=3 * half, offset=half_symbol), StreamPlan(half // 2, 7, 19)
     cases.append(("half_frame_a_leads", half, [a, b], 8 * half, SYMBOL_CYCLES))
 
+    # The same with the placed stream trailing, B by 527.5 symbols and then A. The snapshot holds the other
+    # stream's symbol of the sample before, so the writers are N/2 - 1 apart.
+    a, b = StreamPlan(0, 11, 51, offset=half_symbol), StreamPlan(half // 2, 7, 51, acquire_at=half)
+    cases.append(("half_frame_b_trails", half, [a, b], 9 * half // 2, SYMBOL_CYCLES))
+    a, b = StreamPlan(half // 2, 11, 52, acquire_at=half), StreamPlan(0, 7, 52, offset=half_symbol)
+    cases.append(("half_frame_a_trails", half, [a, b], 9 * half // 2, SYMBOL_CYCLES))
+
+    # B's symbols come in the same cycles as A's, 527 symbols ahead, but A was strobed at the end of its sample
+    # (phase 255) and B at its start, so B leads by 527.25 symbols. The writers are N/2 - 1 apart, on the
+    # other side of N/2 from the cases above, and 0.75 symbol from N/2. Then the same with A leading.
+    a = StreamPlan(527, 11, 57, phases=lambda tick: 255, jitter=lambda tick: 0)
+    b = StreamPlan(0, 7, 58, acquire_at=half, phases=lambda tick: 0, jitter=lambda tick: 0)
+    cases.append(("half_frame_below_b_leads", half, [a, b], 9 * half // 2, SYMBOL_CYCLES))
+    a = StreamPlan(0, 11, 59, acquire_at=half, phases=lambda tick: 0, jitter=lambda tick: 0)
+    b = StreamPlan(527, 7, 60, phases=lambda tick: 255, jitter=lambda tick: 0)
+    cases.append(("half_frame_below_a_leads", half, [a, b], 9 * half // 2, SYMBOL_CYCLES))
+
     # B's symbols come in the same cycles as A's with the same phase, exactly N/2 (528 symbols) ahead. B is
     # placed leading and paired by its pairing check.
     a = StreamPlan(half // 2, 11, 21, phases=scrambled)
     b = StreamPlan(0, 7, 28, acquire_at=3 * half, phases=scrambled)
-    cases.append(("half_frame_tie", half, [a, b], 6 * half, SYMBOL_CYCLES))
+    cases.append(("half_frame_tie", half, [a, b], 15 * half // 2, SYMBOL_CYCLES))
 
     # The same cycles, with the leader one phase step (1/1024 symbol) later, so it leads by 527.999 symbols
     a = StreamPlan(half // 2, 11, 22, phases=scrambled)
@@ -743,10 +843,11 @@ def main():
 
     # B comes a cycle after A, but A was strobed at the end of its sample (phase 255, 17.93 cycles) and B at
     # its start, so A arrived 16.93 cycles (0.235 symbol) after B and leads by 527.77 symbols. Both streams
-    # come without jitter, as their fixed phases need. B is placed behind A at exactly N/2.
+    # come without jitter, as their fixed phases need. B trails 0.23 symbol inside N/2, within the quarter
+    # symbol band, so it is placed leading and moved by its pairing check, after which it trails with weight.
     a = StreamPlan(0, 11, 24, phases=lambda tick: 255, jitter=lambda tick: 0)
     b = StreamPlan(half // 2, 7, 31, acquire_at=3 * half, offset=1, phases=lambda tick: 0, jitter=lambda tick: 0)
-    cases.append(("half_frame_age", half, [a, b], 8 * half, SYMBOL_CYCLES))
+    cases.append(("half_frame_age", half, [a, b], 19 * half // 2, SYMBOL_CYCLES))
 
     # The same streams with A placed last. The snapshot one cycle after A's UW end does not hold B's symbol of
     # the same sample yet, so the writers differ by N/2 + 1.
@@ -757,8 +858,9 @@ def main():
     # The leader's symbols come two cycles before the other stream's of the same sample, but the leader was
     # strobed late in its sample (phase 240, 16.88 cycles) and the other early (phase 7, 0.49 cycles), so the
     # leader arrived 14.38 cycles (0.2 symbol) later and leads by 527.80 symbols. The snapshot one cycle after
-    # the leader's UW end sees the writers N/2 + 1 apart, which reduces to -N/2 + 1, and only the arrival
-    # difference of 1.2 symbols puts the leader on the right side of N/2.
+    # the leader's UW end sees the writers N/2 + 1 apart, which reduces to -N/2 + 1. The arrival difference of
+    # 1.2 symbols puts the leader 0.2 symbol below N/2, within the quarter symbol band, so it is placed leading
+    # and waits for its pairing check.
     a = StreamPlan(half // 2, 11, 26, phases=lambda tick: 7, jitter=lambda tick: 2)
     b = StreamPlan(0, 7, 33, acquire_at=3 * half, phases=lambda tick: 240, jitter=lambda tick: 0)
     cases.append(("half_frame_early_b_leads", half, [a, b], 8 * half, SYMBOL_CYCLES))
@@ -766,45 +868,114 @@ def main():
     b = StreamPlan(half // 2, 7, 34, phases=lambda tick: 7, jitter=lambda tick: 2)
     cases.append(("half_frame_early_a_leads", half, [a, b], 8 * half, SYMBOL_CYCLES))
 
-    # The pairing checks near N/2 take both streams' symbols in the same cycles, so the writers differ by the
-    # skew. The stream placed last locks at its UW ending at transmitted index 4,255.
+    # The pairing checks take both streams' symbols in the same cycles with the same phase, so the writers
+    # differ by exactly N/2 at the placement and the arrival difference is 0. The stream placed last locks at
+    # its UW ending at transmitted index 2,143, and the one that trails by N/2 is placed leading first.
     steady = dict(phases=lambda tick: 0, jitter=lambda tick: 0)
-    locked = 4 * half + UW_LENGTH
+    locked = 2 * half + UW_LENGTH
 
-    # A leads by 525, at the edge of the band, and is placed right after its lock. Its symbols before the lock
-    # are noise, which the check must skip to pass.
-    a = StreamPlan(0, 11, 35, acquire_at=3 * half, symbols=lambda index: noise(index) if index < locked else
+    # A leads and is placed right after its lock. Its symbols before the lock are noise, which B's probes
+    # read from A's buffer for half a frame and must skip.
+    a = StreamPlan(0, 11, 35, acquire_at=half, symbols=lambda index: noise(index) if index < locked else
                    content(index), **steady)
-    b = StreamPlan(525, 7, 36, **steady)
-    cases.append(("near_check_pass", half, [a, b], 7 * half, SYMBOL_CYCLES))
+    b = StreamPlan(half // 2, 7, 36, **steady)
+    cases.append(("near_check_pass", half, [a, b], 11 * half // 2, SYMBOL_CYCLES))
 
-    # B trails by 526, at the other edge of the band, so it is placed leading first and moved
+    # B trails, so its check moves it, and it has weight as soon as it trails
     a = StreamPlan(0, 11, 37, **steady)
-    b = StreamPlan(526, 7, 38, acquire_at=3 * half, **steady)
-    cases.append(("near_check_move", half, [a, b], 7 * half, SYMBOL_CYCLES))
+    b = StreamPlan(half // 2, 7, 38, acquire_at=half, **steady)
+    cases.append(("near_check_move", half, [a, b], 15 * half // 2, SYMBOL_CYCLES))
 
-    # B leads by 527 with symbols unrelated to A's, so neither pairing passes at any of its UWs
-    a = StreamPlan(527, 11, 39, **steady)
-    b = StreamPlan(0, 7, 40, acquire_at=3 * half, symbols=noise, **steady)
-    cases.append(("near_check_both_wrong", half, [a, b], 7 * half, SYMBOL_CYCLES))
+    # B leads, but up to transmitted index 5,280 it sends A's symbols of the frame before. Its check finds A
+    # leading, so B is moved and combined with weight as it trails. Nothing checks it again, and from index
+    # 5,280 on its half of a pair holds the symbol a frame after A's.
+    a = StreamPlan(half // 2, 11, 39, **steady)
+    b = StreamPlan(0, 7, 40, acquire_at=half, symbols=lambda index: content(index - half) if index < 5 * half else
+                   content(index), **steady)
+    both_wrong_switch = (b.cycle(5 * half, SYMBOL_CYCLES), b.cycle(5 * half + UW_LENGTH, SYMBOL_CYCLES))
+    cases.append(("near_check_both_wrong", half, [a, b], 6 * half, SYMBOL_CYCLES))
 
-    # B trails by 527, so its first check, a frame off, counts A's symbols 5,312 to 5,503 and its second check
-    # starts at 5,504. A fades from 5,536 on, which stops that check, and drops lock after its UW ending at
-    # 6,367 (miss limit 1).
+    # B trails and is moved by its check at tick 4,450, with weight. A fades from tick 4,900 on and drops lock
+    # at its UW ending at 5,311 (miss limit 1), and B goes on alone.
     a = StreamPlan(0, 11, 41, miss_limit=1, **steady)
-    a.blocks = [(5 * half + 256, 6 * half + 40)]
-    b = StreamPlan(527, 7, 42, acquire_at=3 * half, **steady)
-    cases.append(("near_check_other_lost", half, [a, b], 7 * half, SYMBOL_CYCLES))
+    a.blocks = [(4 * half + 676, 5 * half + 40)]
+    b = StreamPlan(half // 2, 7, 42, acquire_at=half, **steady)
+    cases.append(("near_check_other_lost", half, [a, b], 11 * half // 2, SYMBOL_CYCLES))
 
-    # B leads by 526. Its first 192 data symbols after the lock agree with A's in 287 sign bits. Its UW ending
-    # at 6,367 is blocked, so it drops lock (miss limit 1) and locks again at 8,479, and its first 192 data
-    # symbols after that agree in 288. Both checks then start at a known symbol, after the words from before
-    # the lock.
-    a = StreamPlan(526, 11, 43, **steady)
-    b = StreamPlan(0, 7, 44, acquire_at=3 * half, miss_limit=1, symbols=marginal(locked, 8 * half + UW_LENGTH),
-                   **steady)
-    b.blocks = [(6 * half, 6 * half + UW_LENGTH)]
-    cases.append(("near_check_threshold", half, [a, b], 10 * half, SYMBOL_CYCLES))
+    # Frames of 1,024 symbols, B leading by 512. Each frame differs from the one before in 40 sign bits of any
+    # 256 positions, 39 up to transmitted index 5,120, and A's own receiver turns 8 more in A's symbols. A
+    # window thus counts 47 disagreeing sign bits for B's probes against 8 for A's, one short of a decision,
+    # and then 48.
+    kilo = 1024
+    a = StreamPlan(kilo // 2, 11, 43, symbols=marked(kilo, 5 * kilo, receiver=True), **steady)
+    b = StreamPlan(0, 7, 44, acquire_at=kilo, symbols=marked(kilo, 5 * kilo), **steady)
+    cases.append(("near_check_threshold", kilo, [a, b], 15 * kilo // 2, SYMBOL_CYCLES))
+
+    # B leads 0.13 or 0.22 symbol inside N/2, with its symbols 9 and 16 cycles after A's in turn. About one
+    # probe in seven then finds the other stream's buffer busy with a pair read or a write and waits.
+    a = StreamPlan(half // 2, 11, 61, **steady)
+    b = StreamPlan(0, 7, 62, acquire_at=half, phases=lambda tick: 0, jitter=lambda tick: (9, 16)[tick % 2])
+    cases.append(("near_check_port", half, [a, b], 11 * half // 2, SYMBOL_CYCLES))
+
+    # B leads in frames that repeat exactly, so no window decides and B stays without weight
+    a = StreamPlan(half // 2, 11, 45, symbols=repeating(half), **steady)
+    b = StreamPlan(0, 7, 46, acquire_at=half, symbols=repeating(half), **steady)
+    cases.append(("near_check_repeat", half, [a, b], 9 * half // 2, SYMBOL_CYCLES))
+
+    # The same, with frames that differ from the one before in 20 symbols at positions 700 to 719
+    a = StreamPlan(half // 2, 11, 47, symbols=repeating(half, (700, 720)), **steady)
+    b = StreamPlan(0, 7, 48, acquire_at=half, symbols=repeating(half, (700, 720)), **steady)
+    cases.append(("near_check_part", half, [a, b], 11 * half // 2, SYMBOL_CYCLES))
+
+    # B leads, and A gains a symbol at its index 2,700, after the first window has decided (A's index 2,395).
+    # The decision waits for B's UW end and then A's, whose frame positions move at that UW end, so the
+    # decision is dropped in the cycle it would have been reported. B then leads by 529.
+    a = StreamPlan(half // 2, 11, 49, **steady)
+    a.inserts = [2700]
+    b = StreamPlan(0, 7, 50, acquire_at=half, **steady)
+    cases.append(("near_check_jump", half, [a, b], 13 * half // 2, SYMBOL_CYCLES))
+
+    # The same with B gaining a symbol at its index 3,000, after the window (B's index 2,923). B's next UW end,
+    # the first the decision waits for, moves its positions and drops it, and B then leads by 527.
+    a = StreamPlan(half // 2, 11, 63, **steady)
+    b = StreamPlan(0, 7, 64, acquire_at=half, **steady)
+    b.inserts = [3000]
+    cases.append(("near_check_jump_waiting", half, [a, b], 13 * half // 2, SYMBOL_CYCLES))
+
+    # B leads and fades right after its placement, keeping frame lock, and loses a symbol at index 2,600. The UW
+    # ending at its index 3,199 confirms the lock again and moves B's positions by a symbol, after a symbol
+    # without SNR code. The jump stops the windows, since B's symbols before the fade now sit a position off,
+    # and B then leads by 529.
+    a = StreamPlan(half // 2, 11, 65, **steady)
+    b = StreamPlan(0, 7, 66, acquire_at=half, **steady)
+    b.blocks = [(2 * half + 88, 3 * half - 18)]
+    b.drops = [2600]
+    cases.append(("near_check_lock_jump", half, [a, b], 13 * half // 2, SYMBOL_CYCLES))
+
+    # B trails by N/2 and comes 11 cycles after A, 0.15 symbol, so it is placed leading within the quarter
+    # symbol band. From tick 3,168 on it comes 25 cycles after A, and the snapshot of its move lies 0.35
+    # symbol from N/2, outside the band, where the arrival difference alone would place it leading again.
+    a = StreamPlan(0, 11, 67, **steady)
+    b = StreamPlan(half // 2, 7, 68, acquire_at=half, phases=lambda tick: 0,
+                   jitter=lambda tick: 11 if tick < 3 * half else 25)
+    cases.append(("near_check_move_outside", half, [a, b], 15 * half // 2, SYMBOL_CYCLES))
+
+    # Edges of the quarter symbol band. B's symbols come a cycle after A's and were strobed 241 or 242 phase
+    # steps later in their sample, 17.94 or 18.01 cycles in all, so B leads by N/2 less 0.249 or 0.25 symbol
+    # and is placed 287 or 288 units (1/16 cycle) below N/2.
+    fixed = dict(jitter=lambda tick: 0)
+    for units, late, ticks in ((287, 241, 11 * half // 2), (288, 242, 9 * half // 2)):
+        a = StreamPlan(half // 2, 11, 53, phases=lambda tick: 0, **fixed)
+        b = StreamPlan(0, 7, 54, acquire_at=half, offset=1, phases=lambda tick, late=late: late, **fixed)
+        cases.append((f"near_band_{units}_leads", half, [a, b], ticks, SYMBOL_CYCLES))
+
+    # A's symbols come a cycle after B's and were strobed 241 or 242 phase steps later, so B trails by N/2 less
+    # 0.249 or 0.25 symbol. The snapshot after B's UW end holds A's symbol of the sample before, and the
+    # writers are N/2 - 1 apart.
+    for units, late, ticks in ((287, 241, 13 * half // 2), (288, 242, 9 * half // 2)):
+        a = StreamPlan(0, 11, 55, offset=1, phases=lambda tick, late=late: late, **fixed)
+        b = StreamPlan(half // 2, 7, 56, acquire_at=half, phases=lambda tick: 0, **fixed)
+        cases.append((f"near_band_{units}_trails", half, [a, b], ticks, SYMBOL_CYCLES))
 
     # As trailing_late, A 210 symbols behind B, with both streams lost after a sample gap (miss limit 1). B is
     # placed alone when both lock again, and A, placed 210 behind in the first data symbols of that frame,
@@ -819,8 +990,8 @@ def main():
     os.makedirs(folder, exist_ok=True)
     only = sys.argv[2:]
 
-    # placed stream, true skew B minus A in symbols, DESKEW_STATUS [7:0], and the writers' difference at the
-    # placement (placed minus other, modulo N)
+    # placed stream (None for fewer than a frame of pairs with both weights), true skew B minus A in symbols,
+    # DESKEW_STATUS [7:0], and the writers' difference at the last placement (placed minus other, modulo N)
     half_frames = {
         "half_frame_b_leads": ("B", 527.5, 0x03, 528),
         "half_frame_a_leads": ("A", -527.5, 0x07, 528),
@@ -831,9 +1002,58 @@ def main():
         "half_frame_age_leader_last": ("A", -527.77, 0x07, 529),
         "half_frame_early_b_leads": ("B", 527.80, 0x03, 529),
         "half_frame_early_a_leads": ("A", -527.80, 0x07, 529),
-        "near_check_pass": ("A", -525, 0x07, 525),
-        "near_check_move": ("B", -526, 0x07, 530),
-        "near_check_threshold": ("B", 526, 0x23, 526),
+        "half_frame_b_trails": ("B", -527.5, 0x07, 529),
+        "half_frame_a_trails": ("A", 527.5, 0x03, 529),
+        "half_frame_below_b_leads": ("B", 527.25, 0x03, 527),
+        "half_frame_below_a_leads": ("A", -527.25, 0x07, 527),
+        "near_band_287_leads": ("B", 528 - 0.249, 0x03, 528),
+        "near_band_288_leads": ("B", 528 - 0.25, 0x03, 528),
+        "near_band_287_trails": (None, -(528 - 0.249), 0x07, 528),
+        "near_band_288_trails": ("B", -(528 - 0.25), 0x07, 529),
+        "near_check_pass": ("A", -528, 0x07, 528),
+        "near_check_move": ("B", -528, 0x07, 528),
+        "near_check_both_wrong": (None, 528, 0x07, 528),
+        "near_check_other_lost": (None, -528, 0x06, 528),
+        "near_check_threshold": ("B", 512, 0x03, 512),
+        "near_check_port": ("B", 527.8, 0x03, 528),
+        "near_check_repeat": (None, 528, 0x01, 528),
+        "near_check_part": (None, 528, 0x03, 528),
+        "near_check_jump": (None, 529, 0x43, 528),
+        "near_check_jump_waiting": (None, 527, 0x83, 528),
+        "near_check_lock_jump": (None, 529, 0x83, 528),
+        "near_check_move_outside": ("B", -(528 + 25 / 72), 0x07, 528),
+    }
+
+    # placements near N/2: at once outside the quarter symbol band, else after the pairing check
+    near_checks = {
+        "half_frame_b_leads": [at_once(1, leads=True, distance=-576)],
+        "half_frame_a_leads": [at_once(0, leads=True, distance=-576)],
+        "half_frame_b_trails": [at_once(1, leads=False)],
+        "half_frame_a_trails": [at_once(0, leads=False)],
+        "half_frame_below_b_leads": [at_once(1, leads=True, distance=-866)],
+        "half_frame_below_a_leads": [at_once(0, leads=True, distance=-866)],
+        "half_frame_tie": [confirmed(1, distance=0)],
+        "half_frame_phase_b_leads": [confirmed(1)],
+        "half_frame_phase_a_leads": [confirmed(0)],
+        "half_frame_age": [moved(1)],
+        "half_frame_age_leader_last": [confirmed(0)],
+        "half_frame_early_b_leads": [confirmed(1)],
+        "half_frame_early_a_leads": [confirmed(0)],
+        "near_band_287_leads": [confirmed(1, distance=-287)],
+        "near_band_288_leads": [at_once(1, leads=True, distance=-288)],
+        "near_band_287_trails": [moved(1, distance=287)],
+        "near_band_288_trails": [at_once(1, leads=False, distance=288)],
+        "near_check_pass": [confirmed(0, distance=0)],
+        "near_check_move": [moved(1)],
+        "near_check_both_wrong": [moved(1, last=both_wrong_switch[0]), frame_off(1, both_wrong_switch[1])],
+        "near_check_move_outside": [moved(1, outside=True)],
+        "near_check_threshold": [threshold((8, 47), (8, 48)), confirmed(1, alike=q_turned)],
+        "near_check_port": [confirmed(1)],
+        "near_check_repeat": [undecided(1, 3)],
+        "near_check_part": [part_decides(1), confirmed(1)],
+        "near_check_jump": [cancelled((True, True)), confirmed(1)],
+        "near_check_jump_waiting": [cancelled((False, True)), confirmed(1)],
+        "near_check_lock_jump": [counted(1), confirmed(1)],
     }
 
     # collect the cases and their checks
@@ -864,42 +1084,19 @@ def main():
             checks.append(flushed(20 + (4 * short) * SPACING, 20 + (6 * short) * SPACING, FLUSH_PAIRS))
             checks.append(drained)
         placements = [uw_ends(plan, frame_length, ticks, spacing) for plan in plans]
-        if name == "half_frame_tie":
-            codes = word_codes(plans[1], frame_length, ticks)
-            checks.append(confirmed(1, placements[1][0], codes))
-        if name == "half_frame_age":
-            codes = word_codes(plans[1], frame_length, ticks)
-            checks.append(moved(1, placements[1][0], codes, frame_length, leads=False))
-        if name == "near_check_move":
-            codes = word_codes(plans[1], frame_length, ticks)
-            checks.append(moved(1, placements[1][0], codes, frame_length, leads=False, frame_start=True))
-        if name == "near_check_pass":
-            codes = word_codes(plans[0], frame_length, ticks)
-            checks += [agreeing(0, placements[0][0], plans, codes, 2 * CHECK_PAIRS),
-                       confirmed(0, placements[0][0], codes, skipped=True)]
-        if name == "near_check_both_wrong":
-            codes = word_codes(plans[1], frame_length, ticks)
-            checks += [moved(1, placements[1][0], codes, frame_length, leads=True, passes=False), unweighted(1),
-                       alone(0)]
+        checks += near_checks.get(name, [])
         if name == "near_check_other_lost":
-            codes = word_codes(plans[1], frame_length, ticks)
-            loss = lock_lost(plans[0], frame_length, ticks, spacing)
-            checks.append(takes_over(1, placements[1][0], loss, codes, frame_length))
-        if name == "near_check_threshold":
-            codes = word_codes(plans[1], frame_length, ticks)
-            loss = lock_lost(plans[1], frame_length, ticks, spacing)
-            first = placements[1][0]
-            second = [cycle for cycle in placements[1] if cycle > loss][0]
-            checks += [agreeing(1, first, plans, codes, CHECK_AGREE - 1),
-                       moved(1, first, codes, frame_length, leads=True, passes=False),
-                       agreeing(1, second, plans, codes, CHECK_AGREE), confirmed(1, second, codes, skipped=True)]
+            checks.append(takes_over(1, lock_lost(plans[0], frame_length, ticks, spacing), frame_length))
+        alike = q_turned if name == "near_check_threshold" else None
+        if name == "near_check_both_wrong":
+            alike = frame_after(frame_length)
         if name == "late_after_loss":
             loss = lock_lost(plans[0], frame_length, ticks, spacing)
             relock = [cycle for cycle in placements[0] if cycle > loss][0]
             checks += [flushed(relock - 40 * spacing, relock + 150 * spacing, FLUSH_PAIRS), cut_early(relock)]
         if name == "trailing_late":
             checks.append(held(20 + 4 * short * SPACING))
-        PENDING.append((folder, name, frame_length, plans, ticks, spacing, checks, final, snapshot))
+        PENDING.append((folder, name, frame_length, plans, ticks, spacing, checks, final, snapshot, alike))
 
     # Build the cases in parallel. A case whose own checks fail keeps its vectors, and run.sh counts it as
     # failed.

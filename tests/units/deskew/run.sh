@@ -13,17 +13,21 @@ unit_build=${BUILD_DIR:-$root/build/units/deskew}
 build=$unit_build/$simulator
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
-  cases=(skew_a_leads skew_b_leads slip trailing_late trailing_blockage leading_blockage both_lost trailing_joins
-         half_frame_b_leads half_frame_a_leads half_frame_tie half_frame_phase_b_leads half_frame_phase_a_leads
-         half_frame_age half_frame_age_leader_last half_frame_early_b_leads half_frame_early_a_leads
-         near_check_pass near_check_move near_check_both_wrong near_check_other_lost near_check_threshold
-         late_after_loss)
+  cases=(skew_a_leads skew_b_leads slip trailing_late trailing_blockage leading_blockage both_lost
+         trailing_joins half_frame_b_leads half_frame_a_leads half_frame_b_trails half_frame_a_trails
+         half_frame_below_b_leads half_frame_below_a_leads half_frame_tie half_frame_phase_b_leads
+         half_frame_phase_a_leads half_frame_age half_frame_age_leader_last half_frame_early_b_leads
+         half_frame_early_a_leads near_band_287_leads near_band_288_leads near_band_287_trails
+         near_band_288_trails near_check_pass near_check_move near_check_both_wrong near_check_other_lost
+         near_check_threshold near_check_port near_check_repeat near_check_part near_check_jump
+         near_check_jump_waiting near_check_lock_jump near_check_move_outside late_after_loss)
 fi
 # the SRAM wrapper runs on the kit's behavioral model
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 sources=("$root/rtl/srx_pkg.sv" "$root/rtl/deskew.sv" "$root/rtl/deskew_writer.sv" "$root/rtl/deskew_reader.sv"
-         "$root/rtl/delay_tracker.sv" "$root/rtl/sram_512x64.sv" "$kit/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-         "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$root/tests/units/deskew/deskew_tb.sv")
+         "$root/rtl/pairing_check.sv" "$root/rtl/delay_tracker.sv" "$root/rtl/sram_512x64.sv"
+         "$kit/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+         "$root/tests/units/deskew/deskew_tb.sv")
 mkdir -p "$build"
 
 # generate the vectors when missing or older than the generator or the model
