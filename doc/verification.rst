@@ -420,17 +420,23 @@ run's limit was left as it is, so a seed that meets the tail fails.
      -
    * - ``fade``
      - 288
-     - Satellite B fades by 30 dB over 200 symbols and recovers in mid-frame while
-       A is perfect, with every byte correct
+     - B leads by N/2 - 0.125 symbols with MISS_LIMIT 1, within the quarter symbol
+       where a satellite placed beside the other waits for its pairing check.
+       B locks first and A, placed beside it a symbol off in the writers'
+       difference, is checked and moved to trailing. B then fades by 30 dB over
+       200 symbols, drops out of lock and recovers in mid-frame, and is placed
+       again beside A, this time the leader placed second. After each placement
+       both streams must be tracked within a time limit, A pacing, no error flag
+       and SKEW of the skew's sign, with every byte correct
      -
      -
    * - ``skew_reads`` with ``+skew_reads=3000``
      - 288
      - A leads by 40.28 symbols, with B's strobe held at a sample boundary and
        its widest timing gain. SKEW is read 3,000 times, and every reading must
-       be -40. The pairing near N/2 is judged in the long runs ``skew_half_a``,
-       ``skew_half_b``, ``skew_near_half_a``, ``skew_near_half_b``,
-       ``near_half_noise`` and ``near_half_fraction``
+       be -40. The pairing near N/2 is judged in ``fade`` and in the long runs
+       ``skew_half_a``, ``skew_half_b``, ``skew_near_half_a``,
+       ``skew_near_half_b``, and ``near_half_noise`` to ``near_half_margin``
      -
      -
    * - ``skew_max``
@@ -551,6 +557,26 @@ testbench also runs in the four-state simulator.
      - ``+test=skew_reads``
      - A leads by 40.28 symbols, B's interpolator phase about a sample
        boundary, SKEW read 9,000 times
+   * - ``near_half_same``
+     - ``+test=near_half_same``
+     - A or B, drawn in each of 10 rounds, leads by N/2 - 2.5 to N/2 - 0.5
+       symbols (N = 544, no noise), every frame the same bytes but a frame
+       number until both satellites are tracked, random bytes after that
+   * - ``near_half_fixed``
+     - ``+test=near_half_fixed``
+     - as ``near_half_same``, with bytes 2 to 87 the same in every frame and
+       bytes 88 to 95 random throughout
+   * - ``near_half_fixed_close``
+     - ``+test=near_half_fixed_close``
+     - as ``near_half_fixed``, 1/256 to 1/40 symbol below N/2
+   * - ``near_half_held``
+     - ``+test=near_half_held``
+     - as ``near_half_fixed_close`` in 6 rounds, every frame the same bytes but a
+       frame number for 8 frames after both frame locks, then random bytes
+   * - ``near_half_margin``
+     - ``+test=near_half_margin``
+     - as ``near_half_same`` at 7 dB Es/N0 with random bytes, 0.30 to 0.45
+       symbol below N/2
 
 With ``+near_half`` the skews are 19,007, 19,005, 19,003 and 19,000 converter
 samples, 1 to 8 samples below N/2, and the trailing satellite's delay is set to 2
@@ -572,16 +598,27 @@ tracked, prints ``DESKEW_STATUS`` and SKEW, and receives three exact frames. Eve
 byte must be right. One frame that ends early after the placement is accepted,
 since the interface lets the frame under way end there. After the three frames
 ``DESKEW_STATUS`` must show both streams tracked with the trailing satellite
-pacing and no hold, and SKEW must read N/2 or N/2 - 1 with the sign of A minus B.
-Neither error flag (``ERROR_A``, ``ERROR_B``) may be set, because a stream is
-dropped with its flag only when its pairing check fails both ways (deskew chapter,
-Differences of N/2), which a legal skew and Es/N0 must not cause. In a scratch
-copy of the RTL that sets the flag at every placement, ``near_half_noise`` fails
-in its first round with ``DESKEW_STATUS 0x0233 and SKEW 144 with B leading by
-143.9722 symbols``. ``near_half_noise`` holds the skew one converter sample below
+pacing and no hold, and SKEW must lie within a symbol of the skew, A minus B, which
+below N/2 holds only integers of its sign. Neither error flag (``ERROR_A``,
+``ERROR_B``) may be set. In a scratch copy of the RTL that sets the flag at every
+placement, ``near_half_noise`` fails in its first round with ``DESKEW_STATUS
+0x0233 and SKEW 144 with B leading by 143.9722 symbols``. ``near_half_noise`` holds the skew one converter sample below
 N/2 with both satellites at 8 dB Es/N0. ``near_half_fraction`` has no noise and
 draws the skew in each round between 1/256 and 1/40 symbol below N/2, which the
 channel model makes with a delay of a fraction of a sample (see Testbench).
+
+The five runs with a payload of their own (``near_half_same`` to
+``near_half_margin``) use frames of 544 symbols and follow the same rounds, with
+carrier offsets drawn within 5 kHz either way in each round. The transmitter's
+payload mode (``+payload=random``, ``repeated`` or ``header`` replaces a run's
+first one) makes the frames repeat apart from a two-byte frame number, or repeat
+apart from the number and the last 8 bytes. Where frames repeat, a pairing a frame
+off agrees in nearly every sign bit, so these runs judge that the chip never
+combines the satellites a frame apart whatever the payload (interface, Diversity).
+``near_half_held`` also prints ``DESKEW_STATUS`` once a frame while the frames
+repeat, and every byte must be right meanwhile. On release 1.6 the first four fail
+in every seed tried (1 to 13), with the trailing satellite placed a frame off and
+pacing.
 
 ``both_return`` uses frames of 640 symbols, MISS_LIMIT 1, both satellites at 14
 dB Es/N0 and A leading B by 211.9 symbols (``+satellite=B`` makes B lead). Once

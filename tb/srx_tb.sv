@@ -1588,20 +1588,95 @@ module srx_tb;
     finish_run();
   endtask
 
-  // Fade of one satellite ending in mid-frame
+  // In fade B leads by N/2 less FADE_BELOW_HALF symbols, inside the quarter symbol around N/2 where a
+  // satellite placed beside the other gets weight only after a pairing check. The arrival times read about
+  // 0.04 symbol farther from N/2 than set. B takes the delay that place_satellites gives a trailing
+  // satellite, so its first frame start after the demodulators lock comes N/2 before A's, and A is placed
+  // beside B.
+  localparam real FADE_BELOW_HALF = 0.125;
+
+  // Both satellites are moved by this many samples so that at A's unique word end B's symbol of the same
+  // frame position comes in the next decimated sample. The writers then differ by N/2 - 1, and only the
+  // arrival times, almost a symbol, place A near N/2. Three to seven samples do.
+  localparam int  FADE_PHASE_SAMPLES = 5;
+
+  // A pairing check and its move to trailing take about two frames of 288 symbols.
+  localparam int  FADE_CHECK_FRAMES = 12;
+
+  // Judge a satellite placed beside the other near N/2 once it is in lock: both tracked within the time
+  // limit, the trailing one pacing, no error flag and SKEW of the skew's sign, then a whole frame of both
+  // with every byte right. The frame under way at the placement may end early once.
+  task automatic judge_near_placement(input bit a_leads, input int frames, input string what);
+    logic [15:0] status;
+    logic [15:0] skew;
+    int misses;
+    int total;
+    int ended;
+    real placed_ns;
+
+    ended = monitor.frames_ended_early;
+    placed_ns = $realtime;
+    monitor.cuts_allowed = 1;
+    wait_both_tracked(frames * frame_us(), {what, ": both tracked"});
+    $display("%s: both tracked %0.0f symbols after the lock", what,
+             ($realtime - placed_ns) / (SAMPLES_PER_SYMBOL * ADC_PERIOD_NS));
+    read_near_half(a_leads, {what, ": tracked"}, total, status, skew);
+    wait_frames(1, 3 * frame_us(), {what, ": a whole frame of both"});
+    read_near_half(a_leads, {what, ": combined"}, misses, status, skew);
+    total += misses;
+    monitor.cuts_allowed = 0;
+    $display("%s: %0d frames ended early after the placement", what, monitor.frames_ended_early - ended);
+    if (total != 0)
+      bench_fail($sformatf("%s: DESKEW_STATUS 0x%04h and SKEW %0d with %s leading by %0.2f symbols", what, status,
+                           $signed(skew), a_leads ? "A" : "B", frame_length / 2.0 - FADE_BELOW_HALF));
+  endtask
+
+  // Fade of one satellite ending in mid-frame, with B leading by just under N/2. A is placed beside B at
+  // the acquisition and B beside A after the fade, which drops it at its first missed unique word.
   task automatic run_fade();
+    logic [15:0] value;
+    longint start;
+    real lead;
+    real limit_ns;
+
+    start = frame_length - ACQUISITION_SYMBOLS % frame_length;
+    lead = (frame_length / 2.0 - FADE_BELOW_HALF) * SAMPLES_PER_SYMBOL;
+    set_lead(channel_b, channel_a, 700 + FADE_PHASE_SAMPLES - start * SAMPLES_PER_SYMBOL + longint'($floor(lead)), lead);
+    if (sync_config == SYNC_CONFIG_RESET)
+      sync_config = SYNC_CONFIG_ONE_MISS;
+    watchdog_us += 2 * FADE_CHECK_FRAMES * frame_us();
+    $display("fade: B leads by %0.3f symbols, N/2 = %0d, SYNC_CONFIG 0x%04h, watchdog %0.0f us", placed_skew(),
+             frame_length / 2, sync_config, watchdog_us);
     power_on(16'h0000);
-    wait_frames(1, 12 * frame_us(), "fade: acquisition");
+
+    // B in lock first, then A placed beside it
+    limit_ns = $realtime + 12 * frame_us() * 1000.0;
+    forever begin
+      reg_read(REG_STATUS, value);
+      if (value[1:0] != 2'b00)
+        break;
+      if ($realtime > limit_ns)
+        bench_fail($sformatf("fade: STATUS 0x%04h, no frame lock within %0.0f us", value, 12 * frame_us()));
+      #(2000.0);
+    end
+    $display("fade: first frame lock STATUS 0x%04h at %0.1f us", value, $realtime / 1000.0);
+    if (value[1:0] != 2'b10)
+      bench_fail($sformatf("fade: STATUS 0x%04h, the run needs B in frame lock first", value));
     wait_status(16'h0003, 16'h0003, 3 * frame_us(), "fade: both frame locks");
+    $display("fade: A placed beside B at %0.1f us", $realtime / 1000.0);
+    judge_near_placement(1'b0, FADE_CHECK_FRAMES, "fade: acquisition");
 
     $display("fade: satellite B fades by 30 dB");
     ramp_gain(channel_b, 0.03, 200.0);
     wait_symbols(1.5 * frame_length);
     wait_symbols(random_below(frame_length / 2) + frame_length / 4);
+    reg_expect(REG_STATUS, 16'h0001, 16'h0003, "fade: B out of frame lock, A kept");
+    show_expect(REG_DESKEW_STATUS, "DESKEW_STATUS", 16'h0001, 16'h0037, "fade: A tracked alone");
     $display("fade: satellite B recovers in mid-frame");
     ramp_gain(channel_b, 1.0, 100.0);
     wait_status(16'h0003, 16'h0003, 6 * frame_us(), "fade: B back in lock");
-    wait_frames(1, 3 * frame_us(), "fade: combined again");
+    $display("fade: B placed beside A at %0.1f us", $realtime / 1000.0);
+    judge_near_placement(1'b0, FADE_CHECK_FRAMES / 2, "fade: B back");
     check_flags("fade");
     finish_run();
   endtask
