@@ -173,8 +173,24 @@ foreach pin [get_pins -hierarchical */CLK] {
 set capture_clock_nets [get_nets {adc_capture_trunk_clock adc_capture_clock_* adc_capture_test_clock}]
 set_dont_touch $capture_clock_nets
 estimate_parasitics -placement
+set before_repair {}
+foreach inst [$block getInsts] { dict set before_repair [$inst getName] 1 }
 repair_clock_nets -max_wire_length $cts_max_wire_length
 unset_dont_touch $capture_clock_nets
+
+# size the new wire buffers of clock nets to at least the leaf drive
+# A wire buffer of the smallest size drove the last 300 um of a leaf net to two read registers of deskew
+# A's third SRAM wrapper, and sign-off read their clock slew at the typical corner as 158.7 ps against
+# 150 ps (layout of the pairing check's first run).
+set resized 0
+foreach inst [$block getInsts] {
+    if {[dict exists $before_repair [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $clock_wire_small_cells $master] < 0} continue
+    $inst swapMaster [$db findMaster $clock_wire_cell]
+    incr resized
+}
+puts "clock wires: $resized wire buffers sized to $clock_wire_cell"
 
 # time behind the built tree
 foreach mode {func shift} {

@@ -147,6 +147,8 @@ set fast_libs [list \
 set cts_cluster_size 8
 set cts_max_skew 0.5
 set cts_max_wire_length 300
+set clock_wire_cell sg13g2_buf_4
+set clock_wire_small_cells {sg13g2_buf_1 sg13g2_buf_2}
 set divider_clock_cell sg13g2_dlygate4sd3_1
 set capture_registers {*u_adc_frontend.capture_a?* *u_adc_frontend.capture_b?*}
 set capture_clock_root *u_adc_clock_mux.u_mux
