@@ -1162,7 +1162,19 @@ datapath reset::
    BENCH FAIL: bist: after the datapath reset: frame 14, held for B placed at position 86, not sent, frame 15 came first (at 2774.087 us)
 
 With ``skew_reads`` as the twelfth run, the check caught 26 of 30 mutants over
-all modules and 19 of 20 in control logic, with the survivors below (the release
+all modules and 19 of 20 in control logic.
+
+The pairing check of the quarter symbol band (deskew chapter, Pairing check) drew
+two mutants of the all-modules draw into its own logic and the tracker's distance
+from N/2, and no run of the set placed a satellite within the band, so the check
+caught 24 of 30 (``signoff run signoff/srx_chip.toml --only mutants,coverage`` on
+the first form of the check). ``fade`` now places a satellite within the band
+twice (see Checks) and catches both: a stuck bit of the state machine of B's
+comparisons, and an inverted bit of the symbol constant in the distance, which
+places A, whose writers' difference is N/2 - 1 at its placement, leading with
+weight a frame off. On the RTL of commit 8d304c9 with that ``fade`` the check
+caught 26 of 30 and 19 of 20, ``fade`` catching five of them, with the survivors
+below, and coverage read 97.98% of lines and 96.53% of branches (the release
 record gives the run).
 
 These mutants survive. No sign-off run shows the effect of the first three, and

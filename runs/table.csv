@@ -59,3 +59,7 @@ run,stage,acs_units,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,recor
 47,sign-off timing groups (clocks fail: shift port skew 1.952 ns),8,,0.367,0.00,0.021,0,,,35_pairing_check.rst
 48,sign-off figure checks (partial record),8,42427,0.494,0.00,0.027,0,,917870,35_pairing_check.rst
 49,release sign-off (pass),8,42427,0.494,0.00,0.027,0,0,917870,35_pairing_check.rst
+50,sign-off timing groups (clocks fail: typical clock slew 158.7 ps),8,44584,0.008,0.00,0.016,0,,,36_pairing_by_frames.rst
+51,sign-off timing groups (pass),8,,0.059,0.00,0.034,0,,,36_pairing_by_frames.rst
+52,sign-off timing groups (pass),8,44511,0.639,0.00,0.045,0,,,36_pairing_by_frames.rst
+53,sign-off figure checks (partial record),8,44511,0.639,0.00,0.045,0,,981538,36_pairing_by_frames.rst

@@ -121,7 +121,7 @@ that decided something are in [runs/](runs/), listed in [runs/table.csv](runs/ta
 Closed, besides the targets above:
 
 - Routing: global routing without overflow, detailed routing without a violation, on the 2,798 um die with seal ring and fill.
-- Pairing near N/2: a satellite placed within three symbols of N/2 gets weight only once its symbols agree with the other satellite's (288 of 384 sign bits over 192 pairs), and is placed a frame the other way when they do not; the long runs `near_half_noise` (8 dB, one converter sample below N/2) and `near_half_fraction` (no noise, 1/256 to 1/40 symbol below N/2) fail on release 1.5, with frames combined a frame apart, and pass now, with the trailing satellite pacing and SKEW's sign right in every round ([runs/35_pairing_check.rst](runs/35_pairing_check.rst)).
+- Pairing near N/2 with any payload: the arrival times give the side of N/2 outside a quarter symbol of it (the receiver model's arrival error at 7 dB is 0.029 symbol rms, 0.131 at most), and within it a pairing check compares each arriving symbol with the other satellite's newest symbol at the same frame position, so both candidate pairings are measured on the same frames and only frames that differ decide. The long runs `near_half_same`, `near_half_fixed`, `near_half_fixed_close` and `near_half_held` (frames that repeat but for a frame number, or but for their last 8 bytes) fail on release 1.6, with the trailing satellite paired a frame off and wrong bytes, and pass now; `near_half_noise`, `near_half_fraction` and `near_half_margin` (7 dB, 0.30 to 0.45 symbol below N/2) pass as well ([runs/36_pairing_by_frames.rst](runs/36_pairing_by_frames.rst)).
 - Byte gaps after both satellites return: the first frame is held for a late trailing satellite only after a datapath reset; `both_return_a` and `both_return_b` fail on release 1.5 with bytes 229 us apart and pass now.
 - Gate-level capture runs: the SRAMs' self-test enable, which the macros' timing views leave untimed and a scan register used to switch just after each edge, is held low in test mode; the SDF gives the SRAM reads the Liberty's delay from both clock pins. Both corners pass on the release netlist, and the late-tree bad case fails at both, as it must ([doc/gate_checks.rst](doc/gate_checks.rst)).
 - Scan-shift port skew: the clock stage delays the ADC branch until it is within 0.8 ns of the mean at the slow corner (sign-off 1.008 ns of 1.5 ns, against 1.95 ns on the first layout of this release) ([doc/floorplan.rst](doc/floorplan.rst)).
@@ -138,8 +138,10 @@ Closed, besides the targets above:
 Open:
 
 - Current density: the own check fails on Metal1 rail segments between decap cells, whose currents in sign-off's drop solution break Kirchhoff's law (a `tool:` row in [signoff/pending](signoff/pending)); the same layout solved without its decap cells reads 74.8% of the allowance at worst, and that run stands in; sign-off 1.6d gave the same fault again on release 1.6 (22 VDD and 17 VSS segments, up to 150.4%) ([runs/31_decap_spares.rst](runs/31_decap_spares.rst)).
-- The pairing check needs consecutive frames to carry different data: with the same data in every frame a pairing a frame apart passes it, and bytes stay right but SKEW can read the wrong side of N/2. A satellite whose check fails both ways is dropped and tried again at each of its unique words, and with a skew near N/2 each trailing move ends the other satellite's frame under way early, so a satellite whose check keeps failing, far below the specified Es/N0 for example, costs the good one part of every frame (found in the deskew unit case `near_check_both_wrong`) ([doc/units/deskew.rst](doc/units/deskew.rst)).
-- The first placement of a trailing satellite near N/2 comes leading, and its check and move end that frame early (the frame before stays whole).
+- Within a quarter symbol of N/2 a second satellite gets no weight while consecutive frames repeat, so the chip decodes the first alone until they differ in enough sign bits within 256 symbols (32 without noise, about 45 at 7 dB Es/N0); a payload with a fixed part and a few bytes that change each frame may never give it weight at low Es/N0 ([doc/units/deskew.rst](doc/units/deskew.rst)).
+- A pairing check's decision is final until the satellite loses lock: nothing checks the pairing again, so a wrong decision (noise alone at most 6.8e-9 a window, or a slip that the frame synchronizer never reports at a UW) would combine the satellites a frame off until then; the deskew unit case `near_check_both_wrong` shows it with symbols made to mislead.
+- Within the band the trailing satellite is placed leading first and moved by its check, which ends that frame early (the frame before stays whole).
+- Outside the band the side rests on the arrival times alone. In the receiver model a satellite that has lost its signal but not yet its frame lock lets its arrival difference wander by up to 1.2 symbols, so a placement beside it 0.25 to 1.2 symbols from N/2 could take the wrong side until that satellite drops; no run covers it. In ``fade`` the measured arrival difference read about 0.02 to 0.04 symbol farther from N/2 than the delays set, a bias whose cause was not found.
 - Sign-off's twelfth bench run catches the mutant with a stale phase of stream B at its 2,353rd of 3,000 readings of SKEW with seed 1; a change in the demodulator's timing loop can move that reading, and the run must then be checked against the mutant again ([doc/verification.rst](doc/verification.rst)).
 - Five mutants survive, three without effect in any sign-off run and two that change no output; each has its reason in [doc/verification.rst](doc/verification.rst).
 - The tree builder hangs `A_CLK` and `A_BIST_CLK` of one deskew SRAM on different leaves; both carry the same clock, and the gate-level SDF step lists the SRAM.
