@@ -8,6 +8,36 @@ SIGNOFF PASS. If you use an older release, read its
 known faults below, and the `README <../README.md>`__ gives the figures of the
 current release.
 
+Release 1.7
+-----------
+
+Release 1.7 is commit a3cef20, tagged ``v1.7``. The runs that signed it off are recorded in
+`runs/36_pairing_by_frames.rst <../runs/36_pairing_by_frames.rst>`__. It decides the pairing of the
+two satellites near N/2 by the arrival times outside a quarter symbol of N/2 and within it by a
+pairing check on the symbols in which the two candidate frames differ, and its layout was run anew
+from synthesis, with no ECO patch or metal change.
+
+RELEASE_RESULT
+
+Changes against release 1.6:
+
+* A placement within three symbols of N/2 takes its side from the true difference, the writers'
+  difference plus the arrival difference, unless that lies within a quarter symbol of N/2.
+* Within the quarter symbol the stream is placed leading without weight, and the new pairing check
+  compares each arriving symbol with the other stream's newest symbol at the same frame position.
+  A window of 256 symbols a stream decides when one pairing disagrees in at least twice the other's
+  sign bits plus 32. Frames that repeat decide nothing, and the stream then stays without weight. A
+  stream found trailing is moved, with weight, 192 data symbols into a frame. The 192-pair check,
+  its second check after a move and its drop with ``ERROR_A`` or ``ERROR_B`` are gone.
+* The clock stage sizes the long-wire repair's clock buffers to ``sg13g2_buf_4`` at least.
+* Five long bench runs with frames that repeat but for a frame number or their last 8 bytes, or at
+  7 dB 0.30 to 0.45 symbol below N/2. ``fade`` places a satellite within the band twice.
+
+Known faults of release 1.6, mended in 1.7: with frames that repeated in the first 192 data
+symbols after a placement near N/2, the trailing satellite could be paired a frame off, with
+wrong bytes once the frames differed, and SKEW a frame off. Release 1.6 also placed satellites 0.5
+to 3 symbols from N/2 by the symbols where the arrival times had been right.
+
 Release 1.6
 -----------
 

@@ -836,12 +836,12 @@ judges. The following cases are narrower than the interface allows, or not run:
 Results
 -------
 
-In the release run of commit a9285b8, sign-off's bench check passes (17 of 17
-items), with the twelve runs, ``skew_reads`` among them, taking 48.9 s together
-(``rtl_simulation_s``) on a host shared with another run, and 39.8 s on the main
-build of commit eaeb8d3. Coverage reads 97.5% of lines and 95.7% of branches, the
-mutation check 26 of 30 and 19 of 20 (see Mutation check), and the 21 long runs
-of ``make bench-long`` pass. The figures below are those of earlier commits.
+In the release run of commit a3cef20, sign-off's bench check passes (17 of 17
+items), with the twelve runs taking 55 s together (``rtl_simulation_s``) on a
+host shared with another run, and 50 s in the record run of the same commit's
+layout. Coverage reads 97.98% of lines and 96.53% of branches, the mutation check
+26 of 30 and 19 of 20 (see Mutation check), and the 26 long runs of ``make
+bench-long`` pass. The figures below are those of earlier commits.
 
 All eleven runs of the sign-off set pass, and sign-off's bench, coverage and
 mutation checks pass on them (lines 97.9% and branches 96.8% covered, 26 of 30

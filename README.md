@@ -9,41 +9,38 @@ clock, and a serial register ring gives access to configuration, status and the
 memory self-test. The chip is one flat level, `srx_chip`, in IHP SG13G2 at
 118.08 MHz, with a 58-pad ring.
 
-This README describes release 1.6, commit a9285b8, tagged `v1.6`, signed off
-with SIGNOFF PASS under the release bars ([runs/35_pairing_check.rst](runs/35_pairing_check.rst)).
-It decides the pairing of the two satellites near N/2 by their symbols, so a skew
-however close below N/2 is combined without a frame of difference, holds the first
-frame for a late trailing satellite only after a datapath reset, keeps the SRAMs'
-self-test enable low in test mode, and delays the ADC clock branch in scan shift.
-The layout was run anew from synthesis, with no ECO patch or metal change; the
-flow's own ECO stage pads hold as before. The free sites hold decap cells, and
-1,012 spare cells stand in clusters among the logic.
+This README describes release 1.7, commit a3cef20, tagged `v1.7`, signed off
+with SIGNOFF PASS under the release bars ([runs/36_pairing_by_frames.rst](runs/36_pairing_by_frames.rst)).
+It takes the side of N/2 of a satellite placed near N/2 from the arrival times
+outside a quarter symbol of N/2, and within it from a pairing check that compares
+both candidate pairings on the symbols in which the frames differ, so no payload
+makes it combine the satellites a frame apart. The layout was run anew from
+synthesis, with no ECO patch or metal change; the flow's own ECO stage pads hold
+as before. The free sites hold decap cells, and 1,012 spare cells stand in
+clusters among the logic.
 [doc/release_notes.rst](doc/release_notes.rst) gives the history of the releases.
 
 ![Routed chip](doc/images/routed.png)
 
 ## Targets and results
 
-Every sign-off figure comes from the release run of commit a9285b8
+Every sign-off figure comes from the release run of commit a3cef20
 (`make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean clone, layout DEF
-MD5 203813c51bd33bb05397655952886d95)
-([runs/35_pairing_check.rst](runs/35_pairing_check.rst)). The rows of the
-project's own checks, the gate-level runs, the stuck-at set and the hand-off
-views come from the same run. Its only failure was `make check-em`, the one row
-of [signoff/pending](signoff/pending): current density, open as a fault of
-sign-off's drop solver at the decap cells, with `make check-em-nodecap` passing
-in its place (see Open). The kit's extra DRC rules ran on a build of the same
-layout (same DEF MD5).
+MD5 abb3939bd0bf1fb5b78d3acda5bfdac0)
+([runs/36_pairing_by_frames.rst](runs/36_pairing_by_frames.rst)). The rows of the
+project's own checks (drop and current density at 1.25 times peak, droop,
+utilization, gating, size with spare cells) still give the figures of release
+1.6 until the same run's checks end; its sign-off part and long runs have passed.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.4688 ns | setup slack +0.494 ns (func, deskew reader's read pipeline to its pair register), +12.85 ns (shift) | sign-off slack |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.4688 ns | setup slack +0.639 ns (func, an SRAM of deskew A to its wrapper's read register), +9.91 ns (shift) | sign-off slack |
 | ADC clock 59.04 MHz, ring clock 10 MHz, out_div_clk | met | 42 of 42 slack items pass | sign-off slack |
-| Hold, fast corner, 50 ps | >= 0 | +0.027 ns worst (an ADC input in shift, padded to it on the routed layout); +0.060 ns in func | sign-off slack |
-| ADC bus input delay | 2.0 ns min, 11.0 ns max | constraints pass; ADC capture setup at the slow corner +4.00 ns in sign-off (capture_a[3]) | sign-off sdc, slack; flow |
-| Output port, ring port budgets | 45% / 40% | pass; output setup +31.41 ns, output hold +0.316 ns (fast) | sign-off slack, sdc |
-| Port registers near the mean arrival | 3% or 500 ps | adc_clk port skew 0.440 ns of 0.508 ns (slow corner, a sample FIFO register), core_clk in shift 1.008 ns of 1.5 ns (slow corner, an SRAM read-data register) | sign-off clocks |
-| Clock slew at the typical corner | 150 ps | 141.0 ps | sign-off clocks |
+| Hold, fast corner, 50 ps | >= 0 | +0.045 ns worst (an ADC input in shift, padded to it on the routed layout); +0.068 ns in func | sign-off slack |
+| ADC bus input delay | 2.0 ns min, 11.0 ns max | constraints pass; ADC capture setup at the slow corner +3.75 ns in sign-off (capture_b[9]) | sign-off sdc, slack; flow |
+| Output port, ring port budgets | 45% / 40% | pass; output setup +31.70 ns, output hold +0.401 ns (fast) | sign-off slack, sdc |
+| Port registers near the mean arrival | 3% or 500 ps | adc_clk port skew 0.182 ns of 0.508 ns (slow corner, a front-end register of channel B), core_clk in shift 0.800 ns of 1.5 ns (slow corner, an SRAM read-data register) | sign-off clocks |
+| Clock slew at the typical corner | 150 ps | 125.3 ps | sign-off clocks |
 | Slew, capacitance, fanout | Liberty and SDC | 19 of 19 items pass | sign-off electrical |
 | Scan: four chains through shared pads | equal length | 1,758 to 1,762 flops, 12 lockup latches in all, each synchronizer's second stage right behind its first; shift simulation passes with every soft-reset bit set | `make gate`, `make check-floorplan` |
 | Clock gating of demodulator and decoder registers | covered | every flip-flop behind a gate or listed with its reason: 1,125 of 1,140 in each demodulator, 1,215 of 1,233 in the decoder | `make checks` |
@@ -51,26 +48,23 @@ layout (same DEF MD5).
 | Die, pads, seal ring, fill | square, 58 pads; die area goal 7,828,804 um2 | 2,798 um (7,828,804 um2), 58 pads, seal ring and fill in the GDS | `make gds`, sign-off goals |
 | Pad sides and tuner order | plan | pass | `make check-floorplan`, `make pinout` |
 | Signal layers | Metal1 to Metal5 | pass | sign-off routing |
-| Static drop at the peak run's power | 1.6% | 0.732% VDD, 0.656% VSS (self-test, 95.83 mW at the typical corner) | sign-off ir |
+| Static drop at the peak run's power | 1.6% | 0.739% VDD, 0.667% VSS (self-test, 97.98 mW at the typical corner) | sign-off ir |
 | Static drop at 1.25 times peak | 2% per rail | 0.915% VDD, 0.819% VSS | `make checks` |
 | Current density at 1.25 times peak | 70% of the DC limit | open: 22 VDD and 17 VSS Metal1 rail segments between decap cells read up to 100.6% and 150.4% of the allowance in the solver's currents, which break Kirchhoff's law there; with the decap cells left out of the solved layout the worst item is 74.8% of the allowance (a Metal1 rail), under the limit | `make checks` (check-em, check-em-nodecap) |
 | Droop within a core cycle (own budget) | 60 mV on the decap cells; package and board at most 600 pC a cycle (self-test), 20 pC (decode) | 188.8 mV in the self-test and 63.2 mV in the decode run on the 4.388 nF of decap cells alone, leaving 565.2 and 13.8 pC a cycle to the package and board | `make checks` (check-dynamic) |
 | Sustained rate | 72.4 core cycles a symbol | 72.14 | bench, test=workload |
 | Skew between the satellites | 10,168 symbols | decoded exactly with A and with B leading | `make bench-long` |
-| Planned size | about 31,000 cells | 42,427 cells at synthesis (37% over), ACS_UNITS = 8; the layout adds 1,012 spare cells and 1,012 tie cells | sign-off size, `make checks` |
+| Planned size | about 31,000 cells | 44,511 cells at synthesis (44% over), ACS_UNITS = 8; the layout adds 1,012 spare cells and 1,012 tie cells | sign-off size, `make checks` |
 | DRC, LVS | no marker | DRC clean (main deck with density); the kit's extra rules found 0 markers outside the kit's black boxes; LVS 25 of 25 pass | sign-off drc, lvs; `make drc-extra` |
 
 Function: the top-level bench's twelve runs pass (17 of 17 items) and catch each
-of the five planted design faults; coverage passes (lines 97.5%, branches 95.7%);
+of the five planted design faults; coverage passes (lines 97.98%, branches 96.53%);
 mutants pass (26 of 30 and 19 of 20 caught), with five survivors, each with a
 written reason in [doc/verification.rst](doc/verification.rst); the gate-level
 bench passes (24 of 24). Equivalence, the RTL comparison, structure and crossings pass on the final
-netlist, spare cells included. The 21 long bench runs pass; the four that
-place a satellite just below N/2 with noise or a fractional delay and take both
-satellites away and back fail on release 1.5. On the release netlist the
-gate-level scan, reset, self-test and capture runs pass at both corners, and
-every bad case fails as it must, the late ring clock tree at both corners among
-them. The stuck-at set reaches 90.53% fault and 99.96% test coverage with 2,636 patterns on the release netlist, and a sample of 32 simulated on it matches the prediction; the spare cells' 8,556 faults cannot be tested. Every hand-off view passes its check, and every bad view fails.
+netlist, spare cells included. The 26 long bench runs pass; the four that send
+frames near N/2 that repeat but for a frame number or their last 8 bytes fail on
+release 1.6. The release run's gate-level runs, stuck-at set and hand-off views on this netlist are still running; on release 1.6 all passed.
 
 ## Deliverables
 
@@ -99,7 +93,7 @@ tool runs each step).
 | `make place` | the flow through detailed placement, with timing |
 | `make route gds` | clock tree, routing, finishing, and the GDS with seal ring and fill |
 | `make gate` | gate-level scan shift, four-state reset, self-test and capture simulations (fast and slow corner) on the final netlist, with their bad cases (about 25 minutes) |
-| `make bench-long` | the 21 long top-level bench runs: the largest skew, slips at a frame's end with both satellites and with one alone, the sample-cadence resets with MISS_LIMIT 1, a stream placed during the pairs after the last loss, the converter clock 200 ppm fast for 16,000 symbols, the output port across datapath resets, a late placement of the trailing satellite, skews within a symbol, a quarter symbol and a fraction of a converter sample of N/2, at 8 dB and without noise, both satellites lost and back, and 9,000 readings of SKEW |
+| `make bench-long` | the 26 long top-level bench runs: the largest skew, slips at a frame's end with both satellites and with one alone, the sample-cadence resets with MISS_LIMIT 1, a stream placed during the pairs after the last loss, the converter clock 200 ppm fast for 16,000 symbols, the output port across datapath resets, a late placement of the trailing satellite, skews within a symbol, a quarter symbol and a fraction of a converter sample of N/2, at 8 dB and without noise, frames near N/2 that repeat but for a frame number or their last 8 bytes, skews 0.30 to 0.45 symbol below N/2 at 7 dB, both satellites lost and back, and 9,000 readings of SKEW |
 | `make atpg`, `make atpg-check`, `make atpg-bad`, `make atpg-model-bad` | stuck-at patterns for the scan chains with their coverage report; a sample simulated on the final netlist against the prediction; an injected fault that must fail there; and the test model's clock tracing on three small netlists (seconds, no chip netlist needed) |
 | `make bench-random-start` | the self-test run from 120 random start states, failing on any assertion |
 | `make checks`, `make checks-bad` | own target checks: drop and current density at 1.25 times peak (the latter also on the layout without its decap cells), utilization, clock gating, the crosstalk estimate (`make check-crosstalk`), the dynamic supply figure (`make check-dynamic`); and each on its bad case |
@@ -133,7 +127,7 @@ Closed, besides the targets above:
 - Held tails of an interrupted frame with MISS_LIMIT 1: the deskew reader sends pairs without weight after the last stream drops, and `replace_pairs` places a stream again during those pairs.
 - Hand-off timing models: the check compares each arc with its most demanding signed-off path and passes at all three corners ([flow/handoff.mk](flow/handoff.mk)).
 - Crosstalk on the control and reset nets: `make check-crosstalk` puts every victim under 0.3 of the supply, worst 0.225 (net28904); every tie pin has its own tie cell beside it.
-- `make ci` (`.ci/run` with an empty HOME on a clean clone) passed in 13 minutes 48 seconds on commit a9285b8, while the release run shared the host, against the 20-minute aim; the twelve sign-off bench runs took 39.8 s on a lighter host and 46 s on that loaded one, against their 40 s budget ([doc/verification.rst](doc/verification.rst)).
+- `make ci` (`.ci/run` with an empty HOME on a clean clone) passed in 16 minutes 54 seconds on commit a3cef20, while the release run shared the host, against the 20-minute aim.
 
 Open:
 
@@ -148,8 +142,8 @@ Open:
 - The self-test's charge within a core cycle needs more capacitance than the free sites hold, so the package and board must supply up to 600 pC a cycle ([doc/integration.rst](doc/integration.rst)); the decode run needs none.
 - No sign-off check covers crosstalk; the own estimate takes every aggressor at once, no switching windows, tie cells at the library's weakest drive (their Liberty gives none) and no effect on delay.
 - The floorplan departs from the plan's band contents: only the SRAM wrappers, the read-data bank multiplexers and the ADC capture registers stay in bands A and B ([runs/09_floorplan.rst](runs/09_floorplan.rst)); a fresh review of the chapter found four faults, F1 to F4, with their fixes in [doc/design_review.rst](doc/design_review.rst).
-- The chip is 42,427 cells against the planned 31,000; no function was cut.
-- adc_clk port skew is 0.440 ns of the 0.508 ns allowed at the slow corner (0.277 ns on release 1.5), between sample FIFO write registers of the ADC branch.
+- The chip is 44,511 cells at synthesis against the planned 31,000, of which the pairing check of release 1.7 added about 2,100; no function was cut.
+- The twelve sign-off bench runs took 55 s in the release run and 50 s in the record run, against the 40 s that sign-off notes; `fade` grew from 1.4 to 2.6 ms of simulated time with its two placements near N/2 ([doc/verification.rst](doc/verification.rst)).
 - A slip is still sent wrong where neither the misalignment detector nor the slip correction covers it: below SNR code 5 on either stream more than 59 symbols before the frame end, or when the detector breaks more than 64 symbols after the slip ([doc/units/combiner.rst](doc/units/combiner.rst)).
 - Slow acquisition: with `+seed=21`, `resets_min` fails its 702 us carrier-lock limit after one of nine chip resets (937 us, from about half a symbol off the timing lock point, where the Gardner detector is unstable); in 2,000 model runs 0.95% took longer than 768 symbols; no requirement bounds acquisition, and seed 1, which the sign-off set runs, passes ([doc/units/demodulator.rst](doc/units/demodulator.rst)).
 - The corner SPEF files of the hand-off scale the one nominal extraction's capacitance by 1.12 and 0.88 and keep its resistance, as sign-off's own corners do ([doc/integration.rst](doc/integration.rst)).
