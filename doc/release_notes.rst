@@ -17,7 +17,10 @@ two satellites near N/2 by the arrival times outside a quarter symbol of N/2 and
 pairing check on the symbols in which the two candidate frames differ, and its layout was run anew
 from synthesis, with no ECO patch or metal change.
 
-RELEASE_RESULT
+Sign-off gave SIGNOFF PASS under the release bars on 2026-12-26, with sign-off 1.6d. It passed 32
+checks, the faults check with five planted design faults, the record check and the mutation check
+(26 of 30 and 19 of 20) among them. Frozen and levels had nothing to judge. The release run's layout
+is the main build's (DEF MD5 abb3939bd0bf1fb5b78d3acda5bfdac0), and its 26 long bench runs passed.
 
 Changes against release 1.6:
 
