@@ -113,3 +113,20 @@ The worst setup path runs from an SRAM of deskew A to its wrapper's read registe
 --record``, 9 checks passed) wrote these figures to ``runs/signoff.csv``; its bench runs took 50 s in all,
 against the 40 s that sign-off notes. The mutation check on commit 8d304c9 caught 26 of 30 and 19 of 20,
 and coverage read 97.98% of lines and 96.53% of branches.
+
+Release record
+--------------
+
+The release run of commit a3cef20 (``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean clone,
+build under ``/var/cache``) built the same layout as the main build (DEF MD5
+abb3939bd0bf1fb5b78d3acda5bfdac0) and ended its sign-off part::
+
+   PASS  gatesim      24 of 24 items passed, 2863 s
+   PASS  mutants      2 of 2 items passed, 2871 s
+   PASS  faults       5 of 5 items passed, 1536 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS srx_chip: 32 passed; not applicable: frozen, levels
+
+Its 26 long bench runs passed. The kit's extra DRC rules (``make drc-extra``, 4,599 s) ran on the main
+build of the same layout and found no marker outside the kit's black boxes. CI (``.ci/run`` with an empty
+HOME on a clean clone of a3cef20) passed in 1,014 s while the release run shared the host.
