@@ -108,7 +108,7 @@ Port skew, adc_clk, slow (ns)   0.440               0.182
 Port skew, shift, slow (ns)     1.008               0.800
 ==============================  ==================  ==================
 
-The worst setup path runs from an SRAM of deskew A to its wrapper's read register. The partial record run
+The worst setup path runs from an SRAM of deskew A to its wrapper's read register. On this layout every SRAM has its two clock pins, ``A_CLK`` and ``A_BIST_CLK``, on one leaf net, where release 1.6 had one deskew SRAM with the two on different leaves. The partial record run
 (``signoff run signoff/srx_chip.toml --only size,placement,slack,constrained,exceptions,sdc,bench,power,routing
 --record``, 9 checks passed) wrote these figures to ``runs/signoff.csv``; its bench runs took 50 s in all,
 against the 40 s that sign-off notes. The mutation check on commit 8d304c9 caught 26 of 30 and 19 of 20,

@@ -138,7 +138,6 @@ Open:
 - Outside the band the side rests on the arrival times alone. In the receiver model a satellite that has lost its signal but not yet its frame lock lets its arrival difference wander by up to 1.2 symbols, so a placement beside it 0.25 to 1.2 symbols from N/2 could take the wrong side until that satellite drops; no run covers it. In ``fade`` the measured arrival difference read about 0.02 to 0.04 symbol farther from N/2 than the delays set, a bias whose cause was not found.
 - Sign-off's twelfth bench run catches the mutant with a stale phase of stream B at its 2,353rd of 3,000 readings of SKEW with seed 1; a change in the demodulator's timing loop can move that reading, and the run must then be checked against the mutant again ([doc/verification.rst](doc/verification.rst)).
 - Five mutants survive, three without effect in any sign-off run and two that change no output; each has its reason in [doc/verification.rst](doc/verification.rst).
-- The tree builder hangs `A_CLK` and `A_BIST_CLK` of one deskew SRAM on different leaves; both carry the same clock, and the gate-level SDF step lists the SRAM.
 - The self-test's charge within a core cycle needs more capacitance than the free sites hold, so the package and board must supply up to 600 pC a cycle ([doc/integration.rst](doc/integration.rst)); the decode run needs none.
 - No sign-off check covers crosstalk; the own estimate takes every aggressor at once, no switching windows, tie cells at the library's weakest drive (their Liberty gives none) and no effect on delay.
 - The floorplan departs from the plan's band contents: only the SRAM wrappers, the read-data bank multiplexers and the ADC capture registers stay in bands A and B ([runs/09_floorplan.rst](runs/09_floorplan.rst)); a fresh review of the chapter found four faults, F1 to F4, with their fixes in [doc/design_review.rst](doc/design_review.rst).
