@@ -130,3 +130,15 @@ abb3939bd0bf1fb5b78d3acda5bfdac0) and ended its sign-off part::
 Its 26 long bench runs passed. The kit's extra DRC rules (``make drc-extra``, 4,599 s) ran on the main
 build of the same layout and found no marker outside the kit's black boxes. CI (``.ci/run`` with an empty
 HOME on a clean clone of a3cef20) passed in 1,014 s while the release run shared the host.
+
+The project's own checks in the same run: the drop at 1.25 times peak passed (0.924% VDD, 0.834% VSS),
+utilization read 53.8% (54.4% with the 1,078 spare cells and their ties), gating and crosstalk passed
+(worst 0.243 of the supply, net31031). ``check-em`` failed on 14 VSS Metal1 rail segments, up to 149% of
+the allowance, the ``tool:`` row of ``signoff/pending``, and ``check-em-nodecap`` passed in its place,
+with 82.2% at worst. ``check-dynamic`` failed for the decode run::
+
+   decode: core 33.63 mW, 28.02 mA, 296.6 pC a cycle, droop 69.66 mV, package 41.13 pC a cycle, budget needs 4.944 nF
+   FAIL decode: package 41.13 pC a cycle, at most 20 pC
+
+Release 1.6 left 13.8 pC to the package in the same run, with 4.388 nF of decap cells against 4.259 nF
+now. That miss stays open.

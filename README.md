@@ -16,7 +16,7 @@ outside a quarter symbol of N/2, and within it from a pairing check that compare
 both candidate pairings on the symbols in which the frames differ, so no payload
 makes it combine the satellites a frame apart. The layout was run anew from
 synthesis, with no ECO patch or metal change; the flow's own ECO stage pads hold
-as before. The free sites hold decap cells, and 1,012 spare cells stand in
+as before. The free sites hold decap cells, and 1,078 spare cells stand in
 clusters among the logic.
 [doc/release_notes.rst](doc/release_notes.rst) gives the history of the releases.
 
@@ -28,9 +28,11 @@ Every sign-off figure comes from the release run of commit a3cef20
 (`make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean clone, layout DEF
 MD5 abb3939bd0bf1fb5b78d3acda5bfdac0)
 ([runs/36_pairing_by_frames.rst](runs/36_pairing_by_frames.rst)). The rows of the
-project's own checks (drop and current density at 1.25 times peak, droop,
-utilization, gating, size with spare cells) still give the figures of release
-1.6 until the same run's checks end; its sign-off part and long runs have passed.
+project's own checks come from the same run. Its failures were `make check-em`,
+the one row of [signoff/pending](signoff/pending), with `make check-em-nodecap`
+passing in its place, and `make check-dynamic` in the decode run, which stays
+open (see Open). The kit's extra DRC rules ran on a build of the same layout
+(same DEF MD5).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -44,17 +46,17 @@ utilization, gating, size with spare cells) still give the figures of release
 | Slew, capacitance, fanout | Liberty and SDC | 19 of 19 items pass | sign-off electrical |
 | Scan: four chains through shared pads | equal length | 1,758 to 1,762 flops, 12 lockup latches in all, each synchronizer's second stage right behind its first; shift simulation passes with every soft-reset bit set | `make gate`, `make check-floorplan` |
 | Clock gating of demodulator and decoder registers | covered | every flip-flop behind a gate or listed with its reason: 1,125 of 1,140 in each demodulator, 1,215 of 1,233 in the decoder | `make checks` |
-| Core utilization at RTL freeze | 52% | 52.4% for the function, 52.9% with the spare cells and their ties | `make checks`, sign-off placement |
+| Core utilization at RTL freeze | 52% | 53.8% for the function, 54.4% with the spare cells and their ties (within 2 points of 52%) | `make checks`, sign-off placement |
 | Die, pads, seal ring, fill | square, 58 pads; die area goal 7,828,804 um2 | 2,798 um (7,828,804 um2), 58 pads, seal ring and fill in the GDS | `make gds`, sign-off goals |
 | Pad sides and tuner order | plan | pass | `make check-floorplan`, `make pinout` |
 | Signal layers | Metal1 to Metal5 | pass | sign-off routing |
 | Static drop at the peak run's power | 1.6% | 0.739% VDD, 0.667% VSS (self-test, 97.98 mW at the typical corner) | sign-off ir |
 | Static drop at 1.25 times peak | 2% per rail | 0.924% VDD, 0.834% VSS | `make checks` |
-| Current density at 1.25 times peak | 70% of the DC limit | open: 14 VSS Metal1 rail segments read up to 149% of the allowance in the solver's currents (VDD none), as the solver's currents at decap cells did on releases 1.3 to 1.6 (these 14 were not examined one by one); with the decap cells left out of the solved layout release 1.6 read 74.8% of the allowance at worst, and this layout's run of that check is still going | `make checks` (check-em, check-em-nodecap) |
-| Droop within a core cycle (own budget) | 60 mV on the decap cells; package and board at most 600 pC a cycle (self-test), 20 pC (decode) | 188.8 mV in the self-test and 63.2 mV in the decode run on the 4.388 nF of decap cells alone, leaving 565.2 and 13.8 pC a cycle to the package and board | `make checks` (check-dynamic) |
+| Current density at 1.25 times peak | 70% of the DC limit | open: 14 VSS Metal1 rail segments read up to 149% of the allowance in the solver's currents (VDD none), as the solver's currents at decap cells did on releases 1.3 to 1.6 (these 14 were not examined one by one); with the decap cells left out of the solved layout the check passes, its worst item reading 82.2% of the allowance (a Metal1 rail) | `make checks` (check-em, check-em-nodecap) |
+| Droop within a core cycle (own budget) | 60 mV on the decap cells; package and board at most 600 pC a cycle (self-test), 20 pC (decode) | open: 199 mV in the self-test and 69.7 mV in the decode run on the 4.259 nF of decap cells alone, leaving 591.9 pC a cycle to the package and board in the self-test (pass) and 41.1 pC in the decode run, over its 20 pC | `make checks` (check-dynamic) |
 | Sustained rate | 72.4 core cycles a symbol | 72.14 | bench, test=workload |
 | Skew between the satellites | 10,168 symbols | decoded exactly with A and with B leading | `make bench-long` |
-| Planned size | about 31,000 cells | 44,511 cells at synthesis (44% over), ACS_UNITS = 8; the layout adds 1,012 spare cells and 1,012 tie cells | sign-off size, `make checks` |
+| Planned size | about 31,000 cells | 44,511 cells at synthesis (44% over), ACS_UNITS = 8; the layout adds 1,078 spare cells and 1,078 tie cells | sign-off size, `make checks` |
 | DRC, LVS | no marker | DRC clean (main deck with density); the kit's extra rules found 0 markers outside the kit's black boxes; LVS 25 of 25 pass | sign-off drc, lvs; `make drc-extra` |
 
 Function: the top-level bench's twelve runs pass (17 of 17 items) and catch each
@@ -120,18 +122,19 @@ Closed, besides the targets above:
 - Gate-level capture runs: the SRAMs' self-test enable, which the macros' timing views leave untimed and a scan register used to switch just after each edge, is held low in test mode; the SDF gives the SRAM reads the Liberty's delay from both clock pins. Both corners pass on the release netlist, and the late-tree bad case fails at both, as it must ([doc/gate_checks.rst](doc/gate_checks.rst)).
 - Scan-shift port skew: the clock stage delays the ADC branch until it is within 0.8 ns of the mean at the slow corner (sign-off 1.008 ns of 1.5 ns, against 1.95 ns on the first layout of this release) ([doc/floorplan.rst](doc/floorplan.rst)).
 - Decoupling: 4.388 nF of decap cells between VDD and VSS, placed before detailed routing next to the clock cells, over the ACS array and in front of the SRAM pin edges; the capacitance of each cell is measured on the kit's transistor models ([doc/power.rst](doc/power.rst)).
-- Spare cells: 46 clusters of 22 (inverters, buffers, two-input gates, AND-OR, multiplexers, scan flip-flops with reset), each cell tied through its own tie cell, listed in the hand-off's `srx_chip_spares.csv` ([doc/floorplan.rst](doc/floorplan.rst)).
+- Spare cells: 49 clusters of 22 (inverters, buffers, two-input gates, AND-OR, multiplexers, scan flip-flops with reset), each cell tied through its own tie cell, listed in the hand-off's `srx_chip_spares.csv` ([doc/floorplan.rst](doc/floorplan.rst)).
 - ADC hold: padded on the extracted layout to the fast-corner hold plus its 50 ps, which leaves the functional ADC capture setup at the slow corner at +4.00 ns or more in sign-off.
 - Slips: no frame withheld or wrong after a late slip of the trailing satellite, and no wrong byte after a slip in the last 59 data symbols of a satellite decoded alone; assertions hold from a random start state.
 - The output port changes only just after rising `out_clk` edges, in datapath reset too; a trailing satellite placed late ends the frame under way instead of stalling it ([runs/33_receiver_faults.rst](runs/33_receiver_faults.rst)).
 - Held tails of an interrupted frame with MISS_LIMIT 1: the deskew reader sends pairs without weight after the last stream drops, and `replace_pairs` places a stream again during those pairs.
 - Hand-off timing models: the check compares each arc with its most demanding signed-off path and passes at all three corners ([flow/handoff.mk](flow/handoff.mk)).
-- Crosstalk on the control and reset nets: `make check-crosstalk` puts every victim under 0.3 of the supply, worst 0.225 (net28904); every tie pin has its own tie cell beside it.
+- Crosstalk on the control and reset nets: `make check-crosstalk` puts every victim under 0.3 of the supply, worst 0.243 (net31031); every tie pin has its own tie cell beside it.
 - `make ci` (`.ci/run` with an empty HOME on a clean clone) passed in 16 minutes 54 seconds on commit a3cef20, while the release run shared the host, against the 20-minute aim.
 
 Open:
 
-- Current density: the own check fails on Metal1 rail segments between decap cells, whose currents in sign-off's drop solution break Kirchhoff's law (a `tool:` row in [signoff/pending](signoff/pending)); the same layout solved without its decap cells reads 74.8% of the allowance at worst, and that run stands in; sign-off 1.6d gave the same kind of fault on release 1.7 (14 VSS segments, up to 149%) ([runs/31_decap_spares.rst](runs/31_decap_spares.rst)).
+- Current density: the own check fails on 14 VSS Metal1 rail segments, as on releases 1.3 to 1.6, where the solver's currents at decap cells broke Kirchhoff's law (a `tool:` row in [signoff/pending](signoff/pending)); the same layout solved without its decap cells passes, with 82.2% of the allowance at worst, and that run stands in ([runs/31_decap_spares.rst](runs/31_decap_spares.rst)).
+- Droop in the decode run: the own check `check-dynamic` fails on the release 1.7 layout, with 41.1 pC a cycle left to the package and board against the 20 pC budget (13.8 pC on release 1.6). The decode run draws 296.6 pC a cycle against 277.1 pC on release 1.6, and the decap cells hold 4.259 nF against 4.388 nF; the growth of the logic by about 2,100 cells is the likely cause, which has not been examined, and no layout change answers it yet.
 - Within a quarter symbol of N/2 a second satellite gets no weight while consecutive frames repeat, so the chip decodes the first alone until they differ in enough sign bits within 256 symbols (32 without noise, about 45 at 7 dB Es/N0); a payload with a fixed part and a few bytes that change each frame may never give it weight at low Es/N0 ([doc/units/deskew.rst](doc/units/deskew.rst)).
 - A pairing check's decision is final until the satellite loses lock: nothing checks the pairing again, so a wrong decision (noise alone at most 6.8e-9 a window, or a slip that the frame synchronizer never reports at a UW) would combine the satellites a frame off until then; the deskew unit case `near_check_both_wrong` shows it with symbols made to mislead.
 - Within the band the trailing satellite is placed leading first and moved by its check, which ends that frame early (the frame before stays whole).
