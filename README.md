@@ -44,7 +44,7 @@ open (see Open). The kit's extra DRC rules ran on a build of the same layout
 | Port registers near the mean arrival | 3% or 500 ps | adc_clk port skew 0.182 ns of 0.508 ns (slow corner, a front-end register of channel B), core_clk in shift 0.800 ns of 1.5 ns (slow corner, an SRAM read-data register) | sign-off clocks |
 | Clock slew at the typical corner | 150 ps | 125.3 ps | sign-off clocks |
 | Slew, capacitance, fanout | Liberty and SDC | 19 of 19 items pass | sign-off electrical |
-| Scan: four chains through shared pads | equal length | 1,758 to 1,762 flops, 12 lockup latches in all, each synchronizer's second stage right behind its first; shift simulation passes with every soft-reset bit set | `make gate`, `make check-floorplan` |
+| Scan: four chains through shared pads | equal length | 1,818 to 1,821 flops, 12 lockup latches in all, each synchronizer's second stage right behind its first; shift simulation passes with every soft-reset bit set | `make gate`, `make check-floorplan` |
 | Clock gating of demodulator and decoder registers | covered | every flip-flop behind a gate or listed with its reason: 1,125 of 1,140 in each demodulator, 1,215 of 1,233 in the decoder | `make checks` |
 | Core utilization at RTL freeze | 52% | 53.8% for the function, 54.4% with the spare cells and their ties (within 2 points of 52%) | `make checks`, sign-off placement |
 | Die, pads, seal ring, fill | square, 58 pads; die area goal 7,828,804 um2 | 2,798 um (7,828,804 um2), 58 pads, seal ring and fill in the GDS | `make gds`, sign-off goals |
