@@ -458,6 +458,11 @@ patterns with the seed of group 1.
 Last results
 ------------
 
+On the netlist of release 1.7 (MD5 ``ac6b0fbaec81aa35f72d4898ddc97383``, chains of 1,818 to 1,821
+flops), ``make gate`` ran in the release run of commit a3cef20 (runs/36_pairing_by_frames.rst). Scan,
+reset, self-test and the capture runs at both corners passed (capture 689.4 s fast, 658.6 s slow). The
+session ended while the bad cases ran, so their verdicts on this netlist were not read.
+
 On the netlist of release 1.6 (MD5 ``c6007e69f0248c5f376c65ce4286bb6a``, chain list MD5
 ``92d02ff7af650e7789205f04a9230908``, chains of 1,758 to 1,762 flops), ``make gate`` ran in the
 release run of commit a9285b8 and on the main build of the same layout, with the same verdicts

@@ -142,3 +142,7 @@ with 82.2% at worst. ``check-dynamic`` failed for the decode run::
 
 Release 1.6 left 13.8 pC to the package in the same run, with 4.388 nF of decap cells against 4.259 nF
 now. That miss stays open.
+
+``make gate`` on the release netlist passed scan, reset, self-test and the capture runs at both corners
+(689.4 s fast, 658.6 s slow). The gate-level bad cases, ``make atpg`` and ``make handoff`` of the release
+run had not finished when the session ended and were not read.

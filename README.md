@@ -66,7 +66,7 @@ written reason in [doc/verification.rst](doc/verification.rst); the gate-level
 bench passes (24 of 24). Equivalence, the RTL comparison, structure and crossings pass on the final
 netlist, spare cells included. The 26 long bench runs pass; the four that send
 frames near N/2 that repeat but for a frame number or their last 8 bytes fail on
-release 1.6. The release run's gate-level runs, stuck-at set and hand-off views on this netlist are still running; on release 1.6 all passed.
+release 1.6. On the release netlist the gate-level scan, reset, self-test and capture runs pass at both corners ([doc/gate_checks.rst](doc/gate_checks.rst)). The gate-level bad cases, the stuck-at set and the hand-off views had not finished on this netlist when the session ended, so they are not signed for release 1.7 (on release 1.6 all passed, every bad case failing as it must).
 
 ## Deliverables
 
