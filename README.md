@@ -74,7 +74,7 @@ release 1.6. On the release netlist the gate-level scan, reset, self-test and ca
 |---|---|---|
 | GDS with seal ring and fill | `build/srx_chip/final/srx_chip.gds`, [picture as streamed](doc/images/gds.png) | `make gds`, `make image-gds` |
 | Pinout | [doc/pinout.rst](doc/pinout.rst), [doc/pinout.csv](doc/pinout.csv) | `make pinout`, held to the layout by sign-off's rebuilt check |
-| IR drop and current density at 1.25 times peak, with the workload | [doc/power.rst](doc/power.rst), drop maps in doc/images (release 1.6) | `make checks`, `make power-decode`, `make drop-maps` |
+| IR drop and current density at 1.25 times peak, with the workload | [doc/power.rst](doc/power.rst), drop maps in doc/images (release 1.7) | `make checks`, `make power-decode`, `make drop-maps` |
 | BIST and scan simulations on the final netlist | [doc/gate_checks.rst](doc/gate_checks.rst) | `make gate` |
 | Hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC, spare cell list), each checked | [doc/integration.rst](doc/integration.rst) | `make handoff` |
 
