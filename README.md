@@ -120,10 +120,10 @@ Closed, besides the targets above:
 - Pairing near N/2 with any payload: the arrival times give the side of N/2 outside a quarter symbol of it (the receiver model's arrival error at 7 dB is 0.029 symbol rms, 0.131 at most), and within it a pairing check compares each arriving symbol with the other satellite's newest symbol at the same frame position, so both candidate pairings are measured on the same frames and only frames that differ decide. The long runs `near_half_same`, `near_half_fixed`, `near_half_fixed_close` and `near_half_held` (frames that repeat but for a frame number, or but for their last 8 bytes) fail on release 1.6, with the trailing satellite paired a frame off and wrong bytes, and pass now; `near_half_noise`, `near_half_fraction` and `near_half_margin` (7 dB, 0.30 to 0.45 symbol below N/2) pass as well ([runs/36_pairing_by_frames.rst](runs/36_pairing_by_frames.rst)).
 - Byte gaps after both satellites return: the first frame is held for a late trailing satellite only after a datapath reset; `both_return_a` and `both_return_b` fail on release 1.5 with bytes 229 us apart and pass now.
 - Gate-level capture runs: the SRAMs' self-test enable, which the macros' timing views leave untimed and a scan register used to switch just after each edge, is held low in test mode; the SDF gives the SRAM reads the Liberty's delay from both clock pins. Both corners pass on the release netlist, and the late-tree bad case fails at both, as it must ([doc/gate_checks.rst](doc/gate_checks.rst)).
-- Scan-shift port skew: the clock stage delays the ADC branch until it is within 0.8 ns of the mean at the slow corner (sign-off 1.008 ns of 1.5 ns, against 1.95 ns on the first layout of this release) ([doc/floorplan.rst](doc/floorplan.rst)).
-- Decoupling: 4.388 nF of decap cells between VDD and VSS, placed before detailed routing next to the clock cells, over the ACS array and in front of the SRAM pin edges; the capacitance of each cell is measured on the kit's transistor models ([doc/power.rst](doc/power.rst)).
+- Scan-shift port skew: the clock stage delays the ADC branch until it is within 0.8 ns of the mean at the slow corner (sign-off 0.800 ns of 1.5 ns on release 1.7, against 1.95 ns on the first layout of release 1.6) ([doc/floorplan.rst](doc/floorplan.rst)).
+- Decoupling: 4.259 nF of decap cells between VDD and VSS, placed before detailed routing next to the clock cells, over the ACS array and in front of the SRAM pin edges; the capacitance of each cell is measured on the kit's transistor models ([doc/power.rst](doc/power.rst)).
 - Spare cells: 49 clusters of 22 (inverters, buffers, two-input gates, AND-OR, multiplexers, scan flip-flops with reset), each cell tied through its own tie cell, listed in the hand-off's `srx_chip_spares.csv` ([doc/floorplan.rst](doc/floorplan.rst)).
-- ADC hold: padded on the extracted layout to the fast-corner hold plus its 50 ps, which leaves the functional ADC capture setup at the slow corner at +4.00 ns or more in sign-off.
+- ADC hold: padded on the extracted layout to the fast-corner hold plus its 50 ps, which leaves the functional ADC capture setup at the slow corner at +3.75 ns or more in sign-off.
 - Slips: no frame withheld or wrong after a late slip of the trailing satellite, and no wrong byte after a slip in the last 59 data symbols of a satellite decoded alone; assertions hold from a random start state.
 - The output port changes only just after rising `out_clk` edges, in datapath reset too; a trailing satellite placed late ends the frame under way instead of stalling it ([runs/33_receiver_faults.rst](runs/33_receiver_faults.rst)).
 - Held tails of an interrupted frame with MISS_LIMIT 1: the deskew reader sends pairs without weight after the last stream drops, and `replace_pairs` places a stream again during those pairs.
