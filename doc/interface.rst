@@ -200,7 +200,12 @@ frames apart, which takes 256 symbols in which consecutive frames differ in
 enough sign bits, then up to a frame, and up to another frame when the second
 satellite turns out to trail and is moved (deskew chapter, Pairing check). The
 move can end the frame under way early. While the frames repeat, the first
-satellite is decoded alone and every byte is still sent right. Each satellite may have
+satellite is decoded alone and every byte is still sent right. When the second
+satellite is found while the first has no weight (it has lost its signal and
+keeps frame lock through the flywheel), the second is decoded alone from its
+first confirmed frame. The first gets weight again only after a UW confirms its
+frame and it is paired anew from its own timing, through the comparisons above
+within a quarter symbol of N/2. That pairing can end the frame under way early. Each satellite may have
 its own carrier offset (up to 20 kHz either way), level (-20 dBFS to -3 dBFS) and
 noise.
 

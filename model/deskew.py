@@ -173,6 +173,8 @@ class Stream:
         self.slip = False
         self.unconfirmed = False     # placed near N/2, without weight until the pairing check passes
         self.retry = False           # to be placed again a frame the other way, trailing
+        self.coded = False           # the newest symbol has an SNR code
+        self.unpaired = False        # without SNR code when the other was placed, no weight until placed again
 
 
 class Probe:
@@ -401,13 +403,20 @@ class Deskew:
         check_pass = self.check_ready_b_leads == (streams[1].lag > streams[0].lag)
         check_end = self.check_ready and checking and (check_pass or self.read_position >= CHECK_POSITION)
         reject = [check_end and s.unconfirmed and not check_pass for s in streams]
+
+        # A stream without SNR code when the other was placed beside it is placed again at its first UW with
+        # one. A stream that loses its SNR code while the other waits for the check hands that one the weight.
+        renew = [s.unpaired and s.tracked and valid[n] and bool(inputs[n]["start"]) and bool(inputs[n].get("snr", 0))
+                 for n, s in enumerate(streams)]
+        handover = [s.unconfirmed and not streams[1 - n].coded for n, s in enumerate(streams)]
         if not check_run or check_end:
             check_ready = False
         elif self.check.decided:
             check_ready, self.check_ready_b_leads = True, self.check.b_leads
         else:
             check_ready = self.check_ready
-        side_known = streams[0].tracked and streams[1].tracked and not checking
+        side_known = (streams[0].tracked and streams[1].tracked and not checking
+                      and not streams[0].unpaired and not streams[1].unpaired)
         b_leads = streams[1].lag > streams[0].lag
 
         # pacing from last cycle's tracking state
@@ -456,7 +465,7 @@ class Deskew:
                     s.slip = s.slip or corrected[n]
             if data_read:
                 issue = dict(start=self.read_position == UW_LENGTH,
-                             weight=[s.tracked and not s.unconfirmed for s in streams],
+                             weight=[s.tracked and not s.unconfirmed and not s.unpaired for s in streams],
                              data=[self.memory[n][s.word] if s.tracked else None for n, s in enumerate(streams)],
                              slot=[s.slot for s in streams])
 
@@ -484,6 +493,7 @@ class Deskew:
                                      other_position=writers[other].next_position,
                                      other_lag=streams[other].lag,
                                      other=streams[other].tracked and not drop[other],
+                                     other_coded=streams[other].coded,
                                      force=streams[take].retry,
                                      offset=self.arrival_difference if take else -self.arrival_difference)
                 self.engine_stream = take
@@ -496,7 +506,8 @@ class Deskew:
         elif self.engine == "lag":
             snap = self.snapshot
             near, extra = placed_wrap(snap["skew"], snap["offset"], snap["force"], N) if snap["other"] else (False, 0)
-            snap["near"] = near
+            snap["blind"] = snap["other"] and not snap["other_coded"] and not snap["force"]
+            snap["near"] = near and not snap["blind"]
             snap["lambda"] = to_signed(snap["other_lag"] + snap["skew"] + extra, 16) if snap["other"] else 0
             self.engine = "target"
         elif self.engine == "target":
@@ -542,7 +553,7 @@ class Deskew:
             if valid[n] and x["start"]:
                 s.uw_end_valid = True
                 s.uw_end = (writers[n].word, writers[n].slot)
-            if drop[n] or reject[n]:
+            if drop[n] or reject[n] or renew[n]:
                 s.tracked = False
             if overrun[n]:
                 s.error = True
@@ -550,6 +561,12 @@ class Deskew:
                 if not check_pass:
                     s.retry = True
                 s.unconfirmed = False
+            if valid[n]:
+                s.coded = bool(x.get("snr", 0))
+            if handover[n]:
+                s.unconfirmed = False
+            if handover[1 - n]:
+                s.unpaired = True
 
         if take is not None:
             streams[take].lag = int(valid[take])
@@ -565,6 +582,8 @@ class Deskew:
             s.word, s.slot = divmod(snap["target"], SLOTS)
             s.lag = to_signed(s.lag + snap["lambda"], 16)
             s.unconfirmed = snap["near"]
+            s.unpaired = False
+            streams[1 - finish].unpaired = snap["blind"]
             self.placements.append((self.cycle_count, finish, dict(snap)))
             s.retry = False
             if not snap["other"]:
@@ -584,6 +603,7 @@ class Deskew:
         for n, s in enumerate(streams):
             if n != placed and (not s.tracked or not streams[1 - n].tracked):
                 s.unconfirmed = False
+                s.unpaired = False
 
         # Send FLUSH_PAIRS pairs without weight when the last tracked stream drops. The combiner breaks on
         # the first, and their 255 break steps let the decoder send every bit ahead of its cut at once.
@@ -667,5 +687,7 @@ class Deskew:
         lags = [s.lag for s in self.streams if s.tracked]
         if lags:
             level = min(255, max(0, max(lags)) >> 6)
-        return (int(a.tracked and not a.unconfirmed) | int(b.tracked and not b.unconfirmed) << 1 | self.pacing << 2 | int(self.floor != 0) << 3
+        a_weight = a.tracked and not a.unconfirmed and not a.unpaired
+        b_weight = b.tracked and not b.unconfirmed and not b.unpaired
+        return (int(a_weight) | int(b_weight) << 1 | self.pacing << 2 | int(self.floor != 0) << 3
                 | int(a.error) << 4 | int(b.error) << 5 | int(a.slip) << 6 | int(b.slip) << 7 | level << 8)

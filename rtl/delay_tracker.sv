@@ -12,6 +12,7 @@ module delay_tracker (
   input  logic [14:0]        other_position,
   input  logic signed [15:0] other_lag,
   input  logic               other_tracked,
+  input  logic               other_coded,
   input  logic signed [12:0] arrival_difference,
   input  logic               force_trail,
   output logic               busy,
@@ -24,6 +25,7 @@ module delay_tracker (
   output logic [14:0]        result_position,
   output logic               result_other,
   output logic               result_near,
+  output logic               result_blind,
   // measured skew, A minus B
   input  logic               lock_a,
   input  logic               lock_b,
@@ -80,6 +82,7 @@ module delay_tracker (
 
   tracker_state_t     state;
   logic               snap_force;
+  logic               snap_other_coded;
   logic signed [13:0] snap_offset;
   logic [10:0]        snap_word;
   logic [2:0]         snap_slot;
@@ -115,6 +118,13 @@ module delay_tracker (
   assign distance  = 16'(whole) * 16'(SYMBOL) + 16'(snap_offset);
   assign near      = window && (snap_force || ((distance > -NEAR_BAND) && (distance < NEAR_BAND)));
 
+  // A stream without SNR code may run on its flywheel, and its frame positions and arrival times can then be
+  // more than a symbol off. A placement beside it takes the side from them as usual but keeps no check of its
+  // own. The reader gives that stream no weight until it is placed again from a confirmed UW.
+  logic blind;
+
+  assign blind = result_other && !snap_other_coded && !snap_force;
+
   always_comb begin
     placed_wrap = 16'sd0;
     if (near) begin
@@ -143,6 +153,7 @@ module delay_tracker (
       snap_slot           <= '0;
       snap_other_position <= '0;
       snap_force          <= 1'b0;
+      snap_other_coded    <= 1'b0;
       snap_offset         <= '0;
       snap_other_lag      <= '0;
       skew                <= '0;
@@ -155,6 +166,7 @@ module delay_tracker (
       result_position     <= '0;
       result_other        <= 1'b0;
       result_near         <= 1'b0;
+      result_blind        <= 1'b0;
     end else begin
       unique case (state)
         IDLE: begin
@@ -167,6 +179,7 @@ module delay_tracker (
             snap_other_position <= other_position;
             snap_other_lag      <= other_lag;
             snap_force          <= force_trail;
+            snap_other_coded    <= other_coded;
             snap_offset         <= start_stream ? 14'(arrival_difference) : -14'(arrival_difference);
             result_other        <= other_tracked;
           end
@@ -179,7 +192,8 @@ module delay_tracker (
         end
         LAG: begin
           result_lag  <= result_other ? snap_other_lag + skew + placed_wrap : 16'sd0;
-          result_near <= near && !snap_force;
+          result_near  <= near && !snap_force && !blind;
+          result_blind <= blind;
           state       <= TARGET;
         end
         TARGET: begin

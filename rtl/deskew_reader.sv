@@ -62,11 +62,14 @@ module deskew_reader
 
   // pairing check of a stream placed near N/2
   logic [1:0]         unconfirmed, retry, reject;
+
+  // pairing of a stream that had no SNR code when the other was placed beside it
+  logic [1:0]         coded, unpaired, renew, handover;
   logic               check_run, check_decided, check_b_leads, check_ready, check_ready_b_leads;
 
   // pointer tracker
   logic               tracker_busy, tracker_done, tracker_error, tracker_stream, tracker_other;
-  logic               take, take_stream, tracker_near;
+  logic               take, take_stream, tracker_near, tracker_blind;
   logic [10:0]        tracker_word;
   logic [2:0]         tracker_slot;
   logic signed [15:0] tracker_lag;
@@ -87,6 +90,7 @@ module deskew_reader
     .other_position     (next_position[!take_stream]),
     .other_lag          (lag[!take_stream]),
     .other_tracked      (tracked[!take_stream] && !drop[!take_stream]),
+    .other_coded        (coded[!take_stream]),
     .arrival_difference (arrival_difference),
     .force_trail        (retry[take_stream]),
     .busy               (tracker_busy),
@@ -99,11 +103,12 @@ module deskew_reader
     .result_position    (tracker_position),
     .result_other       (tracker_other),
     .result_near        (tracker_near),
+    .result_blind       (tracker_blind),
     .lock_a             (frame_lock[0]),
     .lock_b             (frame_lock[1]),
     .position_a         (next_position[0]),
     .position_b         (next_position[1]),
-    .side_known         ((tracked == 2'b11) && (unconfirmed == 2'b00)),
+    .side_known         ((tracked == 2'b11) && (unconfirmed == 2'b00) && (unpaired == 2'b00)),
     .b_leads            (lag[1] > lag[0]),
     .status_skew        (status_skew)
   );
@@ -227,7 +232,7 @@ module deskew_reader
   always_comb begin
     for (int n = 0; n < 2; n++) begin
       finish[n]       = tracker_done && (tracker_stream == 1'(n)) && frame_lock[n];
-      tracked_next[n] = (tracked[n] && !drop[n] && !reject[n]) || finish[n];
+      tracked_next[n] = (tracked[n] && !drop[n] && !reject[n] && !renew[n]) || finish[n];
     end
   end
 
@@ -296,6 +301,16 @@ module deskew_reader
     for (int n = 0; n < 2; n++)
       reject[n] = check_end && unconfirmed[n] && !check_pass;
 
+  // A stream placed beside one without SNR code has the weight, and the other has none until its first UW
+  // with an SNR code. It is then dropped and placed again from its own confirmed timing, through the pairing
+  // check within a quarter symbol of N/2. A stream that loses its SNR code while the one placed beside it
+  // waits for the check hands the weight over in the same way, so one satellite is always decoded.
+  always_comb
+    for (int n = 0; n < 2; n++) begin
+      renew[n]    = unpaired[n] && tracked[n] && valid[n] && frame_start_seen[n] && fresh_coded[n];
+      handover[n] = unconfirmed[n] && !coded[1 - n];
+    end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tracked       <= '0;
@@ -320,6 +335,8 @@ module deskew_reader
       pairs_sent    <= 1'b0;
       unconfirmed   <= '0;
       retry         <= '0;
+      coded         <= '0;
+      unpaired      <= '0;
     end else begin
       for (int n = 0; n < 2; n++) begin
         // lag counts symbols written and not yet read
@@ -356,8 +373,16 @@ module deskew_reader
           if (!check_pass)
             retry[n] <= 1'b1;
         end
-        if (!tracked_next[n] || !tracked_next[1 - n])
+        if (valid[n])
+          coded[n] <= fresh_coded[n];
+        if (handover[n])
           unconfirmed[n] <= 1'b0;
+        if (handover[1 - n])
+          unpaired[n] <= 1'b1;
+        if (!tracked_next[n] || !tracked_next[1 - n]) begin
+          unconfirmed[n] <= 1'b0;
+          unpaired[n]    <= 1'b0;
+        end
 
         // restart the lag count at the snapshot
         if (take && take_stream == 1'(n))
@@ -369,8 +394,11 @@ module deskew_reader
           read_slot[n]   <= tracker_slot;
           lag[n]         <= lag[n] + 16'(valid[n]) + tracker_lag;
           unconfirmed[n] <= tracker_near;
+          unpaired[n]    <= 1'b0;
           retry[n]       <= 1'b0;
         end
+        if (finish[1 - n] && tracked_next[n])
+          unpaired[n] <= tracker_blind;
 
         if (take && take_stream == 1'(n))
           request[n] <= 1'b0;
@@ -438,7 +466,7 @@ module deskew_reader
     end else begin
       stage_valid[0] <= issue;
       stage_start[0] <= data_read && (read_position == 15'(UW_LENGTH));
-      stage_weight[0] <= read_enable & ~unconfirmed;
+      stage_weight[0] <= read_enable & ~unconfirmed & ~unpaired;
       for (int n = 0; n < 2; n++) begin
         stage_slot[0][n] <= read_slot[n];
         stage_bank[0][n] <= read_word[n][10:9];
@@ -544,6 +572,6 @@ module deskew_reader
   end
 
   assign status_deskew = {(level[15:14] != 2'b00) ? 8'hFF : level[13:6], slip_seen, error_seen,
-                          floor != 16'sd0, pacing, tracked & ~unconfirmed};
+                          floor != 16'sd0, pacing, tracked & ~unconfirmed & ~unpaired};
 
 endmodule

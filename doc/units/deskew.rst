@@ -137,6 +137,28 @@ Pairing check
   The other way round, the reads would have to catch up N/2 symbols at three pairs a symbol, a burst that
   the output could not take.
 
+Placement beside a stream without SNR code
+  A stream that has lost its signal keeps frame lock through the flywheel, and its symbols carry SNR code 0
+  until a UW at the expected position confirms its frame again (frame synchronizer chapter). Its timing loop
+  runs free meanwhile, so its frame positions and the arrival times of its symbols can stray by more than a
+  symbol from the satellite's. A placement beside such a stream cannot take the side of N/2 from them, and
+  neither can the pairing check, which counts only symbols with an SNR code on both sides.
+
+  When the other stream's newest symbol carries SNR code 0 at the snapshot, the stream is therefore placed
+  as usual (on the side that the true difference gives, or leading within the quarter symbol band) but with
+  weight at once and without a check. The other stream is marked unpaired and has no weight and no TRACK bit
+  from then on. At its first UW end whose symbol carries an SNR code it is no longer tracked for a moment
+  and is placed again beside the first stream, from its own confirmed timing, by the rules above. That
+  placement takes the side from the true difference, or within the quarter symbol band puts it leading and
+  hands it to the pairing check. Either way the two streams carry weight together only on a pairing that was
+  measured while both had a signal. A placement on the same side as before leaves the pointer where it was,
+  and one on the other side follows the usual rule for a trailing stream, so the frame under way of the first
+  stream can end early.
+
+  The same holds when the other stream loses its SNR code while a stream placed within the band waits for
+  its check. The waiting stream takes the weight in the next cycle and the check stops, and the other stream
+  is unpaired until its next UW with an SNR code. So one satellite is always decoded while it has a signal.
+
 Slip correction
   Every UW end of a stream is recorded with its write address. When the read position steps from 31 to 32, a
   tracked stream whose recorded UW end sits one symbol after its pointer skips a symbol, and one whose UW end
@@ -160,8 +182,8 @@ Skew measurement
   [-N/2, N/2) and 1152 is a symbol of 72 cycles in 1/16 cycle. It takes the nominal symbol period, which the
   converter clock's offset of up to 200 ppm changes by 0.02 cycles.
 
-  Within three symbols of N/2 the side of N/2 comes from the lags while both streams are tracked and no
-  pairing check is under way: SKEW is positive when B's lag is the larger, so it reads the sign of the
+  Within three symbols of N/2 the side of N/2 comes from the lags while both streams are tracked, neither is
+  unpaired and no pairing check is under way: SKEW is positive when B's lag is the larger, so it reads the sign of the
   pairing that was placed or checked. Otherwise, and during a check, a true difference above N/2 has N
   subtracted and one below -N/2 has N added. SKEW lies in [-N/2, N/2].
 
@@ -282,8 +304,8 @@ DESKEW_STATUS (``status_deskew``):
      - Meaning
    * - [0]
      - TRACK_A
-     - Stream A has a read pointer and weight, which a stream placed within a quarter symbol of N/2 takes
-       when its pairing check finds its side
+     - Stream A has a read pointer and weight. A stream placed within a quarter symbol of N/2 takes its
+       weight when its pairing check finds its side, and an unpaired stream when it is placed again
    * - [1]
      - TRACK_B
      - The same for stream B
@@ -325,7 +347,9 @@ In the chip's synthesis of commit 77aaa42 the reader has 287 flip-flops, with th
 difference of the newest symbols and the flags of the first frame after a reset, and the tracker has 223, with
 the three stages of SKEW. The pairing check of a quarter symbol band brought the whole unit from 1,264 to
 1,502 flip-flops and from 5,706 to about 7,400 logic cells in the chip's synthesis, mostly for the two
-comparison paths, each with its address arithmetic, divider and read pipeline.
+comparison paths, each with its address arithmetic, divider and read pipeline. Placing an unpaired stream
+again added six flip-flops: the SNR-code and unpaired flags of both streams, and the tracker's snapshot of
+the other stream's code with its result.
 
 Verification
 ------------
@@ -478,6 +502,26 @@ kit's behavioral macro model.
        both (MISS_LIMIT 1). When they lock again, B is placed alone and A behind it 207 data symbols into the
        resumed frame. The 170 pairs without weight follow A's placement within 24 cycles, whereas after the
        reset in ``trailing_late`` none are sent
+   * - ``blind_half``
+     - A leads by N/2 - 0.5 symbol and its signal is gone for 2,668 symbols, with frame lock held (MISS_LIMIT
+       8). B locks meanwhile and is placed trailing beside it, blind, with weight. A has neither weight nor
+       TRACK_A until its first confirmed UW, where it is placed again leading, SKEW = -527,
+       DESKEW_STATUS [7:0] = 0x07
+   * - ``blind_far``
+     - The same with B 300 symbols behind A. A's new placement leaves its pointer where it was
+   * - ``blind_wrong_side``
+     - B leads by N/2 - 0.5 symbol. While A's signal is gone its symbols come 60 cycles late, so B's placement
+       finds A trailing by N/2 + 0.33 and places B trailing, on the wrong side and outside the band. A returns
+       on time, is placed again trailing, and only then are both combined, SKEW = 528, DESKEW_STATUS [7:0] =
+       0x03
+   * - ``blind_band``
+     - B trails by N/2 - 0.1 symbol and is placed within the band beside the blocked A: leading, with weight and
+       without a check. A is placed again leading within the band when it returns, and its check confirms it,
+       SKEW = -528, DESKEW_STATUS [7:0] = 0x07
+   * - ``blind_handover``
+     - B is placed within the band beside A and waits for its check. A's signal goes before a decision, B has
+       TRACK_B from the second pair after A's first symbol without SNR code, and A is placed again and
+       confirmed by its check when it returns
 
 In every case the generator also runs the pairs through the combiner and decoder models and checks that two
 consecutive decoded bits of one frame come at most 246 symbols (150 us) apart.

@@ -515,6 +515,64 @@ def moved(stream, distance=None, outside=False, last=None):
     return check
 
 
+def blind(stream, leads, renewed_leads=None):
+    """The stream is placed beside the other while the other's newest symbol has no SNR code, on the side
+    that the timing gives, or leading within the quarter symbol band, and without waiting for a check. It has
+    its weight within a frame and keeps it in every pair with weight to the end. The other has neither weight
+    nor TRACK bit until it is placed again at its first UW with an SNR code, not blind, and on the given
+    side when that is outside the quarter symbol band."""
+    name = "AB"[stream]
+    other = 1 - stream
+
+    def check(pairs, model):
+        cycle, snap = beside(model, stream)[0]
+        assert snap["blind"] and not snap["near"], \
+            f"{name} placed {'' if snap['blind'] else 'not '}blind, {'' if snap['near'] else 'not '}near"
+        assert leading(snap) == leads, f"{name} placed {'leading' if leading(snap) else 'trailing'}"
+        start = issued_after(pairs, cycle)
+        weight = first_weight(pairs, start, stream)
+        assert weight - start <= model.frame_length + FLUSH_PAIRS, f"{name} without weight after its placement"
+        again = [(c, s) for c, s in beside(model, other) if c > cycle]
+        assert again, f"{'AB'[other]} not placed again"
+        renewed, renewed_snap = again[0]
+        assert not renewed_snap["blind"], f"{'AB'[other]} placed again blind"
+        if renewed_leads is not None:
+            assert not renewed_snap["near"] and leading(renewed_snap) == renewed_leads, \
+                f"{'AB'[other]} placed again {'leading' if leading(renewed_snap) else 'trailing'}" \
+                f"{', near' if renewed_snap['near'] else ''}"
+        for c, p in pairs[start:issued_after(pairs, renewed)]:
+            assert not p["snr"][other] and not flag(p, other), \
+                f"{'AB'[other]} weighted at cycle {c} before it was placed again, status 0x{p['status']:04x}"
+        for c, p in pairs[weight:]:
+            assert p["snr"][stream] or not p["snr"][other], f"{name} without weight at cycle {c}"
+        print(f"  {name} placed blind {'leading' if leads else 'trailing'} at cycle {cycle}, weighted from cycle"
+              f" {pairs[weight][0]}, {'AB'[other]} placed again at cycle {renewed}")
+    return check
+
+
+def handed_over(stream, block):
+    """The stream waits for its pairing check, the other fades at the given cycle before a decision, and the
+    stream has its TRACK bit from the second pair read after the other's first symbol without SNR code on,
+    and its weight in every pair from the first that reads a symbol it stored with frame lock. The check
+    never decided before."""
+    name = "AB"[stream]
+
+    def check(pairs, model):
+        cycle, _ = placed_near(model, stream)
+        assert not decisions_after(model, cycle - 1) or decisions_after(model, cycle - 1)[0][0] > block, \
+            "a decision before the fade"
+        start = issued_after(pairs, block) + 1
+        waiting(pairs, issued_after(pairs, cycle), start - 1, stream, bool(1 - stream))
+        tracked_from(pairs, start, stream)
+        weight = first_weight(pairs, start, stream)
+        assert weight < len(pairs), f"{name} never weighted"
+        for c, p in pairs[weight:]:
+            assert p["snr"][stream] or not p["snr"][1 - stream], f"{name} without weight at cycle {c}"
+        print(f"  {name} tracked from cycle {pairs[start][0]} after the other faded at cycle {block}, weighted"
+              f" from cycle {pairs[weight][0]}")
+    return check
+
+
 def undecided(stream, windows):
     """The stream is placed leading near N/2, at least the given number of windows end without a decision,
     and it never has weight or its TRACK bit."""
@@ -984,6 +1042,44 @@ def main():
     a.gaps = b.gaps = [(4 * short + 600, 4 * short + 639)]
     cases.append(("late_after_loss", short, [a, b], 9 * short, SPACING))
 
+    # A leads and is placed alone. Its signal is gone from tick 2,612 to 5,300 while it keeps frame lock, and
+    # B, trailing by N/2 - 0.5 symbol, locks and is placed beside it at tick 4,783. A comes back at its UW
+    # ending at tick 5,311, is placed again, and both are combined. With blind_far B trails by 300 instead.
+    blocked = (2 * half + 500, 5 * half)
+    a = StreamPlan(0, 11, 69, miss_limit=8, **steady)
+    a.blocks = [blocked]
+    b = StreamPlan(half // 2, 7, 70, acquire_at=blocked[0] + 100, offset=-half_symbol, **steady)
+    cases.append(("blind_half", half, [a, b], 8 * half, SYMBOL_CYCLES))
+    a = StreamPlan(0, 11, 71, miss_limit=8, **steady)
+    a.blocks = [blocked]
+    b = StreamPlan(300, 7, 72, acquire_at=blocked[0] + 100, **steady)
+    cases.append(("blind_far", half, [a, b], 8 * half, SYMBOL_CYCLES))
+
+    # B leads by N/2 - 0.5 symbol, and A is placed alone first. While A's signal is gone its flywheel's
+    # symbols come 60 cycles late from tick 3,000 to 5,000, so at B's placement A seems to trail by 528.33
+    # symbols and B is placed trailing, on the wrong side of N/2 and outside the quarter symbol band. A comes
+    # back on time at its UW ending at tick 5,839 and is placed again trailing.
+    a = StreamPlan(half // 2, 11, 73, miss_limit=8, offset=-half_symbol, phases=lambda tick: 0,
+                   jitter=lambda tick: 60 if 3000 <= tick < 5000 else 0)
+    a.blocks = [blocked]
+    b = StreamPlan(0, 7, 74, acquire_at=blocked[0] + 100, **steady)
+    cases.append(("blind_wrong_side", half, [a, b], 8 * half, SYMBOL_CYCLES))
+
+    # B trails by N/2 - 0.1 symbol, within the quarter symbol band, and is placed leading beside the blocked A
+    # with weight. A comes back, is placed again leading near N/2 and takes its weight from its check.
+    a = StreamPlan(0, 11, 75, miss_limit=8, **steady)
+    a.blocks = [blocked]
+    b = StreamPlan(half // 2, 7, 76, acquire_at=blocked[0] + 100, offset=-7, **steady)
+    cases.append(("blind_band", half, [a, b], 9 * half, SYMBOL_CYCLES))
+
+    # B is placed near N/2 beside A and waits for its check, and A's signal goes from tick 2,800 to 4,200. B
+    # takes the weight at once, and A is placed again at its UW ending at tick 4,255.
+    handover_block = (2800, 4200)
+    a = StreamPlan(0, 11, 77, miss_limit=8, **steady)
+    a.blocks = [handover_block]
+    b = StreamPlan(half // 2, 7, 78, acquire_at=1200, offset=-7, **steady)
+    cases.append(("blind_handover", half, [a, b], 8 * half, SYMBOL_CYCLES))
+
     if len(sys.argv) < 2:
         sys.exit("usage: generate.py OUTPUT_FOLDER [CASE ...]")
     folder = sys.argv[1]
@@ -1022,6 +1118,11 @@ def main():
         "near_check_jump_waiting": (None, 527, 0x83, 528),
         "near_check_lock_jump": (None, 529, 0x83, 528),
         "near_check_move_outside": ("B", -(528 + 25 / 72), 0x07, 528),
+        "blind_half": ("A", -527.5, 0x07, None),
+        "blind_far": ("A", -300, 0x07, None),
+        "blind_wrong_side": ("A", 527.5, 0x03, None),
+        "blind_band": ("A", -527.9, 0x07, None),
+        "blind_handover": ("A", -527.9, 0x07, None),
     }
 
     # placements near N/2: at once outside the quarter symbol band, else after the pairing check
@@ -1054,6 +1155,11 @@ def main():
         "near_check_jump": [cancelled((True, True)), confirmed(1)],
         "near_check_jump_waiting": [cancelled((False, True)), confirmed(1)],
         "near_check_lock_jump": [counted(1), confirmed(1)],
+        "blind_half": [blind(1, leads=False, renewed_leads=True)],
+        "blind_far": [blind(1, leads=False, renewed_leads=True)],
+        "blind_wrong_side": [blind(1, leads=False, renewed_leads=False)],
+        "blind_band": [blind(1, leads=True), confirmed(0)],
+        "blind_handover": [handed_over(1, a.cycle(handover_block[0], SYMBOL_CYCLES)), confirmed(0)],
     }
 
     # collect the cases and their checks

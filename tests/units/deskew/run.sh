@@ -20,7 +20,8 @@ if [ ${#cases[@]} -eq 0 ]; then
          half_frame_early_a_leads near_band_287_leads near_band_288_leads near_band_287_trails
          near_band_288_trails near_check_pass near_check_move near_check_both_wrong near_check_other_lost
          near_check_threshold near_check_port near_check_repeat near_check_part near_check_jump
-         near_check_jump_waiting near_check_lock_jump near_check_move_outside late_after_loss)
+         near_check_jump_waiting near_check_lock_jump near_check_move_outside late_after_loss blind_half
+         blind_far blind_wrong_side blind_band blind_handover)
 fi
 # the SRAM wrapper runs on the kit's behavioral model
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
