@@ -577,6 +577,14 @@ testbench also runs in the four-state simulator.
      - ``+test=near_half_margin``
      - as ``near_half_same`` at 7 dB Es/N0 with random bytes, 0.30 to 0.45
        symbol below N/2
+   * - ``near_half_blocked_a``
+     - ``+test=near_half_blocked +satellite=A +seed=7``
+     - A decoded alone, then A blocked as B comes on, N/2 - 1.2 to N/2 - 0.3
+       symbols from A either way, 24 rounds; B placed beside A while A keeps
+       frame lock on its flywheel, then A back
+   * - ``near_half_blocked_b``
+     - ``+test=near_half_blocked +satellite=B +seed=16``
+     - as ``near_half_blocked_a`` with the satellites exchanged
 
 With ``+near_half`` the skews are 19,007, 19,005, 19,003 and 19,000 converter
 samples, 1 to 8 samples below N/2, and the trailing satellite's delay is set to 2
@@ -619,6 +627,27 @@ combines the satellites a frame apart whatever the payload (interface, Diversity
 repeat, and every byte must be right meanwhile. On release 1.6 the first four fail
 in every seed tried (1 to 13), with the trailing satellite placed a frame off and
 pacing.
+
+``near_half_blocked`` uses frames of 544 symbols, SYNC_CONFIG 0x1F0C (MISS_LIMIT
+15) and both satellites at 14 dB Es/N0 while on the air, with carrier offsets
+drawn within 5 kHz. Each round draws which satellite leads and a skew of N/2 - 1.2
+to N/2 - 0.3 symbols. With only the first satellite, F, on the air it sets
+``CTRL.DP_RESET`` for 2 us, waits until F is tracked alone and receives 2N
+symbols. Then F's signal goes off and the other's, G, comes on at one instant,
+the noise of both going on. G must reach frame lock and confirmation while F
+still has frame lock, and its bytes must leave within three frames of that. F
+comes back 300 to 800 symbols after G has its TRACK bit, or 2N symbols after G's
+lock if G has none by then. Within six frames of F's return both must be
+confirmed and tracked with weight, the trailing satellite pacing, no error flag
+and SKEW of the skew's sign, and after 8N symbols the last four frames must be
+whole and right. F's flywheel can stray by two symbols or more while it is
+blocked, and its unique words are then not found on its return. Such a round
+is printed as "F not confirmed again" and judged on G alone: G the only stream
+with its TRACK bit, no error flag and the last four frames whole and right. Every
+byte must be right throughout. On release 1.7 both runs fail at their default
+seed and at every seed from 1 to 16, with B placed beside the blocked A on the
+wrong side of N/2 and every byte of the combined frames wrong, or with G placed
+without weight and no byte sent for thousands of symbols.
 
 ``both_return`` uses frames of 640 symbols, MISS_LIMIT 1, both satellites at 14
 dB Es/N0 and A leading B by 211.9 symbols (``+satellite=B`` makes B lead). Once

@@ -22,7 +22,8 @@ BENCH_BINARY := $(BENCH_BUILD)/obj/srx_tb
 BENCH_LONG := skew_max_a skew_max_b end_slips_a end_slips_b fifo_resets_miss1 replace_pairs adc_fast_long \
 	out_port_reset late_placement_a late_placement_b skew_half_b skew_half_a skew_near_half_b skew_near_half_a \
 	alone_slips_a alone_slips_b near_half_noise near_half_fraction both_return_a both_return_b skew_reads \
-	near_half_same near_half_fixed near_half_fixed_close near_half_held near_half_margin
+	near_half_same near_half_fixed near_half_fixed_close near_half_held near_half_margin near_half_blocked_a \
+	near_half_blocked_b
 skew_max_a_args := +test=skew_max
 skew_max_b_args := +test=skew_max +skew=-10168
 end_slips_a_args := +test=end_slips +satellite=A
@@ -49,6 +50,8 @@ near_half_fixed_args := +test=near_half_fixed
 near_half_fixed_close_args := +test=near_half_fixed_close
 near_half_held_args := +test=near_half_held
 near_half_margin_args := +test=near_half_margin
+near_half_blocked_a_args := +test=near_half_blocked +satellite=A +seed=7
+near_half_blocked_b_args := +test=near_half_blocked +satellite=B +seed=16
 
 .PHONY: bench-long bench-build $(addprefix bench-,$(BENCH_LONG))
 
@@ -82,7 +85,7 @@ $(addprefix bench-,$(BENCH_LONG)): bench-%: $(BENCH_BINARY)
 	else \
 		result=FAIL; \
 	fi; \
-	grep -h "SKEW reads\|DESKEW_STATUS\|^near_half_[a-z_]*: round [0-9]*, [AB] leads\|^end_slips: *[0-9]\|^end_slips: position\|^alone_slips: round\|^both_return: return [0-9]*, [0-9]* frames ended\|^out_port_reset: .*late changes\|^FIGURE\|^port timing\|^summary\|BENCH FAIL" \
+	grep -h "SKEW reads\|DESKEW_STATUS\|^near_half_[a-z_]*: round [0-9]*, [AB] leads\|^end_slips: *[0-9]\|^end_slips: position\|^alone_slips: round\|^both_return: return [0-9]*, [0-9]* frames ended\|not confirmed again in\|^out_port_reset: .*late changes\|^FIGURE\|^port timing\|^summary\|BENCH FAIL" \
 		$(BENCH_BUILD)/$*.log | sed 's/^/  /'; \
 	echo "$* $$result $$seconds $${simulated:--}" > $(BENCH_RESULTS)/$*; \
 	echo "bench: $* $$result in $$seconds s"; \

@@ -65,6 +65,7 @@ module srx_tb;
   int             near_phase;
   int             return_position;
   int             skew_reads;
+  int             blocked_rounds;
   real            core_period_ns;
   real            adc_scale;
   bit             adc_stopped;
@@ -568,6 +569,9 @@ module srx_tb;
   // replace_pairs needs each stream to drop at its first missed unique word.
   localparam logic [15:0] SYNC_CONFIG_ONE_MISS = 16'h110C;
 
+  // near_half_blocked keeps a blocked satellite's frame lock through 15 missed unique words.
+  localparam logic [15:0] SYNC_CONFIG_FIFTEEN_MISSES = 16'h1F0C;
+
   // Per-run frame length, skew, synchronizer setting and watchdog
   function automatic void run_defaults();
     int length;
@@ -598,12 +602,15 @@ module srx_tb;
       "near_half_same", "near_half_fixed", "near_half_fixed_close", "near_half_held", "near_half_margin":
                       begin length = 544;   skew = 272;    frames = 300; end
       "both_return":  begin length = 640;   skew = (satellite == "B") ? -212 : 212; frames = 100; end
+      "near_half_blocked":
+                      begin length = 544;   skew = 272;    frames = 12; end
       default:        bench_fail($sformatf("unknown run %s", test));
     endcase
     if (sync_config == 16'h0000)
       case (test)
         "adc_fast", "fifo_resets": sync_config = SYNC_CONFIG_TWO_MISSES;
         "replace_pairs", "both_return": sync_config = SYNC_CONFIG_ONE_MISS;
+        "near_half_blocked":       sync_config = SYNC_CONFIG_FIFTEEN_MISSES;
         default:                   sync_config = SYNC_CONFIG_RESET;
       endcase
     if (frame_length == 0)
@@ -2687,6 +2694,286 @@ module srx_tb;
     finish_run();
   endtask
 
+  // rounds, skews below N/2, Es/N0 and waits of near_half_blocked, the waits in frames or symbols
+  localparam int  BLOCKED_ROUNDS       = 24;
+  localparam int  BLOCKED_ROUND_FRAMES = 24;
+  localparam real BLOCKED_CLOSEST      = 0.3;
+  localparam real BLOCKED_FARTHEST     = 1.2;
+  localparam real BLOCKED_ESN0_DB      = 14.0;
+  localparam int  BLOCKED_LOCK_FRAMES  = 8;
+  localparam int  RETURN_SHORTEST      = 300;
+  localparam int  RETURN_LONGEST       = 800;
+  localparam int  FIRST_BYTE_FRAMES    = 3;
+  localparam int  RECEPTION_FRAMES     = 8;
+  localparam int  LAST_FRAMES          = 4;
+
+  // Satellite F is decoded alone, then its signal goes off as the other one, G, comes on N/2 - 1.2 to
+  // N/2 - 0.3 symbols from it. G is placed beside F while F runs on its flywheel, and F comes back before
+  // the flywheel runs out. F is A, or B with +satellite=B, and either may lead.
+  // A flywheel that drifts two symbols or more while F is blocked misses F's unique words after its return,
+  // and F then has no weight until its flywheel runs out. A round in which F is not confirmed again within
+  // TRACK_FRAMES frames of its return is therefore judged on G alone.
+  task automatic run_near_half_blocked();
+    srx_channel first;
+    srx_channel second;
+    srx_channel leader;
+    srx_channel trailer;
+    logic [15:0] value;
+    logic [15:0] lock_status;
+    logic [15:0] lock_skew;
+    logic [15:0] back_status;
+    logic [15:0] back_skew;
+    logic [15:0] end_status;
+    logic [15:0] end_skew;
+    logic [15:0] tracked_sync;
+    logic [15:0] tracked_status;
+    logic [15:0] tracked_skew;
+    logic [15:0] late_sync;
+    longint trailing_delay;
+    longint frame;
+    string title;
+    string faults;
+    string verdict;
+    real samples;
+    real offset_a;
+    real offset_b;
+    real set_ns;
+    real switch_ns;
+    real limit_ns;
+    real lock_ns;
+    real weight_ns;
+    real back_ns;
+    real byte_ns;
+    real tracked_ns;
+    real end_ns;
+    real closed_ns;
+    real confirmed_ns;
+    int first_bit;
+    int second_bit;
+    int return_symbols;
+    int bytes;
+    int misses;
+    int streak;
+    int exact;
+    int ended;
+    int unconfirmed;
+    bit a_leads;
+    bit confirmed;
+
+    first = (satellite == "B") ? channel_b : channel_a;
+    second = (satellite == "B") ? channel_a : channel_b;
+    first_bit = (satellite == "B") ? 1 : 0;
+    second_bit = 1 - first_bit;
+    watchdog_us += blocked_rounds * BLOCKED_ROUND_FRAMES * frame_us();
+    trailing_delay = channel_b.delay_samples;
+    $display("%s: F = %s, G = %s, %0d rounds, SYNC_CONFIG 0x%04h, watchdog %0.0f us", test, first.name, second.name,
+             blocked_rounds, sync_config, watchdog_us);
+    power_on(16'h0000);
+
+    unconfirmed = 0;
+    for (int round = 0; round < blocked_rounds; round++) begin
+      // draw the leading satellite, the skew, both carrier offsets and F's return after G's weight
+      leader = (random_below(2) == 0) ? first : second;
+      trailer = (leader == first) ? second : first;
+      a_leads = leader == channel_a;
+      samples = draw_near_half(BLOCKED_CLOSEST, BLOCKED_FARTHEST);
+      offset_a = draw_offset();
+      offset_b = draw_offset();
+      return_symbols = RETURN_SHORTEST + random_below(RETURN_LONGEST - RETURN_SHORTEST + 1);
+      title = $sformatf("%s: round %0d, %s leads by %0.4f symbols, F = %s", test, round, leader.name,
+                        samples / SAMPLES_PER_SYMBOL, first.name);
+      faults = "";
+
+      // move the satellites under a datapath reset, with only F on the air
+      monitor.disturb(1'b0);
+      reg_write(REG_CTRL, CTRL_DP_RESET);
+      set_ns = ring.last_edge_ns;
+      monitor.quiet = 1'b1;
+      set_lead(leader, trailer, trailing_delay, samples);
+      channel_a.configure(-12.0, BLOCKED_ESN0_DB, offset_a);
+      channel_b.configure(-15.0, BLOCKED_ESN0_DB, offset_b);
+      first.gain = 1.0;
+      second.gain = 0.0;
+      #(set_ns + 2000.0 - $realtime);
+      reg_write(REG_CTRL, 16'h0000);
+      monitor.quiet = 1'b0;
+      $display("%s (%0.4f symbols below N/2 = %0d), offsets A %0.0f Hz, B %0.0f Hz, DP_RESET held %0.2f us", title,
+               frame_length / 2.0 - samples / SAMPLES_PER_SYMBOL, frame_length / 2, offset_a, offset_b,
+               (ring.last_edge_ns - set_ns) / 1000.0);
+
+      // F acquired, placed alone and decoded for 2N symbols
+      wait_status(16'h0003, (first_bit == 1) ? 16'h0002 : 16'h0001, 12 * frame_us(),
+                  $sformatf("%s: round %0d, F in frame lock alone", test, round));
+      show_expect(REG_DESKEW_STATUS, "DESKEW_STATUS", (first_bit == 1) ? 16'h0006 : 16'h0001, 16'h0037,
+                  $sformatf("%s: round %0d, F tracked alone", test, round));
+      wait_symbols(2 * frame_length);
+
+      // F off the air and G on at one instant, the noise of both going on
+      monitor.disturb(1'b0);
+      first.gain = 0.0;
+      second.gain = 1.0;
+      switch_ns = $realtime;
+      $display("%s: round %0d, F (%s) off the air and G (%s) on at %0.1f us", test, round, first.name, second.name,
+               switch_ns / 1000.0);
+
+      // G in frame lock and confirmed, with F still locked on its flywheel
+      limit_ns = $realtime + BLOCKED_LOCK_FRAMES * frame_us() * 1000.0;
+      forever begin
+        reg_read(REG_SYNC_STATUS, value);
+        if (value[second_bit] && value[6 + second_bit])
+          break;
+        if ($realtime > limit_ns)
+          bench_fail($sformatf("%s: SYNC_STATUS 0x%04h, G not in frame lock and confirmed within %0.0f us", title,
+                               value, BLOCKED_LOCK_FRAMES * frame_us()));
+        #(1000.0);
+      end
+      lock_ns = ring.last_edge_ns;
+      if (!value[first_bit])
+        bench_fail($sformatf("%s: SYNC_STATUS 0x%04h, F out of frame lock before G was placed", title, value));
+      reg_read(REG_DESKEW_STATUS, lock_status);
+      reg_read(REG_SKEW, lock_skew);
+      $display("%s: round %0d, G placed %0.0f symbols after the switch, SYNC_STATUS 0x%04h, DESKEW_STATUS 0x%04h, SKEW %0d",
+               test, round, (lock_ns - switch_ns) / SYMBOL_NS, value, lock_status, $signed(lock_skew));
+
+      // F back 300 to 800 symbols after G has weight, or 2N symbols after G's lock if it has none by then
+      bytes = monitor.bytes_seen;
+      byte_ns = -1.0;
+      weight_ns = -1.0;
+      back_ns = lock_ns + 2 * frame_length * SYMBOL_NS;
+      forever begin
+        if (weight_ns < 0.0) begin
+          reg_read(REG_DESKEW_STATUS, value);
+          if (value[second_bit]) begin
+            weight_ns = ring.last_edge_ns;
+            back_ns = weight_ns + return_symbols * SYMBOL_NS;
+          end
+        end
+        if (byte_ns < 0.0 && monitor.bytes_seen != bytes)
+          byte_ns = $realtime;
+        if (back_ns - $realtime < 1.0)
+          break;
+        #((back_ns - $realtime < 1000.0) ? back_ns - $realtime : 1000.0);
+      end
+      first.gain = 1.0;
+      back_ns = $realtime;
+
+      // Placing F again beside G from its own timing can end the frame under way early, and so can the slip
+      // correction of an F that comes back a symbol off.
+      monitor.cuts_allowed = 2;
+      reg_read(REG_SYNC_STATUS, value);
+      reg_read(REG_DESKEW_STATUS, back_status);
+      reg_read(REG_SKEW, back_skew);
+      if (weight_ns < 0.0)
+        $display("%s: round %0d, F back %0.0f symbols after G's lock, G without weight, SYNC_STATUS 0x%04h, DESKEW_STATUS 0x%04h, SKEW %0d",
+                 test, round, (back_ns - lock_ns) / SYMBOL_NS, value, back_status, $signed(back_skew));
+      else
+        $display("%s: round %0d, F back %0.0f symbols after G's lock and %0.0f after its weight, SYNC_STATUS 0x%04h, DESKEW_STATUS 0x%04h, SKEW %0d",
+                 test, round, (back_ns - lock_ns) / SYMBOL_NS, (back_ns - weight_ns) / SYMBOL_NS, value, back_status,
+                 $signed(back_skew));
+
+      // G's first bytes, F confirmed, both tracked, and the frames that the monitor closes until the end
+      end_ns = back_ns + RECEPTION_FRAMES * frame_length * SYMBOL_NS;
+      limit_ns = back_ns + TRACK_FRAMES * frame_length * SYMBOL_NS;
+      tracked_ns = -1.0;
+      confirmed_ns = -1.0;
+      confirmed = 1'b0;
+      streak = 0;
+      frame = monitor.last_frame;
+      exact = monitor.frames_exact;
+      ended = monitor.frames_ended_early;
+      closed_ns = -1.0;
+      forever begin
+        // Both confirmed bits are required with the TRACK bits, because a stream that was paired before it
+        // lost its signal keeps its TRACK bit while it is blocked.
+        if (tracked_ns < 0.0 && $realtime <= limit_ns) begin
+          reg_read(REG_SYNC_STATUS, tracked_sync);
+          if (tracked_sync[6 + first_bit] && confirmed_ns < 0.0) begin
+            confirmed_ns = ring.last_edge_ns;
+            confirmed = 1'b1;
+          end
+          reg_read(REG_DESKEW_STATUS, tracked_status);
+          if ((tracked_sync & 16'h00C3) == 16'h00C3 && (tracked_status & 16'h003F) == (a_leads ? 16'h0007 : 16'h0003)) begin
+            tracked_ns = ring.last_edge_ns;
+            read_near_half(a_leads, $sformatf("%s: round %0d, both tracked", test, round), misses, tracked_status,
+                           tracked_skew);
+            if (misses != 0)
+              faults = {faults, $sformatf(", SKEW %0d once both tracked", $signed(tracked_skew))};
+          end
+        end
+        else if (confirmed_ns < 0.0 && $realtime > limit_ns) begin
+          reg_read(REG_SYNC_STATUS, late_sync);
+          if (late_sync[6 + first_bit])
+            confirmed_ns = ring.last_edge_ns;
+        end
+        if (byte_ns < 0.0 && monitor.bytes_seen != bytes)
+          byte_ns = $realtime;
+
+        // A frame counts toward the last ones when it follows the one before and is whole and right.
+        if (monitor.last_frame != frame) begin
+          if (monitor.last_frame == frame + 1 && monitor.frames_exact == exact + 1 && monitor.frames_ended_early == ended)
+            streak++;
+          else
+            streak = 0;
+          frame = monitor.last_frame;
+          exact = monitor.frames_exact;
+          ended = monitor.frames_ended_early;
+          closed_ns = $realtime;
+        end
+        if (end_ns - $realtime < 1.0)
+          break;
+        #((end_ns - $realtime < 1000.0) ? end_ns - $realtime : 1000.0);
+      end
+      monitor.cuts_allowed = 0;
+
+      // judge the round, on G alone when F was not confirmed again in time
+      if (byte_ns < 0.0 || byte_ns - lock_ns > FIRST_BYTE_FRAMES * frame_length * SYMBOL_NS)
+        faults = {faults, $sformatf(", no byte of G within %0d frames of its lock", FIRST_BYTE_FRAMES)};
+      if (confirmed) begin
+        if (tracked_ns < 0.0)
+          faults = {faults, $sformatf(", SYNC_STATUS 0x%04h and DESKEW_STATUS 0x%04h, not both confirmed and tracked with %s pacing and no error within %0d frames of F's return",
+                                      tracked_sync, tracked_status, a_leads ? "B" : "A", TRACK_FRAMES)};
+        read_near_half(a_leads, $sformatf("%s: round %0d, end", test, round), misses, end_status, end_skew);
+        if (misses != 0)
+          faults = {faults, ", wrong DESKEW_STATUS or SKEW at the end"};
+      end
+      else begin
+        unconfirmed++;
+        reg_read(REG_DESKEW_STATUS, end_status);
+        reg_read(REG_SKEW, end_skew);
+        $display("%s: round %0d, F not confirmed again within %0d frames of its return, SYNC_STATUS 0x%04h and DESKEW_STATUS 0x%04h then, DESKEW_STATUS 0x%04h at the end, expected %s tracked alone and no error",
+                 test, round, TRACK_FRAMES, tracked_sync, tracked_status, end_status, second.name);
+        if ((tracked_status & 16'h0033) != (second_bit ? 16'h0002 : 16'h0001))
+          faults = {faults, $sformatf(", DESKEW_STATUS 0x%04h with F not confirmed %0d frames after its return",
+                                      tracked_status, TRACK_FRAMES)};
+        if ((end_status & 16'h0033) != (second_bit ? 16'h0002 : 16'h0001))
+          faults = {faults, $sformatf(", DESKEW_STATUS 0x%04h at the end with F not confirmed again", end_status)};
+      end
+      if (streak < LAST_FRAMES || end_ns - closed_ns > 2 * frame_length * SYMBOL_NS)
+        faults = {faults, $sformatf(", last %0d frames not whole and right (%0d in a row)", LAST_FRAMES, streak)};
+      $display("%s: round %0d, G locked %0.0f symbols after the switch, first byte of G %s, F confirmed %s, both tracked %s, %0d whole frames in a row at the end",
+               test, round, (lock_ns - switch_ns) / SYMBOL_NS,
+               (byte_ns < 0.0) ? "none" : $sformatf("%0.0f symbols after its lock", (byte_ns - lock_ns) / SYMBOL_NS),
+               (confirmed_ns < 0.0) ? "never" : $sformatf("%0.0f symbols after its return", (confirmed_ns - back_ns) / SYMBOL_NS),
+               (tracked_ns < 0.0) ? "never" : $sformatf("%0.0f symbols after F's return", (tracked_ns - back_ns) / SYMBOL_NS),
+               streak);
+      verdict = (faults == "") ? "pass" : "FAIL";
+      if (!confirmed)
+        verdict = {"F not confirmed again, ", verdict};
+      $display("%s: DESKEW_STATUS 0x%04h and SKEW %0d at G's placement, 0x%04h and %0d at F's return, 0x%04h and %0d at the end, %s",
+               title, lock_status, $signed(lock_skew), back_status, $signed(back_skew), end_status, $signed(end_skew),
+               verdict);
+      if (faults != "") begin
+        $display("%s: F not confirmed again in %0d of %0d rounds run", test, unconfirmed, round + 1);
+        bench_fail($sformatf("%s: %s, DESKEW_STATUS 0x%04h and SKEW %0d at G's placement, 0x%04h and %0d at F's return, 0x%04h and %0d at the end",
+                             title, faults.substr(2, faults.len() - 1), lock_status, $signed(lock_skew), back_status,
+                             $signed(back_skew), end_status, $signed(end_skew)));
+      end
+    end
+    $display("%s: F not confirmed again in %0d of %0d rounds", test, unconfirmed, blocked_rounds);
+    check_flags(test);
+    finish_run();
+  endtask
+
   // Run the test named by the plusargs
   task automatic run_test();
     case (test)
@@ -2719,6 +3006,7 @@ module srx_tb;
       "near_half_same", "near_half_fixed", "near_half_fixed_close", "near_half_held", "near_half_margin":
                      run_near_half_payload();
       "both_return": run_both_return();
+      "near_half_blocked": run_near_half_blocked();
       default:       bench_fail($sformatf("unknown run %s", test));
     endcase
   endtask
@@ -2769,6 +3057,10 @@ module srx_tb;
     // readings of SKEW in skew_reads
     skew_reads = 9000;
     void'($value$plusargs("skew_reads=%d", skew_reads));
+
+    // rounds of near_half_blocked
+    blocked_rounds = BLOCKED_ROUNDS;
+    void'($value$plusargs("blocked_rounds=%d", blocked_rounds));
 
     // A sample schedule blind to a 200 ppm offset gains one decimated sample in 5,000 and overflows the
     // eight-word sample FIFO after about 10,000 symbols, which only the long run adc_fast_long reaches.
