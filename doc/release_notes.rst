@@ -8,6 +8,36 @@ SIGNOFF PASS. If you use an older release, read its
 known faults below, and the `README <../README.md>`__ gives the figures of the
 current release.
 
+Release 1.8
+-----------
+
+Release 1.8 is commit ef9df69, tagged ``v1.8``. The runs that signed it off are recorded in
+`runs/37_unpaired_placement.rst <../runs/37_unpaired_placement.rst>`__. It places a satellite found
+while the other has no SNR code (lost signal, frame lock held by the flywheel) with weight at once,
+and places the other again from its own confirmed timing before the two are combined. Its layout was
+run anew from synthesis, with no ECO patch or metal change.
+
+Sign-off gave SIGNOFF PASS under the release bars on 2026-12-27, with sign-off 1.6d. It passed 32
+checks, the faults check with five planted design faults, the record check and the mutation check
+(26 of 30 and 19 of 20) among them. Frozen and levels had nothing to judge. The release run's layout is the main
+build's (DEF MD5 39f29d38f7915b01a87e851679224f0e), and its 28 long bench runs passed.
+
+Changes against release 1.7:
+
+* A placement beside a stream whose newest symbol has SNR code 0 gets weight at once, on the side
+  that the true difference gives (leading within the quarter symbol band), and the other stream has
+  no weight or TRACK bit until its first UW with an SNR code. It is then placed again from its own
+  timing, through the pairing check within the band.
+* A stream whose SNR code goes while the stream placed beside it waits for its pairing check hands
+  that stream the weight in the same way.
+* Two long bench runs, ``near_half_blocked_a`` and ``near_half_blocked_b``, and five deskew unit
+  cases.
+
+Known faults of release 1.7, mended in 1.8: a satellite placed near N/2 beside one that had lost its
+signal but kept frame lock could take the wrong side of N/2 with weight and be combined a frame apart
+once the other returned, or, within the quarter symbol band, wait without weight while the other had
+none, so that no byte was sent until the other returned and was checked or dropped its lock.
+
 Release 1.7
 -----------
 

@@ -865,11 +865,11 @@ judges. The following cases are narrower than the interface allows, or not run:
 Results
 -------
 
-In the release run of commit a3cef20, sign-off's bench check passes (17 of 17
-items), with the twelve runs taking 55 s together (``rtl_simulation_s``) on a
-host shared with another run, and 50 s in the record run of the same commit's
-layout. Coverage reads 97.98% of lines and 96.53% of branches, the mutation check
-26 of 30 and 19 of 20 (see Mutation check), and the 26 long runs of ``make
+In the release run of commit ef9df69, sign-off's bench check passes (17 of 17
+items), with the twelve runs taking 45 s together (``rtl_simulation_s``) on a
+host shared with another run, and 42 s in the record run of the same layout.
+Coverage reads 97.79% of lines and 96.34% of branches, the mutation check
+26 of 30 and 19 of 20 (see Mutation check), and the 28 long runs of ``make
 bench-long`` pass. The figures below are those of earlier commits.
 
 All eleven runs of the sign-off set pass, and sign-off's bench, coverage and
@@ -1204,7 +1204,12 @@ places A, whose writers' difference is N/2 - 1 at its placement, leading with
 weight a frame off. On the RTL of commit 8d304c9 with that ``fade`` the check
 caught 26 of 30 and 19 of 20, ``fade`` catching five of them, with the survivors
 below, and coverage read 97.98% of lines and 96.53% of branches (the release
-record gives the run).
+record gives the run). The RTL of commit d0064ea, which places an unpaired
+stream again (deskew chapter, Placement beside a stream without SNR code), gave
+the same draw and survivors. No run of the set places a satellite beside one
+without signal, so a mutant of that logic would survive if it were drawn. The
+deskew unit cases ``blind_half`` to ``blind_handover`` and the long runs
+``near_half_blocked_a`` and ``near_half_blocked_b`` cover it.
 
 These mutants survive. No sign-off run shows the effect of the first three, and
 the last two change no output of the chip:
@@ -1243,9 +1248,11 @@ the last two change no output of the chip:
        from the target step, which is entered only from the lag step, and the
        mutant clears the counter in the lag step, so every division still counts
        14 steps from 0. Only the value between divisions differs (0 instead of
-       14), and nothing reads it. A proof of the delay tracker alone against the
-       mutant, from reset and for any inputs, found every output equal in every
-       cycle.
+       14), and nothing reads it. A proof of the delay tracker of release 1.7
+       alone against the mutant, from reset and for any inputs, found every
+       output equal in every cycle. The tracker of release 1.8 adds only the
+       snapshot of the other stream's SNR code and its result, and the proof was
+       not run again on it.
 
 The decoder relies on every traceback request finding the previous traceback
 idle, so that the request registers are never overwritten while a request waits.

@@ -63,3 +63,6 @@ run,stage,acs_units,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,recor
 51,sign-off timing groups (pass),8,,0.059,0.00,0.034,0,,,36_pairing_by_frames.rst
 52,sign-off timing groups (pass),8,44511,0.639,0.00,0.045,0,,,36_pairing_by_frames.rst
 53,sign-off figure checks (partial record),8,44511,0.639,0.00,0.045,0,,981538,36_pairing_by_frames.rst
+54,sign-off timing groups (pass),8,44806,0.816,0.00,0.052,0,,,37_unpaired_placement.rst
+55,sign-off figure checks (partial record),8,44806,0.816,0.00,0.052,0,,962140,37_unpaired_placement.rst
+56,release sign-off (pass),8,44806,0.816,0.00,0.052,0,0,962140,37_unpaired_placement.rst
