@@ -43,8 +43,8 @@ SRAM row                    2,069.0 um              270 + 20 + 2 x 784.48 + 40 +
 Core                        2,087.52 x 2,086.56 um  rows of 3.78 um, sites of 0.48 um
 Die                         2,798 um                core + 2 x 355 um
 Utilization, placed         50.4%                   cells and macros over the core, before the tree
-Utilization, final          51.64%                  with the tree, repairs and antenna diodes
-Utilization with spares     52.19%                  with the 990 spare cells and their ties
+Utilization, final          53.36%                  with the tree, repairs and antenna diodes (release 1.8)
+Utilization with spares     53.94%                  with the 1,056 spare cells and their ties
 ==========================  ======================  ================================================
 
 The outline is frozen with the RTL: ``core_side`` in ``flow/settings.tcl`` holds the side of
@@ -152,8 +152,8 @@ uses one connects its clock to the nearest leaf of the tree. Their faults, with 
 other spare pin, cannot be tested, and the stuck-at report counts them as a class of their own
 (see :doc:`integration`).
 
-The layout of this release holds 45 clusters: one in the north band, 43 in band C and one in the
-south band, 990 spare cells and 990 tie cells, 23,596 um2 in all (0.54% of the core). The
+The layout of release 1.8 holds 48 clusters, 1,056 spare cells and 1,056 tie cells, 25,169 um2 in
+all (0.58% of the core). The
 hand-off list ``srx_chip_spares.csv`` (``make handoff``, from ``scripts/spare_list.py``) gives
 each spare cell with its cluster, place and tie cell. Spare cells and their ties count apart
 from the function in every cell count and utilization of this chapter.
@@ -234,9 +234,10 @@ because the ECO stage adds buffers and delay cells on the routed layout, where n
 the 20 ADC capture registers get no decap at all, so that the delay cells of the ADC inputs sit next
 to their registers.
 
-The layout of release 1.4 holds 121,692 ``sg13g2_decap_8`` and 9,720 ``sg13g2_decap_4``,
-78,021 of them in marked bins, and 1,904 long gaps keep their free sites. The power chapter
-(:doc:`power`) derives their capacitance, 4.49 nF between ``VDD`` and ``VSS``, and the droop that it
+The layout of release 1.4 held 121,692 ``sg13g2_decap_8`` and 9,720 ``sg13g2_decap_4``,
+78,021 of them in marked bins, and 1,904 long gaps kept their free sites. The layout of release 1.8
+holds 115,384 ``sg13g2_decap_8`` and 10,195 ``sg13g2_decap_4``, and the power chapter
+(:doc:`power`) derives their capacitance, 4.275 nF between ``VDD`` and ``VSS``, and the droop that it
 allows.
 
 Clock trees

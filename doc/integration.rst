@@ -61,32 +61,35 @@ supplies, and nothing in the design requires one. Hold ``rst_n`` low until both
 supplies are in range and ``core_clk`` and ``ring_clk`` run, because no
 flip-flop has a defined state before the reset.
 
-The core draws most during the memory self-test. The whole release run of
-commit 98b5ac0 (``make signoff`` with ``--release``, runs/33_receiver_faults.rst)
-gives 94.46 mW at the typical corner for it, which is about 77 mA from
-``VDD``. The current of the I/O supply was not computed.
+The core draws most during the memory self-test. The release run of commit
+ef9df69 (``make signoff`` with ``--release``, runs/37_unpaired_placement.rst)
+gives 97.90 mW at the typical corner for it, which is about 80 mA from
+``VDD``, and 35.30 mW in the decode run, about 28 mA. The current of the I/O
+supply was not computed.
 
-The core supply has 4.49 nF of decap cells on the die between ``VDD`` and
+The core supply has 4.275 nF of decap cells on the die between ``VDD`` and
 ``VSS`` (:doc:`power`, Decap cells). The I/O supply has none. The design holds
-the droop within one core cycle to 60 mV. The on-die capacitance alone does
-that in the decode run (58.9 mV). In the self-test of all ten SRAMs, which
-draws about 77 mA from ``VDD``, it does not, so your package and board must
-supply the rest of each cycle's charge:
+the droop within one core cycle to 60 mV. The on-die capacitance alone does not
+do that in either run, so your package and board must supply the rest of each
+cycle's charge, about 590 pC in the self-test and 38 pC in the decode run:
 
 =============================================  =============  =============
 Figure, at 1.25 times the run's power          Self-test      Decode
 =============================================  =============  =============
-Charge drawn in one core cycle (pC)            816.3          264.6
-Droop on the decap cells alone (mV)            181.8          58.9
-Charge that package and board supply (pC)      546.9          0
-Requirement on package and board (pC)          at most 600    at most 20
+Charge drawn in one core cycle (pC)            846.7          294.1
+Droop on the decap cells alone (mV)            198.1          68.8
+Charge that package and board supply (pC)      590.2          37.7
+Design budget for that charge (pC)             600            20
 =============================================  =============  =============
 
-For the self-test this is an average current of about 65 mA within each
-8.47 ns cycle, so keep the impedance of the core supply as the die sees it
-under about 0.9 ohm (60 mV over that current) up to 118 MHz, and hold the
-regulator within 1% of 1.2 V at the board. The figures leave out the logic's
-own capacitance, so they are upper bounds.
+The decode run exceeds the design's own 20 pC budget, which stays open (README,
+Open), so plan for the 37.7 pC of the table. For the self-test the charge is an
+average current of about 70 mA within each 8.47 ns cycle, so keep the impedance
+of the core supply as the die sees it under about 0.86 ohm (60 mV over that
+current) up to 118 MHz, and hold the regulator within 1% of 1.2 V at the board.
+The decode run's share is about 4.4 mA within a cycle, well inside that
+impedance. The figures leave out the logic's own capacitance, so they are upper
+bounds.
 
 Clocks
 ------

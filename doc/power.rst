@@ -301,8 +301,8 @@ As a cross-check the script compares each figure with the oxide capacitance eps0
 that, which is expected, since the model's quantum-mechanical correction and poly depletion act in
 series with the oxide. The script fails outside 0.5 to 1.2 times the oxide figure.
 
-The layout of release 1.4 holds 121,692 ``sg13g2_decap_8`` and 9,720 ``sg13g2_decap_4``,
-which gives 4.49 nF between ``VDD`` and ``VSS`` at 1.2 V. The I/O supply (``IOVDD``, ``IOVSS``)
+The layout of release 1.8 holds 115,384 ``sg13g2_decap_8`` and 10,195 ``sg13g2_decap_4``,
+which gives 4.275 nF between ``VDD`` and ``VSS`` at 1.2 V. The I/O supply (``IOVDD``, ``IOVSS``)
 gets no decap cells, and the pad cells' own capacitance is not known, so the design gives no
 on-die figure for it.
 
@@ -334,20 +334,21 @@ Charge from the package         max(0, Q - C x 60 mV), what the package and boar
 ==============================  ==================================================================
 
 ==========================================  =============  =============
-Figure (release 1.4)                        Self-test      Decode
+Figure (release 1.8)                        Self-test      Decode
 ==========================================  =============  =============
-Core power (mW)                             92.53          30.00
-Charge of one cycle at 1.25 times (pC)      816.3          264.6
-On-die capacitance (nF)                     4.49           4.49
-Droop (mV)                                  181.8          58.9
-Charge from the package (pC)                546.9          0
-Capacitance for 60 mV (nF)                  13.61          4.41
+Core power (mW)                             95.98          33.34
+Charge of one cycle at 1.25 times (pC)      846.7          294.1
+On-die capacitance (nF)                     4.275          4.275
+Droop (mV)                                  198.1          68.8
+Charge from the package (pC)                590.2          37.7
+Capacitance for 60 mV (nF)                  14.11          4.90
 ==========================================  =============  =============
 
-The decode run, the chip's normal operation, stays within the budget on the decap cells alone
-(58.9 mV), so the package and board need supply none of its 265 pC a cycle. The self-test of
-all ten SRAMs needs about three times the capacitance that the free sites can hold, so the package
-and board must supply two thirds of its charge within each cycle. The integration
+The decode run, the chip's normal operation, needs 4.90 nF to stay within the budget on the decap
+cells alone, and the layout holds 4.275 nF, so the package and board must supply 37.7 pC of its
+294 pC a cycle. That is more than the 20 pC that the design allows it, and the miss stays open. The
+self-test of all ten SRAMs needs about three times the capacitance that the free sites can hold, so
+the package and board must supply about 70% of its charge within each cycle. The integration
 notes (:doc:`integration`) state both charges as requirements, and the check fails when a run's
 charge from the package exceeds them (600 pC for the self-test, 20 pC for the decode run,
 ``PACKAGE_CHARGE_PEAK_PC`` and ``PACKAGE_CHARGE_DECODE_PC`` in ``scripts/checks.mk``). It also fails
@@ -446,7 +447,7 @@ layout and on a sign-off run (``PEAK_RUN``, by default the full run in
 ``build/signoff-full``, and ``DECODE_RUN`` for the decode figures), and goes on
 past a failing one. Each check prints its progress and ends with PASS or FAIL,
 and ``make checks-bad`` passes only if each fails on its own case in
-``tests/cases/``. The results are those of the release run of release 1.4.
+``tests/cases/``. The results are those of the release run of release 1.8 (commit ef9df69).
 
 .. list-table::
    :header-rows: 1
@@ -459,22 +460,22 @@ and ``make checks-bad`` passes only if each fails on its own case in
    * - ``check-ir``
      - Worst drop of each rail, scaled by 1.25, at most 2%
      - ``ir/``: 1.7% on VDD
-     - 0.914% VDD, 0.835% VSS
+     - 0.912% VDD, 0.831% VSS
    * - ``check-em``
      - Every strap, rail, via and pad connection at 1.25 times, at most 70% of
        the DC limit
      - ``em/``: a Metal5 stripe and its TopVia1 array over the limit
-     - fails on 16 Metal1 rail segments between decap cells (listed in
-       ``signoff/pending``, see Current density)
+     - fails on 17 VSS Metal1 rail segments between decap cells, up to 156%
+       (listed in ``signoff/pending``, see Current density)
    * - ``check-em-nodecap``
      - The same on a power and drop run of the layout without its decap cells
      - the same script and case as ``check-em``
-     - 74.1% of the allowance at most (a VDD Metal1 rail at the core's west edge), every item under the limit
+     - 80.4% of the allowance at most (a VDD Metal1 rail at the core's east edge), every item under the limit
    * - ``check-utilization``
      - Cells, taps and macros over the core, with the floorplan check's rule and
        tolerance; spare cells and their ties apart
      - ``utilization/``: a 3 mm core with ten SRAMs only
-     - 51.6% (52.1% with the spare cells), within 2 points of 52%
+     - 53.4% (53.9% with the spare cells), within 2 points of 52%
    * - ``check-gating``
      - Every flip-flop of both demodulators and the decoder behind a clock
        gate, except the listed registers (see Clock gating)
@@ -486,7 +487,7 @@ and ``make checks-bad`` passes only if each fails on its own case in
        against the decap cells at 60 mV, at most 600 pC (self-test) and
        20 pC (decode)
      - ``dynamic/``: five decap cells, and none
-     - 546.9 pC and 0 pC
+     - 590.2 pC (pass) and 37.7 pC (fail, over 20 pC)
 
 Three more targets make the figures of this page without a full sign-off run:
 
@@ -516,10 +517,10 @@ so the insertion delay is part of each port path's slack.
 Runs
 ----
 
-The checks table above comes from the release run of release 1.4 (commit
-98b5ac0, runs/33_receiver_faults.rst): 94.46 mW in the self-test and 31.96 mW in
-the decode run at the typical corner, 0.731% (VDD) and 0.668% (VSS) of static
-drop at the run's power, and a droop of 181.8 mV and 58.9 mV on the decap cells
+The checks table above comes from the release run of release 1.8 (commit
+ef9df69, runs/37_unpaired_placement.rst): 97.90 mW in the self-test and 35.30 mW in
+the decode run at the typical corner, 0.730% (VDD) and 0.665% (VSS) of static
+drop at the run's power, and a droop of 198.1 mV and 68.8 mV on the decap cells
 alone. The other figures of this page, the power, drop and current tables among
 them, come from the release 1.3 layout: the layout of its release run
 (runs/32_release.rst) is the same as that of the partial run of commit 985df3f,

@@ -35,7 +35,7 @@ decap-capacitance:
 
 # current density again on a copy of the layout without its decap cells
 # The drop solver gives Metal1 rail segments between decap cells currents that no cell on them draws
-# and that break Kirchhoff's law at their nodes (up to 143% of the allowance on this layout), while
+# and that break Kirchhoff's law at their nodes (over the allowance on every layout since release 1.3), while
 # the decap cells draw under 0.1 mW in all. Without them the solver's rails carry what the release
 # 1.2 layout's did, so this run stands in for check-em on the rails.
 EM_NODECAP := build/em-nodecap
