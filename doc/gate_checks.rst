@@ -458,6 +458,13 @@ patterns with the seed of group 1.
 Last results
 ------------
 
+On the netlist of release 1.8 (MD5 ``78b9e33b3e38fc2e2aad371d57ef8e87``, chain list MD5
+``f11061a3df90610950f08442d3508c77``, chains of 1,819 to 1,823 flops with 12 lockup latches), ``make
+gate`` ran in the release run of commit ef9df69 (runs/37_unpaired_placement.rst) and passed. Scan,
+reset, self-test and the capture runs at both corners passed (capture 508.2 s fast, 436.8 s slow), and
+every bad case failed as it must, ``bad_capture_skew`` at both corners with one capture error (169.0 s
+and 171.9 s).
+
 On the netlist of release 1.7 (MD5 ``ac6b0fbaec81aa35f72d4898ddc97383``, chains of 1,818 to 1,821
 flops), ``make gate`` ran in the release run of commit a3cef20 (runs/36_pairing_by_frames.rst). Scan,
 reset, self-test and the capture runs at both corners passed (capture 689.4 s fast, 658.6 s slow). The

@@ -77,3 +77,39 @@ signoff/srx_chip.toml --only size,placement,slack,constrained,exceptions,sdc,ben
 --record``, 9 checks passed) wrote these figures to ``runs/signoff.csv``; its bench runs took 42 s in
 all, against the 40 s that sign-off notes. The mutation check on the RTL of commit d0064ea caught 26 of
 30 and 19 of 20 with the survivors of release 1.7, and coverage passed.
+
+Release record
+--------------
+
+The release run of commit ef9df69 (``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean clone,
+build under ``/var/cache``) built the same layout as the main build (DEF MD5
+39f29d38f7915b01a87e851679224f0e, netlist MD5 78b9e33b3e38fc2e2aad371d57ef8e87) and ended its sign-off
+part::
+
+   PASS  gatesim      24 of 24 items passed, 2825 s
+   PASS  mutants      2 of 2 items passed, 2975 s
+   PASS  faults       5 of 5 items passed, 1344 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS srx_chip: 32 passed; not applicable: frozen, levels
+
+Coverage read 97.79% of lines and 96.34% of branches, the mutation check 26 of 30 and 19 of 20, and the
+twelve bench runs took 45 s. Its 28 long bench runs passed, ``near_half_blocked_a`` and
+``near_half_blocked_b`` in 77.1 s and 73.4 s. The kit's extra DRC rules (``make drc-extra``, 4,225 s)
+ran on the main build of the same layout and found no marker outside the kit's black boxes (744 inside,
+where a bond pad meets its I/O cell). CI (``.ci/run`` with an empty HOME on a clean clone of ef9df69)
+passed in 951 s while the release run shared the host.
+
+The project's own checks in the same run: the drop at 1.25 times peak passed (0.912% VDD, 0.831% VSS),
+utilization read 53.4% (53.9% with the 1,056 spare cells and their ties), gating and crosstalk passed
+(worst 0.259 of the supply, net30876). ``check-em`` failed on 17 VSS Metal1 rail segments, up to 156% of
+the allowance, the ``tool:`` row of ``signoff/pending``, and ``check-em-nodecap`` passed in its place,
+with 80.4% at worst. ``check-dynamic`` failed for the decode run::
+
+   decode: core 33.34 mW, 27.79 mA, 294.1 pC a cycle, droop 68.81 mV, package 37.66 pC a cycle, budget needs 4.902 nF
+   FAIL decode: package 37.66 pC a cycle, at most 20 pC
+
+Release 1.7 left 41.1 pC to the package in the same run, with 4.259 nF of decap cells against 4.275 nF
+now. That miss stays open.
+
+``make gate`` on the release netlist passed: scan, reset, self-test and the capture runs at both corners
+(508.2 s fast, 436.8 s slow), with every bad case failing as it must.
