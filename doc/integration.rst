@@ -514,15 +514,15 @@ Each pattern is one load, one capture cycle (or one shift cycle with ``scan_en``
 high) and one unload. The capture cycle sets ``adc_a[9:4]``, ``adc_b``,
 ``ring_cs`` and ``ring_di``, holds the scan inputs at 0 and strobes the outputs
 before the capture edge. Mask the SRAM read registers in the unload. On the
-release 1.4 netlist (``make atpg`` at commit d2fbe4d on the routed netlist of
-the release layout, MD5 ``c43ed1b8f791bd6610519e36963e239e``) the set has 2,405
-patterns, which take about 207 ms at a 20 MHz shift, and reaches 90.48% fault
-coverage and 99.95% test coverage. The spare cells are not in the model, since
-their inputs are tied and their outputs open, and their 8,370 faults count as
-untestable (class ``spare``), which costs 2.3 points of fault coverage.
+release 1.8 netlist (the release run of commit ef9df69, MD5
+``78b9e33b3e38fc2e2aad371d57ef8e87``) the set has 2,812 patterns, which take
+about 257 ms at a 20 MHz shift, and reaches 90.41% fault coverage and 99.95%
+test coverage. The spare cells are not in the model, since their inputs are
+tied and their outputs open, and their 8,928 faults count as untestable (class
+``spare``), which costs 2.3 points of fault coverage.
 ``make atpg-check`` simulates 32 of the patterns on the netlist through the
 chains and compares every bit with the prediction. The set itself is kept in a
-binary form of the project's own. ``make atpg-check ATPG_SAMPLE=2406`` writes
+binary form of the project's own. ``make atpg-check ATPG_SAMPLE=2812`` writes
 the whole set as text files of loads, capture inputs, strobed outputs and
 expected unloads in ``build/atpg/vectors`` and simulates it. For the 2,380
 patterns of commit cdb6fcd that took about seven minutes. The run record
@@ -824,7 +824,7 @@ full list.
   your host waits for lock after a reset.
 * The top-level bench does not run input levels of -3 and -20 dBFS, carrier
   offsets of 20 kHz, or test mode (:doc:`verification`).
-* The stuck-at patterns reach 99.94% test coverage but 90.91% fault coverage,
+* The stuck-at patterns reach 99.95% test coverage but 90.41% fault coverage,
   because the spare cells, the SRAMs' surroundings, the tied pins and the reset
   pins held inactive have no test in one capture cycle. They carry no transition or
   delay faults, and only the 12 random captures of the gate-level checks were

@@ -113,3 +113,8 @@ now. That miss stays open.
 
 ``make gate`` on the release netlist passed: scan, reset, self-test and the capture runs at both corners
 (508.2 s fast, 436.8 s slow), with every bad case failing as it must.
+``make atpg`` wrote 2,812 stuck-at patterns (99.95% test coverage, 90.41% fault coverage), and its
+sample of 32 simulated on the release netlist matched the prediction in every bit, with its bad cases
+failing as they must. ``make handoff`` wrote the views, and every check of them passed while every bad
+view failed. The release clone read ``ef9df69-dirty`` in these steps, because ``make drop-maps``
+rewrites the two drop maps under ``doc/images`` earlier in the same run.

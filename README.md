@@ -69,7 +69,7 @@ bench passes (24 of 24). Equivalence, the RTL comparison, structure and crossing
 netlist, spare cells included. The 28 long bench runs pass; the two that place a
 satellite near N/2 beside one that has lost its signal (`near_half_blocked_a`,
 `near_half_blocked_b`) fail on release 1.7, and the four that send frames near
-N/2 that repeat but for a frame number or their last 8 bytes fail on release 1.6. On the release netlist `make gate` passes: the scan, reset, self-test and capture runs at both corners pass, and every bad case fails as it must ([doc/gate_checks.rst](doc/gate_checks.rst)). The stuck-at set (`make atpg`) and the hand-off views (`make handoff`) of the release run had not finished when this README was written, so they are not signed for release 1.8.
+N/2 that repeat but for a frame number or their last 8 bytes fail on release 1.6. On the release netlist `make gate` passes: the scan, reset, self-test and capture runs at both corners pass, and every bad case fails as it must ([doc/gate_checks.rst](doc/gate_checks.rst)). The stuck-at set (`make atpg`, 2,812 patterns, 99.95% test coverage and 90.41% fault coverage) matches its prediction in the sample simulated on the release netlist, and its bad cases fail as they must; every hand-off view (`make handoff`) passes its check, and every bad view fails.
 
 ## Deliverables
 
